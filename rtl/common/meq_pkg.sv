@@ -7,6 +7,11 @@ package meq_pkg;
   localparam int SLOT_CYCLES = 8;
   localparam int RE_INTERVAL = (INV_MULTS == 1) ? 56 : 32;
 
+  // pipeline depths in cycles
+  localparam int INV_LATENCY = 64;
+  localparam int PART_LATENCY = 152;
+  localparam int TOP_LATENCY = 10;
+
   // internal float: value = (-1)^sign * man * 2^(exp - 43), man[11] set unless zero
   localparam int MF_EXP_BIAS = 32;
   localparam int MF_MAN_BITS = 12;
