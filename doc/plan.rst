@@ -1,0 +1,172 @@
+Plan
+====
+
+The engine equalizes 4x4 uplink MIMO resource elements (REs) for eight 20 MHz carriers. For each RE
+it computes the regularized MMSE estimate
+
+.. math::
+
+   x = (H^H H + N)^{-1} H^H y
+
+where H is the channel interpolated from two pilot-symbol estimates, N is the noise covariance of
+the RE's resource block (RB) and y holds the four antenna samples. Four placed copies of one
+hardened partition (``meq_part``) do the arithmetic, each finishing one RE every 32 core cycles. The
+top (``meq_top``) stores the estimates, interpolates H, dispatches REs round-robin, returns the
+results in input order, and holds the registers, the job queue and the memory BIST.
+
+This chapter is the plan: what each unit does, the schedule that ties them together, and the sizes
+and margins. What the ports and registers show is in the Interface chapter, and every operation of
+the arithmetic is in the Arithmetic chapter.
+
+Throughput
+----------
+
+The core clock is 983.04 MHz, 32 times the 30.72 Msps sample rate. Four partitions at one RE every
+32 cycles give 122.88 M RE/s. Eight carriers need 8 x 1200 subcarriers x 12 data symbols per
+millisecond, which is 115.2 M RE/s, so we have 6.25% in hand. A change of job must therefore cost no
+cycles, and the next job's estimates load while the current job's last symbol runs.
+
+The inversion is the largest unit. Its 48 complex products per RE (12 minors of two products, a
+six-product determinant and ten three-product cofactors) run on ``INV_MULTS`` complex multipliers:
+
+========= ======================== ===============================
+INV_MULTS issue cycles for 48       engine rate
+========= ======================== ===============================
+1         48, so RE_INTERVAL is 56 70.2 M RE/s, below the need
+2         24, within 32             122.88 M RE/s
+3         16, within 32             122.88 M RE/s, only more slack
+========= ======================== ===============================
+
+Weight apply needs 32 products per RE on its one multiply-accumulate, so 32 cycles is the floor of
+the interval whatever ``INV_MULTS`` is.
+
+Data order and jobs
+-------------------
+
+A job covers up to 21 RBs (252 subcarriers) of one carrier in one subframe. Software writes a
+two-word descriptor into the job queue. For each job the west estimate stream carries the noise
+covariances (two words per RB) and then the estimates (four words per subcarrier, both pilots). The
+sample stream carries one word per RE, symbol by symbol, subcarriers ascending. Results leave in
+the same order.
+
+The estimate memory is four ``fakeram7_256x256``. SRAM k holds word k of every subcarrier, so one
+read at the subcarrier's address gives both pilots' full matrices (1,024 bits). The noise memory is
+one ``fakeram_256x64`` with two banks of 21 RBs by six words: five words for the ten unique elements
+of N and one for the block exponents of N and both pilots. A job reads one bank while the next
+job's noise fills the other.
+
+A job's load is 2R + 48R words (1,050 for 21 RBs), and its last symbol lasts 12R x 8 cycles (2,016
+for 21 RBs), so the load hides behind it. The next job's estimate for subcarrier s is written as
+soon as the current job's last symbol has read s, and its noise as soon as the job that used the
+same bank has read its last RB's noise. These two rules hold for any mix of job sizes.
+
+Dispatch
+--------
+
+The dispatcher works on a free-running slot of eight cycles. A sample word is accepted only at the
+start of a slot, and only when the partition whose turn it is has been free for ``RE_INTERVAL``
+cycles, the RE's four estimate words have been written, and its RB's noise is complete in its
+bank. So at most one RE starts per slot, the 256-bit beat bus is never asked for more than four
+beats in eight cycles, and an RE is never built from a previous job's estimates. Each RE goes to
+its partition as four beats: H low, H high, N, and the rest of N with y.
+
+Because every RE is taken at a slot start and every path after that has a fixed length, every RE
+has the same latency from its sample handshake to ``east_valid``. That constant is the demapper's
+fixed offset.
+
+Latency
+-------
+
+========================================= ======
+stage                                     cycles
+========================================= ======
+west register, memory read, interpolation 8
+spine pipeline                            2
+Gram array                                40
+inversion                                 64
+weight apply                              40
+formatter, result channel, east merge     8
+total, against 192                        162
+========================================= ======
+
+These are the planned budgets. The measured constant ``LATENCY`` is stated at the end of this
+section once the RTL is complete, and the bench checks every RE against it.
+
+Partition
+---------
+
+The Gram array has two complex multiply-accumulates that form the ten unique entries of
+G = H^H H + N, 40 products in about 24 cycles. Its float accumulate loop is a two-stage pipeline with
+two accumulations interleaved, since the order of accumulation is fixed, so the loop needs no
+multicycle exception.
+
+The inversion pipeline normalizes G, forms the 2x2 minors of rows 0-1 and 2-3, the determinant and
+the ten unique cofactors, and the reciprocal of the determinant. Weight apply forms z = H^H y and
+then adj(G) z on one complex multiply-accumulate; the next RE's z interleaves with this RE's adj(G) z.
+The output formatter scales the four layer estimates by the reciprocal with its own real
+multipliers and converts them to 16-bit I/Q with one exponent.
+
+The H memory (``fakeram7_64x256``) holds 32 RE slots of two words. H is written on arrival and read
+by the Gram array and again by weight apply. The sample memory (``fakeram7_128x64``) holds 64 slots
+of two words. Both SRAMs have one port. Arrivals come only at slot starts, so their writes take the
+first four cycles of a slot and reads the last four, and an assertion checks it.
+
+Clocks
+------
+
+=========== =========== =================================================================
+Clock       Period      Use
+=========== =========== =================================================================
+``clk``     1.01725 ns  Core: streams, memories, dispatch, partitions
+``hclk``    2.0 ns      Fabric: AHB-Lite registers, the fabric side of the job queue, irq
+shift       10 ns       Both clocks in scan shift
+=========== =========== =================================================================
+
+The core clock enters on the west edge at the height of the spine and runs as a trunk along it.
+Each partition has a root clock gate in the top, placed at its clock pin. The gate's enable is
+retimed by a flop beside the gate, rises at least four cycles before the partition's first beat and
+falls when the partition's pipeline is empty. It is also held open while the core is in reset, for
+the partition's pipeline depth plus eight cycles after it, and while BIST runs, because the
+partition's synchronous reset and its BIST need clock edges. The retiming flop resets to open.
+Units inside the partitions and the top gate their own clocks, and their enables take the reset in
+for the same reason. The top's tree takes each partition's internal insertion delay from its timing
+view, so that registers on both sides of the boundary see the clock together.
+
+Crossings and resets
+--------------------
+
+All crossings are in the register block: the job queue (Gray pointers, two-flop synchronizers), the
+completion count (Gray), the configuration and BIST start (request and acknowledge, data held stable
+and qualified on the core side), and status back. Each crossing and the ``rst_n`` input are bounded
+by a maximum delay of 1.0 ns.
+
+The core reset goes through a synchronizer of non-scan flops that asserts at once and releases on
+``clk``. Its output also masks ``west_est_ready``, ``west_smp_ready`` and ``east_valid`` at the pins.
+``hresetn`` needs no synchronizer, since AHB-Lite releases it on an ``hclk`` edge, so the register
+block leaves reset on the same edge as the bus master. Functional registers use synchronous resets
+because the kit's scan flops have none.
+
+The crossing logic is held in reset while either domain is, each side seeing the other's reset
+through a synchronizer. What a reset of one domain alone does is specified in the Interface chapter.
+
+Test
+----
+
+Full scan with shift at 100 MHz. The top has 20 chains: four in each partition, three in the top's
+core domain and one in the fabric domain. No chain mixes clocks, and none ends on a synchronizer's
+first stage. Clock gates pass the clock while ``scan_en`` is high. March C- BIST covers all 13
+SRAMs: a controller in the top tests the five top SRAMs and starts the engine in each partition.
+
+Power
+-----
+
+M8 and M9 carry the top's grid under bumps at a 50 um pitch over the whole block. The requirements
+allow a static drop of 3% per rail at 1.25 times full-load power. Drop is linear in current, so at
+the full-load workload the limit is 3% / 1.25 = 2.4%. The drops of the two levels add, so we give
+the partition 0.6% and the top 1.8%. For the drop analysis each SRAM is enabled every cycle, at 6 mW
+(256x256), 4 mW (64x256) and 2 mW (256x64 and 128x64).
+
+Power is taken from the routed netlist with the testbench's activity in three runs: full load, idle
+with every SRAM disabled, and one partition busy. Idle standard-cell power must stay at or below 18%
+of full load, and one busy partition at or below 40%. Idle relies on the four root gates and the
+units' own gates.
