@@ -1,0 +1,124 @@
+# Top placement: root clock gates at the partitions' clock pins, then timing-driven placement at the
+# slow corner
+
+source flow/top/settings.tcl
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+set_thread_count $threads
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+read_lef $part_lef
+if {[file exists $part_lib]} {
+    read_liberty $part_lib
+} else {
+    puts "place: no timing view of $partition_master yet, paths into the partitions are not timed"
+}
+read_db $build_dir/2_2_grid.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+proc driver_of {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { return [$other getInst] }
+    }
+    error "place: nothing drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc overlaps_placed {x_min y_min x_max y_max} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < $x_max && $x_min < [$box xMax] && [$box yMin] < $y_max && $y_min < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Fix a cell in the row nearest to y that holds it, at the first free site east of x.
+proc place_near {inst x y} {
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $row $distance] }
+    }
+    if {$best eq ""} { error "place: no row for [$inst getName] near $x $y" }
+    set row [lindex $best 0]
+    set box [$row getBBox]
+    set site [$row getSpacing]
+    set x [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+    while {[overlaps_placed $x [$box yMin] [expr {$x + $width}] [$box yMax]]} {
+        incr x $site
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    return [expr {$x + $width}]
+}
+
+# root clock gates
+# Each partition's gate stands in the spine beside its clock pin, and the flop that retimes the
+# gate's enable beside the gate.
+proc by_name {a b} {
+    string compare [$a getName] [$b getName]
+}
+
+set partitions [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $partition_master ? $inst : [continue]} }]
+foreach part [lsort -command by_name $partitions] {
+    set clock_pin [$part findITerm clk]
+    set gate [driver_of $clock_pin]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "place: [$part getName]/clk is driven by [[$gate getMaster] getName], not a clock gate"
+    }
+    set pin_box [$clock_pin getBBox]
+    set part_box [$part getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] - [$part_box yMin] < [$part_box yMax] - [$pin_box yMax]} {
+        set pin_y [$part_box yMin]
+    } else {
+        set pin_y [$part_box yMax]
+    }
+    set next_x [place_near $gate $pin_x $pin_y]
+    # the enable may pass an inverter on its way from the flop
+    set retime [driver_of [$gate findITerm ENA]]
+    if {![[$retime getMaster] isSequential] && [llength [lmap iterm [$retime getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]] == 1} {
+        set next_x [place_near $retime $next_x $pin_y]
+        set retime [driver_of [lindex [lmap iterm [$retime getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]]
+    }
+    if {[[$retime getMaster] isSequential]} {
+        place_near $retime $next_x $pin_y
+    }
+    puts "place: [$gate getName] at [$part getName]/clk, enable from [$retime getName]"
+}
+
+# global placement
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+check_macros
+check_supplies {VDD VSS}
+check_constraints $report_dir/3_place_unconstrained.txt
+
+# timing at the slow corner with OCV
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/3_place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/3_place_hold.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def
+write_verilog $build_dir/3_place.v

@@ -1,0 +1,51 @@
+# Top layout settings, read by the flow stages and by the floorplan check
+
+# inputs
+set build_dir build/toppnr
+set netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "build/top/1_synth.v"}]
+set sdc_file [expr {[info exists ::env(TOP_SDC)] ? $::env(TOP_SDC) : "constraints/meq_top_func.sdc"}]
+set part_lef [expr {[info exists ::env(PART_LEF)] ? $::env(PART_LEF) : "build/part/meq_part.lef"}]
+set part_lib [expr {[info exists ::env(PART_LIB_SS)] ? $::env(PART_LIB_SS) : "build/part/meq_part_ss.lib"}]
+set threads 3
+
+# outline, west to east (um): west strip, SRAM column W, logic column, SRAM column E, spine head,
+# partition column 1, column gap, partition column 2, east merge channel; each channel is at most
+# $channel wide
+set west_strip 10.0
+set logic_column 25.0
+set channel 12.0
+set core_margin 1.08
+set partition_step 0.576
+
+# macros
+set macro_names {fakeram7_256x256 fakeram_256x64}
+set estimate_master fakeram7_256x256
+set noise_master fakeram_256x64
+set partition_master meq_part
+set partition_places {u_part0 {1 north R0} u_part1 {2 north R0} u_part2 {1 south MX} u_part3 {2 south MX}}
+set estimate_orientation {west MY east R0}
+set noise_orientation R270
+set noise_gap 3.24
+set macro_halo 0.54
+
+# pins
+set west_pins {west_*}
+set spine_pins {clk rst_n}
+set east_pins {east_*}
+set north_pins {ahb_* irq hclk hresetn}
+set south_pins {scan_* test_mode}
+set pin_layers_horizontal {M4 M6}
+set pin_layer_vertical M5
+
+# routing and grid
+set signal_layers M2-M7
+set clock_layers M4-M7
+set mesh_layers {M8 M9}
+set bump_pitch 50.0
+set tap_distance 25
+
+# placement and scan
+set place_density 0.55
+set utilization_target 70
+set utilization_tolerance 4
+set scan_chains {16 17 18 19}
