@@ -5,10 +5,10 @@ package meq_pkg;
   localparam int INV_MULTS = 2;
   localparam int NUM_PARTS = 4;
   localparam int SLOT_CYCLES = 8;
-  localparam int RE_INTERVAL = (INV_MULTS == 1) ? 56 : 32;
+  localparam int RE_INTERVAL = (INV_MULTS == 1) ? 64 : 32;
 
   // pipeline depths in cycles
-  localparam int INV_LATENCY = 64;
+  localparam int INV_LATENCY = (INV_MULTS == 1) ? 68 : (INV_MULTS == 2) ? 44 : 41;
   localparam int PART_LATENCY = 152;
   localparam int TOP_LATENCY = 10;
 

@@ -1,6 +1,9 @@
 // Inversion pipeline: normalizes G, forms the minors, determinant and adjugate on INV_MULTS shared
-// complex multipliers, and divides for the reciprocal of the determinant. One RE may start every
-// RE_INTERVAL cycles, and its results appear with done exactly INV_LATENCY cycles after start.
+// complex multiplier lanes, and divides for the reciprocal of the determinant. Every sum is issued
+// as a chain on one lane with its terms two cycles apart. A constant function places the 23 sums on
+// the lanes before elaboration, greedily in a fixed order, so that each term waits for its minors.
+// The schedule is timed from the start pulse by a delay line, so REs may start at any spacing of at
+// least RE_INTERVAL cycles, and results appear with done exactly INV_LATENCY cycles after start.
 module meq_inv
   import meq_pkg::*;
 (
@@ -16,15 +19,309 @@ module meq_inv
   output mf_t recip
 );
 
+  // operand codes: 0 to 9 the entries of G', 10 to 15 the minors A, 16 to 21 the minors B
+  localparam int NUM_OPERANDS = 22;
+  localparam int MINOR_BASE = 10;
+  localparam int NUM_MINORS = 12;
+
+  // sums: 0 to 11 the minors, 12 the determinant, 13 to 22 the adjugate entries
+  localparam int NUM_SUMS = 23;
+  localparam int DET_SUM = 12;
+  localparam int ADJ_BASE = 13;
+  localparam int MAX_TERMS = 6;
+
+  // destinations: 0 to 11 the minors, 12 to 21 the adjugate in output order, 22 the determinant
+  localparam int NUM_DESTS = 23;
+  localparam int DET_DEST = 22;
+
+  // issue to result: operands, multiply, product sum, accumulate
+  localparam int ACCUMULATE_DELAY = 5;
+  localparam int WRITE_DELAY = 6;
+  localparam int RECIP_DELAY = 15;
+
+  typedef struct packed {
+    logic [4:0] x;
+    logic x_conj;
+    logic [4:0] y;
+    logic y_conj;
+    logic negate;
+  } term_t;
+
+  // Entry g(row, column) of G' as an operand code, conjugated below the diagonal
+  function automatic logic [5:0] g_entry(input int row, input int column);
+    int low;
+    int high;
+    int code;
+    low = (row < column) ? row : column;
+    high = (row < column) ? column : row;
+    case (low)
+      0: code = high;
+      1: code = 3 + high;
+      2: code = 5 + high;
+      default: code = 9;
+    endcase
+    return {5'(code), row > column};
+  endfunction
+
+  function automatic int pair_first(input int pair);
+    return (pair < 3) ? 0 : (pair < 5) ? 1 : 2;
+  endfunction
+
+  function automatic int pair_second(input int pair);
+    case (pair)
+      0: return 1;
+      1: return 2;
+      2: return 3;
+      3: return 2;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic int sum_terms(input int sum);
+    if (sum < DET_SUM) begin
+      return 2;
+    end else if (sum == DET_SUM) begin
+      return 6;
+    end
+    return 3;
+  endfunction
+
+  // Minors in pairs as the determinant takes them: A01 B23, A02 B13, and so on
+  function automatic int minor_of_sum(input int sum);
+    return (sum % 2 == 0) ? sum / 2 : 6 + 5 - sum / 2;
+  endfunction
+
+  // Adjugate sums in issue order, as output positions
+  function automatic int adj_position(input int sum);
+    case (sum - ADJ_BASE)
+      0: return 0;
+      1: return 1;
+      2: return 4;
+      3: return 9;
+      4: return 2;
+      5: return 3;
+      6: return 5;
+      7: return 6;
+      8: return 7;
+      default: return 8;
+    endcase
+  endfunction
+
+  function automatic int sum_dest(input int sum);
+    if (sum < DET_SUM) begin
+      return minor_of_sum(sum);
+    end else if (sum == DET_SUM) begin
+      return DET_DEST;
+    end
+    return NUM_MINORS + adj_position(sum);
+  endfunction
+
+  function automatic term_t make_term(input logic [5:0] x, input logic [5:0] y, input logic negate);
+    term_t term;
+    term.x = x[5:1];
+    term.x_conj = x[0];
+    term.y = y[5:1];
+    term.y_conj = y[0];
+    term.negate = negate;
+    return term;
+  endfunction
+
+  function automatic logic [5:0] minor_a(input int pair);
+    return {5'(MINOR_BASE + pair), 1'b0};
+  endfunction
+
+  function automatic logic [5:0] minor_b(input int pair);
+    return {5'(MINOR_BASE + 6 + pair), 1'b0};
+  endfunction
+
+  // Term j of a sum, as the Arithmetic chapter writes it
+  function automatic term_t sum_term(input int sum, input int j);
+    int minor;
+    int row;
+    int a;
+    int b;
+    term_t term;
+    term = '0;
+    if (sum < DET_SUM) begin
+      minor = minor_of_sum(sum);
+      row = (minor < 6) ? 0 : 2;
+      a = pair_first(minor % 6);
+      b = pair_second(minor % 6);
+      if (j == 0) begin
+        term = make_term(g_entry(row, a), g_entry(row + 1, b), 1'b0);
+      end else begin
+        term = make_term(g_entry(row, b), g_entry(row + 1, a), 1'b1);
+      end
+    end else if (sum == DET_SUM) begin
+      term = make_term(minor_a(j), minor_b(5 - j), j == 1 || j == 4);
+    end else begin
+      case ((adj_position(sum) * 3) + j)
+        // (0,0)
+        0: term = make_term(g_entry(1, 1), minor_b(5), 1'b0);
+        1: term = make_term(g_entry(1, 2), minor_b(4), 1'b1);
+        2: term = make_term(g_entry(1, 3), minor_b(3), 1'b0);
+        // (0,1)
+        3: term = make_term(g_entry(0, 1), minor_b(5), 1'b1);
+        4: term = make_term(g_entry(0, 2), minor_b(4), 1'b0);
+        5: term = make_term(g_entry(0, 3), minor_b(3), 1'b1);
+        // (0,2)
+        6: term = make_term(g_entry(3, 1), minor_a(5), 1'b0);
+        7: term = make_term(g_entry(3, 2), minor_a(4), 1'b1);
+        8: term = make_term(g_entry(3, 3), minor_a(3), 1'b0);
+        // (0,3)
+        9: term = make_term(g_entry(2, 1), minor_a(5), 1'b1);
+        10: term = make_term(g_entry(2, 2), minor_a(4), 1'b0);
+        11: term = make_term(g_entry(2, 3), minor_a(3), 1'b1);
+        // (1,1)
+        12: term = make_term(g_entry(0, 0), minor_b(5), 1'b0);
+        13: term = make_term(g_entry(0, 2), minor_b(2), 1'b1);
+        14: term = make_term(g_entry(0, 3), minor_b(1), 1'b0);
+        // (1,2)
+        15: term = make_term(g_entry(3, 0), minor_a(5), 1'b1);
+        16: term = make_term(g_entry(3, 2), minor_a(2), 1'b0);
+        17: term = make_term(g_entry(3, 3), minor_a(1), 1'b1);
+        // (1,3)
+        18: term = make_term(g_entry(2, 0), minor_a(5), 1'b0);
+        19: term = make_term(g_entry(2, 2), minor_a(2), 1'b1);
+        20: term = make_term(g_entry(2, 3), minor_a(1), 1'b0);
+        // (2,2)
+        21: term = make_term(g_entry(3, 0), minor_a(4), 1'b0);
+        22: term = make_term(g_entry(3, 1), minor_a(2), 1'b1);
+        23: term = make_term(g_entry(3, 3), minor_a(0), 1'b0);
+        // (2,3)
+        24: term = make_term(g_entry(2, 0), minor_a(4), 1'b1);
+        25: term = make_term(g_entry(2, 1), minor_a(2), 1'b0);
+        26: term = make_term(g_entry(2, 3), minor_a(0), 1'b1);
+        // (3,3)
+        27: term = make_term(g_entry(2, 0), minor_a(3), 1'b0);
+        28: term = make_term(g_entry(2, 1), minor_a(1), 1'b1);
+        default: term = make_term(g_entry(2, 2), minor_a(0), 1'b0);
+      endcase
+    end
+    return term;
+  endfunction
+
+  // Greedy placement: each sum in order goes to the lane and cycle parity where its first term can
+  // issue soonest, no earlier than its minors are written. Issue offsets count from start.
+  typedef struct packed {
+    logic [NUM_SUMS-1:0][7:0] issue;
+    logic [NUM_SUMS-1:0][1:0] lane;
+  } schedule_t;
+
+  function automatic schedule_t make_schedule(input int lanes);
+    schedule_t schedule;
+    int free_at [6];
+    int ready [NUM_MINORS];
+    int best_issue;
+    int best_thread;
+    int issue;
+    int wait_for;
+    term_t term;
+    for (int thread = 0; thread < 6; thread++) begin
+      free_at[thread] = 1 + thread % 2;
+    end
+    for (int minor = 0; minor < NUM_MINORS; minor++) begin
+      ready[minor] = 0;
+    end
+    schedule = '0;
+    for (int sum = 0; sum < NUM_SUMS; sum++) begin
+      best_issue = 1 << 20;
+      best_thread = 0;
+      for (int thread = 0; thread < 2 * lanes; thread++) begin
+        issue = free_at[thread];
+        for (int j = 0; j < sum_terms(sum); j++) begin
+          term = sum_term(sum, j);
+          wait_for = 0;
+          if (term.x >= MINOR_BASE) begin
+            wait_for = ready[term.x - MINOR_BASE];
+          end
+          if (term.y >= MINOR_BASE && ready[term.y - MINOR_BASE] > wait_for) begin
+            wait_for = ready[term.y - MINOR_BASE];
+          end
+          while (issue + 2 * j < wait_for) begin
+            issue += 2;
+          end
+        end
+        if (issue < best_issue) begin
+          best_issue = issue;
+          best_thread = thread;
+        end
+      end
+      schedule.issue[sum] = 8'(best_issue);
+      schedule.lane[sum] = 2'(best_thread / 2);
+      free_at[best_thread] = best_issue + 2 * sum_terms(sum);
+      if (sum < DET_SUM) begin
+        ready[minor_of_sum(sum)] = best_issue + 2 + WRITE_DELAY + 1;
+      end
+    end
+    return schedule;
+  endfunction
+
+  localparam schedule_t SCHEDULE = make_schedule(INV_MULTS);
+
+  function automatic int last_issue(input int sum);
+    return SCHEDULE.issue[sum] + 2 * (sum_terms(sum) - 1);
+  endfunction
+
+  function automatic int schedule_span();
+    int span;
+    span = 0;
+    for (int sum = 0; sum < NUM_SUMS; sum++) begin
+      if (last_issue(sum) > span) begin
+        span = last_issue(sum);
+      end
+    end
+    return span;
+  endfunction
+
+  function automatic int first_adj_write();
+    int first;
+    first = 1 << 20;
+    for (int sum = ADJ_BASE; sum < NUM_SUMS; sum++) begin
+      if (last_issue(sum) + WRITE_DELAY < first) begin
+        first = last_issue(sum) + WRITE_DELAY;
+      end
+    end
+    return first;
+  endfunction
+
+  function automatic int needed_latency();
+    int latency;
+    latency = last_issue(DET_SUM) + WRITE_DELAY + RECIP_DELAY;
+    for (int sum = ADJ_BASE; sum < NUM_SUMS; sum++) begin
+      if (last_issue(sum) + WRITE_DELAY + 2 > latency) begin
+        latency = last_issue(sum) + WRITE_DELAY + 2;
+      end
+    end
+    return latency;
+  endfunction
+
+  // Every issue reads G' and the scale of its own RE, so it must come before the next start
+  // overwrites them. The determinant load also reads the scale. The next RE's first adjugate
+  // write must not come before this RE's results are copied out.
+  if (schedule_span() > RE_INTERVAL) begin : g_interval_short
+    $error("meq_inv: the schedule needs %0d issue cycles, RE_INTERVAL is %0d", schedule_span(),
+           RE_INTERVAL);
+  end
+  if (last_issue(DET_SUM) + WRITE_DELAY > RE_INTERVAL) begin : g_determinant_late
+    $error("meq_inv: the determinant is loaded after the next start");
+  end
+  if (INV_LATENCY < needed_latency()) begin : g_latency_short
+    $error("meq_inv: the schedule needs INV_LATENCY of at least %0d", needed_latency());
+  end
+  if (INV_LATENCY > RE_INTERVAL + first_adj_write() + 1) begin : g_latency_long
+    $error("meq_inv: INV_LATENCY of more than %0d overwrites held results",
+           RE_INTERVAL + first_adj_write() + 1);
+  end
+
+  // clock gate and start delay line
   logic gated_clk;
   logic [INV_LATENCY:1] started;
-  logic busy;
-
-  assign busy = start | (|started) | !rst_n;
+  logic [INV_LATENCY:0] since_start;
 
   meq_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(busy),
+    .enable(start || (|started) || !rst_n),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
@@ -37,13 +334,184 @@ module meq_inv
     end
   end
 
+  assign since_start = {started, start};
   assign done = started[INV_LATENCY];
 
-  always_ff @(posedge gated_clk) begin
-    if (started[INV_LATENCY-1]) begin
-      adj <= gram;
-      recip <= gram[0].re;
+  // input capture and normalization shift
+  cmf_t g_raw [10];
+  logic signed [7:0] shift;
+  logic [5:0] largest_exp;
+  logic diagonal_zero;
+
+  always_comb begin
+    largest_exp = 6'd0;
+    diagonal_zero = 1'b1;
+    for (int entry = 0; entry < 10; entry++) begin
+      if (entry == 0 || entry == 4 || entry == 7 || entry == 9) begin
+        if (gram[entry].re.man != 12'd0) begin
+          diagonal_zero = 1'b0;
+        end
+        if (gram[entry].re.exp > largest_exp) begin
+          largest_exp = gram[entry].re.exp;
+        end
+      end
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (start) begin
+      g_raw <= gram;
+      shift <= diagonal_zero ? 8'sd0 : 8'sd32 - 8'(largest_exp);
+    end
+  end
+
+  // schedule decode
+  logic [NUM_OPERANDS-1:0] x_select [INV_MULTS];
+  logic [NUM_OPERANDS-1:0] y_select [INV_MULTS];
+  logic x_conj [INV_MULTS];
+  logic y_conj [INV_MULTS];
+  logic negate [INV_MULTS];
+  logic first [INV_MULTS];
+  logic [NUM_DESTS-1:0] write [INV_MULTS];
+
+  always_comb begin
+    term_t term;
+    int issue;
+    int lane;
+    for (int index = 0; index < INV_MULTS; index++) begin
+      x_select[index] = '0;
+      y_select[index] = '0;
+      x_conj[index] = 1'b0;
+      y_conj[index] = 1'b0;
+      negate[index] = 1'b0;
+      first[index] = 1'b0;
+      write[index] = '0;
+    end
+    for (int sum = 0; sum < NUM_SUMS; sum++) begin
+      lane = SCHEDULE.lane[sum];
+      for (int j = 0; j < sum_terms(sum); j++) begin
+        term = sum_term(sum, j);
+        issue = SCHEDULE.issue[sum] + 2 * j;
+        if (since_start[issue]) begin
+          x_select[lane][term.x] = 1'b1;
+          y_select[lane][term.y] = 1'b1;
+          x_conj[lane] = term.x_conj;
+          y_conj[lane] = term.y_conj;
+        end
+        if (since_start[issue + ACCUMULATE_DELAY]) begin
+          negate[lane] = term.negate;
+          first[lane] = (j == 0);
+        end
+        if (j == sum_terms(sum) - 1 && since_start[issue + WRITE_DELAY]) begin
+          write[lane][sum_dest(sum)] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // operands and lanes
+  cmf_t minors [NUM_MINORS];
+  cmf_t lane_result [INV_MULTS];
+
+  function automatic cmf_t select_operand(input logic [NUM_OPERANDS-1:0] select, input logic conj,
+                                          input cmf_t entries [10], input cmf_t minor_values [NUM_MINORS],
+                                          input logic signed [7:0] scale);
+    cmf_t entry;
+    cmf_t operand;
+    entry = '0;
+    operand = '0;
+    for (int code = 0; code < 10; code++) begin
+      entry |= select[code] ? entries[code] : '0;
+    end
+    operand.re = mf_scale(entry.re, scale);
+    operand.im = mf_scale(entry.im, scale);
+    if (conj) begin
+      operand.im = mf_neg(operand.im);
+    end
+    for (int code = MINOR_BASE; code < NUM_OPERANDS; code++) begin
+      operand |= select[code] ? minor_values[code - MINOR_BASE] : '0;
+    end
+    return operand;
+  endfunction
+
+  for (genvar index = 0; index < INV_MULTS; index++) begin : g_lane
+    cmf_t x;
+    cmf_t y;
+
+    assign x = select_operand(x_select[index], x_conj[index], g_raw, minors, shift);
+    assign y = select_operand(y_select[index], y_conj[index], g_raw, minors, shift);
+
+    meq_inv_lane u_lane (
+      .clk(gated_clk),
+      .x(x),
+      .y(y),
+      .negate(negate[index]),
+      .first(first[index]),
+      .result_next(lane_result[index])
+    );
+  end
+
+  // results
+  cmf_t written [NUM_DESTS];
+  logic [NUM_DESTS-1:0] write_any;
+
+  always_comb begin
+    for (int dest = 0; dest < NUM_DESTS; dest++) begin
+      written[dest] = '0;
+      write_any[dest] = 1'b0;
+      for (int index = 0; index < INV_MULTS; index++) begin
+        written[dest] |= write[index][dest] ? lane_result[index] : '0;
+        write_any[dest] |= write[index][dest];
+      end
+    end
+  end
+
+  cmf_t adj_next [10];
+  cmf_t adj_held [10];
+
+  always_ff @(posedge gated_clk) begin
+    for (int minor = 0; minor < NUM_MINORS; minor++) begin
+      if (write_any[minor]) begin
+        minors[minor] <= written[minor];
+      end
+    end
+    for (int entry = 0; entry < 10; entry++) begin
+      if (write_any[NUM_MINORS + entry]) begin
+        adj_next[entry] <= written[NUM_MINORS + entry];
+      end
+      if (started[INV_LATENCY - 1]) begin
+        adj_held[entry] <= adj_next[entry];
+      end
+    end
+  end
+
+  // The imaginary parts of the diagonal are zero by definition, so they are not stored
+  for (genvar entry = 0; entry < 10; entry++) begin : g_adj
+    assign adj[entry].re = adj_held[entry].re;
+    if (entry == 0 || entry == 4 || entry == 7 || entry == 9) begin : g_diagonal
+      assign adj[entry].im = MF_ZERO;
+    end else begin : g_off_diagonal
+      assign adj[entry].im = adj_held[entry].im;
+    end
+  end
+
+  // reciprocal
+  meq_inv_recip u_recip (
+    .clk(gated_clk),
+    .load(write_any[DET_DEST]),
+    .divisor(written[DET_DEST].re),
+    .shift(shift),
+    .capture(started[INV_LATENCY - 1]),
+    .recip(recip)
+  );
+
+  // schedule invariants
+  assert property (@(posedge clk) disable iff (!rst_n) start |-> !(|started[RE_INTERVAL-1:1]));
+
+  for (genvar index = 0; index < INV_MULTS; index++) begin : g_lane_check
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(x_select[index]));
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(y_select[index]));
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(write[index]));
   end
 
 endmodule

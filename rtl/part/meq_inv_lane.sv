@@ -1,0 +1,80 @@
+// One multiplier lane: a complex multiply in four stages after the operand registers, then a
+// two-stage complex accumulate. The accumulator feeds back its own result two cycles later, so
+// consecutive terms of one sum must be issued on one lane exactly two cycles apart, which lets two
+// sums interleave. first starts a sum from zero and negate subtracts the product.
+module meq_inv_lane
+  import meq_pkg::*;
+(
+  input  logic clk,
+  input  cmf_t x,
+  input  cmf_t y,
+  input  logic negate,
+  input  logic first,
+  output cmf_t result_next
+);
+
+  // operand registers
+  cmf_t x_reg;
+  cmf_t y_reg;
+
+  always_ff @(posedge clk) begin
+    x_reg <= x;
+    y_reg <= y;
+  end
+
+  // partial products
+  mf_t real_real;
+  mf_t imag_imag;
+  mf_t real_imag;
+  mf_t imag_real;
+
+  meq_inv_mul u_mul_real_real (.clk(clk), .a(x_reg.re), .b(y_reg.re), .product(real_real));
+  meq_inv_mul u_mul_imag_imag (.clk(clk), .a(x_reg.im), .b(y_reg.im), .product(imag_imag));
+  meq_inv_mul u_mul_real_imag (.clk(clk), .a(x_reg.re), .b(y_reg.im), .product(real_imag));
+  meq_inv_mul u_mul_imag_real (.clk(clk), .a(x_reg.im), .b(y_reg.re), .product(imag_real));
+
+  // product sums
+  cmf_t product;
+  mf_t product_re_next;
+  mf_t product_im_next;
+
+  meq_inv_add u_add_product_re (
+    .clk(clk),
+    .a(real_real),
+    .b(mf_neg(imag_imag)),
+    .sum_next(product_re_next),
+    .sum(product.re)
+  );
+
+  meq_inv_add u_add_product_im (
+    .clk(clk),
+    .a(real_imag),
+    .b(imag_real),
+    .sum_next(product_im_next),
+    .sum(product.im)
+  );
+
+  // accumulate
+  cmf_t term;
+  cmf_t total;
+
+  assign term.re = negate ? mf_neg(product.re) : product.re;
+  assign term.im = negate ? mf_neg(product.im) : product.im;
+
+  meq_inv_add u_add_total_re (
+    .clk(clk),
+    .a(term.re),
+    .b(first ? MF_ZERO : total.re),
+    .sum_next(result_next.re),
+    .sum(total.re)
+  );
+
+  meq_inv_add u_add_total_im (
+    .clk(clk),
+    .a(term.im),
+    .b(first ? MF_ZERO : total.im),
+    .sum_next(result_next.im),
+    .sum(total.im)
+  );
+
+endmodule
