@@ -1,0 +1,441 @@
+// Descriptor control and round-robin dispatch. Taken jobs wait in a ring of four entries: the
+// loader fills the memories for the newest one while the sequencer walks the oldest one symbol by
+// symbol and subcarrier by subcarrier. A sample is taken only at the start of the free-running
+// 8-cycle slot, when its partition has been free for RE_INTERVAL cycles and its estimates and noise
+// are in place. From the sample edge on, every step of the RE runs at a fixed offset, which the
+// stage shift register counts out.
+module meq_dispatch
+  import meq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // register block
+  input  logic job_valid,
+  input  logic [7:0] job_tag,
+  input  logic [2:0] job_carrier,
+  input  logic [6:0] job_first_rb,
+  input  logic [4:0] job_rb_count,
+  input  logic [13:0] job_symbol_mask,
+  output logic job_take,
+  output logic job_boundary,
+  output logic job_done,
+  output logic [17:0] job_done_tag,
+  output logic core_busy,
+  input  logic core_go,
+  input  logic bist_busy,
+  input  logic [3:0] cfg_part_mask,
+
+  // loader
+  output logic load_start,
+  output logic [4:0] load_rb_count,
+  output logic load_bank,
+  output logic load_claimed,
+  output logic [8:0] load_limit,
+  input  logic load_done,
+  input  logic [8:0] load_written,
+  input  logic rb_complete,
+  input  logic [4:0] rb_complete_index,
+
+  // samples
+  output logic smp_ready_next,
+  input  logic smp_taken,
+
+  // memory reads
+  output logic noise_read,
+  output logic [7:0] noise_read_address,
+  output logic est_read,
+  output logic [7:0] est_read_address,
+
+  // RE pipeline
+  output logic [15:0] re_stage,
+  output logic [3:0] re_symbol,
+  output logic [4:0] cache_load,
+  output logic [1:0] beat_part,
+  output logic beat_last,
+  output logic [3:0] part_start,
+
+  // east port
+  input  logic east_done
+);
+
+  localparam logic [5:0] PART_WAIT = 6'(RE_INTERVAL - 3);
+
+  logic [2:0] slot;
+
+  // job ring
+  logic [17:0] ring_low [4];
+  logic [4:0] ring_rb_count [4];
+  logic [13:0] ring_mask [4];
+  logic ring_bank [4];
+  logic [1:0] head;
+  logic [1:0] tail;
+  logic [2:0] count;
+  logic take_bank;
+  logic pop;
+
+  // load job and noise banks
+  logic load_active;
+  logic [1:0] load_index;
+  logic [1:0] load_distance;
+  logic claim;
+  logic [1:0] bank_busy;
+  logic [20:0] rb_ready [2];
+
+  // sequencer
+  logic seq_loaded;
+  logic [3:0] seq_symbol;
+  logic [13:0] seq_remaining;
+  logic [7:0] seq_sub;
+  logic [7:0] seq_sub_end;
+  logic [3:0] seq_sub_in_rb;
+  logic [4:0] seq_rb;
+  logic [7:0] seq_noise_base;
+  logic seq_bank;
+  logic seq_reload;
+  logic [8:0] release_count;
+  logic seq_last_symbol;
+  logic seq_last_sub;
+  logic [13:0] head_mask;
+  logic [3:0] head_first_symbol;
+  logic [3:0] remaining_first_symbol;
+  logic [4:0] head_rb_count;
+
+  // partitions
+  logic [1:0] last_part;
+  logic [1:0] next_part;
+  logic [1:0] chosen_part;
+  logic [5:0] part_wait [4];
+  logic est_ok;
+  logic noise_ok;
+
+  // RE pipeline
+  logic [15:1] stage_q;
+  logic [3:0] re_symbol_q;
+  logic [7:0] re_sub;
+  logic [1:0] re_part;
+  logic re_last;
+  logic re_reload;
+  logic [7:0] re_noise_base;
+  logic late_reload;
+  logic [7:0] late_noise_base;
+
+  // jobs on their way to the east port
+  logic [17:0] tag_fifo [4];
+  logic [1:0] tag_head;
+  logic [1:0] tag_tail;
+  logic [2:0] tag_count;
+
+  // slot counter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot <= '0;
+    end else begin
+      slot <= slot + 3'd1;
+    end
+  end
+
+  // Jobs are taken one at a time by the loader, which must be free.
+  assign job_take = rst_n && job_valid && core_go && !bist_busy && !load_active && (count != 3'd4);
+  assign pop = smp_taken && seq_last_sub && seq_last_symbol;
+
+  always_ff @(posedge clk) begin
+    if (job_take) begin
+      ring_low[tail] <= {job_first_rb, job_carrier, job_tag};
+      ring_rb_count[tail] <= job_rb_count;
+      ring_mask[tail] <= job_symbol_mask;
+      ring_bank[tail] <= take_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+      take_bank <= 1'b0;
+      load_active <= 1'b0;
+      load_index <= '0;
+      load_start <= 1'b0;
+      load_claimed <= 1'b0;
+      load_rb_count <= '0;
+      load_bank <= 1'b0;
+    end else begin
+      load_start <= job_take;
+      if (job_take) begin
+        tail <= tail + 2'd1;
+        take_bank <= !take_bank;
+        load_active <= 1'b1;
+        load_index <= tail;
+        load_claimed <= 1'b0;
+        load_rb_count <= job_rb_count;
+        load_bank <= take_bank;
+      end else begin
+        if (load_done) begin
+          load_active <= 1'b0;
+        end
+        if (claim) begin
+          load_claimed <= 1'b1;
+        end
+      end
+      if (pop) begin
+        head <= head + 2'd1;
+      end
+      count <= count + 3'(job_take) - 3'(pop);
+    end
+  end
+
+  // A bank is claimed for the load job once the job before it on that bank has taken its last RE,
+  // and its RB flags are cleared then.
+  assign claim = load_active && !load_claimed && !load_start && !bank_busy[load_bank];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_busy <= '0;
+      rb_ready[0] <= '0;
+      rb_ready[1] <= '0;
+    end else begin
+      if (pop) begin
+        bank_busy[seq_bank] <= 1'b0;
+      end
+      if (claim) begin
+        bank_busy[load_bank] <= 1'b1;
+        rb_ready[load_bank] <= '0;
+      end else if (rb_complete) begin
+        rb_ready[load_bank][rb_complete_index] <= 1'b1;
+      end
+    end
+  end
+
+  // Estimate words of the load job: free when it is also the sequencer's job, limited by the
+  // last symbol's progress when it is next, held when it is further back.
+  assign load_distance = load_index - head;
+
+  always_comb begin
+    if (load_distance == 2'd0) begin
+      load_limit = 9'd256;
+    end else if (load_distance == 2'd1 && seq_loaded && seq_last_symbol) begin
+      load_limit = release_count;
+    end else begin
+      load_limit = 9'd0;
+    end
+  end
+
+  // first symbols of a mask
+  assign head_mask = ring_mask[head];
+  assign head_rb_count = ring_rb_count[head];
+
+  always_comb begin
+    head_first_symbol = '0;
+    remaining_first_symbol = '0;
+    for (int symbol = 13; symbol >= 0; symbol--) begin
+      if (head_mask[symbol]) begin
+        head_first_symbol = 4'(symbol);
+      end
+      if (seq_remaining[symbol]) begin
+        remaining_first_symbol = 4'(symbol);
+      end
+    end
+  end
+
+  assign seq_last_symbol = (seq_remaining == '0);
+  assign seq_last_sub = (seq_sub == seq_sub_end);
+
+  // sequencer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_loaded <= 1'b0;
+      seq_symbol <= '0;
+      seq_remaining <= '0;
+      seq_sub <= '0;
+      seq_sub_end <= '0;
+      seq_sub_in_rb <= '0;
+      seq_rb <= '0;
+      seq_noise_base <= '0;
+      seq_bank <= 1'b0;
+      seq_reload <= 1'b0;
+      release_count <= '0;
+    end else if (!seq_loaded) begin
+      if (count != 3'd0) begin
+        seq_loaded <= 1'b1;
+        seq_symbol <= head_first_symbol;
+        seq_remaining <= head_mask & (head_mask - 14'd1);
+        seq_sub <= '0;
+        seq_sub_end <= 8'({head_rb_count, 3'b000}) + 8'({head_rb_count, 2'b00}) - 8'd1;
+        seq_sub_in_rb <= '0;
+        seq_rb <= '0;
+        seq_noise_base <= ring_bank[head] ? 8'd126 : 8'd0;
+        seq_bank <= ring_bank[head];
+        seq_reload <= 1'b1;
+        release_count <= '0;
+      end
+    end else if (smp_taken) begin
+      if (seq_last_symbol) begin
+        release_count <= 9'(seq_sub) + 9'd1;
+      end
+      if (seq_last_sub) begin
+        if (seq_last_symbol) begin
+          seq_loaded <= 1'b0;
+        end
+        seq_symbol <= remaining_first_symbol;
+        seq_remaining <= seq_remaining & (seq_remaining - 14'd1);
+        seq_sub <= '0;
+        seq_sub_in_rb <= '0;
+        seq_rb <= '0;
+        seq_noise_base <= seq_bank ? 8'd126 : 8'd0;
+        seq_reload <= (seq_rb != 5'd0);
+      end else begin
+        seq_sub <= seq_sub + 8'd1;
+        if (seq_sub_in_rb == 4'd11) begin
+          seq_sub_in_rb <= '0;
+          seq_rb <= seq_rb + 5'd1;
+          seq_noise_base <= seq_noise_base + 8'd6;
+          seq_reload <= 1'b1;
+        end else begin
+          seq_sub_in_rb <= seq_sub_in_rb + 4'd1;
+          seq_reload <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // round robin over the enabled partitions
+  always_comb begin
+    next_part = last_part;
+    for (int offset = 4; offset >= 1; offset--) begin
+      if (cfg_part_mask[2'(last_part + 2'(offset))]) begin
+        next_part = 2'(last_part + 2'(offset));
+      end
+    end
+  end
+
+  // The ready for a slot start is decided in the cycle before it.
+  assign est_ok = !(load_active && load_index == head) || (!load_start && ({1'b0, seq_sub} < load_written));
+  assign noise_ok = rb_ready[seq_bank][seq_rb] && !(load_active && load_index == head && !load_claimed);
+  assign smp_ready_next = (slot == 3'd7) && seq_loaded && core_go && !bist_busy && (cfg_part_mask != 4'd0)
+                          && (part_wait[next_part] == 6'd0) && est_ok && noise_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_part <= 2'd3;
+      chosen_part <= '0;
+      for (int part = 0; part < 4; part++) begin
+        part_wait[part] <= '0;
+      end
+    end else begin
+      if (slot == 3'd7) begin
+        chosen_part <= next_part;
+      end
+      if (smp_taken) begin
+        last_part <= chosen_part;
+      end
+      for (int part = 0; part < 4; part++) begin
+        if (smp_taken && chosen_part == 2'(part)) begin
+          part_wait[part] <= PART_WAIT;
+        end else if (part_wait[part] != 6'd0) begin
+          part_wait[part] <= part_wait[part] - 6'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      part_start[part] = smp_taken && (chosen_part == 2'(part));
+    end
+  end
+
+  // fixed offsets from the sample edge
+  assign re_stage = {stage_q, smp_taken};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_q <= '0;
+    end else begin
+      stage_q <= re_stage[14:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (smp_taken) begin
+      re_symbol_q <= seq_symbol;
+      re_sub <= seq_sub;
+      re_part <= chosen_part;
+      re_last <= seq_last_sub && seq_last_symbol;
+      re_reload <= seq_reload;
+      re_noise_base <= seq_noise_base;
+    end
+  end
+
+  // The RE registers are reused eight cycles later, so what the beats need moves on here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_reload <= 1'b0;
+    end else if (re_stage[7]) begin
+      late_reload <= re_reload;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (re_stage[7]) begin
+      late_noise_base <= re_noise_base;
+      beat_part <= re_part;
+      beat_last <= re_last;
+    end
+  end
+
+  assign re_symbol = re_symbol_q;
+
+  // Memory reads: the exponent word at the sample edge, the estimates one cycle later, and the
+  // five noise words of a new RB in the next slot, clear of the following RE's exponent read.
+  assign est_read = re_stage[1];
+  assign est_read_address = re_sub;
+  assign noise_read = re_stage[0] || (late_reload && (|re_stage[13:9]));
+
+  always_comb begin
+    noise_read_address = seq_noise_base + 8'd5;
+    for (int word = 0; word < 5; word++) begin
+      if (re_stage[9 + word]) begin
+        noise_read_address = late_noise_base + 8'(word);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int word = 0; word < 5; word++) begin
+      cache_load[word] = late_reload && re_stage[10 + word];
+    end
+  end
+
+  // tags of jobs whose last RE has been taken
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      tag_fifo[tag_tail] <= ring_low[head];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_head <= '0;
+      tag_tail <= '0;
+      tag_count <= '0;
+      job_done <= 1'b0;
+      job_done_tag <= '0;
+      core_busy <= 1'b0;
+      job_boundary <= 1'b0;
+    end else begin
+      if (pop) begin
+        tag_tail <= tag_tail + 2'd1;
+      end
+      job_done <= east_done;
+      if (east_done) begin
+        job_done_tag <= tag_fifo[tag_head];
+        tag_head <= tag_head + 2'd1;
+      end
+      tag_count <= tag_count + 3'(pop) - 3'(east_done);
+      core_busy <= (count != 3'd0) || (tag_count != 3'd0) || job_take;
+      job_boundary <= (count == 3'd0) && (re_stage == '0) && !job_take;
+    end
+  end
+
+endmodule

@@ -1,0 +1,64 @@
+// East merge: results come from the partitions in dispatch order, one at a time, and are
+// registered at the east pins. east_valid is masked by the core reset.
+module meq_east_merge (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic [3:0] out_valid,
+  input  logic [127:0] out_data [4],
+  input  logic [5:0] out_exp [4],
+  input  logic [3:0] out_last,
+
+  output logic east_valid,
+  output logic [127:0] east_data,
+  output logic [5:0] east_exp,
+  output logic east_last,
+  output logic east_done
+);
+
+  logic any_valid;
+  logic [127:0] merged_data;
+  logic [5:0] merged_exp;
+  logic merged_last;
+  logic valid_q;
+  logic east_gate_clk;
+
+  assign any_valid = |out_valid;
+
+  always_comb begin
+    merged_data = '0;
+    merged_exp = '0;
+    merged_last = 1'b0;
+    for (int part = 0; part < 4; part++) begin
+      merged_data = merged_data | (out_data[part] & {128{out_valid[part]}});
+      merged_exp = merged_exp | (out_exp[part] & {6{out_valid[part]}});
+      merged_last = merged_last | (out_last[part] & out_valid[part]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+    end else begin
+      valid_q <= any_valid;
+    end
+  end
+
+  meq_clock_gate u_east_gate (
+    .clk(clk),
+    .enable(any_valid),
+    .test_enable(scan_en),
+    .gated_clk(east_gate_clk)
+  );
+
+  always_ff @(posedge east_gate_clk) begin
+    east_data <= merged_data;
+    east_exp <= merged_exp;
+    east_last <= merged_last;
+  end
+
+  assign east_valid = valid_q & rst_n;
+  assign east_done = east_valid & east_last;
+
+endmodule

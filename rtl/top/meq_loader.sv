@@ -1,0 +1,279 @@
+// Writes the words of the load job into the estimate and noise memories. The accept side counts
+// words at the pin handshake and tells the west input whether the next word may be taken under the
+// bank and subcarrier rules; the write side works through the buffered words, splitting noise word 0
+// into four 64-bit writes and giving way to every memory read. The exponent word of an RB is
+// written once, after the third estimate word of its first subcarrier has brought pilot 1's exponent.
+module meq_loader (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // load job from the dispatcher
+  input  logic load_start,
+  input  logic [4:0] load_rb_count,
+  input  logic load_bank,
+  input  logic load_claimed,
+  input  logic [8:0] load_limit,
+  output logic load_done,
+  output logic [8:0] load_written,
+  output logic rb_complete,
+  output logic [4:0] rb_complete_index,
+  output logic stream_error,
+
+  // west input
+  input  logic est_ready,
+  input  logic est_taken,
+  input  logic est_taken_last,
+  output logic est_accept,
+  input  logic head_valid,
+  input  logic [255:0] head_data,
+  input  logic [5:0] head_exp,
+  output logic head_pop,
+
+  // memory ports, reads come first
+  input  logic est_read_busy,
+  input  logic noise_read_busy,
+  output logic est_write,
+  output logic [1:0] est_write_index,
+  output logic [7:0] est_write_address,
+  output logic noise_write,
+  output logic [7:0] noise_write_address,
+  output logic [63:0] noise_write_data
+);
+
+  logic [7:0] sub_end;
+  logic [4:0] rb_last;
+  logic [7:0] bank_base;
+
+  // accept side
+  logic accept_active;
+  logic accept_noise;
+  logic [4:0] accept_rb;
+  logic accept_word;
+  logic [7:0] accept_sub;
+  logic [1:0] accept_k;
+  logic accept_last_noise;
+  logic accept_last_word;
+  logic [7:0] accept_sub_next;
+  logic accept_now;
+  logic accept_next;
+
+  // write side
+  logic write_active;
+  logic write_noise;
+  logic [4:0] write_rb;
+  logic write_word;
+  logic [1:0] write_piece;
+  logic [7:0] write_base;
+  logic [7:0] write_sub;
+  logic [1:0] write_k;
+  logic [3:0] write_sub_in_rb;
+  logic [4:0] write_est_rb;
+  logic [7:0] write_est_base;
+  logic noise_step;
+  logic est_step;
+  logic [63:0] piece_data;
+
+  // exponents
+  logic exp_gate_clk;
+  logic [5:0] noise_exp [21];
+  logic [5:0] pilot0_exp;
+  logic exp_pending;
+  logic [17:0] exp_word;
+  logic [7:0] exp_address;
+  logic [4:0] exp_rb;
+  logic exp_queue;
+  logic exp_write;
+  logic finishing;
+
+  assign sub_end = 8'({load_rb_count, 3'b000}) + 8'({load_rb_count, 2'b00}) - 8'd1;
+  assign rb_last = load_rb_count - 5'd1;
+  assign bank_base = load_bank ? 8'd126 : 8'd0;
+
+  // Acceptance of the word offered now and of the one after it
+  assign accept_last_noise = (accept_rb == rb_last) && accept_word;
+  assign accept_last_word = !accept_noise && (accept_sub == sub_end) && (accept_k == 2'd3);
+  assign accept_sub_next = (accept_k == 2'd3) ? accept_sub + 8'd1 : accept_sub;
+  assign accept_now = accept_active && (accept_noise ? load_claimed : ({1'b0, accept_sub} < load_limit));
+  assign accept_next = accept_active && !accept_last_word
+                       && (accept_noise ? (accept_last_noise ? (load_limit != 9'd0) : load_claimed)
+                                        : ({1'b0, accept_sub_next} < load_limit));
+  assign est_accept = accept_now && (!est_ready || accept_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_active <= 1'b0;
+      accept_noise <= 1'b1;
+      accept_rb <= '0;
+      accept_word <= 1'b0;
+      accept_sub <= '0;
+      accept_k <= '0;
+      stream_error <= 1'b0;
+    end else begin
+      stream_error <= est_taken && (est_taken_last != accept_last_word);
+      if (load_start) begin
+        accept_active <= 1'b1;
+        accept_noise <= 1'b1;
+        accept_rb <= '0;
+        accept_word <= 1'b0;
+        accept_sub <= '0;
+        accept_k <= '0;
+      end else if (est_taken) begin
+        if (accept_noise) begin
+          accept_word <= !accept_word;
+          if (accept_word) begin
+            accept_rb <= accept_rb + 5'd1;
+          end
+          if (accept_last_noise) begin
+            accept_noise <= 1'b0;
+          end
+        end else begin
+          accept_k <= accept_k + 2'd1;
+          accept_sub <= accept_sub_next;
+          if (accept_last_word) begin
+            accept_active <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Noise word 0 goes out as four pieces, word 1 as one. The imaginary parts of the diagonal
+  // entries are cleared on the way in.
+  always_comb begin
+    piece_data = write_word ? head_data[63:0] : head_data[64*write_piece +: 64];
+    if (write_word) begin
+      piece_data[63:48] = '0;
+    end else if (write_piece == 2'd0 || write_piece == 2'd2) begin
+      piece_data[31:16] = '0;
+    end else if (write_piece == 2'd3) begin
+      piece_data[63:48] = '0;
+    end
+  end
+
+  assign exp_queue = (write_sub_in_rb == 4'd0) && (write_k == 2'd2);
+  assign noise_step = write_active && write_noise && head_valid && !noise_read_busy;
+  assign est_step = write_active && !write_noise && head_valid && !est_read_busy
+                    && !(exp_queue && exp_pending);
+  assign head_pop = (noise_step && (write_word || write_piece == 2'd3)) || est_step;
+
+  // memory writes
+  assign est_write = est_step;
+  assign est_write_index = write_k;
+  assign est_write_address = write_sub;
+  assign exp_write = exp_pending && !noise_read_busy && !write_noise;
+  assign noise_write = noise_step || exp_write;
+  assign noise_write_address = write_noise ? write_base + (write_word ? 8'd4 : 8'(write_piece))
+                                           : exp_address;
+  assign noise_write_data = write_noise ? piece_data : {46'd0, exp_word};
+
+  // write side counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_active <= 1'b0;
+      write_noise <= 1'b1;
+      write_rb <= '0;
+      write_word <= 1'b0;
+      write_piece <= '0;
+      write_base <= '0;
+      write_sub <= '0;
+      write_k <= '0;
+      write_sub_in_rb <= '0;
+      write_est_rb <= '0;
+      write_est_base <= '0;
+      load_written <= '0;
+      finishing <= 1'b0;
+    end else if (load_start) begin
+      write_active <= 1'b1;
+      write_noise <= 1'b1;
+      write_rb <= '0;
+      write_word <= 1'b0;
+      write_piece <= '0;
+      write_base <= bank_base;
+      load_written <= '0;
+      finishing <= 1'b0;
+    end else begin
+      if (noise_step) begin
+        if (!write_word) begin
+          write_piece <= write_piece + 2'd1;
+          if (write_piece == 2'd3) begin
+            write_word <= 1'b1;
+          end
+        end else begin
+          write_word <= 1'b0;
+          write_rb <= write_rb + 5'd1;
+          write_base <= write_base + 8'd6;
+          if (write_rb == rb_last) begin
+            write_noise <= 1'b0;
+            write_sub <= '0;
+            write_k <= '0;
+            write_sub_in_rb <= '0;
+            write_est_rb <= '0;
+            write_est_base <= bank_base;
+          end
+        end
+      end
+      if (est_step) begin
+        write_k <= write_k + 2'd1;
+        if (write_k == 2'd3) begin
+          load_written <= 9'(write_sub) + 9'd1;
+          write_sub <= write_sub + 8'd1;
+          if (write_sub_in_rb == 4'd11) begin
+            write_sub_in_rb <= '0;
+            write_est_rb <= write_est_rb + 5'd1;
+            write_est_base <= write_est_base + 8'd6;
+          end else begin
+            write_sub_in_rb <= write_sub_in_rb + 4'd1;
+          end
+          if (write_sub == sub_end) begin
+            write_active <= 1'b0;
+            finishing <= 1'b1;
+          end
+        end
+      end
+      if (load_done) begin
+        finishing <= 1'b0;
+      end
+    end
+  end
+
+  assign load_done = finishing && !exp_pending;
+
+  // Noise exponents wait here until their RB's exponent word is written.
+  meq_clock_gate u_exp_gate (
+    .clk(clk),
+    .enable((noise_step && !write_word && write_piece == 2'd0) || (est_step && write_sub_in_rb == 4'd0)),
+    .test_enable(scan_en),
+    .gated_clk(exp_gate_clk)
+  );
+
+  always_ff @(posedge exp_gate_clk) begin
+    if (write_noise) begin
+      noise_exp[write_rb] <= head_exp;
+    end else if (write_k == 2'd0) begin
+      pilot0_exp <= head_exp;
+    end else if (write_k == 2'd2) begin
+      exp_word <= {head_exp, pilot0_exp, noise_exp[write_est_rb]};
+      exp_address <= write_est_base + 8'd5;
+      exp_rb <= write_est_rb;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exp_pending <= 1'b0;
+      rb_complete <= 1'b0;
+      rb_complete_index <= '0;
+    end else begin
+      rb_complete <= 1'b0;
+      if (exp_write) begin
+        exp_pending <= 1'b0;
+        rb_complete <= 1'b1;
+        rb_complete_index <= exp_rb;
+      end else if (est_step && exp_queue) begin
+        exp_pending <= 1'b1;
+      end
+    end
+  end
+
+endmodule

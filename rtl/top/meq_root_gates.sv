@@ -1,0 +1,74 @@
+// Root clock gates of the four partitions, each with its enable retimed by a flop beside the gate
+// and a retimed copy of the core reset. A partition's clock runs from its first RE until that RE's
+// result has left it, and also while the core is in reset, for PART_LATENCY + 8 cycles after it,
+// and during BIST, because its synchronous reset and its BIST engine need clock edges.
+module meq_root_gates
+  import meq_pkg::*;
+#(
+  parameter int BEAT_OFFSET = 15
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic bist_busy,
+  input  logic [3:0] part_start,
+
+  output logic [3:0] part_clk,
+  output logic [3:0] part_rst_n
+);
+
+  localparam logic [7:0] BUSY_HOLD = 8'(BEAT_OFFSET + PART_LATENCY + 8);
+  localparam logic [7:0] RESET_HOLD = 8'(PART_LATENCY + 8);
+
+  logic [7:0] reset_count;
+  logic hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_count <= RESET_HOLD;
+    end else if (reset_count != 8'd0) begin
+      reset_count <= reset_count - 8'd1;
+    end
+  end
+
+  assign hold = (reset_count != 8'd0) || bist_busy;
+
+  for (genvar part = 0; part < 4; part++) begin : g_part
+    logic [7:0] busy_count;
+    logic enable_q;
+    logic reset_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        busy_count <= '0;
+      end else if (part_start[part]) begin
+        busy_count <= BUSY_HOLD;
+      end else if (busy_count != 8'd0) begin
+        busy_count <= busy_count - 8'd1;
+      end
+    end
+
+    // The enable flop resets to open.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        enable_q <= 1'b1;
+      end else begin
+        enable_q <= part_start[part] || (busy_count != 8'd0) || hold;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      reset_q <= rst_n;
+    end
+
+    meq_clock_gate u_gate (
+      .clk(clk),
+      .enable(enable_q),
+      .test_enable(scan_en),
+      .gated_clk(part_clk[part])
+    );
+
+    assign part_rst_n[part] = reset_q;
+  end
+
+endmodule

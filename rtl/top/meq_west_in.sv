@@ -1,0 +1,149 @@
+// West pin registers for both streams, with a two-word skid for the estimate stream. Both readys
+// come from flops and are masked by the core reset at the pins. The estimate ready is raised only
+// when the skid has room for one more word and the loader accepts the next word whether or not
+// a word is taken on this edge, so it never depends on west_est_valid.
+module meq_west_in (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic west_est_valid,
+  output logic west_est_ready,
+  input  logic [255:0] west_est_data,
+  input  logic [5:0] west_est_exp,
+  input  logic west_est_last,
+
+  input  logic west_smp_valid,
+  output logic west_smp_ready,
+  input  logic [127:0] west_smp_data,
+  input  logic [5:0] west_smp_exp,
+
+  // estimate words to the loader, oldest first
+  input  logic est_accept,
+  output logic est_taken,
+  output logic est_taken_last,
+  output logic est_head_valid,
+  output logic [255:0] est_head_data,
+  output logic [5:0] est_head_exp,
+  input  logic est_pop,
+
+  // samples to the dispatcher
+  input  logic smp_ready_next,
+  output logic smp_taken,
+  output logic [127:0] smp_data,
+  output logic [5:0] smp_exp
+);
+
+  logic est_ready_q;
+  logic est_gate_clk;
+  logic est_pin_valid;
+  logic [255:0] est_pin_data;
+  logic [5:0] est_pin_exp;
+  logic skid_gate_clk;
+  logic skid_load;
+  logic skid_valid;
+  logic [255:0] skid_data;
+  logic [5:0] skid_exp;
+  logic pin_popped;
+  logic skid_popped;
+  logic [1:0] occupancy;
+  logic [2:0] occupancy_worst;
+  logic smp_ready_q;
+  logic smp_gate_clk;
+
+  // pin handshakes
+  assign west_est_ready = est_ready_q & rst_n;
+  assign west_smp_ready = smp_ready_q & rst_n;
+  assign est_taken = west_est_valid & west_est_ready;
+  assign est_taken_last = west_est_last;
+
+  // estimate pin register
+  meq_clock_gate u_est_gate (
+    .clk(clk),
+    .enable(est_ready_q),
+    .test_enable(scan_en),
+    .gated_clk(est_gate_clk)
+  );
+
+  always_ff @(posedge est_gate_clk) begin
+    est_pin_data <= west_est_data;
+    est_pin_exp <= west_est_exp;
+  end
+
+  // skid entry
+  assign skid_popped = est_pop & skid_valid;
+  assign pin_popped = est_pop & !skid_valid;
+  assign skid_load = est_ready_q & est_pin_valid & !pin_popped;
+
+  meq_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_load),
+    .test_enable(scan_en),
+    .gated_clk(skid_gate_clk)
+  );
+
+  always_ff @(posedge skid_gate_clk) begin
+    skid_data <= est_pin_data;
+    skid_exp <= est_pin_exp;
+  end
+
+  // A word waits in the pin register while the ready is low, so the pin register only empties
+  // into the skid when it is about to be overwritten.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      est_pin_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (est_ready_q) begin
+        est_pin_valid <= est_taken;
+      end else if (pin_popped) begin
+        est_pin_valid <= 1'b0;
+      end
+      if (skid_load) begin
+        skid_valid <= 1'b1;
+      end else if (skid_popped) begin
+        skid_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign est_head_valid = skid_valid | est_pin_valid;
+  assign est_head_data = skid_valid ? skid_data : est_pin_data;
+  assign est_head_exp = skid_valid ? skid_exp : est_pin_exp;
+
+  // Two words fit. The ready for the next cycle assumes a word is taken on this edge.
+  assign occupancy = 2'(skid_valid) + 2'(est_pin_valid);
+  assign occupancy_worst = 3'(occupancy) + 3'(est_ready_q) - 3'(est_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      est_ready_q <= 1'b0;
+    end else begin
+      est_ready_q <= est_accept && (occupancy_worst <= 3'd1);
+    end
+  end
+
+  // sample pin register
+  meq_clock_gate u_smp_gate (
+    .clk(clk),
+    .enable(smp_ready_q),
+    .test_enable(scan_en),
+    .gated_clk(smp_gate_clk)
+  );
+
+  always_ff @(posedge smp_gate_clk) begin
+    smp_data <= west_smp_data;
+    smp_exp <= west_smp_exp;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      smp_ready_q <= 1'b0;
+      smp_taken <= 1'b0;
+    end else begin
+      smp_ready_q <= smp_ready_next;
+      smp_taken <= west_smp_valid & west_smp_ready;
+    end
+  end
+
+endmodule
