@@ -46,6 +46,6 @@ set tap_distance 25
 
 # placement and scan
 set place_density 0.55
-set utilization_target 70
+set utilization_target 72
 set utilization_tolerance 4
 set scan_chains {16 17 18 19}
