@@ -14,6 +14,7 @@ File                            Contents
 ``model/meq_engine.py``         Descriptors, west and east words, interpolation, jobs in stream order
 ``model/scenario.py``           Random multipath channels, noise and QAM samples, quantized to the ports
 ``model/gen_cases.py``          Writes the testbench cases and the partition trace
+``model/check_cases.py``        Reads a testbench case back from its files and checks it against the model
 ``model/gen_float_vectors.py``  Writes the vectors of the float cross-check (``tests/unit/float``)
 =============================== ==========================================================================
 
@@ -29,6 +30,7 @@ with Python's own random module. Running them again gives identical files::
    python3 model/gen_cases.py tests/cases             # every case, or name some after the folder
    python3 model/gen_float_vectors.py tests/unit/float
    tests/unit/float/run.sh                             # float functions against the model
+   python3 model/check_cases.py tests/cases/smoke      # a case read back, as the testbench reads it
 
 Vector files
 ------------
@@ -38,6 +40,48 @@ and its command, and every further line holds one value, the most significant di
 fields are listed from the most significant end. Complex floats are 38 bits, the real part in the
 high half, exactly as ``cmf_t`` packs them, and a list of n of them puts value i in bits
 38i+37:38i.
+
+Testbench cases
+~~~~~~~~~~~~~~~
+
+A case is a sequence of jobs. The bench pushes the descriptors in file order and feeds each stream
+in file order, the words of all jobs one after another. A job with R RBs and a mask of S symbols has
+50R estimate words and 12RS sample words. The results do not depend on stalls, on the partition mask
+or on the descriptor's carrier and first RB fields, so a bench may vary these freely.
+
+================== ====== ===================================================================================
+File               Bits   Contents per line
+================== ====== ===================================================================================
+``jobs.hex``       64     One descriptor, {``DESC_HI``, ``DESC_LO``} as written to the registers
+``weights.hex``    32     ``WEIGHT0`` to ``WEIGHT13``, present only where the case needs other weights than
+                          the reset values, and then written before the first push
+``west_est.hex``   263    {``west_est_last``, ``west_est_exp``, ``west_est_data``}
+``west_smp.hex``   134    {``west_smp_exp``, ``west_smp_data``}
+``east.hex``       135    {``east_last``, ``east_exp``, ``east_data``}, the expected results in order
+``counts.hex``     32     Four lines: jobs, estimate words, sample words and east words
+================== ====== ===================================================================================
+
+================== =========================================================================================
+Case               Contents
+================== =========================================================================================
+``smoke``          One job of 2 RBs in symbols 0 and 1 (48 REs)
+``workload``       Back-to-back jobs of 21, 16, 1 and 21 RBs with mask 0x3BF7, each with its own channel
+                   gain, SNR, layer correlation and interferer (8496 REs)
+``exponents``      Two jobs in which every RB has its own gain and headroom, so noise, pilot 0 and pilot 1
+                   exponents differ from RB to RB and mostly within an RB, two RBs with pilots 16 apart
+``weights``        A weight table with full-scale, zero and opposite weights over all 14 symbols, and
+                   full-scale estimates that drive the interpolator's limit at both ends
+``edges``          One symbol of one RB with the largest tag, carrier and first RB, the pilot symbols
+                   alone, zero samples, an all-zero channel, a zero Gram matrix, nearly equal layers,
+                   pilot exponent 61 with sample and noise exponent 63, a flushed Gram matrix, and a
+                   21-RB job after the short ones
+``ignored_fields`` Other values in fields that the engine ignores: noise word 1's exponent and its
+                   elements 2 to 7, the imaginary parts of the noise diagonal, and the exponents of
+                   subcarriers 1 to 11 of each RB
+================== =========================================================================================
+
+Note that ``ignored_fields`` breaks the rule that all subcarriers of an RB carry the same exponents.
+It checks that the engine follows the Interface chapter by taking those of the first subcarrier.
 
 Partition trace
 ~~~~~~~~~~~~~~~

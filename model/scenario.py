@@ -128,6 +128,8 @@ def build_job(rng, tag, rb_count, mask, snr_db, correlation, gain, carrier=0, fi
         for index in (0, 1):
             values = [pair[index][k][i] for pair in block for k in range(4) for i in range(4)]
             exponents.append(block_exponent(values, pilot_headroom[rb][index]))
+        if max(exponents) > 61:
+            raise ValueError(f"job {tag} RB {rb}: pilot exponent {max(exponents)} above 61")
         for pair in block:
             for index in (0, 1):
                 elements = quantize([pair[index][k][i] for k in range(4) for i in range(4)], exponents[index])
