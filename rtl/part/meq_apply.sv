@@ -1,0 +1,234 @@
+// Weight apply: one complex multiply-accumulate forms z = H^H y and then x' = adj z. The z sums
+// of an RE use the even lane of the accumulate loop while the inversion runs, and the x' sums use
+// the odd lane from the inversion's done, so the z of the next RE overlaps the x' of this one.
+// Finished z sums wait in z_next and move to z_used at done.
+module meq_apply
+  import meq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic [1:0] h_load,
+  input  logic [255:0] h_read_data,
+  input  logic [1:0] sample_load,
+  input  logic [63:0] sample_read_data,
+  input  logic z_start,
+  input  logic [5:0] h_exp,
+  input  logic [5:0] sample_exp,
+
+  input  logic inv_done,
+  input  cmf_t adj [10],
+
+  output logic recip_load,
+  output logic result_valid,
+  output logic [1:0] result_layer,
+  output cmf_t result
+);
+
+  localparam int LAST_COUNT = 30;
+
+  logic gated_clk;
+  logic enable;
+
+  logic [31:0] h_raw [16];
+  logic [31:0] sample_raw [4];
+  logic [5:0] h_exp_q;
+  logic [5:0] sample_exp_q;
+
+  logic z_active;
+  logic [4:0] z_count;
+  logic x_active;
+  logic [4:0] x_count;
+  logic z_issue;
+  logic x_issue;
+
+  logic z_select_valid;
+  logic z_select_first;
+  logic z_select_last;
+  logic [1:0] z_select_layer;
+  logic [31:0] z_select_h;
+  logic [31:0] z_select_sample;
+
+  logic [1:0] x_row;
+  logic [1:0] x_column;
+  cmf_t x_weight;
+
+  logic mac_valid;
+  logic mac_first;
+  logic mac_last;
+  logic [2:0] mac_tag;
+  cmf_t mac_a;
+  cmf_t mac_b;
+
+  logic mac_busy;
+  logic mac_done;
+  logic [2:0] mac_done_tag;
+  cmf_t mac_sum;
+
+  cmf_t z_next [4];
+  cmf_t z_used [4];
+
+  // Position of adj(i, j), i <= j, in the Arithmetic chapter's order
+  function automatic logic [3:0] adj_index(input logic [1:0] row, input logic [1:0] column);
+    case ({row, column})
+      4'b0000: return 4'd0;
+      4'b0001: return 4'd1;
+      4'b0010: return 4'd2;
+      4'b0011: return 4'd3;
+      4'b0101: return 4'd4;
+      4'b0110: return 4'd5;
+      4'b0111: return 4'd6;
+      4'b1010: return 4'd7;
+      4'b1011: return 4'd8;
+      default: return 4'd9;
+    endcase
+  endfunction
+
+  // unit clock
+  assign enable = (|h_load) | (|sample_load) | z_start | z_active | z_select_valid | inv_done |
+                  x_active | mac_busy | !rst_n;
+
+  meq_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // H and y from the memories
+  always_ff @(posedge gated_clk) begin
+    for (int element = 0; element < 8; element++) begin
+      if (h_load[0]) begin
+        h_raw[element] <= h_read_data[32*element +: 32];
+      end
+      if (h_load[1]) begin
+        h_raw[element + 8] <= h_read_data[32*element +: 32];
+      end
+    end
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      if (sample_load[0]) begin
+        sample_raw[antenna] <= sample_read_data[32*antenna +: 32];
+      end
+      if (sample_load[1]) begin
+        sample_raw[antenna + 2] <= sample_read_data[32*antenna +: 32];
+      end
+    end
+    if (z_start) begin
+      h_exp_q <= h_exp;
+      sample_exp_q <= sample_exp;
+    end
+  end
+
+  // issue counters, z on even counts from z_start, x' on even counts from done
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      z_active <= 1'b0;
+      z_count <= '0;
+      x_active <= 1'b0;
+      x_count <= '0;
+    end else begin
+      if (z_start) begin
+        z_active <= 1'b1;
+        z_count <= '0;
+      end else if (z_active) begin
+        z_active <= (z_count != 5'(LAST_COUNT));
+        z_count <= z_count + 5'd1;
+      end
+      if (inv_done) begin
+        x_active <= 1'b1;
+        x_count <= '0;
+      end else if (x_active) begin
+        x_active <= (x_count != 5'(LAST_COUNT));
+        x_count <= x_count + 5'd1;
+      end
+    end
+  end
+
+  assign z_issue = z_active && !z_count[0];
+  assign x_issue = x_active && !x_count[0];
+
+  // z(i) term k: conj(H(k, i)) y(k), selected raw and converted in the next cycle
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      z_select_valid <= 1'b0;
+    end else begin
+      z_select_valid <= z_issue;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    z_select_first <= (z_count[2:1] == 2'd0);
+    z_select_last <= (z_count[2:1] == 2'd3);
+    z_select_layer <= z_count[4:3];
+    z_select_h <= h_raw[{z_count[2:1], z_count[4:3]}];
+    z_select_sample <= sample_raw[z_count[2:1]];
+  end
+
+  // x'(i) term j: adj(i, j) z(j), with adj(i, j) = conj(adj(j, i)) below the diagonal
+  assign x_row = x_count[4:3];
+  assign x_column = x_count[2:1];
+
+  always_comb begin
+    if (x_row <= x_column) begin
+      x_weight = adj[adj_index(x_row, x_column)];
+    end else begin
+      x_weight = cmf_conj(adj[adj_index(x_column, x_row)]);
+    end
+  end
+
+  // The lanes never meet: z terms reach the MAC on odd cycles after beat 0, x' terms on even.
+  always_comb begin
+    if (z_select_valid) begin
+      mac_valid = 1'b1;
+      mac_first = z_select_first;
+      mac_last = z_select_last;
+      mac_tag = {1'b0, z_select_layer};
+      mac_a.re = mf_from_int16(z_select_h[15:0], h_exp_q);
+      mac_a.im = mf_neg(mf_from_int16(z_select_h[31:16], h_exp_q));
+      mac_b.re = mf_from_int16(z_select_sample[15:0], sample_exp_q);
+      mac_b.im = mf_from_int16(z_select_sample[31:16], sample_exp_q);
+    end else begin
+      mac_valid = x_issue;
+      mac_first = (x_column == 2'd0);
+      mac_last = (x_column == 2'd3);
+      mac_tag = {1'b1, x_row};
+      mac_a = x_weight;
+      mac_b = z_used[x_column];
+    end
+  end
+
+  meq_cmac #(.TAG_BITS(3)) u_mac (
+    .clk(gated_clk),
+    .rst_n(rst_n),
+    .in_valid(mac_valid),
+    .in_first(mac_first),
+    .in_last(mac_last),
+    .in_tag(mac_tag),
+    .in_a(mac_a),
+    .in_b(mac_b),
+    .init('0),
+    .busy(mac_busy),
+    .out_valid(mac_done),
+    .out_tag(mac_done_tag),
+    .out_sum(mac_sum)
+  );
+
+  // finished sums
+  always_ff @(posedge gated_clk) begin
+    if (mac_done && !mac_done_tag[2]) begin
+      z_next[mac_done_tag[1:0]] <= mac_sum;
+    end
+    if (inv_done) begin
+      z_used <= z_next;
+    end
+  end
+
+  assign result_valid = mac_done && mac_done_tag[2];
+  assign result_layer = mac_done_tag[1:0];
+  assign result = mac_sum;
+
+  // The formatter takes r while x'(0) is under way and adj and r are still this RE's.
+  assign recip_load = x_active && (x_count == 5'd12);
+
+endmodule

@@ -1,0 +1,218 @@
+// Partition bench: drives the model's per-RE trace into meq_part as beats, RE_INTERVAL cycles apart
+// with random extra gaps of whole slots, and checks every result word and its latency. BIST runs
+// first and must report the fail bits given by +bist_fail=N (0 unless a fault is injected).
+// +corrupt=N spoils the expected word of RE N, +bist_only skips the traffic.
+module part_tb;
+  import meq_pkg::*;
+
+  localparam int DEPTH = 4096;
+  localparam int TIMEOUT_CYCLES = 400000;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic in_valid = 1'b0;
+  logic [1:0] in_beat = '0;
+  logic [255:0] in_data = '0;
+  logic [5:0] in_exp = '0;
+  logic in_last = 1'b0;
+  logic out_valid;
+  logic [127:0] out_data;
+  logic [5:0] out_exp;
+  logic out_last;
+  logic bist_start = 1'b0;
+  logic bist_done;
+  logic [1:0] bist_fail;
+  logic [3:0] scan_out;
+
+  logic [264:0] beats [4*DEPTH];
+  logic [134:0] expected [DEPTH];
+  logic [379:0] gram_expected [DEPTH];
+  logic [31:0] count_line [1];
+  longint beat0_cycle [DEPTH];
+  longint cycle;
+  int total;
+  int issued;
+  int received;
+  int gram_count;
+  int errors;
+  int corrupt;
+  int bist_expect;
+  int seed;
+
+  always #1 clk = ~clk;
+
+  meq_part dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_beat(in_beat),
+    .in_data(in_data),
+    .in_exp(in_exp),
+    .in_last(in_last),
+    .out_valid(out_valid),
+    .out_data(out_data),
+    .out_exp(out_exp),
+    .out_last(out_last),
+    .bist_start(bist_start),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .scan_en(1'b0),
+    .scan_in(4'd0),
+    .scan_out(scan_out)
+  );
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // G as the inversion takes it
+  always @(posedge clk) begin
+    if (rst_n && dut.inv_start) begin
+      for (int entry = 0; entry < 10; entry++) begin
+        if (dut.gram[entry] !== gram_expected[gram_count][38*entry +: 38]) begin
+          errors++;
+          if (errors <= 10) begin
+            $display("part_tb: RE %0d G entry %0d expected %h got %h", gram_count, entry,
+                     gram_expected[gram_count][38*entry +: 38], dut.gram[entry]);
+          end
+        end
+      end
+      gram_count++;
+    end
+  end
+
+  // results
+  always @(posedge clk) begin
+    if (rst_n && out_valid) begin
+      if (received >= issued) begin
+        errors++;
+        $display("part_tb: result without an RE at cycle %0d", cycle);
+      end else begin
+        if (cycle - beat0_cycle[received] != PART_LATENCY) begin
+          errors++;
+          $display("part_tb: RE %0d latency %0d, expected %0d", received,
+                   cycle - beat0_cycle[received], PART_LATENCY);
+        end
+        if ({out_last, out_exp, out_data} !== expected[received]) begin
+          errors++;
+          if (errors <= 10) begin
+            $display("part_tb: RE %0d expected %h got %h", received, expected[received],
+                     {out_last, out_exp, out_data});
+          end
+        end
+      end
+      received++;
+    end
+  end
+
+  task automatic send_re(input int index);
+    for (int beat = 0; beat < 4; beat++) begin
+      @(negedge clk);
+      in_valid = 1'b1;
+      {in_last, in_beat, in_exp, in_data} = beats[4*index + beat];
+      if (beat == 0) begin
+        beat0_cycle[index] = cycle;
+        issued++;
+      end
+    end
+    @(negedge clk);
+    in_valid = 1'b0;
+    in_data = 'x;
+  endtask
+
+  initial begin
+    string directory;
+    int gap;
+
+    if (!$value$plusargs("trace=%s", directory)) begin
+      directory = "tests/cases/re_trace";
+    end
+    if (!$value$plusargs("corrupt=%d", corrupt)) begin
+      corrupt = -1;
+    end
+    if (!$value$plusargs("bist_fail=%d", bist_expect)) begin
+      bist_expect = 0;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $readmemh({directory, "/beats.hex"}, beats);
+    $readmemh({directory, "/out.hex"}, expected);
+    $readmemh({directory, "/gram.hex"}, gram_expected);
+    $readmemh({directory, "/count.hex"}, count_line);
+    total = int'(count_line[0]);
+    if (total <= 0 || total > DEPTH) begin
+      $fatal(1, "part_tb: FAIL, no REs in %s", directory);
+    end
+    if (corrupt >= 0) begin
+      expected[corrupt][0] = ~expected[corrupt][0];
+    end
+    cycle = 0;
+    issued = 0;
+    received = 0;
+    gram_count = 0;
+    errors = 0;
+
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+
+    // memory test
+    bist_start = 1'b1;
+    @(negedge clk);
+    bist_start = 1'b0;
+    fork
+      begin
+        wait (bist_done);
+      end
+      begin
+        repeat (5000) @(negedge clk);
+      end
+    join_any
+    disable fork;
+    if (!bist_done) begin
+      errors++;
+      $display("part_tb: BIST did not finish");
+    end else if (int'(bist_fail) != bist_expect) begin
+      errors++;
+      $display("part_tb: BIST fail bits %b, expected %b", bist_fail, 2'(bist_expect));
+    end else begin
+      $display("part_tb: BIST done, fail bits %b", bist_fail);
+    end
+
+    // traffic
+    if (!$test$plusargs("bist_only")) begin
+      repeat (5) @(negedge clk);
+      for (int index = 0; index < total; index++) begin
+        send_re(index);
+        gap = RE_INTERVAL - 5;
+        if ($urandom_range(0, 3) == 0) begin
+          gap += 8 * $urandom_range(1, 6);
+        end
+        repeat (gap) @(negedge clk);
+      end
+      fork
+        begin
+          wait (received == total);
+        end
+        begin
+          repeat (TIMEOUT_CYCLES) @(negedge clk);
+        end
+      join_any
+      disable fork;
+      repeat (2 * PART_LATENCY) @(negedge clk);
+      if (received != total) begin
+        errors++;
+        $display("part_tb: %0d results for %0d REs", received, total);
+      end
+    end
+
+    if (errors != 0) begin
+      $fatal(1, "part_tb: FAIL, %0d errors", errors);
+    end
+    $display("part_tb: PASS, %0d REs, latency %0d", received, PART_LATENCY);
+    $finish;
+  end
+
+endmodule
