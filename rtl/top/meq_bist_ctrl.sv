@@ -14,9 +14,9 @@ module meq_bist_ctrl (
   output logic bist_clear,
   input  logic [4:0] memory_fail,
 
-  output logic part_bist_start,
+  output logic [3:0] part_bist_start,
   input  logic [3:0] part_bist_done,
-  input  logic [7:0] part_bist_fail,
+  input  logic [1:0] part_bist_fail [4],
 
   output logic bist_busy,
   output logic bist_done,
@@ -58,12 +58,12 @@ module meq_bist_ctrl (
     if (!rst_n) begin
       part_low_seen <= 4'd0;
       settle <= '0;
-      part_bist_start <= 1'b0;
+      part_bist_start <= 4'd0;
       bist_busy <= 1'b0;
       bist_done <= 1'b0;
       bist_fail <= 13'd0;
     end else begin
-      part_bist_start <= bist_start;
+      part_bist_start <= {4{bist_start}};
       if (bist_start) begin
         part_low_seen <= 4'd0;
         settle <= '0;
@@ -76,7 +76,7 @@ module meq_bist_ctrl (
         if (settle[SETTLE_CYCLES-1]) begin
               bist_busy <= 1'b0;
           bist_done <= 1'b1;
-          bist_fail <= {part_bist_fail, memory_fail};
+          bist_fail <= {part_bist_fail[3], part_bist_fail[2], part_bist_fail[1], part_bist_fail[0], memory_fail};
         end
       end
     end

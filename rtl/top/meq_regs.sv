@@ -15,6 +15,8 @@ module meq_regs
   input  logic [1:0] ahb_htrans,
   input  logic ahb_hwrite,
   input  logic [2:0] ahb_hsize,
+  input  logic [2:0] ahb_hburst,
+  input  logic [3:0] ahb_hprot,
   input  logic [31:0] ahb_hwdata,
   input  logic ahb_hready,
   output logic ahb_hreadyout,
