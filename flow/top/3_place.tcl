@@ -99,8 +99,6 @@ foreach part [lsort -command by_name $partitions] {
 }
 
 # global placement
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
@@ -110,10 +108,10 @@ check_macros
 check_supplies {VDD VSS}
 check_constraints $report_dir/3_place_unconstrained.txt
 
-# timing at the slow corner with OCV
+# timing at the slow corner, with the constraints' OCV derates
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/3_place_setup.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/3_place_hold.txt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report_dir/3_place_setup.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $report_dir/3_place_hold.txt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
