@@ -1,0 +1,31 @@
+# Tool commands: synthesis, layout, equivalence and simulation. Nothing outside tools/ names them.
+
+THREADS ?= 4
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+SIM := poppy
+
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA, \
+	$(firstword $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))) \
+	$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# $(call synthesize,TOP,SDC,FILE_LIST,OUT_DIR,BOX_LIBERTY,BOX_MODULES)
+define synthesize
+$(SYNTH) tools/synth.tcl top $(1) sdc $(2) files $(3) out $(4) box_libs "$(5)" boxes "$(6)" threads $(THREADS) \
+	> $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; false; }
+endef
+
+# $(call layout_stage,SCRIPT,END_CHECKS,LOG)
+# The run stops at any constraint that matches nothing and at anything the tool would guess, and
+# ends with its own checks (placement, power_grid, clocked, timed).
+define layout_stage
+STAGE_SCRIPT=$(1) STAGE_CHECKS="$(2)" $(PNR) --no-guess -threads $(THREADS) -exit tools/stage.tcl \
+	> $(3) 2>&1 || { tail -30 $(3); false; }
+endef
+
+# $(call equivalence,TOP,FILE_LIST,NETLIST,STAGES,WORK,MACRO_LIBERTY)
+define equivalence
+bash tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(SS_LIBS) $(6)
+endef
