@@ -138,18 +138,8 @@ module meq_loader (
     end
   end
 
-  // Noise word 0 goes out as four pieces, word 1 as one. The imaginary parts of the diagonal
-  // entries are cleared on the way in.
-  always_comb begin
-    piece_data = write_word ? head_data[63:0] : head_data[64*write_piece +: 64];
-    if (write_word) begin
-      piece_data[63:48] = '0;
-    end else if (write_piece == 2'd0 || write_piece == 2'd2) begin
-      piece_data[31:16] = '0;
-    end else if (write_piece == 2'd3) begin
-      piece_data[63:48] = '0;
-    end
-  end
+  // noise word 0 goes out as four pieces, word 1 as one
+  assign piece_data = write_word ? head_data[63:0] : head_data[64*write_piece +: 64];
 
   assign exp_queue = (write_sub_in_rb == 4'd0) && (write_k == 2'd2);
   assign noise_step = write_active && write_noise && head_valid && !noise_read_busy;

@@ -1,0 +1,21 @@
+// Core reset synchronizer stand-in for the top unit test
+module meq_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic core_rst_n
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stage <= 1'b0;
+      core_rst_n <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      core_rst_n <= first_stage;
+    end
+  end
+
+endmodule

@@ -1,0 +1,58 @@
+#!/bin/sh
+# Top datapath test: cases through meq_top with stand-ins for the register block, the BIST
+# controller and the partitions. The last run gives one wrong west_est_last, which must count
+# exactly one stream error. Usage: run.sh [RUN ...], default all runs listed below.
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$root/tests/unit/top
+build=$root/build/top/sim
+mkdir -p "$build"
+
+verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
+  --Mdir "$build" --top-module top_tb -o top_tb \
+  "$root/rtl/common/meq_pkg.sv" "$root/rtl/top/meq_regs_pkg.sv" "$root/rtl/common/meq_clock_gate.sv" \
+  "$root"/rtl/common/meq_sram_*.sv "$root/rtl/common/meq_march_check.sv" "$root"/macros/*.sv \
+  "$root/tests/unit/inv/ICGx1_ASAP7_75t_R.sv" "$here"/doubles/*.sv \
+  "$root/rtl/top/meq_top.sv" "$root/rtl/top/meq_west_in.sv" "$root/rtl/top/meq_loader.sv" \
+  "$root/rtl/top/meq_dispatch.sv" "$root/rtl/top/meq_interp.sv" "$root/rtl/top/meq_spine.sv" \
+  "$root/rtl/top/meq_est_mem.sv" "$root/rtl/top/meq_noise_mem.sv" "$root/rtl/top/meq_root_gates.sv" \
+  "$root/rtl/top/meq_east_merge.sv" "$here/top_tb.sv" > "$build/build.log" 2>&1
+
+# run, case, jobs (- for all), options
+runs="smoke smoke - +seed=1
+exponents exponents - +seed=2
+weights weights - +seed=3
+edges edges - +seed=4
+ignored_fields ignored_fields - +seed=5
+workload workload - +seed=6
+long_short_long workload 0,1,3 +est_gap=0 +smp_gap=0
+long_short_long_stalls workload 0,1,3 +est_gap=50 +smp_gap=50 +pause=200
+late_estimates smoke - +est_start=3000
+late_samples exponents - +smp_start=5000
+two_parts edges - +part_mask=a
+one_part exponents 1 +part_mask=4 +smp_gap=0
+bad_last smoke - +bad_last=60"
+
+wanted=$*
+status=0
+echo "$runs" | while read -r run name jobs options; do
+  if [ -n "$wanted" ] && ! echo " $wanted " | grep -q " $run "; then
+    continue
+  fi
+  dir=$build/cases/$run
+  [ "$jobs" = "-" ] && jobs=
+  python3 "$here/prepare_case.py" "$root/tests/cases/$name" "$dir" $jobs
+  seed=$(echo "$options" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
+  "$build/top_tb" +verilator+seed+${seed:-1} +case="$dir" $options > "$dir/run.log" 2>&1 || true
+  if grep -q "PASS" "$dir/run.log"; then
+    echo "$run: PASS $(grep -h FIGURE "$dir/run.log" | sed 's/FIGURE //' | tr '\n' ' ')"
+  else
+    echo "$run: FAIL"
+    grep -h "top_tb" "$dir/run.log" | head -12
+    touch "$build/failed"
+  fi
+done
+if [ -f "$build/failed" ]; then
+  rm -f "$build/failed"
+  exit 1
+fi

@@ -1,0 +1,367 @@
+// Top datapath test: drives a prepared case's west streams with random gaps, checks every
+// partition beat against the reference model, the data, order and latency of every east result,
+// the job tags, and the west stream rules of the Interface chapter at every handshake.
+`timescale 1ns / 1ps
+
+module top_tb;
+  import meq_pkg::*;
+
+  localparam int MAX_JOBS = 256;
+  localparam int MAX_EST = 16384;
+  localparam int MAX_SMP = 32768;
+  localparam int LATENCY = TOP_LATENCY + PART_LATENCY;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hclk = 1'b0;
+  logic hresetn = 1'b0;
+
+  logic west_est_valid = 1'b0;
+  logic west_est_ready;
+  logic [255:0] west_est_data = '0;
+  logic [5:0] west_est_exp = '0;
+  logic west_est_last = 1'b0;
+  logic west_smp_valid = 1'b0;
+  logic west_smp_ready;
+  logic [127:0] west_smp_data = '0;
+  logic [5:0] west_smp_exp = '0;
+  logic east_valid;
+  logic [127:0] east_data;
+  logic [5:0] east_exp;
+  logic east_last;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic irq;
+  logic [19:0] scan_out;
+
+  // case
+  logic [63:0] jobs [MAX_JOBS];
+  logic [262:0] est_words [MAX_EST];
+  logic [133:0] smp_words [MAX_SMP];
+  logic [264:0] beats [4 * MAX_SMP];
+  logic [31:0] counts [4];
+  int job_count;
+  int est_count;
+  int smp_count;
+  int rb_count [MAX_JOBS];
+  int symbol_count [MAX_JOBS];
+  int est_base [MAX_JOBS + 1];
+  int smp_base [MAX_JOBS + 1];
+  int est_job [MAX_EST];
+  int smp_job [MAX_SMP];
+  int smp_sub [MAX_SMP];
+
+  // progress
+  longint cycle = 0;
+  int est_sent = 0;
+  int smp_sent = 0;
+  int beat_seen = 0;
+  int east_seen = 0;
+  int errors = 0;
+  longint smp_edge [MAX_SMP];
+  longint last_ready = -100;
+  longint last_beat0 [4] = '{-1000, -1000, -1000, -1000};
+  int last_part = 3;
+  int part_mask = 15;
+  int est_gap = 20;
+  int smp_gap = 20;
+  int pause = 40;
+  int est_pause = 0;
+  int smp_pause = 0;
+  longint est_start = 0;
+  longint smp_start = 0;
+  int bad_last = -1;
+  longint last_progress = 0;
+  string case_dir;
+
+  meq_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .west_est_valid(west_est_valid),
+    .west_est_ready(west_est_ready),
+    .west_est_data(west_est_data),
+    .west_est_exp(west_est_exp),
+    .west_est_last(west_est_last),
+    .west_smp_valid(west_smp_valid),
+    .west_smp_ready(west_smp_ready),
+    .west_smp_data(west_smp_data),
+    .west_smp_exp(west_smp_exp),
+    .east_valid(east_valid),
+    .east_data(east_data),
+    .east_exp(east_exp),
+    .east_last(east_last),
+    .ahb_hsel(1'b0),
+    .ahb_haddr(12'd0),
+    .ahb_htrans(2'd0),
+    .ahb_hwrite(1'b0),
+    .ahb_hsize(3'd2),
+    .ahb_hburst(3'd0),
+    .ahb_hprot(4'd0),
+    .ahb_hwdata(32'd0),
+    .ahb_hready(1'b1),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .irq(irq),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(20'd0),
+    .scan_out(scan_out)
+  );
+
+  always #0.5 clk = !clk;
+  always #1.0 hclk = !hclk;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 10) begin
+      $display("top_tb: cycle %0d: %s", cycle, text);
+    end
+  endtask
+
+  // case tables
+  initial begin
+    int est_index;
+    int smp_index;
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      $fatal(1, "top_tb: no +case");
+    end
+    void'($value$plusargs("part_mask=%h", part_mask));
+    void'($value$plusargs("est_gap=%d", est_gap));
+    void'($value$plusargs("smp_gap=%d", smp_gap));
+    void'($value$plusargs("bad_last=%d", bad_last));
+    void'($value$plusargs("pause=%d", pause));
+    void'($value$plusargs("est_start=%d", est_start));
+    void'($value$plusargs("smp_start=%d", smp_start));
+    $readmemh({case_dir, "/jobs.hex"}, jobs);
+    $readmemh({case_dir, "/west_est.hex"}, est_words);
+    $readmemh({case_dir, "/west_smp.hex"}, smp_words);
+    $readmemh({case_dir, "/beats.hex"}, beats);
+    $readmemh({case_dir, "/counts.hex"}, counts);
+    job_count = counts[0];
+    est_count = counts[1];
+    smp_count = counts[2];
+    est_base[0] = 0;
+    smp_base[0] = 0;
+    for (int job = 0; job < job_count; job++) begin
+      rb_count[job] = jobs[job][36:32];
+      symbol_count[job] = $countones(jobs[job][50:37]);
+      est_base[job + 1] = est_base[job] + 50 * rb_count[job];
+      smp_base[job + 1] = smp_base[job] + symbol_count[job] * 12 * rb_count[job];
+      for (est_index = est_base[job]; est_index < est_base[job + 1]; est_index++) begin
+        est_job[est_index] = job;
+      end
+      for (smp_index = smp_base[job]; smp_index < smp_base[job + 1]; smp_index++) begin
+        smp_job[smp_index] = job;
+        smp_sub[smp_index] = (smp_index - smp_base[job]) % (12 * rb_count[job]);
+      end
+    end
+    if (est_base[job_count] != est_count || smp_base[job_count] != smp_count) begin
+      $fatal(1, "top_tb: counts do not match the jobs");
+    end
+  end
+
+  // resets
+  initial begin
+    repeat (10) @(posedge clk);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+  end
+
+  // Sample index of subcarrier s in the last symbol of a job.
+  function automatic int last_symbol_sample(input int job, input int sub);
+    return smp_base[job + 1] - 12 * rb_count[job] + sub;
+  endfunction
+
+  // west stream rules at each handshake, against the samples taken on earlier edges
+  always @(posedge clk) begin
+    if (west_est_valid && west_est_ready) begin
+      int job;
+      int word;
+      int needed;
+      job = est_job[est_sent];
+      word = est_sent - est_base[job];
+      needed = 0;
+      if (word < 2 * rb_count[job]) begin
+        if (job >= 2) begin
+          needed = last_symbol_sample(job - 2, 12 * (rb_count[job - 2] - 1)) + 1;
+        end
+      end else if (job >= 1) begin
+        if ((word - 2 * rb_count[job]) / 4 < 12 * rb_count[job - 1]) begin
+          needed = last_symbol_sample(job - 1, (word - 2 * rb_count[job]) / 4) + 1;
+        end else begin
+          needed = smp_base[job];
+        end
+      end
+      if (smp_sent < needed) begin
+        fail($sformatf("estimate word %0d of job %0d taken after %0d samples, needs %0d",
+                       word, job, smp_sent, needed));
+      end
+    end
+    if (west_smp_valid && west_smp_ready) begin
+      int job;
+      job = smp_job[smp_sent];
+      if (est_sent < est_base[job] + 2 * rb_count[job] + 4 * smp_sub[smp_sent] + 4) begin
+        fail($sformatf("sample %0d taken before its estimates (%0d words in)", smp_sent, est_sent));
+      end
+    end
+    if (west_smp_ready) begin
+      if (cycle - last_ready < SLOT_CYCLES) begin
+        fail("west_smp_ready twice in one slot");
+      end
+      last_ready = cycle;
+    end
+  end
+
+  // west drivers
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (west_est_valid && west_est_ready) begin
+      est_sent <= est_sent + 1;
+      last_progress <= cycle;
+    end
+    if (west_smp_valid && west_smp_ready) begin
+      smp_edge[smp_sent] = cycle;
+      smp_sent <= smp_sent + 1;
+      last_progress <= cycle;
+    end
+  end
+
+  // Each stream pauses now and then for up to PAUSE cycles. A word once offered stays until taken.
+  always @(posedge clk) begin
+    int next;
+    next = est_sent + int'(west_est_valid && west_est_ready);
+    if (est_pause > 0) begin
+      est_pause <= est_pause - 1;
+    end else if ($urandom_range(999) < est_gap) begin
+      est_pause <= $urandom_range(pause);
+    end
+    if (!(west_est_valid && !west_est_ready)) begin
+      if (next < est_count && est_pause == 0 && cycle >= est_start) begin
+        west_est_valid <= 1'b1;
+        {west_est_last, west_est_exp, west_est_data} <= est_words[next];
+        if (next == bad_last) begin
+          west_est_last <= !est_words[next][262];
+        end
+      end else begin
+        west_est_valid <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    int next;
+    next = smp_sent + int'(west_smp_valid && west_smp_ready);
+    if (smp_pause > 0) begin
+      smp_pause <= smp_pause - 1;
+    end else if ($urandom_range(999) < smp_gap) begin
+      smp_pause <= $urandom_range(pause);
+    end
+    if (!(west_smp_valid && !west_smp_ready)) begin
+      if (next < smp_count && smp_pause == 0 && cycle >= smp_start) begin
+        west_smp_valid <= 1'b1;
+        {west_smp_exp, west_smp_data} <= smp_words[next];
+      end else begin
+        west_smp_valid <= 1'b0;
+      end
+    end
+  end
+
+  // partition beats
+  always @(posedge clk) begin
+    if ($countones(dut.in_valid) > 1) begin
+      fail("beat to more than one partition");
+    end
+    for (int part = 0; part < 4; part++) begin
+      if (dut.in_valid[part]) begin
+        if ({dut.in_last, dut.in_beat, dut.in_exp, dut.in_data} !== beats[beat_seen]) begin
+          fail($sformatf("beat %0d of RE %0d to partition %0d differs", beat_seen % 4, beat_seen / 4, part));
+        end
+        if (dut.in_beat == 2'd0) begin
+          int expected;
+          expected = last_part;
+          for (int step = 4; step >= 1; step--) begin
+            if (part_mask[(last_part + step) % 4]) begin
+              expected = (last_part + step) % 4;
+            end
+          end
+          if (part != expected) begin
+            fail($sformatf("RE %0d went to partition %0d, not %0d", beat_seen / 4, part, expected));
+          end
+          if (cycle - last_beat0[part] < RE_INTERVAL) begin
+            fail($sformatf("partition %0d got REs %0d cycles apart", part, cycle - last_beat0[part]));
+          end
+          last_part = part;
+          last_beat0[part] = cycle;
+        end else if (cycle - last_beat0[part] != longint'(dut.in_beat)) begin
+          fail("beats not on consecutive cycles");
+        end
+        beat_seen++;
+      end
+    end
+  end
+
+  // east results
+  always @(posedge clk) begin
+    if (east_valid) begin
+      logic [134:0] expected;
+      expected = {beats[4 * east_seen + 3][264], smp_words[east_seen]};
+      if (east_seen >= smp_sent) begin
+        fail("result without a sample");
+      end else begin
+        if ({east_last, east_exp, east_data} !== expected) begin
+          fail($sformatf("result %0d differs", east_seen));
+        end
+        if (cycle - 1 - smp_edge[east_seen] != LATENCY) begin
+          fail($sformatf("result %0d after %0d cycles, not %0d", east_seen,
+                         cycle - 1 - smp_edge[east_seen], LATENCY));
+        end
+      end
+      east_seen++;
+      last_progress = cycle;
+    end
+  end
+
+  // end of the run
+  initial begin
+    wait (rst_n);
+    while (east_seen < smp_count && cycle - last_progress < 20000) begin
+      @(posedge clk);
+    end
+    repeat (300) @(posedge clk);
+    if (east_seen != smp_count) begin
+      fail($sformatf("%0d of %0d results", east_seen, smp_count));
+    end
+    if (est_sent != est_count || smp_sent != smp_count) begin
+      fail($sformatf("%0d of %0d estimate words and %0d of %0d samples taken",
+                     est_sent, est_count, smp_sent, smp_count));
+    end
+    if (dut.u_regs.done_count != job_count) begin
+      fail($sformatf("%0d jobs done, not %0d", dut.u_regs.done_count, job_count));
+    end
+    for (int job = 0; job < job_count && job < dut.u_regs.done_tags.size(); job++) begin
+      if (dut.u_regs.done_tags[job] !== jobs[job][17:0]) begin
+        fail($sformatf("job %0d done with tag %05x", job, dut.u_regs.done_tags[job]));
+      end
+    end
+    if (dut.u_regs.error_count != int'(bad_last >= 0)) begin
+      fail($sformatf("%0d stream errors", dut.u_regs.error_count));
+    end
+    if (dut.core_busy || !dut.job_boundary) begin
+      fail("core still busy");
+    end
+    $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE cycles_per_re %0.3f", real'(smp_edge[smp_count - 1] - smp_edge[0]) / real'(smp_count - 1));
+    $display("FIGURE latency_cycles %0d", LATENCY);
+    if (errors != 0) begin
+      $error("top_tb: %s FAIL, %0d errors", case_dir, errors);
+    end else begin
+      $display("top_tb: %s PASS, %0d REs of %0d jobs", case_dir, smp_count, job_count);
+    end
+    $finish;
+  end
+
+endmodule
