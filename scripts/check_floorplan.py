@@ -311,6 +311,8 @@ def main():
         found = sorted(n for n, c in design["components"].items()
                        if fnmatch.fnmatchcase(c["master"], rule["master"]) and
                        fnmatch.fnmatchcase(n, rule.get("instance", "*")))
+        if "ranks" in rule:
+            found = [found[rank] for rank in rule["ranks"] if rank < len(found)]
         if len(found) != rule["count"]:
             report.item(f"macros/{rule['name']}", False, f"{len(found)} instances, expected {rule['count']}")
             continue

@@ -7,10 +7,10 @@ targets=${2:-scripts/check_floorplan_top.toml}
 bad=$(mktemp -d)/bad.def
 trap 'rm -rf "$(dirname "$bad")"' EXIT
 
-# u_part1 one micron east, u_est_ram0 unmirrored
+# u_part1 one micron east, the west SRAM stack unmirrored
 awk '
     $2 == "u_part1" && $3 == "meq_part" { $(NF-4) = $(NF-4) + 1000 }
-    $2 == "u_est_ram0" { sub(/ FN ;$/, " N ;") }
+    $3 == "fakeram7_256x256" { sub(/ FN ;$/, " N ;") }
     { print }
 ' "$def" >"$bad"
 
@@ -19,7 +19,7 @@ status=$?
 echo "$output" | grep '^FAIL'
 if [ $status -ne 1 ] ||
    ! echo "$output" | grep -q '^FAIL  channels/u_part1:' ||
-   ! echo "$output" | grep -q '^FAIL  macros/u_est_ram0:'; then
+   ! echo "$output" | grep -q '^FAIL  macros/.*ram.*pins face .*west.*, not east'; then
     echo "check_floorplan_test: the check passed a bad floorplan"
     exit 1
 fi

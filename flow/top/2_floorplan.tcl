@@ -90,7 +90,8 @@ proc align_pins_to_tracks {inst} {
 }
 
 proc place_and_align {inst x y orientation} {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setOrient $orientation
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     align_pins_to_tracks $inst
 }
 
