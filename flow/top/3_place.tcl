@@ -98,6 +98,48 @@ foreach part [lsort -command by_name $partitions] {
     puts "place: [$gate getName] at [$part getName]/clk, enable from [$retime getName]"
 }
 
+# placement regions
+# The west input registers keep to the west strip, the east merge registers to the east channel
+# beside their pins, and the register block to the strip north of the SRAM stacks. Other cells
+# may share these areas.
+proc macro_extent {master_name} {
+    set extent {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        set box [$inst getBBox]
+        if {$extent eq ""} {
+            set extent [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        lassign $extent x_min y_min x_max y_max
+        set extent [list [expr {min($x_min, [$box xMin])}] [expr {min($y_min, [$box yMin])}] \
+            [expr {max($x_max, [$box xMax])}] [expr {max($y_max, [$box yMax])}]]
+    }
+    return $extent
+}
+
+proc add_region {name pattern x_min y_min x_max y_max} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region $x_min $y_min $x_max $y_max
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "place: region $name holds $count cells"
+}
+
+set core [$block getCoreArea]
+set halo [ord::microns_to_dbu $macro_halo]
+lassign [macro_extent $estimate_master] stack_west stack_south stack_east stack_north
+lassign [macro_extent $partition_master] part_west part_south part_east part_north
+add_region west_strip $west_region [$core xMin] [$core yMin] [expr {$stack_west - $halo}] [$core yMax]
+add_region east_channel $east_region [expr {$part_east + $halo}] [$core yMin] [$core xMax] [$core yMax]
+add_region north_strip $north_region [$core xMin] [expr {$stack_north + $halo}] $stack_east [$core yMax]
+
 # global placement
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement

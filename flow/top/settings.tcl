@@ -44,7 +44,10 @@ set mesh_layers {M8 M9}
 set bump_pitch 50.0
 set tap_distance 25
 
-# placement and scan
+# placement regions by register name, and scan
+set west_region u_west_in.*
+set east_region u_east_merge.*
+set north_region u_regs.*
 set place_density 0.55
 set utilization_target 72
 set utilization_tolerance 4
