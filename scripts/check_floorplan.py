@@ -42,16 +42,16 @@ def read_lef(paths):
     macros = {}
     for path in paths:
         text = Path(path).read_text()
-        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1\b", text, re.M | re.S):
             body = match.group(2)
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             kind = re.search(r"CLASS (\w+)", body)
             pins = {}
-            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1", body, re.M | re.S):
+            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END (\S+)", body, re.M | re.S):
                 if re.search(r"USE (POWER|GROUND)", pin.group(2)):
                     continue
                 rects = [tuple(map(float, r)) for r in
-                         re.findall(r"RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin.group(2))]
+                         re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))]
                 if rects:
                     pins[pin.group(1)] = rects[0]
             macros[match.group(1)] = {"size": (float(size.group(1)), float(size.group(2))),
@@ -130,6 +130,24 @@ def pin_side(component, macros, patterns):
         distances = {"west": x - left, "east": right - x, "south": y - bottom, "north": top - y}
         sides.add(min(distances, key=distances.get))
     return sides
+
+
+def named_span(design, macros, targets, name):
+    """Stretch of an edge given by the placed macros: the spine between the partition rows, the
+    west block up to the east SRAM stack's east edge, or the stretch from that stack's west edge to
+    the first partition column."""
+    components = design["components"]
+    blocks = [box(c, macros) for c in components.values() if c["master"] == targets["channels"]["block"]]
+    stacks = sorted(box(c, macros) for c in components.values() if c["master"] == targets["spans"]["stack"])
+    if not blocks or not stacks:
+        raise Failed(f"pins: no partitions or SRAM stacks to place the {name} by")
+    if name == "spine":
+        return min(b[3] for b in blocks), max(b[1] for b in blocks)
+    if name == "west_block":
+        return design["die"][0], max(b[2] for b in stacks)
+    if name == "spine_head":
+        return stacks[-1][0], min(b[0] for b in blocks)
+    raise Failed(f"pins: unknown span {name}")
 
 
 def layer_number(name):
@@ -338,7 +356,7 @@ def main():
         patterns = setting(settings, rule["setting"]).split()
         low = high = None
         if "span" in rule:
-            low, high = rule["span"]
+            low, high = named_span(design, macros, targets, rule["span"])
         check_pins(report, design, rule["setting"], patterns, rule["side"], low, high)
 
     # routing layers
