@@ -1,7 +1,8 @@
 // Weight apply: one complex multiply-accumulate forms z = H^H y and then x' = adj z. The z sums
-// of an RE use the even lane of the accumulate loop while the inversion runs, and the x' sums use
-// the odd lane from the inversion's done, so the z of the next RE overlaps the x' of this one.
-// Finished z sums wait in z_next and move to z_used at done.
+// of an RE use the odd lane of the accumulate loop while the inversion runs, and the x' sums use
+// the even lane from the inversion's done, so the z of the next RE overlaps the x' of this one.
+// H is read again for every z(i) and only its column i is kept. Finished z sums wait in z_next
+// and move to z_used at done.
 module meq_apply
   import meq_pkg::*;
 (
@@ -10,6 +11,7 @@ module meq_apply
   input  logic scan_en,
 
   input  logic [1:0] h_load,
+  input  logic column_next,
   input  logic [255:0] h_read_data,
   input  logic [1:0] sample_load,
   input  logic [63:0] sample_read_data,
@@ -31,7 +33,8 @@ module meq_apply
   logic gated_clk;
   logic enable;
 
-  logic [31:0] h_raw [16];
+  logic [31:0] h_column [4];
+  logic [1:0] load_column;
   logic [31:0] sample_raw [4];
   logic [5:0] h_exp_q;
   logic [5:0] sample_exp_q;
@@ -86,7 +89,7 @@ module meq_apply
   endfunction
 
   // unit clock
-  assign enable = (|h_load) | (|sample_load) | z_start | z_active | z_select_valid | inv_done |
+  assign enable = (|h_load) | column_next | (|sample_load) | z_start | z_active | z_select_valid | inv_done |
                   x_active | mac_busy | !rst_n;
 
   meq_clock_gate u_clock_gate (
@@ -96,15 +99,23 @@ module meq_apply
     .gated_clk(gated_clk)
   );
 
-  // H and y from the memories
+  // H(k, i) of column i from the memory, both words once per z(i), and y once per RE
   always_ff @(posedge gated_clk) begin
-    for (int element = 0; element < 8; element++) begin
-      if (h_load[0]) begin
-        h_raw[element] <= h_read_data[32*element +: 32];
-      end
-      if (h_load[1]) begin
-        h_raw[element + 8] <= h_read_data[32*element +: 32];
-      end
+    if (!rst_n) begin
+      load_column <= '0;
+    end else if (column_next) begin
+      load_column <= load_column + 2'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (h_load[0]) begin
+      h_column[0] <= h_read_data[32*load_column +: 32];
+      h_column[1] <= h_read_data[32*(load_column + 3'd4) +: 32];
+    end
+    if (h_load[1]) begin
+      h_column[2] <= h_read_data[32*load_column +: 32];
+      h_column[3] <= h_read_data[32*(load_column + 3'd4) +: 32];
     end
     for (int antenna = 0; antenna < 2; antenna++) begin
       if (sample_load[0]) begin
@@ -161,7 +172,7 @@ module meq_apply
     z_select_first <= (z_count[2:1] == 2'd0);
     z_select_last <= (z_count[2:1] == 2'd3);
     z_select_layer <= z_count[4:3];
-    z_select_h <= h_raw[{z_count[2:1], z_count[4:3]}];
+    z_select_h <= h_column[z_count[2:1]];
     z_select_sample <= sample_raw[z_count[2:1]];
   end
 

@@ -39,9 +39,6 @@ module meq_format
   logic [5:0] block_exp;
   logic [15:0] magnitude [8];
   logic negative [8];
-  logic [5:0] block_exp_q;
-  logic [15:0] magnitude_q [8];
-  logic negative_q [8];
 
   // Magnitude of one part against the block's top exponent
   function automatic logic [15:0] part_magnitude(input mf_t part, input logic [5:0] top);
@@ -58,8 +55,7 @@ module meq_format
   endfunction
 
   // unit clock
-  assign enable = recip_load | in_valid | (|scale_valid) | convert_valid | finishing |
-                  out_valid | !rst_n;
+  assign enable = recip_load | in_valid | (|scale_valid) | convert_valid | out_valid | !rst_n;
 
   meq_clock_gate u_clock_gate (
     .clk(clk),
@@ -135,34 +131,23 @@ module meq_format
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      finishing <= 1'b0;
-    end else begin
-      finishing <= convert_valid;
-    end
-    if (convert_valid) begin
-      block_exp_q <= block_exp;
-      magnitude_q <= magnitude;
-      negative_q <= negative;
-    end
-  end
-
   // signed results
+  assign finishing = convert_valid;
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_last <= 1'b0;
     end else begin
-      out_valid <= finishing;
-      if (finishing) begin
+      out_valid <= convert_valid;
+      if (convert_valid) begin
         out_last <= in_last;
       end
     end
-    if (finishing) begin
-      out_exp <= block_exp_q;
+    if (convert_valid) begin
+      out_exp <= block_exp;
       for (int part = 0; part < 8; part++) begin
-        out_data[16*part +: 16] <= negative_q[part] ? -magnitude_q[part] : magnitude_q[part];
+        out_data[16*part +: 16] <= negative[part] ? -magnitude[part] : magnitude[part];
       end
     end
   end

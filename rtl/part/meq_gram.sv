@@ -37,6 +37,9 @@ module meq_gram
   logic [3:0] entry_b;
   logic init_select;
   logic [4:0] init_count;
+  logic [3:0] init_entry_a;
+  logic [3:0] init_entry_b;
+  logic [31:0] noise [10];
 
   logic select_valid;
   logic select_first;
@@ -176,14 +179,23 @@ module meq_gram
   // Noise as the start of each sum: selected four counts after the first term issues, so the
   // converted value is registered when that term's product reaches the accumulator.
   assign init_count = count - 5'd4;
+  assign init_entry_a = {1'b0, init_count[4:3], 1'b0} + 4'(init_count[0]);
+  assign init_entry_b = init_entry_a + 4'd5;
+
+  always_comb begin
+    for (int entry = 0; entry < 10; entry++) begin
+      noise[entry] = noise_data[32*entry +: 32];
+    end
+  end
+
   assign init_select = active && (init_count[2:1] == 2'd0) && ((init_count[4:3] != 2'd2) || !init_count[0]);
 
   always_ff @(posedge gated_clk) begin
     if (init_select) begin
-      init_raw_a <= noise_data[32*(2*init_count[4:3] + init_count[0]) +: 32];
-      init_raw_b <= noise_data[32*(5 + 2*init_count[4:3] + init_count[0]) +: 32];
-      init_diagonal_a <= entry_diagonal({1'b0, init_count[4:3], 1'b0} + 4'(init_count[0]));
-      init_diagonal_b <= entry_diagonal({1'b0, init_count[4:3], 1'b0} + 4'(init_count[0]) + 4'd5);
+      init_raw_a <= noise[init_entry_a];
+      init_raw_b <= noise[init_entry_b];
+      init_diagonal_a <= entry_diagonal(init_entry_a);
+      init_diagonal_b <= entry_diagonal(init_entry_b);
     end
     init_a <= convert(init_raw_a, noise_exp, 1'b0, init_diagonal_a);
     init_b <= convert(init_raw_b, noise_exp, 1'b0, init_diagonal_b);

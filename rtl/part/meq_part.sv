@@ -28,18 +28,18 @@ module meq_part
   output logic [3:0] scan_out
 );
 
-  // Schedule in cycles after beat 0. The Gram array starts the inversion at GRAM_DONE, one cycle
-  // later when INV_LATENCY is odd, so that done falls on an even cycle and the x' terms take the
-  // even lane of the weight apply MAC. The z operands of an RE then start on the cycle of the odd
-  // lane that lets the z memory reads fall in slot cycles 7 and 0, finishes z before done, and
-  // leaves the previous RE's z in place until its done.
+  // Schedule in cycles after beat 0. The x' terms of weight apply issue from the inversion's done
+  // on the lane of done's parity, so the z terms take the other lane. They start on the cycle of
+  // that lane that finishes z before done, leaves the previous RE's z in place until its done, and
+  // puts the memory reads of each z(i) in slot cycles 7 and 0 (the H words in swapped order when
+  // done is odd).
   localparam int GRAM_DONE = 38;
-  localparam int INV_START_DELAY = INV_LATENCY % 2;
-  localparam int INV_DONE = GRAM_DONE + INV_START_DELAY + INV_LATENCY;
+  localparam int INV_DONE = GRAM_DONE + INV_LATENCY;
+  localparam int Z_SWAP = INV_DONE % 2;
   localparam int Z_EARLIEST = INV_DONE - 44;
-  localparam int Z_OPERAND = Z_EARLIEST + (((3 - Z_EARLIEST) % 8) + 8) % 8;
-  localparam int Z_READ = Z_OPERAND - 4;
-  localparam int SLOTS_TRACKED = (Z_READ + 2) / 8 + 1;
+  localparam int Z_OPERAND = Z_EARLIEST + (((3 + Z_SWAP - Z_EARLIEST) % 8) + 8) % 8;
+  localparam int Z_READ = Z_OPERAND - 4 - Z_SWAP;
+  localparam int SLOTS_TRACKED = (Z_READ + 26) / 8 + 1;
 
   logic arrival;
   logic [2:0] phase;
@@ -49,9 +49,18 @@ module meq_part
   logic gram_read_high;
   logic gram_load_high;
   logic gram_issue_start;
+  logic [3:0] apply_column_low;
+  logic [3:0] apply_column_high;
+  logic [3:0] apply_column_load;
   logic apply_read_low;
   logic apply_read_high;
   logic apply_load_high;
+  logic apply_first_read_low;
+  logic apply_first_read_high;
+  logic apply_first_load_high;
+  logic apply_last_read;
+  logic apply_z_start;
+  logic [1:0] apply_h_load;
 
   logic [5:0] arrival_slot;
   logic [5:0] apply_slot;
@@ -94,7 +103,6 @@ module meq_part
   logic [6:0] bist_sample_address;
   logic bist_sample_data_one;
 
-  logic gram_done;
   logic inv_start;
   cmf_t gram [10];
   logic inv_done;
@@ -131,9 +139,23 @@ module meq_part
   assign gram_read_high = slot_pending[0] && (phase == 3'd6);
   assign gram_load_high = slot_pending[0] && (phase == 3'd7);
   assign gram_issue_start = gram_read_high;
-  assign apply_read_low = slot_pending[Z_READ / 8] && (phase == 3'd7);
-  assign apply_read_high = slot_pending[(Z_READ + 1) / 8] && (phase == 3'd0);
-  assign apply_load_high = slot_pending[(Z_READ + 2) / 8] && (phase == 3'd1);
+
+  // Weight apply reads both H words once per z(i), one slot apart, and y with the first.
+  for (genvar column = 0; column < 4; column++) begin : g_apply_column
+    assign apply_column_low[column] = slot_pending[(Z_READ + 8*column) / 8] && (phase == 3'd7);
+    assign apply_column_high[column] = slot_pending[(Z_READ + 8*column + 1) / 8] && (phase == 3'd0);
+    assign apply_column_load[column] = slot_pending[(Z_READ + 8*column + 2) / 8] && (phase == 3'd1);
+  end
+
+  assign apply_read_low = |apply_column_low;
+  assign apply_read_high = |apply_column_high;
+  assign apply_load_high = |apply_column_load;
+  assign apply_first_read_low = apply_column_low[0];
+  assign apply_first_read_high = apply_column_high[0];
+  assign apply_first_load_high = apply_column_load[0];
+  assign apply_last_read = apply_column_high[3];
+  assign apply_z_start = (Z_SWAP != 0) ? apply_first_load_high : apply_first_read_high;
+  assign apply_h_load = (Z_SWAP != 0) ? {apply_read_high, apply_load_high} : {apply_load_high, apply_read_high};
 
   // RE slots in the memories and the exponent table
   always_ff @(posedge clk) begin
@@ -145,7 +167,7 @@ module meq_part
       if (gram_read_high) begin
         arrival_slot <= arrival_slot + 6'd1;
       end
-      if (apply_read_high) begin
+      if (apply_last_read) begin
         apply_slot <= apply_slot + 6'd1;
       end
       if (format_finishing) begin
@@ -198,7 +220,7 @@ module meq_part
       end else if (gram_read_low || gram_read_high) begin
         h_address = {arrival_slot[4:0], gram_read_high};
       end else begin
-        h_address = {apply_slot[4:0], apply_read_high};
+        h_address = {apply_slot[4:0], apply_read_high ^ 1'(Z_SWAP)};
       end
     end
   end
@@ -213,7 +235,7 @@ module meq_part
   );
 
   // sample memory: writes in slot cycles 4 and 5, reads in 7 and 0
-  assign sample_read = apply_read_low || apply_read_high;
+  assign sample_read = apply_first_read_low || apply_first_read_high;
 
   always_comb begin
     if (bist_sample_active) begin
@@ -228,7 +250,7 @@ module meq_part
       if (capture_sample_write) begin
         sample_address = {arrival_slot, capture_sample_word};
       end else begin
-        sample_address = {apply_slot, apply_read_high};
+        sample_address = {apply_slot, apply_first_read_high};
       end
     end
   end
@@ -261,21 +283,9 @@ module meq_part
     .noise_data(noise_data),
     .noise_exp(noise_exp),
     .issue_start(gram_issue_start),
-    .start(gram_done),
+    .start(inv_start),
     .gram(gram)
   );
-
-  if (INV_START_DELAY != 0) begin : g_inv_start_delay
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        inv_start <= 1'b0;
-      end else begin
-        inv_start <= gram_done;
-      end
-    end
-  end else begin : g_inv_start
-    assign inv_start = gram_done;
-  end
 
   meq_inv u_inv (
     .clk(clk),
@@ -292,11 +302,12 @@ module meq_part
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .h_load({apply_load_high, apply_read_high}),
+    .h_load(apply_h_load),
+    .column_next(apply_load_high),
     .h_read_data(h_read_data),
-    .sample_load({apply_load_high, apply_read_high}),
+    .sample_load({apply_first_load_high, apply_first_read_high}),
     .sample_read_data(sample_read_data),
-    .z_start(apply_read_high),
+    .z_start(apply_z_start),
     .h_exp(apply_h_exp),
     .sample_exp(apply_sample_exp),
     .inv_done(inv_done),
