@@ -241,37 +241,53 @@ def check_pins(report, design, name, patterns, side, low=None, high=None):
                 (f", not {wrong[:3]}" if wrong else ""))
 
 
-def trace_chains(design, in_ports, out_ports, scan_pattern, excluded):
-    """Follow each chain from its input port through SI and QN to its output port."""
+def trace_chains(design, in_ports, out_ports, scan_pattern, excluded, repeaters):
+    """Follow each chain from its input port through SI and QN to its output port, across the
+    buffers and inverters that placement puts on chain nets."""
     components = design["components"]
-    sinks = {}
-    drivers = {}
-    for net, connections in design["nets"].items():
+    nets = design["nets"]
+    output_net = {}
+    for net, connections in nets.items():
         for inst, pin in connections:
-            if inst == "PIN":
-                (drivers if pin in in_ports else sinks).setdefault(net, []).append(pin)
+            if inst != "PIN" and pin in ("QN", "Y"):
+                output_net[inst] = net
+    port_net = {pin: net for net, connections in nets.items() for inst, pin in connections if inst == "PIN"}
+
+    def reach(net):
+        """Scan inputs and ports that a net reaches through repeaters."""
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
                 continue
-            sinks.setdefault(net, []).append((inst, pin))
-    by_output = {}
-    for net, connections in design["nets"].items():
-        for inst, pin in connections:
-            if inst != "PIN" and pin == "QN" and fnmatch.fnmatchcase(components[inst]["master"], scan_pattern):
-                by_output[inst] = net
-    port_net = {pin: net for net, connections in design["nets"].items()
-                for inst, pin in connections if inst == "PIN"}
+            seen.add(current)
+            for inst, pin in nets.get(current, []):
+                if inst == "PIN":
+                    found.append(("PIN", pin))
+                elif pin == "SI":
+                    found.append((inst, pin))
+                elif pin == "A" and any(fnmatch.fnmatchcase(components[inst]["master"], r) for r in repeaters):
+                    if inst in output_net:
+                        pending.append(output_net[inst])
+        return found
+
     results = []
     for in_port, out_port in zip(in_ports, out_ports):
         net = port_net.get(in_port)
         flops = []
+        reaches_out = False
         while net is not None:
-            nexts = [inst for inst, pin in design["nets"][net] if inst != "PIN" and pin == "SI"]
-            if len(nexts) != 1:
+            targets = reach(net)
+            flop_inputs = [inst for inst, pin in targets if pin == "SI"]
+            reaches_out = ("PIN", out_port) in targets
+            if len(flop_inputs) != 1 or len(flops) > len(components):
                 break
-            flops.append(nexts[0])
-            net = by_output.get(nexts[0])
-        end_ok = net is not None and port_net.get(out_port) == net
+            flops.append(flop_inputs[0])
+            net = output_net.get(flop_inputs[0])
         last_ok = bool(flops) and not fnmatch.fnmatchcase(flops[-1], excluded)
-        results.append((in_port, out_port, flops, end_ok, last_ok))
+        results.append((in_port, out_port, flops, reaches_out, last_ok))
     total = sum(1 for c in components.values() if fnmatch.fnmatchcase(c["master"], scan_pattern))
     return results, total
 
@@ -301,10 +317,16 @@ def main():
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     outline = targets["outline"]
-    report.item("outline", abs(width - outline["width"]) <= outline["tolerance"] and
-                abs(height - outline["height"]) <= outline["tolerance"],
-                f"die {width:.3f} x {height:.3f} um (target {outline['width']} x {outline['height']} "
-                f"+- {outline['tolerance']})")
+    if "aspect" in outline:
+        aspect = width / height
+        report.item("outline", abs(aspect - outline["aspect"]) <= outline["tolerance"],
+                    f"die {width:.3f} x {height:.3f} um, {aspect:.2f} to 1 (target {outline['aspect']} "
+                    f"+- {outline['tolerance']} to 1)")
+    else:
+        report.item("outline", abs(width - outline["width"]) <= outline["tolerance"] and
+                    abs(height - outline["height"]) <= outline["tolerance"],
+                    f"die {width:.3f} x {height:.3f} um (target {outline['width']} x {outline['height']} "
+                    f"+- {outline['tolerance']})")
 
     # utilization and keep-outs
     margin_x = float(settings.get("core_margin_x", settings.get("core_margin", "nan")))
@@ -385,7 +407,8 @@ def main():
         print(f"NOT JUDGED  scan/chains: not stitched yet at this stage ({len(chains)} chains to come)")
     else:
         results, total = trace_chains(design, [f"scan_in[{c}]" for c in chains],
-                                      [f"scan_out[{c}]" for c in chains], scan["flop"], scan["last_excluded"])
+                                      [f"scan_out[{c}]" for c in chains], scan["flop"], scan["last_excluded"],
+                                      scan.get("repeaters", ["BUF*", "INV*", "HB*"]))
         stitched = 0
         for in_port, out_port, flops, end_ok, last_ok in results:
             stitched += len(flops)

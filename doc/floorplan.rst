@@ -1,0 +1,120 @@
+Top floorplan
+=============
+
+The top is laid out along its data flow, from the west pins to the east pins. Estimates and samples
+enter on the west edge, are written into the estimate SRAMs, come back out through the interpolator
+and the dispatcher, and cross the spine to the four partitions. Results leave each partition on its
+outer edge and run east to the merge registers beside the east pins. The floorplan stage derives
+every position from the views of the partition and the SRAMs, so the same script serves whatever
+outline the partition has at RTL freeze.
+
+Columns and rows
+----------------
+
+From west to east the top has these columns. The SRAM columns are exactly as wide as the macro.
+
+====================== ============ ===============================================================
+Column                 Width (um)   Contents
+====================== ============ ===============================================================
+West strip             10           West pins and the west input registers
+SRAM column W          33.25        Estimate SRAMs 0 and 1 (``fakeram7_256x256``), pins east (MY)
+Logic column           25           Estimate writer, read registers, interpolator, dispatcher
+SRAM column E          33.25        Estimate SRAMs 2 and 3, pins west (R0)
+Spine head             12           First spine registers, channel
+Partition column 1     partition    ``u_part0`` north (R0), ``u_part2`` south (MX)
+Column gap             12           Channel
+Partition column 2     partition    ``u_part1`` north (R0), ``u_part3`` south (MX)
+East merge             12           Merge registers and east pins, channel
+====================== ============ ===============================================================
+
+From south to north there is a 12 um outer channel, the south partition row, the 12 um spine, the
+north partition row and another 12 um outer channel. The south row is mirrored, so both rows turn
+their inputs, clock and scan pins towards the spine and their results towards the outer channels.
+
+A channel is any gap that borders a partition: between two partitions, between a partition and a
+top SRAM, or between a partition and the die edge. Every channel is at most 12 um wide. To keep
+that true after rounding, each partition column is placed on a 0.576 um step (the common pitch of
+M3, M5 and M7, which keeps the partition's edge pins on the top's tracks) rounded down, and the die
+is rounded down to the site width and the row height. The logic column and the strips of the west
+block are placement regions, not channels, so they are sized by their logic.
+
+In the west block the four estimate SRAMs stand in two stacks of two, 168 um tall. The noise SRAM
+(``fakeram_256x64``) lies on its side at the south end of the logic column with its pins up, and the
+stacks start 3.24 um above it, so the pins of all five SRAMs open onto the logic column. The strip
+north of the stacks holds the register block, the crossings and the BIST controller, with the north
+bus pins and ``hclk`` above it. Every SRAM is moved by less than a track so that its first pin lies
+on an M4 or M5 track.
+
+Sizes
+-----
+
+With the planned partition outline of 130.032 x 85.05 um the sizes come out as follows.
+
+=========================== ==================================================== ============
+Figure                      Derivation                                           Value (um)
+=========================== ==================================================== ============
+Partition column 1          10 + 33.25 + 25 + 33.25 + 12 = 113.5, down to 0.576   113.472
+Spine head                  113.472 - 101.5                                      11.972
+Partition column 2          113.472 + 130.032 + 12 = 255.504, down to 0.576      255.168
+Column gap                  255.168 - 243.504                                    11.664
+Die width                   255.168 + 130.032 + 12 = 397.2, down to 0.054        397.170
+East channel                397.170 - 385.200                                    11.970
+Die height                  3 x 12 + 2 x 85.05 = 206.1, down to 0.27             206.010
+South channel and spine     as placed                                            12.000
+North channel               206.010 - 194.100                                    11.910
+Core                        die less 1.08 on every side                          395.01 x 203.85
+=========================== ==================================================== ============
+
+The macros take 69.7% of the 80,523 um2 core (four partitions at 11,059 um2, four estimate SRAMs at
+2,793 um2 and the noise SRAM at 702 um2). The top's 24,216 cells and the taps bring the utilization
+to 74.9%, against a target of 72 +- 4%.
+
+Pins
+----
+
+The west stream pins take the whole west edge on M4 and M6. The clock enters on the west edge at the
+height of the spine, with ``rst_n`` beside it, so the clock trunk runs straight along the spine. The
+east result pins take the east edge. The north bus, ``irq``, ``hclk`` and ``hresetn`` stand on the
+north edge above the west block. The scan pins, ``scan_en`` and ``test_mode`` stand on the south edge
+below SRAM column E and the spine head, from where the partition chains reach the spine.
+
+Placement
+---------
+
+Each partition has a root clock gate in the top. Placement finds each gate as the driver of the
+partition's ``clk`` pin, fixes it in the spine row nearest that pin, and fixes the flop that retimes
+its enable beside it. Three groups of registers are held to their areas by placement regions that other
+cells may share: the west input registers to the west strip, the east merge registers to the east
+channel, and the register block to the strip north of the stacks. The rest goes where timing-driven
+placement puts it. The spine carries the 256-bit beat bus on M4 and M6, with M2 for local wiring.
+
+Supply grid
+-----------
+
+The standard-cell rows have M1 and M2 rails. M5 straps (0.12 um) and M6 straps (0.288 um) at a 5.4 um
+pitch serve the cells and run over the estimate SRAMs, whose M4 supply bars meet the M5 straps. The
+noise SRAM lies on its side, so its bars run upright and meet the M6 straps instead. M7 straps of
+0.544 um, VDD and VSS alternating every 5.4 um, run over the whole die and join the top's M6 straps
+and the partitions' M6 supply pins, with V6 cuts at a 0.078 um pitch.
+
+M8 and M9 form a mesh of 1.6 um straps under the bumps, with V8 cuts at a 0.114 um pitch. The bumps
+stand on a 50 um pitch centred on the die, VDD where the column number plus the row number is even
+and VSS elsewhere. Each net has an M9 strap every 12.5 um, placed so that a VDD strap lies 3.125 um
+west and a VSS strap 3.125 um east of every bump column, and the M8 straps do the same around every
+bump row. Every
+bump therefore lands on a strap of its own net. With the planned outline there are 8 x 4 bumps, 16
+of each net.
+
+The grid stage writes the bump positions as feed points for the drop analysis, one on the M9 strap
+of its net under each bump, to ``build/toppnr/power_sources.toml``. Those two lines go into the
+``[power]`` table of the top's sign-off configuration whenever the die changes.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds the placed design and the flow settings of either level to
+these targets: outline, utilization, keep-outs around macros, the width of every channel, the
+orientation of every macro and the edge its pins face, the edge of every pin group, the signal and
+supply layers against the specification's routing limits, and the scan chains. The top's targets
+are in ``scripts/check_floorplan_top.toml``. ``scripts/check_floorplan_test.sh`` moves a partition
+one micron east and unmirrors the west SRAM stack, and passes only if the check then fails.
