@@ -16,6 +16,7 @@ File                            Contents
 ``model/gen_cases.py``          Writes the testbench cases and the partition trace
 ``model/check_cases.py``        Reads a testbench case back from its files and checks it against the model
 ``model/gen_float_vectors.py``  Writes the vectors of the float cross-check (``tests/unit/float``)
+``model/accuracy.py``           Error of the model against double precision
 =============================== ==========================================================================
 
 The float functions of ``rtl/common/meq_pkg.sv`` are checked against the model by
@@ -31,6 +32,7 @@ with Python's own random module. Running them again gives identical files::
    python3 model/gen_float_vectors.py tests/unit/float
    tests/unit/float/run.sh                             # float functions against the model
    python3 model/check_cases.py tests/cases/smoke      # a case read back, as the testbench reads it
+   python3 model/accuracy.py                           # the figures below
 
 Vector files
 ------------
@@ -116,3 +118,66 @@ File               Bits   Contents per RE
 ================== ====== ===================================================================================
 
 The Gram order is (0,0), (0,1), (0,2), (0,3), (1,1), (1,2), (1,3), (2,2), (2,3), (3,3).
+
+Accuracy
+--------
+
+We measure the model against an exact MMSE equalizer. The reference takes the same pilot words,
+noise and samples, does the interpolation in double precision and solves (H^H H + N) x = H^H y with
+numpy. The error of an RE is the norm of the difference over its four layers divided by the norm of
+the reference x, given in dB. The SINR loss is ``10 log10(1 + e^2 / m)``, where e is the norm of the
+east word's error and ``m = sigma^2 trace((H^H H + N)^-1)`` is the mean squared error of the exact
+MMSE estimate itself (N is sigma^2 I in this study), so it is what the number format costs a
+demapper.
+
+The figures come from ``python3 model/accuracy.py`` at commit c2d326a (one thread, about three
+minutes). Each line holds 2304 REs from 8 jobs of 2 RBs in the 12 data symbols, with the channels of
+``model/scenario.py`` at a per-layer SNR, layer correlation rho and no interferer. The condition
+number is the median over the line. Errors are median and 99th percentile in dB, the SINR loss is
+median and 99th percentile in dB.
+
+===== ===== ====== ============= ============= ============= =============
+rho   SNR   cond   model x       east word     interpolator  SINR loss
+===== ===== ====== ============= ============= ============= =============
+0.0   0     15     -54.1 -44.2   -54.1 -44.2   -70.4 -61.4   0.00 0.00
+0.0   10    61     -43.3 -16.5   -43.3 -16.5   -65.6 -55.6   0.00 0.34
+0.0   20    88     -38.8 -16.0   -38.8 -16.0   -63.9 -50.5   0.04 1.90
+0.0   30    52     -42.7 -4.9    -42.7 -4.9    -64.8 -42.9   0.24 9.49
+0.0   40    42     -45.6 -7.3    -45.6 -7.3    -64.9 -49.1   1.48 19.10
+0.7   0     21     -48.8 -33.9   -48.8 -33.9   -68.4 -60.7   0.00 0.00
+0.7   10    69     -38.8 -15.9   -38.8 -15.9   -67.1 -57.8   0.01 1.25
+0.7   20    91     -34.9 -13.1   -34.9 -13.1   -66.6 -55.5   0.11 4.64
+0.7   30    161    -29.8 26.4    -29.8 26.4    -62.4 -44.0   1.86 45.22
+0.7   40    164    -30.7 9.7     -30.7 9.7     -63.0 -45.5   7.04 32.60
+0.9   0     31     -39.9 -22.5   -39.9 -22.5   -68.3 -60.9   0.00 0.04
+0.9   10    142    -20.0 6.6     -20.0 6.6     -65.6 -54.7   0.27 11.59
+0.9   20    259    -20.6 14.7    -20.6 14.7    -61.5 -50.1   0.98 28.99
+0.9   30    401    -8.8 29.7     -8.8 29.7     -59.1 -41.0   13.92 46.57
+0.9   40    183    -16.9 26.7    -16.9 26.7    -60.2 -46.7   18.30 57.53
+===== ===== ====== ============= ============= ============= =============
+
+Over all 34560 REs the error of x is -36.8 dB in the median and +16.1 dB at the 99th percentile.
+The error follows the condition number of H^H H + N much more than the SNR:
+
+================ ====== ============= =============
+cond             REs    model x       east word
+================ ====== ============= =============
+1 to 10          434    -58.3 -50.3   -58.3 -50.3
+10 to 100        19702  -45.0 -21.0   -45.0 -21.0
+100 to 1000      12804  -22.7 14.6    -22.7 14.6
+above 1000       1620   2.4 112.5     2.4 112.5
+================ ====== ============= =============
+
+The output conversion costs almost nothing. It is exact in 78.5% of the REs and its largest error
+is -82.1 dB relative to x, so the east word and the model's x share their figures. The 16-bit
+interpolator output stays below -41 dB at the 99th percentile. The loss is in the partition's
+arithmetic: G itself carries only twelve significant bits, and the cofactor inversion and the
+weighting cancel large terms when G is ill-conditioned, so an RE whose condition number is near
+2^11 has lost every bit. Uncorrelated channels lose under a tenth of a dB in the median up to 20 dB
+SNR and 1.5 dB at 40 dB, while strongly correlated layers at 30 dB and above lose 14 to 18 dB.
+
+The script first evaluates the determinant and adjugate tables of the Arithmetic chapter in double
+precision on 2000 random Hermitian positive definite matrices. The largest entry of
+adj(G) G - det I is 1.4e-13 of det, and det agrees with numpy's determinant to 1.1e-13, so the
+tables are right. The script exits non-zero when either exceeds 1e-9, which a copy of the table with
+one sign flipped was seen to do.
