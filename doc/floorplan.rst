@@ -88,6 +88,11 @@ cells may share: the west input registers to the west strip, the east merge regi
 channel, and the register block to the strip north of the stacks. The rest goes where timing-driven
 placement puts it. The spine carries the 256-bit beat bus on M4 and M6, with M2 for local wiring.
 
+The flops become scan flops in the floorplan stage. After a first placement every scan flop is traced
+back through its clock gates to its clock port, and the chains are stitched by location, the core
+clock's flops into chains 16 to 18 and the fabric clock's into chain 19, so no chain mixes clocks.
+Timing-driven placement then starts from there.
+
 Supply grid
 -----------
 

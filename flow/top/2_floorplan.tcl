@@ -3,6 +3,7 @@
 source flow/top/settings.tcl
 source flow/common/platform.tcl
 source flow/common/checks.tcl
+source flow/common/scan.tcl
 set_thread_count $threads
 
 read_lef $part_lef
@@ -144,6 +145,9 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layer_vertical -c
 # rows, taps and end caps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# scan flops, stitched after the first placement
+scan_swap scan_en
 
 write_db $build_dir/2_1_floorplan.odb
 write_def $build_dir/2_1_floorplan.def

@@ -4,6 +4,7 @@
 source flow/top/settings.tcl
 source flow/common/platform.tcl
 source flow/common/checks.tcl
+source flow/common/scan.tcl
 set_thread_count $threads
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -140,8 +141,34 @@ add_region west_strip $west_region [$core xMin] [$core yMin] [expr {$stack_west 
 add_region east_channel $east_region [expr {$part_east + $halo}] [$core yMin] [$core xMax] [$core yMax]
 add_region north_strip $north_region [$core xMin] [expr {$stack_north + $halo}] $stack_east [$core yMax]
 
-# global placement
-global_placement -timing_driven -density $place_density
+# first placement, for the chain order alone
+global_placement -density $place_density -skip_io
+
+# scan chains
+# A chain never mixes clocks: each scan flop is traced back through clock gates and buffers to
+# its clock port, the core clock's flops go into chains 16 to 18 and the fabric clock's into 19.
+proc clock_port {inst} {
+    set iterm [$inst findITerm CLK]
+    while {[llength [[$iterm getNet] getBTerms]] == 0} {
+        set driver [driver_of $iterm]
+        set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    }
+    [lindex [[$iterm getNet] getBTerms] 0] getName
+}
+
+set flops_by_clock {clk {} hclk {}}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict lappend flops_by_clock [clock_port $inst] $inst
+    }
+}
+foreach {clock chains} $scan_clock_chains {
+    scan_stitch [lmap chain $chains { string cat scan_in\[$chain\] }] \
+        [lmap chain $chains { string cat scan_out\[$chain\] }] [dict get $flops_by_clock $clock]
+}
+
+# timing-driven placement
+global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement

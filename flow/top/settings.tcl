@@ -52,3 +52,4 @@ set place_density 0.55
 set utilization_target 72
 set utilization_tolerance 4
 set scan_chains {16 17 18 19}
+set scan_clock_chains {clk {16 17 18} hclk {19}}
