@@ -1,0 +1,50 @@
+include = "signoff/meq_part.limits.toml"
+design = "designs/meq_part.json"
+
+[files]
+synth = "build/part/1_synth.v"
+def = "build/part/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/meq_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/meq_part_shift.sdc"]
+
+# Port budgets from the top's spine and merge registers (Constraints, Partition ports)
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in the layout flow"
