@@ -645,8 +645,9 @@ module meq_regs
     end
   end
 
-  assign pop_enable = config_valid && applied_enable && !halted && !halt_pending && !config_pending &&
-                      !apply_now && !bist_hold;
+  // No take once the core sees a fabric reset, so that every job taken before it is uncounted.
+  assign pop_enable = config_valid && applied_enable && !halted && !halt_pending && !fabric_reset_seen &&
+                      !config_pending && !apply_now && !bist_hold;
 
   // ================================================================ BIST in the core
 
@@ -686,8 +687,8 @@ module meq_regs
   end
 
   // checks
-  done_view_single_step: assert property (@(posedge hclk) disable iff (fabric_quiet)
-    $countones(done_gray_delay ^ done_gray_sync) <= 1);
+  done_view_forward: assert property (@(posedge hclk) disable iff (fabric_quiet)
+    16'(from_gray16(done_gray_sync) - from_gray16(done_gray_delay)) <= 16'd1);
 
   done_only_outstanding: assert property (@(posedge clk) disable iff (!core_rst_n)
     job_done |-> (outstanding != 4'd0));
