@@ -10,7 +10,7 @@ package meq_pkg;
   // pipeline depths in cycles
   localparam int INV_LATENCY = (INV_MULTS == 1) ? 68 : (INV_MULTS == 2) ? 44 : 41;
   localparam int PART_LATENCY = INV_LATENCY + 80;
-  localparam int TOP_LATENCY = 16;
+  localparam int TOP_LATENCY = 15;
 
   // internal float: value = (-1)^sign * man * 2^(exp - 43), man[11] set unless zero
   localparam int MF_EXP_BIAS = 32;

@@ -44,7 +44,8 @@ module meq_dispatch
   // memory reads
   output logic noise_read,
   output logic [7:0] noise_read_address,
-  output logic est_read,
+  output logic est_read_low,
+  output logic est_read_high,
   output logic [7:0] est_read_address,
 
   // RE pipeline
@@ -78,6 +79,10 @@ module meq_dispatch
   logic load_active;
   logic [1:0] load_index;
   logic [1:0] load_distance;
+  logic [8:0] distance_limit;
+  logic hold_valid;
+  logic [7:0] hold_sub;
+  logic [1:0] hold_index;
   logic claim;
   logic [1:0] bank_busy;
   logic [20:0] rb_ready [2];
@@ -213,13 +218,32 @@ module meq_dispatch
 
   always_comb begin
     if (load_distance == 2'd0) begin
-      load_limit = 9'd256;
+      distance_limit = 9'd256;
     end else if (load_distance == 2'd1 && seq_loaded && seq_last_symbol) begin
-      load_limit = release_count;
+      distance_limit = release_count;
     end else begin
-      load_limit = 9'd0;
+      distance_limit = 9'd0;
     end
   end
+
+  // The second half of a subcarrier is read five cycles after the sample edge, so an earlier
+  // job's subcarrier stays closed to the load job until then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      hold_sub <= '0;
+      hold_index <= '0;
+    end else if (smp_taken) begin
+      hold_valid <= 1'b1;
+      hold_sub <= seq_sub;
+      hold_index <= head;
+    end else if (re_stage[5]) begin
+      hold_valid <= 1'b0;
+    end
+  end
+
+  assign load_limit = (hold_valid && hold_index != load_index && {1'b0, hold_sub} < distance_limit)
+                      ? {1'b0, hold_sub} : distance_limit;
 
   // first symbols of a mask
   assign head_mask = ring_mask[head];
@@ -386,9 +410,11 @@ module meq_dispatch
 
   assign re_symbol = re_symbol_q;
 
-  // Memory reads: the exponent word at the sample edge, the estimates one cycle later, and the
-  // five noise words of a new RB in the next slot, clear of the following RE's exponent read.
-  assign est_read = re_stage[1];
+  // Memory reads: the exponent word at the sample edge, the two estimate halves one and five cycles
+  // later, and the five noise words of a new RB in the next slot, clear of the following RE's
+  // exponent read.
+  assign est_read_low = re_stage[1];
+  assign est_read_high = re_stage[5];
   assign est_read_address = re_sub;
   assign noise_read = re_stage[0] || (late_reload && (|re_stage[13:9]));
 

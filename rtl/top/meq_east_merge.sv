@@ -61,4 +61,8 @@ module meq_east_merge (
   assign east_valid = valid_q & rst_n;
   assign east_done = east_valid & east_last;
 
+  // The valid register is still clear when the core reset releases, so the release never
+  // reaches the pin in its own cycle and only the asynchronous assertion does.
+  release_quiet: assert property (@(posedge clk) $rose(rst_n) |-> !valid_q);
+
 endmodule

@@ -1,6 +1,7 @@
-// Estimate memory: four 256x256 SRAMs, SRAM k holding word k of every subcarrier. A read of all
-// four gives both pilots of one subcarrier, and the read data are registered the cycle after.
-// The BIST port takes over the SRAM pins while BIST runs.
+// Estimate memory: four 256x256 SRAMs, SRAM k holding word k of every subcarrier. A subcarrier is
+// read in two halves four cycles apart, SRAMs 0 and 2 (elements 0 to 7 of both pilots) and then
+// SRAMs 1 and 3, into one 512-bit register the cycle after each read. The BIST port takes over
+// the SRAM pins while BIST runs.
 module meq_est_mem (
   input  logic clk,
   input  logic rst_n,
@@ -10,9 +11,10 @@ module meq_est_mem (
   input  logic [1:0] write_index,
   input  logic [7:0] write_address,
   input  logic [255:0] write_data,
-  input  logic read,
+  input  logic read_low,
+  input  logic read_high,
   input  logic [7:0] read_address,
-  output logic [1023:0] read_data,
+  output logic [511:0] read_data,
 
   input  logic bist_active,
   input  logic bist_enable,
@@ -25,13 +27,18 @@ module meq_est_mem (
   output logic [3:0] bist_fail
 );
 
-  logic read_q;
+  logic read_low_q;
+  logic read_high_q;
+  logic [255:0] data_out [4];
+  logic read_gate_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_q <= 1'b0;
+      read_low_q <= 1'b0;
+      read_high_q <= 1'b0;
     end else begin
-      read_q <= read;
+      read_low_q <= read_low;
+      read_high_q <= read_high;
     end
   end
 
@@ -39,10 +46,10 @@ module meq_est_mem (
     logic enable;
     logic write_enable;
     logic [7:0] address;
+    logic read;
     logic [255:0] data_in;
-    logic [255:0] data_out;
-    logic read_gate_clk;
-    logic [255:0] data_q;
+
+    assign read = (index % 2 == 1) ? read_high : read_low;
 
     // functional port behind the BIST port
     always_comb begin
@@ -65,7 +72,7 @@ module meq_est_mem (
       .write(write_enable),
       .address(address),
       .write_data(data_in),
-      .read_data(data_out)
+      .read_data(data_out[index])
     );
 
     meq_march_check #(
@@ -76,22 +83,21 @@ module meq_est_mem (
       .clear(bist_clear),
       .check_valid(bist_check_valid),
       .check_one(bist_check_one),
-      .read_data(data_out),
+      .read_data(data_out[index]),
       .fail(bist_fail[index])
     );
+  end
 
-    meq_clock_gate u_read_gate (
-      .clk(clk),
-      .enable(read_q),
-      .test_enable(scan_en),
-      .gated_clk(read_gate_clk)
-    );
+  // read register, pilot 0 low and pilot 1 high
+  meq_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_low_q || read_high_q),
+    .test_enable(scan_en),
+    .gated_clk(read_gate_clk)
+  );
 
-    always_ff @(posedge read_gate_clk) begin
-      data_q <= data_out;
-    end
-
-    assign read_data[256*index +: 256] = data_q;
+  always_ff @(posedge read_gate_clk) begin
+    read_data <= read_high_q ? {data_out[3], data_out[1]} : {data_out[2], data_out[0]};
   end
 
 endmodule

@@ -1,8 +1,9 @@
 // Channel interpolation in fixed point, two complex elements per cycle over an 8-cycle slot, and
 // a one-RB cache of the noise words. Each part of H is w0 a0 + w1 a1 shifted right by 16 and
 // limited, where a0 and a1 are the two pilot values aligned to the larger pilot exponent. The
-// estimate words stay in the memory's read registers for exactly eight cycles, so the shift
-// amounts, the weights and the four pipeline stages are timed from the RE's stage bits.
+// estimate halves stay in the memory's read register for four cycles each, so the shift amounts,
+// the weights and the four pipeline stages are timed from the RE's stage bits. The aligned values
+// leave the first stage already Booth coded, which keeps the coding out of the multiply stage.
 module meq_interp (
   input  logic clk,
   input  logic scan_en,
@@ -12,7 +13,7 @@ module meq_interp (
   input  logic signed [15:0] cfg_weight0 [14],
   input  logic signed [15:0] cfg_weight1 [14],
 
-  input  logic [1023:0] est_data,
+  input  logic [511:0] est_data,
   input  logic [63:0] noise_data,
   input  logic [4:0] cache_load,
 
@@ -34,10 +35,10 @@ module meq_interp (
   logic [2:0] pair;
   logic [63:0] pilot0_pair;
   logic [63:0] pilot1_pair;
-  logic signed [15:0] aligned0 [4];
-  logic signed [15:0] aligned1 [4];
-  logic signed [31:0] product0 [4];
-  logic signed [31:0] product1 [4];
+  logic [23:0] digits0 [4];
+  logic [23:0] digits1 [4];
+  logic signed [23:0] half0 [4][2];
+  logic signed [23:0] half1 [4][2];
   logic signed [32:0] sum [4];
   logic signed [16:0] sum_high [4];
   logic [63:0] h_pair;
@@ -48,6 +49,43 @@ module meq_interp (
   logic product_gate_clk;
   logic [7:0] pair_gate_clk;
   logic [4:0] cache_gate_clk;
+
+  // Radix-4 Booth digits of a signed value, {negative, two, one} each, lowest first
+  function automatic logic [23:0] booth_digits(input logic [15:0] value);
+    logic [16:0] extended;
+    logic [2:0] window;
+    logic [23:0] digits;
+    extended = {value, 1'b0};
+    for (int digit = 0; digit < 8; digit++) begin
+      window = extended[2*digit +: 3];
+      digits[3*digit] = window[1] ^ window[0];
+      digits[3*digit + 1] = (window == 3'b011) || (window == 3'b100);
+      digits[3*digit + 2] = window[2] && !(window[1] && window[0]);
+    end
+    return digits;
+  endfunction
+
+  // Sum of four partial products, digits 4h to 4h + 3, each a multiple of the multiplicand by
+  // -2 to 2. A negative one is the complement plus one at its digit.
+  function automatic logic signed [23:0] booth_half(input logic signed [15:0] multiplicand,
+                                                    input logic [11:0] digits);
+    logic signed [23:0] total;
+    logic signed [17:0] magnitude;
+    logic signed [17:0] partial;
+    total = '0;
+    for (int digit = 0; digit < 4; digit++) begin
+      if (digits[3*digit]) begin
+        magnitude = 18'(multiplicand);
+      end else if (digits[3*digit + 1]) begin
+        magnitude = 18'(multiplicand) <<< 1;
+      end else begin
+        magnitude = '0;
+      end
+      partial = digits[3*digit + 2] ? ~magnitude : magnitude;
+      total = total + (24'(partial) <<< (2 * digit)) + (24'(digits[3*digit + 2]) << (2 * digit));
+    end
+    return total;
+  endfunction
 
   // exponent word of the RB, one cycle after its read
   meq_clock_gate u_exp_gate (
@@ -104,9 +142,10 @@ module meq_interp (
     end
   end
 
-  // Pilot 0 is in SRAMs 0 and 1 and pilot 1 in SRAMs 2 and 3, so pair c sits at bit 64c of each half.
-  assign pilot0_pair = est_data[64*pair +: 64];
-  assign pilot1_pair = est_data[512 + 64*pair +: 64];
+  // The register holds pilot 0 in its low half and pilot 1 in its high half, first elements 0 to 7
+  // and then elements 8 to 15, so pair c sits at bit 64 (c mod 4) of each half.
+  assign pilot0_pair = est_data[64*pair[1:0] +: 64];
+  assign pilot1_pair = est_data[256 + 64*pair[1:0] +: 64];
 
   meq_clock_gate u_align_gate (
     .clk(clk),
@@ -117,12 +156,13 @@ module meq_interp (
 
   always_ff @(posedge align_gate_clk) begin
     for (int part = 0; part < 4; part++) begin
-      aligned0[part] <= $signed(pilot0_pair[16*part +: 16]) >>> shift0;
-      aligned1[part] <= $signed(pilot1_pair[16*part +: 16]) >>> shift1;
+      digits0[part] <= booth_digits($signed(pilot0_pair[16*part +: 16]) >>> shift0);
+      digits1[part] <= booth_digits($signed(pilot1_pair[16*part +: 16]) >>> shift1);
     end
   end
 
-  // products
+  // The products are formed as low and high halves of the Booth digits, each a four-term sum,
+  // and the halves are added in the next stage.
   meq_clock_gate u_product_gate (
     .clk(clk),
     .enable(|re_stage[11:4]),
@@ -132,15 +172,18 @@ module meq_interp (
 
   always_ff @(posedge product_gate_clk) begin
     for (int part = 0; part < 4; part++) begin
-      product0[part] <= weight0 * aligned0[part];
-      product1[part] <= weight1 * aligned1[part];
+      for (int half = 0; half < 2; half++) begin
+        half0[part][half] <= booth_half(weight0, digits0[part][12*half +: 12]);
+        half1[part][half] <= booth_half(weight1, digits1[part][12*half +: 12]);
+      end
     end
   end
 
   // sum, arithmetic shift by 16 and limit
   always_comb begin
     for (int part = 0; part < 4; part++) begin
-      sum[part] = 33'(product0[part]) + 33'(product1[part]);
+      sum[part] = 33'(half0[part][0]) + (33'(half0[part][1]) <<< 8)
+                  + 33'(half1[part][0]) + (33'(half1[part][1]) <<< 8);
       sum_high[part] = sum[part][32:16];
       if (sum_high[part] > 17'sd32767) begin
         h_pair[16*part +: 16] = 16'h7fff;

@@ -31,7 +31,8 @@ module meq_loader (
   output logic head_pop,
 
   // memory ports, reads come first
-  input  logic est_read_busy,
+  input  logic est_read_low,
+  input  logic est_read_high,
   input  logic noise_read_busy,
   output logic est_write,
   output logic [1:0] est_write_index,
@@ -143,7 +144,8 @@ module meq_loader (
 
   assign exp_queue = (write_sub_in_rb == 4'd0) && (write_k == 2'd2);
   assign noise_step = write_active && write_noise && head_valid && !noise_read_busy;
-  assign est_step = write_active && !write_noise && head_valid && !est_read_busy
+  assign est_step = write_active && !write_noise && head_valid
+                    && !(write_k[0] ? est_read_high : est_read_low)
                     && !(exp_queue && exp_pending);
   assign head_pop = (noise_step && (write_word || write_piece == 2'd3)) || est_step;
 

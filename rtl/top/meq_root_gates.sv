@@ -5,7 +5,7 @@
 module meq_root_gates
   import meq_pkg::*;
 #(
-  parameter int BEAT_OFFSET = 15
+  parameter int BEAT_OFFSET = 14
 ) (
   input  logic clk,
   input  logic rst_n,

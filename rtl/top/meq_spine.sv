@@ -1,8 +1,9 @@
 // Beat assembly and the spine. Four beats leave on consecutive cycles: H low, H high, N elements
 // 0 to 7, then N23 and N33 with the sample. The beat register and the spine stages are shared by
-// the four partitions, and only the valid of the RE's partition is raised.
+// the four partitions, and only the valid of the RE's partition is raised. The beat select feeds
+// the first spine register, so the spine takes STAGES + 1 cycles.
 module meq_spine #(
-  parameter int STAGES = 2
+  parameter int STAGES = 1
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -82,7 +83,7 @@ module meq_spine #(
     end
   end
 
-  // beat register, then the spine stages
+  // spine stages
   for (genvar index = 0; index <= STAGES; index++) begin : g_stage
     logic enable;
     logic [3:0] valid_in;

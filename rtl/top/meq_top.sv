@@ -102,9 +102,10 @@ module meq_top
   logic est_write;
   logic [1:0] est_write_index;
   logic [7:0] est_write_address;
-  logic est_read;
+  logic est_read_low;
+  logic est_read_high;
   logic [7:0] est_read_address;
-  logic [1023:0] est_data;
+  logic [511:0] est_data;
   logic noise_write;
   logic [7:0] noise_write_address;
   logic [63:0] noise_write_data;
@@ -258,7 +259,8 @@ module meq_top
     .head_data(est_head_data),
     .head_exp(est_head_exp),
     .head_pop(est_pop),
-    .est_read_busy(est_read),
+    .est_read_low(est_read_low),
+    .est_read_high(est_read_high),
     .noise_read_busy(noise_read),
     .est_write(est_write),
     .est_write_index(est_write_index),
@@ -277,7 +279,8 @@ module meq_top
     .write_index(est_write_index),
     .write_address(est_write_address),
     .write_data(est_head_data),
-    .read(est_read),
+    .read_low(est_read_low),
+    .read_high(est_read_high),
     .read_address(est_read_address),
     .read_data(est_data),
     .bist_active(bist_active),
@@ -342,7 +345,8 @@ module meq_top
     .smp_taken(smp_taken),
     .noise_read(noise_read),
     .noise_read_address(noise_read_address),
-    .est_read(est_read),
+    .est_read_low(est_read_low),
+    .est_read_high(est_read_high),
     .est_read_address(est_read_address),
     .re_stage(re_stage),
     .re_symbol(re_symbol),

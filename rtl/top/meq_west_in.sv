@@ -136,6 +136,10 @@ module meq_west_in (
     smp_exp <= west_smp_exp;
   end
 
+  // Both ready registers are still clear when the core reset releases, so the release never
+  // reaches the pins in its own cycle and only the asynchronous assertion does.
+  release_quiet: assert property (@(posedge clk) $rose(rst_n) |-> !est_ready_q && !smp_ready_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       smp_ready_q <= 1'b0;

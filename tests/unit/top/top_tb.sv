@@ -353,6 +353,10 @@ module top_tb;
     if (dut.core_busy || !dut.job_boundary) begin
       fail("core still busy");
     end
+    if (dut.u_root_gates.g_part[0].enable_q || dut.u_root_gates.g_part[1].enable_q
+        || dut.u_root_gates.g_part[2].enable_q || dut.u_root_gates.g_part[3].enable_q) begin
+      fail("a partition clock still runs");
+    end
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE cycles_per_re %0.3f", real'(smp_edge[smp_count - 1] - smp_edge[0]) / real'(smp_count - 1));
     $display("FIGURE latency_cycles %0d", LATENCY);
