@@ -65,9 +65,23 @@ North channel               206.010 - 194.100                                   
 Core                        die less 1.08 on every side                          395.01 x 203.85
 =========================== ==================================================== ============
 
-The macros take 69.7% of the 80,523 um2 core (four partitions at 11,059 um2, four estimate SRAMs at
-2,793 um2 and the noise SRAM at 702 um2). The top's 24,216 cells and the taps bring the utilization
-to 74.9%, against a target of 72 +- 4%.
+The macros alone take 69.7% of the 80,523 um2 core (four partitions at 11,059 um2, four estimate
+SRAMs at 2,793 um2 and the noise SRAM at 702 um2).
+
+The partition has since grown to 155.088 x 102.06 um to hold its netlist at its own utilization
+target. The same derivation then gives the die below, which keeps every channel under 12 um and an
+aspect of 1.86 to 1. The placed top fills 75.4% of its core, against a target of 72 +- 4% (run record
+Top placement).
+
+=========================== ==================================================== ============
+Figure                      Derivation                                           Value (um)
+=========================== ==================================================== ============
+Partition columns           as above                                             113.472, 280.512
+Channels west to east       spine head, column gap, east channel                 11.972, 11.952, 11.952
+Die                         width and height as above                            447.552 x 240.030
+Channels south to north     south, spine, north                                  12.000, 12.000, 11.910
+Core                        die less 1.08 on every side                          445.392 x 237.870
+=========================== ==================================================== ============
 
 Pins
 ----
@@ -108,7 +122,7 @@ and VSS elsewhere. Each net has an M9 strap every 12.5 um, placed so that a VDD 
 west and a VSS strap 3.125 um east of every bump column, and the M8 straps do the same around every
 bump row. Every
 bump therefore lands on a strap of its own net. With the planned outline there are 8 x 4 bumps, 16
-of each net.
+of each net, and with the present one 9 x 5 (23 VDD and 22 VSS).
 
 The grid stage writes the bump positions as feed points for the drop analysis, one on the M9 strap
 of its net under each bump, to ``build/toppnr/power_sources.toml``. Those two lines go into the
