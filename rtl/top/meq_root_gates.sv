@@ -10,6 +10,7 @@ module meq_root_gates
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic bist_start,
   input  logic bist_busy,
   input  logic [3:0] part_start,
 
@@ -31,7 +32,9 @@ module meq_root_gates
     end
   end
 
-  assign hold = (reset_count != 8'd0) || bist_busy;
+  // The partitions' start pulse leaves the BIST controller one cycle after bist_start, so the gates
+  // open on bist_start itself to catch it.
+  assign hold = (reset_count != 8'd0) || bist_start || bist_busy;
 
   for (genvar part = 0; part < 4; part++) begin : g_part
     logic [7:0] busy_count;

@@ -400,6 +400,7 @@ module meq_top
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .bist_start(bist_start),
     .bist_busy(bist_busy),
     .part_start(part_start),
     .part_clk(part_clk),

@@ -1,7 +1,8 @@
 #!/bin/sh
 # Top datapath test: cases through meq_top with stand-ins for the register block, the BIST
-# controller and the partitions. The last run gives one wrong west_est_last, which must count
-# exactly one stream error. Usage: run.sh [RUN ...], default all runs listed below.
+# controller's SRAM side is the real one. bad_last gives one wrong west_est_last, which must count
+# exactly one stream error, and the BIST runs with a stuck bit must report exactly that SRAM.
+# Usage: run.sh [RUN ...], default all runs listed below.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/top
@@ -11,7 +12,8 @@ mkdir -p "$build"
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
   --Mdir "$build" --top-module top_tb -o top_tb \
   "$root/rtl/common/meq_pkg.sv" "$root/rtl/top/meq_regs_pkg.sv" "$root/rtl/common/meq_clock_gate.sv" \
-  "$root"/rtl/common/meq_sram_*.sv "$root/rtl/common/meq_march_check.sv" "$root"/macros/*.sv \
+  "$root"/rtl/common/meq_sram_*.sv "$root/rtl/common/meq_march.sv" "$root/rtl/common/meq_march_check.sv" \
+  "$root"/macros/*.sv "$root/rtl/top/meq_bist_ctrl.sv" \
   "$root/tests/unit/inv/ICGx1_ASAP7_75t_R.sv" "$here"/doubles/*.sv \
   "$root/rtl/top/meq_top.sv" "$root/rtl/top/meq_west_in.sv" "$root/rtl/top/meq_loader.sv" \
   "$root/rtl/top/meq_dispatch.sv" "$root/rtl/top/meq_interp.sv" "$root/rtl/top/meq_spine.sv" \
@@ -31,7 +33,10 @@ late_estimates smoke - +est_start=3000
 late_samples exponents - +smp_start=5000
 two_parts edges - +part_mask=a
 one_part exponents 1 +part_mask=4 +smp_gap=0
-bad_last smoke - +bad_last=60"
+bad_last smoke - +bad_last=60
+bist smoke - +bist
+bist_est_fault smoke - +bist +bist_only +sram_fault=g_sram[2] +bist_fail=4
+bist_noise_fault smoke - +bist +bist_only +sram_fault=u_noise_mem +bist_fail=10"
 
 wanted=$*
 status=0

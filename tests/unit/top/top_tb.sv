@@ -72,6 +72,8 @@ module top_tb;
   longint est_start = 0;
   longint smp_start = 0;
   int bad_last = -1;
+  int bist_expected = 0;
+  int bist_only;
   longint last_progress = 0;
   string case_dir;
 
@@ -134,6 +136,8 @@ module top_tb;
     void'($value$plusargs("smp_gap=%d", smp_gap));
     void'($value$plusargs("bad_last=%d", bad_last));
     void'($value$plusargs("pause=%d", pause));
+    void'($value$plusargs("bist_fail=%h", bist_expected));
+    bist_only = $test$plusargs("bist_only");
     void'($value$plusargs("est_start=%d", est_start));
     void'($value$plusargs("smp_start=%d", smp_start));
     $readmemh({case_dir, "/jobs.hex"}, jobs);
@@ -328,6 +332,26 @@ module top_tb;
   // end of the run
   initial begin
     wait (rst_n);
+    if ($test$plusargs("bist")) begin
+      while (!dut.u_regs.bist_finished && cycle < 200000) begin
+        @(posedge clk);
+      end
+      if (!dut.u_regs.bist_finished) begin
+        fail("BIST never ended");
+      end else if (dut.u_regs.bist_result != 13'(bist_expected)) begin
+        fail($sformatf("BIST fail bits %04x, not %04x", dut.u_regs.bist_result, bist_expected));
+      end
+      $display("top_tb: BIST ended at cycle %0d with fail bits %04x", cycle, dut.u_regs.bist_result);
+      if (bist_only) begin
+        if (errors != 0) begin
+          $error("top_tb: %s FAIL, %0d errors", case_dir, errors);
+        end else begin
+          $display("top_tb: %s PASS, BIST only", case_dir);
+        end
+        $finish;
+      end
+      last_progress = cycle;
+    end
     while (east_seen < smp_count && cycle - last_progress < 20000) begin
       @(posedge clk);
     end

@@ -1,6 +1,7 @@
 // Partition stand-in for the top unit test: returns each RE's sample word, sample exponent and
-// last flag PART_LATENCY of its own clock cycles after beat 0, so a closed root gate shows up
-// as a late or missing result.
+// last flag PART_LATENCY of its own clock cycles after beat 0, and ends a BIST run 300 of its own
+// cycles after the start, so a closed root gate shows up as a late or missing result or a BIST
+// run that never ends.
 module meq_part
   import meq_pkg::*;
 (
@@ -31,9 +32,25 @@ module meq_part
   longint due [$];
   logic [134:0] result [$];
 
-  assign bist_done = 1'b0;
+  int bist_count;
+
   assign bist_fail = '0;
   assign scan_out = '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_count <= 0;
+      bist_done <= 1'b0;
+    end else if (bist_start) begin
+      bist_count <= 300;
+      bist_done <= 1'b0;
+    end else if (bist_count == 1) begin
+      bist_count <= 0;
+      bist_done <= 1'b1;
+    end else if (bist_count != 0) begin
+      bist_count <= bist_count - 1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,4 +1,5 @@
-// Register block stand-in for the top unit test: hands out the case's descriptors in order,
+// Register block stand-in for the top unit test: under +bist it first runs BIST, once the
+// partitions' clocks have stopped after reset, then hands out the case's descriptors in order,
 // applies its weights and the partition mask of +part_mask, and counts what comes back.
 module meq_regs
   import meq_regs_pkg::*;
@@ -54,7 +55,9 @@ module meq_regs
   assign ahb_hrdata = '0;
   assign ahb_hresp = 1'b0;
   assign irq = 1'b0;
-  assign bist_start = 1'b0;
+  int bist_wanted;
+  logic bist_finished;
+  logic [12:0] bist_result;
 
   initial begin
     int mask;
@@ -65,6 +68,7 @@ module meq_regs
     $readmemh({case_dir, "/weights.hex"}, weights);
     $readmemh({case_dir, "/counts.hex"}, counts);
     job_count = counts[0];
+    bist_wanted = $test$plusargs("bist");
     mask = 15;
     void'($value$plusargs("part_mask=%h", mask));
     cfg_part_mask = 4'(mask);
@@ -82,12 +86,20 @@ module meq_regs
       job_valid <= 1'b0;
       core_go <= 1'b0;
       go_delay <= 0;
+      bist_start <= 1'b0;
+      bist_finished <= 1'b0;
+      bist_result <= '0;
       done_count <= 0;
       error_count <= 0;
       done_tags.delete();
     end else begin
       go_delay <= go_delay + 1;
-      core_go <= go_delay >= 4;
+      bist_start <= bist_wanted != 0 && go_delay == 400;
+      if (bist_done && !bist_finished) begin
+        bist_finished <= 1'b1;
+        bist_result <= bist_fail;
+      end
+      core_go <= go_delay >= 4 && (bist_wanted == 0 || bist_finished) && !bist_busy;
       if (job_take) begin
         if (!job_valid) begin
           $error("job_take without job_valid");
