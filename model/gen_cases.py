@@ -232,6 +232,15 @@ def trace_jobs():
     for special in specials:
         jobs.append(build_job(rng, tag, 1, 1 << rng.randrange(14), **special))
         tag += 1
+
+    # imaginary parts on the noise diagonal, which the partition must ignore
+    job = build_job(rng, tag, 1, 1 << 5, 15.0, 0.3, 1.0)
+    for word, changes in ((0, ((0, 1234), (4, -32768), (7, 32767))), (1, ((1, -500),))):
+        elements = unpack_elements(job.est_words[word][0], 8)
+        for index, im in changes:
+            elements[index] = (elements[index][0], im)
+        job.est_words[word] = (pack_elements(elements),) + job.est_words[word][1:]
+    jobs.append(job)
     return jobs
 
 
@@ -269,7 +278,7 @@ def write_index(directory):
              "Case                Contents", "=================== ================================================================"]
     for name, (_, text) in TOP_CASES.items():
         lines.append(f"``{name}``".ljust(20) + text)
-    lines.append("``re_trace``".ljust(20) + "partition beats of 312 REs with every intermediate value")
+    lines.append("``re_trace``".ljust(20) + "partition beats of 324 REs with every intermediate value")
     lines.append(lines[6])
     os.makedirs(directory, exist_ok=True)
     with open(os.path.join(directory, "README.rst"), "w") as handle:
