@@ -93,7 +93,8 @@ Partition trace
 at SNRs of 0 to 40 dB with uncorrelated and strongly correlated layers. The special jobs have no
 noise, zero samples, a strong interferer in N, imaginary parts on the diagonal of N (which must be
 ignored), pilot exponents up to 20 apart and exponents near both ends of the float range, and two go
-beyond the range (the Gram matrix saturates in one and flushes in the other). Line n of each file belongs to RE n, except in ``beats.hex``.
+beyond the range (the Gram matrix saturates in one and flushes in the other). Line n of each file
+belongs to RE n, except in ``beats.hex``.
 
 ================== ====== ===================================================================================
 File               Bits   Contents per RE
