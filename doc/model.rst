@@ -88,13 +88,14 @@ It checks that the engine follows the Interface chapter by taking those of the f
 Partition trace
 ~~~~~~~~~~~~~~~
 
-``tests/cases/re_trace/`` holds 324 REs for the partition and its inversion pipeline. They come from
-27 one-RB jobs of one symbol each, so every twelfth RE is the last of its job. The channels are drawn
+``tests/cases/re_trace/`` holds 336 REs for the partition and its inversion pipeline. They come from
+28 one-RB jobs of one symbol each, so every twelfth RE is the last of its job. The channels are drawn
 at SNRs of 0 to 40 dB with uncorrelated and strongly correlated layers. The special jobs have no
 noise, zero samples, a strong interferer in N, imaginary parts on the diagonal of N (which must be
-ignored), pilot exponents up to 20 apart and exponents near both ends of the float range, and two go
-beyond the range (the Gram matrix saturates in one and flushes in the other). Line n of each file
-belongs to RE n, except in ``beats.hex``.
+ignored), pilot exponents up to 20 apart, exponents near both ends of the float range, and samples
+so large that x reaches output exponent 63. Two jobs go beyond the range, so the Gram matrix
+saturates in one and flushes in the other. Line n of each file belongs to RE n, except in
+``beats.hex``.
 
 ================== ====== ===================================================================================
 File               Bits   Contents per RE

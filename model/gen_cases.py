@@ -241,6 +241,12 @@ def trace_jobs():
             elements[index] = (elements[index][0], im)
         job.est_words[word] = (pack_elements(elements),) + job.est_words[word][1:]
     jobs.append(job)
+    tag += 1
+
+    # samples scaled up by their exponents, so x reaches the top of the output range
+    job = build_job(rng, tag, 1, 1 << 8, 30.0, 0.3, 1.0)
+    job.smp_words = [(data, min(63, exp + 29)) for data, exp in job.smp_words]
+    jobs.append(job)
     return jobs
 
 
@@ -278,7 +284,7 @@ def write_index(directory):
              "Case                Contents", "=================== ================================================================"]
     for name, (_, text) in TOP_CASES.items():
         lines.append(f"``{name}``".ljust(20) + text)
-    lines.append("``re_trace``".ljust(20) + "partition beats of 324 REs with every intermediate value")
+    lines.append("``re_trace``".ljust(20) + "partition beats of 336 REs with every intermediate value")
     lines.append(lines[6])
     os.makedirs(directory, exist_ok=True)
     with open(os.path.join(directory, "README.rst"), "w") as handle:
