@@ -39,7 +39,7 @@ module meq_gram
   logic [4:0] init_count;
   logic [3:0] init_entry_a;
   logic [3:0] init_entry_b;
-  logic [31:0] noise [10];
+  logic [31:0] noise [16];
 
   logic select_valid;
   logic select_first;
@@ -183,8 +183,8 @@ module meq_gram
   assign init_entry_b = init_entry_a + 4'd5;
 
   always_comb begin
-    for (int entry = 0; entry < 10; entry++) begin
-      noise[entry] = noise_data[32*entry +: 32];
+    for (int entry = 0; entry < 16; entry++) begin
+      noise[entry] = (entry < 10) ? noise_data[32*(entry % 10) +: 32] : 32'd0;
     end
   end
 
@@ -233,13 +233,15 @@ module meq_gram
     .out_sum(sum_b)
   );
 
-  // finished entries, diagonal imaginary parts cleared
+  // finished entries, diagonal imaginary parts cleared; MAC A holds entries 0 to 4, MAC B 5 to 9
   always_ff @(posedge gated_clk) begin
-    if (done_a) begin
-      gram[done_entry_a] <= '{re: sum_a.re, im: entry_diagonal(done_entry_a) ? MF_ZERO : sum_a.im};
-    end
-    if (done_b) begin
-      gram[done_entry_b] <= '{re: sum_b.re, im: entry_diagonal(done_entry_b) ? MF_ZERO : sum_b.im};
+    for (int entry = 0; entry < 5; entry++) begin
+      if (done_a && (done_entry_a == 4'(entry))) begin
+        gram[entry] <= '{re: sum_a.re, im: entry_diagonal(4'(entry)) ? MF_ZERO : sum_a.im};
+      end
+      if (done_b && (done_entry_b == 4'(entry + 5))) begin
+        gram[entry + 5] <= '{re: sum_b.re, im: entry_diagonal(4'(entry + 5)) ? MF_ZERO : sum_b.im};
+      end
     end
   end
 

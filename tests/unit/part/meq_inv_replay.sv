@@ -1,5 +1,6 @@
 // Stand-in for the inversion pipeline in the partition bench: answers each start with the adjugate
-// and r of the model's trace, with the real pipeline's ports and timing
+// and r of the model's trace, with the real pipeline's ports and timing. The RE is found by its G,
+// searching on from the last one, so REs dropped by a reset are skipped.
 module meq_inv
   import meq_pkg::*;
 (
@@ -17,6 +18,7 @@ module meq_inv
 
   localparam int DEPTH = 4096;
 
+  logic [379:0] gram_trace [DEPTH];
   logic [379:0] adj_trace [DEPTH];
   logic [18:0] recip_trace [DEPTH];
   logic [INV_LATENCY:1] started;
@@ -28,6 +30,7 @@ module meq_inv
     if (!$value$plusargs("trace=%s", directory)) begin
       directory = "tests/cases/re_trace";
     end
+    $readmemh({directory, "/gram.hex"}, gram_trace);
     $readmemh({directory, "/adj.hex"}, adj_trace);
     $readmemh({directory, "/recip.hex"}, recip_trace);
     start_count = 0;
@@ -43,10 +46,29 @@ module meq_inv
 
   assign done = started[INV_LATENCY];
 
+  function automatic logic [379:0] packed_gram();
+    logic [379:0] value;
+    for (int entry = 0; entry < 10; entry++) begin
+      value[38*entry +: 38] = gram[entry];
+    end
+    return value;
+  endfunction
+
   always @(posedge clk) begin
+    if (!rst_n) begin
+      answer_queue.delete();
+    end
     if (rst_n && start) begin
-      answer_queue.push_back(start_count);
-      start_count++;
+      int index;
+      index = start_count;
+      while (index < DEPTH && gram_trace[index] !== packed_gram()) begin
+        index++;
+      end
+      if (index == DEPTH) begin
+        index = start_count;
+      end
+      answer_queue.push_back(index);
+      start_count = index + 1;
     end
     if (rst_n && started[INV_LATENCY-1]) begin
       int index;

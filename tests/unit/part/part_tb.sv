@@ -1,7 +1,9 @@
 // Partition bench: drives the model's per-RE trace into meq_part as beats, RE_INTERVAL cycles apart
 // with random extra gaps of whole slots, and checks every result word and its latency. BIST runs
-// first and must report the fail bits given by +bist_fail=N (0 unless a fault is injected).
-// +corrupt=N spoils the expected word of RE N, +bist_only skips the traffic.
+// first and must report the fail bits given by +bist_fail=N (0 unless a fault is injected). A reset
+// in mid-traffic, 60 cycles after RE +reset_after=N (a third of the way by default, -1 for none),
+// drops the REs in flight, and the rest must come out as usual. +corrupt=N spoils the expected word
+// of RE N, +bist_only skips the traffic.
 module part_tb;
   import meq_pkg::*;
 
@@ -27,6 +29,8 @@ module part_tb;
   logic [264:0] beats [4*DEPTH];
   logic [134:0] expected [DEPTH];
   logic [379:0] gram_expected [DEPTH];
+  logic [379:0] adj_expected [DEPTH];
+  logic [18:0] recip_expected [DEPTH];
   logic [31:0] count_line [1];
   longint beat0_cycle [DEPTH];
   longint cycle;
@@ -34,10 +38,13 @@ module part_tb;
   int issued;
   int received;
   int gram_count;
+  int done_count;
   int errors;
   int corrupt;
   int bist_expect;
   int seed;
+  int reset_after;
+  int dropped;
 
   always #1 clk = ~clk;
 
@@ -78,6 +85,29 @@ module part_tb;
         end
       end
       gram_count++;
+    end
+  end
+
+  // adjugate and r as weight apply takes them
+  always @(posedge clk) begin
+    if (rst_n && dut.inv_done) begin
+      for (int entry = 0; entry < 10; entry++) begin
+        if (dut.adj[entry] !== adj_expected[done_count][38*entry +: 38]) begin
+          errors++;
+          if (errors <= 10) begin
+            $display("part_tb: RE %0d adj entry %0d expected %h got %h", done_count, entry,
+                     adj_expected[done_count][38*entry +: 38], dut.adj[entry]);
+          end
+        end
+      end
+      if (dut.recip !== recip_expected[done_count]) begin
+        errors++;
+        if (errors <= 10) begin
+          $display("part_tb: RE %0d r expected %h got %h", done_count, recip_expected[done_count],
+                   dut.recip);
+        end
+      end
+      done_count++;
     end
   end
 
@@ -133,6 +163,9 @@ module part_tb;
     if (!$value$plusargs("bist_fail=%d", bist_expect)) begin
       bist_expect = 0;
     end
+    if (!$value$plusargs("reset_after=%d", reset_after)) begin
+      reset_after = -2;
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -140,18 +173,25 @@ module part_tb;
     $readmemh({directory, "/beats.hex"}, beats);
     $readmemh({directory, "/out.hex"}, expected);
     $readmemh({directory, "/gram.hex"}, gram_expected);
+    $readmemh({directory, "/adj.hex"}, adj_expected);
+    $readmemh({directory, "/recip.hex"}, recip_expected);
     $readmemh({directory, "/count.hex"}, count_line);
     total = int'(count_line[0]);
     if (total <= 0 || total > DEPTH) begin
       $fatal(1, "part_tb: FAIL, no REs in %s", directory);
     end
+    if (reset_after == -2) begin
+      reset_after = total / 3;
+    end
     if (corrupt >= 0) begin
       expected[corrupt][0] = ~expected[corrupt][0];
     end
     cycle = 0;
+    dropped = 0;
     issued = 0;
     received = 0;
     gram_count = 0;
+    done_count = 0;
     errors = 0;
 
     repeat (4) @(negedge clk);
@@ -187,6 +227,17 @@ module part_tb;
       for (int index = 0; index < total; index++) begin
         send_re(index);
         gap = RE_INTERVAL - 5;
+        if (index == reset_after) begin
+          repeat (60) @(negedge clk);
+          rst_n = 1'b0;
+          dropped = issued - received;
+          received = issued;
+          gram_count = issued;
+          done_count = issued;
+          repeat (3) @(negedge clk);
+          rst_n = 1'b1;
+          $display("part_tb: reset after RE %0d, %0d REs dropped", index, dropped);
+        end
         if ($urandom_range(0, 3) == 0) begin
           gap += 8 * $urandom_range(1, 6);
         end
@@ -204,14 +255,15 @@ module part_tb;
       repeat (2 * PART_LATENCY) @(negedge clk);
       if (received != total) begin
         errors++;
-        $display("part_tb: %0d results for %0d REs", received, total);
+        $display("part_tb: %0d results for %0d REs", received - dropped, total - dropped);
       end
     end
 
     if (errors != 0) begin
       $fatal(1, "part_tb: FAIL, %0d errors", errors);
     end
-    $display("part_tb: PASS, %0d REs, latency %0d", received, PART_LATENCY);
+    $display("part_tb: PASS, %0d REs, %0d dropped by the reset, latency %0d", received - dropped,
+             dropped, PART_LATENCY);
     $finish;
   end
 
