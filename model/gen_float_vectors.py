@@ -53,8 +53,8 @@ def mul_vectors(rng):
             pairs.append((a, b))
 
     # significand products around 2^23
-    for man_a in (0x800, 0xB50, 0xB51, 0xB505 >> 4, 0xFFF):
-        for man_b in (0x800, 0xB50, 0xB51, 0xB505 >> 4, 0xFFF):
+    for man_a in (0x800, 0xB50, 0xB51, 0xFFF):
+        for man_b in (0x800, 0xB50, 0xB51, 0xFFF):
             pairs.append((make_float(0, 30, man_a), make_float(1, 34, man_b)))
     while len(pairs) < 4000:
         pairs.append((random_float(rng), random_float(rng)))
