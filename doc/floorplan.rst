@@ -70,7 +70,7 @@ SRAMs at 2,793 um2 and the noise SRAM at 702 um2).
 
 The partition has since grown to 155.088 x 102.06 um to hold its netlist at its own utilization
 target. The same derivation then gives the die below, which keeps every channel under 12 um and an
-aspect of 1.86 to 1. The placed top fills 75.4% of its core, against a target of 72 +- 4% (run record
+aspect of 1.86 to 1. The placed top fills 75.5% of its core, against a target of 72 +- 4% (run record
 Top placement).
 
 =========================== ==================================================== ============
