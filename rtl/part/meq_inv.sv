@@ -24,19 +24,20 @@ module meq_inv
   localparam int MINOR_BASE = 10;
   localparam int NUM_MINORS = 12;
 
-  // sums: 0 to 11 the minors, 12 the determinant, 13 to 22 the adjugate entries
+  // sums in placement order: 0 to 11 the minors, 13 the determinant, the others the adjugate
   localparam int NUM_SUMS = 23;
-  localparam int DET_SUM = 12;
-  localparam int ADJ_BASE = 13;
-  localparam int MAX_TERMS = 6;
+  localparam int DET_SUM = 13;
 
   // destinations: 0 to 11 the minors, 12 to 21 the adjugate in output order, 22 the determinant
   localparam int NUM_DESTS = 23;
   localparam int DET_DEST = 22;
 
+  // The first issue waits for the normalization shift, a cycle after capture
+  localparam int FIRST_ISSUE = 2;
+
   // issue to result: operands, multiply, product sum, accumulate
   localparam int ACCUMULATE_DELAY = 5;
-  localparam int WRITE_DELAY = 6;
+  localparam int WRITE_DELAY = 7;
   localparam int RECIP_DELAY = 15;
 
   typedef struct packed {
@@ -78,7 +79,7 @@ module meq_inv
   endfunction
 
   function automatic int sum_terms(input int sum);
-    if (sum < DET_SUM) begin
+    if (sum < NUM_MINORS) begin
       return 2;
     end else if (sum == DET_SUM) begin
       return 6;
@@ -86,29 +87,47 @@ module meq_inv
     return 3;
   endfunction
 
-  // Minors in pairs as the determinant takes them: A01 B23, A02 B13, and so on
+  // The placement order was chosen by a search over orders for the shortest latency at two lanes
+  // that fits RE_INTERVAL at one, two and three lanes. Minors 0 to 5 are A and 6 to 11 are B.
   function automatic int minor_of_sum(input int sum);
-    return (sum % 2 == 0) ? sum / 2 : 6 + 5 - sum / 2;
-  endfunction
-
-  // Adjugate sums in issue order, as output positions
-  function automatic int adj_position(input int sum);
-    case (sum - ADJ_BASE)
-      0: return 0;
+    case (sum)
+      0: return 2;
       1: return 1;
-      2: return 4;
-      3: return 9;
-      4: return 2;
-      5: return 3;
-      6: return 5;
-      7: return 6;
-      8: return 7;
-      default: return 8;
+      2: return 0;
+      3: return 11;
+      4: return 10;
+      5: return 8;
+      6: return 9;
+      7: return 7;
+      8: return 3;
+      9: return 5;
+      10: return 4;
+      default: return 6;
     endcase
   endfunction
 
+  // Adjugate sums as output positions
+  function automatic int adj_position(input int sum);
+    case (sum)
+      12: return 0;
+      14: return 1;
+      15: return 4;
+      16: return 5;
+      17: return 9;
+      18: return 7;
+      19: return 8;
+      20: return 3;
+      21: return 6;
+      default: return 2;
+    endcase
+  endfunction
+
+  function automatic logic is_adj(input int sum);
+    return sum >= NUM_MINORS && sum != DET_SUM;
+  endfunction
+
   function automatic int sum_dest(input int sum);
-    if (sum < DET_SUM) begin
+    if (sum < NUM_MINORS) begin
       return minor_of_sum(sum);
     end else if (sum == DET_SUM) begin
       return DET_DEST;
@@ -142,7 +161,7 @@ module meq_inv
     int b;
     term_t term;
     term = '0;
-    if (sum < DET_SUM) begin
+    if (sum < NUM_MINORS) begin
       minor = minor_of_sum(sum);
       row = (minor < 6) ? 0 : 2;
       a = pair_first(minor % 6);
@@ -218,7 +237,7 @@ module meq_inv
     int wait_for;
     term_t term;
     for (int thread = 0; thread < 6; thread++) begin
-      free_at[thread] = 1 + thread % 2;
+      free_at[thread] = FIRST_ISSUE + thread % 2;
     end
     for (int minor = 0; minor < NUM_MINORS; minor++) begin
       ready[minor] = 0;
@@ -250,7 +269,7 @@ module meq_inv
       schedule.issue[sum] = 8'(best_issue);
       schedule.lane[sum] = 2'(best_thread / 2);
       free_at[best_thread] = best_issue + 2 * sum_terms(sum);
-      if (sum < DET_SUM) begin
+      if (sum < NUM_MINORS) begin
         ready[minor_of_sum(sum)] = best_issue + 2 + WRITE_DELAY + 1;
       end
     end
@@ -277,8 +296,8 @@ module meq_inv
   function automatic int first_adj_write();
     int first;
     first = 1 << 20;
-    for (int sum = ADJ_BASE; sum < NUM_SUMS; sum++) begin
-      if (last_issue(sum) + WRITE_DELAY < first) begin
+    for (int sum = NUM_MINORS; sum < NUM_SUMS; sum++) begin
+      if (is_adj(sum) && last_issue(sum) + WRITE_DELAY < first) begin
         first = last_issue(sum) + WRITE_DELAY;
       end
     end
@@ -288,8 +307,8 @@ module meq_inv
   function automatic int needed_latency();
     int latency;
     latency = last_issue(DET_SUM) + WRITE_DELAY + RECIP_DELAY;
-    for (int sum = ADJ_BASE; sum < NUM_SUMS; sum++) begin
-      if (last_issue(sum) + WRITE_DELAY + 2 > latency) begin
+    for (int sum = NUM_MINORS; sum < NUM_SUMS; sum++) begin
+      if (is_adj(sum) && last_issue(sum) + WRITE_DELAY + 2 > latency) begin
         latency = last_issue(sum) + WRITE_DELAY + 2;
       end
     end
@@ -337,31 +356,55 @@ module meq_inv
   assign since_start = {started, start};
   assign done = started[INV_LATENCY];
 
-  // input capture and normalization shift
-  cmf_t g_raw [10];
-  logic signed [7:0] shift;
-  logic [5:0] largest_exp;
-  logic diagonal_zero;
+  // input capture, without the imaginary parts of the diagonal, which are zero
+  logic capture_clk;
+  mf_t entry_re [10];
+  mf_t entry_im [10];
 
-  always_comb begin
-    largest_exp = 6'd0;
-    diagonal_zero = 1'b1;
-    for (int entry = 0; entry < 10; entry++) begin
-      if (entry == 0 || entry == 4 || entry == 7 || entry == 9) begin
-        if (gram[entry].re.man != 12'd0) begin
-          diagonal_zero = 1'b0;
-        end
-        if (gram[entry].re.exp > largest_exp) begin
-          largest_exp = gram[entry].re.exp;
-        end
+  meq_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  for (genvar entry = 0; entry < 10; entry++) begin : g_capture
+    mf_t captured_re;
+
+    always_ff @(posedge capture_clk) begin
+      captured_re <= gram[entry].re;
+    end
+
+    assign entry_re[entry] = captured_re;
+
+    if (entry == 0 || entry == 4 || entry == 7 || entry == 9) begin : g_diagonal
+      assign entry_im[entry] = MF_ZERO;
+    end else begin : g_off_diagonal
+      mf_t captured_im;
+
+      always_ff @(posedge capture_clk) begin
+        captured_im <= gram[entry].im;
       end
+
+      assign entry_im[entry] = captured_im;
     end
   end
 
+  // normalization shift
+  logic [5:0] top_exp [2];
+  logic signed [7:0] shift;
+
+  assign top_exp[0] = (entry_re[0].exp > entry_re[4].exp) ? entry_re[0].exp : entry_re[4].exp;
+  assign top_exp[1] = (entry_re[7].exp > entry_re[9].exp) ? entry_re[7].exp : entry_re[9].exp;
+
   always_ff @(posedge gated_clk) begin
-    if (start) begin
-      g_raw <= gram;
-      shift <= diagonal_zero ? 8'sd0 : 8'sd32 - 8'(largest_exp);
+    if (started[1]) begin
+      if (entry_re[0] == MF_ZERO && entry_re[4] == MF_ZERO && entry_re[7] == MF_ZERO &&
+          entry_re[9] == MF_ZERO) begin
+        shift <= 8'sd0;
+      end else begin
+        shift <= 8'sd32 - 8'((top_exp[0] > top_exp[1]) ? top_exp[0] : top_exp[1]);
+      end
     end
   end
 
@@ -414,14 +457,16 @@ module meq_inv
   cmf_t lane_result [INV_MULTS];
 
   function automatic cmf_t select_operand(input logic [NUM_OPERANDS-1:0] select, input logic conj,
-                                          input cmf_t entries [10], input cmf_t minor_values [NUM_MINORS],
+                                          input mf_t entries_re [10], input mf_t entries_im [10],
+                                          input cmf_t minor_values [NUM_MINORS],
                                           input logic signed [7:0] scale);
     cmf_t entry;
     cmf_t operand;
     entry = '0;
     operand = '0;
     for (int code = 0; code < 10; code++) begin
-      entry |= select[code] ? entries[code] : '0;
+      entry.re |= select[code] ? entries_re[code] : MF_ZERO;
+      entry.im |= select[code] ? entries_im[code] : MF_ZERO;
     end
     operand.re = mf_scale(entry.re, scale);
     operand.im = mf_scale(entry.im, scale);
@@ -438,8 +483,8 @@ module meq_inv
     cmf_t x;
     cmf_t y;
 
-    assign x = select_operand(x_select[index], x_conj[index], g_raw, minors, shift);
-    assign y = select_operand(y_select[index], y_conj[index], g_raw, minors, shift);
+    assign x = select_operand(x_select[index], x_conj[index], entry_re, entry_im, minors, shift);
+    assign y = select_operand(y_select[index], y_conj[index], entry_re, entry_im, minors, shift);
 
     meq_inv_lane u_lane (
       .clk(gated_clk),
@@ -447,7 +492,7 @@ module meq_inv
       .y(y),
       .negate(negate[index]),
       .first(first[index]),
-      .result_next(lane_result[index])
+      .result(lane_result[index])
     );
   end
 
@@ -466,32 +511,72 @@ module meq_inv
     end
   end
 
-  cmf_t adj_next [10];
-  cmf_t adj_held [10];
+  // Each minor and adjugate entry is written once per RE, so each has its own clock gate.
+  for (genvar minor = 0; minor < NUM_MINORS; minor++) begin : g_minor
+    logic minor_clk;
+    cmf_t value;
 
-  always_ff @(posedge gated_clk) begin
-    for (int minor = 0; minor < NUM_MINORS; minor++) begin
-      if (write_any[minor]) begin
-        minors[minor] <= written[minor];
-      end
+    meq_clock_gate u_gate (
+      .clk(clk),
+      .enable(write_any[minor]),
+      .test_enable(scan_en),
+      .gated_clk(minor_clk)
+    );
+
+    always_ff @(posedge minor_clk) begin
+      value <= written[minor];
     end
-    for (int entry = 0; entry < 10; entry++) begin
-      if (write_any[NUM_MINORS + entry]) begin
-        adj_next[entry] <= written[NUM_MINORS + entry];
-      end
-      if (started[INV_LATENCY - 1]) begin
-        adj_held[entry] <= adj_next[entry];
-      end
-    end
+
+    assign minors[minor] = value;
   end
+
+  logic hold_clk;
+
+  meq_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(started[INV_LATENCY - 1]),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
 
   // The imaginary parts of the diagonal are zero by definition, so they are not stored
   for (genvar entry = 0; entry < 10; entry++) begin : g_adj
-    assign adj[entry].re = adj_held[entry].re;
+    logic next_clk;
+    mf_t next_re;
+    mf_t held_re;
+
+    meq_clock_gate u_gate (
+      .clk(clk),
+      .enable(write_any[NUM_MINORS + entry]),
+      .test_enable(scan_en),
+      .gated_clk(next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      next_re <= written[NUM_MINORS + entry].re;
+    end
+
+    always_ff @(posedge hold_clk) begin
+      held_re <= next_re;
+    end
+
+    assign adj[entry].re = held_re;
+
     if (entry == 0 || entry == 4 || entry == 7 || entry == 9) begin : g_diagonal
       assign adj[entry].im = MF_ZERO;
     end else begin : g_off_diagonal
-      assign adj[entry].im = adj_held[entry].im;
+      mf_t next_im;
+      mf_t held_im;
+
+      always_ff @(posedge next_clk) begin
+        next_im <= written[NUM_MINORS + entry].im;
+      end
+
+      always_ff @(posedge hold_clk) begin
+        held_im <= next_im;
+      end
+
+      assign adj[entry].im = held_im;
     end
   end
 

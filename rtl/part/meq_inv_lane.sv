@@ -10,7 +10,7 @@ module meq_inv_lane
   input  cmf_t y,
   input  logic negate,
   input  logic first,
-  output cmf_t result_next
+  output cmf_t result
 );
 
   // operand registers
@@ -35,14 +35,11 @@ module meq_inv_lane
 
   // product sums
   cmf_t product;
-  mf_t product_re_next;
-  mf_t product_im_next;
 
   meq_inv_add u_add_product_re (
     .clk(clk),
     .a(real_real),
     .b(mf_neg(imag_imag)),
-    .sum_next(product_re_next),
     .sum(product.re)
   );
 
@@ -50,13 +47,11 @@ module meq_inv_lane
     .clk(clk),
     .a(real_imag),
     .b(imag_real),
-    .sum_next(product_im_next),
     .sum(product.im)
   );
 
   // accumulate
   cmf_t term;
-  cmf_t total;
 
   assign term.re = negate ? mf_neg(product.re) : product.re;
   assign term.im = negate ? mf_neg(product.im) : product.im;
@@ -64,17 +59,15 @@ module meq_inv_lane
   meq_inv_add u_add_total_re (
     .clk(clk),
     .a(term.re),
-    .b(first ? MF_ZERO : total.re),
-    .sum_next(result_next.re),
-    .sum(total.re)
+    .b(first ? MF_ZERO : result.re),
+    .sum(result.re)
   );
 
   meq_inv_add u_add_total_im (
     .clk(clk),
     .a(term.im),
-    .b(first ? MF_ZERO : total.im),
-    .sum_next(result_next.im),
-    .sum(total.im)
+    .b(first ? MF_ZERO : result.im),
+    .sum(result.im)
   );
 
 endmodule

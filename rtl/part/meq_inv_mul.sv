@@ -1,4 +1,4 @@
-// Float multiply in two stages: the significand product, then normalization and packing
+// Float multiply in two stages: two 12x6 partial products, then their sum, normalization and packing
 module meq_inv_mul
   import meq_pkg::*;
 (
@@ -8,25 +8,30 @@ module meq_inv_mul
   output mf_t product
 );
 
-  logic [23:0] full_product;
-  logic [23:11] bits;
+  // partial products
+  logic [17:0] low_full;
+  logic [17:6] low;
+  logic [17:0] high;
   logic sign;
   logic [6:0] exponent_sum;
 
-  // product, whose low bits never reach the significand
-  assign full_product = 24'(a.man) * 24'(b.man);
+  assign low_full = 18'(a.man) * 18'(b.man[5:0]);
 
+  // Bits 5:0 of the low product can't carry into the significand, so they are dropped
   always_ff @(posedge clk) begin
-    bits <= full_product[23:11];
+    low <= low_full[17:6];
+    high <= 18'(a.man) * 18'(b.man[11:6]);
     sign <= a.sign ^ b.sign;
     exponent_sum <= 7'(a.exp) + 7'(b.exp);
   end
 
-  // normalize and pack
+  // sum, normalize and pack
+  logic [23:6] bits;
   logic signed [9:0] exponent;
   logic [11:0] man;
 
   always_comb begin
+    bits = 18'(low) + high;
     exponent = 10'(exponent_sum) - 10'sd32;
     if (bits[23]) begin
       man = bits[23:12];

@@ -21,7 +21,7 @@ if [ -n "$mults" ]; then
   package=$build/meq_pkg.sv
 fi
 
-verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --Mdir "$build" \
+verilator --binary --timing --assert -j 1 -Wno-fatal -Wno-lint -Wno-style --Mdir "$build" \
   --top-module inv_tb -o inv_tb "$package" "$root/rtl/common/meq_clock_gate.sv" \
   "$root/tests/unit/inv/ICGx1_ASAP7_75t_R.sv" "$root"/rtl/part/meq_inv*.sv \
   "$root/tests/unit/inv/inv_tb.sv" > "$build/build.log"
