@@ -49,7 +49,8 @@ in which the job queue hands the jobs to the core, the stream carries:
    7, pilot 0 elements 8 to 15, pilot 1 elements 0 to 7, pilot 1 elements 8 to 15. Element 4k + i is
    H(k, i), receive antenna k and layer i. Words 0 and 1 carry the pilot 0 exponent of the RB and
    words 2 and 3 the pilot 1 exponent. All twelve subcarriers of an RB must carry the same two
-   exponents; the engine uses those of the RB's first subcarrier.
+   exponents. The engine takes pilot 0's exponent from word 0 and pilot 1's from word 2 of the RB's
+   first subcarrier, and ignores the exponents of the other words.
 
 A job with R resource blocks has 2R + 48R words. ``west_est_last`` must be high on the last of them
 and low on all others. A job's word count comes from its descriptor; when ``west_est_last`` disagrees
