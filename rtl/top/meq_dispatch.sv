@@ -47,6 +47,9 @@ module meq_dispatch
   output logic est_read_low,
   output logic est_read_high,
   output logic [7:0] est_read_address,
+  output logic noise_read_next,
+  output logic est_read_low_next,
+  output logic est_read_high_next,
 
   // RE pipeline
   output logic [15:0] re_stage,
@@ -123,6 +126,7 @@ module meq_dispatch
   logic re_reload;
   logic [7:0] re_noise_base;
   logic late_reload;
+  logic ready_slot;
   logic [7:0] late_noise_base;
 
   // jobs on their way to the east port
@@ -417,6 +421,20 @@ module meq_dispatch
   assign est_read_high = re_stage[5];
   assign est_read_address = re_sub;
   assign noise_read = re_stage[0] || (late_reload && (|re_stage[13:9]));
+
+  // The same reads one cycle ahead, for the loader. A sample may be taken in any cycle in which
+  // its ready is high.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_slot <= 1'b0;
+    end else begin
+      ready_slot <= smp_ready_next;
+    end
+  end
+
+  assign est_read_low_next = smp_taken;
+  assign est_read_high_next = re_stage[4];
+  assign noise_read_next = ready_slot || (late_reload && (|re_stage[12:8]));
 
   always_comb begin
     noise_read_address = seq_noise_base + 8'd5;

@@ -1,8 +1,10 @@
-// Writes the words of the load job into the estimate and noise memories. The accept side counts
-// words at the pin handshake and tells the west input whether the next word may be taken under the
-// bank and subcarrier rules; the write side works through the buffered words, splitting noise word 0
-// into four 64-bit writes and giving way to every memory read. The exponent word of an RB is
-// written once, after the third estimate word of its first subcarrier has brought pilot 1's exponent.
+// Writes the words of the load job into the estimate and noise memories, straight from the west
+// pin register. The write side splits noise word 0 into four 64-bit writes and gives way to every
+// memory read. The accept side counts words at the pin handshake and raises the ready for the next
+// cycle only when the bank and subcarrier rules let the next word in and the pin register will be
+// free by then, from the reads that the dispatcher announces a cycle ahead. The exponent word of an
+// RB is written once, after the third estimate word of its first subcarrier has brought pilot 1's
+// exponent.
 module meq_loader (
   input  logic clk,
   input  logic rst_n,
@@ -24,7 +26,7 @@ module meq_loader (
   input  logic est_ready,
   input  logic est_taken,
   input  logic est_taken_last,
-  output logic est_accept,
+  output logic est_ready_next,
   input  logic head_valid,
   input  logic [255:0] head_data,
   input  logic [5:0] head_exp,
@@ -34,6 +36,9 @@ module meq_loader (
   input  logic est_read_low,
   input  logic est_read_high,
   input  logic noise_read_busy,
+  input  logic est_read_low_next,
+  input  logic est_read_high_next,
+  input  logic noise_read_next,
   output logic est_write,
   output logic [1:0] est_write_index,
   output logic [7:0] est_write_address,
@@ -58,6 +63,12 @@ module meq_loader (
   logic [7:0] accept_sub_next;
   logic accept_now;
   logic accept_next;
+  logic exp_block_next;
+  logic [2:0] steps_left;
+  logic held_blocked_next;
+  logic held_ok;
+  logic taken_blocked_next;
+  logic taken_ok;
 
   // write side
   logic write_active;
@@ -99,7 +110,21 @@ module meq_loader (
   assign accept_next = accept_active && !accept_last_word
                        && (accept_noise ? (accept_last_noise ? (load_limit != 9'd0) : load_claimed)
                                         : ({1'b0, accept_sub_next} < load_limit));
-  assign est_accept = accept_now && (!est_ready || accept_next);
+
+  // The word in the pin register must be gone by the end of the next cycle, whether or not a word
+  // is taken on this edge.
+  assign exp_block_next = exp_pending || (est_step && exp_queue);
+  assign steps_left = (write_noise && !write_word) ? 3'd4 - 3'(write_piece) : 3'd1;
+  assign held_blocked_next = write_noise ? noise_read_next
+                             : ((write_k[0] ? est_read_high_next : est_read_low_next)
+                                || (write_k == 2'd2 && exp_block_next));
+  assign held_ok = !head_valid || head_pop
+                   || (steps_left - 3'(noise_step) == 3'd1 && !held_blocked_next);
+  assign taken_blocked_next = accept_noise ? noise_read_next
+                              : ((accept_k[0] ? est_read_high_next : est_read_low_next)
+                                 || (accept_k == 2'd2 && exp_block_next));
+  assign taken_ok = (!accept_noise || accept_word) && !taken_blocked_next;
+  assign est_ready_next = accept_now && held_ok && (!est_ready || (accept_next && taken_ok));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

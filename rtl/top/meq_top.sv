@@ -77,7 +77,10 @@ module meq_top
   logic [4:0] memory_fail;
 
   // west input and loader
-  logic est_accept;
+  logic est_ready_next;
+  logic noise_read_next;
+  logic est_read_low_next;
+  logic est_read_high_next;
   logic est_taken;
   logic est_taken_last;
   logic est_head_valid;
@@ -223,7 +226,7 @@ module meq_top
     .west_smp_ready(west_smp_ready),
     .west_smp_data(west_smp_data),
     .west_smp_exp(west_smp_exp),
-    .est_accept(est_accept),
+    .est_ready_next(est_ready_next),
     .est_taken(est_taken),
     .est_taken_last(est_taken_last),
     .est_head_valid(est_head_valid),
@@ -254,7 +257,7 @@ module meq_top
     .est_ready(west_est_ready),
     .est_taken(est_taken),
     .est_taken_last(est_taken_last),
-    .est_accept(est_accept),
+    .est_ready_next(est_ready_next),
     .head_valid(est_head_valid),
     .head_data(est_head_data),
     .head_exp(est_head_exp),
@@ -262,6 +265,9 @@ module meq_top
     .est_read_low(est_read_low),
     .est_read_high(est_read_high),
     .noise_read_busy(noise_read),
+    .est_read_low_next(est_read_low_next),
+    .est_read_high_next(est_read_high_next),
+    .noise_read_next(noise_read_next),
     .est_write(est_write),
     .est_write_index(est_write_index),
     .est_write_address(est_write_address),
@@ -348,6 +354,9 @@ module meq_top
     .est_read_low(est_read_low),
     .est_read_high(est_read_high),
     .est_read_address(est_read_address),
+    .noise_read_next(noise_read_next),
+    .est_read_low_next(est_read_low_next),
+    .est_read_high_next(est_read_high_next),
     .re_stage(re_stage),
     .re_symbol(re_symbol),
     .cache_load(cache_load),

@@ -1,7 +1,6 @@
-// West pin registers for both streams, with a two-word skid for the estimate stream. Both readys
-// come from flops and are masked by the core reset at the pins. The estimate ready is raised only
-// when the skid has room for one more word and the loader accepts the next word whether or not
-// a word is taken on this edge, so it never depends on west_est_valid.
+// West pin registers for both streams. Both readys come from flops, set by the loader and the
+// dispatcher a cycle ahead, and are masked by the core reset at the pins. An estimate word stays
+// in its pin register until the loader has written it.
 module meq_west_in (
   input  logic clk,
   input  logic rst_n,
@@ -19,7 +18,7 @@ module meq_west_in (
   input  logic [5:0] west_smp_exp,
 
   // estimate words to the loader, oldest first
-  input  logic est_accept,
+  input  logic est_ready_next,
   output logic est_taken,
   output logic est_taken_last,
   output logic est_head_valid,
@@ -39,15 +38,6 @@ module meq_west_in (
   logic est_pin_valid;
   logic [255:0] est_pin_data;
   logic [5:0] est_pin_exp;
-  logic skid_gate_clk;
-  logic skid_load;
-  logic skid_valid;
-  logic [255:0] skid_data;
-  logic [5:0] skid_exp;
-  logic pin_popped;
-  logic skid_popped;
-  logic [1:0] occupancy;
-  logic [2:0] occupancy_worst;
   logic smp_ready_q;
   logic smp_gate_clk;
 
@@ -70,58 +60,27 @@ module meq_west_in (
     est_pin_exp <= west_est_exp;
   end
 
-  // skid entry
-  assign skid_popped = est_pop & skid_valid;
-  assign pin_popped = est_pop & !skid_valid;
-  assign skid_load = est_ready_q & est_pin_valid & !pin_popped;
-
-  meq_clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(skid_load),
-    .test_enable(scan_en),
-    .gated_clk(skid_gate_clk)
-  );
-
-  always_ff @(posedge skid_gate_clk) begin
-    skid_data <= est_pin_data;
-    skid_exp <= est_pin_exp;
-  end
-
-  // A word waits in the pin register while the ready is low, so the pin register only empties
-  // into the skid when it is about to be overwritten.
+  // The loader only raises the ready when the word held here is written by the next edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       est_pin_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      est_ready_q <= 1'b0;
     end else begin
       if (est_ready_q) begin
         est_pin_valid <= est_taken;
-      end else if (pin_popped) begin
+      end else if (est_pop) begin
         est_pin_valid <= 1'b0;
       end
-      if (skid_load) begin
-        skid_valid <= 1'b1;
-      end else if (skid_popped) begin
-        skid_valid <= 1'b0;
-      end
+      est_ready_q <= est_ready_next;
     end
   end
 
-  assign est_head_valid = skid_valid | est_pin_valid;
-  assign est_head_data = skid_valid ? skid_data : est_pin_data;
-  assign est_head_exp = skid_valid ? skid_exp : est_pin_exp;
+  assign est_head_valid = est_pin_valid;
+  assign est_head_data = est_pin_data;
+  assign est_head_exp = est_pin_exp;
 
-  // Two words fit. The ready for the next cycle assumes a word is taken on this edge.
-  assign occupancy = 2'(skid_valid) + 2'(est_pin_valid);
-  assign occupancy_worst = 3'(occupancy) + 3'(est_ready_q) - 3'(est_pop);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      est_ready_q <= 1'b0;
-    end else begin
-      est_ready_q <= est_accept && (occupancy_worst <= 3'd1);
-    end
-  end
+  held_word_written: assert property (@(posedge clk) disable iff (!rst_n)
+    est_ready_q && est_pin_valid |-> est_pop);
 
   // sample pin register
   meq_clock_gate u_smp_gate (
