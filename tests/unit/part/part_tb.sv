@@ -1,5 +1,6 @@
 // Partition bench: drives the model's per-RE trace into meq_part as beats, RE_INTERVAL cycles apart
-// with random extra gaps of whole slots, and checks every result word and its latency. BIST runs
+// with random extra gaps of whole slots, and checks every result word and its latency. The
+// partition's clock is gated as the top's root gate does it, so long gaps stop it. BIST runs
 // first and must report the fail bits given by +bist_fail=N (0 unless a fault is injected). A reset
 // in mid-traffic, 60 cycles after RE +reset_after=N (a third of the way by default, -1 for none),
 // drops the REs in flight, and the rest must come out as usual. +corrupt=N spoils the expected word
@@ -11,6 +12,13 @@ module part_tb;
   localparam int TIMEOUT_CYCLES = 400000;
 
   logic clk = 1'b0;
+  logic part_clk;
+  logic gate_q = 1'b1;
+  logic gate_open;
+  logic wake = 1'b0;
+  logic bist_running = 1'b0;
+  longint idle_cycles;
+  int gate_stops;
   logic rst_n = 1'b0;
   logic in_valid = 1'b0;
   logic [1:0] in_beat = '0;
@@ -48,8 +56,25 @@ module part_tb;
 
   always #1 clk = ~clk;
 
+  // root gate: open in reset, during BIST, from a wake-up slot before the first beat and until
+  // PART_LATENCY + 8 cycles after the last one
+  assign gate_open = !rst_n || bist_running || wake || (idle_cycles <= PART_LATENCY + 8);
+
+  always @(posedge clk) begin
+    idle_cycles <= in_valid ? 0 : idle_cycles + 1;
+  end
+
+  always @(negedge clk) begin
+    if (gate_q && !gate_open) begin
+      gate_stops++;
+    end
+    gate_q <= gate_open;
+  end
+
+  assign part_clk = clk & gate_q;
+
   meq_part dut (
-    .clk(clk),
+    .clk(part_clk),
     .rst_n(rst_n),
     .in_valid(in_valid),
     .in_beat(in_beat),
@@ -136,6 +161,10 @@ module part_tb;
   end
 
   task automatic send_re(input int index);
+    if (!gate_q) begin
+      wake = 1'b1;
+      repeat (8) @(negedge clk);
+    end
     for (int beat = 0; beat < 4; beat++) begin
       @(negedge clk);
       in_valid = 1'b1;
@@ -148,6 +177,7 @@ module part_tb;
     @(negedge clk);
     in_valid = 1'b0;
     in_data = 'x;
+    wake = 1'b0;
   endtask
 
   initial begin
@@ -187,6 +217,8 @@ module part_tb;
       expected[corrupt][0] = ~expected[corrupt][0];
     end
     cycle = 0;
+    idle_cycles = 0;
+    gate_stops = 0;
     dropped = 0;
     issued = 0;
     received = 0;
@@ -199,6 +231,7 @@ module part_tb;
     repeat (3) @(negedge clk);
 
     // memory test
+    bist_running = 1'b1;
     bist_start = 1'b1;
     @(negedge clk);
     bist_start = 1'b0;
@@ -211,6 +244,7 @@ module part_tb;
       end
     join_any
     disable fork;
+    bist_running = 1'b0;
     if (!bist_done) begin
       errors++;
       $display("part_tb: BIST did not finish");
@@ -241,6 +275,9 @@ module part_tb;
         if ($urandom_range(0, 3) == 0) begin
           gap += 8 * $urandom_range(1, 6);
         end
+        if ($urandom_range(0, 15) == 0) begin
+          gap += 8 * $urandom_range(20, 30);
+        end
         repeat (gap) @(negedge clk);
       end
       fork
@@ -262,8 +299,8 @@ module part_tb;
     if (errors != 0) begin
       $fatal(1, "part_tb: FAIL, %0d errors", errors);
     end
-    $display("part_tb: PASS, %0d REs, %0d dropped by the reset, latency %0d", received - dropped,
-             dropped, PART_LATENCY);
+    $display("part_tb: PASS, %0d REs, %0d dropped by the reset, latency %0d, clock stopped %0d times",
+             received - dropped, dropped, PART_LATENCY, gate_stops);
     $finish;
   end
 
