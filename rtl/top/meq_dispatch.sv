@@ -9,6 +9,7 @@ module meq_dispatch
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // register block
   input  logic job_valid,
@@ -66,6 +67,8 @@ module meq_dispatch
   localparam logic [5:0] PART_WAIT = 6'(RE_INTERVAL - 3);
 
   logic [2:0] slot;
+  logic ring_gate_clk;
+  logic tag_gate_clk;
 
   // job ring
   logic [17:0] ring_low [4];
@@ -148,13 +151,19 @@ module meq_dispatch
   assign job_take = rst_n && job_valid && core_go && !bist_busy && !load_active && (count != 3'd4);
   assign pop = smp_taken && seq_last_sub && seq_last_symbol;
 
-  always_ff @(posedge clk) begin
-    if (job_take) begin
-      ring_low[tail] <= {job_first_rb, job_carrier, job_tag};
-      ring_rb_count[tail] <= job_rb_count;
-      ring_mask[tail] <= job_symbol_mask;
-      ring_bank[tail] <= take_bank;
-    end
+  // ring entries
+  meq_clock_gate u_ring_gate (
+    .clk(clk),
+    .enable(job_take),
+    .test_enable(scan_en),
+    .gated_clk(ring_gate_clk)
+  );
+
+  always_ff @(posedge ring_gate_clk) begin
+    ring_low[tail] <= {job_first_rb, job_carrier, job_tag};
+    ring_rb_count[tail] <= job_rb_count;
+    ring_mask[tail] <= job_symbol_mask;
+    ring_bank[tail] <= take_bank;
   end
 
   always_ff @(posedge clk) begin
@@ -452,10 +461,15 @@ module meq_dispatch
   end
 
   // tags of jobs whose last RE has been taken
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      tag_fifo[tag_tail] <= ring_low[head];
-    end
+  meq_clock_gate u_tag_gate (
+    .clk(clk),
+    .enable(pop),
+    .test_enable(scan_en),
+    .gated_clk(tag_gate_clk)
+  );
+
+  always_ff @(posedge tag_gate_clk) begin
+    tag_fifo[tag_tail] <= ring_low[head];
   end
 
   always_ff @(posedge clk) begin

@@ -40,8 +40,7 @@ module meq_interp (
   logic signed [23:0] half0 [4][2];
   logic signed [23:0] half1 [4][2];
   logic signed [32:0] sum [4];
-  logic signed [16:0] sum_high [4];
-  logic [63:0] h_pair;
+  logic [67:0] sum_high;
   logic exp_gate_clk;
   logic shift_gate_clk;
   logic weight_gate_clk;
@@ -179,25 +178,19 @@ module meq_interp (
     end
   end
 
-  // sum, arithmetic shift by 16 and limit
+  // sum and arithmetic shift by 16
   always_comb begin
     for (int part = 0; part < 4; part++) begin
       sum[part] = 33'(half0[part][0]) + (33'(half0[part][1]) <<< 8)
                   + 33'(half1[part][0]) + (33'(half1[part][1]) <<< 8);
-      sum_high[part] = sum[part][32:16];
-      if (sum_high[part] > 17'sd32767) begin
-        h_pair[16*part +: 16] = 16'h7fff;
-      end else if (sum_high[part] < -17'sd32768) begin
-        h_pair[16*part +: 16] = 16'h8000;
-      end else begin
-        h_pair[16*part +: 16] = sum_high[part][15:0];
-      end
+      sum_high[17*part +: 17] = sum[part][32:16];
     end
   end
 
-  // H collects pair by pair, elements 2c and 2c + 1 at bit 64c
+  // H collects pair by pair, elements 2c and 2c + 1 at bit 68c, still 17 bits a part. The limit to
+  // 16 bits is taken on the way out, where the beat select has time for it.
   for (genvar index = 0; index < 8; index++) begin : g_pair
-    logic [63:0] pair_q;
+    logic [67:0] pair_q;
 
     meq_clock_gate u_pair_gate (
       .clk(clk),
@@ -207,10 +200,16 @@ module meq_interp (
     );
 
     always_ff @(posedge pair_gate_clk[index]) begin
-      pair_q <= h_pair;
+      pair_q <= sum_high;
     end
 
-    assign h_data[64*index +: 64] = pair_q;
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      logic signed [16:0] value;
+
+      assign value = pair_q[17*part +: 17];
+      assign h_data[64*index + 16*part +: 16] = (value > 17'sd32767) ? 16'h7fff
+                                              : (value < -17'sd32768) ? 16'h8000 : value[15:0];
+    end
   end
 
   // noise cache, loaded word by word from the memory pins

@@ -324,6 +324,7 @@ module meq_top
   meq_dispatch u_dispatch (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .job_valid(job_valid),
     .job_tag(job_desc.tag),
     .job_carrier(job_desc.carrier),
