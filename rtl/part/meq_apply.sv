@@ -111,11 +111,11 @@ module meq_apply
   always_ff @(posedge gated_clk) begin
     if (h_load[0]) begin
       h_column[0] <= h_read_data[32*load_column +: 32];
-      h_column[1] <= h_read_data[32*(load_column + 3'd4) +: 32];
+      h_column[1] <= h_read_data[32*{1'b1, load_column} +: 32];
     end
     if (h_load[1]) begin
       h_column[2] <= h_read_data[32*load_column +: 32];
-      h_column[3] <= h_read_data[32*(load_column + 3'd4) +: 32];
+      h_column[3] <= h_read_data[32*{1'b1, load_column} +: 32];
     end
     for (int antenna = 0; antenna < 2; antenna++) begin
       if (sample_load[0]) begin

@@ -155,7 +155,8 @@ module meq_part
   assign apply_first_load_high = apply_column_load[0];
   assign apply_last_read = apply_column_high[3];
   assign apply_z_start = (Z_SWAP != 0) ? apply_first_load_high : apply_first_read_high;
-  assign apply_h_load = (Z_SWAP != 0) ? {apply_read_high, apply_load_high} : {apply_load_high, apply_read_high};
+  assign apply_h_load = (Z_SWAP != 0) ? {apply_read_high, apply_load_high}
+                                      : {apply_load_high, apply_read_high};
 
   // RE slots in the memories and the exponent table
   always_ff @(posedge clk) begin
@@ -264,14 +265,22 @@ module meq_part
     .read_data(sample_read_data)
   );
 
-  // A read and a write never share a cycle, and each keeps to its half of the slot.
-  assert property (@(posedge clk) disable iff (!rst_n) !(capture_h_write && h_read));
-  assert property (@(posedge clk) disable iff (!rst_n) !(capture_sample_write && sample_read));
-  assert property (@(posedge clk) disable iff (!rst_n) capture_h_write |-> (phase >= 3'd1 && phase <= 3'd4));
-  assert property (@(posedge clk) disable iff (!rst_n) h_read |-> (phase >= 3'd5 || phase == 3'd0));
-  assert property (@(posedge clk) disable iff (!rst_n) capture_sample_write |-> (phase >= 3'd2 && phase <= 3'd5));
-  assert property (@(posedge clk) disable iff (!rst_n) sample_read |-> (phase >= 3'd6 || phase <= 3'd1));
-  assert property (@(posedge clk) disable iff (!rst_n) (arrival && (|slot_pending)) |-> (phase == 3'd0));
+  // A read and a write never share a cycle, and each keeps to its half of the slot. Beats keep to
+  // the slot of the REs in flight.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(capture_h_write && h_read));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(capture_sample_write && sample_read));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   capture_h_write |-> (phase >= 3'd1 && phase <= 3'd4));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   h_read |-> (phase >= 3'd5 || phase == 3'd0));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   capture_sample_write |-> (phase >= 3'd2 && phase <= 3'd5));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   sample_read |-> (phase >= 3'd6 || phase <= 3'd1));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (arrival && (|slot_pending)) |-> (phase == 3'd0));
 
   meq_gram u_gram (
     .clk(clk),

@@ -4,7 +4,7 @@
 // first and must report the fail bits given by +bist_fail=N (0 unless a fault is injected). A reset
 // in mid-traffic, 60 cycles after RE +reset_after=N (a third of the way by default, -1 for none),
 // drops the REs in flight, and the rest must come out as usual. +corrupt=N spoils the expected word
-// of RE N, +bist_only skips the traffic.
+// of RE N, +bist_only skips the traffic, and +misalign=N sends RE N four cycles late, off its slot.
 module part_tb;
   import meq_pkg::*;
 
@@ -52,6 +52,7 @@ module part_tb;
   int bist_expect;
   int seed;
   int reset_after;
+  int misalign;
   int dropped;
 
   always #1 clk = ~clk;
@@ -196,6 +197,9 @@ module part_tb;
     if (!$value$plusargs("reset_after=%d", reset_after)) begin
       reset_after = -2;
     end
+    if (!$value$plusargs("misalign=%d", misalign)) begin
+      misalign = -1;
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -259,6 +263,9 @@ module part_tb;
     if (!$test$plusargs("bist_only")) begin
       repeat (5) @(negedge clk);
       for (int index = 0; index < total; index++) begin
+        if (index == misalign) begin
+          repeat (4) @(negedge clk);
+        end
         send_re(index);
         gap = RE_INTERVAL - 5;
         if (index == reset_after) begin
