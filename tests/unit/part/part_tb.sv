@@ -137,6 +137,19 @@ module part_tb;
     end
   end
 
+  // no unknown control output once out of reset, and no unknown result bit
+  always @(posedge clk) begin
+    if (rst_n && cycle > 8) begin
+      if ($isunknown({out_valid, out_last, bist_done, bist_fail}) ||
+          (out_valid && $isunknown({out_exp, out_data}))) begin
+        errors++;
+        if (errors <= 10) begin
+          $display("part_tb: unknown output at cycle %0d", cycle);
+        end
+      end
+    end
+  end
+
   // results
   always @(posedge clk) begin
     if (rst_n && out_valid) begin
