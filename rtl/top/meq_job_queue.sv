@@ -122,11 +122,11 @@ module meq_job_queue
 
   // checks
   write_view_single_step: assert property (@(posedge clk) disable iff (core_clear)
-    $countones(write_gray_delay[1] ^ write_gray_delay[0]) <= 1);
+    $countones(to_gray4(write_view) ^ write_gray_delay[1]) <= 1);
 
   // The core can pop twice in one hclk cycle, but the view never steps back or jumps.
   read_view_forward: assert property (@(posedge hclk) disable iff (fabric_clear || fabric_hold_view)
-    4'(from_gray4(read_gray_sync) - from_gray4(read_gray_delay)) <= 4'd2);
+    4'(from_gray4(read_gray_delay) - read_view) <= 4'd2);
 
   take_only_valid: assert property (@(posedge clk) disable iff (core_clear)
     job_take |-> job_valid);

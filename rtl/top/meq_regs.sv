@@ -687,8 +687,8 @@ module meq_regs
   end
 
   // checks
-  done_view_forward: assert property (@(posedge hclk) disable iff (fabric_quiet)
-    16'(from_gray16(done_gray_sync) - from_gray16(done_gray_delay)) <= 16'd1);
+  done_count_forward: assert property (@(posedge hclk) disable iff (fabric_quiet)
+    16'(done_count_next - done_count) <= 16'd1);
 
   done_only_outstanding: assert property (@(posedge clk) disable iff (!core_rst_n)
     job_done |-> (outstanding != 4'd0));

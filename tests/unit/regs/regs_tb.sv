@@ -537,6 +537,8 @@ module regs_tb;
     #($urandom_range(0, 3000));
     rst_n = 1'b1;
     hclk_cycles(40);
+    check(!$isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata, irq, job_valid, core_go, bist_start, cfg_part_mask}),
+          "control output unknown after reset");
   endtask
 
   // ================================================================ tests

@@ -1,0 +1,76 @@
+#!/bin/sh
+# Register block and March unit tests. Every normal run must pass, and every run with one spoiled
+# expectation (+break=N in regs_tb, a wrong fail expectation in march_tb) must fail.
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=$root/build/regs/sim
+unit=$root/tests/unit/regs
+mkdir -p "$build"
+
+compile() {
+  name=$1
+  top=$2
+  shift 2
+  verilator --binary --timing --assert -j 1 -Wno-fatal -Wno-lint -Wno-style \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" --Mdir "$build/$name" --top-module "$top" -o "$name" "$@" \
+    > "$build/$name.log" 2>&1 || { tail -20 "$build/$name.log"; exit 1; }
+}
+
+failures=0
+
+pass() {
+  log=$build/$1.log
+  shift
+  if "$@" > "$log" 2>&1 && grep -q "^PASS" "$log"; then
+    echo "pass  $(grep "^PASS" "$log")"
+  else
+    echo "FAIL  $* (see $log)"
+    failures=$((failures + 1))
+  fi
+}
+
+must_fail() {
+  log=$build/$1.log
+  shift
+  if "$@" > "$log" 2>&1 || ! grep -q "FAIL" "$log"; then
+    echo "FAIL  spoiled run passed or did not run: $* (see $log)"
+    failures=$((failures + 1))
+  else
+    echo "pass  spoiled run failed: $(grep -m 1 "FAIL" "$log")"
+  fi
+}
+
+regs_rtl="$root/rtl/top/meq_regs_pkg.sv $root/rtl/top/meq_job_queue.sv $root/rtl/top/meq_regs.sv $root/rtl/top/meq_reset_sync.sv"
+
+compile march_tb march_tb "$root/rtl/common/meq_march.sv" "$root/rtl/common/meq_march_check.sv" \
+  "$root/macros/fakeram7_128x64.sv" "$unit/march_tb.sv"
+compile regs_tb regs_tb "$root/rtl/common/meq_sync.sv" $regs_rtl "$unit/regs_tb.sv"
+compile regs_jitter_tb regs_tb "$unit/meq_sync_jitter.sv" $regs_rtl "$unit/regs_tb.sv"
+
+# March C-: clean memory, stuck bit, and both wrong expectations
+pass march_clean "$build/march_tb/march_tb"
+pass march_fault "$build/march_tb/march_tb" +sram_fault=u_ram +expect_fail=1
+must_fail march_break_fault "$build/march_tb/march_tb" +sram_fault=u_ram
+must_fail march_break_clean "$build/march_tb/march_tb" +expect_fail=1
+
+# register block: ideal synchronizers, then jittered ones at three fabric clock periods
+for seed in 1 2 3; do
+  pass "regs_seed$seed" "$build/regs_tb/regs_tb" +verilator+seed+$seed +seed=$seed
+done
+for seed in 1 2 3 4 5 6; do
+  for half in 1000 1070 930; do
+    pass "regs_jitter_${seed}_$half" "$build/regs_jitter_tb/regs_jitter_tb" +verilator+seed+$seed +seed=$seed \
+      +hclk_half=$half +stress_rounds=100
+  done
+done
+
+# spoiled expectations, one per test
+for test in 1 2 3 4 5 6 7 8 9 10 11 12 13 14; do
+  must_fail "regs_break$test" "$build/regs_jitter_tb/regs_jitter_tb" +verilator+seed+1 +seed=1 +break=$test
+done
+
+if [ "$failures" -ne 0 ]; then
+  echo "regs unit tests: $failures failed"
+  exit 1
+fi
+echo "regs unit tests: all passed"
