@@ -72,7 +72,7 @@ module meq_job_queue
     .sync_out(read_gray_sync)
   );
 
-  // One stage more than the core reset's synchronizer, so a read pointer that the core clears
+  // Two stages more than the core reset's synchronizer, so a read pointer that the core clears
   // never reaches the level before the fabric side holds its view at zero.
   always_ff @(posedge hclk) begin
     read_gray_delay <= read_gray_sync;

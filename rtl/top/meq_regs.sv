@@ -63,9 +63,9 @@ module meq_regs
   localparam logic [4:0] INDEX_WEIGHT = 5'd16;
   localparam logic [4:0] INDEX_WEIGHT_LAST = 5'd29;
 
-  // Both holds outlast the other side's reaction to a reset with margin (see the crossing notes
-  // in the specification): 8 hclk cycles cover the core clearing its pointers and counts, and
-  // 16 clk cycles cover the fabric seeing a core reset and clearing its write pointer.
+  // Both holds outlast the other side's reaction to a reset with margin. 8 hclk cycles cover the
+  // core clearing its pointers and counts after a fabric reset, and 16 clk cycles cover the fabric
+  // seeing a short core reset and clearing its write pointer.
   localparam logic [3:0] FABRIC_HOLD_CYCLES = 4'd8;
   localparam logic [4:0] CORE_HOLD_CYCLES = 5'd16;
 
@@ -470,7 +470,7 @@ module meq_regs
     .sync_out(error_toggle_sync)
   );
 
-  // One stage more than the core reset's synchronizer, as for the read pointer.
+  // Two stages more than the core reset's synchronizer, as for the read pointer.
   always_ff @(posedge hclk) begin
     done_gray_delay <= done_gray_sync;
     error_toggle_delay <= error_toggle_sync;
