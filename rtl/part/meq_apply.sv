@@ -188,7 +188,9 @@ module meq_apply
     end
   end
 
-  // The lanes never meet: z terms reach the MAC on odd cycles after beat 0, x' terms on even.
+  // The lanes never meet: z terms and x' terms reach the MAC on cycles of opposite parity.
+  assert property (@(posedge clk) disable iff (!rst_n) !(z_select_valid && x_issue));
+
   always_comb begin
     if (z_select_valid) begin
       mac_valid = 1'b1;

@@ -4,7 +4,8 @@
 // first and must report the fail bits given by +bist_fail=N (0 unless a fault is injected). A reset
 // in mid-traffic, 60 cycles after RE +reset_after=N (a third of the way by default, -1 for none),
 // drops the REs in flight, and the rest must come out as usual. +corrupt=N spoils the expected word
-// of RE N, +bist_only skips the traffic, and +misalign=N sends RE N four cycles late, off its slot.
+// of RE N, +bist_only skips the traffic, +misalign=N sends RE N late by +misalign_cycles (4 by
+// default), off its slot, and +stretch=N holds back beat +stretch_beat (1) of RE N by three cycles.
 module part_tb;
   import meq_pkg::*;
 
@@ -53,6 +54,9 @@ module part_tb;
   int seed;
   int reset_after;
   int misalign;
+  int misalign_cycles;
+  int stretch;
+  int stretch_beat;
   int dropped;
 
   always #1 clk = ~clk;
@@ -181,6 +185,10 @@ module part_tb;
     end
     for (int beat = 0; beat < 4; beat++) begin
       @(negedge clk);
+      if (index == stretch && beat == stretch_beat) begin
+        in_valid = 1'b0;
+        repeat (3) @(negedge clk);
+      end
       in_valid = 1'b1;
       {in_last, in_beat, in_exp, in_data} = beats[4*index + beat];
       if (beat == 0) begin
@@ -212,6 +220,15 @@ module part_tb;
     end
     if (!$value$plusargs("misalign=%d", misalign)) begin
       misalign = -1;
+    end
+    if (!$value$plusargs("misalign_cycles=%d", misalign_cycles)) begin
+      misalign_cycles = 4;
+    end
+    if (!$value$plusargs("stretch=%d", stretch)) begin
+      stretch = -1;
+    end
+    if (!$value$plusargs("stretch_beat=%d", stretch_beat)) begin
+      stretch_beat = 1;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -277,7 +294,7 @@ module part_tb;
       repeat (5) @(negedge clk);
       for (int index = 0; index < total; index++) begin
         if (index == misalign) begin
-          repeat (4) @(negedge clk);
+          repeat (misalign_cycles) @(negedge clk);
         end
         send_re(index);
         gap = RE_INTERVAL - 5;
