@@ -44,6 +44,9 @@ regs_rtl="$root/rtl/top/meq_regs_pkg.sv $root/rtl/top/meq_job_queue.sv $root/rtl
 
 compile march_tb march_tb "$root/rtl/common/meq_march.sv" "$root/rtl/common/meq_march_check.sv" \
   "$root/macros/fakeram7_128x64.sv" "$unit/march_tb.sv"
+compile bist_tb bist_tb "$root/rtl/common/meq_march.sv" "$root/rtl/common/meq_march_check.sv" \
+  "$root/rtl/top/meq_bist_ctrl.sv" "$root/macros/fakeram7_256x256.sv" "$root/macros/fakeram_256x64.sv" \
+  "$unit/bist_tb.sv"
 compile regs_tb regs_tb "$root/rtl/common/meq_sync.sv" $regs_rtl "$unit/regs_tb.sv"
 compile regs_jitter_tb regs_tb "$unit/meq_sync_jitter.sv" $regs_rtl "$unit/regs_tb.sv"
 
@@ -52,6 +55,12 @@ pass march_clean "$build/march_tb/march_tb"
 pass march_fault "$build/march_tb/march_tb" +sram_fault=u_ram +expect_fail=1
 must_fail march_break_fault "$build/march_tb/march_tb" +sram_fault=u_ram
 must_fail march_break_clean "$build/march_tb/march_tb" +expect_fail=1
+
+# BIST control: clean, one estimate SRAM, and the noise SRAM with partition fails
+pass bist_clean "$build/bist_tb/bist_tb"
+pass bist_estimate "$build/bist_tb/bist_tb" "+sram_fault=g_estimate[2]" +expect_fail=4
+pass bist_mixed "$build/bist_tb/bist_tb" +sram_fault=u_noise_ram +part_fail=9c +expect_fail=1390
+must_fail bist_break "$build/bist_tb/bist_tb" +sram_fault=u_noise_ram +part_fail=9c +expect_fail=1310
 
 # register block: ideal synchronizers, then jittered ones at three fabric clock periods
 for seed in 1 2 3; do
