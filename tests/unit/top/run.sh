@@ -1,7 +1,8 @@
 #!/bin/sh
 # Top datapath test: cases through meq_top with stand-ins for the register block, the BIST
 # controller's SRAM side is the real one. bad_last gives one wrong west_est_last, which must count
-# exactly one stream error, and the BIST runs with a stuck bit must report exactly that SRAM.
+# exactly one stream error, and the BIST runs with a stuck bit must report exactly that SRAM. The
+# runs named must_fail spoil one expected beat or expect no BIST fault, and must fail.
 # Usage: run.sh [RUN ...], default all runs listed below.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -36,7 +37,9 @@ one_part exponents 1 +part_mask=4 +smp_gap=0
 bad_last smoke - +bad_last=60
 bist smoke - +bist
 bist_est_fault smoke - +bist +bist_only +sram_fault=g_sram[2] +bist_fail=4
-bist_noise_fault smoke - +bist +bist_only +sram_fault=u_noise_mem +bist_fail=10"
+bist_noise_fault smoke - +bist +bist_only +sram_fault=u_noise_mem +bist_fail=10
+must_fail_corrupt smoke - +corrupt=101
+must_fail_bist smoke - +bist +bist_only +sram_fault=g_sram[2]"
 
 wanted=$*
 status=0
@@ -49,7 +52,14 @@ echo "$runs" | while read -r run name jobs options; do
   python3 "$here/prepare_case.py" "$root/tests/cases/$name" "$dir" $jobs
   seed=$(echo "$options" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
   "$build/top_tb" +verilator+seed+${seed:-1} +case="$dir" $options > "$dir/run.log" 2>&1 || true
-  if grep -q "PASS" "$dir/run.log"; then
+  if [ "${run#must_fail}" != "$run" ]; then
+    if grep -q "PASS" "$dir/run.log"; then
+      echo "$run: FAIL, passed although it must not"
+      touch "$build/failed"
+    else
+      echo "$run: failed as it must ($(grep -h -m 1 "^top_tb: cycle" "$dir/run.log" | cut -d: -f3- | sed 's/^ //'))"
+    fi
+  elif grep -q "PASS" "$dir/run.log"; then
     echo "$run: PASS $(grep -h FIGURE "$dir/run.log" | sed 's/FIGURE //' | tr '\n' ' ')"
   else
     echo "$run: FAIL"

@@ -73,6 +73,7 @@ module top_tb;
   longint smp_start = 0;
   int bad_last = -1;
   int bist_expected = 0;
+  int corrupt = -1;
   int bist_only;
   longint last_progress = 0;
   string case_dir;
@@ -137,6 +138,7 @@ module top_tb;
     void'($value$plusargs("bad_last=%d", bad_last));
     void'($value$plusargs("pause=%d", pause));
     void'($value$plusargs("bist_fail=%h", bist_expected));
+    void'($value$plusargs("corrupt=%d", corrupt));
     bist_only = $test$plusargs("bist_only");
     void'($value$plusargs("est_start=%d", est_start));
     void'($value$plusargs("smp_start=%d", smp_start));
@@ -145,6 +147,9 @@ module top_tb;
     $readmemh({case_dir, "/west_smp.hex"}, smp_words);
     $readmemh({case_dir, "/beats.hex"}, beats);
     $readmemh({case_dir, "/counts.hex"}, counts);
+    if (corrupt >= 0) begin
+      beats[corrupt][0] = !beats[corrupt][0];
+    end
     job_count = counts[0];
     est_count = counts[1];
     smp_count = counts[2];
@@ -217,6 +222,15 @@ module top_tb;
         fail("west_smp_ready twice in one slot");
       end
       last_ready = cycle;
+    end
+  end
+
+  // no unknown control output once the core has left reset
+  always @(posedge clk) begin
+    if (dut.core_rst_n === 1'b1
+        && $isunknown({west_est_ready, west_smp_ready, east_valid, dut.in_valid, dut.job_take,
+                       dut.job_done, dut.core_busy, dut.job_boundary, dut.stream_error, dut.part_rst_n})) begin
+      fail("unknown control output");
     end
   end
 
