@@ -111,7 +111,8 @@ outputs. ``irq`` is a level output on ``hclk``.
 
 * A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high.
   ``ahb_hburst`` and ``ahb_hprot`` are ignored, so bursts work as single transfers.
-* Every access has zero wait states. An ERROR response takes the usual two cycles: ``ahb_hreadyout``
+* Every access has zero wait states, except a write to ``DESC_HI`` or ``BIST_CTRL``, which takes
+  one wait state because its response depends on the write data. An ERROR response takes the usual two cycles: ``ahb_hreadyout``
   low with ``ahb_hresp`` high, then both high.
 * Only word accesses (``ahb_hsize`` = 2) to a listed address are legal. Any other access answers
   ERROR and changes nothing.
@@ -194,10 +195,12 @@ descriptor leaves the queue, and its west words are accepted from then on, subje
 So a job's load overlaps the last symbol of the job before it, whatever the two sizes.
 ``DONE_COUNT`` counts a job when its last result has left the east port, and ``JOB_DONE`` is set then.
 
-The configuration (``PART_MASK``, the weights) that the core uses is copied from the registers. A job
-uses the configuration that was written before its descriptor was pushed. A write reaches the core
-through a handshake (``STATUS.CONFIG_PENDING`` is high meanwhile) and takes effect at the next job
-boundary, so a running job never changes weights. A partition mask of zero stops dispatch.
+The configuration (``PART_MASK``, the weights) that the core uses is copied from the registers. A
+write reaches the core through a handshake (``STATUS.CONFIG_PENDING`` is high meanwhile) and takes
+effect at the next job boundary, so a running job never changes weights. A job never starts with a
+configuration older than the one written before its descriptor was pushed. A write made after the
+push also applies to that job when it reaches the core before the job is taken. A partition mask of
+zero stops dispatch.
 
 Reset of one domain
 -------------------
@@ -208,8 +211,8 @@ A core reset alone (``rst_n`` low, ``hresetn`` high):
   ``west_smp_ready`` and ``east_valid`` are low.
 * Every job taken by the core is dropped, with its results still in flight. The job queue is emptied,
   and ``DONE_COUNT`` and ``LAST_TAG`` restart at zero. The registers keep their values.
-* ``STATUS.CORE_RESET`` reads one from at most three ``hclk`` cycles after ``rst_n`` falls until at
-  most four ``hclk`` cycles after the core leaves reset. A push in the first three ``hclk`` cycles
+* ``STATUS.CORE_RESET`` reads one from at most four ``hclk`` cycles after ``rst_n`` falls until at
+  most five ``hclk`` cycles after the core leaves reset. A push in the first four ``hclk`` cycles
   after ``rst_n`` falls can answer OKAY and still be dropped; later pushes answer ERROR.
 * When the core leaves reset the register block sends the whole configuration again, and no RE is
   taken before it is acknowledged.
@@ -224,17 +227,19 @@ A fabric reset alone (``hresetn`` low, ``rst_n`` high):
 * The core then halts: ``west_est_ready`` and ``west_smp_ready`` stay low until software writes
   ``CTRL.RESTART``. ``STATUS.HALTED`` reads one meanwhile. Software must first restart the west
   sources at a job boundary, since words of dropped jobs may wait on the streams.
-* The register block sends the reset configuration to the core, which applies it at the next job
-  boundary.
+* The register block sends the reset configuration to the core, which applies it once the jobs it
+  has taken have finished. A descriptor that the core takes in the first four ``clk`` cycles after
+  ``hresetn`` falls counts as taken.
 * A transfer in the first ``hclk`` cycle after ``hresetn`` rises is taken as usual.
 
-At power-up, a fabric reset that ends before the core leaves reset does not halt the core.
+A fabric reset that overlaps a core reset does not halt the core, as at power-up.
 
 BIST
 ----
 
-Writing one to ``BIST_CTRL.START`` starts the memory test when the core is idle (``STATUS.BUSY``
-low and the queue empty); otherwise the write answers ERROR. A March C- test runs on all 13 SRAMs at
+Writing one to ``BIST_CTRL.START`` starts the memory test when the core is idle (``STATUS.BUSY``,
+``STATUS.BIST_BUSY`` and ``STATUS.CORE_RESET`` low and the queue empty); otherwise the write
+answers ERROR. A write of zero answers OKAY and does nothing. A March C- test runs on all 13 SRAMs at
 once, with west readys low. ``STATUS.BIST_BUSY`` reads one meanwhile. At the end ``BIST_STATUS``
 shows ``DONE``, ``FAIL`` (any fail bit) and the fail bits, and ``IRQ_STATUS.BIST_DONE`` is set. The
 test leaves the SRAM contents undefined, which jobs never notice, since every job loads its own noise
