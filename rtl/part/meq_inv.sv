@@ -591,12 +591,13 @@ module meq_inv
   );
 
   // schedule invariants
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> !(|started[RE_INTERVAL-1:1]));
+  start_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+    start |-> !(|started[RE_INTERVAL-1:1]));
 
   for (genvar index = 0; index < INV_MULTS; index++) begin : g_lane_check
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(x_select[index]));
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(y_select[index]));
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(write[index]));
+    x_one_operand: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(x_select[index]));
+    y_one_operand: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(y_select[index]));
+    one_result: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(write[index]));
   end
 
 endmodule

@@ -18,14 +18,16 @@ module meq_inv_recip
   logic divisor_sign;
   logic [5:0] divisor_exp;
   logic signed [7:0] divisor_shift;
-  logic [12:0] remainder;
+  logic [12:1] remainder;
   logic [QUOTIENT_BITS-1:0] quotient;
   logic [3:0] remaining;
 
-  // divide
+  // divide, keeping half the remainder, which the shift makes even
   logic fits;
+  logic [12:0] difference;
 
-  assign fits = remainder >= 13'(divisor_man);
+  assign fits = {remainder, 1'b0} >= 13'(divisor_man);
+  assign difference = {remainder, 1'b0} - 13'(divisor_man);
 
   always_ff @(posedge clk) begin
     if (load) begin
@@ -33,10 +35,10 @@ module meq_inv_recip
       divisor_sign <= divisor.sign;
       divisor_exp <= divisor.exp;
       divisor_shift <= shift;
-      remainder <= 13'd2048;
+      remainder <= 12'd1024;
       remaining <= 4'(QUOTIENT_BITS);
     end else if (remaining != 4'd0) begin
-      remainder <= fits ? (remainder - 13'(divisor_man)) << 1 : remainder << 1;
+      remainder <= fits ? difference[11:0] : {remainder[11:1], 1'b0};
       quotient <= {quotient[QUOTIENT_BITS-2:0], fits};
       remaining <= remaining - 4'd1;
     end

@@ -1,6 +1,7 @@
-// Unit testbench of meq_inv: REs back to back (and with random gaps), results checked bit for bit
-// against the Arithmetic chapter written out with the package functions, or against the model's
-// per-RE trace when +trace is given. +corrupt=N spoils the expected reciprocal of RE N.
+// Unit testbench of meq_inv: the model's per-RE trace back to back (+trace=DIR), or random REs with
+// random gaps against the Arithmetic chapter written out with the package functions, checked bit for
+// bit with the latency and the hold between done pulses. +corrupt=N spoils the reciprocal of RE N,
+// and +early=N starts RE N of the trace a cycle too soon.
 module inv_tb;
   import meq_pkg::*;
 
@@ -209,6 +210,7 @@ module inv_tb;
   logic [38*10-1:0] trace_gram [TRACE_DEPTH];
   logic [38*10-1:0] trace_adj [TRACE_DEPTH];
   logic [18:0] trace_recip [TRACE_DEPTH];
+  logic [31:0] trace_count [1];
 
   cmf_t stimulus [$][10];
   result_t expected [$];
@@ -217,6 +219,9 @@ module inv_tb;
   int errors;
   int checked;
   int corrupt;
+  int early;
+  int saturated;
+  int flushed;
   result_t held;
   logic holding;
 
@@ -249,6 +254,12 @@ module inv_tb;
         if (recip !== want.recip) begin
           $display("inv_tb: RE %0d recip is %h, expected %h", checked, recip, want.recip);
           errors++;
+        end
+        if (recip.exp == 6'd63 && recip.man == 12'hfff) begin
+          saturated++;
+        end
+        if (recip == MF_ZERO) begin
+          flushed++;
         end
         held.adj = adj;
         held.recip = recip;
@@ -284,11 +295,16 @@ module inv_tb;
     result_t want;
 
     errors = 0;
+    saturated = 0;
+    flushed = 0;
     checked = 0;
     cycle = 0;
     holding = 1'b0;
     if (!$value$plusargs("corrupt=%d", corrupt)) begin
       corrupt = -1;
+    end
+    if (!$value$plusargs("early=%d", early)) begin
+      early = -1;
     end
     gram = '{default: '0};
     repeat (4) @(negedge clk);
@@ -297,13 +313,12 @@ module inv_tb;
 
     count = 0;
     if ($value$plusargs("trace=%s", trace)) begin
-      for (int index = 0; index < TRACE_DEPTH; index++) begin
-        trace_gram[index] = 'x;
-      end
+      trace_count[0] = '0;
+      $readmemh({trace, "/count.hex"}, trace_count);
       $readmemh({trace, "/gram.hex"}, trace_gram);
       $readmemh({trace, "/adj.hex"}, trace_adj);
       $readmemh({trace, "/recip.hex"}, trace_recip);
-      for (int index = 0; index < TRACE_DEPTH && !$isunknown(trace_gram[index]); index++) begin
+      for (int index = 0; index < int'(trace_count[0]) && index < TRACE_DEPTH; index++) begin
         for (int e = 0; e < 10; e++) begin
           g[e] = trace_gram[index][38 * e +: 38];
           want.adj[e] = trace_adj[index][38 * e +: 38];
@@ -312,7 +327,7 @@ module inv_tb;
         if (count == corrupt) begin
           want.recip[0] = ~want.recip[0];
         end
-        issue(g, want, 0);
+        issue(g, want, (count + 1 == early) ? -1 : 0);
         count++;
       end
       if (count == 0) begin
@@ -344,8 +359,8 @@ module inv_tb;
     if (errors != 0) begin
       $fatal(1, "inv_tb: FAIL, %0d errors in %0d REs", errors, checked);
     end
-    $display("inv_tb: PASS, %0d REs, INV_MULTS %0d, RE_INTERVAL %0d, INV_LATENCY %0d", checked,
-             INV_MULTS, RE_INTERVAL, INV_LATENCY);
+    $display("inv_tb: PASS, %0d REs (%0d reciprocals saturated, %0d flushed), INV_MULTS %0d, RE_INTERVAL %0d, INV_LATENCY %0d",
+             checked, saturated, flushed, INV_MULTS, RE_INTERVAL, INV_LATENCY);
     $finish;
   end
 

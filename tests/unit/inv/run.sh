@@ -1,17 +1,21 @@
 #!/bin/sh
-# Inversion unit test: random REs against the reference, then a run with one spoiled expected value
-# that must fail. Options: -m N builds with INV_MULTS = N, -t DIR checks against a model trace.
+# Inversion unit test: the model's partition trace and random REs, then two trace runs that must
+# fail, one with a spoiled expected value and one with a start too soon. -m N sets INV_MULTS.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 mults=
-trace=
-while getopts m:t: option; do
+while getopts m: option; do
   case $option in
     m) mults=$OPTARG ;;
-    t) trace=$OPTARG ;;
     *) exit 2 ;;
   esac
 done
+
+trace=$root/tests/cases/re_trace
+if [ ! -f "$trace/count.hex" ]; then
+  echo "inv_tb: no trace in $trace"
+  exit 1
+fi
 
 build=$root/build/inv/sim${mults:+_$mults}
 package=$root/rtl/common/meq_pkg.sv
@@ -24,14 +28,30 @@ fi
 verilator --binary --timing --assert -j 1 -Wno-fatal -Wno-lint -Wno-style --Mdir "$build" \
   --top-module inv_tb -o inv_tb "$package" "$root/rtl/common/meq_clock_gate.sv" \
   "$root/tests/unit/inv/ICGx1_ASAP7_75t_R.sv" "$root"/rtl/part/meq_inv*.sv \
-  "$root/tests/unit/inv/inv_tb.sv" > "$build/build.log"
+  "$root/tests/unit/inv/inv_tb.sv" > "$build/build.log" 2>&1 || {
+  tail -20 "$build/build.log"
+  exit 1
+}
 
-plusargs=${trace:+"+trace=$trace"}
-"$build/inv_tb" +verilator+seed+1 $plusargs
+status=0
+"$build/inv_tb" +verilator+seed+1 +trace="$trace" > "$build/trace.log" 2>&1 || status=1
+grep "^inv_tb" "$build/trace.log"
+"$build/inv_tb" +verilator+seed+1 > "$build/random.log" 2>&1 || status=1
+grep "^inv_tb" "$build/random.log"
+if [ $status -ne 0 ]; then
+  exit 1
+fi
 
-if "$build/inv_tb" +verilator+seed+1 $plusargs +corrupt=5 > "$build/corrupt.log" 2>&1; then
+if "$build/inv_tb" +verilator+seed+1 +trace="$trace" +corrupt=5 > "$build/corrupt.log" 2>&1; then
   echo "inv_tb: a spoiled expected value was not caught"
   exit 1
 fi
 grep -m 1 "RE 5 recip" "$build/corrupt.log"
 echo "inv_tb: the spoiled run failed as it must"
+
+if "$build/inv_tb" +verilator+seed+1 +trace="$trace" +early=7 > "$build/early.log" 2>&1 ||
+  ! grep -q "start_spacing" "$build/early.log"; then
+  echo "inv_tb: a start inside RE_INTERVAL was not caught by the spacing assertion"
+  exit 1
+fi
+echo "inv_tb: the early start failed the spacing assertion as it must"
