@@ -32,7 +32,7 @@ module meq_interp (
   logic [3:0] shift1;
   logic signed [15:0] weight0;
   logic signed [15:0] weight1;
-  logic [2:0] pair;
+  logic [1:0] pair;
   logic [63:0] pilot0_pair;
   logic [63:0] pilot1_pair;
   logic [23:0] digits0 [4];
@@ -131,20 +131,20 @@ module meq_interp (
     weight1 <= cfg_weight1[re_symbol];
   end
 
-  // element pair of this cycle
+  // element pair of this cycle, within the half in the read register
   always_comb begin
     pair = '0;
     for (int index = 0; index < 8; index++) begin
       if (re_stage[3 + index]) begin
-        pair = 3'(index);
+        pair = 2'(index % 4);
       end
     end
   end
 
   // The register holds pilot 0 in its low half and pilot 1 in its high half, first elements 0 to 7
   // and then elements 8 to 15, so pair c sits at bit 64 (c mod 4) of each half.
-  assign pilot0_pair = est_data[64*pair[1:0] +: 64];
-  assign pilot1_pair = est_data[256 + 64*pair[1:0] +: 64];
+  assign pilot0_pair = est_data[64*pair +: 64];
+  assign pilot1_pair = est_data[256 + 64*pair +: 64];
 
   meq_clock_gate u_align_gate (
     .clk(clk),
