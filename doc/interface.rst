@@ -96,9 +96,9 @@ Port            Direction Meaning
 ``east_last``   out       High with the last RE of a job
 =============== ========= ======================================================================
 
-Results leave in the order in which their sample words were taken. Every RE's ``east_valid`` comes
-exactly ``LATENCY`` cycles after the rising edge that took its sample word, where ``LATENCY`` is given
-in the Plan (Latency). Between results the east outputs hold their last values and ``east_valid`` is
+Results leave in the order in which their sample words were taken. Every RE's result is sampled
+with ``east_valid`` high on the rising edge of ``clk`` exactly ``LATENCY`` = 142 cycles after the
+rising edge that took its sample word. Between results the east outputs hold their last values and ``east_valid`` is
 low. The values are those of the reference model, bit for bit.
 
 North bus

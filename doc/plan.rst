@@ -89,8 +89,22 @@ formatter, result channel, east merge     8
 total, against 192                        162
 ========================================= ======
 
-These are the planned budgets. The measured constant ``LATENCY`` is stated at the end of this
-section once the RTL is complete, and the bench checks every RE against it.
+These were the planned budgets. The RTL needs fewer cycles:
+
+========================================= ======
+stage                                     cycles
+========================================= ======
+top: west register to beat 0, east merge 15
+Gram array                                38
+inversion (``INV_LATENCY``)               46
+weight apply                              38
+formatter                                 4
+========================================= ======
+
+So ``LATENCY`` is 142: the east receiver samples ``east_valid`` high on the rising edge exactly 142
+cycles after the rising edge that took the sample word. The flop that drives ``east_valid`` is
+loaded on the edge before, 141 cycles after the handshake (``TOP_LATENCY`` + ``PART_LATENCY`` in the
+package). That leaves 50 cycles of the 192 for stages that timing may still ask for.
 
 Partition
 ---------
