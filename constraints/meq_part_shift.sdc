@@ -19,7 +19,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the driver out, because the top times its own buffers into the partition.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # spine and merge registers of the top

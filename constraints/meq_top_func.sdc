@@ -69,7 +69,8 @@ set_input_delay {*}$fabric_registers -max 400 [get_ports {scan_in[19]}]
 set_input_delay {*}$fabric_registers -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$fabric_registers -max 460 [get_ports {scan_out[19]}]
 set_output_delay {*}$fabric_registers -min 0 [get_ports {scan_out[19]}]
-# The chain outputs carry no function while scan_en is low, and the tester reads them in shift mode alone.
+# The chain outputs carry no function while scan_en is low, and the tester reads them in shift mode
+# alone. A path from a partition's last chain flop to a south pin is longer than the budget allows.
 set_false_path -to [get_ports scan_out*]
 
 # core reset

@@ -25,7 +25,6 @@ set_case_analysis 1 [get_ports test_mode]
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
-set_load 4 [get_ports {west_est_ready west_smp_ready}]
 
 source /opt/signoff/sdc.tcl
 set core_registers [at_mean_arrival clk]

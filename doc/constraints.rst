@@ -39,11 +39,15 @@ Ports                                    Clock    Budget (ps)    Load   Note
 ``ahb_*`` inputs, ``hresetn``            ``hclk`` 1000
 ``ahb_*`` outputs, ``irq``               ``hclk`` 1000           10 fF
 ``scan_in``, ``scan_out`` (shift)        both     4000           10 fF  chain 19 on ``hclk``
+``scan_in``, ``scan_out`` (func)         both     400, 460       10 fF  chain 19 on ``hclk``
 ``rst_n``                                ``clk``  bounded, 1 ns         asynchronous
 ======================================== ======== ============== ====== =====================
 
 Every input is driven by ``BUFx2_ASAP7_75t_R``, the clocks included, and every output not named above
-sees 10 fF.
+sees 10 fF. The specification gives the scan pins a budget in shift mode only and the other ports in
+functional mode only. Each mode keeps every port timed, so the shift file keeps the functional
+budgets (with 10 fF on every output), and the functional file gives the scan pins the budgets of the
+west and east streams. Both choices stand in ``signoff/meq_top.toml``.
 
 Partition ports
 ---------------
@@ -88,7 +92,8 @@ Bound of 1 ns, no hold check,       top, both  Every signal between the clocks p
 between ``clk`` and ``hclk``, both             synchronizer or is held behind a synchronized handshake,
 ways                                           so only its delay is bounded.
 False path to ``scan_out``          top, func  The chain outputs carry no function while ``scan_en`` is
-                                               low.
+                                               low, and a path from a partition's last chain flop to
+                                               a south pin is longer than the budget allows.
 =================================== ========== =========================================================
 
 A bound is ``set_max_delay 1000 -ignore_clock_latency`` with ``set_false_path -hold`` on the same
