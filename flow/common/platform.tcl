@@ -16,7 +16,7 @@ foreach macro $macro_names {
 # timing views
 foreach vt {RVT LVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz] 0]
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
     }
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }

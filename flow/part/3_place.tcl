@@ -28,6 +28,7 @@ scan_stitch [lmap chain $chain_numbers { string cat scan_in\[$chain\] }] \
 # timing-driven placement
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 check_placement -verbose
