@@ -29,3 +29,10 @@ endef
 define equivalence
 bash tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(SS_LIBS) $(6)
 endef
+
+# $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG): one run of a testbench, with the kit's models of the
+# cells that the RTL instantiates
+define simulate
+$(SIM) sim -f $(1) -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	--top $(2) --threads $(THREADS) $(3) > $(4) 2>&1
+endef
