@@ -1,0 +1,115 @@
+# Namibe-MEQ build: synthesis, the partition's layout through placement, checks and sign-off.
+# The tool commands are in tools/tools.mk; the top's layout targets in flow/top/top.mk.
+
+SHELL := bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+include tools/tools.mk
+
+PART := build/part
+TOP := build/top
+json_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+PART_RTL := $(call json_files,designs/meq_part.json)
+TOP_RTL := $(call json_files,designs/meq_top.json)
+PART_MACRO_LIBS := $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeram7_128x64.lib
+TOP_MACRO_LIBS := $(ASAP7_LIB)/fakeram7_256x256.lib $(ASAP7_LIB)/fakeram_256x64.lib
+PART_LEF := $(PART)/meq_part.lef
+PART_LIB_SS := $(PART)/meq_part_ss.lib
+PART_FLOW := flow/part/settings.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl tools/stage.tcl
+
+.PHONY: all part part-synth part-floorplan part-place part-views part-equiv part-check top-synth \
+	early-part early-top cases sim signoff ci clean-part
+
+all: part-place part-views part-equiv top-synth top-place
+
+part: part-place
+
+# partition synthesis
+$(PART)/rtl.f: designs/meq_part.json
+	@mkdir -p $(@D)
+	printf '%s\n' $(PART_RTL) > $@
+
+part-synth: $(PART)/1_synth.v
+$(PART)/1_synth.v: $(PART)/rtl.f $(PART_RTL) constraints/meq_part_func.sdc tools/synth.tcl
+	$(call synthesize,meq_part,constraints/meq_part_func.sdc,$(PART)/rtl.f,$(PART),$(PART_MACRO_LIBS),)
+
+# partition layout
+part-floorplan: $(PART)/2_floorplan.odb
+$(PART)/2_floorplan.odb: $(PART)/1_synth.v flow/part/2_floorplan.tcl flow/part/grid.tcl $(PART_FLOW)
+	$(call layout_stage,flow/part/2_floorplan.tcl,power_grid,$(PART)/2_floorplan.log)
+
+part-place: $(PART)/3_place.odb
+$(PART)/3_place.odb: $(PART)/2_floorplan.odb flow/part/3_place.tcl constraints/meq_part_func.sdc $(PART_FLOW)
+	$(call layout_stage,flow/part/3_place.tcl,placement power_grid clocked timed,$(PART)/3_place.log)
+	@grep -E "^worst slack|^tns|^Design area|^outline|^scan_" $(PART)/2_floorplan.log $(PART)/3_place.log | sed 's/^[^:]*://'
+$(PART)/3_place.def $(PART)/3_place.v $(PART_LEF): $(PART)/3_place.odb
+
+# timing views, one corner a session, without the input drivers
+part-views: $(PART)/meq_part_ss.lib $(PART)/meq_part_tt.lib $(PART)/meq_part_ff.lib
+$(PART)/meq_part_ss.lib: VIEW_CORNER := SS
+$(PART)/meq_part_tt.lib: VIEW_CORNER := TT
+$(PART)/meq_part_ff.lib: VIEW_CORNER := FF
+$(PART)/meq_part_%.lib: $(PART)/3_place.odb flow/part/views.tcl constraints/meq_part_func.sdc $(PART_FLOW)
+	VIEW_CORNER=$(VIEW_CORNER) TIMING_VIEW=1 $(call layout_stage,flow/part/views.tcl,timed,$(PART)/views_$*.log)
+
+# equivalence of the placed, stitched partition with its RTL
+part-equiv: $(PART)/equiv/verdict.txt
+$(PART)/equiv/verdict.txt: $(PART)/3_place.v $(PART)/rtl.f tools/equiv.sh
+	$(call equivalence,meq_part,$(PART)/rtl.f,$(PART)/3_place.v,$(PART)/stages,$(PART)/equiv,$(PART_MACRO_LIBS))
+
+# floorplan and scan targets of the placed partition
+part-check: $(PART)/3_place.def
+	python3 scripts/check_floorplan.py --level part --targets scripts/check_floorplan_part.toml --def $(PART)/3_place.def
+
+# top synthesis, with the partition as a hardened block
+$(TOP)/rtl.f: designs/meq_top.json
+	@mkdir -p $(@D)
+	printf '%s\n' $(TOP_RTL) > $@
+
+top-synth: $(TOP)/1_synth.v
+$(TOP)/1_synth.v: $(TOP)/rtl.f $(TOP_RTL) constraints/meq_top_func.sdc tools/synth.tcl $(wildcard $(PART_LIB_SS))
+	$(call synthesize,meq_top,constraints/meq_top_func.sdc,$(TOP)/rtl.f,$(TOP),$(TOP_MACRO_LIBS) $(wildcard $(PART_LIB_SS)),meq_part)
+
+-include flow/top/top.mk
+
+# constraints of both levels against the specification, before routing
+early-part: $(PART)/3_place.def
+	signoff run signoff/meq_part.toml -j $(THREADS) --early $(PART)/3_place.def
+
+early-top: $(TOP_PNR)/3_place.def
+	signoff run signoff/meq_top.toml -j $(THREADS) --early $(TOP_PNR)/3_place.def
+
+# vectors and testbench
+cases:
+	python3 model/gen_cases.py tests/cases
+
+# every run of the top's testbench in the simulator; a run passes on its last line, BENCH PASS
+SIM_DIR := build/sim
+bench_field = $(shell python3 -c "import json; bench = json.load(open('designs/meq_top.json'))['bench'] or {}; print(' '.join(bench.get('$(1)', [])) if isinstance(bench.get('$(1)'), list) else bench.get('$(1)', ''))")
+$(SIM_DIR)/bench.f: designs/meq_top.json
+	@mkdir -p $(@D)
+	@test -n "$(call bench_field,top)" || { echo "designs/meq_top.json names no bench"; false; }
+	printf '%s\n' $(TOP_RTL) $(wildcard macros/*.sv) $(call bench_field,files) > $@
+
+sim: $(SIM_DIR)/bench.f
+	@python3 -c "import json; print('\n'.join(json.load(open('designs/meq_top.json'))['bench']['plusargs']))" | \
+	while read -r arguments; do \
+		log=$(SIM_DIR)/$$(echo "$$arguments" | tr -c 'A-Za-z0-9=_\n' '_').log; \
+		$(call simulate,$(SIM_DIR)/bench.f,$(call bench_field,top),$$arguments,$$log) || true; \
+		if tail -1 $$log | grep -q "BENCH PASS"; then echo "PASS  $$arguments"; else echo "FAIL  $$arguments ($$log)"; fi; \
+	done | tee $(SIM_DIR)/summary.txt
+	@! grep -q "^FAIL" $(SIM_DIR)/summary.txt
+
+signoff:
+	signoff run signoff/meq_part.toml -j $(THREADS)
+	signoff run signoff/meq_top.toml -j $(THREADS)
+
+# the checks of continuous integration
+ci:
+	bash scripts/ci_checks.sh
+
+clean-part:
+	rm -rf $(PART)
