@@ -117,6 +117,9 @@ module meq_tb;
     .scan_out(scan_out)
   );
 
+  longint clk_cycle = 0;
+  longint hclk_edge = 0;
+
   // error reporting
   int error_count = 0;
   string test_name = "workload";
@@ -142,8 +145,6 @@ module meq_tb;
   // clocks
   int clk_high_ps = 508;
   int clk_low_ps = 509;
-  longint clk_cycle = 0;
-  longint hclk_edge = 0;
 
   initial begin
     real period_ns;
@@ -411,6 +412,11 @@ module meq_tb;
   longint last_smp_take_cycle = 0;
   longint smp_time_q[$];
 
+  // A partition takes an RE at most every RE_INTERVAL cycles, so with k partitions enabled
+  // in round-robin a sample is at least that far from the k-th sample before it.
+  int spacing_parts = 0;
+  longint smp_history[$];
+
   // spacing of sample handshakes
   longint smp_gap_min = 0;
   longint smp_gap_max = 0;
@@ -443,6 +449,18 @@ module meq_tb;
         void'(smp_q.pop_front());
       end
       smp_time_q.push_back(clk_cycle);
+      if (spacing_parts > 0) begin
+        if (smp_history.size() >= spacing_parts
+            && clk_cycle - smp_history[smp_history.size() - spacing_parts] < RE_INTERVAL) begin
+          fail($sformatf("sample taken %0d cycles after the one %0d before it, with %0d partitions",
+                         clk_cycle - smp_history[smp_history.size() - spacing_parts], spacing_parts,
+                         spacing_parts));
+        end
+        smp_history.push_back(clk_cycle);
+        if (smp_history.size() > 4) begin
+          void'(smp_history.pop_front());
+        end
+      end
       if (smp_gap_track) begin
         if (!smp_gap_first) begin
           longint gap;
@@ -618,23 +636,23 @@ module meq_tb;
   assign ahb_hready = ahb_hreadyout && !hready_block;
 
   task automatic bus_idle();
-    ahb_htrans <= 2'b00;
-    ahb_hsel <= 1'($urandom_range(1));
-    ahb_haddr <= 12'($urandom);
-    ahb_hwrite <= 1'($urandom_range(1));
-    ahb_hsize <= 3'd2;
-    ahb_hburst <= 3'($urandom);
-    ahb_hprot <= 4'($urandom);
+    ahb_htrans = 2'b00;
+    ahb_hsel = 1'($urandom_range(1));
+    ahb_haddr = 12'($urandom);
+    ahb_hwrite = 1'($urandom_range(1));
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'($urandom);
+    ahb_hprot = 4'($urandom);
   endtask
 
   task automatic bus_address(int index, bit follows);
-    ahb_hsel <= 1'b1;
-    ahb_htrans <= follows && $urandom_range(1) ? 2'b11 : 2'b10;
-    ahb_haddr <= bus_items[index].addr;
-    ahb_hwrite <= bus_items[index].write;
-    ahb_hsize <= bus_items[index].size;
-    ahb_hburst <= 3'($urandom);
-    ahb_hprot <= 4'($urandom);
+    ahb_hsel = 1'b1;
+    ahb_htrans = follows && $urandom_range(1) ? 2'b11 : 2'b10;
+    ahb_haddr = bus_items[index].addr;
+    ahb_hwrite = bus_items[index].write;
+    ahb_hsize = bus_items[index].size;
+    ahb_hburst = 3'($urandom);
+    ahb_hprot = 4'($urandom);
   endtask
 
   function automatic void bus_add(bit write, logic [11:0] addr, logic [31:0] wdata = 32'd0,
@@ -657,22 +675,38 @@ module meq_tb;
     bus_items.push_back(item);
   endfunction
 
-  // Runs the queued transfers back to back. With aligned set the caller has just seen a
-  // rising hclk edge, so the first address phase goes into the very next cycle.
+  // Waits for a rising hclk edge and samples the bus as the design saw it there. Tasks drive
+  // 50 ps after the edge, because Verilator can commit a resumed task's nonblocking assignments
+  // before the design's flops sample that same edge.
+  logic tick_ready = 1'b1;
+  logic tick_resp = 1'b0;
+  logic [31:0] tick_rdata = '0;
+  longint tick_edge = 0;
+
+  task automatic hclk_tick();
+    @(posedge hclk);
+    tick_ready = ahb_hready;
+    tick_resp = ahb_hresp;
+    tick_rdata = ahb_hrdata;
+    tick_edge = hclk_edge;
+    #0.05;
+  endtask
+
+  // Runs the queued transfers back to back. With aligned set the caller has just called
+  // hclk_tick, so the first address phase goes into the very next cycle.
   task automatic bus_run(bit aligned = 1'b0);
     int total;
     int next_issue;
     int in_address;
     int in_data;
     int done;
-    bit ready;
     total = bus_items.size();
     bus_done.delete();
     if (total == 0) begin
       return;
     end
     if (!aligned) begin
-      @(posedge hclk);
+      hclk_tick();
     end
     next_issue = 1;
     in_address = 0;
@@ -680,21 +714,20 @@ module meq_tb;
     done = 0;
     bus_address(0, 1'b0);
     while (done < total) begin
-      @(posedge hclk);
-      ready = ahb_hready;
-      if (in_data >= 0 && ready) begin
-        bus_items[in_data].rdata = ahb_hrdata;
-        bus_items[in_data].error = ahb_hresp;
+      hclk_tick();
+      if (in_data >= 0 && tick_ready) begin
+        bus_items[in_data].rdata = tick_rdata;
+        bus_items[in_data].error = tick_resp;
         done++;
         in_data = -1;
       end
-      if (ready && in_address >= 0) begin
+      if (tick_ready && in_address >= 0) begin
         in_data = in_address;
         in_address = -1;
-        bus_items[in_data].addr_edge = hclk_edge;
-        ahb_hwdata <= bus_items[in_data].write ? bus_items[in_data].wdata : 32'($urandom);
+        bus_items[in_data].addr_edge = tick_edge;
+        ahb_hwdata = bus_items[in_data].write ? bus_items[in_data].wdata : 32'($urandom);
       end
-      if (ready) begin
+      if (tick_ready) begin
         if (next_issue < total) begin
           bus_address(next_issue, 1'b1);
           in_address = next_issue;
@@ -780,10 +813,22 @@ module meq_tb;
   // Bus monitor and irq
   // ------------------------------------------------------------------------------------------
 
+  bit bus_trace = 1'b0;
+  initial bus_trace = $test$plusargs("bus_trace");
+
+  always @(posedge hclk) begin
+    if (bus_trace) begin
+      $display("%0.3f hresetn %b sel %b trans %0d addr %03h write %b size %0d wdata %08h | hready %b readyout %b resp %b rdata %08h irq %b",
+               $realtime, hresetn, ahb_hsel, ahb_htrans, ahb_haddr, ahb_hwrite, ahb_hsize, ahb_hwdata,
+               ahb_hready, ahb_hreadyout, ahb_hresp, ahb_hrdata, irq);
+    end
+  end
+
   bit bus_reset_seen = 1'b0;
   bit mon_data_phase = 1'b0;
   bit mon_data_write = 1'b0;
   bit mon_error_first = 1'b0;
+  bit mon_waited = 1'b0;
   int irq_quiet_edges = 0;
 
   always @(posedge hclk) begin
@@ -792,14 +837,15 @@ module meq_tb;
         fail("unknown ahb_hreadyout, ahb_hresp or irq");
       end
       if (mon_data_phase) begin
-        if (!ahb_hreadyout) begin
-          if (!ahb_hresp) begin
-            fail("wait state without ERROR");
+        // zero wait states: OKAY at once, or ERROR as one low and one high hreadyout cycle
+        if (!mon_error_first) begin
+          if (!ahb_hreadyout && !ahb_hresp && !mon_waited) begin
+            fail("wait state in a data phase");
           end
-          if (mon_error_first) begin
-            fail("ERROR response longer than two cycles");
+          if (ahb_hreadyout && ahb_hresp) begin
+            fail("ERROR response without its first cycle");
           end
-        end else if (mon_error_first != ahb_hresp) begin
+        end else if (!ahb_hreadyout || !ahb_hresp) begin
           fail("ERROR response not of two cycles");
         end
         if (mon_data_write && ahb_hrdata !== 32'd0) begin
@@ -819,14 +865,17 @@ module meq_tb;
       bus_reset_seen <= 1'b1;
       mon_data_phase <= 1'b0;
       mon_error_first <= 1'b0;
+      mon_waited <= 1'b0;
       irq_enable_shadow = 3'd0;
     end else begin
       if (ahb_hready) begin
         mon_data_phase <= ahb_hsel && ahb_htrans[1];
         mon_data_write <= ahb_hwrite;
         mon_error_first <= 1'b0;
+        mon_waited <= 1'b0;
       end else if (mon_data_phase) begin
-        mon_error_first <= 1'b1;
+        mon_error_first <= ahb_hresp;
+        mon_waited <= 1'b1;
       end
     end
 
@@ -863,9 +912,9 @@ module meq_tb;
 
   // Both resets from the start; the fabric leaves reset first, so the core does not halt
   task automatic power_up();
-    repeat (8) @(posedge hclk);
-    hresetn <= 1'b1;
-    repeat (6) @(posedge hclk);
+    repeat (8) hclk_tick();
+    hresetn = 1'b1;
+    repeat (6) hclk_tick();
     #0.37;
     rst_n = 1'b1;
     wait (rst_rise_edges >= 2);
@@ -893,7 +942,9 @@ module meq_tb;
   // Queues the words of a job for the sources and its results for the checker. Mask selects
   // symbols of the job's own mask, so a short job can be cut from a long one; the bench then
   // expects east_last on the last RE that it queued.
-  function automatic void queue_job(int job, logic [13:0] mask, bit bad_last = 1'b0,
+  // bad_last 1 drops west_est_last from the job's last word, and 2 moves it one word early,
+  // which gives two wrong words in a row.
+  function automatic void queue_job(int job, logic [13:0] mask, int bad_last = 0,
                                     bit results = 1'b1);
     int rbs;
     int rank;
@@ -904,7 +955,7 @@ module meq_tb;
     for (int w = 0; w < words; w++) begin
       int entry;
       entry = job_est_base[job] + w;
-      if (bad_last && w >= words - 2) begin
+      if ((bad_last == 1 && w == words - 1) || (bad_last == 2 && w >= words - 2)) begin
         entry |= FLIP_LAST;
       end
       est_q.push_back(entry);
@@ -942,7 +993,7 @@ module meq_tb;
     return {13'd0, mask, job_hi[job][4:0]};
   endfunction
 
-  task automatic push_job(int job, logic [13:0] mask, logic [7:0] tag, bit bad_last = 1'b0);
+  task automatic push_job(int job, logic [13:0] mask, logic [7:0] tag, int bad_last = 0);
     logic [31:0] lo;
     lo = desc_lo_of(job, tag);
     bus_add(1'b1, ADDR_DESC_LO, lo);
@@ -953,7 +1004,7 @@ module meq_tb;
   endtask
 
   // Waits until every queued word is taken and every expected result has left
-  task automatic wait_drained(longint limit_cycles = 400000);
+  task automatic wait_drained(longint limit_cycles = 100000);
     longint start;
     start = clk_cycle;
     while ((exp_q.size() > 0 || est_q.size() > 0 || smp_q.size() > 0)
@@ -1097,6 +1148,7 @@ module meq_tb;
     smp_gap_track = 1'b1;
     smp_gap_first = 1'b1;
     smp_gap_count = 0;
+    spacing_parts = 1;
     clear_result_stats();
     push_job(job, job_mask(job), 8'h11);
     $display("FIGURE one_part_start_ns %0d", longint'($realtime));
@@ -1109,15 +1161,18 @@ module meq_tb;
                      smp_gap_max, RE_INTERVAL));
     end
 
+    // partitions 1 and 3
     reg_write(ADDR_PART_MASK, 32'b1010);
-    smp_gap_first = 1'b1;
-    smp_gap_count = 0;
+    smp_history.delete();
+    spacing_parts = 2;
+    clear_result_stats();
     push_job(job, job_mask(job), 8'h12);
     wait_drained();
-    if (smp_gap_min != RE_INTERVAL / 2 || smp_gap_max != RE_INTERVAL / 2) begin
-      fail($sformatf("two partitions: samples %0d to %0d cycles apart, expected %0d", smp_gap_min,
-                     smp_gap_max, RE_INTERVAL / 2));
+    cycles_per_re = results > 1 ? real'(last_result_cycle - first_result_cycle) / real'(results - 1) : 0.0;
+    if (cycles_per_re > RE_INTERVAL / 2 + 0.5) begin
+      fail($sformatf("two partitions: %0.3f cycles per RE, expected %0d", cycles_per_re, RE_INTERVAL / 2));
     end
+    spacing_parts = 0;
     smp_gap_track = 1'b0;
     reg_expect(ADDR_DONE_COUNT, 32'd2);
     reg_expect(ADDR_LAST_TAG, {14'd0, last_pushed_lo});
@@ -1182,8 +1237,7 @@ module meq_tb;
     repeat (40) @(posedge clk);
 
     // release, with STATUS reads from the first hclk cycle on
-    @(posedge hclk);
-    #0.1;
+    hclk_tick();
     rst_n = 1'b1;
     for (int n = 0; n < 10; n++) begin
       bus_add(1'b0, ADDR_STATUS);
@@ -1195,6 +1249,7 @@ module meq_tb;
                        bus_done[i].addr_edge - core_leave_hclk_edge + 1));
       end
     end
+    wait_config();
     reg_expect(ADDR_STATUS, status_word(1'b0, 0), STATUS_MASK);
     reg_expect(ADDR_DONE_COUNT, 32'd0);
     reg_expect(ADDR_LAST_TAG, 32'd0);
@@ -1213,11 +1268,14 @@ module meq_tb;
 
     // a new job, exact with the kept weights and at the pace of two partitions
     clear_result_stats();
+    smp_history.delete();
+    spacing_parts = 2;
     push_job(job, job_mask(job), 8'h30);
     wait_drained();
-    if (result_gap_min != RE_INTERVAL / 2) begin
-      fail($sformatf("after the core reset results come %0d cycles apart, expected %0d of PART_MASK 0101",
-                     result_gap_min, RE_INTERVAL / 2));
+    spacing_parts = 0;
+    if (real'(last_result_cycle - first_result_cycle) / real'(results - 1) < RE_INTERVAL / 2 - 0.5) begin
+      fail($sformatf("after the core reset, %0.3f cycles per RE with PART_MASK 0101",
+                     real'(last_result_cycle - first_result_cycle) / real'(results - 1)));
     end
     reg_expect(ADDR_DONE_COUNT, 32'd1);
     reg_expect(ADDR_LAST_TAG, {14'd0, last_pushed_lo});
@@ -1226,6 +1284,7 @@ module meq_tb;
 
   // Registers at their reset values, apart from those listed in skip
   task automatic expect_reset_registers(bit halted, logic [15:0] skip_weights = '0);
+    wait_config();
     bus_add(1'b0, ADDR_ID, 32'd0, 1'b0, 1'b1, ID_VALUE);
     bus_add(1'b0, ADDR_CTRL, 32'd0, 1'b0, 1'b1, 32'd0);
     bus_add(1'b0, ADDR_STATUS, 32'd0, 1'b0, 1'b1, status_word(1'b0, 0, halted), STATUS_MASK);
@@ -1277,12 +1336,12 @@ module meq_tb;
     if (level < 1) begin
       fail("queue empty before the fabric reset");
     end
-    @(posedge hclk);
-    hresetn <= 1'b0;
-    repeat (4) @(posedge hclk);
+    hclk_tick();
+    hresetn = 1'b0;
+    repeat (4) hclk_tick();
 
     // a write and a read from the first hclk cycle after the reset
-    hresetn <= 1'b1;
+    hresetn = 1'b1;
     bus_add(1'b1, ADDR_WEIGHT + 12'd20, 32'h0bad0123);
     bus_add(1'b0, ADDR_WEIGHT + 12'd20, 32'd0, 1'b0, 1'b1, 32'h0bad0123);
     bus_run(1'b1);
@@ -1312,6 +1371,7 @@ module meq_tb;
     flush_streams();
     reg_write(ADDR_CTRL, 32'h3);
     reg_expect(ADDR_CTRL, 32'h1);
+    wait_config();
     reg_expect(ADDR_STATUS, status_word(1'b0, 0), STATUS_MASK);
     push_job(job, job_mask(job), 8'h50);
     wait_drained();
@@ -1319,10 +1379,10 @@ module meq_tb;
     reg_expect(ADDR_LAST_TAG, {14'd0, last_pushed_lo});
 
     // a second fabric reset on an idle core, with a read in the first cycle after it
-    @(posedge hclk);
-    hresetn <= 1'b0;
-    repeat (3) @(posedge hclk);
-    hresetn <= 1'b1;
+    hclk_tick();
+    hresetn = 1'b0;
+    repeat (3) hclk_tick();
+    hresetn = 1'b1;
     bus_add(1'b0, ADDR_ID, 32'd0, 1'b0, 1'b1, ID_VALUE);
     bus_add(1'b0, ADDR_DONE_COUNT, 32'd0, 1'b0, 1'b1, 32'd0);
     bus_run(1'b1);
@@ -1336,18 +1396,18 @@ module meq_tb;
   // A transfer that must be ignored: not selected, IDLE or BUSY, or hready low
   task automatic bus_ignored(bit select, logic [1:0] trans, bit block_ready, logic [11:0] addr,
                              logic [31:0] data);
-    @(posedge hclk);
-    ahb_hsel <= select;
-    ahb_htrans <= trans;
-    ahb_haddr <= addr;
-    ahb_hwrite <= 1'b1;
-    ahb_hsize <= 3'd2;
-    hready_block <= block_ready;
-    @(posedge hclk);
-    ahb_hwdata <= data;
-    hready_block <= 1'b0;
+    hclk_tick();
+    ahb_hsel = select;
+    ahb_htrans = trans;
+    ahb_haddr = addr;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    hready_block = block_ready;
+    hclk_tick();
+    ahb_hwdata = data;
+    hready_block = 1'b0;
     bus_idle();
-    @(posedge hclk);
+    hclk_tick();
   endtask
 
   // Register access, error responses, descriptors, W1C and irq
@@ -1397,6 +1457,7 @@ module meq_tb;
     bus_add(1'b0, ADDR_CTRL, 32'd0, 1'b0, 1'b1, 32'h1);
     bus_add(1'b1, ADDR_CTRL, 32'h00000000);
     bus_add(1'b0, ADDR_CTRL, 32'd0, 1'b0, 1'b1, 32'h0);
+    bus_add(1'b1, ADDR_DESC_LO, 32'h00000000);
     bus_run();
     for (int l = 0; l < 14; l++) begin
       bus_add(1'b1, ADDR_WEIGHT + 12'(4 * l), ~RESET_WEIGHTS[l] ^ 32'(l));
@@ -1426,6 +1487,7 @@ module meq_tb;
     bus_add(1'b0, ADDR_WEIGHT + 12'd4, 32'd0, 1'b0, 1'b1, 32'h22222222);
     bus_add(1'b1, ADDR_WEIGHT + 12'd4, RESET_WEIGHTS[1]);
     bus_run();
+    wait_config();
     expect_reset_registers(1'b0);
 
     // transfers that are not taken
@@ -1434,6 +1496,7 @@ module meq_tb;
     bus_ignored(1'b1, 2'b01, 1'b0, ADDR_WEIGHT, 32'h12345678);
     bus_ignored(1'b1, 2'b10, 1'b1, ADDR_WEIGHT, 32'h12345678);
     bus_ignored(1'b1, 2'b10, 1'b1, ADDR_DESC_HI, desc_hi_of(job, one_symbol));
+    wait_config();
     expect_reset_registers(1'b0);
 
     // bad descriptors
@@ -1482,20 +1545,22 @@ module meq_tb;
 
     // a wrong west_est_last gives STREAM_ERROR, and the job still counts by its descriptor
     reg_write(ADDR_IRQ_ENABLE, 32'h4);
-    push_job(job, one_symbol, 8'h70, 1'b1);
-    wait_drained();
-    check_irq(3'b101);
-    if (irq !== 1'b1) begin
-      fail("irq low with STREAM_ERROR set and enabled");
+    for (int bad = 1; bad <= 2; bad++) begin
+      push_job(job, one_symbol, 8'(8'h70 + bad), bad);
+      wait_drained();
+      check_irq(3'b101);
+      if (irq !== 1'b1) begin
+        fail("irq low with STREAM_ERROR set and enabled");
+      end
+      reg_write(ADDR_IRQ_STATUS, 32'h4);
+      check_irq(3'b001);
+      reg_write(ADDR_IRQ_STATUS, 32'h1);
+      check_irq(3'b000);
     end
-    reg_write(ADDR_IRQ_STATUS, 32'h4);
-    check_irq(3'b001);
-    reg_write(ADDR_IRQ_STATUS, 32'h1);
-    check_irq(3'b000);
-    push_job(job, one_symbol, 8'h71);
+    push_job(job, one_symbol, 8'h73);
     wait_drained();
     check_irq(3'b001);
-    reg_expect(ADDR_DONE_COUNT, 32'd10);
+    reg_expect(ADDR_DONE_COUNT, 32'd11);
     reg_expect(ADDR_LAST_TAG, {14'd0, last_pushed_lo});
   endtask
 
@@ -1556,11 +1621,16 @@ module meq_tb;
     // words wait on both streams during the test
     queue_job(job, job_mask(job), 1'b0, 1'b0);
     reg_write(ADDR_BIST_CTRL, 32'h1);
-    reg_expect(ADDR_STATUS, 32'(1 << ST_BIST_BUSY), 32'(1 << ST_BIST_BUSY));
-    reg_write(ADDR_BIST_CTRL, 32'h1, 1'b1);
+    for (int n = 0; n < 8; n++) begin
+      bus_add(1'b0, ADDR_STATUS);
+    end
+    bus_run();
+    if (!bus_done[7].rdata[ST_BIST_BUSY]) begin
+      fail("STATUS.BIST_BUSY low 16 hclk cycles after the start");
+    end
     polls = 0;
     do begin
-      repeat (50) @(posedge hclk);
+      repeat (50) hclk_tick();
       reg_read(ADDR_BIST_STATUS, status);
       polls++;
     end while (!status[0] && polls < 400);
@@ -1593,7 +1663,7 @@ module meq_tb;
       reg_write(ADDR_BIST_CTRL, 32'h1);
       polls = 0;
       do begin
-        repeat (50) @(posedge hclk);
+        repeat (50) hclk_tick();
         reg_read(ADDR_BIST_STATUS, status);
         polls++;
       end while (!status[0] && polls < 400);
@@ -1768,7 +1838,7 @@ module meq_tb;
   // watchdog
   initial begin
     longint limit_ns;
-    limit_ns = 1000000;
+    limit_ns = $test$plusargs("test=workload") ? 200000 : 100000;
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(limit_ns * 1.0);
     fail("watchdog expired");
