@@ -8,7 +8,7 @@ package meq_pkg;
   localparam int RE_INTERVAL = (INV_MULTS == 1) ? 64 : 32;
 
   // pipeline depths in cycles
-  localparam int INV_LATENCY = (INV_MULTS == 1) ? 70 : (INV_MULTS == 2) ? 46 : 45;
+  localparam int INV_LATENCY = (INV_MULTS == 1) ? 70 : (INV_MULTS == 2) ? 41 : 39;
   localparam int PART_LATENCY = INV_LATENCY + 80;
   localparam int TOP_LATENCY = 15;
 

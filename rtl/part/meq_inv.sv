@@ -1,9 +1,8 @@
-// Inversion pipeline: normalizes G, forms the minors, determinant and adjugate on INV_MULTS shared
-// complex multiplier lanes, and divides for the reciprocal of the determinant. Every sum is issued
-// as a chain on one lane with its terms two cycles apart. A constant function places the 23 sums on
-// the lanes before elaboration, greedily in a fixed order, so that each term waits for its minors.
-// The schedule is timed from the start pulse by a delay line, so REs may start at any spacing of at
-// least RE_INTERVAL cycles, and results appear with done exactly INV_LATENCY cycles after start.
+// Inversion pipeline: normalizes G and forms the minors, the determinant, the adjugate and the
+// reciprocal of the determinant on INV_MULTS shared complex multiplier lanes. Each of the 23 sums
+// runs as a chain on one lane with its terms two cycles apart, placed before elaboration by a constant
+// function so that every term waits for its minors. A delay line of the start pulse times every
+// step, so REs may start at any spacing from RE_INTERVAL up, and done follows start by INV_LATENCY.
 module meq_inv
   import meq_pkg::*;
 (
@@ -24,9 +23,9 @@ module meq_inv
   localparam int MINOR_BASE = 10;
   localparam int NUM_MINORS = 12;
 
-  // sums in placement order: 0 to 11 the minors, 13 the determinant, the others the adjugate
+  // sums in placement order: 0 to 11 the minors, 12 the determinant, the others the adjugate
   localparam int NUM_SUMS = 23;
-  localparam int DET_SUM = 13;
+  localparam int DET_SUM = 12;
 
   // destinations: 0 to 11 the minors, 12 to 21 the adjugate in output order, 22 the determinant
   localparam int NUM_DESTS = 23;
@@ -38,7 +37,7 @@ module meq_inv
   // issue to result: operands, multiply, product sum, accumulate
   localparam int ACCUMULATE_DELAY = 5;
   localparam int WRITE_DELAY = 7;
-  localparam int RECIP_DELAY = 15;
+  localparam int RECIP_DELAY = 9;
 
   typedef struct packed {
     logic [4:0] x;
@@ -91,34 +90,34 @@ module meq_inv
   // that fits RE_INTERVAL at one, two and three lanes. Minors 0 to 5 are A and 6 to 11 are B.
   function automatic int minor_of_sum(input int sum);
     case (sum)
-      0: return 2;
-      1: return 1;
-      2: return 0;
+      0: return 4;
+      1: return 0;
+      2: return 6;
       3: return 11;
       4: return 10;
-      5: return 8;
-      6: return 9;
-      7: return 7;
-      8: return 3;
-      9: return 5;
-      10: return 4;
-      default: return 6;
+      5: return 1;
+      6: return 2;
+      7: return 9;
+      8: return 5;
+      9: return 7;
+      10: return 3;
+      default: return 8;
     endcase
   endfunction
 
   // Adjugate sums as output positions
   function automatic int adj_position(input int sum);
     case (sum)
-      12: return 0;
-      14: return 1;
-      15: return 4;
-      16: return 5;
-      17: return 9;
-      18: return 7;
-      19: return 8;
+      13: return 0;
+      14: return 2;
+      15: return 8;
+      16: return 7;
+      17: return 4;
+      18: return 5;
+      19: return 6;
       20: return 3;
-      21: return 6;
-      default: return 2;
+      21: return 9;
+      default: return 1;
     endcase
   endfunction
 
@@ -315,9 +314,9 @@ module meq_inv
     return latency;
   endfunction
 
-  // Every issue reads G' and the scale of its own RE, so it must come before the next start
-  // overwrites them. The determinant load also reads the scale. The next RE's first adjugate
-  // write must not come before this RE's results are copied out.
+  // Every issue reads G' and the shift of its own RE, so it must come before the next start
+  // overwrites them, and so must the determinant load, which takes the shift along. The next RE's
+  // first adjugate write and determinant load must not come before this RE's results are copied out.
   if (schedule_span() > RE_INTERVAL) begin : g_interval_short
     $error("meq_inv: the schedule needs %0d issue cycles, RE_INTERVAL is %0d", schedule_span(),
            RE_INTERVAL);
@@ -331,6 +330,10 @@ module meq_inv
   if (INV_LATENCY > RE_INTERVAL + first_adj_write() + 1) begin : g_latency_long
     $error("meq_inv: INV_LATENCY of more than %0d overwrites held results",
            RE_INTERVAL + first_adj_write() + 1);
+  end
+  if (INV_LATENCY > RE_INTERVAL + last_issue(DET_SUM) + WRITE_DELAY + 1) begin : g_divider_busy
+    $error("meq_inv: INV_LATENCY of more than %0d reloads the divider before its result is taken",
+           RE_INTERVAL + last_issue(DET_SUM) + WRITE_DELAY + 1);
   end
 
   // clock gate and start delay line
@@ -438,12 +441,12 @@ module meq_inv
         if (since_start[issue]) begin
           x_select[lane][term.x] = 1'b1;
           y_select[lane][term.y] = 1'b1;
-          x_conj[lane] = term.x_conj;
-          y_conj[lane] = term.y_conj;
+          x_conj[lane] |= term.x_conj;
+          y_conj[lane] |= term.y_conj;
         end
         if (since_start[issue + ACCUMULATE_DELAY]) begin
-          negate[lane] = term.negate;
-          first[lane] = (j == 0);
+          negate[lane] |= term.negate;
+          first[lane] |= (j == 0);
         end
         if (j == sum_terms(sum) - 1 && since_start[issue + WRITE_DELAY]) begin
           write[lane][sum_dest(sum)] = 1'b1;

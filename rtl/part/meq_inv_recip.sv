@@ -1,6 +1,6 @@
-// Reciprocal of the determinant by restoring division of 2^23 by its significand, one quotient bit
-// per cycle over 13 cycles after load, then scaled by the normalization shift. The result register
-// is written on capture, which must come at least 14 cycles after load.
+// Reciprocal of the determinant by restoring division of 2^23 by its significand, two quotient bits
+// per cycle over seven cycles after load, then scaled by the normalization shift. The result register
+// is written on capture, which must come at least eight cycles after load.
 module meq_inv_recip
   import meq_pkg::*;
 (
@@ -12,35 +12,47 @@ module meq_inv_recip
   output mf_t recip
 );
 
-  localparam int QUOTIENT_BITS = 13;
+  localparam int STEPS = 7;
 
   logic [11:0] divisor_man;
   logic divisor_sign;
   logic [5:0] divisor_exp;
   logic signed [7:0] divisor_shift;
-  logic [12:1] remainder;
-  logic [QUOTIENT_BITS-1:0] quotient;
-  logic [3:0] remaining;
+  logic [11:0] half_remainder;
+  logic [12:0] quotient;
+  logic [2:0] remaining;
 
-  // divide, keeping half the remainder, which the shift makes even
-  logic fits;
-  logic [12:0] difference;
+  // One bit of restoring division. The remainder is even after every shift, so half of it is kept.
+  function automatic logic [12:0] divide_step(input logic [11:0] half, input logic [11:0] man);
+    logic [12:0] remainder;
+    logic fits;
+    logic [12:0] difference;
+    remainder = {half, 1'b0};
+    fits = remainder >= 13'(man);
+    difference = remainder - 13'(man);
+    return {fits, fits ? difference[11:0] : remainder[11:0]};
+  endfunction
 
-  assign fits = {remainder, 1'b0} >= 13'(divisor_man);
-  assign difference = {remainder, 1'b0} - 13'(divisor_man);
+  // divide
+  logic [12:0] first_step;
+  logic [12:0] second_step;
 
+  assign first_step = divide_step(half_remainder, divisor_man);
+  assign second_step = divide_step(first_step[11:0], divisor_man);
+
+  // The first step finds quotient bit 13, which is always clear and falls off the top
   always_ff @(posedge clk) begin
     if (load) begin
       divisor_man <= divisor.man;
       divisor_sign <= divisor.sign;
       divisor_exp <= divisor.exp;
       divisor_shift <= shift;
-      remainder <= 12'd1024;
-      remaining <= 4'(QUOTIENT_BITS);
-    end else if (remaining != 4'd0) begin
-      remainder <= fits ? difference[11:0] : {remainder[11:1], 1'b0};
-      quotient <= {quotient[QUOTIENT_BITS-2:0], fits};
-      remaining <= remaining - 4'd1;
+      half_remainder <= 12'd512;
+      remaining <= 3'(STEPS);
+    end else if (remaining != 3'd0) begin
+      half_remainder <= second_step[11:0];
+      quotient <= {quotient[10:0], first_step[12], second_step[12]};
+      remaining <= remaining - 3'd1;
     end
   end
 
