@@ -1,0 +1,74 @@
+Partition layout
+================
+
+The partition ``meq_part`` is laid out once and placed four times in the top. Its layout follows the
+data flow from south to north: beats enter on the south edge, the H memory and the Gram array sit
+near it, the inversion takes the middle, and weight apply and the output formatter end at the north
+edge, where the results leave. The stages are Tcl scripts in ``flow/part/``, each saving a database
+in ``build/part/``, and ``flow/part/settings.tcl`` holds every size and setting named below.
+
+=================== ===================================== =================================================
+Stage               Script                                Result
+=================== ===================================== =================================================
+synthesis           ``tools/synth.tcl``                   ``1_synth.v``
+floorplan and grid  ``2_floorplan.tcl``, ``grid.tcl``     ``2_floorplan.odb``
+placement           ``3_place.tcl``                       ``3_place.odb``, ``.def``, ``.v``, ``meq_part.lef``
+timing views        ``views.tcl``                         ``meq_part_ss.lib``, ``_tt.lib``, ``_ff.lib``
+=================== ===================================== =================================================
+
+Outline
+-------
+
+Utilization counts standard cells and SRAMs over the core, and the plan asks for 54%. The plan's
+130 x 85 um rested on an estimate of 28,000 cells. The RTL synthesizes to about 40,000, so we sized
+the core from the netlist instead:
+
+=============================================== ==============
+Item                                            Area (um2)
+=============================================== ==============
+standard cells after synthesis                  5,450
+scan swap, 7,105 flops at +0.073 each           520
+``fakeram7_64x256`` and ``fakeram7_128x64``     1,860
+total                                           7,830
+core at 54%                                     14,500
+=============================================== ==============
+
+We kept the planned aspect of about 1.5 and left some 5% for the clock tree and repair, which gives
+a die of 155.088 x 102.06 um (2872 sites by 378 rows) with the core 1.08 um inside it on every side.
+The first placement fills 52.9% of the core. The outline is fixed at RTL freeze, and the floorplan
+check holds the placed design to 54 +- 4%.
+
+Macros, pins and grid
+---------------------
+
+Both SRAMs stand flush with the west core edge, the H memory at the south end and the sample memory
+above it with a gap of 2.16 um. Their LEF puts every pin on the west side, so they are mirrored
+(``MY``) and the pins face the logic. Rows stop 1.08 um short of each macro.
+
+Beats, clock, reset, BIST and scan pins are on the south edge, east of the SRAMs, and the results on
+the north edge, all on M5. The grid has M1 and M2 rails, M5 straps every 5.4 um (placed to miss the
+SRAM edges) and M6 straps every 5.4 um, which are also the supply pins that the top's M7 straps
+reach. Signals route on M2 to M6, so M7 stays free for the top.
+
+Scan
+----
+
+After the floorplan every ``DFFHQN`` becomes the ``SDFH`` of the same drive and threshold, with
+``SE`` on ``scan_en``. A first placement, driven by wire length alone, gives the flops their places,
+and the chains are stitched by location: the flops are cut into four vertical strips of equal count,
+one a chain, in the order of the ``scan_in`` pins. Each chain climbs the west half of its strip and
+comes back down the east half, so it starts and ends near the south edge. No chain ends on a
+synchronizer's first stage. ``SDFH`` has only ``QN``, so the chains invert at every flop. Placement
+then runs again, timing-driven, with the chains in place.
+
+Placement
+---------
+
+Placement is timed at SS (0.63 V, 100 C) with the functional constraints, 5% OCV and 30 ps of
+setup uncertainty, on ideal clocks. Every port gets a buffer, the design is repaired for slew and
+capacitance, and the cells are legalized. Each stage stops on a constraint that matches nothing, a
+macro outside the core or overlapping another, an unconnected supply pin or an unconstrained
+endpoint. The placed netlist is proved equal to the RTL with ``scan_en`` held low.
+
+The first run on the committed RTL (``runs/part_place.rst``) met setup by 13 ps. Its worst paths are
+the output formatter's 12-bit significand products, which take one stage each.
