@@ -86,8 +86,8 @@ module meq_inv
     return 3;
   endfunction
 
-  // The placement order was chosen by a search over orders for the shortest latency at two lanes
-  // that fits RE_INTERVAL at one, two and three lanes. Minors 0 to 5 are A and 6 to 11 are B.
+  // This placement order came from trying many orders: it gave the shortest latency at two lanes
+  // among those that fit RE_INTERVAL at one, two and three. Minors 0 to 5 are A, 6 to 11 are B.
   function automatic int minor_of_sum(input int sum);
     case (sum)
       0: return 4;

@@ -212,7 +212,6 @@ module inv_tb;
   logic [18:0] trace_recip [TRACE_DEPTH];
   logic [31:0] trace_count [1];
 
-  cmf_t stimulus [$][10];
   result_t expected [$];
   int start_times [$];
   int cycle;
