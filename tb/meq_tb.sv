@@ -1198,12 +1198,25 @@ module meq_tb;
     longint smp_before;
     job = case_first_job[main_slot];
     configure(main_slot, 4'b0101, 3'b001);
+
+    // eleven short jobs: queue pointers wrapped and a count of several Gray bits
+    for (int n = 0; n < 11; n++) begin
+      push_job(job, lowest_symbol(job_mask(job)), 8'(8'h10 + n));
+      if (n == 5) begin
+        wait_drained();
+      end
+    end
+    wait_drained();
+    reg_expect(ADDR_DONE_COUNT, 32'd11);
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    check_irq(3'b000);
+
     for (int n = 0; n < 4; n++) begin
       push_job(job, job_mask(job), 8'(8'h21 + n));
     end
 
     // REs in flight and a queue behind them
-    wait_results(20);
+    wait_results(results + 20);
     queue_level(level);
     if (level < 1) begin
       fail("queue empty before the core reset");
@@ -1254,6 +1267,7 @@ module meq_tb;
     reg_expect(ADDR_DONE_COUNT, 32'd0);
     reg_expect(ADDR_LAST_TAG, 32'd0);
     reg_expect(ADDR_PART_MASK, 32'b0101);
+    check_irq(3'b000);
     for (int l = 0; l < 14; l++) begin
       bus_add(1'b0, ADDR_WEIGHT + 12'(4 * l), 32'd0, 1'b0, 1'b1, case_weights[main_slot][l]);
     end
@@ -1331,7 +1345,7 @@ module meq_tb;
     for (int n = 0; n < 3; n++) begin
       push_job(job, one_symbol, 8'(8'h41 + n));
     end
-    wait_results(10);
+    wait_results(results + 10);
     queue_level(level);
     if (level < 1) begin
       fail("queue empty before the fabric reset");
@@ -1600,7 +1614,7 @@ module meq_tb;
       @(posedge clk);
     end
     smp_pause = 1'b0;
-    wait_results(12);
+    wait_results(results + 12);
     smp_pause = 1'b1;
     repeat (40) @(posedge clk);
     smp_pause = 1'b0;
