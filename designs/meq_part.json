@@ -35,7 +35,39 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "meq_tb",
+    "files": [
+      "rtl/top/meq_regs_pkg.sv",
+      "rtl/common/meq_sync.sv",
+      "rtl/common/meq_sram_256x256.sv",
+      "rtl/common/meq_sram_256x64.sv",
+      "rtl/top/meq_bist_ctrl.sv",
+      "rtl/top/meq_dispatch.sv",
+      "rtl/top/meq_east_merge.sv",
+      "rtl/top/meq_est_mem.sv",
+      "rtl/top/meq_interp.sv",
+      "rtl/top/meq_job_queue.sv",
+      "rtl/top/meq_loader.sv",
+      "rtl/top/meq_noise_mem.sv",
+      "rtl/top/meq_regs.sv",
+      "rtl/top/meq_reset_sync.sv",
+      "rtl/top/meq_root_gates.sv",
+      "rtl/top/meq_spine.sv",
+      "rtl/top/meq_top.sv",
+      "rtl/top/meq_west_in.sv",
+      "tb/meq_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/",
   "macros": [

@@ -65,7 +65,30 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "meq_tb",
+    "files": [
+      "tb/meq_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=one_part",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=bus",
+      "+test=stalls +seed=7",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_hmem +fail_bits=aa0",
+      "+test=exponents +seed=3",
+      "+test=weights"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/",
   "macros": [
