@@ -6,6 +6,7 @@ module meq_tb;
   import meq_pkg::RE_INTERVAL;
 
   // limits and sizes
+  localparam int LATENCY = 142;
   localparam int LATENCY_LIMIT = 192;
   localparam int MAX_EST_WORDS = 8192;
   localparam int MAX_SMP_WORDS = 20480;
@@ -28,7 +29,6 @@ module meq_tb;
   localparam logic [11:0] ADDR_WEIGHT = 12'h040;
 
   localparam logic [31:0] ID_VALUE = 32'h4d455101;
-  localparam logic [13:0] USUAL_MASK = 14'h3bf7;
 
   // STATUS fields
   localparam int ST_CORE_RESET = 0;
@@ -183,9 +183,7 @@ module meq_tb;
     hclk_edge <= hclk_edge + 1;
   end
 
-  // ------------------------------------------------------------------------------------------
-  // Vectors
-  // ------------------------------------------------------------------------------------------
+  // vectors
 
   logic [262:0] est_mem [MAX_EST_WORDS];
   logic [133:0] smp_mem [MAX_SMP_WORDS];
@@ -337,9 +335,7 @@ module meq_tb;
     return 14'd0;
   endfunction
 
-  // ------------------------------------------------------------------------------------------
-  // Reset monitor
-  // ------------------------------------------------------------------------------------------
+  // reset monitor
 
   // The core leaves reset on the second clk edge after rst_n rises.
   int rst_rise_edges = 0;
@@ -386,9 +382,7 @@ module meq_tb;
     end
   end
 
-  // ------------------------------------------------------------------------------------------
-  // West sources
-  // ------------------------------------------------------------------------------------------
+  // west sources
 
   // Queue entries are word indices; bit 30 of an estimate entry inverts west_est_last.
   localparam int FLIP_LAST = 1 << 30;
@@ -517,9 +511,7 @@ module meq_tb;
     @(posedge clk);
   endtask
 
-  // ------------------------------------------------------------------------------------------
-  // East checker
-  // ------------------------------------------------------------------------------------------
+  // east checker
 
   // Latency is measured from the edge that takes a sample word to the edge that sees its
   // east_valid, and must be one constant in every run.
@@ -563,6 +555,9 @@ module meq_tb;
           if (latency_ref < 0) begin
             latency_ref = latency;
             $display("latency %0d cycles", latency);
+            if (latency != LATENCY) begin
+              fail($sformatf("latency %0d cycles, the specification gives %0d", latency, LATENCY));
+            end
           end else if (latency != latency_ref) begin
             fail($sformatf("result %0d: latency %0d, expected %0d", results, latency, latency_ref));
           end
@@ -610,9 +605,7 @@ module meq_tb;
     smp_time_q.delete();
   endfunction
 
-  // ------------------------------------------------------------------------------------------
   // AHB-Lite master
-  // ------------------------------------------------------------------------------------------
 
   typedef struct {
     bit write;
@@ -809,9 +802,7 @@ module meq_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------------------------------
-  // Bus monitor and irq
-  // ------------------------------------------------------------------------------------------
+  // bus monitor and irq
 
   bit bus_trace = 1'b0;
   initial bus_trace = $test$plusargs("bus_trace");
@@ -904,9 +895,7 @@ module meq_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------------------------------
-  // Bring-up, configuration and jobs
-  // ------------------------------------------------------------------------------------------
+  // bring-up, configuration and jobs
 
   logic [17:0] last_pushed_lo = '0;
 
@@ -1054,9 +1043,7 @@ module meq_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------------------------------
-  // Dispatch slots
-  // ------------------------------------------------------------------------------------------
+  // dispatch slots
 
   // west_smp_ready may rise only at the first cycle of an 8-cycle slot
   longint last_smp_ready_cycle = -1;
@@ -1073,9 +1060,7 @@ module meq_tb;
     end
   end
 
-  // ------------------------------------------------------------------------------------------
-  // Tests
-  // ------------------------------------------------------------------------------------------
+  // tests
 
   int main_slot = -1;
   int other_slot = -1;
@@ -1764,9 +1749,7 @@ module meq_tb;
     reg_expect(ADDR_DONE_COUNT, 32'(pushed));
   endtask
 
-  // ------------------------------------------------------------------------------------------
-  // Run selection
-  // ------------------------------------------------------------------------------------------
+  // run selection
 
   initial begin
     string main_case;
