@@ -206,6 +206,14 @@ module inv_tb;
     end
   endfunction
 
+  // Diagonal G with the given exponents: det is a power of two, so r takes the divider's top bit
+  function automatic void gram_diagonal(input int exps [4], output cmf_t g [10]);
+    g = '{default: '0};
+    for (int i = 0; i < 4; i++) begin
+      g[entry_index(i, i)].re = '{sign: 1'b0, exp: 6'(exps[i]), man: 12'h800};
+    end
+  endfunction
+
   // trace vectors: per RE the ten G entries and the expected adjugate and reciprocal
   logic [38*10-1:0] trace_gram [TRACE_DEPTH];
   logic [38*10-1:0] trace_adj [TRACE_DEPTH];
@@ -221,6 +229,7 @@ module inv_tb;
   int early;
   int saturated;
   int flushed;
+  int powers;
   result_t held;
   logic holding;
 
@@ -260,6 +269,9 @@ module inv_tb;
         if (recip == MF_ZERO) begin
           flushed++;
         end
+        if (recip.man == 12'h800) begin
+          powers++;
+        end
         held.adj = adj;
         held.recip = recip;
         holding = 1'b1;
@@ -296,6 +308,7 @@ module inv_tb;
     errors = 0;
     saturated = 0;
     flushed = 0;
+    powers = 0;
     checked = 0;
     cycle = 0;
     holding = 1'b0;
@@ -334,6 +347,13 @@ module inv_tb;
         errors++;
       end
     end else begin
+      int diagonals [6][4] = '{'{32, 32, 32, 32}, '{40, 35, 30, 25}, '{63, 32, 32, 32},
+                               '{63, 63, 63, 63}, '{1, 0, 2, 0}, '{50, 10, 50, 10}};
+      for (int index = 0; index < 6; index++) begin
+        gram_diagonal(diagonals[index], g);
+        issue(g, reference(g), 0);
+        count++;
+      end
       for (int index = 0; index < RANDOM_RES; index++) begin
         if (index % 3 == 2) begin
           gram_wild(g);
@@ -358,8 +378,10 @@ module inv_tb;
     if (errors != 0) begin
       $fatal(1, "inv_tb: FAIL, %0d errors in %0d REs", errors, checked);
     end
-    $display("inv_tb: PASS, %0d REs (%0d reciprocals saturated, %0d flushed), INV_MULTS %0d, RE_INTERVAL %0d, INV_LATENCY %0d",
-             checked, saturated, flushed, INV_MULTS, RE_INTERVAL, INV_LATENCY);
+    $display("inv_tb: reciprocals %0d saturated, %0d flushed, %0d powers of two", saturated, flushed,
+             powers);
+    $display("inv_tb: PASS, %0d REs, INV_MULTS %0d, RE_INTERVAL %0d, INV_LATENCY %0d", checked,
+             INV_MULTS, RE_INTERVAL, INV_LATENCY);
     $finish;
   end
 

@@ -34,11 +34,17 @@ verilator --binary --timing --assert -j 1 -Wno-fatal -Wno-lint -Wno-style --Mdir
 }
 
 status=0
-"$build/inv_tb" +verilator+seed+1 +trace="$trace" > "$build/trace.log" 2>&1 || status=1
-grep "^inv_tb" "$build/trace.log"
-"$build/inv_tb" +verilator+seed+1 > "$build/random.log" 2>&1 || status=1
-grep "^inv_tb" "$build/random.log"
+for run in trace random; do
+  if [ $run = trace ]; then
+    "$build/inv_tb" +verilator+seed+1 +trace="$trace" > "$build/$run.log" 2>&1 || status=1
+  else
+    "$build/inv_tb" +verilator+seed+1 > "$build/$run.log" 2>&1 || status=1
+  fi
+  grep "^inv_tb" "$build/$run.log" || true
+  grep -q "^inv_tb: PASS" "$build/$run.log" || status=1
+done
 if [ $status -ne 0 ]; then
+  echo "inv_tb: FAIL"
   exit 1
 fi
 
@@ -46,7 +52,7 @@ if "$build/inv_tb" +verilator+seed+1 +trace="$trace" +corrupt=5 > "$build/corrup
   echo "inv_tb: a spoiled expected value was not caught"
   exit 1
 fi
-grep -m 1 "RE 5 recip" "$build/corrupt.log"
+grep -m 1 "RE 5 recip" "$build/corrupt.log" || true
 echo "inv_tb: the spoiled run failed as it must"
 
 if "$build/inv_tb" +verilator+seed+1 +trace="$trace" +early=7 > "$build/early.log" 2>&1 ||
