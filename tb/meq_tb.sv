@@ -820,6 +820,9 @@ module meq_tb;
   bit mon_data_write = 1'b0;
   bit mon_error_first = 1'b0;
   bit mon_waited = 1'b0;
+  bit mon_data_decided = 1'b0;
+  logic [11:0] mon_data_addr = '0;
+  logic [2:0] mon_data_size = 3'd2;
   int irq_quiet_edges = 0;
 
   always @(posedge hclk) begin
@@ -828,10 +831,14 @@ module meq_tb;
         fail("unknown ahb_hreadyout, ahb_hresp or irq");
       end
       if (mon_data_phase) begin
-        // zero wait states: OKAY at once, or ERROR as one low and one high hreadyout cycle
+        // Zero wait states, except one on a write to DESC_HI or BIST_CTRL, whose answer depends
+        // on the write data. ERROR takes one low and one high hreadyout cycle.
         if (!mon_error_first) begin
-          if (!ahb_hreadyout && !ahb_hresp && !mon_waited) begin
-            fail("wait state in a data phase");
+          if (!ahb_hreadyout && !ahb_hresp && (mon_waited || !mon_data_decided)) begin
+            fail($sformatf("wait state in the data phase of 0x%03h", mon_data_addr));
+          end
+          if (ahb_hreadyout && !mon_waited && mon_data_decided && mon_data_size == 3'd2) begin
+            fail($sformatf("no wait state on a write to 0x%03h", mon_data_addr));
           end
           if (ahb_hreadyout && ahb_hresp) begin
             fail("ERROR response without its first cycle");
@@ -862,6 +869,9 @@ module meq_tb;
       if (ahb_hready) begin
         mon_data_phase <= ahb_hsel && ahb_htrans[1];
         mon_data_write <= ahb_hwrite;
+        mon_data_addr <= ahb_haddr;
+        mon_data_size <= ahb_hsize;
+        mon_data_decided <= ahb_hwrite && (ahb_haddr == ADDR_DESC_HI || ahb_haddr == ADDR_BIST_CTRL);
         mon_error_first <= 1'b0;
         mon_waited <= 1'b0;
       end else if (mon_data_phase) begin
@@ -1223,13 +1233,14 @@ module meq_tb;
     end
     bus_run();
     foreach (bus_done[i]) begin
-      if (bus_done[i].addr_edge >= fall_edge + 3 && !bus_done[i].rdata[ST_CORE_RESET]) begin
+      if (bus_done[i].addr_edge >= fall_edge + 4 && !bus_done[i].rdata[ST_CORE_RESET]) begin
         fail($sformatf("CORE_RESET low %0d hclk edges after rst_n fell",
                        bus_done[i].addr_edge - fall_edge + 1));
       end
     end
     bus_add(1'b1, ADDR_DESC_LO, desc_lo_of(job, 8'h2f));
     bus_add(1'b1, ADDR_DESC_HI, desc_hi_of(job, job_mask(job)), 1'b1);
+    bus_add(1'b1, ADDR_BIST_CTRL, 32'h1, 1'b1);
     bus_run();
     reg_expect(ADDR_PART_MASK, 32'b0101);
     repeat (40) @(posedge clk);
@@ -1242,7 +1253,7 @@ module meq_tb;
     end
     bus_run(1'b1);
     foreach (bus_done[i]) begin
-      if (bus_done[i].addr_edge >= core_leave_hclk_edge + 4 && bus_done[i].rdata[ST_CORE_RESET]) begin
+      if (bus_done[i].addr_edge >= core_leave_hclk_edge + 5 && bus_done[i].rdata[ST_CORE_RESET]) begin
         fail($sformatf("CORE_RESET high %0d hclk edges after the core left reset",
                        bus_done[i].addr_edge - core_leave_hclk_edge + 1));
       end
@@ -1388,6 +1399,26 @@ module meq_tb;
     expect_reset_registers(1'b1);
     reg_write(ADDR_CTRL, 32'h3);
     push_job(job, one_symbol, 8'h51);
+    wait_drained();
+    reg_expect(ADDR_DONE_COUNT, 32'd1);
+
+    // a fabric reset that overlaps a core reset does not halt the core
+    hclk_tick();
+    hresetn = 1'b0;
+    repeat (2) hclk_tick();
+    #0.4;
+    rst_n = 1'b0;
+    drop_in_flight();
+    repeat (3) hclk_tick();
+    hresetn = 1'b1;
+    repeat (6) hclk_tick();
+    #0.3;
+    rst_n = 1'b1;
+    wait (rst_rise_edges >= 2);
+    repeat (6) hclk_tick();
+    expect_reset_registers(1'b0);
+    reg_write(ADDR_CTRL, 32'h1);
+    push_job(job, one_symbol, 8'h52);
     wait_drained();
     reg_expect(ADDR_DONE_COUNT, 32'd1);
   endtask
@@ -1619,6 +1650,10 @@ module meq_tb;
 
     // words wait on both streams during the test
     queue_job(job, job_mask(job), 1'b0, 1'b0);
+    reg_write(ADDR_BIST_CTRL, 32'h0);
+    repeat (20) hclk_tick();
+    reg_expect(ADDR_STATUS, status_word(1'b0, 0), STATUS_MASK);
+    reg_expect(ADDR_BIST_STATUS, 32'd0);
     reg_write(ADDR_BIST_CTRL, 32'h1);
     for (int n = 0; n < 8; n++) begin
       bus_add(1'b0, ADDR_STATUS);
@@ -1627,6 +1662,7 @@ module meq_tb;
     if (!bus_done[7].rdata[ST_BIST_BUSY]) begin
       fail("STATUS.BIST_BUSY low 16 hclk cycles after the start");
     end
+    reg_write(ADDR_BIST_CTRL, 32'h1, 1'b1);
     polls = 0;
     do begin
       repeat (50) hclk_tick();
