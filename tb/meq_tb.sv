@@ -1598,16 +1598,23 @@ module meq_tb;
   task automatic test_stalls();
     int first;
     int jobs;
+    longint smp_before;
     first = case_first_job[main_slot];
     jobs = case_jobs[main_slot];
     configure(-1, 4'hf, 3'b000);
 
+    // another job leaves its own estimates and noise in the memories
+    push_job(first + jobs - 1, job_mask(first + jobs - 1), 8'h7f);
+    wait_drained();
+    repeat (100) @(posedge clk);
+
     // first job after idle, its estimates held back
+    smp_before = smp_taken;
     est_pause = 1'b1;
     push_job(first, job_mask(first), 8'h80);
     repeat (400) @(posedge clk);
-    if (smp_taken != 0) begin
-      fail("sample taken before any estimate word");
+    if (smp_taken != smp_before) begin
+      fail("sample taken before any estimate word of its job");
     end
     est_stall_pct = 60;
     est_pause = 1'b0;
@@ -1635,7 +1642,7 @@ module meq_tb;
     repeat (40) @(posedge clk);
     smp_pause = 1'b0;
     wait_drained();
-    reg_expect(ADDR_DONE_COUNT, 32'(jobs + 2));
+    reg_expect(ADDR_DONE_COUNT, 32'(jobs + 3));
   endtask
 
   // Memory test, then jobs around it
@@ -1824,6 +1831,7 @@ module meq_tb;
       "exponents": main_case = "exponents";
       "weights": main_case = "weights";
       "core_reset": main_case = "weights";
+      "stalls": main_case = "exponents";
       default: main_case = "smoke";
     endcase
     case (test_name)
