@@ -7,6 +7,8 @@ module inv_tb;
 
   localparam int RANDOM_RES = 3000;
   localparam int TRACE_DEPTH = 4096;
+  localparam int DIAGONALS [6][4] = '{'{32, 32, 32, 32}, '{40, 35, 30, 25}, '{63, 32, 32, 32},
+                                     '{63, 63, 63, 63}, '{1, 0, 2, 0}, '{50, 10, 50, 10}};
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -347,10 +349,8 @@ module inv_tb;
         errors++;
       end
     end else begin
-      int diagonals [6][4] = '{'{32, 32, 32, 32}, '{40, 35, 30, 25}, '{63, 32, 32, 32},
-                               '{63, 63, 63, 63}, '{1, 0, 2, 0}, '{50, 10, 50, 10}};
       for (int index = 0; index < 6; index++) begin
-        gram_diagonal(diagonals[index], g);
+        gram_diagonal(DIAGONALS[index], g);
         issue(g, reference(g), 0);
         count++;
       end
