@@ -26,16 +26,19 @@ The core clock is 983.04 MHz, 32 times the 30.72 Msps sample rate. Four partitio
 millisecond, which is 115.2 M RE/s, so we have 6.25% in hand. A change of job must therefore cost no
 cycles, and the next job's estimates load while the current job's last symbol runs.
 
-The inversion is the largest unit. Its 48 complex products per RE (12 minors of two products, a
-six-product determinant and ten three-product cofactors) run on ``INV_MULTS`` complex multipliers:
+The inversion is the largest unit. Its 60 complex products per RE (twelve minors of two products,
+a six-product determinant and ten three-product cofactors) run on ``INV_MULTS`` complex
+multipliers:
 
-========= ======================== ===============================
-INV_MULTS issue cycles for 48       engine rate
-========= ======================== ===============================
-1         48, so RE_INTERVAL is 56 70.2 M RE/s, below the need
-2         24, within 32             122.88 M RE/s
-3         16, within 32             122.88 M RE/s, only more slack
-========= ======================== ===============================
+========= ===================== ============ ========================================
+INV_MULTS issue cycles for 60    RE_INTERVAL  engine rate
+========= ===================== ============ ========================================
+1         60                     64           61.44 M RE/s, below the 115.2 needed
+2         30                     32           122.88 M RE/s
+3         20                     32           122.88 M RE/s, with more slack only
+========= ===================== ============ ========================================
+
+We use two. One multiplier would halve the engine's rate, and a third buys nothing but slack.
 
 Weight apply needs 32 products per RE on its one multiply-accumulate, so 32 cycles is the floor of
 the interval whatever ``INV_MULTS`` is.
@@ -96,15 +99,15 @@ stage                                     cycles
 ========================================= ======
 top: west register to beat 0, east merge 15
 Gram array                                38
-inversion (``INV_LATENCY``)               46
+inversion (``INV_LATENCY``)               41
 weight apply                              38
 formatter                                 4
 ========================================= ======
 
-So ``LATENCY`` is 142: the east receiver samples ``east_valid`` high on the rising edge exactly 142
+So ``LATENCY`` is 137: the east receiver samples ``east_valid`` high on the rising edge exactly 137
 cycles after the rising edge that took the sample word. The flop that drives ``east_valid`` is
-loaded on the edge before, 141 cycles after the handshake (``TOP_LATENCY`` + ``PART_LATENCY`` in the
-package). That leaves 50 cycles of the 192 for stages that timing may still ask for.
+loaded on the edge before, 136 cycles after the handshake (``TOP_LATENCY`` + ``PART_LATENCY`` in the
+package). That leaves 55 cycles of the 192 for stages that timing may still ask for.
 
 Partition
 ---------
