@@ -199,7 +199,6 @@ module meq_tb;
 
   localparam int MAX_CASES = 3;
   int case_count = 0;
-  string case_names [MAX_CASES];
   logic [31:0] case_weights [MAX_CASES][14];
   int case_first_job [MAX_CASES];
   int case_jobs [MAX_CASES];
@@ -262,7 +261,6 @@ module meq_tb;
       $readmemh({dir, "weights.hex"}, weights);
     end
     slot = case_count;
-    case_names[slot] = name;
     case_first_job[slot] = job_count;
     case_jobs[slot] = jobs;
     for (int l = 0; l < 14; l++) begin
@@ -402,7 +400,6 @@ module meq_tb;
   int flush_done = 0;
   longint est_taken = 0;
   longint smp_taken = 0;
-  longint last_est_take_cycle = 0;
   longint last_smp_take_cycle = 0;
   longint smp_time_q[$];
 
@@ -432,7 +429,6 @@ module meq_tb;
         void'(est_q.pop_front());
       end
       est_taken++;
-      last_est_take_cycle = clk_cycle;
     end
 
     if (smp_fire) begin
@@ -519,8 +515,6 @@ module meq_tb;
   longint results = 0;
   longint first_result_cycle = 0;
   longint last_result_cycle = 0;
-  longint result_gap_min = 0;
-  longint result_gap_max = 0;
   int latency_ref = -1;
   int latency_max = 0;
   bit east_hold_valid = 1'b0;
@@ -567,16 +561,7 @@ module meq_tb;
           if (latency > LATENCY_LIMIT) begin
             fail($sformatf("result %0d: latency %0d above %0d", results, latency, LATENCY_LIMIT));
           end
-          if (results > 0) begin
-            longint gap;
-            gap = clk_cycle - last_result_cycle;
-            if (results == 1 || gap < result_gap_min) begin
-              result_gap_min = gap;
-            end
-            if (results == 1 || gap > result_gap_max) begin
-              result_gap_max = gap;
-            end
-          end else begin
+          if (results == 0) begin
             first_result_cycle = clk_cycle;
           end
           last_result_cycle = clk_cycle;
@@ -595,8 +580,6 @@ module meq_tb;
 
   function automatic void clear_result_stats();
     results = 0;
-    result_gap_min = 0;
-    result_gap_max = 0;
   endfunction
 
   // Drop everything in flight, as a core reset does
@@ -640,7 +623,7 @@ module meq_tb;
 
   task automatic bus_address(int index, bit follows);
     ahb_hsel = 1'b1;
-    ahb_htrans = follows && $urandom_range(1) ? 2'b11 : 2'b10;
+    ahb_htrans = follows && $urandom_range(1) == 1 ? 2'b11 : 2'b10;
     ahb_haddr = bus_items[index].addr;
     ahb_hwrite = bus_items[index].write;
     ahb_hsize = bus_items[index].size;
@@ -944,7 +927,7 @@ module meq_tb;
   // bad_last 1 drops west_est_last from the job's last word, and 2 moves it one word early,
   // which gives two wrong words in a row.
   function automatic void queue_job(int job, logic [13:0] mask, int bad_last = 0,
-                                    bit results = 1'b1);
+                                    bit expect_results = 1'b1);
     int rbs;
     int rank;
     int words;
@@ -968,7 +951,7 @@ module meq_tb;
             int index;
             index = job_smp_base[job] + 12 * rbs * rank + re;
             smp_q.push_back(index);
-            if (results) begin
+            if (expect_results) begin
               exp_q.push_back(index);
             end
           end
@@ -976,7 +959,7 @@ module meq_tb;
         rank++;
       end
     end
-    if (results && exp_q.size() > first) begin
+    if (expect_results && exp_q.size() > first) begin
       int final_entry;
       final_entry = exp_q.size() - 1;
       exp_q[first] = exp_q[first] | JOB_START;
@@ -1115,7 +1098,7 @@ module meq_tb;
     configure(-1, 4'hf, 3'b111);
     wait_config();
     job = case_first_job[main_slot];
-    queue_job(job, job_mask(job), 1'b0, 1'b0);
+    queue_job(job, job_mask(job), 0, 1'b0);
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
     repeat (3000) @(posedge clk);
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
@@ -1656,7 +1639,7 @@ module meq_tb;
     wait_config();
 
     // words wait on both streams during the test
-    queue_job(job, job_mask(job), 1'b0, 1'b0);
+    queue_job(job, job_mask(job), 0, 1'b0);
     reg_write(ADDR_BIST_CTRL, 32'h0);
     repeat (20) hclk_tick();
     reg_expect(ADDR_STATUS, status_word(1'b0, 0), STATUS_MASK);
