@@ -24,8 +24,9 @@ read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 # cells the layout can't take
 # DFFHQx4 has no scan twin, so every flop must be a DFFHQN that the scan swap turns into an SDFH.
 # Latches, negative-edge flops and fractional drives stay out; scan flops and clock gates come in
-# only by instance or by the scan swap.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDF* ICG*}
+# only by instance or by the scan swap. The kit's FF view of the RVT XOR2 and XNOR2 cells lacks timing
+# groups that the SS view has, so those cells can't be timed at both corners.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDF* ICG* XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 
 # registers as written

@@ -17,11 +17,12 @@ $(SYNTH) tools/synth.tcl top $(1) sdc $(2) files $(3) out $(4) box_libs "$(5)" b
 	> $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; false; }
 endef
 
-# $(call layout_stage,SCRIPT,END_CHECKS,LOG)
-# The run stops at any constraint that matches nothing and at anything the tool would guess, and
-# ends with its own checks (placement, power_grid, clocked, timed).
+# $(call layout_stage,SCRIPT,END_CHECKS,LOG[,ALLOWED])
+# The run stops at any constraint that matches nothing and at anything the tool would guess, but for
+# the message codes in ALLOWED, and ends with its own checks (placement, power_grid, routed,
+# route_violations, clocked, timed).
 define layout_stage
-STAGE_SCRIPT=$(1) STAGE_CHECKS="$(2)" $(PNR) --no-guess -threads $(THREADS) -exit tools/stage.tcl \
+STAGE_SCRIPT=$(1) STAGE_CHECKS="$(2)" $(PNR) --no-guess $(if $(4),--allow $(4)) -threads $(THREADS) -exit tools/stage.tcl \
 	> $(3) 2>&1 || { tail -30 $(3); false; }
 endef
 
