@@ -14,16 +14,18 @@ TOP := build/top
 json_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
 PART_RTL := $(call json_files,designs/meq_part.json)
 TOP_RTL := $(call json_files,designs/meq_top.json)
+ASAP7 := $(FLOW_HOME)/platforms/asap7
 PART_MACRO_LIBS := $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeram7_128x64.lib
+PART_MACRO_LEFS := $(ASAP7)/lef/fakeram7_64x256.lef $(ASAP7)/lef/fakeram7_128x64.lef
 TOP_MACRO_LIBS := $(ASAP7_LIB)/fakeram7_256x256.lib $(ASAP7_LIB)/fakeram_256x64.lib
 PART_LEF := $(PART)/meq_part.lef
 PART_LIB_SS := $(PART)/meq_part_ss.lib
 PART_FLOW := flow/part/settings.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl tools/stage.tcl
 
-.PHONY: all part part-synth part-floorplan part-place part-views part-equiv part-check top-synth \
+.PHONY: all part part-synth part-floorplan part-place part-cts part-route part-gds part-views part-equiv part-check top-synth \
 	early-part early-top cases sim signoff ci clean-part
 
-all: part-place part-views part-equiv top-synth top-place
+all: part-gds part-views part-equiv top-synth top-place
 
 part: part-place
 
@@ -46,6 +48,27 @@ $(PART)/3_place.odb: $(PART)/2_floorplan.odb flow/part/3_place.tcl constraints/m
 	$(call layout_stage,flow/part/3_place.tcl,placement power_grid clocked timed,$(PART)/3_place.log)
 	@grep -E "^worst slack|^tns|^Design area|^outline|^scan_" $(PART)/2_floorplan.log $(PART)/3_place.log | sed 's/^[^:]*://'
 $(PART)/3_place.def $(PART)/3_place.v $(PART_LEF): $(PART)/3_place.odb
+
+part-cts: $(PART)/4_cts.odb
+$(PART)/4_cts.odb: $(PART)/3_place.odb flow/part/4_cts.tcl constraints/meq_part_func.sdc $(PART_FLOW)
+	$(call layout_stage,flow/part/4_cts.tcl,placement power_grid clocked timed,$(PART)/4_cts.log)
+	@grep -E "^worst slack|^tns|^Design area" $(PART)/4_cts.log
+
+# The technology LEF's density rules on M5 have no router step; metal fill is not done here.
+ROUTE_ALLOWED := DRT-9890
+part-route: $(PART)/5_route.odb
+$(PART)/5_route.odb: $(PART)/4_cts.odb flow/part/5_route.tcl constraints/meq_part_func.sdc $(PART_FLOW)
+	$(call layout_stage,flow/part/5_route.tcl,placement power_grid routed route_violations clocked timed,$(PART)/5_route.log,$(ROUTE_ALLOWED))
+	@grep -E "^worst slack|^tns|^Design area" $(PART)/5_route.log
+$(PART)/5_route.def $(PART)/5_route.v: $(PART)/5_route.odb
+
+# GDS: the routed DEF with the cells' drawn layouts; the fakeram macros have none
+part-gds: $(PART)/6_final.gds
+$(PART)/6_final.gds: $(PART)/5_route.def flow/common/gds.py
+	klayout -zz -rd def=$< -rd top=meq_part -rd out=$@ -rd empty='fakeram.*' \
+		-rd lefs="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PART_MACRO_LEFS)" \
+		-rd gds="$(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+		-r flow/common/gds.py > $(PART)/6_final_gds.log 2>&1 || { tail -5 $(PART)/6_final_gds.log; false; }
 
 # timing views, one corner a session, without the input drivers
 part-views: $(PART)/meq_part_ss.lib $(PART)/meq_part_tt.lib $(PART)/meq_part_ff.lib

@@ -3,7 +3,8 @@ design = "designs/meq_part.json"
 
 [files]
 synth = "build/part/1_synth.v"
-def = "build/part/3_place.def"
+def = "build/part/5_route.def"
+gds = "build/part/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -28,3 +28,8 @@ set place_density 0.62
 set utilization_target 54
 set utilization_tolerance 4
 set scan_chains 4
+
+# clock tree and repair (ps)
+set clock_skew_limit 40
+set setup_margin 10
+set hold_margin 5
