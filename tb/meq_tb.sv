@@ -6,7 +6,7 @@ module meq_tb;
   import meq_pkg::RE_INTERVAL;
 
   // limits and sizes
-  localparam int LATENCY = 142;
+  localparam int LATENCY = 137;
   localparam int LATENCY_LIMIT = 192;
   localparam int MAX_EST_WORDS = 8192;
   localparam int MAX_SMP_WORDS = 20480;
