@@ -75,7 +75,7 @@ part-views: $(PART)/meq_part_ss.lib $(PART)/meq_part_tt.lib $(PART)/meq_part_ff.
 $(PART)/meq_part_ss.lib: VIEW_CORNER := SS
 $(PART)/meq_part_tt.lib: VIEW_CORNER := TT
 $(PART)/meq_part_ff.lib: VIEW_CORNER := FF
-$(PART)/meq_part_%.lib: $(PART)/3_place.odb flow/part/views.tcl constraints/meq_part_func.sdc $(PART_FLOW)
+$(PART)/meq_part_%.lib: $(PART)/5_route.odb flow/part/views.tcl constraints/meq_part_func.sdc $(PART_FLOW)
 	VIEW_CORNER=$(VIEW_CORNER) TIMING_VIEW=1 $(call layout_stage,flow/part/views.tcl,timed,$(PART)/views_$*.log)
 
 # equivalence of the placed, stitched partition with its RTL

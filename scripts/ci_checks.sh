@@ -34,6 +34,7 @@ run_check top_function signoff run signoff/meq_top.toml -j 4 --only lock,design,
 run_check part_flow make part-place
 run_check part_equivalence make part-equiv
 run_check part_floorplan make part-check
+run_check part_route make part-route part-gds
 run_check part_views make part-views
 run_check part_early make early-part
 run_check top_synthesis make top-synth
