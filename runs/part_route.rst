@@ -1,0 +1,47 @@
+Partition clock tree, routing and first sign-off
+================================================
+
+The placed partition of ``runs/part_place.rst`` (with the RVT XOR2 and XNOR2 cells barred in
+synthesis, see below) taken through the clock tree, routing and the GDS, then through the sign-off
+command with both modes at SS and FF.
+
+.. code-block:: sh
+
+   make part-route part-gds part-views
+   signoff run signoff/meq_part.toml -j 4
+
+The first try of the clock tree stage stopped at the FF corner::
+
+   [ERROR STA-1122] asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407/XNOR2x2_ASAP7_75t_R A to Y: the linked
+   cell has no such group, so it is passed by.
+
+The kit's FF view of the RVT XOR2 and XNOR2 cells lacks timing groups that the SS view has, so paths
+through them would go untimed at FF. Synthesis and the layout steps now leave those cells out; the
+LVT and SLVT ones serve. The placement met setup by 10.6 ps after the change.
+
+Results
+-------
+
+================================ ============== ============== ===================
+Figure                           Clock tree     Routed         Sign-off
+================================ ============== ============== ===================
+Insertion delay, skew            216-231, 15 ps
+Setup, worst at SS               +21.8 ps       +27.7 ps       +37.5 ps
+Hold, worst at FF                +6.6 ps        +7.5 ps        +7.3 ps
+Hold buffers added               1,098          543
+Utilization                      54%            54%
+Router violations                               0
+Wire                                            211,433 um
+================================ ============== ============== ===================
+
+The worst routed path is again a 12 by 12 significand product, now in the Gram array
+(``u_gram.u_mac_b.a_q[3]`` to ``u_mul_ir.significand_q[23]``). Hold repair at FF found 376 ends
+after the tree, most of them between neighbouring pipeline registers and on the chains, which the
+flow times with ``scan_en`` free.
+
+Sign-off passed placement, size, structure, grid, lvs, equiv, rtl, crossings, electrical,
+parasitics, slack (36 items, both modes at SS and FF), corners, routing, macros, exceptions,
+constrained, clocks, sdc and drc. The deck's markers in the rules that stock blocks break too were
+not judged, and the deck ran on 36 of 176 windows. Not run or failed: the bench, coverage, mutants,
+gatesim, power and ir, because the trial ran before the design file named the testbench, and
+record, since no row was recorded yet. Antenna has no rules on ASAP7.
