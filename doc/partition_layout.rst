@@ -13,6 +13,9 @@ Stage               Script                                Result
 synthesis           ``tools/synth.tcl``                   ``1_synth.v``
 floorplan and grid  ``2_floorplan.tcl``, ``grid.tcl``     ``2_floorplan.odb``
 placement           ``3_place.tcl``                       ``3_place.odb``, ``.def``, ``.v``, ``meq_part.lef``
+clock tree          ``4_cts.tcl``                         ``4_cts.odb``
+routing             ``5_route.tcl``                       ``5_route.odb``, ``.def``, ``.v``
+GDS                 ``flow/common/gds.py``                ``6_final.gds``
 timing views        ``views.tcl``                         ``meq_part_ss.lib``, ``_tt.lib``, ``_ff.lib``
 =================== ===================================== =================================================
 
@@ -71,4 +74,17 @@ macro outside the core or overlapping another, an unconnected supply pin or an u
 endpoint. The placed netlist is proved equal to the RTL with ``scan_en`` held low.
 
 The first run on the committed RTL (``runs/part_place.rst``) met setup by 13 ps. Its worst paths are
-the output formatter's 12-bit significand products, which take one stage each.
+the 12-bit significand products, which take one stage each.
+
+Clock tree and routing
+----------------------
+
+The tree is built on M5 with ``BUFx4`` to ``BUFx12`` under a skew limit of 40 ps, and the
+constraints are read again behind it, so that the port budgets count from the mean clock arrival.
+Setup is repaired at SS and hold at SS and FF in one session. ``scan_en`` is left free there, so hold
+repair also covers the chains, which sign-off times in shift mode. Routing uses M2 to M6, with repair
+on global routes and again on extracted wires after detailed routing, and the rows are then filled.
+The timing views are written from the routed database, one corner a session, without the input
+drivers, since the top times its own buffers into the partition. The fakeram macros have no drawn
+layout, so the GDS leaves them as outlines. The first routed run met setup by 28 ps at SS and hold
+by 7.5 ps at FF (``runs/part_route.rst``).
