@@ -404,7 +404,7 @@ module meq_tb;
   longint smp_time_q[$];
 
   // A partition takes an RE at most every RE_INTERVAL cycles, so with k partitions enabled
-  // in round-robin a sample is at least that far from the k-th sample before it.
+  // no k + 1 samples fit in fewer cycles, whatever the order of the partitions.
   int spacing_parts = 0;
   longint smp_history[$];
 
@@ -420,6 +420,9 @@ module meq_tb;
     bit smp_fire;
     est_fire = west_est_valid && west_est_ready;
     smp_fire = west_smp_valid && west_smp_ready;
+    if (core_in_reset()) begin
+      smp_history.delete();
+    end
 
     if (est_fire) begin
       if (core_in_reset()) begin
@@ -919,6 +922,8 @@ module meq_tb;
     bus_add(1'b1, ADDR_IRQ_ENABLE, {29'd0, irq_enable});
     bus_add(1'b1, ADDR_CTRL, {31'd0, enable});
     bus_run();
+    smp_history.delete();
+    spacing_parts = popcount14({10'd0, part_mask});
   endtask
 
   // Queues the words of a job for the sources and its results for the checker. Mask selects
