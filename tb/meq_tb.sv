@@ -1215,7 +1215,7 @@ module meq_tb;
     est_before = est_taken;
     smp_before = smp_taken;
 
-    // CORE_RESET within three hclk cycles, then a push answers ERROR
+    // CORE_RESET within four hclk cycles, then a push and a BIST start answer ERROR
     for (int n = 0; n < 8; n++) begin
       bus_add(1'b0, ADDR_STATUS);
     end
