@@ -86,7 +86,8 @@
       "+test=bist",
       "+test=bist_fault +sram_fault=u_hmem +fail_bits=aa0",
       "+test=exponents +seed=3",
-      "+test=weights"
+      "+test=weights",
+      "+test=bist_fault +sram_fault=u_s +fail_bits=155f"
     ]
   },
   "spec": "doc/interface.rst",
