@@ -54,8 +54,9 @@ $(PART)/4_cts.odb: $(PART)/3_place.odb flow/part/4_cts.tcl constraints/meq_part_
 	$(call layout_stage,flow/part/4_cts.tcl,placement power_grid clocked timed,$(PART)/4_cts.log)
 	@grep -E "^worst slack|^tns|^Design area" $(PART)/4_cts.log
 
-# The technology LEF's density rules on M5 have no router step; metal fill is not done here.
-ROUTE_ALLOWED := DRT-9890
+# The technology LEF's density rules on M5 have no router step, and it has no antenna rules; metal
+# fill is not done here, and ASAP7 needs no antenna repair.
+ROUTE_ALLOWED := DRT-9890,ANT-9700
 part-route: $(PART)/5_route.odb
 $(PART)/5_route.odb: $(PART)/4_cts.odb flow/part/5_route.tcl constraints/meq_part_func.sdc $(PART_FLOW)
 	$(call layout_stage,flow/part/5_route.tcl,placement power_grid routed route_violations clocked timed,$(PART)/5_route.log,$(ROUTE_ALLOWED))
