@@ -44,6 +44,15 @@ model = ["macros/fakeram7_64x256.sv"]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.sv"]
 
+# the top's SRAMs, for the bench that tests the partition where it stands
+[[macro]]
+name = "fakeram7_256x256"
+model = ["macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
