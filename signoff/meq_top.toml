@@ -32,6 +32,7 @@ model = ["macros/fakeram7_128x64.sv"]
 [[macro]]
 name = "meq_part"
 lef = "build/part/meq_part.lef"
+gds = "build/part/6_final.gds"
 lib = { slow = "build/part/meq_part_ss.lib", typical = "build/part/meq_part_tt.lib", fast = "build/part/meq_part_ff.lib" }
 
 [[inserted]]
