@@ -1,0 +1,148 @@
+# The project's own checks beside sign-off, on the final netlists and layouts; outputs in build/checks.
+# Each prints one PASS or FAIL line and fails on a miss, a missing input or an unread report.
+
+CHECKS := build/checks
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Final netlists and layouts of both levels; chains are stitched at placement. The checks name no
+# flow output as a prerequisite, so they never start a layout stage.
+PART_FINAL_V ?= $(PART)/5_route.v
+PART_FINAL_ODB ?= $(PART)/5_route.odb
+PART_PLACED_DEF ?= $(PART)/3_place.def
+PART_VIEW_SS ?= $(PART)/meq_part_ss.lib
+TOP_FINAL_V ?= $(TOP_PNR)/5_route.v
+TOP_FINAL_ODB ?= $(TOP_PNR)/5_route.odb
+TOP_PLACED_DEF ?= $(TOP_PNR)/3_place.def
+TOP_SIGNOFF_REPORT ?= build/signoff/meq_top/report.json
+
+# window of the workload run inside its sustained part, in ns
+POWER_WORKLOAD_WINDOW := 20000 22000
+
+.PHONY: checks checks-scan-part checks-scan-top checks-reset-part checks-reset-top checks-flat-timing \
+	checks-layout checks-power checks-selftest checks-part-parasitics checks-top-parasitics
+
+checks checks-% $(CHECKS)/%: THREADS := 2
+
+checks:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for check in scan-part scan-top reset-part reset-top flat-timing layout power; do \
+		$(CHECKS_MAKE) checks-$$check > $(CHECKS)/checks-$$check.log 2>&1 || status=1; \
+		grep -E "^(PASS|FAIL)  " $(CHECKS)/checks-$$check.log || echo "FAIL  $$check: no verdict in $(CHECKS)/checks-$$check.log"; \
+	done; \
+	exit $$status
+
+# an input that is not there fails the check by name
+need = @for file in $(1); do test -s $$file || { echo "FAIL  $(2): no $$file"; exit 1; }; done
+
+CELL_MODELS = $(CHECKS)/cells.v tests/models/ICGx1_ASAP7_75t_R.sv $(wildcard macros/*.sv)
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/meq_top.json'))['bench']['files']))")
+
+# cell models from Liberty
+$(CHECKS)/cells.v: scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $@
+
+# Netlists without fill, decap and tap cells, which have no timing view, and parasitics of each
+# level with the flow's extraction rules
+checks-part-parasitics:
+	$(call need,$(PART_FINAL_V) $(PART_FINAL_ODB),parasitics part)
+	@mkdir -p $(CHECKS)
+	grep -vE '^ (DECAP|FILLER|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);$$' $(PART_FINAL_V) > $(CHECKS)/part_final.v
+	CHECK_ODB=$(PART_FINAL_ODB) CHECK_SPEF=$(CHECKS)/part.spef $(call layout_stage,scripts/extract_spef.tcl,,$(CHECKS)/part_spef.log)
+
+checks-top-parasitics:
+	$(call need,$(TOP_FINAL_V) $(TOP_FINAL_ODB),parasitics top)
+	@mkdir -p $(CHECKS)
+	grep -vE '^ (DECAP|FILLER|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);$$' $(TOP_FINAL_V) > $(CHECKS)/top_final.v
+	CHECK_ODB=$(TOP_FINAL_ODB) CHECK_SPEF=$(CHECKS)/top.spef $(call layout_stage,scripts/extract_spef.tcl,,$(CHECKS)/top_spef.log)
+
+# scan flush through every chain in shift mode
+checks-scan-part: $(CHECKS)/cells.v
+	$(call need,$(PART_FINAL_V) $(PART_PLACED_DEF),scan flush part)
+	python3 scripts/scan_flush.py trace --def $(PART_PLACED_DEF) --out $(CHECKS)/part_chains.txt
+	printf '%s\n' $(CELL_MODELS) $(PART_FINAL_V) scripts/gate_part_tb.sv > $(CHECKS)/part_gate.f
+	$(call simulate,$(CHECKS)/part_gate.f,gate_part_tb,+shift=$$(awk '$$2 > most { most = $$2 } END { print most + 512 }' $(CHECKS)/part_chains.txt),$(CHECKS)/part_shift.log) || true
+	python3 scripts/scan_flush.py judge --chains $(CHECKS)/part_chains.txt --log $(CHECKS)/part_shift.log --netlist $(PART_FINAL_V)
+
+checks-scan-top: $(CHECKS)/cells.v
+	$(call need,$(TOP_FINAL_V) $(TOP_PLACED_DEF) $(PART_FINAL_V) $(PART_PLACED_DEF),scan flush top)
+	python3 scripts/scan_flush.py trace --def $(TOP_PLACED_DEF) --block-def $(PART_PLACED_DEF) --out $(CHECKS)/top_chains.txt
+	printf '%s\n' $(CELL_MODELS) $(PART_FINAL_V) $(TOP_FINAL_V) scripts/gate_top_tb.sv > $(CHECKS)/top_gate.f
+	$(call simulate,$(CHECKS)/top_gate.f,gate_top_tb,+shift=$$(awk '$$2 > most { most = $$2 } END { print most + 512 }' $(CHECKS)/top_chains.txt),$(CHECKS)/top_shift.log) || true
+	python3 scripts/scan_flush.py judge --chains $(CHECKS)/top_chains.txt --log $(CHECKS)/top_shift.log --netlist "$(TOP_FINAL_V) with $(PART_FINAL_V)"
+
+# reset from unknown, on the RTL and on the final netlist
+checks-reset-part: $(CHECKS)/cells.v
+	printf '%s\n' $(call design_files,meq_part) $(filter-out $(CHECKS)/cells.v,$(CELL_MODELS)) scripts/gate_part_tb.sv > $(CHECKS)/part_rtl.f
+	$(call simulate,$(CHECKS)/part_rtl.f,gate_part_tb,+reset,$(CHECKS)/part_reset_rtl.log) || true
+	printf '%s\n' $(CELL_MODELS) $(PART_FINAL_V) scripts/gate_part_tb.sv > $(CHECKS)/part_gate.f
+	rm -f $(CHECKS)/part_reset_gate.log
+	test ! -s $(PART_FINAL_V) || $(call simulate,$(CHECKS)/part_gate.f,gate_part_tb,+reset,$(CHECKS)/part_reset_gate.log) || true
+	@status=0; \
+	python3 scripts/reset_check.py $(CHECKS)/part_reset_rtl.log "part RTL" || status=1; \
+	python3 scripts/reset_check.py $(CHECKS)/part_reset_gate.log "part $(PART_FINAL_V)" || status=1; \
+	exit $$status
+
+checks-reset-top: $(CHECKS)/cells.v
+	printf '%s\n' $(call design_files,meq_top) $(filter-out $(CHECKS)/cells.v,$(CELL_MODELS)) scripts/gate_top_tb.sv > $(CHECKS)/top_rtl.f
+	$(call simulate,$(CHECKS)/top_rtl.f,gate_top_tb,+reset,$(CHECKS)/top_reset_rtl.log) || true
+	printf '%s\n' $(CELL_MODELS) $(PART_FINAL_V) $(TOP_FINAL_V) scripts/gate_top_tb.sv > $(CHECKS)/top_gate.f
+	rm -f $(CHECKS)/top_reset_gate.log
+	test ! -s $(PART_FINAL_V) -o ! -s $(TOP_FINAL_V) || $(call simulate,$(CHECKS)/top_gate.f,gate_top_tb,+reset,$(CHECKS)/top_reset_gate.log) || true
+	@status=0; \
+	python3 scripts/reset_check.py $(CHECKS)/top_reset_rtl.log "top RTL" || status=1; \
+	python3 scripts/reset_check.py $(CHECKS)/top_reset_gate.log "top $(TOP_FINAL_V) with $(PART_FINAL_V)" || status=1; \
+	exit $$status
+
+# flat timing of the top with its four partitions, one corner a session
+FLAT_SETUP = TOP_NETLIST=$(CHECKS)/top_final.v TOP_SPEF=$(CHECKS)/top.spef PART_NETLIST=$(CHECKS)/part_final.v \
+	PART_SPEF=$(CHECKS)/part.spef
+
+checks-flat-timing:
+	$(call need,$(TOP_FINAL_V) $(TOP_FINAL_ODB) $(PART_FINAL_V) $(PART_FINAL_ODB),flat timing)
+	$(CHECKS_MAKE) checks-part-parasitics checks-top-parasitics
+	rm -f $(CHECKS)/flat_SS.log $(CHECKS)/flat_FF.log
+	-CHECK_CORNER=SS $(FLAT_SETUP) $(call layout_stage,scripts/flat_timing.tcl,,$(CHECKS)/flat_SS.log)
+	-CHECK_CORNER=FF $(FLAT_SETUP) $(call layout_stage,scripts/flat_timing.tcl,,$(CHECKS)/flat_FF.log)
+	python3 scripts/flat_check.py --logs $(CHECKS)/flat_SS.log $(CHECKS)/flat_FF.log --signoff $(TOP_SIGNOFF_REPORT)
+
+# utilization, threshold flavours and clock trees of both levels
+checks-layout:
+	rm -f $(CHECKS)/layout_part.log $(CHECKS)/layout_top.log
+	-$(CHECKS_MAKE) checks-part-parasitics && \
+	CHECK_ODB=$(PART_FINAL_ODB) CHECK_SPEF=$(CHECKS)/part.spef CHECK_SDC=constraints/meq_part_func.sdc \
+		CHECK_MACROS="fakeram7_64x256 fakeram7_128x64" \
+		$(call layout_stage,scripts/layout_figures.tcl,,$(CHECKS)/layout_part.log)
+	-$(CHECKS_MAKE) checks-top-parasitics && \
+	CHECK_ODB=$(TOP_FINAL_ODB) CHECK_SPEF=$(CHECKS)/top.spef CHECK_SDC=constraints/meq_top_func.sdc \
+		CHECK_MACROS="fakeram7_256x256 fakeram_256x64" PART_LIB=$(PART_VIEW_SS) \
+		$(call layout_stage,scripts/layout_figures.tcl,,$(CHECKS)/layout_top.log)
+	python3 scripts/layout_check.py --part $(CHECKS)/layout_part.log --top $(CHECKS)/layout_top.log
+
+# Power ratios from a simulation of the final netlists under the top's testbench: each run's net
+# activity is dumped over a window and read by the timer with the extracted parasitics. The idle
+# and one-partition windows are the ones that those runs print on the RTL.
+checks-power: $(CHECKS)/cells.v
+	$(call need,$(TOP_FINAL_V) $(TOP_FINAL_ODB) $(PART_FINAL_V) $(PART_FINAL_ODB),power)
+	$(CHECKS_MAKE) checks-part-parasitics checks-top-parasitics
+	printf '%s\n' $(call design_files,meq_top) $(wildcard macros/*.sv) $(BENCH_FILES) > $(CHECKS)/bench_rtl.f
+	printf '%s\n' $(CELL_MODELS) $(CHECKS)/part_final.v $(CHECKS)/top_final.v rtl/common/meq_pkg.sv $(BENCH_FILES) \
+		scripts/power_dump.sv > $(CHECKS)/bench_gate.f
+	rm -f $(CHECKS)/power_*.log $(CHECKS)/power_*.vcd
+	-for test in workload idle one_part; do \
+		$(call simulate,$(CHECKS)/bench_rtl.f,meq_tb,+test=$$test,$(CHECKS)/power_rtl_$$test.log); \
+		window=$$(python3 scripts/power_check.py window $$test $(CHECKS)/power_rtl_$$test.log "$(POWER_WORKLOAD_WINDOW)") || \
+			{ echo "$$window"; continue; }; \
+		$(call simulate,$(CHECKS)/bench_gate.f,meq_tb,+test=$$test $$window +dump_file=$(CHECKS)/power_$$test.vcd,$(CHECKS)/power_gate_$$test.log); \
+		grep -q "^POWER DUMP END" $(CHECKS)/power_gate_$$test.log || { tail -5 $(CHECKS)/power_gate_$$test.log; continue; }; \
+		POWER_VCD=$(CHECKS)/power_$$test.vcd $(FLAT_SETUP) \
+			$(call layout_stage,scripts/power_report.tcl,,$(CHECKS)/power_$$test.log); \
+		rm -f $(CHECKS)/power_$$test.vcd; \
+	done
+	python3 scripts/power_check.py judge $(CHECKS)/power_workload.log $(CHECKS)/power_idle.log $(CHECKS)/power_one_part.log
+
+# every check must fail on a bad input
+checks-selftest:
+	python3 scripts/checks_selftest.py

@@ -1,0 +1,12 @@
+# Parasitics of a routed database with the flow's extraction rules: CHECK_ODB to CHECK_SPEF
+read_db $::env(CHECK_ODB)
+
+# The technology LEF gives the grid layers above M7 no resistance. No signal wire uses them, so
+# they take the values of M7 and V8, which keeps extraction from guessing.
+set tech [ord::get_db_tech]
+foreach {layer like} {M8 M7 M9 M7 V9 V8 Pad V8} {
+    [$tech findLayer $layer] setResistance [[$tech findLayer $like] getResistance]
+}
+
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(CHECK_SPEF)
