@@ -15,9 +15,7 @@
     "rtl/part/meq_format.sv",
     "rtl/part/meq_gram.sv",
     "rtl/part/meq_inv.sv",
-    "rtl/part/meq_inv_add.sv",
     "rtl/part/meq_inv_lane.sv",
-    "rtl/part/meq_inv_mul.sv",
     "rtl/part/meq_inv_recip.sv",
     "rtl/part/meq_part.sv",
     "rtl/part/meq_part_bist.sv"

@@ -1,4 +1,5 @@
-// Two-stage float multiply, bit for bit mf_mul
+// Float multiply in two stages, bit for bit mf_mul: two 12x6 partial products, then their sum,
+// normalization and packing
 module meq_fmul
   import meq_pkg::*;
 (
@@ -8,24 +9,41 @@ module meq_fmul
   output mf_t product
 );
 
-  logic sign_q;
-  logic signed [9:0] exponent_q;
-  logic [23:0] significand_q;
+  // partial products
+  logic [17:0] low_full;
+  logic [17:6] low;
+  logic [17:0] high;
+  logic sign;
+  logic [6:0] exponent_sum;
 
-  // significand product
+  assign low_full = 18'(a.man) * 18'(b.man[5:0]);
+
+  // Bits 5:0 of the low product can't carry into the significand, so they are dropped
   always_ff @(posedge clk) begin
-    sign_q <= a.sign ^ b.sign;
-    exponent_q <= 10'(a.exp) + 10'(b.exp) - 10'sd32;
-    significand_q <= a.man * b.man;
+    low <= low_full[17:6];
+    high <= 18'(a.man) * 18'(b.man[11:6]);
+    sign <= a.sign ^ b.sign;
+    exponent_sum <= 7'(a.exp) + 7'(b.exp);
   end
 
-  // normalize and pack
-  always_ff @(posedge clk) begin
-    if (significand_q[23]) begin
-      product <= mf_pack(sign_q, exponent_q + 10'sd1, significand_q[23:12]);
+  // sum, normalize and pack
+  logic [23:6] bits;
+  logic signed [9:0] exponent;
+  logic [11:0] man;
+
+  always_comb begin
+    bits = 18'(low) + high;
+    exponent = 10'(exponent_sum) - 10'sd32;
+    if (bits[23]) begin
+      man = bits[23:12];
+      exponent = exponent + 10'sd1;
     end else begin
-      product <= mf_pack(sign_q, exponent_q, significand_q[22:11]);
+      man = bits[22:11];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    product <= mf_pack(sign, exponent, man);
   end
 
 endmodule

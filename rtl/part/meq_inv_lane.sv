@@ -28,22 +28,22 @@ module meq_inv_lane
   mf_t real_imag;
   mf_t imag_real;
 
-  meq_inv_mul u_mul_real_real (.clk(clk), .a(x_reg.re), .b(y_reg.re), .product(real_real));
-  meq_inv_mul u_mul_imag_imag (.clk(clk), .a(x_reg.im), .b(y_reg.im), .product(imag_imag));
-  meq_inv_mul u_mul_real_imag (.clk(clk), .a(x_reg.re), .b(y_reg.im), .product(real_imag));
-  meq_inv_mul u_mul_imag_real (.clk(clk), .a(x_reg.im), .b(y_reg.re), .product(imag_real));
+  meq_fmul u_mul_real_real (.clk(clk), .a(x_reg.re), .b(y_reg.re), .product(real_real));
+  meq_fmul u_mul_imag_imag (.clk(clk), .a(x_reg.im), .b(y_reg.im), .product(imag_imag));
+  meq_fmul u_mul_real_imag (.clk(clk), .a(x_reg.re), .b(y_reg.im), .product(real_imag));
+  meq_fmul u_mul_imag_real (.clk(clk), .a(x_reg.im), .b(y_reg.re), .product(imag_real));
 
   // product sums
   cmf_t product;
 
-  meq_inv_add u_add_product_re (
+  meq_fadd u_add_product_re (
     .clk(clk),
     .a(real_real),
     .b(mf_neg(imag_imag)),
     .sum(product.re)
   );
 
-  meq_inv_add u_add_product_im (
+  meq_fadd u_add_product_im (
     .clk(clk),
     .a(real_imag),
     .b(imag_real),
@@ -56,14 +56,14 @@ module meq_inv_lane
   assign term.re = negate ? mf_neg(product.re) : product.re;
   assign term.im = negate ? mf_neg(product.im) : product.im;
 
-  meq_inv_add u_add_total_re (
+  meq_fadd u_add_total_re (
     .clk(clk),
     .a(term.re),
     .b(first ? MF_ZERO : result.re),
     .sum(result.re)
   );
 
-  meq_inv_add u_add_total_im (
+  meq_fadd u_add_total_im (
     .clk(clk),
     .a(term.im),
     .b(first ? MF_ZERO : result.im),
