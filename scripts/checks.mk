@@ -10,8 +10,8 @@ PART_FINAL_V ?= $(PART)/5_route.v
 PART_FINAL_ODB ?= $(PART)/5_route.odb
 PART_PLACED_DEF ?= $(PART)/3_place.def
 PART_VIEW_SS ?= $(PART)/meq_part_ss.lib
-TOP_FINAL_V ?= $(TOP_PNR)/5_route.v
-TOP_FINAL_ODB ?= $(TOP_PNR)/5_route.odb
+TOP_FINAL_V ?= $(TOP_PNR)/5_2_route.v
+TOP_FINAL_ODB ?= $(TOP_PNR)/5_2_route.odb
 TOP_PLACED_DEF ?= $(TOP_PNR)/3_place.def
 TOP_SIGNOFF_REPORT ?= build/signoff/meq_top/report.json
 
@@ -138,7 +138,8 @@ checks-power: $(CHECKS)/cells.v
 		$(call simulate,$(CHECKS)/bench_gate.f,meq_tb,+test=$$test $$window +dump_file=$(CHECKS)/power_$$test.vcd,$(CHECKS)/power_gate_$$test.log); \
 		grep -q "^POWER DUMP END" $(CHECKS)/power_gate_$$test.log || { tail -5 $(CHECKS)/power_gate_$$test.log; continue; }; \
 		POWER_VCD=$(CHECKS)/power_$$test.vcd $(FLAT_SETUP) \
-			$(call layout_stage,scripts/power_report.tcl,,$(CHECKS)/power_$$test.log); \
+			$(call layout_stage,scripts/power_report.tcl,,$(CHECKS)/power_$$test.log) && \
+		grep "^POWER DUMP END" $(CHECKS)/power_gate_$$test.log >> $(CHECKS)/power_$$test.log; \
 		rm -f $(CHECKS)/power_$$test.vcd; \
 	done
 	python3 scripts/power_check.py judge $(CHECKS)/power_workload.log $(CHECKS)/power_idle.log $(CHECKS)/power_one_part.log

@@ -104,15 +104,16 @@ expect("layout, no clock", False,
 
 
 # power ratios
-def power(name, total_mw, macro_mw, annotated=1000, missing=0):
+def power(name, total_mw, macro_mw, annotated=1000, missing=0, results=0):
     cells = (total_mw - macro_mw) / 1000
-    return write(name, f"vcd {annotated}\nunannotated {missing}\nPOWER begin\n"
+    return write(name, f"vcd {annotated}\nunannotated {missing}\nPOWER DUMP END 0 1000 ns, 800 cycles, {results} results\n"
+                       "POWER begin\n"
                        f"Sequential 0 0 0 {cells / 2:e} 0%\nCombinational 0 0 0 {cells / 4:e} 0%\n"
                        f"Clock 0 0 0 {cells / 4:e} 0%\nMacro 0 0 0 {macro_mw / 1000:e} 0%\nPad 0 0 0 0 0%\n"
                        f"Total 0 0 0 {total_mw / 1000:e} 100%\nPOWER end\n")
 
 
-full = power("power_workload.log", 120, 20)
+full = power("power_workload.log", 120, 20, results=100)
 one_part = power("power_one_part.log", 45, 10)
 power_check = ["python3", "scripts/power_check.py", "judge", full]
 expect("power, within limits", True, power_check + [power("power_idle.log", 30, 15), one_part])
@@ -121,6 +122,8 @@ expect("power, one partition over 40%", False,
        power_check + [power("power_idle.log", 30, 15), power("power_one_high.log", 55, 10)])
 expect("power, activity on too few pins", False,
        power_check + [power("power_idle_few.log", 30, 15, annotated=900, missing=100), one_part])
+expect("power, workload window not at full load", False,
+       power_check[:-1] + [power("power_workload_slow.log", 120, 20, results=50), power("power_idle.log", 30, 15), one_part])
 expect("power, no report", False, power_check + [str(work / "none.log"), one_part])
 
 # a missing final netlist stops each make target before any tool runs

@@ -51,27 +51,36 @@ def standard_cells(log):
     pins = int(annotated.group(1)) + int(missing.group(1))
     if pins == 0 or int(missing.group(1)) > 0.05 * pins:
         fail(f"{log}: activity on only {annotated.group(1)} of {pins} pins")
+    window = re.search(r"^POWER DUMP END (\d+) (\d+) ns, (\d+) cycles, (\d+) results$", text, re.M)
+    if not window or int(window.group(3)) == 0:
+        fail(f"{log} does not say what its window held")
     rows = {}
     for group, total in re.findall(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+\S+\s+\S+\s+\S+\s+(\S+)", report.group(1), re.M):
         rows[group] = float(total)
     if len(rows) != 6:
         fail(f"{log}: unreadable power report")
-    return (rows["Total"] - rows["Macro"] - rows["Pad"]) * 1000, rows["Macro"] * 1000
+    load = int(window.group(4)) / int(window.group(3))
+    return (rows["Total"] - rows["Macro"] - rows["Pad"]) * 1000, rows["Macro"] * 1000, load
 
 
 def judge(workload_log, idle_log, one_part_log):
-    full, full_macros = standard_cells(workload_log)
-    idle, _ = standard_cells(idle_log)
-    one, _ = standard_cells(one_part_log)
+    full, full_macros, full_load = standard_cells(workload_log)
+    idle, _, idle_load = standard_cells(idle_log)
+    one, _, one_load = standard_cells(one_part_log)
     if full <= 0:
         fail(f"no standard-cell power at full load in {workload_log}")
+    # four partitions give one result every 8 cycles at full load, one partition every 32
+    if full_load < 0.9 / 8 or idle_load > 0 or one_load > 1.1 / 32:
+        fail(f"the windows hold {full_load:.3f}, {idle_load:.3f} and {one_load:.3f} results a cycle, "
+             "not full load, idle and one partition")
     idle_pct = 100 * idle / full
     one_pct = 100 * one / full
     missed = idle_pct > IDLE_LIMIT_PCT or one_pct > ONE_PART_LIMIT_PCT
     print(("FAIL" if missed else "PASS")
           + f"  power ({METHOD}): standard cells at full load {full:.2f} mW (SRAMs {full_macros:.2f} mW beside), "
           + f"idle {idle:.2f} mW = {idle_pct:.1f}% (limit {IDLE_LIMIT_PCT:.0f}%), "
-          + f"one partition {one:.2f} mW = {one_pct:.1f}% (limit {ONE_PART_LIMIT_PCT:.0f}%)")
+          + f"one partition {one:.2f} mW = {one_pct:.1f}% (limit {ONE_PART_LIMIT_PCT:.0f}%); "
+          + f"{full_load * 8:.2f} of full rate in the workload window")
     sys.exit(1 if missed else 0)
 
 
