@@ -50,6 +50,11 @@ for log in arguments.logs:
         missed |= worst < 0
         parts.append(f"{corner} {check} {worst:+.1f} ps (TNS {values[('total', side)]:.1f}, "
                      f"sign-off {reference:+.1f})")
+    for clock, block in re.findall(r"^Clock (\w+)\nrise -> rise\n(.*?)\n\n", text, re.M | re.S):
+        latency = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$", block, re.M)
+        if not latency:
+            fail(f"unreadable insertion delay of {clock} in {log}")
+        parts.append(f"{corner} {clock} insertion {float(latency.group(1)):.0f} to {float(latency.group(2)):.0f} ps")
 
 print(("FAIL" if missed else "PASS") + "  flat timing: " + ", ".join(parts))
 sys.exit(1 if missed else 0)

@@ -18,7 +18,6 @@ set ::clock_tree_built 1
 read_sdc constraints/meq_top_func.sdc
 set_propagated_clock [all_clocks]
 
-puts "FLAT $corner instances [llength [get_cells -hierarchical *]]"
 foreach side {max min} {
     report_worst_slack -$side -digits 2
     report_tns -$side -digits 2
@@ -27,4 +26,8 @@ report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
+
+# insertion delay over the registers of both levels, without the derates for variation
+unset_timing_derate
+report_clock_latency -digits 2
 puts "FLAT $corner end"
