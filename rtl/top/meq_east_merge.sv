@@ -1,8 +1,9 @@
 // East merge: results come from the partitions in dispatch order, one at a time, and are
-// registered at the east pins. east_valid is masked by the core reset.
+// registered at the east pins. east_valid is masked by pin_rst_n, the core reset's copy for the pins.
 module meq_east_merge (
   input  logic clk,
   input  logic rst_n,
+  input  logic pin_rst_n,
   input  logic scan_en,
 
   input  logic [3:0] out_valid,
@@ -58,11 +59,11 @@ module meq_east_merge (
     east_last <= merged_last;
   end
 
-  assign east_valid = valid_q & rst_n;
+  assign east_valid = valid_q & pin_rst_n;
   assign east_done = east_valid & east_last;
 
-  // The valid register is still clear when the core reset releases, so the release never
-  // reaches the pin in its own cycle and only the asynchronous assertion does.
-  release_quiet: assert property (@(posedge clk) $rose(rst_n) |-> !valid_q);
+  // The valid register is still clear when the pin mask releases, so the release never reaches
+  // the pin in its own cycle and only the asynchronous assertion does.
+  release_quiet: assert property (@(posedge clk) $rose(pin_rst_n) |-> !valid_q);
 
 endmodule

@@ -3,24 +3,29 @@ module meq_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic core_rst_n
+  output logic core_rst_n,
+  output logic pin_rst_n
 );
 
-  logic first_stage;
-  logic second_stage;
+  // Two flop pairs, bit 0 for the core and bit 1 for the pins. The pins' pair drives only the three
+  // handshake masks, so that those output paths start at a flop with a small load rather than at
+  // the core reset tree.
+  logic [1:0] first_stage;
+  logic [1:0] second_stage;
 
-  // The only asynchronous reset of the design. Both flops stay off the scan chains, and test_mode
-  // hands rst_n straight to the core so that the tester controls the reset.
+  // The only asynchronous reset of the design. Both pairs stay off the scan chains, and test_mode
+  // hands rst_n straight to the core and the pins so that the tester controls the reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
+      first_stage <= 2'b00;
+      second_stage <= 2'b00;
     end else begin
-      first_stage <= 1'b1;
+      first_stage <= 2'b11;
       second_stage <= first_stage;
     end
   end
 
-  assign core_rst_n = test_mode ? rst_n : second_stage;
+  assign core_rst_n = test_mode ? rst_n : second_stage[0];
+  assign pin_rst_n = test_mode ? rst_n : second_stage[1];
 
 endmodule

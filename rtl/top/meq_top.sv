@@ -46,6 +46,7 @@ module meq_top
 );
 
   logic core_rst_n;
+  logic pin_rst_n;
 
   // register block side
   logic job_valid;
@@ -150,7 +151,8 @@ module meq_top
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .core_rst_n(core_rst_n)
+    .core_rst_n(core_rst_n),
+    .pin_rst_n(pin_rst_n)
   );
 
   // registers, job queue and crossings
@@ -216,6 +218,7 @@ module meq_top
   meq_west_in u_west_in (
     .clk(clk),
     .rst_n(core_rst_n),
+    .pin_rst_n(pin_rst_n),
     .scan_en(scan_en),
     .west_est_valid(west_est_valid),
     .west_est_ready(west_est_ready),
@@ -505,6 +508,7 @@ module meq_top
   meq_east_merge u_east_merge (
     .clk(clk),
     .rst_n(core_rst_n),
+    .pin_rst_n(pin_rst_n),
     .scan_en(scan_en),
     .out_valid(out_valid),
     .out_data(out_data),

@@ -1,9 +1,10 @@
 // West pin registers for both streams. Both readys come from flops, set by the loader and the
-// dispatcher a cycle ahead, and are masked by the core reset at the pins. An estimate word stays
-// in its pin register until the loader has written it.
+// dispatcher a cycle ahead, and are masked at the pins by pin_rst_n, a copy of the core reset from
+// flops of its own. An estimate word stays in its pin register until the loader has written it.
 module meq_west_in (
   input  logic clk,
   input  logic rst_n,
+  input  logic pin_rst_n,
   input  logic scan_en,
 
   input  logic west_est_valid,
@@ -42,8 +43,8 @@ module meq_west_in (
   logic smp_gate_clk;
 
   // pin handshakes
-  assign west_est_ready = est_ready_q & rst_n;
-  assign west_smp_ready = smp_ready_q & rst_n;
+  assign west_est_ready = est_ready_q & pin_rst_n;
+  assign west_smp_ready = smp_ready_q & pin_rst_n;
   assign est_taken = west_est_valid & west_est_ready;
   assign est_taken_last = west_est_last;
 
@@ -95,9 +96,9 @@ module meq_west_in (
     smp_exp <= west_smp_exp;
   end
 
-  // Both ready registers are still clear when the core reset releases, so the release never
-  // reaches the pins in its own cycle and only the asynchronous assertion does.
-  release_quiet: assert property (@(posedge clk) $rose(rst_n) |-> !est_ready_q && !smp_ready_q);
+  // Both ready registers are still clear when the pin mask releases, so the release never reaches
+  // the pins in its own cycle and only the asynchronous assertion does.
+  release_quiet: assert property (@(posedge clk) $rose(pin_rst_n) |-> !est_ready_q && !smp_ready_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
