@@ -1,4 +1,4 @@
-// Clock gate cell for netlist simulation: the enable is latched while the clock is low
+// Our own behavioural model of the kit's clock gate, written from its function for our simulations (sign-off has its own)
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,

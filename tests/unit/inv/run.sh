@@ -27,7 +27,7 @@ fi
 
 verilator --binary --timing --assert -j 1 -Wno-fatal -Wno-lint -Wno-style --Mdir "$build" \
   --top-module inv_tb -o inv_tb "$package" "$root/rtl/common/meq_clock_gate.sv" \
-  "$root/tests/unit/inv/ICGx1_ASAP7_75t_R.sv" "$root/rtl/part/meq_fmul.sv" "$root/rtl/part/meq_fadd.sv" \
+  "$root/tests/models/ICGx1_ASAP7_75t_R.sv" "$root/rtl/part/meq_fmul.sv" "$root/rtl/part/meq_fadd.sv" \
   "$root"/rtl/part/meq_inv*.sv "$root/tests/unit/inv/inv_tb.sv" > "$build/build.log" 2>&1 || {
   tail -20 "$build/build.log"
   exit 1

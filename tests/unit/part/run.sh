@@ -24,7 +24,7 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --Mdir
   "$root/rtl/common/meq_march_check.sv" \
   "$root/macros/fakeram7_64x256.sv" \
   "$root/macros/fakeram7_128x64.sv" \
-  "$root/tests/unit/inv/ICGx1_ASAP7_75t_R.sv" \
+  "$root/tests/models/ICGx1_ASAP7_75t_R.sv" \
   "$root/rtl/part/meq_fmul.sv" \
   "$root/rtl/part/meq_fadd.sv" \
   "$root/rtl/part/meq_cmac.sv" \
