@@ -45,3 +45,12 @@ constrained, clocks, sdc and drc. The deck's markers in the rules that stock blo
 not judged, and the deck ran on 36 of 176 windows. Not run or failed: the bench, coverage, mutants,
 gatesim, power and ir, because the trial ran before the design file named the testbench, and
 record, since no row was recorded yet. Antenna has no rules on ASAP7.
+
+Rerun on later RTL
+------------------
+
+The same flow in continuous integration at commit 2265072 (38,930 cells after synthesis, 7,098
+registers): +6.1 ps setup after placement, +27.3 ps after the tree, and +20.4 ps setup at SS with
++7.5 ps hold at FF after routing, with no router violation and 8.2% SLVT cells. Setup after
+placement moves by 5 to 10 ps with each RTL change, and the tree and the repair behind it have
+recovered it so far.
