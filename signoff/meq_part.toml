@@ -38,20 +38,20 @@ load_ff = 4
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["macros/fakeram7_64x256.sv"]
+model = ["macros/fakeram7_64x256.sv", "macros/meq_sram_model.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["macros/fakeram7_128x64.sv"]
+model = ["macros/fakeram7_128x64.sv", "macros/meq_sram_model.sv"]
 
 # the top's SRAMs, for the bench that tests the partition where it stands
 [[macro]]
 name = "fakeram7_256x256"
-model = ["macros/fakeram7_256x256.sv"]
+model = ["macros/fakeram7_256x256.sv", "macros/meq_sram_model.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.sv"]
+model = ["macros/fakeram_256x64.sv", "macros/meq_sram_model.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -15,19 +15,19 @@ sdc = ["constraints/meq_top_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x256"
-model = ["macros/fakeram7_256x256.sv"]
+model = ["macros/fakeram7_256x256.sv", "macros/meq_sram_model.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.sv"]
+model = ["macros/fakeram_256x64.sv", "macros/meq_sram_model.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["macros/fakeram7_64x256.sv"]
+model = ["macros/fakeram7_64x256.sv", "macros/meq_sram_model.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["macros/fakeram7_128x64.sv"]
+model = ["macros/fakeram7_128x64.sv", "macros/meq_sram_model.sv"]
 
 [[macro]]
 name = "meq_part"

@@ -22,6 +22,7 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --Mdir
   "$root/rtl/common/meq_sram_128x64.sv" \
   "$root/rtl/common/meq_march.sv" \
   "$root/rtl/common/meq_march_check.sv" \
+  "$root/macros/meq_sram_model.sv" \
   "$root/macros/fakeram7_64x256.sv" \
   "$root/macros/fakeram7_128x64.sv" \
   "$root/tests/models/ICGx1_ASAP7_75t_R.sv" \
