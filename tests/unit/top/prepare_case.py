@@ -2,10 +2,10 @@
 """Inputs and expected partition beats of a top-level case, for the top unit testbench.
 
 Usage: prepare_case.py CASE_DIR OUT_DIR [JOB,JOB,...]
-Copies the jobs (all, or those listed by index) with their west words and weights into OUT_DIR,
-and writes beats.hex from the reference model: one line per beat, {in_last, in_beat, in_exp,
-in_data} as in the partition trace, and counts.hex with the numbers of jobs, estimate words,
-samples and beats."""
+Copies the jobs (all, or those listed by index) with their west words, expected east words and
+weights into OUT_DIR, and writes beats.hex from the reference model: one line per beat, {in_last,
+in_beat, in_exp, in_data} as in the partition trace, and counts.hex with the numbers of jobs,
+estimate words, samples and beats."""
 
 import os
 import sys
@@ -31,6 +31,7 @@ def main():
     descriptors = read_hex(os.path.join(case, "jobs.hex"))
     est = read_hex(os.path.join(case, "west_est.hex"))
     smp = read_hex(os.path.join(case, "west_smp.hex"))
+    east = read_hex(os.path.join(case, "east.hex"))
     weights = DEFAULT_WEIGHTS
     weights_path = os.path.join(case, "weights.hex")
     if os.path.exists(weights_path):
@@ -46,6 +47,7 @@ def main():
                   rb_count=high & 0x1F, mask=(high >> 5) & 0x3FFF)
         job.est_raw = est[est_index:est_index + 50 * job.rb_count]
         job.smp_raw = smp[smp_index:smp_index + job.re_count()]
+        job.east_raw = east[smp_index:smp_index + job.re_count()]
         est_index += 50 * job.rb_count
         smp_index += job.re_count()
         for word in job.est_raw:
@@ -66,6 +68,7 @@ def main():
     write_hex(os.path.join(out_dir, "jobs.hex"), 16, [descriptor for descriptor, _ in jobs])
     write_hex(os.path.join(out_dir, "west_est.hex"), 66, [word for _, job in jobs for word in job.est_raw])
     write_hex(os.path.join(out_dir, "west_smp.hex"), 34, [word for _, job in jobs for word in job.smp_raw])
+    write_hex(os.path.join(out_dir, "east.hex"), 34, [word for _, job in jobs for word in job.east_raw])
     write_hex(os.path.join(out_dir, "weights.hex"), 8, [weight_word(w0, w1) for w0, w1 in weights])
     write_hex(os.path.join(out_dir, "beats.hex"), 67, beats)
     write_hex(os.path.join(out_dir, "counts.hex"), 8,

@@ -1,8 +1,8 @@
 #!/bin/sh
-# Top datapath test: cases through meq_top with stand-ins for the register block, the BIST
-# controller's SRAM side is the real one. bad_last gives one wrong west_est_last, which must count
-# exactly one stream error, and the BIST runs with a stuck bit must report exactly that SRAM. The
-# runs named must_fail spoil one expected beat or expect no BIST fault, and must fail.
+# Top test: cases through the whole of meq_top, set up over the bus. bad_last gives one wrong
+# west_est_last, which must count exactly one stream error, and the BIST runs with a stuck bit must
+# report exactly that SRAM. The runs named must_fail spoil one expected beat or east word or expect
+# no BIST fault, and must fail.
 # Usage: run.sh [RUN ...], default all runs listed below.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -13,13 +13,14 @@ mkdir -p "$build"
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
   --Mdir "$build" --top-module top_tb -o top_tb \
   "$root/rtl/common/meq_pkg.sv" "$root/rtl/top/meq_regs_pkg.sv" "$root/rtl/common/meq_clock_gate.sv" \
-  "$root"/rtl/common/meq_sram_*.sv "$root/rtl/common/meq_march.sv" "$root/rtl/common/meq_march_check.sv" \
-  "$root"/macros/*.sv "$root/rtl/top/meq_bist_ctrl.sv" \
-  "$root/tests/models/ICGx1_ASAP7_75t_R.sv" "$here"/doubles/*.sv \
-  "$root/rtl/top/meq_reset_sync.sv" "$root/rtl/top/meq_top.sv" "$root/rtl/top/meq_west_in.sv" "$root/rtl/top/meq_loader.sv" \
-  "$root/rtl/top/meq_dispatch.sv" "$root/rtl/top/meq_interp.sv" "$root/rtl/top/meq_spine.sv" \
-  "$root/rtl/top/meq_est_mem.sv" "$root/rtl/top/meq_noise_mem.sv" "$root/rtl/top/meq_root_gates.sv" \
-  "$root/rtl/top/meq_east_merge.sv" "$here/top_tb.sv" > "$build/build.log" 2>&1
+  "$root/rtl/common/meq_sync.sv" "$root"/rtl/common/meq_sram_*.sv "$root/rtl/common/meq_march.sv" \
+  "$root/rtl/common/meq_march_check.sv" "$root"/macros/*.sv "$root/tests/models/ICGx1_ASAP7_75t_R.sv" \
+  "$root"/rtl/part/*.sv "$root/rtl/top/meq_regs.sv" "$root/rtl/top/meq_job_queue.sv" \
+  "$root/rtl/top/meq_bist_ctrl.sv" "$root/rtl/top/meq_reset_sync.sv" "$root/rtl/top/meq_top.sv" \
+  "$root/rtl/top/meq_west_in.sv" "$root/rtl/top/meq_loader.sv" "$root/rtl/top/meq_dispatch.sv" \
+  "$root/rtl/top/meq_interp.sv" "$root/rtl/top/meq_spine.sv" "$root/rtl/top/meq_est_mem.sv" \
+  "$root/rtl/top/meq_noise_mem.sv" "$root/rtl/top/meq_root_gates.sv" "$root/rtl/top/meq_east_merge.sv" \
+  "$here/top_tb.sv" > "$build/build.log" 2>&1
 
 # run, case, jobs (- for all), options
 runs="smoke smoke - +seed=1
@@ -39,6 +40,7 @@ bist smoke - +bist
 bist_est_fault smoke - +bist +bist_only +sram_fault=g_sram[2] +bist_fail=4
 bist_noise_fault smoke - +bist +bist_only +sram_fault=u_noise_mem +bist_fail=10
 must_fail_corrupt smoke - +corrupt=101
+must_fail_east smoke - +corrupt_east=20
 must_fail_bist smoke - +bist +bist_only +sram_fault=g_sram[2]"
 
 wanted=$*

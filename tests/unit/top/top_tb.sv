@@ -1,10 +1,12 @@
-// Top datapath test: drives a prepared case's west streams with random gaps, checks every
-// partition beat against the reference model, the data, order and latency of every east result,
-// the job tags, and the west stream rules of the Interface chapter at every handshake.
+// Top test: sets up the register block over the bus and pushes a prepared case's jobs, drives the
+// west streams with random gaps, checks every partition beat against the reference model, the
+// data, order and latency of every east result, the job tags, and the west stream rules of the
+// Interface chapter at every handshake.
 `timescale 1ns / 1ps
 
 module top_tb;
   import meq_pkg::*;
+  import meq_regs_pkg::*;
 
   localparam int MAX_JOBS = 256;
   localparam int MAX_EST = 16384;
@@ -29,6 +31,12 @@ module top_tb;
   logic [127:0] east_data;
   logic [5:0] east_exp;
   logic east_last;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
   logic ahb_hreadyout;
   logic [31:0] ahb_hrdata;
   logic ahb_hresp;
@@ -40,6 +48,8 @@ module top_tb;
   logic [262:0] est_words [MAX_EST];
   logic [133:0] smp_words [MAX_SMP];
   logic [264:0] beats [4 * MAX_SMP];
+  logic [134:0] east_words [MAX_SMP];
+  logic [31:0] weights [NUM_SYMBOLS];
   logic [31:0] counts [4];
   int job_count;
   int est_count;
@@ -74,7 +84,14 @@ module top_tb;
   int bad_last = -1;
   int bist_expected = 0;
   int corrupt = -1;
+  int corrupt_east = -1;
   int bist_only;
+  bit bist_finished = 1'b0;
+  bit jobs_pushed = 1'b0;
+  logic [12:0] bist_result;
+  int done_count = 0;
+  int error_count = 0;
+  logic [17:0] done_tags [$];
   longint last_progress = 0;
   string case_dir;
 
@@ -96,15 +113,15 @@ module top_tb;
     .east_data(east_data),
     .east_exp(east_exp),
     .east_last(east_last),
-    .ahb_hsel(1'b0),
-    .ahb_haddr(12'd0),
-    .ahb_htrans(2'd0),
-    .ahb_hwrite(1'b0),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
     .ahb_hsize(3'd2),
     .ahb_hburst(3'd0),
     .ahb_hprot(4'd0),
-    .ahb_hwdata(32'd0),
-    .ahb_hready(1'b1),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hrdata(ahb_hrdata),
     .ahb_hresp(ahb_hresp),
@@ -117,6 +134,9 @@ module top_tb;
 
   always #0.5 clk = !clk;
   always #1.0 hclk = !hclk;
+
+  // The bus has no other slave.
+  assign ahb_hready = ahb_hreadyout;
 
   task automatic fail(input string text);
     errors++;
@@ -139,6 +159,7 @@ module top_tb;
     void'($value$plusargs("pause=%d", pause));
     void'($value$plusargs("bist_fail=%h", bist_expected));
     void'($value$plusargs("corrupt=%d", corrupt));
+    void'($value$plusargs("corrupt_east=%d", corrupt_east));
     bist_only = $test$plusargs("bist_only");
     void'($value$plusargs("est_start=%d", est_start));
     void'($value$plusargs("smp_start=%d", smp_start));
@@ -146,9 +167,14 @@ module top_tb;
     $readmemh({case_dir, "/west_est.hex"}, est_words);
     $readmemh({case_dir, "/west_smp.hex"}, smp_words);
     $readmemh({case_dir, "/beats.hex"}, beats);
+    $readmemh({case_dir, "/east.hex"}, east_words);
+    $readmemh({case_dir, "/weights.hex"}, weights);
     $readmemh({case_dir, "/counts.hex"}, counts);
     if (corrupt >= 0) begin
       beats[corrupt][0] = !beats[corrupt][0];
+    end
+    if (corrupt_east >= 0) begin
+      east_words[corrupt_east][0] = !east_words[corrupt_east][0];
     end
     job_count = counts[0];
     est_count = counts[1];
@@ -178,6 +204,96 @@ module top_tb;
     repeat (10) @(posedge clk);
     rst_n = 1'b1;
     hresetn = 1'b1;
+  end
+
+  // One transfer at a time: the address phase, then the data phase until hreadyout. Signals change
+  // 50 ps after the edge, because Verilator can commit a resumed task's nonblocking assignments
+  // before the design's flops sample that same edge.
+  task automatic bus(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                     output logic [31:0] read_data, output logic error);
+    @(posedge hclk);
+    #0.05;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    @(posedge hclk);
+    #0.05;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write ? write_data : 32'd0;
+    while (!ahb_hreadyout) begin
+      @(posedge hclk);
+      #0.05;
+    end
+    read_data = ahb_hrdata;
+    error = ahb_hresp;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    bus(1'b1, address, data, unused, error);
+    if (error) begin
+      fail($sformatf("write of %08x to 0x%03x answered ERROR", data, address));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    bus(1'b0, address, 32'd0, data, error);
+    if (error) begin
+      fail($sformatf("read of 0x%03x answered ERROR", address));
+    end
+  endtask
+
+  // register set-up, BIST and job pushes
+  initial begin
+    logic [31:0] word;
+    logic error;
+    wait (rst_n && hresetn);
+    if ($test$plusargs("bist")) begin
+      // Start once the partitions' clocks have stopped after the reset.
+      repeat (400) @(posedge clk);
+      reg_write(12'h030, 32'd1);
+      do begin
+        reg_read(12'h034, word);
+      end while (!word[0] && cycle < 200000);
+      if (!word[0]) begin
+        fail("BIST never ended");
+      end else if (word[1] != (word[16:4] != 13'd0)) begin
+        fail($sformatf("BIST_STATUS %08x: FAIL does not match the fail bits", word));
+      end
+      bist_result = word[16:4];
+      bist_finished = 1'b1;
+    end
+    if (!bist_only) begin
+      for (int symbol = 0; symbol < NUM_SYMBOLS; symbol++) begin
+        reg_write(12'h040 + 12'(4 * symbol), weights[symbol]);
+      end
+      reg_write(12'h014, 32'(part_mask));
+      reg_write(12'h004, 32'd1);
+      for (int job = 0; job < job_count; job++) begin
+        reg_write(12'h020, jobs[job][31:0]);
+        // A full queue answers ERROR and pushes nothing, so the push is tried again.
+        do begin
+          logic [31:0] unused;
+          bus(1'b1, 12'h024, jobs[job][63:32], unused, error);
+        end while (error);
+      end
+      jobs_pushed = 1'b1;
+    end
+  end
+
+  // completed jobs and stream errors as the register block sees them
+  always @(posedge clk) begin
+    if (dut.job_done) begin
+      done_count++;
+      done_tags.push_back(dut.job_done_tag);
+    end
+    if (dut.stream_error) begin
+      error_count++;
+    end
   end
 
   // Sample index of subcarrier s in the last symbol of a job.
@@ -326,7 +442,7 @@ module top_tb;
   always @(posedge clk) begin
     if (east_valid) begin
       logic [134:0] expected;
-      expected = {beats[4 * east_seen + 3][264], smp_words[east_seen]};
+      expected = east_words[east_seen];
       if (east_seen >= smp_sent) begin
         fail("result without a sample");
       end else begin
@@ -347,15 +463,15 @@ module top_tb;
   initial begin
     wait (rst_n);
     if ($test$plusargs("bist")) begin
-      while (!dut.u_regs.bist_finished && cycle < 200000) begin
+      while (!bist_finished && cycle < 200000) begin
         @(posedge clk);
       end
-      if (!dut.u_regs.bist_finished) begin
+      if (!bist_finished) begin
         fail("BIST never ended");
-      end else if (dut.u_regs.bist_result != 13'(bist_expected)) begin
-        fail($sformatf("BIST fail bits %04x, not %04x", dut.u_regs.bist_result, bist_expected));
+      end else if (bist_result != 13'(bist_expected)) begin
+        fail($sformatf("BIST fail bits %04x, not %04x", bist_result, bist_expected));
       end
-      $display("top_tb: BIST ended at cycle %0d with fail bits %04x", cycle, dut.u_regs.bist_result);
+      $display("top_tb: BIST ended at cycle %0d with fail bits %04x", cycle, bist_result);
       if (bist_only) begin
         if (errors != 0) begin
           $error("top_tb: %s FAIL, %0d errors", case_dir, errors);
@@ -377,16 +493,34 @@ module top_tb;
       fail($sformatf("%0d of %0d estimate words and %0d of %0d samples taken",
                      est_sent, est_count, smp_sent, smp_count));
     end
-    if (dut.u_regs.done_count != job_count) begin
-      fail($sformatf("%0d jobs done, not %0d", dut.u_regs.done_count, job_count));
+    if (!jobs_pushed) begin
+      fail("jobs still waiting to be pushed");
     end
-    for (int job = 0; job < job_count && job < dut.u_regs.done_tags.size(); job++) begin
-      if (dut.u_regs.done_tags[job] !== jobs[job][17:0]) begin
-        fail($sformatf("job %0d done with tag %05x", job, dut.u_regs.done_tags[job]));
+    if (done_count != job_count) begin
+      fail($sformatf("%0d jobs done, not %0d", done_count, job_count));
+    end
+    for (int job = 0; job < job_count && job < done_tags.size(); job++) begin
+      if (done_tags[job] !== jobs[job][17:0]) begin
+        fail($sformatf("job %0d done with tag %05x", job, done_tags[job]));
       end
     end
-    if (dut.u_regs.error_count != int'(bad_last >= 0)) begin
-      fail($sformatf("%0d stream errors", dut.u_regs.error_count));
+    if (error_count != int'(bad_last >= 0)) begin
+      fail($sformatf("%0d stream errors", error_count));
+    end
+    begin
+      logic [31:0] word;
+      reg_read(12'h018, word);
+      if (word[15:0] != 16'(job_count)) begin
+        fail($sformatf("DONE_COUNT reads %0d, not %0d", word[15:0], job_count));
+      end
+      reg_read(12'h01c, word);
+      if (word[17:0] !== jobs[job_count - 1][17:0]) begin
+        fail($sformatf("LAST_TAG reads %05x, not %05x", word[17:0], jobs[job_count - 1][17:0]));
+      end
+      reg_read(12'h00c, word);
+      if (word[2] != (bad_last >= 0)) begin
+        fail($sformatf("IRQ_STATUS reads %x", word[2:0]));
+      end
     end
     if (dut.core_busy || !dut.job_boundary) begin
       fail("core still busy");
