@@ -79,31 +79,41 @@ package meq_pkg;
     return result;
   endfunction
 
-  function automatic mf_t mf_mul(input mf_t a, input mf_t b);
-    logic [23:0] product;
+  // Normalize and pack a significand product, given the sum of the biased exponents
+  function automatic mf_t mf_mul_pack(input logic sign, input logic [6:0] exponent_sum,
+                                      input logic [23:0] product);
     logic signed [9:0] exponent;
     logic [11:0] man;
-    product = a.man * b.man;
-    exponent = 10'(a.exp) + 10'(b.exp) - 10'sd32;
+    exponent = 10'(exponent_sum) - 10'sd32;
     if (product[23]) begin
       man = product[23:12];
       exponent = exponent + 10'sd1;
     end else begin
       man = product[22:11];
     end
-    return mf_pack(a.sign ^ b.sign, exponent, man);
+    return mf_pack(sign, exponent, man);
   endfunction
 
-  // Add with three guard bits; the smaller operand is aligned and truncated before the add
-  function automatic mf_t mf_add(input mf_t a, input mf_t b);
+  function automatic mf_t mf_mul(input mf_t a, input mf_t b);
+    return mf_mul_pack(a.sign ^ b.sign, 7'(a.exp) + 7'(b.exp), a.man * b.man);
+  endfunction
+
+  // mf_add in two steps, so that a pipeline can register between them
+  typedef struct packed {
+    logic sign;
+    logic [5:0] exp;
+    logic [11:0] larger_man;
+    logic [14:0] smaller_aligned;
+    logic subtract;
+  } mf_aligned_t;
+
+  // Order by magnitude and align the smaller operand, with three guard bits; it is truncated
+  // before the add
+  function automatic mf_aligned_t mf_align(input mf_t a, input mf_t b);
     mf_t larger;
     mf_t smaller;
     logic [5:0] distance;
-    logic [14:0] larger_ext;
-    logic [14:0] smaller_ext;
-    logic [15:0] sum;
-    logic [3:0] lead;
-    logic signed [9:0] exponent;
+    mf_aligned_t result;
     if ({a.exp, a.man} >= {b.exp, b.man}) begin
       larger = a;
       smaller = b;
@@ -112,16 +122,31 @@ package meq_pkg;
       smaller = a;
     end
     distance = larger.exp - smaller.exp;
-    larger_ext = {larger.man, 3'b000};
-    smaller_ext = (distance > 6'd14) ? 15'd0 : ({smaller.man, 3'b000} >> distance);
-    if (larger.sign == smaller.sign) begin
-      sum = 16'(larger_ext) + 16'(smaller_ext);
+    result.sign = larger.sign;
+    result.exp = larger.exp;
+    result.larger_man = larger.man;
+    result.smaller_aligned = (distance > 6'd14) ? 15'd0 : ({smaller.man, 3'b000} >> distance);
+    result.subtract = larger.sign != smaller.sign;
+    return result;
+  endfunction
+
+  // Add or subtract the aligned significands, normalize and pack
+  function automatic mf_t mf_add_aligned(input mf_aligned_t aligned);
+    logic [15:0] sum;
+    logic [3:0] lead;
+    logic signed [9:0] exponent;
+    if (aligned.subtract) begin
+      sum = 16'({aligned.larger_man, 3'b000}) - 16'(aligned.smaller_aligned);
     end else begin
-      sum = 16'(larger_ext) - 16'(smaller_ext);
+      sum = 16'({aligned.larger_man, 3'b000}) + 16'(aligned.smaller_aligned);
     end
     lead = lead_one16(sum);
-    exponent = 10'(larger.exp) + 10'(lead) - 10'sd14;
-    return mf_pack(larger.sign, exponent, (sum == 16'd0) ? 12'd0 : take12(sum, lead));
+    exponent = 10'(aligned.exp) + 10'(lead) - 10'sd14;
+    return mf_pack(aligned.sign, exponent, (sum == 16'd0) ? 12'd0 : take12(sum, lead));
+  endfunction
+
+  function automatic mf_t mf_add(input mf_t a, input mf_t b);
+    return mf_add_aligned(mf_align(a, b));
   endfunction
 
   // Block-floating input: value = v * 2^(block_exp - 47)
