@@ -1,17 +1,9 @@
 #!/bin/sh
-# Partition bench: build with the simulator and run. The first argument picks the inversion:
-# "replay" answers from the model's trace, "rtl" uses rtl/part/meq_inv.sv. Further arguments are
-# plusargs, for example +corrupt=5, or +bist_only +sram_fault=u_hmem +bist_fail=1.
+# Partition bench: build with the simulator and run. Arguments are plusargs, for example
+# +corrupt=5, or +bist_only +sram_fault=u_hmem +bist_fail=1.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-mode=${1:-rtl}
-[ $# -gt 0 ] && shift
-case $mode in
-  replay) inversion=$root/tests/unit/part/meq_inv_replay.sv ;;
-  rtl) inversion=$(ls "$root"/rtl/part/meq_inv*.sv) ;;
-  *) echo "run.sh: unknown mode $mode" >&2; exit 2 ;;
-esac
-build=$root/build/part/sim_$mode
+build=$root/build/part/sim
 
 mkdir -p "$build"
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --Mdir "$build" \
@@ -35,7 +27,9 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --Mdir
   "$root/rtl/part/meq_format.sv" \
   "$root/rtl/part/meq_part_bist.sv" \
   "$root/rtl/part/meq_part.sv" \
-  $inversion \
+  "$root/rtl/part/meq_inv.sv" \
+  "$root/rtl/part/meq_inv_lane.sv" \
+  "$root/rtl/part/meq_inv_recip.sv" \
   "$root/tests/unit/part/part_tb.sv" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 cd "$root"
 "$build/part_tb" +trace="$root/tests/cases/re_trace" "$@"
