@@ -175,9 +175,22 @@ module meq_tb;
     end
   end
 
+  realtime clk_rise_time = 0.0;
+
   always @(posedge clk) begin
     clk_cycle <= clk_cycle + 1;
+    clk_rise_time = $realtime;
   end
+
+  // First rising clk edge after time t, from the last one seen
+  function automatic realtime next_clk_rise(realtime t);
+    realtime rise;
+    rise = clk_rise_time;
+    while (rise <= t) begin
+      rise += (clk_high_ps + clk_low_ps) / 1000.0;
+    end
+    return rise;
+  endfunction
 
   always @(posedge hclk) begin
     hclk_edge <= hclk_edge + 1;
@@ -1231,7 +1244,13 @@ module meq_tb;
     bus_add(1'b1, ADDR_BIST_CTRL, 32'h1, 1'b1);
     bus_run();
     reg_expect(ADDR_PART_MASK, 32'b0101);
-    repeat (40) @(posedge clk);
+    repeat (10) @(posedge clk);
+
+    // rst_n holds the core in reset in test mode too
+    test_mode = 1'b1;
+    repeat (10) @(posedge clk);
+    test_mode = 1'b0;
+    repeat (20) @(posedge clk);
 
     // release, with STATUS reads from the first hclk cycle on
     hclk_tick();
@@ -1407,6 +1426,29 @@ module meq_tb;
     expect_reset_registers(1'b0);
     reg_write(ADDR_CTRL, 32'h1);
     push_job(job, one_symbol, 8'h52);
+    wait_drained();
+    reg_expect(ADDR_DONE_COUNT, 32'd1);
+
+    // Nor does one that hclk first samples 0.3 ns before rst_n rises. We pick an hclk edge with
+    // no clk edge in the 0.45 ns after it, so that one clk edge takes both the fabric reset and
+    // the rise of rst_n, and the core leaves reset one edge after it sees the fabric reset.
+    hclk_tick();
+    rst_n = 1'b0;
+    drop_in_flight();
+    repeat (6) hclk_tick();
+    while (next_clk_rise($realtime + 1.95) < $realtime + 2.4) begin
+      hclk_tick();
+    end
+    hresetn = 1'b0;
+    #2.25;
+    rst_n = 1'b1;
+    repeat (4) hclk_tick();
+    hresetn = 1'b1;
+    wait (rst_rise_edges >= 2);
+    repeat (6) hclk_tick();
+    expect_reset_registers(1'b0);
+    reg_write(ADDR_CTRL, 32'h1);
+    push_job(job, one_symbol, 8'h53);
     wait_drained();
     reg_expect(ADDR_DONE_COUNT, 32'd1);
   endtask
