@@ -75,9 +75,11 @@ set_false_path -to [get_ports scan_out*]
 
 # core reset
 # rst_n asserts asynchronously and releases through the reset synchronizer, so it is bounded, not
-# timed against clk, and has no hold check.
-set_input_delay {*}$core_registers -max 0 [get_ports rst_n]
-set_input_delay {*}$core_registers -min 0 [get_ports rst_n]
+# timed against clk, and has no hold check. Its delay counts from the clock source, not from the
+# registers' mean arrival: the bound is absolute from the pin, and a reference pin behind the tree
+# would add the insertion delay to it.
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
