@@ -4,14 +4,14 @@
 CHECKS := build/checks
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-# Final netlists and layouts of both levels; chains are stitched at placement. The checks name no
+# Final netlists and layouts (databases, or DEF files) of both levels; chains are stitched at placement. The checks name no
 # flow output as a prerequisite, so they never start a layout stage.
 PART_FINAL_V ?= $(PART)/5_route.v
-PART_FINAL_ODB ?= $(PART)/5_route.odb
+PART_FINAL_LAYOUT ?= $(PART)/5_route.odb
 PART_PLACED_DEF ?= $(PART)/3_place.def
 PART_VIEW_SS ?= $(PART)/meq_part_ss.lib
 TOP_FINAL_V ?= $(TOP_PNR)/5_2_route.v
-TOP_FINAL_ODB ?= $(TOP_PNR)/5_2_route.odb
+TOP_FINAL_LAYOUT ?= $(TOP_PNR)/5_2_route.odb
 TOP_PLACED_DEF ?= $(TOP_PNR)/3_place.def
 TOP_SIGNOFF_REPORT ?= build/signoff/meq_top/report.json
 
@@ -47,16 +47,18 @@ $(CHECKS)/cells.v: scripts/cell_models.py
 # Netlists without fill, decap and tap cells, which have no timing view, and parasitics of each
 # level with the flow's extraction rules
 checks-part-parasitics:
-	$(call need,$(PART_FINAL_V) $(PART_FINAL_ODB),parasitics part)
+	$(call need,$(PART_FINAL_V) $(PART_FINAL_LAYOUT),parasitics part)
 	@mkdir -p $(CHECKS)
 	grep -vE '^ (DECAP|FILLER|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);$$' $(PART_FINAL_V) > $(CHECKS)/part_final.v
-	CHECK_ODB=$(PART_FINAL_ODB) CHECK_SPEF=$(CHECKS)/part.spef $(call layout_stage,scripts/extract_spef.tcl,,$(CHECKS)/part_spef.log)
+	CHECK_LAYOUT=$(PART_FINAL_LAYOUT) CHECK_MACROS="fakeram7_64x256 fakeram7_128x64" CHECK_SPEF=$(CHECKS)/part.spef \
+		$(call layout_stage,scripts/extract_spef.tcl,,$(CHECKS)/part_spef.log)
 
 checks-top-parasitics:
-	$(call need,$(TOP_FINAL_V) $(TOP_FINAL_ODB),parasitics top)
+	$(call need,$(TOP_FINAL_V) $(TOP_FINAL_LAYOUT),parasitics top)
 	@mkdir -p $(CHECKS)
 	grep -vE '^ (DECAP|FILLER|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);$$' $(TOP_FINAL_V) > $(CHECKS)/top_final.v
-	CHECK_ODB=$(TOP_FINAL_ODB) CHECK_SPEF=$(CHECKS)/top.spef $(call layout_stage,scripts/extract_spef.tcl,,$(CHECKS)/top_spef.log)
+	CHECK_LAYOUT=$(TOP_FINAL_LAYOUT) CHECK_MACROS="fakeram7_256x256 fakeram_256x64" PART_LEF=$(PART_LEF) \
+		CHECK_SPEF=$(CHECKS)/top.spef $(call layout_stage,scripts/extract_spef.tcl,,$(CHECKS)/top_spef.log)
 
 # scan flush through every chain in shift mode
 checks-scan-part: $(CHECKS)/cells.v
@@ -101,7 +103,7 @@ FLAT_SETUP = TOP_NETLIST=$(CHECKS)/top_final.v TOP_SPEF=$(CHECKS)/top.spef PART_
 	PART_SPEF=$(CHECKS)/part.spef
 
 checks-flat-timing:
-	$(call need,$(TOP_FINAL_V) $(TOP_FINAL_ODB) $(PART_FINAL_V) $(PART_FINAL_ODB),flat timing)
+	$(call need,$(TOP_FINAL_V) $(TOP_FINAL_LAYOUT) $(PART_FINAL_V) $(PART_FINAL_LAYOUT),flat timing)
 	$(CHECKS_MAKE) checks-part-parasitics checks-top-parasitics
 	rm -f $(CHECKS)/flat_SS.log $(CHECKS)/flat_FF.log
 	-CHECK_CORNER=SS $(FLAT_SETUP) $(call layout_stage,scripts/flat_timing.tcl,,$(CHECKS)/flat_SS.log)
@@ -112,12 +114,12 @@ checks-flat-timing:
 checks-layout:
 	rm -f $(CHECKS)/layout_part.log $(CHECKS)/layout_top.log
 	-$(CHECKS_MAKE) checks-part-parasitics && \
-	CHECK_ODB=$(PART_FINAL_ODB) CHECK_SPEF=$(CHECKS)/part.spef CHECK_SDC=constraints/meq_part_func.sdc \
+	CHECK_LAYOUT=$(PART_FINAL_LAYOUT) CHECK_SPEF=$(CHECKS)/part.spef CHECK_SDC=constraints/meq_part_func.sdc \
 		CHECK_MACROS="fakeram7_64x256 fakeram7_128x64" \
 		$(call layout_stage,scripts/layout_figures.tcl,,$(CHECKS)/layout_part.log)
 	-$(CHECKS_MAKE) checks-top-parasitics && \
-	CHECK_ODB=$(TOP_FINAL_ODB) CHECK_SPEF=$(CHECKS)/top.spef CHECK_SDC=constraints/meq_top_func.sdc \
-		CHECK_MACROS="fakeram7_256x256 fakeram_256x64" PART_LIB=$(PART_VIEW_SS) \
+	CHECK_LAYOUT=$(TOP_FINAL_LAYOUT) CHECK_SPEF=$(CHECKS)/top.spef CHECK_SDC=constraints/meq_top_func.sdc \
+		CHECK_MACROS="fakeram7_256x256 fakeram_256x64" PART_LEF=$(PART_LEF) PART_LIB=$(PART_VIEW_SS) \
 		$(call layout_stage,scripts/layout_figures.tcl,,$(CHECKS)/layout_top.log)
 	python3 scripts/layout_check.py --part $(CHECKS)/layout_part.log --top $(CHECKS)/layout_top.log
 
@@ -125,7 +127,7 @@ checks-layout:
 # activity is dumped over a window and read by the timer with the extracted parasitics. The idle
 # and one-partition windows are the ones that those runs print on the RTL.
 checks-power: $(CHECKS)/cells.v
-	$(call need,$(TOP_FINAL_V) $(TOP_FINAL_ODB) $(PART_FINAL_V) $(PART_FINAL_ODB),power)
+	$(call need,$(TOP_FINAL_V) $(TOP_FINAL_LAYOUT) $(PART_FINAL_V) $(PART_FINAL_LAYOUT),power)
 	$(CHECKS_MAKE) checks-part-parasitics checks-top-parasitics
 	printf '%s\n' $(call design_files,meq_top) $(wildcard macros/*.sv) $(BENCH_FILES) > $(CHECKS)/bench_rtl.f
 	printf '%s\n' $(CELL_MODELS) $(CHECKS)/part_final.v $(CHECKS)/top_final.v rtl/common/meq_pkg.sv $(BENCH_FILES) \

@@ -130,8 +130,8 @@ expect("power, no report", False, power_check + [str(work / "none.log"), one_par
 included = "include scripts/checks.mk" in Path("Makefile").read_text()
 make = ["make", "--no-print-directory", "-s"] + ([] if included else ["-f", str(write("both.mk", "include Makefile\ninclude scripts/checks.mk\n"))])
 for target, variable in (("checks-scan-part", "PART_FINAL_V"), ("checks-scan-top", "TOP_FINAL_V"),
-                         ("checks-flat-timing", "TOP_FINAL_ODB"), ("checks-power", "TOP_FINAL_V"),
-                         ("checks-layout", "PART_FINAL_ODB")):
+                         ("checks-flat-timing", "TOP_FINAL_LAYOUT"), ("checks-power", "TOP_FINAL_V"),
+                         ("checks-layout", "PART_FINAL_LAYOUT")):
     expect(f"make {target}, no input", False,
            make + [target, f"{variable}={work}/missing", f"CHECKS={work}/checks"])
 

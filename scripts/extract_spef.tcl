@@ -1,5 +1,16 @@
-# Parasitics of a routed database with the flow's extraction rules: CHECK_ODB to CHECK_SPEF
-read_db $::env(CHECK_ODB)
+# Parasitics of a routed level with the flow's extraction rules: CHECK_LAYOUT (a database, or a DEF
+# with CHECK_MACROS and at the top PART_LEF) to CHECK_SPEF
+if {[string match *.def $::env(CHECK_LAYOUT)]} {
+    set macro_names $::env(CHECK_MACROS)
+    source flow/common/platform.tcl
+    if {[info exists ::env(PART_LEF)]} {
+        read_lef $::env(PART_LEF)
+    }
+    read_def $::env(CHECK_LAYOUT)
+    source $platform_dir/setRC.tcl
+} else {
+    read_db $::env(CHECK_LAYOUT)
+}
 
 # The technology LEF gives the grid layers above M7 no resistance. No signal wire uses them, so
 # they take the values of M7 and V8, which keeps extraction from guessing.

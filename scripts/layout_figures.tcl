@@ -1,12 +1,17 @@
-# Area, threshold flavours and clock tree of one routed level: CHECK_ODB, CHECK_SPEF, CHECK_SDC,
-# CHECK_MACROS and, at the top, PART_LIB (the partition's timing view)
+# Area, threshold flavours and clock tree of one routed level: CHECK_LAYOUT (a database or a DEF),
+# CHECK_SPEF, CHECK_SDC, CHECK_MACROS and, at the top, PART_LEF and PART_LIB (the partition's views)
 set corner SS
 set macro_names $::env(CHECK_MACROS)
 source flow/common/platform.tcl
 if {[info exists ::env(PART_LIB)]} {
+    read_lef $::env(PART_LEF)
     read_liberty $::env(PART_LIB)
 }
-read_db $::env(CHECK_ODB)
+if {[string match *.def $::env(CHECK_LAYOUT)]} {
+    read_def $::env(CHECK_LAYOUT)
+} else {
+    read_db $::env(CHECK_LAYOUT)
+}
 read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
