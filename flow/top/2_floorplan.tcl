@@ -109,18 +109,19 @@ foreach part [instances_of $partition_master 4] {
 }
 
 # noise SRAM
-# It lies on its side at the south end of the logic column with its pins up, so that the estimate
-# stacks start above it and the pins of all five SRAMs open onto the column.
+# It stands upright at the south end of SRAM column W with its pins east, like the west stack's.
+# On its side its M4 pins would face north, where the router finds no access to them.
 set noise_ram [instances_of $noise_master 1]
-set noise_x [expr {$ram_west_x + $ram_width + $logic_column / 2 - $noise_height / 2}]
-place_and_align $noise_ram $noise_x $core_margin $noise_orientation
+place_and_align $noise_ram $ram_west_x $core_margin $noise_orientation
 
-# estimate SRAMs: the west stack turns its pins east, the east stack keeps them west
+# estimate SRAMs: the west stack turns its pins east and stands on the noise SRAM, the east stack
+# keeps its pins west and starts at the core's south edge, so that the register strip north of it
+# leaves the wires to the partitions room
 lassign [instances_of $estimate_master 4] ram0 ram1 ram2 ram3
 set stack_y [expr {[ord::dbu_to_microns [[$noise_ram getBBox] yMax]] + $noise_gap}]
 place_and_align $ram0 $ram_west_x $stack_y [dict get $estimate_orientation west]
 place_and_align $ram1 $ram_west_x [ord::dbu_to_microns [[$ram0 getBBox] yMax]] [dict get $estimate_orientation west]
-place_and_align $ram2 $ram_east_x $stack_y [dict get $estimate_orientation east]
+place_and_align $ram2 $ram_east_x $core_margin [dict get $estimate_orientation east]
 place_and_align $ram3 $ram_east_x [ord::dbu_to_microns [[$ram2 getBBox] yMax]] [dict get $estimate_orientation east]
 check_macros
 
@@ -138,7 +139,7 @@ set_io_pin_constraint -region left:* -pin_names [lmap port [get_ports $west_pins
 set_io_pin_constraint -region right:* -pin_names [lmap port [get_ports $east_pins] { get_name $port }]
 set_io_pin_constraint -region top:0-$west_block_east \
     -pin_names [lmap port [get_ports $north_pins] { get_name $port }]
-set_io_pin_constraint -region bottom:$ram_east_x-[expr {$column1_x - 1}] \
+set_io_pin_constraint -region bottom:[expr {$ram_east_x + $ram_width}]-[expr {$column1_x - 1}] \
     -pin_names [lmap port [get_ports $south_pins] { get_name $port }]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
 

@@ -56,14 +56,10 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM stripes on M4 take the M5 straps that cross them; on the noise SRAM, which lies on its
-# side, they run upright and take the M6 straps instead
+# SRAM stripes on M4 take the M5 straps that cross them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_names \
     -orient {R0 R180 MX MY} -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid sram -layers {M4 M5}
-define_pdn_grid -name sram_turned -voltage_domains CORE -macro -cells $noise_master \
-    -orient {R90 R270 MXR90 MYR90} -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid sram_turned -layers {M4 M6}
 
 # partition supply pins on M6 take the M7 straps
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master \

@@ -139,7 +139,39 @@ lassign [macro_extent $estimate_master] stack_west stack_south stack_east stack_
 lassign [macro_extent $partition_master] part_west part_south part_east part_north
 add_region west_strip $west_region [$core xMin] [$core yMin] [expr {$stack_west - $halo}] [$core yMax]
 add_region east_channel $east_region [expr {$part_east + $halo}] [$core yMin] [$core xMax] [$core yMax]
-add_region north_strip $north_region [$core xMin] [expr {$stack_north + $halo}] $stack_east [$core yMax]
+# The register strip starts north of the lower stack and may run along the taller one.
+set column_tops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $estimate_master} continue
+    set box [$inst getBBox]
+    dict set column_tops [$box xMin] [expr {max([$box yMax], [expr {[dict exists $column_tops [$box xMin]] ? [dict get $column_tops [$box xMin]] : 0}])}]
+}
+set strip_south [tcl::mathfunc::min {*}[dict values $column_tops]]
+add_region north_strip $north_region [$core xMin] [expr {$strip_south + $halo}] $stack_east [$core yMax]
+
+# pin mouths
+# The partitions' inputs enter their inner edges from the spine and their results leave the outer
+# edges on M5, and logic that the placer spreads in front of them crowds those gcells: global
+# route overflowed below u_part2 and, with the interpolator drawn into it, all along the spine
+# under partition column 1. Soft blockages keep global placement out of the spine under both
+# partition columns and out of a band a few microns deep along the outer edges. The spine head
+# and the gap between the columns stay open for the spine registers, and taps and legalized
+# cells may still stand in the blockages.
+set mouth [ord::microns_to_dbu $pin_mouth_depth]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set box [$inst getBBox]
+    if {[$box yMin] == $part_south} {
+        set bands [list [list [expr {$part_south - $mouth}] $part_south] [list [$box yMax] [expr {[$box yMax] + [ord::microns_to_dbu $channel]}]]]
+    } else {
+        set bands [list [list $part_north [expr {$part_north + $mouth}]]]
+    }
+    foreach band $bands {
+        lassign $band y_min y_max
+        set blockage [odb::dbBlockage_create $block [$box xMin] $y_min [$box xMax] $y_max]
+        $blockage setSoft
+    }
+}
 
 # first placement, for the chain order alone
 global_placement -density $place_density -skip_io

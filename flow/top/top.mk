@@ -1,15 +1,20 @@
-# Top layout through placement, in build/toppnr; included by the Makefile
+# Top layout, in build/toppnr; included by the Makefile
 
 TOP_PNR := build/toppnr
-TOP_FLOW := flow/top/settings.tcl flow/common/platform.tcl flow/common/checks.tcl tools/stage.tcl
+TOP_FLOW := flow/top/settings.tcl flow/top/timing.tcl flow/common/platform.tcl flow/common/checks.tcl tools/stage.tcl
 
-.PHONY: top-floorplan top-grid top-place top-check top-check-test top-picture
+.PHONY: top-floorplan top-grid top-place top-check top-check-test top-picture top-cts top-groute top-route top-gds \
+	top-route-picture
 
-# three threads for every top layout stage, and the inputs by the Makefile's names
-$(TOP_PNR)/%: THREADS := 3
+PART_LIB_FF := $(PART)/meq_part_ff.lib
+PART_GDS := $(PART)/6_final.gds
+
+# four threads for every top layout stage, and the inputs by the Makefile's names
+$(TOP_PNR)/%: THREADS := 4
 $(TOP_PNR)/%: export TOP_NETLIST := $(TOP)/1_synth.v
 $(TOP_PNR)/%: export PART_LEF := $(PART_LEF)
 $(TOP_PNR)/%: export PART_LIB_SS := $(PART_LIB_SS)
+$(TOP_PNR)/%: export PART_LIB_FF := $(PART_LIB_FF)
 
 top-floorplan: $(TOP_PNR)/2_1_floorplan.odb
 $(TOP_PNR)/2_1_floorplan.odb: $(TOP)/1_synth.v $(PART_LEF) constraints/meq_top_func.sdc flow/top/2_floorplan.tcl $(TOP_FLOW)
@@ -32,6 +37,39 @@ top-check: $(TOP_PNR)/3_place.def
 	python3 scripts/check_floorplan.py --level top --def $(TOP_PNR)/3_place.def --unstitched
 	sh scripts/check_floorplan_test.sh $(TOP_PNR)/3_place.def
 
+# clock tree with repair at SS and FF, against the partition's views
+# Behind the tree the layout timer lists the unused inputs as unconstrained endpoints (STA-9764),
+# and its end check "timed" counts them as untimed ends. The stages check the constraints
+# themselves instead (check_top_constraints), passing those inputs and stopping on any other.
+TOP_TIMED_ALLOWED := STA-9764
+TOP_ROUTE_ALLOWED := $(ROUTE_ALLOWED),$(TOP_TIMED_ALLOWED)
+top-cts: $(TOP_PNR)/4_cts.odb
+$(TOP_PNR)/4_cts.odb: $(TOP_PNR)/3_place.odb flow/top/4_cts.tcl constraints/meq_top_func.sdc $(PART_LIB_SS) $(PART_LIB_FF) $(TOP_FLOW)
+	$(call layout_stage,flow/top/4_cts.tcl,placement power_grid clocked,$(TOP_PNR)/4_cts.log,$(TOP_TIMED_ALLOWED))
+	@grep -E "^worst slack|^tns|^Design area|^cts:" $(TOP_PNR)/4_cts.log
+
+# global route, stopped by overflow or a setup miss beyond the detailed route's reach
+top-groute: $(TOP_PNR)/5_1_groute.odb
+$(TOP_PNR)/5_1_groute.odb: $(TOP_PNR)/4_cts.odb flow/top/5_1_groute.tcl $(TOP_FLOW)
+	$(call layout_stage,flow/top/5_1_groute.tcl,placement power_grid clocked,$(TOP_PNR)/5_1_groute.log,$(TOP_TIMED_ALLOWED))
+	@grep -E "^worst slack|^tns|^Design area|^groute:|Total *[0-9]" $(TOP_PNR)/5_1_groute.log
+
+top-route: $(TOP_PNR)/5_2_route.odb
+$(TOP_PNR)/5_2_route.odb: $(TOP_PNR)/5_1_groute.odb flow/top/5_2_route.tcl $(TOP_FLOW)
+	$(call layout_stage,flow/top/5_2_route.tcl,placement power_grid routed route_violations clocked,$(TOP_PNR)/5_2_route.log,$(TOP_ROUTE_ALLOWED))
+	@grep -E "^worst slack|^tns|^Design area" $(TOP_PNR)/5_2_route.log
+$(TOP_PNR)/5_2_route.def $(TOP_PNR)/5_2_route.v: $(TOP_PNR)/5_2_route.odb
+
+# GDS: the routed DEF with the cells' and the partition's drawn layouts; the fakeram macros have none
+top-gds: $(TOP_PNR)/6_final.gds
+$(TOP_PNR)/6_final.gds: $(TOP_PNR)/5_2_route.def $(PART_GDS) flow/common/gds.py
+	klayout -zz -rd def=$< -rd top=meq_top -rd out=$@ -rd empty='fakeram.*' \
+		-rd lefs="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PART_MACRO_LEFS) $(ASAP7)/lef/fakeram7_256x256.lef $(ASAP7)/lef/fakeram_256x64.lef $(PART_LEF)" \
+		-rd gds="$(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PART_GDS)" \
+		-r flow/common/gds.py > $(TOP_PNR)/6_final_gds.log 2>&1 || { tail -5 $(TOP_PNR)/6_final_gds.log; false; }
+
+# pictures of the placed and the routed top
 top-picture: $(TOP_PNR)/3_place.png
-$(TOP_PNR)/3_place.png: $(TOP_PNR)/3_place.def flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -exit flow/top/picture.tcl > $(TOP_PNR)/picture.log 2>&1
+top-route-picture: $(TOP_PNR)/5_2_route.png
+$(TOP_PNR)/%.png: $(TOP_PNR)/%.def flow/top/picture.tcl
+	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit flow/top/picture.tcl > $(TOP_PNR)/picture_$*.log 2>&1

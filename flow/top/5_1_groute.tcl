@@ -1,0 +1,104 @@
+# Top global route with repair on its wires; the stage stops on overflow or a setup miss beyond
+# reach of the detailed route's repair
+
+source flow/top/settings.tcl
+set corners {SS FF}
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+source flow/top/timing.tcl
+set_thread_count $threads
+set report_dir $build_dir/reports
+
+read_lef $part_lef
+read_liberty -corner ss $part_lib
+read_liberty -corner ff $part_lib_fast
+read_db $build_dir/4_cts.odb
+read_top_constraints $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# M7 only over the partitions
+# Outside them M7 keeps its room for the supply straps and the top's own wiring stays on M2 to M6.
+# The partitions' extent counts $edge_allowance um beyond their edges: the gcells in front of the
+# result pins overflowed on M3 and M5 alone (43 edges below u_part2), and a short M7 jog there is
+# still over the edge.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+lassign $die_box die_x0 die_y0 die_x1 die_y1
+set columns {}
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set box [$inst getBBox]
+    lappend columns [list [expr {[ord::dbu_to_microns [$box xMin]] - $edge_allowance}] [expr {[ord::dbu_to_microns [$box xMax]] + $edge_allowance}]]
+    lappend rows [list [expr {[ord::dbu_to_microns [$box yMin]] - $edge_allowance}] [expr {[ord::dbu_to_microns [$box yMax]] + $edge_allowance}]]
+}
+set columns [lsort -unique -real -index 0 $columns]
+set rows [lsort -unique -real -index 0 $rows]
+
+proc gaps {spans low high} {
+    set result {}
+    set edge $low
+    foreach span $spans {
+        lassign $span start end
+        if {$start > $edge} { lappend result [list $edge $start] }
+        set edge [expr {max($edge, $end)}]
+    }
+    if {$edge < $high} { lappend result [list $edge $high] }
+    return $result
+}
+
+foreach gap [gaps $columns $die_x0 $die_x1] {
+    lassign $gap x0 x1
+    set_global_routing_region_adjustment [list $x0 $die_y0 $x1 $die_y1] -layer $partition_only_layer -adjustment 1.0
+}
+foreach column $columns {
+    lassign $column x0 x1
+    foreach gap [gaps $rows $die_y0 $die_y1] {
+        lassign $gap y0 y1
+        set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $partition_only_layer -adjustment 1.0
+    }
+}
+
+# global route; without -allow_congestion it stops on overflow
+global_route -congestion_report_file $report_dir/5_1_groute_congestion.rpt -verbose
+
+# repair on global routes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -verbose
+estimate_parasitics -global_routing
+
+# Repair moves cells and wires, so while setup still misses it runs again on the new routes, up
+# to $route_repair_rounds more times.
+for {set round 0} {$round < $route_repair_rounds && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {incr round} {
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -verbose
+    estimate_parasitics -global_routing
+}
+check_placement -verbose
+check_top_constraints $report_dir/5_1_groute_unconstrained.txt
+
+# timing on global routes
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report_dir/5_1_groute_setup.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report_dir/5_1_groute_hold.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+# The detailed route repairs a few ps at most, so a larger miss goes back to the clock tree stage.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_slack < -$route_slack_reach} {
+    error "groute: setup misses by [format %.1f [expr {-$setup_slack}]] ps, more than $route_slack_reach ps"
+}
+
+write_db $build_dir/5_1_groute.odb
+write_guides $build_dir/5_1_groute.guide

@@ -1,0 +1,47 @@
+# Top detailed route, repair on extracted wires, fill
+
+source flow/top/settings.tcl
+set corners {SS FF}
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+source flow/top/timing.tcl
+set_thread_count $threads
+set report_dir $build_dir/reports
+
+read_lef $part_lef
+read_liberty -corner ss $part_lib
+read_liberty -corner ff $part_lib_fast
+read_db $build_dir/5_1_groute.odb
+read_top_constraints $sdc_file
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# detailed route
+# The technology LEF has no antenna rules, so no antenna repair is asked for.
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt
+repair_routed_timing -skip_antennas -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules"
+
+# fill
+filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+check_macros
+check_supplies {VDD VSS}
+check_wiring
+check_top_constraints $report_dir/5_2_route_unconstrained.txt
+
+# Extraction drops the router's patches, so the layout is written ahead of it.
+write_db $build_dir/5_2_route.odb
+write_def $build_dir/5_2_route.def
+write_verilog $build_dir/5_2_route.v
+
+# timing on extracted wires at both corners
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_clock_skew > $report_dir/5_2_route_skew.txt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report_dir/5_2_route_setup.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report_dir/5_2_route_hold.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area

@@ -1,0 +1,35 @@
+# Timing behind the clock tree, for the stages from the tree on
+
+# Constraints again with the tree built, so that port budgets count from the mean clock arrival.
+# Both modes hold scan_en by case analysis, so hold repair in one mode would not see the chains,
+# which sign-off times in shift. The stages free it, so that the chain inputs are timed beside the
+# functional ones. scan_en itself is static in either mode: it gets the shift clock's period as a
+# bound and no hold check, like the other quasi-static inputs.
+proc read_top_constraints {sdc_file} {
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+}
+
+# As check_constraints, but input ports that drive nothing are passed by: once the budgets have a
+# reference pin the timer lists them as unconstrained endpoints, and there is no path to time.
+proc check_top_constraints {report} {
+    check_setup -verbose > $report
+    set faults {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints|^\[WARNING STA-9764\]} $name]} continue
+        set port [get_ports -quiet $name]
+        if {[llength $port] && [get_property $port direction] eq "input"
+            && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} continue
+        lappend faults $name
+    }
+    close $file
+    if {[llength $faults]} { error "check_top_constraints: see $report\n[join [lrange $faults 0 9] \n]" }
+    puts "check_top_constraints: no unconstrained endpoint, unclocked register or loop but unused inputs"
+}
