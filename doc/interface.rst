@@ -232,7 +232,8 @@ A fabric reset alone (``hresetn`` low, ``rst_n`` high):
   ``hresetn`` falls counts as taken.
 * A transfer in the first ``hclk`` cycle after ``hresetn`` rises is taken as usual.
 
-A fabric reset that overlaps a core reset does not halt the core, as at power-up.
+A fabric reset that ``hclk`` samples before ``rst_n`` rises (``hresetn`` low at an ``hclk`` edge
+while ``rst_n`` is low) overlaps the core reset and does not halt the core, as at power-up.
 
 BIST
 ----
