@@ -116,13 +116,14 @@ place_and_align $noise_ram $ram_west_x $core_margin $noise_orientation
 
 # estimate SRAMs: the west stack turns its pins east and stands on the noise SRAM, the east stack
 # keeps its pins west and starts at the core's south edge, so that the register strip north of it
-# leaves the wires to the partitions room
+# leaves the wires to the partitions room. Abutted, the upper SRAM's lowest pin stood too near
+# the lower one's obstruction for the M4 spacing, so the two SRAMs of a stack stand apart.
 lassign [instances_of $estimate_master 4] ram0 ram1 ram2 ram3
 set stack_y [expr {[ord::dbu_to_microns [[$noise_ram getBBox] yMax]] + $noise_gap}]
 place_and_align $ram0 $ram_west_x $stack_y [dict get $estimate_orientation west]
-place_and_align $ram1 $ram_west_x [ord::dbu_to_microns [[$ram0 getBBox] yMax]] [dict get $estimate_orientation west]
+place_and_align $ram1 $ram_west_x [expr {[ord::dbu_to_microns [[$ram0 getBBox] yMax]] + $stack_gap}] [dict get $estimate_orientation west]
 place_and_align $ram2 $ram_east_x $core_margin [dict get $estimate_orientation east]
-place_and_align $ram3 $ram_east_x [ord::dbu_to_microns [[$ram2 getBBox] yMax]] [dict get $estimate_orientation east]
+place_and_align $ram3 $ram_east_x [expr {[ord::dbu_to_microns [[$ram2 getBBox] yMax]] + $stack_gap}] [dict get $estimate_orientation east]
 check_macros
 
 # pins

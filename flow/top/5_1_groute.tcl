@@ -68,6 +68,7 @@ global_route -congestion_report_file $report_dir/5_1_groute_congestion.rpt -verb
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -28,6 +28,7 @@ set partition_places {u_part0 {1 north R0} u_part1 {2 north R0} u_part2 {1 south
 set estimate_orientation {west MY east R0}
 set noise_orientation MY
 set noise_gap 3.24
+set stack_gap 0.54
 set macro_halo 0.54
 
 # pins
