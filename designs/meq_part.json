@@ -63,7 +63,12 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=weights",
+      "+test=core_reset",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_hmem +fail_bits=aa0",
+      "+test=bist_fault +sram_fault=u_s +fail_bits=155f"
     ]
   },
   "spec": "doc/interface.rst",
