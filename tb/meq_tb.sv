@@ -1430,8 +1430,8 @@ module meq_tb;
     reg_expect(ADDR_DONE_COUNT, 32'd1);
 
     // Nor does one that hclk first samples 0.3 ns before rst_n rises. We pick an hclk edge with
-    // no clk edge in the 0.45 ns after it, so that one clk edge takes both the fabric reset and
-    // the rise of rst_n, and the core leaves reset one edge after it sees the fabric reset.
+    // no clk edge in the 0.45 ns after it, so that one clk edge takes both, and the core leaves
+    // reset on the edge that brings the fabric reset through its synchronizer.
     hclk_tick();
     rst_n = 1'b0;
     drop_in_flight();
