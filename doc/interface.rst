@@ -98,8 +98,9 @@ Port            Direction Meaning
 
 Results leave in the order in which their sample words were taken. Every RE's result is sampled
 with ``east_valid`` high on the rising edge of ``clk`` exactly ``LATENCY`` = 137 cycles after the
-rising edge that took its sample word. Between results the east outputs hold their last values and ``east_valid`` is
-low. The values are those of the reference model, bit for bit.
+rising edge that took its sample word. Between results the east outputs hold their last values and
+``east_valid`` is low. After a core reset ``east_last`` is low until the first result; ``east_data``
+and ``east_exp`` are undefined until then. The values are those of the reference model, bit for bit.
 
 North bus
 ---------

@@ -46,9 +46,10 @@ module meq_east_merge (
     end
   end
 
+  // The gate also opens in reset, so that east_last leaves reset low.
   meq_clock_gate u_east_gate (
     .clk(clk),
-    .enable(any_valid),
+    .enable(any_valid | !rst_n),
     .test_enable(scan_en),
     .gated_clk(east_gate_clk)
   );
@@ -56,7 +57,14 @@ module meq_east_merge (
   always_ff @(posedge east_gate_clk) begin
     east_data <= merged_data;
     east_exp <= merged_exp;
-    east_last <= merged_last;
+  end
+
+  always_ff @(posedge east_gate_clk) begin
+    if (!rst_n) begin
+      east_last <= 1'b0;
+    end else begin
+      east_last <= merged_last;
+    end
   end
 
   assign east_valid = valid_q & pin_rst_n;
