@@ -70,6 +70,7 @@ signoff = write("report.json", json.dumps({"figures": {"setup_slack_func_SS_ns":
 def flat(corner, setup, hold, tns=True):
     lines = [f"worst slack max {setup}", f"worst slack min {hold}"]
     lines += ["tns max 0.0", "tns min 0.0"] if tns else []
+    lines += [f"registers slack max {setup}", f"registers slack min {hold}"]
     (work / "flat").mkdir(exist_ok=True)
     return write(f"flat/flat_{corner}.log", "\n".join(lines + [f"FLAT {corner} end", ""]))
 

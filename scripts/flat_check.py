@@ -18,15 +18,16 @@ parser.add_argument("--logs", nargs="+", required=True)
 parser.add_argument("--signoff", required=True)
 arguments = parser.parse_args()
 
-if not Path(arguments.signoff).is_file():
-    fail(f"no sign-off report {arguments.signoff} to compare with")
-try:
-    figures = json.loads(Path(arguments.signoff).read_text())["figures"]
-except (ValueError, KeyError):
-    fail(f"{arguments.signoff} holds no figures")
-
 parts = []
-missed = False
+faults = []
+figures = {}
+if not Path(arguments.signoff).is_file():
+    faults.append(f"no sign-off report {arguments.signoff} to compare with")
+else:
+    try:
+        figures = json.loads(Path(arguments.signoff).read_text())["figures"]
+    except (ValueError, KeyError):
+        faults.append(f"{arguments.signoff} holds no figures")
 for log in arguments.logs:
     corner = re.search(r"flat_(\w+)\.log$", log)
     if not corner or not Path(log).is_file():
@@ -36,25 +37,27 @@ for log in arguments.logs:
     if not re.search(rf"^FLAT {corner} end$", text, re.M):
         fail(f"the {corner} session in {log} did not finish")
     values = {}
-    for kind, pattern in (("worst", r"^worst slack (max|min) (-?[\d.]+)$"), ("total", r"^tns (max|min) (-?[\d.]+)$")):
+    for kind, pattern in (("worst", r"^worst slack (max|min) (-?[\d.]+)$"), ("total", r"^tns (max|min) (-?[\d.]+)$"),
+                          ("registers", r"^registers slack (max|min) (-?[\d.]+)$")):
         for side, value in re.findall(pattern, text, re.M):
             values[(kind, side)] = float(value)
-    if len(values) != 4:
-        fail(f"{log} lacks a worst or total slack line")
+    if len(values) != 6:
+        fail(f"{log} lacks a worst, total or register slack line")
     for side, check in (("max", "setup"), ("min", "hold")):
         key = f"{check}_slack_func_{corner}_ns"
-        if key not in figures:
-            fail(f"{arguments.signoff} has no {key}")
-        reference = figures[key] * 1000
+        if figures and key not in figures:
+            faults.append(f"{arguments.signoff} has no {key}")
+        reference = f"sign-off {figures[key] * 1000:+.1f}" if key in figures else "no sign-off figure"
         worst = values[("worst", side)]
-        missed |= worst < 0
+        if worst < 0:
+            faults.append(f"{corner} {check} missed")
         parts.append(f"{corner} {check} {worst:+.1f} ps (TNS {values[('total', side)]:.1f}, "
-                     f"sign-off {reference:+.1f})")
+                     f"between registers {values[('registers', side)]:+.1f}, {reference})")
     for clock, block in re.findall(r"^Clock (\w+)\nrise -> rise\n(.*?)\n\n", text, re.M | re.S):
         latency = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$", block, re.M)
         if not latency:
             fail(f"unreadable insertion delay of {clock} in {log}")
         parts.append(f"{corner} {clock} insertion {float(latency.group(1)):.0f} to {float(latency.group(2)):.0f} ps")
 
-print(("FAIL" if missed else "PASS") + "  flat timing: " + ", ".join(parts))
-sys.exit(1 if missed else 0)
+print(("FAIL" if faults else "PASS") + "  flat timing: " + ", ".join(parts) + "".join(f"; {fault}" for fault in faults))
+sys.exit(1 if faults else 0)

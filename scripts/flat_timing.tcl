@@ -22,6 +22,13 @@ foreach side {max min} {
     report_worst_slack -$side -digits 2
     report_tns -$side -digits 2
 }
+
+# Port budgets count from the mean clock arrival, which here takes the partitions' registers too,
+# so paths between registers are reported apart.
+foreach side {max min} {
+    set path [lindex [find_timing_paths -path_delay $side -from [all_registers -clock_pins] -to [all_registers -data_pins]] 0]
+    puts "registers slack $side [format %.2f [get_property $path slack]]"
+}
 report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5
 report_checks -path_delay max -digits 1
