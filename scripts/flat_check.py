@@ -52,7 +52,7 @@ for log in arguments.logs:
         if worst < 0:
             faults.append(f"{corner} {check} missed")
         parts.append(f"{corner} {check} {worst:+.1f} ps (TNS {values[('total', side)]:.1f}, "
-                     f"between registers {values[('registers', side)]:+.1f}, {reference})")
+                     f"flop to flop {values[('registers', side)]:+.1f}, {reference})")
     for clock, block in re.findall(r"^Clock (\w+)\nrise -> rise\n(.*?)\n\n", text, re.M | re.S):
         latency = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$", block, re.M)
         if not latency:

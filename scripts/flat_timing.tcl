@@ -24,7 +24,7 @@ foreach side {max min} {
 }
 
 # Port budgets count from the mean clock arrival, which here takes the partitions' registers too,
-# so paths between registers are reported apart.
+# so paths from flop to flop are reported apart.
 foreach side {max min} {
     set path [lindex [find_timing_paths -path_delay $side -from [all_registers -clock_pins] -to [all_registers -data_pins]] 0]
     puts "registers slack $side [format %.2f [get_property $path slack]]"
