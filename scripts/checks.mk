@@ -4,8 +4,8 @@
 CHECKS := build/checks
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-# Final netlists and layouts (databases, or DEF files) of both levels; chains are stitched at placement. The checks name no
-# flow output as a prerequisite, so they never start a layout stage.
+# Final netlists and layouts (databases or DEF files) of both levels; chains are stitched at
+# placement. The checks name no flow output as a prerequisite, so they never start a layout stage.
 PART_FINAL_V ?= $(PART)/5_route.v
 PART_FINAL_LAYOUT ?= $(PART)/5_route.odb
 PART_PLACED_DEF ?= $(PART)/3_place.def
