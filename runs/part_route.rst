@@ -54,3 +54,13 @@ registers): +6.1 ps setup after placement, +27.3 ps after the tree, and +20.4 ps
 +7.5 ps hold at FF after routing, with no router violation and 8.2% SLVT cells. Setup after
 placement moves by 5 to 10 ps with each RTL change, and the tree and the repair behind it have
 recovered it so far.
+
+Whole sign-off run
+------------------
+
+A whole run of the sign-off command at commit eca8ae5, with the bench named, took 57 minutes on four
+cores and wrote the figures of ``runs/signoff.csv`` (``--record``). It passed 24 checks, among them
+bench, gatesim, power (29.8 mW at the workload), ir, drc, lvs, equiv, rtl, slack (+35.4 ps setup,
++6.3 ps hold) and clocks. Two failed, both for the bench: coverage reached 89.54% of the branches
+against 90% (the March sequencer's unreached arms), and mutants caught 19 of 30 and 12 of 20 in
+control logic. The mutants stand in tb/pending; coverage does not yet.

@@ -6,3 +6,4 @@ part_route_1,meq_part,detailed route,1f9ed8a,,54,27.7,0.0,7.5,0,0,8228,part_rout
 part_signoff_1,meq_part,sign-off (layout and timing checks pass),1f9ed8a,39168,,37.5,0.0,7.3,0,0,,part_route.rst
 part_place_2,meq_part,placement,2265072,38930,52,6.1,0.0,14.8,,,8019,part_route.rst
 part_route_2,meq_part,detailed route,2265072,42807,54,20.4,0.0,7.5,0,0,8245,part_route.rst
+part_signoff_2,meq_part,sign-off (all but coverage and mutants pass),eca8ae5,40060,,35.4,0.0,6.3,0,0,,part_route.rst
