@@ -60,8 +60,10 @@ module gate_part_tb;
         #(half_period) clk = 1'b1;
         #(half_period) clk = 1'b0;
         if (cycle >= 15) begin
-          $display("RESET %0d out_valid=%b out_last=%b bist_done=%b bist_fail=%b scan_out=%b",
-                   cycle, out_valid, out_last, bist_done, bist_fail, scan_out);
+          // scan_out is left out: in functional mode it shows whatever data register ends a chain,
+          // and it carries no function while scan_en is low
+          $display("RESET %0d out_valid=%b out_last=%b bist_done=%b bist_fail=%b",
+                   cycle, out_valid, out_last, bist_done, bist_fail);
         end
       end
       $display("RESET END");

@@ -78,8 +78,10 @@ module gate_top_tb;
         if (cycle % 2 == 0) hclk = ~hclk;
         #509 clk = 1'b0;
         if (cycle >= 23) begin
-          $display("RESET %0d west_est_ready=%b west_smp_ready=%b east_valid=%b east_last=%b ahb_hreadyout=%b ahb_hresp=%b irq=%b scan_out=%b",
-                   cycle, west_est_ready, west_smp_ready, east_valid, east_last, ahb_hreadyout, ahb_hresp, irq, scan_out);
+          // scan_out is left out: in functional mode it shows whatever data register ends a chain,
+          // and it carries no function while scan_en is low
+          $display("RESET %0d west_est_ready=%b west_smp_ready=%b east_valid=%b east_last=%b ahb_hreadyout=%b ahb_hresp=%b irq=%b",
+                   cycle, west_est_ready, west_smp_ready, east_valid, east_last, ahb_hreadyout, ahb_hresp, irq);
         end
       end
       $display("RESET END");
