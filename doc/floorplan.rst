@@ -38,12 +38,16 @@ M3, M5 and M7, which keeps the partition's edge pins on the top's tracks) rounde
 is rounded down to the site width and the row height. The logic column and the strips of the west
 block are placement regions, not channels, so they are sized by their logic.
 
-In the west block the four estimate SRAMs stand in two stacks of two, 168 um tall. The noise SRAM
-(``fakeram_256x64``) lies on its side at the south end of the logic column with its pins up, and the
-stacks start 3.24 um above it, so the pins of all five SRAMs open onto the logic column. The strip
-north of the stacks holds the register block, the crossings and the BIST controller, with the north
-bus pins and ``hclk`` above it. Every SRAM is moved by less than a track so that its first pin lies
-on an M4 or M5 track.
+In the west block the four estimate SRAMs stand in two stacks of two, each 168.54 um tall, because
+the two SRAMs of a stack stand 0.54 um apart (abutted, the upper SRAM's lowest pin is too near the
+lower one's obstruction for the M4 spacing). The noise SRAM (``fakeram_256x64``) stands upright at
+the south end of SRAM column W with its pins east, and the west stack starts 3.24 um above it. The
+east stack starts at the core's south edge. The pins of all five SRAMs open onto the logic column.
+The noise SRAM must not lie on its side: its pins would then face north on M4, where the router
+finds no way into them. The strip north of the east stack holds the register block, the crossings
+and the BIST controller, with the north bus pins and ``hclk`` above it, and reaches down to the
+logic column beside the taller west stack. Every SRAM is moved by less than a track so that its
+first pin lies on an M4 or M5 track.
 
 Sizes
 -----
@@ -90,7 +94,7 @@ The west stream pins take the whole west edge on M4 and M6. The clock enters on 
 height of the spine, with ``rst_n`` beside it, so the clock trunk runs straight along the spine. The
 east result pins take the east edge. The north bus, ``irq``, ``hclk`` and ``hresetn`` stand on the
 north edge above the west block. The scan pins, ``scan_en`` and ``test_mode`` stand on the south edge
-below SRAM column E and the spine head, from where the partition chains reach the spine.
+below the spine head, from where the partition chains reach the spine.
 
 Placement
 ---------
@@ -99,8 +103,15 @@ Each partition has a root clock gate in the top. Placement finds each gate as th
 partition's ``clk`` pin, fixes it in the spine row nearest that pin, and fixes the flop that retimes
 its enable beside it. Three groups of registers are held to their areas by placement regions that other
 cells may share: the west input registers to the west strip, the east merge registers to the east
-channel, and the register block to the strip north of the stacks. The rest goes where timing-driven
-placement puts it. The spine carries the 256-bit beat bus on M4 and M6, with M2 for local wiring.
+channel, and the register block to the strip north of the east stack. The rest goes where
+timing-driven placement puts it. The spine carries the 256-bit beat bus on M4 and M6, with M2 for
+local wiring.
+
+Soft placement blockages keep global placement out of the spine under both partition columns and
+out of a 3 um band along the partitions' outer edges, in front of the result pins. Without them the
+placer drew the interpolator and its logic into the spine and filled the channel below ``u_part2``,
+and global routing overflowed there. The spine head and the gap between the columns stay open, and
+that is where the spine registers go.
 
 The flops become scan flops in the floorplan stage. After a first placement every scan flop is traced
 back through its clock gates to its clock port, and the chains are stitched by location, the core
@@ -111,8 +122,7 @@ Supply grid
 -----------
 
 The standard-cell rows have M1 and M2 rails. M5 straps (0.12 um) and M6 straps (0.288 um) at a 5.4 um
-pitch serve the cells and run over the estimate SRAMs, whose M4 supply bars meet the M5 straps. The
-noise SRAM lies on its side, so its bars run upright and meet the M6 straps instead. M7 straps of
+pitch serve the cells and run over the five SRAMs, whose M4 supply bars meet the M5 straps. M7 straps of
 0.544 um, VDD and VSS alternating every 5.4 um, run over the whole die and join the top's M6 straps
 and the partitions' M6 supply pins, with V6 cuts at a 0.078 um pitch.
 

@@ -61,18 +61,19 @@ foreach column $columns {
     }
 }
 
-# global route; without -allow_congestion it stops on overflow
-global_route -congestion_report_file $report_dir/5_1_groute_congestion.rpt -verbose
+# global route
+# The first route may end with a few overflowing edges, which repair moves cells away from; the
+# last one, ahead of the detailed route, stops on any overflow.
+global_route -congestion_report_file $report_dir/5_1_groute_congestion_first.rpt -verbose -allow_congestion
 
 # repair on global routes
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -verbose
+global_route -verbose -allow_congestion
 estimate_parasitics -global_routing
 
 # Repair moves cells and wires, so while setup still misses it runs again on the new routes, up
@@ -81,9 +82,11 @@ for {set round 0} {$round < $route_repair_rounds && [sta::time_sta_ui [sta::wors
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
-    global_route -verbose
+    global_route -verbose -allow_congestion
     estimate_parasitics -global_routing
 }
+global_route -congestion_report_file $report_dir/5_1_groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
 check_placement -verbose
 check_top_constraints $report_dir/5_1_groute_unconstrained.txt
 
