@@ -7,3 +7,13 @@ part_signoff_1,meq_part,sign-off (layout and timing checks pass),1f9ed8a,39168,,
 part_place_2,meq_part,placement,2265072,38930,52,6.1,0.0,14.8,,,8019,part_route.rst
 part_route_2,meq_part,detailed route,2265072,42807,54,20.4,0.0,7.5,0,0,8245,part_route.rst
 part_signoff_2,meq_part,sign-off (all but coverage and mutants pass),eca8ae5,40060,,35.4,0.0,6.3,0,0,,part_route.rst
+top_cts_1,meq_top,clock tree (rst_n bound counted from the mean clock latency),085976b,,76,-445.5,-11937.4,1.9,,,80527,meq_top_route.rst
+top_cts_2,meq_top,clock tree,085976b,,76,14.2,0.0,6.6,,,,meq_top_route.rst
+top_groute_1,meq_top,global route (stopped: overflow below u_part2),085976b,,76,,,,66,,,meq_top_route.rst
+top_groute_2,meq_top,global route (pin-mouth blockages),085976b,,76,27.6,0.0,-16.1,0,,81047,meq_top_route.rst
+top_route_1,meq_top,detailed route (stopped: no access to the noise SRAM's pins),085976b,,76,,,,0,,,meq_top_route.rst
+top_groute_3,meq_top,global route (noise SRAM upright; spine blockages),085976b,,77,-58.4,-112.1,1.4,0,,81522,meq_top_route.rst
+top_route_2,meq_top,detailed route (2 M4 spacing violations at stacked SRAMs),085976b,,77,0.7,0.0,0.6,0,2,81552,meq_top_route.rst
+top_groute_4,meq_top,global route (stopped: overflow),adda4da,,76,,,,1947,,,meq_top_route.rst
+part_place_3,meq_part,placement,4246253,40062,,16.2,0.0,12.8,,,,part_route.rst
+part_route_3,meq_part,detailed route,4246253,,54,28.9,0.0,6.3,0,0,,part_route.rst
