@@ -30,7 +30,7 @@ run_check() {
 }
 
 run_check configurations bash -c 'signoff validate signoff/meq_part.toml && signoff validate signoff/meq_top.toml'
-run_check top_function signoff run signoff/meq_top.toml -j 4 --only lock,design,bench --out build/signoff/ci_top_function
+run_check top_function signoff run signoff/meq_top.toml -j 4 --only lock,design,bench,coverage --out build/signoff/ci_top_function
 run_check top_mutants signoff run signoff/meq_top.toml -j 4 --only mutants --out build/signoff/ci_top_mutants
 run_check part_flow make part-place
 run_check part_equivalence make part-equiv
