@@ -63,7 +63,7 @@ Reciprocal
   else q[11:0] and 63 - e_d, with d's sign, packed.
 
 Input conversion
-  A signed 16-bit integer v with block exponent b becomes a float. M = |v| (up to 32768). M = 0
+  A signed 16-bit integer v with block exponent b becomes a float. M is the magnitude of v (up to 32768). M = 0
   gives zero. Otherwise the significand is the twelve bits of M at its leading one p, the exponent
   b + p - 15 and the sign that of v, packed. The value is preserved up to truncation, since both
   formats count exponents from the same bias.

@@ -94,15 +94,15 @@ total, against 192                        162
 
 These were the planned budgets. The RTL needs fewer cycles:
 
-========================================= ======
-stage                                     cycles
-========================================= ======
-top: west register to beat 0, east merge 15
-Gram array                                38
-inversion (``INV_LATENCY``)               41
-weight apply                              38
-formatter                                 4
-========================================= ======
+============================================= ======
+stage                                         cycles
+============================================= ======
+top: west register to beat 0, and east merge  15
+Gram array                                    38
+inversion (``INV_LATENCY``)                   41
+weight apply                                  38
+formatter                                     4
+============================================= ======
 
 So ``LATENCY`` is 137: the east receiver samples ``east_valid`` high on the rising edge exactly 137
 cycles after the rising edge that took the sample word. The flop that drives ``east_valid`` is
