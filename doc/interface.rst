@@ -292,15 +292,16 @@ Port             Direction Meaning
 An RE arrives as four beats on four consecutive cycles, beat 0 first, always in the first four
 cycles of a dispatch slot:
 
-==== =========================================== ===================
-Beat ``in_data``                                 ``in_exp``
-==== =========================================== ===================
-0    H elements 0 to 7, as the estimate words      H exponent
-1    H elements 8 to 15                           H exponent
-2    N elements 0 to 7, in the noise word 0 order N exponent
+==== ============================================= ===============
+Beat ``in_data``                                   ``in_exp``
+==== ============================================= ===============
+0    H elements 0 to 7, as in the estimate words   H exponent
+1    H elements 8 to 15                            H exponent
+2    N elements 0 to 7, in the order of noise      N exponent
+     word 0
 3    bits 63:0 N23 and N33, bits 191:64 the        sample exponent
      sample word, bits 255:192 zero
-==== =========================================== ===================
+==== ============================================= ===============
 
 REs arrive at least ``RE_INTERVAL`` cycles apart, and the result of each comes a fixed number of
 cycles after its beat 0, given in the Plan (Latency).
