@@ -128,6 +128,27 @@ by the Gram array and again by weight apply. The sample memory (``fakeram7_128x6
 of two words. Both SRAMs have one port. Arrivals come only at slot starts, so their writes take the
 first four cycles of a slot and reads the last four, and an assertion checks it.
 
+Floorplan
+---------
+
+The partition and the top are both laid out along the data flow. The partition takes its beats on
+the south edge and gives its results on the north edge, with the H memory and the Gram array near
+the inputs, the inversion in the middle, and weight apply and the formatter at the north edge. Its
+two SRAMs stand flush with the west edge, mirrored so that their pins face the logic. Partitions
+route on M1 to M6, so the top keeps M7 over them.
+
+The top runs from west to east: the west strip with the west pins, the two estimate SRAM columns
+with the logic column between them, the spine head, two partition columns and the east merge
+channel. The partitions stand in two rows, the south row mirrored, with the 12 um spine between them
+carrying the beat bus and the clock trunk. Results leave each partition on its outer edge and run
+east in 12 um outer channels. Every channel, that is every gap that borders a partition, is at most
+12 um wide.
+
+The plan's partition of about 130 x 85 um rested on 28,000 cells. The RTL synthesizes to about
+40,000 (run record Partition sizing), so the partition outline is 155.088 x 102.06 um for 54%
+utilization, and the top comes to 447.552 x 240.030 um, 1.86 to 1. The Floorplan and Partition
+layout chapters derive every size.
+
 Clocks
 ------
 
