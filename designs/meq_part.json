@@ -68,7 +68,9 @@
       "+test=core_reset",
       "+test=bist",
       "+test=bist_fault +sram_fault=u_hmem +fail_bits=aa0",
-      "+test=bist_fault +sram_fault=u_s +fail_bits=155f"
+      "+test=bist_fault +sram_fault=u_s +fail_bits=155f",
+      "+test=bist_fault +sram_fault=u_hmem +sram_fault_aggressor=3 +sram_fault_word=9 +sram_fault_bit=130 +sram_fault_reads=5 +fail_bits=aa0 +fail_bits_again=0",
+      "+test=bist_fault +sram_fault=u_smem +sram_fault_bit=32 +sram_fault_value=0 +fail_bits=1540"
     ]
   },
   "spec": "doc/interface.rst",

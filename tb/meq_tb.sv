@@ -1676,7 +1676,23 @@ module meq_tb;
   endtask
 
   // Memory test, then jobs around it
-  task automatic test_bist(logic [12:0] expect_fail);
+  // Starts a BIST and returns BIST_STATUS once it reads done
+  task automatic bist_result(output logic [31:0] status);
+    int polls;
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    polls = 0;
+    do begin
+      repeat (50) hclk_tick();
+      reg_read(ADDR_BIST_STATUS, status);
+      polls++;
+    end while (!status[0] && polls < 400);
+  endtask
+
+  function automatic logic [31:0] bist_status_word(logic [12:0] fail_bits);
+    return {15'd0, fail_bits, 2'b00, fail_bits != 0, 1'b1};
+  endfunction
+
+  task automatic test_bist(logic [12:0] expect_fail, logic [12:0] expect_fail_again = expect_fail);
     int job;
     logic [31:0] status;
     int polls;
@@ -1706,7 +1722,7 @@ module meq_tb;
       reg_read(ADDR_BIST_STATUS, status);
       polls++;
     end while (!status[0] && polls < 400);
-    expect_status = {15'd0, expect_fail, 2'b00, expect_fail != 0, 1'b1};
+    expect_status = bist_status_word(expect_fail);
     if (status !== expect_status) begin
       fail($sformatf("BIST_STATUS 0x%08h, expected 0x%08h", status, expect_status));
     end
@@ -1720,6 +1736,19 @@ module meq_tb;
     check_irq(3'b000);
     reg_expect(ADDR_BIST_STATUS, expect_status);
 
+    // Repeat a failed test. A fault that has ended since (+sram_fault_reads) must leave no fail
+    // bit behind.
+    if (expect_fail != 0) begin
+      bist_result(status);
+      if (status !== bist_status_word(expect_fail_again)) begin
+        fail($sformatf("second BIST_STATUS 0x%08h, expected 0x%08h", status,
+                       bist_status_word(expect_fail_again)));
+      end
+      check_irq(3'b010);
+      reg_write(ADDR_IRQ_STATUS, 32'h2);
+      check_irq(3'b000);
+    end
+
     // refused with a job queued or running
     reg_write(ADDR_CTRL, 32'h0);
     push_job(job, job_mask(job), 8'ha0);
@@ -1732,13 +1761,7 @@ module meq_tb;
       reg_expect(ADDR_DONE_COUNT, 32'd1);
 
       // a second test after traffic
-      reg_write(ADDR_BIST_CTRL, 32'h1);
-      polls = 0;
-      do begin
-        repeat (50) hclk_tick();
-        reg_read(ADDR_BIST_STATUS, status);
-        polls++;
-      end while (!status[0] && polls < 400);
+      bist_result(status);
       if (status !== 32'h1) begin
         fail($sformatf("second BIST_STATUS 0x%08h", status));
       end
@@ -1829,6 +1852,7 @@ module meq_tb;
     string other_case;
     int seed;
     logic [12:0] fail_bits;
+    logic [12:0] fail_bits_again;
     rst_n = 1'b1;
     hresetn = 1'b0;
     west_est_valid = 1'b0;
@@ -1893,7 +1917,9 @@ module meq_tb;
         if (!$value$plusargs("fail_bits=%h", fail_bits) || fail_bits == 0) begin
           fail("bist_fault needs +fail_bits=HEX, the expected BIST_STATUS bits 16:4");
         end
-        test_bist(fail_bits);
+        fail_bits_again = fail_bits;
+        void'($value$plusargs("fail_bits_again=%h", fail_bits_again));
+        test_bist(fail_bits, fail_bits_again);
       end
       "exponents": test_exponents();
       "weights": test_weights();
