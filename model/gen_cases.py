@@ -68,6 +68,38 @@ def estimate_index(job, subcarrier, word):
     return 2 * job.rb_count + 4 * subcarrier + word
 
 
+def set_rb(job, rb, channel, h_exp, noise, noise_exp):
+    """Give one RB of a job a fixed channel (element 4k + i is H(k, i)) and noise. Both pilots
+    carry four times the channel, which the default weights of symbol 0 interpolate back exactly."""
+    job.est_words[2 * rb] = (pack_elements(noise[:8]), noise_exp, 0)
+    job.est_words[2 * rb + 1] = (pack_elements(noise[8:]), noise_exp, 0)
+    pilot = [(4 * re, 4 * im) for re, im in channel]
+    for subcarrier in range(RB_SUBCARRIERS * rb, RB_SUBCARRIERS * (rb + 1)):
+        for word in range(4):
+            index = estimate_index(job, subcarrier, word)
+            _, _, last = job.est_words[index]
+            elements = pilot[:8] if word % 2 == 0 else pilot[8:]
+            job.est_words[index] = (pack_elements(elements), h_exp - 2, last)
+
+
+# Noise N12 of -1 against a first product conj(H01) H02 of +2: the sum of the Gram entry must take
+# the product as the larger operand although the noise is converted from a small integer.
+SMALL_NOISE_CHANNEL = [(3, -2), (1, 0), (2, 0), (-5, 4),
+                       (6, 1), (-4, 3), (2, -6), (0, 5),
+                       (-3, -3), (5, 2), (-1, 6), (4, -4),
+                       (2, 5), (-6, -1), (3, 3), (-2, -5)]
+SMALL_NOISE = [(12, 0), (0, 0), (0, 0), (0, 0), (12, 0), (-1, 0), (0, 0), (12, 0), (0, 0), (12, 0)]
+
+# Nearly equal columns with almost no noise: the first terms of several minors and adjugate
+# entries fall below 2^-27 after normalization, and their rounding decides the result.
+ALIKE_CHANNEL = [(-3333, 7797), (-3333, 7797), (-3332, 7797), (-3333, 7798),
+                 (6703, -1624), (6702, -1624), (6702, -1625), (6702, -1624),
+                 (-3104, -6129), (-3102, -6127), (-3102, -6129), (-3103, -6127),
+                 (-7984, 3418), (-7984, 3418), (-7983, 3416), (-7985, 3416)]
+ALIKE_NOISE = [(1, 0), (0, 0), (0, 0), (0, 0), (1, 0), (0, 0), (0, 0), (1, 0), (0, 0), (1, 0)]
+ALIKE_SAMPLE = [(2463, 1268), (-2476, -7389), (-5005, -6687), (-5103, 7658)]
+
+
 def case_smoke():
     rng = random.Random(101)
     return [build_job(rng, 0x01, 2, 0x03, 20.0, 0.3, 1.0, carrier=1, first_rb=10)], None
@@ -161,6 +193,13 @@ def case_edges():
 
     # a long job after the short ones
     jobs.append(build_job(rng, 0x57, 21, 0x0001, 10.0, 0.5, 1.0, first_rb=100))
+
+    # rounding hazards, one RB each, on every subcarrier
+    job = build_job(rng, 0x58, 2, 0x0001, 20.0, 0.3, 1.0)
+    set_rb(job, 0, SMALL_NOISE_CHANNEL, 47, SMALL_NOISE, 47)
+    set_rb(job, 1, ALIKE_CHANNEL, 45, ALIKE_NOISE, 22)
+    job.smp_words[RB_SUBCARRIERS:] = [(pack_elements(ALIKE_SAMPLE), 30)] * RB_SUBCARRIERS
+    jobs.append(job)
     return jobs, None
 
 
@@ -199,7 +238,7 @@ TOP_CASES = {
     "exponents": (case_exponents, "every RB with its own noise and pilot exponents"),
     "weights": (case_weights, "a non-default weight table, full-scale estimates and weights"),
     "edges": (case_edges, "one-symbol and pilot-symbol jobs, zero samples, channel and noise, "
-                          "saturation and flush"),
+                          "saturation and flush, two RBs of rounding hazards"),
     "ignored_fields": (case_ignored_fields, "fields that the engine ignores, filled with other values"),
 }
 
