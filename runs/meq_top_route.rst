@@ -1,0 +1,212 @@
+Top clock tree and routing
+==========================
+
+The placed top taken through its clock tree, global and detailed routing and the GDS. Timing is at
+SS (0.63 V, 100 C) for setup and at SS and FF for hold, with the functional constraints read again
+behind the tree, 5% OCV derates and the partitions' timing views from their routed layout. Each
+stage is a script in ``flow/top/`` and a target in ``flow/top/top.mk``.
+
+.. code-block:: sh
+
+   make part-route part-gds part-views top-synth
+   make top-cts top-groute top-route top-gds top-route-picture
+   signoff run signoff/meq_top.toml -j 4 --only timing,layout --out build/signoff/top_layout
+
+The runs below were made in a clean checkout of one commit each, so that the partition, the top
+netlist and the layout come from the same RTL. The first ones used the RTL of 085976b, the last
+one that of adda4da. The partition's pins move with its netlist, so a top layout fits only the
+partition LEF of its own commit. The sign-off run below was made in a checkout of 085976b with the
+constraints of beea4cf and ``[files]`` naming the routed DEF and its GDS.
+
+Clock tree
+----------
+
+The tree is built against the partitions' insertion delay from their views, with the five SRAMs
+taken off the tree first and each hung on the nearest ungated leaf of the register tree afterwards.
+Clock wires are priced as M5. The first tree met every register path after repair but the reset::
+
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: east_valid (output port clocked by clk)
+                        0.0  513.3 ^ input external delay
+                             -445.5   slack (VIOLATED)
+
+Behind the tree the reset's input delay had a reference pin, so its arrival started at the mean
+clock latency of the top's registers (about 510 ps) inside a bound of 1 ns that ignores clock
+latency. Plain OpenROAD showed the same (-529 ps on the same layout). The constraints now count
+rst_n from the clock source (commit beea4cf), and the tree then met setup by 14.2 ps and hold by
+6.6 ps. The layout timer also lists the eight unused AHB inputs as unconstrained endpoints once the
+budgets have a reference pin, which plain OpenROAD does not; the stages check the constraints
+themselves and pass exactly those inputs.
+
+The partitions are not balanced against the top's registers. Each root gate sits at its
+partition's clock pin and is reached after about 190 ps, and the partition adds about 220 ps, while
+the top's registers see the clock at 500 to 620 ps. A top register that feeds a partition therefore
+loses some 170 ps at SS, and hold repair added 3,500 to 6,800 buffers on the paths back.
+
+Global routing
+--------------
+
+Signals route on M2 to M7, with M7 over the partitions only. The first global route overflowed on
+66 edges, all in the gcell row in front of ``u_part2``'s result pins, where the placer had put 394
+interpolator and 273 spine cells. The table follows the fixes, each on the RTL of 085976b.
+
+===================================================== ================ ========================
+Run                                                   Overflow edges   Where
+===================================================== ================ ========================
+No blockages, M7 over the partitions                  66               below ``u_part2``
+Soft blockage over the whole outer channels           2,661            west block, spine
+3 um soft bands in front of the result pins           47 (43 on M7)    below ``u_part2``
+Same, M7 1.2 um past the partitions' edges            0
+Same, M7 everywhere (trial)                           351              spine
+===================================================== ================ ========================
+
+The M7 extent was kept at 1.2 um past the partitions' edges, where a short M7 jog to a pin is still
+over the edge.
+
+Detailed routing and the noise SRAM
+-----------------------------------
+
+The first detailed route stopped at once::
+
+   [ERROR DRT-0073] No access point for u_noise_mem.u_sram.u_ram/rd_out[0] (fakeram_256x64).
+   139 pins have none
+
+Lying on its side (R270), the noise SRAM turned its M4 pins to the north, where an M4 wire can't
+run and a via would touch the SRAM's obstruction. It now stands upright. Where it stands decided
+routing:
+
+===================================================== ================ ===========================
+Noise SRAM                                            Overflow edges   Where
+===================================================== ================ ===========================
+South end of column E, both stacks above it           3,478            logic column, north end
+North end of column E, above the east stack           17,186           around the noise SRAM
+South end of column W (MY), east stack at the south   1,085            spine under column 1
+Same, soft blockages over the spine                   0
+===================================================== ================ ===========================
+
+In the third row the placer had drawn 587 interpolator cells and 1,401 unnamed cells into the spine
+under partition column 1. A placement region for the interpolator's registers made it far worse
+(setup -1.8 ns at placement), because the legalizer then kept other cells out of it. Soft blockages
+over the spine under both partition columns cleared it, and the spine registers went to the spine
+head and the gap between the columns.
+
+That layout routed: the detailed route left 115 violations after 69 s, and repair on extracted
+wires ran five rounds in 25 minutes. It ended with setup met by 0.7 ps at SS and hold by 0.6 ps, 138
+pins over their slew or load limits, and two violations of the M4 spacing, both at the lowest pin
+of an upper estimate SRAM, next to the lower SRAM's obstruction. The stacks now stand 0.54 um apart.
+
+The RTL of adda4da
+------------------
+
+On the RTL of adda4da (new float steps in the partition, a changed reset synchronizer, west input
+and east merge) the same floorplan no longer routes. The first global route overflowed on 11 edges
+in the logic column at the height of the spine. Slew and load repair on global routes then buffered
+33,473 long nets and overflowed 59,863 edges, so it was taken out of that stage. Timing repair alone
+left 154 edges, and each further round of repair made it worse (2,873, 2,146, 1,947), so the stage
+stopped, as it should.
+
+The routed layout
+-----------------
+
+The picture is of the routed layout of the RTL of 085976b (run ``top_route_2``), drawn from its DEF
+without the supply grid. The partitions, the upright noise SRAM at the south end of SRAM column W
+and the two estimate stacks are outlined. The GDS of that DEF, merged with the partition's GDS,
+came to 310 cells (``build/toppnr/6_final.gds``); the fakeram macros have no drawn layout and stay
+empty.
+
+.. image:: meq_top_route.png
+   :width: 100%
+
+============================== ================================================
+Figure                         Value (run ``top_route_2``)
+============================== ================================================
+Setup, worst at SS             +0.7 ps (extracted wires)
+Hold, worst at SS and FF       +0.6 ps
+Global-route overflow          0 edges
+Router violations              2 (M4 spacing at the abutted estimate SRAMs)
+Pins over slew or load limits  138
+Wire                           968,633 um (M7: 154,046 um), 638,940 vias
+Core filled                    77% (cells, taps and macros)
+Clock tree of ``clk``          sinks at about 220 to 520 ps, the root gates early
+Clock tree of ``hclk``         1,392 registers at about 140 to 180 ps
+============================== ================================================
+
+Sign-off of the routed layout
+-----------------------------
+
+``signoff run signoff/meq_top.toml -j 4 --only timing,layout --out build/signoff/top_layout`` on
+that DEF and GDS, with the partition rebuilt from 085976b (its LEF has the same pins as the one the
+layout was made with). Timing is flat at the top, the partitions by their views.
+
+============================== ============ ============ ============
+Mode and corner                SS           TT           FF
+============================== ============ ============ ============
+Setup, ``func``                -3.1 ps      +147.5 ps    +227.0 ps
+Hold, ``func``                 +6.8 ps      +0.8 ps      -6.0 ps
+Setup, ``shift``               -3.3 ps      +147.3 ps    +227.1 ps
+Hold, ``shift``                +6.8 ps      +0.8 ps      -6.0 ps
+============================== ============ ============ ============
+
+The one setup miss is the reset bound to ``east_valid``, which crosses the die from the reset pin
+in the west to the east pins::
+
+   fail output_setup/func/SS: -0.003077 ns (at least 0), rst_n to east_valid; 1 of 173 endpoints miss
+   fail hold/func/FF: -0.005955 ns (at least 0), west_smp_data[124] to u_west_in.smp_data[124]$_DFF_P_/D;
+        18 of 14517 endpoints miss, by 0.03838 ns in all
+
+The hold misses are west inputs into the west strip's registers at FF, whose budget counts from
+the mean clock arrival while those registers are clocked early. The layout's own timing had met
+both by under 1 ps; sign-off's extraction differs by that much.
+
+Electrical fails on slew at 115 pins at SS, all behind a few repeaters that repair left on long
+wires from the register strip (the worst, ``rebuffer12002``, a ``BUFx3`` at the north edge that
+drives four gates 744 ps slow against 320 ps). It also fails ``port_buffers``: 41 inputs of the
+north bus meet logic without a buffer, because the top's placement never runs ``buffer_ports``
+as the partition's does. Placement, grid, parasitics, corners, macros and power pass, and antenna
+has no rules on ASAP7.
+
+Routing fails on the two M4 spacing violations at the abutted estimate SRAMs that the flow's stack
+gap now avoids. The static drop fails on both nets::
+
+   fail drop/VDD: 4.6496 % (at most 1.8), 32.5 mV at _35354_ (67.392, 2.43)
+   fail drop/VSS: 3.4841 % (at most 1.8), 24.4 mV at u_noise_mem.u_sram.u_ram (18.36, 21.888)
+
+Both worst points lie at the south end of the west block, where the east stack and the noise SRAM
+now stand on the core's edge. Their M4 bars meet only the M5 straps, and the nearest bumps sit
+20 um in. The SRAMs need their own connection up to M7 there, or the drop analysis must be fed
+from the real bump pads, before this passes.
+
+When this record was written, clocks, sdc, constrained and exceptions were still running; their
+verdicts are in ``build/signoff/top_layout/report.json``.
+
+========================== =======================================================================
+Check class                Result of the run
+========================== =======================================================================
+Passed                     placement, grid, parasitics, corners, macros, power
+Failed, the layout's       slack (1 setup end at SS, 18 hold ends at FF), electrical (115 pins
+                           over slew, 41 unbuffered inputs), routing (2 M4 spacing), ir (4.6% VDD,
+                           3.5% VSS against 1.8%)
+Not applicable             antenna (no rules on ASAP7)
+Still running at writing   clocks, sdc, constrained, exceptions
+Not run                    function, logic, decks and project groups (``--only timing,layout``)
+========================== =======================================================================
+
+Open
+----
+
+* The RTL of adda4da does not route: the west logic column near the spine height overflows, and
+  repair on global routes makes it worse. The floorplan needs more room there, or the logic that
+  the column carries must be spread (the register strip and the interpolator both reach it).
+* The partitions' root gates are reached about 170 ps earlier than the top's registers on
+  average. Delay cells between each root gate and its partition, or a tree that balances the gated
+  branches, would save most of the hold buffers and the scan input misses into column 2.
+* ``buffer_ports`` is missing from the top's placement, and slew repair leaves long wires out of
+  the register strip.
+* M7 carries 154 mm of wire; how much of it lies outside the partitions was not measured.
+
+Not checked
+-----------
+
+The whole sign-off run was not made, because the layout is not closed. The partition's own
+sign-off run on this commit's GDS, which the top's check ``levels`` needs, was not made either,
+and neither were DRC and LVS on the GDS.
