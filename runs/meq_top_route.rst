@@ -176,18 +176,24 @@ now stand on the core's edge. Their M4 bars meet only the M5 straps, and the nea
 20 um in. The SRAMs need their own connection up to M7 there, or the drop analysis must be fed
 from the real bump pads, before this passes.
 
-When this record was written, clocks, sdc, constrained and exceptions were still running; their
-verdicts are in ``build/signoff/top_layout/report.json``.
+Clocks fail too. 95 of the 558 registers on port paths lie more than 5% of the period from the mean
+arrival (the worst, a west input register, 54 ps late), and 147 clock pins see a slew over 60 ps at
+TT (the worst 110 ps, in the register strip). sdc, constrained and exceptions pass, and the run
+ends ``SIGNOFF FAIL`` with 9 checks passed and power at 56.8 mW::
+
+   fail port_skew/func/SS/clk: 0.054117 ns (at most 0.050863), u_west_in.est_pin_data[194]$_DFF_P_/CLK
+        at 0.4848, mean 0.4307; 95 of 558 port registers over
+   fail slew/func/TT: 110.48 ps (at most 60), u_regs.core_done_gray[12]$_SDFFE_PP0P_/CLK; 147 of 6149 pins over
 
 ========================== =======================================================================
 Check class                Result of the run
 ========================== =======================================================================
-Passed                     placement, grid, parasitics, corners, macros, power
+Passed                     placement, grid, parasitics, corners, macros, power, sdc, constrained,
+                           exceptions
 Failed, the layout's       slack (1 setup end at SS, 18 hold ends at FF), electrical (115 pins
                            over slew, 41 unbuffered inputs), routing (2 M4 spacing), ir (4.6% VDD,
-                           3.5% VSS against 1.8%)
+                           3.5% VSS against 1.8%), clocks (port skew, clock slew at TT)
 Not applicable             antenna (no rules on ASAP7)
-Still running at writing   clocks, sdc, constrained, exceptions
 Not run                    function, logic, decks and project groups (``--only timing,layout``)
 ========================== =======================================================================
 
