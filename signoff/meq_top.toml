@@ -3,7 +3,8 @@ design = "designs/meq_top.json"
 
 [files]
 synth = "build/top/1_synth.v"
-def = "build/toppnr/3_place.def"
+def = "build/toppnr/5_2_route.def"
+gds = "build/toppnr/6_final.gds"
 
 [[mode]]
 name = "func"
