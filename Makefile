@@ -22,7 +22,7 @@ PART_LEF := $(PART)/meq_part.lef
 PART_LIB_SS := $(PART)/meq_part_ss.lib
 PART_FLOW := flow/part/settings.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl tools/stage.tcl
 
-.PHONY: all part part-synth part-floorplan part-place part-cts part-route part-gds part-views part-equiv part-check top-synth \
+.PHONY: all part part-picture part-synth part-floorplan part-place part-cts part-route part-gds part-views part-equiv part-check top-synth \
 	early-part early-top cases sim signoff ci clean-part
 
 all: part-gds part-views part-equiv top-synth top-place
@@ -78,6 +78,11 @@ $(PART)/meq_part_tt.lib: VIEW_CORNER := TT
 $(PART)/meq_part_ff.lib: VIEW_CORNER := FF
 $(PART)/meq_part_%.lib: $(PART)/5_route.odb flow/part/views.tcl constraints/meq_part_func.sdc $(PART_FLOW)
 	VIEW_CORNER=$(VIEW_CORNER) TIMING_VIEW=1 $(call layout_stage,flow/part/views.tcl,timed,$(PART)/views_$*.log)
+
+# picture of the routed partition
+part-picture: $(PART)/5_route.png
+$(PART)/5_route.png: $(PART)/5_route.def flow/part/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/part/picture.tcl > $(PART)/picture.log 2>&1 || { tail -5 $(PART)/picture.log; false; }
 
 # equivalence of the placed, stitched partition with its RTL
 part-equiv: $(PART)/equiv/verdict.txt

@@ -19,6 +19,13 @@ The kit's FF view of the RVT XOR2 and XNOR2 cells lacks timing groups that the S
 through them would go untimed at FF. Synthesis and the layout steps now leave those cells out; the
 LVT and SLVT ones serve. The placement met setup by 10.6 ps after the change.
 
+.. image:: meq_part_route.png
+   :width: 60%
+
+The routed partition of commit c60066c (``make part-picture``, drawn without the supply grid's
+wires): the H memory and the sample memory on the west edge, inputs on the south edge and results on
+the north edge.
+
 Results
 -------
 
