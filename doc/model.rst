@@ -75,8 +75,10 @@ Case               Contents
                    full-scale estimates that drive the interpolator's limit at both ends
 ``edges``          One symbol of one RB with the largest tag, carrier and first RB, the pilot symbols
                    alone, zero samples, an all-zero channel, a zero Gram matrix, nearly equal layers,
-                   pilot exponent 61 with sample and noise exponent 63, a flushed Gram matrix, and a
-                   21-RB job after the short ones
+                   pilot exponent 61 with sample and noise exponent 63, a flushed Gram matrix, a
+                   21-RB job after the short ones, and a job of two RBs of rounding hazards (a noise
+                   element of -1 against a larger first Gram product, and nearly equal columns whose
+                   first minor and adjugate terms fall below 2^-27)
 ``ignored_fields`` Other values in fields that the engine ignores: noise word 1's exponent and its
                    elements 2 to 7, the imaginary parts of the noise diagonal, and the exponents of
                    subcarriers 1 to 11 of each RB

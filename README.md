@@ -11,9 +11,9 @@ AHB-Lite registers with the job queue, and March BIST over all 13 SRAMs.
 ![The placed top: estimate SRAMs and the west block on the left, four partitions, spine between the rows](runs/meq_top_place.png)
 
 The design is **not signed off**. Both levels are laid out at full size on their designed
-floorplans. The partition has passed every check of a whole sign-off run but the mutant bar. The top
+floorplans. The partition has passed every check of a whole sign-off run (eca8ae5) but coverage and mutants, which a later bench (66f5dc3) now passes. The top
 is routed only for an earlier RTL and misses timing, clocks, electrical and IR drop; the open items
-are listed below and in `signoff/pending` and `tb/pending`.
+are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ Figures come from the runs named in the last column (records in `runs/`, table i
 | Partition cells | about 28,000 (estimate) | 38,930 after synthesis | `runs/sizing.rst` |
 | Top cells | about 16,000 (estimate) | 24,009 after synthesis | top synthesis |
 | Coverage | 90% of lines and branches | top: lines 100%, branches 99.8%; partition: 100% and 100% | `signoff run --only coverage`, bench of 396abec |
-| Mutants | 26 of 30, and 14 of 20 in control | top 24 of 30, 16 of 20 | `tb/pending` |
+| Mutants | 26 of 30, and 14 of 20 in control | top 26 of 30 and 17 of 20; partition 26 of 30 and 16 of 20 | `signoff run --only mutants`, bench of 66f5dc3 |
 
 ## Status
 
@@ -47,11 +47,11 @@ of the placed partition with its RTL, both floorplans, scan (4 chains a partitio
 all flushed by `make checks-scan-top`).
 
 Open: the top's routing on the current RTL (its west logic column overflows in global routing),
-its timing, clock, electrical and IR-drop closure and its whole sign-off run; the mutant bars; flat
+its timing, clock, electrical and IR-drop closure and its whole sign-off run; flat
 timing across the hierarchy (hold on the west inputs when both levels are timed together); the RTL
 freeze. The partition exceeds its cell estimate by 39% (see `runs/sizing.rst`).
 
-Figures in this file come from the runs named in the table, all of them on commits up to b035990.
+Figures in this file come from the runs named in the table, all of them on commits up to 66f5dc3.
 
 ## Using the repository
 
