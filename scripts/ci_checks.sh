@@ -10,7 +10,7 @@ passed=0
 failed=0
 open=0
 
-# A failing check that the list of open items (tb/pending) names stays open, as sign-off's own
+# A failing check that the list of open items (signoff/pending) names stays open, as sign-off's own
 # items do.
 run_check() {
     local name=$1
@@ -19,8 +19,8 @@ run_check() {
     if "$@" > "$logs/$name.log" 2>&1; then
         echo "PASS  $name ($((SECONDS - start)) s)"
         passed=$((passed + 1))
-    elif grep -q "^$name[[:space:]]" tb/pending 2>/dev/null; then
-        echo "OPEN  $name ($((SECONDS - start)) s): $(grep "^$name[[:space:]]" tb/pending | sed "s/^$name[[:space:]]*//")"
+    elif grep -q "^$name[[:space:]]" signoff/pending 2>/dev/null; then
+        echo "OPEN  $name ($((SECONDS - start)) s): $(grep "^$name[[:space:]]" signoff/pending | sed "s/^$name[[:space:]]*//")"
         open=$((open + 1))
     else
         echo "FAIL  $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
@@ -44,7 +44,7 @@ run_check top_floorplan make top-check
 run_check top_early make early-top
 
 if [ "$open" -gt 0 ]; then
-    echo "open items, listed in tb/pending: $open"
+    echo "open items, listed in signoff/pending: $open"
 fi
 echo "ci: $passed passed, $failed failed, $open skipped"
 [ "$failed" -eq 0 ]
