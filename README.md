@@ -11,9 +11,9 @@ AHB-Lite registers with the job queue, and March BIST over all 13 SRAMs.
 ![The placed top: estimate SRAMs and the west block on the left, four partitions, spine between the rows](runs/meq_top_place.png)
 
 The design is **not signed off**. Both levels are laid out at full size on their designed
-floorplans. The partition has passed every check of a whole sign-off run (eca8ae5) but coverage and mutants, which a later bench (66f5dc3) now passes. The top
-is routed only for an earlier RTL and misses timing, clocks, electrical and IR drop; the open items
-are listed below and in `signoff/pending`.
+floorplans. The partition passed every check of a whole sign-off run at eca8ae5 except coverage and
+mutants, which the bench of 66f5dc3 now passes. The top is routed only for an earlier RTL and misses
+timing, clocks, electrical and IR drop. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -36,7 +36,7 @@ Figures come from the runs named in the last column (records in `runs/`, table i
 | One partition busy | at most 40% of full load | 27.8% (25.07 mW) | same |
 | Partition cells | about 28,000 (estimate) | 38,930 after synthesis | `runs/sizing.rst` |
 | Top cells | about 16,000 (estimate) | 24,009 after synthesis | top synthesis |
-| Coverage | 90% of lines and branches | top: lines 100%, branches 99.8%; partition: 100% and 100% | `signoff run --only coverage`, bench of 396abec |
+| Coverage | 90% of lines and branches | top: lines 100%, branches 99.8%; partition: 100% and 100% | `signoff run --only coverage`, bench of 66f5dc3 |
 | Mutants | 26 of 30, and 14 of 20 in control | top 26 of 30 and 17 of 20; partition 26 of 30 and 16 of 20 | `signoff run --only mutants`, bench of 66f5dc3 |
 
 ## Status
