@@ -7,6 +7,10 @@ part_signoff_1,meq_part,sign-off (layout and timing checks pass),1f9ed8a,39168,,
 part_place_2,meq_part,placement,2265072,38930,52,6.1,0.0,14.8,,,8019,part_route.rst
 part_route_2,meq_part,detailed route,2265072,42807,54,20.4,0.0,7.5,0,0,8245,part_route.rst
 part_signoff_2,meq_part,sign-off (all but coverage and mutants pass),eca8ae5,40060,,35.4,0.0,6.3,0,0,,part_route.rst
+top_place_1,meq_top,placement (no placement regions; partition stand-in view),,,,-62.6,-481.1,,,,,meq_top_place.rst
+top_place_2,meq_top,placement (regions; no scan; partition stand-in view),,,,-47.2,-64.6,,,,,meq_top_place.rst
+top_place_3,meq_top,placement (regions and scan; partition stand-in view),,24280,,-45.1,-372.8,,,,,meq_top_place.rst
+top_place_4,meq_top,placement (new RTL; rst_n bound worst; partition stand-in view),,24464,75.5,-115.1,-2354.5,-5.3,,,,meq_top_place.rst
 top_cts_1,meq_top,clock tree (rst_n bound counted from the mean clock latency),085976b,,76,-445.5,-11937.4,1.9,,,80527,meq_top_route.rst
 top_cts_2,meq_top,clock tree,085976b,,76,14.2,0.0,6.6,,,,meq_top_route.rst
 top_groute_1,meq_top,global route (stopped: overflow below u_part2),085976b,,76,,,,66,,,meq_top_route.rst
