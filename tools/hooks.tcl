@@ -1,0 +1,17 @@
+# Steps that take the layout tool's own commands, called by the stages of flow/ under these names
+
+# Repair on the routed wires, extracted with the platform's rules. Timing is always repaired; the
+# kinds named after the rules (antennas, limits) are repaired too. The tool's own limit repair
+# also buffers every net into or over a hardened block, which no sign-off limit asks for: at the
+# top it took 3,000 buffers and 40 ps of setup, and sign-off's electrical check passed without it.
+proc repair_on_routes {rules args} {
+    set options {}
+    if {"antennas" ni $args} { lappend options -skip_antennas }
+    if {"limits" ni $args} { lappend options -skip_design }
+    repair_routed_timing {*}$options -extract_args "-ext_model_file $rules"
+}
+
+# Wire estimates that foretell extraction with the platform's rules.
+proc estimate_as_extracted {rules} {
+    set_extraction_rules_file $rules
+}
