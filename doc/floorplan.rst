@@ -16,9 +16,9 @@ From west to east the top has these columns. The SRAM columns are exactly as wid
 ====================== ============ ===============================================================
 Column                 Width (um)   Contents
 ====================== ============ ===============================================================
-West strip             10           West pins and the west input registers
+West strip             10           West pins and their input buffers    
 SRAM column W          33.25        Estimate SRAMs 0 and 1 (``fakeram7_256x256``), pins east (MY)
-Logic column           25           Estimate writer, read registers, interpolator, dispatcher
+Logic column           40           Estimate writer, read registers, interpolator, dispatcher
 SRAM column E          33.25        Estimate SRAMs 2 and 3, pins west (R0)
 Spine head             12           First spine registers, channel
 Partition column 1     partition    ``u_part0`` north (R0), ``u_part2`` south (MX)
@@ -73,18 +73,19 @@ The macros alone take 69.7% of the 80,523 um2 core (four partitions at 11,059 um
 SRAMs at 2,793 um2 and the noise SRAM at 702 um2).
 
 The partition has since grown to 155.088 x 102.06 um to hold its netlist at its own utilization
-target. The same derivation then gives the die below, which keeps every channel under 12 um and an
-aspect of 1.86 to 1. The placed top fills 75.5% of its core, against a target of 72 +- 4% (run record
-Top placement).
+target. With a logic column of 25 um the placer spilled the interpolator into the spine head and the
+outer channel under ``u_part2``, and global routing overflowed there (run record Top clock tree and
+routing). The logic column is now 40 um wide. The same derivation then gives the die below, which
+keeps every channel under 12 um and an aspect of 1.93 to 1.
 
 =========================== ==================================================== ============
 Figure                      Derivation                                           Value (um)
 =========================== ==================================================== ============
-Partition columns           as above                                             113.472, 280.512
-Channels west to east       spine head, column gap, east channel                 11.972, 11.952, 11.952
-Die                         width and height as above                            447.552 x 240.030
+Partition columns           10 + 33.25 + 40 + 33.25 + 12, down to 0.576, and on   128.448, 295.488
+Channels west to east       spine head, column gap, east channel                 11.948, 11.952, 11.988
+Die                         width and height as above                            462.564 x 240.030
 Channels south to north     south, spine, north                                  12.000, 12.000, 11.910
-Core                        die less 1.08 on every side                          445.392 x 237.870
+Core                        die less 1.08 on every side                          460.404 x 237.870
 =========================== ==================================================== ============
 
 Pins
@@ -101,10 +102,13 @@ Placement
 
 Each partition has a root clock gate in the top. Placement finds each gate as the driver of the
 partition's ``clk`` pin, fixes it in the spine row nearest that pin, and fixes the flop that retimes
-its enable beside it. Three groups of registers are held to their areas by placement regions that other
-cells may share: the west input registers to the west strip, the east merge registers to the east
-channel, and the register block to the strip north of the east stack. The rest goes where
-timing-driven placement puts it. The spine carries the 256-bit beat bus on M4 and M6, with M2 for
+its enable beside it. Two groups of registers are held to their areas by placement regions that
+other cells may share: the east merge registers to the east channel, and the register block to the
+strip north of the east stack. The rest goes where timing-driven placement puts it. Every port gets
+a buffer beside its pin. The west input registers are not held to the west strip. Their budget
+leaves 0.6 ns from the pin, and in the strip the clock tree reached them 50 to 100 ps after the mean
+arrival that the west budgets count from, which broke the port skew limit and took some 3,500 hold
+buffers. The spine carries the 256-bit beat bus on M4 and M6, with M2 for
 local wiring.
 
 Soft placement blockages keep global placement out of the spine under both partition columns and
@@ -134,8 +138,9 @@ bump row. Every
 bump therefore lands on a strap of its own net. With the planned outline there are 8 x 4 bumps, 16
 of each net, and with the present one 9 x 5 (23 VDD and 22 VSS).
 
-The grid stage writes the bump positions as feed points for the drop analysis, one on the M9 strap
-of its net under each bump, to ``build/toppnr/power_sources.toml``. Those two lines go into the
+The grid stage writes feed points for the drop analysis to ``build/toppnr/power_sources.toml``.
+Each bump is taken as a pad 16 um square, which touches the M9 strap of its net along 16 um, so the
+strap gets a point every micron under the pad (17 a bump). Those two lines go into the
 ``[power]`` table of the top's sign-off configuration whenever the die changes.
 
 Checks

@@ -14,7 +14,7 @@ read_sdc constraints/meq_part_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+estimate_as_extracted $platform_dir/rcx_patterns.rules
 set_routing_layers -signal $signal_layers
 
 # global route and repair
@@ -27,7 +27,7 @@ global_route
 
 # detailed route
 detailed_route -output_drc $report_dir/5_route_drc.rpt
-repair_routed_timing -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules"
+repair_on_routes $platform_dir/rcx_patterns.rules antennas limits
 filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL}
 global_connect
 check_placement -verbose

@@ -69,7 +69,8 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 pdngen
 check_supplies {VDD VSS} -floorplanning
 
-# Feed points for the drop analysis, one a bump, on the M9 strap of its net nearest its centre.
+# Feed points for the drop analysis: each bump's pad ($bump_pad um square) touches the M9 straps of
+# its net that run under it, so every such strap gets a point each micron along the pad.
 # The lines go into the sign-off configuration's [power] table.
 proc strap_centres {net_name layer_name} {
     set centres {}
@@ -84,23 +85,25 @@ proc strap_centres {net_name layer_name} {
 }
 
 set sources {VDD {} VSS {}}
+set half_pad [expr {$bump_pad / 2}]
 for {set column 0} {$column < $bump_columns} {incr column} {
     for {set row 0} {$row < $bump_rows} {incr row} {
         set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
         set bump_x [expr {$bump_x0 + $column * $bump_pitch}]
         set bump_y [expr {$bump_y0 + $row * $bump_pitch}]
-        set best {}
-        foreach x [strap_centres $net M9] {
-            if {$best eq "" || abs($x - $bump_x) < abs($best - $bump_x)} { set best $x }
-        }
-        if {abs($best - $bump_x) > $strap_pitch / 2} {
+        set straps [lmap x [strap_centres $net M9] { expr {abs($x - $bump_x) < $half_pad ? $x : [continue]} }]
+        if {![llength $straps]} {
             error "grid: no $net strap on M9 under the bump at $bump_x $bump_y"
         }
-        dict lappend sources $net [format {["M9", %.3f, %.3f]} $best $bump_y]
+        foreach x $straps {
+            for {set y [expr {$bump_y - $half_pad}]} {$y <= $bump_y + $half_pad + 1e-6} {set y [expr {$y + 1.0}]} {
+                dict lappend sources $net [format {["M9", %.3f, %.3f]} $x $y]
+            }
+        }
     }
 }
 set file [open $build_dir/power_sources.toml w]
-puts $file "# written by flow/top/2_grid.tcl: $bump_columns x $bump_rows bumps at $bump_pitch um"
+puts $file "# written by flow/top/2_grid.tcl: $bump_columns x $bump_rows bumps at $bump_pitch um, pads of $bump_pad um"
 dict for {net points} $sources {
     puts $file "sources.$net = \[[join $points {, }]\]"
 }

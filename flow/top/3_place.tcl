@@ -100,9 +100,11 @@ foreach part [lsort -command by_name $partitions] {
 }
 
 # placement regions
-# The west input registers keep to the west strip, the east merge registers to the east channel
-# beside their pins, and the register block to the strip north of the SRAM stacks. Other cells
-# may share these areas.
+# The east merge registers keep to the east channel beside their pins, and the register block to
+# the strip north of the SRAM stacks. Other cells may share these areas. The west input registers
+# go where placement puts them: their budget leaves 0.6 ns from the pins, and held in the west
+# strip they were the tree's last sinks, some 50 to 100 ps after the mean arrival that the west
+# budgets count from, which broke the port skew limit and took thousands of hold buffers.
 proc macro_extent {master_name} {
     set extent {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -137,7 +139,6 @@ set core [$block getCoreArea]
 set halo [ord::microns_to_dbu $macro_halo]
 lassign [macro_extent $estimate_master] stack_west stack_south stack_east stack_north
 lassign [macro_extent $partition_master] part_west part_south part_east part_north
-add_region west_strip $west_region [$core xMin] [$core yMin] [expr {$stack_west - $halo}] [$core yMax]
 add_region east_channel $east_region [expr {$part_east + $halo}] [$core yMin] [$core xMax] [$core yMax]
 # The register strip starts north of the lower stack and may run along the taller one.
 set column_tops {}
@@ -201,6 +202,7 @@ foreach {clock chains} $scan_clock_chains {
 
 # timing-driven placement
 global_placement -timing_driven -incremental -density $place_density
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -40,6 +40,8 @@ foreach inst [$block getInsts] {
 # The partitions' clock pins count with their insertion delay from the timing view, so that
 # registers on both sides of their edges get the clock together.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit
+estimate_parasitics -placement
+repair_clock_nets
 report_clock_skew > $report_dir/4_cts_skew_tree.txt
 
 # Hang each SRAM on the nearest leaf net of the ungated clk tree, one that only buffers lead to
@@ -95,8 +97,10 @@ set_propagated_clock [all_clocks]
 # port budgets against the tree, and both modes for repair
 read_top_constraints $sdc_file
 estimate_parasitics -placement
+
 report_clock_skew > $report_dir/4_cts_skew.txt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report_dir/4_cts_setup_tree.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report_dir/4_cts_hold_tree.txt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

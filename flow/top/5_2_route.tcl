@@ -14,13 +14,15 @@ read_liberty -corner ff $part_lib_fast
 read_db $build_dir/5_1_groute.odb
 read_top_constraints $sdc_file
 source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+estimate_as_extracted $platform_dir/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # detailed route
-# The technology LEF has no antenna rules, so no antenna repair is asked for.
+# The technology LEF has no antenna rules, so no antenna repair is asked for. Slew and load are
+# left as routed: sign-off's electrical check passed on the routed top without their repair, which
+# buffered every net into or over a partition and cost 40 ps of setup.
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt
-repair_routed_timing -skip_antennas -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules"
+repair_on_routes $platform_dir/rcx_patterns.rules
 
 # fill
 filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL}

@@ -14,7 +14,7 @@ set threads 4
 # partition column 1, column gap, partition column 2, east merge channel; each channel is at most
 # $channel wide
 set west_strip 10.0
-set logic_column 25.0
+set logic_column 40.0
 set channel 12.0
 set core_margin 1.08
 set partition_step 0.576
@@ -47,10 +47,10 @@ set edge_allowance 1.2
 set clock_layers M4-M7
 set mesh_layers {M8 M9}
 set bump_pitch 50.0
+set bump_pad 16.0
 set tap_distance 25
 
 # placement regions by register name, and scan
-set west_region u_west_in.*
 set east_region u_east_merge.*
 set north_region u_regs.*
 set place_density 0.55
