@@ -71,3 +71,12 @@ bench, gatesim, power (29.8 mW at the workload), ir, drc, lvs, equiv, rtl, slack
 +6.3 ps hold) and clocks. Two failed, both for the bench: coverage reached 89.54% of the branches
 against 90% (the March sequencer's unreached arms), and mutants caught 19 of 30 and 12 of 20 in
 control logic. The mutants stand in tb/pending; coverage does not yet.
+
+The same run at commit f1187c9, with the partition rebuilt from that commit's files, took 28
+minutes on four cores and ended ``SIGNOFF PASS meq_part: 28 passed``. Its figures equal the recorded
+ones (check ``record``): +35.4 ps setup at SS, +6.3 ps hold, 0.59% drop, 54.6% utilization, 29.8 mW.
+The bench now reaches 100% of lines and branches, and the mutants check caught 26 of 30 and 16 of 20
+in control logic. Not applicable: antenna (no rules on ASAP7), levels (no hardened block inside),
+frozen, rebuilt, goals and faults (none configured)::
+
+   SIGNOFF PASS meq_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

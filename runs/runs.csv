@@ -22,3 +22,4 @@ top_groute_4,meq_top,global route (stopped: overflow),adda4da,,76,,,,1947,,,meq_
 part_place_3,meq_part,placement,4246253,40062,,16.2,0.0,12.8,,,,part_route.rst
 part_route_3,meq_part,detailed route,4246253,,54,28.9,0.0,6.3,0,0,,part_route.rst
 top_signoff_1,meq_top,sign-off timing and layout (slack clocks electrical routing ir fail),085976b,,77,-3.1,-3.1,-6.0,0,2,,meq_top_route.rst
+part_signoff_3,meq_part,sign-off (SIGNOFF PASS; 28 checks),f1187c9,40060,54.6,35.4,0.0,6.3,0,0,,part_route.rst
