@@ -15,3 +15,8 @@ proc repair_on_routes {rules args} {
 proc estimate_as_extracted {rules} {
     set_extraction_rules_file $rules
 }
+
+# Clock trees with their skew bounded: unbounded, the tool's tree builder spends skew on timing.
+proc build_clock_trees {root_buffer buffers skew_limit} {
+    clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -max_skew $skew_limit
+}

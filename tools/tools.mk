@@ -35,5 +35,6 @@ endef
 # cells that the RTL instantiates
 define simulate
 $(SIM) sim -f $(1) -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	-v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
 	--top $(2) --threads $(THREADS) $(3) > $(4) 2>&1
 endef
