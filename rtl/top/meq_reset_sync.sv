@@ -25,7 +25,27 @@ module meq_reset_sync (
     end
   end
 
-  assign core_rst_n = test_mode ? rst_n : second_stage[0];
-  assign pin_rst_n = test_mode ? rst_n : second_stage[1];
+  // The bypass is built from the kit's AND-OR gate. As a plain mux, synthesis added a consensus
+  // term through which rst_n still reached the core reset with test_mode low, and the crossing
+  // check then found the raw reset in the logic.
+  logic functional;
+
+  assign functional = !test_mode;
+
+  AO22x1_ASAP7_75t_R u_core_bypass (
+    .A1(test_mode),
+    .A2(rst_n),
+    .B1(functional),
+    .B2(second_stage[0]),
+    .Y(core_rst_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_pin_bypass (
+    .A1(test_mode),
+    .A2(rst_n),
+    .B1(functional),
+    .B2(second_stage[1]),
+    .Y(pin_rst_n)
+  );
 
 endmodule

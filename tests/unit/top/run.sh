@@ -15,6 +15,7 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-I
   "$root/rtl/common/meq_pkg.sv" "$root/rtl/top/meq_regs_pkg.sv" "$root/rtl/common/meq_clock_gate.sv" \
   "$root/rtl/common/meq_sync.sv" "$root"/rtl/common/meq_sram_*.sv "$root/rtl/common/meq_march.sv" \
   "$root/rtl/common/meq_march_check.sv" "$root"/macros/*.sv "$root/tests/models/ICGx1_ASAP7_75t_R.sv" \
+  "$root/tests/models/AO22x1_ASAP7_75t_R.sv" \
   "$root"/rtl/part/*.sv "$root/rtl/top/meq_regs.sv" "$root/rtl/top/meq_job_queue.sv" \
   "$root/rtl/top/meq_bist_ctrl.sv" "$root/rtl/top/meq_reset_sync.sv" "$root/rtl/top/meq_top.sv" \
   "$root/rtl/top/meq_west_in.sv" "$root/rtl/top/meq_loader.sv" "$root/rtl/top/meq_dispatch.sv" \
