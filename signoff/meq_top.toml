@@ -36,6 +36,12 @@ lef = "build/part/meq_part.lef"
 gds = "build/part/6_final.gds"
 lib = { slow = "build/part/meq_part_ss.lib", typical = "build/part/meq_part_tt.lib", fast = "build/part/meq_part_ff.lib" }
 
+# AHB-Lite inputs that the register block has no use for
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "the register block takes every transfer as single and ignores protection, as the Interface specification states; the ports stay for the bus standard"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

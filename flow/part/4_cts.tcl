@@ -15,8 +15,7 @@ set_routing_layers -signal $signal_layers
 set_wire_rc -clock -layer M5
 
 # clock tree
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-    -max_skew $clock_skew_limit
+build_clock_trees BUFx12_ASAP7_75t_SL {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} $clock_skew_limit
 set_propagated_clock [all_clocks]
 
 # port budgets against the tree, and both modes for repair

@@ -22,6 +22,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 
+# reset bypass
+# Its two AND-OR gates stay as synthesis kept them, so that rst_n reaches the core reset only
+# through the synchronizer while test_mode is low.
+set_dont_touch [get_cells u_reset_sync.u_*_bypass]
+
 proc driver_of {iterm} {
     foreach other [[$iterm getNet] getITerms] {
         if {[$other isOutputSignal]} { return [$other getInst] }

@@ -64,6 +64,8 @@ set scan_clock_chains {clk {16 17 18} hclk {19}}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_skew_limit 40
+set port_window 25
+set static_ports {scan_en test_mode rst_n hresetn}
 set setup_margin 10
 set hold_margin 5
 set route_slack_reach 60
