@@ -82,4 +82,6 @@ Test
 ``scan_en`` and ``test_mode`` are low in functional operation and high in shift. The block has 20
 scan chains (``scan_in[19:0]``, ``scan_out[19:0]``), shifting at 100 MHz: chains 0 to 15 run through
 the four partitions, 16 to 18 through the top's core-clock registers and 19 through its fabric-clock
-registers. The memory test is started from the registers (``BIST_CTRL``) and covers all 13 SRAMs.
+registers. Eight flops are on no chain, because the kit's scan flops have no asynchronous reset: the
+four of the core reset synchronizer and the four partition reset flops. The memory test is started
+from the registers (``BIST_CTRL``) and covers all 13 SRAMs.

@@ -180,6 +180,10 @@ by a maximum delay of 1.0 ns.
 
 The core reset goes through a synchronizer of non-scan flops that asserts at once and releases on
 ``clk``. Its output also masks ``west_est_ready``, ``west_smp_ready`` and ``east_valid`` at the pins.
+In test mode ``rst_n`` passes the synchronizer through a bypass built from two AND-OR gates of the
+kit, so that no path from ``rst_n`` to the core reset exists while ``test_mode`` is low. Each
+partition's reset is a flop beside its root clock gate that asserts with the core reset and
+releases one cycle after it, so a partition is never clocked out of reset with its power-up state.
 ``hresetn`` needs no synchronizer, since AHB-Lite releases it on an ``hclk`` edge, so the register
 block leaves reset on the same edge as the bus master. Functional registers use synchronous resets
 because the kit's scan flops have none.

@@ -60,8 +60,14 @@ module meq_root_gates
       end
     end
 
-    always_ff @(posedge clk) begin
-      reset_q <= rst_n;
+    // The partition's reset asserts with the core reset itself, not a cycle later, so that a
+    // partition is never clocked out of reset while its state is still that of power-up.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        reset_q <= 1'b0;
+      end else begin
+        reset_q <= 1'b1;
+      end
     end
 
     meq_clock_gate u_gate (
