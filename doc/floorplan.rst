@@ -130,17 +130,18 @@ pitch serve the cells and run over the five SRAMs, whose M4 supply bars meet the
 0.544 um, VDD and VSS alternating every 5.4 um, run over the whole die and join the top's M6 straps
 and the partitions' M6 supply pins, with V6 cuts at a 0.078 um pitch.
 
-M8 and M9 form a mesh of 1.6 um straps under the bumps, with V8 cuts at a 0.114 um pitch. The bumps
-stand on a 50 um pitch centred on the die, VDD where the column number plus the row number is even
-and VSS elsewhere. Each net has an M9 strap every 12.5 um, placed so that a VDD strap lies 3.125 um
-west and a VSS strap 3.125 um east of every bump column, and the M8 straps do the same around every
-bump row. Every
-bump therefore lands on a strap of its own net. With the planned outline there are 8 x 4 bumps, 16
-of each net, and with the present one 9 x 5 (23 VDD and 22 VSS).
+M8 and M9 form a mesh of 2 um straps under the bumps, the widest the layers allow, with V8 cuts at a
+0.114 um pitch. The bumps stand on a 50 um pitch centred on the die, VDD where the column number plus
+the row number is even and VSS elsewhere. Each net has an M9 strap every 6.25 um, placed so that a
+VDD strap lies 1.5625 um west and a VSS strap 1.5625 um east of every bump column, and the M8 straps
+do the same around every bump row. Every bump therefore lands on straps of its own net. With the
+planned outline there are 8 x 4 bumps, 16 of each net, and with the present one 9 x 5 (23 VDD and
+22 VSS). With half as many straps, 1.6 um wide, the mesh itself took most of the drop, and the
+south-west corner, 50 um from the nearest VSS bumps, dropped 2.1% on VSS against 1.8%.
 
 The grid stage writes feed points for the drop analysis to ``build/toppnr/power_sources.toml``.
-Each bump is taken as a pad 16 um square, which touches the M9 strap of its net along 16 um, so the
-strap gets a point every micron under the pad (17 a bump). Those two lines go into the
+Each bump is taken as a pad 16 um square, which touches the three M9 straps of its net that run
+under it, so each of them gets a point every micron under the pad (51 a bump). Those two lines go into the
 ``[power]`` table of the top's sign-off configuration whenever the die changes.
 
 Checks

@@ -21,16 +21,19 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Bumps stand on a 50 um pitch centred on the die, VDD where column plus row is even. Every bump
-# column has a VDD strap 3.125 um to its west and a VSS strap 3.125 um to its east on M9, and the
-# rows alike on M8, so each bump lands on a strap of its own net whichever net it carries.
-# Stripe offsets count to the strap's centre from the core's corner.
-set strap_pitch [expr {$bump_pitch / 4}]
+# Bumps stand on a 50 um pitch centred on the die, VDD where column plus row is even. Each net has
+# an M9 strap every 6.25 um, VDD 1.5625 um west and VSS 1.5625 um east of every bump column, and
+# the rows alike on M8, so each bump's pad lands on three straps of its own net whichever net it
+# carries. The straps are 2 um wide, the layers' widest: with 1.6 um straps every 12.5 um the
+# mesh itself took most of the drop, and the VSS drop at the south-west corner, 50 um from the
+# nearest VSS bumps, was 2.1% against 1.8%. Stripe offsets count to the strap's centre from the
+# core's corner.
+set strap_pitch [expr {$bump_pitch / 8}]
 set bump_columns [expr {int($die_width / $bump_pitch + 0.5)}]
 set bump_rows [expr {int($die_height / $bump_pitch + 0.5)}]
 set bump_x0 [expr {$die_width / 2 - $bump_pitch * ($bump_columns - 1) / 2}]
 set bump_y0 [expr {$die_height / 2 - $bump_pitch * ($bump_rows - 1) / 2}]
-set mesh_width 1.6
+set mesh_width 2.0
 set mesh_spacing [expr {$strap_pitch / 2 - $mesh_width}]
 set m9_offset [expr {fmod($bump_x0 - $strap_pitch / 4 - $core_x + $strap_pitch, $strap_pitch)}]
 set m8_offset [expr {fmod($bump_y0 - $strap_pitch / 4 - $core_y + $strap_pitch, $strap_pitch)}]

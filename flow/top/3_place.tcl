@@ -207,9 +207,13 @@ foreach {clock chains} $scan_clock_chains {
 
 # timing-driven placement
 global_placement -timing_driven -incremental -density $place_density
+# Under case analysis scan_en and test_mode would get no port buffer and no slew repair, and
+# test_mode reaches the reset bypass across the die. Both are held again for timing.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 check_macros

@@ -1,18 +1,20 @@
 # Timing behind the clock tree, for the stages from the tree on
 
 # Constraints again with the tree built, so that port budgets count from the mean clock arrival.
-# Both modes hold scan_en by case analysis, so hold repair in one mode would not see the chains,
-# which sign-off times in shift. The stages free it, so that the chain inputs are timed beside the
-# functional ones. scan_en itself is static in either mode: it gets the shift clock's period as a
-# bound and no hold check, like the other quasi-static inputs.
+# Both modes hold scan_en and test_mode by case analysis, so repair in one mode would not see what
+# sign-off times in the other: the chains in shift, and there the reset bypass, which takes rst_n
+# straight to the core reset within its 1 ns bound. The stages free both, so that those paths are
+# timed beside the functional ones. The two pins are static in either mode: they get the shift
+# clock's period as a bound and no hold check, like the other quasi-static inputs.
 proc read_top_constraints {sdc_file} {
     set ::clock_tree_built 1
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
-    unset_case_analysis [get_ports scan_en]
-    set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
-    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
-    set_false_path -hold -from [get_ports scan_en]
+    set test_pins [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_pins
+    set_input_delay {*}[at_mean_arrival clk] 0 $test_pins
+    set_max_delay 10000 -ignore_clock_latency -from $test_pins
+    set_false_path -hold -from $test_pins
 }
 
 # As check_constraints, but input ports that drive nothing are passed by: once the budgets have a
