@@ -65,7 +65,7 @@ $(PART)/5_route.def $(PART)/5_route.v: $(PART)/5_route.odb
 
 # GDS: the routed DEF with the cells' drawn layouts; the fakeram macros have none
 part-gds: $(PART)/6_final.gds
-$(PART)/6_final.gds: $(PART)/5_route.def flow/common/gds.py
+$(PART)/6_final.gds: $(PART)/5_route.def $(PART)/5_route.odb flow/common/gds.py
 	klayout -zz -rd def=$< -rd top=meq_part -rd out=$@ -rd empty='fakeram.*' \
 		-rd lefs="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PART_MACRO_LEFS)" \
 		-rd gds="$(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \

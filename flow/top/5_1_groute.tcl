@@ -86,7 +86,64 @@ for {set round 0} {$round < $route_repair_rounds && [sta::time_sta_ui [sta::wors
     estimate_parasitics -global_routing
 }
 global_route -congestion_report_file $report_dir/5_1_groute_congestion.rpt -verbose
+
+# long wires over their limits
+# A few nets still cross the die to a single load, such as one from a repair buffer at the east
+# edge to a scan input in the spine head, and their far pins break the slew limit once routed.
+# With estimates that follow extraction, each pin over its slew or load limit gets a buffer: a load
+# pin halfway along from its driver, a driver beside itself. The stage's slew repair would do
+# more than that: it also buffers every net into or over a partition.
+estimate_as_extracted $platform_dir/rcx_patterns.rules
 estimate_parasitics -global_routing
+
+proc limit_violators {} {
+    set pins {}
+    with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} { lappend pins $name }
+    }
+    lsort -unique $pins
+}
+
+set iterms {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        dict set iterms [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] $iterm
+    }
+}
+for {set round 0} {$round < 3} {incr round} {
+    set violators [limit_violators]
+    if {![llength $violators]} break
+    foreach name $violators {
+        if {![dict exists $iterms $name]} { error "groute: no pin $name in the database" }
+        set iterm [dict get $iterms $name]
+        lassign [$iterm getAvgXY] found x y
+        set net_name [[$iterm getNet] getName]
+        if {[$iterm isOutputSignal]} {
+            set inserted [insert_buffer -buffer_cell $repeater -net [get_nets $net_name] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+        } else {
+            set driver_x $x
+            set driver_y $y
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} { lassign [$other getAvgXY] found driver_x driver_y }
+            }
+            set inserted [insert_buffer -buffer_cell $repeater -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
+                -location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]]
+        }
+        puts "groute: a buffer for $name"
+    }
+    detailed_placement
+    global_route -verbose
+    estimate_parasitics -global_routing
+    set iterms {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            dict set iterms [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] $iterm
+        }
+    }
+}
+if {[llength [limit_violators]]} { error "groute: pins over their limits remain: [lrange [limit_violators] 0 4]" }
 check_placement -verbose
 check_top_constraints $report_dir/5_1_groute_unconstrained.txt
 

@@ -63,6 +63,7 @@ set scan_clock_chains {clk {16 17 18} hclk {19}}
 # clock tree and repair (ps)
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set repeater BUFx4_ASAP7_75t_SL
 set clock_skew_limit 40
 set port_window 25
 set static_ports {scan_en test_mode rst_n hresetn}

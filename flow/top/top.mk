@@ -62,7 +62,7 @@ $(TOP_PNR)/5_2_route.def $(TOP_PNR)/5_2_route.v: $(TOP_PNR)/5_2_route.odb
 
 # GDS: the routed DEF with the cells' and the partition's drawn layouts; the fakeram macros have none
 top-gds: $(TOP_PNR)/6_final.gds
-$(TOP_PNR)/6_final.gds: $(TOP_PNR)/5_2_route.def $(PART_GDS) flow/common/gds.py
+$(TOP_PNR)/6_final.gds: $(TOP_PNR)/5_2_route.def $(TOP_PNR)/5_2_route.odb $(PART_GDS) flow/common/gds.py
 	klayout -zz -rd def=$< -rd top=meq_top -rd out=$@ -rd empty='fakeram.*' \
 		-rd lefs="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PART_MACRO_LEFS) $(ASAP7)/lef/fakeram7_256x256.lef $(ASAP7)/lef/fakeram_256x64.lef $(PART_LEF)" \
 		-rd gds="$(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PART_GDS)" \
