@@ -127,8 +127,10 @@ Supply grid
 
 The standard-cell rows have M1 and M2 rails. M5 straps (0.12 um) and M6 straps (0.288 um) at a 5.4 um
 pitch serve the cells and run over the five SRAMs, whose M4 supply bars meet the M5 straps. M7 straps of
-0.544 um, VDD and VSS alternating every 5.4 um, run over the whole die and join the top's M6 straps
-and the partitions' M6 supply pins, with V6 cuts at a 0.078 um pitch.
+0.544 um, VDD and VSS alternating every 2.7 um, run over the whole die and join the top's M6 straps
+and the partitions' M6 supply pins, with V6 cuts at a 0.078 um pitch. At twice that M7 pitch the
+partitions' M6 pins and the V6 cuts into them took most of the drop, 1.82% at the partitions of
+column 1 against 1.8%.
 
 M8 and M9 form a mesh of 2 um straps under the bumps, the widest the layers allow, with V8 cuts at a
 0.114 um pitch. The bumps stand on a 50 um pitch centred on the die, VDD where the column number plus
