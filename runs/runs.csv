@@ -23,3 +23,11 @@ part_place_3,meq_part,placement,4246253,40062,,16.2,0.0,12.8,,,,part_route.rst
 part_route_3,meq_part,detailed route,4246253,,54,28.9,0.0,6.3,0,0,,part_route.rst
 top_signoff_1,meq_top,sign-off timing and layout (slack clocks electrical routing ir fail),085976b,,77,-3.1,-3.1,-6.0,0,2,,meq_top_route.rst
 part_signoff_3,meq_part,sign-off (SIGNOFF PASS; 28 checks),f1187c9,40060,54.6,35.4,0.0,6.3,0,0,,part_route.rst
+top_groute_5,meq_top,global route (logic column 40 um; west input registers free of the west strip),53531e7,,74,28.4,0.0,6.8,0,,80998,meq_top_route.rst
+top_route_3,meq_top,detailed route (router's limit repair left out),53531e7,,74,44.3,0.0,6.9,0,0,80998,meq_top_route.rst
+top_signoff_2,meq_top,sign-off of top_route_3 (stopped in drc; structure crossings clocks ir gatesim fail),53531e7,,74,50.3,0.0,6.9,0,0,,meq_top_route.rst
+top_route_4,meq_top,detailed route (reset RTL fixes; test_mode freed; wide M8 and M9 mesh),11672e6,,74,70.9,0.0,8.0,1,0,80845,meq_top_route.rst
+top_signoff_3,meq_top,sign-off slack electrical clocks crossings structure ir gatesim of top_route_4 (1 slew pin fails),11672e6,,74,78.5,0.0,8.1,,0,,meq_top_route.rst
+top_route_5,meq_top,detailed route (buffers at pins over their limits on global routes),209c3d3,,74,70.3,0.0,7.9,1,0,80846,meq_top_route.rst
+part_signoff_4,meq_part,sign-off (SIGNOFF PASS; 28 checks; partition rebuilt with the tool hooks),c9b0c32,40060,54.6,35.4,0.0,6.3,0,0,,part_route.rst
+top_signoff_4,meq_top,whole sign-off of top_route_5 (stopped after ir failed at 1.82% VDD; drc mutants levels record not reached),209c3d3,24138,74,,,,,,,meq_top_route.rst
