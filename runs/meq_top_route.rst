@@ -8,18 +8,144 @@ stage is a script in ``flow/top/`` and a target in ``flow/top/top.mk``.
 
 .. code-block:: sh
 
-   make part-route part-gds part-views top-synth
-   make top-cts top-groute top-route top-gds top-route-picture
-   signoff run signoff/meq_top.toml -j 4 --only timing,layout --out build/signoff/top_layout
+   make part-gds part-views top-gds top-route-picture
+   signoff run signoff/meq_part.toml -j 4
+   signoff run signoff/meq_top.toml -j 4
 
-The runs below were made in a clean checkout of one commit each, so that the partition, the top
-netlist and the layout come from the same RTL. The first ones used the RTL of 085976b, the last
-one that of adda4da. The partition's pins move with its netlist, so a top layout fits only the
-partition LEF of its own commit. The sign-off run below was made in a checkout of 085976b with the
-constraints of beea4cf and ``[files]`` naming the routed DEF and its GDS.
+The current layout
+------------------
+
+The RTL of adda4da and later no longer routed on the floorplan of the first layouts (see below).
+Looking at the placed cells showed why: with a 25 um logic column the placer had put the
+interpolator and the dispatcher into the spine head and the outer channel under ``u_part2``,
+and hold repair had filled the west strip with some 3,500 buffers, because the tree reached the
+west input registers held there 50 to 100 ps after the mean arrival that the west budgets count
+from. Each fix below went into the next run, and each run was judged at global route first.
+
+======================================== ===================================================
+Change                                   What it gained
+======================================== ===================================================
+Logic column 25 to 40 um wide            Interpolator and dispatcher stay in the west block;
+                                         global route without overflow, +28.4 ps setup
+West input registers off the west strip  Hold buffers after the tree 3,581 to 1,933
+Port buffers at placement                The 41 unbuffered AHB inputs of the first sign-off
+Router's limit repair left out           It buffered every net into or over a partition in
+                                         42 rounds (setup +44 to +2 ps); sign-off's
+                                         electrical check passed without it
+Each SRAM on a leaf buffer's twin        24 clock pins over 60 ps at TT beside SRAM 3
+Port registers moved up the tree         East merge registers from +88 ps to within 25 ps
+                                         of the mean; 135 of 559 port registers had been
+                                         outside 5% of the period
+Wider, denser M8 and M9 mesh             VSS drop at the south-west corner 2.09% to
+                                         1.68%; VDD 1.82% at the partitions
+M7 straps every 2.7 um, not 5.4          VDD 1.82% to 1.23%, VSS to 1.25%
+Reset bypass of AND-OR gates (RTL)       Crossings: a consensus term had let rst_n reach
+                                         the core reset with test_mode low
+Partition resets assert at once (RTL)    Gate-level runs from random and all-ones
+                                         power-up states (0 of 24 passed before)
+test_mode freed for repair               Shift mode's rst_n paths through the bypass
+                                         (-206 ps to west_smp_ready) and a 474 ps slew
+                                         at the bypass
+Buffers at pins over their limits        One scan input 396 um from its driver (398 ps
+                                         against 320) and four more pins in top_route_5;
+                                         top_route_6 needed none
+======================================== ===================================================
+
+The tree now reaches the core registers at 350 to 435 ps and the fabric registers at 138 to
+164 ps (``make checks-layout``). The SRAMs are taken off the tree before it is built and each gets
+a buffer of its own beside its clock pin, a twin of the nearest ungated leaf buffer on the same
+input net. Then each leaf buffer of port registers that lies more than 25 ps from its clock's
+mean arrival moves up its tree, a buffer at a time, as long as that brings its registers nearer
+(first the clock gate that heads a gated branch, then the leaf buffer). In the final run five
+such moves brought the east merge registers' gated branch in.
+
+.. image:: meq_top_route.png
+   :width: 100%
+
+The picture is of the routed layout drawn from its DEF without the supply grid: the estimate SRAM
+stacks and the upright noise SRAM in the west block, the four partitions, and the spine between
+the rows.
+
+============================== ================================================
+Figure (run ``top_route_6``)   Value
+============================== ================================================
+Setup, worst at SS             +53.2 ps (layout timer, extracted wires)
+Hold, worst at SS and FF       +8.3 ps
+Global-route overflow          1 edge on the last global route, none left
+                               after detailed routing
+Router violations              0
+Hold buffers                   1,309 after the tree, 2,218 on global routes
+Wire                           697,488 um (M7: 83,174 um), 479,060 vias
+Core filled                    73.5% (cells, taps and macros)
+Clock tree of ``clk``          registers at 350 to 435 ps at SS
+Clock tree of ``hclk``         registers at 138 to 164 ps at SS
+============================== ================================================
+
+
+Sign-off
+--------
+
+The whole sign-off run of the top at commit c463430 (``signoff run signoff/meq_top.toml -j 6``, in
+about 50 minutes beside other runs) ended::
+
+   SIGNOFF PASS meq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It came after a whole run of the partition on the same partition GDS and RTL, which passed too
+(``levels``). Both modes were timed at SS, TT and FF with extracted parasitics, the partitions by
+their timing views.
+
+============================== ============ ============ ============
+Mode and corner                SS           TT           FF
+============================== ============ ============ ============
+Setup, ``func``                +64.6 ps     +227.3 ps    +299.1 ps
+Hold, ``func``                 +19.6 ps     +13.3 ps     +8.3 ps
+Setup, ``shift``               +162.2 ps    +255.2 ps    +306.5 ps
+Hold, ``shift``                +19.6 ps     +13.3 ps     +8.3 ps
+============================== ============ ============ ============
+
+============================== ================================================
+Figure                         Value
+============================== ================================================
+Static drop                    1.23% VDD, 1.25% VSS (limit 1.8%), 8.7 mV
+Power at the workload          172.3 mW, of which 159.3 mW in the macros (the
+                               four partitions by their own runs, the SRAMs at
+                               their specified power)
+Clocks                         mean arrival 391 ps (``clk``) and 153 ps
+                               (``hclk``) at SS, skew 63 ps, port registers
+                               within 24 ps of the mean, clock slew 45 ps at TT
+Router violations, DRC         0 and 0; the deck ran on 235 of 1,175 windows,
+                               and 371,818 markers in the 16 rules that stock
+                               blocks break too were not judged
+Coverage                       lines 100%, branches 99.83%
+Mutants                        26 of 30, and 17 of 20 in control logic
+Cells                          24,129 after synthesis, 34,510 placed; 184,092
+                               in all levels
+============================== ================================================
+
+Seven mutants survive, and the bench does not yet catch them: the bit 300 of ``u_part1``'s held
+noise word inverted, the reset value of ``u_part1``'s sample March sequencer inverted, a reset
+constant of the BIST controller's ``part_low_seen``, the condition of a root gate's busy count
+decrement inverted, ``u_part3``'s partition reset held high as seen from ``convert_valid``, a
+loader exponent address term stuck at 1, and one busy count bit of ``u_part0``'s root gate
+inverted. One of 20,869 compare points of ``rtl`` (``u_interp.half1[2][16]``) rests on 20,000
+random cycles rather than a proof, as the check notes.
+
+Flat timing of the top with the four partitions' netlists and parasitics (``make
+checks-flat-timing``) gave +28.9 ps setup and +17.2 ps hold at SS, +313.5 ps setup and +6.3 ps
+hold at FF, against the sign-off's +64.6 ps and +8.3 ps with the partitions by their views. The own
+checks on the same layout all pass: scan flush of the 20 chains (0 wrong of 11,421 bits), the
+four-state reset on the RTL and on the routed netlists, utilization 73.5% with 8.3% SLVT cells,
+and power ratios of 5.1% idle and 27.6% for one partition (86.48 mW of standard cells at full
+load, typical corner).
+
+Not checked: antenna rules (ASAP7 has none), and the DRC deck's windows beyond the 235 drawn.
+
+
+Earlier layouts
+---------------
 
 Clock tree
-----------
+~~~~~~~~~~
 
 The tree is built against the partitions' insertion delay from their views, with the five SRAMs
 taken off the tree first and each hung on the nearest ungated leaf of the register tree afterwards.
@@ -44,7 +170,7 @@ the top's registers see the clock at 500 to 620 ps. A top register that feeds a 
 loses some 170 ps at SS, and hold repair added 3,500 to 6,800 buffers on the paths back.
 
 Global routing
---------------
+~~~~~~~~~~~~~~
 
 Signals route on M2 to M7, with M7 over the partitions only. The first global route overflowed on
 66 edges, all in the gcell row in front of ``u_part2``'s result pins, where the placer had put 394
@@ -64,7 +190,7 @@ The M7 extent was kept at 1.2 um past the partitions' edges, where a short M7 jo
 over the edge.
 
 Detailed routing and the noise SRAM
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first detailed route stopped at once::
 
@@ -96,7 +222,7 @@ pins over their slew or load limits, and two violations of the M4 spacing, both 
 of an upper estimate SRAM, next to the lower SRAM's obstruction. The stacks now stand 0.54 um apart.
 
 The RTL of adda4da
-------------------
+~~~~~~~~~~~~~~~~~~
 
 On the RTL of adda4da (new float steps in the partition, a changed reset synchronizer, west input
 and east merge) the same floorplan no longer routes. The first global route overflowed on 11 edges
@@ -105,17 +231,12 @@ in the logic column at the height of the spine. Slew and load repair on global r
 left 154 edges, and each further round of repair made it worse (2,873, 2,146, 1,947), so the stage
 stopped, as it should.
 
-The routed layout
------------------
+The routed layout of 085976b
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The picture is of the routed layout of the RTL of 085976b (run ``top_route_2``), drawn from its DEF
-without the supply grid. The partitions, the upright noise SRAM at the south end of SRAM column W
-and the two estimate stacks are outlined. The GDS of that DEF, merged with the partition's GDS,
-came to 310 cells (``build/toppnr/6_final.gds``); the fakeram macros have no drawn layout and stay
-empty.
-
-.. image:: meq_top_route.png
-   :width: 100%
+The GDS of that layout's DEF, merged with the partition's GDS, came to 310 cells; the fakeram
+macros have no drawn layout and stay empty. Its picture has since been replaced by the current
+layout's.
 
 ============================== ================================================
 Figure                         Value (run ``top_route_2``)
@@ -131,8 +252,8 @@ Clock tree of ``clk``          sinks at about 220 to 520 ps, the root gates earl
 Clock tree of ``hclk``         1,392 registers at about 140 to 180 ps
 ============================== ================================================
 
-Sign-off of the routed layout
------------------------------
+Sign-off of the routed layout of 085976b
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/meq_top.toml -j 4 --only timing,layout --out build/signoff/top_layout`` on
 that DEF and GDS, with the partition rebuilt from 085976b (its LEF has the same pins as the one the
@@ -197,22 +318,13 @@ Not applicable             antenna (no rules on ASAP7)
 Not run                    function, logic, decks and project groups (``--only timing,layout``)
 ========================== =======================================================================
 
-Open
-----
+What these layouts left open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The RTL of adda4da does not route: the west logic column near the spine height overflows, and
-  repair on global routes makes it worse. The floorplan needs more room there, or the logic that
-  the column carries must be spread (the register strip and the interpolator both reach it).
-* The partitions' root gates are reached about 170 ps earlier than the top's registers on
-  average. Delay cells between each root gate and its partition, or a tree that balances the gated
-  branches, would save most of the hold buffers and the scan input misses into column 2.
-* ``buffer_ports`` is missing from the top's placement, and slew repair leaves long wires out of
-  the register strip.
-* M7 carries 154 mm of wire; how much of it lies outside the partitions was not measured.
-
-Not checked
------------
-
-The whole sign-off run was not made, because the layout is not closed. The partition's own
-sign-off run on this commit's GDS, which the top's check ``levels`` needs, was not made either,
-and neither were DRC and LVS on the GDS.
+The overflow of the RTL of adda4da, the missing port buffers, the slew misses, the IR drop, the
+port skew and the clock slew were taken up by the current layout above. In the first tree built
+on the current RTL the partitions' clock pins were reached at 235 to 241 ps at SS, and with about
+215 ps inside a partition its registers saw the clock near the top's mean arrival of about 430 ps,
+so the 170 ps gap seen on 085976b had gone. That figure was not taken again on the final tree,
+whose flat timing with the partitions' registers passes. How much of M7's wire (83 mm now) lies
+outside the partitions was not measured.

@@ -80,3 +80,7 @@ in control logic. Not applicable: antenna (no rules on ASAP7), levels (no harden
 frozen, rebuilt, goals and faults (none configured)::
 
    SIGNOFF PASS meq_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+After the layout stages took the router's own commands through the tool hooks (commit c9b0c32),
+the partition was rebuilt and run whole once more. It passed again with the same figures, and
+that run is the one the top's check ``levels`` read.

@@ -31,3 +31,6 @@ top_signoff_3,meq_top,sign-off slack electrical clocks crossings structure ir ga
 top_route_5,meq_top,detailed route (buffers at pins over their limits on global routes),209c3d3,,74,70.3,0.0,7.9,1,0,80846,meq_top_route.rst
 part_signoff_4,meq_part,sign-off (SIGNOFF PASS; 28 checks; partition rebuilt with the tool hooks),c9b0c32,40060,54.6,35.4,0.0,6.3,0,0,,part_route.rst
 top_signoff_4,meq_top,whole sign-off of top_route_5 (stopped after ir failed at 1.82% VDD; drc mutants levels record not reached),209c3d3,24138,74,,,,,,,meq_top_route.rst
+top_route_6,meq_top,detailed route (M7 straps every 2.7 um),c463430,,73.5,53.2,0.0,8.3,1,0,,meq_top_route.rst
+top_signoff_5,meq_top,whole sign-off (SIGNOFF PASS; 30 checks),c463430,24129,73.5,64.6,0.0,8.3,,0,,meq_top_route.rst
+top_flat_1,meq_top,flat timing of both levels (own check; hold worst at FF),c463430,,,28.9,0.0,6.3,,,,meq_top_route.rst
