@@ -124,12 +124,17 @@ proc clock_driver {net} {
     return ""
 }
 
+# the clock input of a clock gate or a buffer
+proc clock_input {inst} {
+    $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
 proc clock_port_of {inst} {
     set net [[$inst findITerm CLK] getNet]
     while {[llength [$net getBTerms]] == 0} {
         set driver [clock_driver $net]
         if {$driver eq ""} { return "" }
-        set net [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
+        set net [[clock_input $driver] getNet]
     }
     [lindex [$net getBTerms] 0] getName
 }
@@ -228,7 +233,7 @@ dict for {key members} $groups {
     set buffer [$block findInst $buffer_name]
     set inputs {}
     set head $buffer
-    while {[set head [clock_driver [[$head findITerm [expr {[string match ICG* [[$head getMaster] getName]] ? "CLK" : "A"}]] getNet]]] ne ""} {
+    while {[set head [clock_driver [[clock_input $head] getNet]]] ne ""} {
         if {[string match ICG* [[$head getMaster] getName]]} {
             lappend inputs [$head findITerm CLK]
             break

@@ -105,12 +105,18 @@ proc limit_violators {} {
     lsort -unique $pins
 }
 
-set iterms {}
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        dict set iterms [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] $iterm
+# the database's pins by the names that the timer prints
+proc pins_by_name {} {
+    set iterms {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            dict set iterms [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] $iterm
+        }
     }
+    return $iterms
 }
+
+set iterms [pins_by_name]
 for {set round 0} {$round < 3} {incr round} {
     set violators [limit_violators]
     if {![llength $violators]} break
@@ -118,32 +124,27 @@ for {set round 0} {$round < 3} {incr round} {
         if {![dict exists $iterms $name]} { error "groute: no pin $name in the database" }
         set iterm [dict get $iterms $name]
         lassign [$iterm getAvgXY] found x y
-        set net_name [[$iterm getNet] getName]
         if {[$iterm isOutputSignal]} {
-            set inserted [insert_buffer -buffer_cell $repeater -net [get_nets $net_name] \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+            insert_buffer -buffer_cell $repeater -net [get_nets [[$iterm getNet] getName]] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         } else {
             set driver_x $x
             set driver_y $y
             foreach other [[$iterm getNet] getITerms] {
                 if {[$other isOutputSignal]} { lassign [$other getAvgXY] found driver_x driver_y }
             }
-            set inserted [insert_buffer -buffer_cell $repeater -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
-                -location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]]
+            insert_buffer -buffer_cell $repeater -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
+                -location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
         }
         puts "groute: a buffer for $name"
     }
     detailed_placement
     global_route -verbose
     estimate_parasitics -global_routing
-    set iterms {}
-    foreach inst [$block getInsts] {
-        foreach iterm [$inst getITerms] {
-            dict set iterms [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] $iterm
-        }
-    }
+    set iterms [pins_by_name]
 }
-if {[llength [limit_violators]]} { error "groute: pins over their limits remain: [lrange [limit_violators] 0 4]" }
+set violators [limit_violators]
+if {[llength $violators]} { error "groute: pins over their limits remain: [lrange $violators 0 4]" }
 check_placement -verbose
 check_top_constraints $report_dir/5_1_groute_unconstrained.txt
 
