@@ -17,8 +17,9 @@ and FF. The RTL is frozen (see below). `signoff/pending` lists nothing open.
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`, table in `runs/runs.csv`).
-The layout runs of both levels and the own checks were made on the files of commit c463430; later
-commits change only the records and the documents.
+The layout runs of both levels and the own checks were made on the files of commit c463430. Later
+commits change the records and the documents, and a2d60aa tidies two top stages, whose layouts
+were rebuilt and came out byte for byte the same.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
