@@ -28,3 +28,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: die 155.088 x 102.06 um, core 152.928 x 99.9 um, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 15828
+max = 15829
