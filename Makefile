@@ -22,6 +22,10 @@ PART_LEF := $(PART)/meq_part.lef
 PART_LIB_SS := $(PART)/meq_part_ss.lib
 PART_FLOW := flow/part/settings.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl tools/stage.tcl
 
+# The router's results depend on its thread count, so every partition stage runs at eight, whatever
+# make is given.
+$(PART)/%: override THREADS := 8
+
 .PHONY: all part part-picture part-synth part-floorplan part-place part-cts part-route part-gds part-views part-equiv part-check top-synth \
 	early-part early-top cases sim signoff ci clean-part
 
@@ -133,9 +137,32 @@ sim: $(SIM_DIR)/bench.f
 	done | tee $(SIM_DIR)/summary.txt
 	@! grep -q "^FAIL" $(SIM_DIR)/summary.txt
 
+# Every level from a clean checkout: the partition to GDS and timing views, the top to GDS, both
+# sign-off runs beside the own checks, then flat timing, which compares with the top's run. Each
+# level's verdict and each own check's line come last; anything short of SIGNOFF PASS fails.
+SIGNOFF_LOGS := build/signoff
 signoff:
-	signoff run signoff/meq_part.toml -j $(THREADS)
-	signoff run signoff/meq_top.toml -j $(THREADS)
+	@mkdir -p $(SIGNOFF_LOGS) $(CHECKS)
+	@start=$$SECONDS; status=0; \
+	echo "signoff: commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
+	$(MAKE) --no-print-directory part-gds part-views part-picture || status=1; \
+	$(MAKE) --no-print-directory top-gds top-route-picture || status=1; \
+	echo "signoff: layouts done after $$(( (SECONDS - start) / 60 )) min"; \
+	signoff run signoff/meq_part.toml -j 4 > $(SIGNOFF_LOGS)/meq_part.log 2>&1 & part_run=$$!; \
+	signoff run signoff/meq_top.toml -j 6 > $(SIGNOFF_LOGS)/meq_top.log 2>&1 & top_run=$$!; \
+	$(MAKE) --no-print-directory checks CHECK_LIST="$(filter-out flat-timing,$(CHECK_LIST))" > $(SIGNOFF_LOGS)/checks.log 2>&1; \
+	wait $$part_run; wait $$top_run; \
+	$(MAKE) --no-print-directory checks CHECK_LIST=flat-timing >> $(SIGNOFF_LOGS)/checks.log 2>&1; \
+	echo "signoff: done after $$(( (SECONDS - start) / 60 )) min"; \
+	for level in meq_part meq_top; do \
+		verdict=$$(tail -1 $(SIGNOFF_LOGS)/$$level.log); \
+		echo "$$verdict"; \
+		case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; \
+	done; \
+	grep -E "^(PASS|FAIL)  " $(SIGNOFF_LOGS)/checks.log; \
+	grep -q "^FAIL  " $(SIGNOFF_LOGS)/checks.log && status=1; \
+	grep -q "^PASS  " $(SIGNOFF_LOGS)/checks.log || { echo "FAIL  checks: no verdict in $(SIGNOFF_LOGS)/checks.log"; status=1; }; \
+	exit $$status
 
 # the checks of continuous integration
 ci:

@@ -19,14 +19,16 @@ TOP_SIGNOFF_REPORT ?= build/signoff/meq_top/report.json
 POWER_WORKLOAD_WINDOW := 20000 22000
 
 .PHONY: checks checks-scan-part checks-scan-top checks-reset-part checks-reset-top checks-flat-timing \
-	checks-layout checks-power checks-selftest checks-part-parasitics checks-top-parasitics
+	checks-layout checks-power checks-selftest checks-part-parasitics checks-top-parasitics checks-floorplan
 
 checks checks-% $(CHECKS)/%: THREADS := 2
+
+CHECK_LIST ?= floorplan scan-part scan-top reset-part reset-top flat-timing layout power
 
 checks:
 	@mkdir -p $(CHECKS)
 	@status=0; \
-	for check in scan-part scan-top reset-part reset-top flat-timing layout power; do \
+	for check in $(CHECK_LIST); do \
 		$(CHECKS_MAKE) checks-$$check > $(CHECKS)/checks-$$check.log 2>&1 || status=1; \
 		grep -E "^(PASS|FAIL)  " $(CHECKS)/checks-$$check.log || echo "FAIL  $$check: no verdict in $(CHECKS)/checks-$$check.log"; \
 	done; \
@@ -59,6 +61,23 @@ checks-top-parasitics:
 	grep -vE '^ (DECAP|FILLER|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);$$' $(TOP_FINAL_V) > $(CHECKS)/top_final.v
 	CHECK_LAYOUT=$(TOP_FINAL_LAYOUT) CHECK_MACROS="fakeram7_256x256 fakeram_256x64" PART_LEF=$(PART_LEF) \
 		CHECK_SPEF=$(CHECKS)/top.spef $(call layout_stage,scripts/extract_spef.tcl,,$(CHECKS)/top_spef.log)
+
+# floorplan and scan targets: the partition as placed, the top once its chains are stitched
+TOP_STITCHED_DEF ?= $(TOP_PNR)/4_cts.def
+checks-floorplan:
+	$(call need,$(PART_PLACED_DEF) $(TOP_STITCHED_DEF),floorplan)
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	python3 scripts/check_floorplan.py --level part --targets scripts/check_floorplan_part.toml --def $(PART_PLACED_DEF) \
+		> $(CHECKS)/floorplan_part.log 2>&1 || status=1; \
+	python3 scripts/check_floorplan.py --level top --def $(TOP_STITCHED_DEF) > $(CHECKS)/floorplan_top.log 2>&1 || status=1; \
+	grep "^FAIL" $(CHECKS)/floorplan_part.log $(CHECKS)/floorplan_top.log; \
+	if [ $$status -eq 0 ]; then \
+		echo "PASS  floorplan: $$(grep -c '^PASS' $(CHECKS)/floorplan_part.log) items of $(PART_PLACED_DEF) and $$(grep -c '^PASS' $(CHECKS)/floorplan_top.log) of $(TOP_STITCHED_DEF)"; \
+	else \
+		echo "FAIL  floorplan: see $(CHECKS)/floorplan_part.log and $(CHECKS)/floorplan_top.log"; \
+	fi; \
+	exit $$status
 
 # scan flush through every chain in shift mode
 checks-scan-part: $(CHECKS)/cells.v

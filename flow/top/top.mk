@@ -9,8 +9,8 @@ TOP_FLOW := flow/top/settings.tcl flow/top/timing.tcl flow/common/platform.tcl f
 PART_LIB_FF := $(PART)/meq_part_ff.lib
 PART_GDS := $(PART)/6_final.gds
 
-# four threads for every top layout stage, and the inputs by the Makefile's names
-$(TOP_PNR)/%: THREADS := 4
+# four threads for every top layout stage, whatever make is given, and the inputs by the Makefile's names
+$(TOP_PNR)/%: override THREADS := 4
 $(TOP_PNR)/%: export TOP_NETLIST := $(TOP)/1_synth.v
 $(TOP_PNR)/%: export PART_LEF := $(PART_LEF)
 $(TOP_PNR)/%: export PART_LIB_SS := $(PART_LIB_SS)
