@@ -1723,6 +1723,7 @@ module meq_tb;
       polls++;
     end while (!status[0] && polls < 400);
     expect_status = bist_status_word(expect_fail);
+    $display("bist status 0x%08h", status);
     if (status !== expect_status) begin
       fail($sformatf("BIST_STATUS 0x%08h, expected 0x%08h", status, expect_status));
     end
