@@ -165,6 +165,40 @@ checks-power: $(CHECKS)/cells.v
 	done
 	python3 scripts/power_check.py judge $(CHECKS)/power_workload.log $(CHECKS)/power_idle.log $(CHECKS)/power_one_part.log
 
+# March BIST of the final netlists under the top's testbench: a clean run, then runs with a fault
+# planted where an SRAM's instance path holds the given text, each with the fail bits it must raise
+# (BIST_STATUS bits 16:4, hex). The simulator names the netlist's escaped instances as the RTL's,
+# so the texts are those of the RTL runs. One SRAM of each kind, then every H memory and every
+# other SRAM at once.
+BIST_FAULTS := u_est_mem.g_sram[2]:004 u_noise_mem:010 u_part1.u_hmem:080 u_part3.u_smem:1000 u_hmem:aa0 u_s:155f
+
+checks-bist: $(CHECKS)/cells.v
+	$(call need,$(TOP_FINAL_V) $(PART_FINAL_V),bist)
+	printf '%s\n' $(CELL_MODELS) $(PART_FINAL_V) $(TOP_FINAL_V) rtl/common/meq_pkg.sv $(BENCH_FILES) > $(CHECKS)/bist_gate.f
+	rm -f $(CHECKS)/bist_*.log
+	@set -f; status=0; \
+	for run in clean:0 $(foreach fault,$(BIST_FAULTS),'$(fault)'); do \
+		fault=$${run%:*}; \
+		bits=$${run##*:}; \
+		log=$(CHECKS)/bist_$$(echo "$$fault" | tr -c 'A-Za-z0-9_\n' '_').log; \
+		arguments="+test=bist_fault +sram_fault=$$fault +fail_bits=$$bits"; \
+		test "$$fault" != clean || arguments=+test=bist; \
+		start=$$SECONDS; \
+		$(call simulate,$(CHECKS)/bist_gate.f,meq_tb,$$arguments,$$log) || true; \
+		expected=$$(printf '0x%08x' $$(( (0x$$bits << 4) | ((0x$$bits != 0) << 1) | 1 ))); \
+		seen=$$(sed -n 's/^bist status //p' $$log | head -1); \
+		verdict=$$(tail -1 $$log); \
+		if [ "$$verdict" = "BENCH PASS" ] && [ "$$seen" = "$$expected" ]; then \
+			echo "PASS  bist $$fault: BIST_STATUS $$seen as expected ($$arguments, $$((SECONDS - start)) s)"; \
+		elif [ -z "$$seen" ]; then \
+			echo "FAIL  bist $$fault: no BIST_STATUS in $$log ($$arguments): $$verdict"; status=1; \
+		else \
+			echo "FAIL  bist $$fault: BIST_STATUS $$seen, expected $$expected ($$arguments): $$verdict, see $$log"; status=1; \
+		fi; \
+	done; \
+	echo "bist: final netlists $(TOP_FINAL_V) with $(PART_FINAL_V)"; \
+	exit $$status
+
 # every check must fail on a bad input
 checks-selftest:
 	python3 scripts/checks_selftest.py
