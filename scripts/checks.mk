@@ -144,7 +144,9 @@ checks-layout:
 
 # Power ratios from a simulation of the final netlists under the top's testbench: each run's net
 # activity is dumped over a window and read by the timer with the extracted parasitics. The idle
-# and one-partition windows are the ones that those runs print on the RTL.
+# and one-partition windows are the ones that those runs print on the RTL. The ratios count the
+# standard cells only. The figures give the SRAMs beside them, and the idle run must hold every
+# SRAM disabled.
 checks-power: $(CHECKS)/cells.v
 	$(call need,$(TOP_FINAL_V) $(TOP_FINAL_LAYOUT) $(PART_FINAL_V) $(PART_FINAL_LAYOUT),power)
 	$(CHECKS_MAKE) checks-part-parasitics checks-top-parasitics
@@ -163,7 +165,10 @@ checks-power: $(CHECKS)/cells.v
 		grep "^POWER DUMP END" $(CHECKS)/power_gate_$$test.log >> $(CHECKS)/power_$$test.log; \
 		rm -f $(CHECKS)/power_$$test.vcd; \
 	done
-	python3 scripts/power_check.py judge $(CHECKS)/power_workload.log $(CHECKS)/power_idle.log $(CHECKS)/power_one_part.log
+	@status=0; \
+	python3 scripts/power_check.py judge $(CHECKS)/power_workload.log $(CHECKS)/power_idle.log $(CHECKS)/power_one_part.log || status=1; \
+	python3 scripts/power_check.py figures $(CHECKS)/power_workload.log $(CHECKS)/power_idle.log $(CHECKS)/power_one_part.log || status=1; \
+	exit $$status
 
 # March BIST of the final netlists under the top's testbench: a clean run, then runs with a fault
 # planted where an SRAM's instance path holds the given text, each with the fail bits it must raise

@@ -3,6 +3,7 @@
 
 power_check.py window TEST RTL_LOG "FROM TO"   the dump window of a run, as plusargs
 power_check.py judge WORKLOAD_LOG IDLE_LOG ONE_PART_LOG
+power_check.py figures WORKLOAD_LOG IDLE_LOG ONE_PART_LOG   standard cells and SRAMs apart, SRAM enables when idle
 """
 
 import re
@@ -84,9 +85,78 @@ def judge(workload_log, idle_log, one_part_log):
     sys.exit(1 if missed else 0)
 
 
+SRAM_COUNT = 13
+LOADS = ("full load", "idle", "one partition")
+
+
+def srams(log):
+    text = Path(log).read_text()
+    corner = re.search(r"^POWER corner (\S+)$", text, re.M)
+    views = dict(re.findall(r"^POWER sram_view (\S+) (\S+)$", text, re.M))
+    section = re.search(r"^SRAMS begin$(.*?)^SRAMS end$", text, re.M | re.S)
+    if not corner or not views or not section:
+        fail(f"{log} lacks the corner, the SRAM views or the SRAM section")
+    number = r"([-+0-9.e]+)"
+    activity = "".join(rf" {port} {number} {number} (\S+)" for port in ("ce_in", "we_in", "clk"))
+    found = re.findall(rf"^SRAM (\S+) (\S+){activity}$", section.group(1), re.M)
+    powers = re.findall(rf"^\s*{number}\s+{number}\s+{number}\s+{number}\s+(\S+)$", section.group(1), re.M)
+    table = {}
+    for name, kind, *fields in found:
+        table[name] = {"kind": kind, "enable": (float(fields[0]), float(fields[1]), fields[2])}
+    for *values, name in powers:
+        name = name.replace("\\", "")
+        if name in table:
+            table[name]["mw"] = float(values[3]) * 1000
+    if len(table) != SRAM_COUNT or any("mw" not in sram for sram in table.values()):
+        fail(f"{log}: {len(found)} SRAMs with activity and {len(powers)} with power, not {SRAM_COUNT} of each")
+    if set(sram["kind"] for sram in table.values()) != set(views):
+        fail(f"{log}: SRAM views {sorted(views)} do not match the SRAMs placed")
+    return corner.group(1), views, table
+
+
+def figures(*logs):
+    rows = []
+    for load, log in zip(LOADS, logs):
+        cells, macros, _ = standard_cells(log)
+        corner, views, table = srams(log)
+        if abs(sum(sram["mw"] for sram in table.values()) - macros) > 1e-3 * max(macros, 1):
+            fail(f"{log}: the SRAMs' own figures do not add up to the macro group's {macros:.3f} mW")
+        window = re.search(r"^POWER DUMP END (\d+) (\d+) ns, (\d+) cycles, (\d+) results$", Path(log).read_text(), re.M)
+        rows.append((load, cells, macros, corner, window.groups(), table))
+    corners = set(row[3] for row in rows)
+    if len(corners) != 1:
+        fail(f"the three runs were read at corners {sorted(corners)}")
+
+    # every SRAM disabled for the whole idle window: enable low, and no edge on it
+    idle = rows[1][5]
+    active = [f"{name} ({' '.join(str(field) for field in sram['enable'])})" for name, sram in idle.items()
+              if sram["enable"] != (0.0, 0.0, "vcd")]
+    print(f"{'load':<14} {'cells mW':>9} {'SRAMs mW':>9} {'total mW':>9}  window")
+    for load, cells, macros, corner, (start, end, cycles, results), _ in rows:
+        print(f"{load:<14} {cells:9.2f} {macros:9.2f} {cells + macros:9.2f}  {start} to {end} ns, {cycles} cycles, "
+              f"{results} results, corner {corner}")
+    kinds = sorted(set(sram["kind"] for sram in idle.values()))
+    print(f"{'SRAM kind':<18} {'count':>5} " + " ".join(f"{load + ' mW':>18}" for load in LOADS))
+    for kind in kinds:
+        count = sum(sram["kind"] == kind for sram in idle.values())
+        print(f"{kind:<18} {count:5d} " + " ".join(
+            f"{sum(sram['mw'] for sram in row[5].values() if sram['kind'] == kind):18.2f}" for row in rows))
+    print("SRAM views: " + ", ".join(sorted(views.values())))
+    verdict = "FAIL" if active else "PASS"
+    idle_text = (f"SRAMs not seen disabled in the idle window: {', '.join(sorted(active))}" if active else
+                 f"all {SRAM_COUNT} SRAMs disabled throughout the idle window (ce_in low, no edge, from the dump)")
+    print(f"{verdict}  power figures at corner {corners.pop()}: standard cells "
+          + ", ".join(f"{row[1]:.2f}" for row in rows) + " mW and SRAMs "
+          + ", ".join(f"{row[2]:.2f}" for row in rows) + f" mW at {', '.join(LOADS)}; {idle_text}; "
+          "the SRAM figures are estimates, since the kit's macro views have one corner")
+    sys.exit(1 if active else 0)
+
+
 if len(sys.argv) == 5 and sys.argv[1] == "window":
     window(*sys.argv[2:])
 elif len(sys.argv) == 5 and sys.argv[1] == "judge":
     judge(*sys.argv[2:])
+elif len(sys.argv) == 5 and sys.argv[1] == "figures":
+    figures(*sys.argv[2:])
 else:
-    fail("usage: power_check.py window TEST LOG 'FROM TO' | judge WORKLOAD IDLE ONE_PART")
+    fail("usage: power_check.py window TEST LOG 'FROM TO' | judge|figures WORKLOAD IDLE ONE_PART")

@@ -17,6 +17,24 @@ set_propagated_clock [all_clocks]
 
 read_vcd -scope meq_tb/dut -nets $::env(POWER_VCD)
 report_activity_annotation
+puts "POWER corner $corner"
+foreach library [get_libs $macro_names] {
+    puts "POWER sram_view [get_name $library] [get_property $library filename]"
+}
 puts "POWER begin"
 report_power -digits 6
 puts "POWER end"
+
+# SRAM enables, writes and clocks over the window as density, duty and origin, then each SRAM's power
+set srams [get_cells -hier -filter "is_memory == 1"]
+puts "SRAMS begin"
+foreach sram $srams {
+    set line "SRAM [get_full_name $sram] [get_property $sram ref_name]"
+    foreach port {ce_in we_in clk} {
+        set pin [get_pins -of_objects $sram -filter "name == $port"]
+        append line " $port [get_property $pin activity]"
+    }
+    puts $line
+}
+report_power -instances $srams -digits 6
+puts "SRAMS end"
