@@ -19,11 +19,11 @@ TOP_SIGNOFF_REPORT ?= build/signoff/meq_top/report.json
 POWER_WORKLOAD_WINDOW := 20000 22000
 
 .PHONY: checks checks-scan-part checks-scan-top checks-reset-part checks-reset-top checks-flat-timing \
-	checks-layout checks-power checks-selftest checks-part-parasitics checks-top-parasitics checks-floorplan
+	checks-layout checks-power checks-bist checks-selftest checks-part-parasitics checks-top-parasitics checks-floorplan
 
 checks checks-% $(CHECKS)/%: THREADS := 2
 
-CHECK_LIST ?= floorplan scan-part scan-top reset-part reset-top flat-timing layout power
+CHECK_LIST ?= floorplan scan-part scan-top reset-part reset-top flat-timing layout power bist
 
 checks:
 	@mkdir -p $(CHECKS)
