@@ -74,8 +74,9 @@ $(HANDOFF)/meq_part_%.sdc: $(HANDOFF)/meq_part.v $(HANDOFF)/meq_part.spef \
 		HANDOFF_NETLIST=$(HANDOFF)/meq_part.v HANDOFF_SPEF=$(HANDOFF)/meq_part.spef HANDOFF_SDC=$@ \
 		$(call layout_stage,flow/handoff/sdc.tcl,,$(HANDOFF_WORK)/meq_part_$*_sdc.log,$(HANDOFF_SDC_ALLOWED))
 
-# The timing model drops the false path to the scan outputs, which names ports with -to, so the
-# model times them as the functional mode would not (LPN-0006).
+# The timing model leaves out the exceptions that have -to (LPN-0006): the false path to the scan
+# outputs and the bounds between clk and hclk. The read-back times every port of the model under the
+# full SDC and compares it with the netlist.
 HANDOFF_MODEL_ALLOWED := LPN-0006
 $(HANDOFF)/meq_top_%.lib: $(HANDOFF)/meq_top.v $(HANDOFF)/meq_top.spef $(HANDOFF)/meq_top_func_%.sdc \
 		$(HANDOFF)/meq_part.lef $(HANDOFF)/meq_part_%.lib flow/handoff/model.tcl $(HANDOFF_SESSION)
@@ -112,7 +113,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF)/,meq_top.gds meq_top.lef meq_part.lef \
 
 handoff-views: $(HANDOFF)/MANIFEST
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) flow/handoff/manifest.py
-	commit=$$(git rev-parse --short HEAD) && \
+	@commit=$$(git rev-parse --short HEAD) && \
 	if [ -n "$$(git status --porcelain -- $(HANDOFF_GIT_PATHS))" ]; then commit=$$commit+changes; fi && \
 	cd $(HANDOFF) && python3 $(CURDIR)/flow/handoff/manifest.py --out MANIFEST --commit $$commit $(HANDOFF_ENTRIES)
 
