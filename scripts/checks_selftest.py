@@ -3,6 +3,7 @@
 
 import json
 import random
+import re
 import subprocess
 import sys
 import tempfile
@@ -12,10 +13,15 @@ work = Path(tempfile.mkdtemp(prefix="checks_selftest_"))
 faults = 0
 
 
-def expect(name, passes, command):
+def expect(name, passes, command, runs=None):
     global faults
     result = subprocess.run(command, capture_output=True, text=True)
     verdict = result.stdout.strip().splitlines()[-1:] or ["(no output)"]
+    # A check with one verdict line a run passes only if every run has its PASS line.
+    if runs is not None:
+        judged = [line for line in result.stdout.splitlines() if line.startswith(("PASS", "FAIL"))]
+        failed = [line for line in judged if line.startswith("FAIL")]
+        verdict = failed[:1] or (judged[-1:] if len(judged) == runs else [f"{len(judged)} verdicts for {runs} runs"])
     if (result.returncode == 0) != passes or not verdict[0].startswith("PASS" if passes else "FAIL"):
         faults += 1
         print(f"WRONG {name}: {verdict[0]} (exit {result.returncode})")
@@ -127,12 +133,129 @@ expect("power, workload window not at full load", False,
        power_check[:-1] + [power("power_workload_slow.log", 120, 20, results=50), power("power_idle.log", 30, 15), one_part])
 expect("power, no report", False, power_check + [str(work / "none.log"), one_part])
 
-# a missing final netlist stops each make target before any tool runs
+
+# power figures: standard cells and the 13 SRAMs apart, every SRAM disabled when idle
+SRAMS = ([(f"u_est_mem.g_sram[{index}].u_sram.u_ram", "fakeram7_256x256") for index in range(4)]
+         + [("u_noise_mem.u_sram.u_ram", "fakeram_256x64")]
+         + [(f"u_part{index}/u_{memory}.u_ram", kind) for index in range(4)
+            for memory, kind in (("hmem", "fakeram7_64x256"), ("smem", "fakeram7_128x64"))])
+SRAM_MW = {"fakeram7_256x256": 6.0, "fakeram_256x64": 2.0, "fakeram7_64x256": 4.0, "fakeram7_128x64": 2.0}
+BUSY = "4.91520e+08 0.250 vcd"
+QUIET = "0.00000e+00 0.000 vcd"
+
+
+def figures_log(name, load, corner="TT", enables=None, section=True, drop=None, macro_extra=0.0, views=None):
+    cells_mw, (start, end, cycles, results) = {"workload": (90.0, (20000, 22000, 1966, 246)),
+                                               "idle": (5.0, (81, 3132, 3000, 0)),
+                                               "one_part": (24.0, (20000, 22000, 1966, 61))}[load]
+    rows = []
+    for sram, kind in SRAMS:
+        busy = load == "workload" or (load == "one_part" and sram.startswith("u_part0/"))
+        enable = (enables or {}).get(sram, BUSY if busy else QUIET)
+        mw = SRAM_MW[kind] if busy else 0.2
+        rows.append((sram, kind, enable, mw))
+    macro_mw = sum(row[3] for row in rows) + macro_extra
+    rows = [row for row in rows if row[0] != drop]
+    text = f"vcd 872663\nunannotated 0\nPOWER corner {corner}\n"
+    text += "".join(f"POWER sram_view {kind} /kit/lib/{kind}.lib\n" for kind in (views or SRAM_MW))
+    cells = cells_mw / 1000
+    text += ("POWER begin\n"
+             f"Sequential 0 0 0 {cells / 2:e} 0%\nCombinational 0 0 0 {cells / 4:e} 0%\n"
+             f"Clock 0 0 0 {cells / 4:e} 0%\nMacro 0 0 0 {macro_mw / 1000:e} 0%\nPad 0 0 0 0 0%\n"
+             f"Total 0 0 0 {cells + macro_mw / 1000:e} 100%\nPOWER end\n")
+    if section:
+        text += "SRAMS begin\n"
+        text += "".join(f"SRAM {sram} {kind} ce_in {enable} we_in 0.00000e+00 1.000 vcd clk 1.96608e+09 0.500 clock\n"
+                        for sram, kind, enable, _ in rows)
+        text += ("     Internal    Switching      Leakage        Total\n"
+                 "        Power        Power        Power        Power (Watts)\n" + "-" * 52 + "\n")
+        text += "".join(f" {mw / 2000:e} 0.000000e+00 {mw / 2000:e} {mw / 1000:e} "
+                        + sram.replace("[", "\\[").replace("]", "\\]") + "\n" for sram, _, _, mw in rows)
+        text += "SRAMS end\n"
+    text += f"POWER DUMP END {start} {end} ns, {cycles} cycles, {results} results\n"
+    return write(name, text)
+
+
+figures = ["python3", "scripts/power_check.py", "figures", figures_log("figures_workload.log", "workload")]
+figures_one = figures_log("figures_one_part.log", "one_part")
+expect("power figures, every SRAM disabled when idle", True,
+       figures + [figures_log("figures_idle.log", "idle"), figures_one])
+expect("power figures, one SRAM enable toggling when idle", False,
+       figures + [figures_log("figures_idle_toggle.log", "idle", enables={"u_part2/u_smem.u_ram": "2.45760e+07 0.010 vcd"}),
+                  figures_one])
+expect("power figures, one SRAM enable held high when idle", False,
+       figures + [figures_log("figures_idle_high.log", "idle", enables={"u_noise_mem.u_sram.u_ram": "0.00000e+00 1.000 vcd"}),
+                  figures_one])
+expect("power figures, idle enable not from the dump", False,
+       figures + [figures_log("figures_idle_default.log", "idle",
+                              enables={"u_est_mem.g_sram[3].u_sram.u_ram": "0.00000e+00 0.000 propagated"}), figures_one])
+expect("power figures, no SRAM section", False,
+       figures + [figures_log("figures_idle_nosection.log", "idle", section=False), figures_one])
+expect("power figures, one run at another corner", False,
+       figures + [figures_log("figures_idle.log", "idle"), figures_log("figures_one_part_ff.log", "one_part", corner="FF")])
+expect("power figures, one SRAM left out", False,
+       figures + [figures_log("figures_idle_twelve.log", "idle", drop="u_part3/u_hmem.u_ram"), figures_one])
+expect("power figures, SRAMs short of the macro group", False,
+       figures + [figures_log("figures_idle_short.log", "idle", macro_extra=0.5), figures_one])
+expect("power figures, one SRAM view not named", False,
+       figures + [figures_log("figures_idle_views.log", "idle", views=["fakeram7_256x256", "fakeram_256x64", "fakeram7_64x256"]),
+                  figures_one])
+expect("power figures, no report", False, figures + [figures_log("figures_idle.log", "idle"), str(work / "none.log")])
+
+# make targets on the project's own make files
 included = "include scripts/checks.mk" in Path("Makefile").read_text()
 make = ["make", "--no-print-directory", "-s"] + ([] if included else ["-f", str(write("both.mk", "include Makefile\ninclude scripts/checks.mk\n"))])
+
+# BIST judge: the simulator is replaced by a copy of a written log, so make checks-bist judges these
+# logs exactly as it judges the runs; the cell models are a stub that keeps make from building them
+BIST_FAULTS = {"u_est_mem.g_sram[2]": 0x004, "u_noise_mem": 0x010, "u_s": 0x155F}
+(work / "bist_checks").mkdir()
+write("bist_checks/cells.v", "")
+netlist = write("bist_netlist.v", "module stub; endmodule\n")
+
+
+def bist_log(bits, status=None, verdict="BENCH PASS", lines=None, shown=True):
+    word = (bits << 4) | ((bits != 0) << 1) | 1 if status is None else status
+    text = ["case smoke: 1 jobs, 100 estimate words, 48 REs"] + [f"bist status 0x{word:08x}"] * shown
+    text += ["FIGURE cycles 5675", verdict]
+    return "".join(line + "\n" for line in text[:lines])
+
+
+def bist(name, passes, changed=None, faults=None, stale=None):
+    faults = faults or BIST_FAULTS
+    folder = work / "bist" / name.replace(" ", "_").replace(",", "")
+    folder.mkdir(parents=True)
+    for fault, bits in {"clean": 0, **faults}.items():
+        text = (changed or {}).get(fault, bist_log(bits))
+        if text is not None:
+            (folder / ("bist_" + re.sub(r"[^A-Za-z0-9_]", "_", fault) + ".log")).write_text(text)
+    for log in (work / "bist_checks").glob("bist_*.log"):
+        log.unlink()
+    if stale:
+        write(f"bist_checks/{stale}", bist_log(0x010))
+    expect(f"bist, {name}", passes,
+           make + ["checks-bist", f"CHECKS={work}/bist_checks", f"TOP_FINAL_V={netlist}", f"PART_FINAL_V={netlist}",
+                   "BIST_FAULTS=" + " ".join(f"{fault}:{bits:03x}" for fault, bits in faults.items()),
+                   f"simulate=cp {folder}/$$(basename $(4)) $(4)"],
+           runs=len(faults) + 1)
+
+
+bist("every status as expected", True)
+bist("wrong fail bit", False, {"u_noise_mem": bist_log(0x008)})
+bist("fail bit in the clean run", False, {"clean": bist_log(0x004)})
+bist("status right, bench failed", False, {"u_s": bist_log(0x155F, verdict="BENCH FAIL")})
+bist("fault names no SRAM", False, {"u_part2.u_nomem": bist_log(0x040, status=0x1, verdict="BENCH FAIL")},
+     faults={**BIST_FAULTS, "u_part2.u_nomem": 0x040})
+bist("no status", False, {"u_est_mem.g_sram[2]": bist_log(0x004, shown=False)})
+bist("run cut short after the status", False, {"u_noise_mem": bist_log(0x010, lines=2)})
+bist("run cut short before the status", False, {"u_noise_mem": bist_log(0x010, lines=1)})
+bist("no log, stale one beside", False, {"u_noise_mem": None}, stale="bist_u_noise_mem.log")
+bist("empty log", False, {"clean": ""})
+
+# a missing final netlist stops each make target before any tool runs
 for target, variable in (("checks-scan-part", "PART_FINAL_V"), ("checks-scan-top", "TOP_FINAL_V"),
                          ("checks-flat-timing", "TOP_FINAL_LAYOUT"), ("checks-power", "TOP_FINAL_V"),
-                         ("checks-layout", "PART_FINAL_LAYOUT")):
+                         ("checks-layout", "PART_FINAL_LAYOUT"), ("checks-bist", "PART_FINAL_V")):
     expect(f"make {target}, no input", False,
            make + [target, f"{variable}={work}/missing", f"CHECKS={work}/checks"])
 
