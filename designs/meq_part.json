@@ -65,6 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=weights",
+      "+test=exponents +seed=3",
       "+test=core_reset",
       "+test=bist",
       "+test=bist_fault +sram_fault=u_hmem +fail_bits=aa0",

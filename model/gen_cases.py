@@ -232,6 +232,33 @@ def case_ignored_fields():
     return [job], None
 
 
+def x_top_exponent(trace):
+    parts = [part for value in trace["x"] for part in value if part != mf.ZERO]
+    return max(mf.fields(part)[1] for part in parts) if parts else None
+
+
+def case_range_ends():
+    """Both ends of the float range in one RB each: a channel so small that some products in the
+    Gram sums flush to zero beside others that do not, and samples whose exponents put the largest
+    part of x at exponent 63, so that the output conversion takes its top-of-range rule with the
+    other parts below the top."""
+    rng = random.Random(808)
+    jobs = [build_job(rng, 0x80, 1, 0x0001, 25.0, 0.3, 2.0 ** -14)]
+
+    # x scales exactly with the sample exponent, so one step gives each RE its own
+    job = build_job(rng, 0x81, 1, 0x0001, 30.0, 0.3, 2.0 ** -4)
+    words = []
+    for re_input, (data, exp) in zip(job_inputs(job, DEFAULT_WEIGHTS), job.smp_words):
+        raised = exp + 63 - x_top_exponent(run_re(re_input))
+        re_input.y_exp = raised
+        if raised > 63 or x_top_exponent(run_re(re_input)) != 63:
+            raise ValueError(f"RE {len(words)}: no sample exponent puts x at exponent 63")
+        words.append((data, raised))
+    job.smp_words = words
+    jobs.append(job)
+    return jobs, None
+
+
 TOP_CASES = {
     "smoke": (case_smoke, "one job of 2 RBs, symbols 0 and 1"),
     "workload": (case_workload, "back-to-back jobs of 21, 16, 1 and 21 RBs with mask 0x3BF7"),
@@ -240,6 +267,8 @@ TOP_CASES = {
     "edges": (case_edges, "one-symbol and pilot-symbol jobs, zero samples, channel and noise, "
                           "saturation and flush, two RBs of rounding hazards"),
     "ignored_fields": (case_ignored_fields, "fields that the engine ignores, filled with other values"),
+    "range_ends": (case_range_ends, "products flushed to zero in the Gram sums, and x at output "
+                                    "exponent 63 with its other parts below the top"),
 }
 
 

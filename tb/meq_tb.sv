@@ -1775,7 +1775,7 @@ module meq_tb;
     end
   endtask
 
-  // Every job of both cases, with light stalls
+  // Every job of the loaded cases, with light stalls
   task automatic test_exponents();
     int total;
     configure(main_slot, 4'hf, 3'b000);
@@ -1783,7 +1783,7 @@ module meq_tb;
     smp_stall_pct = 10;
     total = 0;
     foreach (case_jobs[slot]) begin
-      if (slot == main_slot || slot == other_slot) begin
+      if (slot < case_count) begin
         for (int j = 0; j < case_jobs[slot]; j++) begin
           int job;
           job = case_first_job[slot] + j;
@@ -1854,6 +1854,7 @@ module meq_tb;
     int seed;
     logic [12:0] fail_bits;
     logic [12:0] fail_bits_again;
+    int range_slot;
     rst_n = 1'b1;
     hresetn = 1'b0;
     west_est_valid = 1'b0;
@@ -1899,7 +1900,13 @@ module meq_tb;
     if (other_case != "") begin
       load_case(other_case, other_slot);
     end
-    if (main_slot < 0 || (other_case != "" && other_slot < 0)) begin
+
+    // both ends of the float range ride along with the exponents
+    range_slot = 0;
+    if (test_name == "exponents") begin
+      load_case("range_ends", range_slot);
+    end
+    if (main_slot < 0 || (other_case != "" && other_slot < 0) || range_slot < 0) begin
       finish_run();
     end
 
