@@ -4,7 +4,7 @@ TOP_PNR := build/toppnr
 TOP_FLOW := flow/top/settings.tcl flow/top/timing.tcl flow/common/platform.tcl flow/common/checks.tcl tools/stage.tcl
 
 .PHONY: top-floorplan top-grid top-place top-check top-check-test top-picture top-cts top-groute top-route top-gds \
-	top-route-picture
+	top-route-picture top-hold-report
 
 PART_LIB_FF := $(PART)/meq_part_ff.lib
 PART_GDS := $(PART)/6_final.gds
@@ -73,3 +73,10 @@ top-picture: $(TOP_PNR)/3_place.png
 top-route-picture: $(TOP_PNR)/5_2_route.png
 $(TOP_PNR)/%.png: $(TOP_PNR)/%.def flow/top/picture.tcl
 	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit flow/top/picture.tcl > $(TOP_PNR)/picture_$*.log 2>&1
+
+# hold buffers by endpoint group and cause, behind the tree and on global routes
+top-hold-report: $(TOP_PNR)/reports/hold_4_cts.txt $(TOP_PNR)/reports/hold_5_1_groute.txt
+$(TOP_PNR)/reports/hold_%.txt: $(TOP_PNR)/%.odb flow/top/hold_report.tcl $(TOP_FLOW)
+	HOLD_STAGE=$* $(call layout_stage,flow/top/hold_report.tcl,,$(TOP_PNR)/reports/hold_$*.log,$(TOP_TIMED_ALLOWED))
+	sed -n '/^hold_report:/,$$p' $(TOP_PNR)/reports/hold_$*.log | grep -v '^\[' > $@
+	cat $@

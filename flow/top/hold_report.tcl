@@ -1,0 +1,110 @@
+# Hold buffers of the top by endpoint group and cause, on a stage's database (HOLD_STAGE) with its
+# own estimates: each hold buffer is charged to the endpoint it serves, then all are taken out in
+# the session and the hold misses that are left are classed.
+
+source flow/top/settings.tcl
+set corners {SS FF}
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+source flow/top/timing.tcl
+set_thread_count $threads
+set stage $::env(HOLD_STAGE)
+
+read_lef $part_lef
+read_liberty -corner ss $part_lib
+read_liberty -corner ff $part_lib_fast
+read_db $build_dir/$stage.odb
+read_top_constraints $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set estimate [expr {$stage eq "4_cts" ? "placement" : "global_routing"}]
+estimate_parasitics -$estimate
+set block [ord::get_db_block]
+
+proc plain {name} { string map {\\ {}} $name }
+
+proc endpoint_group {start end} {
+    if {[regexp {^u_part\d/} $end]} { return spine_to_partitions }
+    if {[regexp {^u_part\d/} $start]} { return partitions_to_east_merge }
+    if {[regexp {/SI$} $end]} { return scan }
+    if {[get_ports -quiet $start] ne ""} { return west_inputs }
+    if {[regexp {u_ram/} $end]} { return sram_inputs }
+    return top_registers
+}
+
+# endpoints behind each hold buffer
+set hold_buffers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]]} { lappend hold_buffers $inst }
+}
+set buffer_ends {}
+foreach inst $hold_buffers {
+    set queue [list [[$inst findITerm Y] getNet]]
+    set ends {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[regexp {^hold\d+$} [$load getName]]} {
+                lappend queue [[$load findITerm Y] getNet]
+                continue
+            }
+            lappend ends [plain "[$load getName]/[[$iterm getMTerm] getName]"]
+        }
+        foreach bterm [$net getBTerms] { lappend ends [$bterm getName] }
+    }
+    dict set buffer_ends [$inst getName] $ends
+}
+
+# misses without them
+if {[llength $hold_buffers]} {
+    remove_buffers {*}[lmap inst $hold_buffers { $inst getName }]
+}
+if {$estimate eq "global_routing"} {
+    global_route -allow_congestion
+}
+estimate_parasitics -$estimate
+set end_class {}
+set miss_count {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+    set end [plain [get_full_name [$path_end pin]]]
+    set start [plain [get_full_name [get_property $path_end startpoint]]]
+    set slack [expr {[$path_end slack] * 1e12}]
+    # capture clock later than launch clock, in ps
+    set offset [expr {-[$path_end clk_skew] * 1e12}]
+    set group [endpoint_group $start $end]
+    if {[get_ports -quiet $start] ne ""} {
+        set cause port_budget
+    } elseif {[get_property $path_end startpoint_clock] ne [get_property $path_end endpoint_clock]} {
+        set cause crossing
+    } elseif {$offset > 0 && $slack + $offset >= $hold_margin} {
+        set cause clock_offset
+    } else {
+        set cause short_path
+    }
+    dict set end_class $end "$group $cause"
+    dict incr miss_count "$group $cause"
+}
+
+# each buffer takes the class of the first endpoint it serves that misses without the buffers
+set buffer_count {}
+dict for {name ends} $buffer_ends {
+    set class "met_without_them -"
+    foreach end $ends {
+        if {[dict exists $end_class $end]} {
+            set class [dict get $end_class $end]
+            break
+        }
+    }
+    dict incr buffer_count $class
+}
+
+puts "hold_report: $stage, [llength $hold_buffers] hold buffers, [dict size $end_class] endpoints under $hold_margin ps without them"
+puts [format "%-26s %-14s %9s %8s" group cause endpoints buffers]
+foreach class [lsort -unique [concat [dict keys $miss_count] [dict keys $buffer_count]]] {
+    lassign $class group cause
+    set misses [expr {[dict exists $miss_count $class] ? [dict get $miss_count $class] : 0}]
+    set buffers [expr {[dict exists $buffer_count $class] ? [dict get $buffer_count $class] : 0}]
+    puts [format "%-26s %-14s %9d %8d" $group $cause $misses $buffers]
+}
