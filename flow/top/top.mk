@@ -78,5 +78,5 @@ $(TOP_PNR)/%.png: $(TOP_PNR)/%.def flow/top/picture.tcl
 top-hold-report: $(TOP_PNR)/reports/hold_4_cts.txt $(TOP_PNR)/reports/hold_5_1_groute.txt
 $(TOP_PNR)/reports/hold_%.txt: $(TOP_PNR)/%.odb flow/top/hold_report.tcl $(TOP_FLOW)
 	HOLD_STAGE=$* $(call layout_stage,flow/top/hold_report.tcl,,$(TOP_PNR)/reports/hold_$*.log,$(TOP_TIMED_ALLOWED))
-	sed -n '/^hold_report:/,$$p' $(TOP_PNR)/reports/hold_$*.log | grep -v '^\[' > $@
+	sed -n '/^hold_report:/,/^The run ends/p' $(TOP_PNR)/reports/hold_$*.log | grep -v '^\[\|^The run ends' > $@
 	cat $@
