@@ -130,6 +130,169 @@ Signals use M1 to M7 inside the block. M8 and M9 carry the supply grid under bum
 VDD and VSS alternating. The block expects the package's bumps directly above its M9 grid and no
 SoC routing on M8 or M9 over it.
 
+Pins by edge
+------------
+
+The floorplan stage gives each port group its region of an edge (Top floorplan, Pins) and fixes
+``clk`` and ``rst_n`` on the spine, ``clk`` on its centre line and ``rst_n`` 0.96 um above. Every
+other position is chosen by the pin placer and moves when the netlist changes, so the SoC must take
+the positions from the top LEF of the hand-off that it receives. The table shows where the groups
+lie. It was measured on the pin centres of the placed top of bfca93f (``build/toppnr/3_place.def``),
+and the last column gives the spans in the top LEF of the signed-off layouts of c463430. Spans count
+from the die's south-west corner, northwards on the west and east edges and eastwards on the north
+and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers (pins)
+     - Span, bfca93f (um)
+     - Span, c463430 (um)
+   * - West
+     - ``west_est_data`` (256), ``west_est_exp`` (6), ``west_est_valid``, ``west_est_last``,
+       ``west_est_ready``
+     - 265
+     - M4 (152), M6 (113)
+     - 51.564 to 135.084
+     - 54.156 to 139.692
+   * - West
+     - ``west_smp_data`` (128), ``west_smp_exp`` (6), ``west_smp_valid``, ``west_smp_ready``
+     - 136
+     - M4 (80), M6 (56)
+     - 48.204 to 144.588
+     - 49.296 to 138.128
+   * - West, spine
+     - ``clk``, ``rst_n``
+     - 2
+     - M4
+     - 120.060 and 121.020
+     - the same
+   * - East
+     - ``east_data`` (128), ``east_exp`` (6), ``east_valid``, ``east_last``
+     - 136
+     - M4 (75), M6 (61)
+     - 74.512 to 210.636
+     - 127.980 to 215.916
+   * - North
+     - ``ahb_hsel``, ``ahb_haddr`` (12), ``ahb_htrans[1]``, ``ahb_hwrite``, ``ahb_hsize`` (3),
+       ``ahb_hwdata`` (32), ``ahb_hready``, ``hclk``, ``hresetn``
+     - 53
+     - M5
+     - 64.140 to 84.876
+     - 62.700 to 84.492
+   * - North
+     - ``ahb_hrdata`` (32), ``ahb_hreadyout``, ``ahb_hresp``, ``irq``
+     - 35
+     - M5
+     - 65.772 to 84.684
+     - 65.676 to 84.780
+   * - North
+     - ``ahb_hburst`` (3), ``ahb_hprot`` (4), ``ahb_htrans[0]``, which the block does not read
+     - 8
+     - M5
+     - 2.028 to 2.508 and 116.364 to 116.460
+     - the same
+   * - South
+     - ``scan_in`` (20), ``scan_out`` (20), ``scan_en``, ``test_mode``
+     - 42
+     - M5
+     - 116.556 to 127.404
+     - the same
+
+That makes 677 signal pins, and VDD and VSS come on top of them. The west edge holds 403 pins between
+48.204 and 144.588 um of its 240.030 um. The east edge holds 136, and the north edge 96 within its
+first 116.460 um, above the west block. The south edge holds 42, below the spine head. On c463430
+every pin is on the same edge as on bfca93f, and the east pins split 80 on M4 and 56 on M6. Every
+other group has the same layer counts. The east group is the one that moved most: on bfca93f it
+starts 53 um further south.
+
+Port budgets
+------------
+
+Each port has a window for the delay outside the block (Constraints, Top ports). The windows are the
+specification's, and both the SDC files and the top's sign-off configuration give them. They count from the
+mean clock arrival at the block's registers, so a SoC register that is clocked earlier or later than
+that mean loses the difference from its window. An input window of 0 to 400 ps asks that the SoC's
+launching register and its wire bring the data to the pin no earlier than the clock edge and no later
+than 400 ps after it. An output window of 0 to 460 ps asks that the wire from the pin and the setup
+of the SoC's capturing register take at most 460 ps, and that the shortest path from the pin cover
+that register's hold time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional (ps)
+     - Shift (ps)
+     - Load
+   * - ``west_est_valid``, ``west_est_data``, ``west_est_exp``, ``west_est_last``,
+       ``west_smp_valid``, ``west_smp_data``, ``west_smp_exp``
+     - ``clk``
+     - in, 0 to 400
+     - in, 0 to 400
+     -
+   * - ``west_est_ready``, ``west_smp_ready``
+     - ``clk``
+     - out, 0 to 400
+     - out, 0 to 400
+     - 4 fF (10 fF in shift)
+   * - ``east_valid``, ``east_data``, ``east_exp``, ``east_last``
+     - ``clk``
+     - out, 0 to 460
+     - out, 0 to 460
+     - 10 fF
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``,
+       ``ahb_hprot``, ``ahb_hwdata``, ``ahb_hready``, ``hresetn``
+     - ``hclk``
+     - in, 0 to 1,000
+     - in, 0 to 1,000
+     -
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``, ``irq``
+     - ``hclk``
+     - out, 0 to 1,000
+     - out, 0 to 1,000
+     - 10 fF
+   * - ``scan_in[18:0]``, ``scan_in[19]``
+     - ``clk``, ``hclk`` for chain 19
+     - in, 0 to 400
+     - in, 0 to 4,000
+     -
+   * - ``scan_out[18:0]``, ``scan_out[19]``
+     - ``clk``, ``hclk`` for chain 19
+     - out, 0 to 460, false path
+     - out, 0 to 4,000
+     - 10 fF
+   * - ``rst_n``
+     - none
+     - at most 1,000 from the pin, no hold check
+     - the same
+     -
+   * - ``scan_en``, ``test_mode``
+     - none
+     - constant 0
+     - constant 1
+     -
+
+Every input, ``clk`` and ``hclk`` included, is timed as driven by a ``BUFx2_ASAP7_75t_R``, so the
+SoC's driver on each pin must be at least that strong. The specification gives the scan pins a
+window in shift alone and the other ports in functional operation alone. Each mode keeps every port
+timed, so the functional SDC gives the scan pins the windows of the west and east streams, with a
+false path to ``scan_out`` because the chain outputs carry nothing while ``scan_en`` is low. The shift
+SDC keeps the functional windows of the other ports.
+
+Three inputs have no window. Every path from ``rst_n`` is bounded to 1,000 ps from the pin, with no
+hold check, and the top's Liberty does not carry that bound (Views). ``scan_en`` and ``test_mode`` are held constant by case analysis in both modes, so neither
+is timed. The bus inputs that the block does not read (``ahb_hburst``, ``ahb_hprot`` and
+``ahb_htrans[0]``) are timed like the others, and the SoC may connect them as the bus gives them.
+
+The top's sign-off of c463430 found the mean clock arrival at the registers at 391 ps for ``clk``
+and 153 ps for ``hclk`` at SS, 305 and 113 ps at TT, and 257 and 91 ps at FF, with every port register
+within 24 ps of its clock's mean. The hand-off SDC holds the arrival of its own corner as a number.
+
 Clocks and resets
 -----------------
 
@@ -144,6 +307,11 @@ Signal      What the SoC must provide
 ``hresetn`` AHB-Lite reset, released on an ``hclk`` edge, timed like the bus inputs.
 =========== =============================================================================
 
+The block is signed off with a clock uncertainty of 30 ps for setup and 8 ps for hold on ``clk``,
+and of 60 ps and 8 ps on ``hclk``, and the SoC's jitter must stay within these. Every signal between
+the two clocks passes a synchronizer or a synchronized handshake inside the block and is bounded to
+1,000 ps, so the SoC needs no relation between them. In shift both clocks run at 100 MHz.
+
 Each domain may be reset alone. The Interface chapter says what the other side then sees, and what
 software must do after a fabric reset (restart the west sources at a job boundary, then write
 ``CTRL.RESTART``).
@@ -154,6 +322,220 @@ Latency
 Every RE leaves the east port exactly ``LATENCY`` = 137 core cycles after its sample word was taken
 (Interface, East result stream). The demapper's fixed offset is this constant.
 
+Supply grid and bumps
+---------------------
+
+The SoC feeds the block through its bumps alone. Below them the block's grid runs down to the cell
+rails: M1 and M2 rails along the rows, M5 and M6 straps over the cells and the top's SRAMs, and M7
+straps that also take the partitions' M6 supply pins (Top floorplan, Supply grid). The mesh under the
+bumps is on M8 and M9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of one net (um)
+     - Straps in the top LEF of c463430
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4, VDD and VSS alternating every 2.7
+     - over the whole die
+   * - M8
+     - horizontal
+     - 2.0
+     - 6.25, VDD and VSS alternating every 3.125
+     - 38 VDD, 37 VSS
+   * - M9
+     - vertical
+     - 2.0
+     - 6.25, VDD and VSS alternating every 3.125
+     - 74 VDD, 73 VSS
+
+The bumps stand in 9 columns and 5 rows at a 50 um pitch, centred on the die. Each is a pad of
+16 um square on the Pad layer of the top LEF, not drawn in the GDS. The centres lie at x = 31.282 +
+50 i for columns i = 0 to 8, and y = 20.015 + 50 j for rows j = 0 to 4. A bump is VDD where i + j is
+even and VSS elsewhere, so there are 23 VDD and 22 VSS bumps, with VDD at the four corners. A VDD
+strap runs 1.5625 um west of every bump column and a VSS strap 1.5625 um east of it, and M8 does the
+same around the rows, so every pad lies on three M9 straps of its own net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - 31.282
+     - 81.282
+     - 131.282
+     - 181.282
+     - 231.282
+     - 281.282
+     - 331.282
+     - 381.282
+     - 431.282
+   * - 220.015
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 170.015
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 120.015
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 70.015
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 20.015
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+The specification allows a static drop of 3% per rail at 1.25 times full-load power, which is 2.4%
+at full load. The drops of the two levels add, so the top has 1.8% and the partition 0.6% (Plan,
+Power). The drop analysis feeds each pad's three straps with a point every micron under the pad
+(1,173 points on VDD and 1,122 on VSS) and holds them at an ideal supply, so the drop in the bumps,
+the package and the SoC's grid is not in these figures. It must come out of what the specification
+leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - VDD
+     - VSS
+     - Run
+   * - Top
+     - 1.8%
+     - 1.23% (8.64 mV)
+     - 1.25% (8.73 mV)
+     - top sign-off at c463430
+   * - Partition
+     - 0.6%
+     - 0.59% (4.13 mV)
+     - 0.52% (3.65 mV)
+     - partition sign-off at c9b0c32, the layout in the top of c463430
+
+Together that is 1.82% on VDD and 1.77% on VSS, against 2.4%.
+
+The current that the SoC must deliver follows from the top's power at the workload as its sign-off
+reports it: 172.3 mW at TT (0.7 V, 25 C) on the layouts of c463430. That figure counts each partition
+at the 29.82 mW of its own sign-off run and every SRAM at what its Liberty view and the SRAM power of
+the drop analysis state (6 mW for a 256x256 SRAM, 4 mW for a 64x256 and 2 mW for a 256x64 or 128x64,
+each enabled every cycle, Plan, Power). It is therefore an estimate, and lies above the 123.08 mW of
+the power runs below, which take the SRAMs' own views and the testbench's activity. With
+I = P / 0.7 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Current at the workload
+     - At 1.25 times
+     - Bumps
+     - Mean per bump
+   * - VDD
+     - 246.2 mA in
+     - 307.7 mA
+     - 23
+     - 10.7 mA
+   * - VSS
+     - 246.2 mA returned
+     - 307.7 mA
+     - 22
+     - 11.2 mA
+
+Power
+-----
+
+The routed netlists of both levels were run under the testbench at three loads, and the timer read
+their activity with the parasitics of the routed layouts (run record Power at three loads). The
+figures are from the layouts of c463430 (``make checks-power``). The standard cells and the 13 SRAMs
+are given apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Standard cells (mW)
+     - SRAMs (mW)
+     - Total (mW)
+     - Window
+     - Corner
+   * - Full load (``workload``)
+     - 86.48
+     - 36.61
+     - 123.08
+     - 20,000 to 22,000 ns, 1,967 cycles, 246 results
+     - TT
+   * - Idle (``idle``)
+     - 4.40
+     - 15.46
+     - 19.86
+     - 81 to 3,132 ns, 3,000 cycles, no results
+     - TT
+   * - One partition (``one_part``)
+     - 23.89
+     - 21.29
+     - 45.18
+     - 55 to 1,773 ns, 1,690 cycles, 48 results
+     - TT
+
+TT is the kit's typical libraries at 0.7 V and 25 C. Idle standard-cell power is 5.1% of full load
+(limit 18%) and one partition 27.6% (limit 40%). The SRAM figures are estimates, since the kit gives
+each SRAM one typical view and no other corner, and that view charges each clock edge the same
+whether the SRAM reads, writes or is disabled.
+
+Two engines in one SoC
+----------------------
+
+The SoC carries two engines, each a whole ``meq_top`` with its own ports. Nothing inside one engine
+reaches the other. Each has its own west and east streams, AHB-Lite slave and ``irq``, its own
+resets, BIST and 20 scan chains. The SoC may drive both engines' ``clk`` and ``hclk`` from the same
+sources and put both slaves on one bus, each with its own ``ahb_hsel``. No path runs between the
+engines, so each engine's ``clk`` must be balanced to its own channel estimator and demapper, and
+not to the other engine. Each engine draws the currents above from its own bumps.
+
+The plan sets no distance or orientation between the two. The bump map is the same when mirrored
+about either axis, because its 9 columns and 5 rows are centred on the die and the corners are all
+VDD. A mirrored engine therefore keeps its pads on the same bump grid, but mirroring about the
+vertical axis puts its west pins on the east edge, away from the channel estimator.
+
 Test
 ----
 
@@ -163,3 +545,45 @@ the four partitions, 16 to 18 through the top's core-clock registers and 19 thro
 registers. Eight flops are on no chain, because the kit's scan flops have no asynchronous reset: the
 four of the core reset synchronizer and the four partition reset flops. The memory test is started
 from the registers (``BIST_CTRL``) and covers all 13 SRAMs.
+
+In shift the chain pins have windows of 0 to 4,000 ps, chain 19 on ``hclk`` and the others on
+``clk``. ``test_mode`` passes ``rst_n`` straight to the core reset, so the tester must hold ``rst_n``
+steady while it shifts. The shift simulation of the routed top of c463430 flushed all 20 chains with
+no wrong bit of 11,421.
+
+Known weaknesses
+----------------
+
+These are open on the signed-off layouts of c463430. None of them fails a sign-off check.
+
+* One of the 20,869 compare points of the top's RTL equivalence check (``u_interp.half1[2][16]``)
+  rests on random simulation (64 runs of 20,000 cycles without a difference) rather than a proof.
+  Equivalence is checked with ``scan_en`` low only, so the scan outputs are not compared. The
+  chains are covered by the shift simulation above.
+* The DRC deck ran on 235 of the top's 1,175 windows at the last full run, and 371,818 markers in
+  the 16 rules that stock blocks break too were not judged. The kit has no antenna rules and no LVS
+  deck. Sign-off traced the GDS's metal and vias to the cells' pins without extracting devices, and
+  traced the partitions and the SRAMs to their pins only.
+* The SRAM power figures rest on the kit's typical-only views. The five SRAMs of the top are clocked
+  in every cycle, idle or not, and make 13.9 of the 15.5 mW of idle SRAM power. The dump shows it on
+  the clock nets of estimate SRAM 0 and the noise SRAM, and the other three nets were not counted.
+  The partitions' SRAM clocks stop when their root gates close. The power runs were read at TT only,
+  without cell delays, so glitches are not counted, and over short windows (2 us at full load).
+  Sign-off's power figure rests on other activity and views and was not compared with them.
+* Paths through the SRAMs are timed on their typical-only views with 10% derates each way.
+* The hold arc of ``ahb_hwdata[27]`` in the top's Liberty differs from the netlist by 5.04 ps at SS
+  and 5.05 ps at TT, over the read-back's limit of 5 ps, so ``make handoff-check`` fails on it
+  (Views).
+* The kit's extraction rules have one corner, so one SPEF stands for the slow and the fast
+  extraction. The layout tool's own extractor gave the top 11 ps less setup slack at SS.
+* Thirteen mutants survive the benches, seven of the top and six of the partition. Each is shown to
+  change no port in functional operation by written reasoning (run record Mutant survivors), not by a
+  proof, and sign-off's own proof gave up on each of them.
+* The March BIST ran on the routed netlists without delays, with the model's stuck-at-one fault only
+  and in the four-state simulator only (run record March BIST on the routed netlists).
+* In shift, the path of ``rst_n`` through the reset bypass to the core reset is listed for the
+  crossing check with its reason and not verified by it.
+* Neither mode times a change of ``scan_en`` or ``test_mode``, since both are constants in each. The
+  time that they need to settle across the block was not measured.
+* The pin positions of the signed-off layout are not those of later layouts (Pins by edge). The SoC
+  must take them from the top LEF of the layout that it receives.
