@@ -84,3 +84,38 @@ frozen, rebuilt, goals and faults (none configured)::
 After the layout stages took the router's own commands through the tool hooks (commit c9b0c32),
 the partition was rebuilt and run whole once more. It passed again with the same figures, and
 that run is the one the top's check ``levels`` read.
+
+IR drop margin
+--------------
+
+The partition read 0.59% of drop on VDD against its 0.6% share, which every copy inherits, so we
+read the drop map of that sign-off run (``ir/VDD.voltage.csv``, binned by 5 um). The drop was not
+spread over the block. It sat in a few rows beside the two SRAMs::
+
+   4.13 mV  clkbuf_4_0_0_clk       (35.88, 42.39)   east of the H memory
+   3.58 mV  u_smem.u_ram           ( 9.44, 60.86)   sample memory's own pin
+   3.19 mV  hold3702 and 12 others (19.1 to 21.0, 65.07)   east of the sample memory
+
+The M5 straps ran every 5.4 um. The strap nearest each SRAM's east edge fell in the SRAM's 1 um
+halo, where no row starts, so the M1 and M2 rails of the rows beside the SRAMs were fed from one
+end only, 4.6 um (H memory) and 4.9 um (sample memory) from their first cell. A clock buffer at the
+end of such a stub drew its current through 0.018 um rails. The SRAMs' own M4 bars met a strap
+every 5.4 um too.
+
+The fix was the strap pitch on M5, 2.7 um instead of 5.4 (commit bfca93f). No rail then runs more
+than 1.9 um from a strap, and each SRAM bar meets twice as many. M5 gives up 9% of its tracks to
+the grid instead of 4.4%, and routing stayed clean.
+
+============================== ============== ==============
+Figure                         5.4 um pitch   2.7 um pitch
+============================== ============== ==============
+Drop VDD (limit 0.6%)          0.591%         0.316%
+Drop VSS                       0.521%         0.311%
+Worst VDD cell                 4.13 mV        2.21 mV (sample memory pin)
+Setup, routed (flow's timer)   +28.9 ps       +29.0 ps
+Hold, routed (flow's timer)    +6.3 ps        +7.0 ps
+Utilization                    54.6%          54.6%
+============================== ============== ==============
+
+The 2.7 um figures are from ``signoff run signoff/meq_part.toml --only ir`` on the rebuilt layout,
+which met the 0.54% aim (10% margin) at the first try. The top was then rebuilt on the new views.
