@@ -34,3 +34,16 @@ top_signoff_4,meq_top,whole sign-off of top_route_5 (stopped after ir failed at 
 top_route_6,meq_top,detailed route (M7 straps every 2.7 um),c463430,,73.5,53.2,0.0,8.3,1,0,,meq_top_route.rst
 top_signoff_5,meq_top,whole sign-off (SIGNOFF PASS; 30 checks),c463430,24129,73.5,64.6,0.0,8.3,,0,,meq_top_route.rst
 top_flat_1,meq_top,flat timing of both levels (own check; hold worst at FF),c463430,,,28.9,0.0,6.3,,,,meq_top_route.rst
+clean_signoff_1,both,make signoff from a fresh clone in 84 min (SIGNOFF PASS meq_part; meq_top failed levels and record with both runs at once; every own check passed),3fcd9a2,,,64.6,0.0,8.3,,0,,signoff_clean.rst
+part_route_2,meq_part,detailed route (M5 straps every 2.7 um),bfca93f,40060,54.6,29.0,0.0,7.0,0,0,,part_route.rst
+part_ir_1,meq_part,sign-off ir alone on part_route_2 (0.316% VDD; 0.311% VSS),bfca93f,,,,,,,,,part_route.rst
+top_hold_0,meq_top,global route on the partition of bfca93f (2625 hold buffers),bfca93f,,74,58.1,0.0,6.3,1,,80693,meq_top_hold.rst
+top_hold_1,meq_top,global route with tree skew bound 20 ps (3980 hold buffers),bfca93f,,74,25.8,0.0,5.1,1,,80544,meq_top_hold.rst
+top_hold_2,meq_top,global route with setup repair only on a miss (2552 hold buffers),bfca93f,,74,47.3,0.0,7.5,,,,meq_top_hold.rst
+top_hold_3,meq_top,global route with the tree evened out after building (2951 hold buffers),bfca93f,,74,51.2,0.0,8.3,,,,meq_top_hold.rst
+top_hold_4,meq_top,global route with hold repair on global routes only (2882 hold buffers),bfca93f,,74,83.1,0.0,6.3,,,,meq_top_hold.rst
+top_hold_5,meq_top,detailed route with delay cells freed for hold repair (2298 hold buffers),bfca93f,,74,57.5,0.0,6.9,,,80741,meq_top_hold.rst
+top_route_7,meq_top,detailed route on the partition of bfca93f,bfca93f,,74,58.0,0.0,6.5,1,0,80693,meq_top_hold.rst
+part_signoff_5,meq_part,whole sign-off in the clean run of f56963c (SIGNOFF PASS; 27 checks; --record),f56963c,40060,54.6,36.2,0.0,6.5,0,0,,signoff_clean.rst
+top_signoff_6,meq_top,whole sign-off in the clean run of f56963c after the partition's (SIGNOFF PASS; 28 checks; --record),f56963c,24178,73.7,64.2,0.0,7.0,,0,,signoff_clean.rst
+top_flat_2,meq_top,flat timing of both levels in the clean run of f56963c (own check; hold worst at FF),f56963c,,,29.0,0.0,6.5,,,,signoff_clean.rst

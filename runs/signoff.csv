@@ -2,18 +2,18 @@ name,figure,value
 meq_part,bench_cycles,68562
 meq_part,bench_cycles_per_re,8
 meq_part,bench_latency_cycles,137
-meq_part,cell_area_um2,6380.88
+meq_part,cell_area_um2,6380.89
 meq_part,core_area_um2,15277.5
 meq_part,die_area_um2,15828.3
 meq_part,excepted_endpoints,0
 meq_part,exceptions,2
-meq_part,hold_slack_ns,0.006275
+meq_part,hold_slack_ns,0.006489
 meq_part,period_ns,1.01725
-meq_part,power_mw,29.8232
-meq_part,setup_slack_ns,0.035439
+meq_part,power_mw,29.8478
+meq_part,setup_slack_ns,0.036232
 meq_part,synth_cells,40060
 meq_part,timed_endpoints,30194
-meq_part,wire_length_um,216235
+meq_part,wire_length_um,216580
 meq_top,bench_cycles,68562
 meq_top,bench_cycles_per_re,8
 meq_top,bench_idle_end_ns,3132
@@ -22,16 +22,16 @@ meq_top,bench_latency_cycles,137
 meq_top,bench_one_part_cycles_per_re,32
 meq_top,bench_one_part_end_ns,1773
 meq_top,bench_one_part_start_ns,55
-meq_top,cell_area_um2,5046.72
+meq_top,cell_area_um2,5234.15
 meq_top,core_area_um2,109516
 meq_top,die_area_um2,111029
 meq_top,excepted_endpoints,4416
 meq_top,exceptions,17
-meq_top,hold_slack_ns,0.008268
+meq_top,hold_slack_ns,0.006951
 meq_top,max_delays_ns,1
 meq_top,period_ns,1.01725
-meq_top,power_mw,172.308
-meq_top,setup_slack_ns,0.064606
-meq_top,synth_cells,24129
+meq_top,power_mw,172.416
+meq_top,setup_slack_ns,0.064193
+meq_top,synth_cells,24178
 meq_top,timed_endpoints,29476
-meq_top,wire_length_um,697488
+meq_top,wire_length_um,699362

@@ -1,0 +1,81 @@
+Sign-off from a clean checkout
+==============================
+
+``make signoff`` rebuilds every level from a fresh clone with an empty ``build/``: the partition to
+GDS, its timing views and picture, the top to GDS and picture, then the sign-off command on both
+levels and the project's own checks (floorplan and scan targets, scan flush of both levels, reset
+from unknown on RTL and netlists, layout figures, power ratios, March BIST on the routed netlists,
+flat timing). It ends with each level's verdict line and each own check's line, and fails on
+anything short of ``SIGNOFF PASS``. The layout tools keep results by the content of their inputs,
+so stages whose inputs did not change come back within minutes.
+
+First run, 3fcd9a2
+------------------
+
+The clone of 3fcd9a2 rebuilt the layouts of c463430 (4 minutes) and then ran both sign-off runs at
+once, beside the own checks. It took 84 minutes::
+
+   SIGNOFF PASS meq_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL meq_top (not signed off): 27 passed; failed: levels, record; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS  floorplan: 18 items of build/part/3_place.def and 32 of build/toppnr/4_cts.def
+   PASS  scan flush build/part/5_route.v: 4 chains of 1823 1824 1823 1824 flops, 0 wrong of 2054 bits
+   PASS  scan flush build/toppnr/5_2_route.v with build/part/5_route.v: 20 chains [...] 0 wrong of 11421 bits
+   PASS  reset part RTL / part netlist / top RTL / top netlists (four lines)
+   PASS  layout: part utilization 54.6%, [...] top utilization 73.5%, [...] SLVT 8.3% of 208386 cells (limit 28%)
+   PASS  power [...]: standard cells at full load 86.48 mW (SRAMs 36.61 mW beside), idle 4.40 mW = 5.1% (limit 18%) [...]
+   PASS  flat timing: SS setup +28.9 ps [...], SS hold +17.2 ps [...]
+
+Both top failures came from running the two levels at once. The top's check ``levels`` wants a
+passing whole run of the partition on the same GDS, and there was none yet::
+
+   levels  meq_part: no run of its own has judged this GDS
+
+and the top takes each partition's power from that run, so its power came out without the four
+partitions and missed the recorded figure::
+
+   record  power_mw: 53.015, recorded as 172.31 (within 3.45)
+
+Fix (3a62fd5): the top's run starts once the partition's has ended. The partition's run goes beside
+the own checks at eight jobs, the top's alone at twelve. ``lock`` is not applicable in a clone
+outside the project's own folder, as in CI. The March BIST check joined the list after this run.
+
+Second run, f56963c
+-------------------
+
+The clone of f56963c holds the partition grid of bfca93f, so the partition and then the top were
+laid out anew (5 minutes with the stages' kept results), and both sign-off runs wrote their figures
+(``--record``). This run still started both levels at once, so its top run was stopped and started
+again by hand once the partition's had passed, as ``make signoff`` does since 3a62fd5. Flat timing
+was run again after it, since it reads the top's report. The partition's run took 39 minutes beside
+the own checks, the top's 31 minutes alone at twelve jobs::
+
+   SIGNOFF PASS meq_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS meq_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   PASS  floorplan: 18 items of build/part/3_place.def and 32 of build/toppnr/4_cts.def
+   PASS  scan flush [...] 0 wrong of 2054 bits (partition), 0 wrong of 11421 bits (top, 20 chains)
+   PASS  reset part RTL / part netlist / top RTL / top netlists (four lines)
+   PASS  layout: part utilization 54.6%, [...] top utilization 73.7%, [...] SLVT 8.2% of 209441 cells (limit 28%)
+   PASS  power [...]: standard cells at full load 86.57 mW (SRAMs 36.61 mW beside), idle 4.44 mW = 5.1% (limit 18%), one partition 23.93 mW = 27.6% (limit 40%)
+   PASS  power figures at corner TT: standard cells 86.57, 4.44, 23.93 mW and SRAMs 36.61, 15.46, 21.30 mW [...]
+   PASS  bist clean and six fault runs (seven lines)
+   PASS  flat timing: SS setup +29.0 ps [...], SS hold +21.7 ps [...], FF setup +285.8 ps [...], FF hold +6.5 ps [...]
+
+``record`` is not applicable in a run that writes the figures. The figures of both runs:
+
+============================== ======================= =======================
+Figure                         Partition               Top
+============================== ======================= =======================
+Setup, func, SS / TT / FF (ps) +36.2 / +308.6 / +447.9 +64.2 / +238.7 / +296.1
+Hold, func, SS / TT / FF (ps)  +21.6 / +12.7 / +6.5    +21.7 / +13.3 / +7.0
+Setup, shift, SS (ps)          +4,730.2                +95.2
+IR drop VDD / VSS              0.316 / 0.311%          1.236 / 1.248%
+Power at the workload (TT)     29.85 mW                172.4 mW
+Utilization                    54.6%                   73.7%
+Port registers from the mean   9.8 ps                  26.4 ps (limit 50.9)
+Clock slew at registers (TT)   (not a figure)          56.8 ps (limit 60)
+Lines / branches covered       100 / 100%              100 / 99.83%
+Mutants, all / control         28 of 30 / 16 of 20     26 of 30 / 17 of 20
+============================== ======================= =======================
+
+Against the layouts of c463430, the top lost 67 ps of shift setup (+162.2 to +95.2 ps) and 1.3 ps
+of hold at FF, and its clock slew rose from 45 to 56.8 ps. All three still pass.
