@@ -10,52 +10,71 @@ AHB-Lite registers with the job queue, and March BIST over all 13 SRAMs.
 
 ![The routed top: estimate SRAMs and the west block on the left, four partitions, spine between the rows](runs/meq_top_route.png)
 
-Both levels are signed off on the layouts of commit c463430: the sign-off command ends
-`SIGNOFF PASS meq_part: 28 passed` and `SIGNOFF PASS meq_top: 30 passed`, in both modes at SS, TT
-and FF. The RTL is frozen (see below). `signoff/pending` lists nothing open.
+Both levels pass sign-off on the layouts built from the files of commit bfca93f. In a clean clone
+of f56963c, `make signoff` rebuilt every level and the sign-off runs ended
+`SIGNOFF PASS meq_part: 27 passed` and `SIGNOFF PASS meq_top: 28 passed`, in both modes at SS, TT
+and FF, with every own check passing. The top's run in that clone was started again by hand once
+the partition's had ended, the order that `make signoff` keeps since 3a62fd5
+(`runs/signoff_clean.rst`). The RTL is frozen (see below). `signoff/pending` lists nothing open.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`, table in `runs/runs.csv`).
-The layout runs of both levels and the own checks were made on the files of commit c463430. Later
-commits change the records and the documents, and a2d60aa tidies two top stages, whose layouts
-were rebuilt and came out byte for byte the same.
+"Clean run" is the `make signoff` of f56963c on the layouts of bfca93f: the partition's and the
+top's sign-off runs (`--record`, so `runs/signoff.csv` holds their figures) and the own checks.
+Later commits change records, documents and the order of the sign-off runs in `make signoff`, not
+the layouts.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, partition | 983.04 MHz, setup at SS with 5% OCV, hold at SS and FF | setup +35.4 ps (SS), hold +6.3 ps (FF) | partition sign-off at c9b0c32 |
-| Core clock, top | as above, partitions by their timing views | setup +64.6 ps (SS), hold +8.3 ps (FF); shift setup +162.2 ps | top sign-off at c463430 |
-| Core clock, flat | both levels timed together (own check) | setup +28.9 ps (SS), hold +17.2 ps (SS), +6.3 ps (FF) | `make checks-flat-timing` at c463430 |
+| Core clock, partition | 983.04 MHz, setup at SS with 5% OCV, hold at SS and FF | setup +36.2 ps (SS), hold +6.5 ps (FF) | clean run, partition |
+| Core clock, top | as above, partitions by their timing views | setup +64.2 ps (SS), hold +7.0 ps (FF); shift setup +95.2 ps | clean run, top |
+| Core clock, flat | both levels timed together (own check) | setup +29.0 ps (SS), hold +21.7 ps (SS), +6.5 ps (FF) | clean run, `make checks-flat-timing` |
 | Throughput | 8 cycles per RE | 8.000 | bench `workload`, every sign-off run |
 | Latency | at most 192 cycles, constant | 137, the same for every RE | bench, every run |
 | Bit-exact against the model | every result | every result of 12 runs | bench, every sign-off run |
-| Static IR drop, partition | 0.6% (share of 3% at 1.25 x full load) | 0.59% | partition sign-off at c9b0c32 |
-| Static IR drop, top | 1.8% | 1.23% VDD, 1.25% VSS | top sign-off at c463430 |
-| SLVT share | at most 28% of cells | 8.3% of 208,386 cells | `make checks-layout` at c463430 |
-| Partition utilization | 54% | 54.6% | partition sign-off at c9b0c32 |
-| Top utilization | 72 +- 4% (floorplan's own target) | 73.5% | `make checks-layout` at c463430 |
+| Static IR drop, partition | 0.6% (share of 3% at 1.25 x full load) | 0.316% VDD, 0.311% VSS | clean run, partition |
+| Static IR drop, top | 1.8% | 1.236% VDD, 1.248% VSS | clean run, top |
+| Port registers, top | within 5% of the period of the mean arrival | 26.4 ps (limit 50.9 ps); clock slew 56.8 ps (limit 60) | clean run, top |
+| Power at the workload | (figure, no limit) | top 172.4 mW at TT, of which the partitions and SRAMs 159.4 mW | clean run, top |
+| SLVT share | at most 28% of cells | 8.2% of 209,441 cells | clean run, `make checks-layout` |
+| Partition utilization | 54% | 54.6% | clean run, partition |
+| Top utilization | 72 +- 4% (floorplan's own target) | 73.7% | clean run, `make checks-layout` |
 | Top channels | at most 12 um | 11.95, 11.95, 11.99 west to east; 12.0, 12.0, 11.91 south to north | top floorplan check |
 | Top aspect | roughly 2:1 | 462.564 x 240.030 um, 1.93:1 | top floorplan check |
-| Idle standard-cell power | at most 18% of full load | 5.1% (4.40 of 86.48 mW) | `make checks-power` at c463430 |
-| One partition busy | at most 40% of full load | 27.6% (23.89 mW) | same |
+| Idle standard-cell power | at most 18% of full load | 5.1% (4.44 of 86.57 mW) | clean run, `make checks-power` |
+| One partition busy | at most 40% of full load | 27.6% (23.93 mW) | same |
+| March BIST on the routed netlists | all 13 SRAMs pass, a planted fault shows on its own bit | clean and six fault runs as expected | clean run, `make checks-bist` |
 | Partition cells | about 28,000 (estimate) | 40,060 after synthesis | `runs/sizing.rst`, partition sign-off |
-| Top cells | about 16,000 (estimate) | 24,129 after synthesis | top sign-off at c463430 |
-| Coverage | 90% of lines and branches | top: lines 100%, branches 99.83%; partition: 100% and 100% | sign-off runs of both levels |
-| Mutants | 26 of 30, and 14 of 20 in control | top 26 of 30 and 17 of 20; partition 26 of 30 and 16 of 20 | sign-off runs of both levels |
+| Top cells | about 16,000 (estimate) | 24,178 after synthesis, 35,561 placed | clean run, top |
+| Coverage | 90% of lines and branches | top: lines 100%, branches 99.83%; partition: 100% and 100% | clean run, both levels |
+| Mutants | 85% of all, 70% in control | top 26 of 30 and 17 of 20; partition 28 of 30 and 16 of 20 | clean run, both levels |
 
 ## Status
 
 Closed: the specification and reference model, the full RTL and its self-checking bench (all runs
-bit-exact), both levels through routing and GDS with whole sign-off runs that pass, equivalence
-of the placed partition with its RTL, both floorplans, scan (4 chains a partition, 20 at the top,
-all flushed by `make checks-scan-top`), flat timing across the hierarchy, the four-state reset
-check, and the power ratios.
+bit-exact), both levels through routing and GDS with whole sign-off runs that pass from a clean
+checkout, equivalence of the placed partition with its RTL, both floorplans, scan (4 chains a
+partition, 20 at the top, all flushed by `make checks-scan-top`), flat timing across the hierarchy,
+the four-state reset check, the power ratios, the March BIST on the routed netlists, and the
+hand-off views (`make handoff`, see Integration notes).
 
-Known weaknesses, none of them a failing check: seven mutants of the top survive the bench (listed
-in the run record Top clock tree and routing, among them two in the root gates' busy counts);
-one compare point of the top's `rtl` check rests on random cycles rather than a proof; the DRC deck
-ran on 235 of the top's 1,175 windows; the partition exceeds its cell estimate by 43% and the top by
-51% (see `runs/sizing.rst`).
+Known weaknesses, none of them a failing check:
+
+- The mutants that survive (four of the top's 30, two of the partition's 30, and the control-logic
+  survivors) change no port in functional operation. Each has a written reason in
+  `runs/mutants.rst`, and none is proved by a formal tool.
+- One compare point of the top's `rtl` check (`u_interp.half1[2][16]`) rests on random cycles
+  rather than a proof.
+- The DRC deck ran on 235 of the top's 1,175 windows, and 380,988 markers in rules that stock
+  blocks break too were not judged.
+- 2,625 hold buffers remain at the top. 1,232 serve the west inputs' 0 ns budgets, 323 scan
+  neighbours under different clock gates, and 1,051 ends that meet hold without any
+  (`runs/meq_top_hold.rst`). Three changes of the tree made the count worse.
+- The clock slew at the top's registers is 56.8 ps against a limit of 60 ps at TT.
+- The top's Liberty gives the hold slack at `ahb_hwdata[27]` 5.05 ps away from its netlist, against
+  5 ps for the other ports (Integration notes, Views).
+- The partition exceeds its cell estimate by 43% and the top by 51% (see `runs/sizing.rst`).
 
 ## RTL freeze
 
@@ -66,10 +85,10 @@ asynchronous clear (the gate-level runs from random power-up states clocked a pa
 with its power-up state). From here on an RTL change needs a reason from a report, a review or a
 failing test, written in its commit.
 
-The partition outline for the limits is a die of 155.088 x 102.06 um with a core of
-152.928 x 99.9 um (1.08 um margins). The routed partition fills 54.6% of that core with its
-standard cells and its two SRAMs (the utilization figure of the partition sign-off at c9b0c32).
-The planned 130 x 85 um would not hold its 40,060 cells at that utilization.
+The partition outline is a die of 155.088 x 102.06 um with a core of 152.928 x 99.9 um (1.08 um
+margins), and the specification's limits now hold it as a goal (die area 15,828 to 15,829 um2).
+The routed partition fills 54.6% of that core with its standard cells and its two SRAMs. The
+planned 130 x 85 um would not hold its 40,060 cells at that utilization.
 
 ## Using the repository
 
@@ -84,8 +103,10 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | `make cases` | Regenerates the test vectors from the reference model |
 | `make part-route part-gds part-views` | The partition from RTL to GDS and timing views |
 | `make top-route top-gds` | The top, with the partition's views |
-| `make checks` | The project's own checks: scan flush, reset from unknown, flat timing, layout figures, power ratios |
-| `make signoff` | Sign-off of both levels |
+| `make checks` | The project's own checks: floorplan and scan targets, scan flush, reset from unknown, flat timing, layout figures, power ratios, March BIST on the routed netlists |
+| `make signoff` | Every level from a clean checkout to GDS, both sign-off runs and the own checks (about 75 minutes) |
+| `make handoff` | The views for chip integration in `build/handoff`, each read back |
+| `make top-hold-report` | The top's hold buffers by endpoint group and cause |
 
 ## Layout of the repository
 
