@@ -100,6 +100,20 @@ We gave the target a wrong expected bit and a text that names no SRAM, and then 
 
 Both make calls ended with exit status 2.
 
+Final layouts
+-------------
+
+``make signoff`` in a clean clone of f56963c ran ``make checks-bist`` on the routed netlists of the
+layouts built from the files of bfca93f, with the same seven runs::
+
+   PASS  bist clean: BIST_STATUS 0x00000001 as expected (+test=bist, 50 s)
+   PASS  bist u_est_mem.g_sram[2]: BIST_STATUS 0x00000043 as expected (... +fail_bits=004, 15 s)
+   PASS  bist u_noise_mem: BIST_STATUS 0x00000103 as expected (... +fail_bits=010, 14 s)
+   PASS  bist u_part1.u_hmem: BIST_STATUS 0x00000803 as expected (... +fail_bits=080, 12 s)
+   PASS  bist u_part3.u_smem: BIST_STATUS 0x00010003 as expected (... +fail_bits=1000, 13 s)
+   PASS  bist u_hmem: BIST_STATUS 0x0000aa03 as expected (... +fail_bits=aa0, 20 s)
+   PASS  bist u_s: BIST_STATUS 0x000155f3 as expected (... +fail_bits=155f, 11 s)
+
 Not run
 -------
 

@@ -141,3 +141,32 @@ read at SS or FF. The netlists ran without delays, so glitches are not counted. 
 short (2 us at full load), and a longer or different workload was not tried. Sign-off's power
 figure of the top (172.3 mW, of which its report puts 159.3 mW in macros, which at the top are the
 partitions and the SRAMs) rests on its own activity and views, so the two are not compared.
+
+Final layouts
+-------------
+
+``make signoff`` in a clean clone of f56963c ran the same check on the layouts built from the
+files of bfca93f (partition with M5 straps every 2.7 um, top rebuilt on its views):
+
+=============================== ===================== ======================================
+File                            Level                 MD5
+=============================== ===================== ======================================
+``build/toppnr/5_2_route.v``    top, routed           ``2df1e62576e9b8c33def502217b190cb``
+``build/toppnr/5_2_route.odb``  top, routed           ``741db1a35bf09b9a3e2e5a178c12f51d``
+``build/part/5_route.v``        partition, routed     ``8dfd107df150af6a7e5d2d4a6b593a67``
+``build/part/5_route.odb``      partition, routed     ``289fb23736505176ce67c5c835c5252b``
+=============================== ===================== ======================================
+
+=============== ================ ========= ========= ================================================ ======
+Load            Std cells (mW)   SRAMs     Total     Window                                           Corner
+                                 (mW)      (mW)
+=============== ================ ========= ========= ================================================ ======
+Full load       86.57            36.61     123.18    20,000 to 22,000 ns, 1,967 cycles, 246 results   TT
+Idle            4.44             15.46     19.90     81 to 3,132 ns, 3,000 cycles, no results         TT
+One partition   23.93            21.30     45.23     55 to 1,773 ns, 1,690 cycles, 48 results         TT
+=============== ================ ========= ========= ================================================ ======
+
+Idle standard-cell power is 5.1% of full load and one partition 27.6%, and every SRAM enable stays
+low through the idle window. By group (mW): full load 37.68 sequential, 35.46 combinational and
+13.42 clock; idle 2.24, 0.24 and 1.96; one partition 10.57, 8.71 and 4.65. The SRAM figures are
+estimates, for the reasons above.
