@@ -82,6 +82,10 @@ Case               Contents
 ``ignored_fields`` Other values in fields that the engine ignores: noise word 1's exponent and its
                    elements 2 to 7, the imaginary parts of the noise diagonal, and the exponents of
                    subcarriers 1 to 11 of each RB
+``range_ends``     Two jobs of one RB: a channel about 2^-14 in size, so that the Gram sums mix products
+                   flushed to zero with small ones that are not, and samples whose exponents put x's
+                   largest part at output exponent 63 with its other parts below it. The bench's
+                   ``exponents`` run loads it beside ``exponents`` and ``ignored_fields``
 ================== =========================================================================================
 
 Note that ``ignored_fields`` breaks the rule that all subcarriers of an RB carry the same exponents.
