@@ -67,11 +67,17 @@ the routed DEF. The layout tool's own extractor, which the flat timing check use
 
 Each SDC reads alone. Port budgets count from the mean clock arrival at the registers, which the
 committed constraints find as a reference register. In the hand-off SDC that reference is a number,
-the register's clock arrival at the file's corner, so there is one file a corner. Against a
-reference pin the timer also credits an output path with the clock path that its launching register
-shares with the reference register. That credit differs by port, so each output delay carries its
-own. As it is written, every file is timed once more and each port's worst slack is compared with
-that under the committed SDC. They agree within 0.001 ps.
+the register's clock arrival at the file's corner, so there is one file a corner. The number is
+taken as sign-off's timer takes a reference pin: the late arrival for ``-max`` and the early one for
+``-min``, on inputs and outputs alike, with no credit for the clock path that the port's register
+shares with the reference register. A port whose worst path is bounded with
+``-ignore_clock_latency`` (in shift mode the outputs that ``rst_n`` reaches through the reset
+bypass) keeps its committed delay, as the bound ignores the reference too. As it is written, every
+file is timed once more and each port's worst slack is compared with that under the committed SDC.
+Inputs agree within 0.001 ps. The layout tool times a reference pin on an output as a capture clock,
+early for ``-max`` and with the shared clock path credited, so an output gains slack over that
+reading (27 ps on ``east_data`` at TT). The gain is checked to be never negative and never more than
+the reference register's spread between early and late arrival (40 ps for ``clk`` at TT).
 
 The top's Liberty is written from its functional SDC without the input drivers, which the SoC gives
 instead. Its delays are not derated, so the SoC applies its own on-chip variation, as the hand-off
@@ -82,7 +88,8 @@ Liberty arc to ``clk`` holds that delay, so the SoC must bound ``rst_n`` itself.
 
 The read-back times each level's hand-off netlist with its SPEF and SDC in a session of its own for
 every mode and corner, the top with the partition's Liberty. ``make handoff`` on the signed-off
-layouts of c463430 gave these worst slacks (ps), against the sign-off reports of both levels:
+layouts of bfca93f (clean clone of f56963c) gave these worst slacks (ps), against the sign-off
+reports of both levels:
 
 .. list-table::
    :header-rows: 1
@@ -93,29 +100,58 @@ layouts of c463430 gave these worst slacks (ps), against the sign-off reports of
      - Hold SS
      - Hold FF
    * - Top, functional
-     - 64.30 (sign-off 64.61)
-     - 297.25 (299.05)
-     - 19.54 (19.56)
-     - 8.27 (8.27)
+     - 64.15 (sign-off 64.19)
+     - 296.96 (296.08)
+     - 21.65 (21.67)
+     - 6.94 (6.95)
    * - Top, shift
-     - 162.24 (162.17)
-     - 306.43 (306.49)
-     - 19.54 (19.56)
-     - 8.27 (8.27)
+     - 95.31 (95.20)
+     - 266.33 (266.37)
+     - 21.65 (21.67)
+     - 6.94 (6.95)
    * - Partition, functional
-     - 34.85 (35.44)
-     - 446.84 (447.29)
-     - 17.32 (17.28)
-     - 6.28 (6.28)
+     - 35.29 (36.23)
+     - 447.44 (447.90)
+     - 21.59 (21.56)
+     - 6.50 (6.49)
 
-The TT figures agree as closely, within 1.4 ps. The top's Liberty is then timed alone in a context
-with the same SDC, and each port's worst setup and hold slack is compared with the session on the
-netlist. Every port but ``rst_n`` agrees within 5.05 ps. ``ahb_hwdata[27]`` is 5.04 ps (SS) and
-5.05 ps (TT) apart on hold, over the check's limit of 5 ps, so ``make handoff-check`` fails on it.
-The model loads the pin's driver with the pin's whole capacitance, 13.2 fF, lumped, while on the
-netlist the route to the first buffer shields part of it. The driver is then 6.8 ps slower with the
-model. The top LEF and GDS agree on the size, 462.564 x 240.030 um, and the netlists with physical
-cells hold as many cells as the GDS places.
+The TT figures agree within 0.5 ps (top, functional, 239.17 against 238.73). Before the reference
+was taken as sign-off takes it, the top's outputs were timed against the layout tool's reading, and
+``east_valid`` set the top's functional setup slack 10 ps low at TT (228.83) and 15 ps low at FF
+(280.62).
+
+The top's Liberty is then timed alone in a context with the same SDC, and each port's worst setup
+and hold slack is compared with the session on the netlist. Every port but ``rst_n`` agrees within
+5.46 ps. Three are over the check's limit of 5 ps, so ``make handoff-check`` fails on them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port and check
+     - SS (ps)
+     - TT (ps)
+   * - ``ahb_hwdata[20]`` hold
+     - +5.40
+     - +5.46
+   * - ``ahb_hwdata[20]`` setup
+     - -5.04
+     - -5.14
+   * - ``ahb_hsize[2]`` setup
+     - -4.32
+     - -5.04
+
+The model loads the pin's driver with the pin's whole capacitance, 13.6 fF on ``ahb_hwdata[20]``,
+lumped, while on the netlist the route to the first buffer shields part of it. The driver is then
+7.4 ps slower with the model (30.03 against 22.59 ps at TT), so the model is 5 ps pessimistic on
+setup and as much optimistic on hold. Liberty carries no wire behind a pin, and three changes were
+tried at TT. Keeping the drivers while the model is written changes nothing, as the writer sweeps
+the pin's slew. About 11 fF, the driver's effective capacitance, brings both ports within 2 ps
+(``ahb_hwdata[20]`` +0.21 ps hold and +1.92 ps setup, ``ahb_hsize[2]`` -1.65 and -0.13 ps), but as
+the pin's capacitance it would understate the SoC driver's load, slew and power by a fifth. As the
+lower end of the pin's capacitance range alone it fixes hold and leaves setup as it is, and the
+timer reports no effective capacitance from which the script could write it for each port. The
+check is left failing. The top LEF and GDS agree on the size, 462.564 x 240.030 um, and the
+netlists with physical cells hold as many cells as the GDS places.
 
 Placement in the SoC
 --------------------
