@@ -144,8 +144,8 @@ The model loads the pin's driver with the pin's whole capacitance, 13.6 fF on ``
 lumped, while on the netlist the route to the first buffer shields part of it. The driver is then
 7.4 ps slower with the model (30.03 against 22.59 ps at TT), so the model is 5 ps pessimistic on
 setup and as much optimistic on hold. Liberty carries no wire behind a pin, and three changes were
-tried at TT. Keeping the drivers while the model is written changes nothing, as the writer sweeps
-the pin's slew. About 11 fF, the driver's effective capacitance, brings both ports within 2 ps
+tried at TT. Keeping the drivers while the model is written changes nothing, as its arcs are tabled
+by the pin's slew. About 11 fF, the driver's effective capacitance, brings both ports within 2 ps
 (``ahb_hwdata[20]`` +0.21 ps hold and +1.92 ps setup, ``ahb_hsize[2]`` -1.65 and -0.13 ps), but as
 the pin's capacitance it would understate the SoC driver's load, slew and power by a fifth. As the
 lower end of the pin's capacitance range alone it fixes hold and leaves setup as it is, and the
