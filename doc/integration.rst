@@ -174,7 +174,8 @@ The floorplan stage gives each port group its region of an edge (Top floorplan, 
 other position is chosen by the pin placer and moves when the netlist changes, so the SoC must take
 the positions from the top LEF of the hand-off that it receives. The table shows where the groups
 lie. It was measured on the pin centres of the placed top of bfca93f (``build/toppnr/3_place.def``),
-and the last column gives the spans in the top LEF of the signed-off layouts of c463430. Spans count
+the layout that is signed off, and the last column gives the spans in the top LEF of the earlier
+layouts of c463430, to show how far the placer moves them. Spans count
 from the die's south-west corner, northwards on the west and east edges and eastwards on the north
 and south edges.
 
@@ -325,9 +326,9 @@ hold check, and the top's Liberty does not carry that bound (Views). ``scan_en``
 is timed. The bus inputs that the block does not read (``ahb_hburst``, ``ahb_hprot`` and
 ``ahb_htrans[0]``) are timed like the others, and the SoC may connect them as the bus gives them.
 
-The top's sign-off of c463430 found the mean clock arrival at the registers at 391 ps for ``clk``
-and 153 ps for ``hclk`` at SS, 305 and 113 ps at TT, and 257 and 91 ps at FF, with every port register
-within 24 ps of its clock's mean. The hand-off SDC holds the arrival of its own corner as a number.
+The top's sign-off of the final layouts (bfca93f, clean clone of f56963c) found the mean clock
+arrival at the registers at 408 ps for ``clk`` and 182 ps for ``hclk`` at SS, 318 and 138 ps at TT,
+and 268 and 115 ps at FF, with every port register within 26.4 ps of its clock's mean. The hand-off SDC holds the arrival of its own corner as a number.
 
 Clocks and resets
 -----------------
@@ -478,22 +479,23 @@ leaves.
      - Run
    * - Top
      - 1.8%
-     - 1.23% (8.64 mV)
-     - 1.25% (8.73 mV)
-     - top sign-off at c463430
+     - 1.24% (8.65 mV)
+     - 1.25% (8.74 mV)
+     - top sign-off, clean clone of f56963c
    * - Partition
      - 0.6%
-     - 0.59% (4.13 mV)
-     - 0.52% (3.65 mV)
-     - partition sign-off at c9b0c32, the layout in the top of c463430
+     - 0.32% (2.21 mV)
+     - 0.31% (2.18 mV)
+     - partition sign-off, clean clone of f56963c
 
-Together that is 1.82% on VDD and 1.77% on VSS, against 2.4%.
+Together that is 1.56% on both rails, against 2.4%. Both runs are on the layouts built from the
+files of bfca93f.
 
 The current that the SoC must deliver follows from the top's power at the workload as its sign-off
-reports it: 172.3 mW at TT (0.7 V, 25 C) on the layouts of c463430. That figure counts each partition
-at the 29.82 mW of its own sign-off run and every SRAM at what its Liberty view and the SRAM power of
+reports it: 172.4 mW at TT (0.7 V, 25 C) on the layouts of bfca93f. That figure counts each partition
+at the 29.85 mW of its own sign-off run and every SRAM at what its Liberty view and the SRAM power of
 the drop analysis state (6 mW for a 256x256 SRAM, 4 mW for a 64x256 and 2 mW for a 256x64 or 128x64,
-each enabled every cycle, Plan, Power). It is therefore an estimate, and lies above the 123.08 mW of
+each enabled every cycle, Plan, Power). It is therefore an estimate, and lies above the 123.18 mW of
 the power runs below, which take the SRAMs' own views and the testbench's activity. With
 I = P / 0.7 V:
 
@@ -506,13 +508,13 @@ I = P / 0.7 V:
      - Bumps
      - Mean per bump
    * - VDD
-     - 246.2 mA in
-     - 307.7 mA
+     - 246.3 mA in
+     - 307.9 mA
      - 23
      - 10.7 mA
    * - VSS
-     - 246.2 mA returned
-     - 307.7 mA
+     - 246.3 mA returned
+     - 307.9 mA
      - 22
      - 11.2 mA
 
@@ -521,7 +523,7 @@ Power
 
 The routed netlists of both levels were run under the testbench at three loads, and the timer read
 their activity with the parasitics of the routed layouts (run record Power at three loads). The
-figures are from the layouts of c463430 (``make checks-power``). The standard cells and the 13 SRAMs
+figures are from the layouts of bfca93f (``make checks-power`` in the clean clone of f56963c). The standard cells and the 13 SRAMs
 are given apart.
 
 .. list-table::
@@ -534,21 +536,21 @@ are given apart.
      - Window
      - Corner
    * - Full load (``workload``)
-     - 86.48
+     - 86.57
      - 36.61
-     - 123.08
+     - 123.18
      - 20,000 to 22,000 ns, 1,967 cycles, 246 results
      - TT
    * - Idle (``idle``)
-     - 4.40
+     - 4.44
      - 15.46
-     - 19.86
+     - 19.90
      - 81 to 3,132 ns, 3,000 cycles, no results
      - TT
    * - One partition (``one_part``)
-     - 23.89
-     - 21.29
-     - 45.18
+     - 23.93
+     - 21.30
+     - 45.23
      - 55 to 1,773 ns, 1,690 cycles, 48 results
      - TT
 
@@ -584,19 +586,19 @@ from the registers (``BIST_CTRL``) and covers all 13 SRAMs.
 
 In shift the chain pins have windows of 0 to 4,000 ps, chain 19 on ``hclk`` and the others on
 ``clk``. ``test_mode`` passes ``rst_n`` straight to the core reset, so the tester must hold ``rst_n``
-steady while it shifts. The shift simulation of the routed top of c463430 flushed all 20 chains with
+steady while it shifts. The shift simulation of the routed top of bfca93f flushed all 20 chains with
 no wrong bit of 11,421.
 
 Known weaknesses
 ----------------
 
-These are open on the signed-off layouts of c463430. None of them fails a sign-off check.
+These are open on the signed-off layouts of bfca93f. None of them fails a sign-off check.
 
 * One of the 20,869 compare points of the top's RTL equivalence check (``u_interp.half1[2][16]``)
   rests on random simulation (64 runs of 20,000 cycles without a difference) rather than a proof.
   Equivalence is checked with ``scan_en`` low only, so the scan outputs are not compared. The
   chains are covered by the shift simulation above.
-* The DRC deck ran on 235 of the top's 1,175 windows at the last full run, and 371,818 markers in
+* The DRC deck ran on 235 of the top's 1,175 windows at the last full run, and 380,988 markers in
   the 16 rules that stock blocks break too were not judged. The kit has no antenna rules and no LVS
   deck. Sign-off traced the GDS's metal and vias to the cells' pins without extracting devices, and
   traced the partitions and the SRAMs to their pins only.
@@ -607,9 +609,10 @@ These are open on the signed-off layouts of c463430. None of them fails a sign-o
   without cell delays, so glitches are not counted, and over short windows (2 us at full load).
   Sign-off's power figure rests on other activity and views and was not compared with them.
 * Paths through the SRAMs are timed on their typical-only views with 10% derates each way.
-* The hold arc of ``ahb_hwdata[27]`` in the top's Liberty differs from the netlist by 5.04 ps at SS
-  and 5.05 ps at TT, over the read-back's limit of 5 ps, so ``make handoff-check`` fails on it
-  (Views).
+* The top's Liberty differs from its netlist by more than the read-back's 5 ps at two inputs:
+  ``ahb_hwdata[20]`` by 5.40 ps (SS) and 5.46 ps (TT) on hold and 5.04 and 5.14 ps on setup, and
+  ``ahb_hsize[2]`` by 5.04 ps on setup at TT. The model lumps each pin's wire capacitance on the
+  SoC's driver, so ``make handoff-check`` fails on them (Views). They stand in the open items.
 * The kit's extraction rules have one corner, so one SPEF stands for the slow and the fast
   extraction. The layout tool's own extractor gave the top 11 ps less setup slack at SS.
 * Thirteen mutants survive the benches, seven of the top and six of the partition. Each is shown to
@@ -621,5 +624,5 @@ These are open on the signed-off layouts of c463430. None of them fails a sign-o
   crossing check with its reason and not verified by it.
 * Neither mode times a change of ``scan_en`` or ``test_mode``, since both are constants in each. The
   time that they need to settle across the block was not measured.
-* The pin positions of the signed-off layout are not those of later layouts (Pins by edge). The SoC
-  must take them from the top LEF of the layout that it receives.
+* The pin placer moved most pins when the partition's views changed (Pins by edge), so the pin
+  positions hold for this layout only. The SoC must take them from the top LEF that it receives.
