@@ -15,7 +15,12 @@ of f56963c, `make signoff` rebuilt every level and the sign-off runs ended
 `SIGNOFF PASS meq_part: 27 passed` and `SIGNOFF PASS meq_top: 28 passed`, in both modes at SS, TT
 and FF, with every own check passing. The top's run in that clone was started again by hand once
 the partition's had ended, the order that `make signoff` keeps since 3a62fd5
-(`runs/signoff_clean.rst`). The RTL is frozen (see below). `signoff/pending` lists nothing open.
+(`runs/signoff_clean.rst`). The RTL is frozen (see below).
+
+One item of the hand-off is open and stands in `signoff/pending`: the read-back of the top's
+Liberty (`make handoff-check`) finds two inputs 5.04 to 5.46 ps away from the netlist, over its
+5 ps, so `make handoff` ends with a failure. The sign-off command does not judge the hand-off
+views, and its verdicts stand.
 
 ## Targets and results
 
@@ -57,7 +62,7 @@ bit-exact), both levels through routing and GDS with whole sign-off runs that pa
 checkout, equivalence of the placed partition with its RTL, both floorplans, scan (4 chains a
 partition, 20 at the top, all flushed by `make checks-scan-top`), flat timing across the hierarchy,
 the four-state reset check, the power ratios, the March BIST on the routed netlists, and the
-hand-off views (`make handoff`, see Integration notes).
+hand-off views (`make handoff`, see Integration notes) but for the open item below.
 
 Known weaknesses, none of them a failing check:
 
@@ -72,8 +77,11 @@ Known weaknesses, none of them a failing check:
   neighbours under different clock gates, and 1,051 ends that meet hold without any
   (`runs/meq_top_hold.rst`). Three changes of the tree made the count worse.
 - The clock slew at the top's registers is 56.8 ps against a limit of 60 ps at TT.
-- The top's Liberty gives the hold slack at `ahb_hwdata[27]` 5.05 ps away from its netlist, against
-  5 ps for the other ports (Integration notes, Views).
+- The top's Liberty gives `ahb_hwdata[20]` 5.40 to 5.46 ps and `ahb_hsize[2]` 5.04 ps away from its
+  netlist, over the read-back's 5 ps (the open item above; Integration notes, Views).
+- The power check reads the corner of its three runs and requires them to agree, but does not
+  require it to be TT, although its verdict line names the typical corner. The power script sets TT
+  today.
 - The partition exceeds its cell estimate by 43% and the top by 51% (see `runs/sizing.rst`).
 
 ## RTL freeze
