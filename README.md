@@ -62,7 +62,7 @@ bit-exact), both levels through routing and GDS with whole sign-off runs that pa
 checkout, equivalence of the placed partition with its RTL, both floorplans, scan (4 chains a
 partition, 20 at the top, all flushed by `make checks-scan-top`), flat timing across the hierarchy,
 the four-state reset check, the power ratios, the March BIST on the routed netlists, and the
-hand-off views (`make handoff`, see Integration notes) but for the open item below.
+hand-off views (`make handoff`, see Integration notes) but for the open item named above.
 
 Known weaknesses, none of them a failing check:
 
