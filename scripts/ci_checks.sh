@@ -40,9 +40,11 @@ after() {
     "$@"
 }
 
-# The branches below run side by side on the 15 cores, 7 + 4 + 4 threads. No two make calls that
-# overlap build the same target, and one layout session with several corners runs at a time,
-# since each rewrites the SRAM views in build/macro_views.
+# The branches below run side by side on the 15 cores, 7 + 4 + 4 threads. The layout stages keep
+# their own pinned counts whatever THREADS says (eight for the partition, four for the top), so
+# the partition's placement and route run over that budget for about a minute and a half. No two
+# make calls that overlap build the same target, and one layout session with several corners runs
+# at a time, since each rewrites the SRAM views in build/macro_views.
 
 # top mutants
 run_check top_mutants signoff run signoff/meq_top.toml -j 7 --only mutants --out build/signoff/ci_top_mutants &
