@@ -47,3 +47,4 @@ top_route_7,meq_top,detailed route on the partition of bfca93f,bfca93f,,74,58.0,
 part_signoff_5,meq_part,whole sign-off in the clean run of f56963c (SIGNOFF PASS; 27 checks; --record),f56963c,40060,54.6,36.2,0.0,6.5,0,0,,signoff_clean.rst
 top_signoff_6,meq_top,whole sign-off in the clean run of f56963c after the partition's (SIGNOFF PASS; 28 checks; --record),f56963c,24178,73.7,64.2,0.0,7.0,,0,,signoff_clean.rst
 top_flat_2,meq_top,flat timing of both levels in the clean run of f56963c (own check; hold worst at FF),f56963c,,,29.0,0.0,6.5,,,,signoff_clean.rst
+release_1,both,make signoff with the release bars from a fresh clone in 55 min (SIGNOFF PASS meq_part 28; SIGNOFF PASS meq_top 29; every own check passed); make handoff built 27 views and failed its read-back at 5 Liberty port sides,814b872,,,64.2,0.0,7.0,,0,,signoff_clean.rst

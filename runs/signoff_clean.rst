@@ -79,3 +79,32 @@ Mutants, all / control         28 of 30 / 16 of 20     26 of 30 / 17 of 20
 
 Against the layouts of c463430, the top lost 67 ps of shift setup (+162.2 to +95.2 ps) and 1.3 ps
 of hold at FF, and its clock slew rose from 45 to 56.8 ps. All three still pass.
+
+Release run, 814b872
+--------------------
+
+The clone of 814b872, the commit tagged v1.0, ran ``make signoff SIGNOFF_ARGS=--release`` and then
+``make handoff``. The layouts came back in 5 minutes, and with the partition's run beside the own
+checks and the top's after it the command took 55 minutes in all and exited 0::
+
+   signoff: commit 814b872
+   SIGNOFF PASS meq_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS meq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS  floorplan: 18 items of build/part/3_place.def and 32 of build/toppnr/4_cts.def
+   PASS  scan flush [...] 0 wrong of 2054 bits (partition), 0 wrong of 11421 bits (top, 20 chains)
+   PASS  reset part RTL / part netlist / top RTL / top netlists (four lines)
+   PASS  layout: part utilization 54.6%, [...] top utilization 73.7%, [...] SLVT 8.2% of 209441 cells (limit 28%)
+   PASS  power [...]: standard cells at full load 86.57 mW (SRAMs 36.61 mW beside), idle 4.44 mW = 5.1% (limit 18%), one partition 23.93 mW = 27.6% (limit 40%)
+   PASS  power figures at corner TT [...]
+   PASS  bist clean and six fault runs (seven lines)
+   PASS  flat timing: SS setup +29.0 ps [...], SS hold +21.7 ps [...], FF setup +285.8 ps [...], FF hold +6.5 ps [...]
+
+Under the release bars both levels passed ``record`` against the figures of the second run, and
+the top passed ``levels`` on the partition's run. The figures equal those of the second run.
+``make handoff`` built all 27 views in 2.5 minutes and its read-back ended::
+
+   FAIL  handoff views read back: 5 misses (tolerance 5 ps)
+
+Every worst slack of both levels agreed with sign-off within 0.9 ps. The five misses are the top's
+Liberty at ``ahb_hwdata[20]`` (5.40 and 5.46 ps on hold at SS and TT, 5.04 and 5.14 ps on setup)
+and ``ahb_hsize[2]`` (5.04 ps on setup at TT), the open item ``handoff_liberty``.

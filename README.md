@@ -84,6 +84,24 @@ Known weaknesses, none of them a failing check:
   today.
 - The partition exceeds its cell estimate by 43% and the top by 51% (see `runs/sizing.rst`).
 
+## Release 1.0
+
+Release 1.0 is commit 814b872, tagged `v1.0`. In a fresh clone of it,
+`make signoff SIGNOFF_ARGS=--release` rebuilt both levels and held them to the release bars in
+55 minutes (`runs/signoff_clean.rst`, run `release_1`):
+
+```
+SIGNOFF PASS meq_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS meq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+```
+
+Every own check passed, with the figures of the targets table above. `make handoff` built all 27
+views and failed its read-back on the open item `handoff_liberty`: the top's Liberty is 5.04 to
+5.46 ps away from its netlist at `ahb_hwdata[20]` and `ahb_hsize[2]`, over the check's 5 ps. The
+release is therefore not complete: the layouts are signed off, and the top's Liberty view carries
+that error at those two inputs until the item is closed. `lock` is not applicable in a clone outside
+the project's folder.
+
 ## RTL freeze
 
 The RTL is frozen at commit c429805, the last commit that changed it. Its last changes were asked
