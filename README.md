@@ -10,12 +10,10 @@ AHB-Lite registers with the job queue, and March BIST over all 13 SRAMs.
 
 ![The routed top: estimate SRAMs and the west block on the left, four partitions, spine between the rows](runs/meq_top_route.png)
 
-Both levels pass sign-off on the layouts built from the files of commit bfca93f. In a clean clone
-of f56963c, `make signoff` rebuilt every level and the sign-off runs ended
-`SIGNOFF PASS meq_part: 27 passed` and `SIGNOFF PASS meq_top: 28 passed`, in both modes at SS, TT
-and FF, with every own check passing. The top's run in that clone was started again by hand once
-the partition's had ended, the order that `make signoff` keeps since 3a62fd5
-(`runs/signoff_clean.rst`). The RTL is frozen (see below).
+Both levels are signed off on the layouts built from the files of commit bfca93f. In a fresh clone
+of 814b872, release 1.0, `make signoff` rebuilt every level and held both to the release bars:
+`SIGNOFF PASS meq_part: 28 passed` and `SIGNOFF PASS meq_top: 29 passed`, in both modes at SS, TT
+and FF, with every own check passing (`runs/signoff_clean.rst`). The RTL is frozen (see below).
 
 One item of the hand-off is open and stands in `signoff/pending`: the read-back of the top's
 Liberty (`make handoff-check`) finds two inputs 5.04 to 5.46 ps away from the netlist, over its
@@ -27,6 +25,7 @@ views, and its verdicts stand.
 Figures come from the runs named in the last column (records in `runs/`, table in `runs/runs.csv`).
 "Clean run" is the `make signoff` of f56963c on the layouts of bfca93f: the partition's and the
 top's sign-off runs (`--record`, so `runs/signoff.csv` holds their figures) and the own checks.
+The release run of 814b872 gave the same figures.
 Later commits change records, documents and the order of the sign-off runs in `make signoff`, not
 the layouts.
 
