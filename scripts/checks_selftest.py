@@ -193,6 +193,9 @@ expect("power figures, no SRAM section", False,
        figures + [figures_log("figures_idle_nosection.log", "idle", section=False), figures_one])
 expect("power figures, one run at another corner", False,
        figures + [figures_log("figures_idle.log", "idle"), figures_log("figures_one_part_ff.log", "one_part", corner="FF")])
+expect("power figures, all three runs at another corner", False,
+       [figures[0], figures[1], figures[2], figures_log("figures_workload_ff.log", "workload", corner="FF"),
+        figures_log("figures_idle_ff.log", "idle", corner="FF"), figures_log("figures_one_part_ff.log", "one_part", corner="FF")])
 expect("power figures, one SRAM left out", False,
        figures + [figures_log("figures_idle_twelve.log", "idle", drop="u_part3/u_hmem.u_ram"), figures_one])
 expect("power figures, SRAMs short of the macro group", False,

@@ -126,6 +126,8 @@ def figures(*logs):
     corners = set(row[3] for row in rows)
     if len(corners) != 1:
         fail(f"the three runs were read at corners {sorted(corners)}")
+    if corners != {"TT"}:
+        fail(f"the runs were read at {sorted(corners)[0]}, not at the typical corner TT that the ratios name")
 
     # every SRAM disabled for the whole idle window: enable low, and no edge on it
     idle = rows[1][5]

@@ -78,9 +78,6 @@ Known weaknesses, none of them a failing check:
 - The clock slew at the top's registers is 56.8 ps against a limit of 60 ps at TT.
 - The top's Liberty gives `ahb_hwdata[20]` 5.40 to 5.46 ps and `ahb_hsize[2]` 5.04 ps away from its
   netlist, over the read-back's 5 ps (the open item above; Integration notes, Views).
-- The power check reads the corner of its three runs and requires them to agree, but does not
-  require it to be TT, although its verdict line names the typical corner. The power script sets TT
-  today.
 - The partition exceeds its cell estimate by 43% and the top by 51% (see `runs/sizing.rst`).
 
 ## Release 1.0
