@@ -15,7 +15,7 @@ HANDOFF_LAYOUTS = $(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.def $(TOP_PNR)/6
 	$(PART)/5_route.def $(PART_LEF) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(PART)/meq_part_$(corner).lib)
 HANDOFF_STAMP := $(HANDOFF_WORK)/layouts.sha256
-HANDOFF_SESSION := flow/handoff/session.tcl flow/common/platform.tcl
+HANDOFF_SESSION := flow/handoff/session.tcl flow/handoff/ports.tcl flow/common/platform.tcl
 
 .PHONY: handoff handoff-views handoff-check handoff-layouts
 

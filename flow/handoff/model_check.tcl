@@ -5,6 +5,7 @@
 set corner $::env(HANDOFF_CORNER)
 set macro_names {fakeram7_256x256 fakeram_256x64}
 source flow/common/platform.tcl
+source flow/handoff/ports.tcl
 read_lef $::env(HANDOFF_LEF)
 read_liberty $::env(HANDOFF_LIB)
 set work [file dirname $::env(HANDOFF_PORTS)]/model_[string tolower $corner]
@@ -42,13 +43,8 @@ close $file
 read_sdc $work.sdc
 
 set file [open $::env(HANDOFF_PORTS) w]
-foreach port [get_ports *] {
-    set direction [get_property $port direction]
-    set ends [expr {$direction eq "input" ? "-from" : "-to"}]
-    foreach side {max min} {
-        set path [lindex [find_timing_paths $ends $port -path_delay $side] 0]
-        if {$path ne ""} { puts $file [format "%s %s %.3f" [get_full_name $port] $side [get_property $path slack]] }
-    }
+dict for {port sides} [port_paths {{path} { get_property $path slack }}] {
+    dict for {side slack} $sides { puts $file [format "%s %s %.3f" $port $side $slack] }
 }
 close $file
 puts "HANDOFF model $corner [llength [get_ports *]] ports, [llength [get_pins u_block/*]] block pins"

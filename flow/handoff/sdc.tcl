@@ -13,16 +13,7 @@ set committed_slacks [port_slacks]
 
 # A port whose worst path is bounded by set_max_delay -ignore_clock_latency has that bound ignore the
 # reference register's arrival too, so its delay goes into the file as committed.
-set bounded {}
-foreach port [get_ports *] {
-    set direction [get_property $port direction]
-    if {$direction ni {input output}} continue
-    set ends [expr {$direction eq "input" ? "-from" : "-to"}]
-    foreach side {max min} {
-        set path [lindex [find_timing_paths $ends $port -path_delay $side] 0]
-        if {$path ne "" && [$path is_path_delay]} { dict set bounded [get_full_name $port] $side 1 }
-    }
-}
+set bounded [port_paths {{path} { expr {[$path is_path_delay] ? 1 : ""} }}]
 write_sdc -digits 6 $work.written.sdc
 
 # reference arrivals

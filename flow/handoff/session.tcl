@@ -6,6 +6,7 @@ set level $::env(HANDOFF_LEVEL)
 set corner $::env(HANDOFF_CORNER)
 set macro_names [dict get {meq_top {fakeram7_256x256 fakeram_256x64} meq_part {fakeram7_64x256 fakeram7_128x64}} $level]
 source flow/common/platform.tcl
+source flow/handoff/ports.tcl
 if {$level eq "meq_top"} {
     read_lef $::env(PART_LEF)
     read_liberty $::env(PART_LIB)
@@ -21,17 +22,5 @@ load_level
 
 # Worst slack of the paths from each input and to each output: {port {max slack min slack}}
 proc port_slacks {} {
-    set found {}
-    foreach port [get_ports *] {
-        set direction [get_property $port direction]
-        if {$direction ni {input output}} continue
-        set ends [expr {$direction eq "input" ? "-from" : "-to"}]
-        foreach side {max min} {
-            set path [lindex [find_timing_paths $ends $port -path_delay $side] 0]
-            if {$path ne ""} {
-                dict set found [get_full_name $port] $side [get_property $path slack]
-            }
-        }
-    }
-    return $found
+    port_paths {{path} { get_property $path slack }}
 }
