@@ -5,6 +5,7 @@ source flow/top/settings.tcl
 source flow/common/platform.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
+source flow/common/clocks.tcl
 set_thread_count $threads
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -186,12 +187,9 @@ global_placement -density $place_density -skip_io
 # A chain never mixes clocks: each scan flop is traced back through clock gates and buffers to
 # its clock port, the core clock's flops go into chains 16 to 18 and the fabric clock's into 19.
 proc clock_port {inst} {
-    set iterm [$inst findITerm CLK]
-    while {[llength [[$iterm getNet] getBTerms]] == 0} {
-        set driver [driver_of $iterm]
-        set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-    }
-    [lindex [[$iterm getNet] getBTerms] 0] getName
+    set port [clock_port_of $inst]
+    if {$port eq ""} { error "place: no clock port reaches [$inst getName]/CLK" }
+    return $port
 }
 
 set flops_by_clock {clk {} hclk {}}

@@ -1,18 +1,7 @@
 # Top clock tree against the partitions' insertion delay, then setup and hold repair at SS and FF
 
-source flow/top/settings.tcl
-set corners {SS FF}
-source flow/common/platform.tcl
-source flow/common/checks.tcl
-source flow/top/timing.tcl
-set_thread_count $threads
-set report_dir $build_dir/reports
-file mkdir $report_dir
-
-read_lef $part_lef
-read_liberty -corner ss $part_lib
-read_liberty -corner ff $part_lib_fast
-read_db $build_dir/3_place.odb
+set input_stage 3_place
+source flow/top/session.tcl
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -117,28 +106,6 @@ estimate_parasitics -placement
 # buffer of port registers that lies more than $port_window ps from the mean moves up its tree, a
 # buffer at a time, as long as each move brings its registers nearer to the mean. Moves never pass
 # a clock gate.
-proc clock_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-
-# the clock input of a clock gate or a buffer
-proc clock_input {inst} {
-    $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-}
-
-proc clock_port_of {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {[llength [$net getBTerms]] == 0} {
-        set driver [clock_driver $net]
-        if {$driver eq ""} { return "" }
-        set net [[clock_input $driver] getNet]
-    }
-    [lindex [$net getBTerms] 0] getName
-}
-
 proc mean_arrival {registers} {
     set total 0.0
     foreach inst $registers {

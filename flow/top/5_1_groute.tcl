@@ -1,18 +1,8 @@
 # Top global route with repair on its wires; the stage stops on overflow or a setup miss beyond
 # reach of the detailed route's repair
 
-source flow/top/settings.tcl
-set corners {SS FF}
-source flow/common/platform.tcl
-source flow/common/checks.tcl
-source flow/top/timing.tcl
-set_thread_count $threads
-set report_dir $build_dir/reports
-
-read_lef $part_lef
-read_liberty -corner ss $part_lib
-read_liberty -corner ff $part_lib_fast
-read_db $build_dir/4_cts.odb
+set input_stage 4_cts
+source flow/top/session.tcl
 read_top_constraints $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

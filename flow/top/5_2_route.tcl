@@ -1,17 +1,7 @@
 # Top detailed route, repair on extracted wires, fill
 
-source flow/top/settings.tcl
-set corners {SS FF}
-source flow/common/platform.tcl
-source flow/common/checks.tcl
-source flow/top/timing.tcl
-set_thread_count $threads
-set report_dir $build_dir/reports
-
-read_lef $part_lef
-read_liberty -corner ss $part_lib
-read_liberty -corner ff $part_lib_fast
-read_db $build_dir/5_1_groute.odb
+set input_stage 5_1_groute
+source flow/top/session.tcl
 read_top_constraints $sdc_file
 source $platform_dir/setRC.tcl
 estimate_as_extracted $platform_dir/rcx_patterns.rules

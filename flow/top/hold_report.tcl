@@ -2,18 +2,9 @@
 # own estimates: each hold buffer is charged to the endpoint it serves, then all are taken out in
 # the session and the hold misses that are left are classed.
 
-source flow/top/settings.tcl
-set corners {SS FF}
-source flow/common/platform.tcl
-source flow/common/checks.tcl
-source flow/top/timing.tcl
-set_thread_count $threads
-set stage $::env(HOLD_STAGE)
-
-read_lef $part_lef
-read_liberty -corner ss $part_lib
-read_liberty -corner ff $part_lib_fast
-read_db $build_dir/$stage.odb
+set input_stage $::env(HOLD_STAGE)
+set stage $input_stage
+source flow/top/session.tcl
 read_top_constraints $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

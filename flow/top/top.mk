@@ -1,7 +1,8 @@
 # Top layout, in build/toppnr; included by the Makefile
 
 TOP_PNR := build/toppnr
-TOP_FLOW := flow/top/settings.tcl flow/top/timing.tcl flow/common/platform.tcl flow/common/checks.tcl tools/stage.tcl
+TOP_FLOW := flow/top/settings.tcl flow/top/session.tcl flow/top/timing.tcl flow/common/platform.tcl flow/common/checks.tcl \
+	flow/common/clocks.tcl flow/common/scan.tcl tools/stage.tcl
 
 .PHONY: top-floorplan top-grid top-place top-check top-check-test top-picture top-cts top-groute top-route top-gds \
 	top-route-picture top-hold-report
