@@ -87,6 +87,7 @@ module top_tb;
   int corrupt_east = -1;
   int bist_only;
   bit bist_finished = 1'b0;
+  bit bist_window = 1'b0;
   bit jobs_pushed = 1'b0;
   logic [12:0] bist_result;
   int done_count = 0;
@@ -255,10 +256,12 @@ module top_tb;
     if ($test$plusargs("bist")) begin
       // Start once the partitions' clocks have stopped after the reset.
       repeat (400) @(posedge clk);
+      bist_window = 1'b1;
       reg_write(12'h030, 32'd1);
       do begin
         reg_read(12'h034, word);
       end while (!word[0] && cycle < 200000);
+      bist_window = 1'b0;
       if (!word[0]) begin
         fail("BIST never ended");
       end else if (word[1] != (word[16:4] != 13'd0)) begin
@@ -438,6 +441,46 @@ module top_tb;
     end
   end
 
+  // Partition clocks. A root gate opens at the sample handshake of its partition's
+  // RE, at least four cycles before beat 0, and closes once the pipeline is empty, which the gate
+  // takes as PART_LATENCY + 8 cycles after beat 0. In reset it stays open, and for the same
+  // PART_LATENCY + 8 cycles after the core leaves reset, and it is open while BIST runs. The
+  // retiming flop adds one edge to each hold. Each clock is sampled in the high phase of clk.
+  localparam int GATE_HOLD = PART_LATENCY + 8 + 1;
+  longint core_up_edge = -1;
+  int part_run [4] = '{0, 0, 0, 0};
+  longint part_ticks [4] = '{0, 0, 0, 0};
+
+  always @(posedge clk) begin
+    longint edge_index;
+    bit starting;
+    #0.25;
+    edge_index = cycle - 1;
+    if (dut.core_rst_n !== 1'b1) begin
+      core_up_edge = -1;
+    end else if (core_up_edge < 0) begin
+      core_up_edge = edge_index;
+    end
+    // an RE between its handshake and its beat 0
+    starting = smp_sent > (beat_seen + 3) / 4;
+    for (int part = 0; part < 4; part++) begin
+      if (dut.part_clk[part] === 1'b1) begin
+        part_ticks[part]++;
+        part_run[part]++;
+        if (core_up_edge >= 0 && edge_index > core_up_edge + GATE_HOLD && !bist_window && !starting
+            && edge_index > last_beat0[part] + GATE_HOLD) begin
+          fail($sformatf("partition %0d clocked with no RE pending, %0d cycles after its last beat 0 or reset",
+                         part, edge_index - (last_beat0[part] > core_up_edge ? last_beat0[part] : core_up_edge)));
+        end
+      end else begin
+        part_run[part] = 0;
+      end
+      if (last_beat0[part] == edge_index && part_run[part] < 5) begin
+        fail($sformatf("partition %0d clocked for only %0d cycles up to its beat 0", part, part_run[part]));
+      end
+    end
+  end
+
   // east results
   always @(posedge clk) begin
     if (east_valid) begin
@@ -529,6 +572,8 @@ module top_tb;
         || dut.u_root_gates.g_part[2].enable_q || dut.u_root_gates.g_part[3].enable_q) begin
       fail("a partition clock still runs");
     end
+    $display("top_tb: partition clock edges %0d %0d %0d %0d", part_ticks[0], part_ticks[1], part_ticks[2],
+             part_ticks[3]);
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE cycles_per_re %0.3f", real'(smp_edge[smp_count - 1] - smp_edge[0]) / real'(smp_count - 1));
     $display("FIGURE latency_cycles %0d", LATENCY);
