@@ -154,6 +154,47 @@ module part_tb;
     end
   end
 
+  // The Gram array gates its own clock. It may tick only while the partition is in reset and from
+  // the H memory reads in the second half of an RE's first slot until the inversion takes G,
+  // GRAM_DONE cycles after beat 0. REs come closer together than that, so the three latest count.
+  // Each edge is judged at the falling edge of clk after it, from the times of both rising edges.
+  localparam int GRAM_DONE = 38;
+  longint gram_ticks = 0;
+  time clk_rise_time = 0;
+  time gram_rise_time = 0;
+  logic reset_at_edge = 1'b1;
+
+  always @(posedge clk) begin
+    clk_rise_time = $time;
+    reset_at_edge = !rst_n;
+  end
+
+  always @(posedge dut.u_gram.gated_clk) begin
+    gram_rise_time = $time;
+  end
+
+  always @(negedge clk) begin
+    longint edge_index;
+    bit pending;
+    edge_index = cycle - 1;
+    if (gram_rise_time == clk_rise_time && clk_rise_time != 0) begin
+      gram_ticks++;
+      pending = 1'b0;
+      for (int back = 1; back <= 3 && back <= issued; back++) begin
+        if (edge_index >= beat0_cycle[issued - back] + SLOT_CYCLES / 2
+            && edge_index <= beat0_cycle[issued - back] + GRAM_DONE) begin
+          pending = 1'b1;
+        end
+      end
+      if (!reset_at_edge && !pending) begin
+        errors++;
+        if (errors <= 10) begin
+          $display("part_tb: Gram array clocked at cycle %0d with no G pending", edge_index);
+        end
+      end
+    end
+  end
+
   // results
   always @(posedge clk) begin
     if (rst_n && out_valid) begin
@@ -336,8 +377,8 @@ module part_tb;
     if (errors != 0) begin
       $fatal(1, "part_tb: FAIL, %0d errors", errors);
     end
-    $display("part_tb: PASS, %0d REs, %0d dropped by the reset, latency %0d, clock stopped %0d times",
-             received - dropped, dropped, PART_LATENCY, gate_stops);
+    $display("part_tb: PASS, %0d REs, %0d dropped by the reset, latency %0d, clock stopped %0d times, %0d Gram clock edges",
+             received - dropped, dropped, PART_LATENCY, gate_stops, gram_ticks);
     $finish;
   end
 
