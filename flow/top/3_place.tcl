@@ -209,6 +209,45 @@ global_placement -timing_driven -incremental -density $place_density
 # test_mode reaches the reset bypass across the die. Both are held again for timing.
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
+
+# input buffers at their pins
+# buffer_ports leaves each input's buffer beside the logic that it feeds, up to 88 um from its pin,
+# and repair rebuffered some of those nets, so that the SoC's driver saw the whole wire as the
+# pin's load: 13.6 fF at ahb_hwdata[20], which a Liberty model can only give as a lump, over 5 ps
+# from the routed wire at the driver. Each input's buffer now stands at its pin, kept from repair,
+# so that an input's load is one buffer and a short stub whatever the placement behind it does.
+set pin_buffers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set pin [$bterm getBBox]
+    set master [$buffer getMaster]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend pin_buffers $buffer
+    # Legalization keeps a cell out of any region that its group does not own.
+    foreach group [$block getGroups] {
+        foreach box [[$group getRegion] getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst $buffer
+            }
+        }
+    }
+}
+if {[llength $pin_buffers] == 0} { error "place: buffer_ports left no input buffer" }
+foreach buffer $pin_buffers {
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm A] getNet] setDoNotTouch 1
+}
+puts "place: [llength $pin_buffers] input buffers at their pins"
+
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
