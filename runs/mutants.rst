@@ -13,6 +13,11 @@ gaps in the bench and are now caught by a new case. The other 13 change no port 
 operation, and the reason for each is written down below. They still count as survivors, so the
 top's figures do not move.
 
+Two of the 13, T25 and P102, break the clock gating that the Plan states (Clocks, and Power, where
+idle relies on the root gates and the units' own gates) without changing a port. Each now fails a
+clock check in a unit bench, described below. The sign-off bench cannot carry such a check, so both
+stay survivors of the sign-off runs.
+
 Results
 -------
 
@@ -25,12 +30,24 @@ meq_part ``--only lock,design,bench,coverage,mutants`` 28 of 30    16 of 20
 meq_top  whole sign-off at c463430                     26 of 30    17 of 20
 meq_top  ``--only lock,design,bench,coverage,mutants`` 26 of 30    17 of 20
          at ea67c00, ``build/mut/top_1``
+meq_top  ``--only lock,design,bench,coverage,mutants`` 26 of 30    17 of 20
+         at a02763b, ``build/mut/top_2``
+meq_part ``--only lock,design,bench,coverage,mutants`` 28 of 30    16 of 20
+         at 0e8f363, ``build/mut/part_2``
 ======== ============================================= =========== =============
 
 Both runs at ea67c00 pass every check they ran, and each drew the same 30 and 20 mutants as the run
 before it. Coverage holds at 100% of lines and branches in the partition, and at 100% of lines and
 99.83% of branches at the top, as before. All bench runs take 7.1 s together for the partition and
 10.3 s for the top in the sign-off command's simulator, against the 40 s allowed.
+
+The later runs (``build/mut/top_2`` and ``build/mut/part_2``) were made after the unit bench clock
+checks went in. Those commits leave the sign-off bench, the RTL and the design files as they were,
+so both runs drew the same mutants as the runs at ea67c00, gave the same verdict on each, and kept
+the same survivors. Both pass every check they ran (``SIGNOFF PARTIAL``, 5 passed). Coverage is
+again 100% of lines and branches in the partition, and 100% of lines and 99.83% of branches at the
+top (574 of 575, the one miss at ``meq_interp.sv:211``). The bench runs took 8.6 s for the
+partition and 10.9 s for the top, against the 40 s allowed.
 
 The new case
 ------------
@@ -48,6 +65,54 @@ In the reference model no RE of the earlier bench cases shows either of the two 
 below. Reading every zero real product of the first Gram MAC as 2^-32 changes 12 of the new case's 24
 results, and dropping significand bit 6 in the E = 63 conversion changes 10.
 
+Clock gating checks
+-------------------
+
+The Plan gives each partition a root clock gate in the top whose retimed enable rises at least
+four cycles before the partition's first beat and falls once its pipeline is empty. The gate is
+also held open in reset, for the pipeline depth plus eight cycles after it, and while BIST runs.
+Units inside the partition gate their own clocks, with the reset in their enables. In the RTL the
+root gate holds for ``BUSY_HOLD`` (143) cycles after the sample handshake, which comes 14 cycles
+before beat 0, so the hold ends ``PART_LATENCY`` + 8 cycles after beat 0, as the reset hold does.
+The retiming flop gives one more clock edge after either hold.
+
+The top unit bench (``tests/unit/top``) now samples every partition's clock pin in each cycle. An
+edge is an error unless the core is in reset or within ``PART_LATENCY`` + 9 edges of leaving it,
+BIST is running, an RE sits between its sample handshake and its beat 0, or the partition had a
+beat 0 within the last ``PART_LATENCY`` + 9 edges. At each beat 0 the partition's clock must also
+have run on the four edges before it. The partition unit bench (``tests/unit/part``) samples the
+Gram array's gated clock. An edge is an error unless the partition is in reset or an RE's beat 0
+lies 4 to 38 edges before it, that is from the H memory reads in the second half of the first slot
+up to the cycle in which the inversion takes G (Plan, Latency, Gram array 38 cycles).
+
+Each check was seen to fail on a copy of the RTL spoiled by hand outside the repository:
+
+========= ==================================== ==============================================
+Bench     Spoiled copy                         Result
+========= ==================================== ==============================================
+top       T25, partition 3's busy count        ``smoke``, ``one_part`` and ``bist`` fail with
+          decrements only at zero              ``partition 3 clocked with no RE pending``
+top       the root gate's enable rises 11      ``smoke`` fails with ``partition 1 clocked for
+          cycles late, so the clock runs only  only 2 cycles up to its beat 0``
+          two edges before beat 0
+partition P102, the Gram array's clock enable  the default run fails with ``Gram array
+          stuck at 1                           clocked at cycle 4 with no G pending`` (5605
+                                               errors)
+========= ==================================== ==============================================
+
+On the real design both windows are exact. With the root gate's hold one cycle shorter the bench
+fails at the reset hold and at the hold after beat 0, and with the Gram window ending at 37 the
+partition bench fails. Before this change the partition bench passed with P102, and the top bench
+already failed with T25 through its end-of-run check that no root gate's enable is still high.
+All 19 runs of the top unit bench give their verdicts as before. So do the partition bench's
+default, seed and BIST-only runs and the must-fail runs that we repeated (``+corrupt=200``,
+``+stretch=21``, ``+misalign=21`` and an H memory fault with no fail bit expected).
+
+The sign-off bench cannot hold these checks. Sign-off's design check requires that the bench never
+reaches inside the design. In a scratch copy it failed both a probe of ``dut.u_part3.clk`` and a
+``bind`` of a watcher into ``meq_part`` and ``meq_gram`` (``fail bench/inside``). No port shows
+either mutant, so T25 and P102 stay survivors of the sign-off runs.
+
 Survivors
 ---------
 
@@ -64,8 +129,8 @@ T10  ``meq_march.sv:54``, ``u_part1``'s sample March    equivalent (2)
      sequencer resets running
 T18  ``meq_bist_ctrl.sv:58``, reset value of            equivalent (3)
      ``part_low_seen`` 4'b0010
-T25  ``meq_root_gates.sv:50``, ``u_part3``'s busy       equivalent at the ports, power only (4)
-     count decrements only at zero
+T25  ``meq_root_gates.sv:50``, ``u_part3``'s busy       equivalent at the ports, power only (4),
+     count decrements only at zero                      caught by the top unit bench
 T91  ``meq_format.sv:103``, ``u_part3``'s               equivalent (5)
      ``convert_valid`` without its reset
 T94  ``meq_loader.sv:272``, ``write_k == 2`` stuck at 1 equivalent (6)
@@ -86,8 +151,8 @@ P95  ``meq_march.sv:109``, the sample sequencer's       equivalent (11)
      drain not cleared by start
 P96  ``meq_gram.sv:191``, the Gram array's noise        equivalent (12)
      select stuck at 1
-P102 ``meq_gram.sv:110``, the Gram array's clock        equivalent at the ports, power only (13)
-     enable stuck at 1
+P102 ``meq_gram.sv:110``, the Gram array's clock        equivalent at the ports, power only (13),
+     enable stuck at 1                                  caught by the partition unit bench
 ==== ================================================== ========================================
 
 T stands for the top's list and P for the partition's, with the mutant's number there. P94 to P102
@@ -113,7 +178,8 @@ Reasons
    root gate never closes. The gate closes only ``BUSY_HOLD`` (143) cycles after the last RE started,
    when the partition is empty and every unit's own clock gate is shut. Extra edges then move only
    the slot phase, which every beat 0 restarts and nothing reads while no RE is pending. The cost is
-   the idle power of one partition, which the bench cannot see.
+   the idle power of one partition. The top unit bench's clock check sees it, since partition 3's
+   clock pin keeps toggling after the hold, but the sign-off bench may look only at the ports.
 5. In reset the flop takes ``scale_valid[1]`` of the edge before, and ``scale_valid`` clears on the
    first reset edge, so ``convert_valid`` is low from the second. A busy partition sees at least three
    edges with its reset low, since its root gate resets open and its reset releases a cycle after
@@ -147,7 +213,9 @@ Reasons
     start value, the register holds exactly what the true select left there.
 13. The Gram array is then clocked whenever its partition is. Idle edges change only registers that
     nothing reads without a valid flag (operands, the MACs' pipelines and accumulators), and every sum
-    starts again from its noise entry. The cost is power, which the bench cannot see.
+    starts again from its noise entry. The cost is power. The partition unit bench's clock check
+    sees it as Gram clock edges with no G pending, but the sign-off bench may look only at the
+    ports.
 
 What was not checked
 --------------------
@@ -155,5 +223,13 @@ What was not checked
 The reasons above are our own analysis of the RTL, with the reference model for the two caught
 mutants. We have not proved them with a formal tool, and the sign-off's own proof had given up on
 each of them. The ``exponents`` run with the new case also passes in the simulator that
-``make sim`` uses.
-The Reference model chapter's table of testbench cases does not list ``range_ends`` yet.
+``make sim`` uses. At a02763b all 12 runs of ``make sim`` pass.
+
+The clock checks run only in the unit benches, which sign-off does not run, so they do not count
+in its figures and do not run on any netlist. The sign-off bench, its gate-level runs and the
+project's own netlist simulations (reset, scan, power and BIST) are unchanged. The spoiled copies
+were simulated in the unit benches only, not through the sign-off command's mutant check. We looked
+again at the other eleven survivors and found no legal port sequence or stated internal behaviour
+that shows them, so their reasons stand as written.
+
+The Reference model chapter's table of testbench cases lists ``range_ends`` since d79244d.
