@@ -40,7 +40,8 @@ must_fail() {
   fi
 }
 
-regs_rtl="$root/rtl/top/meq_regs_pkg.sv $root/rtl/top/meq_job_queue.sv $root/rtl/top/meq_regs.sv $root/rtl/top/meq_reset_sync.sv"
+regs_rtl="$root/rtl/top/meq_regs_pkg.sv $root/rtl/top/meq_job_queue.sv $root/rtl/top/meq_regs.sv $root/rtl/top/meq_reset_sync.sv
+  $root/tests/models/AO22x1_ASAP7_75t_R.sv"
 
 compile march_tb march_tb "$root/rtl/common/meq_march.sv" "$root/rtl/common/meq_march_check.sv" \
   "$root/macros/meq_sram_model.sv" "$root/macros/fakeram7_128x64.sv" "$unit/march_tb.sv"
