@@ -15,6 +15,14 @@ proc read_top_constraints {sdc_file} {
     set_input_delay {*}[at_mean_arrival clk] 0 $test_pins
     set_max_delay 10000 -ignore_clock_latency -from $test_pins
     set_false_path -hold -from $test_pins
+
+    # West inputs' hold budget, taken early
+    # Timed flat with the partitions' registers, the mean arrival of clk lies 8 to 10 ps before
+    # that of the top's own registers (FF, SS), and a west input's hold slack drops by as much.
+    # Repair here sees the inputs' minimum delay that much earlier, so that flat timing keeps the
+    # hold margin of the top's sign-off.
+    set west_inputs [get_ports -filter "direction == input" west_*]
+    set_input_delay {*}[at_mean_arrival clk] -min -$::west_hold_offset $west_inputs
 }
 
 # As check_constraints, but input ports that drive nothing are passed by: once the budgets have a
