@@ -103,3 +103,26 @@ Whole top with partitions        172.3 mW         172.4 mW
 The 860 hold buffers fewer did not make the top smaller. Setup repair on the new partition's views
 placed 1,486 more buffers, and the top's own power stayed at 13.0 mW (172.4 mW with the four
 partitions and the SRAMs, whose 159.4 mW is nearly all of it).
+
+Input buffers at the pins
+-------------------------
+
+Moving each input's buffer to its pin and taking the west inputs' hold budget 10 ps early for flat
+timing (``runs/meq_top_route.rst``, Input buffers at their pins) raised the count on global routes
+from 2,625 to 3,693 (79fa996, ``make top-hold-report``):
+
+=============================== ========= ========= ========= =========
+Group and cause                 Ends,     Buffers,  Ends,     Buffers,
+                                bfca93f   bfca93f   79fa996   79fa996
+=============================== ========= ========= ========= =========
+West inputs, port budget        352       1,232     332       1,646
+Scan, clock offset              177       323       367       733
+Scan, port budget               3         13        3         11
+SRAM inputs, clock offset       6         6         11        11
+Top registers, clock offset     0         0         13        12
+Met without them                -         1,051     -         1,280
+=============================== ========= ========= ========= =========
+
+The west inputs' share follows from the 10 ps. The scan share doubled with the new placement, and
+no change of the tree was tried for it in this round, so the chain stitching that keeps a chain
+under one clock gate remains the open cure.

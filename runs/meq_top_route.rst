@@ -49,6 +49,9 @@ test_mode freed for repair               Shift mode's rst_n paths through the by
 Buffers at pins over their limits        One scan input 396 um from its driver (398 ps
                                          against 320) and four more pins in top_route_5;
                                          top_route_6 needed none
+Input buffers at their pins              The top's Liberty within 4.5 ps of its netlist at
+                                         every port, against 5.46 ps at ``ahb_hwdata[20]``
+West inputs' hold taken 10 ps early      Flat timing's hold at FF from -0.3 to +7.0 ps
 ======================================== ===================================================
 
 The tree now reaches the core registers at 350 to 435 ps and the fabric registers at 138 to
@@ -58,6 +61,53 @@ input net. Then each leaf buffer of port registers that lies more than 25 ps fro
 mean arrival moves up its tree, a buffer at a time, as long as that brings its registers nearer
 (first the clock gate that heads a gated branch, then the leaf buffer). In the final run five
 such moves brought the east merge registers' gated branch in.
+
+Input buffers at their pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``buffer_ports`` gave every input a buffer, but left it beside the logic that it fed, and repair
+then rebuffered many of those nets. The AHB inputs sit on the north edge above the west block while
+the register block stands in the north strip east of it, so ``ahb_hwdata[20]`` reached its first
+buffer over 75 um of wire (13.6 fF), and the west inputs in front of the SRAM stacks ran up to
+88 um. The top's Liberty can only show such a load as a lump on the pin, while on the netlist the
+wire's resistance hides part of it from the SoC's driver, and the hand-off read-back found the two
+5.04 to 5.46 ps apart (Integration notes, Views).
+
+Placement now moves each input's buffer to its pin, makes it a member of the placement region that
+the pin falls in (legalization pushed it out of the register block's strip otherwise, 52 um east),
+and keeps both the buffer and the port's net from repair. On the final layout (``top_route_9``)
+480 of the 482 inputs meet their buffer within 5 um of the pin; ``rst_n`` (8.8 um) and
+``test_mode`` (16.9 um, beside the spine head's scan pins) could not be legalized nearer. An input's
+load is now one buffer's input and a short stub, and the largest gap between the top's Liberty and
+its netlist fell to 4.5 ps, on an output.
+
+West inputs' hold
+~~~~~~~~~~~~~~~~~
+
+The first layout with the buffers at the pins passed the top's sign-off with hold at +7.5 ps (FF)
+but failed the flat timing check, ``west_smp_data[52]`` at -0.3 ps. The west budgets count from the
+mean arrival of ``clk``, and timed flat that mean takes the partitions' 29,296 registers as well
+as the top's 4,791. Their arrivals put it 8.3 ps (FF) and 10.0 ps (SS) earlier than the top's own,
+and a west input's hold slack drops by the same amount. Repair behind the tree now takes the west
+inputs' minimum delay 10 ps early (``read_top_constraints``, ``west_hold_offset``), so the top's own
+hold figures keep that much in hand on those paths and flat timing keeps its margin: FF hold +7.0
+ps, with +103.6 ps from flop to flop.
+
+============================== ============= ============= =============
+Figure                         bfca93f       0e8f363       79fa996
+============================== ============= ============= =============
+Inputs over 5 um from buffer   144           8             2
+Setup, routed (layout timer)   +58.0 ps      +25.2 ps      +28.8 ps
+Hold, routed (layout timer)    +6.5 ps       +7.9 ps       +6.5 ps
+Hold buffers, global route     2,625         3,257         3,693
+Flat timing, hold at FF        +6.5 ps       -0.3 ps       +7.0 ps
+============================== ============= ============= =============
+
+The hold buffers rose by about 1,000. The hold report (``make top-hold-report``) charges 1,646 of
+them to the west inputs' budgets with the 10 ps taken early (1,135 before that change) and 733 to
+scan neighbours under different clock gates (323 on bfca93f). The setup slack of the routed top
+fell from +58 to +29 ps; its worst paths are in the interpolator's multipliers, which the new
+placement put a little further apart.
 
 .. image:: meq_top_route.png
    :width: 100%

@@ -48,3 +48,10 @@ part_signoff_5,meq_part,whole sign-off in the clean run of f56963c (SIGNOFF PASS
 top_signoff_6,meq_top,whole sign-off in the clean run of f56963c after the partition's (SIGNOFF PASS; 28 checks; --record),f56963c,24178,73.7,64.2,0.0,7.0,,0,,signoff_clean.rst
 top_flat_2,meq_top,flat timing of both levels in the clean run of f56963c (own check; hold worst at FF),f56963c,,,29.0,0.0,6.5,,,,signoff_clean.rst
 release_1,both,make signoff with the release bars from a fresh clone in 55 min (SIGNOFF PASS meq_part 28; SIGNOFF PASS meq_top 29; every own check passed); make handoff built 27 views and failed its read-back at 5 Liberty port sides,814b872,,,64.2,0.0,7.0,,0,,signoff_clean.rst
+top_route_8,meq_top,detailed route with each input's buffer at its pin,0e8f363,34700,74,25.2,0.0,7.9,1,0,80661,meq_top_route.rst
+top_signoff_7,meq_top,whole sign-off of top_route_8 (SIGNOFF FAIL on levels and record only: the partition's run on record was of an older layout and the figures moved),0e8f363,24178,73.7,34.1,0.0,7.5,,0,,meq_top_route.rst
+top_flat_3,meq_top,flat timing of top_route_8 with the partition of bfca93f (own check FAIL: west_smp_data[52] hold -0.3 ps at FF),29a5690,,,25.2,0.0,-0.3,,,,meq_top_route.rst
+top_route_9,meq_top,detailed route with the west inputs' hold budget taken 10 ps early in repair,79fa996,34660,74,28.8,0.0,6.5,1,0,80630,meq_top_route.rst
+part_signoff_6,meq_part,whole sign-off in make signoff --record (SIGNOFF PASS; 28 checks),79fa996,40060,54.6,36.2,0.0,6.5,0,0,,signoff_clean.rst
+top_signoff_8,meq_top,whole sign-off in make signoff --record after the partition's (SIGNOFF PASS; 29 checks),79fa996,24178,73.6,37.5,0.0,8.1,,0,,signoff_clean.rst
+top_flat_4,meq_top,flat timing of both levels in make signoff --record (own check; hold worst at FF),79fa996,,,28.8,0.0,7.0,,,,signoff_clean.rst

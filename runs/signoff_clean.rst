@@ -108,3 +108,41 @@ the top passed ``levels`` on the partition's run. The figures equal those of the
 Every worst slack of both levels agreed with sign-off within 0.9 ps. The five misses are the top's
 Liberty at ``ahb_hwdata[20]`` (5.40 and 5.46 ps on hold at SS and TT, 5.04 and 5.14 ps on setup)
 and ``ahb_hsize[2]`` (5.04 ps on setup at TT), the open item ``handoff_liberty``.
+
+Record run of the input buffers, 79fa996
+----------------------------------------
+
+The top was laid out again with each input's buffer at its pin and the west inputs' hold budget
+taken 10 ps early in repair (``runs/meq_top_route.rst``). ``make signoff SIGNOFF_ARGS=--record``
+in the working copy at 79fa996 rebuilt nothing but the top's picture, ran the partition's sign-off
+beside the own checks and the top's after it, and took 44 minutes::
+
+   signoff: commit 79fa996
+   SIGNOFF PASS meq_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS meq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  layout: part utilization 54.6%, [...] top utilization 73.6%, [...] SLVT 8.5% of 208540 cells (limit 28%)
+   PASS  power [...]: standard cells at full load 86.53 mW (SRAMs 36.61 mW beside), idle 4.23 mW = 4.9% (limit 18%), one partition 23.76 mW = 27.5% (limit 40%)
+   PASS  flat timing: SS setup +28.8 ps [...], SS hold +21.2 ps [...], FF setup +264.5 ps [...], FF hold +7.0 ps [...]
+
+The floorplan, scan flush, reset, power figures and BIST lines passed as in the runs above. The
+partition's figures are those of the second run. The top's:
+
+============================== ======================= =======================
+Top figure                     bfca93f                 79fa996
+============================== ======================= =======================
+Setup, func, SS / TT / FF (ps) +64.2 / +238.7 / +296.1 +37.5 / +180.3 / +253.1
+Hold, func, SS / TT / FF (ps)  +21.7 / +13.3 / +7.0    +19.7 / +13.1 / +8.1
+Setup, shift, SS (ps)          +95.2                   +170.2
+IR drop VDD / VSS              1.236 / 1.248%          1.235 / 1.248%
+Power at the workload (TT)     172.4 mW                172.35 mW
+Utilization                    73.7%                   73.6%
+Port registers from the mean   26.4 ps (limit 50.9)    30.5 ps (limit 50.9)
+Clock slew at registers (TT)   56.8 ps (limit 60)      52.0 ps (limit 60)
+Placed cells                   35,561                  34,660
+============================== ======================= =======================
+
+Coverage and mutants are unchanged (top 100 / 99.83%, 26 of 30 and 17 of 20). Before it, a whole
+top run on the first layout with the buffers at the pins (``top_signoff_7``, 0e8f363) passed
+every check but ``levels`` and ``record``: the partition's run on record was of an older partition
+layout, and the top's figures had moved. The flat timing of that layout failed, with
+``west_smp_data[52]`` at -0.3 ps hold at FF, which the second change cured.
