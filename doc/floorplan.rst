@@ -105,7 +105,9 @@ partition's ``clk`` pin, fixes it in the spine row nearest that pin, and fixes t
 its enable beside it. Two groups of registers are held to their areas by placement regions that
 other cells may share: the east merge registers to the east channel, and the register block to the
 strip north of the east stack. The rest goes where timing-driven placement puts it. Every port gets
-a buffer beside its pin. The west input registers are not held to the west strip. Their budget
+a buffer. An input's buffer is moved to its pin, joins the placement region that the pin lies in,
+and is kept from repair with the port's net, so that the SoC's driver sees one buffer and a short
+stub, which the top's Liberty can state exactly as the pin's capacitance. The west input registers are not held to the west strip. Their budget
 leaves 0.6 ns from the pin, and in the strip the clock tree reached them 50 to 100 ps after the mean
 arrival that the west budgets count from, which broke the port skew limit and took some 3,500 hold
 buffers. The spine carries the 256-bit beat bus on M4 and M6, with M2 for
@@ -121,6 +123,12 @@ The flops become scan flops in the floorplan stage. After a first placement ever
 back through its clock gates to its clock port, and the chains are stitched by location, the core
 clock's flops into chains 16 to 18 and the fabric clock's into chain 19, so no chain mixes clocks.
 Timing-driven placement then starts from there.
+
+Behind the clock tree, repair takes the west inputs' minimum input delay 10 ps earlier than the SDC
+gives it. Timed flat, the mean arrival of ``clk`` takes the partitions' registers as well, and lies
+8 to 10 ps before the mean of the top's own registers that sign-off counts the west budgets from. The
+top's sign-off therefore reads those hold paths about 10 ps better than repair aimed at, and flat
+timing keeps its margin.
 
 Supply grid
 -----------

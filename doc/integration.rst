@@ -88,8 +88,8 @@ Liberty arc to ``clk`` holds that delay, so the SoC must bound ``rst_n`` itself.
 
 The read-back times each level's hand-off netlist with its SPEF and SDC in a session of its own for
 every mode and corner, the top with the partition's Liberty. ``make handoff`` on the signed-off
-layouts of bfca93f (clean clone of f56963c) gave these worst slacks (ps), against the sign-off
-reports of both levels:
+layouts of 79fa996 gave these worst slacks (ps), against the sign-off reports of both levels
+(runs ``top_signoff_8`` and ``part_signoff_6``):
 
 .. list-table::
    :header-rows: 1
@@ -100,58 +100,38 @@ reports of both levels:
      - Hold SS
      - Hold FF
    * - Top, functional
-     - 64.15 (sign-off 64.19)
-     - 296.96 (296.08)
-     - 21.65 (21.67)
-     - 6.94 (6.95)
+     - 37.47 (sign-off 37.54)
+     - 253.25 (253.08)
+     - 19.70 (19.68)
+     - 8.10 (8.10)
    * - Top, shift
-     - 95.31 (95.20)
-     - 266.33 (266.37)
-     - 21.65 (21.67)
-     - 6.94 (6.95)
+     - 170.30 (170.19)
+     - 313.53 (313.54)
+     - 19.70 (19.68)
+     - 8.10 (8.10)
    * - Partition, functional
      - 35.29 (36.23)
      - 447.44 (447.90)
      - 21.59 (21.56)
      - 6.50 (6.49)
 
-The TT figures agree within 0.5 ps (top, functional, 239.17 against 238.73). Before the reference
-was taken as sign-off takes it, the top's outputs were timed against the layout tool's reading, and
-``east_valid`` set the top's functional setup slack 10 ps low at TT (228.83) and 15 ps low at FF
-(280.62).
+The TT figures agree within 0.5 ps. Before the reference was taken as sign-off takes it, the top's
+outputs were timed against the layout tool's reading, and ``east_valid`` set the top's functional
+setup slack 10 ps low at TT and 15 ps low at FF.
 
 The top's Liberty is then timed alone in a context with the same SDC, and each port's worst setup
 and hold slack is compared with the session on the netlist. Every port but ``rst_n`` agrees within
-5.46 ps. Three are over the check's limit of 5 ps, so ``make handoff-check`` fails on them:
+the check's 5 ps. The largest gaps are at ``ahb_hrdata[15]``, whose hold the model reads 4.68 ps
+(SS), 3.11 ps (TT) and 2.29 ps (FF) lower than the netlist, on the safe side. Four port sides
+differ by more than 2 ps at SS, three at TT and one at FF.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Port and check
-     - SS (ps)
-     - TT (ps)
-   * - ``ahb_hwdata[20]`` hold
-     - +5.40
-     - +5.46
-   * - ``ahb_hwdata[20]`` setup
-     - -5.04
-     - -5.14
-   * - ``ahb_hsize[2]`` setup
-     - -4.32
-     - -5.04
-
-The model loads the pin's driver with the pin's whole capacitance, 13.6 fF on ``ahb_hwdata[20]``,
-lumped, while on the netlist the route to the first buffer shields part of it. The driver is then
-7.4 ps slower with the model (30.03 against 22.59 ps at TT), so the model is 5 ps pessimistic on
-setup and as much optimistic on hold. Liberty carries no wire behind a pin, and three changes were
-tried at TT. Keeping the drivers while the model is written changes nothing, as its arcs are tabled
-by the pin's slew. About 11 fF, the driver's effective capacitance, brings both ports within 2 ps
-(``ahb_hwdata[20]`` +0.21 ps hold and +1.92 ps setup, ``ahb_hsize[2]`` -1.65 and -0.13 ps), but as
-the pin's capacitance it would understate the SoC driver's load, slew and power by a fifth. As the
-lower end of the pin's capacitance range alone it fixes hold and leaves setup as it is, and the
-timer reports no effective capacitance from which the script could write it for each port. The
-check is left failing. The top LEF and GDS agree on the size, 462.564 x 240.030 um, and the
-netlists with physical cells hold as many cells as the GDS places.
+Each input of the top drives one buffer beside its pin (Floorplan). The buffer's input and a stub of
+wire are all that the SoC's driver sees, so the model's pin capacitance is the real load. Before
+that, ``buffer_ports`` had left the buffers beside the logic, and ``ahb_hwdata[20]`` reached its
+buffer over 75 um of wire. The model lumped those 13.6 fF on the driver, while on the netlist the
+wire's resistance hid part of them, and the two differed by up to 5.46 ps, optimistic on hold. The
+top LEF and GDS agree on the size, 462.564 x 240.030 um, and the netlists with physical cells hold
+as many cells as the GDS places.
 
 Placement in the SoC
 --------------------
@@ -174,7 +154,7 @@ The floorplan stage gives each port group its region of an edge (Top floorplan, 
 other position is chosen by the pin placer and moves when the netlist changes, so the SoC must take
 the positions from the top LEF of the hand-off that it receives. The table shows where the groups
 lie. It was measured on the pin centres of the placed top of bfca93f (``build/toppnr/3_place.def``),
-the layout that is signed off, and the last column gives the spans in the top LEF of the earlier
+whose pins the signed-off layout of 79fa996 keeps exactly, and the last column gives the spans in the top LEF of the earlier
 layouts of c463430, to show how far the placer moves them. Spans count
 from the die's south-west corner, northwards on the west and east edges and eastwards on the north
 and south edges.
@@ -326,9 +306,9 @@ hold check, and the top's Liberty does not carry that bound (Views). ``scan_en``
 is timed. The bus inputs that the block does not read (``ahb_hburst``, ``ahb_hprot`` and
 ``ahb_htrans[0]``) are timed like the others, and the SoC may connect them as the bus gives them.
 
-The top's sign-off of the final layouts (bfca93f, clean clone of f56963c) found the mean clock
-arrival at the registers at 408 ps for ``clk`` and 182 ps for ``hclk`` at SS, 318 and 138 ps at TT,
-and 268 and 115 ps at FF, with every port register within 26.4 ps of its clock's mean. The hand-off SDC holds the arrival of its own corner as a number.
+The top's sign-off of the final layouts (79fa996, run ``top_signoff_8``) found the mean clock
+arrival at the registers at 412 ps for ``clk`` and 183 ps for ``hclk`` at SS, 318 and 140 ps at TT,
+and 266 and 117 ps at FF, with every port register within 30.5 ps of its clock's mean. The hand-off SDC holds the arrival of its own corner as a number.
 
 Clocks and resets
 -----------------
@@ -480,22 +460,22 @@ leaves.
    * - Top
      - 1.8%
      - 1.24% (8.65 mV)
-     - 1.25% (8.74 mV)
-     - top sign-off, clean clone of f56963c
+     - 1.25% (8.73 mV)
+     - top sign-off, run ``top_signoff_8`` (79fa996)
    * - Partition
      - 0.6%
      - 0.32% (2.21 mV)
      - 0.31% (2.18 mV)
      - partition sign-off, clean clone of f56963c
 
-Together that is 1.56% on both rails, against 2.4%. Both runs are on the layouts built from the
-files of bfca93f.
+Together that is 1.56% on both rails, against 2.4%. The partition's figures are from the layout
+built from the files of bfca93f, the top's from that of 79fa996.
 
 The current that the SoC must deliver follows from the top's power at the workload as its sign-off
-reports it: 172.4 mW at TT (0.7 V, 25 C) on the layouts of bfca93f. That figure counts each partition
+reports it: 172.35 mW at TT (0.7 V, 25 C) on the layouts of 79fa996. That figure counts each partition
 at the 29.85 mW of its own sign-off run and every SRAM at what its Liberty view and the SRAM power of
 the drop analysis state (6 mW for a 256x256 SRAM, 4 mW for a 64x256 and 2 mW for a 256x64 or 128x64,
-each enabled every cycle, Plan, Power). It is therefore an estimate, and lies above the 123.18 mW of
+each enabled every cycle, Plan, Power). It is therefore an estimate, and lies above the 123.14 mW of
 the power runs below, which take the SRAMs' own views and the testbench's activity. With
 I = P / 0.7 V:
 
@@ -508,13 +488,13 @@ I = P / 0.7 V:
      - Bumps
      - Mean per bump
    * - VDD
-     - 246.3 mA in
-     - 307.9 mA
+     - 246.2 mA in
+     - 307.8 mA
      - 23
      - 10.7 mA
    * - VSS
-     - 246.3 mA returned
-     - 307.9 mA
+     - 246.2 mA returned
+     - 307.8 mA
      - 22
      - 11.2 mA
 
@@ -523,7 +503,7 @@ Power
 
 The routed netlists of both levels were run under the testbench at three loads, and the timer read
 their activity with the parasitics of the routed layouts (run record Power at three loads). The
-figures are from the layouts of bfca93f (``make checks-power`` in the clean clone of f56963c). The standard cells and the 13 SRAMs
+figures are from the layouts of 79fa996 (``make checks-power`` in its record run). The standard cells and the 13 SRAMs
 are given apart.
 
 .. list-table::
@@ -536,26 +516,26 @@ are given apart.
      - Window
      - Corner
    * - Full load (``workload``)
-     - 86.57
+     - 86.53
      - 36.61
-     - 123.18
+     - 123.14
      - 20,000 to 22,000 ns, 1,967 cycles, 246 results
      - TT
    * - Idle (``idle``)
-     - 4.44
+     - 4.23
      - 15.46
-     - 19.90
+     - 19.69
      - 81 to 3,132 ns, 3,000 cycles, no results
      - TT
    * - One partition (``one_part``)
-     - 23.93
+     - 23.76
      - 21.30
-     - 45.23
+     - 45.05
      - 55 to 1,773 ns, 1,690 cycles, 48 results
      - TT
 
-TT is the kit's typical libraries at 0.7 V and 25 C. Idle standard-cell power is 5.1% of full load
-(limit 18%) and one partition 27.6% (limit 40%). The SRAM figures are estimates, since the kit gives
+TT is the kit's typical libraries at 0.7 V and 25 C. Idle standard-cell power is 4.9% of full load
+(limit 18%) and one partition 27.5% (limit 40%). The SRAM figures are estimates, since the kit gives
 each SRAM one typical view and no other corner, and that view charges each clock edge the same
 whether the SRAM reads, writes or is disabled.
 
@@ -586,19 +566,19 @@ from the registers (``BIST_CTRL``) and covers all 13 SRAMs.
 
 In shift the chain pins have windows of 0 to 4,000 ps, chain 19 on ``hclk`` and the others on
 ``clk``. ``test_mode`` passes ``rst_n`` straight to the core reset, so the tester must hold ``rst_n``
-steady while it shifts. The shift simulation of the routed top of bfca93f flushed all 20 chains with
+steady while it shifts. The shift simulation of the routed top of 79fa996 flushed all 20 chains with
 no wrong bit of 11,421.
 
 Known weaknesses
 ----------------
 
-These are open on the signed-off layouts of bfca93f. None of them fails a sign-off check.
+These are open on the signed-off layouts of 79fa996. None of them fails a sign-off check.
 
 * One of the 20,869 compare points of the top's RTL equivalence check (``u_interp.half1[2][16]``)
   rests on random simulation (64 runs of 20,000 cycles without a difference) rather than a proof.
   Equivalence is checked with ``scan_en`` low only, so the scan outputs are not compared. The
   chains are covered by the shift simulation above.
-* The DRC deck ran on 235 of the top's 1,175 windows at the last full run, and 380,988 markers in
+* The DRC deck ran on 235 of the top's 1,175 windows at the last full run, and 378,728 markers in
   the 16 rules that stock blocks break too were not judged. The kit has no antenna rules and no LVS
   deck. Sign-off traced the GDS's metal and vias to the cells' pins without extracting devices, and
   traced the partitions and the SRAMs to their pins only.
@@ -609,15 +589,16 @@ These are open on the signed-off layouts of bfca93f. None of them fails a sign-o
   without cell delays, so glitches are not counted, and over short windows (2 us at full load).
   Sign-off's power figure rests on other activity and views and was not compared with them.
 * Paths through the SRAMs are timed on their typical-only views with 10% derates each way.
-* The top's Liberty differs from its netlist by more than the read-back's 5 ps at two inputs:
-  ``ahb_hwdata[20]`` by 5.40 ps (SS) and 5.46 ps (TT) on hold and 5.04 and 5.14 ps on setup, and
-  ``ahb_hsize[2]`` by 5.04 ps on setup at TT. The model lumps each pin's wire capacitance on the
-  SoC's driver, so ``make handoff-check`` fails on them (Views). They stand in the open items.
+* The top's Liberty reads the hold of ``ahb_hrdata[15]`` 4.68 ps lower than its netlist at SS,
+  within the read-back's 5 ps and on the safe side (Views). The outputs' last buffers stand where
+  placement put them, not at the pins as the inputs' do, so an output's gap can grow with a new
+  layout.
 * The kit's extraction rules have one corner, so one SPEF stands for the slow and the fast
   extraction. The layout tool's own extractor gave the top 11 ps less setup slack at SS.
-* Thirteen mutants survive the benches, seven of the top and six of the partition. Each is shown to
-  change no port in functional operation by written reasoning (run record Mutant survivors), not by a
-  proof, and sign-off's own proof gave up on each of them.
+* Thirteen mutants survive the sign-off benches, seven of the top and six of the partition. Each is
+  shown to change no port in functional operation by written reasoning (run record Mutant
+  survivors), not by a proof, and sign-off's own proof gave up on each of them. Two of them, which
+  cost only power, fail the clock-gating checks of the unit benches.
 * The March BIST ran on the routed netlists without delays, with the model's stuck-at-one fault only
   and in the four-state simulator only (run record March BIST on the routed netlists).
 * In shift, the path of ``rst_n`` through the reset bypass to the core reset is listed for the

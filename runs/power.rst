@@ -170,3 +170,31 @@ Idle standard-cell power is 5.1% of full load and one partition 27.6%, and every
 low through the idle window. By group (mW): full load 37.68 sequential, 35.46 combinational and
 13.42 clock; idle 2.24, 0.24 and 1.96; one partition 10.57, 8.71 and 4.65. The SRAM figures are
 estimates, for the reasons above.
+
+Top with the input buffers at their pins
+----------------------------------------
+
+The record run of 79fa996 (``make signoff SIGNOFF_ARGS=--record``) ran the check again on the top
+laid out with each input's buffer at its pin (``runs/meq_top_route.rst``) and the partition above:
+
+=============================== ===================== ======================================
+File                            Level                 MD5
+=============================== ===================== ======================================
+``build/toppnr/5_2_route.v``    top, routed           ``874f84098669bcc6ed6364a101108802``
+``build/toppnr/5_2_route.odb``  top, routed           ``a9aa2419872667e88e0f753f779555f0``
+``build/part/5_route.v``        partition, routed     ``8dfd107df150af6a7e5d2d4a6b593a67``
+``build/part/5_route.odb``      partition, routed     ``289fb23736505176ce67c5c835c5252b``
+=============================== ===================== ======================================
+
+=============== ================ ========= ========= ================================================ ======
+Load            Std cells (mW)   SRAMs     Total     Window                                           Corner
+                                 (mW)      (mW)
+=============== ================ ========= ========= ================================================ ======
+Full load       86.53            36.61     123.14    20,000 to 22,000 ns, 1,967 cycles, 246 results   TT
+Idle            4.23             15.46     19.69     81 to 3,132 ns, 3,000 cycles, no results         TT
+One partition   23.76            21.30     45.05     55 to 1,773 ns, 1,690 cycles, 48 results         TT
+=============== ================ ========= ========= ================================================ ======
+
+Idle standard-cell power is 4.9% of full load and one partition 27.5%, and every SRAM enable stays
+low through the idle window. The changes against bfca93f (0.04 mW at full load, 0.21 mW idle) were
+not traced to their cells.

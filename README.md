@@ -10,49 +10,43 @@ AHB-Lite registers with the job queue, and March BIST over all 13 SRAMs.
 
 ![The routed top: estimate SRAMs and the west block on the left, four partitions, spine between the rows](runs/meq_top_route.png)
 
-Both levels are signed off on the layouts built from the files of commit bfca93f. In a fresh clone
-of 814b872, release 1.0, `make signoff` rebuilt every level and held both to the release bars:
-`SIGNOFF PASS meq_part: 28 passed` and `SIGNOFF PASS meq_top: 29 passed`, in both modes at SS, TT
-and FF, with every own check passing (`runs/signoff_clean.rst`). The RTL is frozen (see below).
-
-One item of the hand-off is open and stands in `signoff/pending`: the read-back of the top's
-Liberty (`make handoff-check`) finds two inputs 5.04 to 5.46 ps away from the netlist, over its
-5 ps, so `make handoff` ends with a failure. The sign-off command does not judge the hand-off
-views, and its verdicts stand.
+Both levels are signed off on the layouts built from the files of commit 79fa996 (the partition's
+are those of bfca93f). `make signoff --record` there ended `SIGNOFF PASS meq_part: 28 passed` and
+`SIGNOFF PASS meq_top: 29 passed`, in both modes at SS, TT and FF, with every own check passing
+(`runs/signoff_clean.rst`), and `make handoff` built and read back every view without a miss. The
+RTL is frozen (see below). Nothing stands in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`, table in `runs/runs.csv`).
-"Clean run" is the `make signoff` of f56963c on the layouts of bfca93f: the partition's and the
-top's sign-off runs (`--record`, so `runs/signoff.csv` holds their figures) and the own checks.
-The release run of 814b872 gave the same figures.
-Later commits change records, documents and the order of the sign-off runs in `make signoff`, not
-the layouts.
+"Record run" is the `make signoff SIGNOFF_ARGS=--record` of 79fa996: the partition's and the top's
+sign-off runs (so `runs/signoff.csv` holds their figures) and the own checks. The partition's
+layout and figures are those of bfca93f, unchanged since the clean run of f56963c.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, partition | 983.04 MHz, setup at SS with 5% OCV, hold at SS and FF | setup +36.2 ps (SS), hold +6.5 ps (FF) | clean run, partition |
-| Core clock, top | as above, partitions by their timing views | setup +64.2 ps (SS), hold +7.0 ps (FF); shift setup +95.2 ps | clean run, top |
-| Core clock, flat | both levels timed together (own check) | setup +29.0 ps (SS), hold +21.7 ps (SS), +6.5 ps (FF) | clean run, `make checks-flat-timing` |
+| Core clock, partition | 983.04 MHz, setup at SS with 5% OCV, hold at SS and FF | setup +36.2 ps (SS), hold +6.5 ps (FF) | record run, partition |
+| Core clock, top | as above, partitions by their timing views | setup +37.5 ps (SS), hold +8.1 ps (FF); shift setup +170.2 ps | record run, top |
+| Core clock, flat | both levels timed together (own check) | setup +28.8 ps (SS), hold +21.2 ps (SS), +7.0 ps (FF) | record run, `make checks-flat-timing` |
 | Throughput | 8 cycles per RE | 8.000 | bench `workload`, every sign-off run |
 | Latency | at most 192 cycles, constant | 137, the same for every RE | bench, every run |
 | Bit-exact against the model | every result | every result of 12 runs | bench, every sign-off run |
-| Static IR drop, partition | 0.6% (share of 3% at 1.25 x full load) | 0.316% VDD, 0.311% VSS | clean run, partition |
-| Static IR drop, top | 1.8% | 1.236% VDD, 1.248% VSS | clean run, top |
-| Port registers, top | within 5% of the period of the mean arrival | 26.4 ps (limit 50.9 ps); clock slew 56.8 ps (limit 60) | clean run, top |
-| Power at the workload | (figure, no limit) | top 172.4 mW at TT, of which the partitions and SRAMs 159.4 mW | clean run, top |
-| SLVT share | at most 28% of cells | 8.2% of 209,441 cells | clean run, `make checks-layout` |
-| Partition utilization | 54% | 54.6% | clean run, partition |
-| Top utilization | 72 +- 4% (floorplan's own target) | 73.7% | clean run, `make checks-layout` |
+| Static IR drop, partition | 0.6% (share of 3% at 1.25 x full load) | 0.316% VDD, 0.311% VSS | record run, partition |
+| Static IR drop, top | 1.8% | 1.235% VDD, 1.248% VSS | record run, top |
+| Port registers, top | within 5% of the period of the mean arrival | 30.5 ps (limit 50.9 ps); clock slew 52.0 ps (limit 60) | record run, top |
+| Power at the workload | (figure, no limit) | top 172.35 mW at TT, of which the partitions and SRAMs 159.4 mW | record run, top |
+| SLVT share | at most 28% of cells | 8.5% of 208,540 cells | record run, `make checks-layout` |
+| Partition utilization | 54% | 54.6% | record run, partition |
+| Top utilization | 72 +- 4% (floorplan's own target) | 73.6% | record run, `make checks-layout` |
 | Top channels | at most 12 um | 11.95, 11.95, 11.99 west to east; 12.0, 12.0, 11.91 south to north | top floorplan check |
 | Top aspect | roughly 2:1 | 462.564 x 240.030 um, 1.93:1 | top floorplan check |
-| Idle standard-cell power | at most 18% of full load | 5.1% (4.44 of 86.57 mW) | clean run, `make checks-power` |
-| One partition busy | at most 40% of full load | 27.6% (23.93 mW) | same |
-| March BIST on the routed netlists | all 13 SRAMs pass, a planted fault shows on its own bit | clean and six fault runs as expected | clean run, `make checks-bist` |
+| Idle standard-cell power | at most 18% of full load | 4.9% (4.23 of 86.53 mW) | record run, `make checks-power` |
+| One partition busy | at most 40% of full load | 27.5% (23.76 mW) | same |
+| March BIST on the routed netlists | all 13 SRAMs pass, a planted fault shows on its own bit | clean and six fault runs as expected | record run, `make checks-bist` |
 | Partition cells | about 28,000 (estimate) | 40,060 after synthesis | `runs/sizing.rst`, partition sign-off |
-| Top cells | about 16,000 (estimate) | 24,178 after synthesis, 35,561 placed | clean run, top |
-| Coverage | 90% of lines and branches | top: lines 100%, branches 99.83%; partition: 100% and 100% | clean run, both levels |
-| Mutants | 85% of all, 70% in control | top 26 of 30 and 17 of 20; partition 28 of 30 and 16 of 20 | clean run, both levels |
+| Top cells | about 16,000 (estimate) | 24,178 after synthesis, 34,660 placed | record run, top |
+| Coverage | 90% of lines and branches | top: lines 100%, branches 99.83%; partition: 100% and 100% | record run, both levels |
+| Mutants | 85% of all, 70% in control | top 26 of 30 and 17 of 20; partition 28 of 30 and 16 of 20 | record run, both levels |
 
 ## Status
 
@@ -61,23 +55,28 @@ bit-exact), both levels through routing and GDS with whole sign-off runs that pa
 checkout, equivalence of the placed partition with its RTL, both floorplans, scan (4 chains a
 partition, 20 at the top, all flushed by `make checks-scan-top`), flat timing across the hierarchy,
 the four-state reset check, the power ratios, the March BIST on the routed netlists, and the
-hand-off views (`make handoff`, see Integration notes) but for the open item named above.
+hand-off views (`make handoff`, see Integration notes), whose read-back passes.
 
 Known weaknesses, none of them a failing check:
 
 - The mutants that survive (four of the top's 30, two of the partition's 30, and the control-logic
   survivors) change no port in functional operation. Each has a written reason in
-  `runs/mutants.rst`, and none is proved by a formal tool.
+  `runs/mutants.rst`, and none is proved by a formal tool. Two of them (partition 3's root gate
+  never closing, the Gram array clocked when idle) are caught by clock-gating checks of the unit
+  benches, which CI runs, but the sign-off bench may not look inside the design and still counts
+  them as survivors.
 - One compare point of the top's `rtl` check (`u_interp.half1[2][16]`) rests on random cycles
   rather than a proof.
-- The DRC deck ran on 235 of the top's 1,175 windows, and 380,988 markers in rules that stock
+- The DRC deck ran on 235 of the top's 1,175 windows, and 378,728 markers in rules that stock
   blocks break too were not judged.
-- 2,625 hold buffers remain at the top. 1,232 serve the west inputs' 0 ns budgets, 323 scan
-  neighbours under different clock gates, and 1,051 ends that meet hold without any
-  (`runs/meq_top_hold.rst`). Three changes of the tree made the count worse.
-- The clock slew at the top's registers is 56.8 ps against a limit of 60 ps at TT.
-- The top's Liberty gives `ahb_hwdata[20]` 5.40 to 5.46 ps and `ahb_hsize[2]` 5.04 ps away from its
-  netlist, over the read-back's 5 ps (the open item above; Integration notes, Views).
+- 3,693 hold buffers stand at the top after global route, about 1,000 more than before the inputs'
+  buffers moved to their pins. 1,646 serve the west inputs' budgets, taken 10 ps early for flat
+  timing, 733 scan neighbours under different clock gates, and 1,280 ends that meet hold without
+  any (`runs/meq_top_hold.rst`). Three changes of the tree made the count worse.
+- The top's setup slack at SS fell from +64.2 to +37.5 ps with the new placement; the worst paths
+  are in the interpolator's multipliers.
+- The top's Liberty reads `ahb_hrdata[15]` 4.68 ps from its netlist (hold, SS), within the
+  read-back's 5 ps and on the safe side. The outputs' buffers are not held at their pins.
 - The partition exceeds its cell estimate by 43% and the top by 51% (see `runs/sizing.rst`).
 
 ## Release 1.0
