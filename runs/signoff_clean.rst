@@ -146,3 +146,23 @@ top run on the first layout with the buffers at the pins (``top_signoff_7``, 0e8
 every check but ``levels`` and ``record``: the partition's run on record was of an older partition
 layout, and the top's figures had moved. The flat timing of that layout failed, with
 ``west_smp_data[52]`` at -0.3 ps hold at FF, which the second change cured.
+
+Release run, 43a683c
+--------------------
+
+The clone of 43a683c ran ``make signoff SIGNOFF_ARGS=--release`` and then ``make handoff``. The
+layouts came back in 4 minutes with the same DEFs and netlists as the record run, and the whole
+took 52 minutes. Both commands exited 0::
+
+   signoff: commit 43a683c
+   SIGNOFF PASS meq_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS meq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS  floorplan, scan flush (two lines), reset (four lines), layout, power, power figures,
+         bist (seven lines), flat timing, with the figures of the record run
+   Liberty SS: 1288 port sides, largest gap -4.68 ps (ahb_hrdata[15] min); 4 over 2 ps
+   Liberty TT: 1288 port sides, largest gap -3.11 ps (ahb_hrdata[15] min); 3 over 2 ps
+   Liberty FF: 1288 port sides, largest gap -2.29 ps (ahb_hrdata[15] min); 1 over 2 ps
+   PASS  handoff views read back: 0 misses (tolerance 5 ps)
+
+Under the release bars both levels passed ``record`` against the figures of the record run of
+79fa996, and the top passed ``levels`` on the partition's run.

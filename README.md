@@ -11,10 +11,11 @@ AHB-Lite registers with the job queue, and March BIST over all 13 SRAMs.
 ![The routed top: estimate SRAMs and the west block on the left, four partitions, spine between the rows](runs/meq_top_route.png)
 
 Both levels are signed off on the layouts built from the files of commit 79fa996 (the partition's
-are those of bfca93f). `make signoff --record` there ended `SIGNOFF PASS meq_part: 28 passed` and
+are those of bfca93f). `make signoff SIGNOFF_ARGS=--record` there ended `SIGNOFF PASS meq_part: 28 passed` and
 `SIGNOFF PASS meq_top: 29 passed`, in both modes at SS, TT and FF, with every own check passing
-(`runs/signoff_clean.rst`), and `make handoff` built and read back every view without a miss. The
-RTL is frozen (see below). Nothing stands in `signoff/pending`.
+(`runs/signoff_clean.rst`), and `make handoff` built and read back every view without a miss.
+Release 1.0 (43a683c) passed both under the release bars from a fresh clone (below). The RTL is
+frozen (see below). Nothing stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -81,21 +82,23 @@ Known weaknesses, none of them a failing check:
 
 ## Release 1.0
 
-Release 1.0 is commit 814b872, tagged `v1.0`. In a fresh clone of it,
-`make signoff SIGNOFF_ARGS=--release` rebuilt both levels and held them to the release bars in
-55 minutes (`runs/signoff_clean.rst`, run `release_1`):
+Release 1.0 is commit 43a683c, tagged `v1.0`. In a fresh clone of it,
+`make signoff SIGNOFF_ARGS=--release` rebuilt both levels (the same layouts as the record run,
+byte for byte) and held them to the release bars, and `make handoff` built all 27 views and read
+them back, in 52 minutes together (`runs/signoff_clean.rst`, run `release_2`):
 
 ```
 SIGNOFF PASS meq_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 SIGNOFF PASS meq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+PASS  handoff views read back: 0 misses (tolerance 5 ps)
 ```
 
-Every own check passed, with the figures of the targets table above. `make handoff` built all 27
-views and failed its read-back on the open item `handoff_liberty`: the top's Liberty is 5.04 to
-5.46 ps away from its netlist at `ahb_hwdata[20]` and `ahb_hsize[2]`, over the check's 5 ps. The
-release is therefore not complete: the layouts are signed off, and the top's Liberty view carries
-that error at those two inputs until the item is closed. `lock` is not applicable in a clone outside
-the project's folder.
+Every own check passed, with the figures of the targets table above. `lock` is not applicable in a
+clone outside the project's folder. Nothing stands in `signoff/pending`.
+
+The tag `v1.0` first marked 814b872. Sign-off passed there too, but the read-back of its hand-off
+views failed at two inputs of the top's Liberty, so the release was not complete. That commit is
+now tagged `v1.0-rc1`.
 
 ## RTL freeze
 
