@@ -48,7 +48,9 @@ proc scan_location {inst} {
 # vertical strips, one a chain, in the order of the chains' input pins along the edge. Each chain
 # climbs the west half of its strip and comes back down the east half, so that it starts and
 # ends near the south edge. A chain never ends on a synchronizer's first stage (last_excluded).
-proc scan_stitch {in_ports out_ports {chosen {}} {last_excluded {*first_stage*}}} {
+# With group_proc, each strip's flops stay in that order but are gathered by the key that
+# group_proc gives each flop, the groups in the order in which they first appear.
+proc scan_stitch {in_ports out_ports {chosen {}} {last_excluded {*first_stage*}} {group_proc {}}} {
     set block [ord::get_db_block]
     if {![llength $chosen]} {
         foreach inst [$block getInsts] {
@@ -76,6 +78,11 @@ proc scan_stitch {in_ports out_ports {chosen {}} {last_excluded {*first_stage*}}
             [lsort -integer -index 2 [lrange $strip 0 [expr {$middle - 1}]]] \
             [lsort -integer -decreasing -index 2 [lrange $strip $middle end]]]
         set order [lmap entry $order { lindex $entry 0 }]
+        if {$group_proc ne ""} {
+            set groups {}
+            foreach inst $order { dict lappend groups [$group_proc $inst] $inst }
+            set order [concat {*}[dict values $groups]]
+        }
 
         set end [expr {[llength $order] - 1}]
         for {set place $end} {$place >= 0 && [string match $last_excluded [[lindex $order $place] getName]]} {incr place -1} {}

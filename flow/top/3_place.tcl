@@ -198,9 +198,13 @@ foreach inst [$block getInsts] {
         dict lappend flops_by_clock [clock_port $inst] $inst
     }
 }
+# Within a chain the flops of one clock gate follow each other. Stitched by location alone, the
+# chains crossed between gated branches at every few flops, and hold repair put 733 buffers on
+# scan paths whose capture clock came later than the launch.
+proc clock_group {inst} { [[$inst findITerm CLK] getNet] getName }
 foreach {clock chains} $scan_clock_chains {
     scan_stitch [lmap chain $chains { string cat scan_in\[$chain\] }] \
-        [lmap chain $chains { string cat scan_out\[$chain\] }] [dict get $flops_by_clock $clock]
+        [lmap chain $chains { string cat scan_out\[$chain\] }] [dict get $flops_by_clock $clock] *first_stage* clock_group
 }
 
 # timing-driven placement
