@@ -122,7 +122,9 @@ that is where the spine registers go.
 The flops become scan flops in the floorplan stage. After a first placement every scan flop is traced
 back through its clock gates to its clock port, and the chains are stitched by location, the core
 clock's flops into chains 16 to 18 and the fabric clock's into chain 19, so no chain mixes clocks.
-Timing-driven placement then starts from there.
+Within a chain the flops of one clock gate follow each other, so that a chain passes between gated
+branches, whose clocks arrive at different times, only where a gate's flops end. Timing-driven
+placement then starts from there.
 
 Behind the clock tree, repair takes the west inputs' minimum input delay 10 ps earlier than the SDC
 gives it. Timed flat, the mean arrival of ``clk`` takes the partitions' registers as well, and lies

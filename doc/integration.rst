@@ -88,8 +88,8 @@ Liberty arc to ``clk`` holds that delay, so the SoC must bound ``rst_n`` itself.
 
 The read-back times each level's hand-off netlist with its SPEF and SDC in a session of its own for
 every mode and corner, the top with the partition's Liberty. ``make handoff`` on the signed-off
-layouts of 79fa996 gave these worst slacks (ps), against the sign-off reports of both levels
-(runs ``top_signoff_8`` and ``part_signoff_6``):
+layouts of e32784b gave these worst slacks (ps), against the sign-off reports of both levels
+(runs ``top_signoff_9`` and ``part_signoff_7``):
 
 .. list-table::
    :header-rows: 1
@@ -100,30 +100,30 @@ layouts of 79fa996 gave these worst slacks (ps), against the sign-off reports of
      - Hold SS
      - Hold FF
    * - Top, functional
-     - 37.47 (sign-off 37.54)
-     - 253.25 (253.08)
-     - 19.70 (19.68)
-     - 8.10 (8.10)
+     - 45.04 (sign-off 45.08)
+     - 286.91 (286.90)
+     - 22.82 (22.81)
+     - 7.92 (7.92)
    * - Top, shift
-     - 170.30 (170.19)
-     - 313.53 (313.54)
-     - 19.70 (19.68)
-     - 8.10 (8.10)
+     - 171.09 (170.99)
+     - 315.62 (315.64)
+     - 22.82 (22.81)
+     - 7.92 (7.92)
    * - Partition, functional
      - 35.29 (36.23)
      - 447.44 (447.90)
      - 21.59 (21.56)
      - 6.50 (6.49)
 
-The TT figures agree within 0.5 ps. Before the reference was taken as sign-off takes it, the top's
+The TT figures agree within 1.1 ps. Before the reference was taken as sign-off takes it, the top's
 outputs were timed against the layout tool's reading, and ``east_valid`` set the top's functional
 setup slack 10 ps low at TT and 15 ps low at FF.
 
 The top's Liberty is then timed alone in a context with the same SDC, and each port's worst setup
 and hold slack is compared with the session on the netlist. Every port but ``rst_n`` agrees within
-the check's 5 ps. The largest gaps are at ``ahb_hrdata[15]``, whose hold the model reads 4.68 ps
-(SS), 3.11 ps (TT) and 2.29 ps (FF) lower than the netlist, on the safe side. Four port sides
-differ by more than 2 ps at SS, three at TT and one at FF.
+the check's 5 ps. The largest gaps are on the hold of the bus read data, which the model reads
+4.37 ps (``ahb_hrdata[12]``, SS) and 3.06 ps (``ahb_hrdata[7]``, TT) lower than the netlist, on the
+safe side. Two port sides differ by more than 2 ps at SS and at TT, none at FF.
 
 Each input of the top drives one buffer beside its pin (Floorplan). The buffer's input and a stub of
 wire are all that the SoC's driver sees, so the model's pin capacitance is the real load. Before
@@ -154,7 +154,7 @@ The floorplan stage gives each port group its region of an edge (Top floorplan, 
 other position is chosen by the pin placer and moves when the netlist changes, so the SoC must take
 the positions from the top LEF of the hand-off that it receives. The table shows where the groups
 lie. It was measured on the pin centres of the placed top of bfca93f (``build/toppnr/3_place.def``),
-whose pins the signed-off layout of 79fa996 keeps exactly, and the last column gives the spans in the top LEF of the earlier
+whose pins the signed-off layout of e32784b keeps exactly, and the last column gives the spans in the top LEF of the earlier
 layouts of c463430, to show how far the placer moves them. Spans count
 from the die's south-west corner, northwards on the west and east edges and eastwards on the north
 and south edges.
@@ -306,9 +306,9 @@ hold check, and the top's Liberty does not carry that bound (Views). ``scan_en``
 is timed. The bus inputs that the block does not read (``ahb_hburst``, ``ahb_hprot`` and
 ``ahb_htrans[0]``) are timed like the others, and the SoC may connect them as the bus gives them.
 
-The top's sign-off of the final layouts (79fa996, run ``top_signoff_8``) found the mean clock
-arrival at the registers at 412 ps for ``clk`` and 183 ps for ``hclk`` at SS, 318 and 140 ps at TT,
-and 266 and 117 ps at FF, with every port register within 30.5 ps of its clock's mean. The hand-off SDC holds the arrival of its own corner as a number.
+The top's sign-off of the final layouts (e32784b, run ``top_signoff_9``) found the mean clock
+arrival at the registers at 407 ps for ``clk`` and 184 ps for ``hclk`` at SS, 316 and 141 ps at TT,
+and 265 and 117 ps at FF, with every port register within 33.2 ps of its clock's mean. The hand-off SDC holds the arrival of its own corner as a number.
 
 Clocks and resets
 -----------------
@@ -461,7 +461,7 @@ leaves.
      - 1.8%
      - 1.24% (8.65 mV)
      - 1.25% (8.73 mV)
-     - top sign-off, run ``top_signoff_8`` (79fa996)
+     - top sign-off, run ``top_signoff_9`` (e32784b)
    * - Partition
      - 0.6%
      - 0.32% (2.21 mV)
@@ -469,13 +469,13 @@ leaves.
      - partition sign-off, clean clone of f56963c
 
 Together that is 1.56% on both rails, against 2.4%. The partition's figures are from the layout
-built from the files of bfca93f, the top's from that of 79fa996.
+built from the files of bfca93f, the top's from that of e32784b.
 
 The current that the SoC must deliver follows from the top's power at the workload as its sign-off
-reports it: 172.35 mW at TT (0.7 V, 25 C) on the layouts of 79fa996. That figure counts each partition
+reports it: 171.99 mW at TT (0.7 V, 25 C) on the layouts of e32784b. That figure counts each partition
 at the 29.85 mW of its own sign-off run and every SRAM at what its Liberty view and the SRAM power of
 the drop analysis state (6 mW for a 256x256 SRAM, 4 mW for a 64x256 and 2 mW for a 256x64 or 128x64,
-each enabled every cycle, Plan, Power). It is therefore an estimate, and lies above the 123.14 mW of
+each enabled every cycle, Plan, Power). It is therefore an estimate, and lies above the 122.75 mW of
 the power runs below, which take the SRAMs' own views and the testbench's activity. With
 I = P / 0.7 V:
 
@@ -488,13 +488,13 @@ I = P / 0.7 V:
      - Bumps
      - Mean per bump
    * - VDD
-     - 246.2 mA in
-     - 307.8 mA
+     - 245.7 mA in
+     - 307.1 mA
      - 23
      - 10.7 mA
    * - VSS
-     - 246.2 mA returned
-     - 307.8 mA
+     - 245.7 mA returned
+     - 307.1 mA
      - 22
      - 11.2 mA
 
@@ -503,7 +503,7 @@ Power
 
 The routed netlists of both levels were run under the testbench at three loads, and the timer read
 their activity with the parasitics of the routed layouts (run record Power at three loads). The
-figures are from the layouts of 79fa996 (``make checks-power`` in its record run). The standard cells and the 13 SRAMs
+figures are from the layouts of e32784b (``make checks-power`` in its record run). The standard cells and the 13 SRAMs
 are given apart.
 
 .. list-table::
@@ -516,21 +516,21 @@ are given apart.
      - Window
      - Corner
    * - Full load (``workload``)
-     - 86.53
+     - 86.14
      - 36.61
-     - 123.14
+     - 122.75
      - 20,000 to 22,000 ns, 1,967 cycles, 246 results
      - TT
    * - Idle (``idle``)
-     - 4.23
+     - 4.21
      - 15.46
-     - 19.69
+     - 19.67
      - 81 to 3,132 ns, 3,000 cycles, no results
      - TT
    * - One partition (``one_part``)
-     - 23.76
-     - 21.30
-     - 45.05
+     - 23.66
+     - 21.29
+     - 44.95
      - 55 to 1,773 ns, 1,690 cycles, 48 results
      - TT
 
@@ -566,19 +566,19 @@ from the registers (``BIST_CTRL``) and covers all 13 SRAMs.
 
 In shift the chain pins have windows of 0 to 4,000 ps, chain 19 on ``hclk`` and the others on
 ``clk``. ``test_mode`` passes ``rst_n`` straight to the core reset, so the tester must hold ``rst_n``
-steady while it shifts. The shift simulation of the routed top of 79fa996 flushed all 20 chains with
+steady while it shifts. The shift simulation of the routed top of e32784b flushed all 20 chains with
 no wrong bit of 11,421.
 
 Known weaknesses
 ----------------
 
-These are open on the signed-off layouts of 79fa996. None of them fails a sign-off check.
+These are open on the signed-off layouts of e32784b. None of them fails a sign-off check.
 
 * One of the 20,869 compare points of the top's RTL equivalence check (``u_interp.half1[2][16]``)
   rests on random simulation (64 runs of 20,000 cycles without a difference) rather than a proof.
   Equivalence is checked with ``scan_en`` low only, so the scan outputs are not compared. The
   chains are covered by the shift simulation above.
-* The DRC deck ran on 235 of the top's 1,175 windows at the last full run, and 378,728 markers in
+* The DRC deck ran on 235 of the top's 1,175 windows at the last full run, and 378,110 markers in
   the 16 rules that stock blocks break too were not judged. The kit has no antenna rules and no LVS
   deck. Sign-off traced the GDS's metal and vias to the cells' pins without extracting devices, and
   traced the partitions and the SRAMs to their pins only.
@@ -589,7 +589,7 @@ These are open on the signed-off layouts of 79fa996. None of them fails a sign-o
   without cell delays, so glitches are not counted, and over short windows (2 us at full load).
   Sign-off's power figure rests on other activity and views and was not compared with them.
 * Paths through the SRAMs are timed on their typical-only views with 10% derates each way.
-* The top's Liberty reads the hold of ``ahb_hrdata[15]`` 4.68 ps lower than its netlist at SS,
+* The top's Liberty reads the hold of ``ahb_hrdata[12]`` 4.37 ps lower than its netlist at SS,
   within the read-back's 5 ps and on the safe side (Views). The outputs' last buffers stand where
   placement put them, not at the pins as the inputs' do, so an output's gap can grow with a new
   layout.

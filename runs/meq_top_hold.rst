@@ -126,3 +126,33 @@ Met without them                -         1,051     -         1,280
 The west inputs' share follows from the 10 ps. The scan share doubled with the new placement, and
 no change of the tree was tried for it in this round, so the chain stitching that keeps a chain
 under one clock gate remains the open cure.
+
+Chains gathered by clock gate
+-----------------------------
+
+The scan class was the one left that the clock structure causes. The chains were stitched by
+location alone, so a chain passed from one gated branch to another every few flops, and wherever
+the next flop's gate put its clock later than the last one's, the shift path needed hold delay.
+Placement now keeps each chain's path through its strip but gathers the flops of one clock gate
+(one net on their clock pins before the tree) into a run, in the order in which the gates first
+appear along the path (e32784b, ``clock_group`` in the top's placement). The partition's chains are
+stitched as before.
+
+===============================  =========  =========  =========  =========
+Group and cause                  Ends,      Buffers,   Ends,      Buffers,
+                                 79fa996    79fa996    e32784b    e32784b
+===============================  =========  =========  =========  =========
+West inputs, port budget         332        1,646      301        1,715
+Scan, clock offset               367        733        9          22
+Scan, port budget                3          11         3          14
+SRAM inputs, clock offset        11         11         0          0
+Top registers, clock offset      13         12         100        272
+Met without them                 -          1,280      -          315
+Total                            726        3,693      413        2,338
+===============================  =========  =========  =========  =========
+
+Behind the tree the new stitching needs 1,525 hold buffers (2,010 before), and the scan class
+there fell from 270 to 5. Global route's repair then adds far fewer, and most of the ends that
+met hold without their buffers are gone. The top registers' class grew from 12 to 272 buffers
+on global routes, and we have not looked into which registers those are. Setup on global routes
+rose from +26.1 to +39.8 ps.

@@ -52,6 +52,8 @@ Buffers at pins over their limits        One scan input 396 um from its driver (
 Input buffers at their pins              The top's Liberty within 4.5 ps of its netlist at
                                          every port, against 5.46 ps at ``ahb_hwdata[20]``
 West inputs' hold taken 10 ps early      Flat timing's hold at FF from -0.3 to +7.0 ps
+Chains gathered by clock gate            Hold buffers on global routes 3,693 to 2,338,
+                                         setup there +26.1 to +39.8 ps
 ======================================== ===================================================
 
 The tree now reaches the core registers at 350 to 435 ps and the fabric registers at 138 to
@@ -93,15 +95,18 @@ inputs' minimum delay 10 ps early (``read_top_constraints``, ``west_hold_offset`
 hold figures keep that much in hand on those paths and flat timing keeps its margin: FF hold +7.0
 ps, with +103.6 ps from flop to flop.
 
-============================== ============= ============= =============
-Figure                         bfca93f       0e8f363       79fa996
-============================== ============= ============= =============
-Inputs over 5 um from buffer   144           8             2
-Setup, routed (layout timer)   +58.0 ps      +25.2 ps      +28.8 ps
-Hold, routed (layout timer)    +6.5 ps       +7.9 ps       +6.5 ps
-Hold buffers, global route     2,625         3,257         3,693
-Flat timing, hold at FF        +6.5 ps       -0.3 ps       +7.0 ps
-============================== ============= ============= =============
+============================== ============= ============= ============= =============
+Figure                         bfca93f       0e8f363       79fa996       e32784b
+============================== ============= ============= ============= =============
+Inputs over 5 um from buffer   144           8             2             (not read)
+Setup, routed (layout timer)   +58.0 ps      +25.2 ps      +28.8 ps      +40.1 ps
+Hold, routed (layout timer)    +6.5 ps       +7.9 ps       +6.5 ps       +8.0 ps
+Hold buffers, global route     2,625         3,257         3,693         2,338
+Flat timing, hold at FF        +6.5 ps       -0.3 ps       +7.0 ps       +7.0 ps
+============================== ============= ============= ============= =============
+
+The last column is the layout with the scan chains gathered by clock gate
+(``runs/meq_top_hold.rst``), which is the one signed off now.
 
 The hold buffers rose by about 1,000. The hold report (``make top-hold-report``) charges 1,646 of
 them to the west inputs' budgets with the 10 ps taken early (1,135 before that change) and 733 to

@@ -198,3 +198,7 @@ One partition   23.76            21.30     45.05     55 to 1,773 ns, 1,690 cycle
 Idle standard-cell power is 4.9% of full load and one partition 27.5%, and every SRAM enable stays
 low through the idle window. The changes against bfca93f (0.04 mW at full load, 0.21 mW idle) were
 not traced to their cells.
+
+The record run of e32784b, with the top's scan chains gathered by clock gate, gave 86.14 mW of
+standard cells at full load, 4.21 mW idle (4.9%) and 23.66 mW with one partition busy (27.5%), with
+the SRAMs at 36.61, 15.46 and 21.29 mW, over the same windows at TT.

@@ -56,3 +56,7 @@ part_signoff_6,meq_part,whole sign-off in make signoff --record (SIGNOFF PASS; 2
 top_signoff_8,meq_top,whole sign-off in make signoff --record after the partition's (SIGNOFF PASS; 29 checks),79fa996,24178,73.6,37.5,0.0,8.1,,0,,signoff_clean.rst
 top_flat_4,meq_top,flat timing of both levels in make signoff --record (own check; hold worst at FF),79fa996,,,28.8,0.0,7.0,,,,signoff_clean.rst
 release_2,both,make signoff with the release bars and make handoff from a fresh clone in 52 min (SIGNOFF PASS meq_part 28; SIGNOFF PASS meq_top 29; every own check passed; hand-off read-back 0 misses),43a683c,,,37.5,0.0,8.1,,0,,signoff_clean.rst
+top_route_10,meq_top,detailed route with each chain's flops gathered by clock gate,e32784b,32848,74,40.1,0.0,8.0,1,0,80514,meq_top_hold.rst
+part_signoff_7,meq_part,whole sign-off in make signoff --record (SIGNOFF PASS; 28 checks),e32784b,40060,54.6,36.2,0.0,6.5,0,0,,signoff_clean.rst
+top_signoff_9,meq_top,whole sign-off in make signoff --record after the partition's (SIGNOFF PASS; 29 checks),e32784b,24178,73.5,45.1,0.0,7.9,,0,,signoff_clean.rst
+top_flat_5,meq_top,flat timing of both levels in make signoff --record (own check; hold worst at FF),e32784b,,,29.0,0.0,7.0,,,,signoff_clean.rst

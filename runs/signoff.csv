@@ -22,16 +22,16 @@ meq_top,bench_latency_cycles,137
 meq_top,bench_one_part_cycles_per_re,32
 meq_top,bench_one_part_end_ns,1773
 meq_top,bench_one_part_start_ns,55
-meq_top,cell_area_um2,5170.39
+meq_top,cell_area_um2,5054.35
 meq_top,core_area_um2,109516
 meq_top,die_area_um2,111029
 meq_top,excepted_endpoints,4416
 meq_top,exceptions,17
-meq_top,hold_slack_ns,0.008095
+meq_top,hold_slack_ns,0.007925
 meq_top,max_delays_ns,1
 meq_top,period_ns,1.01725
-meq_top,power_mw,172.352
-meq_top,setup_slack_ns,0.037543
+meq_top,power_mw,171.99
+meq_top,setup_slack_ns,0.045078
 meq_top,synth_cells,24178
 meq_top,timed_endpoints,29476
-meq_top,wire_length_um,696520
+meq_top,wire_length_um,665285

@@ -166,3 +166,38 @@ took 52 minutes. Both commands exited 0::
 
 Under the release bars both levels passed ``record`` against the figures of the record run of
 79fa996, and the top passed ``levels`` on the partition's run.
+
+Record run of the chains gathered by clock gate, e32784b
+--------------------------------------------------------
+
+The top was laid out again with each scan chain's flops gathered by clock gate
+(``runs/meq_top_hold.rst``). ``make signoff SIGNOFF_ARGS=--record`` at e32784b laid out the
+partition again with the same DEF and views, rebuilt the top, and took 53 minutes::
+
+   signoff: commit e32784b
+   SIGNOFF PASS meq_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS meq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  scan flush [...] 0 wrong of 11421 bits (top, 20 chains)
+   PASS  layout: part utilization 54.6%, [...] top utilization 73.5%, [...] SLVT 8.3% of 206728 cells (limit 28%)
+   PASS  power [...]: standard cells at full load 86.14 mW (SRAMs 36.61 mW beside), idle 4.21 mW = 4.9% (limit 18%), one partition 23.66 mW = 27.5% (limit 40%)
+   PASS  flat timing: SS setup +29.0 ps [...], SS hold +22.2 ps [...], FF setup +306.3 ps [...], FF hold +7.0 ps [...]
+
+The floorplan, partition scan flush, reset, power figures and BIST lines passed as before.
+``make handoff`` after it read every view back without a miss (largest Liberty gap 4.37 ps, on the
+hold of ``ahb_hrdata[12]`` at SS). This layout has not been through a release run from a fresh
+clone.
+
+============================== ======================= =======================
+Top figure                     79fa996                 e32784b
+============================== ======================= =======================
+Setup, func, SS / TT / FF (ps) +37.5 / +180.3 / +253.1 +45.1 / +214.5 / +286.9
+Hold, func, SS / TT / FF (ps)  +19.7 / +13.1 / +8.1    +22.8 / +13.3 / +7.9
+Setup, shift, SS (ps)          +170.2                  +171.0
+IR drop VDD / VSS              1.235 / 1.248%          1.236 / 1.248%
+Power at the workload (TT)     172.35 mW               171.99 mW
+Utilization                    73.6%                   73.5%
+Port registers from the mean   30.5 ps (limit 50.9)    33.2 ps (limit 50.9)
+Clock slew at registers (TT)   52.0 ps (limit 60)      50.2 ps (limit 60)
+Placed cells                   34,660                  32,848
+Wire                           696,520 um              665,285 um
+============================== ======================= =======================

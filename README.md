@@ -10,42 +10,43 @@ AHB-Lite registers with the job queue, and March BIST over all 13 SRAMs.
 
 ![The routed top: estimate SRAMs and the west block on the left, four partitions, spine between the rows](runs/meq_top_route.png)
 
-Both levels are signed off on the layouts built from the files of commit 79fa996 (the partition's
+Both levels are signed off on the layouts built from the files of commit e32784b (the partition's
 are those of bfca93f). `make signoff SIGNOFF_ARGS=--record` there ended `SIGNOFF PASS meq_part: 28 passed` and
 `SIGNOFF PASS meq_top: 29 passed`, in both modes at SS, TT and FF, with every own check passing
 (`runs/signoff_clean.rst`), and `make handoff` built and read back every view without a miss.
-Release 1.0 (43a683c) passed both under the release bars from a fresh clone (below). The RTL is
-frozen (see below). Nothing stands in `signoff/pending`.
+Release 1.0 (43a683c, on the top's layout of 79fa996) passed both under the release bars from a
+fresh clone (below). The later top layout, with its scan chains gathered by clock gate, has not
+been through a release run. The RTL is frozen (see below). Nothing stands in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`, table in `runs/runs.csv`).
-"Record run" is the `make signoff SIGNOFF_ARGS=--record` of 79fa996: the partition's and the top's
+"Record run" is the `make signoff SIGNOFF_ARGS=--record` of e32784b: the partition's and the top's
 sign-off runs (so `runs/signoff.csv` holds their figures) and the own checks. The partition's
 layout and figures are those of bfca93f, unchanged since the clean run of f56963c.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock, partition | 983.04 MHz, setup at SS with 5% OCV, hold at SS and FF | setup +36.2 ps (SS), hold +6.5 ps (FF) | record run, partition |
-| Core clock, top | as above, partitions by their timing views | setup +37.5 ps (SS), hold +8.1 ps (FF); shift setup +170.2 ps | record run, top |
-| Core clock, flat | both levels timed together (own check) | setup +28.8 ps (SS), hold +21.2 ps (SS), +7.0 ps (FF) | record run, `make checks-flat-timing` |
+| Core clock, top | as above, partitions by their timing views | setup +45.1 ps (SS), hold +7.9 ps (FF); shift setup +171.0 ps | record run, top |
+| Core clock, flat | both levels timed together (own check) | setup +29.0 ps (SS), hold +22.2 ps (SS), +7.0 ps (FF) | record run, `make checks-flat-timing` |
 | Throughput | 8 cycles per RE | 8.000 | bench `workload`, every sign-off run |
 | Latency | at most 192 cycles, constant | 137, the same for every RE | bench, every run |
 | Bit-exact against the model | every result | every result of 12 runs | bench, every sign-off run |
 | Static IR drop, partition | 0.6% (share of 3% at 1.25 x full load) | 0.316% VDD, 0.311% VSS | record run, partition |
-| Static IR drop, top | 1.8% | 1.235% VDD, 1.248% VSS | record run, top |
-| Port registers, top | within 5% of the period of the mean arrival | 30.5 ps (limit 50.9 ps); clock slew 52.0 ps (limit 60) | record run, top |
-| Power at the workload | (figure, no limit) | top 172.35 mW at TT, of which the partitions and SRAMs 159.4 mW | record run, top |
-| SLVT share | at most 28% of cells | 8.5% of 208,540 cells | record run, `make checks-layout` |
+| Static IR drop, top | 1.8% | 1.236% VDD, 1.248% VSS | record run, top |
+| Port registers, top | within 5% of the period of the mean arrival | 33.2 ps (limit 50.9 ps); clock slew 50.2 ps (limit 60) | record run, top |
+| Power at the workload | (figure, no limit) | top 171.99 mW at TT, of which the partitions and SRAMs 159.4 mW | record run, top |
+| SLVT share | at most 28% of cells | 8.3% of 206,728 cells | record run, `make checks-layout` |
 | Partition utilization | 54% | 54.6% | record run, partition |
-| Top utilization | 72 +- 4% (floorplan's own target) | 73.6% | record run, `make checks-layout` |
+| Top utilization | 72 +- 4% (floorplan's own target) | 73.5% | record run, `make checks-layout` |
 | Top channels | at most 12 um | 11.95, 11.95, 11.99 west to east; 12.0, 12.0, 11.91 south to north | top floorplan check |
 | Top aspect | roughly 2:1 | 462.564 x 240.030 um, 1.93:1 | top floorplan check |
-| Idle standard-cell power | at most 18% of full load | 4.9% (4.23 of 86.53 mW) | record run, `make checks-power` |
-| One partition busy | at most 40% of full load | 27.5% (23.76 mW) | same |
+| Idle standard-cell power | at most 18% of full load | 4.9% (4.21 of 86.14 mW) | record run, `make checks-power` |
+| One partition busy | at most 40% of full load | 27.5% (23.66 mW) | same |
 | March BIST on the routed netlists | all 13 SRAMs pass, a planted fault shows on its own bit | clean and six fault runs as expected | record run, `make checks-bist` |
 | Partition cells | about 28,000 (estimate) | 40,060 after synthesis | `runs/sizing.rst`, partition sign-off |
-| Top cells | about 16,000 (estimate) | 24,178 after synthesis, 34,660 placed | record run, top |
+| Top cells | about 16,000 (estimate) | 24,178 after synthesis, 32,848 placed | record run, top |
 | Coverage | 90% of lines and branches | top: lines 100%, branches 99.83%; partition: 100% and 100% | record run, both levels |
 | Mutants | 85% of all, 70% in control | top 26 of 30 and 17 of 20; partition 28 of 30 and 16 of 20 | record run, both levels |
 
@@ -68,15 +69,15 @@ Known weaknesses, none of them a failing check:
   them as survivors.
 - One compare point of the top's `rtl` check (`u_interp.half1[2][16]`) rests on random cycles
   rather than a proof.
-- The DRC deck ran on 235 of the top's 1,175 windows, and 378,728 markers in rules that stock
+- The DRC deck ran on 235 of the top's 1,175 windows, and 378,110 markers in rules that stock
   blocks break too were not judged.
-- 3,693 hold buffers stand at the top after global route, about 1,000 more than before the inputs'
-  buffers moved to their pins. 1,646 serve the west inputs' budgets, taken 10 ps early for flat
-  timing, 733 scan neighbours under different clock gates, and 1,280 ends that meet hold without
-  any (`runs/meq_top_hold.rst`). Three changes of the tree made the count worse.
-- The top's setup slack at SS fell from +64.2 to +37.5 ps with the new placement; the worst paths
-  are in the interpolator's multipliers.
-- The top's Liberty reads `ahb_hrdata[15]` 4.68 ps from its netlist (hold, SS), within the
+- 2,338 hold buffers stand at the top after global route. 1,715 serve the west inputs' budgets,
+  taken 10 ps early for flat timing, 272 top registers with a later capture clock, and 315 ends
+  that meet hold without any (`runs/meq_top_hold.rst`). The top registers' class grew with the
+  chains gathered by clock gate and was not looked into.
+- The top's setup slack at SS is +45.1 ps, against +64.2 ps before the inputs' buffers moved to
+  their pins; the worst paths are in the interpolator's multipliers.
+- The top's Liberty reads `ahb_hrdata[12]` 4.37 ps from its netlist (hold, SS), within the
   read-back's 5 ps and on the safe side. The outputs' buffers are not held at their pins.
 - The partition exceeds its cell estimate by 43% and the top by 51% (see `runs/sizing.rst`).
 
@@ -93,7 +94,8 @@ SIGNOFF PASS meq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt,
 PASS  handoff views read back: 0 misses (tolerance 5 ps)
 ```
 
-Every own check passed, with the figures of the targets table above. `lock` is not applicable in a
+Every own check passed, with the figures of the record run of 79fa996 (top setup +37.5 ps and hold
++8.1 ps, 172.35 mW; `runs/signoff_clean.rst`). The targets table above gives the later layout. `lock` is not applicable in a
 clone outside the project's folder. Nothing stands in `signoff/pending`.
 
 The tag `v1.0` first marked 814b872. Sign-off passed there too, but the read-back of its hand-off
