@@ -12,7 +12,8 @@ proc read_top_constraints {sdc_file} {
     set_propagated_clock [all_clocks]
     set test_pins [get_ports {scan_en test_mode}]
     unset_case_analysis $test_pins
-    set_input_delay {*}[at_mean_arrival clk] 0 $test_pins
+    set reference [at_mean_arrival clk]
+    set_input_delay {*}$reference 0 $test_pins
     set_max_delay 10000 -ignore_clock_latency -from $test_pins
     set_false_path -hold -from $test_pins
 
@@ -22,7 +23,7 @@ proc read_top_constraints {sdc_file} {
     # Repair here sees the inputs' minimum delay that much earlier, so that flat timing keeps the
     # hold margin of the top's sign-off.
     set west_inputs [get_ports -filter "direction == input" west_*]
-    set_input_delay {*}[at_mean_arrival clk] -min -$::west_hold_offset $west_inputs
+    set_input_delay {*}$reference -min -$::west_hold_offset $west_inputs
 }
 
 # As check_constraints, but input ports that drive nothing are passed by: once the budgets have a
