@@ -154,5 +154,104 @@ Total                            726        3,693      413        2,338
 Behind the tree the new stitching needs 1,525 hold buffers (2,010 before), and the scan class
 there fell from 270 to 5. Global route's repair then adds far fewer, and most of the ends that
 met hold without their buffers are gone. The top registers' class grew from 12 to 272 buffers
-on global routes, and we have not looked into which registers those are. Setup on global routes
-rose from +26.1 to +39.8 ps.
+on global routes (next section). Setup on global routes rose from +26.1 to +39.8 ps.
+
+Top registers behind the staging gate
+-------------------------------------
+
+All 272 buffers of the top registers' class at e32784b serve the spine's staging registers, which
+hold an RE's sample and its three exponents until its beats (``u_spine.staged_*``, 146 registers
+under the clock gate ``u_spine.u_staging_gate``). 100 of their D inputs fall under the 5 ps
+margin without the buffers. Each path is a launch register's QN and one inverter (five have a
+repair buffer as well), all within ``clk``, and in every one the staging register's clock comes
+later than the launch register's:
+
+=======================================  ============================  ====  =======  ============  ============================
+Launch registers (gate)                  Capture registers             Ends  Buffers  Offset (ps)   Cause
+=======================================  ============================  ====  =======  ============  ============================
+``u_west_in.smp_data`` (``u_smp_gate``)  ``u_spine.staged_sample``     85    221      49.5 to 61.6  clock offset, staging branch
+``u_west_in.smp_exp`` (``u_smp_gate``)   ``u_spine.staged_smp_exp``    3     5        54.8 to 57.9  clock offset, staging branch
+``u_interp.h_exp`` (``u_shift_gate``)    ``u_spine.staged_h_exp``      6     23       60.9 to 62.4  clock offset, staging branch
+``u_interp.noise_exp`` (``u_exp_gate``)  ``u_spine.staged_noise_exp``  6     23       62.6 to 63.4  clock offset, staging branch
+total                                                                  100   272
+=======================================  ============================  ====  =======  ============  ============================
+
+The class counts are those of ``make top-hold-report`` on ``5_1_groute.odb`` of e32784b
+(``reports/hold_5_1_groute.txt``, rerun unchanged at the head):
+
+.. code-block:: text
+
+   hold_report: 5_1_groute, 2338 hold buffers, 413 endpoints under 5 ps without them
+   top_registers              clock_offset         100      272
+
+The split by launch register was read in a session opened as the report's, with the same removal,
+global route and classing (a one-off script, not kept in the repository). The offset is the
+report's own, the capture clock less the launch clock and the reconvergence credit, plus the
+8 ps of uncertainty. 67 of the buffers were placed behind the tree (their names are in
+``4_cts.def``) and 205 on global routes. On
+``4_cts.odb`` the same reading finds 18 of these ends (6 from each of ``smp_data``, ``h_exp`` and
+``noise_exp``) at 38.1 to 39.7 ps, which matches the report's 18 ends and 25 buffers there. Note
+that the report routes again after the buffers are taken out, without the stage's M7
+adjustments, so its offsets are not quite the stage's. On the stage's routes with the buffers
+in, ``staged_noise_exp[1]`` sees 54.6 ps where the report's classing takes 63.4 ps.
+
+In early arrivals on the same routes (``arrival_min_rise`` at the CLK pins), the staging registers
+are clocked 5 to 17 ps after their sample registers and 18 to 21 ps after the exponent registers.
+Their mean, 310.2 ps, is the latest of the 28 clock gates whose registers belong to the top (the
+next is 305.0 ps). The rest of the offset is the 8 ps of uncertainty and the constraints' derates
+(5% each way) on the part of the tree that launch and capture do not share. That part starts high
+up, below ``clkbuf_leaf_0_clk``, because the tree hangs the staging gate on a branch through the
+spine (``clkbuf_3_0_0_clk``) while the launch gates sit on the other one (``clkbuf_3_1_0_clk``). The
+gate's feed ``clkbuf_leaf_5_clk`` stands at (178.4, 115.0) um, 101 um from the gate at (117.2, 74.8)
+um, and the same net also runs 126 um further east to ``clkbuf_7_0_0_clk`` (174 um half-perimeter).
+``clkbuf_leaf_12_clk``, 3 um from the gate, feeds seven other gates. The lines below are from
+``report_checks -path_delay min -format full_clock_expanded -fields {input_pin slew cap}`` on
+``5_1_groute.odb`` with global-route estimates, at FF:
+
+.. code-block:: text
+
+    Cap   Slew  Delay   Time   Description
+    43.9   18.5   17.0  202.6 ^ clkbuf_leaf_3_clk/Y (BUFx12_ASAP7_75t_SL)
+           54.2   14.0  216.5 ^ u_west_in.u_smp_gate.u_icg/CLK (ICGx1_ASAP7_75t_R)
+   ...
+           17.0    0.7  296.5 ^ u_west_in.smp_data[35]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   ...
+    37.0   14.8   18.2  217.1 ^ clkbuf_leaf_5_clk/Y (BUFx12_ASAP7_75t_SL)
+          116.2   38.5  255.6 ^ u_spine.u_staging_gate.u_icg/CLK (ICGx1_ASAP7_75t_R)
+     1.7   14.2   21.1  276.7 ^ u_spine.u_staging_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+   ...
+           22.8    1.2  355.6 ^ u_spine.staged_sample[35]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                   8.0  363.6   clock uncertainty
+                 -15.7  347.9   clock reconvergence pessimism
+
+The long feed explains why most of the buffers came on global routes. On placement estimates at
+``4_cts.odb`` the wire into the gate takes 11.8 ps in early arrivals with 54.9 ps slew, and on
+global routes 33.2 ps with 122.5 ps slew (late at FF, 38.5 ps and 116.2 ps, as above).
+
+The chain change touches neither these paths nor the tree script. It changes the nets that placement
+sees, because a flop's SI hangs on its predecessor's QN net. We compared the routed DEF of e32784b
+with that of 0e8f363, which its sign-off run kept (``top_route_8``). 79fa996 changed only the repair
+behind the tree and was rebuilt from the tree on the same placement, so it should have the same
+tree. In 0e8f363, 44 of the 146 staging registers followed another staging register in their chain,
+and 142 do now. Timing-driven placement moved the flops and the gate, which stood at (117.2, 84.5)
+um, and the tree builder made another tree on the new placement. In 0e8f363 the staging gate had a
+leaf of its own 0.3 um away, and that leaf hung from ``clkbuf_leaf_3_clk``, which also feeds the
+sample gate. Timed on both routed DEFs with the platform's extraction rules
+(``extract_parasitics -for_timing``), the sample paths' offsets were 21.3 to 31.9 ps (median 27.2) in 0e8f363 and are 26.8
+to 38.1 ps (median 32.0) now. The reconvergence credit of ``staged_sample[35]`` fell from 19.5 to
+12.5 ps with the higher common point. The exponent paths hardly moved (32.3 to 43.5 ps before, 36.3
+to 37.5 ps now).
+
+On the extracted routes of e32784b the feed and gate take 30.5 ps where global routes gave
+59.6 ps, and the staging ends keep 40.5 to 70.8 ps of hold slack with their buffers against the
+5 ps margin. So the repair on global routes buffered for an offset that the detailed route does
+not show. We did not time the routed layout without the buffers, so how many of the 272 it still
+needs is open.
+
+Two ideas follow from this, and neither was tried. After the tree is built, the staging gate's
+clock pin could be moved to the nearest leaf on the branch of its launch gates, much as the tree
+stage already moves the port registers' leaves. Hold repair on global routes could also use the
+estimates that follow extraction (``estimate_as_extracted``), which the stage now sets only for
+its limit repair, so that long clock feeds are priced as the router builds them. The layout of
+79fa996 is no longer kept, so its tree is taken from 0e8f363 and was not read directly. Why the
+tree builder chose the far leaf was not found out.
