@@ -128,7 +128,7 @@ Offsets are byte addresses.
 ====== =============== ==== ================================================================================
 Offset Name            Type Fields
 ====== =============== ==== ================================================================================
-0x000  ``ID``          RO   0x4D455101
+0x000  ``ID``          RO   0x4D455102. The low byte is the revision.
 0x004  ``CTRL``        RW   bit 0 ``ENABLE`` (reset 0): the core takes jobs from the queue.
                             bit 1 ``RESTART`` (write 1): leaves the halted state. Reads zero.
 0x008  ``STATUS``      RO   bit 0 ``CORE_RESET``, bit 1 ``HALTED``, bit 2 ``BUSY`` (a job taken and
@@ -142,6 +142,8 @@ Offset Name            Type Fields
 0x020  ``DESC_LO``     RW   bits 7:0 tag, 10:8 carrier, 17:11 first RB (reset 0)
 0x024  ``DESC_HI``     WO   bits 4:0 RB count, bits 18:5 symbol mask (bit 5 + l for symbol l). A write
                             pushes the descriptor {``DESC_HI``, ``DESC_LO``} into the job queue.
+0x028  ``IRQ_COALESCE`` RW  bits 3:0 ``COUNT`` (reset 1), bits 15:8 ``TIMEOUT`` (reset 0), bits 19:16
+                            ``PENDING`` (read-only): completions that ``JOB_DONE`` has not reported yet
 0x030  ``BIST_CTRL``   WO   bit 0 ``START``
 0x034  ``BIST_STATUS`` RO   bit 0 ``DONE``, bit 1 ``FAIL``, bits 16:4 one fail bit per SRAM
 0x040  ``WEIGHT0``     RW   bits 15:0 w0, bits 31:16 w1 of symbol 0, signed with 14 fraction bits
@@ -150,6 +152,60 @@ Offset Name            Type Fields
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its ``IRQ_ENABLE`` bit. When an
 event and a write of one to its ``IRQ_STATUS`` bit come in the same cycle, the bit stays set.
+
+Interrupt coalescing
+~~~~~~~~~~~~~~~~~~~~
+
+A completion is an ``hclk`` cycle in which ``DONE_COUNT`` advances. There is at most one in a cycle.
+``JOB_DONE`` is not set by each completion but by a coalesced event, which comes when ``PENDING``
+completions have gathered or when the oldest of them has waited long enough. With the reset values
+(``COUNT`` 1, ``TIMEOUT`` 0) every completion is an event, exactly as in revision 1, so software that
+never writes ``IRQ_COALESCE`` sees no change.
+
+In the rules below, C is ``COUNT`` with 0 taken as 1, P is ``PENDING`` and T is ``TIMEOUT``, each as
+it stands in the cycle. A timer t of 14 bits counts ``hclk`` cycles. It runs in every cycle in which
+T is not 0 and P is above 0, and reads 0 in the first such cycle. Each ``hclk`` edge then does the
+following, all at once:
+
+* S is P plus one if the cycle is a completion.
+* The cycle fires when S is at least C, or when the timer runs and t is at least 64 T, or when
+  ``STATUS.CORE_RESET`` or the reset hold after it (see Reset of one domain) keeps the fabric side
+  quiet and P is above 0.
+* If it fires, ``JOB_DONE`` is set and both P and t return to 0.
+* Otherwise P becomes S, and t advances by one if it ran in the cycle and returns to 0 if not.
+
+``DONE_COUNT`` and ``LAST_TAG`` advance at the edge after each completion, as before, so they count
+every job whether or not it fired. ``BIST_DONE`` and ``STREAM_ERROR`` are never coalesced.
+
+A write of ``IRQ_COALESCE`` updates ``COUNT`` and ``TIMEOUT`` at the edge that ends its data phase,
+and the cycle after it follows the rules with the new values. So if P is already at or above the new
+C, that cycle fires, and writing ``COUNT`` 0 or 1 with nothing pending fires nothing. A running timer
+keeps its count across the write and is compared with the new T: lowered below the count, it fires
+in the next cycle. A write that makes T non-zero while P is above 0 starts the timer at 0. A
+completion in the data phase cycle of the write is counted against the old values.
+
+Examples, with each completion counted at the edge that ends its cycle:
+
+* ``COUNT`` 4, ``TIMEOUT`` 2 and ten jobs that finish close together: ``JOB_DONE`` is set at the
+  fourth and the eighth completion. The ninth makes P 1 and starts the timer, and the tenth makes P
+  2. The timer fires 129 edges after the ninth completion, when it reads 128, and sets ``JOB_DONE``
+  for both.
+* ``COUNT`` 4 and ``TIMEOUT`` 0 with two completions pending: nothing fires until a write of
+  ``TIMEOUT`` 1, which starts the timer. ``JOB_DONE`` is set 65 edges after that write's data phase.
+
+Cases in one cycle:
+
+* A coalesced event and a write of one to ``JOB_DONE`` (W1C): the bit stays set.
+* A completion and a write of ``IRQ_COALESCE``: the completion is counted against the old values;
+  the new values apply from the next cycle.
+* A completion and a time-out: the cycle fires once, and P returns to 0 with the completion included.
+* A read of ``IRQ_COALESCE`` returns P, T and ``COUNT`` as they stand in the data phase.
+
+A fabric reset returns ``COUNT``, ``TIMEOUT``, P and t to their reset values. Completions that were
+pending are dropped with the rest of the fabric state. A core reset alone that finds P above 0 sets
+``JOB_DONE`` and returns P and t to 0 at the edge that ends the first cycle in which
+``STATUS.CORE_RESET`` reads one, the edge at which ``DONE_COUNT`` restarts. Those jobs' results have
+left the east port, so they are reported.
 
 The weights reset to w0(l) = round(16384 (10 - l) / 7) and w1(l) = round(16384 (l - 3) / 7), rounded
 half away from zero:
@@ -305,3 +361,15 @@ Beat ``in_data``                                   ``in_exp``
 
 REs arrive at least ``RE_INTERVAL`` cycles apart, and the result of each comes a fixed number of
 cycles after its beat 0, given in the Plan (Latency).
+
+Revision history
+----------------
+
+======== =========================================================================================
+Revision Change
+======== =========================================================================================
+1        First release.
+2        ``IRQ_COALESCE`` at 0x028 gathers completions into fewer ``JOB_DONE`` events. 0x028 answers
+         OKAY where revision 1 answered ERROR, and ``ID`` reads 0x4D455102. With ``IRQ_COALESCE``
+         at its reset value the ports behave cycle for cycle as in revision 1 otherwise.
+======== =========================================================================================
