@@ -107,6 +107,7 @@ $(TOP)/1_synth.v: $(TOP)/rtl.f $(TOP_RTL) constraints/meq_top_func.sdc tools/syn
 	$(call synthesize,meq_top,constraints/meq_top_func.sdc,$(TOP)/rtl.f,$(TOP),$(TOP_MACRO_LIBS) $(wildcard $(PART_LIB_SS)),meq_part)
 
 -include flow/top/top.mk
+-include eco/eco.mk
 -include flow/handoff/handoff.mk
 include scripts/checks.mk
 

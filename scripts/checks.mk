@@ -14,6 +14,7 @@ TOP_FINAL_V ?= $(TOP_PNR)/5_2_route.v
 TOP_FINAL_LAYOUT ?= $(TOP_PNR)/5_2_route.odb
 TOP_PLACED_DEF ?= $(TOP_PNR)/3_place.def
 TOP_SIGNOFF_REPORT ?= build/signoff/meq_top/report.json
+TOP_DESIGN ?= meq_top
 
 # window of the workload run inside its sustained part, in ns
 POWER_WORKLOAD_WINDOW := 20000 22000
@@ -39,7 +40,7 @@ need = @for file in $(1); do test -s $$file || { echo "FAIL  $(2): no $$file"; e
 
 CELL_MODELS = $(CHECKS)/cells.v tests/models/ICGx1_ASAP7_75t_R.sv $(wildcard macros/*.sv)
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
-BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/meq_top.json'))['bench']['files']))")
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(TOP_DESIGN).json'))['bench']['files']))")
 
 # cell models from Liberty
 $(CHECKS)/cells.v: scripts/cell_models.py
@@ -107,7 +108,7 @@ checks-reset-part: $(CHECKS)/cells.v
 	exit $$status
 
 checks-reset-top: $(CHECKS)/cells.v
-	printf '%s\n' $(call design_files,meq_top) $(filter-out $(CHECKS)/cells.v,$(CELL_MODELS)) scripts/gate_top_tb.sv > $(CHECKS)/top_rtl.f
+	printf '%s\n' $(call design_files,$(TOP_DESIGN)) $(filter-out $(CHECKS)/cells.v,$(CELL_MODELS)) scripts/gate_top_tb.sv > $(CHECKS)/top_rtl.f
 	$(call simulate,$(CHECKS)/top_rtl.f,gate_top_tb,+reset,$(CHECKS)/top_reset_rtl.log) || true
 	printf '%s\n' $(CELL_MODELS) $(PART_FINAL_V) $(TOP_FINAL_V) scripts/gate_top_tb.sv > $(CHECKS)/top_gate.f
 	rm -f $(CHECKS)/top_reset_gate.log
@@ -150,7 +151,7 @@ checks-layout:
 checks-power: $(CHECKS)/cells.v
 	$(call need,$(TOP_FINAL_V) $(TOP_FINAL_LAYOUT) $(PART_FINAL_V) $(PART_FINAL_LAYOUT),power)
 	$(CHECKS_MAKE) checks-part-parasitics checks-top-parasitics
-	printf '%s\n' $(call design_files,meq_top) $(wildcard macros/*.sv) $(BENCH_FILES) > $(CHECKS)/bench_rtl.f
+	printf '%s\n' $(call design_files,$(TOP_DESIGN)) $(wildcard macros/*.sv) $(BENCH_FILES) > $(CHECKS)/bench_rtl.f
 	printf '%s\n' $(CELL_MODELS) $(CHECKS)/part_final.v $(CHECKS)/top_final.v rtl/common/meq_pkg.sv $(BENCH_FILES) \
 		scripts/power_dump.sv > $(CHECKS)/bench_gate.f
 	rm -f $(CHECKS)/power_*.log $(CHECKS)/power_*.vcd

@@ -11,7 +11,14 @@ HANDOFF_MODES := func shift
 HANDOFF_TOLERANCE := 5
 corner_name = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
-HANDOFF_LAYOUTS = $(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.def $(TOP_PNR)/6_final.gds $(PART)/5_route.odb \
+# the top's final layout; the Makefile may name another than the frozen flow's
+TOP_FINAL_LAYOUT ?= $(TOP_PNR)/5_2_route.odb
+TOP_FINAL_DEF ?= $(TOP_PNR)/5_2_route.def
+TOP_FINAL_GDS ?= $(TOP_PNR)/6_final.gds
+TOP_SIGNOFF_REPORT ?= build/signoff/meq_top/report.json
+TOP_FINAL_GDS_STEP ?= make top-gds (flow/common/gds.py)
+
+HANDOFF_LAYOUTS = $(TOP_FINAL_LAYOUT) $(TOP_FINAL_DEF) $(TOP_FINAL_GDS) $(PART)/5_route.odb \
 	$(PART)/5_route.def $(PART_LEF) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(PART)/meq_part_$(corner).lib)
 HANDOFF_STAMP := $(HANDOFF_WORK)/layouts.sha256
@@ -31,7 +38,7 @@ $(HANDOFF_STAMP): handoff-layouts
 
 # copies of the layout stages' views
 $(HANDOFF)/meq_top.gds: $(HANDOFF_STAMP)
-	cp $(TOP_PNR)/6_final.gds $@
+	cp $(TOP_FINAL_GDS) $@
 $(HANDOFF)/meq_part.lef: $(HANDOFF_STAMP)
 	cp $(PART_LEF) $@
 $(HANDOFF)/meq_part_%.lib: $(HANDOFF_STAMP)
@@ -40,7 +47,7 @@ $(HANDOFF)/meq_part_%.lib: $(HANDOFF_STAMP)
 # netlists and the top's abstract
 $(HANDOFF)/meq_top.v $(HANDOFF)/meq_top_physical.v $(HANDOFF)/meq_top.lef &: $(HANDOFF_STAMP) flow/handoff/layout.tcl \
 		flow/top/settings.tcl
-	HANDOFF_LAYOUT=$(TOP_PNR)/5_2_route.odb HANDOFF_NETLIST=$(HANDOFF)/meq_top.v \
+	HANDOFF_LAYOUT=$(TOP_FINAL_LAYOUT) HANDOFF_NETLIST=$(HANDOFF)/meq_top.v \
 		HANDOFF_PHYSICAL_NETLIST=$(HANDOFF)/meq_top_physical.v HANDOFF_LEF=$(HANDOFF)/meq_top.lef \
 		$(call layout_stage,flow/handoff/layout.tcl,,$(HANDOFF_WORK)/meq_top_layout.log)
 $(HANDOFF)/meq_part.v $(HANDOFF)/meq_part_physical.v &: $(HANDOFF_STAMP) flow/handoff/layout.tcl
@@ -51,7 +58,7 @@ $(HANDOFF)/meq_part.v $(HANDOFF)/meq_part_physical.v &: $(HANDOFF_STAMP) flow/ha
 # Parasitics as sign-off extracts them, from the routed DEF. The platform's rules hold one corner,
 # so one file a level serves as both the slow and the fast extraction.
 $(HANDOFF)/meq_top.spef: $(HANDOFF_STAMP) flow/handoff/spef.tcl
-	HANDOFF_DEF=$(TOP_PNR)/5_2_route.def HANDOFF_MACROS="$(notdir $(basename $(TOP_MACRO_LIBS)))" PART_LEF=$(PART_LEF) \
+	HANDOFF_DEF=$(TOP_FINAL_DEF) HANDOFF_MACROS="$(notdir $(basename $(TOP_MACRO_LIBS)))" PART_LEF=$(PART_LEF) \
 		HANDOFF_SPEF=$@ openroad -no_splash -threads $(THREADS) -exit flow/handoff/spef.tcl \
 		> $(HANDOFF_WORK)/meq_top_spef.log 2>&1 || { tail -5 $(HANDOFF_WORK)/meq_top_spef.log; false; }
 $(HANDOFF)/meq_part.spef: $(HANDOFF_STAMP) flow/handoff/spef.tcl
@@ -89,7 +96,7 @@ $(HANDOFF)/meq_top_%.lib: $(HANDOFF)/meq_top.v $(HANDOFF)/meq_top.spef $(HANDOFF
 HANDOFF_GIT_PATHS := flow/handoff flow/common flow/top/settings.tcl constraints tools/stage.tcl
 HANDOFF_ENTRIES = \
 	meq_top.gds "Top GDS: routed top merged with the kit's standard cells and the partition's GDS; the SRAMs are empty cells, placed by name with no shapes and no outline, as the kit has no layout for them" \
-		"make top-gds (flow/common/gds.py), copied from $(TOP_PNR)/6_final.gds" \
+		"$(TOP_FINAL_GDS_STEP), copied from $(TOP_FINAL_GDS)" \
 	meq_top.lef "Top LEF abstract: signal pins, obstructions over the die on M1 to M7, VDD and VSS as the M8 and M9 mesh straps and as 16 um bump pads on the Pad layer (the pads are not drawn in the GDS)" \
 		"make handoff (flow/handoff/layout.tcl)" \
 	meq_part.lef "Partition LEF abstract" "make part-place (flow/part/3_place.tcl), copied from $(PART_LEF)" \
