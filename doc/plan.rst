@@ -212,3 +212,42 @@ Power is taken from the routed netlist with the testbench's activity in three ru
 with every SRAM disabled, and one partition busy. Idle standard-cell power must stay at or below 18%
 of full load, and one busy partition at or below 40%. Idle relies on the four root gates and the
 units' own gates.
+
+Release 1.1
+-----------
+
+With eight carriers, software takes one ``JOB_DONE`` interrupt for every job, some 115,000 a
+second. Release 1.1 adds interrupt coalescing to the register block (``IRQ_COALESCE``, Interface
+chapter, Interrupt coalescing). It is about 30 flops on ``hclk``, the decode of 0x028 and a few
+terms of the read data, so it is made as a functional ECO on the signed-off top. Chip integration
+keeps the block's pins, outline and abstract, and the partition is not touched.
+
+The frozen design stays as it is. Its RTL and layout scripts are not edited, so make still builds
+release 1.0's routed top, and that build must equal the layout signed off for release 1.0. The RTL
+change is a patch in ``eco/``, which make applies to a copy. The copy is synthesised by the
+committed synthesis script and serves as the reference.
+
+Synthesis names every gate anew whenever the text changes, so the change is made by endpoint. For
+each new or changed register (the coalescing fields and timer, ``JOB_DONE``, ``irq`` and the bus
+response, whose decode now takes 0x028), its fan-in cone is copied from the reference under names
+that begin with ``eco_``, back to the registers, ports and macro pins that the base shares with the
+reference. Base cells that are left without a reader are removed and listed. Each changed bit of
+``ahb_hrdata`` keeps its output buffer, so that its timing view moves little, and the new field is
+ORed in ahead of it (the 1.0 read data is zero at 0x028). Bit 0 also drops the old revision's ``ID``
+bit. Bits 1 and 18 take the reference's cone instead, because the RTL reads two weights beyond the
+fourteen at indices 30 and 31, which no legal access reaches, and synthesis settled those bits
+differently in the reference and in the base.
+
+The fill is taken out first, and the new cells go into the free sites nearest their connections,
+inside the register strip's placement group, with every start cell locked. The new flops get a leaf
+of their own, a copy of the nearest leaf buffer of the ungated ``hclk`` tree on the same input net,
+so that the existing leaves keep their loads and arrivals. Their scan enable comes the same way from
+a copy of the buffer that drives their neighbour's. They join the fabric-clock chain after the
+chain's flop nearest to them. Only the nets whose pins changed are routed again, and repair may only
+size the new cells and buffer the new and changed nets, at both corners. The fill then goes back.
+
+The ECO has a sign-off configuration of its own with the top's limits. It holds ports, pins, pin
+order, outline, placement and clock tree to the base, with the removed cells, the new flops and the
+new leaf listed as exceptions, compares the final netlist with the reference, and bounds the cells
+added and removed by the cones that the ECO replaces. The next full layout takes the change from the
+RTL.

@@ -17,8 +17,8 @@ TOP_FINAL_V := $(ECO_PNR)/2_route.v
 TOP_FINAL_LAYOUT := $(ECO_PNR)/2_route.odb
 TOP_FINAL_DEF := $(ECO_PNR)/2_route.def
 TOP_FINAL_GDS := $(ECO_PNR)/6_final.gds
-TOP_PLACED_DEF := $(ECO_PNR)/2_route.def
-TOP_STITCHED_DEF := $(ECO_PNR)/2_route.def
+TOP_PLACED_DEF := $(ECO_PNR)/1_edit.def
+TOP_STITCHED_DEF := $(ECO_PNR)/1_edit.def
 TOP_SIGNOFF_REPORT := build/signoff/meq_top_eco/report.json
 TOP_FINAL_GDS_STEP := make eco-gds (flow/eco/1_eco.tcl, flow/common/gds.py)
 
@@ -44,7 +44,9 @@ $(ECO)/1_synth.v: $(ECO)/rtl.f $(ECO_SRC)/patched.txt $(ECO_RTL) constraints/meq
 # the ECO's layout, in build/ecopnr, on the frozen top's routed database
 ECO_FLOW := flow/eco/settings.tcl flow/eco/session.tcl $(TOP_FLOW)
 
-.PHONY: eco-change eco-route eco-gds eco-picture eco-base-check
+.PHONY: eco-change eco-route eco-gds eco-picture checks-eco
+ECO_GROUP := north_strip
+ECO_CHECKS := eco
 
 $(ECO_PNR)/%: override THREADS := 4
 $(ECO_PNR)/%: export TOP_NETLIST := $(TOP)/1_synth.v
@@ -64,7 +66,7 @@ eco-route: $(ECO_PNR)/2_route.odb
 $(ECO_PNR)/2_route.odb: $(ECO_PNR)/change.tcl $(TOP_PNR)/5_2_route.odb flow/eco/1_eco.tcl $(ECO_FLOW)
 	$(call layout_stage,flow/eco/1_eco.tcl,placement power_grid routed route_violations clocked,$(ECO_PNR)/1_eco.log,$(TOP_ROUTE_ALLOWED))
 	@grep -E "^eco:|^worst slack|^tns|^Design area" $(ECO_PNR)/1_eco.log
-$(ECO_PNR)/2_route.def $(ECO_PNR)/2_route.v: $(ECO_PNR)/2_route.odb
+$(ECO_PNR)/2_route.def $(ECO_PNR)/2_route.v $(ECO_PNR)/1_edit.def: $(ECO_PNR)/2_route.odb
 
 eco-gds: $(ECO_PNR)/6_final.gds
 $(ECO_PNR)/6_final.gds: $(ECO_PNR)/2_route.def $(ECO_PNR)/2_route.odb $(PART_GDS) flow/common/gds.py
@@ -72,3 +74,18 @@ $(ECO_PNR)/6_final.gds: $(ECO_PNR)/2_route.def $(ECO_PNR)/2_route.odb $(PART_GDS
 		-rd lefs="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PART_MACRO_LEFS) $(ASAP7)/lef/fakeram7_256x256.lef $(ASAP7)/lef/fakeram_256x64.lef $(PART_LEF)" \
 		-rd gds="$(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PART_GDS)" \
 		-r flow/common/gds.py > $(ECO_PNR)/6_final_gds.log 2>&1 || { tail -5 $(ECO_PNR)/6_final_gds.log; false; }
+
+# the frozen top as signed off, and the new cells in the register strip
+checks-eco:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	python3 scripts/eco_check.py base --digests eco/base.sha256 || status=1; \
+	python3 scripts/eco_check.py placement --base-def $(TOP_PNR)/5_2_route.def --def $(ECO_PNR)/2_route.def --group $(ECO_GROUP) || status=1; \
+	exit $$status
+
+# the register strip after the ECO, new cells red
+eco-picture: $(ECO_PNR)/2_route_strip.png
+$(ECO_PNR)/2_route_strip.png: $(ECO_PNR)/2_route.def $(TOP_PNR)/5_2_route.def flow/eco/picture.py
+	klayout -zz -rd base=$(TOP_PNR)/5_2_route.def -rd eco=$(ECO_PNR)/2_route.def -rd region=$(ECO_GROUP) -rd out=$@ \
+		-rd lefs="$(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7)/lef/fakeram7_256x256.lef $(ASAP7)/lef/fakeram_256x64.lef $(PART_LEF)" \
+		-r flow/eco/picture.py > $(ECO_PNR)/picture.log 2>&1 || { tail -5 $(ECO_PNR)/picture.log; false; }

@@ -19,8 +19,14 @@ proc master_named {name} {
     return $master
 }
 
+# Instance names keep the brackets of the RTL's register names escaped, as the base's do; bare,
+# the netlist writers read them as bus bits.
+proc escaped {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 proc inst_named {name} {
-    set inst [$::block findInst $name]
+    set inst [$::block findInst [escaped $name]]
     if {$inst eq "NULL"} { error "eco: the base has no instance $name" }
     return $inst
 }
@@ -94,7 +100,7 @@ global_route -start_incremental
 set new_flops {}
 foreach entry $eco_flops {
     lassign $entry name master pins
-    set inst [odb::dbInst_create $block [master_named [regsub $flop_master $master $scan_master]] $name]
+    set inst [odb::dbInst_create $block [master_named [regsub $flop_master $master $scan_master]] [escaped $name]]
     foreach {pin ref} $pins { connect $inst $pin [resolve $ref] }
     lappend new_flops $inst
     lappend added $inst
@@ -103,7 +109,7 @@ foreach entry $eco_flops {
 # cone and read path cells
 foreach entry $eco_cells {
     lassign $entry name master pins
-    set inst [odb::dbInst_create $block [master_named $master] $name]
+    set inst [odb::dbInst_create $block [master_named $master] [escaped $name]]
     foreach {pin ref} $pins { connect $inst $pin [resolve $ref] }
     lappend added $inst
 }
@@ -386,6 +392,7 @@ puts $report "$eco_chain_in [expr {$chain_before + [llength $order]}] flops, new
 close $report
 
 write_db $eco_dir/1_edit.odb
+write_def $eco_dir/1_edit.def
 
 # cells placed inside the register strip
 set outside 0

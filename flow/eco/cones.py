@@ -60,6 +60,11 @@ def matches(name, pattern):
     return re.fullmatch(".*".join(map(re.escape, pattern.split("*"))), name) is not None
 
 
+def net_name(prefix, net):
+    """New nets take the prefix, and brackets become underscores, so that no new net reads as a bus bit."""
+    return prefix + net.replace("[", "_").replace("]", "_")
+
+
 def tcl_word(text):
     if re.search(r"[{}\\\s]", text):
         fail(f"name {text!r} can't be written as a Tcl word")
@@ -114,12 +119,12 @@ def main():
                     return f"reg:{name}/{pin}"
                 if name not in changed:
                     fail(f"cone reaches register {name}, which the base lacks and the change does not list")
-                return f"new:{prefix}{net}"
+                return f"new:{net_name(prefix, net)}"
             if MACROS.match(master):
                 leaves["macro pin"] += 1
                 return f"reg:{name}/{pin}"
             stack.append(name)
-            return f"new:{prefix}{net}"
+            return f"new:{net_name(prefix, net)}"
         if net in inputs:
             leaves["input port"] += 1
             return f"port:{net}"
@@ -128,13 +133,18 @@ def main():
     stack = []
     flop_lines = []
     endpoint_lines = []
+    read = change["read"]
+    read_lines = []
+    for bit in read.get("copied_bits", []):
+        port = f"{read['port']}[{bit}]"
+        read_lines.append(f"{tcl_word(port)} {tcl_word(reference(port))}")
     for name in new_flops:
         master, pins = cells[name]
         connections = []
         for pin, net in sorted(pins.items()):
             if pin == "CLK":
                 continue
-            connections += [pin, reference(net) if pin not in OUTPUT_PINS else f"new:{prefix}{net}"]
+            connections += [pin, reference(net) if pin not in OUTPUT_PINS else f"new:{net_name(prefix, net)}"]
         flop_lines.append(f"{tcl_word(name)} {master} {{{' '.join(tcl_word(item) for item in connections)}}}")
     for name in reconnected:
         master, pins = cells[name]
@@ -149,7 +159,7 @@ def main():
         master, pins = cells[name]
         connections = []
         for pin, net in sorted(pins.items()):
-            connections += [pin, f"new:{prefix}{net}" if pin in OUTPUT_PINS else reference(net)]
+            connections += [pin, f"new:{net_name(prefix, net)}" if pin in OUTPUT_PINS else reference(net)]
         cell_lines.append(f"{tcl_word(prefix + name)} {master} {{{' '.join(tcl_word(item) for item in connections)}}}")
     cell_lines.sort()
 
@@ -160,7 +170,6 @@ def main():
             fail(f"{len(found)} reference registers match {pattern}")
         return found[0]
 
-    read = change["read"]
     index_qn = [f"reg:{register_named(read['index'] + f'[{bit}]$*')}/QN" for bit in range(5)]
     phase_qn = f"reg:{register_named(read['phase'] + '$*')}/QN"
     wanted = read["index_value"]
@@ -183,16 +192,17 @@ def main():
             (f"{term}_id", "AND2x2_ASAP7_75t_R", ["A", f"new:{term}_zeros", "B", f"new:{term}_id_low", "Y", f"new:{term}_id"]),
             (f"{term}_id_n", "INVx1_ASAP7_75t_R", ["A", f"new:{term}_id", "Y", f"new:{term}_id_n"]),
         ]
-    read_lines = []
     for field in read["fields"]:
         for offset in range(field["width"]):
             bit = field["low"] + offset
+            if bit in read.get("copied_bits", []):
+                continue
             port = f"{read['port']}[{bit}]"
             flop = register_named(f"{field['register']}[{offset}]$*")
             if flop not in new_flops:
                 fail(f"read field register {flop} is not new")
             gates.append((f"{term}_{bit}", "NOR2x1_ASAP7_75t_R",
-                          ["A", f"new:{term}_select_n", "B", f"new:{prefix}{cells[flop][1]['QN']}", "Y", f"new:{term}_{bit}"]))
+                          ["A", f"new:{term}_select_n", "B", f"new:{net_name(prefix, cells[flop][1]['QN'])}", "Y", f"new:{term}_{bit}"]))
             old = f"outin:{port}"
             kind = id_change.get(str(bit))
             if kind == "clear":
@@ -216,8 +226,8 @@ def main():
         out.write("set eco_endpoints {\n" + "".join(f"    {{{line}}}\n" for line in endpoint_lines) + "}\n")
         out.write("set eco_read_bits {\n" + "".join(f"    {{{line}}}\n" for line in read_lines) + "}\n")
 
-    # the base cells of the replaced registers' cones, which bound what the sweep may remove; the read
-    # data's cones stay
+    # the base cells of the replaced cones, which bound what the sweep may remove; the cones of the
+    # read data bits with a term ORed in stay
     base_driver = {}
     for name, (master, pins) in base_cells.items():
         for pin, net in pins.items():
@@ -225,6 +235,7 @@ def main():
                 base_driver[net] = name
     base_cone = set()
     nets = [base_cells[name][1]["D"] for name in reconnected]
+    nets += [base_cells[base_driver[f"{read['port']}[{bit}]"]][1]["A"] for bit in read.get("copied_bits", [])]
     while nets:
         net = nets.pop()
         name = base_driver.get(net)
@@ -243,7 +254,7 @@ def main():
         report.write(f"reconnected registers {len(reconnected)}: {' '.join(reconnected)}\n")
         report.write(f"copied cone cells {len(copied)}\n")
         report.write(f"read path cells {len(gates)}\n")
-        report.write(f"base cells in the replaced registers' cones {len(base_cone)}\n")
+        report.write(f"base cells in the replaced cones {len(base_cone)}\n")
         report.write(f"cone leaves: {', '.join(f'{kind} {count}' for kind, count in sorted(leaves.items()))}\n")
         for master, count in sorted(masters.items()):
             report.write(f"  {master} {count}\n")
