@@ -186,10 +186,11 @@ completion in the data phase cycle of the write is counted against the old value
 
 Examples, with each completion counted at the edge that ends its cycle:
 
-* ``COUNT`` 4, ``TIMEOUT`` 2 and ten jobs that finish close together: ``JOB_DONE`` is set at the
-  fourth and the eighth completion. The ninth makes P 1 and starts the timer, and the tenth makes P
-  2. The timer fires 129 edges after the ninth completion, when it reads 128, and sets ``JOB_DONE``
-  for both.
+* ``COUNT`` 4, ``TIMEOUT`` 6 and ten jobs back to back: ``JOB_DONE`` is set at the fourth and the
+  eighth completion. The ninth makes P 1 and starts the timer, and the tenth makes P 2. The timer
+  fires 385 edges after the ninth completion, when it reads 384, and sets ``JOB_DONE`` for both.
+  (Completions of the shortest jobs come about 37 ``hclk`` cycles apart, so a ``TIMEOUT`` of 2 would
+  fire between the first completions already.)
 * ``COUNT`` 4 and ``TIMEOUT`` 0 with two completions pending: nothing fires until a write of
   ``TIMEOUT`` 1, which starts the timer. ``JOB_DONE`` is set 65 edges after that write's data phase.
 
