@@ -134,3 +134,94 @@ testbench), assertion or flow run that would fail on the fault.
        stretches its queue reset until the cleared pointer has passed them.
      - A Gray-step assertion on the core side of the queue, in the register block's unit test
        and in every bench run.
+
+Release 1.1
+-----------
+
+The plan's section Release 1.1, with the built specification of ports and registers, the register
+block and the sign-off command's help, was given to one reviewer who had no part in it. Each fault
+below was shown with a failing case, and the plan was fixed for each. The bench runs named are those
+of the patched testbench (``eco/coalesce_bench.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The netlist change was to be found by the reference's gate names. Synthesis names every gate
+       anew on any change of the text, and the base also holds hold, repair, clock and scan cells
+       that the reference never had, so a diff by name rewires unrelated gates and lists thousands
+       of cells as removed.
+     - serious
+     - The change is made by endpoint: the fan-in cone of each new or changed register and output is
+       copied from the reference under names of its own, the endpoints are reconnected, and base
+       cells left without a reader are removed and listed. The targets on cells added and removed
+       come from the replaced cones.
+     - The ECO's sign-off checks ``equiv`` (against the reference), ``rtl`` (against the patched
+       RTL) and ``goals`` (``cells_added``, ``cells_removed``).
+   * - E2
+     - Every free site of the base holds fill, and the frozen placement check counts a removed
+       cell, so every site that a new cell takes fails it.
+     - serious
+     - Fill is removed before the edits and placed again after routing.
+     - The ECO's whole sign-off run with ``frozen`` keeping placement. It counted no change in the
+       fill, which therefore needs no exception.
+   * - E3
+     - Some 31 new flops (about 15 fF) on the nearest ``hclk`` leaf push that leaf toward the 60 ps
+       clock slew limit and delay its existing sinks, whose hold (+7.9 ps at FF) repair may not
+       touch.
+     - serious
+     - The new flops get a leaf buffer of their own, a copy of the nearest ungated ``hclk`` leaf
+       buffer on the same input net, placed among them.
+     - The ECO's sign-off checks ``clocks`` and ``slack``, and ``frozen`` keeping the clock tree
+       but for the new leaf and flops.
+   * - E4
+     - ``ahb_hrdata[12]`` already reads 4.37 ps from its netlist in the Liberty read-back, against
+       5 ps, and its cone changes. Rebuilt, its last stage would move off the pin.
+     - moderate
+     - Each changed ``ahb_hrdata`` bit keeps its output buffer and output net, with the new term ORed
+       in ahead of it. Bits 1 and 18 take the reference's cone ahead of their buffer instead (Plan,
+       section Release 1.1).
+     - ``make handoff`` on the ECO'd top, whose read-back compares every view with the netlist.
+   * - E5
+     - With ``COUNT`` 4, two completions while ``TIMEOUT`` is 0, then a write of ``TIMEOUT`` 1 and no
+       more jobs, the timer never starts and ``JOB_DONE`` never sets. A lowered ``TIMEOUT`` with an
+       equality compare fires only after the timer wraps.
+     - moderate
+     - The timer runs while ``TIMEOUT`` is not 0 and ``PENDING`` is above 0, starts also from such a
+       write, and fires at or above ``TIMEOUT`` x 64.
+     - ``bus``: ``TIMEOUT`` 1 written with two completions pending (``JOB_DONE`` 65 edges after the
+       write), and ``TIMEOUT`` lowered first above, then below the running count.
+   * - E6
+     - A core reset alone with three completions pending cleared ``PENDING``, so those jobs, whose
+       results had left the east port, were never reported, where 1.0 set ``JOB_DONE`` for each.
+     - moderate
+     - A core reset that finds ``PENDING`` above 0 sets ``JOB_DONE``, then clears ``PENDING``.
+     - ``core_reset``: two completions pending, ``JOB_DONE`` at the end of the first cycle of
+       ``STATUS.CORE_RESET``.
+   * - E7
+     - "Cycle for cycle as in 1.0 with the reset values" was false at ``ID`` and at 0x028, which the
+       1.0 bench checks, and writing ``COUNT`` 0 with nothing pending set ``JOB_DONE``.
+     - moderate
+     - ``ID`` and 0x028 are named as the exceptions, and 0 counts as 1 in the write rule too.
+     - Every run of the bench with the reset values, changed only at those two checks; ``bus``:
+       ``COUNT`` 0 written with nothing pending.
+   * - E8
+     - New cells belong to no placement group, so legalization pushes them out of the register
+       strip's region, as it once pushed an input buffer 52 um east.
+     - moderate
+     - New cells join the register strip's placement group before legalization.
+     - The own check ``eco placement`` reads the ECO's DEF (every new cell in the group and inside
+       its region), and the floorplan check runs on the ECO'd top.
+
+The bench's monitor of the new register sees completions only at the ports, so where a run does not
+read ``DONE_COUNT`` in every cycle it accepts a completion from the ``hclk`` edge after the job's
+last result up to 16 edges later. No test forces a completion and a time-out in one cycle, a read of
+``IRQ_COALESCE`` in a completion's cycle, or ``TIMEOUT`` values near 255. The sign-off mutants drew
+none in the new code, so ten faults were planted there by hand in a scratch copy, and each failed a
+run of the bench.

@@ -4,6 +4,62 @@ Integration notes
 The engine is handed over as one hard block, ``meq_top``, with the four partitions already placed
 inside it. The SoC carries two engines. This chapter is for whoever places them.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's block with interrupt coalescing added by a functional ECO on the
+signed-off top (Plan, section Release 1.1). The partition and its views are unchanged. For
+integration it changes the following:
+
+* Registers: ``IRQ_COALESCE`` at 0x028, and ``ID`` reads 0x4D455102 (Interface, Registers and
+  Revision history). With ``IRQ_COALESCE`` at its reset value the ports behave cycle for cycle as in
+  release 1.0, except that ``ID`` reads the new revision and 0x028 answers OKAY instead of ERROR.
+* Pins, outline and abstract: none. The top LEF that ``make handoff`` writes for release 1.1 is the
+  same file as release 1.0's, byte for byte (both from ``make handoff``, on the layouts of
+  e32784b and of the ECO at dc43fe8).
+* Liberty: the north ports' arcs move, since their cones in the register block changed or gained
+  loads. The table compares release 1.1's ``meq_top_ss.lib`` and ``meq_top_ff.lib`` with release
+  1.0's, at the first point of each table (the smallest input slew and load). Each range is the
+  least and the greatest change over the port's arcs, setup, hold and clock to output alike, and a
+  positive change is a later or a larger figure.
+
+  ========================== ===================== ===================== ==================================================
+  Ports                      Change at SS (ps)     Change at FF (ps)     Cause
+  ========================== ===================== ===================== ==================================================
+  ``ahb_hwdata[15:0]``       -9.0 to +151.8        -6.4 to +72.7         the new fields' write paths to the new flops
+  ``ahb_haddr``, ``hsel``,   -116.8 to +75.5       -52.1 to +32.2        the address decode, copied from the reference
+  ``hready``, ``htrans``,
+  ``hsize``, ``hwrite``
+  ``hresetn``                +56.2 to +290.8       +40.8 to +130.1       the new flops' synchronous reset
+  ``ahb_hrdata``, changed    -8.4 to +142.5        -4.5 to +45.3         the new terms; bits 1 and 18 from the reference
+  bits
+  ``ahb_hrdata``, other bits -6.6 to +48.2         -3.0 to +22.2         more load on ``read_phase`` and ``data_index``
+  ``ahb_hwdata[31:16]``,     -6.4 to +6.8          -3.2 to +3.7          none of their logic changed
+  ``ahb_hreadyout``,
+  ``ahb_hresp``, ``irq``
+  ========================== ===================== ===================== ==================================================
+
+  The largest are within the ports' budgets of 1.0 ns each way, which sign-off holds them to. The
+  hold constraint of ``ahb_hwdata[11]`` at SS rose from -64.2 to +72.4 ps, and that of ``hresetn``
+  from +11.3 to +96.4 ps, both relative to the ``hclk`` pin, with the block's ``hclk`` insertion of
+  165 to 198 ps at SS behind it. The minimum period of ``hclk`` in the model rose from 1,336 to
+  1,694 ps at SS, against its 2 ns.
+* Power: 172.02 mW at the workload at TT in sign-off (171.99 mW in release 1.0), and standard cells
+  86.17, 4.23 and 23.69 mW at full load, idle and one partition (86.14, 4.21 and 23.66 mW), from the
+  record run of dc43fe8.
+* Timing of the block: sign-off's setup slack is +45.1, +216.6 and +287.6 ps at SS, TT and FF
+  (release 1.0: +45.1, +214.5 and +286.9 ps), and its hold slack +22.8, +13.3 and +7.9 ps as in
+  release 1.0. The port registers stay within 33.2 ps of the mean arrival and the clock slew at
+  50.2 ps.
+* Hand-off read-back: 0 misses, with the largest Liberty gap 4.42 ps at ``ahb_hrdata[7]`` (hold,
+  SS), where release 1.0 had 4.37 ps at ``ahb_hrdata[12]``.
+
+* Test: the fabric-clock chain 19 holds 1,422 flops (1,392 in release 1.0), and the shift
+  simulation of the ECO'd top flushed all 20 chains with no wrong bit of 11,391.
+
+The other sections give release 1.0's figures, on the layouts of e32784b, and were not read again
+for release 1.1.
+
 Views
 -----
 

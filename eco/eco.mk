@@ -83,9 +83,11 @@ checks-eco:
 	python3 scripts/eco_check.py placement --base-def $(TOP_PNR)/5_2_route.def --def $(ECO_PNR)/2_route.def --group $(ECO_GROUP) || status=1; \
 	exit $$status
 
-# the register strip after the ECO, new cells red
-eco-picture: $(ECO_PNR)/2_route_strip.png
-$(ECO_PNR)/2_route_strip.png: $(ECO_PNR)/2_route.def $(TOP_PNR)/5_2_route.def flow/eco/picture.py
-	klayout -zz -rd base=$(TOP_PNR)/5_2_route.def -rd eco=$(ECO_PNR)/2_route.def -rd region=$(ECO_GROUP) -rd out=$@ \
+# the die and the register strip after the ECO, new cells red
+eco-picture: $(ECO_PNR)/2_route_die.png $(ECO_PNR)/2_route_strip.png
+$(ECO_PNR)/2_route_strip.png: ECO_PICTURE_REGION := $(ECO_GROUP)
+$(ECO_PNR)/2_route_die.png: ECO_PICTURE_REGION := die
+$(ECO_PNR)/2_route_%.png: $(ECO_PNR)/2_route.def $(TOP_PNR)/5_2_route.def flow/eco/picture.py
+	klayout -zz -rd base=$(TOP_PNR)/5_2_route.def -rd eco=$(ECO_PNR)/2_route.def -rd region=$(ECO_PICTURE_REGION) -rd out=$@ \
 		-rd lefs="$(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7)/lef/fakeram7_256x256.lef $(ASAP7)/lef/fakeram_256x64.lef $(PART_LEF)" \
-		-r flow/eco/picture.py > $(ECO_PNR)/picture.log 2>&1 || { tail -5 $(ECO_PNR)/picture.log; false; }
+		-r flow/eco/picture.py > $(ECO_PNR)/picture_$*.log 2>&1 || { tail -5 $(ECO_PNR)/picture_$*.log; false; }

@@ -60,3 +60,9 @@ top_route_10,meq_top,detailed route with each chain's flops gathered by clock ga
 part_signoff_7,meq_part,whole sign-off in make signoff --record (SIGNOFF PASS; 28 checks),e32784b,40060,54.6,36.2,0.0,6.5,0,0,,signoff_clean.rst
 top_signoff_9,meq_top,whole sign-off in make signoff --record after the partition's (SIGNOFF PASS; 29 checks),e32784b,24178,73.5,45.1,0.0,7.9,,0,,signoff_clean.rst
 top_flat_5,meq_top,flat timing of both levels in make signoff --record (own check; hold worst at FF),e32784b,,,29.0,0.0,7.0,,,,signoff_clean.rst
+eco_route_1,meq_top_eco,ECO on the routed top: 313 cells added and 19 removed; partial sign-off failed parasitics and power on bare bracketed names,dc07cd4,33142,74,40.1,0.0,8.0,,0,80549,eco_1_1.rst
+eco_route_2,meq_top_eco,ECO with escaped names and its own scan enable buffer; partial sign-off failed equiv at ahb_hrdata[1] and [18],dc07cd4,33142,74,40.1,0.0,8.0,,0,80550,eco_1_1.rst
+eco_route_3,meq_top_eco,ECO with bits 1 and 18 of the read data from the reference's cones: 362 cells added and 43 removed,1b0c432,33167,74,40.1,0.0,8.0,,0,80552,eco_1_1.rst
+part_signoff_8,meq_part,whole sign-off in make signoff --record (SIGNOFF PASS; 28 checks; figures as recorded),dc43fe8,40060,54.6,36.2,0.0,6.5,0,0,,eco_1_1.rst
+eco_signoff_1,meq_top_eco,whole sign-off of the ECO'd top in make signoff --record after the partition's (SIGNOFF PASS; 30 checks),dc43fe8,24177,73.6,45.1,0.0,7.9,,0,,eco_1_1.rst
+eco_flat_1,meq_top_eco,flat timing of the ECO'd top with the partitions in make signoff --record (own check; hold worst at FF),dc43fe8,,,29.0,0.0,7.0,,,,eco_1_1.rst

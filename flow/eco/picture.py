@@ -1,6 +1,6 @@
-# Picture of the register strip after the ECO, from the DEFs: the start's cells grey, the cells that
-# the ECO added red, macros dark.
-#   klayout -zz -rd base=BASE.def -rd eco=ECO.def -rd lefs="A.lef B.lef" -rd region=north_strip
+# Picture of the ECO'd top from the DEFs, of a region or of the die: the start's cells grey, the
+# cells that the ECO added red, macros dark.
+#   klayout -zz -rd base=BASE.def -rd eco=ECO.def -rd lefs="A.lef B.lef" -rd region=north_strip|die
 #       -rd out=F.png -r flow/eco/picture.py
 import re
 
@@ -27,7 +27,10 @@ for path in lefs.split():
 
 _, _, start = components(base)
 text, units, final = components(eco)
-box = re.search(rf"^\s*-\s+{region}\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+if region == "die":
+    box = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+else:
+    box = re.search(rf"^\s*-\s+{region}\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
 x0, y0, x1, y1 = (int(value) for value in box.groups())
 
 layout = pya.Layout()

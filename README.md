@@ -10,45 +10,53 @@ AHB-Lite registers with the job queue, and March BIST over all 13 SRAMs.
 
 ![The routed top: estimate SRAMs and the west block on the left, four partitions, spine between the rows](runs/meq_top_route.png)
 
-Both levels are signed off on the layouts built from the files of commit e32784b (the partition's
-are those of bfca93f). `make signoff SIGNOFF_ARGS=--record` there ended `SIGNOFF PASS meq_part: 28 passed` and
-`SIGNOFF PASS meq_top: 29 passed`, in both modes at SS, TT and FF, with every own check passing
-(`runs/signoff_clean.rst`), and `make handoff` built and read back every view without a miss.
-Release 1.0 (43a683c, on the top's layout of 79fa996) passed both under the release bars from a
-fresh clone (below). The later top layout, with its scan chains gathered by clock gate, has not
-been through a release run. The RTL is frozen (see below). Nothing stands in `signoff/pending`.
+Release 1.1 adds interrupt coalescing (`IRQ_COALESCE`) to the register block as a functional ECO on
+the signed-off top of release 1.0: the frozen RTL and layout scripts rebuild release 1.0's routed
+top, and `flow/eco/` changes it by endpoint from the patched RTL's synthesis, keeping every pin,
+the outline, the abstract and every start cell's place. The red cells in
+`runs/meq_top_eco_die.png` are the ECO's. Both levels are signed off on the layouts built from the
+files of commit dc43fe8 (the partition's are those of bfca93f): `make signoff SIGNOFF_ARGS=--record`
+there ended `SIGNOFF PASS meq_part: 28 passed` and `SIGNOFF PASS meq_top_eco: 30 passed`, in both
+modes at SS, TT and FF, with every own check passing (`runs/eco_1_1.rst`), and `make handoff` built
+and read back every view without a miss. Release 1.1 has not been through a release run yet
+(below). Release 1.0 stays at 43a683c. The RTL of the frozen design is unchanged; release 1.1's RTL
+and bench changes are the patches in `eco/`. Nothing stands in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`, table in `runs/runs.csv`).
-"Record run" is the `make signoff SIGNOFF_ARGS=--record` of e32784b: the partition's and the top's
-sign-off runs (so `runs/signoff.csv` holds their figures) and the own checks. The partition's
-layout and figures are those of bfca93f, unchanged since the clean run of f56963c.
+"Record run" is the `make signoff SIGNOFF_ARGS=--record` of dc43fe8: the partition's and the ECO'd
+top's sign-off runs (so `runs/signoff.csv` holds their figures) and the own checks on the ECO'd top.
+The partition's layout and figures are those of bfca93f, unchanged since the clean run of f56963c.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock, partition | 983.04 MHz, setup at SS with 5% OCV, hold at SS and FF | setup +36.2 ps (SS), hold +6.5 ps (FF) | record run, partition |
-| Core clock, top | as above, partitions by their timing views | setup +45.1 ps (SS), hold +7.9 ps (FF); shift setup +171.0 ps | record run, top |
+| Core clock, top | as above, partitions by their timing views | setup +45.1 ps (SS), hold +7.9 ps (FF); shift setup +171.0 ps | record run, ECO'd top |
 | Core clock, flat | both levels timed together (own check) | setup +29.0 ps (SS), hold +22.2 ps (SS), +7.0 ps (FF) | record run, `make checks-flat-timing` |
 | Throughput | 8 cycles per RE | 8.000 | bench `workload`, every sign-off run |
 | Latency | at most 192 cycles, constant | 137, the same for every RE | bench, every run |
 | Bit-exact against the model | every result | every result of 12 runs | bench, every sign-off run |
 | Static IR drop, partition | 0.6% (share of 3% at 1.25 x full load) | 0.316% VDD, 0.311% VSS | record run, partition |
-| Static IR drop, top | 1.8% | 1.236% VDD, 1.248% VSS | record run, top |
-| Port registers, top | within 5% of the period of the mean arrival | 33.2 ps (limit 50.9 ps); clock slew 50.2 ps (limit 60) | record run, top |
-| Power at the workload | (figure, no limit) | top 171.99 mW at TT, of which the partitions and SRAMs 159.4 mW | record run, top |
-| SLVT share | at most 28% of cells | 8.3% of 206,728 cells | record run, `make checks-layout` |
+| Static IR drop, top | 1.8% | 1.236% VDD, 1.248% VSS | record run, ECO'd top |
+| Port registers, top | within 5% of the period of the mean arrival | 33.2 ps (limit 50.9 ps); clock slew 50.2 ps (limit 60) | record run, ECO'd top |
+| Power at the workload | (figure, no limit) | top 172.02 mW at TT, of which the partitions and SRAMs 159.4 mW | record run, ECO'd top |
+| SLVT share | at most 28% of cells | 8.3% of 207,047 cells | record run, `make checks-layout` |
 | Partition utilization | 54% | 54.6% | record run, partition |
-| Top utilization | 72 +- 4% (floorplan's own target) | 73.5% | record run, `make checks-layout` |
+| Top utilization | 72 +- 4% (floorplan's own target) | 73.6% | record run, `make checks-layout` |
 | Top channels | at most 12 um | 11.95, 11.95, 11.99 west to east; 12.0, 12.0, 11.91 south to north | top floorplan check |
 | Top aspect | roughly 2:1 | 462.564 x 240.030 um, 1.93:1 | top floorplan check |
-| Idle standard-cell power | at most 18% of full load | 4.9% (4.21 of 86.14 mW) | record run, `make checks-power` |
-| One partition busy | at most 40% of full load | 27.5% (23.66 mW) | same |
+| Idle standard-cell power | at most 18% of full load | 4.9% (4.23 of 86.17 mW) | record run, `make checks-power` |
+| One partition busy | at most 40% of full load | 27.5% (23.69 mW) | same |
 | March BIST on the routed netlists | all 13 SRAMs pass, a planted fault shows on its own bit | clean and six fault runs as expected | record run, `make checks-bist` |
 | Partition cells | about 28,000 (estimate) | 40,060 after synthesis | `runs/sizing.rst`, partition sign-off |
-| Top cells | about 16,000 (estimate) | 24,178 after synthesis, 32,848 placed | record run, top |
-| Coverage | 90% of lines and branches | top: lines 100%, branches 99.83%; partition: 100% and 100% | record run, both levels |
-| Mutants | 85% of all, 70% in control | top 26 of 30 and 17 of 20; partition 28 of 30 and 16 of 20 | record run, both levels |
+| Top cells | about 16,000 (estimate) | 24,177 in the ECO's reference, 33,167 placed | record run, ECO'd top |
+| Coverage | 90% of lines and branches | top (patched RTL): lines 100%, branches 99.83%, every line and branch of the new code; partition: 100% and 100% | record run, both levels |
+| Mutants | 85% of all, 70% in control | top 26 of 30 and 17 of 20 (patched RTL); partition 28 of 30 and 16 of 20 | record run, both levels |
+| ECO cells added | at most 380 (from the replaced cones) | 362 | record run, ECO'd top |
+| ECO cells removed | at most 311 (the replaced cones' base cells) | 43 | record run, ECO'd top |
+| ECO keeps the base | ports, pins, pin order, outline, placement, clock tree | unchanged, but for 43 removed cells, 30 new flops and their leaf; 1,743 nets rerouted | record run, ECO'd top |
+| Hand-off Liberty against netlist | within 5 ps | largest gap 4.42 ps (`ahb_hrdata[7]`, hold at SS) | `make handoff` after the record run |
 
 ## Status
 
@@ -57,7 +65,10 @@ bit-exact), both levels through routing and GDS with whole sign-off runs that pa
 checkout, equivalence of the placed partition with its RTL, both floorplans, scan (4 chains a
 partition, 20 at the top, all flushed by `make checks-scan-top`), flat timing across the hierarchy,
 the four-state reset check, the power ratios, the March BIST on the routed netlists, and the
-hand-off views (`make handoff`, see Integration notes), whose read-back passes.
+hand-off views (`make handoff`, see Integration notes), whose read-back passes. Release 1.1's ECO
+is closed on the same terms: `make signoff` rebuilds release 1.0's routed top, checks it against the
+signed-off layout's digest (`make checks-eco`), applies the ECO and signs off the ECO'd top, and all
+own checks run on it.
 
 Known weaknesses, none of them a failing check:
 
@@ -72,14 +83,27 @@ Known weaknesses, none of them a failing check:
 - The DRC deck ran on 235 of the top's 1,175 windows, and 378,110 markers in rules that stock
   blocks break too were not judged.
 - 2,338 hold buffers stand at the top after global route. 1,715 serve the west inputs' budgets,
-  taken 10 ps early for flat timing, 272 top registers with a later capture clock, and 315 ends
-  that meet hold without any (`runs/meq_top_hold.rst`). The top registers' class grew with the
-  chains gathered by clock gate and was not looked into.
+  taken 10 ps early for flat timing, 272 the spine's staging registers, whose clock gate hangs on a
+  far branch of the tree, and 315 ends that meet hold without any (`runs/meq_top_hold.rst`). Most of
+  the 272 answer global-route estimates that the detailed route does not show. Two fixes are named
+  there and were not tried.
+- Release 1.1: bits 1 and 18 of `ahb_hrdata` take the reference's whole cone rather than an OR
+  ahead of the old one, because synthesis settled the RTL's out-of-range weight reads otherwise in
+  the reference (`runs/eco_1_1.rst`). The north ports' Liberty arcs moved by up to 152 ps at SS,
+  within their 1.0 ns budgets (Integration notes, Release 1.1). The sign-off mutants drew none in
+  the new code; ten faults planted there by hand each failed the bench. The bench's monitor of the
+  new register allows a 16-cycle window for a completion where a run does not poll `DONE_COUNT`.
+- `make signoff` no longer signs off release 1.0's top (`signoff/meq_top.toml`); it checks that
+  top's routed DEF against the digest that its sign-off recorded.
 - The top's setup slack at SS is +45.1 ps, against +64.2 ps before the inputs' buffers moved to
   their pins; the worst paths are in the interpolator's multipliers.
 - The top's Liberty reads `ahb_hrdata[12]` 4.37 ps from its netlist (hold, SS), within the
   read-back's 5 ps and on the safe side. The outputs' buffers are not held at their pins.
 - The partition exceeds its cell estimate by 43% and the top by 51% (see `runs/sizing.rst`).
+
+## Release 1.1
+
+Release 1.1 has not had its release run from a fresh clone yet.
 
 ## Release 1.0
 
@@ -98,6 +122,11 @@ Every own check passed, with the figures of the record run of 79fa996 (top setup
 +8.1 ps, 172.35 mW; `runs/signoff_clean.rst`). The targets table above gives the later layout. `lock` is not applicable in a
 clone outside the project's folder. Nothing stands in `signoff/pending`.
 
+To build release 1.0 again, check out the tag `v1.0` in a fresh clone and run
+`make signoff SIGNOFF_ARGS=--release` and `make handoff` there: its Makefile builds and signs off
+release 1.0's top. The head's `make top-gds` builds the same routed top, which release 1.1 starts
+from.
+
 The tag `v1.0` first marked 814b872. Sign-off passed there too, but the read-back of its hand-off
 views failed at two inputs of the top's Liberty, so the release was not complete. That commit is
 now tagged `v1.0-rc1`.
@@ -109,7 +138,9 @@ for by sign-off reports of the top: the reset bypass built from the kit's AND-OR
 found `rst_n` in the core reset logic with `test_mode` low) and the partitions' reset flops with an
 asynchronous clear (the gate-level runs from random power-up states clocked a partition out of reset
 with its power-up state). From here on an RTL change needs a reason from a report, a review or a
-failing test, written in its commit.
+failing test, written in its commit. Release 1.1's change to the register block is not made in
+`rtl/`: it is `eco/coalesce_rtl.patch`, which make applies to a copy in `build/eco/src`, and the
+bench's changes are `eco/coalesce_bench.patch`.
 
 The partition outline is a die of 155.088 x 102.06 um with a core of 152.928 x 99.9 um (1.08 um
 margins), and the specification's limits now hold it as a goal (die area 15,828 to 15,829 um2).
@@ -129,8 +160,10 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | `make cases` | Regenerates the test vectors from the reference model |
 | `make part-route part-gds part-views` | The partition from RTL to GDS and timing views |
 | `make top-route top-gds` | The top, with the partition's views |
-| `make checks` | The project's own checks: floorplan and scan targets, scan flush, reset from unknown, flat timing, layout figures, power ratios, March BIST on the routed netlists |
-| `make signoff` | Every level from a clean checkout to GDS, both sign-off runs and the own checks (about 75 minutes) |
+| `make checks` | The project's own checks on the partition and the ECO'd top: floorplan and scan targets, scan flush, reset from unknown, flat timing, layout figures, power ratios, March BIST on the routed netlists, the ECO's base and placement |
+| `make eco-src eco-synth` | Release 1.1's patched copy of the RTL and bench, and its synthesis, the ECO's reference |
+| `make eco-route eco-gds eco-picture` | The ECO on the frozen top's routed database, its GDS and pictures, in `build/ecopnr` |
+| `make signoff` | Every level from a clean checkout to GDS with the ECO, the sign-off runs of the partition and the ECO'd top, and the own checks (about 60 minutes) |
 | `make handoff` | The views for chip integration in `build/handoff`, each read back |
 | `make top-hold-report` | The top's hold buffers by endpoint group and cause |
 
@@ -145,7 +178,8 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | `tb/` | The top-level testbench |
 | `tests/` | Unit benches and vectors |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Layout stages of both levels |
+| `flow/` | Layout stages of both levels and the ECO |
+| `eco/` | Release 1.1's patches of the RTL and the bench, the make rules of the ECO, the base's digest |
 | `tools/` | Tool commands and scripts |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configurations, the specification's limits, open items |
