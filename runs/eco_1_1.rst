@@ -107,3 +107,22 @@ took up.
 Not done: the ECO's repair found nothing to mend on the routed wires (0 cells added), so the
 repair's hold on start cells and untouched nets was not put to a test. Gate-level simulation of the bench
 ran in sign-off (``gatesim``) on the ECO'd netlist.
+
+Release run, ca5eac4
+--------------------
+
+In a fresh clone of ca5eac4 with an empty ``build/``, ``make signoff SIGNOFF_ARGS=--release`` took
+54 minutes and ``make handoff`` two more, and both exited 0. The layouts took 6 minutes, since the
+tools keep results by the content of their inputs. The base's routed DEF and the ECO's routed DEF
+came out byte for byte as in the record run::
+
+   SIGNOFF PASS meq_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS meq_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   PASS  eco base: 1 file of the frozen top equals the signed-off layout's (build/toppnr/5_2_route.def)
+   PASS  eco placement: all 362 new cells of build/ecopnr/2_route.def are in group north_strip, inside region north_strip
+   Liberty SS: 1288 port sides, largest gap -4.42 ps (ahb_hrdata[7] min); 1 over 2 ps
+   PASS  handoff views read back: 0 misses (tolerance 5 ps)
+
+Every other own check passed with the record run's figures. The clone's top LEF equals release
+1.0's. ``lock`` is not applicable in a clone outside the project's folder. The commit is tagged
+``v1.1``.

@@ -66,3 +66,4 @@ eco_route_3,meq_top_eco,ECO with bits 1 and 18 of the read data from the referen
 part_signoff_8,meq_part,whole sign-off in make signoff --record (SIGNOFF PASS; 28 checks; figures as recorded),dc43fe8,40060,54.6,36.2,0.0,6.5,0,0,,eco_1_1.rst
 eco_signoff_1,meq_top_eco,whole sign-off of the ECO'd top in make signoff --record after the partition's (SIGNOFF PASS; 30 checks),dc43fe8,24177,73.6,45.1,0.0,7.9,,0,,eco_1_1.rst
 eco_flat_1,meq_top_eco,flat timing of the ECO'd top with the partitions in make signoff --record (own check; hold worst at FF),dc43fe8,,,29.0,0.0,7.0,,,,eco_1_1.rst
+release_3,both,make signoff with the release bars and make handoff from a fresh clone in 56 min (SIGNOFF PASS meq_part 28; SIGNOFF PASS meq_top_eco 30; every own check passed; hand-off read-back 0 misses),ca5eac4,,,45.1,0.0,7.9,,0,,eco_1_1.rst

@@ -18,8 +18,8 @@ the outline, the abstract and every start cell's place. The red cells in
 files of commit dc43fe8 (the partition's are those of bfca93f): `make signoff SIGNOFF_ARGS=--record`
 there ended `SIGNOFF PASS meq_part: 28 passed` and `SIGNOFF PASS meq_top_eco: 30 passed`, in both
 modes at SS, TT and FF, with every own check passing (`runs/eco_1_1.rst`), and `make handoff` built
-and read back every view without a miss. Release 1.1 has not been through a release run yet
-(below). Release 1.0 stays at 43a683c. The RTL of the frozen design is unchanged; release 1.1's RTL
+and read back every view without a miss. Release 1.1 (ca5eac4) passed both under the release bars
+from a fresh clone (below). Release 1.0 stays at 43a683c. The RTL of the frozen design is unchanged; release 1.1's RTL
 and bench changes are the patches in `eco/`. Nothing stands in `signoff/pending`.
 
 ## Targets and results
@@ -103,7 +103,22 @@ Known weaknesses, none of them a failing check:
 
 ## Release 1.1
 
-Release 1.1 has not had its release run from a fresh clone yet.
+Release 1.1 is commit ca5eac4, tagged `v1.1`. In a fresh clone of it,
+`make signoff SIGNOFF_ARGS=--release` rebuilt the partition, release 1.0's top (equal to the
+signed-off DEF) and the ECO, whose routed DEF came out byte for byte as in the record run, and held
+both levels to the release bars. `make handoff` then built the views from the ECO'd top and read
+them back. Both took 56 minutes together (`runs/eco_1_1.rst`, run `release_3`):
+
+```
+SIGNOFF PASS meq_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS meq_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+PASS  handoff views read back: 0 misses (tolerance 5 ps)
+```
+
+Every own check passed with the figures of the record run. The top LEF is release 1.0's, byte for
+byte; the registers, the north ports' Liberty and power change as the Integration notes (section
+Release 1.1) say. `lock` is not applicable in a clone outside the project's folder. Nothing stands
+in `signoff/pending`.
 
 ## Release 1.0
 
