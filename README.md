@@ -137,7 +137,7 @@ Every own check passed, with the figures of the record run of 79fa996 (top setup
 +8.1 ps, 172.35 mW; `runs/signoff_clean.rst`). The targets table above gives the later layout. `lock` is not applicable in a
 clone outside the project's folder. Nothing stands in `signoff/pending`.
 
-To build release 1.0 again, check out the tag `v1.0` in a fresh clone and run
+To build release 1.0 again, check out the tag `v1.0` (commit 43a683c) in a fresh clone and run
 `make signoff SIGNOFF_ARGS=--release` and `make handoff` there: its Makefile builds and signs off
 release 1.0's top. The head's `make top-gds` builds the same routed top, which release 1.1 starts
 from.
