@@ -38,3 +38,7 @@ $(SIM) sim -f $(1) -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_S
 	-v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
 	--top $(2) --threads $(THREADS) $(3) > $(4) 2>&1
 endef
+
+# The layout tool's note that a timing model leaves out the exceptions that have -to, which the
+# hand-off's Liberty stage lets pass
+MODEL_ALLOWED := LPN-0006
