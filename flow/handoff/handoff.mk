@@ -81,10 +81,10 @@ $(HANDOFF)/meq_part_%.sdc: $(HANDOFF)/meq_part.v $(HANDOFF)/meq_part.spef \
 		HANDOFF_NETLIST=$(HANDOFF)/meq_part.v HANDOFF_SPEF=$(HANDOFF)/meq_part.spef HANDOFF_SDC=$@ \
 		$(call layout_stage,flow/handoff/sdc.tcl,,$(HANDOFF_WORK)/meq_part_$*_sdc.log,$(HANDOFF_SDC_ALLOWED))
 
-# The timing model leaves out the exceptions that have -to (LPN-0006): the false path to the scan
-# outputs and the bounds between clk and hclk. The read-back times every port of the model under the
-# full SDC and compares it with the netlist.
-HANDOFF_MODEL_ALLOWED := LPN-0006
+# The timing model leaves out the exceptions that have -to: the false path to the scan outputs and
+# the bounds between clk and hclk. The read-back times every port of the model under the full SDC
+# and compares it with the netlist.
+HANDOFF_MODEL_ALLOWED := $(MODEL_ALLOWED)
 $(HANDOFF)/meq_top_%.lib: $(HANDOFF)/meq_top.v $(HANDOFF)/meq_top.spef $(HANDOFF)/meq_top_func_%.sdc \
 		$(HANDOFF)/meq_part.lef $(HANDOFF)/meq_part_%.lib flow/handoff/model.tcl $(HANDOFF_SESSION)
 	HANDOFF_LEVEL=meq_top HANDOFF_CORNER=$(call corner_name,$*) HANDOFF_NETLIST=$(HANDOFF)/meq_top.v \
