@@ -1,7 +1,6 @@
 # ECO on the frozen top's routed database: the netlist change of flow/eco/cones.py, placement of the
 # new cells in free sites, their clock leaf and scan chain, routing and repair of the changed nets
 
-set input_db build/toppnr/5_2_route.odb
 source flow/eco/session.tcl
 read_top_constraints $sdc_file
 source $platform_dir/setRC.tcl
@@ -268,6 +267,20 @@ proc place_new {cells} {
 
 place_new $added
 
+# the cell of a list nearest to a point, the first one on a tie
+proc nearest {insts x y} {
+    set best ""
+    foreach inst $insts {
+        lassign [center $inst] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 # clock: the new flops' own leaf, a copy of the nearest leaf buffer of the ungated tree
 set flop_x 0.0
 set flop_y 0.0
@@ -276,19 +289,16 @@ foreach flop $new_flops {
     set flop_x [expr {$flop_x + double($x) / [llength $new_flops]}]
     set flop_y [expr {$flop_y + double($y) / [llength $new_flops]}]
 }
-set nearest ""
+set leaf_drivers {}
 foreach net [$block getNets] {
     if {![string match $eco_leaf_nets [$net getName]]} continue
     set driver [clock_driver $net]
-    if {$driver eq ""} continue
-    lassign [center $driver] x y
-    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $driver
-        set nearest_distance $distance
-    }
+    if {$driver ne ""} { lappend leaf_drivers $driver }
 }
+set nearest [nearest $leaf_drivers $flop_x $flop_y]
 if {$nearest eq ""} { error "eco: no leaf net matches $eco_leaf_nets" }
+lassign [center $nearest] x y
+set nearest_distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
 set leaf [odb::dbInst_create $block [$nearest getMaster] ${eco_prefix}hclk_leaf]
 set leaf_net [odb::dbNet_create $block ${eco_prefix}hclk_leaf_clock]
 $leaf_net setSigType CLOCK
@@ -325,15 +335,7 @@ while {[set si [next_scan_input $net]] ne ""} {
 }
 set chain_before [llength $chain]
 if {$chain_before == 0} { error "eco: no flop on the chain from $eco_chain_in" }
-set after ""
-foreach flop $chain {
-    lassign [center $flop] x y
-    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-    if {$after eq "" || $distance < $after_distance} {
-        set after $flop
-        set after_distance $distance
-    }
-}
+set after [nearest $chain $flop_x $flop_y]
 set successor [next_scan_input [[$after findITerm QN] getNet]]
 
 # the new flops in a path from that flop, each to the nearest one left
@@ -341,16 +343,7 @@ set order {}
 set from $after
 set left $new_flops
 while {[llength $left]} {
-    lassign [center $from] from_x from_y
-    set best ""
-    foreach flop $left {
-        lassign [center $flop] x y
-        set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $flop
-            set best_distance $distance
-        }
-    }
+    set best [nearest $left {*}[center $from]]
     lappend order $best
     set left [lsearch -all -inline -not -exact $left $best]
     set from $best

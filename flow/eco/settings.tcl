@@ -2,8 +2,7 @@
 
 source flow/top/settings.tcl
 
-# inputs: the frozen top's routed database, the change from flow/eco/cones.py
-set base_db build/toppnr/5_2_route.odb
+# the change from flow/eco/cones.py; the frozen top's routed database is read by the session
 set eco_dir build/ecopnr
 set change_file $eco_dir/change.tcl
 set eco_prefix eco_
