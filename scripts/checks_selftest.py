@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Each of the project's own checks, fed a bad input, must fail; fed a good one, must pass."""
 
-import hashlib
 import json
 import random
 import re
@@ -255,33 +254,6 @@ bist("run cut short after the status", False, {"u_noise_mem": bist_log(0x010, li
 bist("run cut short before the status", False, {"u_noise_mem": bist_log(0x010, lines=1)})
 bist("no log, stale one beside", False, {"u_noise_mem": None}, stale="bist_u_noise_mem.log")
 bist("empty log", False, {"clean": ""})
-
-# ECO: the base's digests, and the new cells' group and region
-layout_file = write("layout.def", "DESIGN x ;\n")
-good_digest = write("base_good.sha256", f"{hashlib.sha256(Path(layout_file).read_bytes()).hexdigest()} {layout_file}\n")
-bad_digest = write("base_bad.sha256", f"{'0' * 64} {layout_file}\n")
-expect("eco base, same file", True, ["python3", "scripts/eco_check.py", "base", "--digests", good_digest])
-expect("eco base, another file", False, ["python3", "scripts/eco_check.py", "base", "--digests", bad_digest])
-expect("eco base, no list", False, ["python3", "scripts/eco_check.py", "base", "--digests", write("base_empty.sha256", "# none\n")])
-
-
-def eco_def(components, members):
-    lines = [f"    - {name} {master} + PLACED ( {x} {y} ) N ;" for name, master, x, y in components]
-    return (f"COMPONENTS {len(components)} ;\n" + "\n".join(lines) + "\nEND COMPONENTS\n"
-            "REGIONS 1 ;\n    - strip ( 0 1000 ) ( 5000 9000 ) ;\nEND REGIONS\n"
-            f"GROUPS 1 ;\n    - strip {' '.join(members)}\n      + REGION strip ;\nEND GROUPS\n")
-
-
-base_cells = [("a", "INVx1_ASAP7_75t_R", 100, 100), ("FILLER_1", "FILLERxp5_ASAP7_75t_R", 200, 100)]
-base_def = write("eco_base.def", eco_def(base_cells, []))
-placement = ["python3", "scripts/eco_check.py", "placement", "--base-def", base_def, "--group", "strip", "--def"]
-expect("eco placement, new cell in the strip", True,
-       placement + [write("eco_good.def", eco_def(base_cells + [("eco_1", "INVx1_ASAP7_75t_R", 300, 2000)], ["eco_1"]))])
-expect("eco placement, new cell outside the region", False,
-       placement + [write("eco_out.def", eco_def(base_cells + [("eco_1", "INVx1_ASAP7_75t_R", 300, 500)], ["eco_1"]))])
-expect("eco placement, new cell in no group", False,
-       placement + [write("eco_free.def", eco_def(base_cells + [("eco_1", "INVx1_ASAP7_75t_R", 300, 2000)], []))])
-expect("eco placement, nothing added", False, placement + [base_def])
 
 # a missing final netlist stops each make target before any tool runs
 for target, variable in (("checks-scan-part", "PART_FINAL_V"), ("checks-scan-top", "TOP_FINAL_V"),

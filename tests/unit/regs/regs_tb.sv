@@ -549,7 +549,7 @@ module regs_tb;
     logic [31:0] read_data[$];
     bit errors[$];
     $display("test_registers");
-    expect_reg(ID, broken(1) ? 32'h4D455100 : 32'h4D455101, "ID");
+    expect_reg(ID, broken(1) ? 32'h4D455101 : 32'h4D455102, "ID");
     expect_reg(CTRL, 32'd0, "CTRL reset");
     expect_reg(STATUS, 32'h40, "STATUS reset");
     expect_reg(IRQ_STATUS, 32'd0, "IRQ_STATUS reset");
@@ -580,7 +580,7 @@ module regs_tb;
     write_reg(STATUS, 32'hFFFFFFFF);
     write_reg(DONE_COUNT, 32'hFFFF);
     write_reg(BIST_STATUS, 32'hFFFF);
-    expect_reg(ID, 32'h4D455101, "ID after write");
+    expect_reg(ID, 32'h4D455102, "ID after write");
     expect_reg(DONE_COUNT, 32'd0, "DONE_COUNT after write");
     expect_reg(BIST_STATUS, 32'd0, "BIST_STATUS after write");
 
@@ -599,7 +599,7 @@ module regs_tb;
     model_weight[7] = 32'hCAFEF00D;
     versions.push_back(current_config());
     check_value(read_data[1], 32'hCAFEF00D, "read in the cycle after a write");
-    check_value(read_data[2], 32'h4D455101, "pipelined ID read");
+    check_value(read_data[2], 32'h4D455102, "pipelined ID read");
     check(errors[0] == 0 && errors[1] == 0 && errors[2] == 0, "pipelined accesses answered ERROR");
     wait_config_applied();
     check_config_applied("pipelined weight in the core");
@@ -613,7 +613,7 @@ module regs_tb;
     logic [31:0] read_data[$];
     bit errors[$];
     meq_job_t job;
-    logic [11:0] unlisted [11] = '{12'h028, 12'h02C, 12'h038, 12'h03C, 12'h078, 12'h07C, 12'h080, 12'h400,
+    logic [11:0] unlisted [11] = '{12'h02A, 12'h02C, 12'h038, 12'h03C, 12'h078, 12'h07C, 12'h080, 12'h400,
                                    12'hFC0, 12'h002, 12'h041};
     $display("test_errors");
     access(1'b1, WEIGHT, 32'h0, 3'd0, value, error);
@@ -647,7 +647,7 @@ module regs_tb;
 
     // a good access in the second cycle of an ERROR
     list = {};
-    list.push_back('{1'b1, 12'h028, 32'h1, 3'd2});
+    list.push_back('{1'b1, 12'h02A, 32'h1, 3'd2});
     list.push_back('{1'b1, WEIGHT + 12'h004, 32'h0BADF00D, 3'd2});
     list.push_back('{1'b0, WEIGHT + 12'h004, 32'h0, 3'd2});
     run_bus(list, read_data, errors);
@@ -795,7 +795,7 @@ module regs_tb;
     run_bus(list, read_data, errors);
     check(!errors[0] && !errors[1] && !errors[2], "accesses after the fabric reset answered ERROR");
     check_value(read_data[1], broken(test) ? 32'h0 : 32'h55556666, "write in the first cycle after the fabric reset");
-    check_value(read_data[2], 32'h4D455101, "ID after the fabric reset");
+    check_value(read_data[2], 32'h4D455102, "ID after the fabric reset");
     model_weight[2] = 32'h55556666;
     versions.push_back(current_config());
     takes_blocked = 1'b0;

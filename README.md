@@ -10,17 +10,11 @@ AHB-Lite registers with the job queue, and March BIST over all 13 SRAMs.
 
 ![The routed top: estimate SRAMs and the west block on the left, four partitions, spine between the rows](runs/meq_top_route.png)
 
-Release 1.1 adds interrupt coalescing (`IRQ_COALESCE`) to the register block as a functional ECO on
-the signed-off top of release 1.0: the frozen RTL and layout scripts rebuild release 1.0's routed
-top, and `flow/eco/` changes it by endpoint from the patched RTL's synthesis, keeping every pin,
-the outline, the abstract and every start cell's place. The red cells in
-`runs/meq_top_eco_die.png` are the ECO's. Both levels are signed off on the layouts built from the
-files of commit dc43fe8 (the partition's are those of bfca93f): `make signoff SIGNOFF_ARGS=--record`
-there ended `SIGNOFF PASS meq_part: 28 passed` and `SIGNOFF PASS meq_top_eco: 30 passed`, in both
-modes at SS, TT and FF, with every own check passing (`runs/eco_1_1.rst`), and `make handoff` built
-and read back every view without a miss. Release 1.1 (ca5eac4) passed both under the release bars
-from a fresh clone (below). Release 1.0 stays at 43a683c. The RTL of the frozen design is unchanged; release 1.1's RTL
-and bench changes are the patches in `eco/`. Nothing stands in `signoff/pending`.
+Release 1.2 builds both levels again from `rtl/`, which now holds release 1.1's interrupt
+coalescing (`IRQ_COALESCE`), revision 2 of the specification. It is in progress: it recovers power
+and area on a new base and adds spare cells for metal-only changes. Until its record run, the
+figures below are release 1.1's, made by the ECO flow of tag `v1.1` on the layouts of commit dc43fe8
+(`runs/eco_1_1.rst`). Releases 1.0 and 1.1 build from their tags (below).
 
 ## Targets and results
 
@@ -65,10 +59,8 @@ bit-exact), both levels through routing and GDS with whole sign-off runs that pa
 checkout, equivalence of the placed partition with its RTL, both floorplans, scan (4 chains a
 partition, 20 at the top, all flushed by `make checks-scan-top`), flat timing across the hierarchy,
 the four-state reset check, the power ratios, the March BIST on the routed netlists, and the
-hand-off views (`make handoff`, see Integration notes), whose read-back passes. Release 1.1's ECO
-is closed on the same terms: `make signoff` rebuilds release 1.0's routed top, checks it against the
-signed-off layout's digest (`make checks-eco`), applies the ECO and signs off the ECO'd top, and all
-own checks run on it.
+hand-off views (`make handoff`, see Integration notes), whose read-back passes, for releases 1.0
+and 1.1. Release 1.2 is open: its head has not yet passed a whole `make signoff`.
 
 Known weaknesses, none of them a failing check:
 
@@ -87,14 +79,12 @@ Known weaknesses, none of them a failing check:
   far branch of the tree, and 315 ends that meet hold without any (`runs/meq_top_hold.rst`). Most of
   the 272 answer global-route estimates that the detailed route does not show. Two fixes are named
   there and were not tried.
-- Release 1.1: bits 1 and 18 of `ahb_hrdata` take the reference's whole cone rather than an OR
+- Release 1.1 (figures of its ECO'd top): bits 1 and 18 of `ahb_hrdata` take the reference's whole cone rather than an OR
   ahead of the old one, because synthesis settled the RTL's out-of-range weight reads otherwise in
   the reference (`runs/eco_1_1.rst`). The north ports' Liberty arcs moved by up to 152 ps at SS,
   within their 1.0 ns budgets (Integration notes, Release 1.1). The sign-off mutants drew none in
   the new code; ten faults planted there by hand each failed the bench. The bench's monitor of the
   new register allows a 16-cycle window for a completion where a run does not poll `DONE_COUNT`.
-- `make signoff` no longer signs off release 1.0's top (`signoff/meq_top.toml`); it checks that
-  top's routed DEF against the digest that its sign-off recorded.
 - The top's setup slack at SS is +45.1 ps, against +64.2 ps before the inputs' buffers moved to
   their pins; the worst paths are in the interpolator's multipliers.
 - The top's Liberty reads `ahb_hrdata[12]` 4.37 ps from its netlist (hold, SS), within the
@@ -120,6 +110,11 @@ byte; the registers, the north ports' Liberty and power change as the Integratio
 Release 1.1) say. `lock` is not applicable in a clone outside the project's folder. Nothing stands
 in `signoff/pending`.
 
+To build release 1.1 again, check out the tag `v1.1` (commit ca5eac4) in a fresh clone and run
+`make signoff SIGNOFF_ARGS=--release` and `make handoff` there: its Makefile rebuilds release
+1.0's top, applies the ECO of `flow/eco/` and signs off the ECO'd top. The head no longer holds the
+ECO's stages, patches or configuration.
+
 ## Release 1.0
 
 Release 1.0 is commit 43a683c, tagged `v1.0`. In a fresh clone of it,
@@ -139,8 +134,7 @@ clone outside the project's folder. Nothing stands in `signoff/pending`.
 
 To build release 1.0 again, check out the tag `v1.0` (commit 43a683c) in a fresh clone and run
 `make signoff SIGNOFF_ARGS=--release` and `make handoff` there: its Makefile builds and signs off
-release 1.0's top. The head's `make top-gds` builds the same routed top, which release 1.1 starts
-from.
+release 1.0's top.
 
 The tag `v1.0` first marked 814b872. Sign-off passed there too, but the read-back of its hand-off
 views failed at two inputs of the top's Liberty, so the release was not complete. That commit is
@@ -153,9 +147,9 @@ for by sign-off reports of the top: the reset bypass built from the kit's AND-OR
 found `rst_n` in the core reset logic with `test_mode` low) and the partitions' reset flops with an
 asynchronous clear (the gate-level runs from random power-up states clocked a partition out of reset
 with its power-up state). From here on an RTL change needs a reason from a report, a review or a
-failing test, written in its commit. Release 1.1's change to the register block is not made in
-`rtl/`: it is `eco/coalesce_rtl.patch`, which make applies to a copy in `build/eco/src`, and the
-bench's changes are `eco/coalesce_bench.patch`.
+failing test, written in its commit. Release 1.1's change to the register block and its bench
+cases, made as patches for its ECO, now stand in `rtl/` and `tb/` (revision 2 of the
+specification).
 
 The partition outline is a die of 155.088 x 102.06 um with a core of 152.928 x 99.9 um (1.08 um
 margins), and the specification's limits now hold it as a goal (die area 15,828 to 15,829 um2).
@@ -175,10 +169,8 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | `make cases` | Regenerates the test vectors from the reference model |
 | `make part-route part-gds part-views` | The partition from RTL to GDS and timing views |
 | `make top-route top-gds` | The top, with the partition's views |
-| `make checks` | The project's own checks on the partition and the ECO'd top: floorplan and scan targets, scan flush, reset from unknown, flat timing, layout figures, power ratios, March BIST on the routed netlists, the ECO's base and placement |
-| `make eco-src eco-synth` | Release 1.1's patched copy of the RTL and bench, and its synthesis, the ECO's reference |
-| `make eco-route eco-gds eco-picture` | The ECO on the frozen top's routed database, its GDS and pictures, in `build/ecopnr` |
-| `make signoff` | Every level from a clean checkout to GDS with the ECO, the sign-off runs of the partition and the ECO'd top, and the own checks (about 60 minutes) |
+| `make checks` | The project's own checks on the partition and the top: floorplan and scan targets, scan flush, reset from unknown, flat timing, layout figures, power ratios, March BIST on the routed netlists |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off runs of the partition and the top, and the own checks (about 60 minutes) |
 | `make handoff` | The views for chip integration in `build/handoff`, each read back |
 | `make top-hold-report` | The top's hold buffers by endpoint group and cause |
 
@@ -193,8 +185,7 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | `tb/` | The top-level testbench |
 | `tests/` | Unit benches and vectors |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Layout stages of both levels and the ECO |
-| `eco/` | Release 1.1's patches of the RTL and the bench, the make rules of the ECO, the base's digest |
+| `flow/` | Layout stages of both levels and the hand-off |
 | `tools/` | Tool commands and scripts |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configurations, the specification's limits, open items |
