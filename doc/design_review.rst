@@ -141,7 +141,7 @@ Release 1.1
 The plan's section Release 1.1, with the built specification of ports and registers, the register
 block and the sign-off command's help, was given to one reviewer who had no part in it. Each fault
 below was shown with a failing case, and the plan was fixed for each. The bench runs named are those
-of the patched testbench (``eco/coalesce_bench.patch``).
+of release 1.1's testbench, which was a patch for its ECO then and is ``tb/meq_tb.sv`` now.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +225,79 @@ last result up to 16 edges later. No test forces a completion and a time-out in 
 ``IRQ_COALESCE`` in a completion's cycle, or ``TIMEOUT`` values near 255. The sign-off mutants drew
 none in the new code, so ten faults were planted there by hand in a scratch copy, and each failed a
 run of the bench.
+
+Release 1.2
+-----------
+
+The plan's section Release 1.2 went to one reviewer who had no part in it, with the requirements,
+the built design's power, hold and ECO records, its RTL and the sign-off command's help. Each fault
+below was shown with a failing case, and the plan carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Two levers fight over hold. An early leaf for the west input registers launches their data
+       earlier into the estimate SRAMs' write pins and the spine's staging, and a gate ahead of each
+       SRAM clock pin delays that pin by its own 20 ps or more. The SRAMs want 50 ps of hold at
+       every corner, and the partitions' SRAMs are written straight from the beat register, so the
+       1,230 west-input buffers come back on about 1,000 SRAM data pins at the top and 337 in each
+       partition.
+     - serious
+     - One delay cell per west input beside its pin's buffer, with its register left at the mean
+       arrival. Each SRAM gate is fed from a point of the tree earlier by the gate's own delay, so
+       that the SRAM pin keeps its release 1.1 arrival. The hold report gets a class for SRAM
+       inputs, and the buffer target counts every class.
+     - ``make top-hold-report`` on the routed top, by class against the target; hold at FF in the
+       sign-off of both levels.
+   * - P2
+     - Spare flops with tied clocks are unclocked registers. Every stage's constraint check stops
+       on them, the scan coverage count wants every scan flop in a chain, and the partition's
+       stitcher chains every scan flop placed when it runs.
+     - serious
+     - Spares are placed after stitching and the clock tree. The stitcher, the stages' constraint
+       checks and the coverage count leave out ``spare_*`` by name, each with its reason.
+     - A trial ``signoff run --only structure,equiv,rtl,placement`` on a placed database, then the
+       whole sign-off of both levels and ``make checks`` with the spares in.
+   * - P3
+     - The top catches exactly its bar of mutants (26 of 30) with a bench that is held fixed for
+       this release. New gate enables count as control logic. An enable stuck open behind a hold
+       multiplexer changes no port, and the proof that would set it aside may not finish here, so
+       one more survivor fails sign-off and no better test is allowed.
+     - serious
+     - Each new gate is its bank's only load condition, with no hold multiplexer behind it, so a
+       wrong enable corrupts a value that reaches a port. Mutants run on every gating commit. A
+       survivor that the held bench can't catch is listed as a miss with its reason, and the
+       design is not changed to remove it.
+     - Mutant runs of both levels on each gating commit and in the record run.
+   * - P4
+     - The partition's chains are stitched by location alone. With gates placed among their own
+       flops, neighbouring flops change gated branch every few flops. At the top that pattern took
+       733 hold buffers on shift paths, against 22 once chains were gathered by gate. In the
+       partition those buffers come four times, sit on functional QN nets and toggle in normal
+       operation.
+     - serious
+     - The partition's chains are gathered by clock gate, as the top's are, before the gating RTL
+       lands.
+     - The partition's hold buffers by class before and after; shift-mode hold at FF in sign-off.
+   * - P5
+     - The setup guard of +15 ps came from the top's gap to flat timing (45.1 against 29.0 ps), but
+       the worst flat paths lie inside the partition, 7 ps below its own +36.2 ps. Recovering the
+       partition down to +15 ps on its own figure leaves about +8 ps flat.
+     - serious
+     - The guard holds on flat timing (at least +15 ps), each level's stop in the layout timer is
+       set from its measured gap, and flat timing runs inside the recovery loop.
+     - ``make checks-flat-timing`` in each recovery try and in the record run.
+
+The reviewer found sound: gating the SRAM clocks keeps the function, since the SRAM model holds its
+read data in cycles without a read and the estimate memory loads its read register only after a
+read; the idle and one-partition ratios stay inside 18% and 40% even if neither falls with the full
+load; and sign-off's power adds up from the four partition runs, the SRAM power that the limits fix
+for IR drop and the top SRAM views, so the access gates alone could meet 155 mW, which is why the
+standard-cell target stands beside it.
