@@ -26,7 +26,7 @@ PART_FLOW := flow/part/settings.tcl flow/common/platform.tcl flow/common/checks.
 # make is given.
 $(PART)/%: override THREADS := 8
 
-.PHONY: all part part-picture part-synth part-floorplan part-place part-cts part-route part-gds part-views part-equiv part-check top-synth \
+.PHONY: all part part-picture part-synth part-floorplan part-place part-cts part-route part-gds part-views part-equiv part-check part-hold-report top-synth \
 	early-part early-top cases sim signoff ci clean-part
 
 all: part-gds part-views part-equiv top-synth top-place
@@ -92,6 +92,13 @@ $(PART)/5_route.png: $(PART)/5_route.def flow/part/picture.tcl
 part-equiv: $(PART)/equiv/verdict.txt
 $(PART)/equiv/verdict.txt: $(PART)/3_place.v $(PART)/rtl.f tools/equiv.sh
 	$(call equivalence,meq_part,$(PART)/rtl.f,$(PART)/3_place.v,$(PART)/stages,$(PART)/equiv,$(PART_MACRO_LIBS))
+
+# hold buffers by the paths they serve, behind the tree and after routing
+part-hold-report: $(PART)/reports/hold_4_cts.txt $(PART)/reports/hold_5_route.txt
+$(PART)/reports/hold_%.txt: $(PART)/%.odb flow/part/hold_report.tcl
+	HOLD_STAGE=$* $(call layout_stage,flow/part/hold_report.tcl,,$(PART)/reports/hold_$*.log)
+	sed -n '/^hold_report:/,/^The run ends/p' $(PART)/reports/hold_$*.log | grep -v '^\[\|^The run ends' > $@
+	cat $@
 
 # floorplan and scan targets of the placed partition
 part-check: $(PART)/3_place.def

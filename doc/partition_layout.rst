@@ -58,11 +58,43 @@ Scan
 
 After the floorplan every ``DFFHQN`` becomes the ``SDFH`` of the same drive and threshold, with
 ``SE`` on ``scan_en``. A first placement, driven by wire length alone, gives the flops their places,
-and the chains are stitched by location: the flops are cut into four vertical strips of equal count,
-one a chain, in the order of the ``scan_in`` pins. Each chain climbs the west half of its strip and
-comes back down the east half, so it starts and ends near the south edge. No chain ends on a
-synchronizer's first stage. ``SDFH`` has only ``QN``, so the chains invert at every flop. Placement
-then runs again, timing-driven, with the chains in place.
+and the flops are cut into four vertical strips of equal count, one a chain, in the order of the
+``scan_in`` pins. Each strip is walked up its west half and back down its east half, so a chain
+starts and ends near the south edge. Within a strip the flops are then gathered by clock gate, as
+at the top: the flops of one gate follow each other in the order of that walk, and the gates come
+in the order in which the walk first meets them. A shift path then crosses between gated branches
+only where one gate's flops end, 60 times in 7,290 links, where the walk alone crossed 1,894
+times. No chain ends on a synchronizer's first stage. ``SDFH`` has only ``QN``, so the chains
+invert at every flop. Placement then runs again, timing-driven, with the chains in place.
+
+Hold repair buffers every shift path whose capture flop sits on a later gated branch than its
+launch flop, and such a buffer hangs on a functional ``QN`` net, so it toggles in normal
+operation. ``make part-hold-report`` counts the hold buffers of the tree and routing stages by the
+ends that they serve, scan inputs (shift) or any other pin (functional). The partition was built
+from RTL twice on the same commit, with the chains stitched by the walk alone and gathered by gate,
+and each routed layout had its own ``signoff run --only timing`` (runs ``p4_before_timing`` and
+``p4_after_timing``):
+
+=========================================== ======================= =======================
+Figure                                      Walk alone              Gathered by gate
+=========================================== ======================= =======================
+chain links between two clock gates         1,894 of 7,290          60 of 7,290
+hold buffers behind the tree, shift         234                     10
+hold buffers behind the tree, functional    651                     932
+hold buffers in the routed layout, shift    559                     21
+hold buffers in the routed layout, func.    883                     1,392
+hold at FF, shift and functional modes      +6.5 ps                 +8.8 ps
+setup at SS                                 +36.2 ps                +21.5 ps
+signal wire length                          216,579 um              209,511 um
+=========================================== ======================= =======================
+
+Five buffers of the first build served both kinds of end and are counted as functional. The
+functional buffers that came on serve the input side: the capture registers' ``D`` pins, the
+AND-OR gates ahead of them and the sample memory's data pins, whose hold budget counts from the
+ports at the mean clock arrival. No chain runs there, and the cause of the rise was not traced
+further. The setup figure fell in the repair on global routes, which in the second build resized
+1,258 cells on paths that had met (768 threshold swaps, 472 smaller sizes) and left +15 ps in the
+layout timer. The first build's repair changed nothing there.
 
 Placement
 ---------

@@ -18,12 +18,16 @@ set_routing_layers -signal $signal_layers
 global_placement -density $place_density -skip_io
 
 # scan chains
+# Within a chain the flops of one clock gate follow each other, so that a shift path crosses
+# between gated branches only where a gate's flops end. Stitched by location alone, neighbouring
+# flops changed branch every few flops and hold repair buffered those shift paths.
 set chain_numbers {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend chain_numbers $chain
 }
+proc clock_group {inst} { [[$inst findITerm CLK] getNet] getName }
 scan_stitch [lmap chain $chain_numbers { string cat scan_in\[$chain\] }] \
-    [lmap chain $chain_numbers { string cat scan_out\[$chain\] }]
+    [lmap chain $chain_numbers { string cat scan_out\[$chain\] }] {} *first_stage* clock_group
 
 # timing-driven placement
 global_placement -timing_driven -incremental -density $place_density
