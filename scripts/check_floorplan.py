@@ -288,7 +288,9 @@ def trace_chains(design, in_ports, out_ports, scan_pattern, excluded, repeaters)
             net = output_net.get(flop_inputs[0])
         last_ok = bool(flops) and not fnmatch.fnmatchcase(flops[-1], excluded)
         results.append((in_port, out_port, flops, reaches_out, last_ok))
-    total = sum(1 for c in components.values() if fnmatch.fnmatchcase(c["master"], scan_pattern))
+    # Spare flops are left out: their inputs are tied off until a metal-only change takes them.
+    total = sum(1 for name, c in components.items()
+                if fnmatch.fnmatchcase(c["master"], scan_pattern) and not name.startswith("spare_"))
     return results, total
 
 

@@ -90,9 +90,10 @@ expect("flat timing, no sign-off report", False, ["python3", "scripts/flat_check
 
 
 # layout figures
-def layout(name, core, cells, slvt, cell_area, macro_area):
+def layout(name, core, cells, slvt, cell_area, macro_area, spares=0):
     return write(name, f"LAYOUT core_um2 {core} cells {cells} slvt {slvt} taps 10 macros 2 cell_um2 {cell_area} "
-                       f"tap_um2 50 macro_um2 {macro_area}\nClock clk\nrise -> rise\n    min     max\n"
+                       f"tap_um2 50 macro_um2 {macro_area} spares {spares} spare_um2 {spares * 0.1}\n"
+                       "Clock clk\nrise -> rise\n    min     max\n"
                        " 180.00  210.00 latency\n          30.00 skew\n\nLAYOUT end\n")
 
 
@@ -102,6 +103,8 @@ layout_check = ["python3", "scripts/layout_check.py", "--part"]
 expect("layout, on target", True, layout_check + [part_good, "--top", top_good])
 expect("layout, SLVT over its limit", False,
        layout_check + [layout("layout_part_slvt.log", 15000, 40000, 15000, 6000, 2000), "--top", top_good])
+expect("layout, SLVT over its limit once the spares are left out", False,
+       layout_check + [layout("layout_part_spares.log", 15000, 40000, 12500, 6000, 2000, spares=4000), "--top", top_good])
 expect("layout, partition too full", False,
        layout_check + [layout("layout_part_full.log", 15000, 40000, 3000, 8000, 2000), "--top", top_good])
 expect("layout, no top", False, layout_check + [part_good, "--top", str(work / "none.log")])

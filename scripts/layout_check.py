@@ -19,7 +19,7 @@ def read(path, level):
         return None, f"{level}: the session in {path} did not finish"
     line = re.search(r"^LAYOUT (.*)$", text, re.M).group(1).split()
     figures = {line[i]: float(line[i + 1]) for i in range(0, len(line) - 1, 2)}
-    for name in ("core_um2", "cells", "slvt", "cell_um2", "tap_um2", "macro_um2"):
+    for name in ("core_um2", "cells", "slvt", "cell_um2", "tap_um2", "macro_um2", "spares", "spare_um2"):
         if name not in figures:
             return None, f"{level}: {path} has no {name}"
     clocks = {}
@@ -54,18 +54,24 @@ for level, path in (("part", arguments.part), ("top", arguments.top)):
     if abs(used - target["target"]) > target["tolerance"]:
         faults.append(f"{level} utilization {used:.1f}% outside {target['target']} +- {target['tolerance']}")
     parts.append(f"{level} utilization {used:.1f}%")
+    parts.append(f"{level} cell area {figures['cell_um2'] - figures['spare_um2']:.1f} um2 and "
+                 f"{figures['spare_um2']:.1f} um2 in {figures['spares']:.0f} spare cells")
     for clock, (early, late, skew) in sorted(figures["clocks"].items()):
         parts.append(f"{level} {clock} insertion {early:.0f} to {late:.0f} ps, skew {skew:.0f} ps")
 
+# Utilization counts the spare cells, which take their sites, while the SLVT share leaves them out:
+# they are no part of the logic until a metal-only change takes them.
 if len(levels) == 2:
-    cells = PARTITIONS * levels["part"]["cells"] + levels["top"]["cells"]
+    cells = (PARTITIONS * (levels["part"]["cells"] - levels["part"]["spares"])
+             + levels["top"]["cells"] - levels["top"]["spares"])
     slvt = PARTITIONS * levels["part"]["slvt"] + levels["top"]["slvt"]
     share = 100 * slvt / cells
     if share > SLVT_LIMIT_PCT:
         faults.append(f"SLVT {share:.1f}% over {SLVT_LIMIT_PCT:.0f}%")
     parts.append(f"SLVT {share:.1f}% of {cells:.0f} cells (limit {SLVT_LIMIT_PCT:.0f}%)")
 elif "part" in levels:
-    parts.append(f"SLVT of the partition alone {100 * levels['part']['slvt'] / levels['part']['cells']:.1f}%")
+    logic = levels["part"]["cells"] - levels["part"]["spares"]
+    parts.append(f"SLVT of the partition alone {100 * levels['part']['slvt'] / logic:.1f}%")
 
 summary = "layout: " + ", ".join(parts)
 if faults:

@@ -22,8 +22,8 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set core_area [expr {[$core dx] / $units * [$core dy] / $units}]
-array set area {cells 0 taps 0 macros 0}
-array set count {cells 0 taps 0 macros 0 slvt 0}
+array set area {cells 0 taps 0 macros 0 spares 0}
+array set count {cells 0 taps 0 macros 0 slvt 0 spares 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -36,12 +36,17 @@ foreach inst [$block getInsts] {
     } else {
         set kind cells
         if {[string match *_ASAP7_75t_SL $name]} { incr count(slvt) }
+        if {[string match spare_* [$inst getName]]} {
+            incr count(spares)
+            set area(spares) [expr {$area(spares) + $size}]
+        }
     }
     incr count($kind)
     set area($kind) [expr {$area($kind) + $size}]
 }
-puts [format "LAYOUT core_um2 %.3f cells %d slvt %d taps %d macros %d cell_um2 %.3f tap_um2 %.3f macro_um2 %.3f" \
-    $core_area $count(cells) $count(slvt) $count(taps) $count(macros) $area(cells) $area(taps) $area(macros)]
+puts [format "LAYOUT core_um2 %.3f cells %d slvt %d taps %d macros %d cell_um2 %.3f tap_um2 %.3f macro_um2 %.3f spares %d spare_um2 %.3f" \
+    $core_area $count(cells) $count(slvt) $count(taps) $count(macros) $area(cells) $area(taps) $area(macros) \
+    $count(spares) $area(spares)]
 
 # insertion delay and skew at the register clock pins, without the derates for variation
 unset_timing_derate

@@ -62,6 +62,10 @@ def next_stops(design, net):
             if inst == "PIN":
                 if pin.startswith("scan_out"):
                     found.append(("port", pin, None, inverted))
+            elif inst.startswith("spare_"):
+                # Spare cells sit on no chain: their inputs are tied off until a metal-only
+                # change takes them.
+                continue
             elif master.startswith("SDFH") and pin == "SI":
                 found.append(("flop", inst, master, inverted))
             elif pin.startswith("scan_in") and not master.startswith(("SDFH", "BUF", "INV", "CKINV", "HB")):

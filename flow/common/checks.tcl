@@ -49,11 +49,34 @@ proc check_supplies {nets args} {
     puts "check_supplies: every supply pin connected"
 }
 
-# Every endpoint is timed and every register clocked, under the constraints as read.
+# Every endpoint is timed and every register clocked, under the constraints as read. Spare cells
+# (spare_*) are passed by, because their clocks are tied off until a metal-only change takes them.
 proc check_constraints {report} {
     check_setup -verbose > $report
-    set text [string trim [read [set file [open $report]]]]
-    close $file
-    if {$text ne ""} { error "check_constraints: see $report\n[string range $text 0 600]" }
+    set faults [constraint_faults $report]
+    if {[llength $faults]} { error "check_constraints: see $report\n[join [lrange $faults 0 9] \n]" }
     puts "check_constraints: no unconstrained endpoint, unclocked register or loop"
+}
+
+# Lines of a check_setup report that name a fault: each warning with the pins it lists but those of
+# spare cells, and none where only spare cells' pins were listed.
+proc constraint_faults {report} {
+    set file [open $report]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    set faults {}
+    set heading {}
+    set items {}
+    foreach line [concat $lines [list "end"]] {
+        if {[regexp {^\s} $line] || [regexp {^[^\s]+/[^\s]+$} $line]} {
+            if {![string match spare_* [string trim $line]]} { lappend items $line }
+            continue
+        }
+        if {$heading ne "" && ([llength $items] || ![regexp {^Warning: There (is|are) \d+ .* pins?\.$} $heading])} {
+            lappend faults $heading {*}$items
+        }
+        set heading $line
+        set items {}
+    }
+    return $faults
 }

@@ -57,6 +57,9 @@ proc scan_stitch {in_ports out_ports {chosen {}} {last_excluded {*first_stage*}}
             if {[string match SDFH* [[$inst getMaster] getName]]} { lappend chosen $inst }
         }
     }
+    # Spare flops stay out of the chains, because their inputs are tied off until a metal-only
+    # change takes them.
+    set chosen [lmap inst $chosen { expr {[string match spare_* [$inst getName]] ? [continue] : $inst} }]
     set flops [lmap inst $chosen { list $inst {*}[scan_location $inst] }]
     set chain_count [llength $in_ports]
     set ports {}

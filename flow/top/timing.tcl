@@ -28,13 +28,14 @@ proc read_top_constraints {sdc_file} {
 
 # As check_constraints, but input ports that drive nothing are passed by: once the budgets have a
 # reference pin the timer lists them as unconstrained endpoints, and there is no path to time.
+# Spare flops are passed by too, because their clocks are tied off until a metal-only change takes them.
 proc check_top_constraints {report} {
     check_setup -verbose > $report
     set faults {}
     set file [open $report]
     foreach line [split [read $file] "\n"] {
         set name [string trim $line]
-        if {$name eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints|^\[WARNING STA-9764\]} $name]} continue
+        if {$name eq "" || [string match spare_* $name] || [regexp {^Warning: There (is|are) \d+ (unconstrained endpoint|unclocked register/latch pin)|^\[WARNING STA-9764\]} $name]} continue
         set port [get_ports -quiet $name]
         if {[llength $port] && [get_property $port direction] eq "input"
             && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} continue
