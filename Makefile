@@ -54,7 +54,7 @@ $(PART)/3_place.odb: $(PART)/2_floorplan.odb flow/part/3_place.tcl constraints/m
 $(PART)/3_place.def $(PART)/3_place.v $(PART_LEF): $(PART)/3_place.odb
 
 part-cts: $(PART)/4_cts.odb
-$(PART)/4_cts.odb: $(PART)/3_place.odb flow/part/4_cts.tcl constraints/meq_part_func.sdc $(PART_FLOW)
+$(PART)/4_cts.odb: $(PART)/3_place.odb flow/part/4_cts.tcl flow/common/spares.tcl constraints/meq_part_func.sdc $(PART_FLOW)
 	$(call layout_stage,flow/part/4_cts.tcl,placement power_grid clocked timed,$(PART)/4_cts.log)
 	@grep -E "^worst slack|^tns|^Design area" $(PART)/4_cts.log
 

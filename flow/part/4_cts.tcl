@@ -4,6 +4,7 @@ source flow/part/settings.tcl
 set corners {SS FF}
 source flow/common/platform.tcl
 source flow/common/checks.tcl
+source flow/common/spares.tcl
 set build_dir build/part
 set report_dir $build_dir/reports
 
@@ -26,6 +27,9 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# spare cells, behind the tree and the chains
+place_spare_cells $spare_pitch $macro_halo
 detailed_placement
 check_placement -verbose
 check_macros

@@ -29,6 +29,9 @@ set utilization_target 54
 set utilization_tolerance 4
 set scan_chains 4
 
+# spare cells: a cluster every 20 um gives about 1% of the placed cells, where 40 um would give 0.2%
+set spare_pitch 20
+
 # clock tree and repair (ps)
 set clock_skew_limit 40
 set setup_margin 10
