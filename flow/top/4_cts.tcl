@@ -229,6 +229,10 @@ report_worst_slack -min -digits 1
 # repair
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# spare cells, a cluster every 50 um for about 1% of the placed cells
+source flow/common/spares.tcl
+place_spare_cells 50 $macro_halo
 detailed_placement
 check_placement -verbose
 check_macros

@@ -45,7 +45,7 @@ top-check: $(TOP_PNR)/3_place.def
 TOP_TIMED_ALLOWED := STA-9764
 TOP_ROUTE_ALLOWED := $(ROUTE_ALLOWED),$(TOP_TIMED_ALLOWED)
 top-cts: $(TOP_PNR)/4_cts.odb
-$(TOP_PNR)/4_cts.odb: $(TOP_PNR)/3_place.odb flow/top/4_cts.tcl constraints/meq_top_func.sdc $(PART_LIB_SS) $(PART_LIB_FF) $(TOP_FLOW)
+$(TOP_PNR)/4_cts.odb: $(TOP_PNR)/3_place.odb flow/top/4_cts.tcl flow/common/spares.tcl constraints/meq_top_func.sdc $(PART_LIB_SS) $(PART_LIB_FF) $(TOP_FLOW)
 	$(call layout_stage,flow/top/4_cts.tcl,placement power_grid clocked,$(TOP_PNR)/4_cts.log,$(TOP_TIMED_ALLOWED))
 	@grep -E "^worst slack|^tns|^Design area|^cts:" $(TOP_PNR)/4_cts.log
 
