@@ -4,6 +4,54 @@ Integration notes
 The engine is handed over as one hard block, ``meq_top``, with the four partitions already placed
 inside it. The SoC carries two engines. This chapter is for whoever places them.
 
+Release 1.2: spare cells
+------------------------
+
+Release 1.2 leaves spare cells in both levels, so that a late change can be made in metal alone.
+Each level's clock tree stage places them after the scan chains and the tree are built, in clusters
+of twelve cells and a tie cell: two ``SDFHx1`` flops, two ``INVx2``, two ``BUFx2``, ``NAND2x1``,
+``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1`` (a multiplexer with a spare inverter on its
+select, since the kit has no MUX2) and ``XOR2x1`` (Partition layout, section Spare cells). One
+cluster stands in each square of a grid that holds enough free rows:
+
+========== ======== ========== ======= ================= ==========
+Level      Grid     Clusters   Cells   Placed cells      Area
+========== ======== ========== ======= ================= ==========
+meq_part   20 um    37         481     1.1% of 43,923    66.9 um2
+meq_top    50 um    35         455     1.3% of 35,648    63.3 um2
+========== ======== ========== ======= ================= ==========
+
+Each of the four partitions carries its own 481. Every input of a spare, the flops' clock, scan
+enable, scan input and data included, is held low by its cluster's ``TIELOx1`` on the net
+``spare_<cluster>_low``, and every output is open. The spares stand on no scan chain and no clock
+tree, and they add no port, path or Liberty arc.
+
+The hand-off lists them in ``meq_top_spares.csv`` and ``meq_part_spares.csv``, one row a cell:
+instance, cell, cluster, role (``sdfh0``, ``nand2``, ``tie`` and so on), the lower left corner in
+um and the orientation. ``flow/handoff/spares.py`` generates both files from each level's routed
+DEF on every ``make handoff``, and each file's first line says so. The partition's places are in
+the block's own coordinates, so for a copy they follow that copy's place and orientation in the top.
+
+A metal-only ECO keeps the base layers: the same cells in the same places, fill included, with
+only wires and vias changed. On the routed database of the level concerned it goes like this:
+
+#. Pick spares near the change from the level's list. Changes inside a partition take the
+   partition's spares and give a new partition GDS and views, with the same abstract.
+#. Take each input that the change uses off its cluster's tie net and connect it to its new net,
+   and connect each output used to its loads. Inputs left unused stay tied.
+#. A spare flop's clock goes on the nearest leaf net under the clock gate that its neighbours use,
+   and its scan enable stays tied low unless the change also stitches it into a chain. ``SDFH`` has
+   no reset, so a register that needs one takes a ``NAND2`` or ``NOR2`` ahead of its data input.
+#. Destroy the wiring of every net whose pins changed, route them with an incremental global route
+   and a detailed route, and write the database and the DEF.
+#. Sign off the level with ``[frozen]`` keeping ``base_layers`` against the signed-off layout. Any
+   cell moved, added, removed, resized or swapped to another threshold fails it, since none of those
+   is a metal-only change.
+
+The stitcher, the stages' constraint checks, the scan coverage count and the scan flush pass cells
+named ``spare_*`` by. A spare that a change puts to use keeps that name unless the change renames
+it, so the change's own checks must look at it.
+
 Release 1.1
 -----------
 
@@ -102,6 +150,9 @@ rebuild a hand-off file when one of those changes.
    * - Parasitics, slow and fast extraction alike
      - ``meq_top.spef``, ``meq_part.spef``
      - the platform's extraction rules on the routed DEF (``flow/handoff/spef.tcl``)
+   * - Spare cells with their places
+     - ``meq_top_spares.csv``, ``meq_part_spares.csv``
+     - ``flow/handoff/spares.py`` on the routed DEF
    * - Constraints by level, mode (``func``, ``shift``) and corner (``ss``, ``tt``, ``ff``)
      - ``meq_top_func_ss.sdc`` and so on, twelve files
      - ``write_sdc`` after the committed SDC on the routed netlist and parasitics

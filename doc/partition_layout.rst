@@ -108,6 +108,53 @@ endpoint. The placed netlist is proved equal to the RTL with ``scan_en`` held lo
 The first run on the committed RTL (``runs/part_place.rst``) met setup by 13 ps. Its worst paths are
 the 12-bit significand products, which take one stage each.
 
+Spare cells
+-----------
+
+Spare cells let a later change be made in metal alone. They are placed in the clock tree stage,
+once the tree is built and the hold repair has run, so that neither the stitcher nor the tree
+builder ever sees them, and the stage's legalization then moves them into free sites. The proc
+``place_spare_cells`` (``flow/common/spares.tcl``) serves both levels. It puts one cluster in each
+square of a grid over the core, on three rows and clear of every macro with its keep-out and of
+every placement blockage, and leaves out a square where no such point lies within 0.4 of the pitch
+of its centre. A cluster holds these cells, all named ``spare_<cluster>_<role>``:
+
+============== ========================= =================================================
+Role           Cell                      Note
+============== ========================= =================================================
+``sdfh0``,     ``SDFHx1_ASAP7_75t_R``    the flow's scan flop; no dont_touch, as the tree
+``sdfh1``                                builder stops on a dont_touch register
+``inv0``,      ``INVx2_ASAP7_75t_R``
+``inv1``
+``buf0``,      ``BUFx2_ASAP7_75t_R``
+``buf1``
+``nand2``      ``NAND2x1_ASAP7_75t_R``
+``nor2``       ``NOR2x1_ASAP7_75t_R``
+``aoi22``      ``AOI22x1_ASAP7_75t_R``
+``oai22``      ``OAI22x1_ASAP7_75t_R``
+``ao22``       ``AO22x1_ASAP7_75t_R``    the kit has no MUX2; with an inverter on the
+                                         select, AO22 is one
+``xor2``       ``XOR2x1_ASAP7_75t_L``    the kit's FF view of the RVT XOR2 lacks timing
+                                         groups that its SS view has
+``tie``        ``TIELOx1_ASAP7_75t_R``   drives net ``spare_<cluster>_low``
+============== ========================= =================================================
+
+Every input, the flops' ``CLK``, ``SE``, ``SI`` and ``D`` included, hangs on the cluster's tie net,
+and every output is left open. All cells but the flops are dont_touch, and so is the tie net, so
+that repair neither sizes nor buffers them. Each level's grid aims at about 1% of its placed cells.
+The partition packs 43,000 cells into 13,200 um2 of rows, so its grid has a pitch of 20 um
+(``spare_pitch``), where 40 um would give only 0.2%. The top's grid has a pitch of 50 um, since
+its rows lie in strips and channels between the macros, and most squares of a finer grid
+finds room for a cluster there. The cluster is placed at the free point nearest to its square's
+centre, so a cluster still lands in a 12 um channel or among the SRAM stacks. A spare that stands
+in a placement region joins its group, since legalization keeps other cells out of a region.
+
+Flows and checks that count flops or chains pass the spares by name, each saying why where it does
+so: the stitcher, the stages' constraint checks (a tied clock pin is an unclocked register to the
+timer), the scan coverage of the floorplan check, the scan flush and the threshold share of the
+layout check. Utilization counts them, since they take their sites. The hand-off lists each spare
+with its place (Integration notes, Release 1.2).
+
 Clock tree and routing
 ----------------------
 

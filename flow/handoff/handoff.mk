@@ -66,6 +66,12 @@ $(HANDOFF)/meq_part.spef: $(HANDOFF_STAMP) flow/handoff/spef.tcl
 		HANDOFF_SPEF=$@ openroad -no_splash -threads $(THREADS) -exit flow/handoff/spef.tcl \
 		> $(HANDOFF_WORK)/meq_part_spef.log 2>&1 || { tail -5 $(HANDOFF_WORK)/meq_part_spef.log; false; }
 
+# spare cells of each level with their places, from the routed DEF
+$(HANDOFF)/meq_top_spares.csv: $(HANDOFF_STAMP) flow/handoff/spares.py
+	python3 flow/handoff/spares.py --def $(TOP_FINAL_DEF) --out $@
+$(HANDOFF)/meq_part_spares.csv: $(HANDOFF_STAMP) flow/handoff/spares.py
+	python3 flow/handoff/spares.py --def $(PART)/5_route.def --out $@
+
 # constraints by mode and corner, each session relinking the netlist for its later passes
 HANDOFF_SDC_ALLOWED := ORD-2100
 $(HANDOFF)/meq_top_%.sdc: $(HANDOFF)/meq_top.v $(HANDOFF)/meq_top.spef $(HANDOFF)/meq_part.lef \
@@ -110,12 +116,14 @@ HANDOFF_ENTRIES = \
 		$(level)_physical.v "Routed netlist of $(level) with fill, decap and tap cells" "make handoff (flow/handoff/layout.tcl)" \
 		$(level).spef "Parasitics of $(level), slow and fast extraction corner alike (the kit's rules hold one corner)" \
 			"make handoff (flow/handoff/spef.tcl)" \
+		$(level)_spares.csv "Spare cells of $(level) with their places, for a metal-only change" \
+			"make handoff (flow/handoff/spares.py from the routed DEF)" \
 		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 			$(level)_$(mode)_$(corner).sdc "Constraints of $(level), $(mode) mode, $(call corner_name,$(corner)) corner, one file, port budgets as numbers" \
 				"make handoff (flow/handoff/sdc.tcl from constraints/$(level)_$(mode).sdc)")))
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,meq_top.gds meq_top.lef meq_part.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),meq_top_$(corner).lib meq_part_$(corner).lib) \
-	$(foreach level,meq_top meq_part,$(level).v $(level)_physical.v $(level).spef \
+	$(foreach level,meq_top meq_part,$(level).v $(level)_physical.v $(level).spef $(level)_spares.csv \
 		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(mode)_$(corner).sdc))))
 
 handoff-views: $(HANDOFF)/MANIFEST
