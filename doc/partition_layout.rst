@@ -58,11 +58,43 @@ Scan
 
 After the floorplan every ``DFFHQN`` becomes the ``SDFH`` of the same drive and threshold, with
 ``SE`` on ``scan_en``. A first placement, driven by wire length alone, gives the flops their places,
-and the chains are stitched by location: the flops are cut into four vertical strips of equal count,
-one a chain, in the order of the ``scan_in`` pins. Each chain climbs the west half of its strip and
-comes back down the east half, so it starts and ends near the south edge. No chain ends on a
-synchronizer's first stage. ``SDFH`` has only ``QN``, so the chains invert at every flop. Placement
-then runs again, timing-driven, with the chains in place.
+and the flops are cut into four vertical strips of equal count, one a chain, in the order of the
+``scan_in`` pins. Each strip is walked up its west half and back down its east half, so a chain
+starts and ends near the south edge. Within a strip the flops are then gathered by clock gate, as
+at the top: the flops of one gate follow each other in the order of that walk, and the gates come
+in the order in which the walk first meets them. A shift path then crosses between gated branches
+only where one gate's flops end, 60 times in 7,290 links, where the walk alone crossed 1,894
+times. No chain ends on a synchronizer's first stage. ``SDFH`` has only ``QN``, so the chains
+invert at every flop. Placement then runs again, timing-driven, with the chains in place.
+
+Hold repair buffers every shift path whose capture flop sits on a later gated branch than its
+launch flop, and such a buffer hangs on a functional ``QN`` net, so it toggles in normal
+operation. ``make part-hold-report`` counts the hold buffers of the tree and routing stages by the
+ends that they serve, scan inputs (shift) or any other pin (functional). The partition was built
+from RTL twice on the same commit, with the chains stitched by the walk alone and gathered by gate,
+and each routed layout had its own ``signoff run --only timing`` (runs ``p4_before_timing`` and
+``p4_after_timing``):
+
+=========================================== ======================= =======================
+Figure                                      Walk alone              Gathered by gate
+=========================================== ======================= =======================
+chain links between two clock gates         1,894 of 7,290          60 of 7,290
+hold buffers behind the tree, shift         234                     10
+hold buffers behind the tree, functional    651                     932
+hold buffers in the routed layout, shift    559                     21
+hold buffers in the routed layout, func.    883                     1,392
+hold at FF, shift and functional modes      +6.5 ps                 +8.8 ps
+setup at SS                                 +36.2 ps                +21.5 ps
+signal wire length                          216,579 um              209,511 um
+=========================================== ======================= =======================
+
+Five buffers of the first build served both kinds of end and are counted as functional. The
+functional buffers that came on serve the input side: the capture registers' ``D`` pins, the
+AND-OR gates ahead of them and the sample memory's data pins, whose hold budget counts from the
+ports at the mean clock arrival. No chain runs there, and the cause of the rise was not traced
+further. The setup figure fell in the repair on global routes, which in the second build resized
+1,258 cells on paths that had met (768 threshold swaps, 472 smaller sizes) and left +15 ps in the
+layout timer. The first build's repair changed nothing there.
 
 Placement
 ---------
@@ -75,6 +107,53 @@ endpoint. The placed netlist is proved equal to the RTL with ``scan_en`` held lo
 
 The first run on the committed RTL (``runs/part_place.rst``) met setup by 13 ps. Its worst paths are
 the 12-bit significand products, which take one stage each.
+
+Spare cells
+-----------
+
+Spare cells let a later change be made in metal alone. They are placed in the clock tree stage,
+once the tree is built and the hold repair has run, so that neither the stitcher nor the tree
+builder ever sees them, and the stage's legalization then moves them into free sites. The proc
+``place_spare_cells`` (``flow/common/spares.tcl``) serves both levels. It puts one cluster in each
+square of a grid over the core, on three rows and clear of every macro with its keep-out and of
+every placement blockage, and leaves out a square where no such point lies within 0.4 of the pitch
+of its centre. A cluster holds these cells, all named ``spare_<cluster>_<role>``:
+
+============== ========================= =================================================
+Role           Cell                      Note
+============== ========================= =================================================
+``sdfh0``,     ``SDFHx1_ASAP7_75t_R``    the flow's scan flop; no dont_touch, as the tree
+``sdfh1``                                builder stops on a dont_touch register
+``inv0``,      ``INVx2_ASAP7_75t_R``
+``inv1``
+``buf0``,      ``BUFx2_ASAP7_75t_R``
+``buf1``
+``nand2``      ``NAND2x1_ASAP7_75t_R``
+``nor2``       ``NOR2x1_ASAP7_75t_R``
+``aoi22``      ``AOI22x1_ASAP7_75t_R``
+``oai22``      ``OAI22x1_ASAP7_75t_R``
+``ao22``       ``AO22x1_ASAP7_75t_R``    the kit has no MUX2; with an inverter on the
+                                         select, AO22 is one
+``xor2``       ``XOR2x1_ASAP7_75t_L``    the kit's FF view of the RVT XOR2 lacks timing
+                                         groups that its SS view has
+``tie``        ``TIELOx1_ASAP7_75t_R``   drives net ``spare_<cluster>_low``
+============== ========================= =================================================
+
+Every input, the flops' ``CLK``, ``SE``, ``SI`` and ``D`` included, hangs on the cluster's tie net,
+and every output is left open. All cells but the flops are dont_touch, and so is the tie net, so
+that repair neither sizes nor buffers them. Each level's grid aims at about 1% of its placed cells.
+The partition packs 43,000 cells into 13,200 um2 of rows, so its grid has a pitch of 20 um
+(``spare_pitch``), where 40 um would give only 0.2%. The top's grid has a pitch of 50 um, since
+its rows lie in strips and channels between the macros, and most squares of a finer grid
+finds room for a cluster there. The cluster is placed at the free point nearest to its square's
+centre, so a cluster still lands in a 12 um channel or among the SRAM stacks. A spare that stands
+in a placement region joins its group, since legalization keeps other cells out of a region.
+
+Flows and checks that count flops or chains pass the spares by name, each saying why where it does
+so: the stitcher, the stages' constraint checks (a tied clock pin is an unclocked register to the
+timer), the scan coverage of the floorplan check, the scan flush and the threshold share of the
+layout check. Utilization counts them, since they take their sites. The hand-off lists each spare
+with its place (Integration notes, Release 1.2).
 
 Clock tree and routing
 ----------------------
