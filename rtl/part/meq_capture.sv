@@ -38,6 +38,9 @@ module meq_capture
 
   logic gated_clk;
   logic enable;
+  logic beat_clk;
+  logic noise_low_clk;
+  logic beat3_clk;
 
   logic beat_valid;
   logic [1:0] beat;
@@ -46,6 +49,8 @@ module meq_capture
   logic beat_last;
   logic sample_high_valid;
   logic [63:0] sample_high;
+  logic [255:0] noise_low;
+  logic [63:0] noise_high;
 
   logic [5:0] info_h_exp [INFO_DEPTH];
   logic [5:0] info_sample_exp [INFO_DEPTH];
@@ -61,19 +66,27 @@ module meq_capture
     .gated_clk(gated_clk)
   );
 
-  // beat register
+  // beat register, loaded by every beat
+  meq_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= in_valid;
     end
-    if (in_valid) begin
-      beat <= in_beat;
-      beat_data <= in_data;
-      beat_exp <= in_exp;
-      beat_last <= in_last;
-    end
+  end
+
+  always_ff @(posedge beat_clk) begin
+    beat <= in_beat;
+    beat_data <= in_data;
+    beat_exp <= in_exp;
+    beat_last <= in_last;
   end
 
   // H goes to memory straight from beats 0 and 1
@@ -88,14 +101,40 @@ module meq_capture
     end else begin
       sample_high_valid <= beat_valid && (beat == 2'd3);
     end
-    sample_high <= beat_data[191:128];
   end
 
   assign sample_write = (beat_valid && (beat == 2'd3)) || sample_high_valid;
   assign sample_write_word = sample_high_valid;
   assign sample_write_data = sample_high_valid ? sample_high : beat_data[127:64];
 
-  // N of beats 2 and 3, and the exponents
+  // N of beat 2 with its exponent, and of beat 3 with the upper y
+  meq_clock_gate u_noise_low_gate (
+    .clk(clk),
+    .enable(beat_valid && (beat == 2'd2)),
+    .test_enable(scan_en),
+    .gated_clk(noise_low_clk)
+  );
+
+  always_ff @(posedge noise_low_clk) begin
+    noise_low <= beat_data;
+    noise_exp <= beat_exp;
+  end
+
+  meq_clock_gate u_beat3_gate (
+    .clk(clk),
+    .enable(beat_valid && (beat == 2'd3)),
+    .test_enable(scan_en),
+    .gated_clk(beat3_clk)
+  );
+
+  always_ff @(posedge beat3_clk) begin
+    noise_high <= beat_data[63:0];
+    sample_high <= beat_data[191:128];
+  end
+
+  assign noise_data = {noise_high, noise_low};
+
+  // exponents and last flag of each RE
   always_ff @(posedge gated_clk) begin
     if (beat_valid) begin
       case (beat)
@@ -103,12 +142,7 @@ module meq_capture
           h_exp <= beat_exp;
           info_h_exp[info_slot] <= beat_exp;
         end
-        2'd2: begin
-          noise_data[255:0] <= beat_data;
-          noise_exp <= beat_exp;
-        end
         2'd3: begin
-          noise_data[319:256] <= beat_data[63:0];
           info_sample_exp[info_slot] <= beat_exp;
           info_last[info_slot] <= beat_last;
         end

@@ -24,6 +24,10 @@ module meq_gram
 
   logic gated_clk;
   logic enable;
+  logic [1:0] h_clk;
+  logic noise_clk;
+  logic init_clk;
+  logic init_loaded;
 
   logic [31:0] h_raw [16];
   logic active;
@@ -116,15 +120,23 @@ module meq_gram
     .gated_clk(gated_clk)
   );
 
-  // H from the memory, element 4k + i is H(k, i)
-  always_ff @(posedge gated_clk) begin
-    for (int element = 0; element < 8; element++) begin
-      if (h_load[0]) begin
-        h_raw[element] <= h_read_data[32*element +: 32];
-      end
-      if (h_load[1]) begin
-        h_raw[element + 8] <= h_read_data[32*element +: 32];
-      end
+  // H from the memory, element 4k + i is H(k, i), each word behind its own gate
+  for (genvar word = 0; word < 2; word++) begin : g_h_word
+    logic [255:0] value;
+
+    meq_clock_gate u_gate (
+      .clk(clk),
+      .enable(h_load[word]),
+      .test_enable(scan_en),
+      .gated_clk(h_clk[word])
+    );
+
+    always_ff @(posedge h_clk[word]) begin
+      value <= h_read_data;
+    end
+
+    for (genvar element = 0; element < 8; element++) begin : g_element
+      assign h_raw[element + 8*word] = value[32*element +: 32];
     end
   end
 
@@ -190,13 +202,37 @@ module meq_gram
 
   assign init_select = active && (init_count[2:1] == 2'd0) && ((init_count[4:3] != 2'd2) || !init_count[0]);
 
+  meq_clock_gate u_noise_gate (
+    .clk(clk),
+    .enable(init_select),
+    .test_enable(scan_en),
+    .gated_clk(noise_clk)
+  );
+
+  always_ff @(posedge noise_clk) begin
+    init_raw_a <= noise[init_entry_a];
+    init_raw_b <= noise[init_entry_b];
+    init_diagonal_a <= entry_diagonal(init_entry_a);
+    init_diagonal_b <= entry_diagonal(init_entry_b);
+  end
+
+  // The start values load only in the cycle after a select, since nothing reads them otherwise.
   always_ff @(posedge gated_clk) begin
-    if (init_select) begin
-      init_raw_a <= noise[init_entry_a];
-      init_raw_b <= noise[init_entry_b];
-      init_diagonal_a <= entry_diagonal(init_entry_a);
-      init_diagonal_b <= entry_diagonal(init_entry_b);
+    if (!rst_n) begin
+      init_loaded <= 1'b0;
+    end else begin
+      init_loaded <= init_select;
     end
+  end
+
+  meq_clock_gate u_init_gate (
+    .clk(clk),
+    .enable(init_loaded),
+    .test_enable(scan_en),
+    .gated_clk(init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
     init_a <= convert(init_raw_a, noise_exp, 1'b0, init_diagonal_a);
     init_b <= convert(init_raw_b, noise_exp, 1'b0, init_diagonal_b);
   end
@@ -233,16 +269,34 @@ module meq_gram
     .out_sum(sum_b)
   );
 
-  // finished entries, diagonal imaginary parts cleared; MAC A holds entries 0 to 4, MAC B 5 to 9
-  always_ff @(posedge gated_clk) begin
-    for (int entry = 0; entry < 5; entry++) begin
-      if (done_a && (done_entry_a == 4'(entry))) begin
-        gram[entry] <= '{re: sum_a.re, im: entry_diagonal(4'(entry)) ? MF_ZERO : sum_a.im};
-      end
-      if (done_b && (done_entry_b == 4'(entry + 5))) begin
-        gram[entry + 5] <= '{re: sum_b.re, im: entry_diagonal(4'(entry + 5)) ? MF_ZERO : sum_b.im};
-      end
+  // finished entries, diagonal imaginary parts cleared; MAC A holds entries 0 to 4, MAC B 5 to 9,
+  // and each entry has its own gate
+  for (genvar entry = 0; entry < 10; entry++) begin : g_entry
+    logic entry_clk;
+    logic written;
+    cmf_t sum;
+    cmf_t value;
+
+    if (entry < 5) begin : g_mac_a
+      assign written = done_a && (done_entry_a == 4'(entry));
+      assign sum = sum_a;
+    end else begin : g_mac_b
+      assign written = done_b && (done_entry_b == 4'(entry));
+      assign sum = sum_b;
     end
+
+    meq_clock_gate u_gate (
+      .clk(clk),
+      .enable(written),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= '{re: sum.re, im: entry_diagonal(4'(entry)) ? MF_ZERO : sum.im};
+    end
+
+    assign gram[entry] = value;
   end
 
   always_ff @(posedge gated_clk) begin
