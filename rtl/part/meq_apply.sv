@@ -108,27 +108,56 @@ module meq_apply
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (h_load[0]) begin
-      h_column[0] <= h_read_data[32*load_column +: 32];
-      h_column[1] <= h_read_data[32*{1'b1, load_column} +: 32];
+  // Each half of the H column and of y, and the exponents, has its own gate.
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic h_clk;
+    logic sample_clk;
+    logic [31:0] h_value [2];
+    logic [31:0] sample_value [2];
+
+    meq_clock_gate u_h_gate (
+      .clk(clk),
+      .enable(h_load[half]),
+      .test_enable(scan_en),
+      .gated_clk(h_clk)
+    );
+
+    always_ff @(posedge h_clk) begin
+      h_value[0] <= h_read_data[32*load_column +: 32];
+      h_value[1] <= h_read_data[32*{1'b1, load_column} +: 32];
     end
-    if (h_load[1]) begin
-      h_column[2] <= h_read_data[32*load_column +: 32];
-      h_column[3] <= h_read_data[32*{1'b1, load_column} +: 32];
-    end
-    for (int antenna = 0; antenna < 2; antenna++) begin
-      if (sample_load[0]) begin
-        sample_raw[antenna] <= sample_read_data[32*antenna +: 32];
+
+    meq_clock_gate u_sample_gate (
+      .clk(clk),
+      .enable(sample_load[half]),
+      .test_enable(scan_en),
+      .gated_clk(sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        sample_value[antenna] <= sample_read_data[32*antenna +: 32];
       end
-      if (sample_load[1]) begin
-        sample_raw[antenna + 2] <= sample_read_data[32*antenna +: 32];
-      end
     end
-    if (z_start) begin
-      h_exp_q <= h_exp;
-      sample_exp_q <= sample_exp;
+
+    for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
+      assign h_column[antenna + 2*half] = h_value[antenna];
+      assign sample_raw[antenna + 2*half] = sample_value[antenna];
     end
+  end
+
+  logic exp_clk;
+
+  meq_clock_gate u_exp_gate (
+    .clk(clk),
+    .enable(z_start),
+    .test_enable(scan_en),
+    .gated_clk(exp_clk)
+  );
+
+  always_ff @(posedge exp_clk) begin
+    h_exp_q <= h_exp;
+    sample_exp_q <= sample_exp;
   end
 
   // issue counters, z on even counts from z_start, x' on even counts from done
@@ -227,14 +256,36 @@ module meq_apply
     .out_sum(mac_sum)
   );
 
-  // finished sums
-  always_ff @(posedge gated_clk) begin
-    if (mac_done && !mac_done_tag[2]) begin
-      z_next[mac_done_tag[1:0]] <= mac_sum;
+  // finished sums, each z(i) behind its own gate, and all four moved at done
+  for (genvar layer = 0; layer < 4; layer++) begin : g_z
+    logic next_clk;
+    cmf_t next_value;
+
+    meq_clock_gate u_gate (
+      .clk(clk),
+      .enable(mac_done && !mac_done_tag[2] && (mac_done_tag[1:0] == 2'(layer))),
+      .test_enable(scan_en),
+      .gated_clk(next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      next_value <= mac_sum;
     end
-    if (inv_done) begin
-      z_used <= z_next;
-    end
+
+    assign z_next[layer] = next_value;
+  end
+
+  logic used_clk;
+
+  meq_clock_gate u_used_gate (
+    .clk(clk),
+    .enable(inv_done),
+    .test_enable(scan_en),
+    .gated_clk(used_clk)
+  );
+
+  always_ff @(posedge used_clk) begin
+    z_used <= z_next;
   end
 
   assign result_valid = mac_done && mac_done_tag[2];

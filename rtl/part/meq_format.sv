@@ -65,10 +65,17 @@ module meq_format
   );
 
   // scale by r
-  always_ff @(posedge gated_clk) begin
-    if (recip_load) begin
-      recip_q <= recip;
-    end
+  logic recip_clk;
+
+  meq_clock_gate u_recip_gate (
+    .clk(clk),
+    .enable(recip_load),
+    .test_enable(scan_en),
+    .gated_clk(recip_clk)
+  );
+
+  always_ff @(posedge recip_clk) begin
+    recip_q <= recip;
   end
 
   meq_fmul u_mul_re (
@@ -98,6 +105,24 @@ module meq_format
   // store x(i) and keep the running top exponent, restarted by layer 0
   assign layer_top = (scaled.re.exp > scaled.im.exp) ? scaled.re.exp : scaled.im.exp;
 
+  for (genvar layer = 0; layer < 4; layer++) begin : g_layer
+    logic layer_clk;
+    cmf_t value;
+
+    meq_clock_gate u_gate (
+      .clk(clk),
+      .enable(scale_valid[1] && (scale_layer[1] == 2'(layer))),
+      .test_enable(scan_en),
+      .gated_clk(layer_clk)
+    );
+
+    always_ff @(posedge layer_clk) begin
+      value <= scaled;
+    end
+
+    assign layer_value[layer] = value;
+  end
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       convert_valid <= 1'b0;
@@ -105,7 +130,6 @@ module meq_format
       convert_valid <= scale_valid[1] && (scale_layer[1] == 2'd3);
     end
     if (scale_valid[1]) begin
-      layer_value[scale_layer[1]] <= scaled;
       if (scale_layer[1] == 2'd0 || layer_top > top_exp) begin
         top_exp <= layer_top;
       end
@@ -144,11 +168,21 @@ module meq_format
         out_last <= in_last;
       end
     end
-    if (convert_valid) begin
-      out_exp <= block_exp;
-      for (int part = 0; part < 8; part++) begin
-        out_data[16*part +: 16] <= negative[part] ? -magnitude[part] : magnitude[part];
-      end
+  end
+
+  logic out_clk;
+
+  meq_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(convert_valid),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_exp <= block_exp;
+    for (int part = 0; part < 8; part++) begin
+      out_data[16*part +: 16] <= negative[part] ? -magnitude[part] : magnitude[part];
     end
   end
 

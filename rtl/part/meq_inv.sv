@@ -400,14 +400,21 @@ module meq_inv
   assign top_exp[0] = (entry_re[0].exp > entry_re[4].exp) ? entry_re[0].exp : entry_re[4].exp;
   assign top_exp[1] = (entry_re[7].exp > entry_re[9].exp) ? entry_re[7].exp : entry_re[9].exp;
 
-  always_ff @(posedge gated_clk) begin
-    if (started[1]) begin
-      if (entry_re[0] == MF_ZERO && entry_re[4] == MF_ZERO && entry_re[7] == MF_ZERO &&
-          entry_re[9] == MF_ZERO) begin
-        shift <= 8'sd0;
-      end else begin
-        shift <= 8'sd32 - 8'((top_exp[0] > top_exp[1]) ? top_exp[0] : top_exp[1]);
-      end
+  logic shift_clk;
+
+  meq_clock_gate u_shift_gate (
+    .clk(clk),
+    .enable(started[1]),
+    .test_enable(scan_en),
+    .gated_clk(shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    if (entry_re[0] == MF_ZERO && entry_re[4] == MF_ZERO && entry_re[7] == MF_ZERO &&
+        entry_re[9] == MF_ZERO) begin
+      shift <= 8'sd0;
+    end else begin
+      shift <= 8'sd32 - 8'((top_exp[0] > top_exp[1]) ? top_exp[0] : top_exp[1]);
     end
   end
 
@@ -583,13 +590,14 @@ module meq_inv
     end
   end
 
-  // reciprocal
+  // reciprocal, taken out with the held adjugate
   meq_inv_recip u_recip (
     .clk(gated_clk),
+    .scan_en(scan_en),
     .load(write_any[DET_DEST]),
     .divisor(written[DET_DEST].re),
     .shift(shift),
-    .capture(started[INV_LATENCY - 1]),
+    .capture_clk(hold_clk),
     .recip(recip)
   );
 
