@@ -195,6 +195,40 @@ module part_tb;
     end
   end
 
+  // The Gram array's N select has its own gate, which may open only in reset and in the cycles in
+  // which the array selects an N entry: counts 4, 5, 12, 13 and 20 of its issue counter, which
+  // starts 7 cycles after beat 0. REs come at least RE_INTERVAL cycles apart, so the latest beat 0
+  // counts.
+  localparam int NOISE_SELECTS = 5;
+  localparam int NOISE_SELECT_CYCLE [NOISE_SELECTS] = '{11, 12, 19, 20, 27};
+  longint noise_ticks = 0;
+  time noise_rise_time = 0;
+
+  always @(posedge dut.u_gram.noise_clk) begin
+    noise_rise_time = $time;
+  end
+
+  always @(negedge clk) begin
+    longint offset;
+    bit expected_edge;
+    if (noise_rise_time == clk_rise_time && clk_rise_time != 0) begin
+      noise_ticks++;
+      expected_edge = 1'b0;
+      if (issued > 0) begin
+        offset = cycle - 1 - beat0_cycle[issued - 1];
+        for (int select = 0; select < NOISE_SELECTS; select++) begin
+          expected_edge |= (offset == NOISE_SELECT_CYCLE[select]);
+        end
+      end
+      if (!reset_at_edge && !expected_edge) begin
+        errors++;
+        if (errors <= 10) begin
+          $display("part_tb: N select clocked at cycle %0d, not at a select of the latest RE", cycle - 1);
+        end
+      end
+    end
+  end
+
   // results
   always @(posedge clk) begin
     if (rst_n && out_valid) begin
