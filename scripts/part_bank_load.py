@@ -53,6 +53,7 @@ def main():
 
     rows = []
     total_bits = 0
+    edges = 0
     for name, bank in banks.items():
         copies = len(bank["paths"])
         if copies % PARTITIONS:
@@ -61,6 +62,7 @@ def main():
         clocked, loads, changes = (count / bank["counts"][3] for count in bank["counts"][:3])
         bits = bank["bits"]
         total_bits += bits * entries
+        edges += bits * entries * clocked
         size = f"{entries} x {bits}" if entries > 1 else f"{bits}"
         wanted = bits >= GATE_BITS and changes < GATE_LIMIT and bank["gate"] != "own"
         rows.append((name, size, f"{100 * clocked:.1f}", f"{100 * loads:.1f}", f"{100 * changes:.1f}",
@@ -70,7 +72,8 @@ def main():
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     print(f"Window {window.group(1)} to {window.group(2)} ns of the workload run, "
-          f"{bank['counts'][3] // copies} cycles, {PARTITIONS} partitions, {total_bits} bits a partition")
+          f"{bank['counts'][3] // copies} cycles, {PARTITIONS} partitions")
+    print(f"A partition holds {total_bits} bits in these banks, which see {edges:.0f} clock edges a cycle.")
     print()
     print(rule)
     print(" ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip())

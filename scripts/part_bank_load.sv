@@ -96,23 +96,23 @@ module part_bank_load;
 
   // input capture
   `define CAPTURE meq_part.u_capture
-  `BANK(u_beat, "capture: beat register", "unit", `CAPTURE.gated_clk,
-        meq_part.in_valid,
+  `BANK(u_beat, "capture: beat register", "own", `CAPTURE.beat_clk,
+        1'b1,
         {`CAPTURE.beat, `CAPTURE.beat_data, `CAPTURE.beat_exp, `CAPTURE.beat_last})
   `BANK(u_beat_valid, "capture: beat and sample flags", "unit", `CAPTURE.gated_clk,
         1'b1,
         {`CAPTURE.beat_valid, `CAPTURE.sample_high_valid})
-  `BANK(u_sample_high, "capture: upper y staging", "unit", `CAPTURE.gated_clk,
+  `BANK(u_sample_high, "capture: upper y staging", "own", `CAPTURE.beat3_clk,
         1'b1,
         {`CAPTURE.sample_high})
   `BANK(u_h_exp, "capture: H exponent", "unit", `CAPTURE.gated_clk,
         `CAPTURE.beat_valid && `CAPTURE.beat == 2'd0,
         {`CAPTURE.h_exp})
-  `BANK(u_noise_low, "capture: N of beat 2 and its exponent", "unit", `CAPTURE.gated_clk,
-        `CAPTURE.beat_valid && `CAPTURE.beat == 2'd2,
+  `BANK(u_noise_low, "capture: N of beat 2 and its exponent", "own", `CAPTURE.noise_low_clk,
+        1'b1,
         {`CAPTURE.noise_data[255:0], `CAPTURE.noise_exp})
-  `BANK(u_noise_high, "capture: N of beat 3", "unit", `CAPTURE.gated_clk,
-        `CAPTURE.beat_valid && `CAPTURE.beat == 2'd3,
+  `BANK(u_noise_high, "capture: N of beat 3", "own", `CAPTURE.beat3_clk,
+        1'b1,
         {`CAPTURE.noise_data[319:256]})
   for (genvar slot = 0; slot < 8; slot++) begin : g_info
     `BANK(u_h_exp, "capture: H exponent table entry", "unit", `CAPTURE.gated_clk,
@@ -125,12 +125,12 @@ module part_bank_load;
 
   // Gram array
   `define GRAM meq_part.u_gram
-  `BANK(u_gram_h_low, "Gram: H, word 0", "unit", `GRAM.gated_clk,
-        `GRAM.h_load[0],
+  `BANK(u_gram_h_low, "Gram: H, word 0", "own", `GRAM.h_clk[0],
+        1'b1,
         {`GRAM.h_raw[0], `GRAM.h_raw[1], `GRAM.h_raw[2], `GRAM.h_raw[3], `GRAM.h_raw[4], `GRAM.h_raw[5],
          `GRAM.h_raw[6], `GRAM.h_raw[7]})
-  `BANK(u_gram_h_high, "Gram: H, word 1", "unit", `GRAM.gated_clk,
-        `GRAM.h_load[1],
+  `BANK(u_gram_h_high, "Gram: H, word 1", "own", `GRAM.h_clk[1],
+        1'b1,
         {`GRAM.h_raw[8], `GRAM.h_raw[9], `GRAM.h_raw[10], `GRAM.h_raw[11], `GRAM.h_raw[12], `GRAM.h_raw[13],
          `GRAM.h_raw[14], `GRAM.h_raw[15]})
   `BANK(u_gram_count, "Gram: issue counter", "unit", `GRAM.gated_clk,
@@ -140,10 +140,10 @@ module part_bank_load;
         1'b1,
         {`GRAM.select_valid, `GRAM.select_first, `GRAM.select_last, `GRAM.select_entry_a, `GRAM.select_entry_b,
          `GRAM.select_left_a, `GRAM.select_right_a, `GRAM.select_left_b, `GRAM.select_right_b})
-  `BANK(u_gram_noise, "Gram: N select", "unit", `GRAM.gated_clk,
-        `GRAM.init_select,
+  `BANK(u_gram_noise, "Gram: N select", "own", `GRAM.noise_clk,
+        1'b1,
         {`GRAM.init_raw_a, `GRAM.init_raw_b, `GRAM.init_diagonal_a, `GRAM.init_diagonal_b})
-  `BANK(u_gram_init, "Gram: N start values", "unit", `GRAM.gated_clk,
+  `BANK(u_gram_init, "Gram: N start values", "own", `GRAM.init_clk,
         1'b1,
         {`GRAM.init_a, `GRAM.init_b})
   `BANK(u_gram_mac_a, "Gram: MAC A pipeline", "unit", `GRAM.gated_clk,
@@ -153,8 +153,8 @@ module part_bank_load;
         1'b1,
         {`CMAC(`GRAM.u_mac_b)})
   for (genvar entry = 0; entry < 10; entry++) begin : g_gram
-    `BANK(u_entry, "Gram: G entry", "unit", `GRAM.gated_clk,
-          (entry < 5) ? `GRAM.done_a && `GRAM.done_entry_a == entry : `GRAM.done_b && `GRAM.done_entry_b == entry,
+    `BANK(u_entry, "Gram: G entry", "own", `GRAM.g_entry[entry].entry_clk,
+          1'b1,
           {`GRAM.gram[entry]})
   end
 
@@ -163,8 +163,8 @@ module part_bank_load;
   `BANK(u_inv_started, "inversion: start line", "unit", `INV.gated_clk,
         1'b1,
         {`INV.started})
-  `BANK(u_inv_shift, "inversion: normalization shift", "unit", `INV.gated_clk,
-        `INV.started[1],
+  `BANK(u_inv_shift, "inversion: normalization shift", "own", `INV.shift_clk,
+        1'b1,
         {`INV.shift})
   `BANK(u_inv_lane_0, "inversion: lane 0 pipeline", "unit", `INV.gated_clk,
         1'b1,
@@ -205,35 +205,35 @@ module part_bank_load;
             {`INV.g_adj[entry].held_re, `INV.g_adj[entry].g_off_diagonal.held_im})
     end
   end
-  `BANK(u_recip_divisor, "reciprocal: determinant and shift", "unit", `INV.gated_clk,
-        `INV.u_recip.load,
+  `BANK(u_recip_divisor, "reciprocal: determinant and shift", "own", `INV.u_recip.load_clk,
+        1'b1,
         {`INV.u_recip.divisor_man, `INV.u_recip.divisor_sign, `INV.u_recip.divisor_exp, `INV.u_recip.divisor_shift})
   `BANK(u_recip_step, "reciprocal: remainder and step count", "unit", `INV.gated_clk,
         `INV.u_recip.load || `INV.u_recip.remaining != 3'd0,
         {`INV.u_recip.half_remainder, `INV.u_recip.remaining})
-  `BANK(u_recip_quotient, "reciprocal: quotient", "unit", `INV.gated_clk,
-        !`INV.u_recip.load && `INV.u_recip.remaining != 3'd0,
+  `BANK(u_recip_quotient, "reciprocal: quotient", "own", `INV.u_recip.step_clk,
+        1'b1,
         {`INV.u_recip.quotient})
-  `BANK(u_recip_result, "reciprocal: result", "unit", `INV.gated_clk,
-        `INV.u_recip.capture,
+  `BANK(u_recip_result, "reciprocal: result", "own", `INV.hold_clk,
+        1'b1,
         {`INV.u_recip.recip})
 
   // weight apply
   `define APPLY meq_part.u_apply
-  `BANK(u_apply_h_low, "apply: H column, antennas 0 and 1", "unit", `APPLY.gated_clk,
-        `APPLY.h_load[0],
+  `BANK(u_apply_h_low, "apply: H column, antennas 0 and 1", "own", `APPLY.g_half[0].h_clk,
+        1'b1,
         {`APPLY.h_column[0], `APPLY.h_column[1]})
-  `BANK(u_apply_h_high, "apply: H column, antennas 2 and 3", "unit", `APPLY.gated_clk,
-        `APPLY.h_load[1],
+  `BANK(u_apply_h_high, "apply: H column, antennas 2 and 3", "own", `APPLY.g_half[1].h_clk,
+        1'b1,
         {`APPLY.h_column[2], `APPLY.h_column[3]})
-  `BANK(u_apply_y_low, "apply: y, antennas 0 and 1", "unit", `APPLY.gated_clk,
-        `APPLY.sample_load[0],
+  `BANK(u_apply_y_low, "apply: y, antennas 0 and 1", "own", `APPLY.g_half[0].sample_clk,
+        1'b1,
         {`APPLY.sample_raw[0], `APPLY.sample_raw[1]})
-  `BANK(u_apply_y_high, "apply: y, antennas 2 and 3", "unit", `APPLY.gated_clk,
-        `APPLY.sample_load[1],
+  `BANK(u_apply_y_high, "apply: y, antennas 2 and 3", "own", `APPLY.g_half[1].sample_clk,
+        1'b1,
         {`APPLY.sample_raw[2], `APPLY.sample_raw[3]})
-  `BANK(u_apply_exp, "apply: H and y exponents", "unit", `APPLY.gated_clk,
-        `APPLY.z_start,
+  `BANK(u_apply_exp, "apply: H and y exponents", "own", `APPLY.exp_clk,
+        1'b1,
         {`APPLY.h_exp_q, `APPLY.sample_exp_q})
   `BANK(u_apply_count, "apply: issue counters", "unit", `APPLY.gated_clk,
         1'b1,
@@ -246,33 +246,33 @@ module part_bank_load;
         1'b1,
         {`CMAC(`APPLY.u_mac)})
   for (genvar layer = 0; layer < 4; layer++) begin : g_z
-    `BANK(u_z_next, "apply: finished z sum", "unit", `APPLY.gated_clk,
-          `APPLY.mac_done && !`APPLY.mac_done_tag[2] && `APPLY.mac_done_tag[1:0] == layer,
+    `BANK(u_z_next, "apply: finished z sum", "own", `APPLY.g_z[layer].next_clk,
+          1'b1,
           {`APPLY.z_next[layer]})
   end
-  `BANK(u_z_used, "apply: z in use", "unit", `APPLY.gated_clk,
-        `APPLY.inv_done,
+  `BANK(u_z_used, "apply: z in use", "own", `APPLY.used_clk,
+        1'b1,
         {`APPLY.z_used[0], `APPLY.z_used[1], `APPLY.z_used[2], `APPLY.z_used[3]})
 
   // output formatter
   `define FORMAT meq_part.u_format
-  `BANK(u_format_recip, "format: reciprocal", "unit", `FORMAT.gated_clk,
-        `FORMAT.recip_load,
+  `BANK(u_format_recip, "format: reciprocal", "own", `FORMAT.recip_clk,
+        1'b1,
         {`FORMAT.recip_q})
   `BANK(u_format_mul, "format: multipliers and layer tags", "unit", `FORMAT.gated_clk,
         1'b1,
         {`FMUL(`FORMAT.u_mul_re), `FMUL(`FORMAT.u_mul_im), `FORMAT.scale_valid, `FORMAT.scale_layer[0],
          `FORMAT.scale_layer[1]})
   for (genvar layer = 0; layer < 4; layer++) begin : g_layer
-    `BANK(u_layer, "format: scaled layer", "unit", `FORMAT.gated_clk,
-          `FORMAT.scale_valid[1] && `FORMAT.scale_layer[1] == layer,
+    `BANK(u_layer, "format: scaled layer", "own", `FORMAT.g_layer[layer].layer_clk,
+          1'b1,
           {`FORMAT.layer_value[layer]})
   end
   `BANK(u_format_top, "format: top exponent", "unit", `FORMAT.gated_clk,
         `FORMAT.scale_valid[1],
         {`FORMAT.top_exp, `FORMAT.any_nonzero})
-  `BANK(u_format_out, "format: output word and exponent", "unit", `FORMAT.gated_clk,
-        `FORMAT.convert_valid,
+  `BANK(u_format_out, "format: output word and exponent", "own", `FORMAT.out_clk,
+        1'b1,
         {`FORMAT.out_data, `FORMAT.out_exp})
   `BANK(u_format_flags, "format: output flags", "unit", `FORMAT.gated_clk,
         1'b1,
