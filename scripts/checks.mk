@@ -208,3 +208,17 @@ checks-bist: $(CHECKS)/cells.v
 # every check must fail on a bad input
 checks-selftest:
 	python3 scripts/checks_selftest.py
+
+# Register bank loads and SRAM access duty of the top on the workload, from the RTL (not a check;
+# figures for runs/top_gating.rst)
+ACTIVITY := build/activity
+
+.PHONY: activity
+activity:
+	@mkdir -p $(ACTIVITY)
+	python3 scripts/activity.py probe $(ACTIVITY)
+	printf '%s\n' $(call design_files,meq_top) $(wildcard macros/*.sv) $(BENCH_FILES) scripts/sram_duty.sv \
+		$(ACTIVITY)/bank_probe.sv > $(ACTIVITY)/bench.f
+	$(call simulate,$(ACTIVITY)/bench.f,meq_tb,+test=workload,$(ACTIVITY)/workload.log)
+	python3 scripts/activity.py sram $(ACTIVITY)/workload.log | tee $(ACTIVITY)/sram_duty.txt
+	python3 scripts/activity.py banks $(ACTIVITY) $(ACTIVITY)/workload.log | tee $(ACTIVITY)/bank_load.txt

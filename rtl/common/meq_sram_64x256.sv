@@ -1,6 +1,7 @@
 // 64-word by 256-bit single-port SRAM (fakeram7_64x256); read data follows one cycle after a read
 module meq_sram_64x256 (
   input  logic clk,
+  input  logic test_enable,
   input  logic enable,
   input  logic write,
   input  logic [5:0] address,
@@ -8,8 +9,19 @@ module meq_sram_64x256 (
   output logic [255:0] read_data
 );
 
-  fakeram7_64x256 u_ram (
+  logic gated_clk;
+
+  // The macro charges every clock edge, so its clock passes only in access cycles. Read data
+  // holds in between, as it does on an edge without an access.
+  meq_clock_gate u_clock_gate (
     .clk(clk),
+    .enable(enable),
+    .test_enable(test_enable),
+    .gated_clk(gated_clk)
+  );
+
+  fakeram7_64x256 u_ram (
+    .clk(gated_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),

@@ -228,6 +228,7 @@ module meq_part
 
   meq_sram_64x256 u_hmem (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(h_enable),
     .write(h_write),
     .address(h_address),
@@ -258,6 +259,7 @@ module meq_part
 
   meq_sram_128x64 u_smem (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(sample_enable),
     .write(sample_write),
     .address(sample_address),

@@ -68,6 +68,7 @@ module meq_est_mem (
 
     meq_sram_256x256 u_sram (
       .clk(clk),
+      .test_enable(scan_en),
       .enable(enable),
       .write(write_enable),
       .address(address),

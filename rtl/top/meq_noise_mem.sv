@@ -4,6 +4,7 @@
 module meq_noise_mem (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic write,
   input  logic [7:0] write_address,
@@ -44,6 +45,7 @@ module meq_noise_mem (
 
   meq_sram_256x64 u_sram (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(enable),
     .write(write_enable),
     .address(address),

@@ -306,6 +306,7 @@ module meq_top
   meq_noise_mem u_noise_mem (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .write(noise_write),
     .write_address(noise_write_address),
     .write_data(noise_write_data),

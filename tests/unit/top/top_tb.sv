@@ -481,6 +481,43 @@ module top_tb;
     end
   end
 
+  // SRAM clock pins. Each macro sees an edge of its wrapper's clock exactly when the wrapper's
+  // enable was high at that edge, in function and in BIST alike. The order is that of the BIST fail
+  // bits: estimate SRAMs 0 to 3, the noise SRAM, then H and sample memory of each partition.
+  localparam int SRAMS = 13;
+  longint sram_edges [SRAMS];
+
+  always @(posedge clk) begin
+    logic [SRAMS-1:0] enabled;
+    logic [SRAMS-1:0] wrapper_clk;
+    logic [SRAMS-1:0] pin;
+    enabled = {dut.u_part3.u_smem.enable, dut.u_part3.u_hmem.enable, dut.u_part2.u_smem.enable,
+               dut.u_part2.u_hmem.enable, dut.u_part1.u_smem.enable, dut.u_part1.u_hmem.enable,
+               dut.u_part0.u_smem.enable, dut.u_part0.u_hmem.enable, dut.u_noise_mem.u_sram.enable,
+               dut.u_est_mem.g_sram[3].u_sram.enable, dut.u_est_mem.g_sram[2].u_sram.enable,
+               dut.u_est_mem.g_sram[1].u_sram.enable, dut.u_est_mem.g_sram[0].u_sram.enable};
+    #0.25;
+    wrapper_clk = {dut.u_part3.u_smem.clk, dut.u_part3.u_hmem.clk, dut.u_part2.u_smem.clk,
+                   dut.u_part2.u_hmem.clk, dut.u_part1.u_smem.clk, dut.u_part1.u_hmem.clk,
+                   dut.u_part0.u_smem.clk, dut.u_part0.u_hmem.clk, dut.u_noise_mem.u_sram.clk,
+                   dut.u_est_mem.g_sram[3].u_sram.clk, dut.u_est_mem.g_sram[2].u_sram.clk,
+                   dut.u_est_mem.g_sram[1].u_sram.clk, dut.u_est_mem.g_sram[0].u_sram.clk};
+    pin = {dut.u_part3.u_smem.u_ram.clk, dut.u_part3.u_hmem.u_ram.clk, dut.u_part2.u_smem.u_ram.clk,
+           dut.u_part2.u_hmem.u_ram.clk, dut.u_part1.u_smem.u_ram.clk, dut.u_part1.u_hmem.u_ram.clk,
+           dut.u_part0.u_smem.u_ram.clk, dut.u_part0.u_hmem.u_ram.clk, dut.u_noise_mem.u_sram.u_ram.clk,
+           dut.u_est_mem.g_sram[3].u_sram.u_ram.clk, dut.u_est_mem.g_sram[2].u_sram.u_ram.clk,
+           dut.u_est_mem.g_sram[1].u_sram.u_ram.clk, dut.u_est_mem.g_sram[0].u_sram.u_ram.clk};
+    if (dut.core_rst_n === 1'b1) begin
+      for (int sram = 0; sram < SRAMS; sram++) begin
+        if (pin[sram] !== (wrapper_clk[sram] && enabled[sram] === 1'b1)) begin
+          fail($sformatf("SRAM %0d clock pin %b with wrapper clock %b and enable %b", sram, pin[sram],
+                         wrapper_clk[sram], enabled[sram]));
+        end
+        sram_edges[sram] += longint'(pin[sram] === 1'b1);
+      end
+    end
+  end
+
   // east results
   always @(posedge clk) begin
     if (east_valid) begin
@@ -574,6 +611,10 @@ module top_tb;
     end
     $display("top_tb: partition clock edges %0d %0d %0d %0d", part_ticks[0], part_ticks[1], part_ticks[2],
              part_ticks[3]);
+    $display("top_tb: SRAM clock edges %0d %0d %0d %0d %0d, partitions %0d %0d %0d %0d %0d %0d %0d %0d of %0d cycles",
+             sram_edges[0], sram_edges[1], sram_edges[2], sram_edges[3], sram_edges[4], sram_edges[5],
+             sram_edges[6], sram_edges[7], sram_edges[8], sram_edges[9], sram_edges[10], sram_edges[11],
+             sram_edges[12], cycle);
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE cycles_per_re %0.3f", real'(smp_edge[smp_count - 1] - smp_edge[0]) / real'(smp_count - 1));
     $display("FIGURE latency_cycles %0d", LATENCY);
