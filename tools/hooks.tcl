@@ -20,3 +20,8 @@ proc estimate_as_extracted {rules} {
 proc build_clock_trees {root_buffer buffers skew_limit} {
     clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -max_skew $skew_limit
 }
+
+# Hold repair to the margin alone: the tool otherwise also pads ends that already meet it.
+proc repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
