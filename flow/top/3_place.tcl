@@ -214,28 +214,41 @@ global_placement -timing_driven -incremental -density $place_density
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
 
-# input buffers at their pins
-# buffer_ports leaves each input's buffer beside the logic that it feeds, up to 88 um from its pin,
-# and repair rebuffered some of those nets, so that the SoC's driver saw the whole wire as the
+# port buffers at their pins
+# buffer_ports leaves each port's buffer beside the logic on its other side, up to 88 um from its
+# pin, and repair rebuffered some of those nets, so that the SoC's driver saw the whole wire as the
 # pin's load: 13.6 fF at ahb_hwdata[20], which a Liberty model can only give as a lump, over 5 ps
-# from the routed wire at the driver. Each input's buffer now stands at its pin, kept from repair,
-# so that an input's load is one buffer and a short stub whatever the placement behind it does.
-set pin_buffers {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT"} continue
+# from the routed wire at the driver. Each input's first buffer and each output's last one now
+# stand at their pin, kept from repair, so that a port sees one buffer and a short stub whatever
+# the placement behind it does.
+proc port_buffer {bterm} {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-    set loads [$net getITerms]
-    if {[llength $loads] != 1} continue
-    set buffer [[lindex $loads 0] getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} { return "" }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} { return "" }
+    set iterm [lindex $iterms 0]
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+    set direction [$bterm getIoType]
+    if {($direction eq "INPUT" && ![$iterm isInputSignal]) || ($direction eq "OUTPUT" && ![$iterm isOutputSignal])} { return "" }
+    return $inst
+}
+
+set pin_buffers {INPUT {} OUTPUT {}}
+foreach bterm [$block getBTerms] {
+    set direction [$bterm getIoType]
+    if {$direction ni {INPUT OUTPUT}} continue
+    set buffer [port_buffer $bterm]
+    if {$buffer eq ""} continue
     set pin [$bterm getBBox]
     set master [$buffer getMaster]
     set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    lappend pin_buffers $buffer
+    $buffer setDoNotTouch 1
+    [$bterm getNet] setDoNotTouch 1
+    dict lappend pin_buffers $direction $buffer
     # Legalization keeps a cell out of any region that its group does not own.
     foreach group [$block getGroups] {
         foreach box [[$group getRegion] getBoundaries] {
@@ -245,12 +258,10 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-if {[llength $pin_buffers] == 0} { error "place: buffer_ports left no input buffer" }
-foreach buffer $pin_buffers {
-    $buffer setDoNotTouch 1
-    [[$buffer findITerm A] getNet] setDoNotTouch 1
+dict for {direction buffers} $pin_buffers {
+    if {[llength $buffers] == 0} { error "place: buffer_ports left no [string tolower $direction] buffer" }
 }
-puts "place: [llength $pin_buffers] input buffers at their pins"
+puts "place: [llength [dict get $pin_buffers INPUT]] input and [llength [dict get $pin_buffers OUTPUT]] output buffers at their pins"
 
 estimate_parasitics -placement
 repair_design
