@@ -1,6 +1,7 @@
-# Hold buffers of the top by endpoint group and cause, on a stage's database (HOLD_STAGE) with its
-# own estimates: each hold buffer is charged to the endpoint it serves, then all are taken out in
-# the session and the hold misses that are left are classed.
+# Hold buffers of the top by endpoint group and cause, on a stage's database (HOLD_STAGE) with the
+# estimates that its repair used: each hold buffer is charged to the endpoint it serves, then all
+# are taken out in the session and the hold misses that are left are classed. The routed stage is
+# classed on global routes made again without the buffers, priced as extraction will price them.
 
 set input_stage $::env(HOLD_STAGE)
 set stage $input_stage
@@ -8,8 +9,8 @@ source flow/top/session.tcl
 read_top_constraints $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_as_extracted $platform_dir/rcx_patterns.rules
 set estimate [expr {$stage eq "4_cts" ? "placement" : "global_routing"}]
-estimate_parasitics -$estimate
 set block [ord::get_db_block]
 
 proc plain {name} { string map {\\ {}} $name }
@@ -91,11 +92,23 @@ dict for {name ends} $buffer_ends {
     dict incr buffer_count $class
 }
 
-puts "hold_report: $stage, [llength $hold_buffers] hold buffers, [dict size $end_class] endpoints under $hold_margin ps without them"
-puts [format "%-26s %-14s %9s %8s" group cause endpoints buffers]
-foreach class [lsort -unique [concat [dict keys $miss_count] [dict keys $buffer_count]]] {
+# every group has a row, causes as found
+set groups {west_inputs sram_inputs top_registers scan spine_to_partitions partitions_to_east_merge}
+set classes [lsort -unique [concat [dict keys $miss_count] [dict keys $buffer_count]]]
+foreach group $groups {
+    if {[lsearch -index 0 $classes $group] < 0} { lappend classes [list $group -] }
+}
+set delay_count [llength [lmap inst [$block getInsts] { expr {[regexp {^west_delay} [$inst getName]] ? $inst : [continue]} }]]
+set total [llength $hold_buffers]
+
+puts "hold_report: $stage, $total hold buffers, [dict size $end_class] endpoints under $hold_margin ps without them"
+puts [format "%-26s %-14s %9s %8s %10s" group cause endpoints buffers "of target"]
+foreach class [lsort -index 0 $classes] {
     lassign $class group cause
     set misses [expr {[dict exists $miss_count $class] ? [dict get $miss_count $class] : 0}]
     set buffers [expr {[dict exists $buffer_count $class] ? [dict get $buffer_count $class] : 0}]
-    puts [format "%-26s %-14s %9d %8d" $group $cause $misses $buffers]
+    puts [format "%-26s %-14s %9d %8d %9.1f%%" $group $cause $misses $buffers [expr {100.0 * $buffers / $hold_buffer_target}]]
 }
+puts [format "%-26s %-14s %9d %8d %9.1f%%" total - [dict size $end_class] $total [expr {100.0 * $total / $hold_buffer_target}]]
+puts "hold_report: target at most $hold_buffer_target hold buffers after routing, every class counted: [expr {$total <= $hold_buffer_target ? "within it by [expr {$hold_buffer_target - $total}]" : "over it by [expr {$total - $hold_buffer_target}]"}]"
+puts "hold_report: $delay_count west input delay cells besides, one a west input at most, not hold buffers"

@@ -69,6 +69,7 @@ set port_window 25
 set static_ports {scan_en test_mode rst_n hresetn}
 set setup_margin 10
 set hold_margin 5
+set hold_buffer_target 800
 set west_hold_offset 10
 set route_slack_reach 60
 set route_repair_rounds 2

@@ -5,7 +5,7 @@ TOP_FLOW := flow/top/settings.tcl flow/top/session.tcl flow/top/timing.tcl flow/
 	flow/common/clocks.tcl flow/common/scan.tcl tools/stage.tcl
 
 .PHONY: top-floorplan top-grid top-place top-check top-check-test top-picture top-cts top-groute top-route top-gds \
-	top-route-picture top-hold-report
+	top-route-picture top-hold-report top-hold-report-routed
 
 PART_LIB_FF := $(PART)/meq_part_ff.lib
 PART_GDS := $(PART)/6_final.gds
@@ -75,8 +75,9 @@ top-route-picture: $(TOP_PNR)/5_2_route.png
 $(TOP_PNR)/%.png: $(TOP_PNR)/%.def flow/top/picture.tcl
 	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit flow/top/picture.tcl > $(TOP_PNR)/picture_$*.log 2>&1
 
-# hold buffers by endpoint group and cause, behind the tree and on global routes
+# hold buffers by endpoint group and cause, behind the tree and on global routes, and after routing
 top-hold-report: $(TOP_PNR)/reports/hold_4_cts.txt $(TOP_PNR)/reports/hold_5_1_groute.txt
+top-hold-report-routed: $(TOP_PNR)/reports/hold_5_2_route.txt
 $(TOP_PNR)/reports/hold_%.txt: $(TOP_PNR)/%.odb flow/top/hold_report.tcl $(TOP_FLOW)
 	HOLD_STAGE=$* $(call layout_stage,flow/top/hold_report.tcl,,$(TOP_PNR)/reports/hold_$*.log,$(TOP_TIMED_ALLOWED))
 	sed -n '/^hold_report:/,/^The run ends/p' $(TOP_PNR)/reports/hold_$*.log | grep -v '^\[\|^The run ends' > $@
