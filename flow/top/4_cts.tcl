@@ -68,6 +68,19 @@ proc leaf_nets {} {
     return $leaves
 }
 
+# A twin of a leaf buffer, on the same input net and placed at x y (dbu), driving a new clock net
+proc twin_buffer {driver name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_$name]
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 set leaves [leaf_nets]
 if {![llength $leaves]} { error "cts: no ungated leaf of the clk tree found" }
 foreach pin $sram_clocks {
@@ -81,15 +94,8 @@ foreach pin $sram_clocks {
     }
     lassign $best net distance driver
     set ram [$pin getInst]
-    set name [string map {. _ [ _ ] _ \\ {}} [$ram getName]]
-    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_sram_$name]
-    set ram_net [odb::dbNet_create $block clknet_sram_$name]
-    $ram_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    [$buffer findITerm Y] connect $ram_net
-    $pin connect $ram_net
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-    $buffer setPlacementStatus PLACED
+    set buffer [twin_buffer $driver sram_[string map {. _ [ _ ] _ \\ {}} [$ram getName]] $pin_x $pin_y]
+    $pin connect [[$buffer findITerm Y] getNet]
     puts "cts: [$ram getName]/clk from [$buffer getName], a twin of [$driver getName] [format %.1f [ord::dbu_to_microns $distance]] um away"
 }
 global_connect
@@ -217,7 +223,139 @@ dict for {key members} $groups {
     }
 }
 puts "cts: $moves moves of leaf buffers towards the mean arrival, [dict size $groups] leaves of port registers"
+
+# staging gate on its launch gate's branch
+# The spine's staging registers capture the west sample registers (88 of the 100 staging ends
+# that missed hold in release 1.1), and the tree may hang their gate on a leaf of another branch,
+# far from it: that took 272 hold buffers on global routes. Unless the gate's clock already
+# passes the input net of its launch gate's leaf buffer, it takes its clock from that net through
+# a twin of the leaf buffer placed beside it, or through two in a row where the staging branch
+# behind the gate is shallower than the launch branch. An early staging clock only moves the miss
+# to the registers that the staging registers launch to, so the feed kept is the one with the
+# least sum of hold shortfalls under the margin.
+proc hold_shortfall {} {
+    set total 0.0
+    foreach path_end [find_timing_paths -path_delay min -slack_max $::hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+        set total [expr {$total + $::hold_margin - [$path_end slack] * 1e12}]
+    }
+    return $total
+}
+
+# a chain of twins of a leaf buffer from the leaf's input net to a pin, at the pin's cell
+proc feed_by_twins {pin leaf count} {
+    set block [ord::get_db_block]
+    lassign [[$pin getInst] getLocation] x y
+    set buffers {}
+    set driver $leaf
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [twin_buffer $driver staging_gate_$index $x $y]
+        if {$index > 0} {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect [[[lindex $buffers end] findITerm Y] getNet]
+        }
+        lappend buffers $buffer
+    }
+    $pin disconnect
+    $pin connect [[[lindex $buffers end] findITerm Y] getNet]
+    return $buffers
+}
+
+proc remove_twins {buffers} {
+    foreach buffer [lreverse $buffers] {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
+set gate [$block findInst $staging_gate]
+set launch_leaf [clock_driver [[[$block findInst $staging_launch_gate] findITerm CLK] getNet]]
+if {$launch_leaf eq "" || ![string match BUF* [[$launch_leaf getMaster] getName]]} {
+    error "cts: $staging_launch_gate has no leaf buffer"
+}
+set gate_clock [$gate findITerm CLK]
+set feed [$gate_clock getNet]
+set branch [[$launch_leaf findITerm A] getNet]
+set net $feed
+while {$net ne $branch && [set driver [clock_driver $net]] ne ""} {
+    set net [[clock_input $driver] getNet]
+}
+if {$net eq $branch} {
+    puts "cts: $staging_gate hangs below [$branch getName], as $staging_launch_gate does, from [[clock_driver $feed] getName]"
+} else {
+    estimate_parasitics -placement
+    set best [list 0 [hold_shortfall]]
+    set tries [list "[$feed getName] [format %.0f [lindex $best 1]] ps"]
+    foreach count {1 2} {
+        set buffers [feed_by_twins $gate_clock $launch_leaf $count]
+        estimate_parasitics -placement
+        set shortfall [hold_shortfall]
+        lappend tries "$count twins [format %.0f $shortfall] ps"
+        if {$shortfall < [lindex $best 1]} { set best [list $count $shortfall] }
+        $gate_clock disconnect
+        remove_twins $buffers
+        $gate_clock connect $feed
+    }
+    if {[lindex $best 0] > 0} {
+        feed_by_twins $gate_clock $launch_leaf [lindex $best 0]
+        global_connect
+    }
+    estimate_parasitics -placement
+    puts "cts: $staging_gate fed by [lindex $best 0] twins of [$launch_leaf getName]; hold shortfall [join $tries {, }]"
+}
 read_top_constraints $sdc_file
+
+# Repair prices wires as extraction will, not by the platform's layer averages: on those, the
+# staging gate's long feed read twice its routed delay, and hold repair buffered for the offset.
+estimate_as_extracted $platform_dir/rcx_patterns.rules
+estimate_parasitics -placement
+
+# west input delay cells
+# A west input's minimum delay is 0 ns from the mean arrival, with its register at the mean, so
+# each missed hold by some 40 ps, which repair met with three or four hold buffers on the path.
+# One delay cell beside the pin's buffer now takes their place, the smallest that leaves the hold
+# margin and $delay_guard ps more, since the wires that the routes bring are not yet known. An
+# earlier leaf for those registers would only move the miss to the SRAM and staging inputs that
+# they launch to.
+proc hold_slack {pin_name} {
+    get_property [get_pins $pin_name] slack_min
+}
+
+# The delay cells are barred from repair, which would take them for any short path.
+unset_dont_use $delay_cells
+set delay_inserted {}
+foreach port [get_ports -filter "direction == input" west_*] {
+    set net [[$block findBTerm [get_name $port]] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set pin_buffer [[lindex [$net getITerms] 0] getInst]
+    set buffer_output [string map {\\ {}} [$pin_buffer getName]]/Y
+    if {[hold_slack $buffer_output] >= $hold_margin + $delay_guard} continue
+    lassign [$pin_buffer getLocation] x y
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $buffer_output]] -filter "direction == input"]
+    set cell [insert_buffer -buffer_cell [lindex $delay_cells end] -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name west_delay -net_name west_delay]
+    set inst [$block findInst [get_full_name $cell]]
+    if {[$pin_buffer getGroup] ne "NULL"} { [$pin_buffer getGroup] addInst $inst }
+    lappend delay_inserted $inst
+}
+estimate_parasitics -placement
+set delay_sizes {}
+foreach inst $delay_inserted {
+    set output [string map {\\ {}} [$inst getName]]/Y
+    set size [lindex $delay_cells end]
+    foreach smaller [lreverse [lrange $delay_cells 0 end-1]] {
+        replace_cell [get_cells [string map {\\ {}} [$inst getName]]] $smaller
+        if {[hold_slack $output] < $hold_margin + $delay_guard} {
+            replace_cell [get_cells [string map {\\ {}} [$inst getName]]] $size
+            break
+        }
+        set size $smaller
+    }
+    $inst setDoNotTouch 1
+    dict incr delay_sizes $size
+}
+set_dont_use $delay_cells
+puts "cts: [llength $delay_inserted] west input delay cells ([join [lmap {size count} $delay_sizes { string cat "$count $size" }] {, }])"
 estimate_parasitics -placement
 
 report_clock_skew > $report_dir/4_cts_skew.txt
@@ -228,7 +366,7 @@ report_worst_slack -min -digits 1
 
 # repair
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 check_macros

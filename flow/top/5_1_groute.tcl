@@ -6,6 +6,10 @@ source flow/top/session.tcl
 read_top_constraints $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# Wires are priced as extraction will price them, so that repair, hold repair above all, sees the
+# offsets that the detailed route keeps: on the platform's layer averages a long clock feed read
+# twice its routed delay.
+estimate_as_extracted $platform_dir/rcx_patterns.rules
 
 # M7 only over the partitions
 # Outside them M7 keeps its room for the supply straps and the top's own wiring stays on M2 to M6.
@@ -61,7 +65,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -verbose -allow_congestion
 estimate_parasitics -global_routing
@@ -70,7 +74,7 @@ estimate_parasitics -global_routing
 # to $route_repair_rounds more times.
 for {set round 0} {$round < $route_repair_rounds && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {incr round} {
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
     detailed_placement
     global_route -verbose -allow_congestion
     estimate_parasitics -global_routing
@@ -80,10 +84,9 @@ global_route -congestion_report_file $report_dir/5_1_groute_congestion.rpt -verb
 # long wires over their limits
 # A few nets still cross the die to a single load, such as one from a repair buffer at the east
 # edge to a scan input in the spine head, and their far pins break the slew limit once routed.
-# With estimates that follow extraction, each pin over its slew or load limit gets a buffer: a load
-# pin halfway along from its driver, a driver beside itself. The stage's slew repair would do
-# more than that: it also buffers every net into or over a partition.
-estimate_as_extracted $platform_dir/rcx_patterns.rules
+# Each pin over its slew or load limit gets a buffer: a load pin halfway along from its driver, a
+# driver beside itself. The stage's slew repair would do more than that: it also buffers every net
+# into or over a partition.
 estimate_parasitics -global_routing
 
 proc limit_violators {} {

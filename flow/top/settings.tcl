@@ -71,5 +71,9 @@ set setup_margin 10
 set hold_margin 5
 set hold_buffer_target 800
 set west_hold_offset 10
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set delay_guard 5
+set staging_gate u_spine.u_staging_gate.u_icg
+set staging_launch_gate u_west_in.u_smp_gate.u_icg
 set route_slack_reach 60
 set route_repair_rounds 2
