@@ -26,7 +26,7 @@ PART_FLOW := flow/part/settings.tcl flow/common/platform.tcl flow/common/checks.
 # make is given.
 $(PART)/%: override THREADS := 8
 
-.PHONY: all part part-picture part-synth part-floorplan part-place part-cts part-route part-gds part-views part-equiv part-check top-synth \
+.PHONY: all part part-picture part-synth part-floorplan part-place part-cts part-route part-recover part-gds part-views part-equiv part-check top-synth \
 	early-part early-top cases sim signoff ci clean-part
 
 all: part-gds part-views part-equiv top-synth top-place
@@ -59,12 +59,41 @@ $(PART)/4_cts.odb: $(PART)/3_place.odb flow/part/4_cts.tcl constraints/meq_part_
 	@grep -E "^worst slack|^tns|^Design area" $(PART)/4_cts.log
 
 # The technology LEF's density rules on M5 have no router step, and it has no antenna rules; metal
-# fill is not done here, and ASAP7 needs no antenna repair.
+# fill is not done here, and ASAP7 needs no antenna repair. The routing stage's database, DEF and
+# netlist are kept as 5_route_base.*, and threshold recovery writes 5_route.* from them, which the
+# later steps read.
 ROUTE_ALLOWED := DRT-9890,ANT-9700
 part-route: $(PART)/5_route.odb
-$(PART)/5_route.odb: $(PART)/4_cts.odb flow/part/5_route.tcl constraints/meq_part_func.sdc $(PART_FLOW)
+$(PART)/5_route_base.odb: $(PART)/4_cts.odb flow/part/5_route.tcl constraints/meq_part_func.sdc $(PART_FLOW)
 	$(call layout_stage,flow/part/5_route.tcl,placement power_grid routed route_violations clocked timed,$(PART)/5_route.log,$(ROUTE_ALLOWED))
 	@grep -E "^worst slack|^tns|^Design area" $(PART)/5_route.log
+	for kind in odb def v; do mv $(PART)/5_route.$$kind $(PART)/5_route_base.$$kind; done
+$(PART)/5_route_base.def $(PART)/5_route_base.v: $(PART)/5_route_base.odb
+
+# Threshold recovery after routing, down to the stop in ps (runs/recovery.rst), on the parasitics
+# that flat timing reads. Each level's stop stands in a file that changes only with its value, so
+# that a new stop remakes the recovery. RECOVER_METHOD=repair has the timer's own power recovery
+# take the place of the threshold steps.
+PART_RECOVER_STOP ?= 16
+RECOVER_METHOD ?= swap
+
+%_base.spef: %_base.odb scripts/extract_spef.tcl
+	CHECK_LAYOUT=$< CHECK_SPEF=$@ $(call layout_stage,scripts/extract_spef.tcl,,$*_base_spef.log)
+
+define write_changed
+@mkdir -p $(@D)
+@echo '$(1)' | cmp -s - $@ || echo '$(1)' > $@
+endef
+
+.PHONY: FORCE
+$(PART)/recover_stop.txt: FORCE
+	$(call write_changed,$(PART_RECOVER_STOP))
+
+part-recover: $(PART)/5_route.odb
+$(PART)/5_route.odb: $(PART)/5_route_base.odb $(PART)/5_route_base.spef $(PART)/recover_stop.txt flow/part/6_recover.tcl \
+		flow/common/recover.tcl constraints/meq_part_func.sdc $(PART_FLOW)
+	RECOVER_STOP=$(PART_RECOVER_STOP) RECOVER_METHOD=$(RECOVER_METHOD) $(call layout_stage,flow/part/6_recover.tcl,placement power_grid routed clocked timed,$(PART)/6_recover.log)
+	@grep -E "^recover:|^worst slack|^tns" $(PART)/6_recover.log
 $(PART)/5_route.def $(PART)/5_route.v: $(PART)/5_route.odb
 
 # GDS: the routed DEF with the cells' drawn layouts; the fakeram macros have none
