@@ -4,7 +4,7 @@ TOP_PNR := build/toppnr
 TOP_FLOW := flow/top/settings.tcl flow/top/session.tcl flow/top/timing.tcl flow/common/platform.tcl flow/common/checks.tcl \
 	flow/common/clocks.tcl flow/common/scan.tcl tools/stage.tcl
 
-.PHONY: top-floorplan top-grid top-place top-check top-check-test top-picture top-cts top-groute top-route top-gds \
+.PHONY: top-floorplan top-grid top-place top-check top-check-test top-picture top-cts top-groute top-route top-recover top-gds \
 	top-route-picture top-hold-report
 
 PART_LIB_FF := $(PART)/meq_part_ff.lib
@@ -55,10 +55,27 @@ $(TOP_PNR)/5_1_groute.odb: $(TOP_PNR)/4_cts.odb flow/top/5_1_groute.tcl $(TOP_FL
 	$(call layout_stage,flow/top/5_1_groute.tcl,placement power_grid clocked,$(TOP_PNR)/5_1_groute.log,$(TOP_TIMED_ALLOWED))
 	@grep -E "^worst slack|^tns|^Design area|^groute:|Total *[0-9]" $(TOP_PNR)/5_1_groute.log
 
+# As at the partition, the routing stage's outputs are kept as 5_2_route_base.*, and threshold
+# recovery writes 5_2_route.* from them.
 top-route: $(TOP_PNR)/5_2_route.odb
-$(TOP_PNR)/5_2_route.odb: $(TOP_PNR)/5_1_groute.odb flow/top/5_2_route.tcl $(TOP_FLOW)
+$(TOP_PNR)/5_2_route_base.odb: $(TOP_PNR)/5_1_groute.odb flow/top/5_2_route.tcl $(TOP_FLOW)
 	$(call layout_stage,flow/top/5_2_route.tcl,placement power_grid routed route_violations clocked,$(TOP_PNR)/5_2_route.log,$(TOP_ROUTE_ALLOWED))
 	@grep -E "^worst slack|^tns|^Design area" $(TOP_PNR)/5_2_route.log
+	for kind in odb def v; do mv $(TOP_PNR)/5_2_route.$$kind $(TOP_PNR)/5_2_route_base.$$kind; done
+$(TOP_PNR)/5_2_route_base.def $(TOP_PNR)/5_2_route_base.v: $(TOP_PNR)/5_2_route_base.odb
+
+# The partitions' views carry no power, which the timer's power report names (STA-9720); the
+# recovery's figures count the top's own cells.
+TOP_RECOVER_STOP ?= 16
+TOP_RECOVER_ALLOWED := $(TOP_TIMED_ALLOWED),STA-9720
+$(TOP_PNR)/recover_stop.txt: FORCE
+	$(call write_changed,$(TOP_RECOVER_STOP))
+
+top-recover: $(TOP_PNR)/5_2_route.odb
+$(TOP_PNR)/5_2_route.odb: $(TOP_PNR)/5_2_route_base.odb $(TOP_PNR)/5_2_route_base.spef $(TOP_PNR)/recover_stop.txt \
+		flow/top/6_recover.tcl flow/common/recover.tcl constraints/meq_top_func.sdc $(PART_LIB_SS) $(PART_LIB_FF) $(TOP_FLOW)
+	RECOVER_STOP=$(TOP_RECOVER_STOP) RECOVER_METHOD=$(RECOVER_METHOD) $(call layout_stage,flow/top/6_recover.tcl,placement power_grid routed clocked,$(TOP_PNR)/6_recover.log,$(TOP_RECOVER_ALLOWED))
+	@grep -E "^recover:|^worst slack|^tns" $(TOP_PNR)/6_recover.log
 $(TOP_PNR)/5_2_route.def $(TOP_PNR)/5_2_route.v: $(TOP_PNR)/5_2_route.odb
 
 # GDS: the routed DEF with the cells' and the partition's drawn layouts; the fakeram macros have none
