@@ -27,7 +27,7 @@ PART_FLOW := flow/part/settings.tcl flow/common/platform.tcl flow/common/checks.
 $(PART)/%: override THREADS := 8
 
 .PHONY: all part part-picture part-synth part-floorplan part-place part-cts part-route part-recover part-gds part-views part-equiv part-check top-synth \
-	early-part early-top cases sim signoff ci clean-part
+	early-part early-top cases sim signoff ci clean-part recover-loop
 
 all: part-gds part-views part-equiv top-synth top-place
 
@@ -145,6 +145,40 @@ early-part: $(PART)/3_place.def
 
 early-top: $(TOP_PNR)/3_place.def
 	signoff run signoff/meq_top.toml -j $(THREADS) --early $(TOP_PNR)/3_place.def
+
+# Threshold recovery with flat timing in the loop (runs/recovery.rst). Both levels are recovered
+# down to their stops, from the starting stops on, and flat timing is split by where the paths
+# run. Where setup at SS falls under the guard, the stop of each level that the short paths run
+# through rises by the shortfall, and the loop goes round again; a new partition stop rebuilds the
+# top on the new views. The stops that pass are the ones to commit as PART_RECOVER_STOP and
+# TOP_RECOVER_STOP.
+FLAT_GUARD := 15
+PART_RECOVER_START := 16
+TOP_RECOVER_START := 16
+RECOVER_TRIES := 4
+recover-loop:
+	@mkdir -p $(CHECKS)
+	@part_stop=$(PART_RECOVER_START); top_stop=$(TOP_RECOVER_START); \
+	for try in $$(seq $(RECOVER_TRIES)); do \
+		log=$(CHECKS)/recover_loop_$$try.log; \
+		echo "recover-loop: try $$try, stops $$part_stop ps (partition) and $$top_stop ps (top), log $$log"; \
+		$(MAKE) --no-print-directory part-views top-recover checks-flat-split \
+			PART_RECOVER_STOP=$$part_stop TOP_RECOVER_STOP=$$top_stop > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep -E "^recover: after|^FLAT " $$log; \
+		read part_short top_short hold_missed < <(awk -v guard=$(FLAT_GUARD) ' \
+			$$1 == "FLAT" && $$3 == "max" && $$5 != "none" && $$5 < guard { short[$$4] = guard - $$5 } \
+			$$1 == "FLAT" && $$3 == "min" && $$5 != "none" && $$5 < 0 { missed = 1 } \
+			END { print short["inside"] + short["across"] + 0, short["outside"] + short["across"] + 0, missed + 0 }' \
+			$(CHECKS)/flat_split_SS.log $(CHECKS)/flat_split_FF.log); \
+		if [ "$$hold_missed" = 1 ]; then echo "recover-loop: flat hold missed, see $(CHECKS)/flat_split_*.log"; exit 1; fi; \
+		if [ "$$part_short" = 0 ] && [ "$$top_short" = 0 ]; then \
+			echo "recover-loop: flat setup at SS meets $(FLAT_GUARD) ps at stops of $$part_stop ps (partition) and $$top_stop ps (top)"; \
+			exit 0; \
+		fi; \
+		part_stop=$$(awk -v stop=$$part_stop -v short=$$part_short 'BEGIN { print stop + int(short + 0.999) }'); \
+		top_stop=$$(awk -v stop=$$top_stop -v short=$$top_short 'BEGIN { print stop + int(short + 0.999) }'); \
+	done; \
+	echo "recover-loop: flat setup still under $(FLAT_GUARD) ps after $(RECOVER_TRIES) tries"; exit 1
 
 # vectors and testbench
 cases:

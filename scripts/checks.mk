@@ -19,7 +19,7 @@ TOP_DESIGN ?= meq_top
 # window of the workload run inside its sustained part, in ns
 POWER_WORKLOAD_WINDOW := 20000 22000
 
-.PHONY: checks checks-scan-part checks-scan-top checks-reset-part checks-reset-top checks-flat-timing \
+.PHONY: checks checks-scan-part checks-scan-top checks-reset-part checks-reset-top checks-flat-timing checks-flat-split \
 	checks-layout checks-power checks-bist checks-selftest checks-part-parasitics checks-top-parasitics checks-floorplan
 
 checks checks-% $(CHECKS)/%: THREADS := 2
@@ -129,6 +129,17 @@ checks-flat-timing:
 	-CHECK_CORNER=SS $(FLAT_SETUP) $(call layout_stage,scripts/flat_timing.tcl,,$(CHECKS)/flat_SS.log)
 	-CHECK_CORNER=FF $(FLAT_SETUP) $(call layout_stage,scripts/flat_timing.tcl,,$(CHECKS)/flat_FF.log)
 	python3 scripts/flat_check.py --logs $(CHECKS)/flat_SS.log $(CHECKS)/flat_FF.log --signoff $(TOP_SIGNOFF_REPORT)
+
+# Flat timing split by where paths start and end (inside a partition, in the top, or across an
+# edge), for the threshold recovery loop
+checks-flat-split:
+	$(call need,$(TOP_FINAL_V) $(TOP_FINAL_LAYOUT) $(PART_FINAL_V) $(PART_FINAL_LAYOUT),flat split)
+	$(CHECKS_MAKE) checks-part-parasitics checks-top-parasitics
+	rm -f $(CHECKS)/flat_split_SS.log $(CHECKS)/flat_split_FF.log
+	for corner in SS FF; do \
+		CHECK_CORNER=$$corner $(FLAT_SETUP) $(call layout_stage,flow/common/recover_flat.tcl,,$(CHECKS)/flat_split_$$corner.log) || exit 1; \
+	done
+	@grep -h "^FLAT .* \(inside\|outside\|across\) " $(CHECKS)/flat_split_SS.log $(CHECKS)/flat_split_FF.log
 
 # utilization, threshold flavours and clock trees of both levels
 checks-layout:
