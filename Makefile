@@ -26,8 +26,8 @@ PART_FLOW := flow/part/settings.tcl flow/common/platform.tcl flow/common/checks.
 # make is given.
 $(PART)/%: override THREADS := 8
 
-.PHONY: all part part-picture part-synth part-floorplan part-place part-cts part-route part-gds part-views part-equiv part-check part-hold-report top-synth \
-	early-part early-top cases sim signoff ci clean-part
+.PHONY: all part part-picture part-synth part-floorplan part-place part-cts part-route part-recover part-gds part-views part-equiv part-check part-hold-report top-synth \
+	early-part early-top cases sim signoff ci clean-part recover-loop
 
 all: part-gds part-views part-equiv top-synth top-place
 
@@ -59,12 +59,41 @@ $(PART)/4_cts.odb: $(PART)/3_place.odb flow/part/4_cts.tcl flow/common/spares.tc
 	@grep -E "^worst slack|^tns|^Design area" $(PART)/4_cts.log
 
 # The technology LEF's density rules on M5 have no router step, and it has no antenna rules; metal
-# fill is not done here, and ASAP7 needs no antenna repair.
+# fill is not done here, and ASAP7 needs no antenna repair. The routing stage's database, DEF and
+# netlist are kept as 5_route_base.*, and threshold recovery writes 5_route.* from them, which the
+# later steps read.
 ROUTE_ALLOWED := DRT-9890,ANT-9700
 part-route: $(PART)/5_route.odb
-$(PART)/5_route.odb: $(PART)/4_cts.odb flow/part/5_route.tcl constraints/meq_part_func.sdc $(PART_FLOW)
+$(PART)/5_route_base.odb: $(PART)/4_cts.odb flow/part/5_route.tcl constraints/meq_part_func.sdc $(PART_FLOW)
 	$(call layout_stage,flow/part/5_route.tcl,placement power_grid routed route_violations clocked timed,$(PART)/5_route.log,$(ROUTE_ALLOWED))
 	@grep -E "^worst slack|^tns|^Design area" $(PART)/5_route.log
+	for kind in odb def v; do mv $(PART)/5_route.$$kind $(PART)/5_route_base.$$kind; done
+$(PART)/5_route_base.def $(PART)/5_route_base.v: $(PART)/5_route_base.odb
+
+# Threshold recovery after routing, down to the stop in ps (runs/recovery.rst), on the parasitics
+# that flat timing reads. Each level's stop stands in a file that changes only with its value, so
+# that a new stop remakes the recovery. RECOVER_METHOD=repair has the timer's own power recovery
+# take the place of the threshold steps.
+PART_RECOVER_STOP ?= 16
+RECOVER_METHOD ?= swap
+
+%_base.spef: %_base.odb scripts/extract_spef.tcl
+	CHECK_LAYOUT=$< CHECK_SPEF=$@ $(call layout_stage,scripts/extract_spef.tcl,,$*_base_spef.log)
+
+define write_changed
+@mkdir -p $(@D)
+@echo '$(1)' | cmp -s - $@ || echo '$(1)' > $@
+endef
+
+.PHONY: FORCE
+$(PART)/recover_stop.txt: FORCE
+	$(call write_changed,$(PART_RECOVER_STOP))
+
+part-recover: $(PART)/5_route.odb
+$(PART)/5_route.odb: $(PART)/5_route_base.odb $(PART)/5_route_base.spef $(PART)/recover_stop.txt flow/part/6_recover.tcl \
+		flow/common/recover.tcl constraints/meq_part_func.sdc $(PART_FLOW)
+	RECOVER_STOP=$(PART_RECOVER_STOP) RECOVER_METHOD=$(RECOVER_METHOD) $(call layout_stage,flow/part/6_recover.tcl,placement power_grid routed clocked timed,$(PART)/6_recover.log)
+	@grep -E "^recover:|^worst slack|^tns" $(PART)/6_recover.log
 $(PART)/5_route.def $(PART)/5_route.v: $(PART)/5_route.odb
 
 # GDS: the routed DEF with the cells' drawn layouts; the fakeram macros have none
@@ -123,6 +152,40 @@ early-part: $(PART)/3_place.def
 
 early-top: $(TOP_PNR)/3_place.def
 	signoff run signoff/meq_top.toml -j $(THREADS) --early $(TOP_PNR)/3_place.def
+
+# Threshold recovery with flat timing in the loop (runs/recovery.rst). Both levels are recovered
+# down to their stops, from the starting stops on, and flat timing is split by where the paths
+# run. Where setup at SS falls under the guard, the stop of each level that the short paths run
+# through rises by the shortfall, and the loop goes round again; a new partition stop rebuilds the
+# top on the new views. The stops that pass are the ones to commit as PART_RECOVER_STOP and
+# TOP_RECOVER_STOP.
+FLAT_GUARD := 15
+PART_RECOVER_START := 16
+TOP_RECOVER_START := 16
+RECOVER_TRIES := 4
+recover-loop:
+	@mkdir -p $(CHECKS)
+	@part_stop=$(PART_RECOVER_START); top_stop=$(TOP_RECOVER_START); \
+	for try in $$(seq $(RECOVER_TRIES)); do \
+		log=$(CHECKS)/recover_loop_$$try.log; \
+		echo "recover-loop: try $$try, stops $$part_stop ps (partition) and $$top_stop ps (top), log $$log"; \
+		$(MAKE) --no-print-directory part-views top-recover checks-flat-split \
+			PART_RECOVER_STOP=$$part_stop TOP_RECOVER_STOP=$$top_stop > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep -E "^recover: after|^FLAT " $$log; \
+		read part_short top_short hold_missed < <(awk -v guard=$(FLAT_GUARD) ' \
+			$$1 == "FLAT" && $$3 == "max" && $$5 != "none" && $$5 < guard { short[$$4] = guard - $$5 } \
+			$$1 == "FLAT" && $$3 == "min" && $$5 != "none" && $$5 < 0 { missed = 1 } \
+			END { print short["inside"] + short["across"] + 0, short["outside"] + short["across"] + 0, missed + 0 }' \
+			$(CHECKS)/flat_split_SS.log $(CHECKS)/flat_split_FF.log); \
+		if [ "$$hold_missed" = 1 ]; then echo "recover-loop: flat hold missed, see $(CHECKS)/flat_split_*.log"; exit 1; fi; \
+		if [ "$$part_short" = 0 ] && [ "$$top_short" = 0 ]; then \
+			echo "recover-loop: flat setup at SS meets $(FLAT_GUARD) ps at stops of $$part_stop ps (partition) and $$top_stop ps (top)"; \
+			exit 0; \
+		fi; \
+		part_stop=$$(awk -v stop=$$part_stop -v short=$$part_short 'BEGIN { print stop + int(short + 0.999) }'); \
+		top_stop=$$(awk -v stop=$$top_stop -v short=$$top_short 'BEGIN { print stop + int(short + 0.999) }'); \
+	done; \
+	echo "recover-loop: flat setup still under $(FLAT_GUARD) ps after $(RECOVER_TRIES) tries"; exit 1
 
 # vectors and testbench
 cases:
