@@ -20,7 +20,7 @@ TOP_DESIGN ?= meq_top
 POWER_WORKLOAD_WINDOW := 20000 22000
 
 .PHONY: checks checks-scan-part checks-scan-top checks-reset-part checks-reset-top checks-flat-timing \
-	checks-layout checks-power checks-bist checks-selftest checks-part-parasitics checks-top-parasitics checks-floorplan
+	checks-layout checks-power checks-power-banks checks-bist checks-selftest checks-part-parasitics checks-top-parasitics checks-floorplan
 
 checks checks-% $(CHECKS)/%: THREADS := 2
 
@@ -169,6 +169,26 @@ checks-power: $(CHECKS)/cells.v
 	@status=0; \
 	python3 scripts/power_check.py judge $(CHECKS)/power_workload.log $(CHECKS)/power_idle.log $(CHECKS)/power_one_part.log || status=1; \
 	python3 scripts/power_check.py figures $(CHECKS)/power_workload.log $(CHECKS)/power_idle.log $(CHECKS)/power_one_part.log || status=1; \
+	exit $$status
+
+# Power record beside the check: the timer's groups, leakage by threshold flavour and hold buffers
+# of each level at the three loads, and the clock-pin power of each register bank, over the windows
+# of checks-power, whose parasitics and RTL runs it takes. The check deletes its dumps, so the
+# netlist runs are repeated.
+checks-power-banks: $(CHECKS)/cells.v
+	$(call need,$(CHECKS)/part.spef $(CHECKS)/top.spef $(CHECKS)/bench_gate.f,power banks)
+	@status=0; \
+	for test in workload idle one_part; do \
+		window=$$(python3 scripts/power_check.py window $$test $(CHECKS)/power_rtl_$$test.log "$(POWER_WORKLOAD_WINDOW)") || \
+			{ echo "$$window"; status=1; continue; }; \
+		$(call simulate,$(CHECKS)/bench_gate.f,meq_tb,+test=$$test $$window +dump_file=$(CHECKS)/banks.vcd,$(CHECKS)/banks_gate_$$test.log); \
+		grep -q "^POWER DUMP END" $(CHECKS)/banks_gate_$$test.log || { echo "FAIL  power banks: no dump in $(CHECKS)/banks_gate_$$test.log"; status=1; continue; }; \
+		POWER_VCD=$(CHECKS)/banks.vcd $(FLAT_SETUP) $(call layout_stage,scripts/power_banks.tcl,,$(CHECKS)/power_banks_$$test.log) || status=1; \
+		rm -f $(CHECKS)/banks.vcd; \
+		echo "power banks: $$test"; \
+		python3 scripts/power_banks.py $(CHECKS)/power_banks_$$test.log $(CHECKS)/power_banks_$$test.tsv || status=1; \
+	done; \
+	python3 scripts/hold_split.py $(PART_FINAL_V) $(TOP_FINAL_V) || status=1; \
 	exit $$status
 
 # March BIST of the final netlists under the top's testbench: a clean run, then runs with a fault
