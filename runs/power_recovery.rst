@@ -135,19 +135,19 @@ Register banks
 --------------
 
 A flop's clock pin draws internal power on every edge that reaches it, whether or not the flop
-loads. At full load the clock pins of the partitions' 29,176 flops draw 27.86 mW, three quarters of the
-sequential group, and those of the top's 6,181 flops 4.12 mW. The pin's share is the drop in the
+loads. At full load the clock pins of the partitions' 29,176 flops draw 27.86 mW, three quarters of
+the sequential group, and those of the top's 6,181 flops 4.12 mW. The pin's share is the drop in the
 flop's internal power when that pin alone is given no activity in the timer. The clocks are deleted
 in the session first, since the timer gives a pin on an ungated clock the clock's activity whatever
 is set on it, and every pin then keeps the dump's activity. Flops are grouped by the RTL register
 name that synthesis keeps (``u_gram.h_raw[300]$_DFFE_PP_`` belongs to ``u_gram.h_raw``).
 
-The load shares come from the gating lever's load-share run, the RTL workload at 7b0a055 over
-20,000 to 24,000 ns (3,933 cycles) with the four partitions together: "clocked" is the share of cycles with an edge on the bank's
-clock, "loads" the share with its load condition and "changes" the share with a new value. The
-reach is what a gate open only in the bank's load cycles saves on its clock pins,
-``clock pins * (1 - loads / clocked)``, for banks of 8 bits or more that load in under 25% of
-the cycles and have no gate of their own.
+The load shares come from the gating lever's load-share run, the RTL workload at 7b0a055 over 20,000
+to 24,000 ns (3,933 cycles) with the four partitions together: "clocked" is the share of cycles with
+an edge on the bank's clock, "loads" the share with its load condition and "changes" the share with
+a new value. The reach is what a gate open only in the bank's load cycles saves on its clock pins,
+``clock pins * (1 - loads / clocked)``, for banks of 8 bits or more that load in under 25% of the
+cycles and have no gate of their own.
 
 Partition, clock pins and reach of the four copies together (full load, baseline 7b0a055; shares
 from the RTL run of the same commit):
@@ -280,7 +280,8 @@ Total                            331          1,385        354          1,889
 ================================ ============ ============ ============ ============
 
 The routed top keeps the same 1,889 (``build/toppnr/5_2_route.v``), against 2,338 on global routes
-in the layout of e32784b that release 1.1 kept, and the target of 800. The lines of the report on global routes::
+in the layout of e32784b that release 1.1 kept, and the target of 800. The lines of the report on
+global routes::
 
    hold_report: 5_1_groute, 1889 hold buffers, 354 endpoints under 5 ps without them
    west_inputs                port_budget          317     1475
@@ -329,16 +330,17 @@ The standard-cell target asks 8.69 mW below the baseline's 86.19 mW, and the sig
 17.02 mW below 172.02 mW. A partition's saving counts four times in both, since the top takes each
 partition at its own run's figure.
 
-**Register banks gated by their load enable.** In the partition the figures point at 19 banks.
-The Gram array's H words (``u_gram.h_raw``, 2.20 mW over the four copies) and G entries
-(``u_gram.gram``, 1.33 mW), the weight apply's z registers (``z_used`` and ``z_next``, 1.31 mW)
-and its y and H columns (1.06 mW), and the formatter's scaled layers and output word (0.57 mW)
-make 6.47 of the 7.56 mW that gates open in load cycles can reach. The rest are small banks of the
-capture, the reciprocal and the exponent tables. At the top the configuration registers
-and the job queue lead (1.28 mW of 1.74 mW). On clock pins alone the two levels reach 9.30 mW,
-against a standard-cell gap of 8.69 mW. The multiplexers that the gates replace and the leaves
-behind them (next lever) come on top. The five pipelines that load in every cycle carry 16.82 mW
-and are out of this lever's reach.
+**Register banks gated by their load enable.** In the partition the figures point at 19 banks. The
+Gram array's H words (``u_gram.h_raw``, 2.20 mW over the four copies) and G entries
+(``u_gram.gram``, 1.33 mW), the weight apply's z registers (``z_used`` and ``z_next``, 1.31 mW) and
+its y and H columns (1.06 mW), and the formatter's scaled layers and output word (0.57 mW) make 6.47
+of the 7.56 mW that gates open in load cycles can reach. The rest are small banks of the capture,
+the reciprocal and the exponent tables. At the top the configuration registers and the job queue
+lead (1.28 mW of 1.74 mW). On clock pins alone the two levels reach 9.30 mW, against a standard-cell
+gap of 8.69 mW. A gate costs little beside that, about 0.43 uW as each of the inversion's 88 gates
+draws in these runs. The multiplexers that the gates replace and the leaves behind them (next lever)
+come on top. The five pipelines that load in every cycle carry 16.82 mW and are out of this lever's
+reach.
 
 **SRAM clocks gated by access.** The gates reach 27.30 mW of the 36.61 mW of SRAM power at full
 load in the own check, and about 27.2 mW of sign-off's top figure, which alone would take it from
@@ -357,11 +359,11 @@ fewer saves needs a try.
 
 **Hold by design, not by buffers.** The top keeps 1,889 hold buffers after routing against the
 target of 800. The west inputs take 1,475 of them, 4.7 an input on average, and one delay cell an
-input would leave 317 there. The 323 that met hold without them answer estimates that the route
-does not show. The SRAM inputs (42), scan (45) and top registers (4) are small. The partition
-holds 1,442 a copy, 559 on shift paths, which chains gathered by clock gate address. All hold
-buffers together draw 0.33 mW at full load, 0.018 mW at the top, so this lever serves the count
-and the area, and neither power target.
+input would leave 317 there. The 323 that met hold without them were placed on estimates, as the
+hold record found in release 1.1's layout. The SRAM inputs (42), scan (45) and top registers (4) are
+small. The partition holds 1,442 a copy, and the 559 of them on shift paths are what gathering its
+chains by clock gate addresses. All hold buffers together draw 0.33 mW at full load, 0.018 mW at the
+top, so this lever serves the count and the area, and neither power target.
 
 **Threshold and size recovery.** All standard-cell leakage at TT is 0.27 mW, 0.21 mW of it in SL
 cells, so a higher threshold can save no more than that at the workload. Smaller sizes save some
@@ -369,8 +371,9 @@ internal and switching power too, which these figures cannot tell apart. This le
 and the setup guard.
 
 So the standard-cell target rests on lever 1, 9.30 mW on clock pins against a gap of 8.69 mW,
-with the leaves of lever 3 (about 3.0 mW in the partitions) as the margin. The sign-off target can be met by lever 2 alone, on the
-views, and levers 1 and 3 add their partition savings to it four times over.
+with the leaves of lever 3 (about 3.0 mW in the partitions) as the margin. The sign-off target can
+be met by lever 2 alone, on the views, and levers 1 and 3 add their partition savings to it four
+times over.
 
 After
 -----
@@ -467,8 +470,10 @@ Not measured
   split by bank. The leaves' share in lever 3 is a mean over all flops.
 * The load multiplexers that the gates replace were not priced. They are in the combinational group
   and would add to lever 1.
-* The load shares come from the RTL over 20,000 to 24,000 ns, the power from the netlist over
-  20,000 to 22,000 ns. Both lie in the workload's sustained part.
+* The partition's load shares come from the RTL over 20,000 to 24,000 ns and the top's from the
+  whole run, the power from the netlist over 20,000 to 22,000 ns. The top's shares were taken at
+  f2435c3, whose registers are those of 7b0a055. Its two spine stages carry other names in that
+  run, so their shares are given together and not bank by bank.
 * Only TT was read, without cell delays, so glitches are not counted. The SRAM figures rest on the
   kit's typical-only views (Power at three loads, What the SRAM figures rest on).
 * The partition has no hold report, so its buffers are split by what they drive and were not timed
