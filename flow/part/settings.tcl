@@ -34,5 +34,5 @@ set spare_pitch 20
 
 # clock tree and repair (ps)
 set clock_skew_limit 40
-set setup_margin 10
+set setup_margin 22
 set hold_margin 5
