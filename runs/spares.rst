@@ -58,7 +58,10 @@ Check                        Result
                              DEF
 ``make checks-scan-part``    PASS, 4 chains of 1,823 and 1,824 flops, 0 wrong of 2,054 bits on the
                              routed netlist with its 481 spares
+``make checks-scan-top``     PASS, 20 chains with the partitions' own, 0 wrong of 11,391 bits on
+                             the routed netlists with all spares
 ``make checks-reset-part``   PASS on the RTL and the routed netlist
+``make checks-reset-top``    PASS on the RTL and the routed netlists
 ``make checks-layout``       PASS; partition 55.1%, top 73.8%, SLVT 8.3% of 208,961 cells
 ============================ ======================================================================
 
@@ -112,5 +115,5 @@ Not checked
 -----------
 
 No whole sign-off run has been made with the spares, so timing, power, DRC, LVS and the
-``constrained`` check have not seen them. ``make checks-scan-top``, the top's reset check, power,
-BIST and flat timing were not run.
+``constrained`` check have not seen them. The own checks of power, BIST and flat timing were not
+run, nor was a whole ``make handoff``: only its two spare lists were made.
