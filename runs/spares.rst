@@ -92,6 +92,14 @@ constants do, and the open outputs have no net. The partition's rtl check rested
 compare points on random cycles (``u_apply.u_mac.u_mul_ii.high[10]`` and others), where no
 difference showed in 64 runs of 20,000 cycles.
 
+The partition's timing with its spares had a run of its own, ``signoff run --only timing``
+(``spare_timing_part``), since the trial leaves out the checks that read clocks. All eight passed:
+``constrained`` counted 0 register clock pins without a clock and 0 registers clocked in no mode,
+so the tied spare clocks need no entry there either. Setup at SS was +35.2 ps and hold at FF
++5.7 ps, in shift and functional modes alike, with the worst hold path ending on a scan input
+(``u_gram.u_mac_b.tag[4][3]$_DFF_P_/SI``). ``make part-hold-report`` counted 1,418 hold buffers in
+the routed layout, 22 on shift paths and 1,396 on functional ones, as without spares.
+
 Area
 ----
 
@@ -114,6 +122,6 @@ next, already before the spares went in, and the repair on global routes brought
 Not checked
 -----------
 
-No whole sign-off run has been made with the spares, so timing, power, DRC, LVS and the
-``constrained`` check have not seen them. The own checks of power, BIST and flat timing were not
+No whole sign-off run has been made with the spares, so power, DRC, LVS and the top's timing
+have not seen them. The own checks of power, BIST and flat timing were not
 run, nor was a whole ``make handoff``: only its two spare lists were made.
