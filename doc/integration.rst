@@ -12,7 +12,8 @@ Each level's clock tree stage places them after the scan chains and the tree are
 of twelve cells and a tie cell: two ``SDFHx1`` flops, two ``INVx2``, two ``BUFx2``, ``NAND2x1``,
 ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1`` (a multiplexer with a spare inverter on its
 select, since the kit has no MUX2) and ``XOR2x1`` (Partition layout, section Spare cells). One
-cluster stands in each square of a grid that holds enough free rows:
+cluster stands in each square of a grid that holds enough free rows. The figures are those of the
+layouts of the trial runs ``spare_trial_part2`` and ``spare_trial_top`` (run record Spare cells):
 
 ========== ======== ========== ======= ================= ==========
 Level      Grid     Clusters   Cells   Placed cells      Area
@@ -39,8 +40,9 @@ only wires and vias changed. On the routed database of the level concerned it go
    partition's spares and give a new partition GDS and views, with the same abstract.
 #. Take each input that the change uses off its cluster's tie net and connect it to its new net,
    and connect each output used to its loads. Inputs left unused stay tied.
-#. A spare flop's clock goes on the nearest leaf net under the clock gate that its neighbours use,
-   and its scan enable stays tied low unless the change also stitches it into a chain. ``SDFH`` has
+#. A spare flop's clock goes on the nearest leaf net of the clock gate that the new register
+   belongs behind, and its scan enable stays tied low unless the change also stitches it into a
+   chain. ``SDFH`` has
    no reset, so a register that needs one takes a ``NAND2`` or ``NOR2`` ahead of its data input.
 #. Destroy the wiring of every net whose pins changed, route them with an incremental global route
    and a detailed route, and write the database and the DEF.
