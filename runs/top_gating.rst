@@ -85,3 +85,137 @@ runs, its reason has not been worked out, and the top stays above its bar of 14.
 survivors of the whole draw stand at the sites of release 1.1's T6, T10, T18 and T25
 (``runs/mutants.rst``). The worst path after synthesis is still in the interpolator's multipliers, at
 -133 ps against -109 ps at 7b0a055 before layout.
+
+Register banks of the top gated by their load enable
+----------------------------------------------------
+
+A flop's clock pin costs the same whether or not it loads, so a bank that takes a new value in few
+cycles is cheaper behind a gate that opens only in those cycles. The gate must then be the bank's
+only load condition, with no hold multiplexer behind it. That saves the multiplexers too, and a
+wrong enable corrupts a value that reaches a port, where the testbench sees it.
+
+Load shares on the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make activity`` measures the banks on the RTL of the SRAM change, before any bank was gated.
+``scripts/activity.py probe`` lists every flop and memory of the top outside the partitions, as
+Yosys reads the RTL after ``proc`` and ``opt_dff``, and groups the bits by register. It then writes
+a probe that is bound into the testbench and counts, on the bank's own clock (``clk`` or
+``hclk``), the cycles in which the bank's value differs from that of the cycle before. This is the
+share of cycles with a new value. A bank that loads the same value again is not counted, so the
+share is a lower bound of its load enable's duty. The workload run has 68,562 ``clk`` and 34,864
+``hclk`` cycles, and the window is the full-load one of the SRAM table.
+
+The banks of 8 bits or more that loaded in fewer than a quarter of the cycles and had no gate of
+their own:
+
+================== ============================ ==== ===== ===== ======== ==========================================
+Module             Bank                         Bits Clock Share Share    Gate and its enable
+                                                           (run) (window)
+================== ============================ ==== ===== ===== ======== ==========================================
+``u_regs``         ``weight``, 14 words         448  hclk  0.0%  0.0%     ``g_weight[s].u_weight_gate``: reset, or a
+                                                                          write of word s
+``u_regs``         shadow copy                  454  hclk  0.0%  0.0%     ``u_shadow_gate``: ``config_start``
+``u_regs``         applied configuration        455  clk   0.0%  0.0%     ``u_applied_gate``: core reset or
+                                                                          ``apply_now``
+``u_regs``         ``desc_lo``                  18   hclk  0.0%  0.0%     ``u_desc_gate``: reset, or a write of
+                                                                          ``DESC_LO``
+``u_regs``         ``done_count``, ``last_tag`` 34   hclk  0.0%  0.0%     ``u_done_gate``: ``fabric_quiet`` or
+                                                                          ``job_done_event``
+``u_regs``         BIST status                  14   hclk  0.0%  0.0%     ``u_bist_status_gate``: reset,
+                                                                          ``bist_go`` or ``bist_done_event``
+``u_regs``         coalescing settings          12   hclk  0.0%  0.0%     ``u_coalesce_gate``: reset, or a write of
+                                                                          ``IRQ_COALESCE``
+``u_regs``         core done count              32   clk   0.0%  0.0%     ``u_core_done_gate``: ``core_clear`` or
+                                                                          ``counted_done``
+``u_regs``         ``core_last_tag``            18   clk   0.0%  0.0%     ``u_core_tag_gate``: ``counted_done``
+``u_dispatch``     ``job_done_tag``             18   clk   0.0%  0.0%     ``u_done_tag_gate``: reset or
+                                                                          ``east_done``
+``u_bist_ctrl``    ``bist_fail``                13   clk   0.0%  0.0%     ``u_fail_gate``: reset, ``bist_start``, or
+                                                                          the last settle cycle
+================== ============================ ==== ===== ===== ======== ==========================================
+
+The shadow copy is ``shadow_weight`` with ``shadow_enable``, ``shadow_restart`` and
+``shadow_part_mask``. The applied configuration is ``cfg_weight0`` and ``cfg_weight1``, the weights
+that the interpolator reads for the running job, with ``cfg_part_mask``, ``config_valid`` and
+``applied_enable``. The BIST status is ``bist_status_fail`` with ``bist_status_done``, the
+coalescing settings are ``coalesce_timeout`` with ``coalesce_count``, and the core done count is
+``core_done_count`` with ``core_done_gray``. ``done_count`` took ``done_count_next`` in every cycle,
+but the two differ only with a completion event, so that event (or ``fabric_quiet``) is its load
+condition and it shares ``last_tag``'s gate. Each weight word has a gate of its own, because a
+single gate for all 14 would leave each word's write decode as a hold multiplexer.
+
+Every gate is its bank's only load condition: the bank's ``always_ff`` runs on the gated clock and
+assigns in each branch, either the reset value or the new one. Together the new gates take 1,516
+flops off the free-running clocks, 980 of them on ``hclk`` and 536 on ``clk``, with 24 gates.
+
+Checks of the register gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The results stay bit-exact with the same latency and interval, and the mutant draw lost none of
+its catches. The survivors are those of the SRAM change less ``meq_bist_ctrl.sv:61`` (release
+1.1's T18), which the prover now sets aside as equivalent.
+
+==================================== ============================================================
+Run                                  Result
+==================================== ============================================================
+``make sim``                         all 12 runs pass
+top, design, bench, coverage         pass; 8.000 cycles an RE, latency 137, lines 100%, branches
+(``tr_func_b2``)                     99.83%
+top, mutants (``tr_mut_b2``)         pass; 27 of 30 (2 more proved equivalent) and 16 of 20
+``tests/unit/regs/run.sh``           all passed, the register block with the real gates
+``tests/unit/top/run.sh``            all 19 runs as expected
+``make top-synth``                   22,414 cells against 24,228 before, area 48,286.9 against
+                                     48,449.6 um2
+==================================== ============================================================
+
+Synthesis drops 1,814 cells, mostly the hold multiplexers. Its worst path before layout moved to
+``hclk``: from ``hresetn`` (1.0 ns input budget, 52 loads with no buffer yet) through the
+completion-event logic to ``coalesce_timer``, at -204.7 ps against the 2.0 ns period, where the
+SRAM change had its worst at -133.0 ps in the interpolator. Total negative slack went from -38.1
+to -35.3 ns. The reset now also reaches 17 gate enables. These are estimates with ideal clocks and
+fan-out wires, and the layout's repair buffers such nets, but the ``hclk`` path must be read again
+after placement.
+
+Banks left as they were
+~~~~~~~~~~~~~~~~~~~~~~~
+
+These banks of 8 bits or more were already behind a gate of their own and stay as they are:
+
+* the spine's staging (``staged_sample`` and three exponents, 146 bits, 12.4%) behind
+  ``u_staging_gate``, and its two stages (62.0% and 49.6%) behind their own gates,
+* the west pin registers (``est_pin_data`` and exponent, 262 bits, 4.3%; ``smp_data`` and exponent,
+  134 bits, 12.4%) behind ``u_est_gate`` and ``u_smp_gate``,
+* the interpolator's held weights ``weight0`` and ``weight1`` (32 bits, 0.1%) behind
+  ``u_weight_gate``, and its exponents, shift amounts, pair registers (12.4% each) and noise cache
+  (3.3%) behind theirs,
+* the estimate memory's read register (512 bits, 24.8%), the east merge's output (12.4%), the
+  loader's exponent words, and the dispatcher's job ring and tag FIFO behind ``u_ring_gate`` and
+  ``u_tag_gate``.
+
+These were not gated:
+
+========================== ========================================================================================
+Bank                       Bits, share and reason
+========================== ========================================================================================
+``u_regs.u_queue.entries`` 8 entries of 37 bits, 0.0%. A gate for each entry made the queue a memory with eight
+                           write clocks. The sign-off's mutant prover cannot model that (``$mem_v2``), so it left a
+                           mutant that it otherwise proves equivalent as a survivor, and the top fell to 25 of 30
+                           (``tr_mut_b``). The crossing list also names the array. The entries stay on ``hclk``
+                           with their write decode.
+``job_desc``               37 bits, 0.0%. It loads whenever a job waits in the queue, not on a rare event. The
+                           duty of that condition was not measured.
+sequencer and loader       ``seq_*``, ``release_count``, ``accept_sub``, ``write_*``, ``load_written``, 8 to 14
+                           bits, 0.0% to 12.4%. Each register loads under several conditions of its own, so a gate
+                           for each would need an enable as wide as its next-state logic. Left for a later pass.
+``u_root_gates``           ``reset_count``, 8 bits, 0.2%. A wrong enable would only keep the partitions' clocks
+                           running, which no port shows, as for T25.
+``u_bist_ctrl.u_march``    ``step_address`` and the March checkers, 8 and 16 bits, 0.0%. They lie in
+                           ``rtl/common``, shared with the partition.
+crossing stages            ``done_gray_delay`` and the synchronizers, with ``coalesce_timer`` and
+                           ``core_bist_fail``, 13 to 16 bits, 0.0%. None has a load condition: each takes its input
+                           in every cycle.
+========================== ========================================================================================
+
+Banks that load in most cycles (``re_stage``, the partitions' busy counts, the interpolator's
+product stages and ``part_wait``, 99% and more) were never candidates.

@@ -2,6 +2,7 @@
 module meq_bist_ctrl (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic bist_start,
 
   output logic bist_active,
@@ -30,6 +31,8 @@ module meq_bist_ctrl (
   logic [3:0] part_low_seen;
   logic all_finished;
   logic [SETTLE_CYCLES-1:0] settle;
+  logic fail_load;
+  logic fail_gate_clk;
 
   meq_march #(.ADDRESS_BITS(8), .DEPTH(256)) u_march (
     .clk(clk),
@@ -61,7 +64,6 @@ module meq_bist_ctrl (
       part_bist_start <= 4'd0;
       bist_busy <= 1'b0;
       bist_done <= 1'b0;
-      bist_fail <= 13'd0;
     end else begin
       part_bist_start <= {4{bist_start}};
       if (bist_start) begin
@@ -69,16 +71,32 @@ module meq_bist_ctrl (
         settle <= '0;
         bist_busy <= 1'b1;
         bist_done <= 1'b0;
-        bist_fail <= 13'd0;
       end else if (bist_busy) begin
         part_low_seen <= part_low_seen | ~part_bist_done;
         settle <= {settle[SETTLE_CYCLES-2:0], all_finished};
         if (settle[SETTLE_CYCLES-1]) begin
               bist_busy <= 1'b0;
           bist_done <= 1'b1;
-          bist_fail <= {part_bist_fail[3], part_bist_fail[2], part_bist_fail[1], part_bist_fail[0], memory_fail};
         end
       end
+    end
+  end
+
+  // fail bits, cleared by reset and start and taken with done
+  assign fail_load = !rst_n || bist_start || (bist_busy && settle[SETTLE_CYCLES-1]);
+
+  meq_clock_gate u_fail_gate (
+    .clk(clk),
+    .enable(fail_load),
+    .test_enable(scan_en),
+    .gated_clk(fail_gate_clk)
+  );
+
+  always_ff @(posedge fail_gate_clk) begin
+    if (!rst_n || bist_start) begin
+      bist_fail <= 13'd0;
+    end else begin
+      bist_fail <= {part_bist_fail[3], part_bist_fail[2], part_bist_fail[1], part_bist_fail[0], memory_fail};
     end
   end
 

@@ -137,6 +137,7 @@ module meq_dispatch
   logic [1:0] tag_head;
   logic [1:0] tag_tail;
   logic [2:0] tag_count;
+  logic done_tag_gate_clk;
 
   // slot counter
   always_ff @(posedge clk) begin
@@ -478,7 +479,6 @@ module meq_dispatch
       tag_tail <= '0;
       tag_count <= '0;
       job_done <= 1'b0;
-      job_done_tag <= '0;
       core_busy <= 1'b0;
       job_boundary <= 1'b0;
     end else begin
@@ -487,12 +487,27 @@ module meq_dispatch
       end
       job_done <= east_done;
       if (east_done) begin
-        job_done_tag <= tag_fifo[tag_head];
         tag_head <= tag_head + 2'd1;
       end
       tag_count <= tag_count + 3'(pop) - 3'(east_done);
       core_busy <= (count != 3'd0) || (tag_count != 3'd0) || job_take;
       job_boundary <= (count == 3'd0) && (re_stage == '0) && !job_take;
+    end
+  end
+
+  // tag of the job that finishes, held for the register block
+  meq_clock_gate u_done_tag_gate (
+    .clk(clk),
+    .enable(!rst_n || east_done),
+    .test_enable(scan_en),
+    .gated_clk(done_tag_gate_clk)
+  );
+
+  always_ff @(posedge done_tag_gate_clk) begin
+    if (!rst_n) begin
+      job_done_tag <= '0;
+    end else begin
+      job_done_tag <= tag_fifo[tag_head];
     end
   end
 

@@ -9,6 +9,7 @@ module meq_regs
 (
   input  logic hclk,
   input  logic hresetn,
+  input  logic scan_en,
 
   input  logic ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -147,6 +148,12 @@ module meq_regs
   logic coalesce_timer_run;
   logic coalesce_fire;
   logic [2:0] irq_enable_next;
+  logic [NUM_SYMBOLS-1:0] weight_gate_clk;
+  logic desc_gate_clk;
+  logic coalesce_gate_clk;
+  logic shadow_gate_clk;
+  logic bist_status_gate_clk;
+  logic done_gate_clk;
 
   // ---------------------------------------------------------------- core side (clk)
 
@@ -182,6 +189,9 @@ module meq_regs
   logic [15:0] core_done_gray;
   logic [17:0] core_last_tag;
   logic core_error_toggle;
+  logic core_done_gate_clk;
+  logic core_tag_gate_clk;
+  logic applied_gate_clk;
 
   // ================================================================ bus
 
@@ -291,10 +301,6 @@ module meq_regs
       restart_flag <= 1'b0;
       irq_enable <= 3'd0;
       part_mask <= 4'hF;
-      desc_lo <= 18'd0;
-      for (int symbol = 0; symbol < NUM_SYMBOLS; symbol++) begin
-        weight[symbol] <= WEIGHT_RESET[symbol];
-      end
     end else begin
       restart_flag <= restart_flag && !config_start;
       if (write_phase) begin
@@ -307,13 +313,41 @@ module meq_regs
           end
           INDEX_IRQ_ENABLE: irq_enable <= ahb_hwdata[2:0];
           INDEX_PART_MASK: part_mask <= ahb_hwdata[3:0];
-          INDEX_DESC_LO: desc_lo <= ahb_hwdata[17:0];
-          default: begin
-            if (data_index >= INDEX_WEIGHT) begin
-              weight[data_index[3:0]] <= ahb_hwdata;
-            end
-          end
+          default: ;
         endcase
+      end
+    end
+  end
+
+  // DESC_LO and each weight word load only when written or in reset, each behind its own gate.
+  meq_clock_gate u_desc_gate (
+    .clk(hclk),
+    .enable(!hresetn || (write_phase && (data_index == INDEX_DESC_LO))),
+    .test_enable(scan_en),
+    .gated_clk(desc_gate_clk)
+  );
+
+  always_ff @(posedge desc_gate_clk) begin
+    if (!hresetn) begin
+      desc_lo <= 18'd0;
+    end else begin
+      desc_lo <= ahb_hwdata[17:0];
+    end
+  end
+
+  for (genvar symbol = 0; symbol < NUM_SYMBOLS; symbol++) begin : g_weight
+    meq_clock_gate u_weight_gate (
+      .clk(hclk),
+      .enable(!hresetn || (write_phase && (data_index == INDEX_WEIGHT + 5'(symbol)))),
+      .test_enable(scan_en),
+      .gated_clk(weight_gate_clk[symbol])
+    );
+
+    always_ff @(posedge weight_gate_clk[symbol]) begin
+      if (!hresetn) begin
+        weight[symbol] <= WEIGHT_RESET[symbol];
+      end else begin
+        weight[symbol] <= ahb_hwdata;
       end
     end
   end
@@ -348,17 +382,28 @@ module meq_regs
                          (coalesce_timer_run && (coalesce_timer[13:6] >= coalesce_timeout)) ||
                          (fabric_quiet && (coalesce_pending != 4'd0));
 
-  always_ff @(posedge hclk) begin
+  meq_clock_gate u_coalesce_gate (
+    .clk(hclk),
+    .enable(!hresetn || (write_phase && (data_index == INDEX_IRQ_COALESCE))),
+    .test_enable(scan_en),
+    .gated_clk(coalesce_gate_clk)
+  );
+
+  always_ff @(posedge coalesce_gate_clk) begin
     if (!hresetn) begin
       coalesce_count <= 4'd1;
       coalesce_timeout <= 8'd0;
+    end else begin
+      coalesce_count <= ahb_hwdata[3:0];
+      coalesce_timeout <= ahb_hwdata[15:8];
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
       coalesce_pending <= 4'd0;
       coalesce_timer <= 14'd0;
     end else begin
-      if (write_phase && (data_index == INDEX_IRQ_COALESCE)) begin
-        coalesce_count <= ahb_hwdata[3:0];
-        coalesce_timeout <= ahb_hwdata[15:8];
-      end
       if (coalesce_fire) begin
         coalesce_pending <= 4'd0;
         coalesce_timer <= 14'd0;
@@ -442,13 +487,18 @@ module meq_regs
   end
 
   // held copy for the core, stable while the request is up
-  always_ff @(posedge hclk) begin
-    if (config_start) begin
-      shadow_enable <= ctrl_enable;
-      shadow_restart <= restart_flag;
-      shadow_part_mask <= part_mask;
-      shadow_weight <= weight;
-    end
+  meq_clock_gate u_shadow_gate (
+    .clk(hclk),
+    .enable(config_start),
+    .test_enable(scan_en),
+    .gated_clk(shadow_gate_clk)
+  );
+
+  always_ff @(posedge shadow_gate_clk) begin
+    shadow_enable <= ctrl_enable;
+    shadow_restart <= restart_flag;
+    shadow_part_mask <= part_mask;
+    shadow_weight <= weight;
   end
 
   // ================================================================ BIST request and result
@@ -487,11 +537,18 @@ module meq_regs
   assign bist_done_event = bist_done_seen && !bist_done_previous && !fabric_quiet;
 
   // The fail bits are stable while the done level is high, which qualifies them here.
-  always_ff @(posedge hclk) begin
+  meq_clock_gate u_bist_status_gate (
+    .clk(hclk),
+    .enable(!hresetn || bist_go || bist_done_event),
+    .test_enable(scan_en),
+    .gated_clk(bist_status_gate_clk)
+  );
+
+  always_ff @(posedge bist_status_gate_clk) begin
     if (!hresetn || bist_go) begin
       bist_status_done <= 1'b0;
       bist_status_fail <= 13'd0;
-    end else if (bist_done_event) begin
+    end else begin
       bist_status_done <= 1'b1;
       bist_status_fail <= core_bist_fail;
     end
@@ -522,16 +579,22 @@ module meq_regs
   assign job_done_event = !fabric_quiet && (done_count_next != done_count);
   assign stream_error_event = !fabric_quiet && (error_toggle_delay != error_toggle_previous);
 
-  // LAST_TAG is stable in the core from the count's change until the next completion.
-  always_ff @(posedge hclk) begin
+  // LAST_TAG is stable in the core from the count's change until the next completion. The count
+  // changes only with a completion event, so both registers share its gate.
+  meq_clock_gate u_done_gate (
+    .clk(hclk),
+    .enable(fabric_quiet || job_done_event),
+    .test_enable(scan_en),
+    .gated_clk(done_gate_clk)
+  );
+
+  always_ff @(posedge done_gate_clk) begin
     if (fabric_quiet) begin
       done_count <= 16'd0;
       last_tag <= 18'd0;
     end else begin
       done_count <= done_count_next;
-      if (job_done_event) begin
-        last_tag <= core_last_tag;
-      end
+      last_tag <= core_last_tag;
     end
   end
 
@@ -608,20 +671,32 @@ module meq_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  meq_clock_gate u_core_done_gate (
+    .clk(clk),
+    .enable(core_clear || counted_done),
+    .test_enable(scan_en),
+    .gated_clk(core_done_gate_clk)
+  );
+
+  always_ff @(posedge core_done_gate_clk) begin
     if (core_clear) begin
       core_done_count <= 16'd0;
       core_done_gray <= 16'd0;
-    end else if (counted_done) begin
+    end else begin
       core_done_count <= core_done_count + 16'd1;
       core_done_gray <= to_gray16(core_done_count + 16'd1);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (counted_done) begin
-      core_last_tag <= job_done_tag;
-    end
+  meq_clock_gate u_core_tag_gate (
+    .clk(clk),
+    .enable(counted_done),
+    .test_enable(scan_en),
+    .gated_clk(core_tag_gate_clk)
+  );
+
+  always_ff @(posedge core_tag_gate_clk) begin
+    core_last_tag <= job_done_tag;
   end
 
   always_ff @(posedge clk) begin
@@ -658,7 +733,14 @@ module meq_regs
   end
 
   // The held copy is stable from the request until our acknowledge, so it is sampled directly.
-  always_ff @(posedge clk) begin
+  meq_clock_gate u_applied_gate (
+    .clk(clk),
+    .enable(!core_rst_n || apply_now),
+    .test_enable(scan_en),
+    .gated_clk(applied_gate_clk)
+  );
+
+  always_ff @(posedge applied_gate_clk) begin
     if (!core_rst_n) begin
       config_valid <= 1'b0;
       applied_enable <= 1'b0;
@@ -667,7 +749,7 @@ module meq_regs
         cfg_weight0[symbol] <= WEIGHT_RESET[symbol][15:0];
         cfg_weight1[symbol] <= WEIGHT_RESET[symbol][31:16];
       end
-    end else if (apply_now) begin
+    end else begin
       config_valid <= 1'b1;
       applied_enable <= shadow_enable;
       cfg_part_mask <= shadow_part_mask;

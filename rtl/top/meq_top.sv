@@ -159,6 +159,7 @@ module meq_top
   meq_regs u_regs (
     .hclk(hclk),
     .hresetn(hresetn),
+    .scan_en(scan_en),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),
@@ -196,6 +197,7 @@ module meq_top
   meq_bist_ctrl u_bist_ctrl (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .bist_start(bist_start),
     .bist_busy(bist_busy),
     .bist_done(bist_done),

@@ -30,6 +30,7 @@ module bist_tb;
   meq_bist_ctrl u_bist_ctrl (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .bist_start(bist_start),
     .bist_active(bist_active),
     .bist_enable(bist_enable),

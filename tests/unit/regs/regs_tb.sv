@@ -88,6 +88,7 @@ module regs_tb;
   meq_regs u_regs (
     .hclk(hclk),
     .hresetn(hresetn),
+    .scan_en(1'b0),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),

@@ -41,12 +41,13 @@ must_fail() {
 }
 
 regs_rtl="$root/rtl/top/meq_regs_pkg.sv $root/rtl/top/meq_job_queue.sv $root/rtl/top/meq_regs.sv $root/rtl/top/meq_reset_sync.sv
-  $root/tests/models/AO22x1_ASAP7_75t_R.sv"
+  $root/rtl/common/meq_clock_gate.sv $root/tests/models/ICGx1_ASAP7_75t_R.sv $root/tests/models/AO22x1_ASAP7_75t_R.sv"
 
 compile march_tb march_tb "$root/rtl/common/meq_march.sv" "$root/rtl/common/meq_march_check.sv" \
   "$root/macros/meq_sram_model.sv" "$root/macros/fakeram7_128x64.sv" "$unit/march_tb.sv"
 compile bist_tb bist_tb "$root/rtl/common/meq_march.sv" "$root/rtl/common/meq_march_check.sv" \
-  "$root/rtl/top/meq_bist_ctrl.sv" "$root/macros/meq_sram_model.sv" "$root/macros/fakeram7_256x256.sv" \
+  "$root/rtl/top/meq_bist_ctrl.sv" "$root/rtl/common/meq_clock_gate.sv" "$root/tests/models/ICGx1_ASAP7_75t_R.sv" \
+  "$root/macros/meq_sram_model.sv" "$root/macros/fakeram7_256x256.sv" \
   "$root/macros/fakeram_256x64.sv" "$unit/bist_tb.sv"
 compile regs_tb regs_tb "$root/rtl/common/meq_sync.sv" $regs_rtl "$unit/regs_tb.sv"
 compile regs_jitter_tb regs_tb "$unit/meq_sync_jitter.sv" $regs_rtl "$unit/regs_tb.sv"
