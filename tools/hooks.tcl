@@ -4,10 +4,14 @@
 # kinds named after the rules (antennas, limits) are repaired too. The tool's own limit repair
 # also buffers every net into or over a hardened block, which no sign-off limit asks for: at the
 # top it took 3,000 buffers and 40 ps of setup, and sign-off's electrical check passed without it.
+# A hold margin, given as hold_margin=TIME, is kept on the extracted wires, at the ends that miss
+# it alone.
 proc repair_on_routes {rules args} {
     set options {}
     if {"antennas" ni $args} { lappend options -skip_antennas }
     if {"limits" ni $args} { lappend options -skip_design }
+    set margin [lsearch -inline -glob $args hold_margin=*]
+    if {$margin ne ""} { lappend options -hold_margin [lindex [split $margin =] 1] -hold_args -hold_missed_only }
     repair_routed_timing {*}$options -extract_args "-ext_model_file $rules"
 }
 
