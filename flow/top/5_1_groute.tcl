@@ -118,7 +118,9 @@ for {set round 0} {$round < 3} {incr round} {
         set iterm [dict get $iterms $name]
         lassign [$iterm getAvgXY] found x y
         if {[$iterm isOutputSignal]} {
-            insert_buffer -buffer_cell $repeater -net [get_nets [[$iterm getNet] getName]] \
+            # by its loads, since the driver may be kept from repair (a west input's delay cell)
+            set loads [get_pins -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction == input"]
+            insert_buffer -buffer_cell $repeater -load_pins $loads \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         } else {
             set driver_x $x

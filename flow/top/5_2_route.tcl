@@ -12,7 +12,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # left as routed: sign-off's electrical check passed on the routed top without their repair, which
 # buffered every net into or over a partition and cost 40 ps of setup.
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt
-repair_on_routes $platform_dir/rcx_patterns.rules
+repair_on_routes $platform_dir/rcx_patterns.rules hold_margin=$hold_margin
 
 # fill
 filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL}
