@@ -50,6 +50,12 @@ foreach inst $hold_buffers {
 }
 
 # misses without them
+# A hold buffer between a pin's buffer and a west input's delay cell would not come out while both
+# are kept from repair, so the session frees them; nothing of it is written back.
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} { $inst setDoNotTouch 0 }
+    if {[regexp {^west_delay} [$inst getName]]} { $inst setDoNotTouch 0 }
+}
 if {[llength $hold_buffers]} {
     remove_buffers {*}[lmap inst $hold_buffers { $inst getName }]
 }
