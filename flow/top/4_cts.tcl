@@ -11,18 +11,23 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 
-# SRAM clock pins
-# The tree builder would put the five SRAMs on one tree with the partitions. They are taken off
-# before the tree and hung on the register tree beside them after it.
-set sram_clocks {}
+# SRAM clock gates
+# Each SRAM's clock passes a gate of its own (u_clock_gate), open in access cycles. The tree builder
+# would put the five gates on one tree with the partitions, so they are taken off the clock before
+# the tree and hung on the register tree beside their SRAMs after it.
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $macro_names} continue
-    set pin [$inst findITerm clk]
+    set gate [clock_driver [[$inst findITerm clk] getNet]]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: [$inst getName]/clk is not driven by a clock gate"
+    }
+    set pin [$gate findITerm CLK]
     if {[[$pin getNet] getName] ne "clk"} {
-        error "cts: [$inst getName]/clk is on [[$pin getNet] getName], not on the clock port"
+        error "cts: [$gate getName]/CLK is on [[$pin getNet] getName], not on the clock port"
     }
     $pin disconnect
-    lappend sram_clocks $pin
+    lappend sram_gates [list $inst $gate]
 }
 
 # clock trees of clk and hclk
@@ -33,10 +38,14 @@ estimate_parasitics -placement
 repair_clock_nets
 report_clock_skew > $report_dir/4_cts_skew_tree.txt
 
-# Each SRAM gets a buffer of its own beside its clock pin, a twin of the nearest leaf buffer of the
-# ungated clk tree (one that only buffers lead to from the port) on the same input net, so that
-# the SRAM keeps the free-running clock at the leaves' time. Hung on the leaf net itself, an SRAM
-# slowed its neighbours' clock edges past the slew limit.
+# Each SRAM gate stands beside its SRAM's clock pin, with a twin of the nearest leaf buffer of the
+# ungated clk tree (one that only buffers lead to from the port) behind it to drive the pin: the
+# gate itself (ICGx1) took 150 ps to the macro's clock pin. In release 1.1 the SRAM hung on such a
+# twin directly, and its data pins, which need 50 ps of hold at every corner, were repaired against
+# that arrival. The gate is fed from the point of the leaf's way up the tree that brings the pin
+# nearest to that arrival again, one buffer up or more, so that the gate's own delay does not take
+# the hold buffers back. Hung on the leaf net itself, an SRAM slowed its neighbours' clock edges
+# past the slew limit.
 proc ungated_leaf {net} {
     while {[$net getName] ne "clk"} {
         set driver {}
@@ -83,7 +92,13 @@ proc twin_buffer {driver name x y} {
 
 set leaves [leaf_nets]
 if {![llength $leaves]} { error "cts: no ungated leaf of the clk tree found" }
-foreach pin $sram_clocks {
+proc arrival {iterm} {
+    get_property [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+estimate_parasitics -placement
+foreach pair $sram_gates {
+    lassign $pair ram gate
+    set pin [$ram findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
     set best {}
     foreach leaf $leaves {
@@ -93,10 +108,35 @@ foreach pin $sram_clocks {
         if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance $driver] }
     }
     lassign $best net distance driver
-    set ram [$pin getInst]
+    set target [arrival [$driver findITerm Y]]
+
+    # the gate and its buffer beside the pin
+    set gated_net [$pin getNet]
+    $pin disconnect
     set buffer [twin_buffer $driver sram_[string map {. _ [ _ ] _ \\ {}} [$ram getName]] $pin_x $pin_y]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $gated_net
     $pin connect [[$buffer findITerm Y] getNet]
-    puts "cts: [$ram getName]/clk from [$buffer getName], a twin of [$driver getName] [format %.1f [ord::dbu_to_microns $distance]] um away"
+    $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $gate setPlacementStatus PLACED
+
+    # feeds up the leaf's way to the port, the nearest in arrival kept
+    set gate_clock [$gate findITerm CLK]
+    set feeds {}
+    set up $driver
+    while {[llength $feeds] < 3 && $up ne "" && [string match BUF* [[$up getMaster] getName]]} {
+        set feed [[$up findITerm A] getNet]
+        $gate_clock connect $feed
+        estimate_parasitics -placement
+        lappend feeds [list $feed [expr {[arrival $pin] - $target}]]
+        $gate_clock disconnect
+        set up [clock_driver $feed]
+    }
+    set chosen [lindex [lsort -real -index 1 [lmap feed $feeds { list [lindex $feed 0] [expr {abs([lindex $feed 1])}] [lindex $feed 1] }]] 0]
+    $gate_clock connect [lindex $chosen 0]
+    estimate_parasitics -placement
+    set level [expr {[lsearch -index 0 $feeds [lindex $chosen 0]] + 1}]
+    puts "cts: [$gate getName] from [[lindex $chosen 0] getName], $level up from [$driver getName] [format %.1f [ord::dbu_to_microns $distance]] um away; [$ram getName]/clk [format %+.1f [lindex $chosen 2]] ps from the leaf's arrival (tried [join [lmap feed $feeds { format %+.1f [lindex $feed 1] }] {, }])"
 }
 global_connect
 detailed_placement
