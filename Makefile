@@ -74,7 +74,7 @@ $(PART)/5_route_base.def $(PART)/5_route_base.v: $(PART)/5_route_base.odb
 # that flat timing reads. Each level's stop stands in a file that changes only with its value, so
 # that a new stop remakes the recovery. RECOVER_METHOD=repair has the timer's own power recovery
 # take the place of the threshold steps.
-PART_RECOVER_STOP ?= 16
+PART_RECOVER_STOP ?= 24
 RECOVER_METHOD ?= swap
 
 %_base.spef: %_base.odb scripts/extract_spef.tcl
@@ -148,10 +148,10 @@ early-top: $(TOP_PNR)/3_place.def
 
 # Threshold recovery with flat timing in the loop (runs/recovery.rst). Both levels are recovered
 # down to their stops, from the starting stops on, and flat timing is split by where the paths
-# run. Where setup at SS falls under the guard, the stop of each level that the short paths run
-# through rises by the shortfall, and the loop goes round again; a new partition stop rebuilds the
-# top on the new views. The stops that pass are the ones to commit as PART_RECOVER_STOP and
-# TOP_RECOVER_STOP.
+# run: inside a partition, in the top, or across an edge. Where setup at SS falls under the guard,
+# each level's stop rises by the shortfalls of the classes that run through it, added up and
+# rounded up, and the loop goes round again; a new partition stop rebuilds the top on the new
+# views. The stops that pass are the ones to commit as PART_RECOVER_STOP and TOP_RECOVER_STOP.
 FLAT_GUARD := 15
 PART_RECOVER_START := 16
 TOP_RECOVER_START := 16

@@ -12,6 +12,26 @@ set recover_excluded_targets {XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R}
 # of their own: no path here is deep enough for its steps to add up to it.
 set recover_batch_room 250.0
 
+# cells that keep their thresholds, by the timer's names; a stage may fill it
+set recover_kept {}
+
+# cells on the paths through the given ports, the registers at their ends included
+proc recover_port_cells {ports} {
+    set cells {}
+    foreach port $ports {
+        if {[get_property $port direction] eq "input"} {
+            set found [get_fanout -from $port -only_cells -flat]
+        } else {
+            set found [get_fanin -to $port -only_cells -flat]
+        }
+        foreach cell $found {
+            set name [get_full_name $cell]
+            if {$name ne ""} { dict set cells $name 1 }
+        }
+    }
+    return $cells
+}
+
 proc recover_target {master_name} {
     if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> stem vt]} { return "" }
     set target $stem[dict get $::recover_next_vt $vt]
@@ -27,8 +47,8 @@ proc recover_vt {master_name} {
 }
 
 # Logic cells that may change: not the clock network (buffers, inverters and gates that drive a
-# clock net), not cells kept by dont_touch or fixed, and not fill, decap or taps, which have no
-# timing view.
+# clock net), not cells kept by dont_touch, fixed or named in recover_kept, and not fill, decap or
+# taps, which have no timing view.
 proc recover_candidates {flavour} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -36,6 +56,7 @@ proc recover_candidates {flavour} {
         set name [$master getName]
         if {[$master isBlock] || [recover_vt $name] ne $flavour || [recover_target $name] eq ""} continue
         if {[regexp {^(FILLER|DECAP|TAPCELL|ICG)} $name] || [$inst isDoNotTouch]} continue
+        if {[dict exists $::recover_kept [string map {\\ {}} [$inst getName]]]} continue
         if {[$inst getPlacementStatus] ni {PLACED}} continue
         set clock 0
         foreach iterm [$inst getITerms] {

@@ -66,7 +66,7 @@ $(TOP_PNR)/5_2_route_base.def $(TOP_PNR)/5_2_route_base.v: $(TOP_PNR)/5_2_route_
 
 # The partitions' views carry no power, which the timer's power report names (STA-9720); the
 # recovery's figures count the top's own cells.
-TOP_RECOVER_STOP ?= 16
+TOP_RECOVER_STOP ?= 18
 TOP_RECOVER_ALLOWED := $(TOP_TIMED_ALLOWED),STA-9720
 $(TOP_PNR)/recover_stop.txt: FORCE
 	$(call write_changed,$(TOP_RECOVER_STOP))
