@@ -98,7 +98,9 @@ The partition's timing with its spares had a run of its own, ``signoff run --onl
 so the tied spare clocks need no entry there either. Setup at SS was +35.2 ps and hold at FF
 +5.7 ps, in shift and functional modes alike, with the worst hold path ending on a scan input
 (``u_gram.u_mac_b.tag[4][3]$_DFF_P_/SI``). ``make part-hold-report`` counted 1,418 hold buffers in
-the routed layout, 22 on shift paths and 1,396 on functional ones, as without spares.
+the routed layout, 22 on shift paths and 1,396 on functional ones, as without spares. The top's
+run (``spare_timing_top``, with this partition's views) passed all eight as well, ``constrained``
+again without a register clock pin lacking a clock, at +32.2 ps setup and +7.0 ps hold.
 
 Area
 ----
@@ -122,6 +124,6 @@ next, already before the spares went in, and the repair on global routes brought
 Not checked
 -----------
 
-No whole sign-off run has been made with the spares, so power, DRC, LVS and the top's timing
-have not seen them. The own checks of power, BIST and flat timing were not
+No whole sign-off run has been made with the spares, so power, IR drop, DRC, LVS, crossings and
+the bench on the netlists have not seen them. The own checks of power, BIST and flat timing were not
 run, nor was a whole ``make handoff``: only its two spare lists were made.
