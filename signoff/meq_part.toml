@@ -58,3 +58,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout flow"
+
+# Release 1.2 goals: power and area recovered without spending the setup guard. The area bound is
+# release 1.1's sign-off figure (6,380.89 um2) plus the 37 spare clusters of 1.81 um2 each.
+[[goal]]
+figure = "cell_area_um2"
+max = 6447.8
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
