@@ -133,6 +133,9 @@ Module             Bank                         Bits Clock Share Share    Gate a
                                                                           ``east_done``
 ``u_bist_ctrl``    ``bist_fail``                13   clk   0.0%  0.0%     ``u_fail_gate``: reset, ``bist_start``, or
                                                                           the last settle cycle
+``u_dispatch``     RE registers                 24   clk   12.4% 12.5%    ``u_re_gate``: ``smp_taken``
+``u_dispatch``     late stage                   11   clk   1.0%  1.0%     ``u_late_gate``: ``re_stage[7]``
+``u_dispatch``     load hold                    10   clk   12.4% 12.5%    ``u_hold_gate``: reset or ``smp_taken``
 ================== ============================ ==== ===== ===== ======== ==========================================
 
 The shadow copy is ``shadow_weight`` with ``shadow_enable``, ``shadow_restart`` and
@@ -140,21 +143,27 @@ The shadow copy is ``shadow_weight`` with ``shadow_enable``, ``shadow_restart`` 
 that the interpolator reads for the running job, with ``cfg_part_mask``, ``config_valid`` and
 ``applied_enable``. The BIST status is ``bist_status_fail`` with ``bist_status_done``, the
 coalescing settings are ``coalesce_timeout`` with ``coalesce_count``, and the core done count is
-``core_done_count`` with ``core_done_gray``. ``done_count`` took ``done_count_next`` in every cycle,
+``core_done_count`` with ``core_done_gray``. In the dispatcher, the RE registers are ``re_sub``
+(the estimate read address), ``re_noise_base``, ``re_symbol_q``, ``re_part``, ``re_last`` and
+``re_reload``, the late stage is ``late_noise_base`` with ``beat_part`` and ``beat_last``, and the
+load hold is ``hold_sub`` with ``hold_index``. Their shares are those of the widest member, and
+their gates open once an RE (12.4% of the cycles at full rate). ``done_count`` took ``done_count_next`` in every cycle,
 but the two differ only with a completion event, so that event (or ``fabric_quiet``) is its load
 condition and it shares ``last_tag``'s gate. Each weight word has a gate of its own, because a
 single gate for all 14 would leave each word's write decode as a hold multiplexer.
 
 Every gate is its bank's only load condition: the bank's ``always_ff`` runs on the gated clock and
 assigns in each branch, either the reset value or the new one. Together the new gates take 1,516
-flops off the free-running clocks, 980 of them on ``hclk`` and 536 on ``clk``, with 24 gates.
+flops off the free-running clocks, 980 of them on ``hclk`` and 536 on ``clk``, with 24 gates
+(commit 0dc47fc). The dispatcher's three banks followed in a commit of their own, with 45 flops
+and 3 gates.
 
 Checks of the register gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The results stay bit-exact with the same latency and interval, and the mutant draw lost none of
-its catches. The survivors are those of the SRAM change less ``meq_bist_ctrl.sv:61`` (release
-1.1's T18), which the prover now sets aside as equivalent.
+its catches. In ``tr_mut_b2`` the survivors are those of the SRAM change less
+``meq_bist_ctrl.sv:61`` (release 1.1's T18), which the prover now settles as equivalent.
 
 ==================================== ============================================================
 Run                                  Result
@@ -169,11 +178,18 @@ top, mutants (``tr_mut_b2``)         pass; 27 of 30 (2 more proved equivalent) a
                                      48,449.6 um2
 ==================================== ============================================================
 
-Synthesis drops 1,814 cells, mostly the hold multiplexers. Its worst path before layout moved to
-``hclk``: from ``hresetn`` (1.0 ns input budget, 52 loads with no buffer yet) through the
-completion-event logic to ``coalesce_timer``, at -204.7 ps against the 2.0 ns period, where the
-SRAM change had its worst at -133.0 ps in the interpolator. Total negative slack went from -38.1
-to -35.3 ns. The reset now also reaches 17 gate enables. These are estimates with ideal clocks and
+The dispatcher's banks were checked on their own commit: ``make sim`` and the top unit bench
+pass, design, bench and coverage pass as above (``tr_func_c``), and the mutants pass with 26 of 30
+(one more proved equivalent) and 17 of 20 (one set aside by rule) in ``tr_mut_c``. There T18 is a
+survivor again, since the prover did not settle it this time. Synthesis gives 22,339 cells, area
+48,281.2 um2.
+
+Synthesis drops 1,814 cells with the register gates, mostly the hold multiplexers. Its worst path
+before layout moved to ``hclk``: from ``hresetn`` (1.0 ns input budget, 52 loads with no buffer
+yet) through the completion-event logic to ``coalesce_timer``, at -204.7 ps against the 2.0 ns
+period, where the SRAM change had its worst at -133.0 ps in the interpolator. Total negative slack went from -38.1
+to -35.3 ns, and to -8.6 ns with the dispatcher's gates, whose worst path is the same one at
+-208.1 ps. The reset now also reaches 17 gate enables. These are estimates with ideal clocks and
 fan-out wires, and the layout's repair buffers such nets, but the ``hclk`` path must be read again
 after placement.
 

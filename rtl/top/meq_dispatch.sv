@@ -131,6 +131,9 @@ module meq_dispatch
   logic late_reload;
   logic ready_slot;
   logic [7:0] late_noise_base;
+  logic hold_gate_clk;
+  logic re_gate_clk;
+  logic late_gate_clk;
 
   // jobs on their way to the east port
   logic [17:0] tag_fifo [4];
@@ -245,14 +248,27 @@ module meq_dispatch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-      hold_sub <= '0;
-      hold_index <= '0;
     end else if (smp_taken) begin
       hold_valid <= 1'b1;
-      hold_sub <= seq_sub;
-      hold_index <= head;
     end else if (re_stage[5]) begin
       hold_valid <= 1'b0;
+    end
+  end
+
+  meq_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(!rst_n || smp_taken),
+    .test_enable(scan_en),
+    .gated_clk(hold_gate_clk)
+  );
+
+  always_ff @(posedge hold_gate_clk) begin
+    if (!rst_n) begin
+      hold_sub <= '0;
+      hold_index <= '0;
+    end else begin
+      hold_sub <= seq_sub;
+      hold_index <= head;
     end
   end
 
@@ -394,15 +410,20 @@ module meq_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (smp_taken) begin
-      re_symbol_q <= seq_symbol;
-      re_sub <= seq_sub;
-      re_part <= chosen_part;
-      re_last <= seq_last_sub && seq_last_symbol;
-      re_reload <= seq_reload;
-      re_noise_base <= seq_noise_base;
-    end
+  meq_clock_gate u_re_gate (
+    .clk(clk),
+    .enable(smp_taken),
+    .test_enable(scan_en),
+    .gated_clk(re_gate_clk)
+  );
+
+  always_ff @(posedge re_gate_clk) begin
+    re_symbol_q <= seq_symbol;
+    re_sub <= seq_sub;
+    re_part <= chosen_part;
+    re_last <= seq_last_sub && seq_last_symbol;
+    re_reload <= seq_reload;
+    re_noise_base <= seq_noise_base;
   end
 
   // The RE registers are reused eight cycles later, so what the beats need moves on here.
@@ -414,12 +435,17 @@ module meq_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (re_stage[7]) begin
-      late_noise_base <= re_noise_base;
-      beat_part <= re_part;
-      beat_last <= re_last;
-    end
+  meq_clock_gate u_late_gate (
+    .clk(clk),
+    .enable(re_stage[7]),
+    .test_enable(scan_en),
+    .gated_clk(late_gate_clk)
+  );
+
+  always_ff @(posedge late_gate_clk) begin
+    late_noise_base <= re_noise_base;
+    beat_part <= re_part;
+    beat_last <= re_last;
   end
 
   assign re_symbol = re_symbol_q;
