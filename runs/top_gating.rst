@@ -31,10 +31,10 @@ exactly when the wrapper's clock has one and the wrapper's enable was high at th
 Access duty on the workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each view charges 1.345 pJ on every clock edge, enabled or not, so the saving rests on the edge
-rate alone. We measured it on the RTL under the top's testbench with ``make activity``. It runs
-``+test=workload`` (68,562 cycles) with ``scripts/sram_duty.sv`` bound into the four wrappers, and
-``scripts/activity.py sram`` prints the table (``build/activity/sram_duty.txt``). "Edges before"
+Each view charges 1.345 pJ on every clock edge, enabled or not, so the saving rests on the edge rate
+alone. We measured it on the RTL of f2435c3 under the top's testbench with ``make activity``. It
+runs ``+test=workload`` (68,562 cycles) with ``scripts/sram_duty.sv`` bound into the four wrappers,
+and ``scripts/activity.py sram`` prints the table (``build/activity/sram_duty.txt``). "Edges before"
 counts the wrapper's clock, which reached the macro pin in release 1.1. "Access duty" is the share
 of core cycles in which the macro's enable is high, which is now its edge rate. The window is the
 power check's full-load window, 20,000 to 22,000 ns. Power is per SRAM at 983.04 MHz.
@@ -80,11 +80,11 @@ mutants (``tr_part_a``)
 
 The top's control-logic draw now has four survivors against three in release 1.1. The new one
 (``meq_cmac.sv:130``, ``u_part1``'s Gram MAC B with ``valid[6]`` stuck at 1 in its ``out_valid``)
-lies in the partition's RTL, which this change leaves alone. It was not drawn in release 1.1's
-runs, its reason has not been worked out, and the top stays above its bar of 14. The four
-survivors of the whole draw stand at the sites of release 1.1's T6, T10, T18 and T25
-(``runs/mutants.rst``). The worst path after synthesis is still in the interpolator's multipliers, at
--133 ps against -109 ps at 7b0a055 before layout.
+lies in the partition's RTL, which this change leaves alone. It was not drawn in release 1.1's runs,
+its reason has not been worked out, and the top stays above its bar of 14. The four survivors of the
+whole draw stand at the sites of release 1.1's T6, T10, T18 and T25 (``runs/mutants.rst``). The
+worst path after synthesis is still in the interpolator's multipliers, at -133 ps against -109 ps at
+7b0a055 before layout.
 
 Register banks of the top gated by their load enable
 ----------------------------------------------------
@@ -97,10 +97,10 @@ wrong enable corrupts a value that reaches a port, where the testbench sees it.
 Load shares on the workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make activity`` measures the banks on the RTL of the SRAM change, before any bank was gated.
-``scripts/activity.py probe`` lists every flop and memory of the top outside the partitions, as
-Yosys reads the RTL after ``proc`` and ``opt_dff``, and groups the bits by register. It then writes
-a probe that is bound into the testbench and counts, on the bank's own clock (``clk`` or
+``make activity`` measured the banks on the RTL of the SRAM change (f2435c3), before any bank was
+gated. ``scripts/activity.py probe`` lists every flop and memory of the top outside the partitions,
+as Yosys reads the RTL after ``proc`` and ``opt_dff``, and groups the bits by register. It then
+writes a probe that is bound into the testbench and counts, on the bank's own clock (``clk`` or
 ``hclk``), the cycles in which the bank's value differs from that of the cycle before. This is the
 share of cycles with a new value. A bank that loads the same value again is not counted, so the
 share is a lower bound of its load enable's duty. The workload run has 68,562 ``clk`` and 34,864
@@ -143,20 +143,22 @@ The shadow copy is ``shadow_weight`` with ``shadow_enable``, ``shadow_restart`` 
 that the interpolator reads for the running job, with ``cfg_part_mask``, ``config_valid`` and
 ``applied_enable``. The BIST status is ``bist_status_fail`` with ``bist_status_done``, the
 coalescing settings are ``coalesce_timeout`` with ``coalesce_count``, and the core done count is
-``core_done_count`` with ``core_done_gray``. In the dispatcher, the RE registers are ``re_sub``
-(the estimate read address), ``re_noise_base``, ``re_symbol_q``, ``re_part``, ``re_last`` and
+``core_done_count`` with ``core_done_gray``. In the dispatcher, the RE registers are ``re_sub`` (the
+estimate read address), ``re_noise_base``, ``re_symbol_q``, ``re_part``, ``re_last`` and
 ``re_reload``, the late stage is ``late_noise_base`` with ``beat_part`` and ``beat_last``, and the
 load hold is ``hold_sub`` with ``hold_index``. Their shares are those of the widest member, and
-their gates open once an RE (12.4% of the cycles at full rate). ``done_count`` took ``done_count_next`` in every cycle,
-but the two differ only with a completion event, so that event (or ``fabric_quiet``) is its load
-condition and it shares ``last_tag``'s gate. Each weight word has a gate of its own, because a
-single gate for all 14 would leave each word's write decode as a hold multiplexer.
+their gates open once an RE (12.4% of the cycles at full rate). ``done_count`` took
+``done_count_next`` in every cycle, but the two differ only with a completion event, so that event
+(or ``fabric_quiet``) is its load condition and it shares ``last_tag``'s gate. Each weight word has
+a gate of its own, because a single gate for all 14 would leave each word's write decode as a hold
+multiplexer.
 
 Every gate is its bank's only load condition: the bank's ``always_ff`` runs on the gated clock and
 assigns in each branch, either the reset value or the new one. Together the new gates take 1,516
-flops off the free-running clocks, 980 of them on ``hclk`` and 536 on ``clk``, with 24 gates
-(commit 0dc47fc). The dispatcher's three banks followed in a commit of their own, with 45 flops
-and 3 gates.
+flops off the free-running clocks, 980 of them on ``hclk`` and 536 on ``clk``, with 24 gates (commit
+0dc47fc). The dispatcher's three banks followed in a commit of their own, with 45 flops and 3 gates.
+Run again on cde7ec9, ``make activity`` finds every bank of the table on its gate's clock and read
+by Yosys as a plain flop, with no load enable of its own, so no hold multiplexer is left.
 
 Checks of the register gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -178,6 +180,10 @@ top, mutants (``tr_mut_b2``)         pass; 27 of 30 (2 more proved equivalent) a
                                      48,449.6 um2
 ==================================== ============================================================
 
+The partition's RTL is unchanged by these gates, but its testbench runs inside the top. At
+cde7ec9 its design, bench, coverage and mutants pass as with the SRAM gates (``tr_part_c``: lines
+and branches 100%, 29 of 30 and 16 of 20).
+
 The dispatcher's banks were checked on their own commit: ``make sim`` and the top unit bench
 pass, design, bench and coverage pass as above (``tr_func_c``), and the mutants pass with 26 of 30
 (one more proved equivalent) and 17 of 20 (one set aside by rule) in ``tr_mut_c``. There T18 is a
@@ -185,10 +191,10 @@ survivor again, since the prover did not settle it this time. Synthesis gives 22
 48,281.2 um2.
 
 Synthesis drops 1,814 cells with the register gates, mostly the hold multiplexers. Its worst path
-before layout moved to ``hclk``: from ``hresetn`` (1.0 ns input budget, 52 loads with no buffer
-yet) through the completion-event logic to ``coalesce_timer``, at -204.7 ps against the 2.0 ns
-period, where the SRAM change had its worst at -133.0 ps in the interpolator. Total negative slack went from -38.1
-to -35.3 ns, and to -8.6 ns with the dispatcher's gates, whose worst path is the same one at
+before layout moved to ``hclk``: from ``hresetn`` (1.0 ns input budget, 52 loads with no buffer yet)
+through the completion-event logic to ``coalesce_timer``, at -204.7 ps against the 2.0 ns period,
+where the SRAM change had its worst at -133.0 ps in the interpolator. Total negative slack went from
+-38.1 to -35.3 ns, and to -8.6 ns with the dispatcher's gates, whose worst path is the same one at
 -208.1 ps. The reset now also reaches 17 gate enables. These are estimates with ideal clocks and
 fan-out wires, and the layout's repair buffers such nets, but the ``hclk`` path must be read again
 after placement.
