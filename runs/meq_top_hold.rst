@@ -255,3 +255,48 @@ estimates that follow extraction (``estimate_as_extracted``), which the stage no
 its limit repair, so that long clock feeds are priced as the router builds them. The layout of
 79fa996 is no longer kept, so its tree is taken from 0e8f363 and was not read directly. Why the
 tree builder chose the far leaf was not found out.
+
+Hold by design (release 1.2)
+----------------------------
+
+Release 1.2 removes the causes named above instead of repairing them. Each west input gets one
+delay cell beside its pin's buffer, the staging gate is checked against its launch gate's branch,
+hold repair works on wires priced as extraction will price them and aims at the margin alone, and
+the report now counts every class against the target of at most 800 hold buffers after routing,
+SRAM inputs included. The run record is ``runs/top_flow_1_2.rst``.
+
+The head (7b0a055) was built from its netlist and classed with the new report. "Delay cells" is
+the build of e4d7d16, "SRAM gates" that of 525f641, which also has the SRAMs' clock gates of
+f2435c3. All three are classed on the routed database (``make top-hold-report-routed``):
+
+=============================== ========= ========= ========= ========= ========= =========
+Group and cause                 Ends,     Buffers,  Ends,     Buffers,  Ends,     Buffers,
+                                head      head      e4d7d16   e4d7d16   525f641   525f641
+=============================== ========= ========= ========= ========= ========= =========
+West inputs, port budget        314       1,475     248       244       297       398
+SRAM inputs, clock offset       11        37        2         0         0         0
+Top registers, clock offset     0         0         5         5         0         0
+Scan, clock offset              2         5         4         4         1         2
+Scan, port budget               3         16        3         11        3         9
+Met without them                \-        356       \-        25        \-        21
+Total hold buffers                        1,889               289                 430
+West input delay cells                    0                   317                 336
+=============================== ========= ========= ========= ========= ========= =========
+
+.. code-block:: text
+
+   hold_report: 5_2_route, 430 hold buffers, 301 endpoints under 5 ps without them
+   hold_report: target at most 800 hold buffers after routing, every class counted: within it by 370
+   hold_report: 336 west input delay cells besides, one a west input at most, not hold buffers
+
+The west inputs still take about one hold buffer each beside their delay cell. Their register is
+at the mean arrival, but the input delay's reference pin shares no clock path with it, so the
+derates on some 240 ps of latency at FF count in full, and a path needs about 58 ps behind the pin
+buffer. The kit's slowest delay cell, HB4 (RVT), gives 40 ps. The 356 buffers that met hold without
+them at the head came from hold repair padding ends that already met the margin, and from the
+staging gate's long feed as priced on global routes. Both are gone with the estimates that follow
+extraction and repair to the margin alone.
+
+No SRAM data pin misses hold in the layout with the SRAM gates. Each gate is fed one to three
+buffers up the tree from the leaf that clocked its SRAM before, so that the clock pin lies within
+14 ps of that leaf's arrival (``runs/top_flow_1_2.rst``, SRAM clock gates).

@@ -67,3 +67,6 @@ part_signoff_8,meq_part,whole sign-off in make signoff --record (SIGNOFF PASS; 2
 eco_signoff_1,meq_top_eco,whole sign-off of the ECO'd top in make signoff --record after the partition's (SIGNOFF PASS; 30 checks),dc43fe8,24177,73.6,45.1,0.0,7.9,,0,,eco_1_1.rst
 eco_flat_1,meq_top_eco,flat timing of the ECO'd top with the partitions in make signoff --record (own check; hold worst at FF),dc43fe8,,,29.0,0.0,7.0,,,,eco_1_1.rst
 release_3,both,make signoff with the release bars and make handoff from a fresh clone in 56 min (SIGNOFF PASS meq_part 28; SIGNOFF PASS meq_top_eco 30; every own check passed; hand-off read-back 0 misses),ca5eac4,,,45.1,0.0,7.9,,0,,eco_1_1.rst
+tf_trial,meq_top,partial sign-off (timing electrical placement) of the routed top with the west delay cells; hold at FF missed by 1.2 ps on one scan end and clock slew at TT 76.8 ps,67213bf,31397,73.3,41.0,0.0,-1.2,,,4783,top_flow_1_2.rst
+tf_trial2,meq_top,partial sign-off (timing electrical placement) with route repair to the hold margin; clock slew at TT 76.8 ps on one hclk leaf,e4d7d16,31408,73.3,41.0,0.0,3.8,,,4784,top_flow_1_2.rst
+tf_final,meq_top,partial sign-off (timing electrical placement) with the SRAM clock gates; 9 checks passed,525f641,31384,73.3,83.7,0.0,5.1,,,4869,top_flow_1_2.rst
