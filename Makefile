@@ -151,7 +151,8 @@ early-top: $(TOP_PNR)/3_place.def
 # run: inside a partition, in the top, or across an edge. Where setup at SS falls under the guard,
 # each level's stop rises by the shortfalls of the classes that run through it, added up and
 # rounded up, and the loop goes round again; a new partition stop rebuilds the top on the new
-# views. The stops that pass are the ones to commit as PART_RECOVER_STOP and TOP_RECOVER_STOP.
+# views. The stops that pass are the ones to commit as PART_RECOVER_STOP and TOP_RECOVER_STOP,
+# raised where a level's own sign-off reads less than its own timer.
 FLAT_GUARD := 15
 PART_RECOVER_START := 16
 TOP_RECOVER_START := 16
