@@ -237,14 +237,19 @@ proc recover_level {stop corners {method swap}} {
     recover_figures before $corners
     set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set masters {}
+    set places {}
     foreach inst [[ord::get_db_block] getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set places [$inst getName] [$inst getLocation]
     }
     if {$method eq "repair"} {
         # the timer's own recovery, held to threshold steps: no resizing, buffering, pin swaps,
-        # new logic or moves, which would need new routes
+        # new logic, which would need new routes
+        set kept [lmap name [dict keys $::recover_kept] { sta::find_instance $name }]
+        if {[llength $kept]} { set_dont_touch $kept }
         repair_timing -recover_power 100 -setup_margin $stop -skip_size_down -skip_pin_swap -skip_gate_cloning \
-            -skip_buffering -skip_buffer_removal -skip_remap -skip_cell_moves
+            -skip_buffering -skip_buffer_removal -skip_remap
+        if {[llength $kept]} { unset_dont_touch $kept }
     } else {
         foreach flavour {SL L} {
             recover_step $flavour $stop
@@ -256,6 +261,7 @@ proc recover_level {stop corners {method swap}} {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
         if {![dict exists $masters $name]} { error "recover: new cell $name ($master)" }
+        if {[dict get $places $name] ne [$inst getLocation]} { error "recover: $name moved" }
         set old [dict get $masters $name]
         if {$old eq $master} continue
         if {[regsub {_(SL|L|R)$} $old {}] ne [regsub {_(SL|L|R)$} $master {}]} {
