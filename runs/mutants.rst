@@ -233,3 +233,59 @@ again at the other eleven survivors and found no legal port sequence or stated i
 that shows them, so their reasons stand as written.
 
 The Reference model chapter's table of testbench cases lists ``range_ends`` since d79244d.
+
+Release 1.2
+-----------
+
+Release 1.2 gates register banks and SRAM clocks in both levels (run record Power recovery), so
+the mutant check draws again from the changed RTL. Each gate is its bank's only load condition,
+with no hold multiplexer behind it, so that a wrong enable corrupts a value that reaches a port.
+The record run of release 1.2 (``make signoff SIGNOFF_ARGS=--record`` at e5e2556) gave:
+
+======== ================================ =========== =============
+Level    Run                              All modules Control logic
+======== ================================ =========== =============
+meq_part record run at e5e2556            29 of 30    17 of 20
+meq_top  record run at e5e2556            26 of 30    17 of 20
+======== ================================ =========== =============
+
+Every survivor but one is a site whose reason is written above, drawn again under another number:
+
+==== ================================================== ========================================
+No.  Site and mutant                                    Answer
+==== ================================================== ========================================
+T8   ``meq_march.sv:54``, ``u_part1``'s sample March    equivalent (2), as T10 of release 1.1
+     sequencer resets running
+T16  ``meq_inv_recip.sv:65``, ``u_part0``'s divider     equivalent (14)
+     remainder steps on after the last step
+T20  ``meq_bist_ctrl.sv:61``, reset value of            equivalent (3), as T18
+     ``part_low_seen`` 4'b0010
+T25  ``meq_root_gates.sv:50``, ``u_part3``'s busy       equivalent at the ports, power only (4),
+     count decrements only at zero                      caught by the top unit bench
+T91  ``meq_format.sv:128``, ``u_part3``'s               equivalent (5)
+     ``convert_valid`` without its reset
+T94  ``meq_loader.sv:272``, ``write_k == 2`` stuck at 1 equivalent (6)
+     for ``exp_address``
+T95  ``meq_root_gates.sv:44``, ``u_part0``'s            equivalent (7)
+     ``busy_count[1]`` inverted at the register output
+P24  ``meq_inv.sv:452``, a conjugate select of the      equivalent (8), as P23
+     inversion stuck at 1
+P92  ``meq_march.sv:109``, the sample sequencer's       equivalent (11), as P95
+     drain not cleared by start
+P93  ``meq_gram.sv:203``, the Gram array's noise        equivalent (12), as P96; the partition
+     select stuck at 1                                  unit bench checks its gate
+P98  ``meq_gram.sv:114``, the Gram array's clock        equivalent at the ports, power only (13),
+     enable stuck at 1                                  caught by the partition unit bench
+==== ================================================== ========================================
+
+14. The remainder register steps on after the division's seventh step, but the quotient's own gate
+    still closes when the step count reaches zero, and the next load sets the remainder to its
+    start value before any step reads it. Only power changes.
+
+P93 now also opens the Gram array's new noise gate in the extra select cycles. The noise entry
+written there is the one that the true select writes again, so no G entry changes. The partition
+unit bench checks that this gate opens only in reset and in the five select cycles of each RE, and
+fails on a copy with the mutant; the sign-off bench cannot look at the gate and still counts P93 as
+a survivor. The top stands at its bar of 26 of 30 again. No survivor lies in a new load enable, so
+no miss was added for the held bench. The reasons are our own analysis of the RTL, not a formal
+proof.

@@ -65,10 +65,11 @@ $(TOP_PNR)/5_2_route_base.odb: $(TOP_PNR)/5_1_groute.odb flow/top/5_2_route.tcl 
 $(TOP_PNR)/5_2_route_base.def $(TOP_PNR)/5_2_route_base.v: $(TOP_PNR)/5_2_route_base.odb
 
 # The partitions' views carry no power, which the timer's power report names (STA-9720); the
-# recovery's figures count the top's own cells. The loop's stop of 18 ps left the top's sign-off at
-# +15.08 ps, 3.0 ps under its own timer on a long rebuffered wire (runs/recovery.rst), so the stop
-# is 2 ps higher.
-TOP_RECOVER_STOP ?= 20
+# recovery's figures count the top's own cells. At a stop of 20 ps the record run's sign-off read
+# +4.8 ps at SS and flat timing +13.9 ps, on the scan inputs' buffer chains into the partitions,
+# where the layout timer read 20.1 ps: a gap of 15.3 ps (runs/recovery.rst). The stop is 15 ps plus
+# that gap, rounded up.
+TOP_RECOVER_STOP ?= 31
 TOP_RECOVER_ALLOWED := $(TOP_TIMED_ALLOWED),STA-9720
 $(TOP_PNR)/recover_stop.txt: FORCE
 	$(call write_changed,$(TOP_RECOVER_STOP))
