@@ -44,7 +44,7 @@ $(PART)/1_synth.v: $(PART)/rtl.f $(PART_RTL) constraints/meq_part_func.sdc tools
 
 # partition layout
 part-floorplan: $(PART)/2_floorplan.odb
-$(PART)/2_floorplan.odb: $(PART)/1_synth.v flow/part/2_floorplan.tcl flow/part/grid.tcl $(PART_FLOW)
+$(PART)/2_floorplan.odb: $(PART)/1_synth.v flow/part/2_floorplan.tcl flow/part/pins.tcl flow/part/grid.tcl $(PART_FLOW)
 	$(call layout_stage,flow/part/2_floorplan.tcl,power_grid,$(PART)/2_floorplan.log)
 
 part-place: $(PART)/3_place.odb

@@ -259,9 +259,11 @@ Pins by edge
 ------------
 
 The floorplan stage gives each port group its region of an edge (Top floorplan, Pins) and fixes
-``clk`` and ``rst_n`` on the spine, ``clk`` on its centre line and ``rst_n`` 0.96 um above. Every
-other position is chosen by the pin placer and moves when the netlist changes, so the SoC must take
-the positions from the top LEF of the hand-off that it receives. The table shows where the groups
+``clk`` and ``rst_n`` on the spine, ``clk`` on its centre line and ``rst_n`` 0.96 um above. Up to
+release 1.1 every other position was chosen by the pin placer and moved when the netlist changed.
+From release 1.2 both floorplans place every pin where release 1.1 has it, from
+``flow/top/pins.tcl`` and ``flow/part/pins.tcl``, which ``flow/common/frozen_pins.py`` generated
+from release 1.1's routed DEFs, so the top LEF keeps release 1.1's pins whatever the netlist. The table shows where the groups
 lie. It was measured on the pin centres of the placed top of bfca93f (``build/toppnr/3_place.def``),
 whose pins the signed-off layout of e32784b keeps exactly, and the last column gives the spans in the top LEF of the earlier
 layouts of c463430, to show how far the placer moves them. Spans count
@@ -714,5 +716,6 @@ These are open on the signed-off layouts of e32784b. None of them fails a sign-o
   crossing check with its reason and not verified by it.
 * Neither mode times a change of ``scan_en`` or ``test_mode``, since both are constants in each. The
   time that they need to settle across the block was not measured.
-* The pin placer moved most pins when the partition's views changed (Pins by edge), so the pin
-  positions hold for this layout only. The SoC must take them from the top LEF that it receives.
+* Up to release 1.1 the pin placer moved most pins when the partition's views changed (Pins by
+  edge). Release 1.2 fixes them at release 1.1's places, and a later release that must move a pin
+  says so in its section here.

@@ -38,17 +38,10 @@ check_macros
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins: beats, clock, reset, BIST and scan on the south edge, results on the north edge
-set logic_west 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set logic_west [expr {max($logic_west, [[$inst getBBox] xMax] / double($dbu) + 2)}]
-    }
-}
-set logic_east [expr {$die_width - 2}]
-set_io_pin_constraint -pin_names [lmap port [get_ports $south_pins] { get_name $port }] -region bottom:$logic_west-$logic_east
-set_io_pin_constraint -pin_names [lmap port [get_ports $north_pins] { get_name $port }] -region top:$logic_west-$logic_east
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# pins: beats, clock, reset, BIST and scan on the south edge, results on the north edge, each
+# where release 1.1's partition has it, so that the top's wiring to the four copies keeps its
+# shape. The pin placer's result follows the netlist, so a new synthesis would move them.
+source flow/part/pins.tcl
 
 # scan flops, stitched after the first placement
 scan_swap scan_en

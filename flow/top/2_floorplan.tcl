@@ -128,21 +128,10 @@ check_macros
 
 # pins
 # The clock enters on the west edge at the height of the spine, the reset beside it. The north
-# bus stays above the west block's register strip, and scan below the spine head.
-set spine_y [expr {$row_south_y + $part_height + $channel / 2}]
-set pin_y $spine_y
-foreach port $spine_pins {
-    place_pin -pin_name $port -layer M4 -location [list 0 $pin_y] -force_to_die_boundary
-    set pin_y [expr {$pin_y + 0.96}]
-}
-set west_block_east [expr {$ram_east_x + $ram_width}]
-set_io_pin_constraint -region left:* -pin_names [lmap port [get_ports $west_pins] { get_name $port }]
-set_io_pin_constraint -region right:* -pin_names [lmap port [get_ports $east_pins] { get_name $port }]
-set_io_pin_constraint -region top:0-$west_block_east \
-    -pin_names [lmap port [get_ports $north_pins] { get_name $port }]
-set_io_pin_constraint -region bottom:[expr {$ram_east_x + $ram_width}]-[expr {$column1_x - 1}] \
-    -pin_names [lmap port [get_ports $south_pins] { get_name $port }]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+# bus stays above the west block's register strip, and scan below the spine head. Every pin stands
+# where release 1.1's abstract has it, since the SoC routes to those places: the pin placer's
+# result follows the netlist, so a new synthesis would move them.
+source flow/top/pins.tcl
 
 # rows, taps and end caps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -18,7 +18,7 @@ $(TOP_PNR)/%: export PART_LIB_SS := $(PART_LIB_SS)
 $(TOP_PNR)/%: export PART_LIB_FF := $(PART_LIB_FF)
 
 top-floorplan: $(TOP_PNR)/2_1_floorplan.odb
-$(TOP_PNR)/2_1_floorplan.odb: $(TOP)/1_synth.v $(PART_LEF) constraints/meq_top_func.sdc flow/top/2_floorplan.tcl $(TOP_FLOW)
+$(TOP_PNR)/2_1_floorplan.odb: $(TOP)/1_synth.v $(PART_LEF) constraints/meq_top_func.sdc flow/top/2_floorplan.tcl flow/top/pins.tcl $(TOP_FLOW)
 	@mkdir -p $(@D)
 	$(call layout_stage,flow/top/2_floorplan.tcl,,$(TOP_PNR)/2_1_floorplan.log)
 
