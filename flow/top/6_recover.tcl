@@ -10,7 +10,32 @@ source flow/common/recover.tcl
 read_spef $build_dir/5_2_route_base.spef
 read_top_constraints $sdc_file
 
+# The paths through the ports keep their thresholds. Their long wires into the partitions read up
+# to 21 ps slower in sign-off's extraction than in this one, which no stop can follow: recovered with
+# the rest, the scan inputs' buffer chains left +11.9 ps at SS under a stop of 31 ps.
+set kept_ports {}
+foreach port [get_ports *] {
+    if {[get_full_name $port] ni {clk hclk scan_en test_mode VDD VSS}} { lappend kept_ports $port }
+}
+set recover_kept [recover_port_cells $kept_ports]
+puts "recover: [dict size $recover_kept] cells on paths through the ports keep their thresholds"
+
 recover_level $::env(RECOVER_STOP) $corners $::env(RECOVER_METHOD)
+
+# hold on these parasitics, which read the north inputs' paths into the gated weight registers up
+# to 4.7 ps worse at FF than the route stage's own extraction did: ends under the margin take hold
+# buffers, placed among the other cells and routed incrementally
+set_routing_layers -signal $signal_layers -clock $clock_layers
+remove_fillers
+global_route -start_incremental
+repair_hold $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $report_dir/6_recover_drc.rpt
+filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+check_wiring
 
 # timing on the routed wires at both corners
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report_dir/6_recover_setup.txt

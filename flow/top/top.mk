@@ -70,7 +70,7 @@ $(TOP_PNR)/5_2_route_base.def $(TOP_PNR)/5_2_route_base.v: $(TOP_PNR)/5_2_route_
 # where the layout timer read 20.1 ps: a gap of 15.3 ps (runs/recovery.rst). The stop is 15 ps plus
 # that gap, rounded up.
 TOP_RECOVER_STOP ?= 31
-TOP_RECOVER_ALLOWED := $(TOP_TIMED_ALLOWED),STA-9720
+TOP_RECOVER_ALLOWED := $(TOP_ROUTE_ALLOWED),STA-9720
 $(TOP_PNR)/recover_stop.txt: FORCE
 	$(call write_changed,$(TOP_RECOVER_STOP))
 
