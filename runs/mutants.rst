@@ -240,7 +240,9 @@ Release 1.2
 Release 1.2 gates register banks and SRAM clocks in both levels (run record Power recovery), so
 the mutant check draws again from the changed RTL. Each gate is its bank's only load condition,
 with no hold multiplexer behind it, so that a wrong enable corrupts a value that reaches a port.
-The record run of release 1.2 (``make signoff SIGNOFF_ARGS=--record`` at e5e2556) gave:
+The first record run of release 1.2 (``make signoff SIGNOFF_ARGS=--record`` at e5e2556) gave the
+figures below, and the top's record run at dc58eeb, on the same RTL, drew the same mutants with
+the same survivors:
 
 ======== ================================ =========== =============
 Level    Run                              All modules Control logic

@@ -378,85 +378,102 @@ times over.
 After
 -----
 
-These tables wait for the figures of each lever, each taken as the ones above were. The "before"
-column is the baseline of 7b0a055 unless it says otherwise.
+The after figures come from the record run of release 1.2 at dc58eeb (``make signoff
+SIGNOFF_ARGS=--record`` for the partition at eb0f508, whose layout is unchanged at dc58eeb, and the
+top's run with the own checks at dc58eeb), and from ``make checks-power-banks`` and ``make
+top-hold-report-routed`` on the same layouts. The levers act together in one layout, so each
+table gives the figures that its lever moves, not a saving that belongs to it alone.
 
 Targets:
 
-=========================================== ======================== ========== ====== ======
-Figure                                      Before                   Target     After  Run
-=========================================== ======================== ========== ====== ======
-Top sign-off ``power_mw`` (mW)              172.02 (dc43fe8), 172.02 155.0
-Standard cells at full load (mW)            86.17 (dc43fe8), 86.19   77.5
-Idle, share of full load                    4.9%, 5.1%               18%
-One partition, share of full load           27.5%, 27.6%             40%
-Top hold buffers after routing              1,889                    800
-=========================================== ======================== ========== ====== ======
+=========================================== ======================== ========== ================ ============
+Figure                                      Before                   Target     After            Run
+=========================================== ======================== ========== ================ ============
+Top sign-off ``power_mw`` (mW)              172.02 (dc43fe8), 172.02 155.0      131.99      top sign-off
+Standard cells at full load (mW)            86.17 (dc43fe8), 86.19   77.5       72.97       own check
+Idle, share of full load                    4.9%, 5.1%               18%        3.1% (2.24 of 72.97 mW)           own check
+One partition, share of full load           27.5%, 27.6%             40%        26.1% (19.08 mW)            own check
+Top hold buffers after routing              1,889                    800        324, and 352 west input delay cells           hold report
+=========================================== ======================== ========== ================ ============
 
 Lever 1, register banks:
 
-=========================================== ========== ====== ======
-Figure                                      Before     After  Run
-=========================================== ========== ====== ======
-Partition clock pins, four copies (mW)      27.86
-Clock pins of the 19 candidate banks (mW)   8.17
-Top clock pins (mW)                         4.12
-Clock pins of the top's candidate banks     1.75
-Sequential group, full load (mW)            37.71
-Combinational group, full load (mW)         35.07
-=========================================== ========== ====== ======
+=========================================== ========== ========== ====================
+Figure                                      Before     After      Run
+=========================================== ========== ========== ====================
+Partition clock pins, four copies (mW)      27.86      20.34     checks-power-banks
+Top clock pins (mW)                         4.12       2.85     checks-power-banks
+Sequential group, full load (mW)            37.71      29.04      checks-power-banks
+Combinational group, full load (mW)         35.07      34.34     checks-power-banks
+Partition cells after synthesis             40,060     36,541     partition sign-off
+Top cells after synthesis                   24,177     22,294     top sign-off
+=========================================== ========== ========== ====================
+
+The partition's gates (Partition gating) took its flops' clock edges from 5,108 to 3,309 a cycle,
+and the top's new gates took the register block's banks and the dispatcher's RE registers off
+the free-running clocks (Top gating). The load multiplexers that the gates replaced show in the cell counts.
 
 Lever 2, SRAM clocks:
 
-=========================================== ========== ====== ======
-Figure                                      Before     After  Run
-=========================================== ========== ====== ======
-SRAMs at full load, own check (mW)          36.61
-SRAMs idle, own check (mW)                  15.46
-SRAMs with one partition busy (mW)          21.29
-Partition sign-off ``power_mw``             29.85
-Hold buffers at SRAM inputs, top            42
-=========================================== ========== ====== ======
+=========================================== ========== ========== ====================
+Figure                                      Before     After      Run
+=========================================== ========== ========== ====================
+SRAMs at full load, own check (mW)          36.61      9.27    own check
+SRAMs idle, own check (mW)                  15.46      1.68    own check
+SRAMs with one partition busy (mW)          21.29      3.57     own check
+Partition sign-off ``power_mw``             29.85      23.29      partition sign-off
+Hold buffers at SRAM inputs, top            42         0          hold report
+Hold buffers at SRAM inputs, partition      69         26         hold split
+=========================================== ========== ========== ====================
+
+The SRAM figures rest on the views' charge of 1.345 pJ on every clock edge, at both edges, so the
+saving of this lever is that of the views. Release 1.1's sign-off charged 159.4 mW to the macros at
+the top (the four partitions by their own runs, the SRAM power that the limits fix and the top
+SRAMs' views). Release 1.2's counts each partition at 23.29 mW instead of 29.85 mW.
 
 Lever 3, clock tree:
 
-=========================================== ========== ====== ======
-Figure                                      Before     After  Run
-=========================================== ========== ====== ======
-Clock group, full load (mW)                 13.41
-Leaf buffers (mW)                           11.50
-Upper tree (mW)                             1.72
-Clock gates (mW)                            0.10
-Clock tree buffers                          1,436
-=========================================== ========== ====== ======
+=========================================== ========== ========== ====================
+Figure                                      Before     After      Run
+=========================================== ========== ========== ====================
+Clock group, full load (mW)                 13.41      9.59    checks-power-banks
+=========================================== ========== ========== ====================
+
+The gates moved leaves behind them, and the SRAM gates stand beside their clock pins. Placing each
+gate at the centre of its registers took the top's hold buffers to 67 but raised the clock group
+to 13.35 mW in a try that was not kept (Top flow of release 1.2). No buffer level was taken out.
 
 Lever 4, hold:
 
-=========================================== ========== ====== ======
-Figure                                      Before     After  Run
-=========================================== ========== ====== ======
-Top, west inputs                            1,475
-Top, met without them                       323
-Top, SRAM inputs                            42
-Top, scan                                   45
-Top, top registers                          4
-Partition, shift paths (a copy)             559
-Partition, all (a copy)                     1,442
-Hold buffers' power, full load (mW)         0.33
-=========================================== ========== ====== ======
+=========================================== ========== ========== ====================
+Figure                                      Before     After      Run
+=========================================== ========== ========== ====================
+Top, west inputs                            1,475      224    hold report
+Top, met without them                       323        72     hold report
+Top, SRAM inputs                            42         0          hold report
+Top, scan                                   45         25    hold report
+Top, top registers                          4          3     hold report
+Top, west input delay cells                 0          352   hold report
+Partition, shift paths (a copy)             559        49         hold split
+Partition, all (a copy)                     1,442      819        hold split
+Hold buffers' power, full load (mW)         0.33       0.50     checks-power-banks
+=========================================== ========== ========== ====================
+
+The partition's functional hold buffers fell less than its shift ones: the new gates put
+neighbouring banks on different branches, and 744 a copy remain.
 
 Lever 5, threshold and size:
 
-=========================================== ========== ====== ======
-Figure                                      Before     After  Run
-=========================================== ========== ====== ======
-Standard-cell leakage, full load (mW)       0.27
-SL cells, both levels                       17,152
-Flat setup at SS (ps)
-=========================================== ========== ====== ======
+=========================================== ========== ========== ====================
+Figure                                      Before     After      Run
+=========================================== ========== ========== ====================
+Standard-cell leakage, full load (mW)       0.27       0.19     checks-power-banks
+SLVT share, both levels                     8.3%       4.7% of 186,187 cells     own layout check
+Flat setup at SS (ps)                       +29.0      +16.1     checks-flat-timing
+=========================================== ========== ========== ====================
 
-The hold figures are those of global routes, which the routed top keeps. The flat setup was not
-run for this record.
+Only threshold steps were made, since every flavour shares its footprint with the others. Smaller
+sizes were not tried (Threshold recovery).
 
 Not measured
 ------------

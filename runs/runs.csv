@@ -70,3 +70,11 @@ release_3,both,make signoff with the release bars and make handoff from a fresh 
 tf_trial,meq_top,partial sign-off (timing electrical placement) of the routed top with the west delay cells; hold at FF missed by 1.2 ps on one scan end and clock slew at TT 76.8 ps,67213bf,31397,73.3,41.0,0.0,-1.2,,,4783,top_flow_1_2.rst
 tf_trial2,meq_top,partial sign-off (timing electrical placement) with route repair to the hold margin; clock slew at TT 76.8 ps on one hclk leaf,e4d7d16,31408,73.3,41.0,0.0,3.8,,,4784,top_flow_1_2.rst
 tf_final,meq_top,partial sign-off (timing electrical placement) with the SRAM clock gates; 9 checks passed,525f641,31384,73.3,83.7,0.0,5.1,,,4869,top_flow_1_2.rst
+integ_1_part,meq_part,make signoff: first whole run of release 1.2 (every check but record passed; record failed by design on the moved figures),2ace7dc,,53.0,29.3,0.0,9.5,,0,6126.6,release_1_2.rst
+record_1_part,meq_part,make signoff --record (SIGNOFF PASS meq_part 27),e5e2556,,53.0,29.3,0.0,9.5,,0,6126.6,release_1_2.rst
+record_1_top,meq_top,make signoff --record (SIGNOFF FAIL meq_top on the setup goal: +4.8 ps at SS against +15; hold at FF +1.4 ps),e5e2556,,73.3,4.8,0.0,1.4,,0,4844.8,release_1_2.rst
+record_1_flat,both,flat timing after record_1 (own check; setup +13.9 ps at SS on the scan inputs' chains; hold worst at FF),e5e2556,,,13.9,0.0,4.7,,,,release_1_2.rst
+record_2_part,meq_part,make signoff --record with release 1.1's pins (SIGNOFF PASS meq_part 27),eb0f508,,52.7,28.2,0.0,8.1,,0,6084.2,release_1_2.rst
+record_2_top,meq_top,make signoff --record with release 1.1's pins and stop 31 (slack failed: hold at FF -2.7 ps on two north inputs; stopped in its DRC check),eb0f508,,73.2,,,-2.7,,,,release_1_2.rst
+heco_slack1,meq_top,signoff --only slack after hold repair on the recovery stage's parasitics without keeping the port paths (setup +11.9 ps at SS on the scan inputs' chains),,,73.2,11.9,0.0,1.2,,,,release_1_2.rst
+heco_slack2,meq_top,signoff --only slack after the recovery stage kept the port paths and repaired hold on its parasitics,dc58eeb,,73.2,20.3,0.0,1.2,,,,release_1_2.rst

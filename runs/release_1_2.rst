@@ -1,0 +1,95 @@
+Release 1.2 whole runs
+======================
+
+Release 1.2 builds both levels from ``rtl/`` with release 1.1's function, the register-bank and SRAM
+clock gates, the partition's chains gathered by clock gate, spare cells, the top's hold by design
+and threshold recovery after routing. The levers have their own records (Power recovery, Partition
+gating, Top gating, Spare cells, Top flow of release 1.2, Threshold recovery). This record covers
+the whole ``make signoff`` runs that put them together, and what each run changed.
+
+First whole run (2ace7dc)
+-------------------------
+
+The first tree with every lever but the last top gates and the final top flow. The partition's
+sign-off passed every check but ``record``, whose figures had moved by design: power 29.85 to
+23.44 mW, cell area 6,380.9 to 6,126.6 um2, 40,060 to 36,541 cells after synthesis. The own checks
+passed, with the standard cells at full load at 73.92 mW against the 77.5 mW target. The top's run
+was stopped in its DRC check to free the cores for the next tree, after every other check but
+``goals`` and ``record`` had passed.
+
+Before that run the partition's routed setup had fallen to +13.8 ps in the layout timer. The repair
+on global routes had met its margin of 10 ps and then given slack away in its finish, resizing
+1,793 cells (1,492 of them to a higher threshold), 28.7 to 13.1 ps. The partition's repair margin
+is now 22 ps, so that the slack reaches the recovery stage, whose stop of 24 ps keeps flat timing
+at +15 ps.
+
+Record run at e5e2556
+---------------------
+
+``make signoff SIGNOFF_ARGS=--record`` with the last top gates and the final top flow:
+
+.. code-block:: text
+
+   SIGNOFF PASS meq_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL meq_top (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+           fail setup_slack_ns: 0.004796 (at least 0.015)
+   PASS  flat timing: SS setup +13.9 ps (TNS 0.0, flop to flop +309.3, sign-off +7.5), SS hold +21.6 ps
+
+The top's power was 132.93 mW against the goal of 155.0 mW, and its cell area 4,844.8 um2. Its
+worst setup paths at SS ran from the scan inputs through chains of repair buffers into the
+partitions' scan inputs, where the recovery stage had read 20.1 ps against its stop of 20 ps, and
+sign-off 4.8 ps. The gap of 15.3 ps lies in the port paths, which the recovery times with the
+flow's constraints. The top's stop is now 31 ps, the guard of 15 ps plus that gap.
+
+The same run showed that the pins had moved. The pin placer follows the netlist, and against the
+routed DEFs of release 1.1 (rebuilt from tag ``v1.1``) 410 of the partition's 419 pins and 657 of
+the top's 679 stood elsewhere, already in the baseline of 7b0a055 for the top. Release 1.2 keeps
+release 1.1's pins, so both floorplans now place every pin from a file that
+``flow/common/frozen_pins.py`` generated from those DEFs. The rebuilt partition's pins equal
+release 1.1's. At the top, 230 M6 pins on the east and west edges come out 70 nm long where
+release 1.1 drew them 69 nm, with the outer edge, layer and height unchanged, because the layout
+tool draws a pin symmetric about its centre.
+
+Record run at dc58eeb
+---------------------
+
+The partition is the same layout as at eb0f508, byte for byte, so its record stands from that run.
+The top's recovery stage now keeps the thresholds of every cell on a path through a port (7,216
+cells) and ends by repairing hold on the parasitics that flat timing reads, which put 2 hold
+buffers on the north inputs into the gated weight registers. With the hold repair alone, a slack
+run read hold +1.2 ps but setup +11.9 ps at SS, again on a scan input's buffer chain into a
+partition, so the layout timer's gap on those wires is about 19 ps whatever the stop. With the port
+paths kept as well, the slack run read setup +20.3 ps and hold +1.2 ps. The record run was the top's sign-off with ``--record`` beside
+every own check, then flat timing:
+
+.. code-block:: text
+
+   SIGNOFF PASS meq_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS meq_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   PASS  flat timing: SS setup +16.1 ps (sign-off +20.3), SS hold +23.2 ps, FF hold +2.7 ps (sign-off +1.2)
+
+``lock`` is not applicable in a worktree outside the project's folder; ``signoff lock`` passes in
+the project's folder at this commit.
+
+========================================= ===================== =====================
+Figure                                    Release 1.1 (dc43fe8) Release 1.2 (dc58eeb)
+========================================= ===================== =====================
+Top ``power_mw`` at the workload (TT)     172.02 mW             131.99 mW
+Partition ``power_mw``                    29.85 mW              23.29 mW
+Standard cells at full load, own check    86.17 mW              72.97 mW
+SRAMs at full load, own check             36.6 mW               9.27 mW
+Top setup at SS, sign-off                 +45.1 ps              +20.3 ps
+Partition setup at SS, sign-off           +36.2 ps              +28.2 ps
+Flat setup at SS                          +29.0 ps              +16.1 ps
+Top hold at FF, sign-off                  +7.9 ps               +1.2 ps
+Partition hold at FF, sign-off            +6.5 ps               +8.1 ps
+Top cell area                             5,092.84 um2          4,694.1 um2
+Partition cell area                       6,380.89 um2          6,084.2 um2
+Top hold buffers after routing            2,338 (global route)  324, and 352 delay cells
+Top cells after synthesis                 24,177                22,294
+Partition cells after synthesis           40,060                36,541
+========================================= ===================== =====================
+
+Not run here: the whole ``make signoff`` from a fresh clone with the release bars, and with it the
+release's ``make handoff``. The hand-off views were built and read back in this tree after the
+record run.
