@@ -4,8 +4,48 @@ Integration notes
 The engine is handed over as one hard block, ``meq_top``, with the four partitions already placed
 inside it. The SoC carries two engines. This chapter is for whoever places them.
 
-Release 1.2: spare cells
-------------------------
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's block built again from its RTL on a new base, with less power and
+spare cells for later metal-only changes (Plan, section Release 1.2). Function, ports, the register
+map and ``ID`` (0x4D455102) are release 1.1's. For integration it changes the following, with the
+figures of the record run of dc58eeb and the ``make handoff`` that followed it:
+
+* Outline and pins: both outlines are release 1.1's, and both floorplans place every pin where
+  release 1.1 has it (Pins by edge). In the top LEF each pin keeps its name, layer, edge and place.
+  The 230 M6 pins on the east and west edges are 70 nm long where release 1.1 drew them 69 nm, with
+  the outer edge unchanged, because the layout tool draws a pin symmetric about its centre.
+* Liberty: every arc moves, since both levels were laid out again. Against release 1.1's
+  ``meq_top_ss.lib`` and ``meq_top_ff.lib``, at the first point of each table, the changes over
+  each port group's arcs (setup, hold and clock to output alike, a positive change later) are:
+
+  ========================================= ===================== =====================
+  Ports                                     Change at SS (ps)     Change at FF (ps)
+  ========================================= ===================== =====================
+  north bus inputs (``ahb_*``, ``hresetn``) -304.8 to +189.6      -125.4 to +94.5
+  north bus outputs and ``irq``             +37.6 to +211.0       +33.2 to +86.8
+  west inputs                               -118.9 to +102.8      -57.7 to +50.7
+  west ready outputs                        +20.1 to +34.7        +18.4 to +19.3
+  east outputs                              -74.5 to +51.9        -58.2 to +23.1
+  scan inputs and outputs                   -81.5 to +184.9       -39.5 to +108.6
+  ========================================= ===================== =====================
+
+  The largest lie in the north ports, whose budgets are 1.0 ns each way, and sign-off holds every
+  port to its budget. Each output's last buffer now stands at its pin, as each input's first
+  buffer does, and the cause of each change was not traced port by port.
+* Power: 131.99 mW at the workload at TT in sign-off (release 1.1: 172.02 mW), of which each partition counts with its own run, 23.29 mW (29.85 mW). The standard cells take 72.97, 2.24 and 19.08 mW at full load, idle and one partition (86.17, 4.23 and 23.69 mW), and the SRAM views 9.27, 1.68 and 3.57 mW beside them (36.6 and 15.5 mW at full load and idle), since each SRAM is clocked only in cycles with an access. The SRAM figures are estimates on the kit's typical-only views.
+* Timing of the block: sign-off's setup slack is +20.3 ps at SS (release 1.1: +45.1 ps), spent on power by threshold recovery down to a stop that keeps flat timing at +16.1 ps, and its hold slack at FF +1.2 ps (+7.9 ps). The port registers stay within 22.4 ps of the mean arrival for clk and 32.4 ps for hclk, and the clock slew at 42.5 ps.
+* Test: the chains keep their ports and lengths (20 chains, the partitions' four of 1,823 or 1,824 flops each, the fabric chain of 1,422), and the spare flops stand on none of
+  them. The partitions' chains are gathered by clock gate, so their order inside a partition
+  differs from release 1.1's.
+* Hand-off read-back: two misses. The top's Liberty differs from its netlist by 5.14 ps at
+  ``ahb_hrdata[0]`` and 5.11 ps at ``ahb_hrdata[1]`` (hold, SS), over the read-back's 5 ps; at TT
+  and FF the largest gaps are 3.48 and 2.58 ps at ``ahb_hrdata[0]``. Release 1.1 stood at 4.42 ps.
+  The item stays open.
+
+Spare cells
+~~~~~~~~~~~
 
 Release 1.2 leaves spare cells in both levels, so that a late change can be made in metal alone.
 Each level's clock tree stage places them after the scan chains and the tree are built, in clusters

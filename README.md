@@ -8,88 +8,118 @@ hardened partition (`meq_part`) do the arithmetic in a 12-bit-significand float 
 and the top (`meq_top`) holds the estimate SRAMs, the interpolator, round-robin dispatch, the
 AHB-Lite registers with the job queue, and March BIST over all 13 SRAMs.
 
-![The routed top: estimate SRAMs and the west block on the left, four partitions, spine between the rows](runs/meq_top_route.png)
+![The routed top of release 1.2: estimate SRAMs and the west block on the left, four partitions, spine between the rows](runs/meq_top_route_1_2.png)
 
-Release 1.2 builds both levels again from `rtl/`, which now holds release 1.1's interrupt
-coalescing (`IRQ_COALESCE`), revision 2 of the specification. It is in progress: it recovers power
-and area on a new base and adds spare cells for metal-only changes. Until its record run, the
-figures below are release 1.1's, made by the ECO flow of tag `v1.1` on the layouts of commit dc43fe8
-(`runs/eco_1_1.rst`). Releases 1.0 and 1.1 build from their tags (below).
+Release 1.2 builds both levels again from `rtl/`, which holds release 1.1's interrupt coalescing
+(`IRQ_COALESCE`, revision 2 of the specification), on a new base. It spends the layout's margin on
+power instead of repair: register banks and SRAM clocks gated by their loads, the partition's
+chains gathered by clock gate, hold by design at the top, and threshold recovery after routing
+with flat timing inside the loop (`runs/power_recovery.rst`). It leaves spare cells in both levels
+for metal-only changes, and keeps release 1.1's function, ports, pins, outlines and register map.
+Both levels are signed off on the layouts of commit dc58eeb (record run, `runs/release_1_2.rst`):
+`SIGNOFF PASS meq_part` (27 checks) and `SIGNOFF PASS meq_top` (28), with every own check passing.
+Top power at the workload fell from 172.02 to 131.99 mW. The hand-off read-back misses by 0.14 ps
+at two outputs, and release 1.2 has not yet had its run from a fresh clone with the release bars,
+so it carries no tag (section Release 1.2).
+Releases 1.0 and 1.1 build from their tags.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`, table in `runs/runs.csv`).
-"Record run" is the `make signoff SIGNOFF_ARGS=--record` of dc43fe8: the partition's and the ECO'd
-top's sign-off runs (so `runs/signoff.csv` holds their figures) and the own checks on the ECO'd top.
-The partition's layout and figures are those of bfca93f, unchanged since the clean run of f56963c.
+"Record run" is release 1.2's: the partition's `make signoff SIGNOFF_ARGS=--record` at eb0f508,
+whose partition layout dc58eeb builds byte for byte, and the top's sign-off run with `--record` and
+every own check at dc58eeb (`runs/release_1_2.rst`), so `runs/signoff.csv` holds both levels'
+figures. Release 1.1's figures are those of its record run of dc43fe8.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, partition | 983.04 MHz, setup at SS with 5% OCV, hold at SS and FF | setup +36.2 ps (SS), hold +6.5 ps (FF) | record run, partition |
-| Core clock, top | as above, partitions by their timing views | setup +45.1 ps (SS), hold +7.9 ps (FF); shift setup +171.0 ps | record run, ECO'd top |
-| Core clock, flat | both levels timed together (own check) | setup +29.0 ps (SS), hold +22.2 ps (SS), +7.0 ps (FF) | record run, `make checks-flat-timing` |
+| Core clock, partition | 983.04 MHz, setup at SS with 5% OCV, hold at SS and FF; release 1.2: setup at least +15 ps | setup +28.2 ps (SS), hold +8.1 ps (FF) | record run, partition |
+| Core clock, top | as above, partitions by their timing views | setup +20.3 ps (SS), hold +1.2 ps (FF); shift setup +160.9 ps | record run, top |
+| Core clock, flat | both levels timed together (own check); release 1.2: setup at least +15 ps | setup +16.1 ps (SS), hold +23.2 ps (SS), +2.7 ps (FF) | record run, `make checks-flat-timing` |
 | Throughput | 8 cycles per RE | 8.000 | bench `workload`, every sign-off run |
 | Latency | at most 192 cycles, constant | 137, the same for every RE | bench, every run |
 | Bit-exact against the model | every result | every result of 12 runs | bench, every sign-off run |
-| Static IR drop, partition | 0.6% (share of 3% at 1.25 x full load) | 0.316% VDD, 0.311% VSS | record run, partition |
-| Static IR drop, top | 1.8% | 1.236% VDD, 1.248% VSS | record run, ECO'd top |
-| Port registers, top | within 5% of the period of the mean arrival | 33.2 ps (limit 50.9 ps); clock slew 50.2 ps (limit 60) | record run, ECO'd top |
-| Power at the workload | (figure, no limit) | top 172.02 mW at TT, of which the partitions and SRAMs 159.4 mW | record run, ECO'd top |
-| SLVT share | at most 28% of cells | 8.3% of 207,047 cells | record run, `make checks-layout` |
-| Partition utilization | 54% | 54.6% | record run, partition |
-| Top utilization | 72 +- 4% (floorplan's own target) | 73.6% | record run, `make checks-layout` |
+| Top power at the workload | release 1.2: at most 155.0 mW (TT) | 131.99 mW (release 1.1: 172.02) | record run, top |
+| Standard cells at full load | release 1.2: at most 77.5 mW | 72.97 mW (release 1.1: 86.17), SRAMs 9.27 mW beside | record run, `make checks-power` |
+| Idle standard-cell power | at most 18% of full load | 3.1% (2.24 of 72.97 mW) | same |
+| One partition busy | at most 40% of full load | 26.1% (19.08 mW) | same |
+| Top hold buffers after routing | release 1.2: at most 800, every class | 324, and 352 west input delay cells (release 1.1: 2,338 on global routes) | `make top-hold-report-routed` on the record run's layout |
+| Cell area | release 1.2: at most release 1.1's plus the spares | partition 6,084.2 um2 (at most 6,447.8), top 4,694.1 um2 (at most 5,156.2) | record run, both levels |
+| Spare cells | about 1% of each level's placed cells | partition 481 in 37 clusters, top 455 in 35 clusters | `runs/spares.rst`, record run |
+| Static IR drop, partition | 0.6% (share of 3% at 1.25 x full load) | 0.166% VDD, 0.161% VSS | record run, partition |
+| Static IR drop, top | 1.8% | 0.964% VDD, 0.974% VSS | record run, top |
+| Port registers, top | within 5% of the period of the mean arrival | 22.4 ps for clk and 32.4 ps for hclk (limits 50.9 and 100 ps); clock slew 42.5 ps (limit 60) | record run, top |
+| SLVT share | at most 28% of cells | 4.7% of 186,187 cells | record run, `make checks-layout` |
+| Partition utilization | 54% | 52.7% | record run, `make checks-layout` |
+| Top utilization | 72 +- 4% (floorplan's own target) | 73.2% | record run, `make checks-layout` |
 | Top channels | at most 12 um | 11.95, 11.95, 11.99 west to east; 12.0, 12.0, 11.91 south to north | top floorplan check |
 | Top aspect | roughly 2:1 | 462.564 x 240.030 um, 1.93:1 | top floorplan check |
-| Idle standard-cell power | at most 18% of full load | 4.9% (4.23 of 86.17 mW) | record run, `make checks-power` |
-| One partition busy | at most 40% of full load | 27.5% (23.69 mW) | same |
+| Pins | release 1.2: release 1.1's | every pin at release 1.1's place and layer; 230 M6 pins 1 nm longer inward | comparison of the routed DEFs (`runs/release_1_2.rst`) |
 | March BIST on the routed netlists | all 13 SRAMs pass, a planted fault shows on its own bit | clean and six fault runs as expected | record run, `make checks-bist` |
-| Partition cells | about 28,000 (estimate) | 40,060 after synthesis | `runs/sizing.rst`, partition sign-off |
-| Top cells | about 16,000 (estimate) | 24,177 in the ECO's reference, 33,167 placed | record run, ECO'd top |
-| Coverage | 90% of lines and branches | top (patched RTL): lines 100%, branches 99.83%, every line and branch of the new code; partition: 100% and 100% | record run, both levels |
-| Mutants | 85% of all, 70% in control | top 26 of 30 and 17 of 20 (patched RTL); partition 28 of 30 and 16 of 20 | record run, both levels |
-| ECO cells added | at most 380 (from the replaced cones) | 362 | record run, ECO'd top |
-| ECO cells removed | at most 311 (the replaced cones' base cells) | 43 | record run, ECO'd top |
-| ECO keeps the base | ports, pins, pin order, outline, placement, clock tree | unchanged, but for 43 removed cells, 30 new flops and their leaf; 1,743 nets rerouted | record run, ECO'd top |
-| Hand-off Liberty against netlist | within 5 ps | largest gap 4.42 ps (`ahb_hrdata[7]`, hold at SS) | `make handoff` after the record run |
+| Partition cells | about 28,000 (estimate) | 36,541 after synthesis | `runs/sizing.rst`, partition sign-off |
+| Top cells | about 16,000 (estimate) | 22,294 after synthesis | record run, top |
+| Coverage | 90% of lines and branches | top: lines 100%, branches 99.82%; partition: 100% and 100% | record run, both levels |
+| Mutants | 85% of all, 70% in control | top 26 of 30 and 17 of 20; partition 29 of 30 and 17 of 20 | record run, both levels |
+| Hand-off Liberty against netlist | within 5 ps | two misses of 5 ps: 5.14 ps at `ahb_hrdata[0]` and 5.11 ps at `ahb_hrdata[1]` (hold, SS), listed in `signoff/pending` (release 1.1: 4.42 ps) | `make handoff` after the record run |
 
 ## Status
 
 Closed: the specification and reference model, the full RTL and its self-checking bench (all runs
-bit-exact), both levels through routing and GDS with whole sign-off runs that pass from a clean
-checkout, equivalence of the placed partition with its RTL, both floorplans, scan (4 chains a
-partition, 20 at the top, all flushed by `make checks-scan-top`), flat timing across the hierarchy,
-the four-state reset check, the power ratios, the March BIST on the routed netlists, and the
-hand-off views (`make handoff`, see Integration notes), whose read-back passes, for releases 1.0
-and 1.1. Release 1.2 is open: its head has not yet passed a whole `make signoff`.
+bit-exact), both levels through routing and GDS with whole sign-off runs, equivalence of the placed
+partition with its RTL, both floorplans, scan (4 chains a partition, 20 at the top, all flushed by
+`make checks-scan-top`), flat timing across the hierarchy, the four-state reset check, the power
+ratios, the March BIST on the routed netlists, and the hand-off views (`make handoff`, see
+Integration notes), for releases 1.0 and 1.1. Release 1.2's layouts are signed off at both levels
+with every own check passing.
+
+Open in release 1.2: the hand-off read-back, which misses its 5 ps tolerance by 0.14 ps at two
+outputs of the north bus (`signoff/pending`), then the run from a fresh clone with the release
+bars, `make handoff` there and the tag `v1.2`.
 
 Known weaknesses, none of them a failing check:
 
-- The mutants that survive (four of the top's 30, two of the partition's 30, and the control-logic
+- The mutants that survive (four of the top's 30, one of the partition's 30, and the control-logic
   survivors) change no port in functional operation. Each has a written reason in
-  `runs/mutants.rst`, and none is proved by a formal tool. Two of them (partition 3's root gate
-  never closing, the Gram array clocked when idle) are caught by clock-gating checks of the unit
-  benches, which CI runs, but the sign-off bench may not look inside the design and still counts
-  them as survivors.
-- One compare point of the top's `rtl` check (`u_interp.half1[2][16]`) rests on random cycles
-  rather than a proof.
-- The DRC deck ran on 235 of the top's 1,175 windows, and 378,110 markers in rules that stock
-  blocks break too were not judged.
-- 2,338 hold buffers stand at the top after global route. 1,715 serve the west inputs' budgets,
-  taken 10 ps early for flat timing, 272 the spine's staging registers, whose clock gate hangs on a
-  far branch of the tree, and 315 ends that meet hold without any (`runs/meq_top_hold.rst`). Most of
-  the 272 answer global-route estimates that the detailed route does not show. Two fixes are named
-  there and were not tried.
-- Release 1.1 (figures of its ECO'd top): bits 1 and 18 of `ahb_hrdata` take the reference's whole cone rather than an OR
-  ahead of the old one, because synthesis settled the RTL's out-of-range weight reads otherwise in
-  the reference (`runs/eco_1_1.rst`). The north ports' Liberty arcs moved by up to 152 ps at SS,
-  within their 1.0 ns budgets (Integration notes, Release 1.1). The sign-off mutants drew none in
-  the new code; ten faults planted there by hand each failed the bench. The bench's monitor of the
-  new register allows a 16-cycle window for a completion where a run does not poll `DONE_COUNT`.
-- The top's setup slack at SS is +45.1 ps, against +64.2 ps before the inputs' buffers moved to
-  their pins; the worst paths are in the interpolator's multipliers.
-- The top's Liberty reads `ahb_hrdata[12]` 4.37 ps from its netlist (hold, SS), within the
-  read-back's 5 ps and on the safe side. The outputs' buffers are not held at their pins.
-- The partition exceeds its cell estimate by 43% and the top by 51% (see `runs/sizing.rst`).
+  `runs/mutants.rst`, and none is proved by a formal tool. Three of them (partition 3's root gate
+  never closing, the Gram array clocked when idle, and its noise select gate opened too often) are
+  caught by clock-gating checks of the unit benches, which CI runs, but the sign-off bench may not
+  look inside the design and still counts them as survivors. The top stands at its bar of 26 of 30.
+- The partition's rtl check rests 559 of its 22,360 compare points on random cycles rather than a
+  proof (`runs/spares.rst`), and the top's one (`u_interp.half1[2][16]`) as before.
+- The DRC deck ran on part of the top's windows, and markers in rules that stock blocks break too
+  were not judged, as in release 1.1.
+- The layout timer reads the top's port paths up to 21 ps more optimistic at SS than sign-off, on
+  the long wires from the south scan pins into the partitions, and the north inputs' hold at FF up
+  to 4.7 ps more optimistic in the route stage's own extraction. The recovery stage therefore keeps
+  the port paths' thresholds and repairs hold on the parasitics that flat timing reads
+  (`runs/release_1_2.rst`). The cause of the extraction gap was not found.
+- The top's hold at FF is +1.2 ps at sign-off, on the north inputs into the gated weight
+  registers, less than release 1.1's +7.9 ps.
+- The partition keeps 744 functional hold buffers a copy (809 in release 1.1), against 49 on its
+  shift paths. Their cause was not traced (`runs/power_recovery.rst`).
+- Threshold recovery made threshold steps only. Smaller sizes were not tried, and the recovery
+  saved about 1 mW of standard-cell power (`runs/recovery.rst`).
+- The partition's unit bench fails with `+seed=5` and `+seed=7` at `meq_part.sv:277`, in the same
+  cycle on release 1.1's RTL. CI runs its default seeds. The fault is in the unit bench and was not
+  looked into further.
+- The partition exceeds its cell estimate by 31% and the top by 39% (see `runs/sizing.rst`).
+
+## Release 1.2
+
+Release 1.2 is built by the head. Its record run passed at both levels with every own check
+(`runs/release_1_2.rst`):
+
+```
+SIGNOFF PASS meq_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS meq_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+```
+
+`make handoff` then built every view and read them back, with two misses: the top's Liberty differs
+from its netlist by 5.14 ps at `ahb_hrdata[0]` and 5.11 ps at `ahb_hrdata[1]` (hold, SS), over the
+read-back's 5 ps. What changes for integration (Liberty, pins, power at each load, the spare cells
+and how a metal-only change uses them) is in the Integration notes, section Release 1.2. The run from a fresh
+clone with `make signoff SIGNOFF_ARGS=--release`, `make handoff` there and the tag `v1.2` are still
+to come, so release 1.2 is not yet released.
 
 ## Release 1.1
 
@@ -142,19 +172,21 @@ now tagged `v1.0-rc1`.
 
 ## RTL freeze
 
-The RTL is frozen at commit c429805, the last commit that changed it. Its last changes were asked
-for by sign-off reports of the top: the reset bypass built from the kit's AND-OR gates (crossings
-found `rst_n` in the core reset logic with `test_mode` low) and the partitions' reset flops with an
-asynchronous clear (the gate-level runs from random power-up states clocked a partition out of reset
-with its power-up state). From here on an RTL change needs a reason from a report, a review or a
-failing test, written in its commit. Release 1.1's change to the register block and its bench
-cases, made as patches for its ECO, now stand in `rtl/` and `tb/` (revision 2 of the
-specification).
+Release 1.2's RTL is frozen at commit 9b4eb45, which brought in its last change (cde7ec9, the
+dispatcher's RE registers gated by their load). Its changes since release 1.1 gate register banks
+and SRAM clocks, each with the power record's measurement as its reason (`runs/power_recovery.rst`,
+`runs/part_gating.rst`, `runs/top_gating.rst`). From here on an RTL change needs a reason from a
+report, a review or a failing test, written in its commit.
+
+Release 1.0's RTL was frozen at commit c429805. Release 1.1's change to the register block and its
+bench cases, made as patches for its ECO, stand in `rtl/` and `tb/` since release 1.2 (revision 2
+of the specification).
 
 The partition outline is a die of 155.088 x 102.06 um with a core of 152.928 x 99.9 um (1.08 um
 margins), and the specification's limits now hold it as a goal (die area 15,828 to 15,829 um2).
-The routed partition fills 54.6% of that core with its standard cells and its two SRAMs. The
-planned 130 x 85 um would not hold its 40,060 cells at that utilization.
+In release 1.2 the routed partition fills 52.7% of that core with its standard cells and its two
+SRAMs (54.6% in release 1.1). The planned 130 x 85 um would not have held release 1.1's 40,060
+cells at that utilization.
 
 ## Using the repository
 
@@ -170,9 +202,13 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | `make part-route part-gds part-views` | The partition from RTL to GDS and timing views |
 | `make top-route top-gds` | The top, with the partition's views |
 | `make checks` | The project's own checks on the partition and the top: floorplan and scan targets, scan flush, reset from unknown, flat timing, layout figures, power ratios, March BIST on the routed netlists |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off runs of the partition and the top, and the own checks (about 60 minutes) |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off runs of the partition and the top, and the own checks (about 80 minutes) |
+| `make recover-loop` | The threshold recovery of both levels with flat timing inside the loop, to find the stops |
+| `make checks-power-banks` | Standard-cell power by level and group, clock pins of the flops, leakage by threshold and the hold buffers by the pins they delay |
+| `make part-hold-report` | The partition's hold buffers by class |
 | `make handoff` | The views for chip integration in `build/handoff`, each read back |
-| `make top-hold-report` | The top's hold buffers by endpoint group and cause |
+| `make top-hold-report` | The top's hold buffers by endpoint group and cause, after global route |
+| `make top-hold-report-routed` | The same on the routed top, against the target of 800 |
 
 ## Layout of the repository
 
