@@ -67,7 +67,7 @@ $(TOP_PNR)/5_2_route_base.def $(TOP_PNR)/5_2_route_base.v: $(TOP_PNR)/5_2_route_
 # The partitions' views carry no power, which the timer's power report names (STA-9720); the
 # recovery's figures count the top's own cells. At a stop of 20 ps the record run's sign-off read
 # +4.8 ps at SS and flat timing +13.9 ps, on the scan inputs' buffer chains into the partitions,
-# where the layout timer read 20.1 ps: a gap of 15.3 ps (runs/recovery.rst). The stop is 15 ps plus
+# where the layout timer read 20.1 ps: a gap of 15.3 ps (runs/release_1_2.rst). The stop is 15 ps plus
 # that gap, rounded up.
 TOP_RECOVER_STOP ?= 31
 TOP_RECOVER_ALLOWED := $(TOP_ROUTE_ALLOWED),STA-9720
