@@ -253,11 +253,12 @@ module part_tb;
     end
   end
 
+  // The top starts a partition 14 cycles before beat 0 and opens its root gate from the next
+  // cycle, open or not, so every RE wakes the gate a slot ahead. Waking it only when it reads closed
+  // races the gate's own update at the same falling edge, which can let beat 0 into a stopped clock.
   task automatic send_re(input int index);
-    if (!gate_q) begin
-      wake = 1'b1;
-      repeat (8) @(negedge clk);
-    end
+    wake = 1'b1;
+    repeat (SLOT_CYCLES) @(negedge clk);
     for (int beat = 0; beat < 4; beat++) begin
       @(negedge clk);
       if (index == stretch && beat == stretch_beat) begin
@@ -372,7 +373,7 @@ module part_tb;
           repeat (misalign_cycles) @(negedge clk);
         end
         send_re(index);
-        gap = RE_INTERVAL - 5;
+        gap = RE_INTERVAL - SLOT_CYCLES - 5;
         if (index == reset_after) begin
           repeat (60) @(negedge clk);
           rst_n = 1'b0;
