@@ -19,6 +19,7 @@ module part_tb;
   logic wake = 1'b0;
   logic bist_running = 1'b0;
   longint idle_cycles;
+  longint reset_cycles;
   int gate_stops;
   logic rst_n = 1'b0;
   logic in_valid = 1'b0;
@@ -61,12 +62,14 @@ module part_tb;
 
   always #1 clk = ~clk;
 
-  // root gate: open in reset, during BIST, from a wake-up slot before the first beat and until
-  // PART_LATENCY + 8 cycles after the last one
-  assign gate_open = !rst_n || bist_running || wake || (idle_cycles <= PART_LATENCY + 8);
+  // root gate: open in reset and for PART_LATENCY + 8 cycles after it, during BIST, from a wake-up
+  // slot before the first beat and until PART_LATENCY + 8 cycles after the last one
+  assign gate_open = !rst_n || (reset_cycles <= PART_LATENCY + 8) || bist_running || wake
+                     || (idle_cycles <= PART_LATENCY + 8);
 
   always @(posedge clk) begin
     idle_cycles <= in_valid ? 0 : idle_cycles + 1;
+    reset_cycles <= rst_n ? reset_cycles + 1 : 0;
   end
 
   always @(negedge clk) begin
