@@ -157,6 +157,16 @@ module part_tb;
     end
   end
 
+  // no beat on a stopped partition clock
+  always @(posedge clk) begin
+    if (in_valid && !gate_q) begin
+      errors++;
+      if (errors <= 10) begin
+        $display("part_tb: beat %0d at cycle %0d on a stopped partition clock", in_beat, cycle);
+      end
+    end
+  end
+
   // The Gram array gates its own clock. It may tick only while the partition is in reset and from
   // the H memory reads in the second half of an RE's first slot until the inversion takes G,
   // GRAM_DONE cycles after beat 0. REs come closer together than that, so the three latest count.
