@@ -19,6 +19,7 @@ module part_tb;
   logic wake = 1'b0;
   logic bist_running = 1'b0;
   longint idle_cycles;
+  longint reset_cycles;
   int gate_stops;
   logic rst_n = 1'b0;
   logic in_valid = 1'b0;
@@ -61,12 +62,14 @@ module part_tb;
 
   always #1 clk = ~clk;
 
-  // root gate: open in reset, during BIST, from a wake-up slot before the first beat and until
-  // PART_LATENCY + 8 cycles after the last one
-  assign gate_open = !rst_n || bist_running || wake || (idle_cycles <= PART_LATENCY + 8);
+  // root gate: open in reset and for PART_LATENCY + 8 cycles after it, during BIST, from a wake-up
+  // slot before the first beat and until PART_LATENCY + 8 cycles after the last one
+  assign gate_open = !rst_n || (reset_cycles <= PART_LATENCY + 8) || bist_running || wake
+                     || (idle_cycles <= PART_LATENCY + 8);
 
   always @(posedge clk) begin
     idle_cycles <= in_valid ? 0 : idle_cycles + 1;
+    reset_cycles <= rst_n ? reset_cycles + 1 : 0;
   end
 
   always @(negedge clk) begin
@@ -150,6 +153,16 @@ module part_tb;
         if (errors <= 10) begin
           $display("part_tb: unknown output at cycle %0d", cycle);
         end
+      end
+    end
+  end
+
+  // no beat on a stopped partition clock
+  always @(posedge clk) begin
+    if (in_valid && !gate_q) begin
+      errors++;
+      if (errors <= 10) begin
+        $display("part_tb: beat %0d at cycle %0d on a stopped partition clock", in_beat, cycle);
       end
     end
   end
@@ -253,11 +266,12 @@ module part_tb;
     end
   end
 
+  // The top starts a partition 14 cycles before beat 0 and opens its root gate from the next
+  // cycle, open or not, so every RE wakes the gate a slot ahead. Waking it only when it reads closed
+  // races the gate's own update at the same falling edge, which can let beat 0 into a stopped clock.
   task automatic send_re(input int index);
-    if (!gate_q) begin
-      wake = 1'b1;
-      repeat (8) @(negedge clk);
-    end
+    wake = 1'b1;
+    repeat (SLOT_CYCLES) @(negedge clk);
     for (int beat = 0; beat < 4; beat++) begin
       @(negedge clk);
       if (index == stretch && beat == stretch_beat) begin
@@ -372,7 +386,7 @@ module part_tb;
           repeat (misalign_cycles) @(negedge clk);
         end
         send_re(index);
-        gap = RE_INTERVAL - 5;
+        gap = RE_INTERVAL - SLOT_CYCLES - 5;
         if (index == reset_after) begin
           repeat (60) @(negedge clk);
           rst_n = 1'b0;
