@@ -1,6 +1,6 @@
 #!/bin/sh
 # Register block and March unit tests. Every normal run must pass, and every run with one spoiled
-# expectation (+break=N in regs_tb, a wrong fail expectation in march_tb) must fail.
+# expectation (+break=N in regs_tb and coalesce_tb, a wrong fail expectation in march_tb) must fail.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/regs/sim
@@ -51,6 +51,7 @@ compile bist_tb bist_tb "$root/rtl/common/meq_march.sv" "$root/rtl/common/meq_ma
   "$root/macros/fakeram_256x64.sv" "$unit/bist_tb.sv"
 compile regs_tb regs_tb "$root/rtl/common/meq_sync.sv" $regs_rtl "$unit/regs_tb.sv"
 compile regs_jitter_tb regs_tb "$unit/meq_sync_jitter.sv" $regs_rtl "$unit/regs_tb.sv"
+compile coalesce_tb coalesce_tb "$root/rtl/common/meq_sync.sv" $regs_rtl "$unit/coalesce_tb.sv"
 
 # March C-: clean memory, stuck bit, and both wrong expectations
 pass march_clean "$build/march_tb/march_tb"
@@ -78,6 +79,14 @@ done
 # spoiled expectations, one per test
 for test in 1 2 3 4 5 6 7 8 9 10 11 12 13 14; do
   must_fail "regs_break$test" "$build/regs_jitter_tb/regs_jitter_tb" +verilator+seed+1 +seed=1 +break=$test
+done
+
+# interrupt coalescing at two clk phases, then one spoiled expectation per test
+for phase in 100 900; do
+  pass "coalesce_phase$phase" "$build/coalesce_tb/coalesce_tb" +clk_phase=$phase
+done
+for test in 1 2 3; do
+  must_fail "coalesce_break$test" "$build/coalesce_tb/coalesce_tb" +break=$test
 done
 
 if [ "$failures" -ne 0 ]; then
