@@ -48,6 +48,9 @@ foreach macro $macro_names {
     }
 }
 
+# fill and decap cells of every flavour
+set filler_masters {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL}
+
 # cells the steps may not add
 # The FF view of the RVT XOR2 and XNOR2 cells lacks timing groups that the SS view has.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDFL* ICG* XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R}

@@ -15,10 +15,11 @@ set recover_batch_room 250.0
 # cells that keep their thresholds, by the timer's names; a stage may fill it
 set recover_kept {}
 
-# cells on the paths through the given ports, the registers at their ends included
-proc recover_port_cells {ports} {
+# cells on the paths through every port but the excluded ones, the registers at their ends included
+proc recover_port_cells {excluded} {
     set cells {}
-    foreach port $ports {
+    foreach port [get_ports *] {
+        if {[get_full_name $port] in $excluded} continue
         if {[get_property $port direction] eq "input"} {
             set found [get_fanout -from $port -only_cells -flat]
         } else {

@@ -28,7 +28,7 @@ global_route
 # detailed route
 detailed_route -output_drc $report_dir/5_route_drc.rpt
 repair_on_routes $platform_dir/rcx_patterns.rules antennas limits
-filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL}
+filler_placement $filler_masters
 global_connect
 check_placement -verbose
 check_macros

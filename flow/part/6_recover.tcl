@@ -21,11 +21,7 @@ set_propagated_clock [all_clocks]
 # their timing. Recovered down to the stop with the rest, they raised the setup of in_valid and
 # rst_n in the SS view by up to 126 ps, and the top built on those views took 2,788 buffers in
 # setup repair on global routes, where the baseline's took none.
-set kept_ports {}
-foreach port [get_ports *] {
-    if {[get_full_name $port] ni {clk scan_en VDD VSS}} { lappend kept_ports $port }
-}
-set recover_kept [recover_port_cells $kept_ports]
+set recover_kept [recover_port_cells {clk scan_en VDD VSS}]
 puts "recover: [dict size $recover_kept] cells on paths through the data ports keep their thresholds"
 
 recover_level $::env(RECOVER_STOP) $corners $::env(RECOVER_METHOD)

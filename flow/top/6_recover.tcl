@@ -13,11 +13,7 @@ read_top_constraints $sdc_file
 # The paths through the ports keep their thresholds. Their long wires into the partitions read up
 # to 21 ps slower in sign-off's extraction than in this one, which no stop can follow: recovered with
 # the rest, the scan inputs' buffer chains left +11.9 ps at SS under a stop of 31 ps.
-set kept_ports {}
-foreach port [get_ports *] {
-    if {[get_full_name $port] ni {clk hclk scan_en test_mode VDD VSS}} { lappend kept_ports $port }
-}
-set recover_kept [recover_port_cells $kept_ports]
+set recover_kept [recover_port_cells {clk hclk scan_en test_mode VDD VSS}]
 puts "recover: [dict size $recover_kept] cells on paths through the ports keep their thresholds"
 
 recover_level $::env(RECOVER_STOP) $corners $::env(RECOVER_METHOD)
@@ -32,7 +28,7 @@ repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $report_dir/6_recover_drc.rpt
-filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL}
+filler_placement $filler_masters
 global_connect
 check_placement -verbose
 check_wiring
