@@ -459,8 +459,9 @@ Partition, all (a copy)                     1,442      819        hold split
 Hold buffers' power, full load (mW)         0.33       0.50     checks-power-banks
 =========================================== ========== ========== ====================
 
-The partition's functional hold buffers fell less than its shift ones: the new gates put
-neighbouring banks on different branches, and 744 a copy remain.
+The partition's functional hold buffers fell less than its shift ones, and 744 a copy remain.
+Most of them guard the input ports or pad ends that already meet the margin (Functional hold
+buffers of the partition, below).
 
 Lever 5, threshold and size:
 
@@ -474,6 +475,78 @@ Flat setup at SS (ps)                       +29.0      +16.1     checks-flat-tim
 
 Only threshold steps were made, since every flavour shares its footprint with the others. Smaller
 sizes were not tried (Threshold recovery).
+
+Functional hold buffers of the partition
+----------------------------------------
+
+We timed each of the 744 functional hold buffers of the record run's routed partition (the build of
+dc58eeb) on its extracted routes, at SS and FF in both modes, with the recovery stage's session.
+An end's slack without its buffers is its slack less the delay from the first buffer's input to
+the last one's output, so the nets were not routed again without them. Release 1.1's partition
+was timed the same way. The scripts of this analysis are not kept in the repository.
+
+============================================== ============ ============ ========= =====================
+Path                                           Buffers 1.1  Buffers 1.2  Ends 1.2  Buffers 1.2 whose ends
+                                                                                   meet 5 ps without them
+============================================== ============ ============ ========= =====================
+input ports to the capture registers           373          531          266       1
+capture registers to SRAM write data           323          111          111       111
+register to register across unit and bank gates 95          78           77        76
+BIST and slot registers to SRAM control        17           18           12        13
+``scan_en`` to scan enables                    1            4            2         1
+other                                          0            2            2         2
+total                                          809          744          470       204
+============================================== ============ ============ ========= =====================
+
+Of the 531 on the inputs, 512 stand between ``in_data`` and ``u_capture.beat_data``, two on each of
+the 256 bits. Without them every bit misses hold, by 7.1 to 18.6 ps at FF and 1.2 to 20.7 ps at
+SS. The beat register's clock is not late (122.4 ps at FF against a mean of 125.0 ps over all 7,297
+registers). The miss comes from the port budget: its 0 ps minimum counts from the reference
+register's early arrival (115.5 ps at FF), while the beat register's clock is taken late (up to
+132.6 ps), and the timer gives no reconvergence credit between the two. The tree's early-to-late
+spread therefore becomes 16.6 ps of skew at FF and 33.5 ps at SS (4.3 ps at FF without the
+derates), against a data path of the port's input buffer alone. Release 1.2 doubled these buffers
+because the beat gate replaced the bit's load multiplexer, which sat on this path: the median data
+path at FF fell from 35.5 to 18.1 ps.
+
+The new gates do put some register paths on different branches, with 15 to 26 ps of skew, but a
+flop's clock-to-output and its logic (41 to 58 ps) cover it, and 76 of those paths' 78 buffers serve
+ends that meet 5 ps without them. The 111 on the SRAM write data are in the same case. Those 204
+buffers are padding: the partition's hold repair also pads ends that meet the margin narrowly,
+where the top's ``repair_hold`` step repairs only the ends that miss it. On global routes the
+partition's repair found no violation and still placed 203 buffers on 525 narrow ends.
+
+In flat timing of the assembled top at FF and SS, the 1,024 beat register inputs of the four copies
+keep at least 59.8 ps of hold slack with the partition's buffers taken out, from the spine
+register's clock-to-output, an inverter, a buffer and the wire.
+
+Estimated functional buffers a copy, each added buffer taken at the delay of those on the same path
+and corner:
+
+========================================================== ==========================
+Repair                                                     Needed (ports, others)
+========================================================== ==========================
+as placed                                                  744 (531, 213)
+5 ps margin, misses only                                   485 (481, 4)
+0 ps margin, misses only                                   292 (289, 3)
+5 ps margin, misses only, minimum input budget 10 ps       271 (267, 4)
+5 ps margin, misses only, minimum input budget 20 ps       68 (64, 4)
+========================================================== ==========================
+
+Two changes would remove most of them, about 2,700 buffers over the four copies. The partition's
+tree and global-route stages would repair hold at the missing ends alone, as the top does (about
+204 functional buffers a copy, with 31 shift and 18 SRAM ones). The partition's minimum input
+budget would be derived from the spine launch as the maximum is (Constraints, Partition ports), at
+about 20 ps, in both partition SDC files and in the partition sign-off file's input budget. The
+views then ask about 31 ps more hold at the input pins at FF, which flat timing shows the top
+covers. Neither change was made in release 1.2: the top's hold at FF stands at +1.2 ps and flat
+hold at FF at +2.7 ps, and both changes move the partition's views under the signed-off top.
+Moving the beat gate earlier does worse (about 250 buffers saved at 15 ps, but 29 write-data ends
+of the H memory fall under 5 ps).
+
+Not checked: the estimates were not confirmed by a layout run. Release 1.1 was timed on an
+extraction without coupling capacitance. The padding behind the tree is inferred from the buffer
+counts, since that stage's log does not report it. TT and the shift constraints were not timed.
 
 Not measured
 ------------
@@ -493,7 +566,7 @@ Not measured
   run, so their shares are given together and not bank by bank.
 * Only TT was read, without cell delays, so glitches are not counted. The SRAM figures rest on the
   kit's typical-only views (Power at three loads, What the SRAM figures rest on).
-* The partition has no hold report, so its buffers are split by what they drive and were not timed
-  without them.
+* The partition has no hold report. Its buffers are split by what they drive, and were timed
+  without them only in the analysis of the record run's layout above.
 * What smaller sizes save in internal and switching power cannot be told from these figures, and no
   try of lever 5 was made.
