@@ -39,10 +39,23 @@ figures of the record run of dc58eeb and the ``make handoff`` that followed it:
 * Test: the chains keep their ports and lengths (20 chains, the partitions' four of 1,823 or 1,824 flops each, the fabric chain of 1,422), and the spare flops stand on none of
   them. The partitions' chains are gathered by clock gate, so their order inside a partition
   differs from release 1.1's.
-* Hand-off read-back: two misses. The top's Liberty differs from its netlist by 5.14 ps at
-  ``ahb_hrdata[0]`` and 5.11 ps at ``ahb_hrdata[1]`` (hold, SS), over the read-back's 5 ps; at TT
-  and FF the largest gaps are 3.48 and 2.58 ps at ``ahb_hrdata[0]``. Release 1.1 stood at 4.42 ps.
-  The item stays open.
+* Supply current: with I = P / 0.7 V at TT, the 131.99 mW of the workload draw 188.6 mA in on VDD
+  and return it on VSS, 235.7 mA at 1.25 times the workload. That is 8.2 mA a bump on the 23 VDD
+  bumps and 8.6 mA on the 22 VSS bumps at the workload (release 1.1: 245.7 mA, 10.7 and 11.2 mA).
+  Static IR drop is 0.964% on VDD and 0.974% on VSS at the top and 0.166% and 0.161% in the
+  partition, against 1.8% and 0.6% (top and partition sign-off of the record run).
+* Hand-off read-back: two misses, both on the safe side. The top's Liberty gives ``ahb_hrdata[0]``
+  and ``ahb_hrdata[1]`` hold slacks 5.14 and 5.11 ps smaller at SS than the netlist does, over the
+  read-back's 5 ps; at TT and FF the largest gaps are 3.48 and 2.58 ps at ``ahb_hrdata[0]``, and
+  release 1.1 stood at 4.42 ps. The model's early clock-to-output arcs of the paths from
+  ``u_regs.data_index[4]`` and ``u_regs.read_phase`` come out 5.7 to 6.8 ps earlier than the timing
+  of the netlist, which sign-off confirms (274.61 ps of hold slack at ``ahb_hrdata[0]`` at SS,
+  against 274.66 ps in the netlist and 269.52 ps from the model). The gap comes from the layout
+  tool's model writer, which by default times the inputs of a gate that carry one signal as
+  switching together. Written with each gate's inputs timed one at a time, the model matched the
+  netlist at these outputs to the picosecond but missed the netlist's own joint switching elsewhere
+  by up to 19.75 ps, so the hand-off keeps the writer's default. Why the writer moves these paths
+  alone was not found. The item stays open.
 
 Spare cells
 ~~~~~~~~~~~
