@@ -90,6 +90,37 @@ Top cells after synthesis                 24,177                22,294
 Partition cells after synthesis           40,060                36,541
 ========================================= ===================== =====================
 
-Not run here: the whole ``make signoff`` from a fresh clone with the release bars, and with it the
-release's ``make handoff``. The hand-off views were built and read back in this tree after the
-record run.
+Release run at 55fc401
+----------------------
+
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of 55fc401 rebuilt both levels from
+``rtl/`` in 15 minutes and ended after 98 minutes with the release bars held at both levels and
+every own check passing (run ``release_1_2``). Both levels' routed DEFs, the partition's LEF and
+its timing views are those of the record run, byte for byte, so every figure above stands:
+
+.. code-block:: text
+
+   SIGNOFF PASS meq_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS meq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS  flat timing: SS setup +16.1 ps (sign-off +20.3), SS hold +23.2 ps, FF hold +2.7 ps (sign-off +1.2)
+
+``record`` passed at both levels against ``runs/signoff.csv``. ``lock`` is not applicable in a
+clone outside the project's folder, and ``signoff lock`` passes in the project's folder at this
+commit. ``make handoff`` in the same clone then built every view in 4 minutes and read them back
+with the two misses of the record run, on the safe side:
+
+.. code-block:: text
+
+   MISS  Liberty SS: ahb_hrdata[0] min -5.14 ps from the session
+   MISS  Liberty SS: ahb_hrdata[1] min -5.11 ps from the session
+   FAIL  handoff views read back: 2 misses (tolerance 5 ps)
+
+The model's early clock-to-output arcs of the paths from ``u_regs.data_index[4]`` and
+``u_regs.read_phase`` stand 5.7 to 6.8 ps before the netlist's own arrival, which sign-off confirms
+at ``ahb_hrdata[0]`` (hold slack 274.61 ps in sign-off, 274.66 ps in the netlist, 269.52 ps from the
+model). Written with each gate's inputs timed one at a time instead of switching together, the
+model matched the netlist there but missed it by up to 19.75 ps elsewhere (39 misses), so the
+hand-off keeps the model writer's default. With the last gate of ``ahb_hrdata[0]`` left with one
+live input, the offset stayed on the paths from those two registers (6.5 to 6.8 ps) and was absent on
+the path from ``u_regs.bist_status_done``. Why the writer moves these paths alone was not found. The
+item stays in ``signoff/pending``.
