@@ -16,12 +16,12 @@ power instead of repair: register banks and SRAM clocks gated by their loads, th
 chains gathered by clock gate, hold by design at the top, and threshold recovery after routing
 with flat timing inside the loop (`runs/power_recovery.rst`). It leaves spare cells in both levels
 for metal-only changes, and keeps release 1.1's function, ports, pins, outlines and register map.
-Both levels are signed off on the layouts of commit dc58eeb (record run, `runs/release_1_2.rst`):
-`SIGNOFF PASS meq_part` (27 checks) and `SIGNOFF PASS meq_top` (28), with every own check passing.
-Top power at the workload fell from 172.02 to 131.99 mW. The hand-off read-back misses by 0.14 ps
-at two outputs, and release 1.2 has not yet had its run from a fresh clone with the release bars,
-so it carries no tag (section Release 1.2).
-Releases 1.0 and 1.1 build from their tags.
+Release 1.2 is commit 55fc401, tagged `v1.2`. From a fresh clone, `make signoff
+SIGNOFF_ARGS=--release` gave `SIGNOFF PASS meq_part` (28 checks) and `SIGNOFF PASS meq_top` (29),
+with every own check passing, on the layouts of the record run of dc58eeb, byte for byte. Top power
+at the workload fell from 172.02 to 131.99 mW. One item stays open: the hand-off read-back misses
+its 5 ps by 0.14 ps at two outputs, on the safe side, in the layout tool's timing model (section
+Release 1.2). Releases 1.0 and 1.1 build from their tags.
 
 ## Targets and results
 
@@ -60,7 +60,7 @@ figures. Release 1.1's figures are those of its record run of dc43fe8.
 | Top cells | about 16,000 (estimate) | 22,294 after synthesis | record run, top |
 | Coverage | 90% of lines and branches | top: lines 100%, branches 99.82%; partition: 100% and 100% | record run, both levels |
 | Mutants | 85% of all, 70% in control | top 26 of 30 and 17 of 20; partition 29 of 30 and 17 of 20 | record run, both levels |
-| Hand-off Liberty against netlist | within 5 ps | two misses of 5 ps: 5.14 ps at `ahb_hrdata[0]` and 5.11 ps at `ahb_hrdata[1]` (hold, SS), listed in `signoff/pending` (release 1.1: 4.42 ps) | `make handoff` after the record run |
+| Hand-off Liberty against netlist | within 5 ps | two misses: 5.14 ps at `ahb_hrdata[0]` and 5.11 ps at `ahb_hrdata[1]` (hold, SS), the model's arcs the earlier, listed in `signoff/pending` (release 1.1: 4.42 ps) | `make handoff` after the record run and after the release run |
 
 ## Status
 
@@ -69,12 +69,15 @@ bit-exact), both levels through routing and GDS with whole sign-off runs, equiva
 partition with its RTL, both floorplans, scan (4 chains a partition, 20 at the top, all flushed by
 `make checks-scan-top`), flat timing across the hierarchy, the four-state reset check, the power
 ratios, the March BIST on the routed netlists, and the hand-off views (`make handoff`, see
-Integration notes), for releases 1.0 and 1.1. Release 1.2's layouts are signed off at both levels
-with every own check passing.
+Integration notes), for releases 1.0 and 1.1. Release 1.2 is signed off at both levels with every
+own check passing, in the run from a fresh clone with the release bars.
 
 Open in release 1.2: the hand-off read-back, which misses its 5 ps tolerance by 0.14 ps at two
-outputs of the north bus (`signoff/pending`), then the run from a fresh clone with the release
-bars, `make handoff` there and the tag `v1.2`.
+outputs of the north bus (`signoff/pending`). The top's Liberty gives those outputs' hold 5.14 and
+5.11 ps less slack than the netlist, whose figure sign-off confirms. The gap lies in the layout
+tool's model writer, whose early arcs of the paths from two AHB control registers come out 5.7 to
+6.8 ps early. A model written with each gate's inputs timed one at a time matched there but missed
+by up to 19.75 ps elsewhere (`runs/release_1_2.rst`).
 
 Known weaknesses, none of them a failing check:
 
@@ -96,30 +99,51 @@ Known weaknesses, none of them a failing check:
 - The top's hold at FF is +1.2 ps at sign-off, on the north inputs into the gated weight
   registers, less than release 1.1's +7.9 ps.
 - The partition keeps 744 functional hold buffers a copy (809 in release 1.1), against 49 on its
-  shift paths. Their cause was not traced (`runs/power_recovery.rst`).
+  shift paths. 531 of them guard the input ports, whose 0 ps minimum budget meets the capture
+  registers' late clock, and 204 pad ends that meet the margin without them. A repair of misses
+  only and a minimum input budget of about 20 ps would leave about 68 a copy; neither was made,
+  since both move the partition's views under the signed-off top (`runs/power_recovery.rst`,
+  section Functional hold buffers of the partition).
 - Threshold recovery made threshold steps only. Smaller sizes were not tried, and the recovery
   saved about 1 mW of standard-cell power (`runs/recovery.rst`).
-- The partition's unit bench fails with `+seed=5` and `+seed=7` at `meq_part.sv:277`, in the same
-  cycle on release 1.1's RTL. CI runs its default seeds. The fault is in the unit bench and was not
-  looked into further.
+- The system bench is held as release 1.1 left it, and its monitor allows a completion a window of
+  16 cycles where a run does not poll `DONE_COUNT`. A directed bench of the register block
+  (`tests/unit/regs/coalesce_tb.sv`) checks coalescing exact to the cycle instead, including a
+  completion on the time-out edge, `TIMEOUT` 254 and 255, and a read and a write of `IRQ_COALESCE`
+  in a completion's cycle. It does not cover the reset rules or synchronizer jitter.
 - The partition exceeds its cell estimate by 31% and the top by 39% (see `runs/sizing.rst`).
 
 ## Release 1.2
 
-Release 1.2 is built by the head. Its record run passed at both levels with every own check
-(`runs/release_1_2.rst`):
+Release 1.2 is commit 55fc401, tagged `v1.2`. In a fresh clone of it,
+`make signoff SIGNOFF_ARGS=--release` rebuilt both levels from `rtl/` (the same layouts as the record
+run of dc58eeb, byte for byte) and held them to the release bars, with every own check passing, in
+98 minutes (`runs/release_1_2.rst`, run `release_1_2`):
 
 ```
-SIGNOFF PASS meq_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS meq_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+SIGNOFF PASS meq_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS meq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+PASS  flat timing: SS setup +16.1 ps (sign-off +20.3), SS hold +23.2 ps, FF hold +2.7 ps (sign-off +1.2)
 ```
 
-`make handoff` then built every view and read them back, with two misses: the top's Liberty differs
-from its netlist by 5.14 ps at `ahb_hrdata[0]` and 5.11 ps at `ahb_hrdata[1]` (hold, SS), over the
-read-back's 5 ps. What changes for integration (Liberty, pins, power at each load, the spare cells
-and how a metal-only change uses them) is in the Integration notes, section Release 1.2. The run from a fresh
-clone with `make signoff SIGNOFF_ARGS=--release`, `make handoff` there and the tag `v1.2` are still
-to come, so release 1.2 is not yet released.
+`lock` is not applicable in a clone outside the project's folder, and `signoff lock` passes in the
+project's folder at that commit. `make handoff` there built every view and read them back, in 4
+minutes, with the record run's two misses:
+
+```
+MISS  Liberty SS: ahb_hrdata[0] min -5.14 ps from the session
+MISS  Liberty SS: ahb_hrdata[1] min -5.11 ps from the session
+FAIL  handoff views read back: 2 misses (tolerance 5 ps)
+```
+
+Both misses are on the safe side, since the model's hold slack is the smaller, and they stand in
+`signoff/pending` with their cause. What changes for integration (Liberty, pins, power at each
+load, supply current, the spare cells and how a metal-only change uses them) is in the Integration
+notes, section Release 1.2. Commits after the tag change tests and documents only, and the layout
+scripts' shared settings, with which both levels' routed DEFs come out the same byte for byte.
+
+To build release 1.2 again, check out the tag `v1.2` (commit 55fc401) in a fresh clone and run
+`make signoff SIGNOFF_ARGS=--release` and `make handoff` there.
 
 ## Release 1.1
 
@@ -202,7 +226,7 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | `make part-route part-gds part-views` | The partition from RTL to GDS and timing views |
 | `make top-route top-gds` | The top, with the partition's views |
 | `make checks` | The project's own checks on the partition and the top: floorplan and scan targets, scan flush, reset from unknown, flat timing, layout figures, power ratios, March BIST on the routed netlists |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off runs of the partition and the top, and the own checks (about 80 minutes) |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off runs of the partition and the top, and the own checks (about 100 minutes) |
 | `make recover-loop` | The threshold recovery of both levels with flat timing inside the loop, to find the stops |
 | `make checks-power-banks` | Standard-cell power by level and group, clock pins of the flops, leakage by threshold and the hold buffers by the pins they delay |
 | `make part-hold-report` | The partition's hold buffers by class |
