@@ -122,5 +122,8 @@ model). Written with each gate's inputs timed one at a time instead of switching
 model matched the netlist there but missed it by up to 19.75 ps elsewhere (39 misses), so the
 hand-off keeps the model writer's default. With the last gate of ``ahb_hrdata[0]`` left with one
 live input, the offset stayed on the paths from those two registers (6.5 to 6.8 ps) and was absent on
-the path from ``u_regs.bist_status_done``. Why the writer moves these paths alone was not found. The
+the path from ``u_regs.bist_status_done``. It belongs to each register alone: with either one's
+clock-to-output arc disabled, the other's paths kept 5.7 ps, and with both disabled the next path
+(from ``u_regs.weight[12][0]``) read 0.8 ps. Neither output net has two pins on one gate. Why the
+writer moves these paths alone was not found. The
 item stays in ``signoff/pending``.
