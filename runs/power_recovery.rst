@@ -548,6 +548,49 @@ Not checked: the estimates were not confirmed by a layout run. Release 1.1 was t
 extraction without coupling capacitance. The padding behind the tree is inferred from the buffer
 counts, since that stage's log does not report it. TT and the shift constraints were not timed.
 
+Trial of the two changes
+------------------------
+
+Both changes were built in a trial that is not in the head (run ``hold_trial``): the partition's
+tree and route stages repaired hold at missing ends alone, and its minimum input budget became
+20 ps. At FF the spine launch gives 55.7 ps (clock to output 34.7 ps and the buffer 21.0 ps), and
+taking off the 30 ps clock mismatch between the levels leaves 25.7 ps, rounded down. The chain
+inputs kept 0 ps, as they come straight from the top's scan pins. The top was synthesized and laid
+out again on the new views, and its slew repair after global routing needed four rounds where the
+flow allows three, so the trial allowed five. The partition and the top were then run through
+sign-off's ``slack``, ``electrical`` and ``power`` checks, flat timing and the power check:
+
+=============================================== ===================== =====================
+Figure                                          Release 1.2           Trial
+=============================================== ===================== =====================
+Partition hold buffers, all (shift, functional) 819 (49, 744)         39 (9, 30)
+Partition cells, cell area                      39,739, 6,084.2 um2   38,957, 6,016.3 um2
+Partition setup at SS, hold at FF (sign-off)    +28.2, +8.1 ps        +27.9, +4.9 ps
+Partition ``power_mw``                          23.29                 23.17
+Top hold buffers after routing                  324 and 352 delay     443 and 367 delay
+                                                cells                 cells
+Top setup at SS, hold at FF (sign-off)          +20.3, +1.2 ps        +19.2, +3.0 ps
+Top electrical (sign-off)                       pass                  fail, one pin 0.01 ps
+                                                                      over 320 ps
+Flat setup at SS                                +16.1 ps              +15.6 ps
+Flat hold at SS, FF                             +23.2, +2.7 ps        +20.4, -0.1 ps
+Standard cells at full load                     72.97 mW              72.41 mW
+=============================================== ===================== =====================
+
+The partition's changes did what the estimate said: about 3,100 fewer buffers over the four copies
+and 68 um2 less a copy, for 0.56 mW of standard-cell power. The top does not close on them as
+built. Flat hold at FF fails by 0.1 ps from ``scan_in[16]`` into ``u_interp.digits0[1][2]/SI``, a
+path of the top alone, which reads +15.6 ps in the top's session on the same parasitics: flat
+timing counts the port budget from a mean clock arrival that includes the partitions' registers,
+15.7 ps earlier at FF, and the top's flow moves only the west inputs' hold budget (by 10 ps) to
+allow for that, not the scan inputs'. The slew miss is at the end of a 230 um net whose driver
+threshold recovery had moved from SLVT to RVT, which the layout timer read under the limit. The
+partition's hold now sits at its repair margin at both corners (+4.9 ps at FF and +6.3 ps at SS in
+sign-off). The changes stay out of release 1.2. Taken into a later release, they need the scan
+inputs' hold budget moved as the west inputs' is, threshold recovery that keeps long nets' drivers
+near the slew limit, and the longer slew repair loop. Equivalence, the hand-off, TT and the other
+own checks were not run on the trial.
+
 Not measured
 ------------
 

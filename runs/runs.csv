@@ -79,3 +79,4 @@ record_2_top,meq_top,make signoff --record with release 1.1's pins and stop 31 (
 heco_slack1,meq_top,signoff --only slack after hold repair on the recovery stage's parasitics without keeping the port paths (setup +11.9 ps at SS on the scan inputs' chains),,,73.2,11.9,0.0,1.2,,,,release_1_2.rst
 heco_slack2,meq_top,signoff --only slack after the recovery stage kept the port paths and repaired hold on its parasitics,dc58eeb,,73.2,20.3,0.0,1.2,,,,release_1_2.rst
 release_1_2,both,make signoff SIGNOFF_ARGS=--release from a fresh clone (SIGNOFF PASS meq_part 28 and meq_top 29; every own check passed; make handoff read-back 2 misses of 5.14 and 5.11 ps),55fc401,,73.2,20.3,0.0,1.2,,0,4694.1,release_1_2.rst
+hold_trial,both,trial not in the head: partition hold repair at missing ends and a 20 ps minimum input budget (flat hold at FF -0.1 ps on scan_in[16] and one top pin 0.01 ps over its slew limit),,,,15.6,0.0,-0.1,,,6016.3,power_recovery.rst
