@@ -100,10 +100,11 @@ Known weaknesses, none of them a failing check:
   registers, less than release 1.1's +7.9 ps.
 - The partition keeps 744 functional hold buffers a copy (809 in release 1.1), against 49 on its
   shift paths. 531 of them guard the input ports, whose 0 ps minimum budget meets the capture
-  registers' late clock, and 204 pad ends that meet the margin without them. A repair of misses
-  only and a minimum input budget of about 20 ps would leave about 68 a copy; neither was made,
-  since both move the partition's views under the signed-off top (`runs/power_recovery.rst`,
-  section Functional hold buffers of the partition).
+  registers' late clock, and 204 pad ends that meet the margin without them. In a trial, a repair
+  of misses only and a 20 ps minimum input budget left 39 a copy, but the top rebuilt on those
+  views missed flat hold at FF by 0.1 ps on a scan input, so neither change is in release 1.2
+  (`runs/power_recovery.rst`, sections Functional hold buffers of the partition and Trial of the
+  two changes).
 - Threshold recovery made threshold steps only. Smaller sizes were not tried, and the recovery
   saved about 1 mW of standard-cell power (`runs/recovery.rst`).
 - The system bench is held as release 1.1 left it, and its monitor allows a completion a window of
