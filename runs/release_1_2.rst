@@ -124,6 +124,10 @@ hand-off keeps the model writer's default. With the last gate of ``ahb_hrdata[0]
 live input, the offset stayed on the paths from those two registers (6.5 to 6.8 ps) and was absent on
 the path from ``u_regs.bist_status_done``. It belongs to each register alone: with either one's
 clock-to-output arc disabled, the other's paths kept 5.7 ps, and with both disabled the next path
-(from ``u_regs.weight[12][0]``) read 0.8 ps. Neither output net has two pins on one gate. Why the
-writer moves these paths alone was not found. The
+(from ``u_regs.weight[12][0]``) read 0.8 ps. Neither output net has two pins on one gate, and
+neither coupling capacitance (read without it, the gap stayed 6.2 ps) nor the input ports' delays
+move it. Each of the two registers reaches the last gate of ``ahb_hrdata[0]`` (``OAI22x1``) by two
+branches, on its inputs A2 and B2 (one through an inverter), while ``u_regs.bist_status_done``
+reaches it by A1 alone and shows no gap. The writer likely times that reconvergence as switching
+together where the netlist's timing does not, but this was not proved. The
 item stays in ``signoff/pending``.
