@@ -42,3 +42,7 @@ endef
 # The layout tool's note that a timing model leaves out the exceptions that have -to, which the
 # hand-off's Liberty stage lets pass
 MODEL_ALLOWED := LPN-0006
+
+# The layout tool's error that a Liberty model's pin has no max_transition, which OpenROAD's own
+# model writer leaves out; the hand-off probe lets it pass to read that model back
+OPEN_MODEL_ALLOWED := STA-9793
