@@ -161,3 +161,43 @@ handoff-check: handoff-views
 		-r flow/handoff/gds_check.py > $(HANDOFF_CHECK)/gds.log 2>&1
 	set -o pipefail; python3 flow/handoff/judge.py --work $(HANDOFF_CHECK) --top-signoff $(TOP_SIGNOFF_REPORT) \
 		--part-signoff $(PART_SIGNOFF_REPORT) --tolerance $(HANDOFF_TOLERANCE) | tee $(HANDOFF_WORK)/check.txt
+
+# Probe of the read-back's gap at the AHB read data (Integration notes, Release 1.2), after make
+# handoff, at SS. First the hand-off's model writer and the netlist's timing at three outputs:
+# on the routed netlist, and with one of the two branches by which u_regs.data_index[4] reaches the
+# last gate of ahb_hrdata[0] (OAI22 _24703_) opened: its complement (through _24686_ and _24687_
+# to A2) or its true value (through _24702_ to B2). The cells are those of the release 1.2 layout;
+# a pin that is not there ends the probe. Then OpenROAD's own model writer in place of the Liberty
+# stage, read back as the hand-off's model is. It prints figures and gives no verdict.
+HANDOFF_PROBE := $(HANDOFF_WORK)/probe
+HANDOFF_PROBE_PORTS := ahb_hrdata[0] ahb_hrdata[1] ahb_hrdata[19]
+HANDOFF_PROBE_CASES := routed: complement_opened:_24687_/A true_opened:_24702_/A
+HANDOFF_PROBE_SESSION = HANDOFF_LEVEL=meq_top HANDOFF_CORNER=SS HANDOFF_NETLIST=$(HANDOFF)/meq_top.v \
+	HANDOFF_SPEF=$(HANDOFF)/meq_top.spef PART_LEF=$(HANDOFF)/meq_part.lef PART_LIB=$(HANDOFF)/meq_part_ss.lib \
+	PROBE_SDC=$(HANDOFF_WORK)/meq_top_ss.undriven.sdc
+
+.PHONY: handoff-probe
+handoff-probe:
+	@for file in $(HANDOFF_CHECK)/ports_session_ss.txt $(HANDOFF_CHECK)/ports_model_ss.txt $(HANDOFF_WORK)/meq_top_ss.undriven.sdc; do \
+		test -s $$file || { echo "handoff-probe: no $$file (run make handoff first)"; exit 1; }; done
+	@mkdir -p $(HANDOFF_PROBE)
+	rm -f $(HANDOFF_PROBE)/*
+	set -e; for case in $(HANDOFF_PROBE_CASES); do name=$${case%%:*}; \
+		$(HANDOFF_PROBE_SESSION) PROBE_OPEN="$$(echo $${case#*:} | tr , ' ')" PROBE_PORTS="$(HANDOFF_PROBE_PORTS)" \
+			PROBE_LIB=$(HANDOFF_PROBE)/$$name.lib PROBE_ARRIVALS=$(HANDOFF_PROBE)/$$name.txt \
+			$(call layout_stage,flow/handoff/probe.tcl,,$(HANDOFF_PROBE)/$$name.log,$(MODEL_ALLOWED)); \
+		python3 flow/handoff/probe.py arcs --name $$name --lib $(HANDOFF_PROBE)/$$name.lib \
+			--arrivals $(HANDOFF_PROBE)/$$name.txt >> $(HANDOFF_PROBE)/probe.txt; \
+	done
+	$(HANDOFF_PROBE_SESSION) HANDOFF_LIB=$(HANDOFF_PROBE)/open_writer_ss.lib \
+		openroad -no_splash -threads $(THREADS) -exit flow/handoff/model_open.tcl \
+		> $(HANDOFF_PROBE)/open_writer_ss.log 2>&1 || { tail -5 $(HANDOFF_PROBE)/open_writer_ss.log; false; }
+	HANDOFF_CORNER=SS HANDOFF_LEF=$(HANDOFF)/meq_top.lef HANDOFF_LIB=$(HANDOFF_PROBE)/open_writer_ss.lib \
+		HANDOFF_NETLIST=$(HANDOFF)/meq_top.v HANDOFF_SDC=$(HANDOFF)/meq_top_func_ss.sdc \
+		HANDOFF_PORTS=$(HANDOFF_PROBE)/ports_open_writer_ss.txt \
+		$(call layout_stage,flow/handoff/model_check.tcl,,$(HANDOFF_PROBE)/open_writer_check.log,$(OPEN_MODEL_ALLOWED))
+	python3 flow/handoff/probe.py ports --name "hand-off model" --session $(HANDOFF_CHECK)/ports_session_ss.txt \
+		--model $(HANDOFF_CHECK)/ports_model_ss.txt --tolerance $(HANDOFF_TOLERANCE) >> $(HANDOFF_PROBE)/probe.txt
+	python3 flow/handoff/probe.py ports --name "OpenROAD's writer" --session $(HANDOFF_CHECK)/ports_session_ss.txt \
+		--model $(HANDOFF_PROBE)/ports_open_writer_ss.txt --tolerance $(HANDOFF_TOLERANCE) >> $(HANDOFF_PROBE)/probe.txt
+	cat $(HANDOFF_PROBE)/probe.txt
