@@ -47,15 +47,20 @@ figures of the record run of dc58eeb and the ``make handoff`` that followed it:
 * Hand-off read-back: two misses, both on the safe side. The top's Liberty gives ``ahb_hrdata[0]``
   and ``ahb_hrdata[1]`` hold slacks 5.14 and 5.11 ps smaller at SS than the netlist does, over the
   read-back's 5 ps; at TT and FF the largest gaps are 3.48 and 2.58 ps at ``ahb_hrdata[0]``, and
-  release 1.1 stood at 4.42 ps. The model's early clock-to-output arcs of the paths from
-  ``u_regs.data_index[4]`` and ``u_regs.read_phase`` come out 5.7 to 6.8 ps earlier than the timing
-  of the netlist, which sign-off confirms (274.61 ps of hold slack at ``ahb_hrdata[0]`` at SS,
-  against 274.66 ps in the netlist and 269.52 ps from the model). The gap comes from the layout
-  tool's model writer, which by default times the inputs of a gate that carry one signal as
-  switching together. Written with each gate's inputs timed one at a time, the model matched the
-  netlist at these outputs to the picosecond but missed the netlist's own joint switching elsewhere
-  by up to 19.75 ps, so the hand-off keeps the writer's default. Why the writer moves these paths
-  alone was not found. The item stays open.
+  release 1.1 stood at 4.42 ps. Sign-off confirms the netlist (274.61 ps of hold slack at
+  ``ahb_hrdata[0]`` at SS, against 274.66 ps in the netlist and 269.52 ps from the model). The
+  cause is proved (``make handoff-probe``, Release 1.2 whole runs): the layout tool's model writer
+  times two inputs of one gate as switching together where one register reaches them in both
+  polarities, while the netlist's timing and sign-off time each input on its own.
+  ``u_regs.data_index[4]``, the select of the read data multiplexer, reaches the last gate of
+  ``ahb_hrdata[0]`` as its complement on one input and as itself on another; with the complement's
+  branch opened, model and netlist agree to 0.01 ps at ``ahb_hrdata[0]``, ``[1]`` and ``[19]``. The
+  kit has no multiplexer cell, so a select built from gates always meets its complement in one
+  gate. Three attempts missed: the outputs' last buffers held at their pins (5.14 ps), the model
+  written with each gate's inputs timed one at a time (up to 19.75 ps elsewhere, 39 misses), and
+  OpenROAD's own model writer, which writes no early arcs (up to 309 ps). An integrator's hold check
+  at ``ahb_hrdata[0]`` reads 5.14 ps less slack at SS than the block has, out of about 270 ps. The item
+  stays open.
 
 Spare cells
 ~~~~~~~~~~~

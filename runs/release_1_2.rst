@@ -129,5 +129,53 @@ neither coupling capacitance (read without it, the gap stayed 6.2 ps) nor the in
 move it. Each of the two registers reaches the last gate of ``ahb_hrdata[0]`` (``OAI22x1``) by two
 branches, on its inputs A2 and B2 (one through an inverter), while ``u_regs.bist_status_done``
 reaches it by A1 alone and shows no gap. The writer likely times that reconvergence as switching
-together where the netlist's timing does not, but this was not proved. The
-item stays in ``signoff/pending``.
+together where the netlist's timing does not. The next section proves it. The item stays in
+``signoff/pending``.
+
+Read-back gap: cause proved, third attempt
+------------------------------------------
+
+``make handoff-probe`` (commit f4c57be, run ``handoff_probe``) read the hand-off of the release run
+(55fc401) at SS. It writes the model and times the netlist under the model's first table entries
+(40 ps clock slew, no load, no derate), on the routed netlist and with one branch of
+``u_regs.data_index[4]`` opened at the last gate of ``ahb_hrdata[0]``. That register is the select of
+the read data multiplexer: its complement reaches the ``OAI22x1`` ``_24703_`` on A2 (through
+``_24686_`` and ``_24687_``) and its true value on B2 (through ``_24702_``). An opened pin is moved
+to a net with no driver, so the gate and its tables stay. Early clock-to-output times, model against
+netlist (ps):
+
+.. code-block:: text
+
+   routed:            ahb_hrdata[0] fall 506.23 against 511.89 (-5.66), rise 524.02 against 535.10 (-11.08)
+                      ahb_hrdata[1] fall -5.62, rise -11.20; ahb_hrdata[19] fall -5.49, rise -9.77
+   complement_opened: all six equal to 0.01 ps (ahb_hrdata[0] fall 511.89 against 511.89)
+   true_opened:       ahb_hrdata[0] and [1] equal to 0.01 ps; ahb_hrdata[19] fall -5.49, rise -9.81
+
+So the gap arises where one register reaches one gate in both polarities. The layout tool's model
+writer times such inputs as switching together, as it marks a signal and its complement as one
+(its ``same_signal`` attribute on ``scan_out[18]`` reads ``!east_data[84]``). The netlist's timing
+and sign-off time each input on its own. ``ahb_hrdata[19]`` has its own such gate, which the true
+branch's cut does not reach. The earlier tests that disabled timing arcs left the offset in
+place because a disabled arc leaves the structure, which the writer's grouping follows. The rising
+gaps are larger, but the falling edge gives the earliest arrival at each of these outputs, so the
+read-back sees only the falling edge's gap. The kit has no multiplexer cell, so every select built from gates meets its
+complement in one gate. Nothing in the layout flow can remove that meeting, short of a register
+that holds the select's complement, which would change the RTL after its freeze for a model's
+sake.
+
+The third attempt put OpenROAD's own model writer in place of the Liberty stage, with the same
+netlist, parasitics, partition view and SDC, and read its model back as the hand-off's is read.
+That writer gives one table per arc and no early times, and its input pins carry no
+``max_transition``. It misses far more widely:
+
+.. code-block:: text
+
+   hand-off model max: 644 port sides, 0 over 5 ps, largest gap -1.36 ps (ahb_hrdata[27])
+   hand-off model min: 644 port sides, 2 over 5 ps, largest gap -5.14 ps (ahb_hrdata[0])
+   OpenROAD's writer max: 644 port sides, 506 over 5 ps, largest gap +37.57 ps (west_est_valid)
+   OpenROAD's writer min: 644 port sides, 644 over 5 ps, largest gap +309.34 ps (ahb_hrdata[19])
+
+Three different attempts have now missed: the outputs' last buffers held at their pins (5.14 ps),
+the model written with each gate's inputs timed one at a time (39 misses, up to 19.75 ps), and
+OpenROAD's own writer (above). The hand-off keeps the layout tool's model at its default, whose
+best figure is 5.14 ps, on the safe side. The miss stays in ``signoff/pending`` with its cause.

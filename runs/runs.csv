@@ -80,3 +80,4 @@ heco_slack1,meq_top,signoff --only slack after hold repair on the recovery stage
 heco_slack2,meq_top,signoff --only slack after the recovery stage kept the port paths and repaired hold on its parasitics,dc58eeb,,73.2,20.3,0.0,1.2,,,,release_1_2.rst
 release_1_2,both,make signoff SIGNOFF_ARGS=--release from a fresh clone (SIGNOFF PASS meq_part 28 and meq_top 29; every own check passed; make handoff read-back 2 misses of 5.14 and 5.11 ps),55fc401,,73.2,20.3,0.0,1.2,,0,4694.1,release_1_2.rst
 hold_trial,both,trial not in the head: partition hold repair at missing ends and a 20 ps minimum input budget (flat hold at FF -0.1 ps on scan_in[16] and one top pin 0.01 ps over its slew limit),,,,15.6,0.0,-0.1,,,6016.3,power_recovery.rst
+handoff_probe,meq_top,make handoff-probe on the hand-off of the release run (model against netlist at SS: routed -5.66 ps at ahb_hrdata[0] fall; 0.00 ps with data_index[4]'s complement branch opened; OpenROAD's own writer 644 of 644 hold and 506 of 644 setup port sides over 5 ps),f4c57be,,,,,,,,,release_1_2.rst

@@ -21,7 +21,7 @@ SIGNOFF_ARGS=--release` gave `SIGNOFF PASS meq_part` (28 checks) and `SIGNOFF PA
 with every own check passing, on the layouts of the record run of dc58eeb, byte for byte. Top power
 at the workload fell from 172.02 to 131.99 mW. One item stays open: the hand-off read-back misses
 its 5 ps by 0.14 ps at two outputs, on the safe side, in the layout tool's timing model (section
-Release 1.2). Releases 1.0 and 1.1 build from their tags.
+Release 1.2), after three attempts, with its cause proved. Releases 1.0 and 1.1 build from their tags.
 
 ## Targets and results
 
@@ -74,10 +74,14 @@ own check passing, in the run from a fresh clone with the release bars.
 
 Open in release 1.2: the hand-off read-back, which misses its 5 ps tolerance by 0.14 ps at two
 outputs of the north bus (`signoff/pending`). The top's Liberty gives those outputs' hold 5.14 and
-5.11 ps less slack than the netlist, whose figure sign-off confirms. The gap lies in the layout
-tool's model writer, whose early arcs of the paths from two AHB control registers come out 5.7 to
-6.8 ps early. A model written with each gate's inputs timed one at a time matched there but missed
-by up to 19.75 ps elsewhere (`runs/release_1_2.rst`).
+5.11 ps less slack than the netlist, whose figure sign-off confirms. The cause is proved by `make
+handoff-probe` (run `handoff_probe` at f4c57be on the release run's hand-off): the layout tool's
+model writer times two inputs of a gate as switching together where one register reaches them in
+both polarities, as the select of the read data multiplexer does at these outputs, and the
+netlist's timing and sign-off do not. With that select's complement branch opened, model and
+netlist agree to 0.01 ps. Three attempts missed: the outputs' last buffers held at their pins
+(5.14 ps), the model written with each gate's inputs timed one at a time (up to 19.75 ps elsewhere),
+and OpenROAD's own model writer, which writes no early arcs (up to 309 ps) (`runs/release_1_2.rst`).
 
 Known weaknesses, none of them a failing check:
 
@@ -232,6 +236,7 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | `make checks-power-banks` | Standard-cell power by level and group, clock pins of the flops, leakage by threshold and the hold buffers by the pins they delay |
 | `make part-hold-report` | The partition's hold buffers by class |
 | `make handoff` | The views for chip integration in `build/handoff`, each read back |
+| `make handoff-probe` | After `make handoff`: the top's Liberty model against its netlist at three AHB read data outputs, with the routed netlist and with one branch of the read select opened, and OpenROAD's own model writer read back in its place (figures, no verdict) |
 | `make top-hold-report` | The top's hold buffers by endpoint group and cause, after global route |
 | `make top-hold-report-routed` | The same on the routed top, against the target of 800 |
 
