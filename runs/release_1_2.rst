@@ -179,3 +179,7 @@ Three different attempts have now missed: the outputs' last buffers held at thei
 the model written with each gate's inputs timed one at a time (39 misses, up to 19.75 ps), and
 OpenROAD's own writer (above). The hand-off keeps the layout tool's model at its default, whose
 best figure is 5.14 ps, on the safe side. The miss stays in ``signoff/pending`` with its cause.
+
+The probe's figures come from ``flow/handoff/probe.py``, which ends with an error on anything it
+cannot read. It was seen to do so on two bad inputs: OpenROAD's model, whose outputs have no early
+group, and an arrival file with an unread line.
