@@ -144,8 +144,9 @@ FAIL  handoff views read back: 2 misses (tolerance 5 ps)
 Both misses are on the safe side, since the model's hold slack is the smaller, and they stand in
 `signoff/pending` with their cause. What changes for integration (Liberty, pins, power at each
 load, supply current, the spare cells and how a metal-only change uses them) is in the Integration
-notes, section Release 1.2. Commits after the tag change tests and documents only, and the layout
-scripts' shared settings, with which both levels' routed DEFs come out the same byte for byte.
+notes, section Release 1.2. Commits after the tag change tests and documents only, the layout
+scripts' shared settings, with which both levels' routed DEFs come out the same byte for byte, and
+add the hand-off probe (`make handoff-probe`), which reads the views and writes none of them.
 
 To build release 1.2 again, check out the tag `v1.2` (commit 55fc401) in a fresh clone and run
 `make signoff SIGNOFF_ARGS=--release` and `make handoff` there.
