@@ -6,9 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-# A Liberty setup arc holds the clock's insertion delay, so a bound that ignores clock latency
-# (set_max_delay -ignore_clock_latency from rst_n) cannot be carried by the model.
-WAIVED_PORTS = {("rst_n", "max"): "bounded by set_max_delay -ignore_clock_latency, which a Liberty arc cannot carry"}
+from readback import WAIVED_PORTS
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--work", required=True, type=Path)

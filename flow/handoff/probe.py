@@ -13,9 +13,8 @@ import re
 import sys
 from pathlib import Path
 
-# As in flow/handoff/judge.py: a Liberty setup arc holds the clock's insertion delay, so the bound on
-# rst_n, which ignores clock latency, is not compared.
-WAIVED_PORTS = {("rst_n", "max")}
+from readback import WAIVED_PORTS
+
 CLOCK_SLEW = 40.0
 
 
