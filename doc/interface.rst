@@ -125,30 +125,30 @@ Registers
 
 Offsets are byte addresses.
 
-====== =============== ==== ================================================================================
-Offset Name            Type Fields
-====== =============== ==== ================================================================================
-0x000  ``ID``          RO   0x4D455102. The low byte is the revision.
-0x004  ``CTRL``        RW   bit 0 ``ENABLE`` (reset 0): the core takes jobs from the queue.
-                            bit 1 ``RESTART`` (write 1): leaves the halted state. Reads zero.
-0x008  ``STATUS``      RO   bit 0 ``CORE_RESET``, bit 1 ``HALTED``, bit 2 ``BUSY`` (a job taken and
-                            not finished), bit 3 ``BIST_BUSY``, bit 4 ``CONFIG_PENDING``, bit 5
-                            ``QUEUE_FULL``, bit 6 ``QUEUE_EMPTY``, bits 11:8 queue level (0 to 8)
-0x00C  ``IRQ_STATUS``  W1C  bit 0 ``JOB_DONE``, bit 1 ``BIST_DONE``, bit 2 ``STREAM_ERROR``
-0x010  ``IRQ_ENABLE``  RW   bits 2:0, one per ``IRQ_STATUS`` bit (reset 0)
-0x014  ``PART_MASK``   RW   bits 3:0, one per partition (reset 0xF)
-0x018  ``DONE_COUNT``  RO   bits 15:0: jobs completed since the last reset of either domain, wrapping
-0x01C  ``LAST_TAG``    RO   ``DESC_LO`` of the last completed job (zero after a reset of either domain)
-0x020  ``DESC_LO``     RW   bits 7:0 tag, 10:8 carrier, 17:11 first RB (reset 0)
-0x024  ``DESC_HI``     WO   bits 4:0 RB count, bits 18:5 symbol mask (bit 5 + l for symbol l). A write
-                            pushes the descriptor {``DESC_HI``, ``DESC_LO``} into the job queue.
-0x028  ``IRQ_COALESCE`` RW  bits 3:0 ``COUNT`` (reset 1), bits 15:8 ``TIMEOUT`` (reset 0), bits 19:16
-                            ``PENDING`` (read-only): completions that ``JOB_DONE`` has not reported yet
-0x030  ``BIST_CTRL``   WO   bit 0 ``START``
-0x034  ``BIST_STATUS`` RO   bit 0 ``DONE``, bit 1 ``FAIL``, bits 16:4 one fail bit per SRAM
-0x040  ``WEIGHT0``     RW   bits 15:0 w0, bits 31:16 w1 of symbol 0, signed with 14 fraction bits
-...    ...             RW   ``WEIGHT``\ l at 0x040 + 4l, for l = 0 to 13
-====== =============== ==== ================================================================================
+====== ================ ==== ================================================================================
+Offset Name             Type Fields
+====== ================ ==== ================================================================================
+0x000  ``ID``           RO   0x4D455102. The low byte is the revision.
+0x004  ``CTRL``         RW   bit 0 ``ENABLE`` (reset 0): the core takes jobs from the queue.
+                             bit 1 ``RESTART`` (write 1): leaves the halted state. Reads zero.
+0x008  ``STATUS``       RO   bit 0 ``CORE_RESET``, bit 1 ``HALTED``, bit 2 ``BUSY`` (a job taken and
+                             not finished), bit 3 ``BIST_BUSY``, bit 4 ``CONFIG_PENDING``, bit 5
+                             ``QUEUE_FULL``, bit 6 ``QUEUE_EMPTY``, bits 11:8 queue level (0 to 8)
+0x00C  ``IRQ_STATUS``   W1C  bit 0 ``JOB_DONE``, bit 1 ``BIST_DONE``, bit 2 ``STREAM_ERROR``
+0x010  ``IRQ_ENABLE``   RW   bits 2:0, one per ``IRQ_STATUS`` bit (reset 0)
+0x014  ``PART_MASK``    RW   bits 3:0, one per partition (reset 0xF)
+0x018  ``DONE_COUNT``   RO   bits 15:0: jobs completed since the last reset of either domain, wrapping
+0x01C  ``LAST_TAG``     RO   ``DESC_LO`` of the last completed job (zero after a reset of either domain)
+0x020  ``DESC_LO``      RW   bits 7:0 tag, 10:8 carrier, 17:11 first RB (reset 0)
+0x024  ``DESC_HI``      WO   bits 4:0 RB count, bits 18:5 symbol mask (bit 5 + l for symbol l). A write
+                             pushes the descriptor {``DESC_HI``, ``DESC_LO``} into the job queue.
+0x028  ``IRQ_COALESCE`` RW   bits 3:0 ``COUNT`` (reset 1), bits 15:8 ``TIMEOUT`` (reset 0), bits 19:16
+                             ``PENDING`` (read-only): completions that ``JOB_DONE`` has not reported yet
+0x030  ``BIST_CTRL``    WO   bit 0 ``START``
+0x034  ``BIST_STATUS``  RO   bit 0 ``DONE``, bit 1 ``FAIL``, bits 16:4 one fail bit per SRAM
+0x040  ``WEIGHT0``      RW   bits 15:0 w0, bits 31:16 w1 of symbol 0, signed with 14 fraction bits
+...    ...              RW   ``WEIGHT``\ l at 0x040 + 4l, for l = 0 to 13
+====== ================ ==== ================================================================================
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its ``IRQ_ENABLE`` bit. When an
 event and a write of one to its ``IRQ_STATUS`` bit come in the same cycle, the bit stays set.
