@@ -153,6 +153,31 @@ Offset Name             Type Fields
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its ``IRQ_ENABLE`` bit. When an
 event and a write of one to its ``IRQ_STATUS`` bit come in the same cycle, the bit stays set.
 
+The weights reset to w0(l) = round(16384 (10 - l) / 7) and w1(l) = round(16384 (l - 3) / 7), rounded
+half away from zero:
+
+== ======= ======= ==========
+l  w0      w1      reset word
+== ======= ======= ==========
+0  23406   -7022   0xE4925B6E
+1  21065   -4681   0xEDB75249
+2  18725   -2341   0xF6DB4925
+3  16384   0       0x00004000
+4  14043   2341    0x092536DB
+5  11703   4681    0x12492DB7
+6  9362    7022    0x1B6E2492
+7  7022    9362    0x24921B6E
+8  4681    11703   0x2DB71249
+9  2341    14043   0x36DB0925
+10 0       16384   0x40000000
+11 -2341   18725   0x4925F6DB
+12 -4681   21065   0x5249EDB7
+13 -7022   23406   0x5B6EE492
+== ======= ======= ==========
+
+SRAM fail bits of ``BIST_STATUS``: bits 4 to 7 the estimate SRAMs 0 to 3, bit 8 the noise SRAM, then
+for partition p bit 9 + 2p its H memory and bit 10 + 2p its sample memory.
+
 Interrupt coalescing
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -207,31 +232,6 @@ pending are dropped with the rest of the fabric state. A core reset alone that f
 ``JOB_DONE`` and returns P and t to 0 at the edge that ends the first cycle in which
 ``STATUS.CORE_RESET`` reads one, the edge at which ``DONE_COUNT`` restarts. Those jobs' results have
 left the east port, so they are reported.
-
-The weights reset to w0(l) = round(16384 (10 - l) / 7) and w1(l) = round(16384 (l - 3) / 7), rounded
-half away from zero:
-
-== ======= ======= ==========
-l  w0      w1      reset word
-== ======= ======= ==========
-0  23406   -7022   0xE4925B6E
-1  21065   -4681   0xEDB75249
-2  18725   -2341   0xF6DB4925
-3  16384   0       0x00004000
-4  14043   2341    0x092536DB
-5  11703   4681    0x12492DB7
-6  9362    7022    0x1B6E2492
-7  7022    9362    0x24921B6E
-8  4681    11703   0x2DB71249
-9  2341    14043   0x36DB0925
-10 0       16384   0x40000000
-11 -2341   18725   0x4925F6DB
-12 -4681   21065   0x5249EDB7
-13 -7022   23406   0x5B6EE492
-== ======= ======= ==========
-
-SRAM fail bits of ``BIST_STATUS``: bits 4 to 7 the estimate SRAMs 0 to 3, bit 8 the noise SRAM, then
-for partition p bit 9 + 2p its H memory and bit 10 + 2p its sample memory.
 
 Jobs
 ----
