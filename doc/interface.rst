@@ -128,14 +128,15 @@ Offsets are byte addresses.
 ====== ================ ==== ================================================================================
 Offset Name             Type Fields
 ====== ================ ==== ================================================================================
-0x000  ``ID``           RO   0x4D455102. The low byte is the revision.
+0x000  ``ID``           RO   0x4D455103. The low byte is the revision.
 0x004  ``CTRL``         RW   bit 0 ``ENABLE`` (reset 0): the core takes jobs from the queue.
                              bit 1 ``RESTART`` (write 1): leaves the halted state. Reads zero.
 0x008  ``STATUS``       RO   bit 0 ``CORE_RESET``, bit 1 ``HALTED``, bit 2 ``BUSY`` (a job taken and
                              not finished), bit 3 ``BIST_BUSY``, bit 4 ``CONFIG_PENDING``, bit 5
                              ``QUEUE_FULL``, bit 6 ``QUEUE_EMPTY``, bits 11:8 queue level (0 to 8)
-0x00C  ``IRQ_STATUS``   W1C  bit 0 ``JOB_DONE``, bit 1 ``BIST_DONE``, bit 2 ``STREAM_ERROR``
-0x010  ``IRQ_ENABLE``   RW   bits 2:0, one per ``IRQ_STATUS`` bit (reset 0)
+0x00C  ``IRQ_STATUS``   W1C  bit 0 ``JOB_DONE``, bit 1 ``BIST_DONE``, bit 2 ``STREAM_ERROR``, bit 3
+                             ``QUEUE_SPACE``
+0x010  ``IRQ_ENABLE``   RW   bits 3:0, one per ``IRQ_STATUS`` bit (reset 0)
 0x014  ``PART_MASK``    RW   bits 3:0, one per partition (reset 0xF)
 0x018  ``DONE_COUNT``   RO   bits 15:0: jobs completed since the last reset of either domain, wrapping
 0x01C  ``LAST_TAG``     RO   ``DESC_LO`` of the last completed job (zero after a reset of either domain)
@@ -232,6 +233,43 @@ pending are dropped with the rest of the fabric state. A core reset alone that f
 ``JOB_DONE`` and returns P and t to 0 at the edge that ends the first cycle in which
 ``STATUS.CORE_RESET`` reads one, the edge at which ``DONE_COUNT`` restarts. Those jobs' results have
 left the east port, so they are reported.
+
+Queue space
+~~~~~~~~~~~
+
+``QUEUE_SPACE`` tells software that the job queue takes descriptors again after it was full. A
+driver that found the queue full can wait for this interrupt in place of polling ``STATUS``.
+
+A queue-space event is the first ``hclk`` cycle in which ``STATUS.QUEUE_FULL`` and
+``STATUS.CORE_RESET`` both read zero after ``STATUS.QUEUE_FULL`` last read one. The edge that ends
+that cycle sets ``QUEUE_SPACE``. Every event sets the bit, and events are never coalesced.
+
+In normal operation the event comes from a pop. Once the fabric side sees the core take a descriptor
+from a full queue, ``STATUS.QUEUE_FULL`` reads zero. The first cycle in which it does is the event,
+and ``QUEUE_SPACE`` reads one from the cycle after it. Pops from a queue that is not full give no
+event.
+
+A core reset alone empties the queue while ``STATUS.CORE_RESET`` reads one, and ``DESC_HI`` answers
+ERROR meanwhile. The register block keeps the record that the queue was full for as long as
+``STATUS.CORE_RESET`` reads one. The event therefore comes in the first cycle in which
+``STATUS.CORE_RESET`` reads zero again, when pushes are taken again, and not while the queue
+empties. A ``DESC_HI`` write of a valid descriptor whose wait state falls in that cycle answers OKAY.
+A core reset that finds the queue below full gives no event.
+
+A fabric reset clears ``QUEUE_SPACE``, its enable bit and the record, and empties the queue, and no
+event follows it. A core reset alone keeps ``QUEUE_SPACE`` and its enable bit, as it keeps every
+register.
+
+Cases in one cycle:
+
+* An event and a write of one to ``QUEUE_SPACE`` (W1C): the bit stays set.
+* A pop and a push at a full queue: the push is checked against ``STATUS.QUEUE_FULL`` as it reads in
+  the push's wait state. If it reads zero there, the push is taken and the cycle is still an event.
+  ``QUEUE_SPACE`` is set although the queue is full again from the next cycle. If it still reads
+  one, the push answers ERROR and the event comes in the first cycle in which it reads zero.
+* An event and a write of ``IRQ_ENABLE``: ``irq`` at the edge that sets ``QUEUE_SPACE`` follows the
+  written enable bits. It rises with the bit when the write sets ``IRQ_ENABLE`` bit 3, and the event
+  does not raise it when the write clears that bit.
 
 Jobs
 ----
@@ -373,4 +411,8 @@ Revision Change
 2        ``IRQ_COALESCE`` at 0x028 gathers completions into fewer ``JOB_DONE`` events. 0x028 answers
          OKAY where revision 1 answered ERROR, and ``ID`` reads 0x4D455102. With ``IRQ_COALESCE``
          at its reset value the ports behave cycle for cycle as in revision 1 otherwise.
+3        ``IRQ_STATUS.QUEUE_SPACE`` (bit 3) reports room in the job queue after it was full, with its
+         enable in ``IRQ_ENABLE`` bit 3, and ``ID`` reads revision 3. With ``IRQ_ENABLE`` bit 3
+         clear the ports behave cycle for cycle as in revision 2, except that ``ID`` reads the new
+         revision and ``IRQ_STATUS`` and ``IRQ_ENABLE`` read back bit 3.
 ======== =========================================================================================
