@@ -29,3 +29,13 @@ proc build_clock_trees {root_buffer buffers skew_limit} {
 proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Design-rule check of a routed layout by the router's own rules, written to a report; returns the
+# number of violations. With no box it covers the die.
+proc check_routed_rules {report} {
+    drt::check_drc -output_file $report
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}

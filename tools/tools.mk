@@ -46,3 +46,8 @@ MODEL_ALLOWED := LPN-0006
 # The layout tool's error that a Liberty model's pin has no max_transition, which OpenROAD's own
 # model writer leaves out; the hand-off probe lets it pass to read that model back
 OPEN_MODEL_ALLOWED := STA-9793
+
+# The metal-only change routes in a scratch design that holds only its own nets, so every other cell
+# pin is on no net; the layout tool names these (STA-9701, STA-9702) and the change's stage lets them
+# pass.
+ECO_SCRATCH_ALLOWED := STA-9701,STA-9702
