@@ -24,7 +24,7 @@ POWER_WORKLOAD_WINDOW := 20000 22000
 
 checks checks-% $(CHECKS)/%: THREADS := 2
 
-CHECK_LIST ?= floorplan scan-part scan-top reset-part reset-top flat-timing layout power bist
+CHECK_LIST ?= floorplan scan-part scan-top reset-part reset-top flat-timing layout power bist $(ECO_CHECKS)
 
 checks:
 	@mkdir -p $(CHECKS)
