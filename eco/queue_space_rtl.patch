@@ -46,25 +46,23 @@
        INDEX_PART_MASK: read_value = {28'd0, part_mask};
        INDEX_DONE_COUNT: read_value = {16'd0, done_count};
        INDEX_LAST_TAG: read_value = {14'd0, last_tag};
-@@ -284,6 +286,17 @@
+@@ -284,6 +286,15 @@
          if (data_index >= INDEX_WEIGHT) begin
            read_value = weight[data_index[3:0]];
          end
 +
-+        // Indices 30 and 31 answer ERROR and start no read phase. Bits 0 and 3 read there as in the
-+        // release 1.2 netlist (eco/q1_base_reads.py), so that its metal-only change proves equal to this RTL.
++        // Indices 30 and 31 answer ERROR and start no read phase. They read as in the release 1.2
++        // netlist (eco/q1_base_reads.py), so that its metal-only change proves equal to this RTL.
 +        if (data_index == 5'd30) begin
-+          read_value[0] = weight[6][0] || weight[10][0] || weight[12][0];
-+          read_value[3] = weight[6][3] || weight[10][3] || weight[12][3];
++          read_value = weight[6] | weight[10] | weight[12];
 +        end
 +        if (data_index == 5'd31) begin
-+          read_value[0] = weight[7][0] || weight[11][0] || weight[13][0];
-+          read_value[3] = weight[7][3] || weight[11][3] || weight[13][3];
++          read_value = weight[7] | weight[11] | weight[13];
 +        end
        end
      endcase
    end
-@@ -299,7 +312,7 @@
+@@ -299,7 +310,7 @@
      if (!hresetn) begin
        ctrl_enable <= 1'b0;
        restart_flag <= 1'b0;
@@ -73,7 +71,7 @@
        part_mask <= 4'hF;
      end else begin
        restart_flag <= restart_flag && !config_start;
-@@ -311,7 +324,7 @@
+@@ -311,7 +322,7 @@
                restart_flag <= 1'b1;
              end
            end
@@ -82,7 +80,7 @@
            INDEX_PART_MASK: part_mask <= ahb_hwdata[3:0];
            default: ;
          endcase
-@@ -352,19 +365,31 @@
+@@ -352,19 +363,31 @@
      end
    end
  

@@ -3,11 +3,13 @@
 # A signal is a base net ("base:NAME"), taken where the base netlist already carries the function, or
 # a net of the change ("eco:NAME"). The base nets were found by simulating the routed netlist on
 # random register states (flow/eco/taps.py), where queue_full and core_reset_seen are what STATUS
-# reads at bits 5 and 0; equiv proves the whole change. Every new flop keeps the
+# reads at bits 5 and 0, and each is checked on every state of the registers that it depends on:
+# some nets equal a function only in the states that the design reaches, and equiv, which compares
+# every state, fails on them. equiv proves the whole change. Every new flop keeps the
 # complement of its register on QN, as the base's flops do.
 #
 # Base nets and their functions, in the RTL's terms:
-#   net491    hresetn                          net6204   !hresetn
+#   net491    hresetn                          net826    !hresetn
 #   net11389  !queue_full                      net6999   !core_reset_seen
 #   net7897   write_phase & data_index == 3    _21664_   write_phase & data_index == 4
 #   net7468   ahb_hwdata[3]                    _24605_   next state of irq
@@ -106,7 +108,7 @@ Y = "eco:queue_space_enable_mux_n"
 
 [[gate]]
 kind = "nor2"
-A = "base:net6204"
+A = "base:net826"
 B = "eco:queue_space_enable_mux_n"
 Y = "eco:queue_space_enable_next"
 

@@ -30,9 +30,10 @@ def fail(message):
 
 
 class Functions:
-    def __init__(self, netlist, width=1024):
+    def __init__(self, netlist, width=1024, seed=11):
         self.netlist = netlist
-        netlist.start(width, seed=11)
+        netlist.free = {}
+        netlist.start(width, seed=seed)
         self.mask = netlist.mask
         self.status = {}
 
@@ -88,6 +89,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--change")
     parser.add_argument("--find")
+    parser.add_argument("--widest", type=int, default=20, help="most free nets that a tapped net may depend on")
+    parser.add_argument("--draws", type=int, default=4, help="random draws of the nets that a tapped net does not read")
     arguments = parser.parse_args()
     if not Path(arguments.netlist).is_file():
         fail(f"no netlist {arguments.netlist}")
@@ -119,20 +122,38 @@ def main():
     listed = {net for net, _ in entries}
     if used - listed:
         fail(f"{', '.join(sorted(used - listed))} tapped but not in the table of {arguments.change}")
+    # Each net is evaluated on every state of the free nets that it depends on, the others drawn at
+    # random, a few times over.
     faults = []
+    widest = 0
     for net, function in entries:
         if net not in netlist.driver and net not in netlist.ports:
             faults.append(f"{net} is not in the netlist")
             continue
         if function.startswith("read data bit") or function.startswith("next state"):
             continue
-        if netlist.value(net) != functions.evaluate(function):
-            faults.append(f"{net} is not {function}")
+        support = sorted(netlist.cone_inputs(net))
+        if len(support) > arguments.widest:
+            faults.append(f"{net} depends on {len(support)} nets, more than {arguments.widest} that can be enumerated")
+            continue
+        widest = max(widest, len(support))
+        for draw in range(arguments.draws):
+            functions = Functions(netlist, width=max(64, 1 << len(support)), seed=draw + 1)
+            states = functions.mask.bit_length()
+            for bit, free in enumerate(support):
+                block = 1 << (bit + 1)
+                repeat = ((1 << states) - 1) // ((1 << block) - 1)
+                netlist.free[free] = (((1 << (1 << bit)) - 1) << (1 << bit)) * repeat
+            netlist.values = {}
+            if netlist.value(net) != functions.evaluate(function):
+                faults.append(f"{net} is not {function}")
+                break
     if faults:
         fail("; ".join(faults))
     checked = [net for net, function in entries if not function.startswith(("read data bit", "next state"))]
-    print(f"PASS  eco taps: {len(checked)} tapped nets equal their functions on {functions.mask.bit_length()} random states "
-          f"({len(entries) - len(checked)} more are the read path and next state that equiv covers)")
+    print(f"PASS  eco taps: {len(checked)} tapped nets equal their functions on every state of the nets that they depend on "
+          f"(up to {widest}), {arguments.draws} draws of the rest; {len(entries) - len(checked)} more are the read path and "
+          f"next state that equiv covers")
 
 
 if __name__ == "__main__":
