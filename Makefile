@@ -26,6 +26,10 @@ PART_FLOW := flow/part/settings.tcl flow/common/platform.tcl flow/common/checks.
 # make is given.
 $(PART)/%: override THREADS := 8
 
+# Spare cells of the top that a metal-only change has taken, one a line (instance, master, cluster,
+# role); empty for the base build. The top's scan and floorplan checks take it.
+USED_SPARES ?=
+
 .PHONY: all part part-picture part-synth part-floorplan part-place part-cts part-route part-recover part-gds part-views part-equiv part-check part-hold-report top-synth \
 	early-part early-top cases sim signoff ci clean-part recover-loop
 

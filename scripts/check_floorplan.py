@@ -9,6 +9,8 @@ import sys
 import tomllib
 from pathlib import Path
 
+from used_spares import check_against, read_used_spares
+
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                 "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
 
@@ -241,7 +243,7 @@ def check_pins(report, design, name, patterns, side, low=None, high=None):
                 (f", not {wrong[:3]}" if wrong else ""))
 
 
-def trace_chains(design, in_ports, out_ports, scan_pattern, excluded, repeaters):
+def trace_chains(design, in_ports, out_ports, scan_pattern, excluded, repeaters, used=()):
     """Follow each chain from its input port through SI and QN to its output port, across the
     buffers and inverters that placement puts on chain nets."""
     components = design["components"]
@@ -289,8 +291,9 @@ def trace_chains(design, in_ports, out_ports, scan_pattern, excluded, repeaters)
         last_ok = bool(flops) and not fnmatch.fnmatchcase(flops[-1], excluded)
         results.append((in_port, out_port, flops, reaches_out, last_ok))
     # Spare flops are left out: their inputs are tied off until a metal-only change takes them.
+    # Those that it has taken count as any other.
     total = sum(1 for name, c in components.items()
-                if fnmatch.fnmatchcase(c["master"], scan_pattern) and not name.startswith("spare_"))
+                if fnmatch.fnmatchcase(c["master"], scan_pattern) and (not name.startswith("spare_") or name in used))
     return results, total
 
 
@@ -301,6 +304,7 @@ def main():
     parser.add_argument("--targets", help="targets file; default scripts/check_floorplan_LEVEL.toml")
     parser.add_argument("--unstitched", action="store_true",
                         help="the chains are not stitched yet: the chain items are reported as not judged")
+    parser.add_argument("--used-spares", help="spare cells that a metal-only change has taken, one a line")
     options = parser.parse_args()
 
     targets = tomllib.loads(Path(options.targets or f"scripts/check_floorplan_{options.level}.toml").read_text())
@@ -314,6 +318,11 @@ def main():
     missing = sorted({c["master"] for c in design["components"].values()} - set(macros))
     if missing:
         raise Failed(f"lef: no view of {missing[:5]}")
+
+    used = {}
+    if options.used_spares:
+        used = read_used_spares(options.used_spares)
+        check_against(used, {name: c["master"] for name, c in design["components"].items()}, options.used_spares)
 
     # outline
     die = design["die"]
@@ -410,7 +419,7 @@ def main():
     else:
         results, total = trace_chains(design, [f"scan_in[{c}]" for c in chains],
                                       [f"scan_out[{c}]" for c in chains], scan["flop"], scan["last_excluded"],
-                                      scan.get("repeaters", ["BUF*", "INV*", "HB*"]))
+                                      scan.get("repeaters", ["BUF*", "INV*", "HB*"]), used)
         stitched = 0
         for in_port, out_port, flops, end_ok, last_ok in results:
             stitched += len(flops)
@@ -418,6 +427,14 @@ def main():
                         f"{len(flops)} flops to {out_port}" + ("" if end_ok else ", does not reach it") +
                         ("" if last_ok else ", ends on an excluded or missing flop"))
         report.item("scan/coverage", total > 0 and stitched == total, f"{stitched} of {total} scan flops in chains")
+        if used:
+            chained = {flop for _, _, flops, _, _ in results for flop in flops}
+            used_flops = sorted(name for name, (master, _, _) in used.items()
+                                if fnmatch.fnmatchcase(master, scan["flop"]))
+            outside = [name for name in used_flops if name not in chained]
+            report.item("scan/used_spares", not outside,
+                        f"{len(used_flops) - len(outside)} of {len(used_flops)} used spare flops in chains"
+                        + (f", not {outside[:5]}" if outside else ""))
 
     print(f"{'FAILED' if report.failures else 'PASSED'}: {report.failures} items fail")
     return 1 if report.failures else 0

@@ -63,15 +63,18 @@ checks-top-parasitics:
 	CHECK_LAYOUT=$(TOP_FINAL_LAYOUT) CHECK_MACROS="fakeram7_256x256 fakeram_256x64" PART_LEF=$(PART_LEF) \
 		CHECK_SPEF=$(CHECKS)/top.spef $(call layout_stage,scripts/extract_spef.tcl,,$(CHECKS)/top_spef.log)
 
+# spare cells that a metal-only change has taken, for the top's checks alone
+used_spares_option = $(if $(USED_SPARES), --used-spares $(USED_SPARES))
+
 # floorplan and scan targets: the partition as placed, the top once its chains are stitched
 TOP_STITCHED_DEF ?= $(TOP_PNR)/4_cts.def
 checks-floorplan:
-	$(call need,$(PART_PLACED_DEF) $(TOP_STITCHED_DEF),floorplan)
+	$(call need,$(strip $(PART_PLACED_DEF) $(TOP_STITCHED_DEF) $(USED_SPARES)),floorplan)
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	python3 scripts/check_floorplan.py --level part --targets scripts/check_floorplan_part.toml --def $(PART_PLACED_DEF) \
 		> $(CHECKS)/floorplan_part.log 2>&1 || status=1; \
-	python3 scripts/check_floorplan.py --level top --def $(TOP_STITCHED_DEF) > $(CHECKS)/floorplan_top.log 2>&1 || status=1; \
+	python3 scripts/check_floorplan.py --level top --def $(TOP_STITCHED_DEF)$(used_spares_option) > $(CHECKS)/floorplan_top.log 2>&1 || status=1; \
 	grep "^FAIL" $(CHECKS)/floorplan_part.log $(CHECKS)/floorplan_top.log; \
 	if [ $$status -eq 0 ]; then \
 		echo "PASS  floorplan: $$(grep -c '^PASS' $(CHECKS)/floorplan_part.log) items of $(PART_PLACED_DEF) and $$(grep -c '^PASS' $(CHECKS)/floorplan_top.log) of $(TOP_STITCHED_DEF)"; \
@@ -89,8 +92,8 @@ checks-scan-part: $(CHECKS)/cells.v
 	python3 scripts/scan_flush.py judge --chains $(CHECKS)/part_chains.txt --log $(CHECKS)/part_shift.log --netlist $(PART_FINAL_V)
 
 checks-scan-top: $(CHECKS)/cells.v
-	$(call need,$(TOP_FINAL_V) $(TOP_PLACED_DEF) $(PART_FINAL_V) $(PART_PLACED_DEF),scan flush top)
-	python3 scripts/scan_flush.py trace --def $(TOP_PLACED_DEF) --block-def $(PART_PLACED_DEF) --out $(CHECKS)/top_chains.txt
+	$(call need,$(strip $(TOP_FINAL_V) $(TOP_PLACED_DEF) $(PART_FINAL_V) $(PART_PLACED_DEF) $(USED_SPARES)),scan flush top)
+	python3 scripts/scan_flush.py trace --def $(TOP_PLACED_DEF) --block-def $(PART_PLACED_DEF)$(used_spares_option) --out $(CHECKS)/top_chains.txt
 	printf '%s\n' $(CELL_MODELS) $(PART_FINAL_V) $(TOP_FINAL_V) scripts/gate_top_tb.sv > $(CHECKS)/top_gate.f
 	$(call simulate,$(CHECKS)/top_gate.f,gate_top_tb,+shift=$$(awk '$$2 > most { most = $$2 } END { print most + 512 }' $(CHECKS)/top_chains.txt),$(CHECKS)/top_shift.log) || true
 	python3 scripts/scan_flush.py judge --chains $(CHECKS)/top_chains.txt --log $(CHECKS)/top_shift.log --netlist "$(TOP_FINAL_V) with $(PART_FINAL_V)"

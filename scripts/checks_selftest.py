@@ -13,7 +13,7 @@ work = Path(tempfile.mkdtemp(prefix="checks_selftest_"))
 faults = 0
 
 
-def expect(name, passes, command, runs=None):
+def expect(name, passes, command, runs=None, reason=None):
     global faults
     result = subprocess.run(command, capture_output=True, text=True)
     verdict = result.stdout.strip().splitlines()[-1:] or ["(no output)"]
@@ -22,7 +22,9 @@ def expect(name, passes, command, runs=None):
         judged = [line for line in result.stdout.splitlines() if line.startswith(("PASS", "FAIL"))]
         failed = [line for line in judged if line.startswith("FAIL")]
         verdict = failed[:1] or (judged[-1:] if len(judged) == runs else [f"{len(judged)} verdicts for {runs} runs"])
-    if (result.returncode == 0) != passes or not verdict[0].startswith("PASS" if passes else "FAIL"):
+    # A bad input must fail for its own fault, where the case names it.
+    if ((result.returncode == 0) != passes or not verdict[0].startswith("PASS" if passes else "FAIL")
+            or (reason and reason not in result.stdout)):
         faults += 1
         print(f"WRONG {name}: {verdict[0]} (exit {result.returncode})")
     else:
@@ -264,6 +266,107 @@ for target, variable in (("checks-scan-part", "PART_FINAL_V"), ("checks-scan-top
                          ("checks-layout", "PART_FINAL_LAYOUT"), ("checks-bist", "PART_FINAL_V")):
     expect(f"make {target}, no input", False,
            make + [target, f"{variable}={work}/missing", f"CHECKS={work}/checks"])
+
+
+# Spare cells that a metal-only change has taken. A small placed design: one chain of flops f0 to f3
+# from scan_in[0] to scan_out[0], and a spare cluster whose flops are tied to its tie cell. In the
+# changed design spare_0_sdfh0 is stitched between f1 and f2.
+def spare_design(name, stitched):
+    chain = ["f0", "f1"] + (["spare_0_sdfh0"] if stitched else []) + ["f2", "f3"]
+    cells = [("f0", "SDFHx1_ASAP7_75t_R"), ("f1", "SDFHx1_ASAP7_75t_R"), ("f2", "SDFHx1_ASAP7_75t_R"),
+             ("f3", "SDFHx1_ASAP7_75t_R"), ("spare_0_tie", "TIELOx1_ASAP7_75t_R"),
+             ("spare_0_sdfh0", "SDFHx1_ASAP7_75t_R"), ("spare_0_sdfh1", "SDFHx1_ASAP7_75t_R"),
+             ("spare_0_inv0", "INVx2_ASAP7_75t_R")]
+    components = [f"- {cell} {master} + PLACED ( {1000 + 1000 * index} 2000 ) N ;" for index, (cell, master) in enumerate(cells)]
+    nets = ["- scan_in[0] ( PIN scan_in[0] ) ( f0 SI ) + USE SIGNAL + ROUTED M2 ( 0 5000 ) ( 1000 * ) ;"]
+    nets += [f"- chain_{index} ( {cell} QN ) ( {chain[index + 1]} SI ) ;" for index, cell in enumerate(chain[:-1])]
+    nets += [f"- scan_out[0] ( {chain[-1]} QN ) ( PIN scan_out[0] ) ;"]
+    low = [("spare_0_tie", "L"), ("spare_0_sdfh1", "SI"), ("spare_0_sdfh1", "D"), ("spare_0_sdfh1", "CLK"),
+           ("spare_0_inv0", "A"), ("spare_0_sdfh0", "D"), ("spare_0_sdfh0", "CLK")] + ([] if stitched else [("spare_0_sdfh0", "SI")])
+    nets += ["- spare_0_low " + " ".join(f"( {cell} {pin} )" for cell, pin in low) + " ;"]
+    pins = [f"- {port} + NET {port} + DIRECTION {direction} + USE SIGNAL + LAYER M3 ( -10 -10 ) ( 10 10 ) + PLACED ( {x} 5000 ) N ;"
+            for port, direction, x in (("scan_in[0]", "INPUT", 0), ("scan_out[0]", "OUTPUT", 10000))]
+    return write(name, "VERSION 5.8 ;\nDESIGN selftest ;\nUNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 10000 10000 ) ;\n"
+                 + f"COMPONENTS {len(components)} ;\n" + "\n".join(components) + "\nEND COMPONENTS\n"
+                 + f"PINS {len(pins)} ;\n" + "\n".join(pins) + "\nEND PINS\n"
+                 + "SPECIALNETS 1 ;\n- VDD ( * VDD ) + USE POWER + ROUTED M2 100 + SHAPE STRIPE ( 0 0 ) ( 10000 0 ) ;\nEND SPECIALNETS\n"
+                 + f"NETS {len(nets)} ;\n" + "\n".join(nets) + "\nEND NETS\nEND DESIGN\n")
+
+
+def shift_log(name, flops):
+    """A shift run through one chain of SDFH flops, each of which inverts."""
+    shifted = ["x"] * (flops - 1) + [str(bit ^ (flops % 2)) for bit in given[:len(given) - flops + 1]]
+    return write(name, "".join(f"SHIFT {c} {given[c]} {shifted[c]}\n" for c in range(len(given))) + "SHIFT END\n")
+
+
+base_def = spare_design("spares_base.def", stitched=False)
+changed_def = spare_design("spares_changed.def", stitched=True)
+used_flop = write("used.txt", "# spares of the change\nspare_0_sdfh0 SDFHx1_ASAP7_75t_R 0 u_regs.queue_was_full\n")
+used_inverter = write("used_inverter.txt", "spare_0_inv0 INVx2_ASAP7_75t_R 0 u_regs.queue_space_n\n")
+used_both = write("used_both.txt", "spare_0_sdfh0 SDFHx1_ASAP7_75t_R 0 u_regs.queue_was_full\n"
+                                   "spare_0_sdfh1 SDFHx1_ASAP7_75t_R 0 u_regs.irq_status[3]\n")
+used_missing = write("used_missing.txt", "spare_7_sdfh0 SDFHx1_ASAP7_75t_R 7 u_regs.queue_was_full\n")
+used_short = write("used_short.txt", "spare_0_sdfh0 SDFHx1_ASAP7_75t_R 0\n")
+used_cluster = write("used_cluster.txt", "spare_0_sdfh0 SDFHx1_ASAP7_75t_R 3 u_regs.queue_was_full\n")
+used_master = write("used_master.txt", "spare_0_sdfh0 SDFHx2_ASAP7_75t_R 0 u_regs.queue_was_full\n")
+used_twice = write("used_twice.txt", "spare_0_sdfh0 SDFHx1_ASAP7_75t_R 0 u_regs.queue_was_full\n"
+                                     "spare_0_sdfh0 SDFHx1_ASAP7_75t_R 0 u_regs.irq_status[3]\n")
+used_empty = write("used_empty.txt", "# no spare\n")
+
+
+# scan flush: the trace, then the judge on a shift run of the traced length
+def flush(name, passes, design, flops, used=None, reason=None):
+    chains = str(work / "spares_chains.txt")
+    trace = ["python3", "scripts/scan_flush.py", "trace", "--def", design, "--out", chains]
+    trace += ["--used-spares", used] if used else []
+    judge = ["python3", "scripts/scan_flush.py", "judge", "--chains", chains, "--log", shift_log(f"shift{flops}.log", flops),
+             "--netlist", "selftest"]
+    Path(chains).unlink(missing_ok=True)
+    expect(f"scan, {name}", passes, ["sh", "-c", " ".join(f"'{word}'" for word in trace) + " && "
+                                     + " ".join(f"'{word}'" for word in judge)], reason=reason)
+
+
+flush("spares unused and off the chain", True, base_def, 4)
+flush("used spare flop traced in its chain", True, changed_def, 5, used_flop, "1 of the 1 used spare flops")
+flush("spare flop in a chain but not on the used list", False, changed_def, 5, reason="stops after 2 flops")
+flush("used spare traced, shift run one flop short", False, changed_def, 4, used_flop, "5 flops placed, 4 shifted")
+flush("used list names a spare the DEF lacks", False, changed_def, 5, used_missing, "spare_7_sdfh0, which is not")
+flush("used list line without its role", False, changed_def, 5, used_short, "3 fields")
+flush("used list gives the wrong master", False, changed_def, 5, used_master, "as SDFHx2")
+flush("used list names no spare", False, changed_def, 5, used_empty, "names no spare")
+flush("no used list", False, changed_def, 5, str(work / "missing_used.txt"), "no used-spare list")
+
+# floorplan and scan targets: every used spare flop in a chain and counted
+(work / "floorplan").mkdir()
+write("floorplan/settings.tcl", "set utilization_target 50\nset utilization_tolerance 50\nset macro_halo 1\n"
+                                "set core_margin 0\nset signal_layers M2-M3\nset scan_chains 0\n")
+write("floorplan/limits.toml", '[routing]\ntop_layer = "M3"\ntop_supply_layer = "M2"\n')
+write("floorplan/cells.lef", "".join(f"MACRO {master}\n  CLASS CORE ;\n  SIZE 1 BY 1 ;\n  PIN A\n    PORT\n      LAYER M1 ;\n"
+                                     f"        RECT 0 0 0.1 0.1 ;\n    END\n  END A\nEND {master}\n"
+                                     for master in ("SDFHx1_ASAP7_75t_R", "TIELOx1_ASAP7_75t_R", "INVx2_ASAP7_75t_R")))
+targets = write("floorplan/targets.toml", f'[inputs]\nsettings = "{work}/floorplan/settings.tcl"\n'
+                f'limits = "{work}/floorplan/limits.toml"\nlef = ["{work}/floorplan/cells.lef"]\n'
+                "[outline]\nwidth = 10.0\nheight = 10.0\ntolerance = 0.01\n[utilization]\ntarget = 50\ntolerance = 50\n"
+                '[routing]\nsupply_top_used = "M2"\n[scan]\nchains = [0]\nflop = "SDFH*"\nlast_excluded = "*first_stage*"\n')
+
+
+def floorplan(name, passes, design, used=None, reason=None):
+    command = ["python3", "scripts/check_floorplan.py", "--level", "top", "--targets", targets, "--def", design]
+    expect(f"floorplan, {name}", passes, command + (["--used-spares", used] if used else []), reason=reason)
+
+
+floorplan("spares unused and off the chain", True, base_def, reason="PASS  scan/coverage: 4 of 4")
+floorplan("used spare flop stitched and counted", True, changed_def, used_flop, "PASS  scan/coverage: 5 of 5")
+floorplan("used spare inverter, no flop to count", True, base_def, used_inverter, "PASS  scan/used_spares: 0 of 0")
+floorplan("spare flop in a chain but not on the used list", False, changed_def, reason="FAIL  scan/coverage: 5 of 4")
+floorplan("used spare flop left out of the chain", False, base_def, used_flop,
+          "FAIL  scan/used_spares: 0 of 1 used spare flops in chains, not ['spare_0_sdfh0']")
+floorplan("one of two used spare flops left out of the chain", False, changed_def, used_both,
+          "FAIL  scan/coverage: 5 of 6")
+floorplan("used list names a spare the DEF lacks", False, changed_def, used_missing, "spare_7_sdfh0, which is not")
+floorplan("used list cluster that the name does not give", False, changed_def, used_cluster, "cluster 3 does not match")
+floorplan("used list names a spare twice", False, changed_def, used_twice, "listed twice")
+
 
 print(f"checks selftest: {'every check behaved' if faults == 0 else f'{faults} checks misbehaved'}")
 sys.exit(1 if faults else 0)

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Scan flush: chain lengths traced in the placed DEF, against a shift simulation of the final netlist.
 
-scan_flush.py trace --def PLACED.def [--block-def PART_PLACED.def] --out CHAINS.txt
+scan_flush.py trace --def PLACED.def [--block-def PART_PLACED.def] [--used-spares LIST] --out CHAINS.txt
 scan_flush.py judge --chains CHAINS.txt --log SHIFT.log --netlist NAME
 """
 
@@ -10,6 +10,8 @@ import re
 import sys
 from collections import defaultdict
 from pathlib import Path
+
+from used_spares import UsedSparesError, check_against, read_used_spares
 
 
 def fail(message):
@@ -46,7 +48,7 @@ def read_def(path):
 PASSING = [(re.compile(r"^(BUF|HB\dx)"), "Y", False), (re.compile(r"^(INV|CKINV)"), "Y", True)]
 
 
-def next_stops(design, net):
+def next_stops(design, net, used):
     """Scan inputs, block pins and chain ports reached from net through buffers and inverters."""
     components, loads, net_of = design
     found = []
@@ -62,9 +64,9 @@ def next_stops(design, net):
             if inst == "PIN":
                 if pin.startswith("scan_out"):
                     found.append(("port", pin, None, inverted))
-            elif inst.startswith("spare_"):
+            elif inst.startswith("spare_") and inst not in used:
                 # Spare cells sit on no chain: their inputs are tied off until a metal-only
-                # change takes them.
+                # change takes them. Those that it has taken are traced as any other cell.
                 continue
             elif master.startswith("SDFH") and pin == "SI":
                 found.append(("flop", inst, master, inverted))
@@ -77,23 +79,26 @@ def next_stops(design, net):
     return found
 
 
-def trace(design, block_chains, start):
+def trace(design, block_chains, start, used=frozenset()):
     components, loads, net_of = design
     net = net_of.get(("PIN", start))
     if net is None:
         fail(f"scan_flush: no net on port {start}")
     flops = 0
     inversions = 0
+    taken = []
     while True:
-        stops = next_stops(design, net)
+        stops = next_stops(design, net, used)
         if len(stops) != 1:
             fail(f"scan_flush: chain from {start} forks or stops after {flops} flops ({len(stops)} next stops)")
         kind, name, detail, inverted = stops[0]
         inversions += inverted
         if kind == "port":
-            return name, flops, inversions
+            return name, flops, inversions, taken
         if kind == "flop":
             flops += 1
+            if name in used:
+                taken.append(name)
             net = net_of.get((name, "QN"))
         else:
             master, pin = detail
@@ -119,16 +124,29 @@ def command_trace(arguments):
         block = read_def(arguments.block_def)
         chains = {}
         for port in scan_inputs(block):
-            end, flops, inversions = trace(block, {}, port)
+            end, flops, inversions, _ = trace(block, {}, port)
             chains[re.search(r"\[(\d+)\]", port).group(1)] = (flops, inversions)
         block_chains[arguments.block_name] = chains
     design = read_def(arguments.def_file)
+
+    # The list names spares of the top alone; the partition's spares, which carry the same
+    # names, stay skipped.
+    used = {}
+    if arguments.used_spares:
+        try:
+            used = read_used_spares(arguments.used_spares)
+            check_against(used, design[0], arguments.used_spares)
+        except UsedSparesError as fault:
+            fail(f"scan_flush: {fault}")
+
     ports = scan_inputs(design)
     if not ports:
         fail(f"scan_flush: {arguments.def_file} has no scan_in ports")
     lines = []
+    taken = []
     for port in ports:
-        end, flops, inversions = trace(design, block_chains, port)
+        end, flops, inversions, chain_taken = trace(design, block_chains, port, used)
+        taken += chain_taken
         if end != port.replace("scan_in", "scan_out"):
             fail(f"scan_flush: the chain from {port} ends on {end}")
         if flops == 0:
@@ -137,6 +155,10 @@ def command_trace(arguments):
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     print(f"scan_flush: {len(lines)} chains in {arguments.def_file}, of "
           + ", ".join(line.split()[1] for line in lines) + " flops")
+    if used:
+        used_flops = sum(1 for master, _, _ in used.values() if master.startswith("SDFH"))
+        print(f"scan_flush: {len(taken)} of the {used_flops} used spare flops of {arguments.used_spares} "
+              f"are in the chains" + (f" ({', '.join(sorted(taken))})" if taken else ""))
 
 
 def command_judge(arguments):
@@ -205,6 +227,7 @@ trace_parser = commands.add_parser("trace")
 trace_parser.add_argument("--def", dest="def_file", required=True)
 trace_parser.add_argument("--block-def")
 trace_parser.add_argument("--block-name", default="meq_part")
+trace_parser.add_argument("--used-spares")
 trace_parser.add_argument("--out", required=True)
 judge_parser = commands.add_parser("judge")
 judge_parser.add_argument("--chains", required=True)
