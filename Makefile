@@ -27,8 +27,11 @@ PART_FLOW := flow/part/settings.tcl flow/common/platform.tcl flow/common/checks.
 $(PART)/%: override THREADS := 8
 
 # Spare cells of the top that a metal-only change has taken, one a line (instance, master, cluster,
-# role); empty for the base build. The top's scan and floorplan checks take it.
+# role); empty for the base build. The top's constraint checks, its scan and floorplan checks and
+# the hand-off's spare list take it. The partition's spares carry the same names, so its stages
+# never see the list, even when a top stage starts them.
 USED_SPARES ?=
+$(PART)/%: export ECO_USED_SPARES :=
 
 .PHONY: all part part-picture part-synth part-floorplan part-place part-cts part-route part-recover part-gds part-views part-equiv part-check part-hold-report top-synth \
 	early-part early-top cases sim signoff ci clean-part recover-loop

@@ -2,6 +2,7 @@
 """Each of the project's own checks, fed a bad input, must fail; fed a good one, must pass."""
 
 import json
+import os
 import random
 import re
 import subprocess
@@ -13,9 +14,9 @@ work = Path(tempfile.mkdtemp(prefix="checks_selftest_"))
 faults = 0
 
 
-def expect(name, passes, command, runs=None, reason=None):
+def expect(name, passes, command, runs=None, env=None, reason=None):
     global faults
-    result = subprocess.run(command, capture_output=True, text=True)
+    result = subprocess.run(command, capture_output=True, text=True, env=None if env is None else {**os.environ, **env})
     verdict = result.stdout.strip().splitlines()[-1:] or ["(no output)"]
     # A check with one verdict line a run passes only if every run has its PASS line.
     if runs is not None:
@@ -366,6 +367,63 @@ floorplan("one of two used spare flops left out of the chain", False, changed_de
 floorplan("used list names a spare the DEF lacks", False, changed_def, used_missing, "spare_7_sdfh0, which is not")
 floorplan("used list cluster that the name does not give", False, changed_def, used_cluster, "cluster 3 does not match")
 floorplan("used list names a spare twice", False, changed_def, used_twice, "listed twice")
+
+# Constraint checks of the layout stages, in a plain Tcl shell: the timer's report is given, the
+# block holds the spare cluster's cells, and no port is found, so every pin that is not passed by
+# is a fault.
+unclocked = write("unclocked.txt", "Warning: There are 2 unclocked register/latch pins.\n  spare_0_sdfh0/CLK\n"
+                                   "  spare_0_sdfh1/CLK\nWarning: There are 2 unclocked register/latch pins.\n")
+unconstrained = write("unconstrained.txt", "Warning: There is 1 unconstrained endpoint.\n  spare_0_sdfh0/D\n"
+                      "[WARNING STA-9764] check_setup: 1 unconstrained endpoint(s), first spare_0_sdfh0/D.\n")
+constraints_driver = write("constraints.tcl", """
+set report [lindex $argv 1]
+proc check_setup {args} { file copy -force $::report [lindex $args end] }
+proc get_ports {args} { return {} }
+set cells {spare_0_sdfh0 SDFHx1_ASAP7_75t_R spare_0_sdfh1 SDFHx1_ASAP7_75t_R spare_0_inv0 INVx2_ASAP7_75t_R}
+namespace eval ord { proc get_db_block {} { return block } }
+proc block {method args} {
+    if {$method eq "getName"} { return selftest }
+    set name [lindex $args 0]
+    if {![dict exists $::cells $name]} { return NULL }
+    interp alias {} cell_$name {} cell [dict get $::cells $name]
+    return cell_$name
+}
+proc cell {master method} {
+    interp alias {} master_$master {} master $master
+    return master_$master
+}
+proc master {name method} { return $name }
+source flow/common/checks.tcl
+source flow/top/timing.tcl
+if {[lindex $argv 0] eq "common"} {
+    set failed [catch { check_constraints [file rootname $report].seen } message]
+} else {
+    set failed [catch { check_top_constraints [file rootname $report].seen } message]
+}
+if {$failed} {
+    puts "FAIL  constraints: [string map {"\n" "; "} $message]"
+    exit 1
+}
+puts "PASS  constraints: no fault in $report"
+""")
+# The common check keeps a warning of unconstrained endpoints as a fault even when it lists spare
+# pins alone, so only the top's takes that report.
+for check in ("common", "top"):
+    for name, passes, report, used, reason in (
+            ("spare flops unclocked, no used list", True, unclocked, "", None),
+            ("spare flops unclocked, used list of an inverter", True, unclocked, used_inverter, None),
+            ("used spare flop unclocked", False, unclocked, used_flop, "spare_0_sdfh0/CLK"),
+            ("spare flop's input unconstrained, no used list", True, unconstrained, "", None),
+            ("used spare flop's input unconstrained", False, unconstrained, used_flop, "spare_0_sdfh0/D"),
+            ("used list names a spare the layout lacks", False, unclocked, used_missing, "spare_7_sdfh0 is not in selftest"),
+            ("used list gives the wrong master", False, unclocked, used_master, "the list gives SDFHx2_ASAP7_75t_R"),
+            ("used list names a spare twice", False, unclocked, used_twice, "line 2"),
+            ("used list line without its role", False, unclocked, used_short, "line 1"),
+            ("used list names no spare", False, unclocked, used_empty, "names no spare"),
+            ("no used list", False, unclocked, str(work / "missing_used.txt"), "no list")):
+        if check == "top" or report == unclocked:
+            expect(f"{check} constraints, {name}", passes, ["tclsh", constraints_driver, check, report],
+                   env={"ECO_USED_SPARES": used}, reason=reason)
 
 
 print(f"checks selftest: {'every check behaved' if faults == 0 else f'{faults} checks misbehaved'}")

@@ -49,9 +49,55 @@ proc check_supplies {nets args} {
     puts "check_supplies: every supply pin connected"
 }
 
+# Spare cells that a metal-only change has taken, from the list that ECO_USED_SPARES names (none
+# when it is unset or empty), as a dict of instance to master and role. Each line gives the
+# instance, its master, its cluster and its role, and # starts a comment. The list names the top's
+# spares, so it must not reach a partition stage, whose spares carry the same names.
+proc used_spares {} {
+    if {![info exists ::env(ECO_USED_SPARES)] || $::env(ECO_USED_SPARES) eq ""} { return {} }
+    set path $::env(ECO_USED_SPARES)
+    if {[catch {open $path} file]} { error "used_spares: no list $path" }
+    set lines [split [read $file] "\n"]
+    close $file
+    set used {}
+    set number 0
+    foreach line $lines {
+        incr number
+        if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} continue
+        if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> instance master cluster role]
+            || ![regexp {^spare_(\d+)_\w+$} $instance -> name_cluster] || ![string is digit -strict $cluster]
+            || [scan $cluster %d] != [scan $name_cluster %d]} {
+            error "used_spares: $path line $number is not a spare's instance, master, cluster and role: $line"
+        }
+        if {[dict exists $used $instance]} { error "used_spares: $path line $number lists $instance again" }
+        dict set used $instance [list $master $role]
+    }
+    if {![dict size $used]} { error "used_spares: $path names no spare cell" }
+    return $used
+}
+
+# A pin or instance of a spare cell that is not on the used list
+proc unused_spare {name used} {
+    expr {[string match spare_* $name] && ![dict exists $used [lindex [split $name /] 0]]}
+}
+
+# Every spare on the used list is in the open block with the listed master.
+proc check_used_spares {used} {
+    if {![dict size $used]} return
+    set block [ord::get_db_block]
+    dict for {instance entry} $used {
+        set inst [$block findInst $instance]
+        if {$inst eq "NULL"} { error "used_spares: $instance is not in [$block getName]" }
+        set master [[$inst getMaster] getName]
+        if {$master ne [lindex $entry 0]} { error "used_spares: $instance is $master, the list gives [lindex $entry 0]" }
+    }
+}
+
 # Every endpoint is timed and every register clocked, under the constraints as read. Spare cells
-# (spare_*) are passed by, because their clocks are tied off until a metal-only change takes them.
+# (spare_*) are passed by, because their clocks are tied off until a metal-only change takes them,
+# but for those that it has taken.
 proc check_constraints {report} {
+    check_used_spares [used_spares]
     check_setup -verbose > $report
     set faults [constraint_faults $report]
     if {[llength $faults]} { error "check_constraints: see $report\n[join [lrange $faults 0 9] \n]" }
@@ -59,8 +105,9 @@ proc check_constraints {report} {
 }
 
 # Lines of a check_setup report that name a fault: each warning with the pins it lists but those of
-# spare cells, and none where only spare cells' pins were listed.
+# unused spare cells, and none where only such pins were listed.
 proc constraint_faults {report} {
+    set used [used_spares]
     set file [open $report]
     set lines [split [string trim [read $file]] "\n"]
     close $file
@@ -69,7 +116,7 @@ proc constraint_faults {report} {
     set items {}
     foreach line [concat $lines [list "end"]] {
         if {[regexp {^\s} $line] || [regexp {^[^\s]+/[^\s]+$} $line]} {
-            if {![string match spare_* [string trim $line]]} { lappend items $line }
+            if {![unused_spare [string trim $line] $used]} { lappend items $line }
             continue
         }
         if {$heading ne "" && ([llength $items] || ![regexp {^Warning: There (is|are) \d+ .* pins?\.$} $heading])} {

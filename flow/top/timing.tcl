@@ -28,14 +28,17 @@ proc read_top_constraints {sdc_file} {
 
 # As check_constraints, but input ports that drive nothing are passed by: once the budgets have a
 # reference pin the timer lists them as unconstrained endpoints, and there is no path to time.
-# Spare flops are passed by too, because their clocks are tied off until a metal-only change takes them.
+# Spare flops are passed by too, because their clocks are tied off until a metal-only change takes
+# them, but for those that it has taken (used_spares).
 proc check_top_constraints {report} {
+    set used [used_spares]
+    check_used_spares $used
     check_setup -verbose > $report
     set faults {}
     set file [open $report]
     foreach line [split [read $file] "\n"] {
         set name [string trim $line]
-        if {$name eq "" || [string match spare_* $name] || [regexp {^Warning: There (is|are) \d+ (unconstrained endpoint|unclocked register/latch pin)|^\[WARNING STA-9764\]} $name]} continue
+        if {$name eq "" || [unused_spare $name $used] || [regexp {^Warning: There (is|are) \d+ (unconstrained endpoint|unclocked register/latch pin)|^\[WARNING STA-9764\]} $name]} continue
         set port [get_ports -quiet $name]
         if {[llength $port] && [get_property $port direction] eq "input"
             && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} continue

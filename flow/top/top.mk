@@ -16,6 +16,7 @@ $(TOP_PNR)/%: export TOP_NETLIST := $(TOP)/1_synth.v
 $(TOP_PNR)/%: export PART_LEF := $(PART_LEF)
 $(TOP_PNR)/%: export PART_LIB_SS := $(PART_LIB_SS)
 $(TOP_PNR)/%: export PART_LIB_FF := $(PART_LIB_FF)
+$(TOP_PNR)/%: export ECO_USED_SPARES := $(USED_SPARES)
 
 top-floorplan: $(TOP_PNR)/2_1_floorplan.odb
 $(TOP_PNR)/2_1_floorplan.odb: $(TOP)/1_synth.v $(PART_LEF) constraints/meq_top_func.sdc flow/top/2_floorplan.tcl flow/top/pins.tcl $(TOP_FLOW)
