@@ -426,5 +426,36 @@ for check in ("common", "top"):
                    env={"ECO_USED_SPARES": used}, reason=reason)
 
 
+# hand-off spare list: the used spares marked with their function, the free ones counted
+def spare_list(name, passes, used=None, rows=None):
+    global faults
+    out = work / "spares.csv"
+    out.unlink(missing_ok=True)
+    command = ["python3", "flow/handoff/spares.py", "--def", changed_def, "--out", str(out)]
+    result = subprocess.run(command + (["--used-spares", used] if used else []), capture_output=True, text=True)
+    written = out.read_text().splitlines() if out.is_file() else []
+    wrong = (result.returncode == 0) != passes or (passes and not all(row in written for row in rows or []))
+    if not passes and out.is_file():
+        wrong = True
+    verdict = (result.stdout + result.stderr).strip().splitlines()[-1:] or ["(no output)"]
+    faults += wrong
+    print(f"{'WRONG' if wrong else 'ok   '} spare list, {name}: {verdict[0][:150]} (exit {result.returncode})")
+
+
+spare_list("no used list", True, rows=["instance,cell,cluster,role,x_um,y_um,orientation",
+                                       "spare_0_sdfh0,SDFHx1_ASAP7_75t_R,0,sdfh0,6.000,2.000,N"])
+spare_list("used flop marked", True, used_flop,
+           rows=[f"# 1 used by the metal-only change ({used_flop}), 3 of 4 free",
+                 "instance,cell,cluster,role,x_um,y_um,orientation,state,used_as",
+                 "spare_0_sdfh0,SDFHx1_ASAP7_75t_R,0,sdfh0,6.000,2.000,N,used,u_regs.queue_was_full",
+                 "spare_0_sdfh1,SDFHx1_ASAP7_75t_R,0,sdfh1,7.000,2.000,N,free,"])
+spare_list("used list names a spare the DEF lacks", False, used_missing)
+spare_list("used list gives the wrong master", False, used_master)
+spare_list("used list line without its role", False, used_short)
+spare_list("used list cluster that the name does not give", False, used_cluster)
+spare_list("used list names no spare", False, used_empty)
+spare_list("no used list file", False, str(work / "missing_used.txt"))
+
+
 print(f"checks selftest: {'every check behaved' if faults == 0 else f'{faults} checks misbehaved'}")
 sys.exit(1 if faults else 0)

@@ -18,9 +18,9 @@ TOP_FINAL_GDS ?= $(TOP_PNR)/6_final.gds
 TOP_SIGNOFF_REPORT ?= build/signoff/meq_top/report.json
 TOP_FINAL_GDS_STEP ?= make top-gds (flow/common/gds.py)
 
-HANDOFF_LAYOUTS = $(TOP_FINAL_LAYOUT) $(TOP_FINAL_DEF) $(TOP_FINAL_GDS) $(PART)/5_route.odb \
+HANDOFF_LAYOUTS = $(strip $(TOP_FINAL_LAYOUT) $(TOP_FINAL_DEF) $(TOP_FINAL_GDS) $(PART)/5_route.odb \
 	$(PART)/5_route.def $(PART_LEF) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(PART)/meq_part_$(corner).lib)
+	$(foreach corner,$(HANDOFF_CORNERS),$(PART)/meq_part_$(corner).lib) $(USED_SPARES))
 HANDOFF_STAMP := $(HANDOFF_WORK)/layouts.sha256
 HANDOFF_SESSION := flow/handoff/session.tcl flow/handoff/ports.tcl flow/common/platform.tcl
 
@@ -66,10 +66,11 @@ $(HANDOFF)/meq_part.spef: $(HANDOFF_STAMP) flow/handoff/spef.tcl
 		HANDOFF_SPEF=$@ openroad -no_splash -threads $(THREADS) -exit flow/handoff/spef.tcl \
 		> $(HANDOFF_WORK)/meq_part_spef.log 2>&1 || { tail -5 $(HANDOFF_WORK)/meq_part_spef.log; false; }
 
-# spare cells of each level with their places, from the routed DEF
-$(HANDOFF)/meq_top_spares.csv: $(HANDOFF_STAMP) flow/handoff/spares.py
-	python3 flow/handoff/spares.py --def $(TOP_FINAL_DEF) --out $@
-$(HANDOFF)/meq_part_spares.csv: $(HANDOFF_STAMP) flow/handoff/spares.py
+# Spare cells of each level with their places, from the routed DEF. Those of the top that a
+# metal-only change has taken (USED_SPARES) are marked used, with their function there.
+$(HANDOFF)/meq_top_spares.csv: $(HANDOFF_STAMP) flow/handoff/spares.py scripts/used_spares.py
+	python3 flow/handoff/spares.py --def $(TOP_FINAL_DEF)$(if $(USED_SPARES), --used-spares $(USED_SPARES)) --out $@
+$(HANDOFF)/meq_part_spares.csv: $(HANDOFF_STAMP) flow/handoff/spares.py scripts/used_spares.py
 	python3 flow/handoff/spares.py --def $(PART)/5_route.def --out $@
 
 # constraints by mode and corner, each session relinking the netlist for its later passes
@@ -116,7 +117,7 @@ HANDOFF_ENTRIES = \
 		$(level)_physical.v "Routed netlist of $(level) with fill, decap and tap cells" "make handoff (flow/handoff/layout.tcl)" \
 		$(level).spef "Parasitics of $(level), slow and fast extraction corner alike (the kit's rules hold one corner)" \
 			"make handoff (flow/handoff/spef.tcl)" \
-		$(level)_spares.csv "Spare cells of $(level) with their places, for a metal-only change" \
+		$(level)_spares.csv "Spare cells of $(level) with their places, for a metal-only change$(if $(USED_SPARES),$(if $(filter meq_top,$(level)), (those that the change took marked used with their function)))" \
 			"make handoff (flow/handoff/spares.py from the routed DEF)" \
 		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 			$(level)_$(mode)_$(corner).sdc "Constraints of $(level), $(mode) mode, $(call corner_name,$(corner)) corner, one file, port budgets as numbers" \
