@@ -20,7 +20,8 @@ TOP_DESIGN ?= meq_top
 POWER_WORKLOAD_WINDOW := 20000 22000
 
 .PHONY: checks checks-scan-part checks-scan-top checks-reset-part checks-reset-top checks-flat-timing checks-flat-split \
-	checks-layout checks-power checks-power-banks checks-bist checks-selftest checks-part-parasitics checks-top-parasitics checks-floorplan
+	checks-layout checks-power checks-power-banks checks-bist checks-selftest checks-part-parasitics checks-top-parasitics checks-floorplan \
+	checks-gds-layers
 
 checks checks-% $(CHECKS)/%: THREADS := 2
 
@@ -238,6 +239,17 @@ checks-bist: $(CHECKS)/cells.v
 	done; \
 	echo "bist: final netlists $(TOP_FINAL_V) with $(PART_FINAL_V)"; \
 	exit $$status
+
+# Layers on which two GDS files of the top differ, named by the kit's layer map: release 1.2's top
+# against the one after a metal-only change, which may differ on metal and via layers alone. It
+# is not in CHECK_LIST and needs both files given.
+BASE_GDS ?=
+ECO_GDS ?=
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+checks-gds-layers:
+	@test -n "$(BASE_GDS)" -a -n "$(ECO_GDS)" || { echo "FAIL  gds layers: give both BASE_GDS and ECO_GDS"; exit 1; }
+	$(call need,$(BASE_GDS) $(ECO_GDS),gds layers)
+	$(KLAYOUT_PYTHON) scripts/gds_layers.py --base $(BASE_GDS) --eco $(ECO_GDS) --layers $(ASAP7)/KLayout/asap7.lyp --top meq_top
 
 # every check must fail on a bad input
 checks-selftest:

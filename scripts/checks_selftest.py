@@ -456,6 +456,71 @@ spare_list("used list cluster that the name does not give", False, used_cluster)
 spare_list("used list names no spare", False, used_empty)
 spare_list("no used list file", False, str(work / "missing_used.txt"))
 
+# GDS layers: a small top with a cell of active, gate and M1 placed twice and an M2-M3 via placed
+# once, and copies of it with one change each, written by the Python that has the klayout module
+klayout_python = os.environ.get("PYTHON_EXE") or "python3"
+layer_map = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "KLayout", "asap7.lyp")
+gds_writer = write("gds_writer.py", """
+import sys
+import klayout.db as db
+
+for change in sys.argv[2:]:
+    layout = db.Layout()
+    layout.dbu = 0.00025
+    top = layout.create_cell("meq_top")
+    cell = layout.create_cell("INVx2_ASAP7_75t_R")
+    for layer, box in (((11, 0), (0, 200, 400, 600)), ((7, 0), (150, 0, 250, 1080)), ((19, 0), (0, 500, 400, 580))):
+        cell.shapes(layout.layer(*layer)).insert(db.Box(*box))
+    via = layout.create_cell("VIA_VIA23")
+    for layer in ((20, 0), (25, 0), (30, 0)):
+        via.shapes(layout.layer(*layer)).insert(db.Box(-36, -36, 36, 36))
+    top.insert(db.CellInstArray(cell.cell_index(), db.Trans(0, 0)))
+    top.insert(db.CellInstArray(cell.cell_index(), db.Trans(db.Trans.M0, 2000, 0)))
+    top.insert(db.CellInstArray(via.cell_index(), db.Trans(1000, 3000)))
+    top.shapes(layout.layer(20, 0)).insert(db.Box(0, 2964, 4000, 3036))
+    if change == "metal":
+        top.shapes(layout.layer(30, 0)).insert(db.Box(964, 3000, 1036, 6000))
+    elif change == "active":
+        top.shapes(layout.layer(11, 0)).insert(db.Box(3000, 200, 3400, 600))
+    elif change == "gate":
+        cell.shapes(layout.layer(7, 0)).insert(db.Box(300, 0, 340, 1080))
+    elif change == "placement":
+        next(instance for instance in top.each_inst() if instance.cell.name == cell.name).transform(db.Trans(216, 0))
+    elif change == "via":
+        next(instance for instance in top.each_inst() if instance.cell.name == via.name).transform(db.Trans(0, 216))
+    elif change == "region":
+        top.shapes(layout.layer(31, 0)).insert(db.Box(0, 0, 4000, 1000))
+    elif change == "orphan":
+        layout.create_cell("stray").shapes(layout.layer(19, 0)).insert(db.Box(0, 0, 10, 10))
+    layout.write(f"{sys.argv[1]}/top_{change}.gds")
+""")
+(work / "gds").mkdir()
+gds_changes = ["base", "metal", "active", "gate", "placement", "via", "region", "orphan"]
+written = subprocess.run([klayout_python, gds_writer, str(work / "gds")] + gds_changes, capture_output=True, text=True)
+if written.returncode:
+    faults += 1
+    print(f"WRONG gds layers: the sample GDS files were not written: {(written.stdout + written.stderr).strip()[-150:]}")
+else:
+    def gds(change):
+        return str(work / "gds" / f"top_{change}.gds")
+
+    def layers(name, passes, eco, base=gds("base"), lyp=layer_map, reason=None):
+        expect(f"gds layers, {name}", passes,
+               [klayout_python, "scripts/gds_layers.py", "--base", base, "--eco", eco, "--layers", lyp], reason=reason)
+
+    layers("the same file", True, gds("base"), reason="no layer differs")
+    layers("a metal bar added", True, gds("metal"), reason="1 layer differs, all metal or via (M3 drawing 30/0)")
+    layers("a via moved", True, gds("via"), reason="(M2 drawing 20/0, V2 drawing 25/0, M3 drawing 30/0)")
+    layers("active added", False, gds("active"), reason="(Active drawing 11/0)")
+    layers("a gate added inside the cell", False, gds("gate"), reason="(Gate drawing 7/0)")
+    layers("a cell moved", False, gds("placement"), reason="2 of 3 differing layers")
+    layers("a layer the kit does not name", False, gds("region"), reason="unnamed in the kit 31/0")
+    layers("a second top cell", False, gds("orphan"), reason="top cells beside meq_top")
+    layers("no ECO file", False, str(work / "gds" / "missing.gds"), reason="no GDS")
+    layers("an unreadable base file", False, gds("base"), base=write("gds/text.gds", "no layout\n"), reason="cannot read")
+    layers("no layer map", False, gds("metal"), lyp=str(work / "missing.lyp"), reason="cannot read the layer map")
+    layers("a layer map without metal", False, gds("metal"), lyp=write("gds/bare.lyp", "<layer-properties/>\n"),
+           reason="names no metal or via layer")
 
 print(f"checks selftest: {'every check behaved' if faults == 0 else f'{faults} checks misbehaved'}")
 sys.exit(1 if faults else 0)

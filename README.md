@@ -234,6 +234,7 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | `make checks` | The project's own checks on the partition and the top: floorplan and scan targets, scan flush, reset from unknown, flat timing, layout figures, power ratios, March BIST on the routed netlists |
 | `make signoff` | Every level from a clean checkout to GDS, the sign-off runs of the partition and the top, and the own checks (about 100 minutes) |
 | `make recover-loop` | The threshold recovery of both levels with flat timing inside the loop, to find the stops |
+| `make checks-gds-layers BASE_GDS=<file> ECO_GDS=<file>` | The layers on which two GDS files of the top differ, by the kit's layer names; it passes only if every one is a metal or via layer (Integration notes, section Spare cells) |
 | `make checks-power-banks` | Standard-cell power by level and group, clock pins of the flops, leakage by threshold and the hold buffers by the pins they delay |
 | `make part-hold-report` | The partition's hold buffers by class |
 | `make handoff` | The views for chip integration in `build/handoff`, each read back |
