@@ -90,6 +90,9 @@ instance, cell, cluster, role (``sdfh0``, ``nand2``, ``tie`` and so on), the low
 um and the orientation. ``flow/handoff/spares.py`` generates both files from each level's routed
 DEF on every ``make handoff``, and each file's first line says so. The partition's places are in
 the block's own coordinates, so for a copy they follow that copy's place and orientation in the top.
+After a change on the top, ``meq_top_spares.csv`` takes the change's list of used spares (below)
+and gains two columns: ``state``, which is ``used`` or ``free``, and ``used_as``, the function that
+the change gave the cell. A second comment line gives how many are used and how many are still free.
 
 A metal-only ECO keeps the base layers: the same cells in the same places, fill included, with
 only wires and vias changed. On the routed database of the level concerned it goes like this:
@@ -109,8 +112,31 @@ only wires and vias changed. On the routed database of the level concerned it go
    is a metal-only change.
 
 The stitcher, the stages' constraint checks, the scan coverage count and the scan flush pass cells
-named ``spare_*`` by. A spare that a change puts to use keeps that name unless the change renames
-it, so the change's own checks must look at it.
+named ``spare_*`` by. A spare that a change puts to use keeps that name, so the change writes the
+spares it used to a list, one a line: the instance, its master, its cluster and the function it now
+has, with ``#`` starting a comment::
+
+    spare_12_sdfh0 SDFHx1_ASAP7_75t_R 12 u_regs.queue_was_full
+
+Given to make as ``USED_SPARES=<list>``, the list reaches the top's layout stages (as the
+environment variable ``ECO_USED_SPARES``), the floorplan and scan flush checks of the top and the
+hand-off's spare list. Each of them then treats a used spare as any other cell of its kind: an
+unclocked or unconstrained pin of it stops the stage, a used flop must stand on a chain, counts
+towards the scan coverage and is flushed with its chain. Each fails on a list that is malformed or
+names a spare that the layout does not hold with that master. Without the list they behave as in
+the base build. The partition's spares carry the same names as the top's, so make keeps the list
+from the partition's stages and checks.
+
+The stitcher does not take the list. It runs at placement, before any spare exists, and a change
+stitches a used flop into a chain at a chosen place by hand, since restitching would reorder every
+chain.
+
+``make checks-gds-layers BASE_GDS=<signed-off top> ECO_GDS=<changed top>`` compares the two top GDS
+files layer by layer and names each differing layer by the kit's layer map. It passes only if
+every differing layer is one of the metal and via layers that the design routes on (``M1`` to
+``M9``, ``V0`` to ``V8``). It matches cells by name under ``meq_top``, and where a cell's
+placements differ it counts every layer that the placed cell draws on, so a moved or swapped
+standard cell fails on its base layers.
 
 Release 1.1
 -----------
