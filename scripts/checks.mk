@@ -20,7 +20,8 @@ TOP_DESIGN ?= meq_top
 POWER_WORKLOAD_WINDOW := 20000 22000
 
 .PHONY: checks checks-scan-part checks-scan-top checks-reset-part checks-reset-top checks-flat-timing checks-flat-split \
-	checks-layout checks-power checks-power-banks checks-bist checks-selftest checks-part-parasitics checks-top-parasitics checks-floorplan
+	checks-layout checks-power checks-power-banks checks-bist checks-selftest checks-part-parasitics checks-top-parasitics checks-floorplan \
+	checks-gds-layers
 
 checks checks-% $(CHECKS)/%: THREADS := 2
 
@@ -63,15 +64,18 @@ checks-top-parasitics:
 	CHECK_LAYOUT=$(TOP_FINAL_LAYOUT) CHECK_MACROS="fakeram7_256x256 fakeram_256x64" PART_LEF=$(PART_LEF) \
 		CHECK_SPEF=$(CHECKS)/top.spef $(call layout_stage,scripts/extract_spef.tcl,,$(CHECKS)/top_spef.log)
 
+# spare cells that a metal-only change has taken, for the top's checks alone
+used_spares_option = $(if $(USED_SPARES), --used-spares $(USED_SPARES))
+
 # floorplan and scan targets: the partition as placed, the top once its chains are stitched
 TOP_STITCHED_DEF ?= $(TOP_PNR)/4_cts.def
 checks-floorplan:
-	$(call need,$(PART_PLACED_DEF) $(TOP_STITCHED_DEF),floorplan)
+	$(call need,$(strip $(PART_PLACED_DEF) $(TOP_STITCHED_DEF) $(USED_SPARES)),floorplan)
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	python3 scripts/check_floorplan.py --level part --targets scripts/check_floorplan_part.toml --def $(PART_PLACED_DEF) \
 		> $(CHECKS)/floorplan_part.log 2>&1 || status=1; \
-	python3 scripts/check_floorplan.py --level top --def $(TOP_STITCHED_DEF) > $(CHECKS)/floorplan_top.log 2>&1 || status=1; \
+	python3 scripts/check_floorplan.py --level top --def $(TOP_STITCHED_DEF)$(used_spares_option) > $(CHECKS)/floorplan_top.log 2>&1 || status=1; \
 	grep "^FAIL" $(CHECKS)/floorplan_part.log $(CHECKS)/floorplan_top.log; \
 	if [ $$status -eq 0 ]; then \
 		echo "PASS  floorplan: $$(grep -c '^PASS' $(CHECKS)/floorplan_part.log) items of $(PART_PLACED_DEF) and $$(grep -c '^PASS' $(CHECKS)/floorplan_top.log) of $(TOP_STITCHED_DEF)"; \
@@ -89,8 +93,8 @@ checks-scan-part: $(CHECKS)/cells.v
 	python3 scripts/scan_flush.py judge --chains $(CHECKS)/part_chains.txt --log $(CHECKS)/part_shift.log --netlist $(PART_FINAL_V)
 
 checks-scan-top: $(CHECKS)/cells.v
-	$(call need,$(TOP_FINAL_V) $(TOP_PLACED_DEF) $(PART_FINAL_V) $(PART_PLACED_DEF),scan flush top)
-	python3 scripts/scan_flush.py trace --def $(TOP_PLACED_DEF) --block-def $(PART_PLACED_DEF) --out $(CHECKS)/top_chains.txt
+	$(call need,$(strip $(TOP_FINAL_V) $(TOP_PLACED_DEF) $(PART_FINAL_V) $(PART_PLACED_DEF) $(USED_SPARES)),scan flush top)
+	python3 scripts/scan_flush.py trace --def $(TOP_PLACED_DEF) --block-def $(PART_PLACED_DEF)$(used_spares_option) --out $(CHECKS)/top_chains.txt
 	printf '%s\n' $(CELL_MODELS) $(PART_FINAL_V) $(TOP_FINAL_V) scripts/gate_top_tb.sv > $(CHECKS)/top_gate.f
 	$(call simulate,$(CHECKS)/top_gate.f,gate_top_tb,+shift=$$(awk '$$2 > most { most = $$2 } END { print most + 512 }' $(CHECKS)/top_chains.txt),$(CHECKS)/top_shift.log) || true
 	python3 scripts/scan_flush.py judge --chains $(CHECKS)/top_chains.txt --log $(CHECKS)/top_shift.log --netlist "$(TOP_FINAL_V) with $(PART_FINAL_V)"
@@ -235,6 +239,17 @@ checks-bist: $(CHECKS)/cells.v
 	done; \
 	echo "bist: final netlists $(TOP_FINAL_V) with $(PART_FINAL_V)"; \
 	exit $$status
+
+# Layers on which two GDS files of the top differ, named by the kit's layer map: release 1.2's top
+# against the one after a metal-only change, which may differ on metal and via layers alone. It
+# is not in CHECK_LIST and needs both files given.
+BASE_GDS ?=
+ECO_GDS ?=
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+checks-gds-layers:
+	@test -n "$(BASE_GDS)" -a -n "$(ECO_GDS)" || { echo "FAIL  gds layers: give both BASE_GDS and ECO_GDS"; exit 1; }
+	$(call need,$(BASE_GDS) $(ECO_GDS),gds layers)
+	$(KLAYOUT_PYTHON) scripts/gds_layers.py --base $(BASE_GDS) --eco $(ECO_GDS) --layers $(ASAP7)/KLayout/asap7.lyp --top meq_top
 
 # every check must fail on a bad input
 checks-selftest:
