@@ -52,6 +52,7 @@ $(ECO_PNR)/%: override THREADS := 4
 $(ECO_PNR)/%: export PART_LEF := $(PART_LEF)
 $(ECO_PNR)/%: export PART_LIB_SS := $(PART_LIB_SS)
 $(ECO_PNR)/%: export PART_LIB_FF := $(PART_LIB_FF)
+$(ECO_PNR)/%: export ECO_USED_SPARES := $(USED_SPARES)
 ECO_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(ASAP7)/lef/fakeram7_256x256.lef $(ASAP7)/lef/fakeram_256x64.lef $(PART_LEF)
 

@@ -218,7 +218,10 @@ def check_utilization(report, design, macros, core_margin_x, core_margin_y, targ
     die = design["die"]
     core = (die[2] - die[0] - 2 * core_margin_x) * (die[3] - die[1] - 2 * core_margin_y)
     area = 0.0
+    # Fill and decap cells take the rows that placement left, so a routed DEF is judged as placed.
     for component in design["components"].values():
+        if re.match(r"(FILLER|DECAP)", component["master"]):
+            continue
         left, bottom, right, top = box(component, macros)
         area += (right - left) * (top - bottom)
     percent = 100 * area / core

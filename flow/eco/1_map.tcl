@@ -77,7 +77,7 @@ foreach entry $eco_gates {
 set leaf [net_of $eco_clock]
 foreach flop $new_flops { connect $flop CLK $leaf }
 
-# scan: after the chosen flop of the fabric-clock chain, nearest first, on its scan enable
+# scan: after the chosen flop of the fabric-clock chain, on its scan enable
 proc load_iterms {net} {
     lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
 }
@@ -105,23 +105,36 @@ set after [inst_named $eco_chain_after]
 set successor [next_scan_input [[$after findITerm QN] getNet]]
 if {$successor eq ""} { error "eco: no scan input follows [$after getName]" }
 set feed [$successor getNet]
-set order {}
-set from $after
-set left $new_flops
-while {[llength $left]} {
-    lassign [center $from] from_x from_y
-    set best ""
-    foreach flop $left {
-        lassign [center $flop] x y
-        set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $flop
-            set best_distance $distance
+# the order of the new flops with the shortest path from the chosen flop to its old successor
+proc distance {a b} {
+    lassign [center $a] ax ay
+    lassign [center $b] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+proc orders {items} {
+    if {[llength $items] <= 1} { return [list $items] }
+    set result {}
+    foreach item $items {
+        foreach rest [orders [lsearch -all -inline -not -exact $items $item]] {
+            lappend result [concat [list $item] $rest]
         }
     }
-    lappend order $best
-    set left [lsearch -all -inline -not -exact $left $best]
-    set from $best
+    return $result
+}
+
+set order ""
+foreach candidate [orders $new_flops] {
+    set length 0
+    set from $after
+    foreach flop [concat $candidate [list [$successor getInst]]] {
+        set length [expr {$length + [distance $from $flop]}]
+        set from $flop
+    }
+    if {$order eq "" || $length < $best_length} {
+        set order $candidate
+        set best_length $length
+    }
 }
 set enable [[$after findITerm SE] getNet]
 foreach flop $order {

@@ -36,6 +36,90 @@ def read_places(def_path):
     return places
 
 
+def read_net_pins(def_path, change):
+    """The instances on each base net that the change taps, the clock leaf's and the loads' own."""
+    wanted = {signal.split(":", 1)[1] for item in change["gate"] + change["flop"] for pin, signal in item.items()
+              if isinstance(signal, str) and signal.startswith("base:")}
+    wanted.add(change["clock"].split(":", 1)[1])
+    text = Path(def_path).read_text()
+    start = text.find("\nNETS ")
+    pins = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", text[start:text.find("\nEND NETS", start)], re.M | re.S):
+        if match.group(1) in wanted:
+            pins[match.group(1)] = [instance.replace("\\", "") for instance, _ in
+                                    re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2).split("+")[0]) if instance != "PIN"]
+    missing = wanted - set(pins)
+    if missing:
+        fail(f"the base has no net {sorted(missing)[0]}")
+    return pins
+
+
+def improve(used, change, places, free, net_pins):
+    """Moves of single cells between clusters, and swaps of cells of one kind, that shorten the
+    wiring: the half perimeter of each new net, and for each base net the way from the cell to its
+    nearest pin. Taken best first, in a fixed order, until no move shortens it."""
+
+    # A spare flop's output is its weakest driver, so its nets count three times.
+    flop_weight = 3
+    flop_outputs = {flop["QN"].split(":", 1)[1] for flop in change["flop"]}
+
+    def location(name):
+        return places[name][1:]
+
+    def cost(assignment):
+        total = 0.0
+        nets = {}
+        for name, _, _, _, item in assignment:
+            point = location(name)
+            for pin, signal in item.items():
+                if not isinstance(signal, str) or ":" not in signal or pin in ("register", "kind", "load"):
+                    continue
+                kind, net = signal.split(":", 1)
+                if kind == "eco":
+                    nets.setdefault(net, []).append(point)
+                else:
+                    total += min(math.dist(point, location(other)) for other in net_pins[net] if other in places)
+            if "load" in item:
+                total += math.dist(point, location(item["load"].split("/")[0]))
+            if "register" in item:
+                clock = change["clock"].split(":", 1)[1]
+                total += min(math.dist(point, location(other)) for other in net_pins[clock] if other in places)
+        for net, points in nets.items():
+            xs = [x for x, _ in points]
+            ys = [y for _, y in points]
+            total += (max(xs) - min(xs) + max(ys) - min(ys)) * (flop_weight if net in flop_outputs else 1)
+        return total
+
+    current = list(used)
+    best = cost(current)
+    for _ in range(100):
+        choice = None
+        for index, (name, master, cluster, role, item) in enumerate(current):
+            kind = SPARE_KIND["flop" if "register" in item else item["kind"]]
+            options = [(other, int(other.split("_")[1])) for cluster_free in free.values() for other in cluster_free.get(kind, [])]
+            options += [(entry[0], entry[2]) for entry in current if entry[0] != name and entry[1] == master]
+            for other, other_cluster in sorted(options):
+                trial = list(current)
+                swap = next((position for position, entry in enumerate(trial) if entry[0] == other), None)
+                trial[index] = (other, master, other_cluster, role, item)
+                if swap is not None:
+                    entry = trial[swap]
+                    trial[swap] = (name, entry[1], cluster, entry[3], entry[4])
+                value = cost(trial)
+                if value < best - 1e-6 and (choice is None or value < choice[0]):
+                    choice = (value, trial, name, other)
+        if choice is None:
+            break
+        best, trial, old, new = choice
+        for cluster_free in free.values():
+            for names in cluster_free.values():
+                if new in names:
+                    names[names.index(new)] = old
+                    names.sort()
+        current = trial
+    return current
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--change", required=True)
@@ -130,6 +214,7 @@ def main():
             fail("the gates form a loop without a flop")
     if len(used) > arguments.limit:
         fail(f"the change takes {len(used)} spares, more than {arguments.limit}")
+    used = improve(used, change, places, free, read_net_pins(arguments.def_path, change))
 
     # connections for the edit stage, in the change file's order
     order = {id(item): index for index, item in enumerate(change["flop"] + gates)}

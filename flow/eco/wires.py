@@ -4,12 +4,12 @@
 wires.py scratch --def MAPPED.def --routes ROUTES.txt --lef TECH.lef [--lef CELLS.lef ...] --out SCRATCH.def
     A DEF for the router that holds only the nets to route. Every other wire and via in reach is a
     routing blockage, so that the router keeps its spacing from them and can move none. A base net that
-    only gains pins is routed as a branch: its new pins and the old pin nearest to them, with its own
-    wires in that pin's cell left out of the blockages so that the branch can reach the pin.
+    only gains pins is routed as a branch: its new pins and a port drawn on its own wire nearest to
+    them (the joint), the net's metal on that layer that meets the wire, as drawn.
 
 wires.py splice --def MAPPED.def --routed ROUTED.def --routes ROUTES.txt --out FINAL.def
     The mapped DEF with the routed wiring: whole for new and rerouted nets, added to the old wiring for
-    branches. Nothing else changes.
+    branches, less what the branch drew over the old wiring. Nothing else changes.
 """
 
 import argparse
@@ -321,6 +321,80 @@ def scratch(arguments):
           f"({window[0] / 1000:.1f} {window[1] / 1000:.1f}) to ({window[2] / 1000:.1f} {window[3] / 1000:.1f}) um")
 
 
+def wiring_elements(wiring):
+    """A regular net's wiring as single segments, vias and patches: (kind, layer, point, end, taper),
+    where taper marks a path drawn at the layer's default width on a net with a wider rule."""
+    elements = []
+    text = re.sub(r"\+\s*(USE|SOURCE|WEIGHT|NONDEFAULTRULE|PROPERTY)\s+\S+", " ", wiring)
+    for path in re.split(r"\bNEW\b|\+\s*ROUTED\b", text)[1:]:
+        tokens = re.findall(r"\(\s*[^)]*\)|[A-Za-z_][\w\[\]]*", path)
+        if not tokens:
+            continue
+        layer = tokens[0]
+        taper = False
+        last = None
+        index = 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "TAPER":
+                taper = True
+            elif token == "RECT":
+                elements.append(("rect", layer, last, tokens[index + 1], taper))
+                index += 1
+            elif token.startswith("("):
+                values = token.strip("()").split()
+                if len(values) > 2:
+                    fail(f"a wire end with its own extension in {path[:60]!r}")
+                point = (last[0] if values[0] == "*" else int(values[0]), last[1] if values[1] == "*" else int(values[1]))
+                if last is not None:
+                    elements.append(("segment", layer, last, point, taper))
+                last = point
+            elif token in ("MASK", "STYLE", "TAPERRULE", "VIRTUAL"):
+                fail(f"{token} in a routed branch")
+            else:
+                elements.append(("via", layer, last, token, taper))
+            index += 1
+    return elements
+
+
+def clean_branch(old_wiring, new_wiring):
+    """The new wiring less what lies on the old: segments cut where they run along an old segment
+    of their layer and line, and patches dropped where an old segment covers their point. The
+    router draws over the joint it was given, and such doubled wires make loops that extraction
+    reads as an open net."""
+    covered = {}
+    for kind, layer, start, end, _ in wiring_elements(old_wiring):
+        if kind == "segment" and start != end:
+            if start[0] == end[0]:
+                covered.setdefault((layer, "x", start[0]), []).append(tuple(sorted((start[1], end[1]))))
+            else:
+                covered.setdefault((layer, "y", start[1]), []).append(tuple(sorted((start[0], end[0]))))
+
+    def on_old(layer, point):
+        return any(low <= point[1] <= high for low, high in covered.get((layer, "x", point[0]), ())) or \
+            any(low <= point[0] <= high for low, high in covered.get((layer, "y", point[1]), ()))
+
+    pieces = []
+    for kind, layer, start, end, taper in wiring_elements(new_wiring):
+        layer_text = f"{layer} TAPER" if taper else layer
+        if kind == "segment":
+            axis, across, along = ("x", start[0], sorted((start[1], end[1]))) if start[0] == end[0] else \
+                ("y", start[1], sorted((start[0], end[0])))
+            spans = [along]
+            for low, high in sorted(covered.get((layer, axis, across), ())):
+                spans = [piece for span in spans for piece in
+                         ([(span[0], min(span[1], low)), (max(span[0], high), span[1])] if low < span[1] and high > span[0] else [span])
+                         if piece[1] > piece[0]]
+            for low, high in spans:
+                first, second = ((across, low), (across, high)) if axis == "x" else ((low, across), (high, across))
+                pieces.append(f"NEW {layer_text} ( {first[0]} {first[1]} ) ( {second[0]} {second[1]} )")
+        elif kind == "via":
+            pieces.append(f"NEW {layer_text} ( {start[0]} {start[1]} ) {end}")
+        elif not on_old(layer, start):
+            pieces.append(f"NEW {layer_text} ( {start[0]} {start[1]} ) RECT {end}")
+    return "\n      ".join(pieces)
+
+
 def splice(arguments):
     text = Path(arguments.def_path).read_text()
     parts = sections(text)
@@ -347,7 +421,7 @@ def splice(arguments):
         if routes[name][0] == "branch":
             if not re.search(r"\+\s*ROUTED\s", entry):
                 fail(f"branch {name} has no old wiring")
-            new = "NEW " + new.split("ROUTED", 1)[1].strip()
+            new = clean_branch(entry, new)
         elif re.search(r"\+\s*ROUTED\s", entry):
             fail(f"{name} is to be routed whole but still has wires")
         changed += 1

@@ -10,13 +10,14 @@ TOP_FLOW := flow/top/settings.tcl flow/top/session.tcl flow/top/timing.tcl flow/
 PART_LIB_FF := $(PART)/meq_part_ff.lib
 PART_GDS := $(PART)/6_final.gds
 
-# four threads for every top layout stage, whatever make is given, and the inputs by the Makefile's names
+# four threads for every top layout stage, whatever make is given, and the inputs by the Makefile's
+# names; the base's stages take no used-spare list, which only the metal-only change's stages have
 $(TOP_PNR)/%: override THREADS := 4
 $(TOP_PNR)/%: export TOP_NETLIST := $(TOP)/1_synth.v
 $(TOP_PNR)/%: export PART_LEF := $(PART_LEF)
 $(TOP_PNR)/%: export PART_LIB_SS := $(PART_LIB_SS)
 $(TOP_PNR)/%: export PART_LIB_FF := $(PART_LIB_FF)
-$(TOP_PNR)/%: export ECO_USED_SPARES := $(USED_SPARES)
+$(TOP_PNR)/%: export ECO_USED_SPARES :=
 
 top-floorplan: $(TOP_PNR)/2_1_floorplan.odb
 $(TOP_PNR)/2_1_floorplan.odb: $(TOP)/1_synth.v $(PART_LEF) constraints/meq_top_func.sdc flow/top/2_floorplan.tcl flow/top/pins.tcl $(TOP_FLOW)
