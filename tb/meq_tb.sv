@@ -203,6 +203,11 @@ module meq_tb;
     return longint'($floor((t - 0.733 + 0.0005) / (2 * HCLK_HALF_PS / 1000.0)));
   endfunction
 
+  // A time in whole ps
+  function automatic longint time_ps(realtime t);
+    return longint'($floor(t * 1000.0 + 0.5));
+  endfunction
+
   // vectors
 
   logic [262:0] est_mem [MAX_EST_WORDS];
@@ -1026,13 +1031,17 @@ module meq_tb;
 
   // interrupt coalescing model
 
-  // A completion crosses from clk through synchronizers, so its hclk cycle is not known from the
-  // ports. The model carries every state that some completion timing allows and drops each one that
-  // irq or a read contradicts; reads of DONE_COUNT in every cycle leave one state. A job's
-  // completion may come from the hclk edge after its east_last result up to COMPLETION_WINDOW edges
-  // later. CORE_RESET is known from STATUS reads alone, so its start is branched on as well. States
-  // that differ in the timer alone are kept as one, with the timer's least and greatest value.
-  localparam int COMPLETION_WINDOW = 16;
+  // A completion crosses from clk through synchronizers, so its hclk cycle is not read at the
+  // ports. In simulation the crossing has one fixed delay: a job's completion ends at the first hclk
+  // edge at or after its east_last edge plus that delay. The model starts with the delay anywhere
+  // from 1 ps to 16 hclk cycles and narrows it with every observation, so that after a few
+  // completions pinned by DONE_COUNT reads each completion has one cycle, checked exactly. Each
+  // state carries its own range of the delay, split where the range spans an edge. The model keeps
+  // every state that some timing allows and drops each one that irq or a read contradicts.
+  // CORE_RESET is known from STATUS reads alone, so its start is branched on as well. States that
+  // differ in the timer alone are kept as one, with the timer's least and greatest value.
+  localparam longint DELAY_FIRST_PS = 1;
+  localparam longint DELAY_LAST_PS = 16 * 2 * HCLK_HALF_PS;
   localparam int MAX_MODEL_STATES = 64;
 
   typedef struct packed {
@@ -1043,6 +1052,8 @@ module meq_tb;
     logic [15:0] done_count;
     logic [31:0] done_index;
     logic quiet;
+    logic [31:0] delay_low;
+    logic [31:0] delay_high;
   } coalesce_state_t;
 
   coalesce_state_t model_states[$];
@@ -1050,6 +1061,9 @@ module meq_tb;
   logic [7:0] model_timeout = 8'd0;
   logic [2:0] model_irq_enable = 3'd0;
   longint arrival_edges[$];
+  longint arrival_ps[$];
+  longint delay_low = DELAY_FIRST_PS;
+  longint delay_high = DELAY_LAST_PS;
   bit arrival_hold = 1'b0;
   bit fabric_in_reset = 1'b0;
   bit fabric_reset_alone = 1'b0;
@@ -1065,8 +1079,41 @@ module meq_tb;
       arrival_hold = 1'b0;
     end else if (!core_in_reset() && east_valid === 1'b1 && east_last === 1'b1 && !arrival_hold) begin
       arrival_edges.push_back(hclk_index($realtime));
+      arrival_ps.push_back(time_ps($realtime));
     end
   end
+
+  // Time of rising hclk edge n in ps
+  function automatic longint edge_ps(longint n);
+    return 733 + n * 2 * HCLK_HALF_PS;
+  endfunction
+
+  // First hclk edge at or after t ps
+  function automatic longint edge_from_ps(longint t);
+    longint n;
+    n = (t - 733) / (2 * HCLK_HALF_PS);
+    while (edge_ps(n) < t) begin
+      n++;
+    end
+    while (edge_ps(n - 1) >= t) begin
+      n--;
+    end
+    return n;
+  endfunction
+
+  // The edge that ends the completion of a job whose last result left at t ps, with the delay
+  // learnt so far. exact is clear while that delay still allows two edges; the earlier is given.
+  function automatic longint predict_completion(longint t, output bit exact);
+    longint first;
+    longint last;
+    first = edge_from_ps(t + delay_low);
+    last = edge_from_ps(t + delay_high);
+    if (edge_ps(last) == t + delay_high) begin
+      last++;
+    end
+    exact = first == last;
+    return first;
+  endfunction
 
   // Whether a state agrees with irq and with a read that ends in this cycle
   function automatic bit coalesce_agrees(coalesce_state_t state, bit read_end);
@@ -1088,18 +1135,28 @@ module meq_tb;
     return 1'b1;
   endfunction
 
+  // States alike but for the timer and with touching delay ranges merge into one
   function automatic void add_state(ref coalesce_state_t states[$], input coalesce_state_t state);
     foreach (states[i]) begin
       coalesce_state_t other;
       other = states[i];
       other.timer_low = state.timer_low;
       other.timer_high = state.timer_high;
-      if (other == state) begin
+      other.delay_low = state.delay_low;
+      other.delay_high = state.delay_high;
+      if (other == state && state.delay_low <= states[i].delay_high + 1
+          && states[i].delay_low <= state.delay_high + 1) begin
         if (state.timer_low < states[i].timer_low) begin
           states[i].timer_low = state.timer_low;
         end
         if (state.timer_high > states[i].timer_high) begin
           states[i].timer_high = state.timer_high;
+        end
+        if (state.delay_low < states[i].delay_low) begin
+          states[i].delay_low = state.delay_low;
+        end
+        if (state.delay_high > states[i].delay_high) begin
+          states[i].delay_high = state.delay_high;
         end
         return;
       end
@@ -1158,9 +1215,9 @@ module meq_tb;
     text = "";
     foreach (states[i]) begin
       if (i < 4) begin
-        text = {text, $sformatf(" {pending %0d timer %0d to %0d job_done %b done_count %0d quiet %b}",
+        text = {text, $sformatf(" {pending %0d timer %0d to %0d job_done %b done_count %0d quiet %b delay %0d to %0d ps}",
                                 states[i].pending, states[i].timer_low, states[i].timer_high, states[i].job_done,
-                                states[i].done_count, states[i].quiet)};
+                                states[i].done_count, states[i].quiet, states[i].delay_low, states[i].delay_high)};
       end
     end
     return text;
@@ -1200,7 +1257,8 @@ module meq_tb;
       model_irq_enable = 3'd0;
       model_states.delete();
       model_states.push_back('{pending: 4'd0, timer_low: 14'd0, timer_high: 14'd0, job_done: 1'b0, done_count: 16'd0,
-                               done_index: 32'(arrival_edges.size()), quiet: 1'b0});
+                               done_index: 32'(arrival_edges.size()), quiet: 1'b0, delay_low: 32'(delay_low),
+                               delay_high: 32'(delay_high)});
       irq_previous = 1'b0;
     end else if (model_states.size() > 0) begin
       fabric_in_reset = 1'b0;
@@ -1233,22 +1291,41 @@ module meq_tb;
       end
 
       // Every timing of completions and of the core reset that is still open. A state that is not
-      // quiet in a cycle whose STATUS read shows CORE_RESET must be in its first quiet cycle.
+      // quiet in a cycle whose STATUS read shows CORE_RESET must be in its first quiet cycle. Both
+      // ends of a delay range are closed, so a delay that puts a completion exactly on an edge
+      // allows either cycle, whichever way the simulator orders the two clocks there.
       foreach (kept[i]) begin
         coalesce_state_t state;
-        bit arrived;
-        bit overdue;
+        coalesce_state_t split;
+        longint arrival;
+        longint now_low;
+        longint now_high;
         state = kept[i];
-        arrived = !state.quiet && state.done_index < arrival_edges.size()
-                  && arrival_edges[state.done_index] < edge_now;
-        overdue = arrived && arrival_edges[state.done_index] + COMPLETION_WINDOW <= edge_now;
         coalesce_step(fallback, state, 1'b0, 1'b0, clear);
         if (state.quiet || !status_read || ahb_hrdata[ST_CORE_RESET] !== 1'b1) begin
-          if (!overdue) begin
+          if (!state.quiet && state.done_index < arrival_ps.size()) begin
+            arrival = arrival_ps[state.done_index];
+            now_low = edge_ps(edge_now - 1) - arrival;
+            now_high = edge_ps(edge_now) - arrival;
+            split = state;
+            if (now_low > longint'(split.delay_low)) begin
+              split.delay_low = 32'(now_low);
+            end
+            if (now_high < longint'(split.delay_high)) begin
+              split.delay_high = 32'(now_high);
+            end
+            if (split.delay_low <= split.delay_high) begin
+              coalesce_step(next_states, split, 1'b1, 1'b0, clear);
+            end
+            split = state;
+            if (now_high > longint'(split.delay_low)) begin
+              split.delay_low = 32'(now_high);
+            end
+            if (split.delay_low <= split.delay_high) begin
+              coalesce_step(next_states, split, 1'b0, 1'b0, clear);
+            end
+          end else begin
             coalesce_step(next_states, state, 1'b0, 1'b0, clear);
-          end
-          if (arrived) begin
-            coalesce_step(next_states, state, 1'b1, 1'b0, clear);
           end
         end
         if (!state.quiet && core_reset_age <= 8 && (!status_read || ahb_hrdata[ST_CORE_RESET] === 1'b1)) begin
@@ -1256,8 +1333,8 @@ module meq_tb;
         end
       end
       if (next_states.size() == 0) begin
-        fail($sformatf("coalescing model: no state left, DONE_COUNT %0d hclk cycles behind east_last or CORE_RESET out of place",
-                       COMPLETION_WINDOW));
+        fail($sformatf("coalescing model: no state left, a completion off the crossing delay of %0d to %0d ps or CORE_RESET out of place:%s",
+                       delay_low, delay_high, describe_states(model_states)));
         next_states = fallback;
       end
       if (core_reset_age >= 48) begin
@@ -1278,6 +1355,16 @@ module meq_tb;
         model_state_peak = next_states.size();
       end
       model_states = next_states;
+      delay_low = DELAY_LAST_PS;
+      delay_high = DELAY_FIRST_PS;
+      foreach (model_states[i]) begin
+        if (longint'(model_states[i].delay_low) < delay_low) begin
+          delay_low = model_states[i].delay_low;
+        end
+        if (longint'(model_states[i].delay_high) > delay_high) begin
+          delay_high = model_states[i].delay_high;
+        end
+      end
       if ($test$plusargs("model_trace") && (model_states.size() > 1 || edge_now % 50 == 0)) begin
         $display("TRACE edge %0d arrivals %0d states %0d:%s", edge_now, arrival_edges.size(), model_states.size(), describe_states(model_states));
       end
@@ -2591,6 +2678,8 @@ module meq_tb;
     if (exp_q.size() != 0) begin
       fail($sformatf("%0d results never came", exp_q.size()));
     end
+    $display("completions: %0d, crossing delay %0d to %0d ps, at most %0d model states", arrival_ps.size(),
+             delay_low, delay_high, model_state_peak);
     finish_run();
   end
 
