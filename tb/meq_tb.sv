@@ -2360,9 +2360,127 @@ module meq_tb;
     end
     reg_expect(ADDR_IRQ_COALESCE, coalesce_word(0, 6, 4));
     reg_expect(ADDR_DONE_COUNT, {16'd0, done});
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    test_timeout_completion(job, one_symbol, done);
+    test_long_timeout(job, one_symbol, done);
     $display("coalescing: at most %0d model states", model_state_peak);
     reg_write(ADDR_IRQ_COALESCE, IRQ_COALESCE_RESET);
     reg_write(ADDR_IRQ_STATUS, 32'h1);
+  endtask
+
+  // A completion in the cycle of a time-out. With COUNT 4 and one completion pending, a write of
+  // TIMEOUT 1 starts the timer, which fires 65 edges after the write's data phase. The write is
+  // placed so that the next job's completion, predicted from its last sample and the crossing
+  // delay learnt so far, ends on that edge. DONE_COUNT is read in every cycle from the write on,
+  // which shows where the completion came, and the attempt is made again when it missed the edge.
+  task automatic test_timeout_completion(int job, logic [13:0] one_symbol, inout logic [15:0] done);
+    longint target;
+    longint completion;
+    bit exact;
+    bit reached;
+    reached = 1'b0;
+    for (int attempt = 0; attempt < 4 && !reached; attempt++) begin
+      reg_write(ADDR_IRQ_COALESCE, 32'h4);
+      push_job(job, one_symbol, 8'(8'h90 + 2 * attempt));
+      done += 16'd1;
+      wait_done_count(done);
+      reg_expect(ADDR_IRQ_COALESCE, coalesce_word(1, 0, 4));
+      check_irq(3'b000);
+      push_job(job, one_symbol, 8'(8'h91 + 2 * attempt));
+      done += 16'd1;
+      while (smp_q.size() > 0) begin
+        @(posedge clk);
+      end
+      target = predict_completion(time_ps(last_smp_take_time) + LATENCY * (clk_high_ps + clk_low_ps), exact);
+      tick_until(target - 65);
+      irq_set_edges.delete();
+      bus_add(1'b1, ADDR_IRQ_COALESCE, 32'h104);
+      for (int n = 0; n < 70; n++) begin
+        bus_add(1'b0, ADDR_DONE_COUNT);
+      end
+      bus_run(1'b1);
+      expect_back_to_back();
+      completion = -1;
+      for (int i = 2; i < bus_done.size(); i++) begin
+        if (bus_done[i].rdata[15:0] == done && bus_done[i - 1].rdata[15:0] == done - 16'd1) begin
+          completion = bus_done[i - 1].data_end;
+        end
+      end
+      if (bus_done[0].data_end != target - 65) begin
+        fail("TIMEOUT write not placed 65 edges before the predicted completion");
+      end else if (completion < 0) begin
+        fail("completion after the TIMEOUT write not seen in adjacent DONE_COUNT reads");
+      end else if (completion == target) begin
+        // one event on the shared edge, and nothing left pending to fire again
+        reached = 1'b1;
+        if (irq_set_edges.size() != 1 || irq_set_edges[0] != target) begin
+          fail("completion on the time-out edge: JOB_DONE not set at exactly that edge");
+        end
+        reg_expect(ADDR_IRQ_COALESCE, coalesce_word(0, 1, 4));
+        reg_write(ADDR_IRQ_STATUS, 32'h1);
+        for (int n = 0; n < 80; n++) begin
+          bus_add(1'b0, ADDR_IRQ_STATUS, 32'd0, 1'b0, 1'b1, 32'h0);
+        end
+        bus_add(1'b0, ADDR_IRQ_COALESCE, 32'd0, 1'b0, 1'b1, coalesce_word(0, 1, 4));
+        bus_run();
+        if (irq_set_edges.size() != 1) begin
+          fail("completion on the time-out edge: a second JOB_DONE after it");
+        end
+      end
+      $display("coalescing: completion %0d cycles after the time-out edge, predicted %s", completion - target,
+               exact ? "exactly" : "between two edges");
+      wait_done_count(done);
+      reg_write(ADDR_IRQ_COALESCE, 32'h4);
+      reg_write(ADDR_IRQ_STATUS, 32'h1);
+    end
+    if (!reached) begin
+      fail("no completion came in the cycle of a time-out");
+    end
+  endtask
+
+  // TIMEOUT 255 and 254 with COUNT 15. The first completion starts the timer, and JOB_DONE is set
+  // 64 T + 1 edges after it, with fourteen completions pending for 255 and one for 254.
+  task automatic test_long_timeout(int job, logic [13:0] one_symbol, inout logic [15:0] done);
+    longint first;
+    longint fire;
+    int pending;
+    int pushed;
+    int level;
+    int hit;
+    for (int timeout = 255; timeout >= 254; timeout--) begin
+      pending = timeout == 255 ? 14 : 1;
+      reg_write(ADDR_IRQ_COALESCE, 32'(timeout << 8 | 15));
+      pushed = 0;
+      while (pushed < 8 && pushed < pending) begin
+        push_job(job, one_symbol, 8'(8'ha0 + pushed));
+        pushed++;
+      end
+      poll_completion(done + 16'd1, first);
+      while (pushed < pending) begin
+        queue_level(level);
+        if (level < 8) begin
+          push_job(job, one_symbol, 8'(8'ha0 + pushed));
+          pushed++;
+        end
+      end
+      done += 16'(pending);
+      wait_done_count(done);
+      reg_expect(ADDR_IRQ_COALESCE, coalesce_word(pending, timeout, 15));
+      check_irq(3'b000);
+      irq_set_edges.delete();
+      fire = first + 64 * timeout + 1;
+      while (tick_index < fire - 40) begin
+        hclk_tick();
+      end
+      bus_poll(ADDR_IRQ_STATUS, 32'h1, 32'h1, 80, hit);
+      if (first < 0 || hit <= 0 || bus_done[hit].data_end != fire + 1 || irq_set_edges.size() != 1
+          || irq_set_edges[0] != fire) begin
+        fail($sformatf("TIMEOUT %0d: JOB_DONE not set %0d edges after the first completion", timeout,
+                       64 * timeout + 1));
+      end
+      reg_expect(ADDR_IRQ_COALESCE, coalesce_word(0, timeout, 15));
+      reg_write(ADDR_IRQ_STATUS, 32'h1);
+    end
   endtask
 
   // West stalls, estimates lagging the samples, and a sample gap
@@ -2686,7 +2804,7 @@ module meq_tb;
   // watchdog
   initial begin
     longint limit_ns;
-    limit_ns = $test$plusargs("test=workload") ? 200000 : 100000;
+    limit_ns = $test$plusargs("test=workload") || $test$plusargs("test=bus") ? 200000 : 100000;
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(limit_ns * 1.0);
     fail("watchdog expired");
