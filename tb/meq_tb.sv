@@ -203,6 +203,11 @@ module meq_tb;
     return longint'($floor((t - 0.733 + 0.0005) / (2 * HCLK_HALF_PS / 1000.0)));
   endfunction
 
+  // A time in whole ps
+  function automatic longint time_ps(realtime t);
+    return longint'($floor(t * 1000.0 + 0.5));
+  endfunction
+
   // vectors
 
   logic [262:0] est_mem [MAX_EST_WORDS];
@@ -1026,13 +1031,17 @@ module meq_tb;
 
   // interrupt coalescing model
 
-  // A completion crosses from clk through synchronizers, so its hclk cycle is not known from the
-  // ports. The model carries every state that some completion timing allows and drops each one that
-  // irq or a read contradicts; reads of DONE_COUNT in every cycle leave one state. A job's
-  // completion may come from the hclk edge after its east_last result up to COMPLETION_WINDOW edges
-  // later. CORE_RESET is known from STATUS reads alone, so its start is branched on as well. States
-  // that differ in the timer alone are kept as one, with the timer's least and greatest value.
-  localparam int COMPLETION_WINDOW = 16;
+  // A completion crosses from clk through synchronizers, so its hclk cycle is not read at the
+  // ports. In simulation the crossing has one fixed delay: a job's completion ends at the first hclk
+  // edge at or after its east_last edge plus that delay. The model starts with the delay anywhere
+  // from 1 ps to 16 hclk cycles and narrows it with every observation, so that after a few
+  // completions pinned by DONE_COUNT reads each completion has one cycle, checked exactly. Each
+  // state carries its own range of the delay, split where the range spans an edge. The model keeps
+  // every state that some timing allows and drops each one that irq or a read contradicts.
+  // CORE_RESET is known from STATUS reads alone, so its start is branched on as well. States that
+  // differ in the timer alone are kept as one, with the timer's least and greatest value.
+  localparam longint DELAY_FIRST_PS = 1;
+  localparam longint DELAY_LAST_PS = 16 * 2 * HCLK_HALF_PS;
   localparam int MAX_MODEL_STATES = 64;
 
   typedef struct packed {
@@ -1043,6 +1052,8 @@ module meq_tb;
     logic [15:0] done_count;
     logic [31:0] done_index;
     logic quiet;
+    logic [31:0] delay_low;
+    logic [31:0] delay_high;
   } coalesce_state_t;
 
   coalesce_state_t model_states[$];
@@ -1050,6 +1061,9 @@ module meq_tb;
   logic [7:0] model_timeout = 8'd0;
   logic [2:0] model_irq_enable = 3'd0;
   longint arrival_edges[$];
+  longint arrival_ps[$];
+  longint delay_low = DELAY_FIRST_PS;
+  longint delay_high = DELAY_LAST_PS;
   bit arrival_hold = 1'b0;
   bit fabric_in_reset = 1'b0;
   bit fabric_reset_alone = 1'b0;
@@ -1065,8 +1079,41 @@ module meq_tb;
       arrival_hold = 1'b0;
     end else if (!core_in_reset() && east_valid === 1'b1 && east_last === 1'b1 && !arrival_hold) begin
       arrival_edges.push_back(hclk_index($realtime));
+      arrival_ps.push_back(time_ps($realtime));
     end
   end
+
+  // Time of rising hclk edge n in ps
+  function automatic longint edge_ps(longint n);
+    return 733 + n * 2 * HCLK_HALF_PS;
+  endfunction
+
+  // First hclk edge at or after t ps
+  function automatic longint edge_from_ps(longint t);
+    longint n;
+    n = (t - 733) / (2 * HCLK_HALF_PS);
+    while (edge_ps(n) < t) begin
+      n++;
+    end
+    while (edge_ps(n - 1) >= t) begin
+      n--;
+    end
+    return n;
+  endfunction
+
+  // The edge that ends the completion of a job whose last result left at t ps, with the delay
+  // learnt so far. exact is clear while that delay still allows two edges; the earlier is given.
+  function automatic longint predict_completion(longint t, output bit exact);
+    longint first;
+    longint last;
+    first = edge_from_ps(t + delay_low);
+    last = edge_from_ps(t + delay_high);
+    if (edge_ps(last) == t + delay_high) begin
+      last++;
+    end
+    exact = first == last;
+    return first;
+  endfunction
 
   // Whether a state agrees with irq and with a read that ends in this cycle
   function automatic bit coalesce_agrees(coalesce_state_t state, bit read_end);
@@ -1088,18 +1135,28 @@ module meq_tb;
     return 1'b1;
   endfunction
 
+  // States alike but for the timer and with touching delay ranges merge into one
   function automatic void add_state(ref coalesce_state_t states[$], input coalesce_state_t state);
     foreach (states[i]) begin
       coalesce_state_t other;
       other = states[i];
       other.timer_low = state.timer_low;
       other.timer_high = state.timer_high;
-      if (other == state) begin
+      other.delay_low = state.delay_low;
+      other.delay_high = state.delay_high;
+      if (other == state && state.delay_low <= states[i].delay_high + 1
+          && states[i].delay_low <= state.delay_high + 1) begin
         if (state.timer_low < states[i].timer_low) begin
           states[i].timer_low = state.timer_low;
         end
         if (state.timer_high > states[i].timer_high) begin
           states[i].timer_high = state.timer_high;
+        end
+        if (state.delay_low < states[i].delay_low) begin
+          states[i].delay_low = state.delay_low;
+        end
+        if (state.delay_high > states[i].delay_high) begin
+          states[i].delay_high = state.delay_high;
         end
         return;
       end
@@ -1158,9 +1215,9 @@ module meq_tb;
     text = "";
     foreach (states[i]) begin
       if (i < 4) begin
-        text = {text, $sformatf(" {pending %0d timer %0d to %0d job_done %b done_count %0d quiet %b}",
+        text = {text, $sformatf(" {pending %0d timer %0d to %0d job_done %b done_count %0d quiet %b delay %0d to %0d ps}",
                                 states[i].pending, states[i].timer_low, states[i].timer_high, states[i].job_done,
-                                states[i].done_count, states[i].quiet)};
+                                states[i].done_count, states[i].quiet, states[i].delay_low, states[i].delay_high)};
       end
     end
     return text;
@@ -1200,7 +1257,8 @@ module meq_tb;
       model_irq_enable = 3'd0;
       model_states.delete();
       model_states.push_back('{pending: 4'd0, timer_low: 14'd0, timer_high: 14'd0, job_done: 1'b0, done_count: 16'd0,
-                               done_index: 32'(arrival_edges.size()), quiet: 1'b0});
+                               done_index: 32'(arrival_edges.size()), quiet: 1'b0, delay_low: 32'(delay_low),
+                               delay_high: 32'(delay_high)});
       irq_previous = 1'b0;
     end else if (model_states.size() > 0) begin
       fabric_in_reset = 1'b0;
@@ -1233,22 +1291,41 @@ module meq_tb;
       end
 
       // Every timing of completions and of the core reset that is still open. A state that is not
-      // quiet in a cycle whose STATUS read shows CORE_RESET must be in its first quiet cycle.
+      // quiet in a cycle whose STATUS read shows CORE_RESET must be in its first quiet cycle. Both
+      // ends of a delay range are closed, so a delay that puts a completion exactly on an edge
+      // allows either cycle, whichever way the simulator orders the two clocks there.
       foreach (kept[i]) begin
         coalesce_state_t state;
-        bit arrived;
-        bit overdue;
+        coalesce_state_t split;
+        longint arrival;
+        longint now_low;
+        longint now_high;
         state = kept[i];
-        arrived = !state.quiet && state.done_index < arrival_edges.size()
-                  && arrival_edges[state.done_index] < edge_now;
-        overdue = arrived && arrival_edges[state.done_index] + COMPLETION_WINDOW <= edge_now;
         coalesce_step(fallback, state, 1'b0, 1'b0, clear);
         if (state.quiet || !status_read || ahb_hrdata[ST_CORE_RESET] !== 1'b1) begin
-          if (!overdue) begin
+          if (!state.quiet && state.done_index < arrival_ps.size()) begin
+            arrival = arrival_ps[state.done_index];
+            now_low = edge_ps(edge_now - 1) - arrival;
+            now_high = edge_ps(edge_now) - arrival;
+            split = state;
+            if (now_low > longint'(split.delay_low)) begin
+              split.delay_low = 32'(now_low);
+            end
+            if (now_high < longint'(split.delay_high)) begin
+              split.delay_high = 32'(now_high);
+            end
+            if (split.delay_low <= split.delay_high) begin
+              coalesce_step(next_states, split, 1'b1, 1'b0, clear);
+            end
+            split = state;
+            if (now_high > longint'(split.delay_low)) begin
+              split.delay_low = 32'(now_high);
+            end
+            if (split.delay_low <= split.delay_high) begin
+              coalesce_step(next_states, split, 1'b0, 1'b0, clear);
+            end
+          end else begin
             coalesce_step(next_states, state, 1'b0, 1'b0, clear);
-          end
-          if (arrived) begin
-            coalesce_step(next_states, state, 1'b1, 1'b0, clear);
           end
         end
         if (!state.quiet && core_reset_age <= 8 && (!status_read || ahb_hrdata[ST_CORE_RESET] === 1'b1)) begin
@@ -1256,8 +1333,8 @@ module meq_tb;
         end
       end
       if (next_states.size() == 0) begin
-        fail($sformatf("coalescing model: no state left, DONE_COUNT %0d hclk cycles behind east_last or CORE_RESET out of place",
-                       COMPLETION_WINDOW));
+        fail($sformatf("coalescing model: no state left, a completion off the crossing delay of %0d to %0d ps or CORE_RESET out of place:%s",
+                       delay_low, delay_high, describe_states(model_states)));
         next_states = fallback;
       end
       if (core_reset_age >= 48) begin
@@ -1278,6 +1355,16 @@ module meq_tb;
         model_state_peak = next_states.size();
       end
       model_states = next_states;
+      delay_low = DELAY_LAST_PS;
+      delay_high = DELAY_FIRST_PS;
+      foreach (model_states[i]) begin
+        if (longint'(model_states[i].delay_low) < delay_low) begin
+          delay_low = model_states[i].delay_low;
+        end
+        if (longint'(model_states[i].delay_high) > delay_high) begin
+          delay_high = model_states[i].delay_high;
+        end
+      end
       if ($test$plusargs("model_trace") && (model_states.size() > 1 || edge_now % 50 == 0)) begin
         $display("TRACE edge %0d arrivals %0d states %0d:%s", edge_now, arrival_edges.size(), model_states.size(), describe_states(model_states));
       end
@@ -2273,9 +2360,127 @@ module meq_tb;
     end
     reg_expect(ADDR_IRQ_COALESCE, coalesce_word(0, 6, 4));
     reg_expect(ADDR_DONE_COUNT, {16'd0, done});
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    test_timeout_completion(job, one_symbol, done);
+    test_long_timeout(job, one_symbol, done);
     $display("coalescing: at most %0d model states", model_state_peak);
     reg_write(ADDR_IRQ_COALESCE, IRQ_COALESCE_RESET);
     reg_write(ADDR_IRQ_STATUS, 32'h1);
+  endtask
+
+  // A completion in the cycle of a time-out. With COUNT 4 and one completion pending, a write of
+  // TIMEOUT 1 starts the timer, which fires 65 edges after the write's data phase. The write is
+  // placed so that the next job's completion, predicted from its last sample and the crossing
+  // delay learnt so far, ends on that edge. DONE_COUNT is read in every cycle from the write on,
+  // which shows where the completion came, and the attempt is made again when it missed the edge.
+  task automatic test_timeout_completion(int job, logic [13:0] one_symbol, inout logic [15:0] done);
+    longint target;
+    longint completion;
+    bit exact;
+    bit reached;
+    reached = 1'b0;
+    for (int attempt = 0; attempt < 4 && !reached; attempt++) begin
+      reg_write(ADDR_IRQ_COALESCE, 32'h4);
+      push_job(job, one_symbol, 8'(8'h90 + 2 * attempt));
+      done += 16'd1;
+      wait_done_count(done);
+      reg_expect(ADDR_IRQ_COALESCE, coalesce_word(1, 0, 4));
+      check_irq(3'b000);
+      push_job(job, one_symbol, 8'(8'h91 + 2 * attempt));
+      done += 16'd1;
+      while (smp_q.size() > 0) begin
+        @(posedge clk);
+      end
+      target = predict_completion(time_ps(last_smp_take_time) + LATENCY * (clk_high_ps + clk_low_ps), exact);
+      tick_until(target - 65);
+      irq_set_edges.delete();
+      bus_add(1'b1, ADDR_IRQ_COALESCE, 32'h104);
+      for (int n = 0; n < 70; n++) begin
+        bus_add(1'b0, ADDR_DONE_COUNT);
+      end
+      bus_run(1'b1);
+      expect_back_to_back();
+      completion = -1;
+      for (int i = 2; i < bus_done.size(); i++) begin
+        if (bus_done[i].rdata[15:0] == done && bus_done[i - 1].rdata[15:0] == done - 16'd1) begin
+          completion = bus_done[i - 1].data_end;
+        end
+      end
+      if (bus_done[0].data_end != target - 65) begin
+        fail("TIMEOUT write not placed 65 edges before the predicted completion");
+      end else if (completion < 0) begin
+        fail("completion after the TIMEOUT write not seen in adjacent DONE_COUNT reads");
+      end else if (completion == target) begin
+        // one event on the shared edge, and nothing left pending to fire again
+        reached = 1'b1;
+        if (irq_set_edges.size() != 1 || irq_set_edges[0] != target) begin
+          fail("completion on the time-out edge: JOB_DONE not set at exactly that edge");
+        end
+        reg_expect(ADDR_IRQ_COALESCE, coalesce_word(0, 1, 4));
+        reg_write(ADDR_IRQ_STATUS, 32'h1);
+        for (int n = 0; n < 80; n++) begin
+          bus_add(1'b0, ADDR_IRQ_STATUS, 32'd0, 1'b0, 1'b1, 32'h0);
+        end
+        bus_add(1'b0, ADDR_IRQ_COALESCE, 32'd0, 1'b0, 1'b1, coalesce_word(0, 1, 4));
+        bus_run();
+        if (irq_set_edges.size() != 1) begin
+          fail("completion on the time-out edge: a second JOB_DONE after it");
+        end
+      end
+      $display("coalescing: completion %0d cycles after the time-out edge, predicted %s", completion - target,
+               exact ? "exactly" : "between two edges");
+      wait_done_count(done);
+      reg_write(ADDR_IRQ_COALESCE, 32'h4);
+      reg_write(ADDR_IRQ_STATUS, 32'h1);
+    end
+    if (!reached) begin
+      fail("no completion came in the cycle of a time-out");
+    end
+  endtask
+
+  // TIMEOUT 255 and 254 with COUNT 15. The first completion starts the timer, and JOB_DONE is set
+  // 64 T + 1 edges after it, with fourteen completions pending for 255 and one for 254.
+  task automatic test_long_timeout(int job, logic [13:0] one_symbol, inout logic [15:0] done);
+    longint first;
+    longint fire;
+    int pending;
+    int pushed;
+    int level;
+    int hit;
+    for (int timeout = 255; timeout >= 254; timeout--) begin
+      pending = timeout == 255 ? 14 : 1;
+      reg_write(ADDR_IRQ_COALESCE, 32'(timeout << 8 | 15));
+      pushed = 0;
+      while (pushed < 8 && pushed < pending) begin
+        push_job(job, one_symbol, 8'(8'ha0 + pushed));
+        pushed++;
+      end
+      poll_completion(done + 16'd1, first);
+      while (pushed < pending) begin
+        queue_level(level);
+        if (level < 8) begin
+          push_job(job, one_symbol, 8'(8'ha0 + pushed));
+          pushed++;
+        end
+      end
+      done += 16'(pending);
+      wait_done_count(done);
+      reg_expect(ADDR_IRQ_COALESCE, coalesce_word(pending, timeout, 15));
+      check_irq(3'b000);
+      irq_set_edges.delete();
+      fire = first + 64 * timeout + 1;
+      while (tick_index < fire - 40) begin
+        hclk_tick();
+      end
+      bus_poll(ADDR_IRQ_STATUS, 32'h1, 32'h1, 80, hit);
+      if (first < 0 || hit <= 0 || bus_done[hit].data_end != fire + 1 || irq_set_edges.size() != 1
+          || irq_set_edges[0] != fire) begin
+        fail($sformatf("TIMEOUT %0d: JOB_DONE not set %0d edges after the first completion", timeout,
+                       64 * timeout + 1));
+      end
+      reg_expect(ADDR_IRQ_COALESCE, coalesce_word(0, timeout, 15));
+      reg_write(ADDR_IRQ_STATUS, 32'h1);
+    end
   endtask
 
   // West stalls, estimates lagging the samples, and a sample gap
@@ -2591,13 +2796,15 @@ module meq_tb;
     if (exp_q.size() != 0) begin
       fail($sformatf("%0d results never came", exp_q.size()));
     end
+    $display("completions: %0d, crossing delay %0d to %0d ps, at most %0d model states", arrival_ps.size(),
+             delay_low, delay_high, model_state_peak);
     finish_run();
   end
 
   // watchdog
   initial begin
     longint limit_ns;
-    limit_ns = $test$plusargs("test=workload") ? 200000 : 100000;
+    limit_ns = $test$plusargs("test=workload") || $test$plusargs("test=bus") ? 200000 : 100000;
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(limit_ns * 1.0);
     fail("watchdog expired");
