@@ -10,7 +10,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL := $(call json_files,designs/meq_top_eco.json)
 
 .PHONY: eco-src eco-synth eco-map eco-leaf eco-edit eco-leaf-mapped eco-route eco-gds eco-picture checks-eco
-ECO_CHECKS := eco
+ECO_CHECKS := eco gds-layers
 
 # Release 1.3 is the changed top: the own checks and the hand-off judge it, beside the partition.
 TOP_DESIGN := meq_top_eco
@@ -23,6 +23,10 @@ TOP_STITCHED_DEF := $(ECO_PNR)/3_final.def
 TOP_SIGNOFF_REPORT := build/signoff/meq_top_eco/report.json
 TOP_FINAL_GDS_STEP := make eco-gds (flow/eco, flow/common/gds.py)
 USED_SPARES := $(ECO_PNR)/used_spares.txt
+
+# the mask check: the changed top's GDS against the base's, which is release 1.2's
+BASE_GDS := $(TOP_PNR)/6_final.gds
+ECO_GDS := $(ECO_PNR)/6_final.gds
 
 # patched copy of the RTL, the bench and the unit benches
 eco-src: $(ECO_SRC)/patched.txt
@@ -117,7 +121,10 @@ $(ECO_PNR)/3_final_%.png: $(ECO_PNR)/3_final.def $(ECO_PNR)/routes.txt $(USED_SP
 	klayout -zz -rd layout_def=$< -rd routes=$(ECO_PNR)/routes.txt -rd used=$(USED_SPARES) -rd region=$(ECO_PICTURE_REGION) \
 		-rd lefs="$(ECO_PICTURE_LEFS)" -rd out=$@ -r flow/eco/picture.py > $(ECO_PNR)/picture_$*.log 2>&1 || { tail -5 $(ECO_PNR)/picture_$*.log; false; }
 
-# the base as release 1.2 signed it off
+# the base as release 1.2 signed it off, and the base nets that the change taps
 checks-eco:
 	@mkdir -p $(CHECKS)
-	@python3 scripts/eco_check.py base --digests eco/base.sha256
+	@status=0; \
+	python3 scripts/eco_check.py base --digests eco/base.sha256 || status=1; \
+	python3 flow/eco/taps.py --netlist $(TOP_PNR)/5_2_route.v --change flow/eco/change.toml || status=1; \
+	exit $$status
