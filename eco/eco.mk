@@ -67,7 +67,7 @@ $(ECO_PNR)/map.tcl: flow/eco/change.toml flow/eco/map.py $(TOP_PNR)/5_2_route.de
 	python3 flow/eco/map.py --change flow/eco/change.toml --def $(TOP_PNR)/5_2_route.def --tcl $@ --used $(USED_SPARES)
 $(USED_SPARES): $(ECO_PNR)/map.tcl
 
-# the hclk leaves near the new flops, on the base, from which change.toml's clock was chosen
+# the hclk leaves near the new flops, on the base, from which change.toml's qualified leaves come
 eco-leaf: $(ECO_PNR)/reports/leaf_base.txt
 $(ECO_PNR)/reports/leaf_base.txt: $(TOP_PNR)/5_2_route.odb $(ECO_PNR)/map.tcl flow/eco/leaf.tcl $(PART)/meq_part_tt.lib $(PART_LIB_FF) $(ECO_FLOW)
 	@mkdir -p $(@D)

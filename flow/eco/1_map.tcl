@@ -1,5 +1,5 @@
 # Metal-only change on the base's routed top: the spares of flow/eco/map.py take the new function,
-# the new flops join an hclk leaf and the fabric-clock chain, and no cell is added, moved or resized.
+# the new flops join hclk leaves and the fabric-clock chain, and no cell is added, moved or resized.
 # Nets that lose a pin lose their wires too and are routed again whole; nets that only gain pins keep
 # their wires and get a branch in the route stage.
 
@@ -72,10 +72,6 @@ foreach entry $eco_gates {
         connect [inst_named $load_inst] $load_pin [[$inst findITerm Y] getNet]
     }
 }
-
-# clock: the new flops join the chosen leaf
-set leaf [net_of $eco_clock]
-foreach flop $new_flops { connect $flop CLK $leaf }
 
 # scan: after the chosen flop of the fabric-clock chain, on its scan enable
 proc load_iterms {net} {

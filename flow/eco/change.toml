@@ -23,8 +23,13 @@
 # The register block's interrupt flops; the new flops take the clusters nearest to them.
 near = ["u_regs.irq$_SDFF_PP0_", "u_regs.irq_status[0]$_SDFF_PP0_", "u_regs.irq_enable[0]$_SDFFE_PP0P_"]
 
-# the hclk leaf of the new flops, the choice of flow/eco/leaf.tcl on the base (make eco-leaf)
-clock = "base:clknet_leaf_1_hclk"
+# The hclk leaves that may clock the new flops: those that flow/eco/leaf.tcl finds qualified on the
+# base (make eco-leaf: free-running, no sink with a north input, TT slew at most 40 ps, FF hold slack
+# at least 50 ps, and a mean clock arrival within 25 ps of the chain flop that the new ones follow).
+# Each flop takes the one with a sink nearest to it. Only clknet_leaf_7_hclk qualifies: a leaf whose
+# sink stood 6.6 um from a cluster but 46 ps early broke the shift path out of the new flops at FF
+# (-7.8 ps), and one leaf with 130 um of branches reached 76.9 ps of clock slew at TT.
+clocks = ["base:clknet_leaf_7_hclk"]
 
 # scan: the new flops follow this flop in the fabric-clock chain, in its free-running run
 chain_after = "u_regs.irq_enable[0]$_SDFFE_PP0P_"

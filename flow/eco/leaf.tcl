@@ -1,8 +1,8 @@
 # The free-running hclk leaves near the spare flops that the change uses, with the margins that
-# decide which one takes them: the worst clock slew at TT, the worst hold slack of the leaf's sinks at
-# FF, whether a sink takes a north input straight from its port, and the load that the new branch
-# would add. On the mapped database the chosen leaf carries that branch, and its figures are the
-# ones to check before routing.
+# decide which may take them: the worst clock slew at TT, the worst hold slack of the leaf's sinks at
+# FF, whether a sink takes a north input straight from its port, and the branch that the new flops
+# would add. On the mapped database the leaves that took the flops carry their branches, and their
+# figures are the ones to check before routing.
 
 source flow/top/settings.tcl
 set corners {TT FF}
@@ -47,9 +47,15 @@ foreach port $north {
 
 set leaf_slew_most 40.0
 set leaf_hold_least 50.0
+set leaf_skew_most 25.0
+
+# The new flops shift to and from their neighbours in the chain, so their leaf's clock must come with
+# the neighbours' (skew: a leaf's mean arrival less that of the chain flop that the new ones follow).
+set chain_flop [$block findInst [string map {[ \\[ ] \\]} $eco_chain_after]]
+set chain_arrival [get_property [get_pins [$chain_flop getName]/CLK] arrival_max]
 set rows {}
 set report [open $::env(LEAF_REPORT) w]
-puts $report [format "%-28s %6s %9s %9s %10s %11s %6s %6s" leaf sinks distance branch slew_tt_ps hold_ff_ps north gated]
+puts $report [format "%-28s %6s %9s %9s %10s %11s %9s %6s %6s" leaf sinks distance branch slew_tt_ps hold_ff_ps skew_ps north gated]
 foreach net [$block getNets] {
     if {![string match clknet_leaf_*_hclk [$net getName]]} continue
     set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
@@ -68,6 +74,7 @@ foreach net [$block getNets] {
     set slew 0.0
     set hold ""
     set takes_north 0
+    set arrival 0.0
     foreach iterm $sinks {
         set inst [$iterm getInst]
         set box [$inst getBBox]
@@ -76,6 +83,7 @@ foreach net [$block getNets] {
         set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
         if {$pin eq ""} continue
         set slew [expr {max($slew, [get_property -object_type pin $pin slew_max_rise] )}]
+        set arrival [expr {$arrival + [get_property $pin arrival_max] / [llength $sinks]}]
         foreach data [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
             if {[dict exists $north_loads [get_full_name $data]]} { set takes_north 1 }
             set path [find_timing_paths -path_delay min -corner ff -to $data]
@@ -88,23 +96,32 @@ foreach net [$block getNets] {
     if {$nearest eq "" || [ord::dbu_to_microns [expr {int($nearest)}]] > $::env(LEAF_REACH)} continue
     set gated [expr {[clock_driver $net] ne "" && [string match *ICG* [[[clock_driver $net] getMaster] getName]]}]
     set row [list [$net getName] [llength $sinks] [ord::dbu_to_microns [expr {int($nearest)}]] [ord::dbu_to_microns $branch] \
-        $slew [expr {$hold eq "" ? 1e9 : $hold}] $takes_north $gated]
+        $slew [expr {$hold eq "" ? 1e9 : $hold}] $takes_north $gated [expr {$arrival - $chain_arrival}]]
     lappend rows $row
-    lassign $row name count distance length slew hold takes_north gated
-    puts $report [format "%-28s %6d %9.1f %9.1f %10.1f %11s %6s %6s" $name $count $distance $length $slew \
-        [expr {$hold == 1e9 ? "-" : [format %.1f $hold]}] [expr {$takes_north ? "yes" : "no"}] [expr {$gated ? "yes" : "no"}]]
+    lassign $row name count distance length slew hold takes_north gated skew
+    puts $report [format "%-28s %6d %9.1f %9.1f %10.1f %11s %9.1f %6s %6s" $name $count $distance $length $slew \
+        [expr {$hold == 1e9 ? "-" : [format %.1f $hold]}] $skew [expr {$takes_north ? "yes" : "no"}] [expr {$gated ? "yes" : "no"}]]
 }
 
-# The choice: a free-running leaf without north-input sinks, with slew and hold margins to spare,
-# whose sinks lie nearest to the new flops.
-set chosen ""
-foreach row [lsort -real -index 3 $rows] {
-    lassign $row name count distance length slew hold takes_north gated
-    if {!$takes_north && !$gated && $slew <= $leaf_slew_most && $hold >= $leaf_hold_least} {
-        set chosen $name
-        break
+# On the mapped database, the leaves that carry the new flops
+if {$::env(LEAF_PARASITICS) ne "extracted"} {
+    set carriers [lsort -unique [lmap flop $flops { [[$flop findITerm CLK] getNet] getName }]]
+    puts $report "carrying the new flops: [join $carriers] (placement estimates; the rows above are for reference)"
+    close $report
+    puts "leaf: the new flops are on [join $carriers]"
+    return
+}
+
+# The leaves that may take new flops: free-running, without north-input sinks, with slew and hold
+# margins to spare, and with the chain's clock. Each new flop takes the one with a sink nearest to it
+# (flow/eco/map.py).
+set qualified {}
+foreach row [lsort -index 0 -dictionary $rows] {
+    lassign $row name count distance length slew hold takes_north gated skew
+    if {!$takes_north && !$gated && $slew <= $leaf_slew_most && $hold >= $leaf_hold_least && abs($skew) <= $leaf_skew_most} {
+        lappend qualified $name
     }
 }
-puts $report "chosen: [expr {$chosen eq "" ? "none" : $chosen}] (no north input, free-running, TT slew at most $leaf_slew_most ps, FF hold slack at least $leaf_hold_least ps, shortest branch)"
+puts $report "qualified: [expr {[llength $qualified] ? [join $qualified] : "none"}] (free-running, no north input, TT slew at most $leaf_slew_most ps, FF hold slack at least $leaf_hold_least ps, within $leaf_skew_most ps of the chain's clock)"
 close $report
-puts "leaf: chosen [expr {$chosen eq "" ? "none" : $chosen}]"
+puts "leaf: qualified [expr {[llength $qualified] ? [join $qualified] : "none"}]"

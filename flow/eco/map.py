@@ -40,7 +40,7 @@ def read_net_pins(def_path, change):
     """The instances on each base net that the change taps, the clock leaf's and the loads' own."""
     wanted = {signal.split(":", 1)[1] for item in change["gate"] + change["flop"] for pin, signal in item.items()
               if isinstance(signal, str) and signal.startswith("base:")}
-    wanted.add(change["clock"].split(":", 1)[1])
+    wanted.update(clock.split(":", 1)[1] for clock in change["clocks"])
     text = Path(def_path).read_text()
     start = text.find("\nNETS ")
     pins = {}
@@ -52,6 +52,12 @@ def read_net_pins(def_path, change):
     if missing:
         fail(f"the base has no net {sorted(missing)[0]}")
     return pins
+
+
+def clock_of(point, change, net_pins, location):
+    """The qualified hclk leaf with a sink nearest to a point, and that sink's distance."""
+    return min((min(math.dist(point, location(sink)) for sink in net_pins[clock.split(":", 1)[1]]), clock)
+               for clock in change["clocks"])[::-1]
 
 
 def improve(used, change, places, free, net_pins):
@@ -82,8 +88,7 @@ def improve(used, change, places, free, net_pins):
             if "load" in item:
                 total += math.dist(point, location(item["load"].split("/")[0]))
             if "register" in item:
-                clock = change["clock"].split(":", 1)[1]
-                total += min(math.dist(point, location(other)) for other in net_pins[clock] if other in places)
+                total += clock_of(point, change, net_pins, location)[1]
         for net, points in nets.items():
             xs = [x for x, _ in points]
             ys = [y for _, y in points]
@@ -214,19 +219,20 @@ def main():
             fail("the gates form a loop without a flop")
     if len(used) > arguments.limit:
         fail(f"the change takes {len(used)} spares, more than {arguments.limit}")
-    used = improve(used, change, places, free, read_net_pins(arguments.def_path, change))
+    net_pins = read_net_pins(arguments.def_path, change)
+    used = improve(used, change, places, free, net_pins)
 
     # connections for the edit stage, in the change file's order
     order = {id(item): index for index, item in enumerate(change["flop"] + gates)}
     used.sort(key=lambda entry: order[id(entry[4])])
     with open(arguments.tcl, "w") as tcl:
         tcl.write(f"# written by flow/eco/map.py from {arguments.change}\n")
-        tcl.write(f"set eco_clock {{{change['clock']}}}\n")
         tcl.write(f"set eco_chain_after {{{change['chain_after']}}}\n")
         tcl.write("set eco_flops {\n")
         for name, master, cluster, role, item in used:
             if item in change["flop"]:
-                tcl.write(f"    {{{name} {{{item['register']}}} {{D {item['D']} QN {item['QN']}}}}}\n")
+                clock = clock_of(places[name][1:], change, net_pins, lambda instance: places[instance][1:])[0]
+                tcl.write(f"    {{{name} {{{item['register']}}} {{D {item['D']} QN {item['QN']} CLK {clock}}}}}\n")
         tcl.write("}\nset eco_gates {\n")
         for name, master, cluster, role, item in used:
             if item in gates:
