@@ -301,3 +301,71 @@ read; the idle and one-partition ratios stay inside 18% and 40% even if neither 
 load; and sign-off's power adds up from the four partition runs, the SRAM power that the limits fix
 for IR drop and the top SRAM views, so the access gates alone could meet 155 mW, which is why the
 standard-cell target stands beside it.
+
+Release 1.3
+-----------
+
+The plan's section Release 1.3 went to one reviewer who had no part in it, with the requirements,
+the built specification, the register block and job queue, the spare-cell and ECO records and the
+sign-off command's help. Each fault below was shown with a failing case, and the plan carries the
+fix. The bench runs named are those of the patched testbench (``eco/queue_space_bench.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The read data at indices 30 and 31 is free in the RTL, since only 14 weights exist, and
+       release 1.1's reference synthesis settled it otherwise than its base. The change ORs new
+       terms into the base's cones of bits 0 and 3, and a whole read cone is more gates than the
+       spares near the register block hold, so such a failure could not be mended in metal.
+     - serious
+     - The ``eco/`` patch states the read data at indices 30 and 31 as the base netlist gives it,
+       found by simulating the base (``eco/q1_base_reads.py``). The plan named bits 0 and 3; the
+       reference then settled bit 1 otherwise too, so the patch states the whole word.
+     - ``signoff run --only frozen,structure,equiv,rtl`` on the mapped, unrouted database, and
+       ``equiv`` and ``rtl`` in the change's whole sign-off run.
+   * - Q2
+     - The clock load was taken as three pins. The flops stand in clusters 50 um apart, so the leaf
+       gains wire, and the leaf next to the interrupt flops carries sinks that take ``ahb_hwdata``
+       directly, whose class has the block's worst FF hold (+1.2 ps). A register-block ``hclk``
+       leaf reached 76.8 ps of slew against 60 ps in trial layouts of release 1.2.
+     - serious
+     - The leaf is chosen by its sinks' FF hold and TT slew margins, without north-input sinks, and
+       by a clock that comes with the chain neighbours'; its existing wires are kept and only the
+       new branches are routed.
+     - ``make eco-leaf`` on the base and ``make eco-leaf-mapped`` on the mapped database (placement
+       estimates), and the change's ``clocks`` and ``slack`` checks at FF and TT.
+   * - Q3
+     - The hand-off's spare list takes spares by the name ``spare_*``, and a used spare keeps its
+       name, so the hand-off would offer all 455 again.
+     - moderate
+     - The hand-off's spare list takes the change's list of used spares and marks them.
+     - ``make handoff`` on the changed top: the used spares marked, the free count 455 less the used.
+   * - Q4
+     - A reset of the core alone empties a full queue, so ``QUEUE_FULL`` falls while ``DESC_HI`` still
+       answers ERROR; a push on the event faults, and no second event follows.
+     - moderate
+     - The event waits for ``STATUS.CORE_RESET`` to read zero, and the record that the queue was
+       full holds while it reads one.
+     - Bench run ``core_reset``: a full queue, a reset of the core alone, a push in the event's cycle
+       that answers OKAY and one three cycles earlier that answers ERROR; the register unit test
+       ``space_tb`` to the exact ``hclk`` cycle.
+   * - Q5
+     - Stitching the new flops between neighbours could split a gated run of the fabric-clock chain,
+       the pattern that once cost the top 733 hold buffers.
+     - moderate
+     - The new flops go in the chain's free-running run beside ``irq_enable``.
+     - ``make checks-scan-top`` with the chain's new length, and shift-mode hold at FF in the
+       change's sign-off.
+
+The reviewer found sound: a pop gives exactly one fall of ``QUEUE_FULL``; a fabric reset clears both
+bits and the record through the data input, so no event fires when it ends; an event meeting a W1C
+write or an ``IRQ_ENABLE`` write; no new crossing; no interaction with BIST, which needs an empty
+queue; the gates fitting a few clusters within the 45-spare cap; ``hclk`` setup with x1 spare
+stages; power a few microwatts against 0.51 mW of headroom; and no ``clk`` net changed.

@@ -105,8 +105,10 @@ only wires and vias changed. On the routed database of the level concerned it go
    belongs behind, and its scan enable stays tied low unless the change also stitches it into a
    chain. ``SDFH`` has
    no reset, so a register that needs one takes a ``NAND2`` or ``NOR2`` ahead of its data input.
-#. Destroy the wiring of every net whose pins changed, route them with an incremental global route
-   and a detailed route, and write the database and the DEF.
+#. Route only the new nets, the branches that base nets gain and the base nets that lose a pin, in
+   a scratch design where every other wire is a blockage, and splice the routes into the DEF
+   (``flow/eco/wires.py``, Release 1.3). An incremental route on the whole database also moves
+   neighbours and clock trunks.
 #. Sign off the level with ``[frozen]`` keeping ``base_layers`` against the signed-off layout. Any
    cell moved, added, removed, resized or swapped to another threshold fails it, since none of those
    is a metal-only change.
@@ -118,9 +120,10 @@ has, with ``#`` starting a comment::
 
     spare_12_sdfh0 SDFHx1_ASAP7_75t_R 12 u_regs.queue_was_full
 
-Given to make as ``USED_SPARES=<list>``, the list reaches the top's layout stages (as the
-environment variable ``ECO_USED_SPARES``), the floorplan and scan flush checks of the top and the
-hand-off's spare list. Each of them then treats a used spare as any other cell of its kind: an
+Release 1.3's ``eco/eco.mk`` sets make's ``USED_SPARES`` to the list that its mapping writes
+(``build/ecopnr/used_spares.txt``). The list reaches the change's layout stages (as the environment
+variable ``ECO_USED_SPARES``), the floorplan and scan flush checks of the top and the hand-off's
+spare list; the base's own stages never see it. Each of them then treats a used spare as any other cell of its kind: an
 unclocked or unconstrained pin of it stops the stage, a used flop must stand on a chain, counts
 towards the scan coverage and is flushed with its chain. Each fails on a list that is malformed or
 names a spare that the layout does not hold with that master. Without the list they behave as in

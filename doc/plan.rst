@@ -251,3 +251,48 @@ order, outline, placement and clock tree to the base, with the removed cells, th
 new leaf listed as exceptions, compares the final netlist with the reference, and bounds the cells
 added and removed by the cones that the ECO replaces. The next full layout takes the change from the
 RTL.
+
+Release 1.3
+-----------
+
+Drivers that keep more than eight descriptors in flight poll ``STATUS.QUEUE_FULL`` to learn when
+they may push again. Revision 3 of the specification gives them an interrupt instead,
+``IRQ_STATUS.QUEUE_SPACE`` with its enable in ``IRQ_ENABLE`` bit 3 (Interface chapter, Queue
+space). It takes three flops on ``hclk`` and about fifteen gates, so it is made in metal alone on
+release 1.2's routed top, with the spare cells that release 1.2 left for it. A chip built on release
+1.2's base layers then needs new metal and via masks only. The partition is not touched.
+
+As for release 1.1, ``rtl/`` and the layout scripts stay as they are, and make rebuilds release
+1.2's routed top byte for byte as the base (``eco/base.sha256``). The RTL, bench and unit-test
+changes are patches in ``eco/`` that make applies to a copy, and the copy synthesised by the
+committed script is the reference. The read data at indices 30 and 31, which answer ERROR and start
+no read phase, is free in the RTL and the reference synthesis settles it otherwise than the base,
+so the patch states it as the base netlist gives it (``eco/q1_base_reads.py``).
+
+The change itself is a short netlist in ``flow/eco/change.toml``: each new function is a spare
+gate or flop, and each input is a net of the change or a base net that already carries what it
+needs, such as the write strobe of ``IRQ_ENABLE``, the decoded ``QUEUE_FULL`` or the read select of
+``ID``. ``flow/eco/taps.py`` checks each tapped net against its function on every state of the nets
+that it reads, since some nets of the base equal a function only in the states that the design
+reaches. ``flow/eco/map.py`` maps the gates onto named spares: the flops first, in the clusters
+nearest the register block's interrupt flops, then each gate near its loads, and then single moves
+and swaps that shorten the wiring, the same on every run. ``SDFH`` has no reset, so each new flop
+takes the register block's synchronous reset in the gate ahead of its data input.
+
+The new flops' clock pins join one leaf of the free-running ``hclk`` tree, chosen by its margins:
+no sink with a north input, clock slew and sink hold to spare, and a clock that comes with the
+chain neighbours' so that the shift paths into and out of the new flops hold. They are stitched
+into the fabric-clock chain beside ``irq_enable[0]``, in its free-running run, in the order of the
+shortest path.
+
+The nets to route are the new ones, the branches that base nets gain, and the base nets that lose a
+pin (the spares' tie nets among them), which are routed again whole. They are routed on M2 to M4 in
+a scratch design that holds only them, with every other wire in reach as a blockage, so that the
+router can move no other net. A branch joins its net's own wire nearest to its new pins, and the
+rest of that net stays a blockage to it. The routed wiring is spliced into the mapped DEF, which is
+then checked by the router's rules as a whole.
+
+The change has its own sign-off configuration with the top's limits. ``[frozen]`` keeps ports,
+pins, pin order, outline, base layers and the clock tree, with the three used flops under
+``except``, and the goals on cells added, removed, moved and resized are 0. The next full layout
+takes revision 3 from the RTL.

@@ -81,3 +81,9 @@ heco_slack2,meq_top,signoff --only slack after the recovery stage kept the port 
 release_1_2,both,make signoff SIGNOFF_ARGS=--release from a fresh clone (SIGNOFF PASS meq_part 28 and meq_top 29; every own check passed; make handoff read-back 2 misses of 5.14 and 5.11 ps),55fc401,,73.2,20.3,0.0,1.2,,0,4694.1,release_1_2.rst
 hold_trial,both,trial not in the head: partition hold repair at missing ends and a 20 ps minimum input budget (flat hold at FF -0.1 ps on scan_in[16] and one top pin 0.01 ps over its slew limit),,,,15.6,0.0,-0.1,,,6016.3,power_recovery.rst
 handoff_probe,meq_top,make handoff-probe on the hand-off of the release run (model against netlist at SS: routed -5.66 ps at ahb_hrdata[0] fall; 0.00 ps with data_index[4]'s complement branch opened; OpenROAD's own writer 644 of 644 hold and 506 of 644 setup port sides over 5 ps),f4c57be,,,,,,,,,release_1_2.rst
+eco_mapped,meq_top_eco,signoff --only frozen structure equiv rtl on the mapped unrouted change (equiv and rtl failed: a tap equal only in reachable states and bit 1 at indices 30 and 31),,,,,,,,,,release_1_3.rst
+eco_mapped2,meq_top_eco,signoff --only equiv rtl on the mapped unrouted change after the tap and the read word at 30 and 31 (both passed),3bc4ff5,,,,,,,,,release_1_3.rst
+eco_layout,meq_top_eco,signoff --only frozen routing lvs placement macros grid on the routed change (all passed; cells added removed moved resized 0; nets_rerouted 40),,,73.2,,,,,0,4694.1,release_1_3.rst
+eco_timing1,meq_top_eco,signoff --only timing checks on the routed change with the first mapping (15 pins over slew at SS up to 442 ps; 2 nets open to extraction),,,,,,,,,,release_1_3.rst
+eco_timing2,meq_top_eco,signoff --only parasitics slack electrical clocks after mapping by wire length (4 pins over slew; 3 nets open; clock slew 76.9 ps at TT),,,,20.3,0.0,1.8,,,,release_1_3.rst
+eco_timing5,meq_top_eco,signoff --only parasitics electrical slack with doubled wires dropped and the flops' nets weighted (all passed),02d2faf,,,,,,,,,release_1_3.rst
