@@ -233,7 +233,7 @@ signoff:
 	echo "signoff: commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
 	$(MAKE) --no-print-directory part-gds part-views part-picture || status=1; \
 	$(MAKE) --no-print-directory top-gds top-route-picture || status=1; \
-	$(MAKE) --no-print-directory eco-gds eco-picture || status=1; \
+	$(MAKE) --no-print-directory eco-synth eco-gds eco-picture || status=1; \
 	echo "signoff: layouts done after $$(( (SECONDS - start) / 60 )) min"; \
 	signoff run signoff/meq_part.toml -j 8 $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/meq_part.log 2>&1 & part_run=$$!; \
 	$(MAKE) --no-print-directory checks CHECK_LIST="$(filter-out flat-timing,$(CHECK_LIST))" > $(SIGNOFF_LOGS)/checks.log 2>&1; \
