@@ -111,11 +111,14 @@ Known weaknesses, none of them a failing check:
   two changes).
 - Threshold recovery made threshold steps only. Smaller sizes were not tried, and the recovery
   saved about 1 mW of standard-cell power (`runs/recovery.rst`).
-- The system bench is held as release 1.1 left it, and its monitor allows a completion a window of
-  16 cycles where a run does not poll `DONE_COUNT`. A directed bench of the register block
-  (`tests/unit/regs/coalesce_tb.sv`) checks coalescing exact to the cycle instead, including a
-  completion on the time-out edge, `TIMEOUT` 254 and 255, and a read and a write of `IRQ_COALESCE`
-  in a completion's cycle. It does not cover the reset rules or synchronizer jitter.
+- The system bench's monitor of `IRQ_COALESCE` learns the completion crossing delay of each run
+  and then checks every `JOB_DONE` to the exact `hclk` cycle. The delay is fixed within a run in
+  simulation, which real synchronizers do not promise. Runs that never pin a completion (weights,
+  one_part, stalls, exponents, bist) keep the 16-cycle bound, and a Gray count bit 4 made one stage
+  late is caught by neither this monitor nor the unit benches. The queue-space monitor of the
+  patched bench lets a pop come in any cycle once `CTRL.ENABLE` is set, so it is exact only where
+  `STATUS` is polled or a `DESC_HI` answer pins the cycle. The unit test `space_tb` runs at one
+  clock phase a run and does not cover a core and a fabric reset together.
 - The partition exceeds its cell estimate by 31% and the top by 39% (see `runs/sizing.rst`).
 
 ## Release 1.2
@@ -232,7 +235,10 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | `make part-route part-gds part-views` | The partition from RTL to GDS and timing views |
 | `make top-route top-gds` | The top, with the partition's views |
 | `make checks` | The project's own checks on the partition and the top: floorplan and scan targets, scan flush, reset from unknown, flat timing, layout figures, power ratios, March BIST on the routed netlists |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off runs of the partition and the top, and the own checks (about 100 minutes) |
+| `make signoff` | Every level from a clean checkout to GDS, release 1.2's top as the base, release 1.3's metal-only change on it, the sign-off runs of the partition and the changed top, and the own checks (about 100 minutes) |
+| `make eco-route eco-gds` | Release 1.3's change on the base: spares mapped (`flow/eco/map.py`), connected, routed in a scratch design and spliced in, then the GDS |
+| `make eco-leaf` | The `hclk` leaves near the new flops with their margins, and those that qualify to clock them |
+| `make checks-eco` | The base top against release 1.2's digest, and each tapped base net against its function |
 | `make recover-loop` | The threshold recovery of both levels with flat timing inside the loop, to find the stops |
 | `make checks-gds-layers BASE_GDS=<file> ECO_GDS=<file>` | The layers on which two GDS files of the top differ, by the kit's layer names; it passes only if every one is a metal or via layer (Integration notes, section Spare cells) |
 | `make checks-power-banks` | Standard-cell power by level and group, clock pins of the flops, leakage by threshold and the hold buffers by the pins they delay |
@@ -251,9 +257,10 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | `macros/` | Simulation models of the SRAM macros |
 | `model/` | Bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | The top-level testbench |
+| `eco/` | Release 1.3's patches of the RTL, bench and unit tests for the patched copy, its make rules and the base's digest |
 | `tests/` | Unit benches and vectors |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Layout stages of both levels and the hand-off |
+| `flow/` | Layout stages of both levels, the metal-only change (`flow/eco`) and the hand-off |
 | `tools/` | Tool commands and scripts |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configurations, the specification's limits, open items |
