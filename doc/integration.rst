@@ -4,6 +4,91 @@ Integration notes
 The engine is handed over as one hard block, ``meq_top``, with the four partitions already placed
 inside it. The SoC carries two engines. This chapter is for whoever places them.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's block with the queue-space interrupt of revision 3 (Interface chapter,
+Queue space), added in metal and vias alone (Plan, section Release 1.3). Every cell, fill included,
+stands where release 1.2 has it, so a chip built on release 1.2's base layers takes release 1.3 by
+new metal and via masks. The partition is release 1.2's. ``ID`` reads 0x4D455103.
+
+* Masks: the top's GDS differs from release 1.2's on 13 layers, all of them metal or via: M1 to M7
+  and V1 to V6 (``make checks-gds-layers``, own check of the release run). The change routes on M2
+  to M4 with its vias, and M1 and V1 change at the cells' pins. M5 to M7 and V4 to V6 change
+  because three base nets that lost a pin (the ``irq`` flop's old data input, read data bit 3 ahead
+  of its buffers and the chain's feed after ``irq_enable[0]``) were routed again whole, and their
+  old wires reached those layers. The partition's masks do not change.
+* Spare cells: 18 of the top's 455, in clusters 16, 17, 21, 22 and 27. ``meq_top_spares.csv`` marks
+  them ``used`` with their function, and 437 stay free. The partition's 481 are all free.
+
+  ======== ================================================================================
+  Cluster  Used spares (function)
+  ======== ================================================================================
+  16       ``ao22`` (next state of the record that the queue was full)
+  17       ``nor2`` (next state of ``IRQ_ENABLE`` bit 3)
+  21       ``sdfh1`` (``queue_was_full``), ``ao22``, ``aoi22``, ``nand2``, ``nor2``, ``oai22`` (the
+           event, and the next state of ``IRQ_STATUS`` bit 3)
+  22       ``sdfh0`` (``IRQ_STATUS`` bit 3), ``sdfh1`` (``IRQ_ENABLE`` bit 3), ``ao22`` (next state
+           of ``irq``), ``aoi22``, ``nor2``, ``oai22`` (the enable's multiplexer, the bit-3 read)
+  27       ``ao22``, ``inv1``, ``nor2``, ``xor2`` (read data bits 0 and 3)
+  ======== ================================================================================
+
+* Nets: 41 routed, of which 18 are new, 14 are base nets that gained a branch (their old wires
+  kept), and 9 lost a pin and were routed again whole: the five used clusters' tie nets and the
+  three nets above. The three new flops clock from ``clknet_leaf_7_hclk`` and stand in the
+  fabric-clock chain after ``irq_enable[0]``, which grows from 1,422 to 1,425 flops (chain 19, on
+  ``scan_in[19]`` and ``scan_out[19]``).
+* Pins and abstract: the top LEF's 679 pins keep their names, directions, layers and shapes, and the
+  order along every edge is release 1.2's; the outline is the same (``flow/handoff/lef_compare.py``
+  on the two hand-offs).
+* Liberty: against release 1.2's views, at the first point of each table, the arcs change as below
+  (``flow/handoff/liberty_compare.py``, a positive change later):
+
+  ========================================= ===================== =====================
+  Ports                                     Change at SS (ps)     Change at FF (ps)
+  ========================================= ===================== =====================
+  north bus inputs (``ahb_*``, ``hresetn``) -2.3 to +199.4        -3.6 to +89.4
+  north bus outputs and ``irq``             -0.9 to +60.3         -0.4 to +30.1
+  west inputs                               -0.03 to +0.03        -0.01 to +0.02
+  west outputs                              0.00 to +0.18         0.00 to +0.07
+  east outputs                              0.00 to +0.01         0.00 to +0.01
+  scan inputs and outputs                   -0.11 to +0.63        -0.08 to +0.31
+  ========================================= ===================== =====================
+
+  The setup arcs of ``hresetn`` and ``ahb_hwdata[1]`` and ``[2]`` grow by up to 199 ps at SS (346
+  to 546 ps for ``hresetn``), and the ``hclk`` minimum period from 1,528 to 1,725 ps at SS against
+  the 2 ns clock. ``irq``'s next state now passes through the spare ``AO22`` in cluster 22, some
+  35 um from the ``irq`` flop, and those ports reach ``irq`` through the W1C and reset terms. Read
+  data bits 0 and 3 gain a gate ahead of their buffers, which gives the outputs' up to 60 ps. Every
+  north port stays within its 1 ns budget.
+* Power: 132.00 mW at the workload at TT in sign-off (release 1.2: 131.99 mW), the three flops and
+  their gates taking about 5 uW. The own power check's standard-cell figures (72.97, 2.24 and
+  19.08 mW at full load, idle and one partition) and the SRAM estimates are release 1.2's to the
+  hundredth. The supply current and the static IR drop (0.974% at the top) stay as release 1.2
+  gives them.
+* Timing of the block: ``clk`` moves by at most 0.7 ps in any mode and corner (setup +20.3 ps at SS,
+  hold +5.1 ps at FF, as in release 1.2), and flat timing reads +16.1 ps of setup at SS and +2.8 ps
+  of hold at FF. ``hclk`` setup at SS falls from +255.2 to +154.0 ps, on the path into ``irq``
+  above, and its worst hold, on the north inputs into the weight registers, moves from +1.2 to +1.4
+  ps at FF and from +11.2 to +9.8 ps at TT. The ``hclk`` port registers now lie within 50.9 ps of
+  their mean clock arrival at SS (release 1.2: 32.4 ps, limit 100 ps), the new flops on
+  ``clknet_leaf_7_hclk`` being the earliest; ``clk``'s 22.3 ps and the clock slew of 42.6 ps are
+  as before.
+
+A driver that keeps more than eight descriptors in flight uses the new bit like this:
+
+#. At start, write ``IRQ_ENABLE`` with bit 3 set beside the bits it already uses. ``ID`` reads
+   0x4D455103 from release 1.3 on; a driver that must also run on release 1.2 reads ``ID`` first and
+   polls ``STATUS.QUEUE_FULL`` there as before.
+#. Push descriptors until ``DESC_HI`` answers ERROR with ``STATUS.QUEUE_FULL`` set, then wait for
+   ``irq``.
+#. On ``irq`` with ``IRQ_STATUS.QUEUE_SPACE`` set, write one to bit 3 of ``IRQ_STATUS`` to clear it,
+   then push again. A pop that comes between the ERROR and the wait has already set the bit, so no
+   event is lost.
+#. After a reset of the core alone the bit comes once ``STATUS.CORE_RESET`` reads zero, when pushes
+   are taken again; after a fabric reset the bit and its enable are clear, and the driver sets the
+   enable again.
+
 Release 1.2
 -----------
 
