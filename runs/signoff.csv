@@ -35,3 +35,24 @@ meq_top,setup_slack_ns,0.020323
 meq_top,synth_cells,22294
 meq_top,timed_endpoints,29660
 meq_top,wire_length_um,604269
+meq_top_eco,bench_cycles,68562
+meq_top_eco,bench_cycles_per_re,8
+meq_top_eco,bench_idle_end_ns,3132
+meq_top_eco,bench_idle_start_ns,81
+meq_top_eco,bench_latency_cycles,137
+meq_top_eco,bench_one_part_cycles_per_re,32
+meq_top_eco,bench_one_part_end_ns,1773
+meq_top_eco,bench_one_part_start_ns,55
+meq_top_eco,cell_area_um2,4694.1
+meq_top_eco,core_area_um2,109516
+meq_top_eco,die_area_um2,111029
+meq_top_eco,excepted_endpoints,4426
+meq_top_eco,exceptions,17
+meq_top_eco,hold_slack_ns,0.001384
+meq_top_eco,max_delays_ns,1
+meq_top_eco,period_ns,1.01725
+meq_top_eco,power_mw,131.996
+meq_top_eco,setup_slack_ns,0.020323
+meq_top_eco,synth_cells,22150
+meq_top_eco,timed_endpoints,29672
+meq_top_eco,wire_length_um,605413
