@@ -75,6 +75,12 @@ new metal and via masks. The partition is release 1.2's. ``ID`` reads 0x4D455103
   ``clknet_leaf_7_hclk`` being the earliest; ``clk``'s 22.3 ps and the clock slew of 42.6 ps are
   as before.
 
+* Hand-off read-back: one miss, on the safe side. The top's Liberty gives ``ahb_hrdata[1]`` a hold
+  slack 5.12 ps smaller at SS than the netlist does (release 1.2: 5.11 ps), over the read-back's
+  5 ps; ``ahb_hrdata[19]`` stays at 4.98 ps. ``ahb_hrdata[0]``, 5.14 ps in release 1.2, now ends
+  in the change's ``XOR2`` and agrees to 0.20 ps. The cause is release 1.2's (section Release 1.2),
+  and the item stays open.
+
 A driver that keeps more than eight descriptors in flight uses the new bit like this:
 
 #. At start, write ``IRQ_ENABLE`` with bit 3 set beside the bits it already uses. ``ID`` reads

@@ -26,7 +26,11 @@ Spare kind    Function                                                          
 ``INVx2``     read phase below index 16                                                   1
 ============= =========================================================================== =====
 
-The flops stand in clusters 21 and 22, 50 um apart on either side of the register block, and the
+.. image:: meq_top_eco_1_3_block.png
+   :alt: The register block's area of the changed top: cells grey, spare clusters orange, used spares red, routed nets blue
+
+``make eco-picture`` draws the die (``meq_top_eco_1_3_die.png``) and the register block's area
+(above) from the routed DEF. The flops stand in clusters 21 and 22, 50 um apart on either side of the register block, and the
 gates in clusters 16, 17, 21, 22 and 27. The used list is ``build/ecopnr/used_spares.txt``, which
 the hand-off's spare list and the scan and constraint checks take.
 
@@ -126,3 +130,61 @@ Known limits of the stages
   trace of the GDS (``lvs``) read those nets as connected.
 * The scratch route's own count of violations is not a verdict: it includes the joints' cut-outs.
   The merged layout's check is the stage's verdict.
+
+Whole runs
+----------
+
+``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of 456099f (run ``release_1_3_first``)
+rebuilt the partition and the base top byte for byte in 13 minutes, made the change and ran both
+sign-offs and every own check in 79 minutes. Every check of both levels passed but the top's
+``record``, which found no row of ``meq_top_eco`` in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS meq_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for meq_top_eco: run once with --record, and commit it
+   SIGNOFF FAIL meq_top_eco (not signed off): 29 passed; failed: record; not applicable: lock, antenna, rebuilt, faults
+
+The record that the release bars compare with is written by a run of its own. ``signoff run
+signoff/meq_top_eco.toml --record`` on that run's layouts (run ``record_1_3``) passed, 29 checks
+with ``record`` not applicable, in 36 minutes, and its 21 figures stand in ``runs/signoff.csv``
+(e281f99). A release run that also records is refused ("CI and releases compare figures with the
+record; write it in a run of your own"), as one try found.
+
+The own checks all passed in ``release_1_3_first``, among them the base's digest, the taps, the scan flush with chain
+19 at 1,425 flops, the GDS layers and flat timing (SS setup +16.1 ps, FF hold +2.8 ps). Two earlier
+release runs had been stopped: one because a fresh clone held no patched copy when the own checks
+and the change's sign-off read it (``make signoff`` now builds ``eco-synth`` with the layouts), and
+one because the clock tree's exceptions still named the flops of an earlier mapping.
+
+The top's figures against release 1.2's sign-off, per clock from the path reports:
+
+============================== =================== ===================
+Figure                         Release 1.2         Release 1.3
+============================== =================== ===================
+``clk`` setup SS / TT / FF     +20.3 / +218.2 /    +20.3 / +217.8 /
+                               +285.3 ps           +286.0 ps
+``clk`` hold SS / TT / FF      +24.5 / +14.1 /     +24.5 / +14.1 /
+                               +5.1 ps             +5.1 ps
+``hclk`` setup SS / TT / FF    +255.2 / +482.1 /   +154.0 / +400.9 /
+                               +598.0 ps           +534.0 ps
+``hclk`` hold SS / TT / FF     +19.2 / +11.2 /     +19.4 / +9.8 /
+                               +1.2 ps             +1.4 ps
+shift mode, ``clk`` hold FF    +5.8 ps             +5.8 ps
+power at the workload (TT)     131.99 mW           132.00 mW
+port registers, SS (ps)        clk 22.4, hclk 32.4 clk 22.3, hclk 50.9
+clock slew                     42.5 ps             42.6 ps
+static IR drop, top            0.974%              0.974%
+cells changed                  -                   0 added, removed,
+                                                   moved or resized
+nets rerouted                  -                   41
+scan chain 19                  1,422 flops         1,425 flops
+============================== =================== ===================
+
+``clk`` moves by at most 0.7 ps in either mode at any corner. ``hclk`` setup falls by 101 ps at SS
+on the path into ``irq``, whose next state now passes through the spare ``AO22`` in cluster 22, and
+its hold at TT by 1.4 ps, on the north input ``ahb_hwdata[22]`` into ``u_regs.weight[7][22]``,
+whose budget counts from the mean ``hclk`` arrival, which the new sinks moved by 0.4 ps. The
+``hclk`` port registers spread further because the new flops, which take ``ahb_hwdata[3]``, stand
+on a leaf 51 ps ahead of the mean.

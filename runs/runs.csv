@@ -87,3 +87,5 @@ eco_layout,meq_top_eco,signoff --only frozen routing lvs placement macros grid o
 eco_timing1,meq_top_eco,signoff --only timing checks on the routed change with the first mapping (15 pins over slew at SS up to 442 ps; 2 nets open to extraction),,,,,,,,,,release_1_3.rst
 eco_timing2,meq_top_eco,signoff --only parasitics slack electrical clocks after mapping by wire length (4 pins over slew; 3 nets open; clock slew 76.9 ps at TT),,,,20.3,0.0,1.8,,,,release_1_3.rst
 eco_timing5,meq_top_eco,signoff --only parasitics electrical slack with doubled wires dropped and the flops' nets weighted (all passed),02d2faf,,,,,,,,,release_1_3.rst
+release_1_3_first,both,make signoff SIGNOFF_ARGS=--release from a fresh clone (SIGNOFF PASS meq_part 28; meq_top_eco 29 passed and record failed: no row in runs/signoff.csv; every own check passed),456099f,29610,73.2,20.3,0.0,1.4,,0,4694.1,release_1_3.rst
+record_1_3,meq_top_eco,signoff --record on the layouts of release_1_3_first (SIGNOFF PASS meq_top_eco 29 passed; 21 figures written to runs/signoff.csv),456099f,29610,73.2,20.3,0.0,1.4,,0,4694.1,release_1_3.rst
