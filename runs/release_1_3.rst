@@ -188,3 +188,25 @@ its hold at TT by 1.4 ps, on the north input ``ahb_hwdata[22]`` into ``u_regs.we
 whose budget counts from the mean ``hclk`` arrival, which the new sinks moved by 0.4 ps. The
 ``hclk`` port registers spread further because the new flops, which take ``ahb_hwdata[3]``, stand
 on a leaf 51 ps ahead of the mean.
+
+``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of e281f99 (run ``release_1_3``) then
+rebuilt the same layouts (the changed top's DEF byte for byte as in ``release_1_3_first``) and
+passed both levels and every own check in 76 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS meq_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS meq_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   PASS  gds layers: build/ecopnr/6_final.gds against build/toppnr/6_final.gds under meq_top: 13 layers differ, all metal or via
+   PASS  flat timing: SS setup +16.1 ps (sign-off +20.3), SS hold +23.2 ps, FF hold +2.8 ps (sign-off +1.4)
+
+``make handoff`` there built every view from the changed top and read them back in 4 minutes. The
+spare list marks the 18 used spares and counts 437 of 455 free, and the top LEF's 679 pins are
+release 1.2's in shape and order. One read-back miss is left, on the safe side, and stands in
+``signoff/pending`` with its cause:
+
+.. code-block:: text
+
+   MISS  Liberty SS: ahb_hrdata[1] min -5.12 ps from the session
+   FAIL  handoff views read back: 1 misses (tolerance 5 ps)

@@ -89,3 +89,4 @@ eco_timing2,meq_top_eco,signoff --only parasitics slack electrical clocks after 
 eco_timing5,meq_top_eco,signoff --only parasitics electrical slack with doubled wires dropped and the flops' nets weighted (all passed),02d2faf,,,,,,,,,release_1_3.rst
 release_1_3_first,both,make signoff SIGNOFF_ARGS=--release from a fresh clone (SIGNOFF PASS meq_part 28; meq_top_eco 29 passed and record failed: no row in runs/signoff.csv; every own check passed),456099f,29610,73.2,20.3,0.0,1.4,,0,4694.1,release_1_3.rst
 record_1_3,meq_top_eco,signoff --record on the layouts of release_1_3_first (SIGNOFF PASS meq_top_eco 29 passed; 21 figures written to runs/signoff.csv),456099f,29610,73.2,20.3,0.0,1.4,,0,4694.1,release_1_3.rst
+release_1_3,both,make signoff SIGNOFF_ARGS=--release from a fresh clone (SIGNOFF PASS meq_part 28 and meq_top_eco 30; every own check passed; make handoff read-back 1 miss of 5.12 ps at ahb_hrdata[1]),e281f99,29610,73.2,20.3,0.0,1.4,,0,4694.1,release_1_3.rst

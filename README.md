@@ -10,57 +10,68 @@ AHB-Lite registers with the job queue, and March BIST over all 13 SRAMs.
 
 ![The routed top of release 1.2: estimate SRAMs and the west block on the left, four partitions, spine between the rows](runs/meq_top_route_1_2.png)
 
-Release 1.2 builds both levels again from `rtl/`, which holds release 1.1's interrupt coalescing
-(`IRQ_COALESCE`, revision 2 of the specification), on a new base. It spends the layout's margin on
-power instead of repair: register banks and SRAM clocks gated by their loads, the partition's
-chains gathered by clock gate, hold by design at the top, and threshold recovery after routing
-with flat timing inside the loop (`runs/power_recovery.rst`). It leaves spare cells in both levels
-for metal-only changes, and keeps release 1.1's function, ports, pins, outlines and register map.
-Release 1.2 is commit 55fc401, tagged `v1.2`. From a fresh clone, `make signoff
-SIGNOFF_ARGS=--release` gave `SIGNOFF PASS meq_part` (28 checks) and `SIGNOFF PASS meq_top` (29),
-with every own check passing, on the layouts of the record run of dc58eeb, byte for byte. Top power
-at the workload fell from 172.02 to 131.99 mW. One item stays open: the hand-off read-back misses
-its 5 ps by 0.14 ps at two outputs, on the safe side, in the layout tool's timing model (section
-Release 1.2), after three attempts, with its cause proved. Releases 1.0 and 1.1 build from their tags.
+Release 1.3 adds a queue-space interrupt (`IRQ_STATUS.QUEUE_SPACE`, revision 3 of the
+specification) to release 1.2's routed top in metal and vias alone: 18 of the 455 spare cells that
+release 1.2 left take the new function, 41 nets are routed on M2 to M4 without moving any other
+wire, and every cell, fill included, stays where release 1.2 put it (`runs/release_1_3.rst`). The
+partition is release 1.2's. Release 1.3 is commit e281f99, tagged `v1.3`. From a fresh clone, `make
+signoff SIGNOFF_ARGS=--release` rebuilt release 1.2's partition and top byte for byte, made the
+change on it and gave `SIGNOFF PASS meq_part` (28 checks) and `SIGNOFF PASS meq_top_eco` (30 checks),
+with every own check passing. Top power at the workload is 132.00 mW (release 1.2: 131.99). The
+hand-off read-back stays open as in release 1.2, with one miss now: 5.12 ps at `ahb_hrdata[1]` on
+the safe side, in the layout tool's timing model, with its cause proved.
+
+Release 1.2 built both levels again from `rtl/`, which holds release 1.1's interrupt coalescing
+(`IRQ_COALESCE`, revision 2 of the specification), on a new base, and spent the layout's margin on
+power: register banks and SRAM clocks gated by their loads, the partition's chains gathered by
+clock gate, hold by design at the top, and threshold recovery after routing with flat timing inside
+the loop (`runs/power_recovery.rst`). It left the spare cells that release 1.3 uses. Releases 1.0,
+1.1 and 1.2 build from their tags.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`, table in `runs/runs.csv`).
-"Record run" is release 1.2's: the partition's `make signoff SIGNOFF_ARGS=--record` at eb0f508,
-whose partition layout dc58eeb builds byte for byte, and the top's sign-off run with `--record` and
-every own check at dc58eeb (`runs/release_1_2.rst`), so `runs/signoff.csv` holds both levels'
-figures. Release 1.1's figures are those of its record run of dc43fe8.
+"Release run" is release 1.3's `make signoff SIGNOFF_ARGS=--release` from a fresh clone of
+e281f99 (`runs/release_1_3.rst`, run `release_1_3`), which rebuilt release 1.2's partition and
+base top byte for byte and signed off the changed top. "Record run" is release 1.2's: the
+partition's `make signoff SIGNOFF_ARGS=--record` at eb0f508, whose partition layout dc58eeb builds
+byte for byte, and the top's sign-off run with `--record` and every own check at dc58eeb
+(`runs/release_1_2.rst`). The partition's figures are release 1.2's, since its layout is the same.
+Release 1.1's figures are those of its record run of dc43fe8.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock, partition | 983.04 MHz, setup at SS with 5% OCV, hold at SS and FF; release 1.2: setup at least +15 ps | setup +28.2 ps (SS), hold +8.1 ps (FF) | record run, partition |
-| Core clock, top | as above, partitions by their timing views | setup +20.3 ps (SS), hold +1.2 ps (FF); shift setup +160.9 ps | record run, top |
-| Core clock, flat | both levels timed together (own check); release 1.2: setup at least +15 ps | setup +16.1 ps (SS), hold +23.2 ps (SS), +2.7 ps (FF) | record run, `make checks-flat-timing` |
+| Core clock, top | as above, partitions by their timing views; release 1.3: clk within 1 ps of release 1.2 in each mode and corner | setup +20.3 ps (SS), hold +1.4 ps (FF, on hclk; clk +5.1 ps); clk moves by at most 0.7 ps | release run, top |
+| Core clock, flat | both levels timed together (own check); release 1.2: setup at least +15 ps | setup +16.1 ps (SS), hold +23.2 ps (SS), +2.8 ps (FF) | release run, `make checks-flat-timing` |
 | Throughput | 8 cycles per RE | 8.000 | bench `workload`, every sign-off run |
 | Latency | at most 192 cycles, constant | 137, the same for every RE | bench, every run |
 | Bit-exact against the model | every result | every result of 12 runs | bench, every sign-off run |
-| Top power at the workload | release 1.2: at most 155.0 mW (TT) | 131.99 mW (release 1.1: 172.02) | record run, top |
+| Top power at the workload | release 1.3: at most 132.5 mW (TT) | 132.00 mW (release 1.2: 131.99, release 1.1: 172.02) | release run, top |
+| Metal-only change | release 1.3: base layers as release 1.2's; no cell added, removed, moved or resized | `[frozen]` base_layers passed; cells added, removed, moved and resized 0; 41 nets rerouted | release run, top |
+| Mask layers | release 1.3: metal and via layers only | 13 layers differ from release 1.2's GDS: M1 to M7 and V1 to V6 | release run, `make checks-gds-layers` |
+| hclk and the north bus | release 1.3: setup and hold met at SS and FF, port budgets kept | setup +154.0 ps (SS), hold +1.4 ps (FF); every north port within its 1 ns budget | release run, top |
 | Standard cells at full load | release 1.2: at most 77.5 mW | 72.97 mW (release 1.1: 86.17), SRAMs 9.27 mW beside | record run, `make checks-power` |
 | Idle standard-cell power | at most 18% of full load | 3.1% (2.24 of 72.97 mW) | same |
 | One partition busy | at most 40% of full load | 26.1% (19.08 mW) | same |
 | Top hold buffers after routing | release 1.2: at most 800, every class | 324, and 352 west input delay cells (release 1.1: 2,338 on global routes) | `make top-hold-report-routed` on the record run's layout |
 | Cell area | release 1.2: at most release 1.1's plus the spares | partition 6,084.2 um2 (at most 6,447.8), top 4,694.1 um2 (at most 5,156.2) | record run, both levels |
-| Spare cells | about 1% of each level's placed cells | partition 481 in 37 clusters, top 455 in 35 clusters | `runs/spares.rst`, record run |
+| Spare cells | about 1% of each level's placed cells; release 1.3 uses at most 45 of the top's | partition 481 in 37 clusters, all free; top 455 in 35 clusters, 18 used by release 1.3 in clusters 16, 17, 21, 22 and 27 | `runs/spares.rst`, release run, hand-off spare list |
 | Static IR drop, partition | 0.6% (share of 3% at 1.25 x full load) | 0.166% VDD, 0.161% VSS | record run, partition |
 | Static IR drop, top | 1.8% | 0.964% VDD, 0.974% VSS | record run, top |
-| Port registers, top | within 5% of the period of the mean arrival | 22.4 ps for clk and 32.4 ps for hclk (limits 50.9 and 100 ps); clock slew 42.5 ps (limit 60) | record run, top |
+| Port registers, top | within 5% of the period of the mean arrival | 22.3 ps for clk and 50.9 ps for hclk (limits 50.9 and 100 ps; release 1.2: 22.4 and 32.4); clock slew 42.6 ps (limit 60) | release run, top |
 | SLVT share | at most 28% of cells | 4.7% of 186,187 cells | record run, `make checks-layout` |
 | Partition utilization | 54% | 52.7% | record run, `make checks-layout` |
 | Top utilization | 72 +- 4% (floorplan's own target) | 73.2% | record run, `make checks-layout` |
 | Top channels | at most 12 um | 11.95, 11.95, 11.99 west to east; 12.0, 12.0, 11.91 south to north | top floorplan check |
 | Top aspect | roughly 2:1 | 462.564 x 240.030 um, 1.93:1 | top floorplan check |
-| Pins | release 1.2: release 1.1's | every pin at release 1.1's place and layer; 230 M6 pins 1 nm longer inward | comparison of the routed DEFs (`runs/release_1_2.rst`) |
+| Pins | release 1.3: release 1.2's, with pin order | every one of the 679 pins with release 1.2's name, direction, layer and shapes, and the same order on every edge | `flow/handoff/lef_compare.py` on the two hand-offs |
 | March BIST on the routed netlists | all 13 SRAMs pass, a planted fault shows on its own bit | clean and six fault runs as expected | record run, `make checks-bist` |
 | Partition cells | about 28,000 (estimate) | 36,541 after synthesis | `runs/sizing.rst`, partition sign-off |
-| Top cells | about 16,000 (estimate) | 22,294 after synthesis | record run, top |
-| Coverage | 90% of lines and branches | top: lines 100%, branches 99.82%; partition: 100% and 100% | record run, both levels |
-| Mutants | 85% of all, 70% in control | top 26 of 30 and 17 of 20; partition 29 of 30 and 17 of 20 | record run, both levels |
-| Hand-off Liberty against netlist | within 5 ps | two misses: 5.14 ps at `ahb_hrdata[0]` and 5.11 ps at `ahb_hrdata[1]` (hold, SS), the model's arcs the earlier, listed in `signoff/pending` (release 1.1: 4.42 ps) | `make handoff` after the record run and after the release run |
+| Top cells | about 16,000 (estimate) | 22,150 after synthesis of the patched RTL (the reference); the layout's 29,610 placed cells are release 1.2's | release run, top |
+| Coverage | 90% of lines and branches | top (patched RTL): lines 100%, branches 99.82%; partition: 100% and 100% | release run, both levels |
+| Mutants | 85% of all, 70% in control | top (patched RTL) 26 of 30 and 17 of 20, none drawn in the new logic; partition 29 of 30 and 17 of 20 | release run, both levels |
+| Hand-off Liberty against netlist | within 5 ps | one miss: 5.12 ps at `ahb_hrdata[1]` (hold, SS), the model's arc the earlier, listed in `signoff/pending`; `ahb_hrdata[0]` now agrees to 0.20 ps (release 1.2: 5.14 and 5.11 ps; release 1.1: 4.42 ps) | `make handoff` after the release run |
 
 ## Status
 
@@ -69,19 +80,20 @@ bit-exact), both levels through routing and GDS with whole sign-off runs, equiva
 partition with its RTL, both floorplans, scan (4 chains a partition, 20 at the top, all flushed by
 `make checks-scan-top`), flat timing across the hierarchy, the four-state reset check, the power
 ratios, the March BIST on the routed netlists, and the hand-off views (`make handoff`, see
-Integration notes), for releases 1.0 and 1.1. Release 1.2 is signed off at both levels with every
-own check passing, in the run from a fresh clone with the release bars.
+Integration notes), for releases 1.0, 1.1 and 1.2. Release 1.3's metal-only change on release
+1.2's top is signed off with every own check passing, in the run from a fresh clone with the
+release bars.
 
-Open in release 1.2: the hand-off read-back, which misses its 5 ps tolerance by 0.14 ps at two
-outputs of the north bus (`signoff/pending`). The top's Liberty gives those outputs' hold 5.14 and
-5.11 ps less slack than the netlist, whose figure sign-off confirms. The cause is proved by `make
-handoff-probe` (run `handoff_probe` at f4c57be on the release run's hand-off): the layout tool's
-model writer times two inputs of a gate as switching together where one register reaches them in
-both polarities, as the select of the read data multiplexer does at these outputs, and the
-netlist's timing and sign-off do not. With that select's complement branch opened, model and
-netlist agree to 0.01 ps. Three attempts missed: the outputs' last buffers held at their pins
-(5.14 ps), the model written with each gate's inputs timed one at a time (up to 19.75 ps elsewhere),
-and OpenROAD's own model writer, which writes no early arcs (up to 309 ps) (`runs/release_1_2.rst`).
+Open in release 1.3, as in release 1.2: the hand-off read-back, which misses its 5 ps tolerance at
+one output of the north bus, by 0.12 ps at `ahb_hrdata[1]`: the top's Liberty gives its hold 5.12 ps
+less slack at SS than the netlist, whose figure sign-off confirms (`signoff/pending`). The cause is proved by `make handoff-probe` (run
+`handoff_probe` at f4c57be on release 1.2's hand-off): the layout tool's model writer times two
+inputs of a gate as switching together where one register reaches them in both polarities, as the
+select of the read data multiplexer does at these outputs, and the netlist's timing and sign-off
+do not. Release 1.3's new term at `ahb_hrdata[0]` enters after that gate and leaves the cause as it
+was. Three attempts missed in release 1.2: the outputs' last buffers held at their pins (5.14 ps),
+the model written with each gate's inputs timed one at a time (up to 19.75 ps elsewhere), and
+OpenROAD's own model writer, which writes no early arcs (up to 309 ps) (`runs/release_1_2.rst`).
 
 Known weaknesses, none of them a failing check:
 
@@ -119,7 +131,53 @@ Known weaknesses, none of them a failing check:
   patched bench lets a pop come in any cycle once `CTRL.ENABLE` is set, so it is exact only where
   `STATUS` is polled or a `DESC_HI` answer pins the cycle. The unit test `space_tb` runs at one
   clock phase a run and does not cover a core and a fabric reset together.
+- Release 1.3's change routes the base nets that lost a pin again whole. Three of them had wires
+  on M5 to M7, so those masks and V4 to V6 change too, where trimming the dead spur would have kept
+  the change to M1 to M4 (`runs/release_1_3.rst`).
+- The spare mapping shortens wire, not delay. `irq`'s next state passes through a spare `AO22`
+  35 um from the `irq` flop, which takes about 200 ps of `hclk` setup at SS (+255.2 to +154.0 ps)
+  and adds as much to the Liberty setup arcs of `hresetn` and `ahb_hwdata[1]` and `[2]`, within
+  their 1 ns budget.
+- The layout tool's wiring check counts three dead ends where a branch of release 1.3 meets its
+  net's old wire by the wire's end extension; extraction and the GDS trace read those nets as
+  connected.
 - The partition exceeds its cell estimate by 31% and the top by 39% (see `runs/sizing.rst`).
+
+## Release 1.3
+
+Release 1.3 is commit e281f99, tagged `v1.3`: the design of 456099f with the record of
+its top's sign-off figures in `runs/signoff.csv`. In a fresh clone of e281f99, `make signoff
+SIGNOFF_ARGS=--release` rebuilt release 1.2's partition and base top byte for byte, made the
+metal-only change on it and held both levels to the release bars, with every own check passing,
+in 76 minutes (`runs/release_1_3.rst`, run `release_1_3`):
+
+```
+SIGNOFF PASS meq_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS meq_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+PASS  flat timing: SS setup +16.1 ps (sign-off +20.3), SS hold +23.2 ps, FF hold +2.8 ps (sign-off +1.4)
+```
+
+`lock` is not applicable in a clone outside the project's folder, and `signoff lock` passes in the
+project's folder. `make handoff` there built every view from the changed top in 4 minutes and read
+them back:
+
+```
+MISS  Liberty SS: ahb_hrdata[1] min -5.12 ps from the session
+FAIL  handoff views read back: 1 misses (tolerance 5 ps)
+```
+
+The one miss is on the safe side, since the model's hold slack is the smaller, and it stands in
+`signoff/pending` with its cause; `ahb_hrdata[0]`, 5.14 ps in release 1.2, agrees to 0.20 ps now
+that it ends in the change's `XOR2`. The hand-off's spare list marks the 18 used spares with their function and counts
+437 of 455 free. What changes for integration (masks, spares, nets, pins, Liberty at the ports,
+power, timing and how a driver uses the new bit) is in the Integration notes, section Release 1.3.
+
+Commits after the tag change documents and run records only.
+
+To build release 1.3 again, check out the tag `v1.3` (commit e281f99) in a fresh clone and
+run `make signoff SIGNOFF_ARGS=--release` and `make handoff` there. Its Makefile rebuilds release
+1.2's layouts from `rtl/`, applies the patches of `eco/` to a copy and the change of `flow/eco` to
+the routed top, and signs off `meq_top_eco`.
 
 ## Release 1.2
 
