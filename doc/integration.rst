@@ -34,8 +34,8 @@ new metal and via masks. The partition is release 1.2's. ``ID`` reads 0x4D455103
   ======== ================================================================================
 
 * Nets: 41 routed, of which 18 are new, 14 are base nets that gained a branch (their old wires
-  kept), and 9 lost a pin and were routed again whole: the five used clusters' tie nets and the
-  three nets above. The three new flops clock from ``clknet_leaf_7_hclk`` and stand in the
+  kept), and 9 lost a pin and were routed again whole: the five used clusters' tie nets, the three
+  nets above and read data bit 0 ahead of its buffers. The three new flops clock from ``clknet_leaf_7_hclk`` and stand in the
   fabric-clock chain after ``irq_enable[0]``, which grows from 1,422 to 1,425 flops (chain 19, on
   ``scan_in[19]`` and ``scan_out[19]``).
 * Pins and abstract: the top LEF's 679 pins keep their names, directions, layers and shapes, and the
