@@ -150,7 +150,6 @@ $(TOP)/1_synth.v: $(TOP)/rtl.f $(TOP_RTL) constraints/meq_top_func.sdc tools/syn
 	$(call synthesize,meq_top,constraints/meq_top_func.sdc,$(TOP)/rtl.f,$(TOP),$(TOP_MACRO_LIBS) $(wildcard $(PART_LIB_SS)),meq_part)
 
 -include flow/top/top.mk
--include eco/eco.mk
 -include flow/handoff/handoff.mk
 include scripts/checks.mk
 
@@ -217,23 +216,21 @@ sim: $(SIM_DIR)/bench.f
 	done | tee $(SIM_DIR)/summary.txt
 	@! grep -q "^FAIL" $(SIM_DIR)/summary.txt
 
-# Every level from a clean checkout: the partition to GDS and timing views, the base top to GDS,
-# which must equal release 1.2's, and the metal-only change of release 1.3 on it. Then the
-# partition's sign-off run beside the own checks, the changed top's run, and flat timing, which
-# compares with the top's run. The top's run waits for the partition's, since it takes the
+# Every level from a clean checkout: the partition to GDS and timing views, and the top to GDS on
+# them. Then the partition's sign-off run beside the own checks, the top's run, and flat timing,
+# which compares with the top's run. The top's run waits for the partition's, since it takes the
 # partition's power from that run and its check levels wants that run's pass. Each level's verdict
 # and each own check's line come last; anything short of SIGNOFF PASS fails.
 # SIGNOFF_ARGS=--release runs both levels against the release bars.
 SIGNOFF_LOGS := build/signoff
 SIGNOFF_ARGS ?=
-SIGNOFF_TOP := meq_top_eco
+SIGNOFF_TOP := meq_top
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS) $(CHECKS)
 	@start=$$SECONDS; status=0; \
 	echo "signoff: commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
 	$(MAKE) --no-print-directory part-gds part-views part-picture || status=1; \
 	$(MAKE) --no-print-directory top-gds top-route-picture || status=1; \
-	$(MAKE) --no-print-directory eco-synth eco-gds eco-picture || status=1; \
 	echo "signoff: layouts done after $$(( (SECONDS - start) / 60 )) min"; \
 	signoff run signoff/meq_part.toml -j 8 $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/meq_part.log 2>&1 & part_run=$$!; \
 	$(MAKE) --no-print-directory checks CHECK_LIST="$(filter-out flat-timing,$(CHECK_LIST))" > $(SIGNOFF_LOGS)/checks.log 2>&1; \

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 logs=build/ci
-rm -rf "$logs" build/part build/top build/eco build/signoff/ci_*
+rm -rf "$logs" build/part build/top build/signoff/ci_*
 mkdir -p "$logs"
 
 # A failing check that the list of open items (signoff/pending) names stays open, as sign-off's own
@@ -46,21 +46,15 @@ after() {
 # make calls that overlap build the same target, and one layout session with several corners runs
 # at a time, since each rewrites the SRAM views in build/macro_views.
 
-# mutants of the base top and of release 1.3's patched copy, one after the other
-{
-    run_check top_mutants signoff run signoff/meq_top.toml -j 7 --only mutants --out build/signoff/ci_top_mutants
-    run_check eco_mutants after eco_source signoff run signoff/meq_top_eco.toml -j 7 --only mutants --out build/signoff/ci_eco_mutants
-} &
+# mutants of the top
+run_check top_mutants signoff run signoff/meq_top.toml -j 7 --only mutants --out build/signoff/ci_top_mutants &
 
 # function checks, the partition's mutants and the unit benches
 {
-    run_check configurations bash -c 'for level in meq_part meq_top meq_top_eco; do signoff validate signoff/$level.toml || exit 1; done'
-    run_check eco_source make eco-src
+    run_check configurations bash -c 'for level in meq_part meq_top; do signoff validate signoff/$level.toml || exit 1; done'
     run_check top_function signoff run signoff/meq_top.toml -j 4 --only lock,design,bench,coverage --out build/signoff/ci_top_function
-    run_check eco_function after eco_source signoff run signoff/meq_top_eco.toml -j 4 --only lock,design,bench,coverage --out build/signoff/ci_eco_function
     run_check part_mutants signoff run signoff/meq_part.toml -j 4 --only mutants --out build/signoff/ci_part_mutants
     run_check unit_benches bash -c 'for unit in float inv part regs top; do bash tests/unit/$unit/run.sh || exit 1; done'
-    run_check eco_unit_benches after eco_source bash build/eco/src/tests/unit/regs/run.sh
 } &
 
 # Layout of both levels and its checks. The equivalence proof takes four threads of its own, so it
@@ -80,8 +74,6 @@ after() {
     run_check top_flow after top_synthesis make top-place THREADS=2
     run_check top_floorplan after top_flow make top-check
     run_check top_early after top_flow make early-top THREADS=2
-    run_check eco_synthesis after part_views make eco-synth THREADS=2
-    run_check eco_early after eco_synthesis signoff run signoff/meq_top_eco.toml -j 2 --early build/eco/1_synth.v --out build/signoff/ci_eco_early
     wait
 } &
 wait
@@ -89,9 +81,8 @@ wait
 passed=0
 failed=0
 open=0
-for name in configurations eco_source top_function eco_function top_mutants eco_mutants part_function part_mutants \
-    unit_benches eco_unit_benches part_flow part_equivalence part_floorplan part_route part_views part_early top_synthesis \
-    top_flow top_floorplan top_early eco_synthesis eco_early; do
+for name in configurations top_function top_mutants part_function part_mutants unit_benches part_flow part_equivalence \
+    part_floorplan part_route part_views part_early top_synthesis top_flow top_floorplan top_early; do
     case $(cat "$logs/$name.verdict" 2>/dev/null) in
         PASS) passed=$((passed + 1)) ;;
         OPEN) open=$((open + 1)) ;;

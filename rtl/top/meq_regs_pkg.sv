@@ -14,7 +14,7 @@ package meq_regs_pkg;
     logic [7:0] tag;
   } meq_job_t;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D455102;
+  localparam logic [31:0] ID_VALUE = 32'h4D455103;
 
   // {w1, w0} of symbol l: round(16384 (l - 3) / 7), round(16384 (10 - l) / 7)
   localparam logic [31:0] WEIGHT_RESET [NUM_SYMBOLS] = '{

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Register block and March unit tests. Every normal run must pass, and every run with one spoiled
-# expectation (+break=N in regs_tb and coalesce_tb, a wrong fail expectation in march_tb) must fail.
+# expectation (+break=N in regs_tb, coalesce_tb and space_tb, a wrong fail expectation in march_tb)
+# must fail.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/regs/sim
@@ -52,6 +53,7 @@ compile bist_tb bist_tb "$root/rtl/common/meq_march.sv" "$root/rtl/common/meq_ma
 compile regs_tb regs_tb "$root/rtl/common/meq_sync.sv" $regs_rtl "$unit/regs_tb.sv"
 compile regs_jitter_tb regs_tb "$unit/meq_sync_jitter.sv" $regs_rtl "$unit/regs_tb.sv"
 compile coalesce_tb coalesce_tb "$root/rtl/common/meq_sync.sv" $regs_rtl "$unit/coalesce_tb.sv"
+compile space_tb space_tb "$root/rtl/common/meq_sync.sv" $regs_rtl "$unit/space_tb.sv"
 
 # March C-: clean memory, stuck bit, and both wrong expectations
 pass march_clean "$build/march_tb/march_tb"
@@ -87,6 +89,14 @@ for phase in 100 900; do
 done
 for test in 1 2 3; do
   must_fail "coalesce_break$test" "$build/coalesce_tb/coalesce_tb" +break=$test
+done
+
+# queue space at two clk phases, then one spoiled expectation per test
+for phase in 100 900; do
+  pass "space_phase$phase" "$build/space_tb/space_tb" +clk_phase=$phase
+done
+for test in 1 2 3 4 5; do
+  must_fail "space_break$test" "$build/space_tb/space_tb" +break=$test
 done
 
 if [ "$failures" -ne 0 ]; then
