@@ -353,10 +353,11 @@ estimate_parasitics -placement
 # west input delay cells
 # A west input's minimum delay is 0 ns from the mean arrival, with its register at the mean, so
 # each missed hold by some 40 ps, which repair met with three or four hold buffers on the path.
-# One delay cell beside the pin's buffer now takes their place, the smallest that leaves the hold
-# margin and $delay_guard ps more, since the wires that the routes bring are not yet known. An
-# earlier leaf for those registers would only move the miss to the SRAM and staging inputs that
-# they launch to.
+# One delay cell beside the input's loads now takes their place, the smallest that leaves the hold
+# margin and $delay_guard ps more, since the wires that the routes bring are not yet known. The
+# pin's buffer drives the wire: a weak delay cell beside the pin broke the slew limit where the
+# register lay 44 um inside. An earlier leaf for those registers would only move the miss to the
+# SRAM and staging inputs that they launch to.
 proc hold_slack {pin_name} {
     get_property [get_pins $pin_name] slack_min
 }
@@ -370,10 +371,17 @@ foreach port [get_ports -filter "direction == input" west_*] {
     set pin_buffer [[lindex [$net getITerms] 0] getInst]
     set buffer_output [string map {\\ {}} [$pin_buffer getName]]/Y
     if {[hold_slack $buffer_output] >= $hold_margin + $delay_guard} continue
-    lassign [$pin_buffer getLocation] x y
     set loads [get_pins -of_objects [get_nets -of_objects [get_pins $buffer_output]] -filter "direction == input"]
+    set x 0
+    set y 0
+    set load_iterms [lsearch -all -inline -not [[[$pin_buffer findITerm Y] getNet] getITerms] [$pin_buffer findITerm Y]]
+    foreach iterm $load_iterms {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x / double([llength $load_iterms])}]
+        set y [expr {$y + $load_y / double([llength $load_iterms])}]
+    }
     set cell [insert_buffer -buffer_cell [lindex $delay_cells end] -load_pins $loads \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name west_delay -net_name west_delay]
+        -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]] -buffer_name west_delay -net_name west_delay]
     set inst [$block findInst [get_full_name $cell]]
     if {[$pin_buffer getGroup] ne "NULL"} { [$pin_buffer getGroup] addInst $inst }
     lappend delay_inserted $inst
