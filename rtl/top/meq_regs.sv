@@ -129,6 +129,8 @@ module meq_regs
   logic [3:0] shadow_part_mask;
   logic [31:0] shadow_weight [NUM_SYMBOLS];
   logic [3:0] core_status_seen;
+  logic [1:0] busy_history;
+  logic [1:0] bist_busy_history;
   logic status_busy;
   logic status_halted;
   logic status_bist_busy;
@@ -539,9 +541,16 @@ module meq_regs
     .sync_out(core_status_seen)
   );
 
-  assign status_busy = core_status_seen[0];
-  assign status_halted = core_status_seen[1];
-  assign status_bist_busy = core_status_seen[2] || bist_request || bist_ack_seen;
+  // BUSY and BIST_BUSY fall two cycles late, so that DONE_COUNT and BIST_STATUS already show the
+  // end when they read zero, whichever synchronizer resolves first. HALTED waits for BUSY.
+  always_ff @(posedge hclk) begin
+    busy_history <= {busy_history[0], core_status_seen[0]};
+    bist_busy_history <= {bist_busy_history[0], core_status_seen[2]};
+  end
+
+  assign status_busy = core_status_seen[0] || (busy_history != 2'd0);
+  assign status_halted = core_status_seen[1] && !status_busy;
+  assign status_bist_busy = core_status_seen[2] || (bist_busy_history != 2'd0) || bist_request || bist_ack_seen;
   assign bist_done_seen = core_status_seen[3];
 
   always_ff @(posedge hclk) begin
@@ -813,12 +822,13 @@ module meq_regs
 
   // ================================================================ status to the fabric
 
+  // HALTED from halted alone, so only once the jobs taken before a fabric reset have finished
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       core_status <= 4'd0;
       core_bist_fail <= 13'd0;
     end else begin
-      core_status <= {bist_done, bist_hold, halt_pending || halted, core_busy || (outstanding != 4'd0)};
+      core_status <= {bist_done, bist_hold, halted, core_busy || (outstanding != 4'd0)};
       core_bist_fail <= bist_fail;
     end
   end
