@@ -109,6 +109,8 @@ module meq_regs
   logic [3:0] fabric_hold_count;
   logic fabric_window;
   logic fabric_quiet;
+  logic [2:0] report_hold;
+  logic report_quiet;
   logic [3:0] queue_level;
   logic queue_full;
   logic queue_empty;
@@ -128,7 +130,7 @@ module meq_regs
   logic shadow_restart;
   logic [3:0] shadow_part_mask;
   logic [31:0] shadow_weight [NUM_SYMBOLS];
-  logic [3:0] core_status_seen;
+  logic [2:0] core_status_seen;
   logic [1:0] busy_history;
   logic [1:0] bist_busy_history;
   logic status_busy;
@@ -137,7 +139,6 @@ module meq_regs
   logic bist_done_seen;
   logic bist_done_previous;
   logic [15:0] done_gray_sync;
-  logic [15:0] done_gray_delay;
   logic [15:0] done_count_next;
   logic error_toggle_sync;
   logic error_toggle_delay;
@@ -187,7 +188,8 @@ module meq_regs
   logic bist_ack;
   logic bist_fire;
   logic bist_hold;
-  logic [3:0] core_status;
+  logic [2:0] core_status;
+  logic core_bist_done;
   logic [12:0] core_bist_fail;
   logic [15:0] core_done_count;
   logic [15:0] core_done_gray;
@@ -390,13 +392,14 @@ module meq_regs
 
   // ================================================================ interrupt coalescing
 
-  // A core reset flushes what is pending, since those jobs have left the east port.
+  // A core reset flushes what is pending, and each completion that still crosses after it, since
+  // those jobs have left the east port.
   assign coalesce_threshold = (coalesce_count == 4'd0) ? 4'd1 : coalesce_count;
   assign coalesce_sum = coalesce_pending + {3'd0, job_done_event};
   assign coalesce_timer_run = (coalesce_timeout != 8'd0) && (coalesce_pending != 4'd0);
   assign coalesce_fire = (coalesce_sum >= coalesce_threshold) ||
                          (coalesce_timer_run && (coalesce_timer[13:6] >= coalesce_timeout)) ||
-                         (fabric_quiet && (coalesce_pending != 4'd0));
+                         (fabric_quiet && (coalesce_sum != 4'd0));
 
   meq_clock_gate u_coalesce_gate (
     .clk(hclk),
@@ -455,6 +458,19 @@ module meq_regs
   end
 
   assign fabric_quiet = fabric_hard || fabric_window;
+
+  // Completions, stream errors and the BIST end from before a core reset reach us up to two cycles
+  // after the reset does, so they are still taken for three cycles from its start. A fabric reset
+  // stops them at once.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      report_hold <= 3'b111;
+    end else begin
+      report_hold <= {report_hold[1:0], fabric_quiet};
+    end
+  end
+
+  assign report_quiet = !hresetn || report_hold[2];
 
   // ================================================================ job queue
 
@@ -535,10 +551,16 @@ module meq_regs
     end
   end
 
-  meq_sync #(.WIDTH(4)) u_sync_core_status (
+  meq_sync #(.WIDTH(3)) u_sync_core_status (
     .clk(hclk),
     .async_in(core_status),
     .sync_out(core_status_seen)
+  );
+
+  meq_sync u_sync_bist_done (
+    .clk(hclk),
+    .async_in(core_bist_done),
+    .sync_out(bist_done_seen)
   );
 
   // BUSY and BIST_BUSY fall two cycles late, so that DONE_COUNT and BIST_STATUS already show the
@@ -551,13 +573,12 @@ module meq_regs
   assign status_busy = core_status_seen[0] || (busy_history != 2'd0);
   assign status_halted = core_status_seen[1] && !status_busy;
   assign status_bist_busy = core_status_seen[2] || (bist_busy_history != 2'd0) || bist_request || bist_ack_seen;
-  assign bist_done_seen = core_status_seen[3];
 
   always_ff @(posedge hclk) begin
-    bist_done_previous <= fabric_quiet ? 1'b1 : bist_done_seen;
+    bist_done_previous <= report_quiet ? 1'b1 : bist_done_seen;
   end
 
-  assign bist_done_event = bist_done_seen && !bist_done_previous && !fabric_quiet;
+  assign bist_done_event = bist_done_seen && !bist_done_previous && !report_quiet;
 
   // The fail bits are stable while the done level is high, which qualifies them here.
   meq_clock_gate u_bist_status_gate (
@@ -593,26 +614,25 @@ module meq_regs
 
   // Two stages more than the core reset's synchronizer, as for the read pointer.
   always_ff @(posedge hclk) begin
-    done_gray_delay <= done_gray_sync;
     error_toggle_delay <= error_toggle_sync;
     error_toggle_previous <= error_toggle_delay;
   end
 
-  assign done_count_next = from_gray16(done_gray_delay);
-  assign job_done_event = !fabric_quiet && (done_count_next != done_count);
+  assign done_count_next = from_gray16(done_gray_sync);
+  assign job_done_event = !report_quiet && (done_count_next != done_count);
   assign stream_error_event = !fabric_quiet && (error_toggle_delay != error_toggle_previous);
 
   // LAST_TAG is stable in the core from the count's change until the next completion. The count
   // changes only with a completion event, so both registers share its gate.
   meq_clock_gate u_done_gate (
     .clk(hclk),
-    .enable(fabric_quiet || job_done_event),
+    .enable(report_quiet || job_done_event),
     .test_enable(scan_en),
     .gated_clk(done_gate_clk)
   );
 
   always_ff @(posedge done_gate_clk) begin
-    if (fabric_quiet) begin
+    if (report_quiet) begin
       done_count <= 16'd0;
       last_tag <= 18'd0;
     end else begin
@@ -694,15 +714,18 @@ module meq_regs
     end
   end
 
+  // The counts take a completion or a stream error also at the first edge of a core reset, which
+  // still sees the last cycle before it, and are cleared only once we see the fabric's hold, which
+  // starts after the fabric has taken their last step.
   meq_clock_gate u_core_done_gate (
     .clk(clk),
-    .enable(core_clear || counted_done),
+    .enable(fabric_window_seen || counted_done),
     .test_enable(scan_en),
     .gated_clk(core_done_gate_clk)
   );
 
   always_ff @(posedge core_done_gate_clk) begin
-    if (core_clear) begin
+    if (fabric_window_seen) begin
       core_done_count <= 16'd0;
       core_done_gray <= 16'd0;
     end else begin
@@ -825,16 +848,23 @@ module meq_regs
   // HALTED from halted alone, so only once the jobs taken before a fabric reset have finished
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      core_status <= 4'd0;
-      core_bist_fail <= 13'd0;
+      core_status <= 3'd0;
     end else begin
-      core_status <= {bist_done, bist_hold, halted, core_busy || (outstanding != 4'd0)};
+      core_status <= {bist_hold, halted, core_busy || (outstanding != 4'd0)};
+    end
+  end
+
+  // The BIST result is taken up to the first edge of a core reset and then kept until we see the
+  // fabric's hold, so that a test that ended just before the reset is still reported.
+  always_ff @(posedge clk) begin
+    if (!core_window || fabric_window_seen) begin
+      core_bist_done <= bist_done;
       core_bist_fail <= bist_fail;
     end
   end
 
   // checks
-  done_count_forward: assert property (@(posedge hclk) disable iff (fabric_quiet)
+  done_count_forward: assert property (@(posedge hclk) disable iff (report_quiet)
     16'(done_count_next - done_count) <= 16'd1);
 
   done_only_outstanding: assert property (@(posedge clk) disable iff (!core_rst_n)
