@@ -140,9 +140,8 @@ module meq_regs
   logic bist_done_previous;
   logic [15:0] done_gray_sync;
   logic [15:0] done_count_next;
-  logic error_toggle_sync;
-  logic error_toggle_delay;
-  logic error_toggle_previous;
+  logic [1:0] error_gray_sync;
+  logic [1:0] error_gray_previous;
   logic job_done_event;
   logic bist_done_event;
   logic stream_error_event;
@@ -194,7 +193,7 @@ module meq_regs
   logic [15:0] core_done_count;
   logic [15:0] core_done_gray;
   logic [17:0] core_last_tag;
-  logic core_error_toggle;
+  logic [1:0] core_error_gray;
   logic core_done_gate_clk;
   logic core_tag_gate_clk;
   logic applied_gate_clk;
@@ -606,21 +605,21 @@ module meq_regs
     .sync_out(done_gray_sync)
   );
 
-  meq_sync u_sync_stream_error (
+  meq_sync #(.WIDTH(2)) u_sync_stream_error (
     .clk(hclk),
-    .async_in(core_error_toggle),
-    .sync_out(error_toggle_sync)
+    .async_in(core_error_gray),
+    .sync_out(error_gray_sync)
   );
 
-  // Two stages more than the core reset's synchronizer, as for the read pointer.
   always_ff @(posedge hclk) begin
-    error_toggle_delay <= error_toggle_sync;
-    error_toggle_previous <= error_toggle_delay;
+    error_gray_previous <= error_gray_sync;
   end
 
+  // The error count can step twice in one cycle of ours, but never four times, so every step
+  // shows as a change.
   assign done_count_next = from_gray16(done_gray_sync);
   assign job_done_event = !report_quiet && (done_count_next != done_count);
-  assign stream_error_event = !fabric_quiet && (error_toggle_delay != error_toggle_previous);
+  assign stream_error_event = !report_quiet && (error_gray_sync != error_gray_previous);
 
   // LAST_TAG is stable in the core from the count's change until the next completion. The count
   // changes only with a completion event, so both registers share its gate.
@@ -745,11 +744,12 @@ module meq_regs
     core_last_tag <= job_done_tag;
   end
 
+  // two-bit Gray count of stream errors
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      core_error_toggle <= 1'b0;
+    if (fabric_window_seen) begin
+      core_error_gray <= 2'd0;
     end else if (stream_error) begin
-      core_error_toggle <= !core_error_toggle;
+      core_error_gray <= {core_error_gray[0], !core_error_gray[1]};
     end
   end
 
