@@ -1,7 +1,7 @@
 #!/bin/sh
 # Register block and March unit tests. Every normal run must pass, and every run with one spoiled
-# expectation (+break=N in regs_tb, coalesce_tb and space_tb, a wrong fail expectation in march_tb)
-# must fail.
+# expectation (+break=N in regs_tb, coalesce_tb, space_tb and events_tb, a wrong fail expectation in
+# march_tb) must fail.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/regs/sim
@@ -54,6 +54,8 @@ compile regs_tb regs_tb "$root/rtl/common/meq_sync.sv" $regs_rtl "$unit/regs_tb.
 compile regs_jitter_tb regs_tb "$unit/meq_sync_jitter.sv" $regs_rtl "$unit/regs_tb.sv"
 compile coalesce_tb coalesce_tb "$root/rtl/common/meq_sync.sv" $regs_rtl "$unit/coalesce_tb.sv"
 compile space_tb space_tb "$root/rtl/common/meq_sync.sv" $regs_rtl "$unit/space_tb.sv"
+compile events_tb events_tb "$root/rtl/common/meq_sync.sv" $regs_rtl "$unit/events_tb.sv"
+compile events_jitter_tb events_tb "$unit/meq_sync_jitter.sv" $regs_rtl "$unit/events_tb.sv"
 
 # March C-: clean memory, stuck bit, and both wrong expectations
 pass march_clean "$build/march_tb/march_tb"
@@ -97,6 +99,18 @@ for phase in 100 900; do
 done
 for test in 1 2 3 4 5; do
   must_fail "space_break$test" "$build/space_tb/space_tb" +break=$test
+done
+
+# events around resets and the order of status and counters, at two clk phases, with jittered
+# synchronizers, and one spoiled expectation per test
+for phase in 100 900; do
+  pass "events_phase$phase" "$build/events_tb/events_tb" +clk_phase=$phase
+done
+for seed in 1 2 3; do
+  pass "events_jitter_$seed" "$build/events_jitter_tb/events_jitter_tb" +verilator+seed+$seed +jitter
+done
+for test in 1 2 3 4 5 6 7; do
+  must_fail "events_break$test" "$build/events_tb/events_tb" +break=$test
 done
 
 if [ "$failures" -ne 0 ]; then
