@@ -26,6 +26,7 @@ module meq_dispatch
   input  logic core_go,
   input  logic bist_busy,
   input  logic [3:0] cfg_part_mask,
+  input  logic cfg_pending,
 
   // loader
   output logic load_start,
@@ -95,6 +96,7 @@ module meq_dispatch
 
   // sequencer
   logic seq_loaded;
+  logic seq_started;
   logic [3:0] seq_symbol;
   logic [13:0] seq_remaining;
   logic [7:0] seq_sub;
@@ -299,6 +301,7 @@ module meq_dispatch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_loaded <= 1'b0;
+      seq_started <= 1'b0;
       seq_symbol <= '0;
       seq_remaining <= '0;
       seq_sub <= '0;
@@ -312,6 +315,7 @@ module meq_dispatch
     end else if (!seq_loaded) begin
       if (count != 3'd0) begin
         seq_loaded <= 1'b1;
+        seq_started <= 1'b0;
         seq_symbol <= head_first_symbol;
         seq_remaining <= head_mask & (head_mask - 14'd1);
         seq_sub <= '0;
@@ -324,6 +328,7 @@ module meq_dispatch
         release_count <= '0;
       end
     end else if (smp_taken) begin
+      seq_started <= 1'b1;
       if (seq_last_symbol) begin
         release_count <= 9'(seq_sub) + 9'd1;
       end
@@ -363,11 +368,12 @@ module meq_dispatch
     end
   end
 
-  // The ready for a slot start is decided in the cycle before it.
+  // The ready for a slot start is decided in the cycle before it. A job that has started no RE
+  // waits for a configuration that has reached the core.
   assign est_ok = !(load_active && load_index == head) || (!load_start && ({1'b0, seq_sub} < load_written));
   assign noise_ok = rb_ready[seq_bank][seq_rb] && !(load_active && load_index == head && !load_claimed);
-  assign smp_ready_next = (slot == 3'd7) && seq_loaded && core_go && !bist_busy && (cfg_part_mask != 4'd0)
-                          && (part_wait[next_part] == 6'd0) && est_ok && noise_ok;
+  assign smp_ready_next = (slot == 3'd7) && seq_loaded && !(cfg_pending && !seq_started) && !bist_busy
+                          && (cfg_part_mask != 4'd0) && (part_wait[next_part] == 6'd0) && est_ok && noise_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -487,7 +493,9 @@ module meq_dispatch
     end
   end
 
-  // tags of jobs whose last RE has been taken
+  // Tags of jobs whose last RE has been taken. A configuration can change at a job boundary, where
+  // the sequencer's job has started no RE and none is on its way, and where the last RE taken reads
+  // its weights before the change lands.
   meq_clock_gate u_tag_gate (
     .clk(clk),
     .enable(pop),
@@ -517,7 +525,8 @@ module meq_dispatch
       end
       tag_count <= tag_count + 3'(pop) - 3'(east_done);
       core_busy <= (count != 3'd0) || (tag_count != 3'd0) || job_take;
-      job_boundary <= (count == 3'd0) && (re_stage == '0) && !job_take;
+      job_boundary <= (!seq_loaded || !seq_started) && !smp_ready_next && !ready_slot
+                      && (re_stage[1:0] == 2'd0);
     end
   end
 

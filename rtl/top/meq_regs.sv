@@ -40,6 +40,7 @@ module meq_regs
   output logic signed [15:0] cfg_weight0 [NUM_SYMBOLS],
   output logic signed [15:0] cfg_weight1 [NUM_SYMBOLS],
   output logic [3:0] cfg_part_mask,
+  output logic cfg_pending,
   output logic core_go,
 
   output logic bist_start,
@@ -178,6 +179,9 @@ module meq_regs
   logic config_request_seen;
   logic config_ack;
   logic config_pending;
+  logic config_capture;
+  logic [3:0] next_part_mask;
+  logic [31:0] next_weight [NUM_SYMBOLS];
   logic apply_now;
   logic config_valid;
   logic applied_enable;
@@ -193,6 +197,7 @@ module meq_regs
   logic core_error_toggle;
   logic core_done_gate_clk;
   logic core_tag_gate_clk;
+  logic next_gate_clk;
   logic applied_gate_clk;
 
   // ================================================================ bus
@@ -676,7 +681,7 @@ module meq_regs
       halted <= 1'b0;
     end else if (fabric_reset_rise) begin
       halt_pending <= 1'b1;
-    end else if (apply_now && shadow_restart) begin
+    end else if (config_capture && shadow_restart) begin
       halt_pending <= 1'b0;
       halted <= 1'b0;
     end else if (halt_pending && (outstanding == 4'd0)) begin
@@ -729,24 +734,58 @@ module meq_regs
     .sync_out(config_request_seen)
   );
 
-  // Apply only between jobs, with job_valid low, and not while taken jobs finish before a halt.
+  // The core takes a configuration as soon as it arrives, except while the jobs taken before a
+  // fabric reset finish, and applies the weights and the mask at the next job boundary. ENABLE and
+  // RESTART act when it arrives.
   assign config_pending = config_request_seen && !config_ack;
+  assign config_capture = config_pending && !halt_pending && !core_clear;
 
   always_ff @(posedge clk) begin
     if (core_clear) begin
       config_ack <= 1'b0;
-      apply_now <= 1'b0;
-    end else begin
-      apply_now <= config_pending && job_boundary && !job_valid && !halt_pending && !apply_now;
-      if (apply_now) begin
-        config_ack <= 1'b1;
-      end else if (!config_request_seen) begin
-        config_ack <= 1'b0;
-      end
+    end else if (config_capture) begin
+      config_ack <= 1'b1;
+    end else if (!config_request_seen) begin
+      config_ack <= 1'b0;
     end
   end
 
   // The held copy is stable from the request until our acknowledge, so it is sampled directly.
+  meq_clock_gate u_next_gate (
+    .clk(clk),
+    .enable(config_capture),
+    .test_enable(scan_en),
+    .gated_clk(next_gate_clk)
+  );
+
+  always_ff @(posedge next_gate_clk) begin
+    next_part_mask <= shadow_part_mask;
+    next_weight <= shadow_weight;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      applied_enable <= 1'b0;
+    end else if (config_capture) begin
+      applied_enable <= shadow_enable;
+    end
+  end
+
+  // A configuration taken before a fabric reset still applies to the jobs taken before it.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      cfg_pending <= 1'b0;
+      apply_now <= 1'b0;
+    end else begin
+      apply_now <= cfg_pending && job_boundary && !apply_now;
+      if (config_capture) begin
+        cfg_pending <= 1'b1;
+      end else if (apply_now) begin
+        cfg_pending <= 1'b0;
+      end
+    end
+  end
+
   meq_clock_gate u_applied_gate (
     .clk(clk),
     .enable(!core_rst_n || apply_now),
@@ -757,7 +796,6 @@ module meq_regs
   always_ff @(posedge applied_gate_clk) begin
     if (!core_rst_n) begin
       config_valid <= 1'b0;
-      applied_enable <= 1'b0;
       cfg_part_mask <= 4'hF;
       for (int symbol = 0; symbol < NUM_SYMBOLS; symbol++) begin
         cfg_weight0[symbol] <= WEIGHT_RESET[symbol][15:0];
@@ -765,11 +803,10 @@ module meq_regs
       end
     end else begin
       config_valid <= 1'b1;
-      applied_enable <= shadow_enable;
-      cfg_part_mask <= shadow_part_mask;
+      cfg_part_mask <= next_part_mask;
       for (int symbol = 0; symbol < NUM_SYMBOLS; symbol++) begin
-        cfg_weight0[symbol] <= shadow_weight[symbol][15:0];
-        cfg_weight1[symbol] <= shadow_weight[symbol][31:16];
+        cfg_weight0[symbol] <= next_weight[symbol][15:0];
+        cfg_weight1[symbol] <= next_weight[symbol][31:16];
       end
     end
   end
@@ -784,7 +821,7 @@ module meq_regs
 
   // No take once the core sees a fabric reset, so that every job taken before it is uncounted.
   assign pop_enable = config_valid && applied_enable && !halted && !halt_pending && !fabric_reset_seen &&
-                      !config_pending && !apply_now && !bist_hold;
+                      !bist_hold;
 
   // ================================================================ BIST in the core
 

@@ -61,6 +61,7 @@ module meq_top
   logic signed [15:0] cfg_weight0 [14];
   logic signed [15:0] cfg_weight1 [14];
   logic [3:0] cfg_part_mask;
+  logic cfg_pending;
   logic bist_start;
   logic bist_busy;
   logic bist_done;
@@ -186,6 +187,7 @@ module meq_top
     .cfg_weight0(cfg_weight0),
     .cfg_weight1(cfg_weight1),
     .cfg_part_mask(cfg_part_mask),
+    .cfg_pending(cfg_pending),
     .core_go(core_go),
     .bist_start(bist_start),
     .bist_busy(bist_busy),
@@ -345,6 +347,7 @@ module meq_top
     .core_go(core_go),
     .bist_busy(bist_busy),
     .cfg_part_mask(cfg_part_mask),
+    .cfg_pending(cfg_pending),
     .load_start(load_start),
     .load_rb_count(load_rb_count),
     .load_bank(load_bank),

@@ -68,6 +68,7 @@ module regs_tb;
   logic signed [15:0] cfg_weight0 [NUM_SYMBOLS];
   logic signed [15:0] cfg_weight1 [NUM_SYMBOLS];
   logic [3:0] cfg_part_mask;
+  logic cfg_pending;
   logic core_go;
   logic bist_start;
   logic bist_busy = 1'b0;
@@ -115,6 +116,7 @@ module regs_tb;
     .cfg_weight0(cfg_weight0),
     .cfg_weight1(cfg_weight1),
     .cfg_part_mask(cfg_part_mask),
+    .cfg_pending(cfg_pending),
     .core_go(core_go),
     .bist_start(bist_start),
     .bist_busy(bist_busy),
@@ -333,9 +335,13 @@ module regs_tb;
 
   // ================================================================ core model
 
-  // A job dispatches for a while, then waits for its results, and completes in take order.
+  // A job dispatches for a while, then waits for its results, and completes in take order. It
+  // starts only with no configuration waiting in the core, and then checks the applied one
+  // against its push (version -1 for a job taken in a fabric reset).
   typedef struct {
     meq_job_t desc;
+    int version;
+    bit started;
     int dispatch_left;
     int flight_left;
   } core_job_t;
@@ -358,6 +364,7 @@ module regs_tb;
   always @(posedge clk) begin
     int index;
     bit dispatching;
+    bit running;
     job_done <= 1'b0;
     if (!core_rst_n) begin
       core_jobs = {};
@@ -370,30 +377,37 @@ module regs_tb;
     end else begin
       if (job_take) begin
         expected_job_t expected;
-        bit config_ok;
         taken_count++;
+        expected.version = -1;
         if (expected_jobs.size() == 0 && stale_jobs.size() != 0 && $time < stale_until) begin
           expected = stale_jobs.pop_front();
           check(job_desc == expected.desc, $sformatf("job %h taken in a fabric reset, expected %h", job_desc, expected.desc));
+          expected.version = -1;
         end else if (expected_jobs.size() == 0) begin
           check(1'b0, $sformatf("job %h taken with none expected", job_desc));
         end else begin
           expected = expected_jobs.pop_front();
           check(job_desc == expected.desc, $sformatf("job %h taken, expected %h", job_desc, expected.desc));
-          config_ok = 1'b0;
-          for (int version = expected.version; version < versions.size(); version++) begin
-            config_ok |= config_matches(versions[version]);
-          end
-          check(config_ok, $sformatf("job %h taken with a configuration older than its push", job_desc));
         end
-        core_jobs.push_back('{job_desc, $urandom_range(dispatch_min, dispatch_max),
+        core_jobs.push_back('{job_desc, expected.version, 1'b0, $urandom_range(dispatch_min, dispatch_max),
                               $urandom_range(flight_min, flight_max)});
       end
       dispatching = 1'b0;
+      running = 1'b0;
       for (index = 0; index < core_jobs.size(); index++) begin
         if (core_jobs[index].dispatch_left > 0) begin
-          if (!dispatching) begin
+          if (!dispatching && !core_jobs[index].started && !cfg_pending) begin
+            bit config_ok;
+            config_ok = (core_jobs[index].version < 0);
+            for (int version = core_jobs[index].version; version >= 0 && version < versions.size(); version++) begin
+              config_ok |= config_matches(versions[version]);
+            end
+            check(config_ok, $sformatf("job %h started with a configuration older than its push", core_jobs[index].desc));
+            core_jobs[index].started = 1'b1;
+          end
+          if (!dispatching && core_jobs[index].started) begin
             core_jobs[index].dispatch_left--;
+            running = (core_jobs[index].dispatch_left > 0);
           end
           dispatching = 1'b1;
         end else if (core_jobs[index].flight_left > 0) begin
@@ -409,7 +423,7 @@ module regs_tb;
         void'(core_jobs.pop_front());
       end
       take_room = (core_jobs.size() < 2) && ($urandom_range(0, 3) != 0);
-      job_boundary <= !dispatching && !job_take;
+      job_boundary <= !running;
       core_busy <= (core_jobs.size() != 0) || job_take;
 
       // BIST engine stand-in
@@ -452,9 +466,9 @@ module regs_tb;
     end
   end
 
-  // The applied configuration changes only with job_valid low, and never while a job dispatches
+  // The applied configuration never changes while a job that has started dispatches. A change is
+  // seen one edge late, when job_boundary still tells the job states of the edge that made it.
   config_t applied_previous;
-  logic job_valid_previous = 1'b0;
   bit config_changed;
 
   always @(posedge clk) begin
@@ -464,17 +478,13 @@ module regs_tb;
         config_changed |= ({cfg_weight1[symbol], cfg_weight0[symbol]} != applied_previous.weight[symbol]);
       end
       if (config_changed) begin
-        check(!job_valid && !job_valid_previous, "configuration changed with job_valid high");
-        for (int index = 0; index < core_jobs.size(); index++) begin
-          check(core_jobs[index].dispatch_left == 0, "configuration changed while a job dispatches");
-        end
+        check(job_boundary, "configuration changed while a job dispatches");
       end
     end
     applied_previous.part_mask = cfg_part_mask;
     for (int symbol = 0; symbol < NUM_SYMBOLS; symbol++) begin
       applied_previous.weight[symbol] = {cfg_weight1[symbol], cfg_weight0[symbol]};
     end
-    job_valid_previous <= job_valid;
   end
 
   // No job is offered while the core is in reset, from the first edge of the reset on
