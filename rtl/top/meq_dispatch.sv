@@ -32,7 +32,7 @@ module meq_dispatch
   output logic load_start,
   output logic [4:0] load_rb_count,
   output logic load_bank,
-  output logic load_claimed,
+  output logic [4:0] load_free_rbs,
   output logic [8:0] load_limit,
   input  logic load_done,
   input  logic [8:0] load_written,
@@ -90,8 +90,7 @@ module meq_dispatch
   logic hold_valid;
   logic [7:0] hold_sub;
   logic [1:0] hold_index;
-  logic claim;
-  logic [1:0] bank_busy;
+  logic [4:0] free_rbs;
   logic [20:0] rb_ready [2];
 
   // sequencer
@@ -181,7 +180,6 @@ module meq_dispatch
       load_active <= 1'b0;
       load_index <= '0;
       load_start <= 1'b0;
-      load_claimed <= 1'b0;
       load_rb_count <= '0;
       load_bank <= 1'b0;
     end else begin
@@ -191,16 +189,10 @@ module meq_dispatch
         take_bank <= !take_bank;
         load_active <= 1'b1;
         load_index <= tail;
-        load_claimed <= 1'b0;
         load_rb_count <= job_rb_count;
         load_bank <= take_bank;
-      end else begin
-        if (load_done) begin
-          load_active <= 1'b0;
-        end
-        if (claim) begin
-          load_claimed <= 1'b1;
-        end
+      end else if (load_done) begin
+        load_active <= 1'b0;
       end
       if (pop) begin
         head <= head + 2'd1;
@@ -209,23 +201,41 @@ module meq_dispatch
     end
   end
 
-  // A bank is claimed for the load job once the job before it on that bank has taken its last RE,
-  // and its RB flags are cleared then.
-  assign claim = load_active && !load_claimed && !load_start && !bank_busy[load_bank];
+  // The load job shares its noise bank with the job two before it. That job frees the five noise
+  // words of an RB once, in its last symbol, it has taken the RB's third RE, by when the first RE has
+  // read them into the cache, and frees the whole bank with the third RE of its last RB. The
+  // exponent words need no such rule, because the load job writes them only after its estimates,
+  // which wait for the job before it to become the oldest.
+  always_comb begin
+    if (!load_distance[1]) begin
+      free_rbs = 5'd21;
+    end else if (load_distance == 2'd2 && seq_loaded && seq_last_symbol && (seq_sub_in_rb > 4'd2)) begin
+      free_rbs = (seq_rb + 5'd1 == head_rb_count) ? 5'd21 : seq_rb + 5'd1;
+    end else if (load_distance == 2'd2 && seq_loaded && seq_last_symbol) begin
+      free_rbs = seq_rb;
+    end else begin
+      free_rbs = 5'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_busy <= '0;
+      load_free_rbs <= '0;
+    end else begin
+      load_free_rbs <= free_rbs;
+    end
+  end
+
+  // RB flags of a bank, cleared when the job that read it takes its last RE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       rb_ready[0] <= '0;
       rb_ready[1] <= '0;
     end else begin
       if (pop) begin
-        bank_busy[seq_bank] <= 1'b0;
+        rb_ready[seq_bank] <= '0;
       end
-      if (claim) begin
-        bank_busy[load_bank] <= 1'b1;
-        rb_ready[load_bank] <= '0;
-      end else if (rb_complete) begin
+      if (rb_complete) begin
         rb_ready[load_bank][rb_complete_index] <= 1'b1;
       end
     end
@@ -369,9 +379,10 @@ module meq_dispatch
   end
 
   // The ready for a slot start is decided in the cycle before it. A job that has started no RE
-  // waits for a configuration that has reached the core.
+  // waits for a configuration that has reached the core, and the noise flags of its RBs are set
+  // only by its own load.
   assign est_ok = !(load_active && load_index == head) || (!load_start && ({1'b0, seq_sub} < load_written));
-  assign noise_ok = rb_ready[seq_bank][seq_rb] && !(load_active && load_index == head && !load_claimed);
+  assign noise_ok = rb_ready[seq_bank][seq_rb];
   assign smp_ready_next = (slot == 3'd7) && seq_loaded && !(cfg_pending && !seq_started) && !bist_busy
                           && (cfg_part_mask != 4'd0) && (part_wait[next_part] == 6'd0) && est_ok && noise_ok;
 

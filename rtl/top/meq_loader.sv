@@ -14,7 +14,7 @@ module meq_loader (
   input  logic load_start,
   input  logic [4:0] load_rb_count,
   input  logic load_bank,
-  input  logic load_claimed,
+  input  logic [4:0] load_free_rbs,
   input  logic [8:0] load_limit,
   output logic load_done,
   output logic [8:0] load_written,
@@ -61,6 +61,7 @@ module meq_loader (
   logic accept_last_noise;
   logic accept_last_word;
   logic [7:0] accept_sub_next;
+  logic [4:0] accept_rb_next;
   logic accept_now;
   logic accept_next;
   logic exp_block_next;
@@ -106,9 +107,12 @@ module meq_loader (
   assign accept_last_noise = (accept_rb == rb_last) && accept_word;
   assign accept_last_word = !accept_noise && (accept_sub == sub_end) && (accept_k == 2'd3);
   assign accept_sub_next = (accept_k == 2'd3) ? accept_sub + 8'd1 : accept_sub;
-  assign accept_now = accept_active && (accept_noise ? load_claimed : ({1'b0, accept_sub} < load_limit));
+  assign accept_rb_next = accept_word ? accept_rb + 5'd1 : accept_rb;
+  assign accept_now = accept_active && (accept_noise ? (accept_rb < load_free_rbs)
+                                                     : ({1'b0, accept_sub} < load_limit));
   assign accept_next = accept_active && !accept_last_word
-                       && (accept_noise ? (accept_last_noise ? (load_limit != 9'd0) : load_claimed)
+                       && (accept_noise ? (accept_last_noise ? (load_limit != 9'd0)
+                                                             : (accept_rb_next < load_free_rbs))
                                         : ({1'b0, accept_sub_next} < load_limit));
 
   // The word in the pin register must be gone by the end of the next cycle, whether or not a word

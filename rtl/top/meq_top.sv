@@ -96,7 +96,7 @@ module meq_top
   logic load_start;
   logic [4:0] load_rb_count;
   logic load_bank;
-  logic load_claimed;
+  logic [4:0] load_free_rbs;
   logic [8:0] load_limit;
   logic load_done;
   logic [8:0] load_written;
@@ -254,7 +254,7 @@ module meq_top
     .load_start(load_start),
     .load_rb_count(load_rb_count),
     .load_bank(load_bank),
-    .load_claimed(load_claimed),
+    .load_free_rbs(load_free_rbs),
     .load_limit(load_limit),
     .load_done(load_done),
     .load_written(load_written),
@@ -351,7 +351,7 @@ module meq_top
     .load_start(load_start),
     .load_rb_count(load_rb_count),
     .load_bank(load_bank),
-    .load_claimed(load_claimed),
+    .load_free_rbs(load_free_rbs),
     .load_limit(load_limit),
     .load_done(load_done),
     .load_written(load_written),

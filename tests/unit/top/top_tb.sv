@@ -315,7 +315,7 @@ module top_tb;
       needed = 0;
       if (word < 2 * rb_count[job]) begin
         if (job >= 2) begin
-          needed = last_symbol_sample(job - 2, 12 * (rb_count[job - 2] - 1)) + 1;
+          needed = last_symbol_sample(job - 2, 12 * ((word / 2 < rb_count[job - 2]) ? word / 2 : rb_count[job - 2] - 1) + 2) + 1;
         end
       end else if (job >= 1) begin
         if ((word - 2 * rb_count[job]) / 4 < 12 * rb_count[job - 1]) begin
