@@ -57,6 +57,7 @@ module meq_dispatch
   output logic [15:0] re_stage,
   output logic [3:0] re_symbol,
   output logic [4:0] cache_load,
+  output logic exp_load,
   output logic [1:0] beat_part,
   output logic beat_last,
   output logic [3:0] part_start,
@@ -467,13 +468,15 @@ module meq_dispatch
 
   assign re_symbol = re_symbol_q;
 
-  // Memory reads: the exponent word at the sample edge, the two estimate halves one and five cycles
-  // later, and the five noise words of a new RB in the next slot, clear of the following RE's
-  // exponent read.
+  // Memory reads: the two estimate halves one and five cycles after the sample edge, and for the
+  // first RE of an RB the exponent word at the sample edge and the five noise words in the next
+  // slot, clear of the following RE's exponent read. The other REs of the RB keep the exponents,
+  // which leaves the noise memory free for the next job's noise.
   assign est_read_low = re_stage[1];
   assign est_read_high = re_stage[5];
   assign est_read_address = re_sub;
-  assign noise_read = re_stage[0] || (late_reload && (|re_stage[13:9]));
+  assign noise_read = (re_stage[0] && seq_reload) || (late_reload && (|re_stage[13:9]));
+  assign exp_load = re_stage[1] && re_reload;
 
   // The same reads one cycle ahead, for the loader. A sample may be taken in any cycle in which
   // its ready is high.
@@ -487,7 +490,7 @@ module meq_dispatch
 
   assign est_read_low_next = smp_taken;
   assign est_read_high_next = re_stage[4];
-  assign noise_read_next = ready_slot || (late_reload && (|re_stage[12:8]));
+  assign noise_read_next = (ready_slot && seq_reload) || (late_reload && (|re_stage[12:8]));
 
   always_comb begin
     noise_read_address = seq_noise_base + 8'd5;

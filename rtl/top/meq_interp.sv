@@ -16,6 +16,7 @@ module meq_interp (
   input  logic [511:0] est_data,
   input  logic [63:0] noise_data,
   input  logic [4:0] cache_load,
+  input  logic exp_load,
 
   output logic [511:0] h_data,
   output logic [5:0] h_exp,
@@ -86,10 +87,10 @@ module meq_interp (
     return total;
   endfunction
 
-  // exponent word of the RB, one cycle after its read
+  // exponent word of the RB, one cycle after its read at the RB's first RE
   meq_clock_gate u_exp_gate (
     .clk(clk),
-    .enable(re_stage[1]),
+    .enable(exp_load),
     .test_enable(scan_en),
     .gated_clk(exp_gate_clk)
   );

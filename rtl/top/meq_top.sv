@@ -122,6 +122,7 @@ module meq_top
   logic [15:0] re_stage;
   logic [3:0] re_symbol;
   logic [4:0] cache_load;
+  logic exp_load;
   logic [1:0] beat_part;
   logic beat_last;
   logic [3:0] part_start;
@@ -370,6 +371,7 @@ module meq_top
     .re_stage(re_stage),
     .re_symbol(re_symbol),
     .cache_load(cache_load),
+    .exp_load(exp_load),
     .beat_part(beat_part),
     .beat_last(beat_last),
     .part_start(part_start),
@@ -387,6 +389,7 @@ module meq_top
     .est_data(est_data),
     .noise_data(noise_data),
     .cache_load(cache_load),
+    .exp_load(exp_load),
     .h_data(h_data),
     .h_exp(h_exp),
     .noise_exp(noise_exp),
