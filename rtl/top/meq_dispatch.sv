@@ -380,12 +380,14 @@ module meq_dispatch
   end
 
   // The ready for a slot start is decided in the cycle before it. A job that has started no RE
-  // waits for a configuration that has reached the core, and the noise flags of its RBs are set
-  // only by its own load.
+  // waits for a configuration that has reached the core, which the register block applies at the
+  // end of any cycle with job_boundary high, and the noise flags of its RBs are set only by its own
+  // load.
   assign est_ok = !(load_active && load_index == head) || (!load_start && ({1'b0, seq_sub} < load_written));
   assign noise_ok = rb_ready[seq_bank][seq_rb];
-  assign smp_ready_next = (slot == 3'd7) && seq_loaded && !(cfg_pending && !seq_started) && !bist_busy
-                          && (cfg_part_mask != 4'd0) && (part_wait[next_part] == 6'd0) && est_ok && noise_ok;
+  assign smp_ready_next = (slot == 3'd7) && seq_loaded && !(cfg_pending && !seq_started && !job_boundary)
+                          && !bist_busy && (cfg_part_mask != 4'd0) && (part_wait[next_part] == 6'd0) && est_ok
+                          && noise_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -540,7 +542,7 @@ module meq_dispatch
       tag_count <= tag_count + 3'(pop) - 3'(east_done);
       core_busy <= (count != 3'd0) || (tag_count != 3'd0) || job_take;
       job_boundary <= (!seq_loaded || !seq_started) && !smp_ready_next && !ready_slot
-                      && (re_stage[1:0] == 2'd0);
+                      && (re_stage[2:0] == 3'd0);
     end
   end
 

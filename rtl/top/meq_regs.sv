@@ -183,6 +183,7 @@ module meq_regs
   logic [3:0] next_part_mask;
   logic [31:0] next_weight [NUM_SYMBOLS];
   logic apply_now;
+  logic [3:0] applied_part_mask;
   logic config_valid;
   logic applied_enable;
   logic bist_request_seen;
@@ -771,18 +772,18 @@ module meq_regs
     end
   end
 
-  // A configuration taken before a fabric reset still applies to the jobs taken before it.
+  // A configuration taken before a fabric reset still applies to the jobs taken before it. The
+  // dispatcher decides a job's first RE with the mask that is applied at the end of that cycle.
+  assign apply_now = cfg_pending && job_boundary;
+  assign cfg_part_mask = apply_now ? next_part_mask : applied_part_mask;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       cfg_pending <= 1'b0;
-      apply_now <= 1'b0;
-    end else begin
-      apply_now <= cfg_pending && job_boundary && !apply_now;
-      if (config_capture) begin
-        cfg_pending <= 1'b1;
-      end else if (apply_now) begin
-        cfg_pending <= 1'b0;
-      end
+    end else if (config_capture) begin
+      cfg_pending <= 1'b1;
+    end else if (apply_now) begin
+      cfg_pending <= 1'b0;
     end
   end
 
@@ -796,14 +797,14 @@ module meq_regs
   always_ff @(posedge applied_gate_clk) begin
     if (!core_rst_n) begin
       config_valid <= 1'b0;
-      cfg_part_mask <= 4'hF;
+      applied_part_mask <= 4'hF;
       for (int symbol = 0; symbol < NUM_SYMBOLS; symbol++) begin
         cfg_weight0[symbol] <= WEIGHT_RESET[symbol][15:0];
         cfg_weight1[symbol] <= WEIGHT_RESET[symbol][31:16];
       end
     end else begin
       config_valid <= 1'b1;
-      cfg_part_mask <= next_part_mask;
+      applied_part_mask <= next_part_mask;
       for (int symbol = 0; symbol < NUM_SYMBOLS; symbol++) begin
         cfg_weight0[symbol] <= next_weight[symbol][15:0];
         cfg_weight1[symbol] <= next_weight[symbol][31:16];
