@@ -26,12 +26,13 @@ module meq_dispatch
   input  logic core_go,
   input  logic bist_busy,
   input  logic [3:0] cfg_part_mask,
+  input  logic cfg_pending,
 
   // loader
   output logic load_start,
   output logic [4:0] load_rb_count,
   output logic load_bank,
-  output logic load_claimed,
+  output logic [4:0] load_free_rbs,
   output logic [8:0] load_limit,
   input  logic load_done,
   input  logic [8:0] load_written,
@@ -56,6 +57,7 @@ module meq_dispatch
   output logic [15:0] re_stage,
   output logic [3:0] re_symbol,
   output logic [4:0] cache_load,
+  output logic exp_load,
   output logic [1:0] beat_part,
   output logic beat_last,
   output logic [3:0] part_start,
@@ -89,12 +91,12 @@ module meq_dispatch
   logic hold_valid;
   logic [7:0] hold_sub;
   logic [1:0] hold_index;
-  logic claim;
-  logic [1:0] bank_busy;
+  logic [4:0] free_rbs;
   logic [20:0] rb_ready [2];
 
   // sequencer
   logic seq_loaded;
+  logic seq_started;
   logic [3:0] seq_symbol;
   logic [13:0] seq_remaining;
   logic [7:0] seq_sub;
@@ -179,7 +181,6 @@ module meq_dispatch
       load_active <= 1'b0;
       load_index <= '0;
       load_start <= 1'b0;
-      load_claimed <= 1'b0;
       load_rb_count <= '0;
       load_bank <= 1'b0;
     end else begin
@@ -189,16 +190,10 @@ module meq_dispatch
         take_bank <= !take_bank;
         load_active <= 1'b1;
         load_index <= tail;
-        load_claimed <= 1'b0;
         load_rb_count <= job_rb_count;
         load_bank <= take_bank;
-      end else begin
-        if (load_done) begin
-          load_active <= 1'b0;
-        end
-        if (claim) begin
-          load_claimed <= 1'b1;
-        end
+      end else if (load_done) begin
+        load_active <= 1'b0;
       end
       if (pop) begin
         head <= head + 2'd1;
@@ -207,23 +202,41 @@ module meq_dispatch
     end
   end
 
-  // A bank is claimed for the load job once the job before it on that bank has taken its last RE,
-  // and its RB flags are cleared then.
-  assign claim = load_active && !load_claimed && !load_start && !bank_busy[load_bank];
+  // The load job shares its noise bank with the job two before it. That job frees the five noise
+  // words of an RB once, in its last symbol, it has taken the RB's third RE, by when the first RE has
+  // read them into the cache, and frees the whole bank with the third RE of its last RB. The
+  // exponent words need no such rule, because the load job writes them only after its estimates,
+  // which wait for the job before it to become the oldest.
+  always_comb begin
+    if (!load_distance[1]) begin
+      free_rbs = 5'd21;
+    end else if (load_distance == 2'd2 && seq_loaded && seq_last_symbol && (seq_sub_in_rb > 4'd2)) begin
+      free_rbs = (seq_rb + 5'd1 == head_rb_count) ? 5'd21 : seq_rb + 5'd1;
+    end else if (load_distance == 2'd2 && seq_loaded && seq_last_symbol) begin
+      free_rbs = seq_rb;
+    end else begin
+      free_rbs = 5'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_busy <= '0;
+      load_free_rbs <= '0;
+    end else begin
+      load_free_rbs <= free_rbs;
+    end
+  end
+
+  // RB flags of a bank, cleared when the job that read it takes its last RE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       rb_ready[0] <= '0;
       rb_ready[1] <= '0;
     end else begin
       if (pop) begin
-        bank_busy[seq_bank] <= 1'b0;
+        rb_ready[seq_bank] <= '0;
       end
-      if (claim) begin
-        bank_busy[load_bank] <= 1'b1;
-        rb_ready[load_bank] <= '0;
-      end else if (rb_complete) begin
+      if (rb_complete) begin
         rb_ready[load_bank][rb_complete_index] <= 1'b1;
       end
     end
@@ -299,6 +312,7 @@ module meq_dispatch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_loaded <= 1'b0;
+      seq_started <= 1'b0;
       seq_symbol <= '0;
       seq_remaining <= '0;
       seq_sub <= '0;
@@ -312,6 +326,7 @@ module meq_dispatch
     end else if (!seq_loaded) begin
       if (count != 3'd0) begin
         seq_loaded <= 1'b1;
+        seq_started <= 1'b0;
         seq_symbol <= head_first_symbol;
         seq_remaining <= head_mask & (head_mask - 14'd1);
         seq_sub <= '0;
@@ -324,6 +339,7 @@ module meq_dispatch
         release_count <= '0;
       end
     end else if (smp_taken) begin
+      seq_started <= 1'b1;
       if (seq_last_symbol) begin
         release_count <= 9'(seq_sub) + 9'd1;
       end
@@ -363,11 +379,15 @@ module meq_dispatch
     end
   end
 
-  // The ready for a slot start is decided in the cycle before it.
+  // The ready for a slot start is decided in the cycle before it. A job that has started no RE
+  // waits for a configuration that has reached the core, which the register block applies at the
+  // end of any cycle with job_boundary high, and the noise flags of its RBs are set only by its own
+  // load.
   assign est_ok = !(load_active && load_index == head) || (!load_start && ({1'b0, seq_sub} < load_written));
-  assign noise_ok = rb_ready[seq_bank][seq_rb] && !(load_active && load_index == head && !load_claimed);
-  assign smp_ready_next = (slot == 3'd7) && seq_loaded && core_go && !bist_busy && (cfg_part_mask != 4'd0)
-                          && (part_wait[next_part] == 6'd0) && est_ok && noise_ok;
+  assign noise_ok = rb_ready[seq_bank][seq_rb];
+  assign smp_ready_next = (slot == 3'd7) && seq_loaded && !(cfg_pending && !seq_started && !job_boundary)
+                          && !bist_busy && (cfg_part_mask != 4'd0) && (part_wait[next_part] == 6'd0) && est_ok
+                          && noise_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -450,13 +470,15 @@ module meq_dispatch
 
   assign re_symbol = re_symbol_q;
 
-  // Memory reads: the exponent word at the sample edge, the two estimate halves one and five cycles
-  // later, and the five noise words of a new RB in the next slot, clear of the following RE's
-  // exponent read.
+  // Memory reads: the two estimate halves one and five cycles after the sample edge, and for the
+  // first RE of an RB the exponent word at the sample edge and the five noise words in the next
+  // slot, clear of the following RE's exponent read. The other REs of the RB keep the exponents,
+  // which leaves the noise memory free for the next job's noise.
   assign est_read_low = re_stage[1];
   assign est_read_high = re_stage[5];
   assign est_read_address = re_sub;
-  assign noise_read = re_stage[0] || (late_reload && (|re_stage[13:9]));
+  assign noise_read = (re_stage[0] && seq_reload) || (late_reload && (|re_stage[13:9]));
+  assign exp_load = re_stage[1] && re_reload;
 
   // The same reads one cycle ahead, for the loader. A sample may be taken in any cycle in which
   // its ready is high.
@@ -470,7 +492,7 @@ module meq_dispatch
 
   assign est_read_low_next = smp_taken;
   assign est_read_high_next = re_stage[4];
-  assign noise_read_next = ready_slot || (late_reload && (|re_stage[12:8]));
+  assign noise_read_next = (ready_slot && seq_reload) || (late_reload && (|re_stage[12:8]));
 
   always_comb begin
     noise_read_address = seq_noise_base + 8'd5;
@@ -487,7 +509,9 @@ module meq_dispatch
     end
   end
 
-  // tags of jobs whose last RE has been taken
+  // Tags of jobs whose last RE has been taken. A configuration can change at a job boundary, where
+  // the sequencer's job has started no RE and none is on its way, and where the last RE taken reads
+  // its weights before the change lands.
   meq_clock_gate u_tag_gate (
     .clk(clk),
     .enable(pop),
@@ -517,7 +541,8 @@ module meq_dispatch
       end
       tag_count <= tag_count + 3'(pop) - 3'(east_done);
       core_busy <= (count != 3'd0) || (tag_count != 3'd0) || job_take;
-      job_boundary <= (count == 3'd0) && (re_stage == '0) && !job_take;
+      job_boundary <= (!seq_loaded || !seq_started) && !smp_ready_next && !ready_slot
+                      && (re_stage[2:0] == 3'd0);
     end
   end
 

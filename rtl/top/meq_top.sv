@@ -61,6 +61,7 @@ module meq_top
   logic signed [15:0] cfg_weight0 [14];
   logic signed [15:0] cfg_weight1 [14];
   logic [3:0] cfg_part_mask;
+  logic cfg_pending;
   logic bist_start;
   logic bist_busy;
   logic bist_done;
@@ -95,7 +96,7 @@ module meq_top
   logic load_start;
   logic [4:0] load_rb_count;
   logic load_bank;
-  logic load_claimed;
+  logic [4:0] load_free_rbs;
   logic [8:0] load_limit;
   logic load_done;
   logic [8:0] load_written;
@@ -121,6 +122,7 @@ module meq_top
   logic [15:0] re_stage;
   logic [3:0] re_symbol;
   logic [4:0] cache_load;
+  logic exp_load;
   logic [1:0] beat_part;
   logic beat_last;
   logic [3:0] part_start;
@@ -186,6 +188,7 @@ module meq_top
     .cfg_weight0(cfg_weight0),
     .cfg_weight1(cfg_weight1),
     .cfg_part_mask(cfg_part_mask),
+    .cfg_pending(cfg_pending),
     .core_go(core_go),
     .bist_start(bist_start),
     .bist_busy(bist_busy),
@@ -252,7 +255,7 @@ module meq_top
     .load_start(load_start),
     .load_rb_count(load_rb_count),
     .load_bank(load_bank),
-    .load_claimed(load_claimed),
+    .load_free_rbs(load_free_rbs),
     .load_limit(load_limit),
     .load_done(load_done),
     .load_written(load_written),
@@ -345,10 +348,11 @@ module meq_top
     .core_go(core_go),
     .bist_busy(bist_busy),
     .cfg_part_mask(cfg_part_mask),
+    .cfg_pending(cfg_pending),
     .load_start(load_start),
     .load_rb_count(load_rb_count),
     .load_bank(load_bank),
-    .load_claimed(load_claimed),
+    .load_free_rbs(load_free_rbs),
     .load_limit(load_limit),
     .load_done(load_done),
     .load_written(load_written),
@@ -367,6 +371,7 @@ module meq_top
     .re_stage(re_stage),
     .re_symbol(re_symbol),
     .cache_load(cache_load),
+    .exp_load(exp_load),
     .beat_part(beat_part),
     .beat_last(beat_last),
     .part_start(part_start),
@@ -384,6 +389,7 @@ module meq_top
     .est_data(est_data),
     .noise_data(noise_data),
     .cache_load(cache_load),
+    .exp_load(exp_load),
     .h_data(h_data),
     .h_exp(h_exp),
     .noise_exp(noise_exp),
