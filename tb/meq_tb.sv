@@ -429,12 +429,25 @@ module meq_tb;
   longint smp_taken = 0;
   longint last_smp_take_cycle = 0;
   realtime last_smp_take_time = 0.0;
+  realtime last_est_take_time = 0.0;
   longint smp_time_q[$];
+  longint jobs_started = 0;
+  longint flip_take_ps[$];
 
   // A partition takes an RE at most every RE_INTERVAL cycles, so with k partitions enabled
   // no k + 1 samples fit in fewer cycles, whatever the order of the partitions.
   int spacing_parts = 0;
   longint smp_history[$];
+
+  // With pace_track set, every sample must follow the one before it by exactly one slot.
+  bit pace_track = 1'b0;
+  string pace_name = "";
+  longint pace_samples = 0;
+  longint pace_first_cycle = 0;
+  longint pace_last_cycle = 0;
+  longint pace_misses = 0;
+  longint pace_changes = 0;
+  longint pace_change_misses = 0;
 
   // spacing of sample handshakes
   longint smp_gap_min = 0;
@@ -446,6 +459,8 @@ module meq_tb;
   always @(posedge clk) begin
     bit est_fire;
     bit smp_fire;
+    bit job_start_now;
+    job_start_now = 1'b0;
     est_fire = west_est_valid && west_est_ready;
     smp_fire = west_smp_valid && west_smp_ready;
     if (core_in_reset()) begin
@@ -457,9 +472,12 @@ module meq_tb;
         fail("estimate word taken while the core is in reset");
       end
       if (est_q.size() > 0) begin
-        void'(est_q.pop_front());
+        if ((est_q.pop_front() & FLIP_LAST) != 0) begin
+          flip_take_ps.push_back(time_ps($realtime));
+        end
       end
       est_taken++;
+      last_est_take_time = $realtime;
     end
 
     if (smp_fire) begin
@@ -467,7 +485,10 @@ module meq_tb;
         fail("sample word taken while the core is in reset");
       end
       if (smp_q.size() > 0) begin
-        void'(smp_q.pop_front());
+        if ((smp_q.pop_front() & JOB_START) != 0) begin
+          jobs_started++;
+          job_start_now = 1'b1;
+        end
       end
       smp_time_q.push_back(clk_cycle);
       if (spacing_parts > 0) begin
@@ -495,6 +516,25 @@ module meq_tb;
           smp_gap_count++;
         end
         smp_gap_first = 1'b0;
+      end
+      if (pace_track) begin
+        if (pace_samples > 0 && clk_cycle - last_smp_take_cycle != 8) begin
+          pace_misses++;
+          if (job_start_now) begin
+            pace_change_misses++;
+          end
+          fail($sformatf("%s: sample taken %0d cycles after the one before it, %s",
+                         pace_name, clk_cycle - last_smp_take_cycle,
+                         job_start_now ? $sformatf("at the first RE of job %0d", jobs_started) : "inside a job"));
+        end
+        if (pace_samples == 0) begin
+          pace_first_cycle = clk_cycle;
+        end
+        pace_samples++;
+        pace_last_cycle = clk_cycle;
+        if (job_start_now) begin
+          pace_changes++;
+        end
       end
       smp_taken++;
       last_smp_take_cycle = clk_cycle;
@@ -524,8 +564,8 @@ module meq_tb;
       if (!west_smp_valid || smp_fire) begin
         if (smp_q.size() > 0 && !smp_pause && $urandom_range(99) >= smp_stall_pct) begin
           west_smp_valid <= 1'b1;
-          west_smp_data <= smp_mem[smp_q[0]][127:0];
-          west_smp_exp <= smp_mem[smp_q[0]][133:128];
+          west_smp_data <= smp_mem[smp_q[0] & INDEX_MASK][127:0];
+          west_smp_exp <= smp_mem[smp_q[0] & INDEX_MASK][133:128];
         end else begin
           west_smp_valid <= 1'b0;
         end
@@ -552,6 +592,8 @@ module meq_tb;
   bit east_hold_valid = 1'b0;
   logic [134:0] east_hold;
   bit last_result_was_last = 1'b0;
+  longint east_last_ps = 0;
+  longint east_last_seen = 0;
 
   always @(posedge clk) begin
     if (core_reset_seen && !rst_n) begin
@@ -598,6 +640,10 @@ module meq_tb;
           end
           last_result_cycle = clk_cycle;
           last_result_was_last = east_last;
+          if (east_last === 1'b1) begin
+            east_last_ps = time_ps($realtime);
+            east_last_seen++;
+          end
           results++;
         end
         east_hold <= {east_last, east_exp, east_data};
@@ -1627,34 +1673,46 @@ module meq_tb;
 
   // Queues the words of a job for the sources and its results for the checker. Mask selects
   // symbols of the job's own mask, so a short job can be cut from a long one; the bench then
-  // expects east_last on the last RE that it queued.
+  // expects east_last on the last RE that it queued. A non-zero cut keeps the job's first cut RBs
+  // alone, since every RE depends only on its own RB's noise and its own subcarrier.
   // bad_last 1 drops west_est_last from the job's last word, and 2 moves it one word early,
   // which gives two wrong words in a row.
   function automatic void queue_job(int job, logic [13:0] mask, int bad_last = 0,
-                                    bit expect_results = 1'b1);
+                                    bit expect_results = 1'b1, int cut = 0);
     int rbs;
+    int kept;
     int rank;
     int words;
     int first;
+    int queued;
     rbs = job_rbs(job);
-    words = 50 * rbs;
+    kept = cut > 0 && cut < rbs ? cut : rbs;
+    words = 50 * kept;
     for (int w = 0; w < words; w++) begin
       int entry;
-      entry = job_est_base[job] + w;
-      if ((bad_last == 1 && w == words - 1) || (bad_last == 2 && w >= words - 2)) begin
+      bit last;
+      entry = job_est_base[job] + (w < 2 * kept ? w : w - 2 * kept + 2 * rbs);
+      case (bad_last)
+        1: last = 1'b0;
+        2: last = w == words - 2;
+        default: last = w == words - 1;
+      endcase
+      if (last != est_mem[entry][262]) begin
         entry |= FLIP_LAST;
       end
       est_q.push_back(entry);
     end
     rank = 0;
+    queued = 0;
     first = exp_q.size();
     for (int l = 0; l < 14; l++) begin
       if (job_mask(job)[l]) begin
         if (mask[l]) begin
-          for (int re = 0; re < 12 * rbs; re++) begin
+          for (int re = 0; re < 12 * kept; re++) begin
             int index;
             index = job_smp_base[job] + 12 * rbs * rank + re;
-            smp_q.push_back(index);
+            smp_q.push_back(queued == 0 ? index | JOB_START : index);
+            queued++;
             if (expect_results) begin
               exp_q.push_back(index);
             end
@@ -1675,17 +1733,17 @@ module meq_tb;
     return {job_lo[job][31:8], tag};
   endfunction
 
-  function automatic logic [31:0] desc_hi_of(int job, logic [13:0] mask);
-    return {13'd0, mask, job_hi[job][4:0]};
+  function automatic logic [31:0] desc_hi_of(int job, logic [13:0] mask, int cut = 0);
+    return {13'd0, mask, cut > 0 && cut < job_rbs(job) ? 5'(cut) : job_hi[job][4:0]};
   endfunction
 
-  task automatic push_job(int job, logic [13:0] mask, logic [7:0] tag, int bad_last = 0);
+  task automatic push_job(int job, logic [13:0] mask, logic [7:0] tag, int bad_last = 0, int cut = 0);
     logic [31:0] lo;
     lo = desc_lo_of(job, tag);
     bus_add(1'b1, ADDR_DESC_LO, lo);
-    bus_add(1'b1, ADDR_DESC_HI, desc_hi_of(job, mask));
+    bus_add(1'b1, ADDR_DESC_HI, desc_hi_of(job, mask, cut));
     bus_run();
-    queue_job(job, mask, bad_last);
+    queue_job(job, mask, bad_last, 1'b1, cut);
     last_pushed_lo = lo[17:0];
   endtask
 
