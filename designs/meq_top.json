@@ -85,7 +85,11 @@
       "+test=bist_fault +sram_fault=u_hmem +fail_bits=aa0",
       "+test=exponents +seed=3",
       "+test=weights",
-      "+test=bist_fault +sram_fault=u_s +fail_bits=155f"
+      "+test=bist_fault +sram_fault=u_s +fail_bits=155f",
+      "+test=mask_zero",
+      "+test=mask_zero_running",
+      "+test=config_traffic",
+      "+test=short_job"
     ]
   },
   "spec": "doc/interface.rst",

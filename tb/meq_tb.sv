@@ -409,8 +409,10 @@ module meq_tb;
 
   // west sources
 
-  // Queue entries are word indices; bit 30 of an estimate entry inverts west_est_last.
+  // Queue entries are word indices; bit 30 of an estimate entry inverts west_est_last, and bit 28
+  // marks a word whose take time is kept.
   localparam int FLIP_LAST = 1 << 30;
+  localparam int WATCH_TAKE = 1 << 28;
 
   // Result entries carry the expected east_last and the start of a job beside the index
   localparam int EXPECT_LAST = 1 << 30;
@@ -432,7 +434,7 @@ module meq_tb;
   realtime last_est_take_time = 0.0;
   longint smp_time_q[$];
   longint jobs_started = 0;
-  longint flip_take_ps[$];
+  longint watch_take_ps[$];
 
   // A partition takes an RE at most every RE_INTERVAL cycles, so with k partitions enabled
   // no k + 1 samples fit in fewer cycles, whatever the order of the partitions.
@@ -472,8 +474,8 @@ module meq_tb;
         fail("estimate word taken while the core is in reset");
       end
       if (est_q.size() > 0) begin
-        if ((est_q.pop_front() & FLIP_LAST) != 0) begin
-          flip_take_ps.push_back(time_ps($realtime));
+        if ((est_q.pop_front() & WATCH_TAKE) != 0) begin
+          watch_take_ps.push_back(time_ps($realtime));
         end
       end
       est_taken++;
@@ -530,11 +532,11 @@ module meq_tb;
         if (pace_samples == 0) begin
           pace_first_cycle = clk_cycle;
         end
-        pace_samples++;
-        pace_last_cycle = clk_cycle;
-        if (job_start_now) begin
+        if (job_start_now && pace_samples > 0) begin
           pace_changes++;
         end
+        pace_samples++;
+        pace_last_cycle = clk_cycle;
       end
       smp_taken++;
       last_smp_take_cycle = clk_cycle;
@@ -1699,6 +1701,9 @@ module meq_tb;
       endcase
       if (last != est_mem[entry][262]) begin
         entry |= FLIP_LAST;
+      end
+      if ((bad_last == 1 && w == words - 1) || (bad_last == 2 && w >= words - 2)) begin
+        entry |= WATCH_TAKE;
       end
       est_q.push_back(entry);
     end
@@ -3357,6 +3362,275 @@ module meq_tb;
     reg_expect(ADDR_DONE_COUNT, 32'(pushed));
   endtask
 
+  // partition mask zero
+
+  // Waits for the queued words and results, and returns whether they all went within the limit
+  task automatic drain_within(longint limit_cycles, output bit drained);
+    longint start;
+    start = clk_cycle;
+    while ((exp_q.size() > 0 || est_q.size() > 0 || smp_q.size() > 0) && clk_cycle - start < limit_cycles) begin
+      @(posedge clk);
+    end
+    drained = exp_q.size() == 0 && est_q.size() == 0 && smp_q.size() == 0;
+    repeat (8) @(posedge clk);
+  endtask
+
+  // A job that waits under PART_MASK zero must run once a non-zero mask is written, and the engine
+  // must go back to idle and take later jobs.
+  task automatic release_mask(int job, int done, string what);
+    bit drained;
+    logic [31:0] status;
+    reg_write(ADDR_PART_MASK, 32'hf);
+    smp_history.delete();
+    spacing_parts = 4;
+    drain_within(40000, drained);
+    if (!drained) begin
+      reg_read(ADDR_STATUS, status);
+      fail($sformatf("%s: %0d of the waiting job's samples still not taken 40 us after PART_MASK was written 0xF, STATUS 0x%02h",
+                     what, smp_q.size(), status));
+      flush_streams();
+      drop_in_flight();
+      return;
+    end
+    wait_config();
+    reg_expect(ADDR_STATUS, status_word(1'b0, 0), STATUS_MASK);
+    reg_expect(ADDR_DONE_COUNT, 32'(done));
+    reg_expect(ADDR_LAST_TAG, {14'd0, last_pushed_lo});
+    push_job(job, 14'h0018, 8'h7e, 0, 2);
+    drain_within(20000, drained);
+    if (!drained) begin
+      fail($sformatf("%s: a later job did not run", what));
+    end
+    reg_expect(ADDR_DONE_COUNT, 32'(done + 1));
+    reg_expect(ADDR_LAST_TAG, {14'd0, last_pushed_lo});
+  endtask
+
+  // A one-RB job pushed under PART_MASK zero, and the mask written 0xF 1,500 hclk cycles later
+  task automatic test_mask_zero();
+    int job;
+    job = case_first_job[main_slot];
+    configure(main_slot, 4'h0, 3'b000);
+    wait_config();
+    push_job(job, 14'h0008, 8'h01, 0, 1);
+    repeat (1500) hclk_tick();
+    $display("mask zero: %0d of 50 estimate words taken", est_taken);
+    if (smp_taken != 0) begin
+      fail("sample words taken with PART_MASK zero");
+    end
+    release_mask(job, 1, "job pushed under PART_MASK zero");
+  endtask
+
+  // PART_MASK written zero while a job runs: that job ends with its own mask, the next one waits,
+  // and the mask written 0xF 1,500 hclk cycles later lets it run
+  task automatic test_mask_zero_running();
+    int job;
+    longint smp_before;
+    longint first_results;
+    job = case_first_job[main_slot];
+    configure(main_slot, 4'hf, 3'b000);
+    wait_config();
+    push_job(job, 14'h0030, 8'h01, 0, 3);
+    first_results = exp_q.size();
+    wait_results(1);
+    reg_write(ADDR_PART_MASK, 32'h0);
+    push_job(job, 14'h0008, 8'h02, 0, 1);
+    wait_results(first_results, 20000);
+    if (results != first_results) begin
+      fail($sformatf("the job running when PART_MASK was written zero sent %0d of its %0d results", results,
+                     first_results));
+    end
+    smp_before = smp_taken;
+    repeat (1500) hclk_tick();
+    if (smp_taken != smp_before) begin
+      fail("sample words of a job pushed after PART_MASK was written zero taken under that mask");
+    end
+    release_mask(job, 2, "job pushed after PART_MASK was written zero in a job");
+  endtask
+
+  // throughput at job changes
+
+  function automatic void pace_start(string name);
+    pace_name = name;
+    pace_samples = 0;
+    pace_misses = 0;
+    pace_changes = 0;
+    pace_change_misses = 0;
+    pace_track = 1'b1;
+  endfunction
+
+  function automatic void pace_report(string figure);
+    real cycles_per_re;
+    pace_track = 1'b0;
+    cycles_per_re = pace_samples > 1 ? real'(pace_last_cycle - pace_first_cycle) / real'(pace_samples - 1) : 0.0;
+    $display("%s: %0d samples, %0d job changes, %0d gaps (%0d at a job change), %0.3f cycles per RE", pace_name,
+             pace_samples, pace_changes, pace_misses, pace_change_misses, cycles_per_re);
+    $display("FIGURE %s %0.3f", figure, cycles_per_re);
+  endfunction
+
+  // A random symbol of a non-zero mask
+  function automatic int random_symbol(logic [13:0] mask);
+    int l;
+    do begin
+      l = $urandom_range(13);
+    end while (!mask[l]);
+    return l;
+  endfunction
+
+  // One or two symbols of a mask, the first of them preferred when it is in the mask
+  function automatic logic [13:0] pick_symbols(logic [13:0] allowed, int preferred);
+    logic [13:0] mask;
+    mask = '0;
+    if (preferred >= 0 && allowed[preferred]) begin
+      mask[preferred] = 1'b1;
+    end else begin
+      mask[random_symbol(allowed)] = 1'b1;
+    end
+    if ($urandom_range(1) == 1 && (allowed & ~mask) != 0) begin
+      mask[random_symbol(allowed & ~mask)] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  // Full load with a configuration write every 20 to 60 hclk cycles. A write changes the weights of
+  // a symbol that no waiting job uses, so that every job has one set of weights that it must use:
+  // a job running at the write keeps the old ones and a job pushed after it takes the new ones. The
+  // next job pushed uses that symbol when it can. Other writes give a weight, CTRL or PART_MASK
+  // the value that it holds.
+  task automatic test_config_traffic();
+    localparam int JOBS = 40;
+    logic [13:0] pushed_masks [JOBS];
+    logic [13:0] case_weight;
+    logic [13:0] alike;
+    int pushed;
+    int started_base;
+    int recent;
+    int writes [4];
+    longint next_write;
+    for (int l = 0; l < 14; l++) begin
+      case_weight[l] = 1'b0;
+      alike[l] = case_weights[main_slot][l] == RESET_WEIGHTS[l];
+    end
+    writes = '{0, 0, 0, 0};
+    configure(-1, 4'hf, 3'b000, 1'b0);
+    wait_config();
+    started_base = int'(jobs_started);
+    pace_start("configuration writes in traffic");
+    pushed = 0;
+    recent = -1;
+    next_write = -1;
+    while (jobs_started - started_base < JOBS) begin
+      int started;
+      started = int'(jobs_started) - started_base;
+      if (pushed < JOBS && pushed - started < 5) begin
+        bit from_case;
+        logic [13:0] allowed;
+        int job;
+        int cut;
+        from_case = 1'($urandom_range(1));
+        allowed = from_case ? (case_weight | alike) : (~case_weight | alike) & 14'h3bf7;
+        if (allowed == 0) begin
+          from_case = !from_case;
+          allowed = from_case ? (case_weight | alike) : (~case_weight | alike) & 14'h3bf7;
+        end
+        cut = $urandom_range(1, 3);
+        if (from_case) begin
+          job = case_first_job[main_slot];
+        end else begin
+          job = case_first_job[other_slot] + $urandom_range(case_jobs[other_slot] - 1);
+        end
+        pushed_masks[pushed] = pick_symbols(allowed, recent);
+        recent = -1;
+        push_job(job, pushed_masks[pushed], 8'(pushed + 1), 0, cut);
+        pushed++;
+        if (pushed == 5) begin
+          reg_write(ADDR_CTRL, 32'h1);
+          next_write = bus_done[0].data_end + $urandom_range(20, 60);
+        end
+      end else if (next_write >= 0 && tick_index >= next_write) begin
+        int kind;
+        logic [13:0] waiting;
+        int l;
+        waiting = '0;
+        for (int n = started; n < pushed; n++) begin
+          waiting |= pushed_masks[n];
+        end
+        kind = $urandom_range(9);
+        if (kind < 4 && (~waiting & ~alike) != 0) begin
+          l = random_symbol(~waiting & ~alike);
+          case_weight[l] = !case_weight[l];
+          recent = l;
+          writes[0]++;
+          reg_write(ADDR_WEIGHT + 12'(4 * l), case_weight[l] ? case_weights[main_slot][l] : RESET_WEIGHTS[l]);
+        end else if (kind < 6) begin
+          l = $urandom_range(13);
+          writes[1]++;
+          reg_write(ADDR_WEIGHT + 12'(4 * l), case_weight[l] ? case_weights[main_slot][l] : RESET_WEIGHTS[l]);
+        end else if (kind < 8) begin
+          writes[2]++;
+          reg_write(ADDR_CTRL, 32'h1);
+        end else begin
+          writes[3]++;
+          reg_write(ADDR_PART_MASK, 32'hf);
+        end
+        next_write = bus_done[0].data_end + $urandom_range(20, 60);
+      end else begin
+        hclk_tick();
+      end
+    end
+    wait_drained();
+    $display("configuration writes: %0d weight changes, %0d weights, %0d CTRL and %0d PART_MASK with held values",
+             writes[0], writes[1], writes[2], writes[3]);
+    pace_report("config_traffic_cycles_per_re");
+    reg_expect(ADDR_DONE_COUNT, 32'(JOBS));
+    reg_expect(ADDR_LAST_TAG, {14'd0, last_pushed_lo});
+  endtask
+
+  // Pushes jobs of the given sizes in one or two symbols each, with at most five waiting to start
+  task automatic push_sizes(int sizes[$], ref int tag);
+    int first;
+    int started_base;
+    first = case_first_job[main_slot];
+    started_base = int'(jobs_started);
+    foreach (sizes[n]) begin
+      int job;
+      while (n - (int'(jobs_started) - started_base) >= 5) begin
+        hclk_tick();
+      end
+      job = first + $urandom_range(case_jobs[main_slot] - 1);
+      while (job_rbs(job) < sizes[n]) begin
+        job = first + $urandom_range(case_jobs[main_slot] - 1);
+      end
+      push_job(job, pick_symbols(job_mask(job), -1), 8'(tag), 0, sizes[n]);
+      tag++;
+    end
+  endtask
+
+  // A one-RB job between two of 21 RBs, then a repeating mix of sizes, all at 8 cycles per RE
+  task automatic test_short_job();
+    int first;
+    int tag;
+    int mix[$];
+    first = case_first_job[main_slot];
+    configure(-1, 4'hf, 3'b000);
+    wait_config();
+    pace_start("21, 1 and 21 RBs in symbols 5, 6 and 7");
+    push_job(first, 14'h0020, 8'h01);
+    push_job(first + 2, 14'h0040, 8'h02);
+    push_job(first + 3, 14'h0080, 8'h03);
+    wait_drained();
+    pace_report("short_job_cycles_per_re");
+    tag = 4;
+    mix.delete();
+    for (int round = 0; round < 2; round++) begin
+      mix = {mix, 21, 1, 21, 1, 1, 21, 2, 20, 1, 3};
+    end
+    pace_start("a mix of 21, 1, 21, 1, 1, 21, 2, 20, 1 and 3 RBs");
+    push_sizes(mix, tag);
+    wait_drained();
+    pace_report("size_mix_cycles_per_re");
+    reg_expect(ADDR_DONE_COUNT, 32'(tag - 1));
+  endtask
+
   // run selection
 
   initial begin
@@ -3399,11 +3673,16 @@ module meq_tb;
       "weights": main_case = "weights";
       "core_reset": main_case = "weights";
       "stalls": main_case = "exponents";
+      "mask_zero": main_case = "weights";
+      "mask_zero_running": main_case = "weights";
+      "config_traffic": main_case = "weights";
+      "short_job": main_case = "workload";
       default: main_case = "smoke";
     endcase
     case (test_name)
       "exponents": other_case = "ignored_fields";
       "weights": other_case = "edges";
+      "config_traffic": other_case = "workload";
       default: other_case = "";
     endcase
     void'($value$plusargs("case=%s", main_case));
@@ -3442,6 +3721,10 @@ module meq_tb;
       end
       "exponents": test_exponents();
       "weights": test_weights();
+      "mask_zero": test_mask_zero();
+      "mask_zero_running": test_mask_zero_running();
+      "config_traffic": test_config_traffic();
+      "short_job": test_short_job();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (200) @(posedge clk);
