@@ -89,7 +89,10 @@
       "+test=mask_zero",
       "+test=mask_zero_running",
       "+test=config_traffic",
-      "+test=short_job"
+      "+test=short_job",
+      "+test=halt_after_jobs",
+      "+test=done_before_reset",
+      "+test=error_pair"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3631,6 +3631,248 @@ module meq_tb;
     reg_expect(ADDR_DONE_COUNT, 32'(tag - 1));
   endtask
 
+  // fabric reset with a job in the core
+
+  // A 6-RB job whose estimates come in about 30% of cycles, and a fabric reset of two hclk cycles
+  // once 46 of its words are taken. STATUS is then read in every cycle. HALTED may read one only
+  // after the job has taken its last west word, and must read one once it has finished.
+  task automatic test_halt_after_jobs();
+    int job;
+    int hit;
+    longint est_before;
+    longint est_at_read;
+    longint smp_at_read;
+    longint halted_ps;
+    longint words_end_ps;
+    longint reset_ps;
+    job = case_first_job[main_slot];
+    configure(-1, 4'hf, 3'b000);
+    wait_config();
+    est_stall_pct = 70;
+    est_before = est_taken;
+    push_job(job, 14'h0010, 8'h01, 0, 6);
+    wait (est_taken - est_before >= 46);
+    hclk_tick();
+    hresetn = 1'b0;
+    reset_ps = time_ps($realtime);
+    repeat (2) hclk_tick();
+    hresetn = 1'b1;
+    bus_poll(ADDR_STATUS, 32'(1 << ST_HALTED), 32'(1 << ST_HALTED), 4000, hit);
+    est_at_read = est_taken;
+    smp_at_read = smp_taken;
+    wait_quiet(1500);
+    est_stall_pct = 0;
+    if (est_q.size() != 0 || smp_q.size() != 0 || exp_q.size() != 0) begin
+      fail($sformatf("the job taken before the fabric reset stopped with %0d estimate words, %0d samples and %0d results left",
+                     est_q.size(), smp_q.size(), exp_q.size()));
+    end
+    words_end_ps = time_ps(last_est_take_time > last_smp_take_time ? last_est_take_time : last_smp_take_time);
+    if (hit < 0) begin
+      fail("STATUS.HALTED never read one after the fabric reset");
+    end else begin
+      halted_ps = edge_ps(bus_done[hit].data_end);
+      $display("halt: after the fabric reset, the last west word taken at %0d ns, the last result at %0d ns and the first HALTED read at %0d ns",
+               (words_end_ps - reset_ps) / 1000, (east_last_ps - reset_ps) / 1000, (halted_ps - reset_ps) / 1000);
+      if (halted_ps < words_end_ps) begin
+        fail($sformatf("STATUS.HALTED read one %0.3f us after the fabric reset while the job taken before it still took %0d estimate and %0d sample words, the last %0.3f us later",
+                       real'(halted_ps - reset_ps) / 1.0e6, est_taken - est_at_read, smp_taken - smp_at_read,
+                       real'(words_end_ps - halted_ps) / 1.0e6));
+      end
+    end
+    reg_expect(ADDR_STATUS, status_word(1'b0, 0, 1'b1), STATUS_MASK);
+    reg_expect(ADDR_DONE_COUNT, 32'd0);
+
+    // restart with fresh sources
+    flush_streams();
+    reg_write(ADDR_CTRL, 32'h3);
+    wait_config();
+    reg_expect(ADDR_STATUS, status_word(1'b0, 0), STATUS_MASK);
+    push_job(job, 14'h0010, 8'h02, 0, 2);
+    wait_drained();
+    reg_expect(ADDR_DONE_COUNT, 32'd1);
+    reg_expect(ADDR_LAST_TAG, {14'd0, last_pushed_lo});
+  endtask
+
+  // core reset right after a job's last result
+
+  // Phase of a time against the hclk edges, in ps from the last rising edge
+  function automatic longint hclk_phase_ps(longint t);
+    return (t - 733) % (2 * HCLK_HALF_PS);
+  endfunction
+
+  // One job of twelve REs, and rst_n falling offset_ps after the edge that samples its last result.
+  // DONE_COUNT or LAST_TAG is read in every cycle from before that edge until after the core reset,
+  // and must show the job before it restarts at zero. JOB_DONE must be set and irq must rise.
+  task automatic reset_after_done(int job, int offset_ps, int count, bit read_tag, logic [7:0] tag,
+                                  output longint phase_ps, output bit missed);
+    longint seen;
+    longint last_ps;
+    logic [11:0] address;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [31:0] status;
+    bit shown;
+    string what;
+    address = read_tag ? ADDR_LAST_TAG : ADDR_DONE_COUNT;
+    mask = read_tag ? 32'h0003ffff : 32'h0000ffff;
+    reg_write(ADDR_IRQ_COALESCE, 32'(count));
+    reg_write(ADDR_IRQ_STATUS, 32'hf);
+    wait_config();
+    repeat ($urandom_range(0, 40)) hclk_tick();
+    irq_set_edges.delete();
+    seen = east_last_seen;
+    push_job(job, 14'h0001, tag, 0, 1);
+    expected = read_tag ? {14'd0, last_pushed_lo} : 32'd1;
+    last_ps = 0;
+    fork
+      begin
+        while (smp_q.size() > 0) begin
+          @(posedge clk);
+        end
+        for (int n = 0; n < 120; n++) begin
+          bus_add(1'b0, address);
+        end
+        bus_run();
+      end
+      begin
+        wait (east_last_seen > seen);
+        last_ps = east_last_ps;
+        #((last_ps + offset_ps - time_ps($realtime)) / 1000.0);
+        rst_n = 1'b0;
+        drop_in_flight();
+        repeat (3) @(posedge clk);
+        #0.3;
+        rst_n = 1'b1;
+      end
+    join
+    phase_ps = hclk_phase_ps(last_ps);
+    what = $sformatf("rst_n %0.1f ns after the last result (hclk phase %0.3f ns, COUNT %0d)", offset_ps / 1000.0,
+                     phase_ps / 1000.0, count);
+    shown = 1'b0;
+    foreach (bus_done[i]) begin
+      if (((bus_done[i].rdata ^ expected) & mask) == 0) begin
+        shown = 1'b1;
+      end
+    end
+    missed = !shown;
+    if (!shown) begin
+      fail($sformatf("%s: %s never read %0d before it restarted", what, read_tag ? "LAST_TAG" : "DONE_COUNT",
+                     expected));
+    end
+    if ((bus_done[bus_done.size() - 1].rdata & mask) != 0) begin
+      fail($sformatf("%s: %s did not restart at zero", what, read_tag ? "LAST_TAG" : "DONE_COUNT"));
+    end
+    wait (rst_n && rst_rise_edges >= 2);
+    repeat (12) hclk_tick();
+    wait_config();
+    reg_read(ADDR_IRQ_STATUS, status);
+    if (!status[0]) begin
+      missed = 1'b1;
+      fail($sformatf("%s: JOB_DONE not set", what));
+    end
+    if (irq_set_edges.size() == 0) begin
+      missed = 1'b1;
+      fail($sformatf("%s: irq never rose", what));
+    end
+    check_irq(3'b000, 3'b000);
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+  endtask
+
+  // Offsets of 0.4 to 3.9 ns, each at every eighth of the hclk period
+  task automatic test_done_before_reset();
+    int offsets_ps [5] = '{400, 1000, 2000, 3000, 3900};
+    int job;
+    int point;
+    job = case_first_job[main_slot];
+    configure(-1, 4'hf, 3'b001);
+    wait_config();
+    point = 0;
+    foreach (offsets_ps[o]) begin
+      bit covered [8];
+      int tries;
+      int missing;
+      int missed_jobs;
+      covered = '{default: 1'b0};
+      tries = 0;
+      missing = 8;
+      missed_jobs = 0;
+      while (missing > 0 && tries < 48) begin
+        longint phase_ps;
+        bit missed;
+        reset_after_done(job, offsets_ps[o], point % 2 == 1 ? 3 : 1, (point / 2) % 2 == 1, 8'(8'h20 + point),
+                         phase_ps, missed);
+        missed_jobs += int'(missed);
+        if (!covered[phase_ps / 250]) begin
+          covered[phase_ps / 250] = 1'b1;
+          missing--;
+        end
+        tries++;
+        point++;
+      end
+      $display("core reset %0.1f ns after the last result: %0d jobs, %0d of 8 hclk phases, %0d jobs not reported",
+               offsets_ps[o] / 1000.0, tries, 8 - missing, missed_jobs);
+      if (missing > 0) begin
+        fail($sformatf("core reset %0.1f ns after the last result: %0d hclk phases not reached", offsets_ps[o] / 1000.0,
+                       missing));
+      end
+    end
+  endtask
+
+  // two disagreeing words in a row
+
+  // One-RB jobs with west_est_last on word 48 in place of word 49, until the two words have been
+  // taken on consecutive edges twice at every eighth of the hclk period. IRQ_STATUS is read and
+  // cleared after each job, and STREAM_ERROR must be set every time.
+  task automatic test_error_pair();
+    int job;
+    int jobs;
+    int missing;
+    int misses;
+    int covered [8];
+    logic [31:0] status;
+    job = case_first_job[main_slot];
+    configure(-1, 4'hf, 3'b101);
+    wait_config();
+    covered = '{default: 0};
+    missing = 16;
+    jobs = 0;
+    misses = 0;
+    while (missing > 0 && jobs < 96) begin
+      longint phase_ps;
+      repeat ($urandom_range(0, 24)) hclk_tick();
+      watch_take_ps.delete();
+      push_job(job, 14'h0001, 8'(jobs + 1), 2, 1);
+      wait_drained();
+      jobs++;
+      if (watch_take_ps.size() != 2) begin
+        fail($sformatf("job %0d: %0d of words 48 and 49 seen taken", jobs, watch_take_ps.size()));
+        continue;
+      end
+      phase_ps = hclk_phase_ps(watch_take_ps[0]);
+      if (watch_take_ps[1] - watch_take_ps[0] != clk_high_ps + clk_low_ps) begin
+        $display("stream error: words 48 and 49 of job %0d taken %0d ps apart", jobs, watch_take_ps[1] - watch_take_ps[0]);
+      end else if (covered[phase_ps / 250] < 2) begin
+        covered[phase_ps / 250]++;
+        missing--;
+      end
+      reg_read(ADDR_IRQ_STATUS, status);
+      if (!status[2]) begin
+        misses++;
+        fail($sformatf("job %0d: STREAM_ERROR clear after words 48 and 49 disagreed with the descriptor, taken %0d ps apart at hclk phase %0.3f ns",
+                       jobs, watch_take_ps[1] - watch_take_ps[0], phase_ps / 1000.0));
+      end
+      check_irq(3'b001, 3'b001);
+      reg_write(ADDR_IRQ_STATUS, 32'h5);
+      check_irq(3'b000);
+    end
+    $display("stream error: %0d jobs, STREAM_ERROR missed %0d times", jobs, misses);
+    if (missing > 0) begin
+      fail($sformatf("stream error: %0d of the 16 word pairs on consecutive edges, two in each eighth of the hclk period, not reached",
+                     missing));
+    end
+    reg_expect(ADDR_DONE_COUNT, 32'(jobs));
+  endtask
+
   // run selection
 
   initial begin
@@ -3677,6 +3919,7 @@ module meq_tb;
       "mask_zero_running": main_case = "weights";
       "config_traffic": main_case = "weights";
       "short_job": main_case = "workload";
+      "halt_after_jobs": main_case = "workload";
       default: main_case = "smoke";
     endcase
     case (test_name)
@@ -3725,6 +3968,9 @@ module meq_tb;
       "mask_zero_running": test_mask_zero_running();
       "config_traffic": test_config_traffic();
       "short_job": test_short_job();
+      "halt_after_jobs": test_halt_after_jobs();
+      "done_before_reset": test_done_before_reset();
+      "error_pair": test_error_pair();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (200) @(posedge clk);
@@ -3740,7 +3986,8 @@ module meq_tb;
   // watchdog
   initial begin
     longint limit_ns;
-    limit_ns = $test$plusargs("test=workload") || $test$plusargs("test=bus") ? 200000 : 100000;
+    limit_ns = $test$plusargs("test=workload") || $test$plusargs("test=bus") || $test$plusargs("test=done_before_reset")
+               ? 200000 : 100000;
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(limit_ns * 1.0);
     fail("watchdog expired");
