@@ -76,23 +76,16 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=one_part",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=bus",
-      "+test=stalls +seed=7",
+      "+test=one_part,mask_zero,mask_zero_running",
+      "+test=core_reset,done_before_reset",
+      "+test=fabric_reset,halt_after_jobs",
+      "+test=bus,error_pair",
+      "+test=stalls,short_job +seed=7",
       "+test=bist",
       "+test=bist_fault +sram_fault=u_hmem +fail_bits=aa0",
       "+test=exponents +seed=3",
-      "+test=weights",
-      "+test=bist_fault +sram_fault=u_s +fail_bits=155f",
-      "+test=mask_zero",
-      "+test=mask_zero_running",
-      "+test=config_traffic",
-      "+test=short_job",
-      "+test=halt_after_jobs",
-      "+test=done_before_reset",
-      "+test=error_pair"
+      "+test=weights,config_traffic",
+      "+test=bist_fault +sram_fault=u_s +fail_bits=155f"
     ]
   },
   "spec": "doc/interface.rst",

@@ -450,6 +450,7 @@ module meq_tb;
   longint pace_misses = 0;
   longint pace_changes = 0;
   longint pace_change_misses = 0;
+  longint pace_job_base = 0;
 
   // spacing of sample handshakes
   longint smp_gap_min = 0;
@@ -527,7 +528,8 @@ module meq_tb;
           end
           fail($sformatf("%s: sample taken %0d cycles after the one before it, %s",
                          pace_name, clk_cycle - last_smp_take_cycle,
-                         job_start_now ? $sformatf("at the first RE of job %0d", jobs_started) : "inside a job"));
+                         job_start_now ? $sformatf("at the first RE of job %0d", jobs_started - pace_job_base)
+                                       : "inside a job"));
         end
         if (pace_samples == 0) begin
           pace_first_cycle = clk_cycle;
@@ -3455,16 +3457,16 @@ module meq_tb;
     pace_misses = 0;
     pace_changes = 0;
     pace_change_misses = 0;
+    pace_job_base = jobs_started;
     pace_track = 1'b1;
   endfunction
 
-  function automatic void pace_report(string figure);
+  function automatic void pace_report();
     real cycles_per_re;
     pace_track = 1'b0;
     cycles_per_re = pace_samples > 1 ? real'(pace_last_cycle - pace_first_cycle) / real'(pace_samples - 1) : 0.0;
     $display("%s: %0d samples, %0d job changes, %0d gaps (%0d at a job change), %0.3f cycles per RE", pace_name,
              pace_samples, pace_changes, pace_misses, pace_change_misses, cycles_per_re);
-    $display("FIGURE %s %0.3f", figure, cycles_per_re);
   endfunction
 
   // A random symbol of a non-zero mask
@@ -3580,7 +3582,7 @@ module meq_tb;
     wait_drained();
     $display("configuration writes: %0d weight changes, %0d weights, %0d CTRL and %0d PART_MASK with held values",
              writes[0], writes[1], writes[2], writes[3]);
-    pace_report("config_traffic_cycles_per_re");
+    pace_report();
     reg_expect(ADDR_DONE_COUNT, 32'(JOBS));
     reg_expect(ADDR_LAST_TAG, {14'd0, last_pushed_lo});
   endtask
@@ -3618,7 +3620,7 @@ module meq_tb;
     push_job(first + 2, 14'h0040, 8'h02);
     push_job(first + 3, 14'h0080, 8'h03);
     wait_drained();
-    pace_report("short_job_cycles_per_re");
+    pace_report();
     tag = 4;
     mix.delete();
     for (int round = 0; round < 2; round++) begin
@@ -3627,7 +3629,7 @@ module meq_tb;
     pace_start("a mix of 21, 1, 21, 1, 1, 21, 2, 20, 1 and 3 RBs");
     push_sizes(mix, tag);
     wait_drained();
-    pace_report("size_mix_cycles_per_re");
+    pace_report();
     reg_expect(ADDR_DONE_COUNT, 32'(tag - 1));
   endtask
 
@@ -3875,13 +3877,129 @@ module meq_tb;
 
   // run selection
 
-  initial begin
+  // A run takes one test or several, separated by commas (+test=bus,error_pair). Each test after the
+  // first starts from both resets, with fresh sources, queues, models and vectors.
+  string run_tests[$];
+
+  function automatic void split_tests(string text);
+    int start;
+    run_tests.delete();
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        run_tests.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // Loads the vectors that a test uses and returns whether they all loaded
+  task automatic load_test_cases(string name, output bit loaded);
     string main_case;
     string other_case;
-    int seed;
+    int range_slot;
+    case_count = 0;
+    job_count = 0;
+    est_loaded = 0;
+    smp_loaded = 0;
+    main_slot = -1;
+    other_slot = -1;
+    case (name)
+      "workload": main_case = "workload";
+      "exponents": main_case = "exponents";
+      "weights": main_case = "weights";
+      "core_reset": main_case = "weights";
+      "stalls": main_case = "exponents";
+      "mask_zero": main_case = "weights";
+      "mask_zero_running": main_case = "weights";
+      "config_traffic": main_case = "weights";
+      "short_job": main_case = "workload";
+      "halt_after_jobs": main_case = "workload";
+      default: main_case = "smoke";
+    endcase
+    case (name)
+      "exponents": other_case = "ignored_fields";
+      "weights": other_case = "edges";
+      "config_traffic": other_case = "workload";
+      default: other_case = "";
+    endcase
+    void'($value$plusargs("case=%s", main_case));
+    load_case(main_case, main_slot);
+    if (other_case != "") begin
+      load_case(other_case, other_slot);
+    end
+
+    // both ends of the float range ride along with the exponents
+    range_slot = 0;
+    if (name == "exponents") begin
+      load_case("range_ends", range_slot);
+    end
+    loaded = main_slot >= 0 && (other_case == "" || other_slot >= 0) && range_slot >= 0;
+  endtask
+
+  // Both domains into reset together, so that the core does not halt, and the bench back to its start
+  task automatic restart_run();
+    flush_streams();
+    drop_in_flight();
+    est_stall_pct = 0;
+    smp_stall_pct = 0;
+    est_pause = 1'b0;
+    smp_pause = 1'b0;
+    spacing_parts = 0;
+    smp_gap_track = 1'b0;
+    pace_track = 1'b0;
+    hclk_tick();
+    rst_n = 1'b0;
+    #0.3;
+    hresetn = 1'b0;
+    power_up();
+    est_taken = 0;
+    smp_taken = 0;
+    results = 0;
+  endtask
+
+  task automatic run_test(string name);
     logic [12:0] fail_bits;
     logic [12:0] fail_bits_again;
-    int range_slot;
+    $display("test %s", name);
+    case (name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "one_part": test_one_part();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "bus": test_bus();
+      "stalls": test_stalls();
+      "bist": test_bist(13'd0);
+      "bist_fault": begin
+        fail_bits = 13'd0;
+        if (!$value$plusargs("fail_bits=%h", fail_bits) || fail_bits == 0) begin
+          fail("bist_fault needs +fail_bits=HEX, the expected BIST_STATUS bits 16:4");
+        end
+        fail_bits_again = fail_bits;
+        void'($value$plusargs("fail_bits_again=%h", fail_bits_again));
+        test_bist(fail_bits, fail_bits_again);
+      end
+      "exponents": test_exponents();
+      "weights": test_weights();
+      "mask_zero": test_mask_zero();
+      "mask_zero_running": test_mask_zero_running();
+      "config_traffic": test_config_traffic();
+      "short_job": test_short_job();
+      "halt_after_jobs": test_halt_after_jobs();
+      "done_before_reset": test_done_before_reset();
+      "error_pair": test_error_pair();
+      default: fail({"unknown test ", name});
+    endcase
+    repeat (200) @(posedge clk);
+    if (exp_q.size() != 0) begin
+      fail($sformatf("%s: %0d results never came", name, exp_q.size()));
+    end
+  endtask
+
+  initial begin
+    int seed;
+    bit loaded;
     rst_n = 1'b1;
     hresetn = 1'b0;
     west_est_valid = 1'b0;
@@ -3909,73 +4027,19 @@ module meq_tb;
       void'($urandom(seed));
     end
     void'($value$plusargs("test=%s", test_name));
-    case (test_name)
-      "workload": main_case = "workload";
-      "exponents": main_case = "exponents";
-      "weights": main_case = "weights";
-      "core_reset": main_case = "weights";
-      "stalls": main_case = "exponents";
-      "mask_zero": main_case = "weights";
-      "mask_zero_running": main_case = "weights";
-      "config_traffic": main_case = "weights";
-      "short_job": main_case = "workload";
-      "halt_after_jobs": main_case = "workload";
-      default: main_case = "smoke";
-    endcase
-    case (test_name)
-      "exponents": other_case = "ignored_fields";
-      "weights": other_case = "edges";
-      "config_traffic": other_case = "workload";
-      default: other_case = "";
-    endcase
-    void'($value$plusargs("case=%s", main_case));
-    load_case(main_case, main_slot);
-    if (other_case != "") begin
-      load_case(other_case, other_slot);
-    end
-
-    // both ends of the float range ride along with the exponents
-    range_slot = 0;
-    if (test_name == "exponents") begin
-      load_case("range_ends", range_slot);
-    end
-    if (main_slot < 0 || (other_case != "" && other_slot < 0) || range_slot < 0) begin
-      finish_run();
-    end
-
-    power_up();
-    case (test_name)
-      "workload": test_workload();
-      "idle": test_idle();
-      "one_part": test_one_part();
-      "core_reset": test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "bus": test_bus();
-      "stalls": test_stalls();
-      "bist": test_bist(13'd0);
-      "bist_fault": begin
-        fail_bits = 13'd0;
-        if (!$value$plusargs("fail_bits=%h", fail_bits) || fail_bits == 0) begin
-          fail("bist_fault needs +fail_bits=HEX, the expected BIST_STATUS bits 16:4");
-        end
-        fail_bits_again = fail_bits;
-        void'($value$plusargs("fail_bits_again=%h", fail_bits_again));
-        test_bist(fail_bits, fail_bits_again);
+    split_tests(test_name);
+    foreach (run_tests[i]) begin
+      if (i > 0) begin
+        restart_run();
       end
-      "exponents": test_exponents();
-      "weights": test_weights();
-      "mask_zero": test_mask_zero();
-      "mask_zero_running": test_mask_zero_running();
-      "config_traffic": test_config_traffic();
-      "short_job": test_short_job();
-      "halt_after_jobs": test_halt_after_jobs();
-      "done_before_reset": test_done_before_reset();
-      "error_pair": test_error_pair();
-      default: fail({"unknown test ", test_name});
-    endcase
-    repeat (200) @(posedge clk);
-    if (exp_q.size() != 0) begin
-      fail($sformatf("%0d results never came", exp_q.size()));
+      load_test_cases(run_tests[i], loaded);
+      if (!loaded) begin
+        finish_run();
+      end
+      if (i == 0) begin
+        power_up();
+      end
+      run_test(run_tests[i]);
     end
     $display("completions: %0d, crossing delay %0d to %0d ps, at most %0d model states", arrival_ps.size(),
              delay_low, delay_high, model_state_peak);
@@ -3983,11 +4047,17 @@ module meq_tb;
     finish_run();
   end
 
-  // watchdog
+  // watchdog, from the tests of the run
   initial begin
     longint limit_ns;
-    limit_ns = $test$plusargs("test=workload") || $test$plusargs("test=bus") || $test$plusargs("test=done_before_reset")
-               ? 200000 : 100000;
+    #0.2;
+    limit_ns = 0;
+    foreach (run_tests[i]) begin
+      case (run_tests[i])
+        "workload", "bus", "done_before_reset": limit_ns += 200000;
+        default: limit_ns += 100000;
+      endcase
+    end
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(limit_ns * 1.0);
     fail("watchdog expired");
