@@ -3637,7 +3637,8 @@ module meq_tb;
 
   // A 6-RB job whose estimates come in about 30% of cycles, and a fabric reset of two hclk cycles
   // once 46 of its words are taken. STATUS is then read in every cycle. HALTED may read one only
-  // after the job has taken its last west word, and must read one once it has finished.
+  // after the job has taken its last west word and its last result has left, and must read one
+  // then.
   task automatic test_halt_after_jobs();
     int job;
     int hit;
@@ -3679,6 +3680,9 @@ module meq_tb;
         fail($sformatf("STATUS.HALTED read one %0.3f us after the fabric reset while the job taken before it still took %0d estimate and %0d sample words, the last %0.3f us later",
                        real'(halted_ps - reset_ps) / 1.0e6, est_taken - est_at_read, smp_taken - smp_at_read,
                        real'(words_end_ps - halted_ps) / 1.0e6));
+      end else if (halted_ps < east_last_ps) begin
+        fail($sformatf("STATUS.HALTED read one %0d ns before the last result of the job taken before the fabric reset left",
+                       (east_last_ps - halted_ps) / 1000));
       end
     end
     reg_expect(ADDR_STATUS, status_word(1'b0, 0, 1'b1), STATUS_MASK);
