@@ -3505,8 +3505,11 @@ module meq_tb;
     logic [13:0] alike;
     int pushed;
     int started_base;
+    int finished_base;
     int recent;
     int writes [4];
+    int follow_pushes;
+    int running_changes;
     longint next_write;
     for (int l = 0; l < 14; l++) begin
       case_weight[l] = 1'b0;
@@ -3516,6 +3519,9 @@ module meq_tb;
     configure(-1, 4'hf, 3'b000, 1'b0);
     wait_config();
     started_base = int'(jobs_started);
+    finished_base = int'(east_last_seen);
+    follow_pushes = 0;
+    running_changes = 0;
     pace_start("configuration writes in traffic");
     pushed = 0;
     recent = -1;
@@ -3528,7 +3534,7 @@ module meq_tb;
         logic [13:0] allowed;
         int job;
         int cut;
-        from_case = 1'($urandom_range(1));
+        from_case = recent >= 0 ? case_weight[recent] : 1'($urandom_range(1));
         allowed = from_case ? (case_weight | alike) : (~case_weight | alike) & 14'h3bf7;
         if (allowed == 0) begin
           from_case = !from_case;
@@ -3541,6 +3547,9 @@ module meq_tb;
           job = case_first_job[other_slot] + $urandom_range(case_jobs[other_slot] - 1);
         end
         pushed_masks[pushed] = pick_symbols(allowed, recent);
+        if (recent >= 0 && pushed_masks[pushed][recent]) begin
+          follow_pushes++;
+        end
         recent = -1;
         push_job(job, pushed_masks[pushed], 8'(pushed + 1), 0, cut);
         pushed++;
@@ -3551,10 +3560,15 @@ module meq_tb;
       end else if (next_write >= 0 && tick_index >= next_write) begin
         int kind;
         logic [13:0] waiting;
+        logic [13:0] running;
         int l;
         waiting = '0;
+        running = '0;
         for (int n = started; n < pushed; n++) begin
           waiting |= pushed_masks[n];
+        end
+        for (int n = int'(east_last_seen) - finished_base; n < started; n++) begin
+          running |= pushed_masks[n];
         end
         kind = $urandom_range(9);
         if (kind < 4 && (~waiting & ~alike) != 0) begin
@@ -3562,6 +3576,7 @@ module meq_tb;
           case_weight[l] = !case_weight[l];
           recent = l;
           writes[0]++;
+          running_changes += int'(running[l]);
           reg_write(ADDR_WEIGHT + 12'(4 * l), case_weight[l] ? case_weights[main_slot][l] : RESET_WEIGHTS[l]);
         end else if (kind < 6) begin
           l = $urandom_range(13);
@@ -3582,6 +3597,8 @@ module meq_tb;
     wait_drained();
     $display("configuration writes: %0d weight changes, %0d weights, %0d CTRL and %0d PART_MASK with held values",
              writes[0], writes[1], writes[2], writes[3]);
+    $display("configuration writes: %0d changes of a symbol that a running job uses, %0d jobs pushed next with the changed symbol",
+             running_changes, follow_pushes);
     pace_report();
     reg_expect(ADDR_DONE_COUNT, 32'(JOBS));
     reg_expect(ADDR_LAST_TAG, {14'd0, last_pushed_lo});
