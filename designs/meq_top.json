@@ -76,15 +76,15 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=one_part",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=bus",
-      "+test=stalls +seed=7",
+      "+test=one_part,mask_zero,mask_zero_running",
+      "+test=core_reset,done_before_reset",
+      "+test=fabric_reset,halt_after_jobs",
+      "+test=bus,error_pair",
+      "+test=stalls,short_job +seed=7",
       "+test=bist",
       "+test=bist_fault +sram_fault=u_hmem +fail_bits=aa0",
       "+test=exponents +seed=3",
-      "+test=weights",
+      "+test=weights,config_traffic",
       "+test=bist_fault +sram_fault=u_s +fail_bits=155f"
     ]
   },

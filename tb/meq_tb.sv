@@ -409,8 +409,10 @@ module meq_tb;
 
   // west sources
 
-  // Queue entries are word indices; bit 30 of an estimate entry inverts west_est_last.
+  // Queue entries are word indices; bit 30 of an estimate entry inverts west_est_last, and bit 28
+  // marks a word whose take time is kept.
   localparam int FLIP_LAST = 1 << 30;
+  localparam int WATCH_TAKE = 1 << 28;
 
   // Result entries carry the expected east_last and the start of a job beside the index
   localparam int EXPECT_LAST = 1 << 30;
@@ -429,12 +431,26 @@ module meq_tb;
   longint smp_taken = 0;
   longint last_smp_take_cycle = 0;
   realtime last_smp_take_time = 0.0;
+  realtime last_est_take_time = 0.0;
   longint smp_time_q[$];
+  longint jobs_started = 0;
+  longint watch_take_ps[$];
 
   // A partition takes an RE at most every RE_INTERVAL cycles, so with k partitions enabled
   // no k + 1 samples fit in fewer cycles, whatever the order of the partitions.
   int spacing_parts = 0;
   longint smp_history[$];
+
+  // With pace_track set, every sample must follow the one before it by exactly one slot.
+  bit pace_track = 1'b0;
+  string pace_name = "";
+  longint pace_samples = 0;
+  longint pace_first_cycle = 0;
+  longint pace_last_cycle = 0;
+  longint pace_misses = 0;
+  longint pace_changes = 0;
+  longint pace_change_misses = 0;
+  longint pace_job_base = 0;
 
   // spacing of sample handshakes
   longint smp_gap_min = 0;
@@ -446,6 +462,8 @@ module meq_tb;
   always @(posedge clk) begin
     bit est_fire;
     bit smp_fire;
+    bit job_start_now;
+    job_start_now = 1'b0;
     est_fire = west_est_valid && west_est_ready;
     smp_fire = west_smp_valid && west_smp_ready;
     if (core_in_reset()) begin
@@ -457,9 +475,12 @@ module meq_tb;
         fail("estimate word taken while the core is in reset");
       end
       if (est_q.size() > 0) begin
-        void'(est_q.pop_front());
+        if ((est_q.pop_front() & WATCH_TAKE) != 0) begin
+          watch_take_ps.push_back(time_ps($realtime));
+        end
       end
       est_taken++;
+      last_est_take_time = $realtime;
     end
 
     if (smp_fire) begin
@@ -467,7 +488,10 @@ module meq_tb;
         fail("sample word taken while the core is in reset");
       end
       if (smp_q.size() > 0) begin
-        void'(smp_q.pop_front());
+        if ((smp_q.pop_front() & JOB_START) != 0) begin
+          jobs_started++;
+          job_start_now = 1'b1;
+        end
       end
       smp_time_q.push_back(clk_cycle);
       if (spacing_parts > 0) begin
@@ -495,6 +519,26 @@ module meq_tb;
           smp_gap_count++;
         end
         smp_gap_first = 1'b0;
+      end
+      if (pace_track) begin
+        if (pace_samples > 0 && clk_cycle - last_smp_take_cycle != 8) begin
+          pace_misses++;
+          if (job_start_now) begin
+            pace_change_misses++;
+          end
+          fail($sformatf("%s: sample taken %0d cycles after the one before it, %s",
+                         pace_name, clk_cycle - last_smp_take_cycle,
+                         job_start_now ? $sformatf("at the first RE of job %0d", jobs_started - pace_job_base)
+                                       : "inside a job"));
+        end
+        if (pace_samples == 0) begin
+          pace_first_cycle = clk_cycle;
+        end
+        if (job_start_now && pace_samples > 0) begin
+          pace_changes++;
+        end
+        pace_samples++;
+        pace_last_cycle = clk_cycle;
       end
       smp_taken++;
       last_smp_take_cycle = clk_cycle;
@@ -524,8 +568,8 @@ module meq_tb;
       if (!west_smp_valid || smp_fire) begin
         if (smp_q.size() > 0 && !smp_pause && $urandom_range(99) >= smp_stall_pct) begin
           west_smp_valid <= 1'b1;
-          west_smp_data <= smp_mem[smp_q[0]][127:0];
-          west_smp_exp <= smp_mem[smp_q[0]][133:128];
+          west_smp_data <= smp_mem[smp_q[0] & INDEX_MASK][127:0];
+          west_smp_exp <= smp_mem[smp_q[0] & INDEX_MASK][133:128];
         end else begin
           west_smp_valid <= 1'b0;
         end
@@ -552,6 +596,8 @@ module meq_tb;
   bit east_hold_valid = 1'b0;
   logic [134:0] east_hold;
   bit last_result_was_last = 1'b0;
+  longint east_last_ps = 0;
+  longint east_last_seen = 0;
 
   always @(posedge clk) begin
     if (core_reset_seen && !rst_n) begin
@@ -598,6 +644,10 @@ module meq_tb;
           end
           last_result_cycle = clk_cycle;
           last_result_was_last = east_last;
+          if (east_last === 1'b1) begin
+            east_last_ps = time_ps($realtime);
+            east_last_seen++;
+          end
           results++;
         end
         east_hold <= {east_last, east_exp, east_data};
@@ -1627,34 +1677,49 @@ module meq_tb;
 
   // Queues the words of a job for the sources and its results for the checker. Mask selects
   // symbols of the job's own mask, so a short job can be cut from a long one; the bench then
-  // expects east_last on the last RE that it queued.
+  // expects east_last on the last RE that it queued. A non-zero cut keeps the job's first cut RBs
+  // alone, since every RE depends only on its own RB's noise and its own subcarrier.
   // bad_last 1 drops west_est_last from the job's last word, and 2 moves it one word early,
   // which gives two wrong words in a row.
   function automatic void queue_job(int job, logic [13:0] mask, int bad_last = 0,
-                                    bit expect_results = 1'b1);
+                                    bit expect_results = 1'b1, int cut = 0);
     int rbs;
+    int kept;
     int rank;
     int words;
     int first;
+    int queued;
     rbs = job_rbs(job);
-    words = 50 * rbs;
+    kept = cut > 0 && cut < rbs ? cut : rbs;
+    words = 50 * kept;
     for (int w = 0; w < words; w++) begin
       int entry;
-      entry = job_est_base[job] + w;
-      if ((bad_last == 1 && w == words - 1) || (bad_last == 2 && w >= words - 2)) begin
+      bit last;
+      entry = job_est_base[job] + (w < 2 * kept ? w : w - 2 * kept + 2 * rbs);
+      case (bad_last)
+        1: last = 1'b0;
+        2: last = w == words - 2;
+        default: last = w == words - 1;
+      endcase
+      if (last != est_mem[entry][262]) begin
         entry |= FLIP_LAST;
+      end
+      if ((bad_last == 1 && w == words - 1) || (bad_last == 2 && w >= words - 2)) begin
+        entry |= WATCH_TAKE;
       end
       est_q.push_back(entry);
     end
     rank = 0;
+    queued = 0;
     first = exp_q.size();
     for (int l = 0; l < 14; l++) begin
       if (job_mask(job)[l]) begin
         if (mask[l]) begin
-          for (int re = 0; re < 12 * rbs; re++) begin
+          for (int re = 0; re < 12 * kept; re++) begin
             int index;
             index = job_smp_base[job] + 12 * rbs * rank + re;
-            smp_q.push_back(index);
+            smp_q.push_back(queued == 0 ? index | JOB_START : index);
+            queued++;
             if (expect_results) begin
               exp_q.push_back(index);
             end
@@ -1675,17 +1740,17 @@ module meq_tb;
     return {job_lo[job][31:8], tag};
   endfunction
 
-  function automatic logic [31:0] desc_hi_of(int job, logic [13:0] mask);
-    return {13'd0, mask, job_hi[job][4:0]};
+  function automatic logic [31:0] desc_hi_of(int job, logic [13:0] mask, int cut = 0);
+    return {13'd0, mask, cut > 0 && cut < job_rbs(job) ? 5'(cut) : job_hi[job][4:0]};
   endfunction
 
-  task automatic push_job(int job, logic [13:0] mask, logic [7:0] tag, int bad_last = 0);
+  task automatic push_job(int job, logic [13:0] mask, logic [7:0] tag, int bad_last = 0, int cut = 0);
     logic [31:0] lo;
     lo = desc_lo_of(job, tag);
     bus_add(1'b1, ADDR_DESC_LO, lo);
-    bus_add(1'b1, ADDR_DESC_HI, desc_hi_of(job, mask));
+    bus_add(1'b1, ADDR_DESC_HI, desc_hi_of(job, mask, cut));
     bus_run();
-    queue_job(job, mask, bad_last);
+    queue_job(job, mask, bad_last, 1'b1, cut);
     last_pushed_lo = lo[17:0];
   endtask
 
@@ -3299,15 +3364,663 @@ module meq_tb;
     reg_expect(ADDR_DONE_COUNT, 32'(pushed));
   endtask
 
+  // partition mask zero
+
+  // Waits for the queued words and results, and returns whether they all went within the limit
+  task automatic drain_within(longint limit_cycles, output bit drained);
+    longint start;
+    start = clk_cycle;
+    while ((exp_q.size() > 0 || est_q.size() > 0 || smp_q.size() > 0) && clk_cycle - start < limit_cycles) begin
+      @(posedge clk);
+    end
+    drained = exp_q.size() == 0 && est_q.size() == 0 && smp_q.size() == 0;
+    repeat (8) @(posedge clk);
+  endtask
+
+  // A job that waits under PART_MASK zero must run once a non-zero mask is written, and the engine
+  // must go back to idle and take later jobs.
+  task automatic release_mask(int job, int done, string what);
+    bit drained;
+    logic [31:0] status;
+    reg_write(ADDR_PART_MASK, 32'hf);
+    smp_history.delete();
+    spacing_parts = 4;
+    drain_within(40000, drained);
+    if (!drained) begin
+      reg_read(ADDR_STATUS, status);
+      fail($sformatf("%s: %0d of the waiting job's samples still not taken 40 us after PART_MASK was written 0xF, STATUS 0x%02h",
+                     what, smp_q.size(), status));
+      flush_streams();
+      drop_in_flight();
+      return;
+    end
+    wait_config();
+    reg_expect(ADDR_STATUS, status_word(1'b0, 0), STATUS_MASK);
+    reg_expect(ADDR_DONE_COUNT, 32'(done));
+    reg_expect(ADDR_LAST_TAG, {14'd0, last_pushed_lo});
+    push_job(job, 14'h0018, 8'h7e, 0, 2);
+    drain_within(20000, drained);
+    if (!drained) begin
+      fail($sformatf("%s: a later job did not run", what));
+    end
+    reg_expect(ADDR_DONE_COUNT, 32'(done + 1));
+    reg_expect(ADDR_LAST_TAG, {14'd0, last_pushed_lo});
+  endtask
+
+  // A one-RB job pushed under PART_MASK zero, and the mask written 0xF 1,500 hclk cycles later
+  task automatic test_mask_zero();
+    int job;
+    job = case_first_job[main_slot];
+    configure(main_slot, 4'h0, 3'b000);
+    wait_config();
+    push_job(job, 14'h0008, 8'h01, 0, 1);
+    repeat (1500) hclk_tick();
+    $display("mask zero: %0d of 50 estimate words taken", est_taken);
+    if (smp_taken != 0) begin
+      fail("sample words taken with PART_MASK zero");
+    end
+    release_mask(job, 1, "job pushed under PART_MASK zero");
+  endtask
+
+  // PART_MASK written zero while a job runs: that job ends with its own mask, the next one waits,
+  // and the mask written 0xF 1,500 hclk cycles later lets it run
+  task automatic test_mask_zero_running();
+    int job;
+    longint smp_before;
+    longint first_results;
+    job = case_first_job[main_slot];
+    configure(main_slot, 4'hf, 3'b000);
+    wait_config();
+    push_job(job, 14'h0030, 8'h01, 0, 3);
+    first_results = exp_q.size();
+    wait_results(1);
+    reg_write(ADDR_PART_MASK, 32'h0);
+    push_job(job, 14'h0008, 8'h02, 0, 1);
+    wait_results(first_results, 20000);
+    if (results != first_results) begin
+      fail($sformatf("the job running when PART_MASK was written zero sent %0d of its %0d results", results,
+                     first_results));
+    end
+    smp_before = smp_taken;
+    repeat (1500) hclk_tick();
+    if (smp_taken != smp_before) begin
+      fail("sample words of a job pushed after PART_MASK was written zero taken under that mask");
+    end
+    release_mask(job, 2, "job pushed after PART_MASK was written zero in a job");
+  endtask
+
+  // throughput at job changes
+
+  function automatic void pace_start(string name);
+    pace_name = name;
+    pace_samples = 0;
+    pace_misses = 0;
+    pace_changes = 0;
+    pace_change_misses = 0;
+    pace_job_base = jobs_started;
+    pace_track = 1'b1;
+  endfunction
+
+  function automatic void pace_report();
+    real cycles_per_re;
+    pace_track = 1'b0;
+    cycles_per_re = pace_samples > 1 ? real'(pace_last_cycle - pace_first_cycle) / real'(pace_samples - 1) : 0.0;
+    $display("%s: %0d samples, %0d job changes, %0d gaps (%0d at a job change), %0.3f cycles per RE", pace_name,
+             pace_samples, pace_changes, pace_misses, pace_change_misses, cycles_per_re);
+  endfunction
+
+  // A random symbol of a non-zero mask
+  function automatic int random_symbol(logic [13:0] mask);
+    int l;
+    do begin
+      l = $urandom_range(13);
+    end while (!mask[l]);
+    return l;
+  endfunction
+
+  // One or two symbols of a mask, the first of them preferred when it is in the mask
+  function automatic logic [13:0] pick_symbols(logic [13:0] allowed, int preferred);
+    logic [13:0] mask;
+    mask = '0;
+    if (preferred >= 0 && allowed[preferred]) begin
+      mask[preferred] = 1'b1;
+    end else begin
+      mask[random_symbol(allowed)] = 1'b1;
+    end
+    if ($urandom_range(1) == 1 && (allowed & ~mask) != 0) begin
+      mask[random_symbol(allowed & ~mask)] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  // Full load with a configuration write every 20 to 60 hclk cycles. A write changes the weights of
+  // a symbol that no waiting job uses, so that every job has one set of weights that it must use:
+  // a job running at the write keeps the old ones and a job pushed after it takes the new ones. The
+  // next job pushed uses that symbol when it can. Other writes give a weight, CTRL or PART_MASK
+  // the value that it holds.
+  task automatic test_config_traffic();
+    localparam int JOBS = 40;
+    logic [13:0] pushed_masks [JOBS];
+    logic [13:0] case_weight;
+    logic [13:0] alike;
+    int pushed;
+    int started_base;
+    int finished_base;
+    int recent;
+    int writes [4];
+    int follow_pushes;
+    int running_changes;
+    longint next_write;
+    for (int l = 0; l < 14; l++) begin
+      case_weight[l] = 1'b0;
+      alike[l] = case_weights[main_slot][l] == RESET_WEIGHTS[l];
+    end
+    writes = '{0, 0, 0, 0};
+    configure(-1, 4'hf, 3'b000, 1'b0);
+    wait_config();
+    started_base = int'(jobs_started);
+    finished_base = int'(east_last_seen);
+    follow_pushes = 0;
+    running_changes = 0;
+    pace_start("configuration writes in traffic");
+    pushed = 0;
+    recent = -1;
+    next_write = -1;
+    while (jobs_started - started_base < JOBS) begin
+      int started;
+      started = int'(jobs_started) - started_base;
+      if (pushed < JOBS && pushed - started < 5) begin
+        bit from_case;
+        logic [13:0] allowed;
+        int job;
+        int cut;
+        from_case = recent >= 0 ? case_weight[recent] : 1'($urandom_range(1));
+        allowed = from_case ? (case_weight | alike) : (~case_weight | alike) & 14'h3bf7;
+        if (allowed == 0) begin
+          from_case = !from_case;
+          allowed = from_case ? (case_weight | alike) : (~case_weight | alike) & 14'h3bf7;
+        end
+        cut = $urandom_range(1, 3);
+        if (from_case) begin
+          job = case_first_job[main_slot];
+        end else begin
+          job = case_first_job[other_slot] + $urandom_range(case_jobs[other_slot] - 1);
+        end
+        pushed_masks[pushed] = pick_symbols(allowed, recent);
+        if (recent >= 0 && pushed_masks[pushed][recent]) begin
+          follow_pushes++;
+        end
+        recent = -1;
+        push_job(job, pushed_masks[pushed], 8'(pushed + 1), 0, cut);
+        pushed++;
+        if (pushed == 5) begin
+          reg_write(ADDR_CTRL, 32'h1);
+          next_write = bus_done[0].data_end + $urandom_range(20, 60);
+        end
+      end else if (next_write >= 0 && tick_index >= next_write) begin
+        int kind;
+        logic [13:0] waiting;
+        logic [13:0] running;
+        int l;
+        waiting = '0;
+        running = '0;
+        for (int n = started; n < pushed; n++) begin
+          waiting |= pushed_masks[n];
+        end
+        for (int n = int'(east_last_seen) - finished_base; n < started; n++) begin
+          running |= pushed_masks[n];
+        end
+        kind = $urandom_range(9);
+        if (kind < 4 && (~waiting & ~alike) != 0) begin
+          l = random_symbol(~waiting & ~alike);
+          case_weight[l] = !case_weight[l];
+          recent = l;
+          writes[0]++;
+          running_changes += int'(running[l]);
+          reg_write(ADDR_WEIGHT + 12'(4 * l), case_weight[l] ? case_weights[main_slot][l] : RESET_WEIGHTS[l]);
+        end else if (kind < 6) begin
+          l = $urandom_range(13);
+          writes[1]++;
+          reg_write(ADDR_WEIGHT + 12'(4 * l), case_weight[l] ? case_weights[main_slot][l] : RESET_WEIGHTS[l]);
+        end else if (kind < 8) begin
+          writes[2]++;
+          reg_write(ADDR_CTRL, 32'h1);
+        end else begin
+          writes[3]++;
+          reg_write(ADDR_PART_MASK, 32'hf);
+        end
+        next_write = bus_done[0].data_end + $urandom_range(20, 60);
+      end else begin
+        hclk_tick();
+      end
+    end
+    wait_drained();
+    $display("configuration writes: %0d weight changes, %0d weights, %0d CTRL and %0d PART_MASK with held values",
+             writes[0], writes[1], writes[2], writes[3]);
+    $display("configuration writes: %0d changes of a symbol that a running job uses, %0d jobs pushed next with the changed symbol",
+             running_changes, follow_pushes);
+    pace_report();
+    reg_expect(ADDR_DONE_COUNT, 32'(JOBS));
+    reg_expect(ADDR_LAST_TAG, {14'd0, last_pushed_lo});
+  endtask
+
+  // Pushes jobs of the given sizes in one or two symbols each, with at most five waiting to start
+  task automatic push_sizes(int sizes[$], ref int tag);
+    int first;
+    int started_base;
+    first = case_first_job[main_slot];
+    started_base = int'(jobs_started);
+    foreach (sizes[n]) begin
+      int job;
+      while (n - (int'(jobs_started) - started_base) >= 5) begin
+        hclk_tick();
+      end
+      job = first + $urandom_range(case_jobs[main_slot] - 1);
+      while (job_rbs(job) < sizes[n]) begin
+        job = first + $urandom_range(case_jobs[main_slot] - 1);
+      end
+      push_job(job, pick_symbols(job_mask(job), -1), 8'(tag), 0, sizes[n]);
+      tag++;
+    end
+  endtask
+
+  // A one-RB job between two of 21 RBs, then a repeating mix of sizes, all at 8 cycles per RE
+  task automatic test_short_job();
+    int first;
+    int tag;
+    int mix[$];
+    first = case_first_job[main_slot];
+    configure(-1, 4'hf, 3'b000);
+    wait_config();
+    pace_start("21, 1 and 21 RBs in symbols 5, 6 and 7");
+    push_job(first, 14'h0020, 8'h01);
+    push_job(first + 2, 14'h0040, 8'h02);
+    push_job(first + 3, 14'h0080, 8'h03);
+    wait_drained();
+    pace_report();
+    tag = 4;
+    mix.delete();
+    for (int round = 0; round < 2; round++) begin
+      mix = {mix, 21, 1, 21, 1, 1, 21, 2, 20, 1, 3};
+    end
+    pace_start("a mix of 21, 1, 21, 1, 1, 21, 2, 20, 1 and 3 RBs");
+    push_sizes(mix, tag);
+    wait_drained();
+    pace_report();
+    reg_expect(ADDR_DONE_COUNT, 32'(tag - 1));
+  endtask
+
+  // fabric reset with a job in the core
+
+  // A 6-RB job whose estimates come in about 30% of cycles, and a fabric reset of two hclk cycles
+  // once 46 of its words are taken. STATUS is then read in every cycle. HALTED may read one only
+  // after the job has taken its last west word and its last result has left, and must read one
+  // then.
+  task automatic test_halt_after_jobs();
+    int job;
+    int hit;
+    longint est_before;
+    longint est_at_read;
+    longint smp_at_read;
+    longint halted_ps;
+    longint words_end_ps;
+    longint reset_ps;
+    job = case_first_job[main_slot];
+    configure(-1, 4'hf, 3'b000);
+    wait_config();
+    est_stall_pct = 70;
+    est_before = est_taken;
+    push_job(job, 14'h0010, 8'h01, 0, 6);
+    wait (est_taken - est_before >= 46);
+    hclk_tick();
+    hresetn = 1'b0;
+    reset_ps = time_ps($realtime);
+    repeat (2) hclk_tick();
+    hresetn = 1'b1;
+    bus_poll(ADDR_STATUS, 32'(1 << ST_HALTED), 32'(1 << ST_HALTED), 4000, hit);
+    est_at_read = est_taken;
+    smp_at_read = smp_taken;
+    wait_quiet(1500);
+    est_stall_pct = 0;
+    if (est_q.size() != 0 || smp_q.size() != 0 || exp_q.size() != 0) begin
+      fail($sformatf("the job taken before the fabric reset stopped with %0d estimate words, %0d samples and %0d results left",
+                     est_q.size(), smp_q.size(), exp_q.size()));
+    end
+    words_end_ps = time_ps(last_est_take_time > last_smp_take_time ? last_est_take_time : last_smp_take_time);
+    if (hit < 0) begin
+      fail("STATUS.HALTED never read one after the fabric reset");
+    end else begin
+      halted_ps = edge_ps(bus_done[hit].data_end);
+      $display("halt: after the fabric reset, the last west word taken at %0d ns, the last result at %0d ns and the first HALTED read at %0d ns",
+               (words_end_ps - reset_ps) / 1000, (east_last_ps - reset_ps) / 1000, (halted_ps - reset_ps) / 1000);
+      if (halted_ps < words_end_ps) begin
+        fail($sformatf("STATUS.HALTED read one %0.3f us after the fabric reset while the job taken before it still took %0d estimate and %0d sample words, the last %0.3f us later",
+                       real'(halted_ps - reset_ps) / 1.0e6, est_taken - est_at_read, smp_taken - smp_at_read,
+                       real'(words_end_ps - halted_ps) / 1.0e6));
+      end else if (halted_ps < east_last_ps) begin
+        fail($sformatf("STATUS.HALTED read one %0d ns before the last result of the job taken before the fabric reset left",
+                       (east_last_ps - halted_ps) / 1000));
+      end
+    end
+    reg_expect(ADDR_STATUS, status_word(1'b0, 0, 1'b1), STATUS_MASK);
+    reg_expect(ADDR_DONE_COUNT, 32'd0);
+
+    // restart with fresh sources
+    flush_streams();
+    reg_write(ADDR_CTRL, 32'h3);
+    wait_config();
+    reg_expect(ADDR_STATUS, status_word(1'b0, 0), STATUS_MASK);
+    push_job(job, 14'h0010, 8'h02, 0, 2);
+    wait_drained();
+    reg_expect(ADDR_DONE_COUNT, 32'd1);
+    reg_expect(ADDR_LAST_TAG, {14'd0, last_pushed_lo});
+  endtask
+
+  // core reset right after a job's last result
+
+  // Phase of a time against the hclk edges, in ps from the last rising edge
+  function automatic longint hclk_phase_ps(longint t);
+    return (t - 733) % (2 * HCLK_HALF_PS);
+  endfunction
+
+  // One job of twelve REs, and rst_n falling offset_ps after the edge that samples its last result.
+  // DONE_COUNT or LAST_TAG is read in every cycle from before that edge until after the core reset,
+  // and must show the job before it restarts at zero. JOB_DONE must be set and irq must rise.
+  task automatic reset_after_done(int job, int offset_ps, int count, bit read_tag, logic [7:0] tag,
+                                  output longint phase_ps, output bit missed);
+    longint seen;
+    longint last_ps;
+    logic [11:0] address;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [31:0] status;
+    bit shown;
+    string what;
+    address = read_tag ? ADDR_LAST_TAG : ADDR_DONE_COUNT;
+    mask = read_tag ? 32'h0003ffff : 32'h0000ffff;
+    reg_write(ADDR_IRQ_COALESCE, 32'(count));
+    reg_write(ADDR_IRQ_STATUS, 32'hf);
+    wait_config();
+    repeat ($urandom_range(0, 40)) hclk_tick();
+    irq_set_edges.delete();
+    seen = east_last_seen;
+    push_job(job, 14'h0001, tag, 0, 1);
+    expected = read_tag ? {14'd0, last_pushed_lo} : 32'd1;
+    last_ps = 0;
+    fork
+      begin
+        while (smp_q.size() > 0) begin
+          @(posedge clk);
+        end
+        for (int n = 0; n < 120; n++) begin
+          bus_add(1'b0, address);
+        end
+        bus_run();
+      end
+      begin
+        wait (east_last_seen > seen);
+        last_ps = east_last_ps;
+        #((last_ps + offset_ps - time_ps($realtime)) / 1000.0);
+        rst_n = 1'b0;
+        drop_in_flight();
+        repeat (3) @(posedge clk);
+        #0.3;
+        rst_n = 1'b1;
+      end
+    join
+    phase_ps = hclk_phase_ps(last_ps);
+    what = $sformatf("rst_n %0.1f ns after the last result (hclk phase %0.3f ns, COUNT %0d)", offset_ps / 1000.0,
+                     phase_ps / 1000.0, count);
+    shown = 1'b0;
+    foreach (bus_done[i]) begin
+      if (((bus_done[i].rdata ^ expected) & mask) == 0) begin
+        shown = 1'b1;
+      end
+    end
+    missed = !shown;
+    if (!shown) begin
+      fail($sformatf("%s: %s never read %0d before it restarted", what, read_tag ? "LAST_TAG" : "DONE_COUNT",
+                     expected));
+    end
+    if ((bus_done[bus_done.size() - 1].rdata & mask) != 0) begin
+      fail($sformatf("%s: %s did not restart at zero", what, read_tag ? "LAST_TAG" : "DONE_COUNT"));
+    end
+    wait (rst_n && rst_rise_edges >= 2);
+    repeat (12) hclk_tick();
+    wait_config();
+    reg_read(ADDR_IRQ_STATUS, status);
+    if (!status[0]) begin
+      missed = 1'b1;
+      fail($sformatf("%s: JOB_DONE not set", what));
+    end
+    if (irq_set_edges.size() == 0) begin
+      missed = 1'b1;
+      fail($sformatf("%s: irq never rose", what));
+    end
+    check_irq(3'b000, 3'b000);
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+  endtask
+
+  // Offsets of 0.4 to 3.9 ns, each at every eighth of the hclk period
+  task automatic test_done_before_reset();
+    int offsets_ps [5] = '{400, 1000, 2000, 3000, 3900};
+    int job;
+    int point;
+    job = case_first_job[main_slot];
+    configure(-1, 4'hf, 3'b001);
+    wait_config();
+    point = 0;
+    foreach (offsets_ps[o]) begin
+      bit covered [8];
+      int tries;
+      int missing;
+      int missed_jobs;
+      covered = '{default: 1'b0};
+      tries = 0;
+      missing = 8;
+      missed_jobs = 0;
+      while (missing > 0 && tries < 48) begin
+        longint phase_ps;
+        bit missed;
+        reset_after_done(job, offsets_ps[o], point % 2 == 1 ? 3 : 1, (point / 2) % 2 == 1, 8'(8'h20 + point),
+                         phase_ps, missed);
+        missed_jobs += int'(missed);
+        if (!covered[phase_ps / 250]) begin
+          covered[phase_ps / 250] = 1'b1;
+          missing--;
+        end
+        tries++;
+        point++;
+      end
+      $display("core reset %0.1f ns after the last result: %0d jobs, %0d of 8 hclk phases, %0d jobs not reported",
+               offsets_ps[o] / 1000.0, tries, 8 - missing, missed_jobs);
+      if (missing > 0) begin
+        fail($sformatf("core reset %0.1f ns after the last result: %0d hclk phases not reached", offsets_ps[o] / 1000.0,
+                       missing));
+      end
+    end
+  endtask
+
+  // two disagreeing words in a row
+
+  // One-RB jobs with west_est_last on word 48 in place of word 49, until the two words have been
+  // taken on consecutive edges twice at every eighth of the hclk period. IRQ_STATUS is read and
+  // cleared after each job, and STREAM_ERROR must be set every time.
+  task automatic test_error_pair();
+    int job;
+    int jobs;
+    int missing;
+    int misses;
+    int covered [8];
+    logic [31:0] status;
+    job = case_first_job[main_slot];
+    configure(-1, 4'hf, 3'b101);
+    wait_config();
+    covered = '{default: 0};
+    missing = 16;
+    jobs = 0;
+    misses = 0;
+    while (missing > 0 && jobs < 96) begin
+      longint phase_ps;
+      repeat ($urandom_range(0, 24)) hclk_tick();
+      watch_take_ps.delete();
+      push_job(job, 14'h0001, 8'(jobs + 1), 2, 1);
+      wait_drained();
+      jobs++;
+      if (watch_take_ps.size() != 2) begin
+        fail($sformatf("job %0d: %0d of words 48 and 49 seen taken", jobs, watch_take_ps.size()));
+        continue;
+      end
+      phase_ps = hclk_phase_ps(watch_take_ps[0]);
+      if (watch_take_ps[1] - watch_take_ps[0] != clk_high_ps + clk_low_ps) begin
+        $display("stream error: words 48 and 49 of job %0d taken %0d ps apart", jobs, watch_take_ps[1] - watch_take_ps[0]);
+      end else if (covered[phase_ps / 250] < 2) begin
+        covered[phase_ps / 250]++;
+        missing--;
+      end
+      reg_read(ADDR_IRQ_STATUS, status);
+      if (!status[2]) begin
+        misses++;
+        fail($sformatf("job %0d: STREAM_ERROR clear after words 48 and 49 disagreed with the descriptor, taken %0d ps apart at hclk phase %0.3f ns",
+                       jobs, watch_take_ps[1] - watch_take_ps[0], phase_ps / 1000.0));
+      end
+      check_irq(3'b001, 3'b001);
+      reg_write(ADDR_IRQ_STATUS, 32'h5);
+      check_irq(3'b000);
+    end
+    $display("stream error: %0d jobs, STREAM_ERROR missed %0d times", jobs, misses);
+    if (missing > 0) begin
+      fail($sformatf("stream error: %0d of the 16 word pairs on consecutive edges, two in each eighth of the hclk period, not reached",
+                     missing));
+    end
+    reg_expect(ADDR_DONE_COUNT, 32'(jobs));
+  endtask
+
   // run selection
 
-  initial begin
+  // A run takes one test or several, separated by commas (+test=bus,error_pair). Each test after the
+  // first starts from both resets, with fresh sources, queues, models and vectors.
+  string run_tests[$];
+
+  function automatic void split_tests(string text);
+    int start;
+    run_tests.delete();
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        run_tests.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // Loads the vectors that a test uses and returns whether they all loaded
+  task automatic load_test_cases(string name, output bit loaded);
     string main_case;
     string other_case;
-    int seed;
+    int range_slot;
+    case_count = 0;
+    job_count = 0;
+    est_loaded = 0;
+    smp_loaded = 0;
+    main_slot = -1;
+    other_slot = -1;
+    case (name)
+      "workload": main_case = "workload";
+      "exponents": main_case = "exponents";
+      "weights": main_case = "weights";
+      "core_reset": main_case = "weights";
+      "stalls": main_case = "exponents";
+      "mask_zero": main_case = "weights";
+      "mask_zero_running": main_case = "weights";
+      "config_traffic": main_case = "weights";
+      "short_job": main_case = "workload";
+      "halt_after_jobs": main_case = "workload";
+      default: main_case = "smoke";
+    endcase
+    case (name)
+      "exponents": other_case = "ignored_fields";
+      "weights": other_case = "edges";
+      "config_traffic": other_case = "workload";
+      default: other_case = "";
+    endcase
+    void'($value$plusargs("case=%s", main_case));
+    load_case(main_case, main_slot);
+    if (other_case != "") begin
+      load_case(other_case, other_slot);
+    end
+
+    // both ends of the float range ride along with the exponents
+    range_slot = 0;
+    if (name == "exponents") begin
+      load_case("range_ends", range_slot);
+    end
+    loaded = main_slot >= 0 && (other_case == "" || other_slot >= 0) && range_slot >= 0;
+  endtask
+
+  // Both domains into reset together, so that the core does not halt, and the bench back to its start
+  task automatic restart_run();
+    flush_streams();
+    drop_in_flight();
+    est_stall_pct = 0;
+    smp_stall_pct = 0;
+    est_pause = 1'b0;
+    smp_pause = 1'b0;
+    spacing_parts = 0;
+    smp_gap_track = 1'b0;
+    pace_track = 1'b0;
+    hclk_tick();
+    rst_n = 1'b0;
+    #0.3;
+    hresetn = 1'b0;
+    power_up();
+    est_taken = 0;
+    smp_taken = 0;
+    results = 0;
+  endtask
+
+  task automatic run_test(string name);
     logic [12:0] fail_bits;
     logic [12:0] fail_bits_again;
-    int range_slot;
+    $display("test %s", name);
+    case (name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "one_part": test_one_part();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "bus": test_bus();
+      "stalls": test_stalls();
+      "bist": test_bist(13'd0);
+      "bist_fault": begin
+        fail_bits = 13'd0;
+        if (!$value$plusargs("fail_bits=%h", fail_bits) || fail_bits == 0) begin
+          fail("bist_fault needs +fail_bits=HEX, the expected BIST_STATUS bits 16:4");
+        end
+        fail_bits_again = fail_bits;
+        void'($value$plusargs("fail_bits_again=%h", fail_bits_again));
+        test_bist(fail_bits, fail_bits_again);
+      end
+      "exponents": test_exponents();
+      "weights": test_weights();
+      "mask_zero": test_mask_zero();
+      "mask_zero_running": test_mask_zero_running();
+      "config_traffic": test_config_traffic();
+      "short_job": test_short_job();
+      "halt_after_jobs": test_halt_after_jobs();
+      "done_before_reset": test_done_before_reset();
+      "error_pair": test_error_pair();
+      default: fail({"unknown test ", name});
+    endcase
+    repeat (200) @(posedge clk);
+    if (exp_q.size() != 0) begin
+      fail($sformatf("%s: %0d results never came", name, exp_q.size()));
+    end
+  endtask
+
+  initial begin
+    int seed;
+    bit loaded;
     rst_n = 1'b1;
     hresetn = 1'b0;
     west_est_valid = 1'b0;
@@ -3335,60 +4048,19 @@ module meq_tb;
       void'($urandom(seed));
     end
     void'($value$plusargs("test=%s", test_name));
-    case (test_name)
-      "workload": main_case = "workload";
-      "exponents": main_case = "exponents";
-      "weights": main_case = "weights";
-      "core_reset": main_case = "weights";
-      "stalls": main_case = "exponents";
-      default: main_case = "smoke";
-    endcase
-    case (test_name)
-      "exponents": other_case = "ignored_fields";
-      "weights": other_case = "edges";
-      default: other_case = "";
-    endcase
-    void'($value$plusargs("case=%s", main_case));
-    load_case(main_case, main_slot);
-    if (other_case != "") begin
-      load_case(other_case, other_slot);
-    end
-
-    // both ends of the float range ride along with the exponents
-    range_slot = 0;
-    if (test_name == "exponents") begin
-      load_case("range_ends", range_slot);
-    end
-    if (main_slot < 0 || (other_case != "" && other_slot < 0) || range_slot < 0) begin
-      finish_run();
-    end
-
-    power_up();
-    case (test_name)
-      "workload": test_workload();
-      "idle": test_idle();
-      "one_part": test_one_part();
-      "core_reset": test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "bus": test_bus();
-      "stalls": test_stalls();
-      "bist": test_bist(13'd0);
-      "bist_fault": begin
-        fail_bits = 13'd0;
-        if (!$value$plusargs("fail_bits=%h", fail_bits) || fail_bits == 0) begin
-          fail("bist_fault needs +fail_bits=HEX, the expected BIST_STATUS bits 16:4");
-        end
-        fail_bits_again = fail_bits;
-        void'($value$plusargs("fail_bits_again=%h", fail_bits_again));
-        test_bist(fail_bits, fail_bits_again);
+    split_tests(test_name);
+    foreach (run_tests[i]) begin
+      if (i > 0) begin
+        restart_run();
       end
-      "exponents": test_exponents();
-      "weights": test_weights();
-      default: fail({"unknown test ", test_name});
-    endcase
-    repeat (200) @(posedge clk);
-    if (exp_q.size() != 0) begin
-      fail($sformatf("%0d results never came", exp_q.size()));
+      load_test_cases(run_tests[i], loaded);
+      if (!loaded) begin
+        finish_run();
+      end
+      if (i == 0) begin
+        power_up();
+      end
+      run_test(run_tests[i]);
     end
     $display("completions: %0d, crossing delay %0d to %0d ps, at most %0d model states", arrival_ps.size(),
              delay_low, delay_high, model_state_peak);
@@ -3396,10 +4068,17 @@ module meq_tb;
     finish_run();
   end
 
-  // watchdog
+  // watchdog, from the tests of the run
   initial begin
     longint limit_ns;
-    limit_ns = $test$plusargs("test=workload") || $test$plusargs("test=bus") ? 200000 : 100000;
+    #0.2;
+    limit_ns = 0;
+    foreach (run_tests[i]) begin
+      case (run_tests[i])
+        "workload", "bus", "done_before_reset": limit_ns += 200000;
+        default: limit_ns += 100000;
+      endcase
+    end
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(limit_ns * 1.0);
     fail("watchdog expired");
