@@ -54,7 +54,8 @@ in which the job queue hands the jobs to the core, the stream carries:
 
 A job with R resource blocks has 2R + 48R words. ``west_est_last`` must be high on the last of them
 and low on all others. A job's word count comes from its descriptor; when ``west_est_last`` disagrees
-with it, the engine still counts by the descriptor and sets ``IRQ_STATUS.STREAM_ERROR``.
+with it, the engine still counts by the descriptor and sets ``IRQ_STATUS.STREAM_ERROR`` at every
+word on which it disagrees.
 
 Pilot exponents must be at most 61, since the interpolator adds two to the larger of them.
 
@@ -76,7 +77,8 @@ ascending symbol order, and within a symbol subcarrier by subcarrier from 0 to 1
 ``west_smp_ready`` is high in at most one cycle of every eight (the first cycle of a dispatch slot),
 and only when all of these hold:
 
-* the partition whose turn it is in round-robin order has been free for ``RE_INTERVAL`` cycles,
+* the partition whose turn it is in round-robin order, which skips the partitions whose ``PART_MASK``
+  bit is clear, has been free for ``RE_INTERVAL`` cycles,
 * the four estimate words of the RE's subcarrier for the current job have been written,
 * the noise of the RE's RB for the current job is complete,
 * the core is out of reset, not halted, not running BIST, and has the configuration acknowledged.
@@ -151,6 +153,8 @@ Offset Name             Type Fields
 ...    ...              RW   ``WEIGHT``\ l at 0x040 + 4l, for l = 0 to 13
 ====== ================ ==== ================================================================================
 
+Bits that the table does not list read zero and ignore writes.
+
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its ``IRQ_ENABLE`` bit. When an
 event and a write of one to its ``IRQ_STATUS`` bit come in the same cycle, the bit stays set.
 
@@ -215,8 +219,8 @@ Examples, with each completion counted at the edge that ends its cycle:
 * ``COUNT`` 4, ``TIMEOUT`` 6 and ten jobs back to back: ``JOB_DONE`` is set at the fourth and the
   eighth completion. The ninth makes P 1 and starts the timer, and the tenth makes P 2. The timer
   fires 385 edges after the ninth completion, when it reads 384, and sets ``JOB_DONE`` for both.
-  (Completions of the shortest jobs come about 37 ``hclk`` cycles apart, so a ``TIMEOUT`` of 2 would
-  fire between the first completions already.)
+  (Completions of the shortest jobs, one RB in one symbol, come about 49 ``hclk`` cycles apart, so a
+  ``TIMEOUT`` of 2, 128 cycles, would fire before the fourth completion.)
 * ``COUNT`` 4 and ``TIMEOUT`` 0 with two completions pending: nothing fires until a write of
   ``TIMEOUT`` 1, which starts the timer. ``JOB_DONE`` is set 65 edges after that write's data phase.
 
@@ -231,8 +235,12 @@ Cases in one cycle:
 A fabric reset returns ``COUNT``, ``TIMEOUT``, P and t to their reset values. Completions that were
 pending are dropped with the rest of the fabric state. A core reset alone that finds P above 0 sets
 ``JOB_DONE`` and returns P and t to 0 at the edge that ends the first cycle in which
-``STATUS.CORE_RESET`` reads one, the edge at which ``DONE_COUNT`` restarts. Those jobs' results have
-left the east port, so they are reported.
+``STATUS.CORE_RESET`` reads one. A job whose last result left the east port just before ``rst_n``
+fell can still complete in that cycle or in the two after it. Each such completion is counted in
+``DONE_COUNT`` and ``LAST_TAG`` and sets ``JOB_DONE`` at once, whatever ``COUNT`` holds.
+``DONE_COUNT`` and ``LAST_TAG`` restart at zero at the edge that ends the fourth cycle in which
+``STATUS.CORE_RESET`` reads one. Those jobs' results have left the east port, so they are
+reported.
 
 Queue space
 ~~~~~~~~~~~
@@ -306,7 +314,10 @@ A core reset alone (``rst_n`` low, ``hresetn`` high):
 * From the cycle in which ``rst_n`` falls until the core leaves reset, ``west_est_ready``,
   ``west_smp_ready`` and ``east_valid`` are low.
 * Every job taken by the core is dropped, with its results still in flight. The job queue is emptied,
-  and ``DONE_COUNT`` and ``LAST_TAG`` restart at zero. The registers keep their values.
+  and ``DONE_COUNT`` and ``LAST_TAG`` restart at zero (see Interrupt coalescing for the cycle). A job
+  whose last result has left the east port is counted. The registers keep their values.
+* A core reset also ends a halt that a fabric reset left, and jobs are then taken without
+  ``CTRL.RESTART``.
 * ``STATUS.CORE_RESET`` reads one from at most four ``hclk`` cycles after ``rst_n`` falls until at
   most five ``hclk`` cycles after the core leaves reset. A push in the first four ``hclk`` cycles
   after ``rst_n`` falls can answer OKAY and still be dropped; later pushes answer ERROR.
@@ -321,8 +332,9 @@ A fabric reset alone (``hresetn`` low, ``rst_n`` high):
 * Jobs that the core has already taken run to their end, and their results leave the east port, but
   they are not counted in the new ``DONE_COUNT``.
 * The core then halts: ``west_est_ready`` and ``west_smp_ready`` stay low until software writes
-  ``CTRL.RESTART``. ``STATUS.HALTED`` reads one meanwhile. Software must first restart the west
-  sources at a job boundary, since words of dropped jobs may wait on the streams.
+  ``CTRL.RESTART``. ``STATUS.HALTED`` reads one meanwhile, from at most six ``hclk`` cycles after
+  the last result of those jobs has left the east port, and never before. Software must first
+  restart the west sources at a job boundary, since words of dropped jobs may wait on the streams.
 * The register block sends the reset configuration to the core, which applies it once the jobs it
   has taken have finished. A descriptor that the core takes in the first four ``clk`` cycles after
   ``hresetn`` falls counts as taken.
@@ -341,6 +353,12 @@ once, with west readys low. ``STATUS.BIST_BUSY`` reads one meanwhile. At the end
 shows ``DONE``, ``FAIL`` (any fail bit) and the fail bits, and ``IRQ_STATUS.BIST_DONE`` is set. The
 test leaves the SRAM contents undefined, which jobs never notice, since every job loads its own noise
 and estimates.
+
+A start clears ``BIST_STATUS``. A core reset ends a running test with no result: ``BIST_STATUS``
+keeps the zero that the start wrote and ``BIST_DONE`` is not set. A test that ended just before
+``rst_n`` fell is reported. A fabric reset lets a running test run on, and the core halts at once,
+so ``STATUS.HALTED`` and ``STATUS.BIST_BUSY`` can both read one. Whether the end of such a test sets
+``DONE`` and ``BIST_DONE`` is free.
 
 Scan and test
 -------------
