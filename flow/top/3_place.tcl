@@ -126,14 +126,14 @@ proc macro_extent {master_name} {
     return $extent
 }
 
-proc add_region {name pattern x_min y_min x_max y_max} {
+proc add_region {name pattern x_min y_min x_max y_max {left_out {}}} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
     odb::dbBox_create $region $x_min $y_min $x_max $y_max
     set group [odb::dbGroup_create $region $name]
     set count 0
     foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
+        if {[string match $pattern [$inst getName]] && ($left_out eq "" || ![string match $left_out [$inst getName]])} {
             $group addInst $inst
             incr count
         }
@@ -154,7 +154,7 @@ foreach inst [$block getInsts] {
     dict set column_tops [$box xMin] [expr {max([$box yMax], [expr {[dict exists $column_tops [$box xMin]] ? [dict get $column_tops [$box xMin]] : 0}])}]
 }
 set strip_south [tcl::mathfunc::min {*}[dict values $column_tops]]
-add_region north_strip $north_region [$core xMin] [expr {$strip_south + $halo}] $stack_east [$core yMax]
+add_region north_strip $north_region [$core xMin] [expr {$strip_south + $halo}] $stack_east [$core yMax] $north_left_out
 
 # pin mouths
 # The partitions' inputs enter their inner edges from the spine and their results leave the outer

@@ -85,8 +85,11 @@ global_route -congestion_report_file $report_dir/5_1_groute_congestion.rpt -verb
 # A few nets still cross the die to a single load, such as one from a repair buffer at the east
 # edge to a scan input in the spine head, and their far pins break the slew limit once routed.
 # Each pin over its slew or load limit gets a buffer: a load pin halfway along from its driver, a
-# driver beside itself. The stage's slew repair would do more than that: it also buffers every net
-# into or over a partition.
+# driver beside itself. A load pin within 20 um of its driver that is still over its limit lies on
+# a route that bends round a crowded spot, such as the mouth of the register strip between the SRAM
+# stacks, where a buffer on the straight line would stand off the route. It gets its buffer beside
+# the driver, which then drives the bend. The stage's slew repair would do more than that: it also
+# buffers every net into or over a partition.
 estimate_parasitics -global_routing
 
 proc limit_violators {} {
@@ -128,8 +131,12 @@ for {set round 0} {$round < 3} {incr round} {
             foreach other [[$iterm getNet] getITerms] {
                 if {[$other isOutputSignal]} { lassign [$other getAvgXY] found driver_x driver_y }
             }
+            if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 20]} {
+                set driver_x [expr {($x + $driver_x) / 2}]
+                set driver_y [expr {($y + $driver_y) / 2}]
+            }
             insert_buffer -buffer_cell $repeater -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
-                -location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
+                -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]]
         }
         puts "groute: a buffer for $name"
     }

@@ -53,6 +53,7 @@ set tap_distance 25
 # placement regions by register name, and scan
 set east_region u_east_merge.*
 set north_region u_regs.*
+set north_left_out u_regs.u_queue.entries*
 set place_density 0.55
 set pin_mouth_depth 3.0
 set utilization_target 72
