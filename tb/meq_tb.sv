@@ -690,6 +690,8 @@ module meq_tb;
 
   bus_item_t bus_items[$];
   bus_item_t bus_done[$];
+  bit bus_pin_core_reset = 1'b0;
+  logic [11:0] bus_pin_address = 12'd0;
   bit hready_block = 1'b0;
   logic [3:0] irq_enable_shadow = 4'd0;
 
@@ -769,8 +771,10 @@ module meq_tb;
     int in_address;
     int in_data;
     int done;
+    bit core_reset_read;
     total = bus_items.size();
     bus_done.delete();
+    core_reset_read = 1'b0;
     if (total == 0) begin
       return;
     end
@@ -788,6 +792,10 @@ module meq_tb;
         bus_items[in_data].rdata = tick_rdata;
         bus_items[in_data].error = tick_resp;
         bus_items[in_data].data_end = tick_index;
+        if (!bus_items[in_data].write && bus_items[in_data].addr == ADDR_STATUS && !tick_resp
+            && tick_rdata[ST_CORE_RESET]) begin
+          core_reset_read = 1'b1;
+        end
         if (bus_items[in_data].write && !tick_resp && bus_items[in_data].addr == ADDR_IRQ_ENABLE
             && bus_items[in_data].size == 3'd2) begin
           irq_enable_shadow = bus_items[in_data].wdata[3:0];
@@ -803,6 +811,12 @@ module meq_tb;
       end
       if (tick_ready) begin
         if (next_issue < total) begin
+          // STATUS reads give way to the pinned address from the first one issued after a read
+          // that shows CORE_RESET
+          if (bus_pin_core_reset && core_reset_read && !bus_items[next_issue].write
+              && bus_items[next_issue].addr == ADDR_STATUS) begin
+            bus_items[next_issue].addr = bus_pin_address;
+          end
           bus_address(next_issue, 1'b1);
           in_address = next_issue;
           next_issue++;
@@ -1098,11 +1112,15 @@ module meq_tb;
   // completions pinned by DONE_COUNT reads each completion has one cycle, checked exactly. Each
   // state carries its own range of the delay, split where the range spans an edge. The model keeps
   // every state that some timing allows and drops each one that irq or a read contradicts.
-  // CORE_RESET is known from STATUS reads alone, so its start is branched on as well. States that
-  // differ in the timer alone are kept as one, with the timer's least and greatest value.
+  // CORE_RESET is known from STATUS reads alone, so its start is branched on as well. A core reset
+  // still takes completions in its first three quiet cycles, each firing at once, and every job
+  // whose last result left before it must have been counted by then. DONE_COUNT and LAST_TAG
+  // restart at the edge that ends the fourth quiet cycle. States that differ in the timer alone are
+  // kept as one, with the timer's least and greatest value.
   localparam longint DELAY_FIRST_PS = 1;
   localparam longint DELAY_LAST_PS = 16 * 2 * HCLK_HALF_PS;
   localparam int MAX_MODEL_STATES = 64;
+  localparam logic [18:0] TAG_UNKNOWN = 19'h40000;
 
   typedef struct packed {
     logic [3:0] pending;
@@ -1112,6 +1130,9 @@ module meq_tb;
     logic [15:0] done_count;
     logic [31:0] done_index;
     logic quiet;
+    logic [2:0] quiet_cycles;
+    logic tag_known;
+    logic [17:0] last_tag;
     logic [31:0] delay_low;
     logic [31:0] delay_high;
   } coalesce_state_t;
@@ -1122,6 +1143,8 @@ module meq_tb;
   logic [3:0] model_irq_enable = 4'd0;
   longint arrival_edges[$];
   longint arrival_ps[$];
+  logic [18:0] arrival_tags[$];
+  logic [18:0] next_arrival_tag = TAG_UNKNOWN;
   longint delay_low = DELAY_FIRST_PS;
   longint delay_high = DELAY_LAST_PS;
   bit arrival_hold = 1'b0;
@@ -1141,6 +1164,8 @@ module meq_tb;
     end else if (!core_in_reset() && east_valid === 1'b1 && east_last === 1'b1 && !arrival_hold) begin
       arrival_edges.push_back(hclk_index($realtime));
       arrival_ps.push_back(time_ps($realtime));
+      arrival_tags.push_back(next_arrival_tag);
+      next_arrival_tag = TAG_UNKNOWN;
     end
   end
 
@@ -1188,6 +1213,7 @@ module meq_tb;
       case (mon_data_addr)
         ADDR_IRQ_STATUS: return ahb_hrdata[0] === state.job_done;
         ADDR_DONE_COUNT: return ahb_hrdata[15:0] === state.done_count;
+        ADDR_LAST_TAG: return !state.tag_known || ahb_hrdata === {14'd0, state.last_tag};
         ADDR_IRQ_COALESCE: return ahb_hrdata[19:16] === state.pending;
         ADDR_STATUS: return ahb_hrdata[ST_CORE_RESET] === 1'b1 || !state.quiet || rst_n;
         default: ;
@@ -1238,16 +1264,27 @@ module meq_tb;
     run = model_timeout != 8'd0 && state.pending != 4'd0;
     fire = sum >= (model_count == 4'd0 ? 1 : int'(model_count))
            || (run && int'(state.timer_low) >= limit)
-           || ((state.quiet || quiet_start) && state.pending != 4'd0);
+           || ((state.quiet || quiet_start) && sum != 0);
     next = state;
     if (completion) begin
+      logic [18:0] tag;
+      tag = arrival_tags[state.done_index];
       next.done_count = state.done_count + 16'd1;
       next.done_index = state.done_index + 1;
+      next.tag_known = !tag[18];
+      next.last_tag = tag[17:0];
     end
     if (quiet_start) begin
       next.quiet = 1'b1;
-      next.done_count = 16'd0;
-      next.done_index = 32'(arrival_edges.size());
+      next.quiet_cycles = 3'd1;
+    end else if (state.quiet && state.quiet_cycles < 3'd4) begin
+      next.quiet_cycles = state.quiet_cycles + 3'd1;
+      if (state.quiet_cycles == 3'd3) begin
+        next.done_count = 16'd0;
+        next.done_index = 32'(arrival_edges.size());
+        next.tag_known = 1'b1;
+        next.last_tag = 18'd0;
+      end
     end
     if (fire || (run && int'(state.timer_high) >= limit)) begin
       next.pending = 4'd0;
@@ -1271,14 +1308,50 @@ module meq_tb;
   endfunction
 
 
+  // The states after an edge, split where the delay range allows the next completion to end in this
+  // cycle or later
+  function automatic void coalesce_branch(ref coalesce_state_t states[$], input coalesce_state_t state,
+                                          input longint edge_now, input bit completion_open,
+                                          input bit quiet_start, input bit clear);
+    coalesce_state_t split;
+    longint arrival;
+    longint now_low;
+    longint now_high;
+    if (!completion_open || state.done_index >= arrival_ps.size()) begin
+      coalesce_step(states, state, 1'b0, quiet_start, clear);
+      return;
+    end
+    arrival = arrival_ps[state.done_index];
+    now_low = edge_ps(edge_now - 1) - arrival;
+    now_high = edge_ps(edge_now) - arrival;
+    split = state;
+    if (now_low > longint'(split.delay_low)) begin
+      split.delay_low = 32'(now_low);
+    end
+    if (now_high < longint'(split.delay_high)) begin
+      split.delay_high = 32'(now_high);
+    end
+    if (split.delay_low <= split.delay_high) begin
+      coalesce_step(states, split, 1'b1, quiet_start, clear);
+    end
+    split = state;
+    if (now_high > longint'(split.delay_low)) begin
+      split.delay_low = 32'(now_high);
+    end
+    if (split.delay_low <= split.delay_high) begin
+      coalesce_step(states, split, 1'b0, quiet_start, clear);
+    end
+  endfunction
+
   function automatic string describe_states(coalesce_state_t states[$]);
     string text;
     text = "";
     foreach (states[i]) begin
       if (i < 4) begin
-        text = {text, $sformatf(" {pending %0d timer %0d to %0d job_done %b done_count %0d quiet %b delay %0d to %0d ps}",
+        text = {text, $sformatf(" {pending %0d timer %0d to %0d job_done %b done_count %0d last_tag %s quiet %b quiet_edges %0d delay %0d to %0d ps}",
                                 states[i].pending, states[i].timer_low, states[i].timer_high, states[i].job_done,
-                                states[i].done_count, states[i].quiet, states[i].delay_low, states[i].delay_high)};
+                                states[i].done_count, states[i].tag_known ? $sformatf("0x%0h", states[i].last_tag) : "?",
+                                states[i].quiet, states[i].quiet_cycles, states[i].delay_low, states[i].delay_high)};
       end
     end
     return text;
@@ -1318,7 +1391,8 @@ module meq_tb;
       model_irq_enable = 4'd0;
       model_states.delete();
       model_states.push_back('{pending: 4'd0, timer_low: 14'd0, timer_high: 14'd0, job_done: 1'b0, done_count: 16'd0,
-                               done_index: 32'(arrival_edges.size()), quiet: 1'b0, delay_low: 32'(delay_low),
+                               done_index: 32'(arrival_edges.size()), quiet: 1'b0, quiet_cycles: 3'd0,
+                               tag_known: 1'b1, last_tag: 18'd0, delay_low: 32'(delay_low),
                                delay_high: 32'(delay_high)});
       irq_previous = 1'b0;
     end else if (model_states.size() > 0) begin
@@ -1360,44 +1434,20 @@ module meq_tb;
       // allows either cycle, whichever way the simulator orders the two clocks there.
       foreach (kept[i]) begin
         coalesce_state_t state;
-        coalesce_state_t split;
-        longint arrival;
-        longint now_low;
-        longint now_high;
         state = kept[i];
         coalesce_step(fallback, state, 1'b0, 1'b0, clear);
+        if (state.quiet && state.quiet_cycles == 3'd3 && state.done_index < arrival_ps.size()) begin
+          continue;
+        end
         if (state.quiet || !status_read || ahb_hrdata[ST_CORE_RESET] !== 1'b1) begin
-          if (!state.quiet && state.done_index < arrival_ps.size()) begin
-            arrival = arrival_ps[state.done_index];
-            now_low = edge_ps(edge_now - 1) - arrival;
-            now_high = edge_ps(edge_now) - arrival;
-            split = state;
-            if (now_low > longint'(split.delay_low)) begin
-              split.delay_low = 32'(now_low);
-            end
-            if (now_high < longint'(split.delay_high)) begin
-              split.delay_high = 32'(now_high);
-            end
-            if (split.delay_low <= split.delay_high) begin
-              coalesce_step(next_states, split, 1'b1, 1'b0, clear);
-            end
-            split = state;
-            if (now_high > longint'(split.delay_low)) begin
-              split.delay_low = 32'(now_high);
-            end
-            if (split.delay_low <= split.delay_high) begin
-              coalesce_step(next_states, split, 1'b0, 1'b0, clear);
-            end
-          end else begin
-            coalesce_step(next_states, state, 1'b0, 1'b0, clear);
-          end
+          coalesce_branch(next_states, state, edge_now, !state.quiet || state.quiet_cycles < 3'd3, 1'b0, clear);
         end
         if (!state.quiet && core_reset_age <= 8 && (!status_read || ahb_hrdata[ST_CORE_RESET] === 1'b1)) begin
-          coalesce_step(next_states, state, 1'b0, 1'b1, clear);
+          coalesce_branch(next_states, state, edge_now, 1'b1, 1'b1, clear);
         end
       end
       if (next_states.size() == 0) begin
-        fail($sformatf("coalescing model: no state left, a completion off the crossing delay of %0d to %0d ps or CORE_RESET out of place:%s",
+        fail($sformatf("coalescing model: no state left, a completion off the crossing delay of %0d to %0d ps, a job left uncounted by a core reset or CORE_RESET out of place:%s",
                        delay_low, delay_high, describe_states(model_states)));
         next_states = fallback;
       end
@@ -1408,6 +1458,7 @@ module meq_tb;
           coalesce_state_t state;
           state = kept[i];
           state.quiet = 1'b0;
+          state.quiet_cycles = 3'd0;
           add_state(next_states, state);
         end
       end
@@ -3725,8 +3776,10 @@ module meq_tb;
 
   // One job of twelve REs, and rst_n falling offset_ps after the edge that samples its last result.
   // DONE_COUNT or LAST_TAG is read in every cycle from before that edge until after the core reset,
-  // and must show the job before it restarts at zero. JOB_DONE must be set and irq must rise.
-  task automatic reset_after_done(int job, int offset_ps, int count, bit read_tag, logic [7:0] tag,
+  // and must show the job before it restarts at zero. JOB_DONE must be set and irq must rise. With
+  // pin set, STATUS is read in every cycle until CORE_RESET shows, which pins the first quiet cycle
+  // for the coalescing model, and the register from the third quiet cycle on.
+  task automatic reset_after_done(int job, int offset_ps, int count, bit read_tag, bit pin, logic [7:0] tag,
                                   output longint phase_ps, output bit missed);
     longint seen;
     longint last_ps;
@@ -3745,6 +3798,7 @@ module meq_tb;
     irq_set_edges.delete();
     seen = east_last_seen;
     push_job(job, 14'h0001, tag, 0, 1);
+    next_arrival_tag = {1'b0, last_pushed_lo};
     expected = read_tag ? {14'd0, last_pushed_lo} : 32'd1;
     last_ps = 0;
     fork
@@ -3752,10 +3806,13 @@ module meq_tb;
         while (smp_q.size() > 0) begin
           @(posedge clk);
         end
+        bus_pin_core_reset = pin;
+        bus_pin_address = address;
         for (int n = 0; n < 120; n++) begin
-          bus_add(1'b0, address);
+          bus_add(1'b0, pin ? ADDR_STATUS : address);
         end
         bus_run();
+        bus_pin_core_reset = 1'b0;
       end
       begin
         wait (east_last_seen > seen);
@@ -3769,11 +3826,14 @@ module meq_tb;
       end
     join
     phase_ps = hclk_phase_ps(last_ps);
-    what = $sformatf("rst_n %0.1f ns after the last result (hclk phase %0.3f ns, COUNT %0d)", offset_ps / 1000.0,
-                     phase_ps / 1000.0, count);
+    what = $sformatf("rst_n %0.1f ns after the last result (hclk phase %0.3f ns, COUNT %0d%s)", offset_ps / 1000.0,
+                     phase_ps / 1000.0, count, pin ? ", STATUS first" : "");
+    if (bus_done[bus_done.size() - 1].addr != address) begin
+      fail($sformatf("%s: no STATUS read showed CORE_RESET", what));
+    end
     shown = 1'b0;
     foreach (bus_done[i]) begin
-      if (((bus_done[i].rdata ^ expected) & mask) == 0) begin
+      if (bus_done[i].addr == address && ((bus_done[i].rdata ^ expected) & mask) == 0) begin
         shown = 1'b1;
       end
     end
@@ -3822,7 +3882,8 @@ module meq_tb;
       while (missing > 0 && tries < 48) begin
         longint phase_ps;
         bit missed;
-        reset_after_done(job, offsets_ps[o], point % 2 == 1 ? 3 : 1, (point / 2) % 2 == 1, 8'(8'h20 + point),
+        reset_after_done(job, offsets_ps[o], point % 2 == 1 ? 3 : 1, (point / 2) % 2 == 1, (point / 4) % 2 == 1,
+                         8'(8'h20 + point),
                          phase_ps, missed);
         missed_jobs += int'(missed);
         if (!covered[phase_ps / 250]) begin
