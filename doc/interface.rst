@@ -238,8 +238,8 @@ pending are dropped with the rest of the fabric state. A core reset alone that f
 ``STATUS.CORE_RESET`` reads one. A job whose last result left the east port just before ``rst_n``
 fell can still complete in that cycle or in the two after it. Each such completion is counted in
 ``DONE_COUNT`` and ``LAST_TAG`` and sets ``JOB_DONE`` at once, whatever ``COUNT`` holds.
-``DONE_COUNT`` and ``LAST_TAG`` restart at zero at the edge that ends the fourth cycle in which
-``STATUS.CORE_RESET`` reads one. Those jobs' results have left the east port, so they are
+``DONE_COUNT`` and ``LAST_TAG`` restart at zero at the edge that ends the fourth cycle counted from
+the first in which ``STATUS.CORE_RESET`` reads one, whether or not it still reads one then. Those jobs' results have left the east port, so they are
 reported.
 
 Queue space

@@ -56,12 +56,21 @@ The estimate memory is four ``fakeram7_256x256``. SRAM k holds word k of every s
 read at the subcarrier's address gives both pilots' full matrices (1,024 bits). The noise memory is
 one ``fakeram_256x64`` with two banks of 21 RBs by six words: five words for the ten unique elements
 of N and one for the block exponents of N and both pilots. A job reads one bank while the next
-job's noise fills the other.
+job's noise fills the other. Each RB's exponent word is read once, together with its noise words, so
+that the noise reads leave the port to the next job's writes.
 
 A job's load is 2R + 48R words (1,050 for 21 RBs), and its last symbol lasts 12R x 8 cycles (2,016
 for 21 RBs), so the load hides behind it. The next job's estimate for subcarrier s is written as
-soon as the current job's last symbol has read s, and its noise as soon as the job that used the
-same bank has read its last RB's noise. These two rules hold for any mix of job sizes.
+soon as the current job's last symbol has read s, and its noise for RB r as soon as the job that
+used the same bank has read RB r in its last symbol, RB by RB. These two rules hold for any mix of
+job sizes.
+
+The configuration (the weights, ``PART_MASK``, ``ENABLE`` and ``RESTART``) reaches the core through
+a handshake and waits there in a copy of its own, which is applied at the next job boundary: the
+first cycle in which the dispatcher's job has started no RE. A job that has started no RE is not
+running, so a write during traffic takes effect between the last RE of one job and the first RE of
+the next, and jobs are taken while a write is on its way. A job taken under a partition mask of
+zero waits, and starts once a non-zero mask is applied.
 
 Dispatch
 --------
@@ -174,8 +183,13 @@ Crossings and resets
 --------------------
 
 All crossings are in the register block: the job queue (Gray pointers, two-flop synchronizers), the
-completion count (Gray), the configuration and BIST start (request and acknowledge, data held stable
-and qualified on the core side), and status back. Each crossing and the ``rst_n`` input are bounded
+completion count and the stream error count (Gray), the configuration and BIST start (request and
+acknowledge, data held stable and qualified on the core side), and status levels back. An event of
+the core crosses as a count or as a level that the core holds until the fabric has seen it, never
+as a pulse or a toggle, so that two events close together are not lost. The core keeps its counts
+through its own reset until the fabric's hold after that reset begins, and the fabric still takes
+completions in the first three cycles of a core reset, so that a job whose last result has left the
+east port is always counted. Each crossing and the ``rst_n`` input are bounded
 by a maximum delay of 1.0 ns.
 
 The core reset goes through a synchronizer of non-scan flops that asserts at once and releases on
@@ -294,5 +308,15 @@ then checked by the router's rules as a whole.
 
 The change has its own sign-off configuration with the top's limits. ``[frozen]`` keeps ports,
 pins, pin order, outline, base layers and the clock tree, with the three used flops under
-``except``, and the goals on cells added, removed, moved and resized are 0. The next full layout
-takes revision 3 from the RTL.
+``except``, and the goals on cells added, removed, moved and resized are 0.
+
+Release 1.4
+-----------
+
+Release 1.4 lays the top out anew from ``rtl/``, which holds revision 3 and six mends of the top's
+dispatch, loading and register block, each with a run of the testbench that fails without it. The
+partition is release 1.2's, unchanged. The mends are in the sections above: the configuration
+applied at the job boundary in the core (Data order and jobs), the noise banks freed RB by RB, and
+events that cross as counts or held levels (Crossings and resets). ``STATUS.HALTED`` reads one only
+once the jobs taken before a fabric reset have finished. The scripts and patches of release 1.3's
+metal-only change stay in ``eco/`` and ``flow/eco`` outside the build, and run at tag ``v1.3``.

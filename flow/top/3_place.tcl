@@ -107,7 +107,9 @@ foreach part [lsort -command by_name $partitions] {
 
 # placement regions
 # The east merge registers keep to the east channel beside their pins, and the register block to
-# the strip north of the SRAM stacks. Other cells may share these areas. The west input registers
+# the strip north of the SRAM stacks. Other cells may share these areas. The job queue's entries
+# stay out of the strip: their gates sit by the dispatcher in the channel between the stacks, and
+# with the entries in the strip their nets crowded the strip's south edge. The west input registers
 # go where placement puts them: their budget leaves 0.6 ns from the pins, and held in the west
 # strip they were the tree's last sinks, some 50 to 100 ps after the mean arrival that the west
 # budgets count from, which broke the port skew limit and took thousands of hold buffers.
