@@ -56,7 +56,7 @@ module meq_dispatch
   // RE pipeline
   output logic [15:0] re_stage,
   output logic [3:0] re_symbol,
-  output logic [4:0] cache_load,
+  output logic [3:0] cache_load,
   output logic exp_load,
   output logic [1:0] beat_part,
   output logic beat_last,
@@ -202,7 +202,7 @@ module meq_dispatch
     end
   end
 
-  // The load job shares its noise bank with the job two before it. That job frees the five noise
+  // The load job shares its noise bank with the job two before it. That job frees the four noise
   // words of an RB once, in its last symbol, it has taken the RB's third RE, by when the first RE has
   // read them into the cache, and frees the whole bank with the third RE of its last RB. The
   // exponent words need no such rule, because the load job writes them only after its estimates,
@@ -471,13 +471,13 @@ module meq_dispatch
   assign re_symbol = re_symbol_q;
 
   // Memory reads: the two estimate halves one and five cycles after the sample edge, and for the
-  // first RE of an RB the exponent word at the sample edge and the five noise words in the next
+  // first RE of an RB the exponent word at the sample edge and the four noise words in the next
   // slot, clear of the following RE's exponent read. The other REs of the RB keep the exponents,
   // which leaves the noise memory free for the next job's noise.
   assign est_read_low = re_stage[1];
   assign est_read_high = re_stage[5];
   assign est_read_address = re_sub;
-  assign noise_read = (re_stage[0] && seq_reload) || (late_reload && (|re_stage[13:9]));
+  assign noise_read = (re_stage[0] && seq_reload) || (late_reload && (|re_stage[12:9]));
   assign exp_load = re_stage[1] && re_reload;
 
   // The same reads one cycle ahead, for the loader. A sample may be taken in any cycle in which
@@ -492,11 +492,11 @@ module meq_dispatch
 
   assign est_read_low_next = smp_taken;
   assign est_read_high_next = re_stage[4];
-  assign noise_read_next = (ready_slot && seq_reload) || (late_reload && (|re_stage[12:8]));
+  assign noise_read_next = (ready_slot && seq_reload) || (late_reload && (|re_stage[11:8]));
 
   always_comb begin
     noise_read_address = seq_noise_base + 8'd5;
-    for (int word = 0; word < 5; word++) begin
+    for (int word = 0; word < 4; word++) begin
       if (re_stage[9 + word]) begin
         noise_read_address = late_noise_base + 8'(word);
       end
@@ -504,7 +504,7 @@ module meq_dispatch
   end
 
   always_comb begin
-    for (int word = 0; word < 5; word++) begin
+    for (int word = 0; word < 4; word++) begin
       cache_load[word] = late_reload && re_stage[10 + word];
     end
   end

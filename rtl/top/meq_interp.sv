@@ -1,5 +1,6 @@
 // Channel interpolation in fixed point, two complex elements per cycle over an 8-cycle slot, and
-// a one-RB cache of the noise words. Each part of H is w0 a0 + w1 a1 shifted right by 16 and
+// a one-RB cache of the four packed noise words, which it spreads back into the ten noise elements
+// with zero imaginary parts on the diagonal. Each part of H is w0 a0 + w1 a1 shifted right by 16 and
 // limited, where a0 and a1 are the two pilot values aligned to the larger pilot exponent. The
 // estimate halves stay in the memory's read register for four cycles each, so the shift amounts,
 // the weights and the four pipeline stages are timed from the RE's stage bits. The aligned values
@@ -15,7 +16,7 @@ module meq_interp (
 
   input  logic [511:0] est_data,
   input  logic [63:0] noise_data,
-  input  logic [4:0] cache_load,
+  input  logic [3:0] cache_load,
   input  logic exp_load,
 
   output logic [511:0] h_data,
@@ -48,7 +49,8 @@ module meq_interp (
   logic align_gate_clk;
   logic product_gate_clk;
   logic [7:0] pair_gate_clk;
-  logic [4:0] cache_gate_clk;
+  logic [3:0] cache_gate_clk;
+  logic [63:0] cache_word [4];
 
   // Radix-4 Booth digits of a signed value, {negative, two, one} each, lowest first
   function automatic logic [23:0] booth_digits(input logic [15:0] value);
@@ -214,7 +216,7 @@ module meq_interp (
   end
 
   // noise cache, loaded word by word from the memory pins
-  for (genvar word = 0; word < 5; word++) begin : g_cache
+  for (genvar word = 0; word < 4; word++) begin : g_cache
     logic [63:0] word_q;
 
     meq_clock_gate u_cache_gate (
@@ -228,7 +230,12 @@ module meq_interp (
       word_q <= noise_data;
     end
 
-    assign noise_cache[64*word +: 64] = word_q;
+    assign cache_word[word] = word_q;
   end
+
+  // N00 N01 N02 N03 N11 N12 N13 N22, then N23 N33
+  assign noise_cache = {16'd0, cache_word[3][47:32], cache_word[3][31:0],
+                        16'd0, cache_word[3][63:48], cache_word[2], 16'd0, cache_word[0][31:16],
+                        cache_word[1], cache_word[0][63:32], 16'd0, cache_word[0][15:0]};
 
 endmodule

@@ -1,6 +1,7 @@
 // Writes the words of the load job into the estimate and noise memories, straight from the west
-// pin register. The write side splits noise word 0 into four 64-bit writes and gives way to every
-// memory read. The accept side counts words at the pin handshake and raises the ready for the next
+// pin register. The write side packs an RB's noise into four 64-bit writes, three from word 0 and
+// one from word 1, leaving out the imaginary parts of the diagonal, and gives way to every memory
+// read. The accept side counts words at the pin handshake and raises the ready for the next
 // cycle only when the bank and subcarrier rules let the next word in and the pin register will be
 // free by then, from the reads that the dispatcher announces a cycle ahead. The exponent word of an
 // RB is written once, after the third estimate word of its first subcarrier has brought pilot 1's
@@ -86,6 +87,7 @@ module meq_loader (
   logic noise_step;
   logic est_step;
   logic [63:0] piece_data;
+  logic [15:0] n22_real;
 
   // exponents
   logic exp_gate_clk;
@@ -118,7 +120,7 @@ module meq_loader (
   // The word in the pin register must be gone by the end of the next cycle, whether or not a word
   // is taken on this edge.
   assign exp_block_next = exp_pending || (est_step && exp_queue);
-  assign steps_left = (write_noise && !write_word) ? 3'd4 - 3'(write_piece) : 3'd1;
+  assign steps_left = (write_noise && !write_word) ? 3'd3 - 3'(write_piece) : 3'd1;
   assign held_blocked_next = write_noise ? noise_read_next
                              : ((write_k[0] ? est_read_high_next : est_read_low_next)
                                 || (write_k == 2'd2 && exp_block_next));
@@ -168,15 +170,26 @@ module meq_loader (
     end
   end
 
-  // noise word 0 goes out as four pieces, word 1 as one
-  assign piece_data = write_word ? head_data[63:0] : head_data[64*write_piece +: 64];
+  // Noise pieces: N00 and N11 reals with N01, then N02 N03, then N12 N13, then N23 and the reals of
+  // N33 and N22. N22's real is held from word 0 until word 1 arrives.
+  always_comb begin
+    if (write_word) begin
+      piece_data = {n22_real, head_data[47:0]};
+    end else if (write_piece == 2'd0) begin
+      piece_data = {head_data[63:32], head_data[143:128], head_data[15:0]};
+    end else if (write_piece == 2'd1) begin
+      piece_data = head_data[127:64];
+    end else begin
+      piece_data = head_data[223:160];
+    end
+  end
 
   assign exp_queue = (write_sub_in_rb == 4'd0) && (write_k == 2'd2);
   assign noise_step = write_active && write_noise && head_valid && !noise_read_busy;
   assign est_step = write_active && !write_noise && head_valid
                     && !(write_k[0] ? est_read_high : est_read_low)
                     && !(exp_queue && exp_pending);
-  assign head_pop = (noise_step && (write_word || write_piece == 2'd3)) || est_step;
+  assign head_pop = (noise_step && (write_word || write_piece == 2'd2)) || est_step;
 
   // memory writes
   assign est_write = est_step;
@@ -184,7 +197,7 @@ module meq_loader (
   assign est_write_address = write_sub;
   assign exp_write = exp_pending && !noise_read_busy && !write_noise;
   assign noise_write = noise_step || exp_write;
-  assign noise_write_address = write_noise ? write_base + (write_word ? 8'd4 : 8'(write_piece))
+  assign noise_write_address = write_noise ? write_base + (write_word ? 8'd3 : 8'(write_piece))
                                            : exp_address;
   assign noise_write_data = write_noise ? piece_data : {46'd0, exp_word};
 
@@ -216,9 +229,11 @@ module meq_loader (
     end else begin
       if (noise_step) begin
         if (!write_word) begin
-          write_piece <= write_piece + 2'd1;
-          if (write_piece == 2'd3) begin
+          if (write_piece == 2'd2) begin
+            write_piece <= '0;
             write_word <= 1'b1;
+          end else begin
+            write_piece <= write_piece + 2'd1;
           end
         end else begin
           write_word <= 1'b0;
@@ -271,6 +286,7 @@ module meq_loader (
   always_ff @(posedge exp_gate_clk) begin
     if (write_noise) begin
       noise_exp[write_rb] <= head_exp;
+      n22_real <= head_data[239:224];
     end else if (write_k == 2'd0) begin
       pilot0_exp <= head_exp;
     end else if (write_k == 2'd2) begin

@@ -1,6 +1,6 @@
-// Noise memory: one 256x64 SRAM with two banks of 21 RBs by six words (five noise words, then the
-// exponent word). Reads come out straight from the macro, for the caller to register. The BIST
-// port takes over the SRAM pins while BIST runs.
+// Noise memory: one 256x64 SRAM with two banks of 21 RBs by six words (four packed noise words, a
+// spare word, then the exponent word). Reads come out straight from the macro, for the caller to
+// register. The BIST port takes over the SRAM pins while BIST runs.
 module meq_noise_mem (
   input  logic clk,
   input  logic rst_n,

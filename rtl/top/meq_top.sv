@@ -121,7 +121,7 @@ module meq_top
   // RE pipeline
   logic [15:0] re_stage;
   logic [3:0] re_symbol;
-  logic [4:0] cache_load;
+  logic [3:0] cache_load;
   logic exp_load;
   logic [1:0] beat_part;
   logic beat_last;

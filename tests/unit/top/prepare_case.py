@@ -4,7 +4,8 @@
 Usage: prepare_case.py CASE_DIR OUT_DIR [JOB,JOB,...]
 Copies the jobs (all, or those listed by index) with their west words, expected east words and
 weights into OUT_DIR, and writes beats.hex from the reference model: one line per beat, {in_last,
-in_beat, in_exp, in_data} as in the partition trace, and counts.hex with the numbers of jobs,
+in_beat, in_exp, in_data} as in the partition trace, with the imaginary parts of the diagonal noise
+elements zero as the top sends them, and counts.hex with the numbers of jobs,
 estimate words, samples and beats."""
 
 import os
@@ -24,6 +25,16 @@ def read_hex(path):
 def write_hex(path, digits, values):
     with open(path, "w") as handle:
         handle.write("".join(f"{value:0{digits}x}\n" for value in values))
+
+
+# Imaginary parts of N00, N11 and N22 in beat 2 and of N33 in beat 3, which the partition ignores
+DIAGONAL_IMAGINARY = {2: [(31, 16), (159, 144), (255, 240)], 3: [(63, 48)]}
+
+
+def clear_diagonal(beat, data):
+    for high, low in DIAGONAL_IMAGINARY.get(beat, []):
+        data &= ~(((1 << (high - low + 1)) - 1) << low)
+    return data
 
 
 def main():
@@ -62,6 +73,7 @@ def main():
     for _, job in jobs:
         for re_input in job_inputs(job, weights):
             for beat, data, exp, last in re_input.beats():
+                data = clear_diagonal(beat, data)
                 beats.append((int(last) << 264) | (beat << 262) | (exp << 256) | data)
 
     os.makedirs(out_dir, exist_ok=True)
