@@ -33,9 +33,11 @@ module meq_dispatch
   output logic [4:0] load_rb_count,
   output logic load_bank,
   output logic [4:0] load_free_rbs,
+  output logic load_first_free,
   output logic [8:0] load_limit,
   input  logic load_done,
   input  logic [8:0] load_written,
+  input  logic load_closing,
   input  logic rb_complete,
   input  logic [4:0] rb_complete_index,
 
@@ -153,8 +155,8 @@ module meq_dispatch
     end
   end
 
-  // Jobs are taken one at a time by the loader, which must be free.
-  assign job_take = rst_n && job_valid && core_go && !bist_busy && !load_active && (count != 3'd4);
+  // Jobs are taken one at a time by the loader, which may hand over in the cycle of its last write.
+  assign job_take = rst_n && job_valid && core_go && !bist_busy && (!load_active || load_done) && (count != 3'd4);
   assign pop = smp_taken && seq_last_sub && seq_last_symbol;
 
   // ring entries
@@ -227,6 +229,8 @@ module meq_dispatch
     end
   end
 
+  assign load_first_free = (free_rbs != 5'd0);
+
   // RB flags of a bank, cleared when the job that read it takes its last RE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -256,14 +260,15 @@ module meq_dispatch
     end
   end
 
-  // The second half of a subcarrier is read five cycles after the sample edge, so an earlier
-  // job's subcarrier stays closed to the load job until then.
+  // An earlier job's subcarrier stays closed to the load job until two cycles after its sample
+  // edge. Its words then come from the fourth edge after the sample edge on, so word 1, the first
+  // of the second half, is written after that half is read at the fifth.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
     end else if (smp_taken) begin
       hold_valid <= 1'b1;
-    end else if (re_stage[5]) begin
+    end else if (re_stage[2]) begin
       hold_valid <= 1'b0;
     end
   end
@@ -382,8 +387,11 @@ module meq_dispatch
   // The ready for a slot start is decided in the cycle before it. A job that has started no RE
   // waits for a configuration that has reached the core, which the register block applies at the
   // end of any cycle with job_boundary high, and the noise flags of its RBs are set only by its own
-  // load.
-  assign est_ok = !(load_active && load_index == head) || (!load_start && ({1'b0, seq_sub} < load_written));
+  // load. A subcarrier whose last word is still in the pin register may start, because that word is
+  // written within two cycles and read only eight cycles after the ready.
+  assign est_ok = !(load_active && load_index == head)
+                  || (!load_start && (({1'b0, seq_sub} < load_written)
+                                      || (load_closing && {1'b0, seq_sub} == load_written)));
   assign noise_ok = rb_ready[seq_bank][seq_rb];
   assign smp_ready_next = (slot == 3'd7) && seq_loaded && !(cfg_pending && !seq_started && !job_boundary)
                           && !bist_busy && (cfg_part_mask != 4'd0) && (part_wait[next_part] == 6'd0) && est_ok

@@ -3,9 +3,10 @@
 // one from word 1, leaving out the imaginary parts of the diagonal, and gives way to every memory
 // read. The accept side counts words at the pin handshake and raises the ready for the next
 // cycle only when the bank and subcarrier rules let the next word in and the pin register will be
-// free by then, from the reads that the dispatcher announces a cycle ahead. The exponent word of an
-// RB is written once, after the third estimate word of its first subcarrier has brought pilot 1's
-// exponent.
+// free by then, from the reads that the dispatcher announces a cycle ahead, and it takes the next
+// job's first word two cycles after the last word of a job is written. The exponent word of an RB
+// is written once, beside the third estimate word of its first subcarrier, which brings pilot 1's
+// exponent, or later when a noise read is in the way.
 module meq_loader (
   input  logic clk,
   input  logic rst_n,
@@ -16,9 +17,11 @@ module meq_loader (
   input  logic [4:0] load_rb_count,
   input  logic load_bank,
   input  logic [4:0] load_free_rbs,
+  input  logic load_first_free,
   input  logic [8:0] load_limit,
   output logic load_done,
   output logic [8:0] load_written,
+  output logic load_closing,
   output logic rb_complete,
   output logic [4:0] rb_complete_index,
   output logic stream_error,
@@ -99,6 +102,8 @@ module meq_loader (
   logic [4:0] exp_rb;
   logic exp_queue;
   logic exp_write;
+  logic exp_direct;
+  logic last_step;
   logic finishing;
 
   assign sub_end = 8'({load_rb_count, 3'b000}) + 8'({load_rb_count, 2'b00}) - 8'd1;
@@ -119,7 +124,7 @@ module meq_loader (
 
   // The word in the pin register must be gone by the end of the next cycle, whether or not a word
   // is taken on this edge.
-  assign exp_block_next = exp_pending || (est_step && exp_queue);
+  assign exp_block_next = exp_pending || (est_step && exp_queue && noise_read_busy);
   assign steps_left = (write_noise && !write_word) ? 3'd3 - 3'(write_piece) : 3'd1;
   assign held_blocked_next = write_noise ? noise_read_next
                              : ((write_k[0] ? est_read_high_next : est_read_low_next)
@@ -130,7 +135,8 @@ module meq_loader (
                               : ((accept_k[0] ? est_read_high_next : est_read_low_next)
                                  || (accept_k == 2'd2 && exp_block_next));
   assign taken_ok = (!accept_noise || accept_word) && !taken_blocked_next;
-  assign est_ready_next = accept_now && held_ok && (!est_ready || (accept_next && taken_ok));
+  assign est_ready_next = (load_start && load_first_free)
+                          || (accept_now && held_ok && (!est_ready || (accept_next && taken_ok)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -195,11 +201,25 @@ module meq_loader (
   assign est_write = est_step;
   assign est_write_index = write_k;
   assign est_write_address = write_sub;
-  assign exp_write = exp_pending && !noise_read_busy && !write_noise;
+  assign exp_direct = est_step && exp_queue && !noise_read_busy;
+  assign exp_write = exp_direct || (exp_pending && !noise_read_busy && !write_noise);
   assign noise_write = noise_step || exp_write;
-  assign noise_write_address = write_noise ? write_base + (write_word ? 8'd3 : 8'(write_piece))
-                                           : exp_address;
-  assign noise_write_data = write_noise ? piece_data : {46'd0, exp_word};
+
+  always_comb begin
+    if (write_noise) begin
+      noise_write_address = write_base + (write_word ? 8'd3 : 8'(write_piece));
+      noise_write_data = piece_data;
+    end else if (exp_direct) begin
+      noise_write_address = write_est_base + 8'd5;
+      noise_write_data = {46'd0, head_exp, pilot0_exp, noise_exp[write_est_rb]};
+    end else begin
+      noise_write_address = exp_address;
+      noise_write_data = {46'd0, exp_word};
+    end
+  end
+
+  // last word of a subcarrier waiting here
+  assign load_closing = write_active && !write_noise && (write_k == 2'd3) && head_valid;
 
   // write side counters
   always_ff @(posedge clk) begin
@@ -273,7 +293,10 @@ module meq_loader (
     end
   end
 
-  assign load_done = finishing && !exp_pending;
+  // The loader is free from the cycle that writes the last estimate word, unless an exponent word
+  // still waits.
+  assign last_step = est_step && (write_k == 2'd3) && (write_sub == sub_end);
+  assign load_done = (finishing || last_step) && !exp_pending;
 
   // Noise exponents wait here until their RB's exponent word is written.
   meq_clock_gate u_exp_gate (
@@ -299,18 +322,16 @@ module meq_loader (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       exp_pending <= 1'b0;
-      rb_complete <= 1'b0;
-      rb_complete_index <= '0;
     end else begin
-      rb_complete <= 1'b0;
       if (exp_write) begin
         exp_pending <= 1'b0;
-        rb_complete <= 1'b1;
-        rb_complete_index <= exp_rb;
       end else if (est_step && exp_queue) begin
         exp_pending <= 1'b1;
       end
     end
   end
+
+  assign rb_complete = exp_write;
+  assign rb_complete_index = exp_direct ? write_est_rb : exp_rb;
 
 endmodule

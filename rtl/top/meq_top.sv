@@ -97,6 +97,8 @@ module meq_top
   logic [4:0] load_rb_count;
   logic load_bank;
   logic [4:0] load_free_rbs;
+  logic load_first_free;
+  logic load_closing;
   logic [8:0] load_limit;
   logic load_done;
   logic [8:0] load_written;
@@ -256,9 +258,11 @@ module meq_top
     .load_rb_count(load_rb_count),
     .load_bank(load_bank),
     .load_free_rbs(load_free_rbs),
+    .load_first_free(load_first_free),
     .load_limit(load_limit),
     .load_done(load_done),
     .load_written(load_written),
+    .load_closing(load_closing),
     .rb_complete(rb_complete),
     .rb_complete_index(rb_complete_index),
     .stream_error(stream_error),
@@ -353,9 +357,11 @@ module meq_top
     .load_rb_count(load_rb_count),
     .load_bank(load_bank),
     .load_free_rbs(load_free_rbs),
+    .load_first_free(load_first_free),
     .load_limit(load_limit),
     .load_done(load_done),
     .load_written(load_written),
+    .load_closing(load_closing),
     .rb_complete(rb_complete),
     .rb_complete_index(rb_complete_index),
     .smp_ready_next(smp_ready_next),
