@@ -33,9 +33,11 @@ module meq_dispatch
   output logic [4:0] load_rb_count,
   output logic load_bank,
   output logic [4:0] load_free_rbs,
+  output logic load_first_free,
   output logic [8:0] load_limit,
   input  logic load_done,
   input  logic [8:0] load_written,
+  input  logic load_closing,
   input  logic rb_complete,
   input  logic [4:0] rb_complete_index,
 
@@ -56,7 +58,7 @@ module meq_dispatch
   // RE pipeline
   output logic [15:0] re_stage,
   output logic [3:0] re_symbol,
-  output logic [4:0] cache_load,
+  output logic [3:0] cache_load,
   output logic exp_load,
   output logic [1:0] beat_part,
   output logic beat_last,
@@ -153,8 +155,8 @@ module meq_dispatch
     end
   end
 
-  // Jobs are taken one at a time by the loader, which must be free.
-  assign job_take = rst_n && job_valid && core_go && !bist_busy && !load_active && (count != 3'd4);
+  // Jobs are taken one at a time by the loader, which may hand over in the cycle of its last write.
+  assign job_take = rst_n && job_valid && core_go && !bist_busy && (!load_active || load_done) && (count != 3'd4);
   assign pop = smp_taken && seq_last_sub && seq_last_symbol;
 
   // ring entries
@@ -202,7 +204,7 @@ module meq_dispatch
     end
   end
 
-  // The load job shares its noise bank with the job two before it. That job frees the five noise
+  // The load job shares its noise bank with the job two before it. That job frees the four noise
   // words of an RB once, in its last symbol, it has taken the RB's third RE, by when the first RE has
   // read them into the cache, and frees the whole bank with the third RE of its last RB. The
   // exponent words need no such rule, because the load job writes them only after its estimates,
@@ -226,6 +228,8 @@ module meq_dispatch
       load_free_rbs <= free_rbs;
     end
   end
+
+  assign load_first_free = (free_rbs != 5'd0);
 
   // RB flags of a bank, cleared when the job that read it takes its last RE
   always_ff @(posedge clk) begin
@@ -256,14 +260,15 @@ module meq_dispatch
     end
   end
 
-  // The second half of a subcarrier is read five cycles after the sample edge, so an earlier
-  // job's subcarrier stays closed to the load job until then.
+  // An earlier job's subcarrier stays closed to the load job until two cycles after its sample
+  // edge. Its words then come from the fourth edge after the sample edge on, so word 1, the first
+  // of the second half, is written after that half is read at the fifth.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
     end else if (smp_taken) begin
       hold_valid <= 1'b1;
-    end else if (re_stage[5]) begin
+    end else if (re_stage[2]) begin
       hold_valid <= 1'b0;
     end
   end
@@ -382,8 +387,11 @@ module meq_dispatch
   // The ready for a slot start is decided in the cycle before it. A job that has started no RE
   // waits for a configuration that has reached the core, which the register block applies at the
   // end of any cycle with job_boundary high, and the noise flags of its RBs are set only by its own
-  // load.
-  assign est_ok = !(load_active && load_index == head) || (!load_start && ({1'b0, seq_sub} < load_written));
+  // load. A subcarrier whose last word is still in the pin register may start, because that word is
+  // written within two cycles and read only eight cycles after the ready.
+  assign est_ok = !(load_active && load_index == head)
+                  || (!load_start && (({1'b0, seq_sub} < load_written)
+                                      || (load_closing && {1'b0, seq_sub} == load_written)));
   assign noise_ok = rb_ready[seq_bank][seq_rb];
   assign smp_ready_next = (slot == 3'd7) && seq_loaded && !(cfg_pending && !seq_started && !job_boundary)
                           && !bist_busy && (cfg_part_mask != 4'd0) && (part_wait[next_part] == 6'd0) && est_ok
@@ -471,13 +479,13 @@ module meq_dispatch
   assign re_symbol = re_symbol_q;
 
   // Memory reads: the two estimate halves one and five cycles after the sample edge, and for the
-  // first RE of an RB the exponent word at the sample edge and the five noise words in the next
+  // first RE of an RB the exponent word at the sample edge and the four noise words in the next
   // slot, clear of the following RE's exponent read. The other REs of the RB keep the exponents,
   // which leaves the noise memory free for the next job's noise.
   assign est_read_low = re_stage[1];
   assign est_read_high = re_stage[5];
   assign est_read_address = re_sub;
-  assign noise_read = (re_stage[0] && seq_reload) || (late_reload && (|re_stage[13:9]));
+  assign noise_read = (re_stage[0] && seq_reload) || (late_reload && (|re_stage[12:9]));
   assign exp_load = re_stage[1] && re_reload;
 
   // The same reads one cycle ahead, for the loader. A sample may be taken in any cycle in which
@@ -492,11 +500,11 @@ module meq_dispatch
 
   assign est_read_low_next = smp_taken;
   assign est_read_high_next = re_stage[4];
-  assign noise_read_next = (ready_slot && seq_reload) || (late_reload && (|re_stage[12:8]));
+  assign noise_read_next = (ready_slot && seq_reload) || (late_reload && (|re_stage[11:8]));
 
   always_comb begin
     noise_read_address = seq_noise_base + 8'd5;
-    for (int word = 0; word < 5; word++) begin
+    for (int word = 0; word < 4; word++) begin
       if (re_stage[9 + word]) begin
         noise_read_address = late_noise_base + 8'(word);
       end
@@ -504,7 +512,7 @@ module meq_dispatch
   end
 
   always_comb begin
-    for (int word = 0; word < 5; word++) begin
+    for (int word = 0; word < 4; word++) begin
       cache_load[word] = late_reload && re_stage[10 + word];
     end
   end

@@ -1,10 +1,12 @@
 // Writes the words of the load job into the estimate and noise memories, straight from the west
-// pin register. The write side splits noise word 0 into four 64-bit writes and gives way to every
-// memory read. The accept side counts words at the pin handshake and raises the ready for the next
+// pin register. The write side packs an RB's noise into four 64-bit writes, three from word 0 and
+// one from word 1, leaving out the imaginary parts of the diagonal, and gives way to every memory
+// read. The accept side counts words at the pin handshake and raises the ready for the next
 // cycle only when the bank and subcarrier rules let the next word in and the pin register will be
-// free by then, from the reads that the dispatcher announces a cycle ahead. The exponent word of an
-// RB is written once, after the third estimate word of its first subcarrier has brought pilot 1's
-// exponent.
+// free by then, from the reads that the dispatcher announces a cycle ahead, and it takes the next
+// job's first word two cycles after the last word of a job is written. The exponent word of an RB
+// is written once, beside the third estimate word of its first subcarrier, which brings pilot 1's
+// exponent, or later when a noise read is in the way.
 module meq_loader (
   input  logic clk,
   input  logic rst_n,
@@ -15,9 +17,11 @@ module meq_loader (
   input  logic [4:0] load_rb_count,
   input  logic load_bank,
   input  logic [4:0] load_free_rbs,
+  input  logic load_first_free,
   input  logic [8:0] load_limit,
   output logic load_done,
   output logic [8:0] load_written,
+  output logic load_closing,
   output logic rb_complete,
   output logic [4:0] rb_complete_index,
   output logic stream_error,
@@ -86,6 +90,7 @@ module meq_loader (
   logic noise_step;
   logic est_step;
   logic [63:0] piece_data;
+  logic [15:0] n22_real;
 
   // exponents
   logic exp_gate_clk;
@@ -97,6 +102,8 @@ module meq_loader (
   logic [4:0] exp_rb;
   logic exp_queue;
   logic exp_write;
+  logic exp_direct;
+  logic last_step;
   logic finishing;
 
   assign sub_end = 8'({load_rb_count, 3'b000}) + 8'({load_rb_count, 2'b00}) - 8'd1;
@@ -117,8 +124,8 @@ module meq_loader (
 
   // The word in the pin register must be gone by the end of the next cycle, whether or not a word
   // is taken on this edge.
-  assign exp_block_next = exp_pending || (est_step && exp_queue);
-  assign steps_left = (write_noise && !write_word) ? 3'd4 - 3'(write_piece) : 3'd1;
+  assign exp_block_next = exp_pending || (est_step && exp_queue && noise_read_busy);
+  assign steps_left = (write_noise && !write_word) ? 3'd3 - 3'(write_piece) : 3'd1;
   assign held_blocked_next = write_noise ? noise_read_next
                              : ((write_k[0] ? est_read_high_next : est_read_low_next)
                                 || (write_k == 2'd2 && exp_block_next));
@@ -128,7 +135,8 @@ module meq_loader (
                               : ((accept_k[0] ? est_read_high_next : est_read_low_next)
                                  || (accept_k == 2'd2 && exp_block_next));
   assign taken_ok = (!accept_noise || accept_word) && !taken_blocked_next;
-  assign est_ready_next = accept_now && held_ok && (!est_ready || (accept_next && taken_ok));
+  assign est_ready_next = (load_start && load_first_free)
+                          || (accept_now && held_ok && (!est_ready || (accept_next && taken_ok)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,25 +176,50 @@ module meq_loader (
     end
   end
 
-  // noise word 0 goes out as four pieces, word 1 as one
-  assign piece_data = write_word ? head_data[63:0] : head_data[64*write_piece +: 64];
+  // Noise pieces: N00 and N11 reals with N01, then N02 N03, then N12 N13, then N23 and the reals of
+  // N33 and N22. N22's real is held from word 0 until word 1 arrives.
+  always_comb begin
+    if (write_word) begin
+      piece_data = {n22_real, head_data[47:0]};
+    end else if (write_piece == 2'd0) begin
+      piece_data = {head_data[63:32], head_data[143:128], head_data[15:0]};
+    end else if (write_piece == 2'd1) begin
+      piece_data = head_data[127:64];
+    end else begin
+      piece_data = head_data[223:160];
+    end
+  end
 
   assign exp_queue = (write_sub_in_rb == 4'd0) && (write_k == 2'd2);
   assign noise_step = write_active && write_noise && head_valid && !noise_read_busy;
   assign est_step = write_active && !write_noise && head_valid
                     && !(write_k[0] ? est_read_high : est_read_low)
                     && !(exp_queue && exp_pending);
-  assign head_pop = (noise_step && (write_word || write_piece == 2'd3)) || est_step;
+  assign head_pop = (noise_step && (write_word || write_piece == 2'd2)) || est_step;
 
   // memory writes
   assign est_write = est_step;
   assign est_write_index = write_k;
   assign est_write_address = write_sub;
-  assign exp_write = exp_pending && !noise_read_busy && !write_noise;
+  assign exp_direct = est_step && exp_queue && !noise_read_busy;
+  assign exp_write = exp_direct || (exp_pending && !noise_read_busy && !write_noise);
   assign noise_write = noise_step || exp_write;
-  assign noise_write_address = write_noise ? write_base + (write_word ? 8'd4 : 8'(write_piece))
-                                           : exp_address;
-  assign noise_write_data = write_noise ? piece_data : {46'd0, exp_word};
+
+  always_comb begin
+    if (write_noise) begin
+      noise_write_address = write_base + (write_word ? 8'd3 : 8'(write_piece));
+      noise_write_data = piece_data;
+    end else if (exp_direct) begin
+      noise_write_address = write_est_base + 8'd5;
+      noise_write_data = {46'd0, head_exp, pilot0_exp, noise_exp[write_est_rb]};
+    end else begin
+      noise_write_address = exp_address;
+      noise_write_data = {46'd0, exp_word};
+    end
+  end
+
+  // last word of a subcarrier waiting here
+  assign load_closing = write_active && !write_noise && (write_k == 2'd3) && head_valid;
 
   // write side counters
   always_ff @(posedge clk) begin
@@ -216,9 +249,11 @@ module meq_loader (
     end else begin
       if (noise_step) begin
         if (!write_word) begin
-          write_piece <= write_piece + 2'd1;
-          if (write_piece == 2'd3) begin
+          if (write_piece == 2'd2) begin
+            write_piece <= '0;
             write_word <= 1'b1;
+          end else begin
+            write_piece <= write_piece + 2'd1;
           end
         end else begin
           write_word <= 1'b0;
@@ -258,7 +293,10 @@ module meq_loader (
     end
   end
 
-  assign load_done = finishing && !exp_pending;
+  // The loader is free from the cycle that writes the last estimate word, unless an exponent word
+  // still waits.
+  assign last_step = est_step && (write_k == 2'd3) && (write_sub == sub_end);
+  assign load_done = (finishing || last_step) && !exp_pending;
 
   // Noise exponents wait here until their RB's exponent word is written.
   meq_clock_gate u_exp_gate (
@@ -271,6 +309,7 @@ module meq_loader (
   always_ff @(posedge exp_gate_clk) begin
     if (write_noise) begin
       noise_exp[write_rb] <= head_exp;
+      n22_real <= head_data[239:224];
     end else if (write_k == 2'd0) begin
       pilot0_exp <= head_exp;
     end else if (write_k == 2'd2) begin
@@ -283,18 +322,16 @@ module meq_loader (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       exp_pending <= 1'b0;
-      rb_complete <= 1'b0;
-      rb_complete_index <= '0;
     end else begin
-      rb_complete <= 1'b0;
       if (exp_write) begin
         exp_pending <= 1'b0;
-        rb_complete <= 1'b1;
-        rb_complete_index <= exp_rb;
       end else if (est_step && exp_queue) begin
         exp_pending <= 1'b1;
       end
     end
   end
+
+  assign rb_complete = exp_write;
+  assign rb_complete_index = exp_direct ? write_est_rb : exp_rb;
 
 endmodule
