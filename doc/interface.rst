@@ -155,6 +155,13 @@ Offset Name             Type Fields
 
 Bits that the table does not list read zero and ignore writes.
 
+``STATUS`` follows the core through synchronizers. ``BUSY`` reads one at most four ``hclk`` cycles
+after the core takes a descriptor. It reads zero at most seven cycles after the last result of the
+last job taken has left the east port, and never before ``DONE_COUNT`` counts that job.
+``BIST_BUSY`` reads zero at most six cycles after the test ends, and never before ``BIST_STATUS``
+shows ``DONE``. ``HALTED`` and ``CORE_RESET`` are given under Reset of one domain, and
+``CONFIG_PENDING`` under Jobs.
+
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its ``IRQ_ENABLE`` bit. When an
 event and a write of one to its ``IRQ_STATUS`` bit come in the same cycle, the bit stays set.
 
@@ -290,21 +297,28 @@ symbols 3 and 10; the pilot symbols may be set too.
 With ``CTRL.ENABLE`` set, the core takes descriptors in push order. A job is taken when its
 descriptor leaves the queue, and its west words are accepted from then on, subject to these rules:
 
-* Noise for a job goes to the noise bank that the job before it did not use. A job's noise words are
-  accepted only after the job that used the same bank before has read the noise of its last RB in its
-  last symbol.
-* The estimate words of a job for subcarrier s are accepted only after the job before it has read
-  subcarrier s in its last symbol.
+* Noise for a job goes to the noise bank that the job before it did not use. A job's noise words for
+  RB r are accepted only after the job that used the same bank before has taken the sample of the
+  third RE of RB r in its last symbol (of its last RB, if it has no RB r): from the third ``clk``
+  edge after the edge that took that sample, or from the second for the job's first word.
+* The estimate words of a job for subcarrier s are accepted from the fourth ``clk`` edge after the
+  edge at which the job before it took the sample of subcarrier s in its last symbol.
 
 So a job's load overlaps the last symbol of the job before it, whatever the two sizes.
 ``DONE_COUNT`` counts a job when its last result has left the east port, and ``JOB_DONE`` is set then.
 
-The configuration (``PART_MASK``, the weights) that the core uses is copied from the registers. A
-write reaches the core through a handshake (``STATUS.CONFIG_PENDING`` is high meanwhile) and takes
-effect at the next job boundary, so a running job never changes weights. A job never starts with a
+The configuration that the core uses (``CTRL``, ``PART_MASK``, the weights) is copied from the
+registers. A write of any of them, whatever its value, reaches the core through a handshake.
+``STATUS.CONFIG_PENDING`` reads one from the cycle after the write's data phase until the core has
+the write, at most eight ``hclk`` cycles later, and after a reset of either domain until the core
+has the whole configuration again. While jobs taken before a fabric reset still run, the core takes
+no write and ``CONFIG_PENDING`` stays high until they have finished. ``ENABLE`` and ``RESTART``
+take effect when the core has the write. ``PART_MASK`` and the weights take effect at the next job
+boundary, the first cycle in which the core's next job has started no RE, so a running job never
+changes weights and a write costs no cycle at a change of job. A job never starts with a
 configuration older than the one written before its descriptor was pushed. A write made after the
-push also applies to that job when it reaches the core before the job is taken. A partition mask of
-zero stops dispatch.
+push also applies to that job when the core has it before the job's first RE. A partition mask of
+zero stops dispatch: a job taken under it waits, and starts once a non-zero mask takes effect.
 
 Reset of one domain
 -------------------
@@ -332,7 +346,7 @@ A fabric reset alone (``hresetn`` low, ``rst_n`` high):
 * Jobs that the core has already taken run to their end, and their results leave the east port, but
   they are not counted in the new ``DONE_COUNT``.
 * The core then halts: ``west_est_ready`` and ``west_smp_ready`` stay low until software writes
-  ``CTRL.RESTART``. ``STATUS.HALTED`` reads one meanwhile, from at most six ``hclk`` cycles after
+  ``CTRL.RESTART``. ``STATUS.HALTED`` reads one meanwhile, from at most seven ``hclk`` cycles after
   the last result of those jobs has left the east port, and never before. Software must first
   restart the west sources at a job boundary, since words of dropped jobs may wait on the streams.
 * The register block sends the reset configuration to the core, which applies it once the jobs it

@@ -54,10 +54,19 @@ the same order.
 
 The estimate memory is four ``fakeram7_256x256``. SRAM k holds word k of every subcarrier, so one
 read at the subcarrier's address gives both pilots' full matrices (1,024 bits). The noise memory is
-one ``fakeram_256x64`` with two banks of 21 RBs by six words: five words for the ten unique elements
-of N and one for the block exponents of N and both pilots. A job reads one bank while the next
-job's noise fills the other. Each RB's exponent word is read once, together with its noise words, so
-that the noise reads leave the port to the next job's writes.
+one ``fakeram_256x64`` with two banks of 21 RBs by six words: four packed words for the ten unique
+elements of N, one for the block exponents of N and both pilots, and one spare. The packed words
+leave out the imaginary parts of the diagonal, which the partition ignores, so the 256 bits of an
+RB's two noise words take four 64-bit writes. A job reads one bank while the next job's noise fills
+the other. Each RB's noise and exponent words are read once, at its first RE, so that the noise
+reads leave the port to the next job's writes.
+
+The tightest case is a one-RB job, then a one-RB job in one symbol, then a job of 21 RBs. The third
+job's noise goes to the first job's bank, but it follows the second job's last estimate words on
+the stream, and those wait for the first job's last RE. The 96 cycles of the second job must then
+hold 84 noise writes, the second job's four noise reads and the exponent word of the third job's
+first RB, and the third job's first RE makes its slot with no cycle to spare. A fifth write per RB
+missed it by four slots.
 
 A job's load is 2R + 48R words (1,050 for 21 RBs), and its last symbol lasts 12R x 8 cycles (2,016
 for 21 RBs), so the load hides behind it. The next job's estimate for subcarrier s is written as

@@ -2989,13 +2989,15 @@ module meq_tb;
     // A write of IRQ_COALESCE in the cycle of a completion: the completion counts against the old
     // COUNT 2 and fires with one pending. The write is aimed at the completion's cycle from the
     // last sample word of the job and from the delay of the job before it, and tried again when
-    // the completion falls elsewhere.
+    // the completion falls elsewhere. The second job's completion came up to two cycles after the
+    // prediction, varying with the phase of hclk, so the tries step through those offsets.
     reached = 1'b0;
-    for (int attempt = 0; attempt < 4 && !reached; attempt++) begin
+    for (int attempt = 0; attempt < 10 && !reached; attempt++) begin
       longint delay;
       longint target;
       int offset;
-      offset = attempt == 1 ? -1 : (attempt == 2 ? 1 : 0);
+      int offsets [10] = '{0, 1, 2, -1, 1, 2, 0, 1, 2, 3};
+      offset = offsets[attempt];
       reg_write(ADDR_IRQ_COALESCE, 32'h2);
       push_job(job, one_symbol, 8'(8'hf0 + 2 * attempt));
       push_job(job, one_symbol, 8'(8'hf1 + 2 * attempt));
