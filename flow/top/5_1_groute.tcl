@@ -11,11 +11,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # twice its routed delay.
 estimate_as_extracted $platform_dir/rcx_patterns.rules
 
-# M7 only over the partitions
-# Outside them M7 keeps its room for the supply straps and the top's own wiring stays on M2 to M6.
+# M7 only over the partitions and the channel between the SRAM stacks
+# Elsewhere M7 keeps its room for the supply straps and the top's own wiring stays on M2 to M6.
 # The partitions' extent counts $edge_allowance um beyond their edges: the gcells in front of the
 # result pins overflowed on M3 and M5 alone (43 edges below u_part2), and a short M7 jog there is
-# still over the edge.
+# still over the edge. The channel between the stacks carries the upper west SRAMs' wiring and the
+# register strip's nets to the loader, dispatcher and interpolator across the strip's south edge,
+# over 100 of them in every 2 um where M3 and M5 hold about 96 tracks, and routes bent round the
+# edge far enough to break the slew limit.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
@@ -30,6 +33,16 @@ foreach inst [$block getInsts] {
 }
 set columns [lsort -unique -real -index 0 $columns]
 set rows [lsort -unique -real -index 0 $rows]
+set stack_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $estimate_master} continue
+    set box [$inst getBBox]
+    dict set stack_edges [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+}
+set stack_west [lindex [lsort -real [dict keys $stack_edges]] 0]
+set stack_east [lindex [lsort -real [dict keys $stack_edges]] end]
+set channel [list [dict get $stack_edges $stack_west] $stack_east]
+set open_columns [lsort -real -index 0 [concat $columns [list $channel]]]
 
 proc gaps {spans low high} {
     set result {}
@@ -43,7 +56,7 @@ proc gaps {spans low high} {
     return $result
 }
 
-foreach gap [gaps $columns $die_x0 $die_x1] {
+foreach gap [gaps $open_columns $die_x0 $die_x1] {
     lassign $gap x0 x1
     set_global_routing_region_adjustment [list $x0 $die_y0 $x1 $die_y1] -layer $partition_only_layer -adjustment 1.0
 }
