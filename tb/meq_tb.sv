@@ -3923,7 +3923,7 @@ module meq_tb;
     missing = 16;
     jobs = 0;
     misses = 0;
-    while (missing > 0 && jobs < 96) begin
+    while (missing > 0 && jobs < 256) begin
       longint phase_ps;
       repeat ($urandom_range(0, 24)) hclk_tick();
       watch_take_ps.delete();
