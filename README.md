@@ -97,12 +97,13 @@ OpenROAD's own model writer, which writes no early arcs (up to 309 ps) (`runs/re
 
 Known weaknesses, none of them a failing check:
 
-- The mutants that survive (four of the top's 30, one of the partition's 30, and the control-logic
-  survivors) change no port in functional operation. Each has a written reason in
-  `runs/mutants.rst`, and none is proved by a formal tool. Three of them (partition 3's root gate
-  never closing, the Gram array clocked when idle, and its noise select gate opened too often) are
-  caught by clock-gating checks of the unit benches, which CI runs, but the sign-off bench may not
-  look inside the design and still counts them as survivors. The top stands at its bar of 26 of 30.
+- The mutants that survive (three of the top's 30 and four of its 20 in control logic, one of
+  the partition's 30 and three of its 20) change no port in functional operation. Each has a
+  written reason in `runs/mutants.rst`, and none is proved by a formal tool. Three of them
+  (partition 3's root gate never closing, the Gram array clocked when idle, and its noise select
+  gate opened too often) are caught by clock-gating checks of the unit benches, which CI runs, but
+  the sign-off bench may not look inside the design and still counts them as survivors. The top
+  stands at 27 of 30 and 16 of 20, against bars of 26 and 14.
 - The partition's rtl check rests 559 of its 22,360 compare points on random cycles rather than a
   proof (`runs/spares.rst`), and the top's one (`u_interp.half1[2][16]`) as before.
 - The DRC deck ran on part of the top's windows, and markers in rules that stock blocks break too
