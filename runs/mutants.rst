@@ -215,5 +215,7 @@ runs. A watcher in a copy of the true RTL, over the same runs, saw MAC B's last 
 valid flag only with tag 10, in reset at power up, and once with tag 9 in the ``core_reset`` run.
 All these copies were simulated in the simulator that ``make sim`` uses, not through the sign-off
 command's mutant check. The clock checks run only in the unit benches, which sign-off does not
-run, so they do not count in its figures and do not run on any netlist. The unit benches were not
-run again against the RTL of 1a37290 for this record.
+run, so they do not count in its figures and do not run on any netlist. On the RTL of 1a37290 the
+top unit bench's ``smoke`` run was repeated: it passes on the true RTL and fails on a copy with
+survivor 25 (``partition 3 clocked with no RE pending``). Its other runs, the partition unit bench
+and the spoiled copies for P93 and P98 were not run again.
