@@ -90,3 +90,11 @@ eco_timing5,meq_top_eco,signoff --only parasitics electrical slack with doubled 
 release_1_3_first,both,make signoff SIGNOFF_ARGS=--release from a fresh clone (SIGNOFF PASS meq_part 28; meq_top_eco 29 passed and record failed: no row in runs/signoff.csv; every own check passed),456099f,29610,73.2,20.3,0.0,1.4,,0,4694.1,release_1_3.rst
 record_1_3,meq_top_eco,signoff --record on the layouts of release_1_3_first (SIGNOFF PASS meq_top_eco 29 passed; 21 figures written to runs/signoff.csv),456099f,29610,73.2,20.3,0.0,1.4,,0,4694.1,release_1_3.rst
 release_1_3,both,make signoff SIGNOFF_ARGS=--release from a fresh clone (SIGNOFF PASS meq_part 28 and meq_top_eco 30; every own check passed; make handoff read-back 1 miss of 5.12 ps at ahb_hrdata[1]),e281f99,29610,73.2,20.3,0.0,1.4,,0,4694.1,release_1_3.rst
+layout_rev3,meq_top,global route of revision 3 before the mends (stopped: 6 pins over the slew limit at west input delay cells),ecbf4f0,,73.0,,,,0,,,release_1_4.rst
+trial_rev3,meq_top,partial sign-off (timing layout logic) of revision 3 before the mends with the delay cells beside their loads (19 checks passed),0b4dbb6,29672,73.2,22.7,0.0,4.1,0,0,4680.6,release_1_4.rst
+layout_mends,meq_top,global route with the first mends (stopped: hundreds of pins over the slew limit at the register strip's south edge; 1121 nets across it),d16f326,,73.0,-121.5,,,0,,,release_1_4.rst
+trial_mends,meq_top,partial sign-off (timing layout logic) with the queue entries out of the strip (19 checks passed),5e2d7b5,31470,73.2,33.7,0.0,0.4,0,0,4942.8,release_1_4.rst
+layout_packed,meq_top,global route with the packed noise writes (stopped: 44 pins over the slew limit after three rounds of buffers),f26b3e3,,73.0,-13.3,,,0,,,release_1_4.rst
+trial_packed,meq_top,partial sign-off (timing layout logic) with M7 open over the channel between the SRAM stacks (19 checks passed),d29719f,31252,73.2,21.6,0.0,1.7,0,0,4904.3,release_1_4.rst
+function_1_4,meq_top,signoff --only lock design bench coverage mutants (all passed; mutants 27 of 30 and 16 of 20),1a37290,,,,,,,,,release_1_4.rst
+record_1_4,both,make signoff SIGNOFF_ARGS=--record from a fresh clone in 33 min (SIGNOFF PASS meq_part 27 and meq_top 28; every own check passed; figures written to runs/signoff.csv),1a37290,30702,73.4,21.6,0.0,1.7,0,0,4904.3,release_1_4.rst
