@@ -27,7 +27,8 @@ PART_FLOW := flow/part/settings.tcl flow/common/platform.tcl flow/common/checks.
 $(PART)/%: override THREADS := 8
 
 # Spare cells of the top that a metal-only change has taken, one a line (instance, master, cluster,
-# role); empty for the base build, and set by eco/eco.mk to the list that the change writes. The
+# role); empty for a full layout, and set by a change's make rules (release 1.3's eco/eco.mk) to the
+# list that the change writes. The
 # change's constraint checks, the top's scan and floorplan checks and the hand-off's spare list
 # take it. The partition's spares carry the same names, so its stages never see the list.
 USED_SPARES ?=

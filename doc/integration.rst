@@ -4,6 +4,58 @@ Integration notes
 The engine is handed over as one hard block, ``meq_top``, with the four partitions already placed
 inside it. The SoC carries two engines. This chapter is for whoever places them.
 
+Release 1.4
+-----------
+
+Release 1.4 is the block laid out again from its RTL, which holds revision 3 and six mends of the
+top's dispatch, loading and register block (Plan, section Release 1.4). Every layer of the top
+changes, so it takes a full mask set. The partition's layout and views are release 1.2's. ``ID``
+reads 0x4D455103, as in release 1.3. Figures are from the record run of 1a37290 and the ``make
+handoff`` that followed it.
+
+* Outline and pins: the top LEF's 679 pins keep release 1.3's names, directions, layers and shapes,
+  and the order along every edge; the outline is the same (``flow/handoff/lef_compare.py`` on the
+  two hand-offs).
+* Liberty: every arc moves, since the top was laid out again. Against release 1.3's views, at the
+  first point of each table (``flow/handoff/liberty_compare.py``, a positive change later):
+
+  ========================================= ===================== =====================
+  Ports                                     Change at SS (ps)     Change at FF (ps)
+  ========================================= ===================== =====================
+  north bus inputs (``ahb_*``, ``hresetn``) -261.3 to +108.9      -92.6 to +47.1
+  north bus outputs and ``irq``             -127.9 to +72.8       -47.8 to +37.4
+  west inputs                               -99.9 to +86.7        -46.9 to +41.6
+  west outputs                              -57.3 to +19.8        -19.6 to +11.3
+  east outputs                              -78.3 to +43.9        -46.9 to +36.6
+  scan inputs and outputs                   -136.7 to +128.3      -50.8 to +51.6
+  ========================================= ===================== =====================
+
+  The ``hclk`` minimum period falls by 315 ps at SS, since ``irq`` no longer passes a spare gate.
+  The hand-off's read-back found every port within 5 ps of the netlist's timing at every corner
+  (largest gap 4.25 ps at ``ahb_hrdata[17]``, hold at SS).
+* Spare cells: 455 at the top in 35 clusters, all free, and the partition's 481.
+* Power: 131.89 mW at the workload at TT in sign-off (release 1.3: 132.00 mW). The own power
+  check reads 73.17 mW of standard cells at full load, 2.31 mW idle and 19.19 mW with one
+  partition busy, with 8.94 mW of SRAMs beside. The static IR drop at the top stays at 0.974%.
+* Timing of the block: setup +21.6 ps at SS and hold +1.7 ps at FF in sign-off; flat timing reads
+  +16.1 ps of setup at SS and +0.5 ps of hold at FF. The clock slew is 57.8 ps against the limit of
+  60 ps, and the port registers lie within 24.7 ps of their clock's mean arrival.
+
+What a driver sees differently from release 1.3 (Interface chapter, Jobs, Registers and Reset of
+one domain):
+
+* A write of ``CTRL``, ``PART_MASK`` or a weight during traffic costs no slot. ``CONFIG_PENDING``
+  clears within eight ``hclk`` cycles, and the mask and weights take effect at the next job
+  boundary. A job taken while ``PART_MASK`` is zero waits, and runs once a non-zero mask is
+  written.
+* ``STATUS.HALTED`` reads one only once the jobs taken before a fabric reset have finished, so a
+  driver may restart its west sources as soon as it reads one.
+* A job whose last result has left the east port is always counted, however soon a core reset
+  follows. ``DONE_COUNT`` and ``LAST_TAG`` restart at the end of the fourth cycle counted from the
+  first in which ``STATUS.CORE_RESET`` reads one.
+* ``STREAM_ERROR`` is set for every word on which ``west_est_last`` disagrees with the descriptor.
+* Any mix of job sizes runs at 8 cycles per RE.
+
 Release 1.3
 -----------
 
@@ -211,7 +263,8 @@ has, with ``#`` starting a comment::
 
     spare_12_sdfh0 SDFHx1_ASAP7_75t_R 12 u_regs.queue_was_full
 
-Release 1.3's ``eco/eco.mk`` sets make's ``USED_SPARES`` to the list that its mapping writes
+A metal-only change sets make's ``USED_SPARES`` to the list that its mapping writes, as release 1.3's
+``eco/eco.mk`` does at tag ``v1.3``
 (``build/ecopnr/used_spares.txt``). The list reaches the change's layout stages (as the environment
 variable ``ECO_USED_SPARES``), the floorplan and scan flush checks of the top and the hand-off's
 spare list; the base's own stages never see it. Each of them then treats a used spare as any other cell of its kind: an

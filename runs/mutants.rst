@@ -17,12 +17,14 @@ Results
 Level    Run                                      All modules Control logic
 ======== ======================================== =========== =============
 meq_top  function run of 1a37290                  27 of 30    16 of 20
-meq_part record run of e5e2556                    29 of 30    17 of 20
+meq_part record run of 1a37290                    29 of 30    18 of 20
 ======== ======================================== =========== =============
 
 In the top's run, 2 more mutants of the whole-design draw were proved equivalent and 1 was set
-aside, and 16 were set aside by rule and redrawn. The partition's RTL has not changed since
-e5e2556, so its record run still stands for that level.
+aside, and 16 were set aside by rule and redrawn. The record run of 1a37290 drew the same
+mutants and gave the same figures at the top. The partition's RTL has not changed since e5e2556,
+and its draw in the record run of 1a37290 caught P93 and left the other three survivors of
+e5e2556's run.
 
 Survivors of the top
 --------------------
@@ -56,7 +58,8 @@ lines that have moved. 92 is new.
 Survivors of the partition
 --------------------------
 
-Sites and numbers are those of the partition's record run of e5e2556.
+Sites and numbers are those of the partition's record run of e5e2556. P24, P92 and P98 survived
+the record run of 1a37290 again.
 
 ==== ================================================== ========================================
 No.  Site and mutant                                    Answer

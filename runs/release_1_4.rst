@@ -131,3 +131,18 @@ clock slew                         42.6 ps               57.8 ps
 
 Release 1.3's figures are from its release run of e281f99. The clock slew, 57.8 ps against the
 limit of 60 ps, and flat hold at FF, +0.5 ps, have the least margin.
+
+``make handoff`` in the same clone built every view and read it back in 4 minutes, with no miss:
+
+.. code-block:: text
+
+   Liberty SS: 1288 port sides, largest gap -4.25 ps (ahb_hrdata[17] min); 1 over 2 ps
+   Liberty TT: 1288 port sides, largest gap -2.62 ps (ahb_hrdata[17] min); 1 over 2 ps
+   Liberty FF: 1288 port sides, largest gap -1.94 ps (ahb_hrdata[17] min); 0 over 2 ps
+   PASS  handoff views read back: 0 misses (tolerance 5 ps)
+
+Release 1.3's miss at ``ahb_hrdata[1]`` (5.12 ps) is gone with the new layout, and its row in
+``signoff/pending`` with it. The cause found in release 1.2 stays in the layout tool's model writer,
+so the largest gap, at ``ahb_hrdata[17]``, is still on the read data. Against release 1.3's
+hand-off, the top LEF's 679 pins are the same in name, direction, layer, shapes and order
+(``flow/handoff/lef_compare.py``), and the Liberty arcs move as the Integration notes give.

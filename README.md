@@ -8,70 +8,61 @@ hardened partition (`meq_part`) do the arithmetic in a 12-bit-significand float 
 and the top (`meq_top`) holds the estimate SRAMs, the interpolator, round-robin dispatch, the
 AHB-Lite registers with the job queue, and March BIST over all 13 SRAMs.
 
-![The routed top of release 1.2: estimate SRAMs and the west block on the left, four partitions, spine between the rows](runs/meq_top_route_1_2.png)
+![The routed top of release 1.4: estimate SRAMs and the west block on the left, four partitions, spine between the rows](runs/meq_top_route_1_4.png)
 
-Release 1.3 adds a queue-space interrupt (`IRQ_STATUS.QUEUE_SPACE`, revision 3 of the
-specification) to release 1.2's routed top in metal and vias alone: 18 of the 455 spare cells that
-release 1.2 left take the new function, 41 nets are routed on M2 to M4 without moving any other
-wire, and every cell, fill included, stays where release 1.2 put it (`runs/release_1_3.rst`). The
-partition is release 1.2's. Release 1.3 is commit e281f99, tagged `v1.3`. From a fresh clone, `make
-signoff SIGNOFF_ARGS=--release` rebuilt release 1.2's partition and top byte for byte, made the
-change on it and gave `SIGNOFF PASS meq_part` (28 checks) and `SIGNOFF PASS meq_top_eco` (30 checks),
-with every own check passing. Top power at the workload is 132.00 mW (release 1.2: 131.99). The
-hand-off read-back stays open as in release 1.2, with one miss now: 5.12 ps at `ahb_hrdata[1]` on
-the safe side, in the layout tool's timing model, with its cause proved.
+Release 1.4 lays the top out again from `rtl/`, which holds revision 3 of the specification
+(release 1.3's queue-space interrupt) and six mends of the top's dispatch, loading and register
+block: a configuration write during traffic no longer stops dispatch, a job taken under a zero
+partition mask runs once the mask is set, a short job between long ones costs no slot,
+`STATUS.HALTED` waits for the jobs taken before a fabric reset, a completion just before a core
+reset is counted, and every disagreeing `west_est_last` word sets `STREAM_ERROR`. Each mend has a
+bench test that fails without it (`runs/release_1_4.rst`). The partition is release 1.2's, byte for
+byte. From a fresh clone, `make signoff` gave `SIGNOFF PASS meq_part` and `SIGNOFF PASS meq_top`
+with every own check passing, and `make handoff` read every view back within its 5 ps tolerance.
 
-Release 1.2 built both levels again from `rtl/`, which holds release 1.1's interrupt coalescing
-(`IRQ_COALESCE`, revision 2 of the specification), on a new base, and spent the layout's margin on
-power: register banks and SRAM clocks gated by their loads, the partition's chains gathered by
-clock gate, hold by design at the top, and threshold recovery after routing with flat timing inside
-the loop (`runs/power_recovery.rst`). It left the spare cells that release 1.3 uses. Releases 1.0,
-1.1 and 1.2 build from their tags.
+Release 1.3 (tag `v1.3`, commit e281f99) made the queue-space interrupt in metal alone on release
+1.2's routed top. Its scripts and patches stay in `eco/` and `flow/eco`, outside the build and CI,
+and run at that tag. Release 1.2 built both levels from `rtl/` and spent the layout's margin on
+power (`runs/power_recovery.rst`). Releases 1.0 to 1.3 build from their tags.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`, table in `runs/runs.csv`).
-"Release run" is release 1.3's `make signoff SIGNOFF_ARGS=--release` from a fresh clone of
-e281f99 (`runs/release_1_3.rst`, run `release_1_3`), which rebuilt release 1.2's partition and
-base top byte for byte and signed off the changed top. "Record run" is release 1.2's: the
-partition's `make signoff SIGNOFF_ARGS=--record` at eb0f508, whose partition layout dc58eeb builds
-byte for byte, and the top's sign-off run with `--record` and every own check at dc58eeb
-(`runs/release_1_2.rst`). The partition's figures are release 1.2's, since its layout is the same.
-Release 1.1's figures are those of its record run of dc43fe8.
+"Record run" is release 1.4's `make signoff SIGNOFF_ARGS=--record` from a fresh clone of 1a37290
+(`runs/release_1_4.rst`, run `record_1_4`), which rebuilt both levels and ran every own check;
+"hand-off" is the `make handoff` that followed it. Release 1.3's figures are those of its release
+run of e281f99.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock, partition | 983.04 MHz, setup at SS with 5% OCV, hold at SS and FF; release 1.2: setup at least +15 ps | setup +28.2 ps (SS), hold +8.1 ps (FF) | record run, partition |
-| Core clock, top | as above, partitions by their timing views; release 1.3: clk within 1 ps of release 1.2 in each mode and corner | setup +20.3 ps (SS), hold +1.4 ps (FF, on hclk; clk +5.1 ps); clk moves by at most 0.7 ps | release run, top |
-| Core clock, flat | both levels timed together (own check); release 1.2: setup at least +15 ps | setup +16.1 ps (SS), hold +23.2 ps (SS), +2.8 ps (FF) | release run, `make checks-flat-timing` |
-| Throughput | 8 cycles per RE | 8.000 | bench `workload`, every sign-off run |
+| Core clock, top | as above, partitions by their timing views; setup at least +15 ps | setup +21.6 ps (SS), hold +1.7 ps (FF) (release 1.3: +20.3 and +1.4) | record run, top |
+| Core clock, flat | both levels timed together (own check); setup at least +15 ps | setup +16.1 ps (SS), hold +21.0 ps (SS), +0.5 ps (FF) | record run, `make checks-flat-timing` |
+| Throughput | 8 cycles per RE, for any mix of job sizes and with configuration writes in traffic | 8.000; no slot lost at any job change of `short_job` and `config_traffic` | bench, every sign-off run |
 | Latency | at most 192 cycles, constant | 137, the same for every RE | bench, every run |
 | Bit-exact against the model | every result | every result of 12 runs | bench, every sign-off run |
-| Top power at the workload | release 1.3: at most 132.5 mW (TT) | 132.00 mW (release 1.2: 131.99, release 1.1: 172.02) | release run, top |
-| Metal-only change | release 1.3: base layers as release 1.2's; no cell added, removed, moved or resized | `[frozen]` base_layers passed; cells added, removed, moved and resized 0; 41 nets rerouted | release run, top |
-| Mask layers | release 1.3: metal and via layers only | 13 layers differ from release 1.2's GDS: M1 to M7 and V1 to V6 | release run, `make checks-gds-layers` |
-| hclk and the north bus | release 1.3: setup and hold met at SS and FF, port budgets kept | setup +154.0 ps (SS), hold +1.4 ps (FF); every north port within its 1 ns budget | release run, top |
-| Standard cells at full load | release 1.2: at most 77.5 mW | 72.97 mW (release 1.1: 86.17), SRAMs 9.27 mW beside | record run, `make checks-power` |
-| Idle standard-cell power | at most 18% of full load | 3.1% (2.24 of 72.97 mW) | same |
-| One partition busy | at most 40% of full load | 26.1% (19.08 mW) | same |
-| Top hold buffers after routing | release 1.2: at most 800, every class | 324, and 352 west input delay cells (release 1.1: 2,338 on global routes) | `make top-hold-report-routed` on the record run's layout |
-| Cell area | release 1.2: at most release 1.1's plus the spares | partition 6,084.2 um2 (at most 6,447.8), top 4,694.1 um2 (at most 5,156.2) | record run, both levels |
-| Spare cells | about 1% of each level's placed cells; release 1.3 uses at most 45 of the top's | partition 481 in 37 clusters, all free; top 455 in 35 clusters, 18 used by release 1.3 in clusters 16, 17, 21, 22 and 27 | `runs/spares.rst`, release run, hand-off spare list |
+| Top power at the workload | release 1.2: at most 155 mW (TT) | 131.89 mW (release 1.3: 132.00) | record run, top |
+| Standard cells at full load | release 1.2: at most 77.5 mW | 73.17 mW (release 1.3: 72.97), SRAMs 8.94 mW beside | record run, `make checks-power` |
+| Idle standard-cell power | at most 18% of full load | 3.2% (2.31 of 73.17 mW) | same |
+| One partition busy | at most 40% of full load | 26.2% (19.19 mW) | same |
+| Top hold buffers after routing | release 1.2: at most 800, every class | 443, and 339 west input delay cells | `make top-hold-report-routed` on the record run's layout |
+| Cell area | release 1.2: at most release 1.1's plus the spares | partition 6,084.2 um2 (at most 6,447.8), top 4,904.3 um2 (at most 5,156.2) | record run, both levels |
+| Spare cells | about 1% of each level's placed cells | partition 481 in 37 clusters, top 455 in 35 clusters, all free | `runs/spares.rst`, hand-off spare list |
 | Static IR drop, partition | 0.6% (share of 3% at 1.25 x full load) | 0.166% VDD, 0.161% VSS | record run, partition |
-| Static IR drop, top | 1.8% | 0.964% VDD, 0.974% VSS | record run, top |
-| Port registers, top | within 5% of the period of the mean arrival | 22.3 ps for clk and 50.9 ps for hclk (limits 50.9 and 100 ps; release 1.2: 22.4 and 32.4); clock slew 42.6 ps (limit 60) | release run, top |
-| SLVT share | at most 28% of cells | 4.7% of 186,187 cells | record run, `make checks-layout` |
+| Static IR drop, top | 1.8% | 0.974% | record run, top |
+| Port registers, top | within 5% of the period of the mean arrival | 13.4 ps for clk and 24.7 ps for hclk (limits 50.9 and 100 ps); clock slew 57.8 ps (limit 60) | record run, top |
+| SLVT share | at most 28% of cells | 4.8% of 187,279 cells | record run, `make checks-layout` |
 | Partition utilization | 54% | 52.7% | record run, `make checks-layout` |
-| Top utilization | 72 +- 4% (floorplan's own target) | 73.2% | record run, `make checks-layout` |
+| Top utilization | 72 +- 4% (floorplan's own target) | 73.4% | record run, `make checks-layout` |
 | Top channels | at most 12 um | 11.95, 11.95, 11.99 west to east; 12.0, 12.0, 11.91 south to north | top floorplan check |
 | Top aspect | roughly 2:1 | 462.564 x 240.030 um, 1.93:1 | top floorplan check |
-| Pins | release 1.3: release 1.2's, with pin order | every one of the 679 pins with release 1.2's name, direction, layer and shapes, and the same order on every edge | `flow/handoff/lef_compare.py` on the two hand-offs |
+| Pins | release 1.3's, with pin order | every one of the 679 pins with release 1.3's name, direction, layer and shapes, and the same order on every edge | `flow/handoff/lef_compare.py` on the two hand-offs |
 | March BIST on the routed netlists | all 13 SRAMs pass, a planted fault shows on its own bit | clean and six fault runs as expected | record run, `make checks-bist` |
 | Partition cells | about 28,000 (estimate) | 36,541 after synthesis | `runs/sizing.rst`, partition sign-off |
-| Top cells | about 16,000 (estimate) | 22,150 after synthesis of the patched RTL (the reference); the layout's 29,610 placed cells are release 1.2's | release run, top |
-| Coverage | 90% of lines and branches | top (patched RTL): lines 100%, branches 99.82%; partition: 100% and 100% | release run, both levels |
-| Mutants | 85% of all, 70% in control | top (patched RTL) 26 of 30 and 17 of 20, none drawn in the new logic; partition 29 of 30 and 17 of 20 | release run, both levels |
-| Hand-off Liberty against netlist | within 5 ps | one miss: 5.12 ps at `ahb_hrdata[1]` (hold, SS), the model's arc the earlier, listed in `signoff/pending`; `ahb_hrdata[0]` now agrees to 0.20 ps (release 1.2: 5.14 and 5.11 ps; release 1.1: 4.42 ps) | `make handoff` after the release run |
+| Top cells | about 16,000 (estimate) | 23,223 after synthesis, 30,702 placed | record run, top |
+| Coverage | 90% of lines and branches | top: lines 100%, branches 99.82%; partition: 100% and 100% | record run, both levels |
+| Mutants | 85% of all, 70% in control | top 27 of 30 and 16 of 20; partition 29 of 30 and 18 of 20 | record run, both levels |
+| Hand-off Liberty against netlist | within 5 ps | every port side within 5 ps at every corner, the largest 4.25 ps at `ahb_hrdata[17]` (hold, SS) | hand-off |
 
 ## Status
 
@@ -80,20 +71,16 @@ bit-exact), both levels through routing and GDS with whole sign-off runs, equiva
 partition with its RTL, both floorplans, scan (4 chains a partition, 20 at the top, all flushed by
 `make checks-scan-top`), flat timing across the hierarchy, the four-state reset check, the power
 ratios, the March BIST on the routed netlists, and the hand-off views (`make handoff`, see
-Integration notes), for releases 1.0, 1.1 and 1.2. Release 1.3's metal-only change on release
-1.2's top is signed off with every own check passing, in the run from a fresh clone with the
-release bars.
+Integration notes). Release 1.4 is signed off: from a fresh clone of 1a37290, `make signoff
+SIGNOFF_ARGS=--record` gave `SIGNOFF PASS` at both levels with every own check passing, and
+`make handoff` read every view back within 5 ps. `signoff/pending` is empty.
 
-Open in release 1.3, as in release 1.2: the hand-off read-back, which misses its 5 ps tolerance at
-one output of the north bus, by 0.12 ps at `ahb_hrdata[1]`: the top's Liberty gives its hold 5.12 ps
-less slack at SS than the netlist, whose figure sign-off confirms (`signoff/pending`). The cause is proved by `make handoff-probe` (run
-`handoff_probe` at f4c57be on release 1.2's hand-off): the layout tool's model writer times two
-inputs of a gate as switching together where one register reaches them in both polarities, as the
-select of the read data multiplexer does at these outputs, and the netlist's timing and sign-off
-do not. Release 1.3's new term at `ahb_hrdata[0]` enters after that gate and leaves the cause as it
-was. Three attempts missed in release 1.2: the outputs' last buffers held at their pins (5.14 ps),
-the model written with each gate's inputs timed one at a time (up to 19.75 ps elsewhere), and
-OpenROAD's own model writer, which writes no early arcs (up to 309 ps) (`runs/release_1_2.rst`).
+The hand-off read-back, open in releases 1.2 and 1.3 at `ahb_hrdata[0]` and `[1]`, passes on
+release 1.4's layout. Its cause stays: the layout tool's model writer times two inputs of a gate as
+switching together where one register reaches them in both polarities, as the select of the read
+data multiplexer does (run `handoff_probe` at f4c57be, `runs/release_1_2.rst`). On this layout the
+largest gap is 4.25 ps at `ahb_hrdata[17]`, within the 5 ps tolerance, and a later layout may miss
+it again.
 
 Known weaknesses, none of them a failing check:
 
@@ -104,8 +91,8 @@ Known weaknesses, none of them a failing check:
   gate opened too often) are caught by clock-gating checks of the unit benches, which CI runs, but
   the sign-off bench may not look inside the design and still counts them as survivors. The top
   stands at 27 of 30 and 16 of 20, against bars of 26 and 14.
-- The partition's rtl check rests 559 of its 22,360 compare points on random cycles rather than a
-  proof (`runs/spares.rst`), and the top's one (`u_interp.half1[2][16]`) as before.
+- The rtl check rests compare points on random cycles rather than a proof: 559 of the partition's
+  22,360 (`runs/spares.rst`) and 2 of the top's 22,158 (`u_interp.half0[0][36]` and `[40]`).
 - The DRC deck ran on part of the top's windows, and markers in rules that stock blocks break too
   were not judged, as in release 1.1.
 - The layout timer reads the top's port paths up to 21 ps more optimistic at SS than sign-off, on
@@ -113,8 +100,9 @@ Known weaknesses, none of them a failing check:
   to 4.7 ps more optimistic in the route stage's own extraction. The recovery stage therefore keeps
   the port paths' thresholds and repairs hold on the parasitics that flat timing reads
   (`runs/release_1_2.rst`). The cause of the extraction gap was not found.
-- The top's hold at FF is +1.2 ps at sign-off, on the north inputs into the gated weight
-  registers, less than release 1.1's +7.9 ps.
+- The top's hold at FF is +1.7 ps at sign-off and +0.5 ps in flat timing, and the clock slew at TT
+  57.8 ps against the limit of 60 ps, on the register strip's new configuration copy
+  (`u_regs.next_weight`).
 - The partition keeps 744 functional hold buffers a copy (809 in release 1.1), against 49 on its
   shift paths. 531 of them guard the input ports, whose 0 ps minimum budget meets the capture
   registers' late clock, and 204 pad ends that meet the margin without them. In a trial, a repair
@@ -124,25 +112,47 @@ Known weaknesses, none of them a failing check:
   two changes).
 - Threshold recovery made threshold steps only. Smaller sizes were not tried, and the recovery
   saved about 1 mW of standard-cell power (`runs/recovery.rst`).
+- The tightest mix of job sizes (one RB, then one RB in one symbol, then 21 RBs) makes its first
+  RE's slot with no cycle to spare. Any further cycle in the loader's hand-over or in the noise
+  memory's port brings a one-slot gap back (Plan, Data order and jobs).
 - The system bench's monitor of `IRQ_COALESCE` learns the completion crossing delay of each run
   and then checks every `JOB_DONE` to the exact `hclk` cycle. The delay is fixed within a run in
-  simulation, which real synchronizers do not promise. Runs that never pin a completion (weights,
-  one_part, stalls, exponents, bist) keep the 16-cycle bound, and a Gray count bit 4 made one stage
-  late is caught by neither this monitor nor the unit benches. The queue-space monitor of the
-  patched bench lets a pop come in any cycle once `CTRL.ENABLE` is set, so it is exact only where
-  `STATUS` is polled or a `DESC_HI` answer pins the cycle. The unit test `space_tb` runs at one
-  clock phase a run and does not cover a core and a fabric reset together.
-- Release 1.3's change routes the base nets that lost a pin again whole. Three of them had wires
-  on M5 to M7, so those masks and V4 to V6 change too, where trimming the dead spur would have kept
-  the change to M1 to M4 (`runs/release_1_3.rst`).
-- The spare mapping shortens wire, not delay. `irq`'s next state passes through a spare `AO22`
-  35 um from the `irq` flop, which takes about 200 ps of `hclk` setup at SS (+255.2 to +154.0 ps)
-  and adds as much to the Liberty setup arcs of `hresetn` and `ahb_hwdata[1]` and `[2]`, within
-  their 1 ns budget.
-- The layout tool's wiring check counts three dead ends where a branch of release 1.3 meets its
-  net's old wire by the wire's end extension; extraction and the GDS trace read those nets as
-  connected.
-- The partition exceeds its cell estimate by 31% and the top by 39% (see `runs/sizing.rst`).
+  simulation, which real synchronizers do not promise. Runs that never pin a completion keep the
+  16-cycle bound, and a Gray count bit 4 made one stage late is caught by neither this monitor nor
+  the unit benches. The queue-space monitor lets a pop come in any cycle once `CTRL.ENABLE` is set,
+  so it is exact only where `STATUS` is polled or a `DESC_HI` answer pins the cycle, and the unit
+  test `space_tb` runs at one clock phase a run.
+- Bench gaps around the mends: `done_before_reset` never sees a completion in the second or third
+  cycle of a core reset, since the ports cannot place one there, and its model lets the reset's
+  quiet start up to eight `hclk` edges after `rst_n` rises; `config_traffic` never changes a weight
+  that a waiting job uses, so a write after the push that reaches the core first is not checked;
+  the system bench bounds neither `HALTED`'s rise nor `CONFIG_PENDING`'s fall, which only the
+  register unit bench measures, with ideal synchronizers. The `STATUS` bounds that count one more
+  cycle for a metastable first stage rest on reasoning.
+- The partition exceeds its cell estimate by 31% and the top by 45% (see `runs/sizing.rst`).
+
+## Release 1.4
+
+In a fresh clone of 1a37290, `make signoff SIGNOFF_ARGS=--record` rebuilt the partition byte for
+byte and the top from `rtl/`, signed off both levels and ran every own check in 33 minutes
+(`runs/release_1_4.rst`, run `record_1_4`), and its figures stand in `runs/signoff.csv`:
+
+```
+SIGNOFF PASS meq_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS meq_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+PASS  flat timing: SS setup +16.1 ps (sign-off +21.6), SS hold +21.0 ps (sign-off +21.1), FF hold +0.5 ps (sign-off +1.7)
+```
+
+`lock` is not applicable in a clone outside the project's folder, and `signoff lock` passes in the
+project's folder. `make handoff` there built every view and read them back:
+
+```
+Liberty SS: 1288 port sides, largest gap -4.25 ps (ahb_hrdata[17] min); 1 over 2 ps
+PASS  handoff views read back: 0 misses (tolerance 5 ps)
+```
+
+What changes for integration (masks, pins, Liberty at the ports, power, timing and what a driver
+sees) is in the Integration notes, section Release 1.4.
 
 ## Release 1.3
 
@@ -173,7 +183,12 @@ that it ends in the change's `XOR2`. The hand-off's spare list marks the 18 used
 437 of 455 free. What changes for integration (masks, spares, nets, pins, Liberty at the ports,
 power, timing and how a driver uses the new bit) is in the Integration notes, section Release 1.3.
 
-Commits after the tag change documents and run records only.
+Commits after the tag up to aacaef5 change documents and run records only. Known limits of the
+change, which stay in release 1.3 (`runs/release_1_3.rst`): the base nets that lost a pin were
+routed again whole, so M5 to M7 and V4 to V6 change too; the spare mapping shortens wire, not
+delay, and `irq`'s next state passes a spare `AO22` 35 um away (about 200 ps of `hclk` setup at
+SS); and the layout tool's wiring check counts three dead ends at branch joints, which extraction
+and the GDS trace read as connected.
 
 To build release 1.3 again, check out the tag `v1.3` (commit e281f99) in a fresh clone and
 run `make signoff SIGNOFF_ARGS=--release` and `make handoff` there. Its Makefile rebuilds release
@@ -294,10 +309,7 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | `make part-route part-gds part-views` | The partition from RTL to GDS and timing views |
 | `make top-route top-gds` | The top, with the partition's views |
 | `make checks` | The project's own checks on the partition and the top: floorplan and scan targets, scan flush, reset from unknown, flat timing, layout figures, power ratios, March BIST on the routed netlists |
-| `make signoff` | Every level from a clean checkout to GDS, release 1.2's top as the base, release 1.3's metal-only change on it, the sign-off runs of the partition and the changed top, and the own checks (about 100 minutes) |
-| `make eco-route eco-gds` | Release 1.3's change on the base: spares mapped (`flow/eco/map.py`), connected, routed in a scratch design and spliced in, then the GDS |
-| `make eco-leaf` | The `hclk` leaves near the new flops with their margins, and those that qualify to clock them |
-| `make checks-eco` | The base top against release 1.2's digest, and each tapped base net against its function |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off runs of the partition and the top, and the own checks (33 minutes in the record run of release 1.4) |
 | `make recover-loop` | The threshold recovery of both levels with flat timing inside the loop, to find the stops |
 | `make checks-gds-layers BASE_GDS=<file> ECO_GDS=<file>` | The layers on which two GDS files of the top differ, by the kit's layer names; it passes only if every one is a metal or via layer (Integration notes, section Spare cells) |
 | `make checks-power-banks` | Standard-cell power by level and group, clock pins of the flops, leakage by threshold and the hold buffers by the pins they delay |
@@ -316,10 +328,10 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | `macros/` | Simulation models of the SRAM macros |
 | `model/` | Bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | The top-level testbench |
-| `eco/` | Release 1.3's patches of the RTL, bench and unit tests for the patched copy, its make rules and the base's digest |
+| `eco/` | Release 1.3's patches of the RTL, bench and unit tests for the patched copy, its make rules and the base's digest; outside the build, run at tag `v1.3` |
 | `tests/` | Unit benches and vectors |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Layout stages of both levels, the metal-only change (`flow/eco`) and the hand-off |
+| `flow/` | Layout stages of both levels, the hand-off, and release 1.3's metal-only change (`flow/eco`, outside the build, run at tag `v1.3`) |
 | `tools/` | Tool commands and scripts |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configurations, the specification's limits, open items |
