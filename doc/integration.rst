@@ -10,8 +10,9 @@ Release 1.4
 Release 1.4 is the block laid out again from its RTL, which holds revision 3 and six mends of the
 top's dispatch, loading and register block (Plan, section Release 1.4). Every layer of the top
 changes, so it takes a full mask set. The partition's layout and views are release 1.2's. ``ID``
-reads 0x4D455103, as in release 1.3. Figures are from the record run of 1a37290 and the ``make
-handoff`` that followed it.
+reads 0x4D455103, as in release 1.3. Release 1.4 is commit 2d94c4d, tagged ``v1.4``; its release
+run rebuilt the same layouts and passed sign-off against the release bars. Figures are from the
+record run of 1a37290 and the ``make handoff`` that followed it.
 
 * Outline and pins: the top LEF's 679 pins keep release 1.3's names, directions, layers and shapes,
   and the order along every edge; the outline is the same (``flow/handoff/lef_compare.py`` on the

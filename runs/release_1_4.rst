@@ -146,3 +146,23 @@ Release 1.3's miss at ``ahb_hrdata[1]`` (5.12 ps) is gone with the new layout, a
 so the largest gap, at ``ahb_hrdata[17]``, is still on the read data. Against release 1.3's
 hand-off, the top LEF's 679 pins are the same in name, direction, layer, shapes and order
 (``flow/handoff/lef_compare.py``), and the Liberty arcs move as the Integration notes give.
+
+Release run
+-----------
+
+Release 1.4 is commit 2d94c4d, tagged ``v1.4``: the design of 1a37290 with the record run's figures
+in ``runs/signoff.csv``. In a fresh clone of 2d94c4d, ``make signoff SIGNOFF_ARGS=--release``
+(run ``release_1_4``) rebuilt both levels, the same layouts as the record run, in 5 minutes from the
+build cache, and held them to the release bars, with every own check passing, in 45 minutes:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS meq_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS meq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS  flat timing: SS setup +16.1 ps (... sign-off +21.6), SS hold +21.0 ps (... sign-off +21.1), ... FF hold +0.5 ps (... sign-off +1.7)
+
+The figures of the own checks that this record quotes (flat timing, power, cell area, utilization
+and SLVT share) equal the record run's. ``make handoff`` there read every view back
+with no miss, the largest gap again -4.25 ps at ``ahb_hrdata[17]`` (hold, SS).

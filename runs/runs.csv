@@ -98,3 +98,4 @@ layout_packed,meq_top,global route with the packed noise writes (stopped: 44 pin
 trial_packed,meq_top,partial sign-off (timing layout logic) with M7 open over the channel between the SRAM stacks (19 checks passed),d29719f,31252,73.2,21.6,0.0,1.7,0,0,4904.3,release_1_4.rst
 function_1_4,meq_top,signoff --only lock design bench coverage mutants (all passed; mutants 27 of 30 and 16 of 20),1a37290,,,,,,,,,release_1_4.rst
 record_1_4,both,make signoff SIGNOFF_ARGS=--record from a fresh clone in 33 min (SIGNOFF PASS meq_part 27 and meq_top 28; every own check passed; figures written to runs/signoff.csv),1a37290,30702,73.4,21.6,0.0,1.7,0,0,4904.3,release_1_4.rst
+release_1_4,both,make signoff SIGNOFF_ARGS=--release from a fresh clone in 45 min (SIGNOFF PASS meq_part 28 and meq_top 29; record 17 of 17 and 23 of 23; every own check passed; make handoff read-back 0 misses),2d94c4d,30702,73.4,21.6,0.0,1.7,0,0,4904.3,release_1_4.rst

@@ -17,8 +17,9 @@ partition mask runs once the mask is set, a short job between long ones costs no
 `STATUS.HALTED` waits for the jobs taken before a fabric reset, a completion just before a core
 reset is counted, and every disagreeing `west_est_last` word sets `STREAM_ERROR`. Each mend has a
 bench test that fails without it (`runs/release_1_4.rst`). The partition is release 1.2's, byte for
-byte. From a fresh clone, `make signoff` gave `SIGNOFF PASS meq_part` and `SIGNOFF PASS meq_top`
-with every own check passing, and `make handoff` read every view back within its 5 ps tolerance.
+byte. Release 1.4 is commit 2d94c4d, tagged `v1.4`. From a fresh clone of it, `make signoff
+SIGNOFF_ARGS=--release` gave `SIGNOFF PASS meq_part` and `SIGNOFF PASS meq_top` with every own
+check passing, and `make handoff` read every view back within its 5 ps tolerance.
 
 Release 1.3 (tag `v1.3`, commit e281f99) made the queue-space interrupt in metal alone on release
 1.2's routed top. Its scripts and patches stay in `eco/` and `flow/eco`, outside the build and CI,
@@ -73,7 +74,8 @@ partition with its RTL, both floorplans, scan (4 chains a partition, 20 at the t
 ratios, the March BIST on the routed netlists, and the hand-off views (`make handoff`, see
 Integration notes). Release 1.4 is signed off: from a fresh clone of 1a37290, `make signoff
 SIGNOFF_ARGS=--record` gave `SIGNOFF PASS` at both levels with every own check passing, and
-`make handoff` read every view back within 5 ps. `signoff/pending` is empty.
+`make handoff` read every view back within 5 ps; the release run of 2d94c4d (tag `v1.4`) held the
+same layouts to the release bars with the same result. `signoff/pending` is empty.
 
 The hand-off read-back, open in releases 1.2 and 1.3 at `ahb_hrdata[0]` and `[1]`, passes on
 release 1.4's layout. Its cause stays: the layout tool's model writer times two inputs of a gate as
@@ -151,8 +153,24 @@ Liberty SS: 1288 port sides, largest gap -4.25 ps (ahb_hrdata[17] min); 1 over 2
 PASS  handoff views read back: 0 misses (tolerance 5 ps)
 ```
 
+Release 1.4 is commit 2d94c4d, tagged `v1.4`: the design of 1a37290 with the record run's figures
+in `runs/signoff.csv`. In a fresh clone of 2d94c4d, `make signoff SIGNOFF_ARGS=--release` rebuilt
+both levels (the same layouts as the record run) and held them to the release bars, with every own
+check passing, in 45 minutes (`runs/release_1_4.rst`, run `release_1_4`), and `make handoff` there
+read every view back with no miss:
+
+```
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS meq_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+PASS  record       23 of 23 items passed, 0 s
+SIGNOFF PASS meq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+PASS  handoff views read back: 0 misses (tolerance 5 ps)
+```
+
 What changes for integration (masks, pins, Liberty at the ports, power, timing and what a driver
-sees) is in the Integration notes, section Release 1.4.
+sees) is in the Integration notes, section Release 1.4. Commits after the tag change documents
+and run records only. To build release 1.4 again, check out the tag `v1.4` in a fresh clone and run
+`make signoff SIGNOFF_ARGS=--release` and `make handoff` there.
 
 ## Release 1.3
 
