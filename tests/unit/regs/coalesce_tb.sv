@@ -6,14 +6,8 @@ module coalesce_tb;
   timeunit 1ps;
   timeprecision 1ps;
 
-  // register offsets
-  localparam logic [11:0] CTRL = 12'h004;
-  localparam logic [11:0] IRQ_STATUS = 12'h00C;
-  localparam logic [11:0] IRQ_ENABLE = 12'h010;
-  localparam logic [11:0] DONE_COUNT = 12'h018;
-  localparam logic [11:0] DESC_LO = 12'h020;
-  localparam logic [11:0] DESC_HI = 12'h024;
-  localparam logic [11:0] IRQ_COALESCE = 12'h028;
+  // register offsets and STATUS bits
+  `include "reg_map.svh"
 
   // clocks
   int clk_phase;

@@ -12,7 +12,7 @@ compile() {
   name=$1
   top=$2
   shift 2
-  verilator --binary --timing --assert -j 1 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing --assert -j 1 -I"$unit" -Wno-fatal -Wno-lint -Wno-style \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" --Mdir "$build/$name" --top-module "$top" -o "$name" "$@" \
     > "$build/$name.log" 2>&1 || { tail -20 "$build/$name.log"; exit 1; }
 }

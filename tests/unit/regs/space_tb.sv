@@ -6,14 +6,8 @@ module space_tb;
   timeunit 1ps;
   timeprecision 1ps;
 
-  // register offsets
-  localparam logic [11:0] ID = 12'h000;
-  localparam logic [11:0] CTRL = 12'h004;
-  localparam logic [11:0] STATUS = 12'h008;
-  localparam logic [11:0] IRQ_STATUS = 12'h00C;
-  localparam logic [11:0] IRQ_ENABLE = 12'h010;
-  localparam logic [11:0] DESC_LO = 12'h020;
-  localparam logic [11:0] DESC_HI = 12'h024;
+  // register offsets and STATUS bits
+  `include "reg_map.svh"
 
   // a valid descriptor: one RB, every symbol but the pilots
   localparam logic [31:0] DESCRIPTOR = {13'd0, 14'h3BF7, 5'd1};
