@@ -169,8 +169,9 @@ PASS  handoff views read back: 0 misses (tolerance 5 ps)
 
 What changes for integration (masks, pins, Liberty at the ports, power, timing and what a driver
 sees) is in the Integration notes, section Release 1.4. Commits after the tag change documents,
-run records and the register unit benches, whose offsets now come from one shared file; the design,
-its constraints and flow are the tag's. To build release 1.4 again, check out the tag `v1.4` in a fresh clone and run
+run records, a Makefile comment, `signoff/pending` (its release 1.3 row removed, since the read-back
+passes) and the register unit benches, whose offsets now come from one shared file; the RTL, the
+system bench, the constraints and the flow scripts are the tag's. To build release 1.4 again, check out the tag `v1.4` in a fresh clone and run
 `make signoff SIGNOFF_ARGS=--release` and `make handoff` there.
 
 ## Release 1.3
