@@ -34,7 +34,7 @@ $(PART)/%: override THREADS := 8
 USED_SPARES ?=
 $(PART)/%: export ECO_USED_SPARES :=
 
-.PHONY: all part part-picture part-synth part-floorplan part-place part-cts part-route part-recover part-gds part-views part-equiv part-check part-hold-report top-synth \
+.PHONY: all sim-extra part part-picture part-synth part-floorplan part-place part-cts part-route part-recover part-gds part-views part-equiv part-check part-hold-report top-synth \
 	early-part early-top cases sim signoff ci clean-part recover-loop
 
 all: part-gds part-views part-equiv top-synth top-place
@@ -216,6 +216,28 @@ sim: $(SIM_DIR)/bench.f
 		if tail -1 $$log | grep -q "BENCH PASS"; then echo "PASS  $$arguments"; else echo "FAIL  $$arguments ($$log)"; fi; \
 	done | tee $(SIM_DIR)/summary.txt
 	@! grep -q "^FAIL" $(SIM_DIR)/summary.txt
+
+# Runs of the top's testbench outside the sign-off list: starts of the engine (test starts),
+# at two seeds and over the sweep of job sizes. Each must end in BENCH PASS; each spoiled run, a
+# tighter gap bound or the late push's own gap counted as a loss, must not.
+SIM_EXTRA_RUNS := +test=starts+seed=1 +test=starts+seed=2 \
+	+test=starts+start_sweep+watchdog_ns=600000+seed=3
+SIM_EXTRA_FAILS := +test=starts+seed=1+start_gap_limit=56 +test=starts+seed=1+start_count_push
+sim-extra: $(SIM_DIR)/bench.f
+	@status=0; \
+	for run in $(SIM_EXTRA_RUNS) $(SIM_EXTRA_FAILS:%=must_fail%); do \
+		arguments=$$(echo "$${run#must_fail}" | sed 's/+/ +/g; s/^ //'); \
+		log=$(SIM_DIR)/extra_$$(echo "$$run" | tr -c 'A-Za-z0-9=_\n' '_').log; \
+		$(call simulate,$(SIM_DIR)/bench.f,$(call bench_field,top),$$arguments,$$log) || true; \
+		if tail -1 $$log | grep -q "BENCH PASS"; then verdict=pass; else verdict=fail; fi; \
+		case "$$run" in \
+		must_fail*) if [ $$verdict = fail ] && grep -q "^ERROR" $$log; then \
+			echo "PASS  spoiled run failed: $$arguments: $$(grep -m 1 '^ERROR' $$log)"; \
+			else echo "FAIL  spoiled run passed or did not run: $$arguments ($$log)"; status=1; fi ;; \
+		*) if [ $$verdict = pass ]; then echo "PASS  $$arguments: $$(grep -h 'largest gap' $$log)"; \
+			else echo "FAIL  $$arguments ($$log)"; status=1; fi ;; \
+		esac; \
+	done; exit $$status
 
 # Every level from a clean checkout: the partition to GDS and timing views, and the top to GDS on
 # them. Then the partition's sign-off run beside the own checks, the top's run, and flat timing,

@@ -49,12 +49,14 @@ after() {
 # mutants of the top
 run_check top_mutants signoff run signoff/meq_top.toml -j 7 --only mutants --out build/signoff/ci_top_mutants &
 
-# function checks, the partition's mutants and the unit benches
+# function checks, the partition's mutants, the unit benches and the system bench's runs outside
+# sign-off (starts of the engine)
 {
     run_check configurations bash -c 'for level in meq_part meq_top; do signoff validate signoff/$level.toml || exit 1; done'
     run_check top_function signoff run signoff/meq_top.toml -j 4 --only lock,design,bench,coverage --out build/signoff/ci_top_function
     run_check part_mutants signoff run signoff/meq_part.toml -j 4 --only mutants --out build/signoff/ci_part_mutants
     run_check unit_benches bash -c 'for unit in float inv part regs top; do bash tests/unit/$unit/run.sh || exit 1; done'
+    run_check bench_starts make sim-extra THREADS=4
 } &
 
 # Layout of both levels and its checks. The equivalence proof takes four threads of its own, so it
@@ -81,7 +83,7 @@ wait
 passed=0
 failed=0
 open=0
-for name in configurations top_function top_mutants part_function part_mutants unit_benches part_flow part_equivalence \
+for name in configurations top_function top_mutants part_function part_mutants unit_benches bench_starts part_flow part_equivalence \
     part_floorplan part_route part_views part_early top_synthesis top_flow top_floorplan top_early; do
     case $(cat "$logs/$name.verdict" 2>/dev/null) in
         PASS) passed=$((passed + 1)) ;;

@@ -452,6 +452,14 @@ module meq_tb;
   longint pace_change_misses = 0;
   longint pace_job_base = 0;
 
+  // With start_track set, the gap before each job's first RE, counted from the first RE after a start
+  bit start_track = 1'b0;
+  longint start_samples = 0;
+  longint start_gaps[$];
+  longint start_inside_misses = 0;
+  longint start_gap_worst = 8;
+  string start_gap_worst_what = "";
+
   // spacing of sample handshakes
   longint smp_gap_min = 0;
   longint smp_gap_max = 0;
@@ -539,6 +547,14 @@ module meq_tb;
         end
         pace_samples++;
         pace_last_cycle = clk_cycle;
+      end
+      if (start_track) begin
+        if (start_samples > 0 && job_start_now) begin
+          start_gaps.push_back(clk_cycle - last_smp_take_cycle);
+        end else if (start_samples > 0 && clk_cycle - last_smp_take_cycle != 8) begin
+          start_inside_misses++;
+        end
+        start_samples++;
       end
       smp_taken++;
       last_smp_take_cycle = clk_cycle;
@@ -3703,6 +3719,131 @@ module meq_tb;
     reg_expect(ADDR_DONE_COUNT, 32'(tag - 1));
   endtask
 
+  // Starts of the engine. Each mix of one-symbol jobs is pushed back to back to an idle engine.
+  // Then a 1-RB and a 21-RB job are pushed 1,200 to 2,200 cycles after the first RE of a running
+  // 21-RB job, late in its last symbol. Among a start's jobs, each job's first RE must come 8
+  // cycles after the RE before it, except at one job change, where it may come up to
+  // +start_gap_limit (64 by default) cycles after. The gap before the job pushed late is the push's
+  // and is not counted. No gap inside a job. +start_sweep replaces the list of mixes with 1 to 3
+  // RBs then 8 to 21, and 1, 1 and 16 to 21 RBs.
+  task automatic start_check(string what, int skip);
+    string line;
+    int losses;
+    longint limit;
+    limit = 64;
+    void'($value$plusargs("start_gap_limit=%d", limit));
+    line = "";
+    losses = 0;
+    foreach (start_gaps[g]) begin
+      line = {line, $sformatf(" %0d", start_gaps[g])};
+      if (g >= skip && start_gaps[g] != 8) begin
+        losses++;
+        if (start_gaps[g] > start_gap_worst) begin
+          start_gap_worst = start_gaps[g];
+          start_gap_worst_what = what;
+        end
+        if (start_gaps[g] > limit) begin
+          fail($sformatf("%s: a job started %0d cycles after the RE before it, more than %0d", what,
+                         start_gaps[g], limit));
+        end
+      end
+    end
+    $display("start: %s: gaps%s", what, line);
+    if (losses > 1) begin
+      fail($sformatf("%s: %0d job changes lost slots, more than one", what, losses));
+    end
+    if (start_inside_misses != 0) begin
+      fail($sformatf("%s: %0d samples inside a job came later than 8 cycles", what, start_inside_misses));
+    end
+  endtask
+
+  function automatic int start_job(int size);
+    int job;
+    job = case_first_job[main_slot] + $urandom_range(case_jobs[main_slot] - 1);
+    while (job_rbs(job) < size) begin
+      job = case_first_job[main_slot] + $urandom_range(case_jobs[main_slot] - 1);
+    end
+    return job;
+  endfunction
+
+  function automatic logic [13:0] one_symbol(int job);
+    logic [13:0] mask;
+    mask = '0;
+    mask[random_symbol(job_mask(job))] = 1'b1;
+    return mask;
+  endfunction
+
+  task automatic start_track_begin();
+    repeat ($urandom_range(0, 40)) hclk_tick();
+    start_gaps.delete();
+    start_samples = 0;
+    start_inside_misses = 0;
+    start_track = 1'b1;
+  endtask
+
+  task automatic test_starts();
+    int tag;
+    int job;
+    int mixes[$][$];
+    string what;
+    configure(-1, 4'hf, 3'b000);
+    wait_config();
+    start_gap_worst = 8;
+    start_gap_worst_what = "none";
+    mixes = '{'{1, 21}, '{1, 18}, '{1, 13}, '{1, 1, 21}, '{2, 21}, '{3, 21}, '{21, 1, 21},
+              '{1, 1, 1, 21}, '{1, 2, 21}, '{2, 1, 21}, '{1, 21, 1, 21}, '{1, 1, 1, 1, 1, 21, 1, 21},
+              '{1, 3, 21}, '{1, 20, 1, 21}, '{1, 21, 21}, '{1, 1, 2, 21}};
+    if ($test$plusargs("start_sweep")) begin
+      mixes.delete();
+      for (int a = 1; a <= 3; a++) begin
+        for (int b = 8; b <= 21; b++) begin
+          mixes.push_back('{a, b});
+        end
+      end
+      for (int b = 16; b <= 21; b++) begin
+        mixes.push_back('{1, 1, b});
+      end
+    end
+    tag = 1;
+    foreach (mixes[m]) begin
+      start_track_begin();
+      what = "idle engine,";
+      for (int n = 0; n < mixes[m].size(); n++) begin
+        job = start_job(mixes[m][n]);
+        push_job(job, one_symbol(job), 8'(tag), 0, mixes[m][n]);
+        tag++;
+        what = {what, $sformatf(" %0d", mixes[m][n])};
+      end
+      wait_drained();
+      start_track = 1'b0;
+      start_check({what, " RBs"}, 0);
+    end
+
+    for (int late = 1200; late <= 2200; late += 100) begin
+      longint smp_base;
+      start_track_begin();
+      job = start_job(21);
+      smp_base = smp_taken;
+      push_job(job, one_symbol(job), 8'(tag), 0, 21);
+      tag++;
+      wait (smp_taken > smp_base);
+      repeat (late) @(posedge clk);
+      job = start_job(1);
+      push_job(job, one_symbol(job), 8'(tag), 0, 1);
+      tag++;
+      job = start_job(21);
+      push_job(job, one_symbol(job), 8'(tag), 0, 21);
+      tag++;
+      wait_drained();
+      start_track = 1'b0;
+      // the gap before the job pushed late is the push's; +start_count_push counts it, which must fail
+      start_check($sformatf("1 and 21 RBs pushed %0d cycles into 21 RBs", late),
+                  $test$plusargs("start_count_push") ? 0 : 1);
+    end
+    $display("start: the largest gap was %0d cycles (%s)", start_gap_worst, start_gap_worst_what);
+    reg_expect(ADDR_DONE_COUNT, 32'(tag - 1));
+  endtask
+
   // fabric reset with a job in the core
 
   // A 6-RB job whose estimates come in about 30% of cycles, and a fabric reset of two hclk cycles
@@ -3998,6 +4139,7 @@ module meq_tb;
       "mask_zero_running": main_case = "weights";
       "config_traffic": main_case = "weights";
       "short_job": main_case = "workload";
+      "starts": main_case = "workload";
       "halt_after_jobs": main_case = "workload";
       default: main_case = "smoke";
     endcase
@@ -4070,6 +4212,7 @@ module meq_tb;
       "mask_zero_running": test_mask_zero_running();
       "config_traffic": test_config_traffic();
       "short_job": test_short_job();
+      "starts": test_starts();
       "halt_after_jobs": test_halt_after_jobs();
       "done_before_reset": test_done_before_reset();
       "error_pair": test_error_pair();
@@ -4138,7 +4281,7 @@ module meq_tb;
     limit_ns = 0;
     foreach (run_tests[i]) begin
       case (run_tests[i])
-        "workload", "bus", "done_before_reset": limit_ns += 200000;
+        "workload", "bus", "done_before_reset", "starts": limit_ns += 200000;
         default: limit_ns += 100000;
       endcase
     end
