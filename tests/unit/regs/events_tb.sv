@@ -22,6 +22,12 @@ module events_tb;
   localparam int BIST_BUSY_FALL_EDGES = 5;
   localparam int CONFIG_PENDING_EDGES = 3;
 
+  // Latest end of the last read with CONFIG_PENDING, in hclk cycles from the start of a write's
+  // data phase, with ideal synchronizers: a lone write, and a write whose data phase follows an
+  // earlier write's at once (one cycle less for each cycle between them)
+  localparam int CONFIG_LONE_CYCLES = 6;
+  localparam int CONFIG_QUEUED_CYCLES = 13;
+
   int break_test;
   int clk_phase;
   bit jitter;
@@ -753,6 +759,71 @@ module events_tb;
     end
   endtask
 
+  // CONFIG_PENDING after a write that lands while an earlier write's handshake is under way: a
+  // write of WEIGHT3, d other transfers (0 to 7), then a write of PART_MASK, and STATUS read in
+  // every cycle after it; d = -1 is the lone write of PART_MASK. Each case is swept over 60 phases.
+  // No read that starts before the core applies the mask may show CONFIG_PENDING low.
+  task automatic test_config_pair();
+    result_t results[$];
+    longint edge_time;
+    int worst[9];
+    int bound;
+    logic [3:0] mask;
+    $display("test_config_pair");
+    mask = cfg_part_mask;
+    for (int d = -1; d <= 7; d++) begin
+      worst[d + 1] = 0;
+      for (int index = 0; index < 60; index++) begin
+        transfer_t list[$];
+        int write;
+        int last;
+        int cycles;
+        mask = mask % 4'd15 + 4'd1;
+        hclk_cycles(40);
+        align_event(index, 60, 0, edge_time);
+        if (d >= 0) begin
+          list.push_back('{1'b1, WEIGHT + 12'd12, 32'(index)});
+        end
+        for (int k = 0; k < d; k++) begin
+          list.push_back('{1'b0, ID, 32'd0});
+        end
+        list.push_back('{1'b1, PART_MASK, {28'd0, mask}});
+        for (int read = 0; read < 30; read++) begin
+          list.push_back('{1'b0, STATUS, 32'd0});
+        end
+        run_bus(list, results);
+        write = d >= 0 ? d + 1 : 0;
+        last = -1;
+        for (int read = write + 1; read < results.size(); read++) begin
+          if (results[read].data[CONFIG_PENDING]) begin
+            last = read;
+          end
+          if (results[read].start <= apply_time) begin
+            check(results[read].data[CONFIG_PENDING],
+                  $sformatf("d %0d case %0d: CONFIG_PENDING low before the core applied the write", d, index));
+          end
+        end
+        check(last >= 0 && last < results.size() - 1, $sformatf("d %0d case %0d: CONFIG_PENDING never fell or never read one", d, index));
+        check(cfg_part_mask == mask, $sformatf("d %0d case %0d: PART_MASK not applied", d, index));
+        if (last >= 0) begin
+          cycles = int'((results[last].start - results[write].start) / HCLK_PERIOD) + 1;
+          worst[d + 1] = cycles > worst[d + 1] ? cycles : worst[d + 1];
+        end
+      end
+      bound = d < 0 ? CONFIG_LONE_CYCLES : CONFIG_QUEUED_CYCLES - d;
+      bound = bound < CONFIG_LONE_CYCLES ? CONFIG_LONE_CYCLES : bound;
+      bound = broken(8) ? bound - 1 : bound;
+      $display("FIGURE CONFIG_PENDING with %0s: the last read with it ends at most %0d hclk cycles after the write's data phase starts",
+               d < 0 ? "a lone write" : $sformatf("%0d cycles between the writes", d), worst[d + 1]);
+      if (!jitter) begin
+        check(worst[d + 1] <= bound, $sformatf("d %0d: CONFIG_PENDING read one %0d cycles after the write, bound %0d",
+                                               d, worst[d + 1], bound));
+      end
+    end
+    write_reg(PART_MASK, 32'hF);
+    wait_status(CONFIG_PENDING, 1'b0, "configuration after the pairs of writes");
+  endtask
+
   // ================================================================ main
 
   initial begin
@@ -797,6 +868,9 @@ module events_tb;
     end
     if (break_test == 0 || break_test == 7) begin
       test_latency();
+    end
+    if (break_test == 0 || break_test == 8) begin
+      test_config_pair();
     end
 
     if (failures == 0) begin

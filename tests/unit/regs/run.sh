@@ -109,7 +109,7 @@ done
 for seed in 1 2 3; do
   pass "events_jitter_$seed" "$build/events_jitter_tb/events_jitter_tb" +verilator+seed+$seed +jitter
 done
-for test in 1 2 3 4 5 6 7; do
+for test in 1 2 3 4 5 6 7 8; do
   must_fail "events_break$test" "$build/events_tb/events_tb" +break=$test
 done
 
