@@ -46,16 +46,18 @@ What a driver sees differently from release 1.3 (Interface chapter, Jobs, Regist
 one domain):
 
 * A write of ``CTRL``, ``PART_MASK`` or a weight during traffic costs no slot. ``CONFIG_PENDING``
-  clears within eight ``hclk`` cycles, and the mask and weights take effect at the next job
-  boundary. A job taken while ``PART_MASK`` is zero waits, and runs once a non-zero mask is
-  written.
+  clears within eight ``hclk`` cycles of the write, or 19 when the write lands during an earlier
+  write's handshake, and the mask and weights take effect at the next job boundary. A job taken
+  while ``PART_MASK`` is zero waits, and runs once a non-zero mask is written.
 * ``STATUS.HALTED`` reads one only once the jobs taken before a fabric reset have finished, so a
   driver may restart its west sources as soon as it reads one.
 * A job whose last result has left the east port is always counted, however soon a core reset
   follows. ``DONE_COUNT`` and ``LAST_TAG`` restart at the end of the fourth cycle counted from the
   first in which ``STATUS.CORE_RESET`` reads one.
 * ``STREAM_ERROR`` is set for every word on which ``west_est_last`` disagrees with the descriptor.
-* Any mix of job sizes runs at 8 cycles per RE.
+* Any mix of job sizes runs at 8 cycles per RE when each job loads behind a running one. A start
+  (an idle engine, or a descriptor pushed late in a job's last symbol) costs up to seven RE slots
+  once, for 1 RB then 21 RBs.
 
 Release 1.3
 -----------

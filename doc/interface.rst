@@ -304,13 +304,18 @@ descriptor leaves the queue, and its west words are accepted from then on, subje
 * The estimate words of a job for subcarrier s are accepted from the fourth ``clk`` edge after the
   edge at which the job before it took the sample of subcarrier s in its last symbol.
 
-So a job's load overlaps the last symbol of the job before it, whatever the two sizes.
+So a job's load overlaps the last symbol of the job before it, whatever the two sizes. A job that
+starts before its own load has ended (taken by an idle engine, or pushed late in the last symbol of
+the job before it) loads while it runs, and the job behind it can then start up to seven RE slots
+late, once (Plan, Throughput).
 ``DONE_COUNT`` counts a job when its last result has left the east port, and ``JOB_DONE`` is set then.
 
 The configuration that the core uses (``CTRL``, ``PART_MASK``, the weights) is copied from the
 registers. A write of any of them, whatever its value, reaches the core through a handshake.
 ``STATUS.CONFIG_PENDING`` reads one from the cycle after the write's data phase until the core has
-the write, at most eight ``hclk`` cycles later, and after a reset of either domain until the core
+the write. The last read that shows it ends at most eight ``hclk`` cycles after the write's data
+phase starts, or 19 when the write lands while an earlier write's handshake is still under way,
+which the write then waits for. It also reads one after a reset of either domain until the core
 has the whole configuration again. While jobs taken before a fabric reset still run, the core takes
 no write and ``CONFIG_PENDING`` stays high until they have finished. ``ENABLE`` and ``RESTART``
 take effect when the core has the write. ``PART_MASK`` and the weights take effect at the next job

@@ -26,6 +26,16 @@ The core clock is 983.04 MHz, 32 times the 30.72 Msps sample rate. Four partitio
 millisecond, which is 115.2 M RE/s, so we have 6.25% in hand. A change of job must therefore cost no
 cycles, and the next job's estimates load while the current job's last symbol runs.
 
+That holds for every job that loads behind a running job. A job that starts before its own load has
+ended (taken by an idle engine, or pushed late in the last symbol of the job before it) loads while
+it runs. Its estimate writes share the memory with its reads, so a one-RB job's load ends about 50
+cycles into its 96-cycle symbol, and the next job's load starts only then. Such a start costs slots
+at one job change, once: at most seven, where the next job's first RE comes 64 cycles after the RE
+before it instead of 8, for 1 RB then 21 RBs in one symbol each. 1 then 13 RBs loses two or three
+slots, 2 then 21 RBs two or three, and a first job of 3 RBs none. Later changes cost nothing
+(``runs/after_1_4.rst``, run ``starts_1``). The sustained rate is kept, since the engine was idle
+or waiting before the start.
+
 The inversion is the largest unit. Its 60 complex products per RE (twelve minors of two products,
 a six-product determinant and ten three-product cofactors) run on ``INV_MULTS`` complex
 multipliers:
@@ -61,12 +71,12 @@ RB's two noise words take four 64-bit writes. A job reads one bank while the nex
 the other. Each RB's noise and exponent words are read once, at its first RE, so that the noise
 reads leave the port to the next job's writes.
 
-The tightest case is a one-RB job, then a one-RB job in one symbol, then a job of 21 RBs. The third
-job's noise goes to the first job's bank, but it follows the second job's last estimate words on
-the stream, and those wait for the first job's last RE. The 96 cycles of the second job must then
-hold 84 noise writes, the second job's four noise reads and the exponent word of the third job's
-first RB, and the third job's first RE makes its slot with no cycle to spare. A fifth write per RB
-missed it by four slots.
+The tightest case behind a running job is a one-RB job, then a one-RB job in one symbol, then a job
+of 21 RBs. The third job's noise goes to the first job's bank, but it follows the second job's last
+estimate words on the stream, and those wait for the first job's last RE. The 96 cycles of the
+second job must then hold 84 noise writes, the second job's four noise reads and the exponent word
+of the third job's first RB, and the third job's first RE makes its slot with no cycle to spare. A
+fifth write per RB missed it by four slots.
 
 A job's load is 2R + 48R words (1,050 for 21 RBs), and its last symbol lasts 12R x 8 cycles (2,016
 for 21 RBs), so the load hides behind it. The next job's estimate for subcarrier s is written as

@@ -386,28 +386,28 @@ table gives the figures that its lever moves, not a saving that belongs to it al
 
 Targets:
 
-=========================================== ======================== ========== ================ ============
-Figure                                      Before                   Target     After            Run
-=========================================== ======================== ========== ================ ============
-Top sign-off ``power_mw`` (mW)              172.02 (dc43fe8), 172.02 155.0      131.99      top sign-off
-Standard cells at full load (mW)            86.17 (dc43fe8), 86.19   77.5       72.97       own check
-Idle, share of full load                    4.9%, 5.1%               18%        3.1% (2.24 of 72.97 mW)           own check
-One partition, share of full load           27.5%, 27.6%             40%        26.1% (19.08 mW)            own check
-Top hold buffers after routing              1,889                    800        324, and 352 west input delay cells           hold report
-=========================================== ======================== ========== ================ ============
+================================= ======================== ====== =================================== ============
+Figure                            Before                   Target After                               Run
+================================= ======================== ====== =================================== ============
+Top sign-off ``power_mw`` (mW)    172.02 (dc43fe8), 172.02 155.0  131.99                              top sign-off
+Standard cells at full load (mW)  86.17 (dc43fe8), 86.19   77.5   72.97                               own check
+Idle, share of full load          4.9%, 5.1%               18%    3.1% (2.24 of 72.97 mW)             own check
+One partition, share of full load 27.5%, 27.6%             40%    26.1% (19.08 mW)                    own check
+Top hold buffers after routing    1,889                    800    324, and 352 west input delay cells hold report
+================================= ======================== ====== =================================== ============
 
 Lever 1, register banks:
 
-=========================================== ========== ========== ====================
-Figure                                      Before     After      Run
-=========================================== ========== ========== ====================
-Partition clock pins, four copies (mW)      27.86      20.34     checks-power-banks
-Top clock pins (mW)                         4.12       2.85     checks-power-banks
-Sequential group, full load (mW)            37.71      29.04      checks-power-banks
-Combinational group, full load (mW)         35.07      34.34     checks-power-banks
-Partition cells after synthesis             40,060     36,541     partition sign-off
-Top cells after synthesis                   24,177     22,294     top sign-off
-=========================================== ========== ========== ====================
+====================================== ====== ====== ==================
+Figure                                 Before After  Run
+====================================== ====== ====== ==================
+Partition clock pins, four copies (mW) 27.86  20.34  checks-power-banks
+Top clock pins (mW)                    4.12   2.85   checks-power-banks
+Sequential group, full load (mW)       37.71  29.04  checks-power-banks
+Combinational group, full load (mW)    35.07  34.34  checks-power-banks
+Partition cells after synthesis        40,060 36,541 partition sign-off
+Top cells after synthesis              24,177 22,294 top sign-off
+====================================== ====== ====== ==================
 
 The partition's gates (Partition gating) took its flops' clock edges from 5,108 to 3,309 a cycle,
 and the top's new gates took the register block's banks and the dispatcher's RE registers off
@@ -415,16 +415,16 @@ the free-running clocks (Top gating). The load multiplexers that the gates repla
 
 Lever 2, SRAM clocks:
 
-=========================================== ========== ========== ====================
-Figure                                      Before     After      Run
-=========================================== ========== ========== ====================
-SRAMs at full load, own check (mW)          36.61      9.27    own check
-SRAMs idle, own check (mW)                  15.46      1.68    own check
-SRAMs with one partition busy (mW)          21.29      3.57     own check
-Partition sign-off ``power_mw``             29.85      23.29      partition sign-off
-Hold buffers at SRAM inputs, top            42         0          hold report
-Hold buffers at SRAM inputs, partition      69         26         hold split
-=========================================== ========== ========== ====================
+====================================== ====== ===== ==================
+Figure                                 Before After Run
+====================================== ====== ===== ==================
+SRAMs at full load, own check (mW)     36.61  9.27  own check
+SRAMs idle, own check (mW)             15.46  1.68  own check
+SRAMs with one partition busy (mW)     21.29  3.57  own check
+Partition sign-off ``power_mw``        29.85  23.29 partition sign-off
+Hold buffers at SRAM inputs, top       42     0     hold report
+Hold buffers at SRAM inputs, partition 69     26    hold split
+====================================== ====== ===== ==================
 
 The SRAM figures rest on the views' charge of 1.345 pJ on every clock edge, at both edges, so the
 saving of this lever is that of the views. Release 1.1's sign-off charged 159.4 mW to the macros at
@@ -433,11 +433,11 @@ SRAMs' views). Release 1.2's counts each partition at 23.29 mW instead of 29.85 
 
 Lever 3, clock tree:
 
-=========================================== ========== ========== ====================
-Figure                                      Before     After      Run
-=========================================== ========== ========== ====================
-Clock group, full load (mW)                 13.41      9.59    checks-power-banks
-=========================================== ========== ========== ====================
+=========================== ====== ===== ==================
+Figure                      Before After Run
+=========================== ====== ===== ==================
+Clock group, full load (mW) 13.41  9.59  checks-power-banks
+=========================== ====== ===== ==================
 
 The gates moved leaves behind them, and the SRAM gates stand beside their clock pins. Placing each
 gate at the centre of its registers took the top's hold buffers to 67 but raised the clock group
@@ -445,19 +445,19 @@ to 13.35 mW in a try that was not kept (Top flow of release 1.2). No buffer leve
 
 Lever 4, hold:
 
-=========================================== ========== ========== ====================
-Figure                                      Before     After      Run
-=========================================== ========== ========== ====================
-Top, west inputs                            1,475      224    hold report
-Top, met without them                       323        72     hold report
-Top, SRAM inputs                            42         0          hold report
-Top, scan                                   45         25    hold report
-Top, top registers                          4          3     hold report
-Top, west input delay cells                 0          352   hold report
-Partition, shift paths (a copy)             559        49         hold split
-Partition, all (a copy)                     1,442      819        hold split
-Hold buffers' power, full load (mW)         0.33       0.50     checks-power-banks
-=========================================== ========== ========== ====================
+=================================== ====== ===== ==================
+Figure                              Before After Run
+=================================== ====== ===== ==================
+Top, west inputs                    1,475  224   hold report
+Top, met without them               323    72    hold report
+Top, SRAM inputs                    42     0     hold report
+Top, scan                           45     25    hold report
+Top, top registers                  4      3     hold report
+Top, west input delay cells         0      352   hold report
+Partition, shift paths (a copy)     559    49    hold split
+Partition, all (a copy)             1,442  819   hold split
+Hold buffers' power, full load (mW) 0.33   0.50  checks-power-banks
+=================================== ====== ===== ==================
 
 The partition's functional hold buffers fell less than its shift ones, and 744 a copy remain.
 Most of them guard the input ports or pad ends that already meet the margin (Functional hold
@@ -465,13 +465,13 @@ buffers of the partition, below).
 
 Lever 5, threshold and size:
 
-=========================================== ========== ========== ====================
-Figure                                      Before     After      Run
-=========================================== ========== ========== ====================
-Standard-cell leakage, full load (mW)       0.27       0.19     checks-power-banks
-SLVT share, both levels                     8.3%       4.7% of 186,187 cells     own layout check
-Flat setup at SS (ps)                       +29.0      +16.1     checks-flat-timing
-=========================================== ========== ========== ====================
+===================================== ====== ===================== ==================
+Figure                                Before After                 Run
+===================================== ====== ===================== ==================
+Standard-cell leakage, full load (mW) 0.27   0.19                  checks-power-banks
+SLVT share, both levels               8.3%   4.7% of 186,187 cells own layout check
+Flat setup at SS (ps)                 +29.0  +16.1                 checks-flat-timing
+===================================== ====== ===================== ==================
 
 Only threshold steps were made, since every flavour shares its footprint with the others. Smaller
 sizes were not tried (Threshold recovery).
@@ -485,18 +485,18 @@ An end's slack without its buffers is its slack less the delay from the first bu
 the last one's output, so the nets were not routed again without them. Release 1.1's partition
 was timed the same way. The scripts of this analysis are not kept in the repository.
 
-============================================== ============ ============ ========= =====================
-Path                                           Buffers 1.1  Buffers 1.2  Ends 1.2  Buffers 1.2 whose ends
-                                                                                   meet 5 ps without them
-============================================== ============ ============ ========= =====================
-input ports to the capture registers           373          531          266       1
-capture registers to SRAM write data           323          111          111       111
-register to register across unit and bank gates 95          78           77        76
-BIST and slot registers to SRAM control        17           18           12        13
-``scan_en`` to scan enables                    1            4            2         1
-other                                          0            2            2         2
-total                                          809          744          470       204
-============================================== ============ ============ ========= =====================
+=============================================== ============ ============ ========= ======================
+Path                                            Buffers 1.1  Buffers 1.2  Ends 1.2  Buffers 1.2 whose ends
+                                                                                    meet 5 ps without them
+=============================================== ============ ============ ========= ======================
+input ports to the capture registers            373          531          266       1
+capture registers to SRAM write data            323          111          111       111
+register to register across unit and bank gates 95           78           77        76
+BIST and slot registers to SRAM control         17           18           12        13
+``scan_en`` to scan enables                     1            4            2         1
+other                                           0            2            2         2
+total                                           809          744          470       204
+=============================================== ============ ============ ========= ======================
 
 Of the 531 on the inputs, 512 stand between ``in_data`` and ``u_capture.beat_data``, two on each of
 the 256 bits. Without them every bit misses hold, by 7.1 to 18.6 ps at FF and 1.2 to 20.7 ps at

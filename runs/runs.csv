@@ -99,3 +99,5 @@ trial_packed,meq_top,partial sign-off (timing layout logic) with M7 open over th
 function_1_4,meq_top,signoff --only lock design bench coverage mutants (all passed; mutants 27 of 30 and 16 of 20),1a37290,,,,,,,,,release_1_4.rst
 record_1_4,both,make signoff SIGNOFF_ARGS=--record from a fresh clone in 33 min (SIGNOFF PASS meq_part 27 and meq_top 28; every own check passed; figures written to runs/signoff.csv),1a37290,30702,73.4,21.6,0.0,1.7,0,0,4904.3,release_1_4.rst
 release_1_4,both,make signoff SIGNOFF_ARGS=--release from a fresh clone in 45 min (SIGNOFF PASS meq_part 28 and meq_top 29; record 17 of 17 and 23 of 23; every own check passed; make handoff read-back 0 misses),2d94c4d,30702,73.4,21.6,0.0,1.7,0,0,4904.3,release_1_4.rst
+starts_1,meq_top,system bench test starts by make sim-extra at seeds 1 to 8 and the sweep at seeds 1 to 6 (14 runs passed; 2 spoiled runs failed); a start loses at most 7 slots at one job change (gap of 64 cycles for 1 then 21 RBs),e344dc0,,,,,,,,,after_1_4.rst
+config_pair_1,meq_top,register unit bench events_tb test_config_pair by tests/unit/regs/run.sh (all normal runs passed; every spoiled run failed); CONFIG_PENDING ends 13 hclk cycles after a write that follows another at once and 6 after a lone write (ideal synchronizers),c273966,,,,,,,,,after_1_4.rst

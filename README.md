@@ -39,7 +39,7 @@ run of e281f99.
 | Core clock, partition | 983.04 MHz, setup at SS with 5% OCV, hold at SS and FF; release 1.2: setup at least +15 ps | setup +28.2 ps (SS), hold +8.1 ps (FF) | record run, partition |
 | Core clock, top | as above, partitions by their timing views; setup at least +15 ps | setup +21.6 ps (SS), hold +1.7 ps (FF) (release 1.3: +20.3 and +1.4) | record run, top |
 | Core clock, flat | both levels timed together (own check); setup at least +15 ps | setup +16.1 ps (SS), hold +21.0 ps (SS), +0.5 ps (FF) | record run, `make checks-flat-timing` |
-| Throughput | 8 cycles per RE, for any mix of job sizes and with configuration writes in traffic | 8.000; no slot lost at any job change of `short_job` and `config_traffic` | bench, every sign-off run |
+| Throughput | 8 cycles per RE, for any mix of job sizes loaded behind a running job and with configuration writes in traffic; a start costs slots at one job change | 8.000; no slot lost at any job change of `short_job` and `config_traffic`; a start loses at most 7 slots (1 then 21 RBs) | bench, every sign-off run; test `starts` (`make sim-extra`, run `starts_1`) |
 | Latency | at most 192 cycles, constant | 137, the same for every RE | bench, every run |
 | Bit-exact against the model | every result | every result of 12 runs | bench, every sign-off run |
 | Top power at the workload | release 1.2: at most 155 mW (TT) | 131.89 mW (release 1.3: 132.00) | record run, top |
@@ -114,9 +114,12 @@ Known weaknesses, none of them a failing check:
   two changes).
 - Threshold recovery made threshold steps only. Smaller sizes were not tried, and the recovery
   saved about 1 mW of standard-cell power (`runs/recovery.rst`).
-- The tightest mix of job sizes (one RB, then one RB in one symbol, then 21 RBs) makes its first
-  RE's slot with no cycle to spare. Any further cycle in the loader's hand-over or in the noise
-  memory's port brings a one-slot gap back (Plan, Data order and jobs).
+- A start (an idle engine, or a descriptor pushed late in a job's last symbol) loses up to seven RE
+  slots at one job change, since its first job loads while it runs (Plan, Throughput). The test
+  `starts` bounds the loss outside the sign-off runs, so a sign-off run does not check it.
+- The tightest mix of job sizes behind a running job (one RB, then one RB in one symbol, then 21
+  RBs) makes its first RE's slot with no cycle to spare. Any further cycle in the loader's
+  hand-over or in the noise memory's port brings a one-slot gap back (Plan, Data order and jobs).
 - The system bench's monitor of `IRQ_COALESCE` learns the completion crossing delay of each run
   and then checks every `JOB_DONE` to the exact `hclk` cycle. The delay is fixed within a run in
   simulation, which real synchronizers do not promise. Runs that never pin a completion keep the
@@ -169,10 +172,14 @@ PASS  handoff views read back: 0 misses (tolerance 5 ps)
 
 What changes for integration (masks, pins, Liberty at the ports, power, timing and what a driver
 sees) is in the Integration notes, section Release 1.4. Commits after the tag change documents,
-run records, a Makefile comment, `signoff/pending` (its release 1.3 row removed, since the read-back
-passes) and the register unit benches, whose offsets now come from one shared file; the RTL, the
-system bench, the constraints and the flow scripts are the tag's. To build release 1.4 again, check out the tag `v1.4` in a fresh clone and run
-`make signoff SIGNOFF_ARGS=--release` and `make handoff` there.
+run records, the Makefile (a comment, and `make sim-extra`), CI (the check `bench_starts`),
+`signoff/pending` (its release 1.3 row removed, since the read-back passes), the register unit
+benches (offsets from one shared file, and `test_config_pair`) and the system bench (the test
+`starts`, outside the sign-off runs). The documents now give the bound of `CONFIG_PENDING` for a
+write that lands during an earlier write's handshake and the cost of a start of the engine, which
+the tag's documents leave out (`runs/after_1_4.rst`). The RTL, the sign-off bench runs, the
+constraints and the flow scripts are the tag's. To build release 1.4 again, check out the tag
+`v1.4` in a fresh clone and run `make signoff SIGNOFF_ARGS=--release` and `make handoff` there.
 
 ## Release 1.3
 
@@ -324,7 +331,8 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | Command | What it does |
 |---|---|
 | `make ci` | The checks of continuous integration (test command; `.ci/run` calls it) |
-| `make sim` | Every run of the top-level testbench |
+| `make sim` | Every run of the top-level testbench in the sign-off list |
+| `make sim-extra` | The top-level testbench's runs outside that list (test `starts`), with two spoiled runs that must fail |
 | `make cases` | Regenerates the test vectors from the reference model |
 | `make part-route part-gds part-views` | The partition from RTL to GDS and timing views |
 | `make top-route top-gds` | The top, with the partition's views |
