@@ -15,7 +15,8 @@ sim-extra`` at that commit, with ``SIM_EXTRA_RUNS`` set to ``+test=starts`` at s
 ``+test=starts +start_sweep +watchdog_ns=600000`` at seeds 1 to 6, together with the two spoiled
 runs of the Makefile. All 14 runs passed. The spoiled runs failed as they must: a bound of 56
 cycles failed on a gap of 64, and the late push's own gap, counted as a loss, gave two losses in
-one start.
+one start. The test also passed at seed 1 in Verilator, in the sign-off command's build of the bench
+that CI made at b1a454a (largest gap 64 cycles).
 
 Every job is in one symbol, and both west sources are always valid. A gap is the number of ``clk``
 cycles from the sample of the last RE of one job to the sample of the first RE of the next. 8 means
