@@ -3673,21 +3673,26 @@ module meq_tb;
     reg_expect(ADDR_LAST_TAG, {14'd0, last_pushed_lo});
   endtask
 
+  // A random job of the main case with at least size RBs
+  function automatic int job_of_size(int size);
+    int job;
+    job = case_first_job[main_slot] + $urandom_range(case_jobs[main_slot] - 1);
+    while (job_rbs(job) < size) begin
+      job = case_first_job[main_slot] + $urandom_range(case_jobs[main_slot] - 1);
+    end
+    return job;
+  endfunction
+
   // Pushes jobs of the given sizes in one or two symbols each, with at most five waiting to start
   task automatic push_sizes(int sizes[$], ref int tag);
-    int first;
     int started_base;
-    first = case_first_job[main_slot];
     started_base = int'(jobs_started);
     foreach (sizes[n]) begin
       int job;
       while (n - (int'(jobs_started) - started_base) >= 5) begin
         hclk_tick();
       end
-      job = first + $urandom_range(case_jobs[main_slot] - 1);
-      while (job_rbs(job) < sizes[n]) begin
-        job = first + $urandom_range(case_jobs[main_slot] - 1);
-      end
+      job = job_of_size(sizes[n]);
       push_job(job, pick_symbols(job_mask(job), -1), 8'(tag), 0, sizes[n]);
       tag++;
     end
@@ -3757,21 +3762,16 @@ module meq_tb;
     end
   endtask
 
-  function automatic int start_job(int size);
+  // Pushes a job of size RBs in one symbol of its mask, at random
+  task automatic push_in_one_symbol(int size, ref int tag);
     int job;
-    job = case_first_job[main_slot] + $urandom_range(case_jobs[main_slot] - 1);
-    while (job_rbs(job) < size) begin
-      job = case_first_job[main_slot] + $urandom_range(case_jobs[main_slot] - 1);
-    end
-    return job;
-  endfunction
-
-  function automatic logic [13:0] one_symbol(int job);
     logic [13:0] mask;
+    job = job_of_size(size);
     mask = '0;
     mask[random_symbol(job_mask(job))] = 1'b1;
-    return mask;
-  endfunction
+    push_job(job, mask, 8'(tag), 0, size);
+    tag++;
+  endtask
 
   task automatic start_track_begin();
     repeat ($urandom_range(0, 40)) hclk_tick();
@@ -3783,7 +3783,6 @@ module meq_tb;
 
   task automatic test_starts();
     int tag;
-    int job;
     int mixes[$][$];
     string what;
     configure(-1, 4'hf, 3'b000);
@@ -3809,9 +3808,7 @@ module meq_tb;
       start_track_begin();
       what = "idle engine,";
       for (int n = 0; n < mixes[m].size(); n++) begin
-        job = start_job(mixes[m][n]);
-        push_job(job, one_symbol(job), 8'(tag), 0, mixes[m][n]);
-        tag++;
+        push_in_one_symbol(mixes[m][n], tag);
         what = {what, $sformatf(" %0d", mixes[m][n])};
       end
       wait_drained();
@@ -3822,18 +3819,12 @@ module meq_tb;
     for (int late = 1200; late <= 2200; late += 100) begin
       longint smp_base;
       start_track_begin();
-      job = start_job(21);
       smp_base = smp_taken;
-      push_job(job, one_symbol(job), 8'(tag), 0, 21);
-      tag++;
+      push_in_one_symbol(21, tag);
       wait (smp_taken > smp_base);
       repeat (late) @(posedge clk);
-      job = start_job(1);
-      push_job(job, one_symbol(job), 8'(tag), 0, 1);
-      tag++;
-      job = start_job(21);
-      push_job(job, one_symbol(job), 8'(tag), 0, 21);
-      tag++;
+      push_in_one_symbol(1, tag);
+      push_in_one_symbol(21, tag);
       wait_drained();
       start_track = 1'b0;
       // the gap before the job pushed late is the push's; +start_count_push counts it, which must fail

@@ -811,7 +811,6 @@ module events_tb;
         end
       end
       bound = d < 0 ? CONFIG_LONE_CYCLES : CONFIG_QUEUED_CYCLES - d;
-      bound = bound < CONFIG_LONE_CYCLES ? CONFIG_LONE_CYCLES : bound;
       bound = broken(8) ? bound - 1 : bound;
       $display("FIGURE CONFIG_PENDING with %0s: the last read with it ends at most %0d hclk cycles after the write's data phase starts",
                d < 0 ? "a lone write" : $sformatf("%0d cycles between the writes", d), worst[d + 1]);
